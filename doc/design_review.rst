@@ -1,0 +1,232 @@
+Tawny-MXE design review
+=======================
+
+The plan was reviewed twice before design work, each time by reviewers who had
+no part in it and had only the requirements and the plan. The first review gave
+R1 to R9 (serious) and M1 to M10 (minor), and the second gave C1 to C6. Each row
+names the failing case, the fix now in the Tawny-MXE plan or the Tawny-MXE
+interface, and the run that covers it. Results are filled in as the runs exist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 16 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+     - Result
+   * - R1
+     - Forward extension stopped at the stream count seen at acceptance, so a
+       candidate accepted 5 cycles after its anchor's last byte got 56 bytes
+       where the cache matched 190, and results depended on stream timing.
+     - serious
+     - A step that needs bytes at or beyond ``Cw`` waits for them, and
+       STREAM_END ends such steps at ``Cw``.
+     - test=stream
+     - not run yet
+   * - R2
+     - A window-filling match needs about 17 stream word reads and 6 writes of
+       24 port cycles at 8 bytes a cycle, and 28 to 30 at 16 bytes a cycle.
+     - serious
+     - Port budget for every macro. Engines read each word once, and writes
+       take the port in the cycle after the transfer. The rate holds for
+       lengths uniform over the window, and window-filling matches get their
+       own figure.
+     - test=workload, test=fill
+     - not run yet
+   * - R3
+     - A match that parked twice protected its anchor for about 1,200 cycles,
+       so the stream stalled about 240 cycles for each such match.
+     - serious
+     - A slot's floor follows its forward position once the backward pass is
+       done.
+     - test=replay
+     - not run yet
+   * - R4
+     - After a reset, with 64 bytes received and a candidate at offset 16, the
+       backward pass wrapped below offset 0 into old words, and an unsigned age
+       test dropped every candidate of the first 8 KB.
+     - serious
+     - Held range starts at ``max(0, C - 8192)``, backward extension stops at
+       offset 0 and address 0, and floors are clamped at 0.
+     - test=age, test=reset_core
+     - not run yet
+   * - R5
+     - A candidate at the age limit, accepted in a cycle with a stream write,
+       lost its lowest bytes before it joined the hold-off.
+     - serious
+     - The age check keeps a 64-byte margin, and the new floor holds the port
+       from the fourth cycle after acceptance.
+     - test=age
+     - not run yet
+   * - R6
+     - A mem reset alone let the core capture a half-cleared Gray pointer and
+       read two stale beats into a slot under compare.
+     - serious
+     - Each reset is held as a request to both sides of every crossing. Both
+       sides stop before any pointer changes and stay closed until the
+       pointers are equal.
+     - test=reset_mem, test=reset_core, test=reset_reg, make model
+     - not run yet
+   * - R7
+     - A mem reset with 20 reads outstanding let old beats return into a
+       reused ID, and their RLASTs wrapped the cleared outstanding count so
+       that all reads stopped.
+     - serious
+     - mem_rst_n is the AXI ARESETn, and the fabric drops its reads too. After
+       a core reset the AXI master drains every read before any ID is reused.
+     - test=reset_mem, test=reset_core
+     - not run yet
+   * - R8
+     - Early staging macro clocks took time out of the engine advance loop,
+       which is the tight half, while the staging read has at least 338 ps of
+       slack.
+     - serious
+     - Loop registers are planned early and macros at zero unless trial timing
+       shows a reason. The loop estimate counts the rotator and the address
+       select.
+     - skew schedule check, sign-off timing
+     - not run yet
+   * - R9
+     - A BUFx12 tree behind a clock mux, with a far corner 259 um from the pin,
+       gave 330 to 410 ps of core_clk insertion against 350 ps.
+     - serious
+     - No clock mux, since scan_clk arrives on the functional pins. SLVT clock
+       buffers on M5 and above, root at the centre of the sinks, early offsets
+       preferred.
+     - sign-off timing, skew schedule check
+     - not run yet
+   * - M1
+     - With 5.5% of windows split at 4 KB, 32 bursts cover 313 ns of memory
+       latency, and at 320 ns the rate falls to 12.2 cycles.
+     - minor
+     - The limit counts bursts, the plan states 313 ns, and the workload uses
+       250 ns.
+     - test=workload, test=stalls
+     - not run yet
+   * - M2
+     - The window holds 161 to 192 bytes ahead of the anchor, not 192.
+     - minor
+     - Kept at 8 aligned beats for the rate and stated as a deviation of at most
+       31 bytes.
+     - test=cases
+     - not run yet
+   * - M3
+     - An anchor of 180 bytes was accepted at one alignment and dropped as
+       malformed at another.
+     - minor
+     - The forward pass starts at the anchor's first byte and parks like any
+       match. A mismatch inside the anchor drops the candidate.
+     - test=cases, test=replay
+     - not run yet
+   * - M4
+     - At address 0x20 the window base wrapped to the top of the address
+       space.
+     - minor
+     - Every window base, fresh or parked, is clamped to 0 and to
+       ``2^48 - 256``. Backward stops at address 0, forward at ``2^48``.
+     - test=cases
+     - not run yet
+   * - M5
+     - A core reset with 3 matches behind a closed clock gate left the FIFO
+       pointers unreset, and the matches were offered again.
+     - minor
+     - Every clock gate is forced on while its domain is in reset.
+     - test=reset_core
+     - not run yet
+   * - M6
+     - After a reg reset the registers showed values the core was not using,
+       and after a core reset the core ran with defaults.
+     - minor
+     - The core's copy follows CTRL, and CTRL is sent again before the core's
+       ports reopen.
+     - test=regs, test=reset_reg, test=reset_core
+     - not run yet
+   * - M7
+     - At 2 engines a window-filling candidate keeps an engine about 21
+       cycles, so the rate depends on the engine count.
+     - minor
+     - The workload run at the chosen ENGINES is the check.
+     - test=workload
+     - not run yet
+   * - M8
+     - The 8-cycle latency takes 9 cycles as a plain registered chain.
+     - minor
+     - The landed-slot queue is bypassed, and forward reads are issued before
+       the backward result.
+     - test=cases
+     - not run yet
+   * - M9
+     - The outline used the Liberty area of the macros (10,690 um2) instead of
+       the LEF footprint (10,887 um2), and the south tier had no room for
+       halos.
+     - minor
+     - Outline from the LEF footprints, 223 x 149 um, with an 86 um south
+       tier.
+     - floorplan check
+     - not run yet
+   * - M10
+     - Registers on port paths had no skew bound, while sign-off holds them
+       near the mean clock arrival.
+     - minor
+     - Port registers stay within 30 ps of the mean arrival.
+     - sign-off timing, skew schedule check
+     - not run yet
+   * - C1
+     - Matches waiting for stream bytes held every engine, while a landed slot
+       that needed an engine held off the stream, so nothing could move.
+     - serious
+     - A waiting match gives up its engine and is dispatched again once ``Cw``
+       passes the byte it needs or STREAM_END is set. A waiting floor lies
+       within 80 bytes of ``C``, so it never holds the port.
+     - test=stream, make model
+     - not run yet
+   * - C2
+     - The backward pass of a candidate that leads the stream could compare
+       stream bytes that were not yet written.
+     - serious
+     - Every step, backward ones too, waits for ``Cw``. With STREAM_END set, a
+       candidate at or beyond ``C`` is dropped at intake.
+     - test=stream, test=age, make model
+     - not run yet
+   * - C3
+     - The anchor is compared first, so a lone candidate with a long anchor
+       cannot emerge within 8 cycles of landing.
+     - serious
+     - Open deviation. The bound holds for anchors of at most 16 bytes, and a
+       longer anchor adds a cycle for every further 16 bytes.
+     - test=cases
+     - not run yet
+   * - C4
+     - Planned skew offsets of up to 150 ps cannot land within 15 ps of plan at
+       both SS and FF, because clock-cell delay changes with the corner.
+     - serious
+     - Each offset is capped at ``15 (r + 1) / (r - 1)`` ps, with ``r`` the
+       SS to FF delay ratio of the clock cells. The ratio is still to be
+       measured, so the point stays open.
+     - skew schedule check
+     - not run yet
+   * - C5
+     - A core reset of a few cycles between two reg_clk edges was missed by the
+       register domain, CTRL was never sent again, and the core's ports never
+       reopened.
+     - serious
+     - Each reset is held as a request to the other domains until they
+       acknowledge it.
+     - test=reset_core
+     - not run yet
+   * - C6
+     - One stream count served both the intake checks and the stream reads, so
+       either the checks lagged the port or an engine read a word in the cycle
+       before it was written.
+     - serious
+     - The accepted count ``C`` serves the checks and the hold-off, and the
+       written count ``Cw`` the engines. A word is written in the cycle after
+       its transfer.
+     - test=age, test=stream
+     - not run yet
+
+The block keeps the whole 3% IR budget per rail. The limit is not shared inside
+it, because it is one level, and its sources are the M9 supply pins.

@@ -1,0 +1,581 @@
+Tawny-MXE interface
+===================
+
+Tawny-MXE takes candidate matches from the anchor block, reads a 256-byte
+window of the DRAM-resident cache around each one, compares the window with the
+input stream backward and then forward, and sends the extended match to the
+encoder. This note gives what is seen at the ports and registers of
+``tawny_mxe``. Every result depends only on the stream, the cache contents and
+the read responses. Where a section says that an order is free, the testbench
+must accept every order.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 8 12 42
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Use
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 1.125 GHz
+   * - ``mem_clk``
+     - in
+     - 1
+     -
+     - AXI clock, 800 MHz
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - register clock, 100 MHz
+   * - ``core_rst_n``, ``mem_rst_n``, ``reg_rst_n``
+     - in
+     - 1
+     - none
+     - resets, active low, asserted asynchronously (see Resets)
+   * - ``cand_valid``, ``cand_ready``, ``cand_data``
+     - in, out, in
+     - 1, 1, 128
+     - core_clk
+     - candidates from the anchor block
+   * - ``strm_valid``, ``strm_ready``, ``strm_data``
+     - in, out, in
+     - 1, 1, 128
+     - core_clk
+     - input stream, 16 bytes a transfer
+   * - ``match_valid``, ``match_ready``, ``match_data``
+     - out, in, out
+     - 1, 1, 96
+     - core_clk
+     - extended matches to the encoder
+   * - ``axi_arvalid``, ``axi_arready``, ``axi_arid[5:0]``,
+       ``axi_araddr[47:0]``, ``axi_arlen[7:0]``, ``axi_arsize[2:0]``,
+       ``axi_arburst[1:0]``
+     - out, in, out
+     -
+     - mem_clk
+     - AXI4 read address channel
+   * - ``axi_rvalid``, ``axi_rready``, ``axi_rid[5:0]``,
+       ``axi_rdata[255:0]``, ``axi_rresp[1:0]``, ``axi_rlast``
+     - in, out, in
+     -
+     - mem_clk
+     - AXI4 read data channel
+   * - ``reg_req``, ``reg_write``, ``reg_addr[11:0]``, ``reg_wdata[31:0]``
+     - in
+     -
+     - reg_clk
+     - register access from the management controller
+   * - ``reg_ack``, ``reg_rdata[31:0]``
+     - out
+     -
+     - reg_clk
+     - register acknowledge and read data
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, 0 in functional mode
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - in, out
+     - 16, 16
+     - scan_clk
+     - scan chains, connected at scan insertion
+
+The three functional clocks are asynchronous to each other. In shift mode the
+tester's scan_clk arrives on ``core_clk``, ``mem_clk`` and ``reg_clk``. The top
+has one parameter, ``ENGINES`` (2 to 6, default 4), the number of extension
+engines. It changes timing and throughput but no rule in this note.
+
+A transfer on a valid/ready port or AXI channel takes place at a rising clock
+edge at which valid and ready are both high. Once the block raises
+``match_valid`` or ``axi_arvalid``, it holds the signal and its data until the
+transfer. The only exceptions are a core reset for ``match_valid`` and a mem
+reset for ``axi_arvalid``. The senders must follow the same rule. Every output
+is driven from a register, and no output depends on an input in the same
+cycle.
+
+Formats
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Field
+     - Bits
+     - Meaning
+   * - candidate offset ``O``
+     - cand_data [63:0]
+     - stream offset of the anchor's first byte
+   * - candidate address ``A``
+     - cand_data [111:64]
+     - cache byte address of the same byte
+   * - anchor length ``L``
+     - cand_data [127:112]
+     - anchor length in bytes
+   * - stream byte ``k``
+     - strm_data [8k+7:8k]
+     - stream offset ``C + k``, with ``C`` the accepted count before the
+       transfer
+   * - match offset
+     - match_data [31:0]
+     - low 32 bits of ``O - b``
+   * - match address
+     - match_data [79:32]
+     - ``A - b``
+   * - match length
+     - match_data [95:80]
+     - ``b + f``
+   * - beat byte ``k``
+     - axi_rdata [8k+7:8k]
+     - cache byte at the beat's address plus ``k``
+
+Here ``b`` and ``f`` are the backward and forward lengths defined under
+Extension. The cache byte at address ``a`` is compared with the stream byte at
+offset ``O + (a - A)``.
+
+Stream counts
+-------------
+
+We keep two byte counts of the stream, both 64 bits wide and both 0 after a
+core reset.
+
+* The accepted count ``C`` grows by 16 at every stream transfer. It is used by
+  the intake checks and the hold-off.
+* The written count ``Cw`` counts bytes written into the stream buffer. The word
+  accepted in cycle ``t`` is written in cycle ``t+1``, so ``Cw`` equals the
+  value that ``C`` had one cycle earlier. The engines use only ``Cw`` to decide
+  whether a stream byte is present.
+
+Offsets never wrap. They restart at 0 only at a core reset, where the anchor
+block and the stream source must also restart their numbering.
+
+Intake
+------
+
+A candidate is checked in the cycle in which it is accepted at the port, with
+``C`` taken before any stream transfer of the same cycle. The first check that
+applies decides its fate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 54 40
+
+   * - Step
+     - Condition
+     - Result
+   * - 1
+     - ``L = 0``
+     - dropped, DROP_MALFORMED
+   * - 2
+     - ``O > C + 4096``
+     - dropped, DROP_MALFORMED
+   * - 3
+     - STREAM_END set in the core's copy of CTRL and ``O >= C``
+     - dropped, DROP_MALFORMED
+   * - 4
+     - ``C > 8128`` and ``max(0, O - 64) < C - 8128``
+     - dropped, DROP_AGE
+   * - 5
+     - none of the above
+     - takes the lowest-numbered free slot (0 to 63) and its window is read
+
+Every accepted candidate counts in CAND_COUNT, including dropped ones. A
+dropped candidate takes no slot and reads nothing.
+
+The checks are exact. With ``C = 16384``, for example, ``O = 8320`` is at the age limit and accepted, ``O = 8321``
+is one byte inside it and ``O = 8319`` is dropped. ``O = 20480`` passes step 2
+and ``O = 20481`` fails it. With STREAM_END set, ``O = 16383`` passes step 3
+and ``O = 16384`` fails it.
+
+The age limit keeps a margin of 64 bytes below the 8192 bytes that the buffer
+holds. The margin covers four stream transfers, which are the transfer in the
+acceptance cycle and the three after it. From the fourth cycle after
+acceptance on, the new slot's floor holds the stream port (see Hold-off).
+
+``cand_ready`` is low while no slot is free, while the core is in reset and
+while the core's ports are closed after a reset of any domain.
+
+Window reads
+------------
+
+The window base is
+
+* ``W = 0`` when ``A < 64``, otherwise ``A - 64`` rounded down to a multiple of
+  32,
+* then ``W = min(W, 2^48 - 256)``.
+
+The window is the 256 bytes ``[W, W + 256)``, read as 8 beats of 32 bytes. It
+holds 64 to 95 bytes behind the anchor and 161 to 192 bytes ahead of it when
+neither clamp applies. We keep 8 aligned beats rather than exactly 192 bytes
+ahead, because a ninth beat would cost the rate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - AR field
+     - Value
+   * - ``axi_arid``
+     - slot number
+   * - ``axi_araddr``
+     - ``W``, or the 4 KB boundary for the second burst of a split window
+   * - ``axi_arlen``
+     - number of beats in the burst minus 1 (7 for a window in one burst)
+   * - ``axi_arsize``
+     - 3'b101 (32 bytes)
+   * - ``axi_arburst``
+     - 2'b01 (INCR)
+
+A window that crosses a 4 KB boundary (``W mod 4096 > 3840``) is read as two
+bursts with the same ARID. The first covers ``[W, B)``, with ``B`` the next
+4 KB boundary, and the second covers ``[B, W + 256)``. The first is issued
+before the second, and the AXI rule of per-ID order then returns the window's
+beats in address order.
+
+At most 32 bursts are outstanding, counted from the AR transfer to the beat
+with ``axi_rlast``.
+
+An ARID is the slot's number, and a slot issues a new window only after every
+beat of its previous window has returned. No ARID is therefore issued while a
+burst with that ID is outstanding, except the second burst of a split window.
+This also holds across a core reset (see Resets).
+
+Beats of different IDs may interleave. The block counts beats per slot, and a
+window has landed when its eighth beat has been written into the staging
+buffer. ``axi_rlast`` is used only for the outstanding count. The fabric must
+return exactly ``axi_arlen + 1`` beats for each burst and only IDs that are
+outstanding. ``axi_rready`` falls while the 64-beat return FIFO is full.
+
+Extension
+---------
+
+A landed slot is handed to a free engine. A fresh candidate is extended
+backward and then forward. A replayed match (see Park and replay) continues
+forward from where it parked.
+
+* The backward length ``b`` counts the equal byte pairs at ``a = A - 1``,
+  ``A - 2`` and so on. It stops at the first mismatch, at ``b = 64``, at
+  ``b = A`` (cache address 0) and at ``b = O`` (stream offset 0).
+* The forward length ``f`` counts the equal byte pairs at ``a = A``, ``A + 1``
+  and so on. It stops at the first mismatch, at ``a = 2^48`` and at
+  ``b + f = 65535``. At the window end (``a = W + 256``) the match parks unless
+  one of these stops applies there.
+* The forward pass starts at the anchor's first byte, so the anchor is compared
+  like any other byte. If ``f < L`` the candidate is dropped and counted in
+  DROP_ANCHOR.
+* Otherwise one match is emitted with offset ``O - b``, address ``A - b`` and
+  length ``b + f`` (see Formats). The slot is free once the match enters the
+  output FIFO or the candidate is dropped. MATCH_COUNT counts matches
+  transferred at the match port.
+
+Matches leave in the order in which they complete. The testbench compares the
+set of matches, not their order.
+
+Park and replay
+---------------
+
+A match that reaches the window end parks. Its context is written back to its
+own slot's entry in the pending-match table, and the next window is read into
+the same slot with the same ARID. The next window's base is ``W + 256``,
+clamped like any base to at most ``2^48 - 256``, and the 4 KB rule applies to it
+as well. When it lands, the match continues forward at ``a = W + 256``. A match
+may park any number of times, and parking never changes the result. Every
+parked window that is requested counts in PARK_COUNT.
+
+Stream waits and STREAM_END
+---------------------------
+
+A compare step may use a stream byte only if its offset is below ``Cw``. When a
+step needs a byte at or beyond ``Cw``:
+
+* with STREAM_END set in the core's copy, the bytes at or beyond ``Cw`` compare
+  as mismatches,
+* otherwise the match waits. It gives up its engine, its context is written back
+  to its table entry, its window stays in staging and no read is issued. The
+  slot is dispatched again once ``Cw`` has passed the byte it needs or
+  STREAM_END is set.
+
+Backward steps follow the same rule, so a candidate that leads the stream waits
+before its backward pass. Whether a waiting step first compares the bytes below
+``Cw`` and ends at an earlier mismatch is free, because the result is the same.
+
+Software sets STREAM_END only after the last stream word of the stream has been
+accepted. The stream port stays open while STREAM_END is set, but a match that
+reaches ``Cw`` with STREAM_END set ends there, so stream words sent after
+STREAM_END make the lengths near the old end depend on timing. Clearing
+STREAM_END affects only later steps.
+
+Read errors
+-----------
+
+A window in which any beat has ``axi_rresp`` other than OKAY (2'b00) has
+failed. It still lands after its eighth beat, and then:
+
+* a fresh candidate is dropped and counted in ERR_DROP,
+* a parked match with ``f >= L`` is emitted with the length ``b + f`` that it
+  had reached at the park and is counted in ERR_TRUNC,
+* a parked match with ``f < L`` (it parked inside its anchor) is dropped and
+  counted in ERR_DROP.
+
+ERR_ADDR takes the base of the failed window, for the most recent slot ended
+this way.
+
+Hold-off
+--------
+
+The stream buffer holds the latest 8192 bytes. Each live slot (accepted and not
+yet finished) has a floor ``F``, the lowest stream byte it may still read.
+
+* Until its backward pass is done, ``F = max(0, O - 64)``.
+* After it, ``F`` is the offset of the next stream byte that the match will
+  compare.
+* A waiting or parked match keeps its floor.
+
+The next stream word overwrites bytes ``[C - 8192, C - 8176)``. With
+``C >= 8192``, no stream transfer is accepted in a cycle in which a live slot
+has ``F >> 8 = (C - 8192) >> 8``, where ``C`` is the count at the start of the
+cycle. The floor of a slot accepted in cycle ``t`` takes part from cycle
+``t + 4`` at the latest (see Intake). We track floors at 256-byte granularity,
+so the port may stall up to 255 bytes earlier than a byte-exact rule would.
+``strm_ready`` is also low while the core is in reset and while its ports are
+closed after a reset of any domain.
+
+No byte that a live slot may still read is ever overwritten. A waiting match's
+floor is within 80 bytes of ``C``, far above the byte being overwritten, so a
+wait never holds the stream port and waits cannot deadlock with the hold-off.
+
+Latency
+-------
+
+The bound below applies to a candidate with ``L <= 16`` whose match has
+``b <= 16`` and ``f <= L + 16``, when nothing contends with it. That means its
+slot is the only live slot, every stream byte that it compares is below ``Cw``
+when its window lands, the stream port is idle, the return FIFO holds no other
+beat, the output FIFO is empty and ``match_ready`` is high.
+
+* ``match_valid`` is high at the eighth core_clk edge after the edge that writes
+  the window's last beat into staging, at the latest.
+* The return FIFO crossing adds at most 4 core_clk cycles plus one mem_clk
+  period between the R transfer of that beat and its staging write.
+* At the ports, ``match_valid`` is therefore high within 12 core_clk cycles plus
+  1.25 ns (11.92 ns) after the mem_clk edge of the last beat's R transfer.
+
+Longer anchors are a listed deviation (Tawny-MXE design review, case C3). For
+``L > 16`` the bound grows by one core_clk cycle for every further 16 anchor
+bytes or part of 16 bytes, because the anchor is compared first.
+
+Resets
+------
+
+Each reset pin goes through a two-flop synchroniser in its own domain, and the
+logic sees a synchronous reset from the second or third clock edge after the
+pin falls. Transfers accepted before that point are lost with the rest of the
+state. Each reset is also held as a request to every other domain that it
+touches until that domain acknowledges it, so a reset of any length is seen,
+even one of a few core_clk cycles between two reg_clk edges. While a domain is
+in reset, none of its ports accepts a transfer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Reset
+     - Ports
+     - State
+   * - core
+     - ``cand_ready``, ``strm_ready`` and ``match_valid`` are low. The AXI
+       master keeps ``axi_rready`` high and discards the beats of every
+       outstanding read. An AR already offered stays offered until its
+       transfer. No new AR is issued until no read is outstanding. The register
+       port stays open. The core's ports reopen only when the core has left
+       reset and both the mem and the reg side have acknowledged.
+     - Every slot, the stream buffer contents, the output FIFO and ``C`` and
+       ``Cw`` are cleared, so a match not yet transferred is lost. The counters
+       and ERR_ADDR clear to 0. The register block sends CTRL to the core again
+       before the ports reopen.
+   * - mem
+     - ``axi_arvalid`` and ``axi_rready`` are low. ``cand_ready`` and
+       ``strm_ready`` are low until the crossing has been cleared. The match
+       port carries on.
+     - ``mem_rst_n`` is the AXI ARESETn, and the fabric drops its reads too. The
+       queued requests and the beats in the return FIFO are lost. Every slot
+       whose window has not landed (request queued, issued or partly returned)
+       ends as a read error (see Read errors). Landed slots carry on. The
+       counters are kept.
+   * - reg
+     - ``reg_ack`` is low. ``cand_ready`` and ``strm_ready`` are low until the
+       core has acknowledged. The match port carries on.
+     - CTRL returns to 0 and the core's copy follows. An access in progress is
+       abandoned without ``reg_ack``, and the master must repeat it. The
+       counters are kept.
+
+A transfer offered in the first cycle after a reset ends waits with ready low
+until its port reopens, and then completes as usual. STATUS bit 8 shows whether
+the core's ports are open. Overlapping resets of several domains lose what each
+reset loses. Each port then reopens once every reset that closed it has been
+acknowledged, and we do not test this case.
+
+Registers
+---------
+
+The master raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
+``reg_wdata`` and holds them until it samples ``reg_ack`` high. ``reg_ack`` is
+high for exactly one reg_clk cycle per access and carries ``reg_rdata`` for a
+read. In the next cycle the master drops ``reg_req`` or starts a new access.
+``reg_rdata`` has no meaning while ``reg_ack`` is low. ``reg_ack`` follows
+``reg_req`` within 64 reg_clk cycles, counted from the later of ``reg_req``
+rising and the register port reopening after a reset.
+
+Registers are 32 bits wide at byte addresses, and ``reg_addr[1:0]`` is ignored.
+Writes to read-only or unmapped addresses are acknowledged and ignored. Reads of
+unmapped addresses return 0, and unused bits read 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 18 8 65
+
+   * - Address
+     - Name
+     - Access
+     - Contents
+   * - 0x000
+     - ID
+     - RO
+     - 0x4D584501
+   * - 0x004
+     - CTRL
+     - RW
+     - bit 0 STREAM_END, reset 0
+   * - 0x008
+     - STATUS
+     - RO
+     - [6:0] live slots (0 to 64), [8] core ports open
+   * - 0x010
+     - CAND_COUNT
+     - RO
+     - candidates accepted at the port, dropped ones included
+   * - 0x014
+     - MATCH_COUNT
+     - RO
+     - matches transferred at the match port
+   * - 0x018
+     - DROP_MALFORMED
+     - RO
+     - candidates dropped by intake steps 1 to 3
+   * - 0x01C
+     - DROP_AGE
+     - RO
+     - candidates dropped by intake step 4
+   * - 0x020
+     - DROP_ANCHOR
+     - RO
+     - candidates whose forward pass ended inside the anchor
+   * - 0x024
+     - ERR_DROP
+     - RO
+     - candidates ended without a match by a read error or a mem reset
+   * - 0x028
+     - ERR_TRUNC
+     - RO
+     - parked matches emitted early by a read error or a mem reset
+   * - 0x02C
+     - PARK_COUNT
+     - RO
+     - parked windows requested
+   * - 0x030
+     - ERR_ADDR_LO
+     - RO
+     - ERR_ADDR[31:0]
+   * - 0x034
+     - ERR_ADDR_HI
+     - RO
+     - ERR_ADDR[47:32] in [15:0]
+
+CTRL lives in the reg domain, and the core keeps a working copy. A CTRL write is
+acknowledged once the core's copy holds the new value, so a candidate offered
+after ``reg_ack`` is checked against it. While the core is in reset or its ports
+are closed, the write is acknowledged at once and the copy is sent before the
+ports reopen.
+
+STATUS, the counters and ERR_ADDR live in the core domain and are read through a
+request and acknowledge crossing. The counters are 32 bits, wrap, and clear only
+at a core reset. Once the core is idle (no live slot, output FIFO empty), the
+counters satisfy CAND_COUNT = MATCH_COUNT + DROP_MALFORMED + DROP_AGE +
+DROP_ANCHOR + ERR_DROP. Every match counted in ERR_TRUNC is also counted in
+MATCH_COUNT.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Meeting
+     - Outcome
+   * - stream transfer and candidate in one cycle
+     - The candidate is checked against ``C`` before the transfer.
+   * - candidate and a slot freed in one cycle
+     - The freed slot can be taken from the next cycle on. Which slot a
+       candidate gets is seen only as its ARID, and the testbench checks ARIDs
+       for reuse only.
+   * - two engines finishing in one cycle
+     - The lower engine index enters the output FIFO first. The match order is
+       free and this is not tested.
+   * - a park and a new candidate wanting the request queue in one cycle
+     - The park goes first. Both windows are read, so only the AR order
+       differs.
+   * - two engines writing back (park or wait) in one cycle
+     - The lower engine index goes first.
+   * - pending-match table port (one access a cycle)
+     - An engine's write-back goes first, then the dispatcher's read, then the
+       intake write. They never meet on one entry, because intake writes only
+       free slots, a write-back is done before the slot's next request or
+       redispatch, and the dispatcher reads only landed or woken slots.
+   * - staging beat write and engine read on one bank
+     - The beat write goes first and the read waits a cycle. They never meet on
+       one line, because beats go only to slots that have not landed and a
+       slot's next window is requested only after its engine's last read of the
+       current one.
+   * - stream write and engine read on one bank
+     - The write (in the cycle after its transfer) goes first and the read waits
+       a cycle. They never meet on one word, because engines read only bytes
+       below ``Cw`` and the hold-off keeps writes out of every floor's block.
+   * - CTRL write and matches waiting on the stream
+     - Once the core's copy has STREAM_END, every waiting match is dispatched
+       again and ends at ``Cw``. With the stream finished, the result does not
+       depend on the order. A candidate with ``O >= C`` accepted before the
+       copy changes is dropped as DROP_ANCHOR rather than DROP_MALFORMED, which
+       the testbench avoids by offering such candidates after ``reg_ack``.
+   * - counter event and counter read in one cycle
+     - The read returns the value before or after the event, so the order is
+       free.
+   * - ERR_ADDR with several slots ended at once by a mem reset
+     - The slots are ended one a cycle in a free order, and ERR_ADDR keeps the
+       base of the last one.
+   * - mem reset and a slot's last beat
+     - A slot whose last beat was written into staging before the core ends the
+       lost slots has landed and carries on. Otherwise it ends as a read error.
+       Which happens to a beat in the crossing at the reset is free.
+   * - reset during a register access
+     - A reg reset abandons the access (no ``reg_ack``). A core reset during a
+       read of a core register returns the value before the reset or 0, and
+       reads return 0 until the core's ports reopen. A core reset during a
+       CTRL write keeps the written value, which is sent to the core before
+       the ports reopen. A mem reset does not affect the register port.
+   * - match transfer and core reset
+     - A match transferred before the core sees the reset counts. Every other
+       match is lost.
+   * - ARID reuse
+     - No ARID is issued while a burst with that ID is outstanding. After a core
+       reset the AXI master drains every outstanding read before any new AR.

@@ -1,0 +1,649 @@
+Tawny-MXE plan
+==============
+
+Tawny-MXE extends candidate matches for one compression pipeline. A candidate
+names an anchor in the input stream and the place in the DRAM-resident cache
+where the same bytes were seen before. We read a 256-byte window of the cache
+around that place, compare it with the stream backward and then forward at 16
+bytes a cycle, and send the longest match to the encoder. The block is one flat
+level, ``tawny_mxe``, in ASAP7, signed off with core_clk at 1.125 GHz
+(888.9 ps) at SS, 0.63 V, 100 C. What is seen at its ports and registers is
+given in the Tawny-MXE interface.
+
+We keep the block flat because both one-cycle paths run from the staging macros
+into every engine. A partition edge there would put the two tightest paths on
+port budgets.
+
+Data flow
+---------
+
+A candidate is accepted when a staging slot is free. Its context is written to
+the pending-match table at the slot's index, and the window read goes through
+the request FIFO to the AXI master on mem_clk. Read beats return by ID into the
+return FIFO, cross into core_clk and are written into the staging buffer. When
+the eighth beat of a slot is written, the slot has landed. The dispatcher reads
+the slot's context from the pending-match table and hands it to a free engine.
+The engine compares backward (fresh candidates only) and then forward. A match
+that ends goes to the output FIFO and its slot is freed. A match that reaches
+the window end parks in its own table entry, and the next 256 bytes are read
+into the same slot. Because parking never needs a new slot, it cannot deadlock on
+slots. A match that needs stream bytes not yet written gives up its engine in
+the same way and waits in its entry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 64
+
+   * - Module
+     - Clock
+     - Job
+   * - ``mxe_intake``
+     - core
+     - candidate skid buffer, intake checks, slot allocation, context write,
+       read request
+   * - ``mxe_request_fifo``
+     - core to mem
+     - 8-entry flop FIFO of window reads, Gray pointers
+   * - ``mxe_axi_read``
+     - mem
+     - AR channel, outstanding count, 4 KB split, R acceptance, return FIFO
+       writes, draining after a core reset
+   * - ``mxe_return_fifo``
+     - mem to core
+     - 64 beats of 256 bits in four 64x64 two-clock macros, slot and error bits
+       in flops, Gray pointers
+   * - ``mxe_stage_write``
+     - core
+     - drains the return FIFO into staging, counts beats per slot, marks
+       landing and errors
+   * - ``mxe_staging``
+     - core
+     - two 256x256 macros, 64 slots of 8 lines of 32 bytes
+   * - ``mxe_stream_buffer``
+     - core
+     - stream port, two 256x128 macros banked by word parity, counts ``C`` and
+       ``Cw``, slot floors and hold-off
+   * - ``mxe_pending_table``
+     - core
+     - one 64x256 macro holding the context of every slot
+   * - ``mxe_dispatch``
+     - core
+     - landed-slot queue, wake-up of waiting slots, engine assignment, staging
+       and stream read-port arbitration
+   * - ``mxe_engine`` (``ENGINES`` copies)
+     - core
+     - operand registers, byte rotators, 16-byte compare, first-mismatch
+       encode, pointer update
+   * - ``mxe_match_out``
+     - core
+     - result arbitration, 8-entry output FIFO, match port
+   * - ``mxe_regs``
+     - reg
+     - register port, CTRL, request and acknowledge crossings to the core
+   * - wrappers
+     -
+     - ``mxe_sram_256x256``, ``mxe_sram_256x128``, ``mxe_sram_64x256``,
+       ``mxe_regfile_64x64``, ``mxe_clock_gate``, ``mxe_sync``,
+       ``mxe_reset_sync``
+
+``ENGINES`` is planned at 4 and may be set from 2 to 6. Most engine cells are
+the two byte rotators that align 16 bytes from a 32-byte history line and a
+32-byte stream pair, and each engine adds about 8,000 cells. The value is set
+once, from the first synthesis, to come nearest 50,000 placed cells. It changes
+how many replays overlap, not the rate, as long as the workload run still meets
+12 cycles a candidate. At 2 engines the rate depends on the match mix, because a
+window-filling candidate keeps an engine about 21 cycles.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 16 14 32
+
+   * - Instance
+     - Macro
+     - LEF size (um)
+     - Footprint (um2)
+     - Contents
+   * - ``u_return.ram0..3``
+     - fakeregfile_64x64
+     - 8.36 x 28.0
+     - 4 x 234.1
+     - one 256-bit R beat across the four, wclk on mem_clk, rclk on core_clk
+   * - ``u_staging.ram0..1``
+     - fakeram7_256x256
+     - 33.25 x 84.0
+     - 2 x 2,793.0
+     - 64 slots x 8 lines x 32 bytes, bank by line parity, address
+       ``{slot, line[2:1]}``
+   * - ``u_stream.ram0..1``
+     - fakeram_256x128
+     - 16.72 x 84.0
+     - 2 x 1,404.5
+     - latest 8 KB of stream, bank by word parity, word ``(offset >> 4) mod
+       512``, address ``word[8:1]``
+   * - ``u_pending.ram``
+     - fakeram7_64x256
+     - 33.25 x 46.8
+     - 1,556.1
+     - slot context
+
+The footprint adds up to 10,887 um2. We write behavioural models of all four macros with the Liberty pin
+names, because the kit ships no usable model for fakeregfile_64x64 or
+fakeram7_64x256. A write replaces the word, a read during a
+write returns the old data, and ``rd_out`` holds while ``ce_in`` is low. Every
+macro has one port for each clock and carries a port budget (see Macro port
+budgets). Every signal pin of every macro is on its west edge in M4, and
+the macros obstruct M1 to M4 only.
+
+Sizes and margins
+-----------------
+
+Outline
+~~~~~~~
+
+The estimate for standard cells is 7,000 um2 after scan insertion (about
+50,000 cells). At 54% utilization the core needs (7,000 + 10,887) / 0.54 =
+33,125 um2, which at 1.5:1 gives 222.9 x 148.6 um. We plan 223 x 149 um
+(33,227 um2, 53.8%). The outline is confirmed at trial synthesis and fixed at
+RTL freeze.
+
+Rate
+~~~~
+
+A window is 8 beats of 32 bytes, 10.0 ns at 800 MHz or 11.25 core cycles. The
+sustained target of 12 core cycles a candidate therefore needs the R channel
+busy 94% of the time. The memory latency that the outstanding limit covers
+follows from three figures:
+
+* A window crosses a 4 KB boundary at 7 of its 128 base positions (5.5%). A
+  window takes 1.055 bursts on average, and 32 bursts are 30.3 windows.
+* A burst is outstanding for the memory latency plus its own 8 beats (10 ns).
+* At 12 core cycles (10.67 ns) a window, 30.3 windows cover
+  30.3 x 10.67 - 10 = 313 ns of latency.
+
+The workload run uses 250 ns, which leaves 63 ns. At 320 ns the rate would fall
+to 12.2 cycles.
+
+Macro port budgets
+~~~~~~~~~~~~~~~~~~
+
+Each figure counts port cycles in one 12-cycle candidate period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 44 20
+
+   * - Memory
+     - Port cycles
+     - Use
+     - Load
+   * - staging (2 banks)
+     - 24
+     - 8 beat writes, about 9 line reads for a window-filling match
+     - 17 of 24
+   * - pending-match table
+     - 12
+     - intake write, dispatch read, one write-back and one read for each park
+       or wait
+     - 2 to 3 of 12
+   * - stream buffer (2 banks)
+     - 24
+     - 6 word writes at 8 bytes a cycle, up to 17 word reads for a
+       window-filling match
+     - 23 of 24
+   * - return FIFO
+     - 8.5 mem, 12 core
+     - 8 beat writes on mem_clk, 8 beat reads on core_clk
+     - 8 of 8.5, 8 of 12
+
+The stream buffer is the tightest port. Stream writes take their bank in the
+cycle after the transfer, ahead of engine reads, and each engine reads each
+stream word and history line once. At the full 16 bytes a cycle the writes
+alone take 12 port cycles, and window-filling matches then slow down. The
+12-cycle rate is specified for match lengths uniform over the first window,
+and the window-filling run reports its own figure.
+
+Stream margins
+~~~~~~~~~~~~~~
+
+* Intake margin. A stream transfer adds 16 bytes, and the 64-byte margin of
+  the age check covers four transfers between the check and the moment the new
+  slot's floor holds the stream port.
+* Hold-off granularity. Floors are compared at 256-byte blocks. The port can
+  stall up to 255 bytes early, once a live slot's lowest byte is 7,937 bytes
+  old.
+* Read time. At 8 bytes a cycle the stream moves about 2.8 KB during 313 ns of
+  memory latency. A candidate accepted with its floor closer than that to the
+  age limit may hold the stream until its window lands and its backward pass
+  is done.
+* A match that parks keeps its forward position as its floor and holds only
+  the bytes it still needs, however often it parks.
+
+Ports and budgets
+-----------------
+
+Port behaviour is in the Tawny-MXE interface. The table gives the external
+delays and what remains inside the block after the setup uncertainty. Output
+paths also carry the clock insertion of the launching register (up to 350 ps
+on core_clk). Their registers are therefore placed at the pins and kept within 30 ps
+of the mean clock arrival.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 12 14 14 16 20
+
+   * - Interface
+     - Side
+     - Clock
+     - In / out delay (ps)
+     - Left in / out (ps)
+     - Pins
+     - Logic behind
+   * - candidate
+     - west
+     - core_clk
+     - 320 / 320
+     - 544 / 544
+     - 130
+     - ``mxe_intake``
+   * - stream
+     - west
+     - core_clk
+     - 445 / 445
+     - 419 / 419
+     - 130
+     - ``mxe_stream_buffer``
+   * - match
+     - east
+     - core_clk
+     - 355 / 355
+     - 509 / 509
+     - 98
+     - ``mxe_match_out``
+   * - AXI4 read
+     - north
+     - mem_clk
+     - 685 / 625
+     - 535 / 595
+     - 336
+     - ``mxe_axi_read``
+   * - registers
+     - south
+     - reg_clk
+     - 5,000 / 5,000
+     - 4,700 / 4,700
+     - 79
+     - ``mxe_regs``
+   * - scan
+     - south
+     - scan_clk
+     - set in the shift constraints
+     -
+     - 33
+     - scan chains
+
+The delay of each interface applies to both directions of it, since the ready
+signal runs against the data. Drivers are BUFx4_ASAP7_75t_L and loads are 5 fF.
+The minimum port delays are 0, so every input register's hold check carries
+its full clock insertion. There are 526 input bits on core_clk and mem_clk. The
+hold-buffer budget of 10% of 7,000 um2 is 700 um2, about 12,000 HB1xp67 cells,
+which is about 23 cells for each of those bits before scan chains and the skew
+schedule take their share. The first routed run gives the real figure.
+
+Latency
+-------
+
+The bound and its conditions are in the Tawny-MXE interface, section Latency.
+A plain registered chain from the last beat's staging write to
+``match_valid`` takes 9 cycles, and the design uses two bypasses:
+
+* The landed-slot queue is bypassed when it is empty and an engine is free, so
+  the dispatcher reads the pending-match table in the cycle after landing.
+* The engine issues its first forward reads before the backward result is
+  known. The forward compare then follows the backward compare without a gap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Step
+     - Cycle after the staging write
+   * - last beat written into staging, slot marked landed
+     - 0
+   * - dispatch and pending-match table read (queue bypassed)
+     - from the RTL
+   * - context in the engine, backward staging and stream reads issued
+     - from the RTL
+   * - forward reads issued
+     - from the RTL
+   * - backward compare and first-mismatch encode
+     - from the RTL
+   * - forward compare and first-mismatch encode
+     - from the RTL
+   * - anchor check and output FIFO write
+     - from the RTL
+   * - ``match_valid`` high
+     - at most 8
+
+An anchor longer than 16 bytes takes one forward step for every further 16
+bytes before the match can end, which is the listed deviation of the
+Tawny-MXE design review, case C3. The return FIFO crossing before the staging
+write is a Gray pointer through a two-flop synchroniser, the pop, and the
+registered read of the macros.
+
+Windows
+-------
+
+The window and read rules are in the Tawny-MXE interface, sections Window reads
+and Park and replay. The intake computes the base ``W`` and pushes the slot and
+``W`` into the request FIFO. The AXI master splits a window at a 4 KB boundary
+into two bursts with the same ID and counts bursts against the limit of 32. The
+slot number serves as ARID, because a slot issues a new window only after its
+last beat has returned. The stage writer counts 8 beats per slot and keeps a
+failed flag per slot from ``axi_rresp``.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 22 50
+
+   * - Clock
+     - Period
+     - Setup / hold uncertainty
+     - Sinks
+   * - core_clk
+     - 888.9 ps
+     - 25 / 10 ps
+     - everything except the AXI master and the register block
+   * - mem_clk
+     - 1,250 ps
+     - 30 / 10 ps
+     - ``mxe_axi_read``, FIFO write sides, return macro wclk
+   * - reg_clk
+     - 10 ns
+     - 300 / 10 ps
+     - ``mxe_regs``
+   * - scan_clk
+     - 10 ns
+     - 300 / 10 ps
+     - every scan flop in shift mode
+
+The functional clocks are asynchronous to each other. There are two modes:
+
+* ``func`` has scan_en at 0 and core_clk, mem_clk and reg_clk on their pins.
+* ``shift`` has scan_en at 1 and scan_clk created on the three functional clock
+  pins, where the chip's clock controller puts it. The block has no clock mux,
+  and none adds to the insertion delay.
+
+Every crossing is one of three schemes: a two-flop synchroniser, a Gray-pointer
+FIFO, or a request and acknowledge handshake. Each is bounded by set_max_delay
+of 0.88 ns with its hold check removed. We use no clock groups between
+functional clocks.
+
+Resets
+------
+
+Each reset pin goes through ``mxe_reset_sync`` in its own domain, and the logic
+sees a synchronous active-high reset, because no ASAP7 scan flop has an
+asynchronous reset. The reset is also held as a four-phase request to every
+other domain that it touches until that domain acknowledges it, so a core reset
+of a few cycles between two reg_clk edges is still seen. Both sides of a FIFO
+crossing stop before any pointer changes and keep their ports closed until the
+synchronised pointers are equal again.
+
+* A core reset clears every core unit. The AXI master clears its FIFO sides,
+  drains and discards the outstanding reads, issues nothing new until none is
+  outstanding, and then acknowledges. The register block acknowledges and sends
+  CTRL again. The core's ports reopen after both acknowledgements.
+* A mem reset is the AXI ARESETn, shared with the fabric. The core clears its
+  FIFO sides and receives one pulse on which it ends every slot whose window
+  has not landed.
+* A reg reset returns CTRL to 0, and the core's copy follows.
+
+Every clock gate is forced on while its domain is in reset, to make sure that
+FIFO pointers behind a closed gate still see the reset. The outcome at each port is given in
+the Tawny-MXE interface, section Resets.
+
+Scan and clock gates
+--------------------
+
+Every register is on a scan chain except the synchroniser stages, and no chain
+ends on a synchroniser's first stage. No lockup latch is needed, because chains
+stay inside one clock domain. There are 14 chains on core_clk, 1 on mem_clk and 1 on
+reg_clk, on ``scan_in[15:0]`` and ``scan_out[15:0]``. In the RTL
+``scan_in`` is unread and ``scan_out`` is tied to 0, and the chains are built at
+scan insertion with balanced lengths.
+
+Clock gates are ICGx1_ASAP7_75t_L cells behind ``mxe_clock_gate``, with SE on
+scan_en and ENA forced high while the domain is in reset. There is one gate for
+each engine, one for the stream write path, one for the output FIFO and one for
+the register file.
+
+Clock tree and skew schedule
+----------------------------
+
+The core_clk insertion delay must stay at or below 350 ps. We use SLVT clock
+buffers of the BUFx12 class on M5 and above, with the root at the centre of the
+sinks and core_clk entering mid-south at the mouth of the staging channel.
+Unscheduled flops stay within 80 ps of each other, and registers on port paths
+stay within 30 ps of the mean arrival.
+
+The skew schedule has three groups, each with a planned offset from the mean
+arrival of the unscheduled flops:
+
+* engine loop registers, planned early, so that the loop launches sooner and
+  the staging read, which has slack, captures sooner,
+* staging macro clock pins, at zero unless trial timing shows a reason,
+* the other macro clock pins, at zero unless trial timing shows a reason.
+
+Each group must land within 15 ps of its plan at SS and at FF. An offset built
+from clock cells scales with their delay. If a cell's delay at SS is ``r``
+times its delay at FF, an offset that is ``x`` at SS is ``x / r`` at FF. Both
+must lie within 15 ps of the planned offset ``d``, which is possible only when
+
+``d <= 15 (r + 1) / (r - 1)``.
+
+For example a ratio of 2 allows 45 ps. The cap is set from the measured ratio of
+the clock cells and stays well below the 150 ps ceiling. Early offsets are
+preferred because they also lower insertion, and a late offset needs room under
+both the insertion and the hold-buffer budgets. The schedule is a committed file
+that the clock-tree stage applies and a project script measures at SS and FF.
+
+Floorplan
+---------
+
+The core is 223 x 149 um in two tiers. Every macro is placed R0 or MY, and its
+pins face east or west in M4. Each macro has a 2 um halo, and soft blockages go
+in channel mouths if global routing overflows there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 22 46
+
+   * - Macro
+     - Orient
+     - Lower left (um)
+     - Placement
+   * - ``u_stream.ram0`` (B0)
+     - MY
+     - 2.00, 0.00
+     - west end of the south tier, pins east into the stream channel
+   * - ``u_stream.ram1`` (B1)
+     - R0
+     - 41.72, 0.00
+     - across the 23 um stream channel from B0, pins west
+   * - ``u_staging.ram0`` (S0)
+     - MY
+     - 62.44, 0.00
+     - back to back with B1, pins east into the staging channel
+   * - ``u_staging.ram1`` (S1)
+     - R0
+     - 135.69, 0.00
+     - across the 40 um staging channel from S0, pins west
+   * - ``u_return.ram0``, ``ram1``
+     - MY, R0
+     - 87.00, 88.00 and 105.36, 88.00
+     - north tier above the staging channel, facing across a 10 um channel
+   * - ``u_return.ram2``, ``ram3``
+     - MY, R0
+     - 117.72, 88.00 and 136.08, 88.00
+     - next pair, facing across a 10 um channel
+   * - ``u_pending.ram``
+     - R0
+     - 187.75, 100.20
+     - north-east corner, pins west
+
+The positions are the starting point of the floorplan script, which finds the
+macros by query and checks halos and orientation.
+
+* The south tier runs from y 0 to 86, the 84 um macros and their halos. The
+  stream logic sits in the stream channel next to the stream pins. The
+  engines' operand registers and bank selects sit in the staging channel and
+  above it. The east strip (x 171 to 223) holds the output FIFO next to the
+  match pins and the register block next to the register pins.
+* The north tier holds the return macros above the staging channel with the AXI
+  master between them and the AXI pins. Read data runs south into the
+  staging channel. Intake and request logic sit in the north-west near the
+  candidate pins, and the engines fill the rest of the middle.
+
+Pins are placed by side on M4 (west, east) and M5 (north, south):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 78
+
+   * - Side
+     - Pins
+     - Contents
+   * - west
+     - 261
+     - candidate port on the north half, stream port on the south half next to
+       the stream banks, core_rst_n
+   * - east
+     - 98
+     - match port, level with the output FIFO
+   * - north
+     - 338
+     - AXI4 read master over the middle of the edge, mem_clk, mem_rst_n
+   * - south
+     - 115
+     - register port, reg_clk and reg_rst_n in the east part, scan ports,
+       core_clk at the mouth of the staging channel
+
+Signals route on M1 to M7. Every third M7 track across the block is kept free
+for chip routes between pipelines, by routing obstructions and in the via
+placement of the power grid. M5 to M7 run over the macros, which obstruct
+only M1 to M4.
+
+Power grid and IR
+~~~~~~~~~~~~~~~~~
+
+* M1 and M2 rails follow the standard-cell rows.
+* M5 and M6 stripes cover the core and join the macros' M4 supply pins over
+  each macro.
+* M8 and M9 straps carry the supply across the block, and the block's supply
+  pins are on M9, where the chip grid joins it.
+
+Static IR drop is held to 3% per rail. The block is one level and takes the
+whole budget, with the M9 supply pins as sources. The macros draw 21.5 mW
+together: 4.0 mW for each staging macro, 2.5 mW for each stream macro and for
+the pending-match table, and 1.5 mW for each return macro. Standard-cell power
+comes from the activity of the workload run.
+
+Timing plan
+-----------
+
+Two paths stay at one cycle and set the clock plan.
+
+* The staging read runs from the macro clock (218 ps access, derated 10% as a
+  typical-only view) through the wire out of the channel and a bank select into
+  an engine operand register. The estimate at SS is at most about 550 ps, which
+  leaves at least 338 ps.
+* The engine advance loop runs from the operand registers through the byte
+  rotator, the byte compare, the first-mismatch encode, the pointer select and
+  the staging port's address select to the macros' address pins (50 ps setup).
+  The estimate is 560 to 880 ps of 889 ps, which makes it the tight half. Splitting it
+  would halve the extension rate.
+
+The two halves form one two-cycle loop, so the skew schedule moves slack from
+the read to the loop instead of splitting either. Early loop registers move hold
+work onto the staging macros' inputs and onto the scan chains at FF. Hold is
+fixed at FF and SS after the tree, within the hold-buffer budget. LVT is the
+main flavour, and SLVT is allowed on at most 25% of cells. These figures are
+estimates until trial placement gives both halves at SS.
+
+Verification plan
+-----------------
+
+The Python reference model takes the stream, the cache image, the candidates
+with the stream count at each acceptance, and the read responses, and gives the
+set of matches and the counter values. Cache bytes that a case does not set
+follow a fixed pattern, with ``a`` the 48-bit byte address, ``a[n+7:n]`` its
+bytes and every product taken mod 256:
+
+``byte(a) = (151 a[7:0] + 89 a[15:8] + 53 a[23:16] + 31 a[31:24] + 17 a[39:32]
++ 7 a[47:40] + 0x5A) mod 256``
+
+The slot protocol is model-checked in Murphi before its RTL is written, at two
+slots, two engines and two beats a window. One model covers the messages (per-ID
+beat order with interleaving across IDs, landing, park and replay, slot and ID
+reuse, resets of either side). The other covers the dispatch pipeline cycle by
+cycle with its tables and only the stalls and bypasses stated here, including
+stream waits and wake-up. ``make model`` runs both outside CI. Each
+counterexample becomes a bench case.
+
+The self-checking testbench is written from the Tawny-MXE interface by another
+author than the RTL's. Its runs take under 40 s together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Content
+   * - test=workload
+     - sustained candidates with match lengths uniform over the first window,
+       memory answering a beat each mem_clk after 250 ns, stream at 8 bytes a
+       core cycle. Prints ``FIGURE candidate_cycles`` and gives the activity
+       for power.
+   * - test=fill
+     - window-filling matches, with their own rate figure
+   * - test=replay
+     - matches parking two and more times with the stream at 8 bytes a cycle,
+       stream stall cycles printed and bounded
+   * - test=stream
+     - candidates before and just after their anchors' bytes, long matches
+       waiting on the stream with every engine busy, STREAM_END cases
+   * - test=errors
+     - SLVERR beats in fresh and parked windows, ERR_ADDR
+   * - test=stalls
+     - ``axi_arready`` and ``match_ready`` stalls, out-of-order interleaved
+       returns, 4 KB splits
+   * - test=age
+     - stream start with offsets below 64, intake boundaries at the age limit,
+       one byte inside and one outside, with the stream at full rate
+   * - test=reset_core
+     - core reset alone in mid-traffic, a short core reset between two reg_clk
+       edges, a reset with a full output FIFO and ``match_ready`` low, an
+       access in the first cycle after the reset
+   * - test=reset_mem
+     - mem reset alone with reads outstanding, memory dropping its reads, an
+       access in the first cycle after the reset
+   * - test=reset_reg
+     - reg reset alone during accesses, CTRL copy, an access in the first cycle
+       after the reset
+   * - test=regs
+     - every register, unmapped addresses, CTRL and STREAM_END ordering
+   * - test=cases
+     - cases generated by the model (every anchor alignment mod 32, addresses
+       near 0 and 2^48, long and false anchors), and lone candidates that
+       measure the latency bound
+
+The project's own scripts cover a scan shift simulation through every chain, a
+four-state simulation (Icarus) in which no control output is unknown after
+reset, the skew schedule check at SS and FF, and the floorplan check of
+utilization, halos, pin sides, macro orientation, chains and routing layers.

@@ -202,8 +202,14 @@ holds. The margin covers four stream transfers, which are the transfer in the
 acceptance cycle and the three after it. From the fourth cycle after
 acceptance on, the new slot's floor holds the stream port (see Hold-off).
 
-``cand_ready`` is low while no slot is free, while the core is in reset and
-while the core's ports are closed after a reset of any domain.
+``cand_ready`` comes from a register. It is low in the two cycles after each
+acceptance, so the port takes at most one candidate every three cycles. It is
+also low while the free slots are all claimed by candidates still in the
+intake's four check stages, while a checked candidate waits for the
+pending-table port or the request queue (the queue fills only while the AXI
+master has 32 bursts outstanding or ``axi_arready`` is held low), while the
+core is in reset and while the core's ports are closed after a reset of any
+domain.
 
 Window reads
 ------------
@@ -336,10 +342,12 @@ Hold-off
 The stream buffer holds the latest 8192 bytes. Each live slot (accepted and not
 yet finished) has a floor ``F``, the lowest stream byte it may still read.
 
-* Until its backward pass is done, ``F = max(0, O - 64)``.
-* After it, ``F`` is the offset of the next stream byte that the match will
-  compare.
-* A waiting or parked match keeps its floor.
+* From acceptance until the match first parks or waits, ``F = max(0, O - 64)``.
+  This includes the four intake check stages, so a candidate that is then
+  dropped holds the port as well for up to four cycles.
+* At each park or wait, ``F`` becomes the offset of the next stream byte that the
+  match will compare, and it keeps that value until the match runs again.
+* A slot leaves the hold-off when its match is sent or dropped.
 
 The next stream word overwrites bytes ``[C - 8192, C - 8176)``. With
 ``C >= 8192``, no stream transfer is accepted in a cycle in which a live slot
@@ -379,7 +387,7 @@ Resets
 
 Each reset pin goes through a two-flop synchroniser in its own domain, and the
 logic sees a synchronous reset from the second or third clock edge after the
-pin falls. Transfers accepted before that point are lost with the rest of the
+pin falls. A reset pin must stay low for at least two cycles of its own clock. Transfers accepted before that point are lost with the rest of the
 state. Each reset is also held as a request to every other domain that it
 touches until that domain acknowledges it, so a reset of any length is seen,
 even one of a few core_clk cycles between two reg_clk edges. While a domain is
@@ -503,9 +511,9 @@ unmapped addresses return 0, and unused bits read 0.
 
 CTRL lives in the reg domain, and the core keeps a working copy. A CTRL write is
 acknowledged once the core's copy holds the new value, so a candidate offered
-after ``reg_ack`` is checked against it. While the core is in reset or its ports
-are closed, the write is acknowledged at once and the copy is sent before the
-ports reopen.
+after ``reg_ack`` is checked against it. A CTRL write made while the core is in
+reset is acknowledged once the core has left reset and taken the new value, so
+for such a write the 64-cycle bound counts from the end of the core reset.
 
 STATUS, the counters and ERR_ADDR live in the core domain and are read through a
 request and acknowledge crossing. The counters are 32 bits, wrap, and clear only

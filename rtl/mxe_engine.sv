@@ -1,0 +1,686 @@
+// Extension engine comparing 16 bytes of window and stream a cycle.
+module mxe_engine (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+
+  // START
+  input  logic         start,
+  input  logic [5:0]   start_slot,
+  input  logic         start_failed,
+  input  logic [255:0] context_data,
+  output logic         idle,
+
+  // STREAM STATE
+  input  logic [9:0]   written_word,
+  input  logic         stream_end,
+
+  // HISTORY READS
+  output logic         history_primary_valid,
+  output logic         history_primary_bank,
+  output logic [7:0]   history_primary_address,
+  output logic         history_secondary_valid,
+  output logic [7:0]   history_secondary_address,
+  input  logic         history_primary_grant,
+  input  logic         history_secondary_grant,
+  input  logic [255:0] history_data0,
+  input  logic [255:0] history_data1,
+
+  // STREAM READS
+  output logic         stream_primary_valid,
+  output logic         stream_primary_bank,
+  output logic [7:0]   stream_primary_address,
+  output logic         stream_secondary_valid,
+  output logic [7:0]   stream_secondary_address,
+  input  logic         stream_primary_grant,
+  input  logic         stream_secondary_grant,
+  input  logic [127:0] stream_data0,
+  input  logic [127:0] stream_data1,
+
+  // RESULT
+  output logic         result_valid,
+  output logic [1:0]   result_kind,
+  output logic [5:0]   result_slot,
+  output logic [31:0]  result_offset,
+  output logic [47:0]  result_address,
+  output logic [15:0]  result_length,     // length at the start of the last group
+  output logic [4:0]   result_extra,      // bytes matched in the last group
+  output logic [47:0]  result_window,
+  input  logic         result_accept,
+
+  // WRITE-BACK
+  output logic         writeback_valid,
+  output logic         writeback_park,
+  output logic [5:0]   writeback_slot,
+  output logic [255:0] writeback_context,
+  output logic [9:0]   writeback_need,
+  output logic         writeback_floor_valid,
+  output logic [5:0]   writeback_floor_page,
+  input  logic         writeback_accept
+);
+
+  localparam logic [1:0] KIND_MATCH = 2'd0;
+  localparam logic [1:0] KIND_ANCHOR = 2'd1;
+  localparam logic [1:0] KIND_ERROR_DROP = 2'd2;
+  localparam logic [1:0] KIND_ERROR_TRUNC = 2'd3;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    RUN,
+    FINISH,
+    RESULT,
+    WRITEBACK
+  } state_t;
+
+  typedef enum logic [1:0] {
+    END_PARK,
+    END_WAIT_FORWARD,
+    END_WAIT_FRESH,
+    END_ERROR
+  } ending_t;
+
+  state_t  state;
+  ending_t ending;
+  logic    engine_clk;
+  logic    run_first;
+
+  // CONTEXT
+  logic [5:0]  slot;
+  logic [63:0] context_offset;          // O
+  logic [47:0] context_address;         // A
+  logic [15:0] context_length;          // L
+  logic [47:0] context_window;          // W
+  logic [6:0]  context_back;            // b
+  logic [15:0] context_forward;         // f
+  logic        context_fresh;
+
+  // WALK
+  logic signed [9:0]  position;         // group start less the window base
+  logic [3:0]         stream_shift;     // group start within its stream word
+  logic [2:0]         back_left;        // backward groups still to compare
+  logic [4:0]         back_low;         // bytes of this group below the backward limit
+  logic [6:0]         run;              // equal bytes at the top of the backward groups so far
+  logic [6:0]         back_limit;
+  logic               first_groups;     // backward groups read before the limit is known
+  logic [5:0]         first_span;       // bytes below the anchor in those groups
+  logic               top;              // window ends at 2^48
+  logic [15:0]        length_base;      // b + f at the group start
+  logic [15:0]        forward_base;     // f at the group start
+  logic signed [16:0] anchor_left;      // L - f at the group start
+  logic [31:0]        match_offset;
+  logic [47:0]        match_address;
+  logic [4:0]         park_extra;
+  logic [9:0]         need_word;
+
+  logic signed [9:0]  restart_position;
+  logic [9:0]         restart_word;
+  logic [2:0]         restart_groups;
+  logic [4:0]         restart_low;
+
+  // OPERAND QUEUES
+  logic [255:0]       history [3];
+  logic [2:0]         history_valid;
+  logic signed [4:0]  history_next;
+  logic [1:0]         history_flight;
+  logic signed [4:0]  history_flight_line [2];
+
+  logic [127:0]       stream [4];
+  logic [3:0]         stream_valid;
+  logic [3:0]         stream_void;      // word not written when it was due
+  logic [3:0]         stream_final;     // STREAM_END was set at that check
+  logic [9:0]         stream_low;       // word in entry 0
+  logic [9:0]         stream_next;
+  logic [9:0]         stream_last;
+  logic               stream_stopped;
+  logic               stream_stop_final;
+  logic [1:0]         stream_flight;
+  logic [9:0]         stream_flight_word [2];
+  logic [1:0]         stream_flight_void;
+  logic [1:0]         stream_flight_final;
+
+  // FUNCTIONS
+  function automatic logic [15:0] below(input logic [4:0] count);
+    below = '0;
+    for (int i = 0; i < 16; i++) begin
+      below[i] = 5'(i) < count;
+    end
+  endfunction
+
+  // Both encoders work by groups of 4, because they end the advance loop
+  function automatic logic [4:0] lowest_clear(input logic [15:0] bits);
+    logic [3:0] group_full;
+    logic [1:0] member [4];
+    logic [1:0] group;
+    for (int g = 0; g < 4; g++) begin
+      group_full[g] = &bits[4*g +: 4];
+      member[g] = ~bits[4*g] ? 2'd0 : ~bits[4*g + 1] ? 2'd1 : ~bits[4*g + 2] ? 2'd2 : 2'd3;
+    end
+    group = ~group_full[0] ? 2'd0 : ~group_full[1] ? 2'd1 : ~group_full[2] ? 2'd2 : 2'd3;
+    lowest_clear = (&group_full) ? 5'd16 : {1'b0, group, member[group]};
+  endfunction
+
+  function automatic logic [3:0] highest_set(input logic [15:0] bits);
+    logic [3:0] group_any;
+    logic [1:0] member [4];
+    logic [1:0] group;
+    for (int g = 0; g < 4; g++) begin
+      group_any[g] = |bits[4*g +: 4];
+      member[g] = bits[4*g + 3] ? 2'd3 : bits[4*g + 2] ? 2'd2 : bits[4*g + 1] ? 2'd1 : 2'd0;
+    end
+    group = group_any[3] ? 2'd3 : group_any[2] ? 2'd2 : group_any[1] ? 2'd1 : 2'd0;
+    highest_set = {group, member[group]};
+  endfunction
+
+  // CLOCK GATE
+  mxe_clock_gate u_gate (
+    .clk       (clk),
+    .enable    (start | (state != IDLE)),
+    .reset     (rst),
+    .scan_en   (scan_en),
+    .gated_clk (engine_clk)
+  );
+
+  assign idle = (state == IDLE) & ~start;
+
+  // LOAD
+  // A fresh candidate starts with the 32 bytes below the anchor, or 16 when
+  // its address or offset is 16 or less, so a backward length up to 31
+  // needs no second pass. A replay starts where its match stopped.
+  logic               load_fresh;
+  logic               load_wide;
+  logic [5:0]         load_span;
+  logic signed [9:0]  load_position;
+  logic [13:0]        load_stream;
+
+  assign load_fresh = context_data[199];
+  assign load_wide = ((|context_data[111:69]) | (context_data[68] & (|context_data[67:64])))
+                   & ((|context_data[63:5]) | (context_data[4] & (|context_data[3:0])));
+  assign load_span = load_wide ? 6'd32 : 6'd16;
+  assign load_position = load_fresh ? $signed(context_data[73:64] - context_data[137:128] - {4'd0, load_span})
+                                    : $signed(context_data[73:64] + context_data[192:183] - context_data[137:128]);
+  assign load_stream = load_fresh ? (context_data[13:0] - {8'd0, load_span})
+                                  : (context_data[13:0] + context_data[196:183]);
+
+  // FIRST CYCLE VALUES
+  logic [6:0]  address_limit;
+  logic [6:0]  offset_limit;
+  logic [6:0]  limit_value;
+  logic [2:0]  limit_groups;
+  logic [13:0] window_stream_end;
+
+  assign address_limit = (|context_address[47:6]) ? 7'd64 : {1'b0, context_address[5:0]};
+  assign offset_limit = (|context_offset[63:6]) ? 7'd64 : {1'b0, context_offset[5:0]};
+  assign limit_value = (address_limit < offset_limit) ? address_limit : offset_limit;
+  assign limit_groups = 3'((limit_value + 7'd15) >> 4);
+  assign window_stream_end = context_offset[13:0] + context_window[13:0] + 14'd255 - context_address[13:0];
+
+  // COMPARE
+  // The byte after the group is always inside both pairs, so a forward
+  // group also compares it and a match ending right there stops one group early.
+  logic [511:0] history_pair;
+  logic [135:0] history_group;
+  logic [255:0] stream_pair;
+  logic [135:0] stream_group;
+  logic [15:0]  equal;
+  logic         next_equal;
+
+  assign history_pair = {history[1], history[0]};
+  assign history_group = 136'(history_pair >> {position[4:0], 3'b000});
+  assign stream_pair = {stream[1], stream[0]};
+  assign stream_group = 136'(stream_pair >> {stream_shift, 3'b000});
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      equal[i] = history_group[8*i +: 8] == stream_group[8*i +: 8];
+    end
+  end
+
+  assign next_equal = history_group[135:128] == stream_group[135:128];
+
+  // LIMITS
+  // Once the fetch has stopped at a void word and nothing is in flight, the
+  // empty entries lie past that word and count as void too. A backward group
+  // can step over a void that STREAM_END has made final.
+  logic [1:0]  stream_past;
+  logic [1:0]  stream_gone;
+  logic [1:0]  stream_gone_final;
+  logic [4:0]  stream_count;
+  logic        stream_end_seen;
+  logic        window_end;
+  logic [4:0]  window_count;
+  logic        length_end;
+  logic [15:0] length_left;
+  logic [4:0]  length_count;
+  logic [4:0]  anchor_count;
+  logic        anchor_over;
+  logic [15:0] stream_mask;
+  logic [15:0] limit_mask;
+  logic [15:0] anchor_mask;
+  logic [15:0] back_mask;
+
+  assign stream_past = {2{stream_stopped & ~|stream_flight}} & ~stream_valid[1:0] & ~stream_void[1:0];
+  assign stream_gone = stream_void[1:0] | stream_past;
+  assign stream_gone_final = (stream_void[1:0] & stream_final[1:0]) | (stream_past & {2{stream_stop_final}});
+  assign stream_count = stream_gone[0] ? 5'd0
+                      : ((stream_shift != 4'd0) & stream_gone[1]) ? (5'd16 - {1'b0, stream_shift})
+                      : 5'd16;
+  assign stream_end_seen = stream_gone[0] ? stream_gone_final[0] : stream_gone_final[1];
+  assign window_end = position >= 10'sd240;
+  assign window_count = window_end ? 5'(10'sd256 - position) : 5'd16;
+  assign length_end = length_base >= 16'd65519;
+  assign length_left = 16'd65535 - length_base;
+  assign length_count = length_end ? length_left[4:0] : 5'd16;
+  assign anchor_over = anchor_left > 17'sd16;
+  assign anchor_count = (anchor_left <= 17'sd0) ? 5'd0 : anchor_over ? 5'd16 : anchor_left[4:0];
+  assign stream_mask = below(stream_count);
+  assign limit_mask = below(window_count) & below(length_count) & stream_mask;
+  assign anchor_mask = below(anchor_count);
+  assign back_mask = ~below(back_low);
+
+  // FORWARD OUTCOME
+  logic [15:0] good;
+  logic        mismatch;
+  logic [4:0]  first_bad;
+  logic        length_hit;
+  logic        window_hit;
+  logic        stream_hit;
+  logic        forward_stop;
+  logic        forward_park;
+  logic        forward_wait;
+  logic        forward_continue;
+  logic        next_valid;
+  logic        next_stop;
+  logic        anchor_drop;
+
+  assign good = equal & limit_mask;
+  assign mismatch = |(~equal & limit_mask);
+  assign first_bad = lowest_clear(good);
+  assign length_hit = length_end & (length_count <= window_count) & (length_count <= stream_count);
+  assign window_hit = ~length_hit & window_end & (window_count <= stream_count);
+  assign stream_hit = ~length_hit & ~window_hit & (stream_count != 5'd16);
+  assign next_valid = ~window_end & ~length_end & stream_valid[1];
+  assign next_stop = ~mismatch & ~length_hit & ~window_hit & ~stream_hit & next_valid & ~next_equal;
+  assign forward_stop = mismatch | length_hit | (window_hit & top) | (stream_hit & stream_end_seen) | next_stop;
+  assign forward_park = ~mismatch & window_hit & ~top;
+  assign forward_wait = ~mismatch & stream_hit & ~stream_end_seen;
+  assign forward_continue = ~mismatch & ~length_hit & ~window_hit & ~stream_hit & ~next_stop;
+  assign anchor_drop = anchor_over | (|(~good & anchor_mask));
+
+  // BACKWARD OUTCOME
+  // Backward groups are compared in rising address order, so the run of
+  // equal bytes below the anchor is counted from the highest bad byte.
+  logic [15:0] bad;
+  logic        any_bad;
+  logic [6:0]  run_next;
+  logic        back_wait;
+  logic        back_restart;
+  logic        back_done;
+
+  assign bad = ~equal | ~back_mask | ~stream_mask;
+  assign any_bad = |bad;
+  assign run_next = any_bad ? (7'd15 - {3'd0, highest_set(bad)}) : (run + 7'd16);
+  assign back_wait = (|(back_mask & ~stream_mask)) & ~stream_end_seen;
+  assign back_restart = ~back_wait & first_groups & (back_left == 3'd1) & (run_next == {1'b0, first_span})
+                      & (back_limit > {1'b0, first_span});
+  assign back_done = ~back_wait & ~back_restart & (back_left == 3'd1);
+
+  // STEP
+  logic backward;
+  logic stream_ready;
+  logic step;
+  logic advance;
+  logic retire_history;
+  logic restart;
+
+  assign backward = back_left != 3'd0;
+  assign stream_ready = stream_gone[0] | (stream_valid[0] & ((stream_shift == 4'd0) | stream_valid[1] | stream_gone[1]));
+  assign step = (state == RUN) & history_valid[0] & history_valid[1] & stream_ready;
+  assign restart = step & backward & back_restart;
+  assign advance = step & (backward ? (~back_wait & ~back_restart) : forward_continue);
+  assign retire_history = advance & position[4];
+
+  // HISTORY ISSUE
+  // Lines outside the window (line -1 below a window at 0, line 8 past its
+  // end) are not read, and their bytes are masked.
+  logic signed [4:0] history_low;
+  logic signed [4:0] history_one;
+  logic signed [4:0] history_two;
+  logic              history_room_one;
+  logic              history_room_two;
+  logic              history_real_one;
+  logic              history_real_two;
+  logic              history_issue_one;
+  logic              history_issue_two;
+
+  assign history_low = position[9:5];
+  assign history_one = history_next;
+  assign history_two = history_next + 5'sd1;
+  assign history_room_one = (state == RUN) & (history_one - history_low <= 5'sd2) & (history_one <= 5'sd8);
+  assign history_room_two = history_room_one & (history_two - history_low <= 5'sd2) & (history_two <= 5'sd8);
+  assign history_real_one = (history_one >= 5'sd0) & (history_one <= 5'sd7);
+  assign history_real_two = (history_two >= 5'sd0) & (history_two <= 5'sd7);
+
+  assign history_primary_valid = history_room_one & (history_real_one | (history_room_two & history_real_two));
+  assign history_primary_bank = history_real_one ? history_one[0] : history_two[0];
+  assign history_primary_address = {slot, history_real_one ? history_one[2:1] : history_two[2:1]};
+  assign history_secondary_valid = history_room_two & history_real_one & history_real_two;
+  assign history_secondary_address = {slot, history_two[2:1]};
+
+  assign history_issue_one = history_room_one & (~history_real_one | history_primary_grant);
+  assign history_issue_two = history_room_two & history_issue_one
+                           & (~history_real_two | (history_real_one ? history_secondary_grant : history_primary_grant));
+
+  // STREAM ISSUE
+  // A word at or beyond Cw is not read. It enters the queue as void and
+  // stops the fetch, so the step that needs it stops or waits.
+  logic [9:0] stream_one;
+  logic [9:0] stream_two;
+  logic [9:0] stream_one_ahead;
+  logic [9:0] stream_two_ahead;
+  logic [9:0] stream_one_left;
+  logic [9:0] stream_two_left;
+  logic [9:0] stream_one_written;
+  logic [9:0] stream_two_written;
+  logic       stream_room_one;
+  logic       stream_room_two;
+  logic       stream_avail_one;
+  logic       stream_avail_two;
+  logic       stream_issue_one;
+  logic       stream_issue_two;
+
+  assign stream_one = stream_next;
+  assign stream_two = stream_next + 10'd1;
+  assign stream_one_ahead = stream_one - stream_low;
+  assign stream_two_ahead = stream_two - stream_low;
+  assign stream_one_left = stream_last - stream_one;
+  assign stream_two_left = stream_last - stream_two;
+  assign stream_one_written = stream_one - written_word;
+  assign stream_two_written = stream_two - written_word;
+  assign stream_room_one = (state == RUN) & ~stream_stopped & (stream_one_ahead <= 10'd3) & (run_first | ~stream_one_left[9]);
+  assign stream_room_two = stream_room_one & (stream_two_ahead <= 10'd3) & (run_first | ~stream_two_left[9]);
+  assign stream_avail_one = stream_one_written[9];
+  assign stream_avail_two = stream_two_written[9];
+
+  assign stream_primary_valid = stream_room_one & stream_avail_one;
+  assign stream_primary_bank = stream_one[0];
+  assign stream_primary_address = stream_one[8:1];
+  assign stream_secondary_valid = stream_room_two & stream_avail_one & stream_avail_two;
+  assign stream_secondary_address = stream_two[8:1];
+
+  assign stream_issue_one = stream_room_one & (~stream_avail_one | stream_primary_grant);
+  assign stream_issue_two = stream_room_two & stream_issue_one & stream_avail_one
+                          & (~stream_avail_two | stream_secondary_grant);
+
+  // NEXT WINDOW
+  // The window after a park is clamped like any base, so near 2^48 it
+  // overlaps the window before and the walk resumes inside it.
+  logic [39:0] next_block;
+  logic [47:0] next_window;
+
+  assign next_block = context_window[47:8] + 40'd1;
+  assign next_window = ((&next_block) & (|context_window[7:5])) ? {40'hff_ffff_ffff, 8'd0}
+                                                                : {next_block, context_window[7:0]};
+
+  // CONTROL
+  always_ff @(posedge engine_clk) begin
+    if (rst) begin
+      state <= IDLE;
+      run_first <= 1'b0;
+    end else begin
+      run_first <= 1'b0;
+      case (state)
+        IDLE: begin
+          if (start) begin
+            state <= start_failed ? FINISH : RUN;
+            run_first <= ~start_failed;
+          end
+        end
+        RUN: begin
+          if (step & backward & back_wait) begin
+            state <= FINISH;
+          end else if (step & ~backward & forward_stop) begin
+            state <= RESULT;
+          end else if (step & ~backward & (forward_park | forward_wait)) begin
+            state <= FINISH;
+          end
+        end
+        FINISH: begin
+          state <= (ending == END_ERROR) ? RESULT : WRITEBACK;
+        end
+        RESULT: begin
+          if (result_accept) begin
+            state <= IDLE;
+          end
+        end
+        WRITEBACK: begin
+          if (writeback_accept) begin
+            state <= IDLE;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // CONTEXT AND WALK REGISTERS
+  always_ff @(posedge engine_clk) begin
+    if (state == IDLE) begin
+      if (start) begin
+        slot <= start_slot;
+        context_offset <= context_data[63:0];
+        context_address <= context_data[111:64];
+        context_length <= context_data[127:112];
+        context_window <= context_data[175:128];
+        context_back <= context_data[182:176];
+        context_forward <= context_data[198:183];
+        context_fresh <= load_fresh;
+        ending <= END_ERROR;
+        position <= load_position;
+        stream_shift <= load_stream[3:0];
+        back_left <= load_fresh ? (load_wide ? 3'd2 : 3'd1) : 3'd0;
+        first_groups <= load_fresh;
+        first_span <= load_span;
+        run <= '0;
+      end
+    end else begin
+      match_offset <= context_offset[31:0] - {25'd0, context_back};
+      match_address <= context_address - {41'd0, context_back};
+
+      if (run_first) begin
+        back_limit <= limit_value;
+        back_low <= (limit_value >= {1'b0, first_span}) ? 5'd0 : 5'({1'b0, first_span} - limit_value);
+        restart_groups <= limit_groups;
+        restart_position <= position + $signed({4'd0, first_span}) - $signed({3'd0, limit_groups, 4'd0});
+        restart_word <= stream_low + {8'd0, first_span[5:4]} - {7'd0, limit_groups};
+        restart_low <= 5'({limit_groups, 4'd0} - limit_value);
+        stream_last <= window_stream_end[13:4] + 10'd1;
+        top <= &context_window[47:8];
+        forward_base <= context_forward;
+        length_base <= {9'd0, context_back} + context_forward;
+        anchor_left <= $signed({1'b0, context_length}) - $signed({1'b0, context_forward});
+      end
+
+      if (restart) begin
+        position <= restart_position;
+        back_left <= restart_groups;
+        back_low <= restart_low;
+        first_groups <= 1'b0;
+        run <= '0;
+      end else if (advance) begin
+        position <= position + 10'sd16;
+        back_low <= '0;
+        if (backward) begin
+          back_left <= back_left - 3'd1;
+          run <= run_next;
+          if (back_done) begin
+            first_groups <= 1'b0;
+            context_back <= run_next;
+            length_base <= {9'd0, run_next};
+            forward_base <= '0;
+            anchor_left <= $signed({1'b0, context_length});
+          end
+        end else begin
+          forward_base <= forward_base + 16'd16;
+          length_base <= length_base + 16'd16;
+          anchor_left <= anchor_left - 17'sd16;
+        end
+      end
+
+      // STOPS
+      if (step & ~backward & forward_stop) begin
+        result_kind <= anchor_drop ? KIND_ANCHOR : KIND_MATCH;
+        result_length <= length_base;
+        result_extra <= first_bad;
+      end
+      if (step & ~backward & forward_park) begin
+        ending <= END_PARK;
+        park_extra <= window_count;
+      end
+      if (step & ~backward & forward_wait) begin
+        ending <= END_WAIT_FORWARD;
+        need_word <= stream_void[0] ? stream_low : (stream_low + 10'd1);
+      end
+      if (step & backward & back_wait) begin
+        ending <= END_WAIT_FRESH;
+        need_word <= stream_void[0] ? stream_low : (stream_low + 10'd1);
+      end
+
+      // WRITE-BACK AND ERROR FIELDS
+      if (state == FINISH) begin
+        case (ending)
+          END_PARK: begin
+            context_forward <= forward_base + {11'd0, park_extra};
+            context_window <= next_window;
+            context_fresh <= 1'b0;
+          end
+          END_WAIT_FORWARD: begin
+            context_forward <= forward_base;
+            context_fresh <= 1'b0;
+          end
+          END_ERROR: begin
+            result_kind <= (context_fresh | (context_forward < context_length)) ? KIND_ERROR_DROP : KIND_ERROR_TRUNC;
+            result_length <= {9'd0, context_back} + context_forward;
+            result_extra <= '0;
+          end
+          default: begin
+          end
+        endcase
+      end
+    end
+  end
+
+  // HISTORY QUEUE
+  logic signed [4:0] history_low_next;
+  logic [4:0]        history_entry [2];
+
+  assign history_low_next = history_low + {4'd0, retire_history};
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      history_entry[k] = history_flight_line[k] - history_low_next;
+    end
+  end
+
+  always_ff @(posedge engine_clk) begin
+    if ((state == IDLE) | restart) begin
+      history_valid <= '0;
+      history_flight <= '0;
+      history_next <= (state == IDLE) ? load_position[9:5] : restart_position[9:5];
+    end else begin
+      if (retire_history) begin
+        history_valid <= {1'b0, history_valid[2:1]};
+        history[0] <= history[1];
+        history[1] <= history[2];
+      end
+      for (int p = 0; p < 3; p++) begin
+        for (int k = 0; k < 2; k++) begin
+          if (history_flight[k] & (history_entry[k] == 5'(p))) begin
+            history_valid[p] <= 1'b1;
+            history[p] <= history_flight_line[k][0] ? history_data1 : history_data0;
+          end
+        end
+      end
+      history_flight <= {history_issue_two, history_issue_one};
+      history_flight_line[0] <= history_one;
+      history_flight_line[1] <= history_two;
+      history_next <= history_next + {3'd0, history_issue_one} + {3'd0, history_issue_two};
+    end
+  end
+
+  // STREAM QUEUE
+  logic [9:0] stream_low_next;
+  logic [9:0] stream_entry [2];
+
+  assign stream_low_next = stream_low + {9'd0, advance};
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      stream_entry[k] = stream_flight_word[k] - stream_low_next;
+    end
+  end
+
+  always_ff @(posedge engine_clk) begin
+    if ((state == IDLE) | restart) begin
+      stream_valid <= '0;
+      stream_void <= '0;
+      stream_final <= '0;
+      stream_flight <= '0;
+      stream_stopped <= 1'b0;
+      stream_low <= (state == IDLE) ? load_stream[13:4] : restart_word;
+      stream_next <= (state == IDLE) ? load_stream[13:4] : restart_word;
+    end else begin
+      if (advance) begin
+        stream_valid <= {1'b0, stream_valid[3:1]};
+        stream_void <= {1'b0, stream_void[3:1]};
+        stream_final <= {1'b0, stream_final[3:1]};
+        stream[0] <= stream[1];
+        stream[1] <= stream[2];
+        stream[2] <= stream[3];
+      end
+      for (int p = 0; p < 4; p++) begin
+        for (int k = 0; k < 2; k++) begin
+          if (stream_flight[k] & (stream_entry[k] == 10'(p))) begin
+            stream_valid[p] <= ~stream_flight_void[k];
+            stream_void[p] <= stream_flight_void[k];
+            stream_final[p] <= stream_flight_final[k];
+            stream[p] <= stream_flight_word[k][0] ? stream_data1 : stream_data0;
+          end
+        end
+      end
+      stream_low <= stream_low_next;
+      stream_flight <= {stream_issue_two, stream_issue_one};
+      stream_flight_word[0] <= stream_one;
+      stream_flight_word[1] <= stream_two;
+      stream_flight_void <= {~stream_avail_two, ~stream_avail_one};
+      stream_flight_final <= {2{stream_end}};
+      stream_stopped <= stream_stopped | (stream_issue_one & ~stream_avail_one) | (stream_issue_two & ~stream_avail_two);
+      if (~stream_stopped) begin
+        stream_stop_final <= stream_end;
+      end
+      stream_next <= stream_next + {9'd0, stream_issue_one} + {9'd0, stream_issue_two};
+    end
+  end
+
+  // OUTPUTS
+  logic [13:0] floor_position;
+
+  assign floor_position = context_offset[13:0] + context_forward[13:0];
+
+  assign result_valid = state == RESULT;
+  assign result_slot = slot;
+  assign result_offset = match_offset;
+  assign result_address = match_address;
+  assign result_window = context_window;
+
+  assign writeback_valid = state == WRITEBACK;
+  assign writeback_park = ending == END_PARK;
+  assign writeback_slot = slot;
+  assign writeback_context = {56'd0, context_fresh, context_forward, context_back, context_window,
+                              context_length, context_address, context_offset};
+  assign writeback_need = need_word;
+  assign writeback_floor_valid = ending != END_WAIT_FRESH;
+  assign writeback_floor_page = floor_position[13:8];
+
+endmodule

@@ -1,0 +1,20 @@
+// Wrapper of the 256x256 single-port SRAM macro.
+module mxe_sram_256x256 (
+  input  logic         clk,
+  input  logic         enable,
+  input  logic         write,
+  input  logic [7:0]   address,
+  input  logic [255:0] write_data,
+  output logic [255:0] read_data
+);
+
+  fakeram7_256x256 ram (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (write),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule

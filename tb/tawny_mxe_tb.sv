@@ -1,0 +1,1580 @@
+// Self-checking top-level testbench of the match extender.
+`timescale 1ns/1ps
+
+module tawny_mxe_tb;
+
+  import mxe_tb_pkg::*;
+
+  // REGISTER MAP
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CTRL = 12'h004;
+  localparam logic [11:0] REG_STATUS = 12'h008;
+  localparam logic [11:0] REG_CAND_COUNT = 12'h010;
+  localparam logic [11:0] REG_MATCH_COUNT = 12'h014;
+  localparam logic [11:0] REG_DROP_MALFORMED = 12'h018;
+  localparam logic [11:0] REG_DROP_AGE = 12'h01C;
+  localparam logic [11:0] REG_DROP_ANCHOR = 12'h020;
+  localparam logic [11:0] REG_ERR_DROP = 12'h024;
+  localparam logic [11:0] REG_ERR_TRUNC = 12'h028;
+  localparam logic [11:0] REG_PARK_COUNT = 12'h02C;
+  localparam logic [11:0] REG_ERR_ADDR_LO = 12'h030;
+  localparam logic [11:0] REG_ERR_ADDR_HI = 12'h034;
+  localparam logic [31:0] ID_VALUE = 32'h4D58_4501;
+
+  // LATENCY BUDGET
+  localparam int unsigned LATENCY_CORE_CYCLES = 8;
+  localparam int unsigned CROSSING_CORE_CYCLES = 4;  // return FIFO crossing
+  localparam int unsigned CROSSING_MEM_CYCLES = 1;
+
+  // CLOCKS AND RESETS
+  logic core_clk = 0;
+  logic mem_clk = 0;
+  logic reg_clk = 0;
+  logic core_rst_n = 0;
+  logic mem_rst_n = 0;
+  logic reg_rst_n = 0;
+  real core_period_ns = 0.8889;
+  localparam real MEM_PERIOD_NS = 1.25;
+  localparam real REG_PERIOD_NS = 10.0;
+
+  // DESIGN PORTS
+  logic         cand_valid = 0;
+  logic         cand_ready;
+  logic [127:0] cand_data = '0;
+  logic         strm_valid = 0;
+  logic         strm_ready;
+  logic [127:0] strm_data = '0;
+  logic         match_valid;
+  logic         match_ready = 0;
+  logic [95:0]  match_data;
+  logic         axi_arvalid;
+  logic         axi_arready;
+  logic [5:0]   axi_arid;
+  logic [47:0]  axi_araddr;
+  logic [7:0]   axi_arlen;
+  logic [2:0]   axi_arsize;
+  logic [1:0]   axi_arburst;
+  logic         axi_rvalid;
+  logic         axi_rready;
+  logic [5:0]   axi_rid;
+  logic [255:0] axi_rdata;
+  logic [1:0]   axi_rresp;
+  logic         axi_rlast;
+  logic         reg_req = 0;
+  logic         reg_write = 0;
+  logic [11:0]  reg_addr = '0;
+  logic [31:0]  reg_wdata = '0;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+  logic         scan_en = 0;
+  logic [15:0]  scan_in = '0;
+  logic [15:0]  scan_out;
+
+  tawny_mxe dut (
+    .core_clk    (core_clk),
+    .mem_clk     (mem_clk),
+    .reg_clk     (reg_clk),
+    .core_rst_n  (core_rst_n),
+    .mem_rst_n   (mem_rst_n),
+    .reg_rst_n   (reg_rst_n),
+    .cand_valid  (cand_valid),
+    .cand_ready  (cand_ready),
+    .cand_data   (cand_data),
+    .strm_valid  (strm_valid),
+    .strm_ready  (strm_ready),
+    .strm_data   (strm_data),
+    .match_valid (match_valid),
+    .match_ready (match_ready),
+    .match_data  (match_data),
+    .axi_arvalid (axi_arvalid),
+    .axi_arready (axi_arready),
+    .axi_arid    (axi_arid),
+    .axi_araddr  (axi_araddr),
+    .axi_arlen   (axi_arlen),
+    .axi_arsize  (axi_arsize),
+    .axi_arburst (axi_arburst),
+    .axi_rvalid  (axi_rvalid),
+    .axi_rready  (axi_rready),
+    .axi_rid     (axi_rid),
+    .axi_rdata   (axi_rdata),
+    .axi_rresp   (axi_rresp),
+    .axi_rlast   (axi_rlast),
+    .reg_req     (reg_req),
+    .reg_write   (reg_write),
+    .reg_addr    (reg_addr),
+    .reg_wdata   (reg_wdata),
+    .reg_ack     (reg_ack),
+    .reg_rdata   (reg_rdata),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  mxe_tb_memory memory (
+    .mem_clk     (mem_clk),
+    .mem_rst_n   (mem_rst_n),
+    .core_rst_n  (core_rst_n),
+    .axi_arvalid (axi_arvalid),
+    .axi_arready (axi_arready),
+    .axi_arid    (axi_arid),
+    .axi_araddr  (axi_araddr),
+    .axi_arlen   (axi_arlen),
+    .axi_arsize  (axi_arsize),
+    .axi_arburst (axi_arburst),
+    .axi_rvalid  (axi_rvalid),
+    .axi_rready  (axi_rready),
+    .axi_rid     (axi_rid),
+    .axi_rdata   (axi_rdata),
+    .axi_rresp   (axi_rresp),
+    .axi_rlast   (axi_rlast)
+  );
+
+  // CLOCK GENERATION
+  initial begin
+    real high_ns;
+    real low_ns;
+    longint period_ps;
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    period_ps = longint'(core_period_ns * 1000.0 + 0.5);
+    high_ns = real'(period_ps / 2) / 1000.0;
+    low_ns = real'(period_ps - period_ps / 2) / 1000.0;
+    forever begin
+      #(low_ns) core_clk = 1;
+      #(high_ns) core_clk = 0;
+    end
+  end
+
+  initial begin
+    #0.213;
+    forever begin
+      #(MEM_PERIOD_NS / 2.0) mem_clk = ~mem_clk;
+    end
+  end
+
+  initial begin
+    #1.37;
+    forever begin
+      #(REG_PERIOD_NS / 2.0) reg_clk = ~reg_clk;
+    end
+  end
+
+  // RESET EXEMPTIONS
+  real reset_release_ns = 0.0;
+
+  always @(negedge core_rst_n or negedge mem_rst_n or negedge reg_rst_n) begin
+    stream_open = 0;
+    cand_open = 0;
+  end
+
+  always @(posedge core_rst_n or posedge mem_rst_n or posedge reg_rst_n) reset_release_ns = $realtime;
+
+  // Ports may stay closed for a while after any reset, so ready checks resume with a transfer well after it.
+  function automatic bit ports_settled();
+    return core_rst_n && mem_rst_n && reg_rst_n && $realtime - reset_release_ns > 200.0;
+  endfunction
+
+  // CORE SIDE STATE
+  string test_name = "workload";
+  bit match_waiting = 0;
+  logic [95:0] match_held = '0;
+  real match_rise_ns = 0.0;
+  int unsigned core_low_edges = 0;
+  int unsigned core_high_edges = 100;
+  bit core_reset_long = 0;
+
+  // CORE CLOCK BENCH
+  always @(posedge core_clk) begin
+    bit stream_fire;
+    bit cand_fire;
+    bit match_fire;
+    offer_t offer;
+    logic [127:0] data;
+
+    core_cycle++;
+
+    // RESET WINDOW
+    if (!core_rst_n) begin
+      core_low_edges++;
+      core_high_edges = 0;
+      if (core_low_edges >= 4) core_reset_long = 1;
+    end else begin
+      core_high_edges++;
+      core_low_edges = 0;
+    end
+    if ((!core_rst_n && core_low_edges >= 4) || (core_rst_n && core_high_edges <= 2 && core_reset_long)) begin
+      bench::check(!cand_ready, "cand_ready high while the core is in reset");
+      bench::check(!strm_ready, "strm_ready high while the core is in reset");
+      bench::check(!match_valid, "match_valid high while the core is in reset");
+    end
+    if (core_rst_n && core_high_edges > 2) core_reset_long = 0;
+
+    stream_fire = core_rst_n && strm_valid && strm_ready;
+    cand_fire = core_rst_n && cand_valid && cand_ready;
+    match_fire = match_valid && match_ready;
+
+    // HANDSHAKES
+    if (cand_fire) begin
+      traffic::accept_candidate(cand_data);
+      offer_presenting = 0;
+      if (ports_settled()) cand_open = 1;
+    end
+    if (stream_fire) begin
+      accepted_count += 16;
+      stream_presenting = 0;
+      if (ports_settled()) stream_open = 1;
+    end
+    if (match_fire) traffic::receive_match(match_data);
+
+    // MATCH PORT STABILITY
+    if (core_rst_n && core_high_edges > 4 && match_waiting) begin
+      bench::check(match_valid, "match_valid dropped before match_ready");
+      bench::check(!match_valid || match_data == match_held, "match_data changed while waiting for match_ready");
+    end
+    match_waiting = match_valid && !match_ready;
+    match_held = match_data;
+
+    // STALLS
+    if (core_rst_n && stream_presenting && !strm_ready) begin
+      stream_stalls++;
+      stream_stalls_in_phase++;
+      if (stream_open && !traffic::hold_off_explained()) stream_unexplained_run++;
+      else stream_unexplained_run = 0;
+      if (stream_unexplained_run == 3) begin
+        stream_unexplained_total++;
+        bench::fail($sformatf("strm_ready low at count %0d with no live slot floor in the block being overwritten",
+                       accepted_count));
+      end
+    end else begin
+      stream_unexplained_run = 0;
+    end
+    if (core_rst_n && offer_presenting && !cand_ready && cand_open && live_count < 64) cand_unexplained_run++;
+    else cand_unexplained_run = 0;
+    if (cand_unexplained_run == 4) begin
+      cand_unexplained_total++;
+      bench::fail($sformatf("cand_ready low for 4 cycles with at most %0d slots live", live_count));
+    end
+    // DRIVE STREAM
+    stream_credit = stream_credit + stream_rate;
+    if (stream_credit > 48) stream_credit = 48;
+    if (!stream_presenting && stream_rate > 0 && accepted_count + 16 <= stream_limit && stream_credit >= 16) begin
+      strm_valid <= 1;
+      strm_data <= bench::stream_word(accepted_count >> 4);
+      stream_credit -= 16;
+      stream_presenting = 1;
+    end else if (!stream_presenting) begin
+      strm_valid <= 0;
+    end
+
+    // DRIVE CANDIDATES
+    if (!offer_presenting && offers_enabled && offers.size() > 0 && accepted_count >= offers[0].after) begin
+      offer = offers.pop_front();
+      data = (offer.kind == OFFER_PLAIN) ? offer.data : traffic::build_probe(offer);
+      cand_valid <= 1;
+      cand_data <= data;
+      offer_presenting = 1;
+    end else if (!offer_presenting) begin
+      cand_valid <= 0;
+    end
+    if (core_rst_n && !offer_presenting) offer_idle_cycles++;
+
+    // DRIVE MATCH READY
+    match_ready <= !match_hold && bench::random_percent(match_ready_percent);
+  end
+
+  always @(posedge match_valid) match_rise_ns = $realtime;
+
+  // REGISTER PORT
+  int unsigned reg_low_edges = 0;
+  int unsigned reg_high_edges = 100;
+  bit reg_reset_long = 0;
+  int unsigned register_accesses = 0;
+
+  always @(posedge reg_clk) begin
+    if (!reg_rst_n) begin
+      reg_low_edges++;
+      reg_high_edges = 0;
+      if (reg_low_edges >= 4) reg_reset_long = 1;
+    end else begin
+      reg_high_edges++;
+      reg_low_edges = 0;
+    end
+    if ((!reg_rst_n && reg_low_edges >= 4) || (reg_rst_n && reg_high_edges <= 2 && reg_reset_long))
+      bench::check(!reg_ack, "reg_ack high while the register block is in reset");
+    if (reg_rst_n && reg_high_edges > 2) reg_reset_long = 0;
+    if (reg_rst_n && reg_high_edges > 3 && reg_ack && !reg_req) bench::fail("reg_ack high without a request");
+  end
+
+  // REGISTER MASTER
+  typedef struct {
+    bit write;
+    logic [11:0] address;
+    logic [31:0] data;
+  } register_request_t;
+
+  register_request_t register_queue [$];
+  logic [31:0] register_results [int];
+  bit register_done [int];
+  int register_issued = 0;
+  int register_completed = 0;
+  bit register_busy = 0;
+  int unsigned register_cycles = 0;
+  int unsigned register_limit = 64;
+  logic [11:0] register_address = '0;
+
+  // Queued requests go out back to back: the next one starts in the cycle after an acknowledgement.
+  initial begin
+    bit finished;
+    bit acknowledged;
+    logic [31:0] data;
+    register_request_t request;
+    forever begin
+      @(posedge reg_clk);
+      finished = 0;
+      if (register_busy) begin
+        if (!reg_rst_n) begin
+          finished = 1;
+          acknowledged = 0;
+          data = '0;
+        end else if (reg_ack) begin
+          finished = 1;
+          acknowledged = 1;
+          data = reg_rdata;
+        end else begin
+          register_cycles++;
+          if (register_cycles == register_limit)
+            bench::fail($sformatf("reg_ack not within %0d reg_clk cycles of a request to %h", register_limit,
+                                  register_address));
+          if (register_cycles == 1000) begin
+            finished = 1;
+            acknowledged = 0;
+            data = '0;
+          end
+        end
+      end
+      if (finished || (!register_busy && register_queue.size() > 0 && reg_rst_n)) begin
+        #0.5;
+        if (finished) begin
+          register_completed++;
+          register_results[register_completed] = data;
+          register_done[register_completed] = acknowledged;
+          if (acknowledged) register_accesses++;
+          register_busy = 0;
+          reg_req = 0;
+        end
+        if (register_queue.size() > 0 && reg_rst_n) begin
+          request = register_queue.pop_front();
+          reg_req = 1;
+          reg_write = request.write;
+          reg_addr = request.address;
+          reg_wdata = request.data;
+          register_address = request.address;
+          register_busy = 1;
+          register_cycles = 0;
+          register_limit = (reg_high_edges < 8) ? 72 - reg_high_edges : 64;
+        end
+      end
+    end
+  end
+
+  task automatic register_issue(input bit write, input logic [11:0] address, input logic [31:0] data,
+                                output int serial);
+    register_request_t request;
+    request.write = write;
+    request.address = address;
+    request.data = data;
+    register_queue.push_back(request);
+    register_issued++;
+    serial = register_issued;
+  endtask
+
+  task automatic register_collect(input int serial, output logic [31:0] data, output bit done);
+    while (register_completed < serial) @(posedge reg_clk);
+    data = register_results[serial];
+    done = register_done[serial];
+  endtask
+
+  // Used to hold a request across the end of a reset, so that it is seen in the first cycle after it.
+  task automatic register_request_now(input bit write, input logic [11:0] address, output int serial);
+    register_issued++;
+    serial = register_issued;
+    reg_req = 1;
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = '0;
+    register_address = address;
+    register_busy = 1;
+    register_cycles = 0;
+    register_limit = 66;
+  endtask
+
+  task automatic reg_write_word(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
+    bit done;
+    int serial;
+    register_issue(1, address, data, serial);
+    register_collect(serial, ignored, done);
+    if (!done) bench::fail($sformatf("register write to %h not acknowledged", address));
+  endtask
+
+  task automatic reg_read_word(input logic [11:0] address, output logic [31:0] data);
+    bit done;
+    int serial;
+    register_issue(0, address, 0, serial);
+    register_collect(serial, data, done);
+    if (!done) bench::fail($sformatf("register read of %h not acknowledged", address));
+  endtask
+
+  task automatic reg_expect(input logic [11:0] address, input logic [31:0] value, input string label);
+    logic [31:0] data;
+    reg_read_word(address, data);
+    bench::check(data == value, $sformatf("%s: register %h reads %h, expected %h", label, address, data, value));
+  endtask
+
+  task automatic register_back_to_back();
+    logic [11:0] addresses [6];
+    logic [31:0] values [6];
+    int serials [6];
+    bit done;
+    addresses = '{REG_ID, REG_CTRL, REG_ID, REG_STATUS, REG_ID, REG_CAND_COUNT};
+    foreach (addresses[i]) register_issue(0, addresses[i], 0, serials[i]);
+    foreach (addresses[i]) begin
+      register_collect(serials[i], values[i], done);
+      bench::check(done, $sformatf("back-to-back read %0d not acknowledged", i));
+    end
+    bench::check(values[0] == ID_VALUE && values[2] == ID_VALUE && values[4] == ID_VALUE, "back-to-back reads of ID");
+    bench::check(values[1] == 0, $sformatf("back-to-back read of CTRL gave %h", values[1]));
+    bench::check(values[3] == 32'h100, $sformatf("back-to-back read of STATUS gave %h", values[3]));
+    bench::check(values[5] == expected.candidates, $sformatf("back-to-back read of CAND_COUNT gave %0d, expected %0d",
+                                                             values[5], expected.candidates));
+  endtask
+
+  task automatic read_counters(output counters_t actual);
+    logic [11:0] addresses [8];
+    logic [31:0] values [8];
+    int serials [8];
+    bit done;
+    addresses = '{REG_CAND_COUNT, REG_MATCH_COUNT, REG_DROP_MALFORMED, REG_DROP_AGE, REG_DROP_ANCHOR, REG_ERR_DROP,
+                  REG_ERR_TRUNC, REG_PARK_COUNT};
+    foreach (addresses[i]) register_issue(0, addresses[i], 0, serials[i]);
+    foreach (addresses[i]) begin
+      register_collect(serials[i], values[i], done);
+      if (!done) bench::fail($sformatf("register read of %h not acknowledged", addresses[i]));
+    end
+    actual.candidates = values[0];
+    actual.emitted = values[1];
+    actual.malformed = values[2];
+    actual.age = values[3];
+    actual.anchor = values[4];
+    actual.error_drop = values[5];
+    actual.error_trunc = values[6];
+    actual.parks = values[7];
+  endtask
+
+  task automatic check_counters(input string label);
+    counters_t actual;
+    read_counters(actual);
+    checks++;
+    if (actual != expected) begin
+      bench::fail($sformatf("%s: counters %s", label, traffic::counters_text(actual)));
+      bench::fail($sformatf("%s: expected %s", label, traffic::counters_text(expected)));
+    end
+  endtask
+
+  task automatic read_error_address(output longint unsigned address);
+    logic [31:0] low;
+    logic [31:0] high;
+    reg_read_word(REG_ERR_ADDR_LO, low);
+    reg_read_word(REG_ERR_ADDR_HI, high);
+    bench::check(high[31:16] == 0, $sformatf("ERR_ADDR_HI upper bits %h not zero", high[31:16]));
+    address = {high[15:0], low};
+  endtask
+
+  // The write is acknowledged once the core's copy holds the value, so the next candidate sees it.
+  task automatic set_stream_end(input bit value);
+    reg_write_word(REG_CTRL, {31'b0, value});
+    stream_end_state = value;
+  endtask
+
+  // RUN CONTROL
+  int unsigned phase_failures_before = 0;
+
+  task automatic finish_run();
+    $display("RUN %s: %0d checks, %0d failures, %0d register accesses, %0d window reads (%0d split), %0d beats with errors, %0d bursts at most outstanding",
+             test_name, checks, failures, register_accesses, window_requests, split_windows, error_beats_sent,
+             max_outstanding);
+    if (failures == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %s: %0d failures", test_name, failures);
+    $finish;
+  endtask
+
+  task automatic abort_run(input string reason);
+    bench::fail(reason);
+    finish_run();
+  endtask
+
+  task automatic wait_core_cycles(input int unsigned count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_ports_open(input string label);
+    int unsigned cycles;
+    cycles = 0;
+    while (!(cand_ready && strm_ready) && cycles < 4000) begin
+      @(posedge core_clk);
+      cycles++;
+    end
+    if (!(cand_ready && strm_ready)) abort_run($sformatf("%s: core ports never opened", label));
+  endtask
+
+  task automatic power_up();
+    core_rst_n = 0;
+    mem_rst_n = 0;
+    reg_rst_n = 0;
+    #45.3;
+    mem_rst_n = 1;
+    #16.4;
+    reg_rst_n = 1;
+    #1.9;
+    core_rst_n = 1;
+    wait_ports_open("power-up");
+  endtask
+
+  // Waits until every offer is taken and every expected match is seen, then until no slot is live.
+  task automatic wait_quiet(input string label, input real timeout_ns);
+    real start;
+    logic [31:0] status;
+    int shown;
+    int unsigned cycles;
+    start = $realtime;
+    cycles = 0;
+    while ((offers.size() > 0 || offer_presenting || pending_matches > 0) && $realtime - start < timeout_ns) begin
+      @(posedge core_clk);
+      cycles++;
+      if (tolerant && cycles % 512 == 0 && offers.size() == 0 && !offer_presenting) begin
+        reg_read_word(REG_STATUS, status);
+        if (status[6:0] == 0) break;
+      end
+    end
+    if (tolerant) wait_core_cycles(200);
+    if (offers.size() > 0 || offer_presenting) begin
+      bench::fail($sformatf("%s: %0d candidates never accepted", label, offers.size() + offer_presenting));
+    end
+    if (pending_matches > 0 && !tolerant) begin
+      bench::fail($sformatf("%s: %0d expected matches missing after %0.0f ns", label, pending_matches, timeout_ns));
+      shown = 0;
+      foreach (expected_matches[key]) begin
+        if (expected_matches[key] > 0 && shown < 6) begin
+          $display("  missing match: offset %h address %h length %0d", key[31:0], key[79:32], key[95:80]);
+          shown++;
+        end
+      end
+    end
+    status = 32'hFFFF;
+    while ($realtime - start < timeout_ns + 5000.0) begin
+      reg_read_word(REG_STATUS, status);
+      if (status[6:0] == 0) break;
+    end
+    bench::check(status[6:0] == 0, $sformatf("%s: STATUS shows %0d live slots after the traffic ended", label, status[6:0]));
+    bench::check(status[8] == 1, $sformatf("%s: STATUS shows the core ports closed", label));
+    foreach (candidates[i]) candidates[i].live = 0;
+    live_count = 0;
+  endtask
+
+  task automatic check_windows_read(input string label);
+    int shown;
+    shown = 0;
+    foreach (expected_windows[base]) begin
+      if (expected_windows[base] > 0) begin
+        if (shown < 4) bench::fail($sformatf("%s: window at %h was never read", label, base));
+        shown++;
+      end
+    end
+    checks++;
+    expected_windows.delete();
+  endtask
+
+  task automatic finish_phase(input string label, input real timeout_ns, input bit exact);
+    stream_limit = stream_length;
+    wait_quiet(label, timeout_ns);
+    if (exact) begin
+      check_counters(label);
+      check_windows_read(label);
+    end
+    $display("PHASE %s: %0d candidates, %0d matches received, %0d stream stall cycles, %0d failures so far",
+             label, candidates.size(), received_matches, stream_stalls_in_phase, failures);
+    stream_stalls_in_phase = 0;
+  endtask
+
+  // POLLING
+  task automatic wait_accepted(input int unsigned count, input string label);
+    int unsigned cycles;
+    cycles = 0;
+    while (accept_cycles.size() < count && cycles < 200000) begin
+      @(posedge core_clk);
+      cycles++;
+    end
+    if (accept_cycles.size() < count)
+      abort_run($sformatf("%s: only %0d of %0d candidates accepted", label, accept_cycles.size(), count));
+  endtask
+
+  task automatic wait_offers_taken(input string label);
+    int unsigned cycles;
+    cycles = 0;
+    while ((offers.size() > 0 || offer_presenting) && cycles < 200000) begin
+      @(posedge core_clk);
+      cycles++;
+    end
+    if (offers.size() > 0 || offer_presenting)
+      abort_run($sformatf("%s: %0d candidates never accepted", label, offers.size() + offer_presenting));
+  endtask
+
+  task automatic wait_stream_sent(input longint unsigned count, input string label);
+    int unsigned cycles;
+    cycles = 0;
+    while (accepted_count < count && cycles < 200000) begin
+      @(posedge core_clk);
+      cycles++;
+    end
+    if (accepted_count < count)
+      abort_run($sformatf("%s: stream stopped at %0d of %0d bytes", label, accepted_count, count));
+  endtask
+
+  task automatic wait_received(input int unsigned count, input string label);
+    int unsigned cycles;
+    cycles = 0;
+    while (received_matches < count && cycles < 100000) begin
+      @(posedge core_clk);
+      cycles++;
+    end
+    if (received_matches < count)
+      abort_run($sformatf("%s: only %0d of %0d matches received", label, received_matches, count));
+  endtask
+
+  // RESETS
+  task automatic core_epoch_clear();
+    foreach (expected_windows[base]) begin
+      if (optional_windows.exists(base)) optional_windows[base] += expected_windows[base];
+      else optional_windows[base] = expected_windows[base];
+    end
+    expected_windows.delete();
+    candidates.delete();
+    window_owner.delete();
+    match_owner.delete();
+    expected_matches.delete();
+    pending_matches = 0;
+    live_count = 0;
+    expected = '{default: 0};
+    accepted_count = 0;
+    offers.delete();
+    offer_presenting = 0;
+    stream_presenting = 0;
+    stream_credit = 0;
+    accept_cycles.delete();
+    stream_bytes = new[0];
+    stream_length = 0;
+    stream_limit = 0;
+  endtask
+
+  task automatic assert_core_reset();
+    core_rst_n = 0;
+    wait_core_cycles(5);
+    core_epoch_clear();
+  endtask
+
+  // RUN: WORKLOAD
+  task automatic run_workload();
+    plan_t plan;
+    real figure;
+    int unsigned idle_before;
+    int unsigned idle_during;
+    plan = traffic::plan_default(384, 256, 88);
+    plan.ahead = 0;
+    traffic::stream_extend(plan.first + plan.spacing * plan.count + 12288);
+    traffic::plan_traffic(plan);
+    offers[0].after = 2048;
+    for (int i = 1; i < offers.size(); i++) begin
+      longint unsigned offset = offers[i].data[63:0];
+      offers[i].after = (offset > 2048) ? offset - 2048 : 0;
+      if (offers[i].after < 2048) offers[i].after = 2048;
+    end
+    stream_rate = 8;
+    stream_limit = stream_length;
+    wait_accepted(96, "workload");
+    idle_before = offer_idle_cycles;
+    wait_accepted(384, "workload");
+    idle_during = offer_idle_cycles - idle_before;
+    figure = traffic::cycles_per_candidate(95, 383);
+    $display("FIGURE candidate_cycles %0.2f", figure);
+    bench::check(idle_during * 100 <= (accept_cycles[383] - accept_cycles[95]),
+          $sformatf("workload not backlogged: candidate port idle %0d cycles of the measurement", idle_during));
+    finish_phase("workload", 20000.0, 1);
+    $display("RUN workload: candidate_cycles %0.2f over candidates 96 to 384 (goal at most 12), %0d stream stall cycles",
+             figure, stream_stalls);
+  endtask
+
+  // RUN: FILL
+  task automatic run_fill();
+    plan_t plan;
+    real figure;
+    plan = traffic::plan_default(256, 256, 88);
+    plan.fill = 1;
+    traffic::stream_extend(plan.first + plan.spacing * plan.count + 12288);
+    traffic::plan_traffic(plan);
+    foreach (offers[i]) begin
+      longint unsigned offset = offers[i].data[63:0];
+      offers[i].after = (offset > 2048) ? offset - 2048 : 0;
+      if (offers[i].after < 2048) offers[i].after = 2048;
+    end
+    stream_rate = 8;
+    stream_limit = stream_length;
+    wait_accepted(256, "fill");
+    figure = traffic::cycles_per_candidate(127, 255);
+    $display("FIGURE fill_candidate_cycles %0.2f", figure);
+    finish_phase("fill", 20000.0, 1);
+    $display("RUN fill: fill_candidate_cycles %0.2f over candidates 128 to 256", figure);
+  endtask
+
+  // RUN: REPLAY
+  task automatic run_replay();
+    plan_t plan;
+    longint unsigned start_cycle;
+    longint unsigned phase_cycles;
+    longint unsigned stalls;
+    longint unsigned offset;
+    longint unsigned address;
+
+    // TWO PARKS
+    plan = traffic::plan_default(48, 1024, 256);
+    plan.after_anchor = 1;
+    plan.park_percent = 100;
+    plan.parks_min = 2;
+    plan.parks_max = 2;
+    traffic::stream_extend(plan.first + plan.spacing * plan.count + 4096);
+    traffic::plan_traffic(plan);
+    stream_rate = 8;
+    stream_limit = stream_length;
+    start_cycle = core_cycle;
+    stream_stalls_in_phase = 0;
+    wait_quiet("two parks", 60000.0);
+    phase_cycles = core_cycle - start_cycle;
+    stalls = stream_stalls_in_phase;
+    check_counters("two parks");
+    check_windows_read("two parks");
+    $display("FIGURE replay_stall_cycles %0d", stalls);
+    bench::check(stalls * 100 <= phase_cycles,
+                 $sformatf("replay: stream stalled %0d of %0d cycles with matches parking twice, more than 1%%", stalls,
+                           phase_cycles));
+    $display("PHASE two parks: %0d candidates, %0d parks, %0d stream stall cycles in %0d cycles", candidates.size(),
+             expected.parks, stalls, phase_cycles);
+
+    // THREE TO FIVE PARKS
+    plan = traffic::plan_default(24, stream_length + 256, 384);
+    plan.after_anchor = 1;
+    plan.park_percent = 100;
+    plan.parks_min = 3;
+    plan.parks_max = 5;
+    traffic::stream_extend(plan.first + plan.spacing * plan.count + 4096);
+    traffic::plan_traffic(plan);
+    finish_phase("three to five parks", 60000.0, 1);
+    bench::check(stream_unexplained_total == 0, "replay: stream stalls without a floor in the overwritten block");
+
+    // LENGTH LIMIT
+    offset = stream_length + 512;
+    traffic::stream_extend(offset + 65536 + 1024);
+    address = traffic::take_region(70000) + 4096 + 17;
+    traffic::shape_cache(offset, address, 64, 65535);
+    traffic::add_offer(offset + 16, bench::candidate_data(offset, address, 12));
+    stream_rate = 16;
+    stream_limit = stream_length;
+    finish_phase("length limit", 150000.0, 1);
+    $display("RUN replay: %0d parks, %0d stall cycles with two parks (bound %0d), every stall explained by a floor, one match at the length limit",
+             expected.parks, stalls, phase_cycles / 100);
+  endtask
+
+  // RUN: STREAM
+  task automatic run_stream();
+    plan_t plan;
+    longint unsigned count;
+    longint unsigned offset;
+    longint unsigned address;
+    longint unsigned stalls;
+    int unsigned anchor;
+
+    // AROUND THE ANCHOR BYTES
+    stream_rate = 8;
+    for (int i = 0; i < 36; i++) begin
+      offset = 512 + 160 * i;
+      anchor = bench::random_range(4, 16);
+      void'(traffic::shaped_candidate(offset, anchor, bench::random_percent(20) ? 1 : 0, 0, 0, 0, 0, 0,
+                                      offset + anchor - 16 + 16 * (i % 3)));
+    end
+    stream_limit = stream_length;
+    finish_phase("around anchors", 40000.0, 1);
+
+    // AHEAD OF THE STREAM
+    count = (accepted_count + 2048 + 15) & ~64'd15;
+    traffic::stream_extend(count + 16384);
+    stream_limit = count;
+    wait_stream_sent(count, "stream");
+    for (int i = 0; i < 48; i++) begin
+      offset = count + bench::random_range(16, 4000);
+      anchor = bench::random_range(4, 16);
+      void'(traffic::shaped_candidate(offset, anchor, bench::random_percent(30) ? 1 : 0, 0, bench::random_percent(10), 0, 0, 0, 0));
+    end
+    traffic::add_probe(OFFER_LEAD_PROBE, 0, 0);
+    traffic::add_probe(OFFER_LEAD_PROBE, 1, 0);
+    traffic::add_probe(OFFER_LEAD_PROBE, -1, 0);
+    traffic::stream_extend(accepted_count + 4096 + 1024);
+    wait_offers_taken("ahead");
+    stream_limit = stream_length;
+    finish_phase("ahead", 40000.0, 1);
+
+    // DEADLOCK CASE
+    count = (stream_length + 4096 + 255) & ~64'd255;
+    traffic::stream_extend(count + 4096);
+    stream_rate = 16;
+    stream_limit = count;
+    wait_stream_sent(count, "deadlock case");
+    stream_rate = 0;
+    for (int j = 0; j < 8; j++) begin
+      offset = count - 16 - 8 * j;
+      address = traffic::take_region(1024) + 4096 + bench::random_range(0, 4095);
+      traffic::shape_cache(offset, address, bench::random_range(0, 64), 150);
+      traffic::add_offer(0, bench::candidate_data(offset, address, 8));
+    end
+    wait_offers_taken("waiting engines");
+    wait_core_cycles(700);
+    offset = count - AGE_LIMIT + 64 + 16;
+    address = traffic::take_region(1024) + 4096 + bench::random_range(0, 4095);
+    traffic::shape_cache(offset, address, 64, 20);
+    traffic::add_offer(0, bench::candidate_data(offset, address, 8));
+    wait_offers_taken("old candidate");
+    stalls = stream_stalls;
+    stream_rate = 16;
+    stream_limit = stream_length;
+    finish_phase("waiting engines", 20000.0, 1);
+    bench::check(stream_stalls - stalls >= 100,
+          $sformatf("deadlock case: stream held off only %0d cycles, case not exercised", stream_stalls - stalls));
+
+    // STREAM END
+    stream_rate = 8;
+    count = stream_length;
+    traffic::stream_extend(count + 2048);
+    for (int i = 0; i < 6; i++) begin
+      offset = stream_length - 16 - 40 * i;
+      address = traffic::take_region(1024) + 4096 + bench::random_range(0, 4095);
+      traffic::shape_cache(offset, address, bench::random_range(0, 64), stream_length - offset);
+      traffic::add_offer(0, bench::candidate_data(offset, address, (i == 0) ? 32 : 8));
+    end
+    offset = stream_length + 64;
+    address = traffic::take_region(1024) + 4096;
+    traffic::add_offer(0, bench::candidate_data(offset, address, 8));
+    stream_limit = stream_length;
+    wait_offers_taken("stream end");
+    wait_stream_sent(stream_length, "stream end");
+    wait_core_cycles(800);
+    set_stream_end(1);
+    offset = stream_length - 100;
+    address = traffic::take_region(1024) + 4096 + bench::random_range(0, 4095);
+    traffic::shape_cache(offset, address, 10, 100);
+    traffic::add_offer(0, bench::candidate_data(offset, address, 8));
+    traffic::add_offer(0, bench::candidate_data(stream_length, address + 8192, 8));
+    traffic::add_offer(0, bench::candidate_data(stream_length + 100, address + 16384, 8));
+    finish_phase("stream end", 20000.0, 1);
+    $display("RUN stream: ahead, waiting engines and stream end phases done, %0d stream stall cycles", stream_stalls);
+  endtask
+
+  // RUN: ERRORS
+  task automatic run_errors();
+    plan_t plan;
+    longint unsigned error_address;
+    longint unsigned address;
+    longint unsigned offset;
+    bit known;
+    plan = traffic::plan_default(72, 512, 96);
+    plan.park_percent = 50;
+    plan.parks_max = 2;
+    plan.cross_percent = 20;
+    plan.fresh_error_percent = 15;
+    plan.park_error_percent = 25;
+    traffic::stream_extend(plan.first + plan.spacing * plan.count + 4096);
+    traffic::plan_traffic(plan);
+    stream_rate = 8;
+    stream_limit = stream_length;
+    finish_phase("mixed errors", 40000.0, 1);
+    read_error_address(error_address);
+    known = 0;
+    foreach (candidates[i]) begin
+      if ((candidates[i].result == RESULT_ERROR_DROP || candidates[i].result == RESULT_ERROR_TRUNC) &&
+          candidates[i].error_base == error_address) known = 1;
+    end
+    bench::check(known, $sformatf("ERR_ADDR %h is not the base of a failed window", error_address));
+    bench::check(expected.error_drop > 0 && expected.error_trunc > 0, "errors: plan made no fresh or no parked error");
+
+    // LONE FRESH ERROR
+    offset = stream_length;
+    traffic::stream_extend(offset + 2048);
+    address = traffic::shaped_candidate(offset, 8, 0, 0, 1, 1, 0, 0, offset + 8);
+    stream_limit = stream_length;
+    finish_phase("lone fresh error", 20000.0, 1);
+    read_error_address(error_address);
+    bench::check(error_address == bench::window_base(address),
+          $sformatf("ERR_ADDR %h after a fresh window error, expected %h", error_address, bench::window_base(address)));
+
+    // LONE PARKED ERROR
+    offset = stream_length;
+    traffic::stream_extend(offset + 2048);
+    address = traffic::shaped_candidate(offset, 8, 1, 0, 1, 0, 1, 0, offset + 8);
+    stream_limit = stream_length;
+    finish_phase("lone parked error", 20000.0, 1);
+    read_error_address(error_address);
+    bench::check(error_address == bench::window_base(address) + WINDOW_BYTES,
+          $sformatf("ERR_ADDR %h after a parked window error, expected %h", error_address,
+                    bench::window_base(address) + WINDOW_BYTES));
+    $display("RUN errors: %0d fresh and %0d parked windows failed", expected.error_drop, expected.error_trunc);
+  endtask
+
+  // RUN: STALLS
+  task automatic run_stalls();
+    plan_t plan;
+    plan = traffic::plan_default(160, 512, 96);
+    plan.park_percent = 25;
+    plan.parks_max = 2;
+    plan.cross_percent = 50;
+    traffic::stream_extend(plan.first + plan.spacing * plan.count + 4096);
+    traffic::plan_traffic(plan);
+    memory_interleave = 1;
+    memory_gap_percent = 30;
+    memory_arready_stall_percent = 30;
+    memory_extra_latency_ns = 300;
+    match_ready_percent = 50;
+    stream_rate = 8;
+    stream_limit = stream_length;
+    wait_accepted(80, "stalls");
+    match_hold = 1;
+    wait_core_cycles(1500);
+    match_hold = 0;
+    finish_phase("stalls", 60000.0, 1);
+    bench::check(out_of_order_beats > 0, "stalls: no beat was returned out of order");
+    bench::check(split_windows > 0, "stalls: no window crossed a 4 KB boundary");
+    memory_interleave = 0;
+    memory_gap_percent = 0;
+    memory_arready_stall_percent = 0;
+    memory_extra_latency_ns = 0;
+    match_ready_percent = 100;
+    $display("RUN stalls: %0d beats out of order, %0d split windows", out_of_order_beats, split_windows);
+  endtask
+
+  // RUN: AGE
+  task automatic run_age();
+    longint unsigned offset;
+    longint unsigned address;
+    longint unsigned top;
+    longint unsigned lows [5];
+    longint unsigned highs [5];
+    int unsigned anchor;
+
+    // STREAM START
+    stream_rate = 16;
+    traffic::stream_extend(24576);
+    offset = 0;
+    address = traffic::pick_address(512, 0);
+    traffic::shape_cache(0, address, 0, 40);
+    traffic::add_offer(0, bench::candidate_data(0, address, 8));
+    offset = 17;
+    address = traffic::pick_address(512, 0);
+    traffic::shape_cache(17, address, 17, 30);
+    traffic::add_offer(0, bench::candidate_data(17, address, 8));
+    offset = 63;
+    address = traffic::pick_address(512, 0);
+    traffic::shape_cache(63, address, 64, 30);
+    traffic::add_offer(0, bench::candidate_data(63, address, 8));
+
+    // LOW ADDRESSES
+    lows = '{0, 1, 31, 32, 63};
+    foreach (lows[i]) begin
+      offset = 1024 + 512 * i;
+      traffic::shape_stream(offset, lows[i], 64, 100);
+      traffic::add_offer(0, bench::candidate_data(offset, lows[i], 4));
+    end
+
+    // TOP ADDRESSES
+    top = ADDRESS_END;
+    highs = '{top - 1, top - 16, top - 100, top - 300, top - 200};
+    foreach (highs[i]) begin
+      offset = 4096 + 400 * i;
+      traffic::shape_stream(offset, highs[i], 64, (i == 3) ? 150 : 400);
+      traffic::add_offer(0, bench::candidate_data(offset, highs[i], 1));
+    end
+
+    // ANCHOR ALIGNMENTS
+    for (int k = 0; k < 32; k++) begin
+      offset = 6144 + 96 * k;
+      address = traffic::take_region(1024) + 4096 + 64 * bench::random_range(0, 60) + k;
+      anchor = bench::random_range(1, 16);
+      traffic::shape_cache(offset, address, bench::random_range(0, 64),
+                  bench::random_range(anchor, bench::window_base(address) + WINDOW_BYTES - address - 1));
+      traffic::add_offer(0, bench::candidate_data(offset, address, anchor));
+    end
+
+    // MALFORMED AND LONG ANCHORS
+    address = traffic::pick_address(512, 0);
+    traffic::add_offer(0, bench::candidate_data(10000, address, 0));
+    address = traffic::pick_address(1024, 0);
+    traffic::shape_cache(10240, address, 20, 300);
+    traffic::add_offer(0, bench::candidate_data(10240, address, 180));
+    address = traffic::pick_address(1024, 0);
+    traffic::shape_cache(10752, address, 20, 100);
+    traffic::add_offer(0, bench::candidate_data(10752, address, 180));
+    traffic::add_probe(OFFER_LEAD_PROBE, 1, 0);
+    foreach (offers[i]) begin
+      if (offers[i].kind == OFFER_PLAIN && offers[i].data[63:0] > 2048) offers[i].after = offers[i].data[63:0] - 2048;
+    end
+    stream_limit = stream_length;
+    finish_phase("stream start", 30000.0, 1);
+
+    // AGE LIMIT AT FULL RATE
+    traffic::stream_extend(stream_length + 40960);
+    stream_limit = stream_length;
+    for (int k = 0; k < 12; k++) begin
+      traffic::add_probe(OFFER_AGE_PROBE, (k % 3) - 1, accepted_count + 9000 + 1200 * k);
+      if (k % 4 == 0) traffic::add_probe(OFFER_AGE_PROBE, -200, 0);
+    end
+    wait_offers_taken("age limit");
+    finish_phase("age limit", 30000.0, 1);
+    bench::check(limit_hits[0] > 0 && limit_hits[1] > 0 && limit_hits[2] > 0,
+          $sformatf("age limit: boundaries not all exercised (outside %0d, at %0d, inside %0d)", limit_hits[0],
+                    limit_hits[1], limit_hits[2]));
+    $display("RUN age: limit accepted %0d times, one inside %0d, one outside %0d, %0d age drops", limit_hits[1],
+             limit_hits[2], limit_hits[0], expected.age);
+  endtask
+
+  // RUN: RESET_CORE
+  task automatic run_reset_core();
+    plan_t plan;
+    logic [31:0] data;
+    bit done;
+    int serial;
+    longint unsigned address;
+    plan = traffic::plan_default(96, 512, 64);
+    plan.park_percent = 30;
+    plan.parks_max = 2;
+    plan.cross_percent = 20;
+    traffic::stream_extend(plan.first + plan.spacing * plan.count + 4096);
+    traffic::plan_traffic(plan);
+    stream_rate = 8;
+    stream_limit = stream_length;
+    wait_accepted(40, "reset_core");
+    match_hold = 1;
+    wait_accepted(56, "reset_core");
+    while (outstanding_bursts < 8 && accept_cycles.size() < 96) @(posedge core_clk);
+
+    // LONG RESET IN MID-TRAFFIC
+    assert_core_reset();
+    plan = traffic::plan_default(64, 0, 72);
+    plan.park_percent = 30;
+    plan.parks_max = 2;
+    plan.cross_percent = 20;
+    traffic::stream_extend(plan.first + plan.spacing * plan.count + 4096);
+    traffic::plan_traffic(plan);
+    stream_limit = stream_length;
+    match_hold = 0;
+    wait_core_cycles(50);
+    #0.3;
+    register_request_now(0, REG_CAND_COUNT, serial);
+    core_rst_n = 1;
+    register_collect(serial, data, done);
+    bench::check(done, "register read in the first cycle after a core reset not acknowledged");
+    bench::check(data <= expected.candidates,
+          $sformatf("CAND_COUNT %0d right after a core reset, only %0d accepted", data, expected.candidates));
+    finish_phase("after long core reset", 40000.0, 1);
+
+    // SHORT RESET WITH STREAM_END SET
+    set_stream_end(1);
+    @(posedge reg_clk);
+    #0.7;
+    core_rst_n = 0;
+    wait_core_cycles(5);
+    core_epoch_clear();
+    traffic::stream_extend(4096);
+    address = traffic::pick_address(512, 0);
+    traffic::add_offer(0, bench::candidate_data(512, address, 8));
+    stream_limit = 4096;
+    wait_core_cycles(3);
+    #0.2;
+    core_rst_n = 1;
+    wait_offers_taken("short core reset");
+    bench::check(candidates.size() == 1 && (candidates[0].count > 512 || candidates[0].result == RESULT_MALFORMED),
+          "short core reset: candidate not judged with STREAM_END set");
+    wait_stream_sent(4096, "short core reset");
+    wait_core_cycles(100);
+    set_stream_end(0);
+    plan = traffic::plan_default(24, 1200, 80);
+    plan.ahead = 1000;
+    traffic::plan_traffic(plan);
+    finish_phase("after short core reset", 30000.0, 1);
+    bench::check(core_resets_with_reads > 0, "reset_core: no core reset met reads outstanding");
+    $display("RUN reset_core: long and short core resets in mid-traffic, %0d with reads outstanding",
+             core_resets_with_reads);
+  endtask
+
+  // RUN: RESET_MEM
+  task automatic run_reset_mem();
+    plan_t plan;
+    logic [31:0] data;
+    bit done;
+    int serial;
+    counters_t actual;
+    int unsigned without_match;
+    int unsigned planned_anchor;
+    int unsigned planned_malformed;
+    int unsigned planned_age;
+    longint unsigned error_address;
+    bit known;
+    plan = traffic::plan_default(96, 512, 64);
+    plan.park_percent = 40;
+    plan.parks_max = 2;
+    plan.cross_percent = 30;
+    traffic::stream_extend(plan.first + plan.spacing * plan.count + 4096);
+    traffic::plan_traffic(plan);
+    stream_rate = 8;
+    stream_limit = stream_length;
+    tolerant = 1;
+    wait_accepted(60, "reset_mem");
+    while (window_requests < expected.candidates + 6 && accept_cycles.size() < 96) @(posedge core_clk);
+    @(posedge mem_clk);
+    #0.4;
+    mem_rst_n = 0;
+    repeat (40) @(posedge mem_clk);
+    #0.3;
+    register_request_now(0, REG_CAND_COUNT, serial);
+    mem_rst_n = 1;
+    register_collect(serial, data, done);
+    bench::check(done, "register read in the first cycle after a mem reset not acknowledged");
+    stream_limit = stream_length;
+    finish_phase("mem reset", 40000.0, 0);
+
+    // OUTCOMES
+    read_counters(actual);
+    without_match = 0;
+    planned_anchor = 0;
+    planned_malformed = 0;
+    planned_age = 0;
+    foreach (candidates[i]) begin
+      if (candidates[i].result == RESULT_MALFORMED) planned_malformed++;
+      if (candidates[i].result == RESULT_AGE) planned_age++;
+      if (candidates[i].result == RESULT_ANCHOR) planned_anchor++;
+    end
+    foreach (expected_matches[key]) without_match += expected_matches[key];
+    without_match += planned_anchor;
+    bench::check(actual.candidates == expected.candidates, $sformatf("mem reset: CAND_COUNT %0d, expected %0d",
+                                                              actual.candidates, expected.candidates));
+    bench::check(actual.malformed == planned_malformed && actual.age == planned_age, "mem reset: intake drops changed");
+    bench::check(actual.emitted == received_matches, $sformatf("mem reset: MATCH_COUNT %0d, %0d matches received",
+                                                       actual.emitted, received_matches));
+    bench::check(actual.error_trunc == truncated_received,
+          $sformatf("mem reset: ERR_TRUNC %0d, %0d truncated matches received", actual.error_trunc, truncated_received));
+    bench::check(actual.anchor <= planned_anchor, $sformatf("mem reset: DROP_ANCHOR %0d above %0d planned", actual.anchor,
+                                                     planned_anchor));
+    bench::check(actual.error_drop + actual.anchor == without_match,
+          $sformatf("mem reset: ERR_DROP %0d and DROP_ANCHOR %0d do not cover %0d candidates without a match",
+                    actual.error_drop, actual.anchor, without_match));
+    bench::check(actual.error_drop + actual.error_trunc > 0, "mem reset: no slot ended as a read error");
+    bench::check(actual.parks <= expected.parks, $sformatf("mem reset: PARK_COUNT %0d above %0d planned", actual.parks,
+                                                    expected.parks));
+    read_error_address(error_address);
+    known = 0;
+    foreach (candidates[i]) begin
+      for (int unsigned k = 0; k <= candidates[i].parks; k++) begin
+        if (bench::window_of(candidates[i].address, k) == error_address) known = 1;
+      end
+    end
+    bench::check(known, $sformatf("mem reset: ERR_ADDR %h is no window of the traffic", error_address));
+    expected = actual;
+    expected_matches.delete();
+    pending_matches = 0;
+    expected_windows.delete();
+    tolerant = 0;
+    $display("PHASE mem reset: %0d matches, %0d truncated, %0d error drops", received_matches, truncated_received,
+             actual.error_drop);
+
+    // CLEAN TRAFFIC AFTER THE RESET
+    plan = traffic::plan_default(48, stream_length + 256, 80);
+    plan.park_percent = 30;
+    plan.parks_max = 2;
+    plan.cross_percent = 30;
+    plan.fresh_error_percent = 10;
+    plan.ahead = 1024;
+    traffic::stream_extend(plan.first + plan.spacing * plan.count + 4096);
+    traffic::plan_traffic(plan);
+    stream_limit = stream_length;
+    finish_phase("after mem reset", 40000.0, 1);
+    $display("RUN reset_mem: mem reset in mid-traffic, then clean traffic");
+  endtask
+
+  // RUN: RESET_REG
+  task automatic run_reset_reg();
+    plan_t plan;
+    logic [31:0] data;
+    bit done;
+    int serial;
+    longint unsigned offset;
+    longint unsigned address;
+    set_stream_end(1);
+    plan = traffic::plan_default(64, 512, 96);
+    plan.park_percent = 20;
+    traffic::stream_extend(plan.first + plan.spacing * plan.count + 4096);
+    traffic::plan_traffic(plan);
+    foreach (offers[i]) begin
+      offset = offers[i].data[63:0];
+      offers[i].after = offset + 1400;
+    end
+    stream_rate = 8;
+    stream_limit = stream_length;
+    wait_accepted(30, "reset_reg");
+    register_issue(0, REG_MATCH_COUNT, 0, serial);
+    while (!(register_busy && register_address == REG_MATCH_COUNT)) @(posedge reg_clk);
+    @(posedge reg_clk);
+    #1.1;
+    reg_rst_n = 0;
+    register_collect(serial, data, done);
+    bench::check(!done, "register access completed across a register reset");
+    repeat (6) @(posedge reg_clk);
+    #2.3;
+    register_request_now(0, REG_CTRL, serial);
+    reg_rst_n = 1;
+    register_collect(serial, data, done);
+    bench::check(done && data == 0, $sformatf("CTRL reads %h in the first access after a register reset", data));
+    wait_offers_taken("reset_reg");
+    wait_core_cycles(40);
+    stream_end_state = 0;
+    finish_phase("register reset", 40000.0, 1);
+
+    // CORE COPY OF CTRL
+    offset = accepted_count + 600;
+    address = traffic::pick_address(1024, 0);
+    traffic::stream_extend(offset + 2048);
+    traffic::shape_cache(offset, address, 30, 80);
+    traffic::add_offer(0, bench::candidate_data(offset, address, 8));
+    stream_limit = stream_length;
+    finish_phase("ctrl copy after register reset", 20000.0, 1);
+    $display("RUN reset_reg: register reset in mid-traffic with an access in flight");
+  endtask
+
+  // RUN: REGS
+  task automatic run_regs();
+    logic [31:0] data;
+    logic [11:0] unmapped [8];
+    logic [11:0] read_only [12];
+    longint unsigned offset;
+    longint unsigned address;
+    longint unsigned error_address;
+
+    reg_expect(REG_ID, ID_VALUE, "ID");
+    reg_expect(12'h001, ID_VALUE, "ID with address bit 0");
+    reg_expect(12'h002, ID_VALUE, "ID with address bit 1");
+    reg_expect(12'h003, ID_VALUE, "ID with address bits 1:0");
+    reg_expect(REG_CTRL, 0, "CTRL reset value");
+    reg_read_word(REG_STATUS, data);
+    bench::check(data == 32'h100, $sformatf("STATUS %h when idle, expected 00000100", data));
+    for (logic [11:0] a = REG_CAND_COUNT; a <= REG_ERR_ADDR_HI; a += 4) reg_expect(a, 0, "counter after power-up");
+
+    // CTRL
+    reg_write_word(REG_CTRL, 32'h1);
+    reg_expect(REG_CTRL, 32'h1, "CTRL after writing 1");
+    reg_write_word(REG_CTRL, 32'hFFFF_FFFF);
+    reg_expect(REG_CTRL, 32'h1, "CTRL after writing all ones");
+    reg_write_word(REG_CTRL, 32'hFFFF_FFFE);
+    reg_expect(REG_CTRL, 32'h0, "CTRL after writing all ones but bit 0");
+    reg_write_word(12'h404, 32'h1);
+    reg_expect(REG_CTRL, 32'h0, "CTRL after a write to 404");
+
+    // UNMAPPED
+    unmapped = '{12'h00C, 12'h038, 12'h03C, 12'h040, 12'h100, 12'h7FC, 12'h800, 12'hFFC};
+    foreach (unmapped[i]) begin
+      reg_write_word(unmapped[i], 32'hFFFF_FFFF);
+      reg_expect(unmapped[i], 0, "unmapped address");
+    end
+    reg_expect(REG_CTRL, 32'h0, "CTRL after writes to unmapped addresses");
+
+    // TRAFFIC FOR THE COUNTERS
+    stream_rate = 16;
+    traffic::stream_extend(16384);
+    stream_limit = 9216;
+    wait_stream_sent(9216, "regs");
+    memory_hold_arready = 1;
+    for (int i = 0; i < 5; i++) begin
+      offset = 8000 + 200 * i;
+      address = traffic::pick_address(1024, 0);
+      traffic::shape_cache(offset, address, 16, 40);
+      traffic::add_offer(0, bench::candidate_data(offset, address, 8));
+    end
+    wait_offers_taken("regs");
+    wait_core_cycles(20);
+    reg_read_word(REG_STATUS, data);
+    bench::check(data[6:0] == 5 && data[8], $sformatf("STATUS %h with five slots waiting for memory", data));
+    memory_hold_arready = 0;
+    address = traffic::pick_address(512, 0);
+    traffic::add_offer(0, bench::candidate_data(9000, address, 0));
+    traffic::add_offer(0, bench::candidate_data(9216 + 4097, address, 8));
+    traffic::add_offer(0, bench::candidate_data(9216 - 8128 - 1 + 64, address, 8));
+    address = traffic::pick_address(1024, 0);
+    traffic::shape_cache(7000, address, 10, 3);
+    traffic::add_offer(0, bench::candidate_data(7000, address, 8));
+    address = traffic::pick_address(1024, 1);
+    traffic::shape_cache(7200, address, 10, 300);
+    traffic::add_offer(0, bench::candidate_data(7200, address, 8));
+    finish_phase("counters", 20000.0, 1);
+    address = traffic::shaped_candidate(7400, 8, 0, 0, 0, 1, 0, 0, 0);
+    finish_phase("fresh error", 20000.0, 1);
+    address = traffic::shaped_candidate(7600, 8, 2, 0, 1, 0, 1, 0, 0);
+    finish_phase("parked error", 20000.0, 1);
+    read_error_address(error_address);
+    bench::check(error_address == candidates[candidates.size() - 1].error_base,
+          $sformatf("ERR_ADDR %h, expected %h", error_address, candidates[candidates.size() - 1].error_base));
+
+    // READ-ONLY WRITES
+    read_only = '{REG_ID, REG_STATUS, REG_CAND_COUNT, REG_MATCH_COUNT, REG_DROP_MALFORMED, REG_DROP_AGE,
+                  REG_DROP_ANCHOR, REG_ERR_DROP, REG_ERR_TRUNC, REG_PARK_COUNT, REG_ERR_ADDR_LO, REG_ERR_ADDR_HI};
+    foreach (read_only[i]) reg_write_word(read_only[i], 32'h5A5A_A5A5);
+    reg_expect(REG_ID, ID_VALUE, "ID after a write");
+    check_counters("counters after writes");
+    read_error_address(offset);
+    bench::check(offset == error_address, "ERR_ADDR changed by a write");
+    reg_read_word(REG_STATUS, data);
+    bench::check(data == 32'h100, $sformatf("STATUS %h after a write, expected 00000100", data));
+
+    // CTRL AND STREAM_END ORDER
+    stream_limit = accepted_count;
+    while (stream_presenting) @(posedge core_clk);
+    traffic::stream_extend(accepted_count + 8192);
+    set_stream_end(1);
+    traffic::add_probe(OFFER_LEAD_PROBE, -longint'(LEAD_LIMIT), 0);
+    wait_offers_taken("ctrl order");
+    bench::check(candidates[candidates.size() - 1].result == RESULT_MALFORMED,
+                 "candidate at the count offered after the STREAM_END write was not dropped as malformed");
+    set_stream_end(0);
+    traffic::add_probe(OFFER_LEAD_PROBE, 64 - longint'(LEAD_LIMIT), 0);
+    wait_offers_taken("ctrl order");
+    bench::check(candidates[candidates.size() - 1].result != RESULT_MALFORMED,
+                 "candidate ahead of the count offered after clearing STREAM_END was dropped");
+    finish_phase("ctrl order", 20000.0, 1);
+
+    // BACK TO BACK
+    register_back_to_back();
+    $display("RUN regs: %0d register accesses", register_accesses);
+  endtask
+
+  // RUN: LATENCY
+  real last_beat_ns = 0.0;
+
+  always @(posedge mem_clk) begin
+    if (mem_rst_n && axi_rvalid && axi_rready && axi_rlast) last_beat_ns = $realtime;
+  end
+
+  task automatic run_latency();
+    longint unsigned offset;
+    longint unsigned address;
+    int unsigned anchors [8];
+    int unsigned alignments [8];
+    real latency_ns;
+    real bound_ns;
+    real worst_cycles;
+    real excess;
+    stream_rate = 16;
+    traffic::stream_extend(10240);
+    stream_limit = stream_length;
+    wait_stream_sent(stream_length, "latency");
+    anchors = '{4, 8, 16, 1, 12, 16, 24, 40};
+    alignments = '{0, 5, 16, 17, 31, 12, 3, 29};
+    worst_cycles = 0.0;
+    foreach (anchors[i]) begin
+      offset = 2304 + 900 * i;
+      address = traffic::take_region(1024) + 4096 + 64 * bench::random_range(1, 50) + alignments[i];
+      traffic::shape_cache(offset, address, bench::random_range(0, 16), bench::random_range(anchors[i], anchors[i] + 16));
+      traffic::add_offer(0, bench::candidate_data(offset, address, anchors[i]));
+      wait_received(received_matches + 1, "latency");
+      latency_ns = match_rise_ns - last_beat_ns;
+      excess = (anchors[i] > 16) ? real'((anchors[i] - 1) / 16) : 0.0;
+      bound_ns = (real'(LATENCY_CORE_CYCLES + CROSSING_CORE_CYCLES) + excess) * core_period_ns +
+                 real'(CROSSING_MEM_CYCLES) * MEM_PERIOD_NS;
+      if (anchors[i] <= 16 && latency_ns / core_period_ns > worst_cycles) worst_cycles = latency_ns / core_period_ns;
+      bench::check(latency_ns <= bound_ns + 0.001,
+                   $sformatf("latency %0.3f ns from the last beat with a %0d-byte anchor, bound %0.3f ns", latency_ns,
+                             anchors[i], bound_ns));
+      $display("LATENCY anchor %0d alignment %0d: %0.3f ns, bound %0.3f ns", anchors[i], alignments[i], latency_ns,
+               bound_ns);
+      wait_core_cycles(50);
+    end
+    finish_phase("latency", 10000.0, 1);
+    $display("FIGURE latency_cycles %0.2f", worst_cycles);
+    $display("RUN latency: worst %0.2f core cycles from the last R beat to match_valid for anchors up to 16 bytes",
+             worst_cycles);
+  endtask
+
+  // RUN: CASES
+  task automatic run_cases();
+    int list;
+    string line;
+    string name;
+    int cases_run;
+    cases_run = 0;
+    list = $fopen("tests/cases/list.txt", "r");
+    if (list == 0) begin
+      bench::fail("no cases: tests/cases/list.txt not found");
+      return;
+    end
+    while ($fgets(line, list) > 0) begin
+      name = "";
+      for (int k = 0; k < line.len(); k++) begin
+        if (line[k] != " " && line[k] != "\n" && line[k] != "\r" && line[k] != "\t") name = {name, line.substr(k, k)};
+      end
+      if (name.len() == 0 || name[0] == "#") continue;
+      run_case(name);
+      cases_run++;
+    end
+    $fclose(list);
+    bench::check(cases_run > 0, "no cases: tests/cases/list.txt names none");
+    $display("RUN cases: %0d cases", cases_run);
+  endtask
+
+  task automatic run_case(input string name);
+    logic [31:0] sizes [0:15];
+    logic [127:0] words [int];
+    logic [303:0] lines [int];
+    logic [191:0] entries [int];
+    logic [47:0] errors [int];
+    logic [95:0] case_matches [int];
+    string folder;
+    int file;
+    counters_t case_counters;
+    int golden_differences;
+    int golden_matches [logic [95:0]];
+
+    folder = {"tests/cases/", name, "/"};
+    file = $fopen({folder, "sizes.hex"}, "r");
+    if (file == 0) begin
+      bench::fail($sformatf("case %s: sizes.hex not found", name));
+      return;
+    end
+    $fclose(file);
+    sizes = '{default: 0};
+    $readmemh({folder, "sizes.hex"}, sizes);
+
+    // FRESH CORE
+    assert_core_reset();
+    wait_core_cycles(4);
+    core_rst_n = 1;
+    wait_ports_open(name);
+    set_stream_end(0);
+    bench::clear_cache();
+    expect_from_case = 1;
+    windows_strict = 0;
+
+    // CASE FILES
+    if (sizes[0] > 0) $readmemh({folder, "stream.hex"}, words);
+    if (sizes[1] > 0) $readmemh({folder, "cache.hex"}, lines);
+    if (sizes[2] > 0) $readmemh({folder, "cand.hex"}, entries);
+    if (sizes[3] > 0) $readmemh({folder, "expect.hex"}, case_matches);
+    $readmemh({folder, "err.hex"}, errors);
+
+    stream_bytes = new[16 * sizes[0]];
+    stream_length = 16 * sizes[0];
+    for (int i = 0; i < sizes[0]; i++) begin
+      bench::check(words.exists(i), $sformatf("case %s: stream.hex shorter than %0d words", name, sizes[0]));
+      for (int k = 0; k < 16; k++) stream_bytes[16 * i + k] = words[i][8*k +: 8];
+    end
+    bench::check(words.num() == sizes[0] && lines.num() == sizes[1] && entries.num() == sizes[2] &&
+          case_matches.num() == sizes[3], $sformatf("case %s: file lengths differ from sizes.hex", name));
+    foreach (lines[i]) cache_lines[longint'(lines[i][303:256]) >> 5] = lines[i][255:0];
+    for (int i = 0; i < sizes[13]; i++) error_lines[longint'(errors[i]) >> 5] = 1;
+    foreach (case_matches[i]) begin
+      if (expected_matches.exists(case_matches[i])) expected_matches[case_matches[i]]++;
+      else expected_matches[case_matches[i]] = 1;
+      pending_matches++;
+    end
+    foreach (entries[i]) traffic::add_offer(entries[i][191:128], entries[i][127:0]);
+
+    // STREAM AND CANDIDATES
+    stream_rate = 16;
+    stream_limit = stream_length;
+    wait_stream_sent(stream_length, name);
+    wait_offers_taken(name);
+    if (sizes[4] != 0) set_stream_end(1);
+    finish_phase({"case ", name}, 60000.0, 0);
+
+    // COUNTERS
+    read_counters(case_counters);
+    expected.candidates = sizes[5];
+    expected.emitted = sizes[6];
+    expected.malformed = sizes[7];
+    expected.age = sizes[8];
+    expected.anchor = sizes[9];
+    expected.error_drop = sizes[10];
+    expected.error_trunc = sizes[11];
+    expected.parks = sizes[12];
+    checks++;
+    if (case_counters != expected) begin
+      bench::fail($sformatf("case %s: counters %s", name, traffic::counters_text(case_counters)));
+      bench::fail($sformatf("case %s: expected %s", name, traffic::counters_text(expected)));
+    end
+
+    // BENCH MODEL AGAINST THE CASE
+    golden_differences = 0;
+    foreach (candidates[i]) begin
+      if (candidates[i].result == RESULT_MATCH || candidates[i].result == RESULT_ERROR_TRUNC) begin
+        if (golden_matches.exists(candidates[i].match_data)) golden_matches[candidates[i].match_data]++;
+        else golden_matches[candidates[i].match_data] = 1;
+      end
+    end
+    foreach (case_matches[i]) begin
+      if (golden_matches.exists(case_matches[i]) && golden_matches[case_matches[i]] > 0) golden_matches[case_matches[i]]--;
+      else golden_differences++;
+    end
+    foreach (golden_matches[key]) golden_differences += golden_matches[key];
+    if (golden_differences > 0)
+      bench::fail($sformatf("case %s: bench model and case expectations differ in %0d matches", name, golden_differences));
+    expect_from_case = 0;
+    windows_strict = 1;
+    set_stream_end(0);
+    $display("CASE %s: %0d candidates, %0d matches", name, sizes[2], sizes[3]);
+  endtask
+
+  // MAIN
+  initial begin
+    longint unsigned seed;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    bench::random_seed(seed ^ {32'h0, test_name.len()});
+    expected = '{default: 0};
+    limit_hits = '{0, 0, 0};
+    power_up();
+    case (test_name)
+      "workload": run_workload();
+      "fill": run_fill();
+      "replay": run_replay();
+      "stream": run_stream();
+      "errors": run_errors();
+      "stalls": run_stalls();
+      "age": run_age();
+      "reset_core": run_reset_core();
+      "reset_mem": run_reset_mem();
+      "reset_reg": run_reset_reg();
+      "regs": run_regs();
+      "cases": begin
+        run_latency();
+        run_cases();
+      end
+      default: bench::fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  // WATCHDOG
+  initial begin
+    #400000.0;
+    abort_run("watchdog: run still going after 400 us");
+  end
+
+endmodule

@@ -86,13 +86,22 @@ the same way and waits in its entry.
        ``mxe_regfile_64x64``, ``mxe_clock_gate``, ``mxe_sync``,
        ``mxe_reset_sync``
 
-``ENGINES`` is planned at 4 and may be set from 2 to 6. Most engine cells are
-the two byte rotators that align 16 bytes from a 32-byte history line and a
-32-byte stream pair, and each engine adds about 8,000 cells. The value is set
-once, from the first synthesis, to come nearest 50,000 placed cells. It changes
-how many replays overlap, not the rate, as long as the workload run still meets
-12 cycles a candidate. At 2 engines the rate depends on the match mix, because a
-window-filling candidate keeps an engine about 21 cycles.
+``ENGINES`` was planned at 4 and may be set from 2 to 6. The value is set once,
+from the first synthesis, to come nearest 50,000 placed cells. It changes how
+many replays overlap, not the rate, as long as the workload run still meets 12
+cycles a candidate.
+
+The first synthesis (Yosys, hierarchy kept, LVT at SS, no scan or buffering)
+gave 92,530 cells at 4 engines, with 16,166 to 16,371 cells in each engine and
+about 27,000 outside them. The plan had assumed 8,000 an engine. Most of the
+engine goes on the operand queues that keep one compare a cycle behind a
+two-cycle macro read (3 history lines and 4 stream words, 1,280 flops with
+4-input capture muxes), and the rest on the two rotators, the context and the
+control. Halving the queues would halve the extension rate, so we keep them and
+set ``ENGINES = 2``, the value nearest 50,000 (about 60,000 cells). At 2 engines
+the rate depends on the match mix, because a window-filling candidate keeps an
+engine about 21 cycles, and the bench reports the window-filling figure on its
+own.
 
 Memories
 --------
@@ -169,7 +178,8 @@ to 12.2 cycles.
 Macro port budgets
 ~~~~~~~~~~~~~~~~~~
 
-Each figure counts port cycles in one 12-cycle candidate period.
+Each figure counts port cycles in one 12-cycle candidate period, as the RTL
+implements them.
 
 .. list-table::
    :header-rows: 1
@@ -181,18 +191,20 @@ Each figure counts port cycles in one 12-cycle candidate period.
      - Load
    * - staging (2 banks)
      - 24
-     - 8 beat writes, about 9 line reads for a window-filling match
-     - 17 of 24
+     - 8 beat writes, line reads from line(A-32) to the stop with two lines of
+       look-ahead and never past line 7; restarts and waits read 2 or 3 lines
+       again
+     - 12 to 15 of 24
    * - pending-match table
      - 12
      - intake write, dispatch read, one write-back and one read for each park
        or wait
-     - 2 to 3 of 12
+     - 2, and 2 more for each park or wait
    * - stream buffer (2 banks)
      - 24
-     - 6 word writes at 8 bytes a cycle, up to 17 word reads for a
-       window-filling match
-     - 23 of 24
+     - 6 word writes at 8 bytes a cycle, word reads from O-32 to the stop and
+       up to 3 read ahead past it, never past the window end
+     - 15 to 17 typical, about 22 window-filling
    * - return FIFO
      - 8.5 mem, 12 core
      - 8 beat writes on mem_clk, 8 beat reads on core_clk
@@ -312,20 +324,27 @@ A plain registered chain from the last beat's staging write to
      - Cycle after the staging write
    * - last beat written into staging, slot marked landed
      - 0
-   * - dispatch and pending-match table read (queue bypassed)
-     - from the RTL
-   * - context in the engine, backward staging and stream reads issued
-     - from the RTL
-   * - forward reads issued
-     - from the RTL
-   * - backward compare and first-mismatch encode
-     - from the RTL
-   * - forward compare and first-mismatch encode
-     - from the RTL
-   * - anchor check and output FIFO write
-     - from the RTL
-   * - ``match_valid`` high
-     - at most 8
+   * - landing seen, queue bypassed, idle engine picked, pending-match table
+       read at the beat's slot
+     - 0
+   * - context in the engine's registers
+     - 1
+   * - two staging lines and two stream words requested, one per bank
+     - 2
+   * - operands captured, the next reads issued before the backward result
+     - 3
+   * - backward compare of ``[A-32, A-16)``
+     - 4
+   * - backward compare of ``[A-16, A)``, so ``b`` is known up to 31
+     - 5
+   * - forward compare of ``[A, A+16)`` and of byte ``A+16``, which ends a
+       match with ``f <= 16``
+     - 6
+   * - forward compare of ``[A+16, A+32)`` and of byte ``A+32``, or the output
+       register loaded for a match that ended in cycle 6
+     - 7
+   * - ``match_valid`` high (``f <= 16`` / ``f <= 32``)
+     - 7 / 8
 
 An anchor longer than 16 bytes takes one forward step for every further 16
 bytes before the match can end, which is the listed deviation of the
@@ -588,13 +607,56 @@ bytes and every product taken mod 256:
 ``byte(a) = (151 a[7:0] + 89 a[15:8] + 53 a[23:16] + 31 a[31:24] + 17 a[39:32]
 + 7 a[47:40] + 0x5A) mod 256``
 
-The slot protocol is model-checked in Murphi before its RTL is written, at two
-slots, two engines and two beats a window. One model covers the messages (per-ID
-beat order with interleaving across IDs, landing, park and replay, slot and ID
-reuse, resets of either side). The other covers the dispatch pipeline cycle by
-cycle with its tables and only the stalls and bypasses stated here, including
-stream waits and wake-up. ``make model`` runs both outside CI. Each
-counterexample becomes a bench case.
+The slot protocol was model-checked in Murphi before its RTL was written. Two
+slots and two engines never leave a landed slot without an engine, so both
+models use three slots: the message model with two beats a window, and the
+pipeline model with two engines. ``make model`` runs both outside CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 14 36
+
+   * - Model
+     - Size
+     - States
+     - Checks
+   * - ``slot_messages``
+     - 3 slots, 2 beats a window, FIFOs 2 deep, 3 bursts outstanding
+     - 61,214
+     - unexpected messages, ARID ownership, landed data, per-ID order,
+       progress after resets
+   * - ``dispatch_pipeline``
+     - 3 slots, 2 engines, 2 lines a window, 3-word stream
+     - 4,483,628
+     - one engine per slot, no read of an unwritten context, line or stream
+       word, no deadlock in a drain from any state
+
+Both find no error. The slot states are FREE, CONTEXT, REQUEST, READ, QUEUED,
+ENGINE and WAIT. We removed one rule at a time in variants of the models, and
+each variant failed. The rules that this fixed in the RTL are:
+
+* A request is pushed only after its context write, and never while the core's
+  ports are closed (otherwise dispatch reads an unwritten context, or the
+  request is lost after a mem reset and the slot never ends).
+* A match that waits on the stream gives up its engine, and the floor follows
+  the forward position after a park or wait. Without either rule every engine
+  can wait while a queued slot holds the stream off.
+* The core reset is acknowledged only after no burst is outstanding and no AR
+  is offered, and the second burst of a split window is dropped. Otherwise a
+  stale beat lands in a reused slot.
+* A mem reset clears the request FIFO too and ends every slot in READ.
+* The beat count restarts at 0 for every window.
+* ``strm_ready`` is computed from the count after the current transfer, and the
+  age check keeps its 64-byte margin.
+
+The pipeline model tracks floors by the word instead of 256-byte blocks, lets
+an engine take one step a cycle without its read pipelining, and leaves out the
+delay of the return data, output back pressure, core reset and a full request
+FIFO (the message model covers the last two). The message model leaves out Gray
+pointers and synchroniser delays, and the register domain. Rumur's liveness
+proof of the pipeline model did not finish in 10 minutes, so it uses the
+stuttering check, which cannot see a cycle of several states. Each
+counterexample became a generated case or a directed bench run.
 
 The self-checking testbench is written from the Tawny-MXE interface by another
 author than the RTL's. Its runs take under 40 s together.

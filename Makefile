@@ -1,0 +1,74 @@
+THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+YOSYS ?= yosys
+OPENROAD ?= openroad
+SIGNOFF ?= signoff
+MXE_SDC ?= constraints/func.sdc
+
+export THREADS FLOW_HOME MXE_SDC
+export TMPDIR = /tmp
+
+FLOW = build/flow
+LOGS = $(FLOW)/logs
+RTL_FILES := $(filter-out rtl/macros/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv))
+export RTL_FILES
+
+.PHONY: all synth floorplan pdn place ci model signoff clean force
+
+all: place
+
+synth: $(FLOW)/1_synth.v
+floorplan: $(FLOW)/2_floorplan.odb
+pdn: $(FLOW)/3_pdn.odb
+place: $(FLOW)/4_place.odb
+
+# CONTENT STAMPS
+# A stage reruns when the checksum of its inputs changes, whatever their dates.
+define stamp
+	@mkdir -p $(@D) $(LOGS)
+	@{ md5sum $(filter-out force,$^) flow/config.tcl Makefile; echo "THREADS=$(THREADS) MXE_SDC=$(MXE_SDC)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(FLOW)/1_synth.stamp: flow/1_synth.tcl $(RTL_FILES) force
+	$(stamp)
+$(FLOW)/2_floorplan.stamp: flow/2_floorplan.tcl $(FLOW)/1_synth.v $(MXE_SDC) force
+	$(stamp)
+$(FLOW)/3_pdn.stamp: flow/3_pdn.tcl $(FLOW)/2_floorplan.odb $(MXE_SDC) force
+	$(stamp)
+$(FLOW)/4_place.stamp: flow/4_place.tcl $(FLOW)/3_pdn.odb $(MXE_SDC) force
+	$(stamp)
+
+# STAGES
+$(FLOW)/1_synth.v: $(FLOW)/1_synth.stamp
+	$(YOSYS) -c flow/1_synth.tcl > $(LOGS)/1_synth.log 2>&1 || { tail -20 $(LOGS)/1_synth.log; exit 1; }
+	@tail -8 $(FLOW)/reports/1_synth.cells.txt
+
+$(FLOW)/2_floorplan.odb: $(FLOW)/2_floorplan.stamp
+	$(OPENROAD) -no_init -no_splash -exit flow/2_floorplan.tcl > $(LOGS)/2_floorplan.log 2>&1 || { tail -20 $(LOGS)/2_floorplan.log; exit 1; }
+	@grep -E "^(Outline|Scan flops)" $(LOGS)/2_floorplan.log
+
+$(FLOW)/3_pdn.odb: $(FLOW)/3_pdn.stamp
+	$(OPENROAD) -no_init -no_splash -exit flow/3_pdn.tcl > $(LOGS)/3_pdn.log 2>&1 || { tail -20 $(LOGS)/3_pdn.log; exit 1; }
+
+$(FLOW)/4_place.odb: $(FLOW)/4_place.stamp
+	$(OPENROAD) -no_init -no_splash -exit flow/4_place.tcl > $(LOGS)/4_place.log 2>&1 || { tail -20 $(LOGS)/4_place.log; exit 1; }
+	@cat $(FLOW)/reports/4_place.summary.txt
+
+# CHECKS
+ci:
+	$(SIGNOFF) run signoff/tawny_mxe.toml --only lock,design,bench
+	$(MAKE) place
+	$(SIGNOFF) run signoff/tawny_mxe.toml --early $(FLOW)/4_place.odb
+	$(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+model:
+	$(MAKE) -C model murphi
+
+signoff: place
+	$(SIGNOFF) run signoff/tawny_mxe.toml
+
+clean:
+	rm -rf $(FLOW)
+
+-include flow/back.mk

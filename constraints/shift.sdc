@@ -1,0 +1,50 @@
+# CLOCKS
+# The chip's clock controller puts the tester clock on all three clock pins during shift.
+create_clock -name scan_clk -period 10000 [get_ports {core_clk mem_clk reg_clk}]
+set_clock_uncertainty -setup 300 [get_clocks scan_clk]
+set_clock_uncertainty -hold 10 [get_clocks scan_clk]
+
+# MODE
+# Shift mode holds the scan enable high, which also opens every clock gate.
+set_case_analysis 1 [get_ports scan_en]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAM views are typical only, so their cells carry a 10% derate.
+foreach macro {fakeram7_256x256 fakeram_256x128 fakeram7_64x256 fakeregfile_64x64} {
+  set_timing_derate -cell_delay -early 0.90 [get_lib_cells */$macro]
+  set_timing_derate -cell_delay -late 1.10 [get_lib_cells */$macro]
+}
+
+# SCAN PORTS
+source /opt/signoff/sdc.tcl
+set scan_outside [at_mean_arrival scan_clk]
+set_input_delay {*}$scan_outside -max 5000 [get_ports {scan_in[*]}]
+set_input_delay {*}$scan_outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$scan_outside -max 5000 [get_ports {scan_out[*]}]
+set_output_delay {*}$scan_outside -min 0 [get_ports {scan_out[*]}]
+
+# DATA PORTS
+# The functional ports stay quiet during shift, so they get the same tester budget as the scan ports.
+set data_inputs [get_ports {cand_valid cand_data[*] strm_valid strm_data[*] match_ready axi_arready axi_rvalid axi_rid[*] axi_rdata[*] axi_rresp[*] axi_rlast reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set data_outputs [get_ports {cand_ready strm_ready match_valid match_data[*] axi_arvalid axi_arid[*] axi_araddr[*] axi_arlen[*] axi_arsize[*] axi_arburst[*] axi_rready reg_ack reg_rdata[*]}]
+set_input_delay {*}$scan_outside -max 5000 $data_inputs
+set_input_delay {*}$scan_outside -min 0 $data_inputs
+set_output_delay {*}$scan_outside -max 5000 $data_outputs
+set_output_delay {*}$scan_outside -min 0 $data_outputs
+
+# RESETS
+set resets [get_ports {core_rst_n mem_rst_n reg_rst_n}]
+set_input_delay 0 -clock scan_clk $resets
+
+# Each reset pin is asynchronous and enters a two-flop synchroniser, so only its wire delay is bounded.
+set_max_delay 880 -ignore_clock_latency -from $resets
+
+# The synchronisers resolve any arrival, so the reset pins have no hold check.
+set_false_path -hold -from $resets

@@ -92,7 +92,7 @@ Ports
 
 The three functional clocks are asynchronous to each other. In shift mode the
 tester's scan_clk arrives on ``core_clk``, ``mem_clk`` and ``reg_clk``. The top
-has one parameter, ``ENGINES`` (2 to 6, default 4), the number of extension
+has one parameter, ``ENGINES`` (2 to 6, default 2), the number of extension
 engines. It changes timing and throughput but no rule in this note.
 
 A transfer on a valid/ready port or AXI channel takes place at a rising clock
@@ -345,8 +345,10 @@ yet finished) has a floor ``F``, the lowest stream byte it may still read.
 * From acceptance until the match first parks or waits, ``F = max(0, O - 64)``.
   This includes the four intake check stages, so a candidate that is then
   dropped holds the port as well for up to four cycles.
-* At each park or wait, ``F`` becomes the offset of the next stream byte that the
-  match will compare, and it keeps that value until the match runs again.
+* At each park or wait, ``F`` becomes the lowest stream byte that the match
+  still needs (the next byte it will compare, or ``max(0, O - 64)`` for a wait
+  before the backward pass), and it keeps that value until the match runs
+  again.
 * A slot leaves the hold-off when its match is sent or dropped.
 
 The next stream word overwrites bytes ``[C - 8192, C - 8176)``. With

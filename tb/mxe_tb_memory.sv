@@ -29,6 +29,8 @@ module mxe_tb_memory (
     int unsigned sent;
     real ready_ns;
     longint unsigned order;
+    longint unsigned window;
+    bit final_burst;
   } burst_t;
 
   burst_t bursts [$];
@@ -36,6 +38,7 @@ module mxe_tb_memory (
   bit continuation [64];
   bit continuation_optional [64];
   longint unsigned continuation_address [64];
+  longint unsigned continuation_window [64];
   int unsigned continuation_beats [64];
   longint unsigned burst_order = 0;
   int current = -1;
@@ -60,6 +63,8 @@ module mxe_tb_memory (
     int unsigned beats;
     int unsigned id;
     longint unsigned end_address;
+    longint unsigned window;
+    bit final_burst;
     burst_t burst;
     address = axi_araddr;
     beats = axi_arlen + 1;
@@ -81,7 +86,10 @@ module mxe_tb_memory (
       continuation_optional[id] = 0;
       if (address == continuation_address[id] && beats == continuation_beats[id]) continuation[id] = 1;
     end
+    window = address;
+    final_burst = 1;
     if (continuation[id]) begin
+      window = continuation_window[id];
       bench::check(address == continuation_address[id] && beats == continuation_beats[id],
             $sformatf("second burst of split window on ID %0d at %h/%0d, expected %h/%0d", id, address, beats,
                       continuation_address[id], continuation_beats[id]));
@@ -94,6 +102,8 @@ module mxe_tb_memory (
         continuation[id] = 1;
         continuation_address[id] = end_address;
         continuation_beats[id] = 8 - beats;
+        continuation_window[id] = address;
+        final_burst = 0;
         split_windows++;
       end
       window_requests++;
@@ -114,6 +124,8 @@ module mxe_tb_memory (
     burst.sent = 0;
     burst.ready_ns = $realtime + memory_latency_ns + real'(bench::random_range(0, memory_extra_latency_ns));
     burst.order = burst_order++;
+    burst.window = window;
+    burst.final_burst = final_burst;
     bursts.push_back(burst);
     if (bursts.size() > max_outstanding) max_outstanding = bursts.size();
   endfunction
@@ -222,6 +234,7 @@ module mxe_tb_memory (
           if (axi_rresp != 0) error_beats_sent++;
           bursts[index].sent++;
           if (bursts[index].sent == bursts[index].beats) begin
+            if (bursts[index].final_burst) bench::window_returned(bursts[index].window);
             outstanding[bursts[index].id]--;
             bursts.delete(index);
             current = -1;
@@ -244,6 +257,15 @@ module mxe_tb_memory (
         else begin
           axi_rvalid <= 0;
           axi_rlast <= 0;
+        end
+      end
+
+      // AXI MASTER HELD
+      if ((axi_arvalid && !axi_arready) || bursts.size() >= 32) begin
+        queue_blocked_ns = $realtime;
+        queue_blocked_split = 0;
+        for (int k = 0; k < 64; k++) begin
+          if (continuation[k]) queue_blocked_split = 1;
         end
       end
 

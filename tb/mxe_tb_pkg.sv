@@ -33,9 +33,16 @@ package mxe_tb_pkg;
     int unsigned parks;
     logic [95:0] match_data;
     longint unsigned error_base;
-    longint unsigned floor_low;
-    longint unsigned floor_high;
     bit live;
+    bit slot;                      // passed the intake checks
+    bit finished;
+    longint unsigned accept_cycle;
+    longint unsigned finish_cycle;
+    int unsigned windows_requested;
+    int unsigned windows_returned;
+    bit shared_window;             // a window base also used by another live slot
+    int unsigned drop_hold_cycles;
+    int unsigned held_cycles;      // stream stalls explained by this slot
   } candidate_t;
 
   typedef struct packed {
@@ -98,8 +105,13 @@ package mxe_tb_pkg;
   bit stream_end_state = 0;
   longint unsigned stream_stalls = 0;
   longint unsigned stream_stalls_in_phase = 0;
-  int unsigned stream_unexplained_run = 0;
   int unsigned stream_unexplained_total = 0;
+  longint unsigned stall_first_floor = 0;
+  longint unsigned stall_park_floor = 0;
+  longint unsigned stall_intake_drop = 0;
+  longint unsigned stale_floor_passes = 0;   // transfers over the old floor of a parked live match
+  longint unsigned stale_floor_passes_twice = 0;
+  int hold_list [$];
 
   // CANDIDATES
   longint unsigned core_cycle = 0;
@@ -110,6 +122,14 @@ package mxe_tb_pkg;
   int unsigned offer_idle_cycles = 0;
   int unsigned cand_unexplained_run = 0;
   int unsigned cand_unexplained_total = 0;
+  int unsigned cand_unexplained_longest = 0;
+  longint unsigned cand_low_acceptance = 0;
+  longint unsigned cand_low_slots = 0;
+  longint unsigned cand_low_queue = 0;
+  longint unsigned cand_low_other = 0;
+  longint unsigned last_accept_cycle = 0;
+  real queue_blocked_ns = -1000.0;
+  bit queue_blocked_split = 0;               // a second burst was still to go when the master was held
   longint unsigned accept_cycles [$];
   candidate_t candidates [$];
   int unsigned live_count = 0;
@@ -139,6 +159,7 @@ package mxe_tb_pkg;
   int expected_windows [longint unsigned];
   int optional_windows [longint unsigned];       // windows of a core epoch ended by reset
   int window_owner [longint unsigned];
+  int unsigned window_number [longint unsigned];
   bit windows_strict = 1;
   int unsigned window_requests = 0;
   int unsigned burst_requests = 0;
@@ -259,8 +280,6 @@ package mxe_tb_pkg;
       c.backward = 0;
       c.forward = 0;
       c.error_base = 0;
-      c.floor_low = (c.offset < 64) ? 0 : c.offset - 64;
-      c.floor_high = c.floor_low;
       if (bench::window_failed(base)) begin
         c.result = RESULT_ERROR_DROP;
         c.error_base = base;
@@ -296,7 +315,6 @@ package mxe_tb_pkg;
 
       c.backward = b;
       c.forward = f;
-      c.floor_high = c.offset + f;
       if (f < c.anchor) c.result = (c.result == RESULT_ERROR_TRUNC) ? RESULT_ERROR_DROP : RESULT_ANCHOR;
       c.match_data = {16'(b + f), 48'(c.address - b), 32'(c.offset - b)};
       return c;
@@ -310,14 +328,21 @@ package mxe_tb_pkg;
       c.parks = 0;
       c.match_data = '0;
       c.error_base = 0;
-      c.floor_low = 0;
-      c.floor_high = 0;
       c.offset = data[63:0];
       c.address = data[111:64];
       c.anchor = data[127:112];
       c.count = count;
       c.stream_end = stream_end;
       c.live = 0;
+      c.slot = 0;
+      c.finished = 0;
+      c.accept_cycle = 0;
+      c.finish_cycle = 0;
+      c.windows_requested = 0;
+      c.windows_returned = 0;
+      c.shared_window = 0;
+      c.drop_hold_cycles = 0;
+      c.held_cycles = 0;
       low = (c.offset < 64) ? 0 : c.offset - 64;
       if (c.anchor == 0 || c.offset > count + LEAD_LIMIT || (stream_end && c.offset >= count)) begin
         c.result = RESULT_MALFORMED;
@@ -329,6 +354,7 @@ package mxe_tb_pkg;
       end
       c = bench::extend(c);
       c.live = 1;
+      c.slot = 1;
       return c;
     endfunction
     static function automatic logic [127:0] candidate_data(longint unsigned offset, longint unsigned address,
@@ -346,18 +372,25 @@ package mxe_tb_pkg;
         default: return "?";
       endcase
     endfunction
-    // A parked window is read only after the match has reached its base, so the floor is at least there.
+    // WINDOW EVENTS
     static function automatic void window_requested(longint unsigned base);
       int index;
-      longint unsigned position;
       if (!window_owner.exists(base)) return;
       index = window_owner[base];
       if (index < 0 || index >= candidates.size()) return;
-      if (!candidates[index].live) return;
-      if (base <= candidates[index].address) return;
-      position = candidates[index].offset + (base - candidates[index].address);
-      if (position > candidates[index].floor_low) candidates[index].floor_low = position;
+      if (window_number[base] + 1 > candidates[index].windows_requested)
+        candidates[index].windows_requested = window_number[base] + 1;
     endfunction
+
+    static function automatic void window_returned(longint unsigned base);
+      int index;
+      if (!window_owner.exists(base)) return;
+      index = window_owner[base];
+      if (index < 0 || index >= candidates.size()) return;
+      if (window_number[base] + 1 > candidates[index].windows_returned)
+        candidates[index].windows_returned = window_number[base] + 1;
+    endfunction
+
     static function automatic void fail(string reason);
       failures++;
       if (failures <= 40) $display("BENCH FAIL at %0.3f ns: %s", $realtime, reason);
@@ -379,8 +412,11 @@ package mxe_tb_pkg;
       longint unsigned window;
       longint margin;
       c = bench::intake(data, accepted_count, stream_end_state);
+      c.accept_cycle = core_cycle;
       index = candidates.size();
       accept_cycles.push_back(core_cycle);
+      last_accept_cycle = core_cycle;
+      hold_list.push_back(index);
       expected.candidates++;
 
       if (accepted_count > AGE_LIMIT && c.anchor != 0) begin
@@ -403,12 +439,23 @@ package mxe_tb_pkg;
       if (c.live) begin
         live_count++;
         expected.parks += c.parks;
+
+        // Window owners, for the floors
+        for (int unsigned k = 0; k <= c.parks; k++) begin
+          window = bench::window_of(c.address, k);
+          if (window_owner.exists(window) && window_owner[window] < index && !candidates[window_owner[window]].finished) begin
+            candidates[window_owner[window]].shared_window = 1;
+            c.shared_window = 1;
+          end
+          window_owner[window] = index;
+          window_number[window] = k;
+        end
+
         if (!expect_from_case) begin
           for (int unsigned k = 0; k <= c.parks; k++) begin
             window = bench::window_of(c.address, k);
             if (expected_windows.exists(window)) expected_windows[window]++;
             else expected_windows[window] = 1;
-            if (k > 0) window_owner[window] = window_owner.exists(window) ? -1 : index;
           end
           if (c.result == RESULT_MATCH || c.result == RESULT_ERROR_TRUNC) begin
             if (expected_matches.exists(c.match_data)) expected_matches[c.match_data]++;
@@ -443,6 +490,8 @@ package mxe_tb_pkg;
         pending_matches--;
         if (index >= 0 && candidates[index].live) begin
           candidates[index].live = 0;
+          candidates[index].finished = 1;
+          candidates[index].finish_cycle = core_cycle;
           live_count--;
         end
         return;
@@ -453,6 +502,8 @@ package mxe_tb_pkg;
           pending_matches--;
         end
         candidates[index].live = 0;
+        candidates[index].finished = 1;
+        candidates[index].finish_cycle = core_cycle;
         live_count--;
         truncated_received++;
         return;
@@ -460,15 +511,161 @@ package mxe_tb_pkg;
       bench::fail($sformatf("unexpected match: offset %h address %h length %0d", data[31:0], data[79:32], data[95:80]));
     endfunction
 
-    // HOLD-OFF EXPLANATION
-    static function automatic bit hold_off_explained();
-      longint unsigned block;
-      if (accepted_count < HELD_BYTES) return 0;
-      block = (accepted_count - HELD_BYTES) >> 8;
-      foreach (candidates[i]) begin
-        if (candidates[i].live && (candidates[i].floor_low >> 8) <= block && block <= (candidates[i].floor_high >> 8))
-          return 1;
+    // FLOORS
+    static function automatic longint unsigned first_floor(candidate_t c);
+      return (c.offset < 64) ? 0 : c.offset - 64;
+    endfunction
+
+    // Floor 0 holds from acceptance, floor k from the k-th park: the byte at the start of window k
+    static function automatic longint unsigned floor_value(candidate_t c, int unsigned k);
+      if (k == 0) return traffic::first_floor(c);
+      return c.offset + (bench::window_of(c.address, k - 1) + WINDOW_BYTES - c.address);
+    endfunction
+
+    // A park is confirmed by the next window's AR. Between the landing of a window and that AR the
+    // engine may already have parked, so both floors are possible then. Waits move a floor to within
+    // 80 bytes of C, which never meets the block being overwritten.
+    static function automatic int confirmed_floor(candidate_t c);
+      return (c.windows_requested >= 2) ? int'(c.windows_requested) - 1 : 0;
+    endfunction
+
+    static function automatic bit floor_possible(candidate_t c, longint unsigned block);
+      int confirmed;
+      if (!c.slot) begin
+        return core_cycle >= c.accept_cycle + 1 && core_cycle <= c.accept_cycle + 5 && c.drop_hold_cycles < 4 &&
+               (traffic::first_floor(c) >> 8) == block;
       end
+      if (core_cycle < c.accept_cycle + 1) return 0;
+      if (c.finished && core_cycle > c.finish_cycle + 1) return 0;
+      if (c.shared_window) begin
+        for (int unsigned k = 0; k <= c.parks; k++) begin
+          if ((traffic::floor_value(c, k) >> 8) == block) return 1;
+        end
+        return 0;
+      end
+      confirmed = traffic::confirmed_floor(c);
+      if ((traffic::floor_value(c, confirmed) >> 8) == block) return 1;
+      if (c.windows_requested >= 1 && c.windows_returned >= c.windows_requested && confirmed < int'(c.parks))
+        return (traffic::floor_value(c, confirmed + 1) >> 8) == block;
+      return 0;
+    endfunction
+
+    // Floors that no event can have moved yet: before the first window lands, and after a park
+    // until the next window lands
+    static function automatic bit floor_certain(candidate_t c, longint unsigned block);
+      if (tolerant || !c.slot || c.finished || c.shared_window) return 0;
+      if (c.windows_requested <= 1 && c.windows_returned == 0 && core_cycle >= c.accept_cycle + 4)
+        return (traffic::first_floor(c) >> 8) == block;
+      if (c.windows_requested >= 2 && c.windows_returned < c.windows_requested)
+        return (traffic::floor_value(c, c.windows_requested - 1) >> 8) == block;
+      return 0;
+    endfunction
+
+    // Floors that a park has replaced; returns the number of confirmed parks
+    static function automatic int floor_stale(candidate_t c, longint unsigned block);
+      int confirmed;
+      if (!c.slot || c.finished || c.shared_window) return 0;
+      confirmed = traffic::confirmed_floor(c);
+      for (int k = 0; k < confirmed; k++) begin
+        if ((traffic::floor_value(c, k) >> 8) == block) return confirmed;
+      end
+      return 0;
+    endfunction
+
+    static function automatic void prune_floors();
+      int kept [$];
+      foreach (hold_list[i]) begin
+        candidate_t c;
+        c = candidates[hold_list[i]];
+        if (c.slot && !(c.finished && core_cycle > c.finish_cycle + 2)) kept.push_back(hold_list[i]);
+        else if (!c.slot && core_cycle <= c.accept_cycle + 5) kept.push_back(hold_list[i]);
+      end
+      hold_list = kept;
+    endfunction
+
+    // HOLD-OFF CHECKS
+    static function automatic void stream_stalled();
+      longint unsigned block;
+      int stale;
+      int drop;
+      bit first;
+      bit park;
+      if (accepted_count < HELD_BYTES) begin
+        stream_unexplained_total++;
+        bench::fail($sformatf("strm_ready low at count %0d, below 8192", accepted_count));
+        return;
+      end
+      block = (accepted_count - HELD_BYTES) >> 8;
+      first = 0;
+      park = 0;
+      drop = -1;
+      stale = 0;
+      foreach (hold_list[i]) begin
+        candidate_t c;
+        c = candidates[hold_list[i]];
+        if (traffic::floor_possible(c, block)) begin
+          if (!c.slot) begin
+            if (drop < 0) drop = hold_list[i];
+          end else begin
+            candidates[hold_list[i]].held_cycles++;
+            if (traffic::confirmed_floor(c) == 0 && (traffic::first_floor(c) >> 8) == block) first = 1;
+            else park = 1;
+          end
+        end
+        if (traffic::floor_stale(c, block) > stale) stale = traffic::floor_stale(c, block);
+      end
+      if (first) stall_first_floor++;
+      else if (park) stall_park_floor++;
+      else if (drop >= 0) begin
+        candidates[drop].drop_hold_cycles++;
+        stall_intake_drop++;
+      end else begin
+        stream_unexplained_total++;
+        if (stale > 0)
+          bench::fail($sformatf("strm_ready low at count %0d, held by the old floor of a match that parked %0d times",
+                                accepted_count, stale));
+        else
+          bench::fail($sformatf("strm_ready low at count %0d with no live slot floor in block %0d", accepted_count,
+                                block));
+      end
+    endfunction
+
+    static function automatic void stream_transferred(longint unsigned count);
+      longint unsigned block;
+      int stale;
+      if (count < HELD_BYTES) return;
+      block = (count - HELD_BYTES) >> 8;
+      stale = 0;
+      foreach (hold_list[i]) begin
+        candidate_t c;
+        c = candidates[hold_list[i]];
+        if (traffic::floor_certain(c, block)) begin
+          bench::fail($sformatf("stream word accepted at count %0d over the floor of a live slot (offset %0d)", count,
+                                c.offset));
+        end
+        if (traffic::floor_stale(c, block) > stale) stale = traffic::floor_stale(c, block);
+      end
+      if (stale >= 1) stale_floor_passes++;
+      if (stale >= 2) stale_floor_passes_twice++;
+    endfunction
+
+    // CANDIDATE PORT EXPLANATION
+    // 1: the two cycles after an acceptance, 2: every free slot claimed, 3: request queue held by the
+    // AXI master, 0: none of these. A match reaches the port at least a cycle after it enters the
+    // output queue and frees its slot, the slot can be taken from the cycle after that, and cand_ready
+    // is a register, so a slot counts as claimed for two cycles after its match transfer.
+    static function automatic int cand_low_reason(real queue_tail_ns);
+      int unsigned claimed;
+      if (accept_cycles.size() > 0 && core_cycle - last_accept_cycle <= 2) return 1;
+      claimed = live_count;
+      foreach (hold_list[i]) begin
+        candidate_t c;
+        c = candidates[hold_list[i]];
+        if (!c.slot && core_cycle <= c.accept_cycle + 5) claimed++;
+        if (c.slot && c.finished && core_cycle <= c.finish_cycle + 2) claimed++;
+      end
+      if (claimed >= 64) return 2;
+      if ($realtime - queue_blocked_ns <= queue_tail_ns) return 3;
       return 0;
     endfunction
 

@@ -26,6 +26,17 @@ module tawny_mxe_tb;
   localparam int unsigned CROSSING_CORE_CYCLES = 4;  // return FIFO crossing
   localparam int unsigned CROSSING_MEM_CYCLES = 1;
 
+  // CANDIDATE PORT ALLOWANCES
+  // The request queue can stay full for two mem_clk edges after the AXI master is released (the pop,
+  // then its pointer), then two synchroniser edges, the push and the cand_ready register on core_clk.
+  // When the second burst of a split window is still to go, it is issued first, which adds two edges.
+  localparam real QUEUE_TAIL_MEM_CYCLES = 2.0;
+  localparam real QUEUE_SPLIT_MEM_CYCLES = 2.0;
+  localparam real QUEUE_TAIL_CORE_CYCLES = 4.0;
+  // Engine write-backs and dispatch reads go ahead of the intake write on the pending-table port.
+  // Six engines give at most six of each ahead of one intake write.
+  localparam int unsigned CAND_OTHER_LIMIT = 12;
+
   // CLOCKS AND RESETS
   logic core_clk = 0;
   logic mem_clk = 0;
@@ -187,10 +198,12 @@ module tawny_mxe_tb;
     bit stream_fire;
     bit cand_fire;
     bit match_fire;
+    int cand_reason;
     offer_t offer;
     logic [127:0] data;
 
     core_cycle++;
+    if (core_cycle % 64 == 0) traffic::prune_floors();
 
     // RESET WINDOW
     if (!core_rst_n) begin
@@ -219,6 +232,7 @@ module tawny_mxe_tb;
       if (ports_settled()) cand_open = 1;
     end
     if (stream_fire) begin
+      if (stream_open) traffic::stream_transferred(accepted_count);
       accepted_count += 16;
       stream_presenting = 0;
       if (ports_settled()) stream_open = 1;
@@ -233,26 +247,37 @@ module tawny_mxe_tb;
     match_waiting = match_valid && !match_ready;
     match_held = match_data;
 
-    // STALLS
+    // STREAM HOLD-OFF
     if (core_rst_n && stream_presenting && !strm_ready) begin
       stream_stalls++;
       stream_stalls_in_phase++;
-      if (stream_open && !traffic::hold_off_explained()) stream_unexplained_run++;
-      else stream_unexplained_run = 0;
-      if (stream_unexplained_run == 3) begin
-        stream_unexplained_total++;
-        bench::fail($sformatf("strm_ready low at count %0d with no live slot floor in the block being overwritten",
-                       accepted_count));
-      end
+      if (stream_open) traffic::stream_stalled();
+    end
+
+    // CANDIDATE HOLD-OFF
+    cand_reason = -1;
+    if (core_rst_n && offer_presenting && !cand_ready && cand_open)
+      cand_reason = traffic::cand_low_reason((QUEUE_TAIL_MEM_CYCLES + (queue_blocked_split ? QUEUE_SPLIT_MEM_CYCLES : 0.0)) *
+                                             MEM_PERIOD_NS + QUEUE_TAIL_CORE_CYCLES * core_period_ns);
+    case (cand_reason)
+      1: cand_low_acceptance++;
+      2: cand_low_slots++;
+      3: cand_low_queue++;
+      0: cand_low_other++;
+      default: ;
+    endcase
+    if (cand_reason == 0) begin
+      cand_unexplained_run++;
+      if (cand_unexplained_run > cand_unexplained_longest) cand_unexplained_longest = cand_unexplained_run;
     end else begin
-      stream_unexplained_run = 0;
+      cand_unexplained_run = 0;
     end
-    if (core_rst_n && offer_presenting && !cand_ready && cand_open && live_count < 64) cand_unexplained_run++;
-    else cand_unexplained_run = 0;
-    if (cand_unexplained_run == 4) begin
+    if (cand_unexplained_run == CAND_OTHER_LIMIT + 1) begin
       cand_unexplained_total++;
-      bench::fail($sformatf("cand_ready low for 4 cycles with at most %0d slots live", live_count));
+      bench::fail($sformatf("cand_ready low for %0d cycles with %0d slots live, %0d bursts outstanding and the AR channel moving",
+                            cand_unexplained_run, live_count, outstanding_bursts));
     end
+
     // DRIVE STREAM
     stream_credit = stream_credit + stream_rate;
     if (stream_credit > 48) stream_credit = 48;
@@ -576,7 +601,11 @@ module tawny_mxe_tb;
     end
     bench::check(status[6:0] == 0, $sformatf("%s: STATUS shows %0d live slots after the traffic ended", label, status[6:0]));
     bench::check(status[8] == 1, $sformatf("%s: STATUS shows the core ports closed", label));
-    foreach (candidates[i]) candidates[i].live = 0;
+    foreach (candidates[i]) begin
+      candidates[i].live = 0;
+      if (!candidates[i].finished) candidates[i].finish_cycle = core_cycle;
+      candidates[i].finished = 1;
+    end
     live_count = 0;
   endtask
 
@@ -593,6 +622,14 @@ module tawny_mxe_tb;
     expected_windows.delete();
   endtask
 
+  task automatic report_ports(input string label);
+    $display("HOLD %s: stalls at first floors %0d, at park floors %0d, at intake drops %0d, unexplained %0d, transfers over replaced floors %0d (after two parks %0d)",
+             label, stall_first_floor, stall_park_floor, stall_intake_drop, stream_unexplained_total,
+             stale_floor_passes, stale_floor_passes_twice);
+    $display("CAND %s: cand_ready low after acceptance %0d, slots claimed %0d, request queue %0d, other %0d (longest %0d)",
+             label, cand_low_acceptance, cand_low_slots, cand_low_queue, cand_low_other, cand_unexplained_longest);
+  endtask
+
   task automatic finish_phase(input string label, input real timeout_ns, input bit exact);
     stream_limit = stream_length;
     wait_quiet(label, timeout_ns);
@@ -602,6 +639,7 @@ module tawny_mxe_tb;
     end
     $display("PHASE %s: %0d candidates, %0d matches received, %0d stream stall cycles, %0d failures so far",
              label, candidates.size(), received_matches, stream_stalls_in_phase, failures);
+    report_ports(label);
     stream_stalls_in_phase = 0;
   endtask
 
@@ -659,6 +697,8 @@ module tawny_mxe_tb;
     expected_windows.delete();
     candidates.delete();
     window_owner.delete();
+    window_number.delete();
+    hold_list.delete();
     match_owner.delete();
     expected_matches.delete();
     pending_matches = 0;
@@ -742,6 +782,10 @@ module tawny_mxe_tb;
     longint unsigned stalls;
     longint unsigned offset;
     longint unsigned address;
+    longint unsigned passes_before;
+    longint unsigned shortest;
+    longint unsigned longest;
+    int unsigned holders;
 
     // TWO PARKS
     plan = traffic::plan_default(48, 1024, 256);
@@ -755,17 +799,31 @@ module tawny_mxe_tb;
     stream_limit = stream_length;
     start_cycle = core_cycle;
     stream_stalls_in_phase = 0;
+    passes_before = stale_floor_passes_twice;
     wait_quiet("two parks", 60000.0);
     phase_cycles = core_cycle - start_cycle;
     stalls = stream_stalls_in_phase;
     check_counters("two parks");
     check_windows_read("two parks");
+    report_ports("two parks");
+
+    // Stall cycles are checked against the floors as they happen. The phase must also have let the
+    // stream through while the first floor of a live match parked twice was in the block overwritten.
+    holders = 0;
+    shortest = 64'hFFFF_FFFF;
+    longest = 0;
+    foreach (candidates[i]) begin
+      if (candidates[i].held_cycles > 0) holders++;
+      if (candidates[i].finish_cycle - candidates[i].accept_cycle < shortest) shortest = candidates[i].finish_cycle - candidates[i].accept_cycle;
+      if (candidates[i].finish_cycle - candidates[i].accept_cycle > longest) longest = candidates[i].finish_cycle - candidates[i].accept_cycle;
+    end
     $display("FIGURE replay_stall_cycles %0d", stalls);
-    bench::check(stalls * 100 <= phase_cycles,
-                 $sformatf("replay: stream stalled %0d of %0d cycles with matches parking twice, more than 1%%", stalls,
-                           phase_cycles));
-    $display("PHASE two parks: %0d candidates, %0d parks, %0d stream stall cycles in %0d cycles", candidates.size(),
-             expected.parks, stalls, phase_cycles);
+    bench::check(stale_floor_passes_twice > passes_before,
+                 "replay: no stream transfer met the first floor of a live match that had parked twice");
+    $display("PHASE two parks: %0d candidates, %0d parks, %0d stream stall cycles in %0d cycles, %0d transfers over the old floors of matches parked twice",
+             candidates.size(), expected.parks, stalls, phase_cycles, stale_floor_passes_twice - passes_before);
+    $display("PHASE two parks: %0d matches held the stream with their current floor, lifetimes %0d to %0d cycles",
+             holders, shortest, longest);
 
     // THREE TO FIVE PARKS
     plan = traffic::plan_default(24, stream_length + 256, 384);
@@ -787,8 +845,8 @@ module tawny_mxe_tb;
     stream_rate = 16;
     stream_limit = stream_length;
     finish_phase("length limit", 150000.0, 1);
-    $display("RUN replay: %0d parks, %0d stall cycles with two parks (bound %0d), every stall explained by a floor, one match at the length limit",
-             expected.parks, stalls, phase_cycles / 100);
+    $display("RUN replay: %0d parks, %0d stall cycles with two parks, every stall explained by a current floor, one match at the length limit",
+             expected.parks, stalls);
   endtask
 
   // RUN: STREAM
@@ -799,6 +857,9 @@ module tawny_mxe_tb;
     longint unsigned address;
     longint unsigned stalls;
     int unsigned anchor;
+    int unsigned waiting;
+    int unsigned received_before;
+    int holder;
 
     // AROUND THE ANCHOR BYTES
     stream_rate = 8;
@@ -844,14 +905,28 @@ module tawny_mxe_tb;
     end
     wait_offers_taken("waiting engines");
     wait_core_cycles(700);
+
+    // Eight waiting matches cover every engine at the largest engine count
+    waiting = 0;
+    for (int i = candidates.size() - 8; i < candidates.size(); i++) begin
+      if (candidates[i].windows_returned > 0 && !candidates[i].finished) waiting++;
+    end
+    bench::check(waiting == 8, $sformatf("deadlock case: %0d of 8 matches landed and waiting on the stream", waiting));
     offset = count - AGE_LIMIT + 64 + 16;
     address = traffic::take_region(1024) + 4096 + bench::random_range(0, 4095);
     traffic::shape_cache(offset, address, 64, 20);
     traffic::add_offer(0, bench::candidate_data(offset, address, 8));
     wait_offers_taken("old candidate");
+    holder = candidates.size() - 1;
+    received_before = received_matches;
     stalls = stream_stalls;
     stream_rate = 16;
     stream_limit = stream_length;
+
+    // The old candidate holds the stream, so it must finish before any waiting match can
+    wait_received(received_before + 1, "deadlock case");
+    bench::check(candidates[holder].finished,
+                 "deadlock case: a waiting match finished while the old candidate still held the stream");
     finish_phase("waiting engines", 20000.0, 1);
     bench::check(stream_stalls - stalls >= 100,
           $sformatf("deadlock case: stream held off only %0d cycles, case not exercised", stream_stalls - stalls));

@@ -53,3 +53,70 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops after floorplan, and the chains are stitched after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage1"]
+modes = ["func"]
+reason = "core_rst_n is asserted asynchronously and enters its own two-flop synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["mem_rst_n"]
+to = ["u_mem_reset_sync.stage1"]
+modes = ["func"]
+reason = "mem_rst_n is the AXI ARESETn and enters its own two-flop synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_reset_sync.stage1"]
+modes = ["func"]
+reason = "reg_rst_n is asserted asynchronously and enters its own two-flop synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_request.write_gray", "u_request.write_count[3]", "u_request.read_gray", "u_request.read_count[3]", "u_return.write_gray", "u_return.write_count[6]", "u_return.read_gray", "u_return.read_count[6]"]
+reason = "Gray pointers of the request and return FIFOs; the top bit of each binary count is the Gray pointer's top bit, which synthesis merges"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_return.core_reset_request", "u_return.core_reset_ack", "u_return.mem_reset_request", "u_return.mem_reset_ack", "u_regs.core_reset_request", "u_regs.core_reset_ack", "u_regs.reg_reset_request", "u_regs.reg_reset_ack"]
+reason = "four-phase reset handshakes: each reset is held as a request level until the other domain acknowledges it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.ctrl_req", "u_regs.ctrl_ack", "u_regs.read_req", "u_regs.read_ack"]
+reason = "request and acknowledge levels of the CTRL copy and the core register reads"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_request.entry"]
+to = ["u_axi.axi_araddr", "u_axi.axi_arid", "u_axi.axi_arlen", "u_axi.split"]
+reason = "request FIFO words, read only below the synchronised write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_return.side"]
+to = ["u_return.ret_err", "u_return.ret_slot"]
+reason = "slot and error bits of the return FIFO, read only below the synchronised write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.ctrl_send"]
+to = ["u_regs.ctrl_stream_end"]
+reason = "CTRL value held stable while its request is raised, captured on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_index"]
+to = ["u_regs.read_data"]
+reason = "register index held stable while the read request is raised, used on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_data"]
+to = ["u_regs.reg_rdata"]
+reason = "read data held stable until the acknowledge, captured on the synchronised acknowledge"

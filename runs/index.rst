@@ -1,0 +1,27 @@
+Runs
+====
+
+Every flow run that decided something, newest last. Slack is at SS in func
+mode with 5% OCV and ideal clocks before the clock tree, propagated after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - :doc:`r01_trial_placement` (4 engines)
+     - 5d93784
+     - placement
+     - -729.2
+     - -4,173.7
+     - not run
+     - not run
+     - not run
+     - 14,565.9

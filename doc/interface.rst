@@ -388,8 +388,8 @@ Resets
 ------
 
 Each reset pin goes through a two-flop synchroniser in its own domain, and the
-logic sees a synchronous reset from the second or third clock edge after the
-pin falls. A reset pin must stay low for at least two cycles of its own clock. Transfers accepted before that point are lost with the rest of the
+logic sees a synchronous reset from the third or fourth clock edge after the
+pin falls (the ports close from the second or third). A reset pin must stay low for at least two cycles of its own clock. Transfers accepted before that point are lost with the rest of the
 state. Each reset is also held as a request to every other domain that it
 touches until that domain acknowledges it, so a reset of any length is seen,
 even one of a few core_clk cycles between two reg_clk edges. While a domain is

@@ -84,6 +84,7 @@ module mxe_dispatch #(
   output logic [7:0]                stream_read_address1
 );
 
+  logic        reset;
   logic [63:0] ready;                   // landed or woken, waiting for an engine
   logic [63:0] failed;
   logic [63:0] waiting;                 // waiting for a stream word
@@ -113,12 +114,26 @@ module mxe_dispatch #(
     lowest_set = {~|group_any, group, member[group]};
   endfunction
 
+  // LOCAL RESET
+  // Each unit registers its own copy of the core reset, and keep stops
+  // synthesis from merging the copies back into one net.
+  (* keep *) always_ff @(posedge clk) begin
+    reset <= rst;
+  end
+
   // READY PICK
+  // The round-robin pick is registered. A pick made in the cycle in which
+  // its slot was dispatched is stale and is skipped for one cycle.
   logic [63:0] upper_mask;
   logic [6:0]  upper_pick;
   logic [6:0]  any_pick;
-  logic        ready_any;
-  logic [5:0]  ready_slot;
+  logic [5:0]  pick_next;
+  logic        pick_valid;
+  logic [5:0]  pick_slot;
+  logic        pick_failed;
+  logic        queue_valid;
+  logic        taken_valid;
+  logic [5:0]  taken_slot;
 
   always_comb begin
     for (int i = 0; i < 64; i++) begin
@@ -128,12 +143,26 @@ module mxe_dispatch #(
 
   assign upper_pick = lowest_set(ready & upper_mask);
   assign any_pick = lowest_set(ready);
-  assign ready_any = |ready;
-  assign ready_slot = upper_pick[6] ? any_pick[5:0] : upper_pick[5:0];
+  assign pick_next = upper_pick[6] ? any_pick[5:0] : upper_pick[5:0];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pick_valid <= 1'b0;
+    end else begin
+      pick_valid <= |ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pick_slot <= pick_next;
+    pick_failed <= failed[pick_next];
+  end
+
+  assign queue_valid = pick_valid & ~(taken_valid & (taken_slot == pick_slot));
 
   // ENGINE START
-  // A landing goes straight to an engine when nothing else is ready, so
-  // the context read starts in the cycle of the last beat's write.
+  // A landing goes straight to an engine when no pick is ready, so the
+  // context read starts in the cycle of the last beat's write.
   logic [ENGINES-1:0] free_engine;
   logic               engine_any;
   logic               dispatch;
@@ -150,23 +179,29 @@ module mxe_dispatch #(
   end
 
   assign engine_any = |engine_idle;
-  assign pending_read_valid = engine_any & (ready_any | land_valid);
-  assign pending_read_slot = ready_any ? ready_slot : land_slot;
+  assign pending_read_valid = engine_any & (queue_valid | land_valid);
+  assign pending_read_slot = queue_valid ? pick_slot : land_slot;
   assign dispatch = pending_read_valid & pending_read_grant;
-  assign bypass = dispatch & ~ready_any;
+  assign bypass = dispatch & ~queue_valid;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset) begin
       engine_start <= '0;
+      taken_valid <= 1'b0;
     end else begin
       engine_start <= dispatch ? free_engine : '0;
+      taken_valid <= dispatch & queue_valid;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    taken_slot <= pick_slot;
   end
 
   always_ff @(posedge clk) begin
     if (dispatch) begin
       start_slot <= pending_read_slot;
-      start_failed <= ready_any ? failed[ready_slot] : land_failed;
+      start_failed <= queue_valid ? pick_failed : land_failed;
     end
   end
 
@@ -235,26 +270,40 @@ module mxe_dispatch #(
   assign ev_park = writeback_take & selected_park;
 
   // STREAM WAKE
-  // A waiting slot wakes when its word is written, or at once if the word
-  // was written before the slot started to wait.
+  // A wait is entered in the slot lists one cycle after its write-back, from
+  // registers. It wakes at once if its word has been written by then.
+  logic       wait_late;
+  logic [5:0] wait_slot;
+  logic [9:0] wait_need;
   logic [9:0] written_after;
   logic [9:0] need_ahead;
-  logic       wait_now;
   logic       wake_now;
 
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      wait_late <= 1'b0;
+    end else begin
+      wait_late <= writeback_take & ~selected_park;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    wait_slot <= selected_slot;
+    wait_need <= selected_need;
+  end
+
   assign written_after = written_word + {9'd0, stream_write_valid};
-  assign need_ahead = selected_need - written_after;
-  assign wait_now = writeback_take & ~selected_park;
+  assign need_ahead = wait_need - written_after;
   assign wake_now = stream_end | need_ahead[9];
 
   // SLOT LISTS
   always_ff @(posedge clk) begin
     for (int i = 0; i < 64; i++) begin
-      if (rst) begin
+      if (reset) begin
         ready[i] <= 1'b0;
         waiting[i] <= 1'b0;
       end else begin
-        if (dispatch & ready_any & (ready_slot == 6'(i))) begin
+        if (dispatch & queue_valid & (pick_slot == 6'(i))) begin
           ready[i] <= 1'b0;
         end
         if (land_valid & (land_slot == 6'(i)) & ~bypass) begin
@@ -266,13 +315,13 @@ module mxe_dispatch #(
           ready[i] <= 1'b1;
           failed[i] <= 1'b0;
         end
-        if (wait_now & (selected_slot == 6'(i))) begin
+        if (wait_late & (wait_slot == 6'(i))) begin
           if (wake_now) begin
             ready[i] <= 1'b1;
             failed[i] <= 1'b0;
           end else begin
             waiting[i] <= 1'b1;
-            need[i] <= selected_need;
+            need[i] <= wait_need;
           end
         end
       end
@@ -280,17 +329,17 @@ module mxe_dispatch #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset) begin
       next_pick <= '0;
-    end else if (dispatch & ready_any) begin
-      next_pick <= ready_slot + 6'd1;
+    end else if (taken_valid) begin
+      next_pick <= taken_slot + 6'd1;
     end
   end
 
   // READ PORTS
   mxe_read_arbiter #(.ENGINES(ENGINES)) u_staging_arbiter (
     .clk               (clk),
-    .rst               (rst),
+    .rst               (reset),
     .write_valid       (staging_write_valid),
     .write_bank        (staging_write_bank),
     .primary_valid     (history_primary_valid),
@@ -307,7 +356,7 @@ module mxe_dispatch #(
 
   mxe_read_arbiter #(.ENGINES(ENGINES)) u_stream_arbiter (
     .clk               (clk),
-    .rst               (rst),
+    .rst               (reset),
     .write_valid       (stream_write_valid),
     .write_bank        (stream_write_bank),
     .primary_valid     (stream_primary_valid),

@@ -81,8 +81,10 @@ module mxe_engine (
 
   state_t  state;
   ending_t ending;
+  logic    reset;
   logic    engine_clk;
   logic    run_first;
+  logic    restart;                       // backward pass starts again
 
   // CONTEXT
   logic [5:0]  slot;
@@ -93,6 +95,7 @@ module mxe_engine (
   logic [6:0]  context_back;            // b
   logic [15:0] context_forward;         // f
   logic        context_fresh;
+  logic [24:0] context_start;           // start fields of a fresh context
 
   // WALK
   logic signed [9:0]  position;         // group start less the window base
@@ -171,11 +174,18 @@ module mxe_engine (
     highest_set = {group, member[group]};
   endfunction
 
+  // LOCAL RESET
+  // Each unit registers its own copy of the core reset, and keep stops
+  // synthesis from merging the copies back into one net.
+  (* keep *) always_ff @(posedge clk) begin
+    reset <= rst;
+  end
+
   // CLOCK GATE
   mxe_clock_gate u_gate (
     .clk       (clk),
     .enable    (start | (state != IDLE)),
-    .reset     (rst),
+    .reset     (reset),
     .scan_en   (scan_en),
     .gated_clk (engine_clk)
   );
@@ -183,9 +193,11 @@ module mxe_engine (
   assign idle = (state == IDLE) & ~start;
 
   // LOAD
-  // A fresh candidate starts with the 32 bytes below the anchor, or 16 when
-  // its address or offset is 16 or less, so a backward length up to 31
-  // needs no second pass. A replay starts where its match stopped.
+  // The start of the walk comes with the context, worked out by whoever
+  // wrote it, because the table read leaves no time for the sums. A fresh
+  // candidate starts with the 32 bytes below the anchor, or 16 when its
+  // address or offset is 16 or less, so a backward length up to 31 needs no
+  // second pass. A replay starts where its match stopped.
   logic               load_fresh;
   logic               load_wide;
   logic [5:0]         load_span;
@@ -193,13 +205,10 @@ module mxe_engine (
   logic [13:0]        load_stream;
 
   assign load_fresh = context_data[199];
-  assign load_wide = ((|context_data[111:69]) | (context_data[68] & (|context_data[67:64])))
-                   & ((|context_data[63:5]) | (context_data[4] & (|context_data[3:0])));
+  assign load_wide = context_data[224];
   assign load_span = load_wide ? 6'd32 : 6'd16;
-  assign load_position = load_fresh ? $signed(context_data[73:64] - context_data[137:128] - {4'd0, load_span})
-                                    : $signed(context_data[73:64] + context_data[192:183] - context_data[137:128]);
-  assign load_stream = load_fresh ? (context_data[13:0] - {8'd0, load_span})
-                                  : (context_data[13:0] + context_data[196:183]);
+  assign load_position = $signed(context_data[209:200]);
+  assign load_stream = context_data[223:210];
 
   // FIRST CYCLE VALUES
   logic [6:0]  address_limit;
@@ -287,7 +296,6 @@ module mxe_engine (
   logic        forward_stop;
   logic        forward_park;
   logic        forward_wait;
-  logic        forward_continue;
   logic        next_valid;
   logic        next_stop;
   logic        anchor_drop;
@@ -303,7 +311,6 @@ module mxe_engine (
   assign forward_stop = mismatch | length_hit | (window_hit & top) | (stream_hit & stream_end_seen) | next_stop;
   assign forward_park = ~mismatch & window_hit & ~top;
   assign forward_wait = ~mismatch & stream_hit & ~stream_end_seen;
-  assign forward_continue = ~mismatch & ~length_hit & ~window_hit & ~stream_hit & ~next_stop;
   assign anchor_drop = anchor_over | (|(~good & anchor_mask));
 
   // BACKWARD OUTCOME
@@ -322,21 +329,26 @@ module mxe_engine (
   assign back_wait = (|(back_mask & ~stream_mask)) & ~stream_end_seen;
   assign back_restart = ~back_wait & first_groups & (back_left == 3'd1) & (run_next == {1'b0, first_span})
                       & (back_limit > {1'b0, first_span});
-  assign back_done = ~back_wait & ~back_restart & (back_left == 3'd1);
+  assign back_done = ~back_wait & (back_left == 3'd1);
 
   // STEP
+  // The walk and both queues advance on every step that no limit stops,
+  // before the compare is known. A compare that ends the match only loads
+  // the result registers and leaves the walk, whose registers are reloaded
+  // before they are used again. A restart found by the compare is carried
+  // out in the next cycle, in which no step is taken.
   logic backward;
   logic stream_ready;
   logic step;
   logic advance;
   logic retire_history;
-  logic restart;
+  logic restart_found;
 
   assign backward = back_left != 3'd0;
   assign stream_ready = stream_gone[0] | (stream_valid[0] & ((stream_shift == 4'd0) | stream_valid[1] | stream_gone[1]));
-  assign step = (state == RUN) & history_valid[0] & history_valid[1] & stream_ready;
-  assign restart = step & backward & back_restart;
-  assign advance = step & (backward ? (~back_wait & ~back_restart) : forward_continue);
+  assign step = (state == RUN) & ~restart & history_valid[0] & history_valid[1] & stream_ready;
+  assign restart_found = step & backward & back_restart;
+  assign advance = step & (backward ? ~back_wait : ~(length_hit | window_hit | stream_hit));
   assign retire_history = advance & position[4];
 
   // HISTORY ISSUE
@@ -355,7 +367,7 @@ module mxe_engine (
   assign history_low = position[9:5];
   assign history_one = history_next;
   assign history_two = history_next + 5'sd1;
-  assign history_room_one = (state == RUN) & (history_one - history_low <= 5'sd2) & (history_one <= 5'sd8);
+  assign history_room_one = (state == RUN) & ~restart & (history_one - history_low <= 5'sd2) & (history_one <= 5'sd8);
   assign history_room_two = history_room_one & (history_two - history_low <= 5'sd2) & (history_two <= 5'sd8);
   assign history_real_one = (history_one >= 5'sd0) & (history_one <= 5'sd7);
   assign history_real_two = (history_two >= 5'sd0) & (history_two <= 5'sd7);
@@ -396,7 +408,7 @@ module mxe_engine (
   assign stream_two_left = stream_last - stream_two;
   assign stream_one_written = stream_one - written_word;
   assign stream_two_written = stream_two - written_word;
-  assign stream_room_one = (state == RUN) & ~stream_stopped & (stream_one_ahead <= 10'd3) & (run_first | ~stream_one_left[9]);
+  assign stream_room_one = (state == RUN) & ~restart & ~stream_stopped & (stream_one_ahead <= 10'd3) & (run_first | ~stream_one_left[9]);
   assign stream_room_two = stream_room_one & (stream_two_ahead <= 10'd3) & (run_first | ~stream_two_left[9]);
   assign stream_avail_one = stream_one_written[9];
   assign stream_avail_two = stream_two_written[9];
@@ -423,11 +435,13 @@ module mxe_engine (
 
   // CONTROL
   always_ff @(posedge engine_clk) begin
-    if (rst) begin
+    if (reset) begin
       state <= IDLE;
       run_first <= 1'b0;
+      restart <= 1'b0;
     end else begin
       run_first <= 1'b0;
+      restart <= restart_found;
       case (state)
         IDLE: begin
           if (start) begin
@@ -476,6 +490,7 @@ module mxe_engine (
         context_back <= context_data[182:176];
         context_forward <= context_data[198:183];
         context_fresh <= load_fresh;
+        context_start <= context_data[224:200];
         ending <= END_ERROR;
         position <= load_position;
         stream_shift <= load_stream[3:0];
@@ -665,6 +680,8 @@ module mxe_engine (
 
   // OUTPUTS
   logic [13:0] floor_position;
+  logic [9:0]  replay_position;
+  logic [24:0] writeback_start;
 
   assign floor_position = context_offset[13:0] + context_forward[13:0];
 
@@ -677,7 +694,9 @@ module mxe_engine (
   assign writeback_valid = state == WRITEBACK;
   assign writeback_park = ending == END_PARK;
   assign writeback_slot = slot;
-  assign writeback_context = {56'd0, context_fresh, context_forward, context_back, context_window,
+  assign replay_position = context_address[9:0] + context_forward[9:0] - context_window[9:0];
+  assign writeback_start = context_fresh ? context_start : {1'b0, floor_position, replay_position};
+  assign writeback_context = {31'd0, writeback_start, context_fresh, context_forward, context_back, context_window,
                               context_length, context_address, context_offset};
   assign writeback_need = need_word;
   assign writeback_floor_valid = ending != END_WAIT_FRESH;

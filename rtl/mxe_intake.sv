@@ -82,6 +82,7 @@ module mxe_intake (
   logic [47:0]  d_address;
   logic [15:0]  d_length;
   logic [47:0]  d_window;
+  logic [24:0]  d_start;                // wide, stream and position of the walk start
   logic         d_malformed;
   logic         d_old;
   logic [5:0]   d_page;
@@ -91,6 +92,7 @@ module mxe_intake (
   logic [5:0]   e_slot;
   logic [47:0]  e_base;
 
+  logic         reset;
   logic [63:0]  busy;
   logic [6:0]   free_count;
   logic         accept;
@@ -102,7 +104,7 @@ module mxe_intake (
   logic         d_done;
   logic         e_done;
   logic [6:0]   free_pick;
-  logic [5:0]   free_slot;
+  logic [5:0]   free_slot;              // lowest free slot, a cycle old
 
   // Lowest set bit, by groups of 8 so that the depth stays logarithmic
   function automatic logic [6:0] lowest_set(input logic [63:0] bits);
@@ -127,16 +129,25 @@ module mxe_intake (
     lowest_set = {~|group_any, group, member[group]};
   endfunction
 
+  // LOCAL RESET
+  // Each unit registers its own copy of the core reset, and keep stops
+  // synthesis from merging the copies back into one net.
+  (* keep *) always_ff @(posedge clk) begin
+    reset <= rst;
+  end
+
   // PIPELINE CONTROL
+  // Stage C moves only into an empty stage D, so the table grant and the
+  // request queue reach no more than stage D and the slot state.
   assign accept = cand_valid & cand_ready;
   assign e_done = e_valid & request_taken;
   assign d_drop = d_valid & (d_malformed | d_old);
-  assign d_write = d_valid & ~d_malformed & ~d_old & (~e_valid | e_done);
+  assign d_write = d_valid & ~d_malformed & ~d_old & ~e_valid;
   assign pending_valid = d_write;
   assign d_done = d_drop | (d_write & pending_grant);
-  assign c_move = c_valid & (~d_valid | d_done);
-  assign b_move = b_valid & (~c_valid | c_move);
-  assign a_move = a_valid & (~b_valid | b_move);
+  assign c_move = c_valid & ~d_valid;
+  assign b_move = b_valid & (~c_valid | ~d_valid);
+  assign a_move = a_valid & (~b_valid | ~c_valid | ~d_valid);
 
   // CANDIDATE READY
   // Taken from registers alone, so that no landing or table grant reaches
@@ -151,7 +162,7 @@ module mxe_intake (
   assign free_next = free_count - 7'(d_write & pending_grant) + 7'(release_valid);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset) begin
       cand_ready <= 1'b0;
     end else begin
       cand_ready <= core_open & ~accept & ~a_valid & (free_count > {5'd0, 2'(b_valid) + 2'(c_valid) + 2'(d_valid)});
@@ -160,7 +171,7 @@ module mxe_intake (
 
   // STAGE A
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset) begin
       a_valid <= 1'b0;
     end else begin
       a_valid <= a_next;
@@ -180,7 +191,7 @@ module mxe_intake (
 
   // STAGE B
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset) begin
       b_valid <= 1'b0;
     end else if (a_move) begin
       b_valid <= 1'b1;
@@ -214,10 +225,19 @@ module mxe_intake (
     end
   end
 
+  // WALK START
+  // The engine starts 32 bytes below the anchor, or 16 when the address or
+  // the offset is 16 or less.
+  logic       c_wide;
+  logic [5:0] c_span;
+
+  assign c_wide = (c_address > 48'd16) & (c_offset > 64'd16);
+  assign c_span = c_wide ? 6'd32 : 6'd16;
+
   // STAGE C
   // O - C is split over stages B and C, and compared with its limits on the way into D
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset) begin
       c_valid <= 1'b0;
     end else if (b_move) begin
       c_valid <= 1'b1;
@@ -242,7 +262,7 @@ module mxe_intake (
 
   // STAGE D
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset) begin
       d_valid <= 1'b0;
     end else if (c_move) begin
       d_valid <= 1'b1;
@@ -258,6 +278,7 @@ module mxe_intake (
       d_length <= c_length;
       d_window <= c_window;
       d_page <= c_page;
+      d_start <= {c_wide, c_offset[13:0] - {8'd0, c_span}, c_address[9:0] - c_window[9:0] - {4'd0, c_span}};
       d_malformed <= (c_length == 16'd0)
                    | (~c_lead[64] & (c_lead[63:0] > 64'd4096))
                    | (c_end & ~c_lead[64]);
@@ -265,14 +286,12 @@ module mxe_intake (
     end
   end
 
-  assign free_pick = lowest_set(~busy);
-  assign free_slot = free_pick[5:0];
   assign pending_slot = free_slot;
-  assign pending_data = {56'd0, 1'b1, 16'd0, 7'd0, d_window, d_length, d_address, d_offset};
+  assign pending_data = {31'd0, d_start, 1'b1, 16'd0, 7'd0, d_window, d_length, d_address, d_offset};
 
   // STAGE E
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset) begin
       e_valid <= 1'b0;
     end else if (d_write & pending_grant) begin
       e_valid <= 1'b1;
@@ -293,8 +312,16 @@ module mxe_intake (
   assign request_base = e_base;
 
   // SLOT ALLOCATION
+  // The pick is taken from the busy set of the cycle before. Two writes are
+  // at least two cycles apart, so the pick never names the slot just taken.
+  assign free_pick = lowest_set(~busy);
+
   always_ff @(posedge clk) begin
-    if (rst) begin
+    free_slot <= free_pick[5:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
       busy <= '0;
       free_count <= 7'd64;
       live_slots <= '0;
@@ -321,7 +348,7 @@ module mxe_intake (
 
   // EVENTS
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset) begin
       ev_cand <= 1'b0;
       ev_drop_malformed <= 1'b0;
       ev_drop_age <= 1'b0;

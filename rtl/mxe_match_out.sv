@@ -59,6 +59,15 @@ module mxe_match_out #(
   logic               load;
   logic               push;
 
+  // LOCAL RESET
+  // Each unit registers its own copy of the core reset, and keep stops
+  // synthesis from merging the copies back into one net.
+  logic reset;
+
+  (* keep *) always_ff @(posedge clk) begin
+    reset <= rst;
+  end
+
   function automatic logic emits(input logic [1:0] value);
     emits = (value == KIND_MATCH) | (value == KIND_ERROR_TRUNC);
   endfunction
@@ -103,8 +112,10 @@ module mxe_match_out #(
   assign pop = match_valid & match_ready;
   assign load = ~match_valid | pop;
 
+  // The port register takes the synchroniser's reset as well, so that
+  // match_valid falls as soon as the core is in reset.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst | reset) begin
       match_valid <= 1'b0;
     end else if (load) begin
       match_valid <= (fill != 3'd0) | emit;
@@ -123,7 +134,7 @@ module mxe_match_out #(
   mxe_clock_gate u_queue_gate (
     .clk       (clk),
     .enable    (push),
-    .reset     (rst),
+    .reset     (reset),
     .scan_en   (scan_en),
     .gated_clk (queue_clk)
   );
@@ -135,7 +146,7 @@ module mxe_match_out #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset) begin
       head <= '0;
       tail <= '0;
       fill <= '0;
@@ -152,7 +163,7 @@ module mxe_match_out #(
 
   // RELEASE AND EVENTS
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset) begin
       release_valid <= 1'b0;
       ev_match <= 1'b0;
       ev_drop_anchor <= 1'b0;

@@ -82,6 +82,8 @@ module mxe_regs (
   logic          counter_clk;
   logic [7:0]    events;
   logic [31:0]   counter [8];
+  logic [7:0]    counter_low_full;           // low half at its maximum
+  logic          counter_reset;
   logic [47:0]   error_address;
 
   // CROSSINGS
@@ -260,23 +262,35 @@ module mxe_regs (
   // COUNTERS
   assign events = {ev_park, ev_err_trunc, ev_err_drop, ev_drop_anchor, ev_drop_age, ev_drop_malformed, ev_match, ev_cand};
 
+  // The counters and their gate take a registered copy of the core reset,
+  // and keep stops synthesis from merging it with the other units' copies.
+  // Each counter carries into its high half from a registered flag.
+  (* keep *) always_ff @(posedge core_clk) begin
+    counter_reset <= core_rst;
+  end
+
   mxe_clock_gate u_counter_gate (
     .clk       (core_clk),
     .enable    ((|events) | ev_err_addr_valid),
-    .reset     (core_rst),
+    .reset     (counter_reset),
     .scan_en   (scan_en),
     .gated_clk (counter_clk)
   );
 
   always_ff @(posedge counter_clk) begin
     for (int i = 0; i < 8; i++) begin
-      if (core_rst) begin
+      if (counter_reset) begin
         counter[i] <= '0;
+        counter_low_full[i] <= 1'b0;
       end else if (events[i]) begin
-        counter[i] <= counter[i] + 32'd1;
+        counter[i][15:0] <= counter[i][15:0] + 16'd1;
+        counter_low_full[i] <= counter[i][15:0] == 16'hfffe;
+        if (counter_low_full[i]) begin
+          counter[i][31:16] <= counter[i][31:16] + 16'd1;
+        end
       end
     end
-    if (core_rst) begin
+    if (counter_reset) begin
       error_address <= '0;
     end else if (ev_err_addr_valid) begin
       error_address <= err_addr;

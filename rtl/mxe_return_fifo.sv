@@ -6,7 +6,7 @@ module mxe_return_fifo (
   output logic         ret_avail,
   input  logic         ret_pop,
   output logic [255:0] ret_data,
-  output logic [5:0]   ret_slot,
+  output logic [5:0]   ret_slot,            // slot of the beat at the head
   output logic         ret_err,
   output logic         mem_lost,
   output logic         core_fifo_open,
@@ -177,10 +177,10 @@ module mxe_return_fifo (
     end
   end
 
+  // The side bits of the head beat are read again every cycle, and a cycle
+  // ahead of a pop, so they have settled before ret_avail shows the beat.
   always_ff @(posedge core_clk) begin
-    if (pop) begin
-      {ret_slot, ret_err} <= side[read_count[5:0]];
-    end
+    {ret_slot, ret_err} <= side[pop ? read_next[5:0] : read_count[5:0]];
   end
 
   // BEAT STORE

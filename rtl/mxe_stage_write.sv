@@ -6,7 +6,7 @@ module mxe_stage_write (
   // RETURN FIFO
   input  logic       ret_avail,
   output logic       ret_pop,
-  input  logic [5:0] ret_slot,
+  input  logic [5:0] ret_slot,          // beat at the head of the FIFO
   input  logic       ret_err,
   input  logic       mem_lost,
 
@@ -25,16 +25,23 @@ module mxe_stage_write (
   output logic       land_failed
 );
 
+  logic        reset;
   logic        beat_valid;              // beat popped last cycle, on ret_data now
+  logic [5:0]  beat_slot;
+  logic [2:0]  beat_line;               // its line, looked up at the pop
+  logic        beat_failed;             // its window has failed so far
   logic [2:0]  line_count [64];
   logic [63:0] failed;
   logic [63:0] expecting;               // request pushed, window not landed
   logic [63:0] lost;                    // ended by a mem reset, not yet reported
-  logic [2:0]  line;
-  logic        beat_land;
   logic        lost_any;
-  logic [6:0]  lost_pick;
   logic [5:0]  lost_slot;
+  logic        beat_land;
+  logic        same_slot;
+  logic [2:0]  head_line;
+  logic        head_failed;
+  logic [63:0] lost_next;
+  logic [6:0]  lost_pick;
   logic [63:0] expect_bit;
   logic [63:0] land_bit;
   logic [63:0] lost_bit;
@@ -62,62 +69,87 @@ module mxe_stage_write (
     lowest_set = {~|group_any, group, member[group]};
   endfunction
 
-  // BEAT WRITE
-  // The beat goes from the return macros straight into its staging line, so
-  // the line comes from the slot's count in the same cycle.
-  assign ret_pop = ret_avail & ~rst;
-  assign line = line_count[ret_slot];
-  assign write_valid = beat_valid;
-  assign write_bank = line[0];
-  assign write_address = {ret_slot, line[2:1]};
+  // LOCAL RESET
+  // Each unit registers its own copy of the core reset, and keep stops
+  // synthesis from merging the copies back into one net.
+  (* keep *) always_ff @(posedge clk) begin
+    reset <= rst;
+  end
+
+  // BEAT LOOKUP
+  // The line and failed state of a beat are looked up when it is popped, so
+  // that its staging write and its landing come from registers. A beat of
+  // the slot written in this cycle takes the count after that write.
+  assign ret_pop = ret_avail & ~reset;
+  assign same_slot = beat_valid & (beat_slot == ret_slot);
+  assign head_line = same_slot ? (beat_line + 3'd1) : line_count[ret_slot];
+  assign head_failed = same_slot ? (~beat_land & beat_failed) : failed[ret_slot];
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset) begin
       beat_valid <= 1'b0;
     end else begin
       beat_valid <= ret_pop;
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (ret_pop) begin
+      beat_slot <= ret_slot;
+      beat_line <= head_line;
+      beat_failed <= head_failed | ret_err;
+    end
+  end
+
+  // BEAT WRITE
+  // The beat goes from the return macros straight into its staging line
+  assign write_valid = beat_valid;
+  assign write_bank = beat_line[0];
+  assign write_address = {beat_slot, beat_line[2:1]};
+
   // LANDING
   // Normal landings go first, and the slots lost at a mem reset are reported
   // one a cycle as failed landings in the cycles between.
-  assign beat_land = beat_valid & (line == 3'd7) & ~mem_lost;
-  assign lost_any = |lost;
-  assign lost_pick = lowest_set(lost);
-  assign lost_slot = lost_pick[5:0];
+  assign beat_land = beat_valid & (beat_line == 3'd7) & ~mem_lost;
   assign land_valid = beat_land | lost_any;
-  assign land_slot = beat_land ? ret_slot : lost_slot;
-  assign land_failed = beat_land ? (failed[ret_slot] | ret_err) : 1'b1;
+  assign land_slot = beat_land ? beat_slot : lost_slot;
+  assign land_failed = beat_land ? beat_failed : 1'b1;
 
   // SLOT STATE
   always_ff @(posedge clk) begin
-    if (rst | mem_lost) begin
+    if (reset | mem_lost) begin
       for (int i = 0; i < 64; i++) begin
         line_count[i] <= '0;
       end
       failed <= '0;
     end else if (beat_valid) begin
-      line_count[ret_slot] <= line + 3'd1;
-      failed[ret_slot] <= ~beat_land & (failed[ret_slot] | ret_err);
+      line_count[beat_slot] <= beat_line + 3'd1;
+      failed[beat_slot] <= ~beat_land & beat_failed;
     end
   end
 
+  // LOST SLOTS
+  // The next slot to report is picked a cycle ahead from the next lost set
   assign expect_bit = expect_valid ? (64'd1 << expect_slot) : 64'd0;
-  assign land_bit = beat_land ? (64'd1 << ret_slot) : 64'd0;
+  assign land_bit = beat_land ? (64'd1 << beat_slot) : 64'd0;
   assign lost_bit = (~beat_land & lost_any) ? (64'd1 << lost_slot) : 64'd0;
+  assign lost_next = mem_lost ? ((lost & ~lost_bit) | expecting | expect_bit) : (lost & ~lost_bit);
+  assign lost_pick = lowest_set(lost_next);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset) begin
       expecting <= '0;
       lost <= '0;
-    end else if (mem_lost) begin
-      expecting <= '0;
-      lost <= (lost & ~lost_bit) | expecting | expect_bit;
+      lost_any <= 1'b0;
     end else begin
-      expecting <= (expecting & ~land_bit) | expect_bit;
-      lost <= lost & ~lost_bit;
+      expecting <= mem_lost ? '0 : ((expecting & ~land_bit) | expect_bit);
+      lost <= lost_next;
+      lost_any <= ~lost_pick[6];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    lost_slot <= lost_pick[5:0];
   end
 
 endmodule

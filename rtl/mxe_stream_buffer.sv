@@ -36,53 +36,88 @@ module mxe_stream_buffer (
   input  logic [5:0]       release_slot
 );
 
-  logic         accept;
-  logic         write_clk;
-  logic [127:0] write_data;
-  logic [1:0]   write_select;
-  logic [63:0]  live;
-  logic [5:0]   page [64];
-  logic         crossing;
-  logic [5:0]   target_stay;
-  logic [5:0]   target_step;
-  logic         armed_stay;
-  logic         armed_step;
-  logic         hold_stay;
-  logic         hold_step;
+  logic             reset;
+  logic             accept;
+  logic             write_clk;
+  logic [127:0]     write_data;
+  logic [1:0]       write_select;
+  logic [4:0][11:0] written_words;      // Cw / 16 in chunks
+  logic [4:0]       written_full;       // chunk at its maximum
+  logic [4:0]       chunk_step;         // chunk counts up with this write
+  logic [4:0][11:0] count_words;        // C / 16
+  logic [63:0]      live;
+  logic [5:0]       page [64];
+  logic             alloc_late;
+  logic [5:0]       alloc_late_slot;
+  logic [5:0]       alloc_late_page;
+  logic             crossing;
+  logic [5:0]       target_stay;
+  logic [5:0]       target_step;
+  logic             armed_stay;
+  logic             armed_step;
+  logic             hold_stay;
+  logic             hold_step;
+
+  // LOCAL RESET
+  // Each unit registers its own copy of the core reset, and keep stops
+  // synthesis from merging the copies back into one net.
+  (* keep *) always_ff @(posedge clk) begin
+    reset <= rst;
+  end
 
   assign accept = strm_valid & strm_ready;
 
   // WRITE PATH
-  // The accepted word is written in the next cycle and takes its bank first
+  // The port word is taken whenever strm_valid is high and written in the
+  // next cycle if it was accepted, so strm_valid drives only the clock gate
+  // and one flop. The accepted word takes its bank first.
   mxe_clock_gate u_write_gate (
     .clk       (clk),
-    .enable    (accept),
-    .reset     (rst),
+    .enable    (strm_valid),
+    .reset     (reset),
     .scan_en   (scan_en),
     .gated_clk (write_clk)
   );
 
   always_ff @(posedge write_clk) begin
-    if (accept) begin
-      write_data <= strm_data;
+    write_data <= strm_data;
+  end
+
+  // BYTE COUNTS
+  // Cw is counted in 12-bit chunks whose carries come from registered full
+  // flags, to keep a 60-bit carry chain out of the cycle. C is Cw plus the
+  // word that waits for its write.
+  always_comb begin
+    chunk_step[0] = write_valid;
+    for (int k = 1; k < 5; k++) begin
+      chunk_step[k] = chunk_step[k - 1] & written_full[k - 1];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      count <= '0;
+    if (reset) begin
       write_valid <= 1'b0;
-      written_word <= '0;
+      written_words <= '0;
+      written_full <= '0;
     end else begin
       write_valid <= accept;
-      if (accept) begin
-        count <= count + 64'd16;
-      end
-      if (write_valid) begin
-        written_word <= written_word + 10'd1;
+      for (int k = 0; k < 5; k++) begin
+        if (chunk_step[k]) begin
+          written_words[k] <= written_words[k] + 12'd1;
+          written_full[k] <= written_words[k] == 12'hffe;
+        end
       end
     end
   end
+
+  always_comb begin
+    for (int k = 0; k < 5; k++) begin
+      count_words[k] = written_words[k] + 12'(chunk_step[k]);
+    end
+  end
+
+  assign count = {count_words, 4'd0};
+  assign written_word = written_words[0][9:0];
 
   assign write_bank = written_word[0];
   assign write_select[0] = write_valid & ~write_bank;
@@ -109,11 +144,26 @@ module mxe_stream_buffer (
   // FLOOR TABLE
   // Floors are kept as 256-byte blocks modulo 64. Every live floor lies
   // between C - 8192 and C + 4160, so the block number is unique.
+  // An allocation is registered before it is decoded, and its floor is
+  // checked from that register until it reaches the table.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      alloc_late <= 1'b0;
+    end else begin
+      alloc_late <= alloc_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    alloc_late_slot <= alloc_slot;
+    alloc_late_page <= alloc_page;
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < 64; i++) begin
-      if (rst) begin
+      if (reset) begin
         live[i] <= 1'b0;
-      end else if (alloc_valid & (alloc_slot == 6'(i))) begin
+      end else if (alloc_late & (alloc_late_slot == 6'(i))) begin
         live[i] <= 1'b1;
       end else if (release_valid & (release_slot == 6'(i))) begin
         live[i] <= 1'b0;
@@ -123,8 +173,8 @@ module mxe_stream_buffer (
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 64; i++) begin
-      if (alloc_valid & (alloc_slot == 6'(i))) begin
-        page[i] <= alloc_page;
+      if (alloc_late & (alloc_late_slot == 6'(i))) begin
+        page[i] <= alloc_late_page;
       end else if (update_valid & (update_slot == 6'(i))) begin
         page[i] <= update_page;
       end
@@ -152,12 +202,14 @@ module mxe_stream_buffer (
       hold_stay = hold_stay | (intake_floor_valid[k] & (intake_floor_page[k] == target_stay));
       hold_step = hold_step | (intake_floor_valid[k] & (intake_floor_page[k] == target_step));
     end
+    hold_stay = hold_stay | (alloc_late & (alloc_late_page == target_stay));
+    hold_step = hold_step | (alloc_late & (alloc_late_page == target_step));
     hold_stay = hold_stay & armed_stay;
     hold_step = hold_step & armed_step;
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset) begin
       strm_ready <= 1'b0;
     end else begin
       strm_ready <= core_open & ~(accept ? hold_step : hold_stay);

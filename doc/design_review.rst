@@ -5,7 +5,9 @@ The plan was reviewed twice before design work, each time by reviewers who had
 no part in it and had only the requirements and the plan. The first review gave
 R1 to R9 (serious) and M1 to M10 (minor), and the second gave C1 to C6. Each row
 names the failing case, the fix now in the Tawny-MXE plan or the Tawny-MXE
-interface, and the run that covers it. Results are filled in as the runs exist.
+interface, and the run that covers it. Bench results are from ``signoff run
+--only bench`` on the RTL of commit 54d286d (all twelve runs pass), and flow
+results name their run in the run table.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +27,7 @@ interface, and the run that covers it. Results are filled in as the runs exist.
      - A step that needs bytes at or beyond ``Cw`` waits for them, and
        STREAM_END ends such steps at ``Cw``.
      - test=stream
-     - not run yet
+     - pass
    * - R2
      - A window-filling match needs about 17 stream word reads and 6 writes of
        24 port cycles at 8 bytes a cycle, and 28 to 30 at 16 bytes a cycle.
@@ -35,7 +37,7 @@ interface, and the run that covers it. Results are filled in as the runs exist.
        lengths uniform over the window, and window-filling matches get their
        own figure.
      - test=workload, test=fill
-     - not run yet
+     - pass; candidate_cycles 11.25, fill 16.43
    * - R3
      - A match that parked twice protected its anchor for about 1,200 cycles,
        so the stream stalled about 240 cycles for each such match.
@@ -43,7 +45,7 @@ interface, and the run that covers it. Results are filled in as the runs exist.
      - A slot's floor follows its forward position once the backward pass is
        done.
      - test=replay
-     - not run yet
+     - pass; 147 stall cycles, none held by a replaced floor
    * - R4
      - After a reset, with 64 bytes received and a candidate at offset 16, the
        backward pass wrapped below offset 0 into old words, and an unsigned age
@@ -52,7 +54,7 @@ interface, and the run that covers it. Results are filled in as the runs exist.
      - Held range starts at ``max(0, C - 8192)``, backward extension stops at
        offset 0 and address 0, and floors are clamped at 0.
      - test=age, test=reset_core
-     - not run yet
+     - pass
    * - R5
      - A candidate at the age limit, accepted in a cycle with a stream write,
        lost its lowest bytes before it joined the hold-off.
@@ -60,7 +62,7 @@ interface, and the run that covers it. Results are filled in as the runs exist.
      - The age check keeps a 64-byte margin, and the new floor holds the port
        from the fourth cycle after acceptance.
      - test=age
-     - not run yet
+     - pass
    * - R6
      - A mem reset alone let the core capture a half-cleared Gray pointer and
        read two stale beats into a slot under compare.
@@ -69,7 +71,7 @@ interface, and the run that covers it. Results are filled in as the runs exist.
        sides stop before any pointer changes and stay closed until the
        pointers are equal.
      - test=reset_mem, test=reset_core, test=reset_reg, make model
-     - not run yet
+     - pass; both models find no error
    * - R7
      - A mem reset with 20 reads outstanding let old beats return into a
        reused ID, and their RLASTs wrapped the cleared outstanding count so
@@ -78,7 +80,7 @@ interface, and the run that covers it. Results are filled in as the runs exist.
      - mem_rst_n is the AXI ARESETn, and the fabric drops its reads too. After
        a core reset the AXI master drains every read before any ID is reused.
      - test=reset_mem, test=reset_core
-     - not run yet
+     - pass
    * - R8
      - Early staging macro clocks took time out of the engine advance loop,
        which is the tight half, while the staging read has at least 338 ps of
@@ -105,14 +107,14 @@ interface, and the run that covers it. Results are filled in as the runs exist.
      - The limit counts bursts, the plan states 313 ns, and the workload uses
        250 ns.
      - test=workload, test=stalls
-     - not run yet
+     - pass; candidate_cycles 11.25
    * - M2
      - The window holds 161 to 192 bytes ahead of the anchor, not 192.
      - minor
      - Kept at 8 aligned beats for the rate and stated as a deviation of at most
        31 bytes.
      - test=cases
-     - not run yet
+     - pass
    * - M3
      - An anchor of 180 bytes was accepted at one alignment and dropped as
        malformed at another.
@@ -120,7 +122,7 @@ interface, and the run that covers it. Results are filled in as the runs exist.
      - The forward pass starts at the anchor's first byte and parks like any
        match. A mismatch inside the anchor drops the candidate.
      - test=cases, test=replay
-     - not run yet
+     - pass
    * - M4
      - At address 0x20 the window base wrapped to the top of the address
        space.
@@ -128,14 +130,14 @@ interface, and the run that covers it. Results are filled in as the runs exist.
      - Every window base, fresh or parked, is clamped to 0 and to
        ``2^48 - 256``. Backward stops at address 0, forward at ``2^48``.
      - test=cases
-     - not run yet
+     - pass
    * - M5
      - A core reset with 3 matches behind a closed clock gate left the FIFO
        pointers unreset, and the matches were offered again.
      - minor
      - Every clock gate is forced on while its domain is in reset.
      - test=reset_core
-     - not run yet
+     - pass
    * - M6
      - After a reg reset the registers showed values the core was not using,
        and after a core reset the core ran with defaults.
@@ -143,21 +145,21 @@ interface, and the run that covers it. Results are filled in as the runs exist.
      - The core's copy follows CTRL, and CTRL is sent again before the core's
        ports reopen.
      - test=regs, test=reset_reg, test=reset_core
-     - not run yet
+     - pass
    * - M7
      - At 2 engines a window-filling candidate keeps an engine about 21
        cycles, so the rate depends on the engine count.
      - minor
      - The workload run at the chosen ENGINES is the check.
      - test=workload
-     - not run yet
+     - pass at 2 engines
    * - M8
      - The 8-cycle latency takes 9 cycles as a plain registered chain.
      - minor
      - The landed-slot queue is bypassed, and forward reads are issued before
        the backward result.
      - test=cases
-     - not run yet
+     - pass; 13.35 of 13.41 core cycles
    * - M9
      - The outline used the Liberty area of the macros (10,690 um2) instead of
        the LEF footprint (10,887 um2), and the south tier had no room for
@@ -166,7 +168,7 @@ interface, and the run that covers it. Results are filled in as the runs exist.
      - Outline from the LEF footprints, 223 x 149 um, with an 86 um south
        tier.
      - floorplan check
-     - not run yet
+     - pass (31 of 31)
    * - M10
      - Registers on port paths had no skew bound, while sign-off holds them
        near the mean clock arrival.
@@ -182,7 +184,7 @@ interface, and the run that covers it. Results are filled in as the runs exist.
        passes the byte it needs or STREAM_END is set. A waiting floor lies
        within 80 bytes of ``C``, so it never holds the port.
      - test=stream, make model
-     - not run yet
+     - pass; no error
    * - C2
      - The backward pass of a candidate that leads the stream could compare
        stream bytes that were not yet written.
@@ -190,7 +192,7 @@ interface, and the run that covers it. Results are filled in as the runs exist.
      - Every step, backward ones too, waits for ``Cw``. With STREAM_END set, a
        candidate at or beyond ``C`` is dropped at intake.
      - test=stream, test=age, make model
-     - not run yet
+     - pass
    * - C3
      - The anchor is compared first, so a lone candidate with a long anchor
        cannot emerge within 8 cycles of landing.
@@ -198,7 +200,7 @@ interface, and the run that covers it. Results are filled in as the runs exist.
      - Open deviation. The bound holds for anchors of at most 16 bytes, and a
        longer anchor adds a cycle for every further 16 bytes.
      - test=cases
-     - not run yet
+     - open; 13.35 of 13.41 for L <= 16
    * - C4
      - Planned skew offsets of up to 150 ps cannot land within 15 ps of plan at
        both SS and FF, because clock-cell delay changes with the corner.
@@ -207,7 +209,7 @@ interface, and the run that covers it. Results are filled in as the runs exist.
        SS to FF delay ratio of the clock cells. The ratio is still to be
        measured, so the point stays open.
      - skew schedule check
-     - not run yet
+     - r = 1.57 to 1.64, cap 62 to 67 ps; landing not run yet
    * - C5
      - A core reset of a few cycles between two reg_clk edges was missed by the
        register domain, CTRL was never sent again, and the core's ports never
@@ -216,7 +218,7 @@ interface, and the run that covers it. Results are filled in as the runs exist.
      - Each reset is held as a request to the other domains until they
        acknowledge it.
      - test=reset_core
-     - not run yet
+     - pass
    * - C6
      - One stream count served both the intake checks and the stream reads, so
        either the checks lagged the port or an engine read a word in the cycle
@@ -226,7 +228,7 @@ interface, and the run that covers it. Results are filled in as the runs exist.
        written count ``Cw`` the engines. A word is written in the cycle after
        its transfer.
      - test=age, test=stream
-     - not run yet
+     - pass
 
 The block keeps the whole 3% IR budget per rail. The limit is not shared inside
 it, because it is one level, and its sources are the M9 supply pins.

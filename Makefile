@@ -5,7 +5,8 @@ OPENROAD ?= openroad
 SIGNOFF ?= signoff
 MXE_SDC ?= constraints/func.sdc
 
-export THREADS FLOW_HOME MXE_SDC
+MXE_QUICK_PLACE ?= 0
+export THREADS FLOW_HOME MXE_SDC MXE_QUICK_PLACE
 export TMPDIR = /tmp
 
 FLOW = build/flow
@@ -26,7 +27,7 @@ place: $(FLOW)/4_place.odb
 # A stage reruns when the checksum of its inputs changes, whatever their dates.
 define stamp
 	@mkdir -p $(@D) $(LOGS)
-	@{ md5sum $(filter-out force,$^) flow/config.tcl Makefile; echo "THREADS=$(THREADS) MXE_SDC=$(MXE_SDC)"; } > $@.new
+	@{ md5sum $(filter-out force,$^) flow/config.tcl Makefile; echo "THREADS=$(THREADS) MXE_SDC=$(MXE_SDC) MXE_QUICK_PLACE=$(MXE_QUICK_PLACE)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -57,8 +58,8 @@ $(FLOW)/4_place.odb: $(FLOW)/4_place.stamp
 
 # CHECKS
 ci:
-	$(SIGNOFF) run signoff/tawny_mxe.toml --only lock,design,bench
-	$(MAKE) place
+	$(SIGNOFF) run signoff/tawny_mxe.toml --only lock,design,bench,mutants
+	$(MAKE) place MXE_QUICK_PLACE=1
 	$(SIGNOFF) run signoff/tawny_mxe.toml --early $(FLOW)/4_place.odb
 	$(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
 

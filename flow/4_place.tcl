@@ -21,7 +21,13 @@ repair_tie_fanout -separation 5 [get_lib_pins */[lindex $tie_high 0]/[lindex $ti
 # GLOBAL PLACEMENT
 global_placement -skip_io -density $place_density
 place_pins_by_side
-global_placement -timing_driven -density $place_density
+
+# CI places without timing weights to stay near 20 minutes; every other run is timing driven.
+if {[info exists ::env(MXE_QUICK_PLACE)] && $::env(MXE_QUICK_PLACE)} {
+  global_placement -density $place_density
+} else {
+  global_placement -timing_driven -density $place_density
+}
 estimate_parasitics -placement
 
 # SCAN CHAINS

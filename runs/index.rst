@@ -25,3 +25,12 @@ mode with 5% OCV and ideal clocks before the clock tree, propagated after it.
      - not run
      - not run
      - 14,565.9
+   * - :doc:`r02_restructured_placement`
+     - 54d286d
+     - placement
+     - -285.0
+     - -620.7
+     - not run
+     - not run
+     - not run
+     - 9,306.5

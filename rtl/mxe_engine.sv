@@ -12,7 +12,7 @@ module mxe_engine (
   output logic         idle,
 
   // STREAM STATE
-  input  logic [9:0]   written_word,
+  input  logic [9:0]   written_next,      // Cw / 16 in the next cycle
   input  logic         stream_end,
 
   // HISTORY READS
@@ -114,6 +114,12 @@ module mxe_engine (
   logic [47:0]        match_address;
   logic [4:0]         park_extra;
   logic [9:0]         need_word;
+  logic [13:0]        floor_position;   // O + f at a park or wait
+  logic [9:0]         replay_position;  // A + f - W at a park or wait
+  logic [3:0]         history_coarse [6]; // one-hot position[4:3]
+  logic [7:0]         history_fine [5];   // one-hot position[2:0]
+  logic [5:0]         stream_coarse;      // copies of stream_shift[3]
+  logic [7:0]         stream_fine [5];    // one-hot stream_shift[2:0]
 
   logic signed [9:0]  restart_position;
   logic [9:0]         restart_word;
@@ -234,9 +240,41 @@ module mxe_engine (
   logic         next_equal;
 
   assign history_pair = {history[1], history[0]};
-  assign history_group = 136'(history_pair >> {position[4:0], 3'b000});
   assign stream_pair = {stream[1], stream[0]};
-  assign stream_group = 136'(stream_pair >> {stream_shift, 3'b000});
+
+  // ROTATORS
+  // Each rotator is a coarse and a fine AND-OR select, driven by one-hot
+  // register copies, one for each 4 output bytes. This keeps both the
+  // select buffer tree and the mux chain short in the advance loop.
+  logic [7:0] history_coarse_byte [24];
+  logic [7:0] stream_coarse_byte [24];
+
+  always_comb begin
+    for (int i = 0; i < 24; i++) begin
+      history_coarse_byte[i] = '0;
+      for (int a = 0; a < 4; a++) begin
+        history_coarse_byte[i] = history_coarse_byte[i] | ({8{history_coarse[i/4][a]}} & history_pair[8*(i+8*a) +: 8]);
+      end
+    end
+    for (int i = 0; i < 17; i++) begin
+      history_group[8*i +: 8] = '0;
+      for (int f = 0; f < 8; f++) begin
+        history_group[8*i +: 8] = history_group[8*i +: 8] | ({8{history_fine[i/4][f]}} & history_coarse_byte[i+f]);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 24; i++) begin
+      stream_coarse_byte[i] = stream_coarse[i/4] ? stream_pair[8*(i+8) +: 8] : stream_pair[8*i +: 8];
+    end
+    for (int i = 0; i < 17; i++) begin
+      stream_group[8*i +: 8] = '0;
+      for (int f = 0; f < 8; f++) begin
+        stream_group[8*i +: 8] = stream_group[8*i +: 8] | ({8{stream_fine[i/4][f]}} & stream_coarse_byte[i+f]);
+      end
+    end
+  end
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
@@ -355,6 +393,7 @@ module mxe_engine (
   // Lines outside the window (line -1 below a window at 0, line 8 past its
   // end) are not read, and their bytes are masked.
   logic signed [4:0] history_low;
+  logic signed [4:0] history_ahead;      // history_next less history_low
   logic signed [4:0] history_one;
   logic signed [4:0] history_two;
   logic              history_room_one;
@@ -367,8 +406,8 @@ module mxe_engine (
   assign history_low = position[9:5];
   assign history_one = history_next;
   assign history_two = history_next + 5'sd1;
-  assign history_room_one = (state == RUN) & ~restart & (history_one - history_low <= 5'sd2) & (history_one <= 5'sd8);
-  assign history_room_two = history_room_one & (history_two - history_low <= 5'sd2) & (history_two <= 5'sd8);
+  assign history_room_one = (state == RUN) & ~restart & (history_ahead <= 5'sd2) & (history_one <= 5'sd8);
+  assign history_room_two = history_room_one & (history_ahead + 5'sd1 <= 5'sd2) & (history_two <= 5'sd8);
   assign history_real_one = (history_one >= 5'sd0) & (history_one <= 5'sd7);
   assign history_real_two = (history_two >= 5'sd0) & (history_two <= 5'sd7);
 
@@ -387,12 +426,16 @@ module mxe_engine (
   // stops the fetch, so the step that needs it stops or waits.
   logic [9:0] stream_one;
   logic [9:0] stream_two;
-  logic [9:0] stream_one_ahead;
-  logic [9:0] stream_two_ahead;
-  logic [9:0] stream_one_left;
-  logic [9:0] stream_two_left;
-  logic [9:0] stream_one_written;
-  logic [9:0] stream_two_written;
+  logic [9:0] stream_ahead;             // stream_next less stream_low
+  logic [9:0] stream_base;              // stream_next before this cycle's issues
+  logic [9:0] stream_inside_base;       // as stream_base, but not loaded from the table
+  logic [9:0] stream_last_next;
+  logic [9:0] stream_written_gap [4];
+  logic [9:0] stream_inside_gap [4];
+  logic [3:0] stream_written_at;        // word below Cw, by words issued before
+  logic [3:0] stream_inside_at;         // word not past the window end, by words issued before
+  logic       stream_inside_one;
+  logic       stream_inside_two;
   logic       stream_room_one;
   logic       stream_room_two;
   logic       stream_avail_one;
@@ -402,16 +445,12 @@ module mxe_engine (
 
   assign stream_one = stream_next;
   assign stream_two = stream_next + 10'd1;
-  assign stream_one_ahead = stream_one - stream_low;
-  assign stream_two_ahead = stream_two - stream_low;
-  assign stream_one_left = stream_last - stream_one;
-  assign stream_two_left = stream_last - stream_two;
-  assign stream_one_written = stream_one - written_word;
-  assign stream_two_written = stream_two - written_word;
-  assign stream_room_one = (state == RUN) & ~restart & ~stream_stopped & (stream_one_ahead <= 10'd3) & (run_first | ~stream_one_left[9]);
-  assign stream_room_two = stream_room_one & (stream_two_ahead <= 10'd3) & (run_first | ~stream_two_left[9]);
-  assign stream_avail_one = stream_one_written[9];
-  assign stream_avail_two = stream_two_written[9];
+  assign stream_avail_one = stream_flight[1] ? stream_written_at[2] : stream_flight[0] ? stream_written_at[1] : stream_written_at[0];
+  assign stream_avail_two = stream_flight[1] ? stream_written_at[3] : stream_flight[0] ? stream_written_at[2] : stream_written_at[1];
+  assign stream_inside_one = stream_flight[1] ? stream_inside_at[2] : stream_flight[0] ? stream_inside_at[1] : stream_inside_at[0];
+  assign stream_inside_two = stream_flight[1] ? stream_inside_at[3] : stream_flight[0] ? stream_inside_at[2] : stream_inside_at[1];
+  assign stream_room_one = (state == RUN) & ~restart & ~stream_stopped & (stream_ahead <= 10'd3) & (run_first | stream_inside_one);
+  assign stream_room_two = stream_room_one & (stream_ahead + 10'd1 <= 10'd3) & (run_first | stream_inside_two);
 
   assign stream_primary_valid = stream_room_one & stream_avail_one;
   assign stream_primary_bank = stream_one[0];
@@ -423,6 +462,30 @@ module mxe_engine (
   assign stream_issue_two = stream_room_two & stream_issue_one & stream_avail_one
                           & (~stream_avail_two | stream_secondary_grant);
 
+  // NEXT CYCLE CHECKS
+  // The Cw and window-end checks are registered for the next word and the
+  // three after it, and the words issued in the cycle before pick from them,
+  // to keep 10-bit compares out of the path to the macro address pins. The
+  // window-end check is masked in the first cycle of a run, so its base
+  // leaves out the table data.
+  assign stream_base = ((state == IDLE) | restart) ? ((state == IDLE) ? load_stream[13:4] : restart_word) : stream_next;
+  assign stream_inside_base = restart ? restart_word : stream_next;
+  assign stream_last_next = run_first ? (window_stream_end[13:4] + 10'd1) : stream_last;
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      stream_written_gap[j] = stream_base + 10'(j) - written_next;
+      stream_inside_gap[j] = stream_last_next - stream_inside_base - 10'(j);
+    end
+  end
+
+  always_ff @(posedge engine_clk) begin
+    for (int j = 0; j < 4; j++) begin
+      stream_written_at[j] <= stream_written_gap[j][9];
+      stream_inside_at[j] <= ~stream_inside_gap[j][9];
+    end
+  end
+
   // NEXT WINDOW
   // The window after a park is clamped like any base, so near 2^48 it
   // overlaps the window before and the walk resumes inside it.
@@ -432,6 +495,13 @@ module mxe_engine (
   assign next_block = context_window[47:8] + 40'd1;
   assign next_window = ((&next_block) & (|context_window[7:5])) ? {40'hff_ffff_ffff, 8'd0}
                                                                 : {next_block, context_window[7:0]};
+
+  // FINISH VALUES
+  logic [13:0] finish_forward;
+  logic [9:0]  finish_window;
+
+  assign finish_forward = (ending == END_PARK) ? (forward_base[13:0] + {9'd0, park_extra}) : forward_base[13:0];
+  assign finish_window = (ending == END_PARK) ? next_window[9:0] : context_window[9:0];
 
   // CONTROL
   always_ff @(posedge engine_clk) begin
@@ -563,7 +633,11 @@ module mxe_engine (
       end
 
       // WRITE-BACK AND ERROR FIELDS
+      // The floor and replay fields of a write-back are summed a cycle ahead,
+      // to keep a three-operand sum out of the path into the table.
       if (state == FINISH) begin
+        floor_position <= context_offset[13:0] + finish_forward[13:0];
+        replay_position <= context_address[9:0] + finish_forward[9:0] - finish_window;
         case (ending)
           END_PARK: begin
             context_forward <= forward_base + {11'd0, park_extra};
@@ -586,15 +660,50 @@ module mxe_engine (
     end
   end
 
-  // HISTORY QUEUE
-  logic signed [4:0] history_low_next;
-  logic [4:0]        history_entry [2];
+  // ROTATOR SELECTS
+  // The one-hot copies follow position[4:0] and stream_shift, and keep stops
+  // synthesis from merging them back into one register.
+  (* keep *) always_ff @(posedge engine_clk) begin
+    for (int g = 0; g < 6; g++) begin
+      if (state == IDLE) begin
+        if (start) begin
+          history_coarse[g] <= 4'd1 << load_position[4:3];
+        end
+      end else if (restart) begin
+        history_coarse[g] <= 4'd1 << restart_position[4:3];
+      end else if (advance) begin
+        history_coarse[g] <= {history_coarse[g][1:0], history_coarse[g][3:2]};
+      end
+    end
+    for (int g = 0; g < 5; g++) begin
+      if (state == IDLE) begin
+        if (start) begin
+          history_fine[g] <= 8'd1 << load_position[2:0];
+        end
+      end else if (restart) begin
+        history_fine[g] <= 8'd1 << restart_position[2:0];
+      end
+    end
+    if ((state == IDLE) & start) begin
+      stream_coarse <= {6{load_stream[3]}};
+      for (int g = 0; g < 5; g++) begin
+        stream_fine[g] <= 8'd1 << load_stream[2:0];
+      end
+    end
+  end
 
-  assign history_low_next = history_low + {4'd0, retire_history};
+  // HISTORY QUEUE
+  // The entry of a returning line is found from its distance to the queue
+  // head before the shift, so the late retire only picks between compares.
+  logic [4:0] history_distance [2];
+  logic [2:0] history_target [2];
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
-      history_entry[k] = history_flight_line[k] - history_low_next;
+      history_distance[k] = history_flight_line[k] - history_low;
+      for (int p = 0; p < 3; p++) begin
+        history_target[k][p] = retire_history ? (history_distance[k] == 5'(p + 1)) : (history_distance[k] == 5'(p));
+      end
     end
   end
 
@@ -602,6 +711,7 @@ module mxe_engine (
     if ((state == IDLE) | restart) begin
       history_valid <= '0;
       history_flight <= '0;
+      history_ahead <= '0;
       history_next <= (state == IDLE) ? load_position[9:5] : restart_position[9:5];
     end else begin
       if (retire_history) begin
@@ -611,7 +721,7 @@ module mxe_engine (
       end
       for (int p = 0; p < 3; p++) begin
         for (int k = 0; k < 2; k++) begin
-          if (history_flight[k] & (history_entry[k] == 5'(p))) begin
+          if (history_flight[k] & history_target[k][p]) begin
             history_valid[p] <= 1'b1;
             history[p] <= history_flight_line[k][0] ? history_data1 : history_data0;
           end
@@ -621,18 +731,23 @@ module mxe_engine (
       history_flight_line[0] <= history_one;
       history_flight_line[1] <= history_two;
       history_next <= history_next + {3'd0, history_issue_one} + {3'd0, history_issue_two};
+      history_ahead <= history_ahead + {3'd0, history_issue_one} + {3'd0, history_issue_two} - {4'd0, retire_history};
     end
   end
 
   // STREAM QUEUE
   logic [9:0] stream_low_next;
-  logic [9:0] stream_entry [2];
+  logic [9:0] stream_distance [2];
+  logic [3:0] stream_target [2];
 
   assign stream_low_next = stream_low + {9'd0, advance};
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
-      stream_entry[k] = stream_flight_word[k] - stream_low_next;
+      stream_distance[k] = stream_flight_word[k] - stream_low;
+      for (int p = 0; p < 4; p++) begin
+        stream_target[k][p] = advance ? (stream_distance[k] == 10'(p + 1)) : (stream_distance[k] == 10'(p));
+      end
     end
   end
 
@@ -643,6 +758,7 @@ module mxe_engine (
       stream_final <= '0;
       stream_flight <= '0;
       stream_stopped <= 1'b0;
+      stream_ahead <= '0;
       stream_low <= (state == IDLE) ? load_stream[13:4] : restart_word;
       stream_next <= (state == IDLE) ? load_stream[13:4] : restart_word;
     end else begin
@@ -656,7 +772,7 @@ module mxe_engine (
       end
       for (int p = 0; p < 4; p++) begin
         for (int k = 0; k < 2; k++) begin
-          if (stream_flight[k] & (stream_entry[k] == 10'(p))) begin
+          if (stream_flight[k] & stream_target[k][p]) begin
             stream_valid[p] <= ~stream_flight_void[k];
             stream_void[p] <= stream_flight_void[k];
             stream_final[p] <= stream_flight_final[k];
@@ -675,15 +791,12 @@ module mxe_engine (
         stream_stop_final <= stream_end;
       end
       stream_next <= stream_next + {9'd0, stream_issue_one} + {9'd0, stream_issue_two};
+      stream_ahead <= stream_ahead + {9'd0, stream_issue_one} + {9'd0, stream_issue_two} - {9'd0, advance};
     end
   end
 
   // OUTPUTS
-  logic [13:0] floor_position;
-  logic [9:0]  replay_position;
   logic [24:0] writeback_start;
-
-  assign floor_position = context_offset[13:0] + context_forward[13:0];
 
   assign result_valid = state == RESULT;
   assign result_slot = slot;
@@ -694,7 +807,6 @@ module mxe_engine (
   assign writeback_valid = state == WRITEBACK;
   assign writeback_park = ending == END_PARK;
   assign writeback_slot = slot;
-  assign replay_position = context_address[9:0] + context_forward[9:0] - context_window[9:0];
   assign writeback_start = context_fresh ? context_start : {1'b0, floor_position, replay_position};
   assign writeback_context = {31'd0, writeback_start, context_fresh, context_forward, context_back, context_window,
                               context_length, context_address, context_offset};

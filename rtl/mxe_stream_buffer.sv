@@ -13,6 +13,7 @@ module mxe_stream_buffer (
   // COUNTS
   output logic [63:0]  count,             // C
   output logic [9:0]   written_word,      // Cw / 16, low bits
+  output logic [9:0]   engine_written,    // Cw / 16 in the next cycle, for the engines
   output logic         write_valid,
   output logic         write_bank,
 
@@ -45,6 +46,8 @@ module mxe_stream_buffer (
   logic [4:0]       written_full;       // chunk at its maximum
   logic [4:0]       chunk_step;         // chunk counts up with this write
   logic [4:0][11:0] count_words;        // C / 16
+  logic [9:0]       engine_word;        // Cw / 16 for the engines
+  logic             engine_step;
   logic [63:0]      live;
   logic [5:0]       page [64];
   logic             alloc_late;
@@ -140,6 +143,21 @@ module mxe_stream_buffer (
     .write_data (write_data),
     .read_data  (read_data1)
   );
+
+  // ENGINE COPY
+  // The engines take Cw from their own copy of the low count, and keep
+  // stops synthesis from merging it with the count above.
+  (* keep *) always_ff @(posedge clk) begin
+    if (reset) begin
+      engine_word <= '0;
+      engine_step <= 1'b0;
+    end else begin
+      engine_word <= engine_word + {9'd0, engine_step};
+      engine_step <= accept;
+    end
+  end
+
+  assign engine_written = engine_word + {9'd0, engine_step};
 
   // FLOOR TABLE
   // Floors are kept as 256-byte blocks modulo 64. Every live floor lies

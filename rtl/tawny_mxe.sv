@@ -236,6 +236,7 @@ module tawny_mxe #(
   // CORE SIGNALS
   logic [63:0]       count;
   logic [9:0]        written_word;
+  logic [9:0]        engine_written;
   logic              stream_write_valid;
   logic              stream_write_bank;
 
@@ -368,6 +369,7 @@ module tawny_mxe #(
     .strm_data          (strm_data),
     .count              (count),
     .written_word       (written_word),
+    .engine_written     (engine_written),
     .write_valid        (stream_write_valid),
     .write_bank         (stream_write_bank),
     .read_valid         (stream_read_valid),
@@ -514,7 +516,7 @@ module tawny_mxe #(
       .start_failed              (start_failed),
       .context_data              (pending_data),
       .idle                      (engine_idle[e]),
-      .written_word              (written_word),
+      .written_next              (engine_written),
       .stream_end                (ctrl_stream_end),
       .history_primary_valid     (history_primary_valid[e]),
       .history_primary_bank      (history_primary_bank[e]),

@@ -34,3 +34,12 @@ mode with 5% OCV and ideal clocks before the clock tree, propagated after it.
      - not run
      - not run
      - 9,306.5
+   * - :doc:`r03_rotator_selects`
+     - 8bc53c4
+     - placement
+     - -216.9
+     - -175.1
+     - not run
+     - not run
+     - not run
+     - 9,031.0

@@ -139,7 +139,7 @@ module mxe_tb_memory (
     for (int k = 0; k < bursts.size(); k++) begin
       if (!seen[bursts[k].id]) begin
         seen[bursts[k].id] = 1;
-        if (bursts[k].ready_ns <= $realtime) eligible.push_back(k);
+        if (bursts[k].ready_ns <= $realtime && !held_windows.exists(bursts[k].window)) eligible.push_back(k);
       end
     end
     if (eligible.size() == 0) return -1;
@@ -199,6 +199,7 @@ module mxe_tb_memory (
     if (!mem_rst_n) begin
       // The fabric shares ARESETn, so every read in flight is dropped.
       bursts.delete();
+      held_windows.delete();
       for (int k = 0; k < 64; k++) begin
         outstanding[k] = 0;
         continuation[k] = 0;
@@ -252,7 +253,7 @@ module mxe_tb_memory (
       // NEXT BEAT
       if (!(axi_rvalid && !axi_rready)) begin
         index = -1;
-        if (!bench::random_percent(memory_gap_percent)) index = choose_burst();
+        if (!memory_pause && !bench::random_percent(memory_gap_percent)) index = choose_burst();
         if (index >= 0) present_beat(index);
         else begin
           axi_rvalid <= 0;

@@ -154,6 +154,8 @@ package mxe_tb_pkg;
   int unsigned memory_gap_percent = 0;
   int unsigned memory_arready_stall_percent = 0;
   bit memory_hold_arready = 0;
+  bit memory_pause = 0;                      // no beat is returned
+  bit held_windows [longint unsigned];       // windows whose beats are kept back
 
   // WINDOW BOOKKEEPING
   int expected_windows [longint unsigned];

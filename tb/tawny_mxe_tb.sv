@@ -186,6 +186,8 @@ module tawny_mxe_tb;
 
   // CORE SIDE STATE
   string test_name = "workload";
+  bit ports_watch = 0;
+  int unsigned ports_closed_cycles = 0;      // both ports low with no hold-off possible
   bit match_waiting = 0;
   logic [95:0] match_held = '0;
   real match_rise_ns = 0.0;
@@ -246,6 +248,8 @@ module tawny_mxe_tb;
     end
     match_waiting = match_valid && !match_ready;
     match_held = match_data;
+
+    if (ports_watch && !cand_ready && !strm_ready && accepted_count < HELD_BYTES) ports_closed_cycles++;
 
     // STREAM HOLD-OFF
     if (core_rst_n && stream_presenting && !strm_ready) begin
@@ -721,6 +725,63 @@ module tawny_mxe_tb;
     core_epoch_clear();
   endtask
 
+  task automatic assert_mem_reset(input int unsigned cycles);
+    @(posedge mem_clk);
+    #0.4;
+    mem_rst_n = 0;
+    repeat (cycles) @(posedge mem_clk);
+    #0.3;
+    mem_rst_n = 1;
+  endtask
+
+  // A fresh slot ended by a mem reset before its window landed
+  task automatic expect_lost(input int index);
+    candidate_t c;
+    longint unsigned base;
+    c = candidates[index];
+    case (c.result)
+      RESULT_MATCH: expected.emitted--;
+      RESULT_ERROR_TRUNC: begin
+        expected.emitted--;
+        expected.error_trunc--;
+      end
+      RESULT_ANCHOR: expected.anchor--;
+      RESULT_ERROR_DROP: expected.error_drop--;
+      default: ;
+    endcase
+    if (c.result == RESULT_MATCH || c.result == RESULT_ERROR_TRUNC) begin
+      expected_matches[c.match_data]--;
+      pending_matches--;
+    end
+    expected.error_drop++;
+    expected.parks -= c.parks;
+    for (int unsigned k = 0; k <= c.parks; k++) begin
+      base = bench::window_of(c.address, k);
+      if (expected_windows.exists(base) && expected_windows[base] > 0) expected_windows[base]--;
+    end
+    candidates[index].result = RESULT_ERROR_DROP;
+    candidates[index].error_base = bench::window_base(c.address);
+    candidates[index].parks = 0;
+    if (candidates[index].live) begin
+      candidates[index].live = 0;
+      candidates[index].finished = 1;
+      candidates[index].finish_cycle = core_cycle;
+      live_count--;
+    end
+  endtask
+
+  task automatic check_error_address_among(input int first, input int last, input string label);
+    longint unsigned error_address;
+    bit known;
+    read_error_address(error_address);
+    known = 0;
+    for (int i = first; i <= last; i++) begin
+      if (candidates[i].result == RESULT_ERROR_DROP && candidates[i].error_base == error_address) known = 1;
+    end
+    bench::check(known, $sformatf("%s: ERR_ADDR %h is not the base of a window lost at the mem reset", label,
+                                  error_address));
+  endtask
+
   // RUN: WORKLOAD
   task automatic run_workload();
     plan_t plan;
@@ -890,6 +951,32 @@ module tawny_mxe_tb;
     stream_limit = stream_length;
     finish_phase("ahead", 40000.0, 1);
 
+    // WINDOW END JUST PAST CW
+    // Anchors at 16-byte addresses end each window at the top of a forward group, with Cw 1 to 15
+    // bytes below it, so every match must wait and not park. Returns are paused until all windows
+    // are issued, so that the landings come back to back and keep both engines busy.
+    count = (accepted_count + 2048 + 15) & ~64'd15;
+    traffic::stream_extend(count + 4096);
+    stream_limit = count;
+    wait_stream_sent(count, "window end past Cw");
+    memory_pause = 1;
+    for (int i = 0; i < 15; i++) begin
+      address = traffic::take_region(1024) + 4096 + 16 * bench::random_range(0, 250);
+      offset = count + 1 + i - (bench::window_base(address) + WINDOW_BYTES - address);
+      traffic::shape_cache(offset, address, bench::random_range(0, 64), count - offset);
+      traffic::add_offer(0, bench::candidate_data(offset, address, 8));
+    end
+    wait_offers_taken("window end past Cw");
+    for (int unsigned cycles = 0; outstanding_bursts < 15 && cycles < 20000; cycles++) @(posedge core_clk);
+    memory_pause = 0;
+    wait_core_cycles(600);
+    waiting = 0;
+    for (int i = candidates.size() - 15; i < candidates.size(); i++) begin
+      if (candidates[i].windows_returned > 0 && !candidates[i].finished) waiting++;
+    end
+    bench::check(waiting == 15, $sformatf("window end past Cw: %0d of 15 matches waiting at Cw", waiting));
+    finish_phase("window end past Cw", 20000.0, 1);
+
     // DEADLOCK CASE
     count = (stream_length + 4096 + 255) & ~64'd255;
     traffic::stream_extend(count + 4096);
@@ -1047,6 +1134,8 @@ module tawny_mxe_tb;
     longint unsigned top;
     longint unsigned lows [5];
     longint unsigned highs [5];
+    longint unsigned smalls [];
+    longint unsigned fars [6];
     int unsigned anchor;
 
     // STREAM START
@@ -1092,6 +1181,21 @@ module tawny_mxe_tb;
       traffic::add_offer(0, bench::candidate_data(offset, address, anchor));
     end
 
+    // SMALL OFFSETS AT A FULL BUFFER
+    // Offered just below the age limit, so that the windows land while the floor at 0 holds the
+    // stream at 8192. The cache below offset 0 copies the buffer's top bytes, so a backward pass
+    // that runs past O gives a longer match.
+    smalls = '{16, 32, 48};
+    if ($test$plusargs("unaligned_small")) smalls = '{8, 24, 40, 63};
+    foreach (smalls[i]) begin
+      address = traffic::pick_address(1024, 0);
+      traffic::shape_cache(smalls[i], address, 64, 40 + 8 * i);
+      for (longint unsigned k = smalls[i] + 1; k <= 64; k++) begin
+        bench::set_cache_byte(address - k, stream_bytes[HELD_BYTES - (k - smalls[i])]);
+      end
+      traffic::add_offer(7680, bench::candidate_data(smalls[i], address, 8));
+    end
+
     // MALFORMED AND LONG ANCHORS
     address = traffic::pick_address(512, 0);
     traffic::add_offer(0, bench::candidate_data(10000, address, 0));
@@ -1104,6 +1208,14 @@ module tawny_mxe_tb;
     traffic::add_probe(OFFER_LEAD_PROBE, 1, 0);
     foreach (offers[i]) begin
       if (offers[i].kind == OFFER_PLAIN && offers[i].data[63:0] > 2048) offers[i].after = offers[i].data[63:0] - 2048;
+    end
+
+    // OFFSETS FAR AHEAD
+    fars = '{64'h0000_0800_0000_0000, 64'h0000_0800_0000_0010, 64'h4000_0000_0000_0008, 64'h4000_0800_0000_0000,
+             64'h8000_0000_0000_0000, 64'hFFFF_FFFF_FFFF_FFFF};
+    foreach (fars[i]) begin
+      address = traffic::pick_address(512, 0);
+      traffic::add_offer(0, bench::candidate_data(fars[i], address, 8));
     end
     stream_limit = stream_length;
     finish_phase("stream start", 30000.0, 1);
@@ -1205,6 +1317,11 @@ module tawny_mxe_tb;
     int unsigned planned_malformed;
     int unsigned planned_age;
     longint unsigned error_address;
+    longint unsigned address;
+    longint unsigned offset;
+    int unsigned landed;
+    int unsigned received_before;
+    int first;
     bit known;
     plan = traffic::plan_default(96, 512, 64);
     plan.park_percent = 40;
@@ -1284,7 +1401,72 @@ module tawny_mxe_tb;
     traffic::plan_traffic(plan);
     stream_limit = stream_length;
     finish_phase("after mem reset", 40000.0, 1);
-    $display("RUN reset_mem: mem reset in mid-traffic, then clean traffic");
+
+    // SLOTS LOST BEHIND THE PICK
+    // Every match waits at Cw, so slots 0 to 40 stay live while slots 8, 9 and 39 keep their
+    // windows in the memory. Slot 40 alone runs on to a second word and is picked last, which
+    // leaves slot 39 below the pick pointer when the mem reset ends it behind slots 8 and 9.
+    assert_core_reset();
+    wait_core_cycles(4);
+    core_rst_n = 1;
+    wait_ports_open("slots lost behind the pick");
+    stream_rate = 16;
+    traffic::stream_extend(6144);
+    stream_limit = 4096;
+    wait_stream_sent(4096, "slots lost behind the pick");
+    received_before = received_matches;
+    for (int i = 0; i < 41; i++) begin
+      offset = 4096 - 140 + 3 * i;
+      address = traffic::pick_address(1024, 0);
+      traffic::shape_cache(offset, address, bench::random_range(0, 64), 4096 + ((i == 40) ? 40 : 8) - offset);
+      traffic::add_offer(0, bench::candidate_data(offset, address, 8));
+      if (i == 8 || i == 9 || i == 39) held_windows[bench::window_base(address)] = 1;
+    end
+    wait_offers_taken("slots lost behind the pick");
+    landed = 0;
+    for (int unsigned cycles = 0; landed < 38 && cycles < 20000; cycles++) begin
+      @(posedge core_clk);
+      landed = 0;
+      foreach (candidates[i]) landed += (candidates[i].windows_returned > 0);
+    end
+    wait_core_cycles(200);
+    reg_read_word(REG_STATUS, data);
+    bench::check(data[6:0] == 41, $sformatf("slots lost behind the pick: STATUS shows %0d live slots, expected 41",
+                                            data[6:0]));
+    stream_limit = 4096 + 16;
+    wait_received(received_before + 37, "slots lost behind the pick");
+    wait_core_cycles(100);
+    stream_limit = stream_length;
+    wait_received(received_before + 38, "slots lost behind the pick");
+    wait_core_cycles(50);
+    assert_mem_reset(6);
+    expect_lost(8);
+    expect_lost(9);
+    expect_lost(39);
+    finish_phase("slots lost behind the pick", 20000.0, 1);
+    check_error_address_among(0, candidates.size() - 1, "slots lost behind the pick");
+
+    // MANY SLOTS LOST
+    // Returns are paused, so that all 32 windows are outstanding at the mem reset
+    memory_pause = 1;
+    first = candidates.size();
+    for (int i = 0; i < 32; i++) begin
+      void'(traffic::shaped_candidate(512 + 80 * i, 8, 0, 0, 0, 0, 0, 0, 0));
+    end
+    wait_offers_taken("many slots lost");
+    for (int unsigned cycles = 0; outstanding_bursts < 32 && cycles < 20000; cycles++) @(posedge core_clk);
+    wait_core_cycles(200);
+    reg_read_word(REG_STATUS, data);
+    bench::check(data[6:0] == 32, $sformatf("many slots lost: STATUS shows %0d live slots before the mem reset, expected 32",
+                                            data[6:0]));
+    assert_mem_reset(6);
+    memory_pause = 0;
+    for (int i = first; i < candidates.size(); i++) expect_lost(i);
+    received_before = received_matches;
+    finish_phase("many slots lost", 20000.0, 1);
+    bench::check(received_matches == received_before, "many slots lost: a match came out of a lost slot");
+    check_error_address_among(first, candidates.size() - 1, "many slots lost");
+    $display("RUN reset_mem: mem reset in mid-traffic, then clean traffic, then slots lost behind the pick and 32 lost at once");
   endtask
 
   // RUN: RESET_REG
@@ -1311,6 +1493,8 @@ module tawny_mxe_tb;
     while (!(register_busy && register_address == REG_MATCH_COUNT)) @(posedge reg_clk);
     @(posedge reg_clk);
     #1.1;
+    ports_closed_cycles = 0;
+    ports_watch = 1;
     reg_rst_n = 0;
     register_collect(serial, data, done);
     bench::check(!done, "register access completed across a register reset");
@@ -1320,6 +1504,9 @@ module tawny_mxe_tb;
     reg_rst_n = 1;
     register_collect(serial, data, done);
     bench::check(done && data == 0, $sformatf("CTRL reads %h in the first access after a register reset", data));
+    wait_core_cycles(200);
+    ports_watch = 0;
+    bench::check(ports_closed_cycles > 0, "cand_ready and strm_ready never both low below count 8192 around a register reset");
     wait_offers_taken("reset_reg");
     wait_core_cycles(40);
     stream_end_state = 0;

@@ -285,13 +285,7 @@ module mxe_engine (
   assign next_equal = history_group[135:128] == stream_group[135:128];
 
   // LIMITS
-  // Once the fetch has stopped at a void word and nothing is in flight, the
-  // empty entries lie past that word and count as void too. A backward group
-  // can step over a void that STREAM_END has made final.
-  logic [1:0]  stream_past;
-  logic [1:0]  stream_gone;
-  logic [1:0]  stream_gone_final;
-  logic [4:0]  stream_count;
+  logic [4:0]  stream_count;          // registered, see STREAM QUEUE
   logic        stream_end_seen;
   logic        window_end;
   logic [4:0]  window_count;
@@ -305,13 +299,6 @@ module mxe_engine (
   logic [15:0] anchor_mask;
   logic [15:0] back_mask;
 
-  assign stream_past = {2{stream_stopped & ~|stream_flight}} & ~stream_valid[1:0] & ~stream_void[1:0];
-  assign stream_gone = stream_void[1:0] | stream_past;
-  assign stream_gone_final = (stream_void[1:0] & stream_final[1:0]) | (stream_past & {2{stream_stop_final}});
-  assign stream_count = stream_gone[0] ? 5'd0
-                      : ((stream_shift != 4'd0) & stream_gone[1]) ? (5'd16 - {1'b0, stream_shift})
-                      : 5'd16;
-  assign stream_end_seen = stream_gone[0] ? stream_gone_final[0] : stream_gone_final[1];
   assign window_end = position >= 10'sd240;
   assign window_count = window_end ? 5'(10'sd256 - position) : 5'd16;
   assign length_end = length_base >= 16'd65519;
@@ -319,7 +306,6 @@ module mxe_engine (
   assign length_count = length_end ? length_left[4:0] : 5'd16;
   assign anchor_over = anchor_left > 17'sd16;
   assign anchor_count = (anchor_left <= 17'sd0) ? 5'd0 : anchor_over ? 5'd16 : anchor_left[4:0];
-  assign stream_mask = below(stream_count);
   assign limit_mask = below(window_count) & below(length_count) & stream_mask;
   assign anchor_mask = below(anchor_count);
   assign back_mask = ~below(back_low);
@@ -383,7 +369,6 @@ module mxe_engine (
   logic restart_found;
 
   assign backward = back_left != 3'd0;
-  assign stream_ready = stream_gone[0] | (stream_valid[0] & ((stream_shift == 4'd0) | stream_valid[1] | stream_gone[1]));
   assign step = (state == RUN) & ~restart & history_valid[0] & history_valid[1] & stream_ready;
   assign restart_found = step & backward & back_restart;
   assign advance = step & (backward ? ~back_wait : ~(length_hit | window_hit | stream_hit));
@@ -661,9 +646,21 @@ module mxe_engine (
   end
 
   // ROTATOR SELECTS
-  // The one-hot copies follow position[4:0] and stream_shift, and keep stops
-  // synthesis from merging them back into one register.
-  (* keep *) always_ff @(posedge engine_clk) begin
+  // The one-hot copies follow position[4:0] and stream_shift. A copy that
+  // does not rotate also loads whenever it already holds the new value,
+  // which changes nothing but gives each copy its own enable, so synthesis
+  // cannot merge the copies with each other or with stream_shift.
+  logic       select_load;
+  logic [7:0] history_fine_value;
+  logic       stream_coarse_value;
+  logic [7:0] stream_fine_value;
+
+  assign select_load = (state == IDLE) ? start : restart;
+  assign history_fine_value = (state == IDLE) ? (8'd1 << load_position[2:0]) : (8'd1 << restart_position[2:0]);
+  assign stream_coarse_value = load_stream[3];
+  assign stream_fine_value = 8'd1 << load_stream[2:0];
+
+  always_ff @(posedge engine_clk) begin
     for (int g = 0; g < 6; g++) begin
       if (state == IDLE) begin
         if (start) begin
@@ -676,18 +673,18 @@ module mxe_engine (
       end
     end
     for (int g = 0; g < 5; g++) begin
-      if (state == IDLE) begin
-        if (start) begin
-          history_fine[g] <= 8'd1 << load_position[2:0];
-        end
-      end else if (restart) begin
-        history_fine[g] <= 8'd1 << restart_position[2:0];
+      if (select_load | (history_fine[g] == history_fine_value)) begin
+        history_fine[g] <= history_fine_value;
       end
     end
-    if ((state == IDLE) & start) begin
-      stream_coarse <= {6{load_stream[3]}};
-      for (int g = 0; g < 5; g++) begin
-        stream_fine[g] <= 8'd1 << load_stream[2:0];
+    for (int g = 0; g < 6; g++) begin
+      if (((state == IDLE) & start) | (stream_coarse[g] == stream_coarse_value)) begin
+        stream_coarse[g] <= stream_coarse_value;
+      end
+    end
+    for (int g = 0; g < 5; g++) begin
+      if (((state == IDLE) & start) | (stream_fine[g] == stream_fine_value)) begin
+        stream_fine[g] <= stream_fine_value;
       end
     end
   end
@@ -751,21 +748,77 @@ module mxe_engine (
     end
   end
 
+  // The stream limits of the next step are worked out a cycle ahead from
+  // the next queue flags, so the step that enables both queues starts from
+  // registers. Once the fetch has stopped at a void word and nothing is in
+  // flight, the empty entries lie past that word and count as void too. A
+  // backward group can step over a void that STREAM_END has made final.
+  logic [3:0] stream_valid_next;
+  logic [3:0] stream_void_next;
+  logic [3:0] stream_final_next;
+  logic       stream_stopped_next;
+  logic       stream_stop_final_next;
+  logic [1:0] stream_flight_next;
+  logic [1:0] stream_past_next;
+  logic [1:0] stream_gone_next;
+  logic [1:0] stream_gone_final_next;
+  logic [3:0] stream_shift_next;
+  logic [4:0] stream_count_next;
+
+  always_comb begin
+    if ((state == IDLE) | restart) begin
+      stream_valid_next = '0;
+      stream_void_next = '0;
+      stream_final_next = '0;
+      stream_flight_next = '0;
+      stream_stopped_next = 1'b0;
+    end else begin
+      stream_valid_next = advance ? {1'b0, stream_valid[3:1]} : stream_valid;
+      stream_void_next = advance ? {1'b0, stream_void[3:1]} : stream_void;
+      stream_final_next = advance ? {1'b0, stream_final[3:1]} : stream_final;
+      for (int p = 0; p < 4; p++) begin
+        for (int k = 0; k < 2; k++) begin
+          if (stream_flight[k] & stream_target[k][p]) begin
+            stream_valid_next[p] = ~stream_flight_void[k];
+            stream_void_next[p] = stream_flight_void[k];
+            stream_final_next[p] = stream_flight_final[k];
+          end
+        end
+      end
+      stream_flight_next = {stream_issue_two, stream_issue_one};
+      stream_stopped_next = stream_stopped | (stream_issue_one & ~stream_avail_one) | (stream_issue_two & ~stream_avail_two);
+    end
+  end
+
+  assign stream_stop_final_next = stream_stopped ? stream_stop_final : stream_end;
+  assign stream_past_next = {2{stream_stopped_next & ~|stream_flight_next}} & ~stream_valid_next[1:0] & ~stream_void_next[1:0];
+  assign stream_gone_next = stream_void_next[1:0] | stream_past_next;
+  assign stream_gone_final_next = (stream_void_next[1:0] & stream_final_next[1:0]) | (stream_past_next & {2{stream_stop_final_next}});
+  assign stream_shift_next = ((state == IDLE) & start) ? load_stream[3:0] : stream_shift;
+  assign stream_count_next = stream_gone_next[0] ? 5'd0
+                           : ((stream_shift_next != 4'd0) & stream_gone_next[1]) ? (5'd16 - {1'b0, stream_shift_next})
+                           : 5'd16;
+
+  always_ff @(posedge engine_clk) begin
+    stream_valid <= stream_valid_next;
+    stream_void <= stream_void_next;
+    stream_final <= stream_final_next;
+    stream_flight <= stream_flight_next;
+    stream_stopped <= stream_stopped_next;
+    stream_stop_final <= stream_stop_final_next;
+    stream_count <= stream_count_next;
+    stream_mask <= below(stream_count_next);
+    stream_end_seen <= stream_gone_next[0] ? stream_gone_final_next[0] : stream_gone_final_next[1];
+    stream_ready <= stream_gone_next[0] | (stream_valid_next[0] & ((stream_shift_next == 4'd0) | stream_valid_next[1] | stream_gone_next[1]));
+  end
+
   always_ff @(posedge engine_clk) begin
     if ((state == IDLE) | restart) begin
-      stream_valid <= '0;
-      stream_void <= '0;
-      stream_final <= '0;
-      stream_flight <= '0;
-      stream_stopped <= 1'b0;
       stream_ahead <= '0;
       stream_low <= (state == IDLE) ? load_stream[13:4] : restart_word;
       stream_next <= (state == IDLE) ? load_stream[13:4] : restart_word;
     end else begin
       if (advance) begin
-        stream_valid <= {1'b0, stream_valid[3:1]};
-        stream_void <= {1'b0, stream_void[3:1]};
-        stream_final <= {1'b0, stream_final[3:1]};
         stream[0] <= stream[1];
         stream[1] <= stream[2];
         stream[2] <= stream[3];
@@ -773,23 +826,15 @@ module mxe_engine (
       for (int p = 0; p < 4; p++) begin
         for (int k = 0; k < 2; k++) begin
           if (stream_flight[k] & stream_target[k][p]) begin
-            stream_valid[p] <= ~stream_flight_void[k];
-            stream_void[p] <= stream_flight_void[k];
-            stream_final[p] <= stream_flight_final[k];
             stream[p] <= stream_flight_word[k][0] ? stream_data1 : stream_data0;
           end
         end
       end
       stream_low <= stream_low_next;
-      stream_flight <= {stream_issue_two, stream_issue_one};
       stream_flight_word[0] <= stream_one;
       stream_flight_word[1] <= stream_two;
       stream_flight_void <= {~stream_avail_two, ~stream_avail_one};
       stream_flight_final <= {2{stream_end}};
-      stream_stopped <= stream_stopped | (stream_issue_one & ~stream_avail_one) | (stream_issue_two & ~stream_avail_two);
-      if (~stream_stopped) begin
-        stream_stop_final <= stream_end;
-      end
       stream_next <= stream_next + {9'd0, stream_issue_one} + {9'd0, stream_issue_two};
       stream_ahead <= stream_ahead + {9'd0, stream_issue_one} + {9'd0, stream_issue_two} - {9'd0, advance};
     end

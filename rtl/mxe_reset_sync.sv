@@ -1,19 +1,32 @@
 // Reset synchroniser giving a synchronous active-high domain reset.
-module mxe_reset_sync (
-  input  logic clk,
-  input  logic rst_n,   // raw pin
-  output logic rst
+module mxe_reset_sync #(
+  parameter int COPIES = 1
+) (
+  input  logic              clk,
+  input  logic              rst_n,   // raw pin
+  output logic [COPIES-1:0] rst
 );
 
-  logic stage1;
-  logic stage2;
+  logic              stage1;
+  logic [COPIES-1:0] stage2;
 
   // The pin is sampled by two plain flops, because no ASAP7 scan flop has an
   // asynchronous reset. Assertion and release both take two edges, so the pin
   // must stay low for at least two periods of this clock.
   always_ff @(posedge clk) begin
     stage1 <= rst_n;
-    stage2 <= stage1;
+  end
+
+  // SECOND STAGE COPIES
+  // Every copy samples the first stage on the same edge, so all copies agree.
+  // A copy loads only when it differs from the first stage, which is the same
+  // as a plain copy but stops synthesis from merging the copies.
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < COPIES; c++) begin
+      if (stage2[c] != stage1) begin
+        stage2[c] <= stage1;
+      end
+    end
   end
 
   assign rst = ~stage2;

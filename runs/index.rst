@@ -43,3 +43,12 @@ mode with 5% OCV and ideal clocks before the clock tree, propagated after it.
      - not run
      - not run
      - 9,031.0
+   * - :doc:`r04_first_clock_tree`
+     - 54d286d
+     - clock tree (stopped)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

@@ -52,3 +52,12 @@ mode with 5% OCV and ideal clocks before the clock tree, propagated after it.
      - not run
      - not run
      - not run
+   * - :doc:`r05_separate_copies`
+     - 6f20ae4
+     - placement
+     - -160.9
+     - -149.4
+     - not run
+     - not run
+     - not run
+     - 9,242.8

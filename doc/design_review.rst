@@ -90,7 +90,9 @@ results name their run in the run table.
        shows a reason. The loop estimate counts the rotator and the address
        select.
      - skew schedule check, sign-off timing
-     - not run yet
+     - placed (run 5): staging read +273.8 ps, loop +1.2 ps; loop registers
+       land at -59.5 to -56.6 ps (SS) and -43.6 to -41.2 ps (FF) for -50
+       (run 4); sign-off timing not run yet
    * - R9
      - A BUFx12 tree behind a clock mux, with a far corner 259 um from the pin,
        gave 330 to 410 ps of core_clk insertion against 350 ps.
@@ -206,10 +208,11 @@ results name their run in the run table.
        both SS and FF, because clock-cell delay changes with the corner.
      - serious
      - Each offset is capped at ``15 (r + 1) / (r - 1)`` ps, with ``r`` the
-       SS to FF delay ratio of the clock cells. The ratio is still to be
-       measured, so the point stays open.
+       SS to FF delay ratio of the clock cells, measured at 1.631 after the first
+       tree, so offsets stay within 62 ps.
      - skew schedule check
-     - r = 1.57 to 1.64, cap 62 to 67 ps; landing not run yet
+     - open; three of four groups land within 15 ps at SS and FF, the group of
+       the other macros misses by 64 ps (run 4)
    * - C5
      - A core reset of a few cycles between two reg_clk edges was missed by the
        register domain, CTRL was never sent again, and the core's ports never

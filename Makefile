@@ -14,7 +14,7 @@ LOGS = $(FLOW)/logs
 RTL_FILES := $(filter-out rtl/macros/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv))
 export RTL_FILES
 
-.PHONY: all synth floorplan pdn place ci model signoff clean force
+.PHONY: all synth floorplan pdn place ci model signoff clean force picture
 
 all: place
 
@@ -73,3 +73,7 @@ clean:
 	rm -rf $(FLOW)
 
 -include flow/back.mk
+
+# LAYOUT PICTURE
+picture:
+	$(OPENROAD) -python -no_splash -exit scripts/layout_png.py $(or $(DB),$(FLOW)/4_place.odb) runs/layout.png

@@ -158,6 +158,12 @@ The estimate for standard cells is 7,000 um2 after scan insertion (about
 (33,227 um2, 53.8%). The outline is confirmed at trial synthesis and fixed at
 RTL freeze.
 
+The floorplan stage derives the outline from the synthesized area after scan
+replacement. With the RTL of the fifth run (``ENGINES = 2``, 9,006.6 um2 of
+cells) it gives a core of 235.06 x 156.60 um at 54.0%, about 11% more area than
+the estimate, because the design has about 67,000 cells instead of 50,000. The
+outline is not fixed yet, since the RTL is not frozen.
+
 Rate
 ~~~~
 

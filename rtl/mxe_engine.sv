@@ -95,7 +95,7 @@ module mxe_engine (
   logic [6:0]  context_back;            // b
   logic [15:0] context_forward;         // f
   logic        context_fresh;
-  logic [24:0] context_start;           // start fields of a fresh context
+  logic [25:0] context_start;           // start fields of a fresh context
 
   // WALK
   logic signed [9:0]  position;         // group start less the window base
@@ -123,6 +123,7 @@ module mxe_engine (
 
   logic signed [9:0]  restart_position;
   logic [9:0]         restart_word;
+  logic               restart_below_zero;  // restart word lies below stream offset 0
   logic [2:0]         restart_groups;
   logic [4:0]         restart_low;
 
@@ -209,12 +210,14 @@ module mxe_engine (
   logic [5:0]         load_span;
   logic signed [9:0]  load_position;
   logic [13:0]        load_stream;
+  logic               load_below_zero;
 
   assign load_fresh = context_data[199];
   assign load_wide = context_data[224];
   assign load_span = load_wide ? 6'd32 : 6'd16;
   assign load_position = $signed(context_data[209:200]);
   assign load_stream = context_data[223:210];
+  assign load_below_zero = context_data[225];
 
   // FIRST CYCLE VALUES
   logic [6:0]  address_limit;
@@ -415,6 +418,8 @@ module mxe_engine (
   logic [9:0] stream_base;              // stream_next before this cycle's issues
   logic [9:0] stream_inside_base;       // as stream_base, but not loaded from the table
   logic [9:0] stream_last_next;
+  logic       stream_next_below_zero;   // stream_next is the word below offset 0
+  logic       stream_base_below_zero;
   logic [9:0] stream_written_gap [4];
   logic [9:0] stream_inside_gap [4];
   logic [3:0] stream_written_at;        // word below Cw, by words issued before
@@ -464,10 +469,27 @@ module mxe_engine (
     end
   end
 
+  // A walk below offset 0 starts at word 1023, which the 10-bit compare
+  // takes for an unwritten word once Cw reaches 8192. That word is forced
+  // to count as written, from flags set at the start and the restart,
+  // because its bytes all lie under the backward limit and are masked.
+  assign stream_base_below_zero = (state == IDLE) ? load_below_zero : restart ? restart_below_zero : stream_next_below_zero;
+
   always_ff @(posedge engine_clk) begin
-    for (int j = 0; j < 4; j++) begin
+    stream_written_at[0] <= stream_written_gap[0][9] | stream_base_below_zero;
+    for (int j = 1; j < 4; j++) begin
       stream_written_at[j] <= stream_written_gap[j][9];
+    end
+    for (int j = 0; j < 4; j++) begin
       stream_inside_at[j] <= ~stream_inside_gap[j][9];
+    end
+  end
+
+  always_ff @(posedge engine_clk) begin
+    if ((state == IDLE) | restart) begin
+      stream_next_below_zero <= stream_base_below_zero;
+    end else if (stream_issue_one) begin
+      stream_next_below_zero <= 1'b0;
     end
   end
 
@@ -545,7 +567,7 @@ module mxe_engine (
         context_back <= context_data[182:176];
         context_forward <= context_data[198:183];
         context_fresh <= load_fresh;
-        context_start <= context_data[224:200];
+        context_start <= context_data[225:200];
         ending <= END_ERROR;
         position <= load_position;
         stream_shift <= load_stream[3:0];
@@ -564,6 +586,7 @@ module mxe_engine (
         restart_groups <= limit_groups;
         restart_position <= position + $signed({4'd0, first_span}) - $signed({3'd0, limit_groups, 4'd0});
         restart_word <= stream_low + {8'd0, first_span[5:4]} - {7'd0, limit_groups};
+        restart_below_zero <= ~|context_offset[63:6] & ({1'b0, context_offset[5:4]} < limit_groups);
         restart_low <= 5'({limit_groups, 4'd0} - limit_value);
         stream_last <= window_stream_end[13:4] + 10'd1;
         top <= &context_window[47:8];
@@ -841,7 +864,7 @@ module mxe_engine (
   end
 
   // OUTPUTS
-  logic [24:0] writeback_start;
+  logic [25:0] writeback_start;
 
   assign result_valid = state == RESULT;
   assign result_slot = slot;
@@ -852,8 +875,8 @@ module mxe_engine (
   assign writeback_valid = state == WRITEBACK;
   assign writeback_park = ending == END_PARK;
   assign writeback_slot = slot;
-  assign writeback_start = context_fresh ? context_start : {1'b0, floor_position, replay_position};
-  assign writeback_context = {31'd0, writeback_start, context_fresh, context_forward, context_back, context_window,
+  assign writeback_start = context_fresh ? context_start : {2'b0, floor_position, replay_position};
+  assign writeback_context = {30'd0, writeback_start, context_fresh, context_forward, context_back, context_window,
                               context_length, context_address, context_offset};
   assign writeback_need = need_word;
   assign writeback_floor_valid = ending != END_WAIT_FRESH;

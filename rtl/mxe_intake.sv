@@ -82,7 +82,7 @@ module mxe_intake (
   logic [47:0]  d_address;
   logic [15:0]  d_length;
   logic [47:0]  d_window;
-  logic [24:0]  d_start;                // wide, stream and position of the walk start
+  logic [25:0]  d_start;                // below zero, wide, stream and position of the walk start
   logic         d_malformed;
   logic         d_old;
   logic [5:0]   d_page;
@@ -227,12 +227,15 @@ module mxe_intake (
 
   // WALK START
   // The engine starts 32 bytes below the anchor, or 16 when the address or
-  // the offset is 16 or less.
+  // the offset is 16 or less. A start below stream offset 0 is flagged,
+  // because its 10-bit word number would pass for a word not yet written.
   logic       c_wide;
   logic [5:0] c_span;
+  logic       c_below_zero;
 
   assign c_wide = (c_address > 48'd16) & (c_offset > 64'd16);
   assign c_span = c_wide ? 6'd32 : 6'd16;
+  assign c_below_zero = c_low_offset & (c_offset[5:0] < c_span);
 
   // STAGE C
   // O - C is split over stages B and C, and compared with its limits on the way into D
@@ -278,7 +281,7 @@ module mxe_intake (
       d_length <= c_length;
       d_window <= c_window;
       d_page <= c_page;
-      d_start <= {c_wide, c_offset[13:0] - {8'd0, c_span}, c_address[9:0] - c_window[9:0] - {4'd0, c_span}};
+      d_start <= {c_below_zero, c_wide, c_offset[13:0] - {8'd0, c_span}, c_address[9:0] - c_window[9:0] - {4'd0, c_span}};
       d_malformed <= (c_length == 16'd0)
                    | (~c_lead[64] & (c_lead[63:0] > 64'd4096))
                    | (c_end & ~c_lead[64]);
@@ -287,7 +290,7 @@ module mxe_intake (
   end
 
   assign pending_slot = free_slot;
-  assign pending_data = {31'd0, d_start, 1'b1, 16'd0, 7'd0, d_window, d_length, d_address, d_offset};
+  assign pending_data = {30'd0, d_start, 1'b1, 16'd0, 7'd0, d_window, d_length, d_address, d_offset};
 
   // STAGE E
   always_ff @(posedge clk) begin

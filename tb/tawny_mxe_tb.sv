@@ -1185,8 +1185,7 @@ module tawny_mxe_tb;
     // Offered just below the age limit, so that the windows land while the floor at 0 holds the
     // stream at 8192. The cache below offset 0 copies the buffer's top bytes, so a backward pass
     // that runs past O gives a longer match.
-    smalls = '{16, 32, 48};
-    if ($test$plusargs("unaligned_small")) smalls = '{8, 24, 40, 63};
+    smalls = '{16, 32, 48, 8, 24, 40, 63};
     foreach (smalls[i]) begin
       address = traffic::pick_address(1024, 0);
       traffic::shape_cache(smalls[i], address, 64, 40 + 8 * i);

@@ -66,9 +66,6 @@ ci:
 model:
 	$(MAKE) -C model murphi
 
-signoff: place
-	$(SIGNOFF) run signoff/tawny_mxe.toml
-
 clean:
 	rm -rf $(FLOW)
 

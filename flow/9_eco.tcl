@@ -1,0 +1,200 @@
+source flow/config.tcl
+set_thread_count $threads
+set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "$flow_dir/final/$top.odb"}]
+
+# ECO SETTINGS
+set hold_margin 10
+set trim_threshold 5.0
+set trim_masters {}
+foreach size {2 3 4f 6f 8 10 12f 16f} {
+  lappend trim_masters BUFx${size}_ASAP7_75t_SL
+}
+set fill_cells {}
+foreach vt {L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+
+# READ
+source $platform_dir/liberty_suppressions.tcl
+define_corners ss ff
+foreach corner {ss ff} {
+  foreach lib [concat [corner_libs [string toupper $corner]] $macro_libs] {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $input
+set ::clock_tree_built 1
+read_constraints $flow_sdc
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+set block [ord::get_db_block]
+
+# The scan enable stays free during repair, so the shift paths along the chains get hold repair too.
+unset_case_analysis [get_ports scan_en]
+
+# Parasitics of each corner come from sign-off (ECO_SPEF_SS, ECO_SPEF_FF) or from the finish stage.
+foreach corner {ss ff} {
+  set variable ECO_SPEF_[string toupper $corner]
+  set spef [expr {[info exists ::env($variable)] ? $::env($variable) : "[file dirname $input]/${top}_$corner.spef"}]
+  read_spef -corner $corner $spef
+}
+
+# BEFORE
+file mkdir $report_dir
+foreach corner {ss ff} {
+  report_checks -path_delay min_max -scenes $corner -group_path_count 1 -format end -digits 1
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# SCHEDULE TRIM
+# Extracted parasitics move the groups a few ps from where the clock-tree stage put them, so the group roots
+# and their delay buffers are resized until each group sits nearest its plan at both corners.
+proc clock_arrival {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set found {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop} [$path tag] -> corner clock]} continue
+      dict lappend found $clock,$corner [expr {[$path arrival] * 1e12}]
+    }
+    $paths finish
+  }
+  return [dict map {key times} $found {
+    expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}
+  }]
+}
+
+# Worst distance of a group from its plan over both corners
+proc schedule_error {clock offset pins} {
+  sta::find_timing
+  set sums {}
+  foreach pin [all_registers -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_full_name $pin] in $::scheduled || [string match ICG* [get_property $cell ref_name]]} continue
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+    dict for {key time} [clock_arrival $pin] {
+      dict lappend sums $key $time
+    }
+  }
+  set worst 0.0
+  foreach corner {ss ff} {
+    set times [dict get $sums $clock,$corner]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    foreach pin $pins {
+      set offset_now [expr {[dict get [clock_arrival $pin] $clock,$corner] - $mean}]
+      set worst [expr {max($worst, abs($offset_now - $offset))}]
+    }
+  }
+  return $worst
+}
+
+# Units as the clock-tree stage hung them: a register group as one, macro pins one by one in name order
+source flow/skew_schedule.tcl
+set scheduled {}
+set units {}
+foreach {group clock offset patterns} $skew_schedule {
+  set pins {}
+  foreach pattern $patterns {
+    lappend pins {*}[get_pins $pattern]
+  }
+  set pins [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} $pins]
+  set macros 1
+  foreach pin $pins {
+    lappend scheduled [get_full_name $pin]
+    if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} { set macros 0 }
+  }
+  if {!$macros} {
+    dict set units sched_$group [list $group $clock $offset $pins]
+    continue
+  }
+  set index 0
+  foreach pin $pins {
+    dict set units sched_${group}_$index [list $group $clock $offset [list $pin]]
+    incr index
+  }
+}
+dict for {unit spec} $units {
+  lassign $spec group clock offset pins
+  set error [schedule_error $clock $offset $pins]
+  set cells [list [$block findInst $unit]]
+  foreach inst [$block getInsts] {
+    if {[string match ${unit}_delay* [$inst getName]]} { lappend cells $inst }
+  }
+  foreach cell $cells {
+    if {$error <= $trim_threshold} break
+    set best [list $error [$cell getMaster]]
+    foreach name $trim_masters {
+      $cell swapMaster [[ord::get_db] findMaster $name]
+      set trial [schedule_error $clock $offset $pins]
+      if {$trial < [lindex $best 0]} { set best [list $trial [$cell getMaster]] }
+    }
+    $cell swapMaster [lindex $best 1]
+    set error [lindex $best 0]
+  }
+  puts [format "Skew group %s unit %s: worst %.1f ps from plan" $group $unit $error]
+}
+
+# EDITS
+remove_fillers
+global_route -start_incremental
+repair_design
+
+# Setup is repaired by sizing and pin swaps alone. The resizer's buffer removal crashes on parasitics read from
+# SPEF (signal 11), and its rebuffering stops on guides older than the fill (RSZ-0074).
+repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -skip_buffering
+unset_dont_use [get_lib_cells HB*]
+repair_timing -hold -hold_margin $hold_margin
+
+# Cells that the repair left alone stay where they are, so only new and resized ones move.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+  }
+}
+detailed_placement
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before $name]} {
+    $inst setPlacementStatus PLACED
+    continue
+  }
+  if {[$inst getPlacementStatus] eq "FIRM" || [[$inst getMaster] isBlock]} continue
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+  lappend changed $inst
+}
+
+# The router keeps the wires of nets whose pins did not move, so the changed nets lose theirs.
+set rerouted {}
+foreach inst $changed {
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $rerouted [$net getName]]} continue
+    dict set rerouted [$net getName] 1
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+}
+puts "ECO: [llength $changed] new or changed cells, [dict size $rerouted] nets to route again"
+global_route -end_incremental -congestion_report_file $report_dir/9_eco.congestion.rpt
+
+# ROUTE
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
+detailed_route -output_drc $report_dir/9_eco.drc.rpt -verbose 1
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+if {![design_is_routed]} { error "Design has unrouted nets" }
+
+# SAVE
+write_db $flow_dir/9_eco.odb
+file copy -force $flow_sdc $flow_dir/9_eco.sdc

@@ -24,11 +24,11 @@ The picture is the placement of run 5 (commit 6f20ae4), drawn by
 |---|---|---|---|
 | setup at SS, func, after placement | WNS no worse than -45 ps | **-160.9 ps**, TNS -149.4 ns | run 5, 6f20ae4 |
 | setup and hold, both modes, SS and FF, routed | no negative slack | not run | |
-| candidate rate (bench_candidate_cycles) | at most 12 | 11.25 | signoff bench, 6f20ae4 |
-| window-filling rate (own figure) | reported | 16.43 | signoff bench, 6f20ae4 |
-| latency, short anchor, no contention | 8 core cycles after the staging write (12 cycles + 1.25 ns at the ports) | 13.35 of 13.41 core cycles at the ports | signoff bench, 6f20ae4 |
-| coverage | 90% lines and branches | pass | signoff coverage, build/signoff/mut5 |
-| mutants | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | signoff mutants, build/signoff/mut5 |
+| candidate rate (bench_candidate_cycles) | at most 12 | 11.25 | signoff bench, 988699b |
+| window-filling rate (own figure) | reported | 16.43 | signoff bench, 988699b |
+| latency, short anchor, no contention | 8 core cycles after the staging write (12 cycles + 1.25 ns at the ports) | 13.35 of 13.41 core cycles at the ports | signoff bench, 988699b |
+| coverage | 90% lines and branches | 99.4% lines, 98.8% branches | signoff coverage, 988699b |
+| mutants | 26 of 30, 14 of 20 control | 26 of 30, 18 of 20 | signoff mutants, 988699b |
 | placed cells | about 50,000 (ENGINES 2 to 6) | 67,551 at ENGINES = 2, the lowest setting | run 5 |
 | utilization at floorplan, outline | 54%, 1.5:1 | 54.0%, core 235.06 x 156.60 um | run 5 |
 | SLVT share | at most 25% of cells | 14.0% after synthesis | run 5 |

@@ -86,4 +86,10 @@ xcheck:
 	@FLOW_DIR=$(FLOW) bash scripts/xcheck.sh
 
 # SIGN-OFF
+# The sign-off command and the own checks both run, and the target fails if either failed.
 signoff: $(HANDOFF)/tawny_mxe.gds
+	@mkdir -p $(CHECKS)
+	@rm -f $(CHECKS)/signoff.failed
+	$(SIGNOFF) run signoff/tawny_mxe.toml || touch $(CHECKS)/signoff.failed
+	$(MAKE) --no-print-directory checks
+	@test ! -e $(CHECKS)/signoff.failed

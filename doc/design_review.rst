@@ -90,7 +90,7 @@ results name their run in the run table.
        shows a reason. The loop estimate counts the rotator and the address
        select.
      - skew schedule check, sign-off timing
-     - placed (run 5): staging read +273.8 ps, loop +1.2 ps; loop registers
+     - placed (run 6): staging read +302.7 ps, loop +53.0 ps; loop registers
        land at -59.5 to -56.6 ps (SS) and -43.6 to -41.2 ps (FF) for -50
        (run 4); sign-off timing not run yet
    * - R9

@@ -61,3 +61,12 @@ mode with 5% OCV and ideal clocks before the clock tree, propagated after it.
      - not run
      - not run
      - 9,242.8
+   * - :doc:`r06_final_rtl_placement`
+     - 988699b
+     - placement
+     - -119.3
+     - -86.0
+     - not run
+     - not run
+     - not run
+     - 9,226.5

@@ -9,8 +9,10 @@ minutes, before timing and hold repair, with::
 
     [ERROR STA-0341] incomplete command at end of file.
 
-The script was being edited while the run read it, so the stop is not yet
-explained. No routing, GDS or sign-off run followed.
+OpenROAD reads a script as it runs it, and ``flow/5_cts.tcl`` was rewritten in
+place during the run, so the end of the file it read was cut off. Scripts are
+since replaced by writing a new file and renaming it. No routing, GDS or
+sign-off run followed.
 
 What the run did measure
 ------------------------

@@ -65,8 +65,13 @@ Open (each is a row in `signoff/pending`):
 - The clock-tree stage stopped in its first run on the real design (run 4),
   so routing, GDS, the hand-off views, the full `signoff run` and the
   project's own back-end checks (clock targets, hold-buffer and SLVT shares
-  after the tree, routing layers, scan shift, four-state reset) have not run
-  on it. Those scripts were exercised only on a small development design.
+  after the tree, routing layers, scan shift) have not run on it. Those
+  scripts were exercised, each passing once and failing once on a planted
+  fault, only on a small development design.
+- The four-state reset check (`scripts/xcheck.sh`) fails on the RTL: the
+  second-stage copies of the reset synchronisers load only when they differ
+  from the first stage, which an unknown copy never does, so every control
+  output stays unknown after reset in a four-state simulation.
 - The skew schedule's group of the other macros (stream banks, pending table,
   return-FIFO read clocks) spans the die from one root and misses its plan by
   64 ps.

@@ -101,7 +101,7 @@ module mxe_engine (
   logic signed [9:0]  position;         // group start less the window base
   logic [3:0]         stream_shift;     // group start within its stream word
   logic [2:0]         back_left;        // backward groups still to compare
-  logic [4:0]         back_low;         // bytes of this group below the backward limit
+  logic [15:0]        back_mask;        // bytes of this group at or above the backward limit
   logic [6:0]         run;              // equal bytes at the top of the backward groups so far
   logic [6:0]         back_limit;
   logic               first_groups;     // backward groups read before the limit is known
@@ -290,28 +290,19 @@ module mxe_engine (
   // LIMITS
   logic [4:0]  stream_count;          // registered, see STREAM QUEUE
   logic        stream_end_seen;
-  logic        window_end;
+  logic        window_end;            // registered, see WINDOW AND LENGTH LIMITS
   logic [4:0]  window_count;
   logic        length_end;
-  logic [15:0] length_left;
   logic [4:0]  length_count;
   logic [4:0]  anchor_count;
   logic        anchor_over;
   logic [15:0] stream_mask;
-  logic [15:0] limit_mask;
+  logic [15:0] limit_mask;            // registered, see WINDOW AND LENGTH LIMITS
   logic [15:0] anchor_mask;
-  logic [15:0] back_mask;
 
-  assign window_end = position >= 10'sd240;
-  assign window_count = window_end ? 5'(10'sd256 - position) : 5'd16;
-  assign length_end = length_base >= 16'd65519;
-  assign length_left = 16'd65535 - length_base;
-  assign length_count = length_end ? length_left[4:0] : 5'd16;
   assign anchor_over = anchor_left > 17'sd16;
   assign anchor_count = (anchor_left <= 17'sd0) ? 5'd0 : anchor_over ? 5'd16 : anchor_left[4:0];
-  assign limit_mask = below(window_count) & below(length_count) & stream_mask;
   assign anchor_mask = below(anchor_count);
-  assign back_mask = ~below(back_low);
 
   // FORWARD OUTCOME
   logic [15:0] good;
@@ -368,13 +359,14 @@ module mxe_engine (
   logic stream_ready;
   logic step;
   logic advance;
+  logic [10:0] advance_copy;            // walk, then history halves, then stream entries
   logic retire_history;
   logic restart_found;
 
   assign backward = back_left != 3'd0;
   assign step = (state == RUN) & ~restart & history_valid[0] & history_valid[1] & stream_ready;
   assign restart_found = step & backward & back_restart;
-  assign advance = step & (backward ? ~back_wait : ~(length_hit | window_hit | stream_hit));
+  assign advance = advance_copy[0];
   assign retire_history = advance & position[4];
 
   // HISTORY ISSUE
@@ -582,7 +574,7 @@ module mxe_engine (
 
       if (run_first) begin
         back_limit <= limit_value;
-        back_low <= (limit_value >= {1'b0, first_span}) ? 5'd0 : 5'({1'b0, first_span} - limit_value);
+        back_mask <= ~below((limit_value >= {1'b0, first_span}) ? 5'd0 : 5'({1'b0, first_span} - limit_value));
         restart_groups <= limit_groups;
         restart_position <= position + $signed({4'd0, first_span}) - $signed({3'd0, limit_groups, 4'd0});
         restart_word <= stream_low + {8'd0, first_span[5:4]} - {7'd0, limit_groups};
@@ -598,12 +590,12 @@ module mxe_engine (
       if (restart) begin
         position <= restart_position;
         back_left <= restart_groups;
-        back_low <= restart_low;
+        back_mask <= ~below(restart_low);
         first_groups <= 1'b0;
         run <= '0;
       end else if (advance) begin
         position <= position + 10'sd16;
-        back_low <= '0;
+        back_mask <= '1;
         if (backward) begin
           back_left <= back_left - 3'd1;
           run <= run_next;
@@ -717,36 +709,64 @@ module mxe_engine (
   // head before the shift, so the late retire only picks between compares.
   logic [4:0] history_distance [2];
   logic [2:0] history_target [2];
+  logic [2:0] history_hit_now [2];
+  logic [2:0] history_hit_after [2];
+  logic [2:0] history_valid_next;
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
       history_distance[k] = history_flight_line[k] - history_low;
       for (int p = 0; p < 3; p++) begin
-        history_target[k][p] = retire_history ? (history_distance[k] == 5'(p + 1)) : (history_distance[k] == 5'(p));
+        history_hit_now[k][p] = history_distance[k] == 5'(p);
+        history_hit_after[k][p] = history_distance[k] == 5'(p + 1);
+        history_target[k][p] = retire_history ? history_hit_after[k][p] : history_hit_now[k][p];
+      end
+    end
+  end
+
+  always_comb begin
+    if ((state == IDLE) | restart) begin
+      history_valid_next = '0;
+    end else begin
+      history_valid_next = retire_history ? {1'b0, history_valid[2:1]} : history_valid;
+      for (int p = 0; p < 3; p++) begin
+        for (int k = 0; k < 2; k++) begin
+          if (history_flight[k] & history_target[k][p]) begin
+            history_valid_next[p] = 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge engine_clk) begin
+    history_valid <= history_valid_next;
+  end
+
+  // HISTORY ENTRIES
+  always_ff @(posedge engine_clk) begin
+    if ((state != IDLE) & ~restart) begin
+      for (int p = 0; p < 3; p++) begin
+        for (int h = 0; h < 2; h++) begin
+          if ((p < 2) & advance_copy[1 + 2 * p + h] & position[4]) begin
+            history[p][128 * h +: 128] <= history[(p + 1) % 3][128 * h +: 128];
+          end
+          for (int k = 0; k < 2; k++) begin
+            if (history_flight[k] & ((advance_copy[1 + 2 * p + h] & position[4]) ? history_hit_after[k][p] : history_hit_now[k][p])) begin
+              history[p][128 * h +: 128] <= history_flight_line[k][0] ? history_data1[128 * h +: 128] : history_data0[128 * h +: 128];
+            end
+          end
+        end
       end
     end
   end
 
   always_ff @(posedge engine_clk) begin
     if ((state == IDLE) | restart) begin
-      history_valid <= '0;
       history_flight <= '0;
       history_ahead <= '0;
       history_next <= (state == IDLE) ? load_position[9:5] : restart_position[9:5];
     end else begin
-      if (retire_history) begin
-        history_valid <= {1'b0, history_valid[2:1]};
-        history[0] <= history[1];
-        history[1] <= history[2];
-      end
-      for (int p = 0; p < 3; p++) begin
-        for (int k = 0; k < 2; k++) begin
-          if (history_flight[k] & history_target[k][p]) begin
-            history_valid[p] <= 1'b1;
-            history[p] <= history_flight_line[k][0] ? history_data1 : history_data0;
-          end
-        end
-      end
       history_flight <= {history_issue_two, history_issue_one};
       history_flight_line[0] <= history_one;
       history_flight_line[1] <= history_two;
@@ -759,6 +779,8 @@ module mxe_engine (
   logic [9:0] stream_low_next;
   logic [9:0] stream_distance [2];
   logic [3:0] stream_target [2];
+  logic [3:0] stream_hit_now [2];       // entry of a returning word without a shift
+  logic [3:0] stream_hit_after [2];     // and with one
 
   assign stream_low_next = stream_low + {9'd0, advance};
 
@@ -766,7 +788,9 @@ module mxe_engine (
     for (int k = 0; k < 2; k++) begin
       stream_distance[k] = stream_flight_word[k] - stream_low;
       for (int p = 0; p < 4; p++) begin
-        stream_target[k][p] = advance ? (stream_distance[k] == 10'(p + 1)) : (stream_distance[k] == 10'(p));
+        stream_hit_now[k][p] = stream_distance[k] == 10'(p);
+        stream_hit_after[k][p] = stream_distance[k] == 10'(p + 1);
+        stream_target[k][p] = advance ? stream_hit_after[k][p] : stream_hit_now[k][p];
       end
     end
   end
@@ -787,6 +811,8 @@ module mxe_engine (
   logic [1:0] stream_gone_final_next;
   logic [3:0] stream_shift_next;
   logic [4:0] stream_count_next;
+  logic       stream_end_seen_next;
+  logic       stream_ready_next;
 
   always_comb begin
     if ((state == IDLE) | restart) begin
@@ -821,6 +847,9 @@ module mxe_engine (
   assign stream_count_next = stream_gone_next[0] ? 5'd0
                            : ((stream_shift_next != 4'd0) & stream_gone_next[1]) ? (5'd16 - {1'b0, stream_shift_next})
                            : 5'd16;
+  assign stream_end_seen_next = stream_gone_next[0] ? stream_gone_final_next[0] : stream_gone_final_next[1];
+  assign stream_ready_next = stream_gone_next[0]
+                           | (stream_valid_next[0] & ((stream_shift_next == 4'd0) | stream_valid_next[1] | stream_gone_next[1]));
 
   always_ff @(posedge engine_clk) begin
     stream_valid <= stream_valid_next;
@@ -831,8 +860,8 @@ module mxe_engine (
     stream_stop_final <= stream_stop_final_next;
     stream_count <= stream_count_next;
     stream_mask <= below(stream_count_next);
-    stream_end_seen <= stream_gone_next[0] ? stream_gone_final_next[0] : stream_gone_final_next[1];
-    stream_ready <= stream_gone_next[0] | (stream_valid_next[0] & ((stream_shift_next == 4'd0) | stream_valid_next[1] | stream_gone_next[1]));
+    stream_end_seen <= stream_end_seen_next;
+    stream_ready <= stream_ready_next;
   end
 
   always_ff @(posedge engine_clk) begin
@@ -841,18 +870,6 @@ module mxe_engine (
       stream_low <= (state == IDLE) ? load_stream[13:4] : restart_word;
       stream_next <= (state == IDLE) ? load_stream[13:4] : restart_word;
     end else begin
-      if (advance) begin
-        stream[0] <= stream[1];
-        stream[1] <= stream[2];
-        stream[2] <= stream[3];
-      end
-      for (int p = 0; p < 4; p++) begin
-        for (int k = 0; k < 2; k++) begin
-          if (stream_flight[k] & stream_target[k][p]) begin
-            stream[p] <= stream_flight_word[k][0] ? stream_data1 : stream_data0;
-          end
-        end
-      end
       stream_low <= stream_low_next;
       stream_flight_word[0] <= stream_one;
       stream_flight_word[1] <= stream_two;
@@ -860,6 +877,109 @@ module mxe_engine (
       stream_flight_final <= {2{stream_end}};
       stream_next <= stream_next + {9'd0, stream_issue_one} + {9'd0, stream_issue_two};
       stream_ahead <= stream_ahead + {9'd0, stream_issue_one} + {9'd0, stream_issue_two} - {9'd0, advance};
+    end
+  end
+
+  // WINDOW AND LENGTH LIMITS
+  // The limits of the next step are registered from the walk registers and
+  // this cycle's advance. A load is followed by two cycles without a step
+  // while the history queue fills, so the flags may follow a loaded position
+  // or length base one cycle late.
+  logic signed [9:0] position_hold;
+  logic              forward_advance;
+  logic              window_end_next;
+  logic [4:0]        window_count_next;
+  logic              length_end_next;
+  logic [4:0]        length_count_next;
+  logic [4:0]        stream_count_walk;    // stream_count_next without the table read
+  logic              stream_ready_walk;
+
+  assign position_hold = restart ? restart_position : position;
+  assign forward_advance = advance & ~backward;
+  assign window_end_next = advance ? (position >= 10'sd224) : (position_hold >= 10'sd240);
+  assign window_count_next = ~window_end_next ? 5'd16
+                           : advance ? 5'(10'sd240 - position)
+                           : 5'(10'sd256 - position_hold);
+  assign length_end_next = forward_advance ? (length_base >= 16'd65503)
+                         : ((length_base >= 16'd65519) & ~(advance & backward & (back_left == 3'd1)));
+  assign length_count_next = ~length_end_next ? 5'd16
+                           : forward_advance ? 5'(16'd65519 - length_base)
+                           : 5'(16'd65535 - length_base);
+
+  // The step limits take the stream shift from its register, because no
+  // step follows a start in the next cycle, to keep the table read out.
+  assign stream_count_walk = stream_gone_next[0] ? 5'd0
+                           : ((stream_shift != 4'd0) & stream_gone_next[1]) ? (5'd16 - {1'b0, stream_shift})
+                           : 5'd16;
+  assign stream_ready_walk = stream_gone_next[0]
+                           | (stream_valid_next[0] & ((stream_shift == 4'd0) | stream_valid_next[1] | stream_gone_next[1]));
+
+  always_ff @(posedge engine_clk) begin
+    window_end <= window_end_next;
+    window_count <= window_count_next;
+    length_end <= length_end_next;
+    length_count <= length_count_next;
+    limit_mask <= below(window_count_next) & below(length_count_next) & below(stream_count_walk);
+  end
+
+  // ADVANCE COPIES
+  // The walk, each half history entry and each stream entry take their
+  // advance from their own pair of registers, loaded from next-cycle values,
+  // to keep the step decode out of the queue load enables.
+  logic        engine_on;
+  logic        leave_run;
+  logic        active_next;
+  logic        backward_next;
+  logic [15:0] back_mask_next;
+  logic        back_wait_next;
+  logic        limit_stop_next;
+  logic        clear_next;
+  logic [10:0] active_copy;
+  logic [10:0] clear_copy;
+
+  assign engine_on = start | (state != IDLE) | reset;
+  assign leave_run = step & (backward ? back_wait : (forward_stop | forward_park | forward_wait));
+  assign active_next = ~reset & ~restart_found & (((state == IDLE) & start & ~start_failed) | ((state == RUN) & ~leave_run));
+
+  assign backward_next = (advance & backward) ? (back_left != 3'd1) : (back_left != 3'd0);
+  assign back_mask_next = advance ? '1 : back_mask;
+  assign back_wait_next = (|(back_mask_next & ~below(stream_count_walk))) & ~stream_end_seen_next;
+  assign limit_stop_next = (length_end_next & (length_count_next <= window_count_next) & (length_count_next <= stream_count_walk))
+                         | (window_end_next & (window_count_next <= stream_count_walk))
+                         | (stream_count_walk != 5'd16);
+  assign clear_next = ~reset & (state == RUN) & history_valid_next[0] & history_valid_next[1] & stream_ready_walk
+                    & ~(backward_next ? back_wait_next : limit_stop_next);
+
+  // The enables are true whenever the gated clock runs, except that the
+  // limit copies leave out start, because it comes from the table read.
+  // They are already clear in IDLE. Each copy also loads when it holds the
+  // new value, which gives it its own enable, so synthesis cannot merge them.
+  always_ff @(posedge engine_clk) begin
+    for (int g = 0; g < 11; g++) begin
+      if (engine_on | (active_copy[g] == active_next)) begin
+        active_copy[g] <= active_next;
+      end
+      if ((state != IDLE) | reset | (clear_copy[g] == clear_next)) begin
+        clear_copy[g] <= clear_next;
+      end
+    end
+  end
+
+  assign advance_copy = active_copy & clear_copy;
+
+  // STREAM ENTRIES
+  always_ff @(posedge engine_clk) begin
+    if ((state != IDLE) & ~restart) begin
+      for (int p = 0; p < 4; p++) begin
+        if ((p < 3) & advance_copy[7 + p]) begin
+          stream[p] <= stream[(p + 1) % 4];
+        end
+        for (int k = 0; k < 2; k++) begin
+          if (stream_flight[k] & (advance_copy[7 + p] ? stream_hit_after[k][p] : stream_hit_now[k][p])) begin
+            stream[p] <= stream_flight_word[k][0] ? stream_data1 : stream_data0;
+          end
+        end
+      end
     end
   end
 

@@ -90,7 +90,7 @@ results name their run in the run table.
        shows a reason. The loop estimate counts the rotator and the address
        select.
      - skew schedule check, sign-off timing
-     - placed (run 6): staging read +302.7 ps, loop +53.0 ps; loop registers
+     - placed (run 7): staging read +280.6 ps, loop +48.3 ps; loop registers
        land at -59.5 to -56.6 ps (SS) and -43.6 to -41.2 ps (FF) for -50
        (run 4); sign-off timing not run yet
    * - R9

@@ -159,8 +159,8 @@ The estimate for standard cells is 7,000 um2 after scan insertion (about
 RTL freeze.
 
 The floorplan stage derives the outline from the synthesized area after scan
-replacement. With the RTL of the sixth run (``ENGINES = 2``, 9,038.5 um2 of
-cells) it gives a core of 235.28 x 156.87 um at 54.0%, about 11% more area than
+replacement. With the RTL of the seventh run (``ENGINES = 2``, 9,080.8 um2 of
+cells) it gives a core of 235.49 x 156.87 um at 54.1%, about 11% more area than
 the estimate, because the design has about 67,000 cells instead of 50,000. The
 outline is not fixed yet, since the RTL is not frozen.
 

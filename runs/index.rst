@@ -70,3 +70,12 @@ mode with 5% OCV and ideal clocks before the clock tree, propagated after it.
      - not run
      - not run
      - 9,226.5
+   * - :doc:`r07_registered_limits`
+     - c8f730a
+     - placement
+     - -69.3
+     - -3.1
+     - not run
+     - not run
+     - not run
+     - 9,144.8

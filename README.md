@@ -13,25 +13,25 @@ scan-shift modes at SS and FF.
 placement are in place; placement misses the timing bar, and the back half of
 the flow has not yet run to the end on the real design. See Status.
 
-![Placed design of run 6: macros dark, engine 0 red, engine 1 salmon, stream buffer blue, intake light blue, dispatch green, match queue light green, AXI master and return FIFO violet, register block brown](runs/layout.png)
+![Placed design of run 7: macros dark, engine 0 red, engine 1 salmon, stream buffer blue, intake light blue, dispatch green, match queue light green, AXI master and return FIFO violet, register block brown](runs/layout.png)
 
-The picture is the placement of run 6 (commit 988699b), drawn by
+The picture is the placement of run 7 (commit c8f730a), drawn by
 `scripts/layout_png.py` (`make picture DB=...`).
 
 ## Targets and results
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| setup at SS, func, after placement | WNS no worse than -45 ps | **-119.3 ps**, TNS -86.0 ns | run 6, 988699b |
+| setup at SS, func, after placement | WNS no worse than -45 ps | **-69.3 ps**, TNS -3.1 ns | run 7, c8f730a |
 | setup and hold, both modes, SS and FF, routed | no negative slack | not run | |
 | candidate rate (bench_candidate_cycles) | at most 12 | 11.25 | signoff bench, 988699b |
 | window-filling rate (own figure) | reported | 16.43 | signoff bench, 988699b |
 | latency, short anchor, no contention | 8 core cycles after the staging write (12 cycles + 1.25 ns at the ports) | 13.35 of 13.41 core cycles at the ports | signoff bench, 988699b |
 | coverage | 90% lines and branches | 99.4% lines, 98.8% branches | signoff coverage, 988699b |
 | mutants | 26 of 30, 14 of 20 control | 26 of 30, 18 of 20 | signoff mutants, 988699b |
-| placed cells | about 50,000 (ENGINES 2 to 6) | 66,990 at ENGINES = 2, the lowest setting | run 6 |
-| utilization at floorplan, outline | 54%, 1.5:1 | 54.0%, core 235.28 x 156.87 um | run 6 |
-| SLVT share | at most 25% of cells | 15.6% after synthesis | run 6 |
+| placed cells | about 50,000 (ENGINES 2 to 6) | 65,601 at ENGINES = 2, the lowest setting | run 7 |
+| utilization at floorplan, outline | 54%, 1.5:1 | 54.1%, core 235.49 x 156.87 um | run 7 |
+| SLVT share | at most 25% of cells | 16.6% after synthesis | run 7 |
 | core_clk insertion delay | at most 350 ps | not run | |
 | skew among unscheduled flops | at most 80 ps | not run | |
 | skew schedule, each group within 15 ps at SS and FF, at most 150 ps | | 3 of 4 groups within 15 ps; the other macros' group misses by 64 ps | run 4 (stopped) |
@@ -58,10 +58,9 @@ Closed:
 
 Open (each is a row in `signoff/pending`):
 
-- Placed setup slack is -119.3 ps against the -45 ps bar (run 6). The worst
-  paths run from the engines' backward limit and state registers into the
-  operand queues, and from the synchronised reg reset acknowledge into the
-  stream floors.
+- Placed setup slack is -69.3 ps against the -45 ps bar (run 7). The worst
+  path runs from an engine's stream rotator select through the compare into
+  the registers that enable the operand queues' advance.
 - The clock-tree stage stopped in its first run on the real design (run 4),
   so routing, GDS, the hand-off views, the full `signoff run` and the
   project's own back-end checks (clock targets, hold-buffer and SLVT shares

@@ -21,6 +21,9 @@ The worst path now runs from the stream rotator's coarse select
 (``g_engine[1].u_engine.stream_coarse[1]``) through the compare into one of
 the new advance copies (``active_copy[10]``). The next step keeps the compare
 out of the copies' next value, so that only the engine state waits for it.
+Of the 111 endpoints below 0, the engines' advance copies, result length,
+``need_word`` and length registers take most; 15 are the dispatcher's failed
+flags.
 
 .. list-table::
    :header-rows: 1
@@ -40,6 +43,12 @@ out of the copies' next value, so that only the engine state waits for it.
    * - staging read slack
      - +302.7 ps
      - +280.6 ps
+   * - endpoints below 0
+     - 2,800
+     - 111
+   * - endpoints below -45 ps
+     - 620
+     - 18
    * - placed cells
      - 66,990
      - 65,601

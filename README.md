@@ -24,11 +24,11 @@ The picture is the placement of run 7 (commit c8f730a), drawn by
 |---|---|---|---|
 | setup at SS, func, after placement | WNS no worse than -45 ps | **-69.3 ps**, TNS -3.1 ns | run 7, c8f730a |
 | setup and hold, both modes, SS and FF, routed | no negative slack | not run | |
-| candidate rate (bench_candidate_cycles) | at most 12 | 11.25 | signoff bench, 988699b |
-| window-filling rate (own figure) | reported | 16.43 | signoff bench, 988699b |
-| latency, short anchor, no contention | 8 core cycles after the staging write (12 cycles + 1.25 ns at the ports) | 13.35 of 13.41 core cycles at the ports | signoff bench, 988699b |
-| coverage | 90% lines and branches | 99.4% lines, 98.8% branches | signoff coverage, 988699b |
-| mutants | 26 of 30, 14 of 20 control | 26 of 30, 18 of 20 | signoff mutants, 988699b |
+| candidate rate (bench_candidate_cycles) | at most 12 | 11.25 | signoff bench, c8f730a |
+| window-filling rate (own figure) | reported | 16.43 | signoff bench, c8f730a |
+| latency, short anchor, no contention | 8 core cycles after the staging write (12 cycles + 1.25 ns at the ports) | 13.35 of 13.41 core cycles at the ports | signoff bench, c8f730a |
+| coverage | 90% lines and branches | 99.3% lines, 98.3% branches | signoff coverage, c8f730a |
+| mutants | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 | signoff mutants, c8f730a |
 | placed cells | about 50,000 (ENGINES 2 to 6) | 65,601 at ENGINES = 2, the lowest setting | run 7 |
 | utilization at floorplan, outline | 54%, 1.5:1 | 54.1%, core 235.49 x 156.87 um | run 7 |
 | SLVT share | at most 25% of cells | 16.6% after synthesis | run 7 |
@@ -78,9 +78,10 @@ Open (each is a row in `signoff/pending`):
   anchors add a cycle for every 16 bytes (review case C3).
 - RTL freeze is not declared.
 
-The figures above are from commit 988699b and the runs that `runs/index.rst`
-lists. `make ci` on a clean checkout of that state took 20 minutes with 8
-threads and passed.
+The figures above are from commit c8f730a and the runs that `runs/index.rst`
+lists. `make ci` on a clean checkout of commit 988699b took 20 minutes with 8
+threads and passed; on c8f730a its sign-off part (design, bench, mutants)
+passed too.
 
 ## Building and testing
 

@@ -79,9 +79,8 @@ Open (each is a row in `signoff/pending`):
 - RTL freeze is not declared.
 
 The figures above are from commit c8f730a and the runs that `runs/index.rst`
-lists. `make ci` on a clean checkout of commit 988699b took 20 minutes with 8
-threads and passed; on c8f730a its sign-off part (design, bench, mutants)
-passed too.
+lists. `make ci` on a clean checkout of commit c8f730a, with an empty HOME,
+took 18 minutes with 8 threads and passed.
 
 ## Building and testing
 

@@ -18,12 +18,12 @@ module mxe_reset_sync #(
   end
 
   // SECOND STAGE COPIES
-  // Every copy samples the first stage on the same edge, so all copies agree.
-  // A copy loads only when it differs from the first stage, which is the same
-  // as a plain copy but stops synthesis from merging the copies.
+  // A copy holds only while both it and the first stage are high, which is the
+  // same as a plain copy. The enable on its own output stops synthesis from
+  // merging the copies, and a low first stage still clears an unknown copy.
   always_ff @(posedge clk) begin
     for (int c = 0; c < COPIES; c++) begin
-      if (stage2[c] != stage1) begin
+      if (!stage1 || !stage2[c]) begin
         stage2[c] <= stage1;
       end
     end

@@ -67,10 +67,6 @@ Open (each is a row in `signoff/pending`):
   after the tree, routing layers, scan shift) have not run on it. Those
   scripts were exercised, each passing once and failing once on a planted
   fault, only on a small development design.
-- The four-state reset check (`scripts/xcheck.sh`) fails on the RTL: the
-  second-stage copies of the reset synchronisers load only when they differ
-  from the first stage, which an unknown copy never does, so every control
-  output stays unknown after reset in a four-state simulation.
 - The skew schedule's group of the other macros (stream banks, pending table,
   return-FIFO read clocks) spans the die from one root and misses its plan by
   64 ps.

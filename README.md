@@ -87,7 +87,7 @@ package) for `make model`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that CI runs (`.ci/run`): `signoff run --only lock,design,bench,mutants`, the flow through placement without timing weights, `signoff run --early` on the placed database, and the floorplan check |
+| `make ci` | the test command that CI runs (`.ci/run`): `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement without timing weights, `signoff run --early` on the placed database, and the floorplan check |
 | `make synth floorplan pdn place` | the front half of the flow, one checkpoint a stage in `build/flow/` |
 | `make cts groute route final eco` | the back half, to GDS and the hand-off views |
 | `make checks` | the project's own back-end checks |

@@ -5,6 +5,7 @@ set_thread_count $threads
 set clock_buffer BUFx12f_ASAP7_75t_SL
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set tap_trials 5
+set close_enough 7.5
 set mean_sample 1500
 set stub_length 10.0
 set wire_penalty 0.3
@@ -431,21 +432,26 @@ proc hang_group {unit clock offset terms} {
     lassign $candidate distance net x y
     lappend trials [list $net 0 $x $y]
   }
+  # Each trial retimes the whole design, so the search stops at the first tap that lands well inside the allowance.
   set results {}
   foreach trial $trials {
     lassign $trial net pads x y
     lassign [try_tap $unit $root $net $pads $x $y $clock $terms $offset] error low
     lappend results [list $error $net $pads $x $y $low]
+    if {$error <= $::close_enough} break
   }
   set early {}
   foreach result [lsort -real -index 0 $results] {
     if {[lindex $result 5] < $offset} { lappend early $result }
   }
+  set best_error [lindex [lsort -real -index 0 $results] 0 0]
   foreach result [lrange $early 0 1] {
     lassign $result error net pads x y
     foreach pads {1 2 3} {
+      if {$best_error <= $::close_enough} break
       lassign [try_tap $unit $root $net $pads $x $y $clock $terms $offset] error low
       lappend results [list $error $net $pads $x $y $low]
+      set best_error [expr {min($best_error, $error)}]
     }
   }
   set best [lrange [lindex [lsort -real -index 0 $results] 0] 0 4]

@@ -85,6 +85,7 @@ module mxe_dispatch #(
 );
 
   logic        reset;
+  logic        request_open;            // core_open a cycle late
   logic [63:0] ready;                   // landed or woken, waiting for an engine
   logic [63:0] failed;
   logic [63:0] waiting;                 // waiting for a stream word
@@ -250,8 +251,17 @@ module mxe_dispatch #(
   logic push;
   logic writeback_take;
 
+  // The port state is taken from a register, to keep the reset fan-out out
+  // of the push and the table grant. A push in the first closed cycle acts
+  // like one a cycle earlier. After a core reset it drains like any request
+  // in flight, and after a mem reset the FIFO clear drops it and its slot
+  // ends with the lost ones.
+  always_ff @(posedge clk) begin
+    request_open <= core_open;
+  end
+
   assign park_want = writeback_any & selected_park;
-  assign req_valid = core_open & (park_want | intake_request_valid);
+  assign req_valid = request_open & (park_want | intake_request_valid);
   assign req_slot = park_want ? selected_slot : intake_request_slot;
   assign req_base = park_want ? selected_context[175:128] : intake_request_base;
   assign push = req_valid & req_ready;

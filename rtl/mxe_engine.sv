@@ -108,6 +108,15 @@ module mxe_engine (
   logic [5:0]         first_span;       // bytes below the anchor in those groups
   logic               top;              // window ends at 2^48
   logic [15:0]        length_base;      // b + f at the group start
+  logic               back_copy;        // backward pass done last cycle
+  logic               back_step;        // backward group compared last cycle
+  logic [15:0]        back_bad;         // its bad bytes
+  logic [6:0]         run_now;          // run with that group counted
+  logic [15:0]        result_good;      // good bytes of the last forward group
+  logic [15:0]        result_anchor;    // anchor bytes of that group
+  logic               result_over;      // anchor goes on past that group
+  logic               result_walked;    // result from a forward group
+  logic [1:0]         result_error;     // kind of a read error result
   logic [15:0]        forward_base;     // f at the group start
   logic signed [16:0] anchor_left;      // L - f at the group start
   logic [31:0]        match_offset;
@@ -116,10 +125,10 @@ module mxe_engine (
   logic [9:0]         need_word;
   logic [13:0]        floor_position;   // O + f at a park or wait
   logic [9:0]         replay_position;  // A + f - W at a park or wait
-  logic [3:0]         history_coarse [6]; // one-hot position[4:3]
-  logic [7:0]         history_fine [5];   // one-hot position[2:0]
-  logic [5:0]         stream_coarse;      // copies of stream_shift[3]
-  logic [7:0]         stream_fine [5];    // one-hot stream_shift[2:0]
+  logic [3:0]         history_coarse [12]; // one-hot position[4:3]
+  logic [7:0]         history_fine [5];    // one-hot position[2:0]
+  logic [11:0]        stream_coarse;       // copies of stream_shift[3]
+  logic [7:0]         stream_fine [9];     // one-hot stream_shift[2:0]
 
   logic signed [9:0]  restart_position;
   logic [9:0]         restart_word;
@@ -145,6 +154,7 @@ module mxe_engine (
   logic               stream_stop_final;
   logic [1:0]         stream_flight;
   logic [9:0]         stream_flight_word [2];
+  logic [9:0]         stream_flight_distance [2];  // word less stream_low on arrival
   logic [1:0]         stream_flight_void;
   logic [1:0]         stream_flight_final;
 
@@ -247,8 +257,9 @@ module mxe_engine (
 
   // ROTATORS
   // Each rotator is a coarse and a fine AND-OR select, driven by one-hot
-  // register copies, one for each 4 output bytes. This keeps both the
-  // select buffer tree and the mux chain short in the advance loop.
+  // register copies, one for each 4 output bytes, or 2 where the select
+  // feeds the compare ahead of the outcome logic. This keeps both the select
+  // buffer tree and the mux chain short in the advance loop.
   logic [7:0] history_coarse_byte [24];
   logic [7:0] stream_coarse_byte [24];
 
@@ -256,7 +267,7 @@ module mxe_engine (
     for (int i = 0; i < 24; i++) begin
       history_coarse_byte[i] = '0;
       for (int a = 0; a < 4; a++) begin
-        history_coarse_byte[i] = history_coarse_byte[i] | ({8{history_coarse[i/4][a]}} & history_pair[8*(i+8*a) +: 8]);
+        history_coarse_byte[i] = history_coarse_byte[i] | ({8{history_coarse[i/2][a]}} & history_pair[8*(i+8*a) +: 8]);
       end
     end
     for (int i = 0; i < 17; i++) begin
@@ -269,12 +280,12 @@ module mxe_engine (
 
   always_comb begin
     for (int i = 0; i < 24; i++) begin
-      stream_coarse_byte[i] = stream_coarse[i/4] ? stream_pair[8*(i+8) +: 8] : stream_pair[8*i +: 8];
+      stream_coarse_byte[i] = stream_coarse[i/2] ? stream_pair[8*(i+8) +: 8] : stream_pair[8*i +: 8];
     end
     for (int i = 0; i < 17; i++) begin
       stream_group[8*i +: 8] = '0;
       for (int f = 0; f < 8; f++) begin
-        stream_group[8*i +: 8] = stream_group[8*i +: 8] | ({8{stream_fine[i/4][f]}} & stream_coarse_byte[i+f]);
+        stream_group[8*i +: 8] = stream_group[8*i +: 8] | ({8{stream_fine[i/2][f]}} & stream_coarse_byte[i+f]);
       end
     end
   end
@@ -305,49 +316,55 @@ module mxe_engine (
   assign anchor_mask = below(anchor_count);
 
   // FORWARD OUTCOME
+  // A limit that ends the group is known from registers. Only the choice
+  // between a result and a park or wait is left to the compare.
   logic [15:0] good;
   logic        mismatch;
-  logic [4:0]  first_bad;
   logic        length_hit;
   logic        window_hit;
   logic        stream_hit;
-  logic        forward_stop;
-  logic        forward_park;
-  logic        forward_wait;
+  logic        limit_result;          // ends with a result whatever the compare
+  logic        limit_hold;            // parks or waits unless the compare ends it
   logic        next_valid;
   logic        next_stop;
-  logic        anchor_drop;
 
   assign good = equal & limit_mask;
   assign mismatch = |(~equal & limit_mask);
-  assign first_bad = lowest_clear(good);
   assign length_hit = length_end & (length_count <= window_count) & (length_count <= stream_count);
   assign window_hit = ~length_hit & window_end & (window_count <= stream_count);
   assign stream_hit = ~length_hit & ~window_hit & (stream_count != 5'd16);
-  assign next_valid = ~window_end & ~length_end & stream_valid[1];
-  assign next_stop = ~mismatch & ~length_hit & ~window_hit & ~stream_hit & next_valid & ~next_equal;
-  assign forward_stop = mismatch | length_hit | (window_hit & top) | (stream_hit & stream_end_seen) | next_stop;
-  assign forward_park = ~mismatch & window_hit & ~top;
-  assign forward_wait = ~mismatch & stream_hit & ~stream_end_seen;
-  assign anchor_drop = anchor_over | (|(~good & anchor_mask));
+  assign limit_result = length_hit | (window_hit & top) | (stream_hit & stream_end_seen);
+  assign limit_hold = (window_hit & ~top) | (stream_hit & ~stream_end_seen);
+  assign next_valid = ~window_end & ~length_end & stream_valid[1] & ~length_hit & ~window_hit & ~stream_hit;
+  assign next_stop = next_valid & ~next_equal;
 
   // BACKWARD OUTCOME
   // Backward groups are compared in rising address order, so the run of
   // equal bytes below the anchor is counted from the highest bad byte.
   logic [15:0] bad;
   logic        any_bad;
-  logic [6:0]  run_next;
   logic        back_wait;
+  logic        restart_armed;         // a clean last group means a second pass
   logic        back_restart;
   logic        back_done;
 
   assign bad = ~equal | ~back_mask | ~stream_mask;
   assign any_bad = |bad;
-  assign run_next = any_bad ? (7'd15 - {3'd0, highest_set(bad)}) : (run + 7'd16);
   assign back_wait = (|(back_mask & ~stream_mask)) & ~stream_end_seen;
-  assign back_restart = ~back_wait & first_groups & (back_left == 3'd1) & (run_next == {1'b0, first_span})
-                      & (back_limit > {1'b0, first_span});
+  assign restart_armed = ~back_wait & first_groups & (back_left == 3'd1) & ((run_now + 7'd16) == {1'b0, first_span})
+                       & (back_limit > {1'b0, first_span});
+  assign back_restart = restart_armed & ~any_bad;
   assign back_done = ~back_wait & (back_left == 3'd1);
+
+  // The bad bytes of a backward group are registered and counted into run
+  // in the next cycle, to keep the encoder out of the compare path.
+  assign run_now = ~back_step ? run
+                 : (|back_bad) ? (7'd15 - {3'd0, highest_set(back_bad)})
+                 : (run + 7'd16);
+
+  always_ff @(posedge engine_clk) begin
+    back_bad <= bad;
+  end
 
   // STEP
   // The walk and both queues advance on every step that no limit stops,
@@ -502,15 +519,44 @@ module mxe_engine (
   assign finish_forward = (ending == END_PARK) ? (forward_base[13:0] + {9'd0, park_extra}) : forward_base[13:0];
   assign finish_window = (ending == END_PARK) ? next_window[9:0] : context_window[9:0];
 
+  // A fresh match takes its backward length from run, because the context
+  // copy follows it one cycle late.
+  logic [6:0] match_back;
+
+  assign match_back = context_fresh ? run_now : context_back;
+
+  // RUN EXIT
+  // The exit taken on the limits alone is ready from registers, and a
+  // compare that ends the match only overrides it with RESULT.
+  state_t run_target;
+  logic   compare_stop;
+
+  always_comb begin
+    run_target = RUN;
+    if (step & backward & back_wait) begin
+      run_target = FINISH;
+    end else if (step & ~backward & limit_result) begin
+      run_target = RESULT;
+    end else if (step & ~backward & limit_hold) begin
+      run_target = FINISH;
+    end
+  end
+
+  assign compare_stop = step & ~backward & (mismatch | next_stop);
+
   // CONTROL
   always_ff @(posedge engine_clk) begin
     if (reset) begin
       state <= IDLE;
       run_first <= 1'b0;
       restart <= 1'b0;
+      back_copy <= 1'b0;
+      back_step <= 1'b0;
     end else begin
       run_first <= 1'b0;
       restart <= restart_found;
+      back_copy <= (state != IDLE) & ~restart & advance & backward & back_done;
+      back_step <= (state != IDLE) & ~restart & advance & backward;
       case (state)
         IDLE: begin
           if (start) begin
@@ -519,13 +565,7 @@ module mxe_engine (
           end
         end
         RUN: begin
-          if (step & backward & back_wait) begin
-            state <= FINISH;
-          end else if (step & ~backward & forward_stop) begin
-            state <= RESULT;
-          end else if (step & ~backward & (forward_park | forward_wait)) begin
-            state <= FINISH;
-          end
+          state <= compare_stop ? RESULT : run_target;
         end
         FINISH: begin
           state <= (ending == END_ERROR) ? RESULT : WRITEBACK;
@@ -569,8 +609,9 @@ module mxe_engine (
         run <= '0;
       end
     end else begin
-      match_offset <= context_offset[31:0] - {25'd0, context_back};
-      match_address <= context_address - {41'd0, context_back};
+      run <= run_now;
+      match_offset <= context_offset[31:0] - {25'd0, match_back};
+      match_address <= context_address - {41'd0, match_back};
 
       if (run_first) begin
         back_limit <= limit_value;
@@ -598,11 +639,9 @@ module mxe_engine (
         back_mask <= '1;
         if (backward) begin
           back_left <= back_left - 3'd1;
-          run <= run_next;
           if (back_done) begin
             first_groups <= 1'b0;
-            context_back <= run_next;
-            length_base <= {9'd0, run_next};
+            length_base <= '0;
             forward_base <= '0;
             anchor_left <= $signed({1'b0, context_length});
           end
@@ -613,23 +652,37 @@ module mxe_engine (
         end
       end
 
-      // STOPS
-      if (step & ~backward & forward_stop) begin
-        result_kind <= anchor_drop ? KIND_ANCHOR : KIND_MATCH;
-        result_length <= length_base;
-        result_extra <= first_bad;
+      // The backward length reaches the context and the length base from run
+      // one cycle after the last backward group, to keep the encoder out of
+      // their inputs. Until then the base reads 0, which is far below the
+      // length limit.
+      if (back_copy) begin
+        context_back <= run_now;
+        length_base <= {9'd0, run_now} + ((advance & ~backward) ? 16'd16 : 16'd0);
       end
-      if (step & ~backward & forward_park) begin
-        ending <= END_PARK;
+
+      // STOPS
+      // The result and wait fields load on every step, because no step
+      // follows the one that leaves the walk.
+      if (step & ~backward) begin
+        result_anchor <= anchor_mask;
+        result_over <= anchor_over;
+        result_walked <= 1'b1;
+        result_length <= back_copy ? {9'd0, run_now} : length_base;
+        result_good <= good;
         park_extra <= window_count;
       end
-      if (step & ~backward & forward_wait) begin
-        ending <= END_WAIT_FORWARD;
+      if (step) begin
         need_word <= stream_void[0] ? stream_low : (stream_low + 10'd1);
+      end
+      if (step & ~backward & window_hit & ~top) begin
+        ending <= END_PARK;
+      end
+      if (step & ~backward & stream_hit & ~stream_end_seen) begin
+        ending <= END_WAIT_FORWARD;
       end
       if (step & backward & back_wait) begin
         ending <= END_WAIT_FRESH;
-        need_word <= stream_void[0] ? stream_low : (stream_low + 10'd1);
       end
 
       // WRITE-BACK AND ERROR FIELDS
@@ -649,9 +702,10 @@ module mxe_engine (
             context_fresh <= 1'b0;
           end
           END_ERROR: begin
-            result_kind <= (context_fresh | (context_forward < context_length)) ? KIND_ERROR_DROP : KIND_ERROR_TRUNC;
+            result_error <= (context_fresh | (context_forward < context_length)) ? KIND_ERROR_DROP : KIND_ERROR_TRUNC;
+            result_walked <= 1'b0;
             result_length <= {9'd0, context_back} + context_forward;
-            result_extra <= '0;
+            result_good <= '0;
           end
           default: begin
           end
@@ -676,7 +730,7 @@ module mxe_engine (
   assign stream_fine_value = 8'd1 << load_stream[2:0];
 
   always_ff @(posedge engine_clk) begin
-    for (int g = 0; g < 6; g++) begin
+    for (int g = 0; g < 12; g++) begin
       if (state == IDLE) begin
         if (start) begin
           history_coarse[g] <= 4'd1 << load_position[4:3];
@@ -692,12 +746,12 @@ module mxe_engine (
         history_fine[g] <= history_fine_value;
       end
     end
-    for (int g = 0; g < 6; g++) begin
+    for (int g = 0; g < 12; g++) begin
       if (((state == IDLE) & start) | (stream_coarse[g] == stream_coarse_value)) begin
         stream_coarse[g] <= stream_coarse_value;
       end
     end
-    for (int g = 0; g < 5; g++) begin
+    for (int g = 0; g < 9; g++) begin
       if (((state == IDLE) & start) | (stream_fine[g] == stream_fine_value)) begin
         stream_fine[g] <= stream_fine_value;
       end
@@ -786,7 +840,7 @@ module mxe_engine (
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
-      stream_distance[k] = stream_flight_word[k] - stream_low;
+      stream_distance[k] = stream_flight_distance[k];
       for (int p = 0; p < 4; p++) begin
         stream_hit_now[k][p] = stream_distance[k] == 10'(p);
         stream_hit_after[k][p] = stream_distance[k] == 10'(p + 1);
@@ -873,6 +927,10 @@ module mxe_engine (
       stream_low <= stream_low_next;
       stream_flight_word[0] <= stream_one;
       stream_flight_word[1] <= stream_two;
+      // Distances to the queue head are taken at the issue, so that the
+      // entry enables of a returning word start from registers.
+      stream_flight_distance[0] <= advance ? (stream_one - stream_low - 10'd1) : (stream_one - stream_low);
+      stream_flight_distance[1] <= advance ? (stream_one - stream_low) : (stream_one - stream_low + 10'd1);
       stream_flight_void <= {~stream_avail_two, ~stream_avail_one};
       stream_flight_final <= {2{stream_end}};
       stream_next <= stream_next + {9'd0, stream_issue_one} + {9'd0, stream_issue_two};
@@ -927,7 +985,7 @@ module mxe_engine (
   // advance from their own pair of registers, loaded from next-cycle values,
   // to keep the step decode out of the queue load enables.
   logic        engine_on;
-  logic        leave_run;
+  logic        limit_leave;
   logic        active_next;
   logic        backward_next;
   logic [15:0] back_mask_next;
@@ -938,8 +996,11 @@ module mxe_engine (
   logic [10:0] clear_copy;
 
   assign engine_on = start | (state != IDLE) | reset;
-  assign leave_run = step & (backward ? back_wait : (forward_stop | forward_park | forward_wait));
-  assign active_next = ~reset & ~restart_found & (((state == IDLE) & start & ~start_failed) | ((state == RUN) & ~leave_run));
+  // A group that ends the walk on its compare alone leaves one more advance
+  // behind it. That advance lands in RESULT or in a restart cycle, where
+  // every register it moves is reloaded before it is read again.
+  assign limit_leave = step & (backward ? back_wait : (limit_result | limit_hold));
+  assign active_next = ~reset & (((state == IDLE) & start & ~start_failed) | ((state == RUN) & ~limit_leave));
 
   assign backward_next = (advance & backward) ? (back_left != 3'd1) : (back_left != 3'd0);
   assign back_mask_next = advance ? '1 : back_mask;
@@ -987,6 +1048,10 @@ module mxe_engine (
   logic [25:0] writeback_start;
 
   assign result_valid = state == RESULT;
+  assign result_extra = lowest_clear(result_good);
+  assign result_kind = ~result_walked ? result_error
+                     : (result_over | (|(~result_good & result_anchor))) ? KIND_ANCHOR
+                     : KIND_MATCH;
   assign result_slot = slot;
   assign result_offset = match_offset;
   assign result_address = match_address;

@@ -31,6 +31,7 @@ module mxe_request_fifo (
   logic [3:0] read_gray_synced;
   logic       full;
   logic       push;
+  logic       core_open_late;
 
   logic [3:0] read_count;
   logic [3:0] read_next;
@@ -46,8 +47,14 @@ module mxe_request_fifo (
     .q   (read_gray_synced)
   );
 
+  // Open a cycle late, like the request valid, so that the reset fan-out
+  // stays out of the push. The clear still has priority over a late push.
+  always_ff @(posedge core_clk) begin
+    core_open_late <= core_fifo_open;
+  end
+
   assign full = write_gray == {~read_gray_synced[3:2], read_gray_synced[1:0]};
-  assign req_ready = core_fifo_open & ~full;
+  assign req_ready = core_open_late & ~full;
   assign push = req_valid & req_ready;
   assign write_next = write_count + 4'd1;
 

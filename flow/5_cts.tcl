@@ -204,7 +204,12 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Midway between early and late rising arrival, in ps, as {clock {corner time}}
+# Arrivals are searched only up to the pin's level, which holds the clock network and few data paths, because a
+# full timing update took 93 s at full size against 18 s for this.
 proc clock_arrival {pin} {
+  sta::redirect_string_begin
+  catch {report_arrival -scene ss $pin}
+  sta::redirect_string_end
   set vertex [lindex [[get_pins $pin] vertices] 0]
   set found {}
   foreach side {min max} {
@@ -230,7 +235,6 @@ proc clock_arrival {pin} {
 # Mean arrival of the unscheduled flops of each clock, as {clock {corner time}}, over an even sample of at most
 # mean_sample flops, since a trial over every flop took minutes at full size
 proc flop_means {} {
-  sta::find_timing
   set sums {}
   foreach pin $::mean_pins {
     dict for {clock corners} [clock_arrival $pin] {
@@ -295,7 +299,6 @@ foreach clock [all_clocks] {
 }
 
 # CLOCK CELL RATIO
-sta::find_timing
 set delay_sum {ss 0.0 ff 0.0}
 foreach inst [$block getInsts] {
   if {![string match clkbuf_* [$inst getName]]} continue
@@ -335,7 +338,6 @@ proc ungated_nets {clock} {
 
 # Offsets of a group's pins from the unscheduled mean at each corner, as {corner {min max}}
 proc group_offsets {clock terms means} {
-  sta::find_timing
   set result {}
   foreach corner {ss ff} {
     set offsets {}
@@ -399,11 +401,9 @@ proc hang_group {unit clock offset terms} {
   set means [dict get [flop_means] $clock]
   [$root findITerm A] connect $port_net
   estimate_parasitics -placement
-  sta::find_timing
   set target [expr {[dict get $means ss] + $offset}]
   set start_arrival [dict get [clock_arrival [term_name [$root findITerm A]]] $clock ss]
   set below [expr {[lindex [dict get [group_offsets $clock $terms $means] ss] 0] + [dict get $means ss] - $start_arrival}]
-  sta::find_timing
   set candidates {}
   foreach net [ungated_nets $clock] {
     set driver NULL

@@ -79,3 +79,12 @@ mode with 5% OCV and ideal clocks before the clock tree, propagated after it.
      - not run
      - not run
      - 9,144.8
+   * - :doc:`r08_compare_off_copies`
+     - 9fbd96c
+     - placement
+     - -34.6
+     - -0.77
+     - not run
+     - not run
+     - not run
+     - 9,154.6

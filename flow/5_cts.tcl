@@ -122,6 +122,13 @@ proc add_cell {master name input} {
   return [list $inst $net]
 }
 
+# Wire estimates for a few nets only, since a trial changes no other net and a full estimate takes 14 s
+proc estimate_nets {nets} {
+  foreach net $nets {
+    est::estimate_parasitic_net [get_nets [$net getName]]
+  }
+}
+
 # GROUP TREES
 # Each group gets a root buffer and a tree of its own, so that the tree builder neither gives the macros a tree
 # clocked well before the flops nor balances the registers with the groups. Pins that sat behind a clock gate
@@ -373,7 +380,11 @@ proc try_tap {unit root net pads x y clock terms offset} {
     lappend delays $delay $input
   }
   [$root findITerm A] connect $input
-  estimate_parasitics -placement
+  set changed [list $net [[$root findITerm Y] getNet]]
+  foreach {delay delay_net} $delays {
+    lappend changed $delay_net
+  }
+  estimate_nets $changed
   set means [dict get [flop_means] $clock]
   set error [group_error $clock $terms $offset $means]
   set low [lindex [dict get [group_offsets $clock $terms $means] ss] 0]
@@ -383,6 +394,7 @@ proc try_tap {unit root net pads x y clock terms offset} {
     odb::dbInst_destroy $delay
     odb::dbNet_destroy $delay_net
   }
+  estimate_nets [list $net]
   return [list $error $low]
 }
 
@@ -400,7 +412,7 @@ proc hang_group {unit clock offset terms} {
   # The mean is taken with the root off the port, whose wire to the group would slow every flop.
   set means [dict get [flop_means] $clock]
   [$root findITerm A] connect $port_net
-  estimate_parasitics -placement
+  estimate_nets [list $port_net [[$root findITerm Y] getNet]]
   set target [expr {[dict get $means ss] + $offset}]
   set start_arrival [dict get [clock_arrival [term_name [$root findITerm A]]] $clock ss]
   set below [expr {[lindex [dict get [group_offsets $clock $terms $means] ss] 0] + [dict get $means ss] - $start_arrival}]
@@ -425,6 +437,7 @@ proc hang_group {unit clock offset terms} {
     lappend candidates [list $score $net $x $y]
   }
   [$root findITerm A] disconnect
+  estimate_nets [list $port_net]
 
   # Each of the nearest taps alone, then delay buffers on the two best taps that bring the group early
   set trials {}

@@ -56,7 +56,11 @@ foreach inst [$block getInsts] {
 # SCHEDULE TRIM
 # Extracted parasitics move the groups a few ps from where the clock-tree stage put them, so the group roots
 # and their delay buffers are resized until each group sits nearest its plan at both corners.
+# Arrivals are searched only up to the pin's level, because a full timing update for every trial takes minutes.
 proc clock_arrival {pin} {
+  sta::redirect_string_begin
+  catch {report_arrival -scene ss [get_full_name $pin]}
+  sta::redirect_string_end
   set vertex [lindex [$pin vertices] 0]
   set found {}
   foreach side {min max} {
@@ -75,7 +79,6 @@ proc clock_arrival {pin} {
 
 # Worst distance of a group from its plan over both corners
 proc schedule_error {clock offset pins} {
-  sta::find_timing
   set sums {}
   foreach pin [all_registers -clock_pins] {
     set cell [get_cells -of_objects $pin]

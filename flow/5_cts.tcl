@@ -4,7 +4,7 @@ set_thread_count $threads
 # CLOCK TREE SETTINGS
 set clock_buffer BUFx12f_ASAP7_75t_SL
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
-set tap_trials 5
+set tap_trials 10
 set close_enough 7.5
 set mean_sample 1500
 set stub_length 10.0

@@ -159,10 +159,28 @@ The estimate for standard cells is 7,000 um2 after scan insertion (about
 RTL freeze.
 
 The floorplan stage derives the outline from the synthesized area after scan
-replacement. With the RTL of the seventh run (``ENGINES = 2``, 9,080.8 um2 of
-cells) it gives a core of 235.49 x 156.87 um at 54.1%, about 11% more area than
-the estimate, because the design has about 67,000 cells instead of 50,000. The
-outline is not fixed yet, since the RTL is not frozen.
+replacement. The frozen RTL (``ENGINES = 2``, 9,177.8 um2 of cells after scan
+replacement) gives the outline below, about 12% more area than the estimate,
+because the design has about 66,000 cells instead of 50,000. The outline was
+fixed at RTL freeze, and the floorplan check fails if it moves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - die
+     - 238.248
+     - 159.570
+     - 38,017.2
+   * - core
+     - 236.088
+     - 157.410
+     - 37,162.6
+
+The core is 1.500:1 and the cells and macros fill 54.0% of it.
 
 Rate
 ~~~~
@@ -481,7 +499,7 @@ that the clock-tree stage applies and a project script measures at SS and FF.
 Floorplan
 ---------
 
-The core is 223 x 149 um in two tiers. Every macro is placed R0 or MY, and its
+The core is 236.1 x 157.4 um in two tiers. Every macro is placed R0 or MY, and its
 pins face east or west in M4. Each macro has a 2 um halo, and soft blockages go
 in channel mouths if global routing overflows there.
 
@@ -528,7 +546,7 @@ macros by query and checks halos and orientation.
 * The south tier runs from y 0 to 86, the 84 um macros and their halos. The
   stream logic sits in the stream channel next to the stream pins. The
   engines' operand registers and bank selects sit in the staging channel and
-  above it. The east strip (x 171 to 223) holds the output FIFO next to the
+  above it. The east strip (from x 171 to the east edge) holds the output FIFO next to the
   match pins and the register block next to the register pins.
 * The north tier holds the return macros above the staging channel with the AXI
   master between them and the AXI pins. Read data runs south into the

@@ -62,6 +62,12 @@ judge floorplan/utilization [near $utilization 0.54 0.005] \
 judge floorplan/aspect [near [expr {$core_width / $core_height}] 1.5 0.01] \
   [format "%.3f:1" [expr {$core_width / $core_height}]]
 
+# The outline was fixed at RTL freeze and must not follow later area changes.
+set die [$block getDieArea]
+judge floorplan/outline [expr {[near $core_width 236.088 0.001] && [near $core_height 157.410 0.001] \
+  && [near [um [$die dx]] 238.248 0.001] && [near [um [$die dy]] 159.570 0.001]}] \
+  [format "core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height [um [$die dx]] [um [$die dy]]]
+
 # MACROS
 set block [open_block $flow_dir/4_place.odb]
 set core [$block getCoreArea]

@@ -1,10 +1,14 @@
 include = "signoff/tawny_mxe.limits.toml"
 design = "design.json"
 
+# The hand-off is the ECO stage's database; "-D handoff=final" judges the routed one before the ECO.
+[vars]
+handoff = "eco"
+
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/eco/tawny_mxe.odb"
-gds = "build/flow/eco/tawny_mxe.gds"
+odb = "build/flow/$handoff/tawny_mxe.odb"
+gds = "build/flow/$handoff/tawny_mxe.gds"
 
 [[mode]]
 name = "func"

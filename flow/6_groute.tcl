@@ -2,7 +2,6 @@ source flow/config.tcl
 set_thread_count $threads
 
 # GLOBAL ROUTE SETTINGS
-set hold_margin 10
 set antenna_iterations 5
 
 # READ
@@ -50,19 +49,8 @@ file mkdir $report_dir
 pin_access
 global_route -congestion_report_file $report_dir/6_groute.congestion.rpt -verbose
 
-# REPAIR ON ROUTED ESTIMATES
-estimate_parasitics -global_routing
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/6_groute.congestion_design.rpt
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0 -repair_tns 100
-unset_dont_use [get_lib_cells HB*]
-repair_timing -hold -hold_margin $hold_margin
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/6_groute.congestion_timing.rpt
+# Repair on routed estimates is left to the ECO stage on the routed database. Here repair_design alone had not
+# finished the first tenth of 71,096 nets after 36 minutes, because each repaired net is routed again.
 
 # ANTENNAS
 repair_antennas -iterations $antenna_iterations

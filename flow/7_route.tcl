@@ -2,8 +2,9 @@ source flow/config.tcl
 set_thread_count $threads
 
 # DETAILED ROUTE SETTINGS
+# The placer fills each threshold-voltage region with cells of its own flavour, so every flavour in use needs fillers.
 set fill_cells {}
-foreach vt {L SL} {
+foreach vt $vts {
   foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
     lappend fill_cells ${cell}_ASAP7_75t_$vt
   }

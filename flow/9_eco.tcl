@@ -9,8 +9,9 @@ set trim_masters {}
 foreach size {2 3 4f 6f 8 10 12f 16f} {
   lappend trim_masters BUFx${size}_ASAP7_75t_SL
 }
+# Every threshold-voltage flavour in use needs fillers of its own (see the route stage).
 set fill_cells {}
-foreach vt {L SL} {
+foreach vt $vts {
   foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
     lappend fill_cells ${cell}_ASAP7_75t_$vt
   }

@@ -124,3 +124,13 @@ scheme = "qualified"
 from = ["u_regs.read_data"]
 to = ["u_regs.reg_rdata"]
 reason = "read data held stable until the acknowledge, captured on the synchronised acknowledge"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_arburst", "axi_arsize", "axi_arlen[3]", "axi_arlen[4]", "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]"]
+reason = "every burst is INCR of 32-byte beats and at most 8 beats long (interface specification, AXI4 read master)"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[1]", "reg_wdata[2]", "reg_wdata[3]", "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "registers sit at word addresses, and CTRL bit 0 (STREAM_END) is the only writable bit (interface specification, Registers)"

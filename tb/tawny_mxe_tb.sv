@@ -194,6 +194,7 @@ module tawny_mxe_tb;
   int unsigned core_low_edges = 0;
   int unsigned core_high_edges = 100;
   bit core_reset_long = 0;
+  bit core_reset_reached = 0;  // the first reset has reached the logic
 
   // CORE CLOCK BENCH
   always @(posedge core_clk) begin
@@ -212,6 +213,7 @@ module tawny_mxe_tb;
       core_low_edges++;
       core_high_edges = 0;
       if (core_low_edges >= 4) core_reset_long = 1;
+      if (core_low_edges >= 4) core_reset_reached = 1;
     end else begin
       core_high_edges++;
       core_low_edges = 0;
@@ -225,7 +227,8 @@ module tawny_mxe_tb;
 
     stream_fire = core_rst_n && strm_valid && strm_ready;
     cand_fire = core_rst_n && cand_valid && cand_ready;
-    match_fire = match_valid && match_ready;
+    // The match register holds any value until the first reset reaches it on the fourth edge.
+    match_fire = core_reset_reached && match_valid && match_ready;
 
     // HANDSHAKES
     if (cand_fire) begin

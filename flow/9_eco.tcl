@@ -188,7 +188,44 @@ foreach inst $changed {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
 }
-puts "ECO: [llength $changed] new or changed cells, [dict size $rerouted] nets to route again"
+
+# A routed neighbour of a new cell can keep a pin whose access the new cell took, and the router then stops on
+# it (DRT-1231) long into the run. Every cell within 2 um of a new or changed one loses its nets' wires too.
+set bin [expr {10 * [$block getDbUnitsPerMicron]}]
+set reach [expr {2 * [$block getDbUnitsPerMicron]}]
+set bins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  dict lappend bins "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]" $inst
+}
+set neighbours {}
+foreach inst $changed {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $reach}]
+  set y0 [expr {[$box yMin] - $reach}]
+  set x1 [expr {[$box xMax] + $reach}]
+  set y1 [expr {[$box yMax] + $reach}]
+  for {set bx [expr {$x0 / $bin - 1}]} {$bx <= $x1 / $bin} {incr bx} {
+    for {set by [expr {$y0 / $bin - 1}]} {$by <= $y1 / $bin} {incr by} {
+      if {![dict exists $bins $bx,$by]} continue
+      foreach other [dict get $bins $bx,$by] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} continue
+        dict set neighbours [$other getName] $other
+      }
+    }
+  }
+}
+dict for {name inst} $neighbours {
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [dict exists $rerouted [$net getName]]} continue
+    dict set rerouted [$net getName] 1
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+}
+puts "ECO: [llength $changed] new or changed cells, [dict size $neighbours] cells near them, [dict size $rerouted] nets to route again"
 global_route -end_incremental -congestion_report_file $report_dir/9_eco.congestion.rpt
 
 # ROUTE

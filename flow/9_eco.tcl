@@ -190,9 +190,10 @@ foreach inst $changed {
 }
 
 # A routed neighbour of a new cell can keep a pin whose access the new cell took, and the router then stops on
-# it (DRT-1231) long into the run. Every cell within 2 um of a new or changed one loses its nets' wires too.
+# it (DRT-1231) long into the run. Every cell in the same row within 0.5 um of a new or changed one loses its
+# nets' wires too.
 set bin [expr {10 * [$block getDbUnitsPerMicron]}]
-set reach [expr {2 * [$block getDbUnitsPerMicron]}]
+set reach [expr {[$block getDbUnitsPerMicron] / 2}]
 set bins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} continue
@@ -203,15 +204,16 @@ set neighbours {}
 foreach inst $changed {
   set box [$inst getBBox]
   set x0 [expr {[$box xMin] - $reach}]
-  set y0 [expr {[$box yMin] - $reach}]
+  set y0 [expr {[$box yMin] + 1}]
   set x1 [expr {[$box xMax] + $reach}]
-  set y1 [expr {[$box yMax] + $reach}]
+  set y1 [expr {[$box yMax] - 1}]
   for {set bx [expr {$x0 / $bin - 1}]} {$bx <= $x1 / $bin} {incr bx} {
     for {set by [expr {$y0 / $bin - 1}]} {$by <= $y1 / $bin} {incr by} {
       if {![dict exists $bins $bx,$by]} continue
       foreach other [dict get $bins $bx,$by] {
         set other_box [$other getBBox]
         if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} continue
+        if {[string match FILLER* [[$other getMaster] getName]]} continue
         dict set neighbours [$other getName] $other
       }
     }

@@ -88,3 +88,12 @@ mode with 5% OCV and ideal clocks before the clock tree, propagated after it.
      - not run
      - not run
      - 9,154.6
+   * - :doc:`r09_first_full_pass`
+     - b18b728
+     - routed, GDS (ECO stopped)
+     - -75.4
+     - -4.4
+     - -9.4
+     - 0
+     - 0
+     - 9,644.5

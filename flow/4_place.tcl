@@ -117,6 +117,9 @@ puts "Scan chains: $chain, order in $flow_dir/scan_chains.txt"
 write_db $flow_dir/4_place_gp.odb
 
 # REPAIR
+# Functional constraints hold the scan enable at 0, and repair skips a constant net, so the scan enable is
+# freed here to get its buffer tree (10,001 SE pins were left on one net in run 9).
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 buffer_ports
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin

@@ -10,7 +10,41 @@ set mean_sample 1500
 set stub_length 10.0
 set wire_penalty 0.3
 set delay_buffer BUFx4f_ASAP7_75t_SL
-set hold_margin 10
+set hold_margin 20
+set setup_margin 30
+
+# SHIFT MODE HOLD
+# In shift mode scan_clk reaches every domain, so paths into another domain's synchroniser first stages and
+# the register outputs get hold checks that the functional constraints never make (-169 ps in run 9). A
+# session with the shift constraints alone repairs them after the functional repair.
+if {[info exists ::env(CTS_SHIFT)]} {
+  source $platform_dir/liberty_suppressions.tcl
+  define_corners ss ff
+  foreach corner {ss ff} {
+    foreach lib [concat [corner_libs [string toupper $corner]] $macro_libs] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  read_db $flow_dir/5_cts_func.odb
+  set ::clock_tree_built 1
+  read_constraints constraints/shift.sdc
+  set_propagated_clock [all_clocks]
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+  set_dont_use $dont_use
+  unset_dont_use [get_lib_cells HB*]
+  estimate_parasitics -placement
+  report_worst_slack -min -digits 1
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  check_placement -verbose
+  estimate_parasitics -placement
+  foreach corner {ss ff} {
+    report_checks -path_delay min_max -scenes $corner -group_path_count 1 -format end -digits 1
+  }
+  write_db $flow_dir/5_cts.odb
+  exit
+}
 
 # The tree builder fails (CTS-0065) when run twice in one session, so the groups' own trees are built
 # in a session of their own first.
@@ -552,7 +586,8 @@ estimate_parasitics -placement
 # TIMING REPAIR
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-repair_timing -setup -setup_margin 0 -repair_tns 100
+# Routed setup at SS fell 75 ps below the placement estimate in run 9, so setup is repaired with a margin.
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_dont_use [get_lib_cells HB*]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -571,5 +606,7 @@ foreach corner {ss ff} {
 report_tns -digits 1
 
 # SAVE
-write_db $flow_dir/5_cts.odb
+write_db $flow_dir/5_cts_func.odb
 file copy -force $flow_sdc $flow_dir/5_cts.sdc
+set ::env(CTS_SHIFT) 1
+exec openroad -no_init -no_splash -exit flow/5_cts.tcl >@ stdout 2>@ stderr

@@ -10,7 +10,7 @@ final: $(FLOW)/final/tawny_mxe.gds
 eco: $(HANDOFF)/tawny_mxe.gds
 
 # CONTENT STAMPS
-$(FLOW)/5_cts.stamp: flow/5_cts.tcl flow/skew_schedule.tcl $(FLOW)/4_place.odb $(MXE_SDC) force
+$(FLOW)/5_cts.stamp: flow/5_cts.tcl flow/skew_schedule.tcl $(FLOW)/4_place.odb $(MXE_SDC) constraints/shift.sdc force
 	$(stamp)
 $(FLOW)/6_groute.stamp: flow/6_groute.tcl $(FLOW)/5_cts.odb $(MXE_SDC) force
 	$(stamp)

@@ -87,11 +87,15 @@ set m6_width 0.288
 set m6_spacing 0.096
 set m6_pitch 5.4
 set m7_strap_width 0.032
-set m7_strap_groups 28
 set m8_width 1.6
-set m8_pitch 20.0
 set m9_width 1.6
-set m9_pitch 20.0
+
+# Static drop reached 7.8% at the top-edge register files in run 9, where the last M8 strap of each net lay
+# about 15 um below the core edge and the one-track M7 straps carried the current that far. Straps on M7, M8 and M9
+# stand at half the run 9 pitch.
+set m7_strap_groups 14
+set m8_pitch 10.0
+set m9_pitch 10.0
 
 # pdngen's own via arrays break V6 spacing and the GDS wires above M8.
 set cut_pitch_m6_m7 {0.34 0.08}

@@ -479,7 +479,8 @@ The skew schedule has three groups, each with a planned offset from the mean
 arrival of the unscheduled flops:
 
 * engine loop registers, planned early, so that the loop launches sooner and
-  the staging read, which has slack, captures sooner,
+  the staging read, which has slack, captures sooner. Some of them are also
+  port registers, so their offset stays within the 30 ps port bound (-25 ps),
 * staging macro clock pins, at zero unless trial timing shows a reason,
 * the other macro clock pins, at zero unless trial timing shows a reason.
 

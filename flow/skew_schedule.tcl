@@ -4,11 +4,11 @@
 # at FF, so both stay within 15 ps of the plan P only while P <= 15 (r + 1) / (r - 1) = 62 ps.
 # The engine walk registers start the advance loop into the staging address (-311 ps at SS after the placement of run 1),
 # while the staging read into the engines has 149 ps, so they run early.
-# Some of them also capture paths from the match and stream ports, and sign-off holds port registers within
-# 44.4 ps of the mean arrival at SS (49.1 ps at a plan of -50 in run 9). The loop half had 55 ps of slack at
-# -50 (run 8), so the plan is -35.
+# Some of them are also port registers (g_engine[1].u_engine.position[9] sat 49.1 ps early at SS in run 9),
+# which the plan keeps within 30 ps of the mean arrival. The loop half had 55 ps of slack at -50 (run 8), so
+# the plan is -25.
 set skew_schedule {
-  loop_registers core_clk -35 {g_engine*.u_engine.position*/CLK g_engine*.u_engine.stream_shift*/CLK g_engine*.u_engine.history_next*/CLK}
+  loop_registers core_clk -25 {g_engine*.u_engine.position*/CLK g_engine*.u_engine.stream_shift*/CLK g_engine*.u_engine.history_next*/CLK}
   staging_macros core_clk 0 {u_staging.ram*.ram/clk}
   core_macros core_clk 0 {u_stream.ram*.ram/clk u_pending.ram.ram/clk u_return.ram*.u_macro/rclk}
   return_writes mem_clk 0 {u_return.ram*.u_macro/wclk}

@@ -123,8 +123,11 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 buffer_ports
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-set_case_analysis 0 [get_ports scan_en]
 repair_tie_fanout -separation 5 [get_lib_pins */[lindex $tie_low 0]/[lindex $tie_low 1]]
+
+# The functional value comes back only after the tie repair, since the timer took the 37 tie cells added
+# after it for unconstrained endpoints.
+set_case_analysis 0 [get_ports scan_en]
 
 # DETAILED PLACEMENT
 detailed_placement

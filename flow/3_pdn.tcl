@@ -45,10 +45,16 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
 # MACRO GRID
 # The macros' supply pins run on M4, so M5 stripes over each macro join them to the M6 stripes.
-define_pdn_grid -name macros -macro -cells $macro_masters -halo [lrepeat 4 $macro_halo] -voltage_domains CORE
+define_pdn_grid -name macros -macro -cells [lsearch -all -inline -not -exact $macro_masters $regfile_masters] \
+  -halo [lrepeat 4 $macro_halo] -voltage_domains CORE
 add_pdn_stripe -grid macros -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
+
+define_pdn_grid -name regfiles -macro -cells $regfile_masters -halo [lrepeat 4 $macro_halo] -voltage_domains CORE
+add_pdn_stripe -grid regfiles -layer M5 -width $m5_width -spacing $m5_spacing -pitch $regfile_m5_pitch -offset 1.0
+add_pdn_connect -grid regfiles -layers {M4 M5}
+add_pdn_connect -grid regfiles -layers {M5 M6}
 
 pdngen
 

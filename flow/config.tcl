@@ -90,12 +90,16 @@ set m7_strap_width 0.032
 set m8_width 1.6
 set m9_width 1.6
 
-# Static drop reached 7.8% at the top-edge register files in run 9, where the last M8 strap of each net lay
-# about 15 um below the core edge and the one-track M7 straps carried the current that far. Straps on M7, M8 and M9
-# stand at half the run 9 pitch.
+# Straps on M7, M8 and M9 stand at half the run 9 pitch. At the run 9 pitch the cells along the top edge reached
+# about 6% static drop, and with only M7 back at 28 groups they still reach 3.1% on VSS.
 set m7_strap_groups 14
 set m8_pitch 10.0
 set m9_pitch 10.0
+
+# The register files abut in pairs, and the halo of each removes the nearer M5 stripes of the other, which left
+# u_return.ram1 and ram2 with one stripe of each net at their outer edge. At 2.7 um each keeps a pair near its middle.
+set regfile_masters {fakeregfile_64x64}
+set regfile_m5_pitch 2.7
 
 # pdngen's own via arrays break V6 spacing and the GDS wires above M8.
 set cut_pitch_m6_m7 {0.34 0.08}

@@ -48,3 +48,29 @@ set_max_delay 880 -ignore_clock_latency -from $resets
 
 # The synchronisers resolve any arrival, so the reset pins have no hold check.
 set_false_path -hold -from $resets
+
+# CROSSINGS
+# scan_clk reaches all three domains in shift through trees of different insertion delay, so the functional
+# crossings become one-clock paths that miss hold by up to 186 ps, and hold buffers on them cost the functional
+# setup of the same D logic. They have no hold check in this mode. Each ends at a synchroniser's first stage,
+# which is on no chain, or at the D pin of a scan register, which loads SI while the scan enable is high, so
+# nothing they carry reaches a chain. The scan shift simulation shifts every chain with all of that state unknown.
+
+# Synchroniser first stages of the FIFO pointers, the reset handshakes and the register handshakes
+set sync_first_stages [get_cells {u_regs.u_core_sync.stage1* u_regs.u_reg_sync.stage1* u_request.u_read_sync.stage1* u_request.u_write_sync.stage1* u_return.u_core_sync.stage1* u_return.u_mem_sync.stage1* u_return.u_read_sync.stage1* u_return.u_write_sync.stage1*}]
+set_false_path -hold -to $sync_first_stages
+
+# Request FIFO words into the AXI address registers
+set_false_path -hold -from [get_cells u_request.entry*] -to [get_cells {u_axi.axi_araddr* u_axi.axi_arid* u_axi.axi_arlen* u_axi.split*}]
+
+# Return FIFO side bits into the core's slot and error registers
+set_false_path -hold -from [get_cells u_return.side*] -to [get_cells {u_return.ret_err* u_return.ret_slot*}]
+
+# CTRL value into its core copy
+set_false_path -hold -from [get_cells u_regs.ctrl_send*] -to [get_cells u_regs.ctrl_stream_end*]
+
+# Register index into the core's read data
+set_false_path -hold -from [get_cells u_regs.read_index*] -to [get_cells u_regs.read_data*]
+
+# Core read data into the register port's read data
+set_false_path -hold -from [get_cells u_regs.read_data*] -to [get_cells u_regs.reg_rdata*]

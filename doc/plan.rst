@@ -427,6 +427,15 @@ FIFO, or a request and acknowledge handshake. Each is bounded by set_max_delay
 of 0.88 ns with its hold check removed. We use no clock groups between
 functional clocks.
 
+In shift mode scan_clk reaches the three domains through trees of different
+insertion delay, so the crossings become paths within one clock that miss hold
+by up to 186 ps. The shift constraints remove their hold check. Each of them
+ends at a synchroniser's first stage, which is on no chain, or at the D pin of
+a scan register, which loads SI while scan_en is high. Nothing that they carry
+can therefore reach a chain, and the scan shift simulation shifts every chain
+with all other state unknown. Hold buffers on these paths would sit on the
+functional D logic and cost its setup.
+
 Resets
 ------
 

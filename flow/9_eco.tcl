@@ -232,7 +232,9 @@ global_route -end_incremental -congestion_report_file $report_dir/9_eco.congesti
 
 # ROUTE
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
-detailed_route -output_drc $report_dir/9_eco.drc.rpt -verbose 1
+# The ECO route stops after 30 iterations, so a route that does not converge ends with its violations reported
+# for sign-off instead of running for hours.
+detailed_route -output_drc $report_dir/9_eco.drc.rpt -droute_end_iter 30 -verbose 1
 filler_placement $fill_cells
 global_connect
 check_placement -verbose

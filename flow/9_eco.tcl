@@ -150,6 +150,33 @@ dict for {unit spec} $units {
 # EDITS
 remove_fillers
 global_route -start_incremental
+
+# The clock-tree stage's shift-mode hold repair sees no functional setup, and in run 10 its buffer on match_ready
+# failed 657 functional endpoints. A hold buffer on an input port that a failing setup path runs through is taken
+# out, and the functional hold repair below decides again.
+set port_hold_buffers {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
+  foreach term [[$bterm getNet] getITerms] {
+    set inst [$term getInst]
+    if {![string match HB* [[$inst getMaster] getName]]} continue
+    if {[get_property [get_pins [$inst getName]/Y] slack_max] < 0} { lappend port_hold_buffers $inst }
+  }
+}
+foreach inst $port_hold_buffers {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach term [$output getITerms] {
+    if {[$term getInst] eq $inst} continue
+    $term disconnect
+    $term connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  if {[$input getWire] ne "NULL"} { odb::dbWire_destroy [$input getWire] }
+}
+puts "ECO: [llength $port_hold_buffers] hold buffers taken off input ports"
+
 repair_design
 
 # Setup is repaired by sizing and pin swaps alone. The resizer's buffer removal crashes on parasitics read from

@@ -55,18 +55,14 @@ module tawny_mxe #(
 );
 
   // RESETS
-  // The return FIFO and the register block build the port gating from the
-  // core reset, so each takes its own copy of the synchroniser output.
   logic core_rst;
-  logic core_rst_fifo;
-  logic core_rst_regs;
   logic mem_rst;
   logic reg_rst;
 
-  mxe_reset_sync #(.COPIES(3)) u_core_reset_sync (
+  mxe_reset_sync u_core_reset_sync (
     .clk   (core_clk),
     .rst_n (core_rst_n),
-    .rst   ({core_rst_regs, core_rst_fifo, core_rst})
+    .rst   (core_rst)
   );
 
   mxe_reset_sync u_mem_reset_sync (
@@ -171,7 +167,7 @@ module tawny_mxe #(
 
   mxe_return_fifo u_return (
     .core_clk              (core_clk),
-    .core_rst              (core_rst_fifo),
+    .core_rst              (core_rst),
     .ret_avail             (ret_avail),
     .ret_pop               (ret_pop),
     .ret_data              (ret_data),
@@ -219,7 +215,7 @@ module tawny_mxe #(
     .reg_ack           (reg_ack),
     .reg_rdata         (reg_rdata),
     .core_clk          (core_clk),
-    .core_rst          (core_rst_regs),
+    .core_rst          (core_rst),
     .scan_en           (scan_en),
     .core_fifo_open    (core_fifo_open),
     .core_open         (core_open),

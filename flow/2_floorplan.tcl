@@ -59,11 +59,8 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set site_width 0.054
-set row_height 0.27
-set core_width [expr {$site_width * round(sqrt($core_area * $core_aspect) / $site_width)}]
-set core_height [expr {$row_height * round($core_width / $core_aspect / $row_height)}]
+set core_width $frozen_core_width
+set core_height $frozen_core_height
 puts [format "Outline: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um (%.1f%% utilization)" \
   $cell_area $macro_area $core_width $core_height \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]

@@ -52,6 +52,11 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* SDF* ICG* DHL
 # FLOORPLAN
 set core_utilization 0.54
 set core_aspect 1.5
+
+# The outline was fixed at RTL freeze from 54% utilization at 1.5:1 (cells 9,177.8 um2, macros 10,887.4 um2),
+# on 0.054 um sites and 0.27 um rows, and later area changes do not move it.
+set frozen_core_width 236.088
+set frozen_core_height 157.410
 set core_margin 1.08
 set site asap7sc7p5t
 set macro_halo 2.0

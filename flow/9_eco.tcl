@@ -260,8 +260,15 @@ global_route -end_incremental -congestion_report_file $report_dir/9_eco.congesti
 # ROUTE
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 
-# The routed database keeps no access points for pins whose cell or net the ECO changed, and the router stopped
-# on such a pin (DRT-1231) in runs 9 and 10, so pin access is computed again first.
+# The router stopped on a scan-enable pin of an unchanged flop whose net the ECO had buffered (DRT-1231), in
+# runs 9 and 10, even after pin access for the new cells. Every cell's access points are therefore cleared and
+# computed again, as for the first route.
+foreach inst [$block getInsts] {
+  foreach term [$inst getITerms] {
+    $term clearPrefAccessPoints
+  }
+  $inst setPinAccessIdx -1
+}
 pin_access
 # The ECO route stops after 30 iterations, so a route that does not converge ends with its violations reported
 # for sign-off instead of running for hours.

@@ -260,9 +260,11 @@ global_route -end_incremental -congestion_report_file $report_dir/9_eco.congesti
 # ROUTE
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 
-# The router stopped on a scan-enable pin of an unchanged flop whose net the ECO had buffered (DRT-1231), in
-# runs 9 and 10, even after pin access for the new cells. Every cell's access points are therefore cleared and
-# computed again, as for the first route.
+# The router stopped on a scan-enable pin of an unchanged flop (DRT-1231) in runs 9 and 10, after the fillers
+# and decaps around it had been taken out. Fill goes back before the ECO route, so that pin access sees the
+# rows as the first route saw them, and every cell's access points are computed again.
+filler_placement $fill_cells
+global_connect
 foreach inst [$block getInsts] {
   foreach term [$inst getITerms] {
     $term clearPrefAccessPoints
@@ -270,11 +272,20 @@ foreach inst [$block getInsts] {
   $inst setPinAccessIdx -1
 }
 pin_access
+set without 0
+foreach inst [$block getInsts] {
+  foreach term [$inst getITerms] {
+    if {[$term getNet] eq "NULL" || [[$term getNet] getSigType] in {POWER GROUND}} continue
+    if {![llength [$term getPrefAccessPoints]]} {
+      if {[incr without] <= 10} { puts "No access point: [$inst getName]/[[$term getMTerm] getName]" }
+    }
+  }
+}
+puts "ECO: $without signal pins without an access point"
+
 # The ECO route stops after 30 iterations, so a route that does not converge ends with its violations reported
 # for sign-off instead of running for hours.
 detailed_route -output_drc $report_dir/9_eco.drc.rpt -droute_end_iter 30 -verbose 1
-filler_placement $fill_cells
-global_connect
 check_placement -verbose
 if {![design_is_routed]} { error "Design has unrouted nets" }
 

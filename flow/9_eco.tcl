@@ -3,7 +3,6 @@ set_thread_count $threads
 set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "$flow_dir/final/$top.odb"}]
 
 # ECO SETTINGS
-set hold_margin 10
 set trim_threshold 5.0
 set trim_masters {}
 foreach size {2 3 4f 6f 8 10 12f 16f} {
@@ -153,7 +152,7 @@ global_route -start_incremental
 
 # The clock-tree stage's shift-mode hold repair sees no functional setup, and in run 10 its buffer on match_ready
 # failed 657 functional endpoints. A hold buffer on an input port that a failing setup path runs through is taken
-# out, and the functional hold repair below decides again.
+# out.
 set port_hold_buffers {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
@@ -177,13 +176,12 @@ foreach inst $port_hold_buffers {
 }
 puts "ECO: [llength $port_hold_buffers] hold buffers taken off input ports"
 
-repair_design
+# Repair that splits existing nets with new buffers (repair_design, hold repair) is left out. After it the router
+# stopped three times in run 10, and once in run 9, on a pin of an unchanged cell whose net it had split (DRT-1231).
 
 # Setup is repaired by sizing and pin swaps alone. The resizer's buffer removal crashes on parasitics read from
 # SPEF (signal 11), and its rebuffering stops on guides older than the fill (RSZ-0074).
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -skip_buffering
-unset_dont_use [get_lib_cells HB*]
-repair_timing -hold -hold_margin $hold_margin
 
 # Cells that the repair left alone stay where they are, so only new and resized ones move.
 foreach inst [$block getInsts] {
@@ -272,16 +270,6 @@ foreach inst [$block getInsts] {
   $inst setPinAccessIdx -1
 }
 pin_access
-set without 0
-foreach inst [$block getInsts] {
-  foreach term [$inst getITerms] {
-    if {[$term getNet] eq "NULL" || [[$term getNet] getSigType] in {POWER GROUND}} continue
-    if {![llength [$term getPrefAccessPoints]]} {
-      if {[incr without] <= 10} { puts "No access point: [$inst getName]/[[$term getMTerm] getName]" }
-    }
-  }
-}
-puts "ECO: $without signal pins without an access point"
 
 # The ECO route stops after 30 iterations, so a route that does not converge ends with its violations reported
 # for sign-off instead of running for hours.

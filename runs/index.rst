@@ -97,3 +97,12 @@ mode with 5% OCV and ideal clocks before the clock tree, propagated after it.
      - 0
      - 0
      - 9,644.5
+   * - :doc:`r10_eco_access_points`
+     - a12e37c
+     - routed, GDS (ECO stopped)
+     - -101.8
+     - -37.3
+     - -8.9
+     - 0
+     - 6
+     - 10,357.9

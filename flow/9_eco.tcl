@@ -3,6 +3,7 @@ set_thread_count $threads
 set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "$flow_dir/final/$top.odb"}]
 
 # ECO SETTINGS
+set hold_margin 10
 set trim_threshold 5.0
 set trim_masters {}
 foreach size {2 3 4f 6f 8 10 12f 16f} {
@@ -152,7 +153,7 @@ global_route -start_incremental
 
 # The clock-tree stage's shift-mode hold repair sees no functional setup, and in run 10 its buffer on match_ready
 # failed 657 functional endpoints. A hold buffer on an input port that a failing setup path runs through is taken
-# out.
+# out, and the functional hold repair below decides again.
 set port_hold_buffers {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
@@ -176,12 +177,13 @@ foreach inst $port_hold_buffers {
 }
 puts "ECO: [llength $port_hold_buffers] hold buffers taken off input ports"
 
-# Repair that splits existing nets with new buffers (repair_design, hold repair) is left out. After it the router
-# stopped three times in run 10, and once in run 9, on a pin of an unchanged cell whose net it had split (DRT-1231).
+repair_design
 
 # Setup is repaired by sizing and pin swaps alone. The resizer's buffer removal crashes on parasitics read from
 # SPEF (signal 11), and its rebuffering stops on guides older than the fill (RSZ-0074).
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -skip_buffering
+unset_dont_use [get_lib_cells HB*]
+repair_timing -hold -hold_margin $hold_margin
 
 # Cells that the repair left alone stay where they are, so only new and resized ones move.
 foreach inst [$block getInsts] {
@@ -258,9 +260,8 @@ global_route -end_incremental -congestion_report_file $report_dir/9_eco.congesti
 # ROUTE
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 
-# The router stopped on a scan-enable pin of an unchanged flop (DRT-1231) in runs 9 and 10, after the fillers
-# and decaps around it had been taken out. Fill goes back before the ECO route, so that pin access sees the
-# rows as the first route saw them, and every cell's access points are computed again.
+# Fill goes back before the ECO route, as in the route stage, and every cell's access points are computed again.
+# Neither stopped DRT-1231 on g_engine[0].u_engine.history[1][135] SE in run 10, whose cause is not found.
 filler_placement $fill_cells
 global_connect
 foreach inst [$block getInsts] {

@@ -98,6 +98,7 @@ Project checks on the routed database before the ECO
     PASS SLVT cells 5449 of 75523 (7.22%), limit 25%
     PASS 1241 free M7 tracks (every 3) carry no signal wire
     PASS xcheck: no unknown control output in 1012 samples
+    PASS scan_shift: 16 chains
 
 .. list-table::
    :header-rows: 1

@@ -69,7 +69,7 @@ checks.
 | static IR drop | at most 3% per rail | 2.17% (15.2 mV) | run 10 sign-off |
 | signals on M1..M7, every third M7 track free | | pass, 1,241 free tracks | run 10 |
 | DRC, LVS, routing | clean | LVS and routing pass; **DRC: 6 V7.M7.EN.1 at the top edge** | run 10 sign-off |
-| scan shift | every chain shifts | pass, 16 chains (run 9) | run 9 |
+| scan shift | every chain shifts | pass, 16 chains | run 10 |
 | crossings | listed schemes | **12 of 13**: the core reset's first stage feeds three copies (fixed in ddb084a, not yet routed) | run 10 sign-off |
 
 Figures that rest on the SRAM macros' typical-only views are estimates. Flat

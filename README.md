@@ -134,8 +134,8 @@ Open (each is a row in `signoff/pending`):
 - `runs/signoff.csv` is not recorded.
 
 The figures above are from run 10 (commit a12e37c) and the runs that
-`runs/index.rst` lists. `make ci` on a clean checkout of commit 69965d0, with
-an empty HOME, took 12 minutes with 8 threads and passed.
+`runs/index.rst` lists. `.ci/run` on a clean checkout of commit 7b11c06, with
+an empty HOME, took 8 minutes with 8 threads and passed.
 
 ## Building and testing
 

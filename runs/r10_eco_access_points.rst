@@ -81,8 +81,11 @@ Every ECO attempt stopped in the first router iteration on the same pin:
 The flop was neither resized nor moved. Pin access was computed again for all
 579 cell classes, the fill was put back before the route, and the last attempt
 made no buffer insertion at all (45 changed cells, 329 nets), with the same
-result. The database keeps one preferred access point for that pin. The cause
-is not found, and this stage is the first work of the next run.
+result. The database keeps one preferred access point for that pin. A probe
+on the routed database before the ECO stripped only that flop's SE net
+(57 pins), routed it incrementally and met no DRT-1231, so the error comes
+from the ECO's cell changes near the flop and not from the net itself. The
+cause is not found, and this stage is the first work of the next run.
 
 Project checks on the routed database before the ECO
 ----------------------------------------------------

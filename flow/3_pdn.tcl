@@ -58,6 +58,48 @@ add_pdn_connect -grid regfiles -layers {M5 M6}
 
 pdngen
 
+# M7 ENCLOSURE AT STRAP ENDS
+# pdngen trims an M7 strap at its last via, so a strap that ends on the top M8 strap stops flush with the via's
+# edge and breaks the rule of 11 nm enclosure on two opposite sides (run 10: six V7 vias along the top M8 strap).
+# Each such end gets a patch of M7 that carries the strap past the via.
+set tech [[ord::get_db] getTech]
+set m7_layer [$tech findLayer M7]
+set enclosure [expr {round(0.022 * [$block getDbUnitsPerMicron])}]
+set patched 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  set m7_boxes {}
+  set v7_boxes {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} { set via [$box getBlockVia] }
+        if {$via ne "NULL" && [string match via7_8* [$via getName]]} { lappend v7_boxes [list $swire $box] }
+      } elseif {[$box getTechLayer] eq $m7_layer} {
+        lappend m7_boxes $box
+      }
+    }
+  }
+  foreach entry $v7_boxes {
+    lassign $entry swire via
+    foreach strap $m7_boxes {
+      set center [expr {([$via xMin] + [$via xMax]) / 2}]
+      if {[$strap xMin] > $center || [$strap xMax] < $center} continue
+      if {[$strap yMax] < [$via yMin] || [$strap yMin] > [$via yMax]} continue
+      if {[$strap yMax] - [$via yMax] < $enclosure} {
+        odb::dbSBox_create $swire $m7_layer [$strap xMin] [$strap yMax] [$strap xMax] [expr {[$via yMax] + $enclosure}] STRIPE
+        incr patched
+      }
+      if {[$via yMin] - [$strap yMin] < $enclosure} {
+        odb::dbSBox_create $swire $m7_layer [$strap xMin] [expr {[$via yMin] - $enclosure}] [$strap xMax] [$strap yMin] STRIPE
+        incr patched
+      }
+    }
+  }
+}
+puts "M7 strap ends carried past their V7 vias: $patched"
+
 # FREE M7 TRACKS
 # pdngen keeps its straps too far from an obstruction to fit beside it, so the obstructions follow the grid.
 set layer [[[ord::get_db] getTech] findLayer $free_track_layer]

@@ -29,6 +29,18 @@ if {[info exists ::env(CTS_SHIFT)]} {
   set ::clock_tree_built 1
   read_constraints constraints/shift.sdc
   set_propagated_clock [all_clocks]
+  # The data inputs keep the functional session's hold repair, made with the same margin. This session sees no
+  # functional setup: in run 10 the paths from match_ready had +64.3 ps (SS) and +17.6 ps (FF) of shift-mode hold
+  # slack before it, at the placement estimate, and it put a 103 ps buffer on the port for the 2.4 ps missing
+  # from its margin at FF; 792 functional endpoints behind the port then missed setup by up to 101.8 ps.
+  # Sign-off still judges these paths in shift mode; only this repair leaves them out.
+  set functional_inputs {}
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {[string match scan_in* $name] || $name in {core_clk mem_clk reg_clk}} continue
+    lappend functional_inputs $port
+  }
+  set_false_path -hold -from $functional_inputs
   source $platform_dir/setRC.tcl
   set_wire_rc -clock -layer M5
   set_dont_use $dont_use

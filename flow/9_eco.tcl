@@ -54,6 +54,24 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# Pins of every signal net, to find nets whose pins changed although no cell on them did: a clone takes loads
+# off a driver that stays as it was, and a pin swap moves two nets on a cell that stays as it was.
+proc net_pins {net} {
+  set pins {}
+  foreach term [$net getITerms] {
+    lappend pins [[$term getInst] getName]/[[$term getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  dict set pins_before [$net getName] [net_pins $net]
+}
+
 # SCHEDULE TRIM
 # Extracted parasitics move the groups a few ps from where the clock-tree stage put them, so the group roots
 # and their delay buffers are resized until each group sits nearest its plan at both corners.
@@ -215,6 +233,21 @@ foreach inst $changed {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
 }
+
+# A net whose pins changed keeps wires that reach pins it no longer has, or lacks wires to new ones, so it is
+# routed again too. In run 10 every ECO attempt had cloned drivers, whose old nets kept wires to the loads that
+# moved to the clones, and the router stopped on such a load's pin (DRT-1231).
+set repinned 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [dict exists $rerouted [$net getName]]} continue
+  set name [$net getName]
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} continue
+  dict set rerouted $name 1
+  incr repinned
+  if {$repinned <= 20} { puts "ECO: pins changed on $name" }
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "ECO: $repinned nets with changed pins on unchanged cells"
 
 # A routed neighbour of a new cell can keep a pin whose access the new cell took, and the router then stops on
 # it (DRT-1231) long into the run. Every cell in the same row within 0.5 um of a new or changed one loses its

@@ -1,5 +1,26 @@
 source flow/config.tcl
 set_thread_count $threads
+
+# ROUTE SESSION
+# The ECO route runs in a session of its own, started further down, which reports a pin without access point.
+if {[info exists ::env(ECO_ROUTE)]} {
+  read_db $flow_dir/9_eco_unrouted.odb
+  set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $report_dir/9_eco.drc.rpt -droute_end_iter 30 -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {$failed} {
+    set handle [open $flow_dir/9_eco_route.failed w]
+    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin]} { puts $handle $pin }
+    close $handle
+    error $message
+  }
+  check_placement -verbose
+  if {![design_is_routed]} { error "Design has unrouted nets" }
+  write_db $flow_dir/9_eco.odb
+  file copy -force $flow_sdc $flow_dir/9_eco.sdc
+  exit
+}
 set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "$flow_dir/final/$top.odb"}]
 
 # ECO SETTINGS
@@ -294,7 +315,6 @@ global_route -end_incremental -congestion_report_file $report_dir/9_eco.congesti
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 
 # Fill goes back before the ECO route, as in the route stage, and every cell's access points are computed again.
-# Neither stopped DRT-1231 on g_engine[0].u_engine.history[1][135] SE in run 10, whose cause is not found.
 filler_placement $fill_cells
 global_connect
 foreach inst [$block getInsts] {
@@ -303,14 +323,42 @@ foreach inst [$block getInsts] {
   }
   $inst setPinAccessIdx -1
 }
-pin_access
 
-# The ECO route stops after 30 iterations, so a route that does not converge ends with its violations reported
-# for sign-off instead of running for hours.
-detailed_route -output_drc $report_dir/9_eco.drc.rpt -droute_end_iter 30 -verbose 1
-check_placement -verbose
-if {![design_is_routed]} { error "Design has unrouted nets" }
-
-# SAVE
-write_db $flow_dir/9_eco.odb
-file copy -force $flow_sdc $flow_dir/9_eco.sdc
+# The router can stop on an untouched pin without an access point (DRT-1231), as it did four times in run 10.
+# Each route runs in a session of its own: after the first stop the pin's net loses its wires too, and after the
+# second every signal net does, so that the last attempt routes the whole block again from new guides.
+set attempt 0
+while 1 {
+  incr attempt
+  write_db $flow_dir/9_eco_unrouted.odb
+  file delete -force $flow_dir/9_eco_route.failed
+  set ::env(ECO_ROUTE) $attempt
+  set failed [catch {exec openroad -no_init -no_splash -exit flow/9_eco.tcl >@ stdout 2>@ stderr}]
+  unset ::env(ECO_ROUTE)
+  if {!$failed} break
+  set pin ""
+  if {[file exists $flow_dir/9_eco_route.failed]} {
+    set handle [open $flow_dir/9_eco_route.failed]
+    set pin [string trim [read $handle]]
+    close $handle
+  }
+  if {$pin eq "" || $attempt >= 3} { error "ECO route failed in attempt $attempt" }
+  set stripped {}
+  if {$attempt == 1} {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    lappend stripped [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+  } else {
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND}} { lappend stripped $net }
+    }
+  }
+  global_route -start_incremental
+  foreach net $stripped {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -end_incremental
+  puts "ECO: route attempt $attempt stopped on $pin, [llength $stripped] nets lose their wires"
+}
+file delete $flow_dir/9_eco_unrouted.odb
+puts "ECO: routed in attempt $attempt"

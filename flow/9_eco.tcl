@@ -24,6 +24,7 @@ if {[info exists ::env(ECO_ROUTE)]} {
 set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "$flow_dir/final/$top.odb"}]
 
 # ECO SETTINGS
+set setup_margin 5
 set hold_margin 10
 set trim_threshold 5.0
 set trim_masters {}
@@ -58,11 +59,14 @@ set block [ord::get_db_block]
 unset_case_analysis [get_ports scan_en]
 
 # Parasitics of each corner come from sign-off (ECO_SPEF_SS, ECO_SPEF_FF) or from the finish stage.
-foreach corner {ss ff} {
-  set variable ECO_SPEF_[string toupper $corner]
-  set spef [expr {[info exists ::env($variable)] ? $::env($variable) : "[file dirname $input]/${top}_$corner.spef"}]
-  read_spef -corner $corner $spef
+proc read_parasitics {} {
+  foreach corner {ss ff} {
+    set variable ECO_SPEF_[string toupper $corner]
+    set spef [expr {[info exists ::env($variable)] ? $::env($variable) : "[file dirname $::input]/${::top}_$corner.spef"}]
+    read_spef -corner $corner $spef
+  }
 }
+read_parasitics
 
 # BEFORE
 file mkdir $report_dir
@@ -203,34 +207,51 @@ foreach bterm [$block getBTerms] {
   }
 }
 foreach inst $port_hold_buffers {
-  set input [[$inst findITerm A] getNet]
-  set output [[$inst findITerm Y] getNet]
-  foreach term [$output getITerms] {
+  set port_net [[$inst findITerm A] getNet]
+  set buffered_net [[$inst findITerm Y] getNet]
+  foreach term [$buffered_net getITerms] {
     if {[$term getInst] eq $inst} continue
     $term disconnect
-    $term connect $input
+    $term connect $port_net
   }
   odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
-  if {[$input getWire] ne "NULL"} { odb::dbWire_destroy [$input getWire] }
+  odb::dbNet_destroy $buffered_net
+  if {[$port_net getWire] ne "NULL"} { odb::dbWire_destroy [$port_net getWire] }
 }
 puts "ECO: [llength $port_hold_buffers] hold buffers taken off input ports"
 
+# Setup and slew are repaired on parasitics from the global route. On extracted ones the resizer estimates each
+# net it touches from placement: on run 11's routed database it counted +91.1 ps at u_match_out.queue[4][63],
+# where the extracted wires of the same nets gave -21.2 ps, and the hand-off came back at -65.7 ps. With the
+# global route it counted +16.0 ps there and the extracted wires gave +14.6 ps.
+estimate_parasitics -global_routing
 repair_design
 
 # Setup is repaired by sizing and pin swaps alone. The resizer's buffer removal crashes on parasitics read from
 # SPEF (signal 11), and its rebuffering stops on guides older than the fill (RSZ-0074).
-repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -skip_buffering
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -skip_buffering
+
+# Hold is repaired on the extracted wires again, where the nets the repair touched keep their global-route estimate.
+read_parasitics
 unset_dont_use [get_lib_cells HB*]
 repair_timing -hold -hold_margin $hold_margin
 
-# Cells that the repair left alone stay where they are, so only new and resized ones move.
+# Cells that the repair left alone or only gave another threshold voltage stay where they are, so only new and
+# resized ones move. The flavours of a cell share its footprint and pin shapes, so a swapped cell keeps its wires.
+proc footprint {master} {
+  return [regsub {_ASAP7_75t_(SL|L|R)$} $master {}]
+}
+set vt_swaps 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
-  }
+  if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+  set old_master [lindex [dict get $before $name] 0]
+  set new_master [[$inst getMaster] getName]
+  if {[footprint $old_master] ne [footprint $new_master]} continue
+  if {$old_master ne $new_master} { incr vt_swaps }
+  $inst setPlacementStatus LOCKED
 }
+puts "ECO: $vt_swaps cells changed threshold voltage in place"
 detailed_placement
 set changed {}
 foreach inst [$block getInsts] {
@@ -255,9 +276,9 @@ foreach inst $changed {
   }
 }
 
-# A net whose pins changed keeps wires that reach pins it no longer has, or lacks wires to new ones, so it is
-# routed again too. In run 10 every ECO attempt had cloned drivers, whose old nets kept wires to the loads that
-# moved to the clones, and the router stopped on such a load's pin (DRT-1231).
+# A net whose pins changed on cells that did not keeps wires to pins it no longer has, or lacks wires to new
+# ones, so it is routed again too. A clone takes loads off a driver that stays as it was, and a pin swap moves
+# two nets on one cell.
 set repinned 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [dict exists $rerouted [$net getName]]} continue
@@ -270,45 +291,7 @@ foreach net [$block getNets] {
 }
 puts "ECO: $repinned nets with changed pins on unchanged cells"
 
-# A routed neighbour of a new cell can keep a pin whose access the new cell took, and the router then stops on
-# it (DRT-1231) long into the run. Every cell in the same row within 0.5 um of a new or changed one loses its
-# nets' wires too.
-set bin [expr {10 * [$block getDbUnitsPerMicron]}]
-set reach [expr {[$block getDbUnitsPerMicron] / 2}]
-set bins {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  dict lappend bins "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]" $inst
-}
-set neighbours {}
-foreach inst $changed {
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $reach}]
-  set y0 [expr {[$box yMin] + 1}]
-  set x1 [expr {[$box xMax] + $reach}]
-  set y1 [expr {[$box yMax] - 1}]
-  for {set bx [expr {$x0 / $bin - 1}]} {$bx <= $x1 / $bin} {incr bx} {
-    for {set by [expr {$y0 / $bin - 1}]} {$by <= $y1 / $bin} {incr by} {
-      if {![dict exists $bins $bx,$by]} continue
-      foreach other [dict get $bins $bx,$by] {
-        set other_box [$other getBBox]
-        if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} continue
-        if {[string match FILLER* [[$other getMaster] getName]]} continue
-        dict set neighbours [$other getName] $other
-      }
-    }
-  }
-}
-dict for {name inst} $neighbours {
-  foreach term [$inst getITerms] {
-    set net [$term getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [dict exists $rerouted [$net getName]]} continue
-    dict set rerouted [$net getName] 1
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  }
-}
-puts "ECO: [llength $changed] new or changed cells, [dict size $neighbours] cells near them, [dict size $rerouted] nets to route again"
+puts "ECO: [llength $changed] new, moved or resized cells, [dict size $rerouted] nets to route again"
 global_route -end_incremental -congestion_report_file $report_dir/9_eco.congestion.rpt
 
 # ROUTE

@@ -106,3 +106,12 @@ mode with 5% OCV and ideal clocks before the clock tree, propagated after it.
      - 0
      - 6
      - 10,357.9
+   * - :doc:`r11_first_complete_signoff`
+     - c65a9d3, ECO 50ff636
+     - hand-off, sign-off, own checks
+     - -22.9
+     - -0.34
+     - +9.5
+     - 0 (the ECO's incremental route reported overflow)
+     - 0
+     - 10,411.3

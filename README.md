@@ -9,16 +9,16 @@ sends the extended match to the encoder. It is one flat ASAP7 block,
 clock and a 100 MHz register clock, to be signed off in functional and
 scan-shift modes at SS and FF.
 
-**The design is not signed off.** Run 10 took the frozen RTL from a clean
-checkout through placement, clock trees, routing and GDS, and the full
-`signoff run` judged the routed database in both modes at SS, TT and FF:
-SIGNOFF FAIL, with every miss in `signoff/pending`. The ECO stage stopped on a
-router error (DRT-1231), so `make signoff` has not yet run to its end. See
-Status.
+**The design is not signed off.** Run 11 took the frozen RTL from a clean
+checkout through placement, clock trees, routing, GDS, the ECO stage and the
+hand-off views, and `make signoff` ran to its end: the full `signoff run`
+judged the hand-off in both modes at SS, TT and FF, and the project's checks
+ran on it. Sign-off gives SIGNOFF FAIL, with every miss in `signoff/pending`.
+See Status.
 
-![Routed design of run 10: macros dark, engine 0 red, engine 1 salmon, stream buffer blue, intake light blue, dispatch green, match queue light green, AXI master and return FIFO violet, register block brown](runs/layout.png)
+![Routed hand-off of run 11: macros dark, engine 0 red, engine 1 salmon, stream buffer blue, intake light blue, dispatch green, match queue light green, AXI master and return FIFO violet, register block brown, buffers grey](runs/layout.png)
 
-The picture is the routed database of run 10 (before the ECO), drawn by
+The picture is the hand-off database of run 11, drawn by
 `scripts/layout_png.py` (`make picture DB=...`).
 
 ## RTL freeze and outline
@@ -28,7 +28,7 @@ report, a review or a failing test. Since the freeze:
 
 - ddb084a gives the core reset synchroniser one second stage instead of three
   copies, because the sign-off crossings check found its first stage feeding
-  three flip-flops. It has not yet been through routing.
+  three flip-flops. Run 11 routed it, and the crossings check passes.
 
 The outline is fixed from 54% utilization at 1.5:1. The floorplan stage uses
 these figures, and `scripts/check_floorplan.tcl` holds them:
@@ -40,37 +40,37 @@ these figures, and `scripts/check_floorplan.tcl` holds them:
 
 ## Targets and results
 
-Routed figures are from run 10: flow at commit a12e37c (RTL 9fbd96c), with the
-ECO script of 4817026 and its later variants, all of which stopped. The routed
-database before the ECO was judged by
-`signoff run signoff/tawny_mxe.toml -D handoff=final` and by the project's
-checks.
+Figures are from run 11: flow at commit c65a9d3 for every stage up to GDS,
+and the ECO script of commit 50ff636 (RTL 9fbd96c with ddb084a). Sign-off
+figures come from `signoff run signoff/tawny_mxe.toml` on the ECO stage's
+hand-off, the others from the project's checks on the same database.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| setup at SS, func, after placement | WNS no worse than -45 ps | -31.7 ps, TNS -0.72 ns | run 10 |
-| setup, func, routed | no negative slack | **SS -101.8 ps** (792 endpoints, all behind match_ready), TT +53.0 ps, FF +128.5 ps | run 10 |
-| hold, func, routed | no negative slack | SS +8.0, TT +2.7, **FF -3.2 ps** (scan_in to SI, 1 endpoint) | run 10 |
-| setup, shift, routed | no negative slack | SS +771.8, TT +806.3, FF +823.1 ps | run 10 |
-| hold, shift, routed | no negative slack | **SS -1.2, TT -4.2, FF -8.9 ps** (scan_in to SI, 1 to 3 endpoints); output hold passes | run 10 |
-| candidate rate (bench_candidate_cycles) | at most 12 | 11.25 | run 10 sign-off |
-| window-filling rate (own figure) | reported | 16.43 | run 10 sign-off |
-| latency, short anchor, no contention | 8 core cycles after the staging write (12 cycles + 1.25 ns at the ports) | 13.35 of 13.41 core cycles at the ports | run 10 sign-off |
-| coverage | 90% lines and branches | pass (99.3% lines, 98.3% branches in run 9) | run 10 sign-off |
-| mutants | 26 of 30, 14 of 20 control | pass | run 10 sign-off |
-| placed cells | about 50,000 (ENGINES 2 to 6) | 65,519 after placement, 75,523 routed, at ENGINES = 2, the lowest setting | run 10 |
-| utilization at floorplan, outline | 54%, 1.5:1 | 54.0%, core 236.088 x 157.410 um | run 10 |
-| SLVT share | at most 25% of cells | 7.22% (5,449 of 75,523) | run 10 |
-| core_clk insertion delay | at most 350 ps | SS 279.8 ps, FF 197.7 ps | run 10 |
-| skew among unscheduled flops | at most 80 ps | core_clk 48.1 ps SS, 48.0 ps FF; mem_clk 46.4 / 51.8 ps; reg_clk 3.2 / 2.6 ps | run 10 |
-| skew schedule, each group within 15 ps at SS and FF, at most 150 ps | | loop registers (-25 ps) within 2.1 / 8.0 ps, staging macros 12.5 / 9.8 ps, return writes 9.3 / 7.0 ps; **other macros 21.5 ps SS, 16.8 ps FF** | run 10 |
-| port registers within 5% of the period of the mean | 44.4 ps | pass | run 10 sign-off |
-| hold buffers | under 10% of cell area | 8.52% (882.9 of 10,357.9 um2) | run 10 |
-| static IR drop | at most 3% per rail | 2.17% (15.2 mV) | run 10 sign-off |
-| signals on M1..M7, every third M7 track free | | pass, 1,241 free tracks | run 10 |
-| DRC, LVS, routing | clean | LVS and routing pass; **DRC: 6 V7.M7.EN.1 at the top edge** | run 10 sign-off |
-| scan shift | every chain shifts | pass, 16 chains | run 10 |
-| crossings | listed schemes | **12 of 13**: the core reset's first stage feeds three copies (fixed in ddb084a, not yet routed) | run 10 sign-off |
+| setup at SS, func, after placement | WNS no worse than -45 ps | -5.0 ps, TNS -7.2 ps | run 11 |
+| setup, func, hand-off | no negative slack | **SS -22.9 ps** (33 endpoints, TNS -0.34 ns), TT +83.7 ps, FF +125.9 ps | run 11 sign-off |
+| hold, func, hand-off | no negative slack | SS +35.1, TT +22.3, FF +9.5 ps | run 11 sign-off |
+| setup, shift, hand-off | no negative slack | SS +827.5, TT +845.0, FF +854.4 ps | run 11 sign-off |
+| hold, shift, hand-off | no negative slack | SS +33.8, TT +19.4, FF +9.5 ps | run 11 sign-off |
+| candidate rate (bench_candidate_cycles) | at most 12 | 11.25 | run 11 sign-off |
+| window-filling rate (own figure) | reported | 16.43 | run 11 sign-off |
+| latency, short anchor, no contention | 8 core cycles after the staging write (12 cycles + 1.25 ns at the ports) | 13.35 of 13.41 core cycles at the ports | run 11 sign-off |
+| coverage | 90% lines and branches | 99.3% lines, 98.3% branches | run 11 sign-off |
+| mutants | 85% of 30, 70% of 20 control | 86.7%, 85.0% | run 11 sign-off |
+| placed cells | about 50,000 (ENGINES 2 to 6) | 66,163 after placement, 75,951 at hand-off, at ENGINES = 2, the lowest setting | run 11 |
+| utilization at floorplan, outline | 54%, 1.5:1 | 54.1%, core 236.088 x 157.410 um | run 11 |
+| SLVT share | at most 25% of cells | 6.95% (5,279 of 75,951) | run 11 |
+| core_clk insertion delay | at most 350 ps | SS 298.9 ps, FF 214.7 ps | run 11 |
+| skew among unscheduled flops | at most 80 ps | core_clk 69.3 ps SS, 67.2 ps FF; mem_clk 27.6 / 28.3 ps; reg_clk 6.0 / 4.6 ps | run 11 |
+| skew schedule, each group within 15 ps at SS and FF, at most 150 ps | | loop registers (-25 ps) within 9.1 / 4.0 ps, staging macros 1.4 / 1.5 ps, other macros 4.4 / 5.1 ps, return writes 5.5 / 5.8 ps | run 11 |
+| port registers within 5% of the period of the mean | 44.4 ps | pass (farthest 19.5 ps at FF) | run 11 sign-off |
+| hold buffers | under 10% of cell area | 8.25% (859.3 of 10,411.3 um2) | run 11 |
+| static IR drop | at most 3% per rail | 2.18% (15.2 mV) | run 11 sign-off |
+| signals on M1..M7, every third M7 track free | | pass, 1,241 free tracks | run 11 |
+| DRC, LVS, routing | clean | pass (DRC on 77 of 384 windows) | run 11 sign-off |
+| slew at most 320 ps | | **93 pins over at SS, 74 at FF**, worst 376.8 ps | run 11 sign-off |
+| scan shift | every chain shifts | pass, 16 chains | run 11 |
+| crossings | listed schemes | pass, 14 of 14 | run 11 sign-off |
 
 Figures that rest on the SRAM macros' typical-only views are estimates. Flat
 timing across a hierarchy does not apply: the block is one flat level. The
@@ -89,53 +89,55 @@ Closed:
 - Full RTL at `ENGINES = 2`, frozen, and the self-checking bench: all twelve
   runs pass, on the RTL and at gate level on the synthesized and final
   netlists, with coverage and mutants passing.
-- Placement meets the -45 ps bar. Floorplan, power grid, scan (16 chains),
-  clock trees with the skew schedule, routing, GDS and hand-off views.
-- Static IR drop is 2.17%, after the M7, M8 and M9 straps went to half pitch
-  and the register files got their own M5 stripes.
-- Port registers stay within the sign-off bound, after the loop registers'
-  offset went from -50 to -25 ps.
+- `make signoff` runs from a clean checkout to its end (run 11): floorplan,
+  power grid, scan (16 chains), clock trees with the skew schedule, routing,
+  GDS, the ECO stage on the routed database and the hand-off views.
+- Hold passes in both modes at SS, TT and FF. Every skew group lands within
+  15 ps of its plan at SS and FF, and every other clock target is met.
 - Sign-off passes lock, design, bench, coverage, mutants, gatesim, size,
-  structure, equiv, placement, macros, grid, routing, lvs, power, corners,
-  parasitics, sdc, constrained, exceptions, ir and goals on run 10's routed
-  database.
+  structure, equiv, crossings, placement, macros, grid, routing, drc, lvs,
+  power, ir, corners, parasitics, clocks, sdc, constrained, exceptions and
+  goals on run 11's hand-off.
 
 Open (each is a row in `signoff/pending`):
 
-- `make signoff` has not run to its end. Run 10's ECO stage stopped four
-  times in detailed routing on DRT-1231, at the same scan-enable pin, in
-  variants that stripped its wires, computed pin access again, kept the fill
-  in place and left out every buffer-inserting repair. The cause is not
-  found.
-- Setup at SS in func misses by 101.8 ps on the match_ready paths. The
-  shift-mode hold repair of the clock-tree stage cannot see functional setup
-  and put a hold buffer on that port; the ECO takes it out (+2.6 ps at the
-  placement estimate) but did not finish. Balanced insertion of the three
-  trees would remove the reason for that buffer.
-- Hold from scan_in to the first SI pins misses by up to 8.9 ps.
-- Slew is over the limit on 168 pins, left to the ECO's repair.
-- Six V7.M7.EN.1 errors along the top edge, new with the denser grid.
-- The crossings fix (ddb084a) is not yet through routing.
-- The rtl check finds 3,214 registers that differ from the RTL. The cause is
+- Setup at SS in func misses by 22.9 ps on 33 endpoints. The paths run from
+  match_ready and from engine 0's position registers into output-queue
+  entry 4 and engine 0's history registers, through select nets of about 72
+  loads. The ECO stage repairs by sizing and threshold voltage only, since
+  the resizer's rebuffering stops on the routed database (RSZ-0074).
+- Slew is over 320 ps on 93 pins at SS, worst 376.8 ps. The ECO stage
+  repairs slew on global-route parasitics, which showed 11 of these nets.
+- The rtl check finds 3,272 registers that differ from the RTL. The cause is
   synthesis renaming (array widening, state recoding and flop merging);
   a synthesis script that keeps the RTL's flops is tried but not adopted.
-- One skew group (other macros) is 21.5 ps from plan at SS.
-- Hold buffers take 8.52% of cell area, close to the 10% limit.
+
+Weaknesses, not sign-off misses:
+
+- The router can stop on a pin without access point (DRT-1231) in the ECO
+  route. Run 10 met it four times on one scan-enable pin, and its cause is
+  not found. The ECO stage now strips that pin's net, and after a second
+  stop every signal net, and routes again; run 11 did not meet the error, so
+  this recovery has not yet been exercised in a full run.
+- The incremental global route after the ECO's repair ends with overflow,
+  which the detailed route resolved in run 11 (0 violations).
+- core_clk skew among unscheduled flops is 69.3 ps, within the 80 ps limit
+  but up from 48.1 ps in run 10.
 - The hold check is removed in shift mode on the crossing paths (see the
   plan, Clocks and modes). The reason rests on the scan shift simulation,
   which shifts every chain with all other state unknown, and is not proved
-  formally.
+  formally; sign-off notes that these exceptions need the project's proof or
+  assertion.
 - Six mutants survive. A probe that compared every output on every edge
   across all twelve runs found no difference for any of them, and for each
   one a reason was written down why the specification gives no observable
   effect. None of these reasons is proved formally.
 - The 8-cycle latency bound holds for anchors of at most 16 bytes only; longer
   anchors add a cycle for every 16 bytes (review case C3).
-- `runs/signoff.csv` is not recorded.
 
-The figures above are from run 10 (commit a12e37c) and the runs that
-`runs/index.rst` lists. `.ci/run` on a clean checkout of commit 7b11c06, with
-an empty HOME, took 8 minutes with 8 threads and passed.
+The figures above are from run 11 and the runs that `runs/index.rst` lists.
+`.ci/run` on a clean checkout of commit 68826ad, with an empty HOME, took
+11 minutes with 8 threads and passed.
 
 ## Building and testing
 

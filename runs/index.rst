@@ -1,7 +1,9 @@
 Runs
 ====
 
-Every flow run that decided something, newest last. Slack is at SS in func
+Every flow run that decided something, newest last. ``signoff.csv`` holds
+the figures of the last hand-off, written by
+``signoff run signoff/tawny_mxe.toml --record``. Slack is at SS in func
 mode with 5% OCV and ideal clocks before the clock tree, propagated after it.
 
 .. list-table::

@@ -185,3 +185,15 @@ Project checks on the hand-off
 
 Not checked: the DRT-1231 recovery of the ECO route, since run 11 did not
 meet the error. The slew misses were not repaired after the last route.
+
+Record
+------
+
+A second sign-off run of the same hand-off with ``--record`` wrote
+``runs/signoff.csv``:
+
+::
+
+    SIGNOFF FAIL tawny_mxe (not signed off): 25 passed; failed: record; open: rtl, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+record failed only on its pending row, which is removed.

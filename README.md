@@ -13,8 +13,10 @@ scan-shift modes at SS and FF.
 checkout through placement, clock trees, routing, GDS, the ECO stage and the
 hand-off views, and `make signoff` ran to its end: the full `signoff run`
 judged the hand-off in both modes at SS, TT and FF, and the project's checks
-ran on it. Sign-off gives SIGNOFF FAIL, with every miss in `signoff/pending`.
-See Status.
+ran on it. Sign-off gives SIGNOFF FAIL. Its misses are setup at SS in func,
+slew and the rtl check, each a row in `signoff/pending`; the other checks
+that failed did so on pending rows with nothing left under them, which are
+now removed. See Status.
 
 ![Routed hand-off of run 11: macros dark, engine 0 red, engine 1 salmon, stream buffer blue, intake light blue, dispatch green, match queue light green, AXI master and return FIFO violet, register block brown, buffers grey](runs/layout.png)
 
@@ -98,6 +100,10 @@ Closed:
   structure, equiv, crossings, placement, macros, grid, routing, drc, lvs,
   power, ir, corners, parasitics, clocks, sdc, constrained, exceptions and
   goals on run 11's hand-off.
+- `runs/signoff.csv` holds the hand-off's figures, written by
+  `signoff run signoff/tawny_mxe.toml --record` after the `make signoff` run.
+  That second run passed 25 checks and failed only on the record's own
+  pending row, now removed.
 
 Open (each is a row in `signoff/pending`):
 

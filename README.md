@@ -142,8 +142,8 @@ Weaknesses, not sign-off misses:
   anchors add a cycle for every 16 bytes (review case C3).
 
 The figures above are from run 11 and the runs that `runs/index.rst` lists.
-`.ci/run` on a clean checkout of commit 68826ad, with an empty HOME, took
-11 minutes with 8 threads and passed.
+`.ci/run` on a clean checkout of commit 6185af5, with an empty HOME, took
+12 minutes with 8 threads and passed.
 
 ## Building and testing
 

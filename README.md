@@ -18,7 +18,7 @@ slew and the rtl check, each a row in `signoff/pending`; the other checks
 that failed did so on pending rows with nothing left under them, which are
 now removed. See Status.
 
-![Routed hand-off of run 11: macros dark, engine 0 red, engine 1 salmon, stream buffer blue, intake light blue, dispatch green, match queue light green, AXI master and return FIFO violet, register block brown, buffers grey](runs/layout.png)
+![Routed hand-off of run 11: macros dark, engine 0 red, engine 1 salmon, stream buffer blue, intake light blue, dispatch green, match queue light green, AXI master and return FIFO violet, register block brown, other cells (repair and clock buffers among them) grey](runs/layout.png)
 
 The picture is the hand-off database of run 11, drawn by
 `scripts/layout_png.py` (`make picture DB=...`).

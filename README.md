@@ -112,8 +112,11 @@ Open (each is a row in `signoff/pending`):
   entry 4 and engine 0's history registers, through select nets of about 72
   loads. The ECO stage repairs by sizing and threshold voltage only, since
   the resizer's rebuffering stops on the routed database (RSZ-0074).
-- Slew is over 320 ps on 93 pins at SS, worst 376.8 ps. The ECO stage
-  repairs slew on global-route parasitics, which showed 11 of these nets.
+- Slew is over 320 ps on 93 pins at SS, worst 376.8 ps. Most of them are on
+  nets that SDFHx1 flops of the AXI master and the return FIFO drive toward
+  the register files, and on the 72-load select net. The ECO stage repairs
+  slew on global-route parasitics, which showed 11 of these nets, and not
+  again on the extracted wires.
 - The rtl check finds 3,272 registers that differ from the RTL. The cause is
   synthesis renaming (array widening, state recoding and flop merging);
   a synthesis script that keeps the RTL's flops is tried but not adopted.

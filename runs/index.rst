@@ -117,3 +117,12 @@ mode with 5% OCV and ideal clocks before the clock tree, propagated after it.
      - 0 (the ECO's incremental route reported overflow)
      - 0
      - 10,411.3
+   * - :doc:`r12_clean_repeat`
+     - 6185af5
+     - hand-off, sign-off (OPEN), own checks
+     - -22.9
+     - -0.34
+     - +9.5
+     - 0 (the ECO's incremental route reported overflow)
+     - 0
+     - 10,411.3

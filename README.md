@@ -9,14 +9,15 @@ sends the extended match to the encoder. It is one flat ASAP7 block,
 clock and a 100 MHz register clock, to be signed off in functional and
 scan-shift modes at SS and FF.
 
-**The design is not signed off.** Run 11 took the frozen RTL from a clean
-checkout through placement, clock trees, routing, GDS, the ECO stage and the
-hand-off views, and `make signoff` ran to its end: the full `signoff run`
-judged the hand-off in both modes at SS, TT and FF, and the project's checks
-ran on it. Sign-off gives SIGNOFF FAIL. Its misses are setup at SS in func,
-slew and the rtl check, each a row in `signoff/pending`; the other checks
-that failed did so on pending rows with nothing left under them, which are
-now removed. See Status.
+**The design is not signed off.** Run 12, one `make signoff` on a clean
+checkout of commit 6185af5, took the frozen RTL through placement, clock
+trees, routing, GDS, the ECO stage and the hand-off views, ran the full
+`signoff run` in both modes at SS, TT and FF and the project's checks, and
+ended in 2 hours 17 minutes with SIGNOFF OPEN: every miss is a row in
+`signoff/pending` (setup at SS in func, slew and the rtl check), and the
+project's checks pass. Its figures equal those of run 11, which reached the
+same hand-off in three invocations while the ECO script was being fixed. See
+Status.
 
 ![Routed hand-off of run 11: macros dark, engine 0 red, engine 1 salmon, stream buffer blue, intake light blue, dispatch green, match queue light green, AXI master and return FIFO violet, register block brown, other cells (repair and clock buffers among them) grey](runs/layout.png)
 
@@ -45,7 +46,9 @@ these figures, and `scripts/check_floorplan.tcl` holds them:
 Figures are from run 11: flow at commit c65a9d3 for every stage up to GDS,
 and the ECO script of commit 50ff636 (RTL 9fbd96c with ddb084a). Sign-off
 figures come from `signoff run signoff/tawny_mxe.toml` on the ECO stage's
-hand-off, the others from the project's checks on the same database.
+hand-off, the others from the project's checks on the same database. Run 12
+(commit 6185af5, the same scripts) repeated every one of them, and its
+record check passed against `runs/signoff.csv`.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -91,7 +94,7 @@ Closed:
 - Full RTL at `ENGINES = 2`, frozen, and the self-checking bench: all twelve
   runs pass, on the RTL and at gate level on the synthesized and final
   netlists, with coverage and mutants passing.
-- `make signoff` runs from a clean checkout to its end (run 11): floorplan,
+- `make signoff` runs from a clean checkout to its end (run 12): floorplan,
   power grid, scan (16 chains), clock trees with the skew schedule, routing,
   GDS, the ECO stage on the routed database and the hand-off views.
 - Hold passes in both modes at SS, TT and FF. Every skew group lands within

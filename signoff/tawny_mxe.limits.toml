@@ -80,3 +80,7 @@ fakeregfile_64x64 = 1.5
 [[goal]]
 figure = "bench_candidate_cycles"
 max = 12.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 38018

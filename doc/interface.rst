@@ -273,16 +273,31 @@ forward from where it parked.
   ``A - 2`` and so on. It stops at the first mismatch, at ``b = 64``, at
   ``b = A`` (cache address 0) and at ``b = O`` (stream offset 0).
 * The forward length ``f`` counts the equal byte pairs at ``a = A``, ``A + 1``
-  and so on. It stops at the first mismatch, at ``a = 2^48`` and at
-  ``b + f = 65535``. At the window end (``a = W + 256``) the match parks unless
-  one of these stops applies there.
-* The forward pass starts at the anchor's first byte, so the anchor is compared
-  like any other byte. If ``f < L`` the candidate is dropped and counted in
-  DROP_ANCHOR.
+  and so on, the anchor's own bytes first. It stops at the first mismatch, at
+  ``a = 2^48`` and at ``b + f = 65535``. At the window end (``a = W + 256``)
+  the match parks unless one of these stops applies there.
+* If ``f`` stops at a mismatch inside the anchor (``f < L``), the candidate is
+  dropped and counted in DROP_ANCHOR. A cache line rewritten since the anchor
+  block indexed it shows up this way, and it never becomes a match.
+* The length and address stops end a match wherever they fall, inside the
+  anchor as well, and such a match is emitted. For example, a candidate with
+  ``L = 65530``, ``b = 6`` and equal bytes throughout is emitted with length
+  65535, and its last anchor byte is never compared.
 * Otherwise one match is emitted with offset ``O - b``, address ``A - b`` and
   length ``b + f`` (see Formats). The slot is free once the match enters the
   output FIFO or the candidate is dropped. MATCH_COUNT counts matches
   transferred at the match port.
+
+Every accepted candidate has ``L >= 1``, because intake drops ``L = 0`` as
+malformed.
+
+The block compares a window with the stream while the window is being
+received, and the forward pass after landing starts at the compared-up-to
+position, the first byte at or after the anchor's first byte that has not yet
+been found equal. Bytes compared before a landing count only if that window lands
+without error. Which bytes were compared before the landing, and by which
+unit, is not visible at the ports, and every result above depends only on the
+stream, the cache contents and the read responses.
 
 Matches leave in the order in which they complete. The testbench compares the
 set of matches, not their order.
@@ -328,10 +343,14 @@ A window in which any beat has ``axi_rresp`` other than OKAY (2'b00) has
 failed. It still lands after its eighth beat, and then:
 
 * a fresh candidate is dropped and counted in ERR_DROP,
-* a parked match with ``f >= L`` is emitted with the length ``b + f`` that it
-  had reached at the park and is counted in ERR_TRUNC,
-* a parked match with ``f < L`` (it parked inside its anchor) is dropped and
-  counted in ERR_DROP.
+* a parked match is emitted with the length ``b + f`` that it had reached at
+  the park and is counted in ERR_TRUNC. This holds also when it parked inside
+  its anchor (``f < L``), because every byte of that length was compared
+  equal. Nothing compared in the failed window counts.
+
+For example, a candidate with ``L = 300`` and ``b = 10`` whose first window
+ends 192 bytes after the anchor's first byte parks with ``f = 192``. If its
+second window fails, the match is emitted with length 202.
 
 ERR_ADDR takes the base of the failed window, for the most recent slot ended
 this way.
@@ -346,9 +365,11 @@ yet finished) has a floor ``F``, the lowest stream byte it may still read.
   This includes the four intake check stages, so a candidate that is then
   dropped holds the port as well for up to four cycles.
 * At each park or wait, ``F`` becomes the lowest stream byte that the match
-  still needs (the next byte it will compare, or ``max(0, O - 64)`` for a wait
-  before the backward pass), and it keeps that value until the match runs
-  again.
+  still needs, and it keeps that value until the match runs again. After the
+  backward pass this is the stream byte of the compared-up-to position, so a
+  match that parks inside its anchor keeps every anchor byte that it has not
+  yet compared. For a wait before the backward pass it stays
+  ``max(0, O - 64)``.
 * A slot leaves the hold-off when its match is sent or dropped.
 
 The next stream word overwrites bytes ``[C - 8192, C - 8176)``. With
@@ -364,25 +385,31 @@ No byte that a live slot may still read is ever overwritten. A waiting match's
 floor is within 80 bytes of ``C``, far above the byte being overwritten, so a
 wait never holds the stream port and waits cannot deadlock with the hold-off.
 
+A long anchor moves its floor by at most one window (256 bytes) per window
+read. Once its floor is the oldest, the stream port stalls until the anchor
+has been compared or the match has ended.
+
 Latency
 -------
 
-The bound below applies to a candidate with ``L <= 16`` whose match has
-``b <= 16`` and ``f <= L + 16``, when nothing contends with it. That means its
-slot is the only live slot, every stream byte that it compares is below ``Cw``
-when its window lands, the stream port is idle, the return FIFO holds no other
-beat, the output FIFO is empty and ``match_ready`` is high.
+The bound below applies to a candidate of any anchor length whose match has
+``b <= 16`` and ends in a window with ``f <= L + 16``, when nothing contends
+with it. That means its slot is the only live slot, every stream byte that the
+match compares is below ``Cw`` when the first beat of that window is written
+into staging, the stream port is idle from then on, the return FIFO holds no
+beat of another slot, the output FIFO is empty and ``match_ready`` is high.
 
 * ``match_valid`` is high at the eighth core_clk edge after the edge that writes
-  the window's last beat into staging, at the latest.
+  the last beat of that window into staging, at the latest.
 * The return FIFO crossing adds at most 4 core_clk cycles plus one mem_clk
   period between the R transfer of that beat and its staging write.
 * At the ports, ``match_valid`` is therefore high within 12 core_clk cycles plus
   1.25 ns (11.92 ns) after the mem_clk edge of the last beat's R transfer.
 
-Longer anchors are a listed deviation (Tawny-MXE design review, case C3). For
-``L > 16`` the bound grows by one core_clk cycle for every further 16 anchor
-bytes or part of 16 bytes, because the anchor is compared first.
+For an anchor that runs into later windows, the window meant here is the one in
+which the match ends, and the bound counts from that window's last beat. The
+testbench checks ``L`` = 1, 16, 17, 48 and 96, and the longest anchor whose
+match still ends in the first window.
 
 Resets
 ------
@@ -489,11 +516,11 @@ unmapped addresses return 0, and unused bits read 0.
    * - 0x020
      - DROP_ANCHOR
      - RO
-     - candidates whose forward pass ended inside the anchor
+     - candidates whose forward pass stopped at a mismatch inside the anchor
    * - 0x024
      - ERR_DROP
      - RO
-     - candidates ended without a match by a read error or a mem reset
+     - fresh candidates ended without a match by a read error or a mem reset
    * - 0x028
      - ERR_TRUNC
      - RO
@@ -549,9 +576,11 @@ Where requests meet
      - The lower engine index goes first.
    * - pending-match table port (one access a cycle)
      - An engine's write-back goes first, then the dispatcher's read, then the
-       intake write. They never meet on one entry, because intake writes only
-       free slots, a write-back is done before the slot's next request or
-       redispatch, and the dispatcher reads only landed or woken slots.
+       intake write, then the anchor comparator's read. They never meet on one
+       entry with a write, because intake writes only free slots, a write-back
+       is done before the slot's next request or redispatch, the dispatcher
+       reads only landed or woken slots, and the comparator reads only slots
+       whose window is being received.
    * - staging beat write and engine read on one bank
      - The beat write goes first and the read waits a cycle. They never meet on
        one line, because beats go only to slots that have not landed and a
@@ -561,6 +590,16 @@ Where requests meet
      - The write (in the cycle after its transfer) goes first and the read waits
        a cycle. They never meet on one word, because engines read only bytes
        below ``Cw`` and the hold-off keeps writes out of every floor's block.
+   * - anchor comparator and other users of a staging or stream bank
+     - Beat and stream writes go first, then engine reads, then the
+       comparator. A refused comparator read only leaves more bytes for the
+       engine to compare after landing, so the order is not visible in any
+       result. The comparator reads only lines already written and words
+       below ``Cw``.
+   * - a window's error and bytes compared before its landing
+     - The comparisons count only when the window lands without error. A read
+       error or a mem reset on the window gives the outcome under Read errors,
+       whatever was compared before it.
    * - CTRL write and matches waiting on the stream
      - Once the core's copy has STREAM_END, every waiting match is dispatched
        again and ends at ``Cw``. With the stream finished, the result does not

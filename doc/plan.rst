@@ -23,8 +23,11 @@ the request FIFO to the AXI master on mem_clk. Read beats return by ID into the
 return FIFO, cross into core_clk and are written into the staging buffer. When
 the eighth beat of a slot is written, the slot has landed. The dispatcher reads
 the slot's context from the pending-match table and hands it to a free engine.
-The engine compares backward (fresh candidates only) and then forward. A match
-that ends goes to the output FIFO and its slot is freed. A match that reaches
+The engine compares backward (fresh candidates only) and then forward. While
+the window is received, the anchor comparator compares each line with the
+stream as it is written, from the anchor's first byte on, and the engine's
+forward pass after landing starts where the comparator stopped (see Anchor
+comparison). A match that ends goes to the output FIFO and its slot is freed. A match that reaches
 the window end parks in its own table entry, and the next 256 bytes are read
 into the same slot. Because parking never needs a new slot, it cannot deadlock on
 slots. A match that needs stream bytes not yet written gives up its engine in
@@ -56,6 +59,10 @@ the same way and waits in its entry.
      - core
      - drains the return FIFO into staging, counts beats per slot, marks
        landing and errors
+   * - ``mxe_anchor_check``
+     - core
+     - compares each staged line with the stream from the slot's
+       compared-up-to position, keeps the positions of all slots
    * - ``mxe_staging``
      - core
      - two 256x256 macros, 64 slots of 8 lines of 32 bytes
@@ -215,20 +222,23 @@ implements them.
      - Load
    * - staging (2 banks)
      - 24
-     - 8 beat writes, line reads from line(A-32) to the stop with two lines of
-       look-ahead and never past line 7; restarts and waits read 2 or 3 lines
-       again
-     - 12 to 15 of 24
+     - 8 beat writes, one comparator read of each line it compares, engine
+       reads of the 2 lines below the anchor (4 with a restart), and for a
+       forward walk after a comparator stop, lines from there to the stop with
+       two lines of look-ahead
+     - 12 to 16 of 24
    * - pending-match table
      - 12
-     - intake write, dispatch read, one write-back and one read for each park
-       or wait
-     - 2, and 2 more for each park or wait
+     - intake write, dispatch read, one comparator read at each slot switch
+       (one a window while returns are not interleaved), one write-back and
+       one read for each park or wait
+     - 3, and 3 more for each park, 2 for each wait
    * - stream buffer (2 banks)
      - 24
-     - 6 word writes at 8 bytes a cycle, word reads from O-32 to the stop and
-       up to 3 read ahead past it, never past the window end
-     - 15 to 17 typical, about 22 window-filling
+     - 6 word writes at 8 bytes a cycle, comparator reads of each word from
+       the anchor's first byte to the stop, engine reads of the 2 or 3 words
+       below the anchor, and forward walks after a comparator stop
+     - about 15 typical, 21 window-filling
    * - return FIFO
      - 8.5 mem, 12 core
      - 8 beat writes on mem_clk, 8 beat reads on core_clk
@@ -236,7 +246,7 @@ implements them.
 
 The stream buffer is the tightest port. Stream writes take their bank in the
 cycle after the transfer, ahead of engine reads, and each engine reads each
-stream word and history line once. At the full 16 bytes a cycle the writes
+stream word and history line once. The comparator takes every port last. At the full 16 bytes a cycle the writes
 alone take 12 port cycles, and window-filling matches then slow down. The
 12-cycle rate is specified for match lengths uniform over the first window,
 and the window-filling run reports its own figure.
@@ -328,6 +338,275 @@ hold-buffer budget of 10% of 7,000 um2 is 700 um2, about 12,000 HB1xp67 cells,
 which is about 23 cells for each of those bits before scan chains and the skew
 schedule take their share. The first routed run gives the real figure.
 
+Anchor comparison
+-----------------
+
+``mxe_anchor_check`` compares each window with the stream while the window is
+received, off the latency path. Every slot has a compared-up-to position, the
+first window byte at or after the anchor's first byte that has not yet been
+found equal, and the engine's forward pass after landing starts there. As each
+beat is written into staging, the comparator compares the bytes of that line
+from the slot's position on and moves the position.
+
+The comparator does not stop at the anchor's end. It goes on to the first
+unequal byte, the first byte whose stream word is not yet written, or the
+window end. Stopping at the anchor's end would need an end field for every
+slot, and the engine would then have to fetch the lines and words at the
+anchor's end before its backward result, which puts a jump into the read
+addresses at the end of the advance loop. Going on costs no logic and no extra
+reads, since every byte is compared once either way. In the common case the
+end of the match is then known when the backward pass finishes, and the
+engine's forward pass has nothing left to do.
+
+Slot state
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 76
+
+   * - Field
+     - Bits
+     - Meaning
+   * - ``next``
+     - 9
+     - compared-up-to position as a window byte, 0 to 256
+   * - ``unequal``
+     - 1
+     - the byte at ``next`` was compared and differs
+   * - ``open``
+     - 1
+     - the comparator still works on the slot's current window
+
+The fields are flops in the comparator, 704 in all. They change at almost every
+beat, so the pending-match table, with one spare access a window in its port
+budget, cannot hold them. They are loaded when a window request is pushed,
+from the context that is written into the pending-match table in the same
+cycle (intake write or park write-back). ``next`` becomes ``A - W`` for a fresh
+candidate and the replay position ``A + f - W`` for a parked match, with ``W``
+the base of the requested window. ``unequal`` becomes 0 and ``open`` becomes
+1. A wait write-back pushes no request and changes nothing.
+
+The comparator works on one slot at a time and keeps that slot's stream base,
+the stream offset of window byte 0 modulo 16 KB (14 bits). When a beat of
+another open slot reaches the head of the return FIFO, it switches to that
+slot and reads the base from the slot's pending-match table entry, as the
+context's stream field less its position field. That difference is
+``O - A + W`` for a fresh context and for a parked one alike. The head's slot
+comes from a register of the return FIFO, so the read starts in the cycle of
+the beat's pop. With the table port free and no item of the previous slot
+still queued, the base is ready when the beat's item issues, and the switch
+costs nothing. Otherwise it delays the item by two cycles. While returns are
+not interleaved, a switch happens once a window, at its first beat.
+
+Items
+~~~~~
+
+Each beat written for an open slot whose position is not unequal and lies
+before the end of the beat's line adds an item (slot, line) to a four-entry
+queue. A full queue drops the item, and the slot's position then stays where
+it is for the rest of the window. The comparator takes one item at a time in
+four steps of one cycle each:
+
+#. Issue. From the cycle after the beat's write on, it reads the item's
+   staging line again, and the stream words that hold the line's bytes from
+   the item's first byte ``max(next, 32 line)`` to the line's end, one word
+   per bank a cycle. The last word read for the previous item is kept
+   and is not read again when the item is the same slot's next line. A line
+   that spans three stream words then needs two new words. Only the first
+   item of a window or after a switch needs three, and it takes a second issue
+   cycle. Words at or beyond ``Cw`` are not read, and the item ends before
+   them. An item that has not issued within four cycles of its beat's write
+   is dropped.
+#. Capture. Line and words are captured from the macro outputs, as an engine
+   captures its operands.
+#. Compare. The words are rotated into the line's byte order by the low four
+   bits of the stream base and compared byte by byte from the item's first
+   byte. The first unequal byte, or the first byte of a word that was not
+   read, ends the item.
+#. Update. If the slot is still open and its ``next`` still equals the item's
+   first byte, ``next`` moves to the item's end, and ``unequal`` is set when
+   the end is an unequal byte. Otherwise the item is discarded.
+
+The comparator writes only its own flops, so the staging write never waits for
+it and the return FIFO always drains. The stream words that it reads lie
+between ``Cw - 8192`` (the floor) and ``Cw + 4368`` (a first window starts at
+most 4096 bytes ahead of ``C``, and a later window is read only once the match
+has reached a byte below ``Cw``). A 10-bit word compare with ``Cw`` is
+therefore exact, as it is for the engines.
+
+Port order
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Port
+     - Order
+   * - stream banks
+     - stream write, engine reads, comparator
+   * - staging banks
+     - beat write, engine reads, comparator
+   * - pending-match table
+     - engine write-back, dispatch read, intake write, comparator
+
+The comparator never delays a write or an engine read. A refused request waits
+and is dropped after four cycles, which leaves more bytes to the engine and
+changes no result. Its addresses come from registers, and its grant at a bank
+is low whenever an engine asks for that bank. The address select of each bank
+gains that one input at the end of the advance loop, which trial placement
+must confirm.
+
+Engine start
+~~~~~~~~~~~~
+
+At every engine start, four cycles after the engine has taken its context, the
+dispatcher looks up ``next`` and ``unequal`` of the slot, registers them for
+that engine, clears the slot's ``open`` flag and drops the slot's queued items. The engine uses the
+lookup only for a landing whose window has not failed and whose context has the
+side bit, which intake and park write-backs set and a wait write-back clears
+(one of the 30 spare context bits). A fresh start with the side bit fetches
+only the lines and words below ``A``. After its backward pass, or at once for a
+replay, the engine waits for the lookup and then acts on ``P = W + next``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Lookup
+     - Engine
+   * - ``b + P - A >= 65535``
+     - match of length 65535
+   * - unequal byte at ``P < A + L``
+     - drop, DROP_ANCHOR
+   * - unequal byte at ``P >= A + L``
+     - match with ``f = P - A``
+   * - ``next = 256``
+     - park, or at ``2^48`` a match with ``f = P - A``
+   * - otherwise
+     - write-back as a forward wait at ``P``, side bit cleared
+
+The first row applies before the others. The wait write-back wakes at once when
+the word of ``P`` is already below ``Cw`` (an item was refused or dropped), and
+the engine then compares from ``P`` with its own forward walk, as every replay
+does. A mismatch inside the anchor found there gives DROP_ANCHOR as before, and
+a length or address stop gives a match.
+
+Under contention the lookup can come before the comparator has finished with
+the slot. It then returns a position that is correct but short, the engine
+compares the bytes past it, and updates after the lookup are discarded because
+the slot is closed. A failed landing goes to the error result without the
+lookup's values, so nothing compared in a failed window counts, and a parked
+match is emitted with the ``b + f`` of its context.
+
+The result kind changes in two places. A length or address stop inside the
+anchor now gives a match, and only an unequal byte inside the anchor, or a
+STREAM_END stop there, gives DROP_ANCHOR. An error result of a parked match is
+ERR_TRUNC whatever its ``f``.
+
+Hold-off
+~~~~~~~~
+
+The floor table does not change. Each slot keeps a 256-byte block, set to
+``max(0, O - 64)`` at acceptance and to the compared-up-to position at each
+park or wait by the write-back (a wait before the backward pass keeps
+``max(0, O - 64)``). The comparator's progress within a window does not move
+the floor, so the floor never passes the compared-up-to position, also after
+the backward pass, and the comparator reads only bytes at or above it. A long anchor advances its floor by 256 bytes per window read, about 300
+core cycles at 250 ns of memory latency, while the stream moves about 2,400
+bytes at 8 bytes a cycle. Once its floor is the oldest, the port stalls. For an
+anchor of 4,000 bytes we estimate about 3,800 cycles of stall.
+
+Resets
+~~~~~~
+
+* A core reset clears the comparator with the rest of the core, so every slot
+  is closed.
+* A mem reset gives the stage writer's lost-slot pulse, which empties the item
+  queue and the compare steps. Slots that had not landed end as failed
+  landings and ignore the comparator. A landed slot whose last items were
+  emptied keeps a short position, and its engine compares the rest. Each slot
+  is loaded again at its next request.
+* A reg reset only changes STREAM_END, which the comparator does not use.
+
+Size
+~~~~
+
+The estimate at ``ENGINES = 2``, before synthesis:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16
+
+   * - Part
+     - Flops
+     - Other cells
+   * - slot state (64 x 11), load enables, two 64-to-1 selects
+     - 704
+     - 1,500
+   * - staging line, two new words, kept word
+     - 640
+     -
+   * - stream base, current slot, item queue, control
+     - 110
+     - 500
+   * - rotator (32 of 48 bytes), compare, first-unequal encode
+     -
+     - 1,500
+   * - word addresses and ``Cw`` checks
+     - 30
+     - 300
+   * - engines (2), dispatcher lookup, arbiters, table port
+     - 60
+     - 900
+   * - total
+     - 1,550
+     - 4,700
+
+That is about 6,300 cells, 9.5% on the 66,649 of the synthesis in run 8, and
+about 1,000 um2 after scan replacement at 0.36 um2 a scan flop and 0.1 um2 for
+other cells. In the fixed outline the utilization rises from 54.0% to about
+56.8%. The comparator adds no clock gate, and its flops go on the core_clk
+chains.
+
+Stream port budget
+~~~~~~~~~~~~~~~~~~
+
+Port cycles of the stream banks per 12-cycle candidate period at 8 bytes a
+cycle, for a window-filling match at offset ``16w + 8`` (184 bytes from the
+anchor's first byte to the window end):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Case
+     - Writes
+     - Reads
+     - Total of 24
+   * - before the change
+     - 6
+     - 17
+     - 23
+   * - comparator, returns in order
+     - 6
+     - 15 (12 comparator, 3 engine)
+     - 21
+   * - comparator, every line's first word read again
+     - 6
+     - 20
+     - 26
+
+The word of ``O`` is read by both the engine and the comparator. The last row
+is the case of returns interleaved at every beat, and of a comparator without
+the kept word. A comparator that stops at the anchor's end needs 25 with the
+kept word and 28 without it in the same case with a 100-byte anchor, because
+the engine then reads the words at both ends of the anchor as well. The uniform
+mix stays near 15. A fresh candidate whose match the comparator finishes keeps
+its engine about 7 cycles instead of up to 21, so we expect the window-filling
+figure to move toward the memory bound. The fill run will measure it.
+
 Latency
 -------
 
@@ -337,8 +616,12 @@ A plain registered chain from the last beat's staging write to
 
 * The landed-slot queue is bypassed when it is empty and an engine is free, so
   the dispatcher reads the pending-match table in the cycle after landing.
-* The engine issues its first forward reads before the backward result is
-  known. The forward compare then follows the backward compare without a gap.
+* The anchor comparator has compared the window up to the end of the match
+  before the backward pass is done, so the result follows the backward compare
+  without a forward step.
+
+The table is for a fresh candidate of any anchor length whose match ends in its
+window.
 
 .. list-table::
    :header-rows: 1
@@ -346,35 +629,48 @@ A plain registered chain from the last beat's staging write to
 
    * - Step
      - Cycle after the staging write
-   * - last beat written into staging, slot marked landed
+   * - lines before the last compared, one item a cycle after each beat write
+     - before 0
+   * - last beat written into staging, slot marked landed, its item queued
      - 0
    * - landing seen, queue bypassed, idle engine picked, pending-match table
        read at the beat's slot
      - 0
-   * - context in the engine's registers
+   * - context in the engine's registers, comparator issues the last line and
+       its new stream words
      - 1
-   * - two staging lines and two stream words requested, one per bank
+   * - engine requests lines 1 and 2 and the first two stream words below the
+       anchor, comparator captures
      - 2
-   * - operands captured, the next reads issued before the backward result
+   * - engine captures its operands and requests the third word, comparator
+       compares and writes the slot's position
      - 3
    * - backward compare of ``[A-32, A-16)``
      - 4
-   * - backward compare of ``[A-16, A)``, so ``b`` is known up to 31
+   * - backward compare of ``[A-16, A)``, dispatcher looks up the slot's
+       position for the engine
      - 5
-   * - forward compare of ``[A, A+16)`` and of byte ``A+16``, which ends a
-       match with ``f <= 16``
+   * - result loaded from ``b`` and the position
      - 6
-   * - forward compare of ``[A+16, A+32)`` and of byte ``A+32``, or the output
-       register loaded for a match that ended in cycle 6
+   * - output register loaded
      - 7
-   * - ``match_valid`` high (``f <= 16`` / ``f <= 32``)
-     - 7 / 8
+   * - ``match_valid`` high
+     - 7
 
-An anchor longer than 16 bytes takes one forward step for every further 16
-bytes before the match can end, which is the listed deviation of the
-Tawny-MXE design review, case C3. The return FIFO crossing before the staging
-write is a Gray pointer through a two-flop synchroniser, the pop, and the
-registered read of the macros.
+The comparator must issue the last line in cycle 1, because the engine's reads
+take every bank in cycle 2. Its queue is empty by then. The first item of a
+window needs two issue cycles, and the switch to the slot at the window's first
+beat costs none. The beats arrive at most one per mem_clk, 1.41 core cycles
+apart on average, so any three consecutive beats leave a free cycle in which
+the queue catches up. A replay has no backward pass and reads nothing before
+the lookup, so the comparator may issue its last line as late as cycle 2, and
+the result is loaded in cycle 6 as well. A window whose bytes the comparator could not finish
+(a stream byte not yet written, a refused or dropped item) leaves the engine a
+forward wait at the compared-up-to position, which lies outside the conditions
+of the bound.
+
+The return FIFO crossing before the staging write is a Gray pointer through a
+two-flop synchroniser, the pop, and the registered read of the macros.
 
 Windows
 -------
@@ -556,7 +852,9 @@ macros by query and checks halos and orientation.
 * The south tier runs from y 0 to 86, the 84 um macros and their halos. The
   stream logic sits in the stream channel next to the stream pins. The
   engines' operand registers and bank selects sit in the staging channel and
-  above it. The east strip (from x 171 to the east edge) holds the output FIFO next to the
+  above it, and the anchor comparator sits there too, next to the stage writer,
+  where the staging read bus and the stream read data already run. The east
+  strip (from x 171 to the east edge) holds the output FIFO next to the
   match pins and the register block next to the register pins.
 * The north tier holds the return macros above the staging channel with the AXI
   master between them and the AXI pins. Read data runs south into the
@@ -692,6 +990,15 @@ proof of the pipeline model did not finish in 10 minutes, so it uses the
 stuttering check, which cannot see a cycle of several states. Each
 counterexample became a generated case or a directed bench run.
 
+The anchor comparator changes the slot protocol, so the pipeline model gains it
+before its RTL is written: items from beat writes, refused reads, the lookup
+and close in the fourth cycle after a start, and a staging write that never
+waits. Its one-rule variant, in which the staging write waits for the stream
+bytes of its line, must deadlock as in the review's case A1. The reference
+model gains the changed rules (limit stops inside the anchor emit a match, and
+a failed window emits a parked match inside its anchor). Neither model has been
+changed or run for this yet.
+
 The self-checking testbench is written from the Tawny-MXE interface by another
 author than the RTL's. Its runs take under 40 s together.
 
@@ -707,18 +1014,22 @@ author than the RTL's. Its runs take under 40 s together.
        core cycle. Prints ``FIGURE candidate_cycles`` and gives the activity
        for power.
    * - test=fill
-     - window-filling matches, with their own rate figure
+     - window-filling matches, with their own rate figure, among them anchors
+       of 100 bytes at offset ``16w + 8``
    * - test=replay
      - matches parking two and more times with the stream at 8 bytes a cycle,
-       stream stall cycles printed and bounded
+       stream stall cycles printed and bounded, anchors running over several
+       windows with memory at 250 ns
    * - test=stream
      - candidates before and just after their anchors' bytes, long matches
-       waiting on the stream with every engine busy, STREAM_END cases
+       waiting on the stream with every engine busy, STREAM_END cases, an
+       anchor that runs past ``Cw`` while a later slot holds the stream off
    * - test=errors
-     - SLVERR beats in fresh and parked windows, ERR_ADDR
+     - SLVERR beats in fresh and parked windows, ERR_ADDR, an error on the
+       second window of a 300-byte anchor
    * - test=stalls
      - ``axi_arready`` and ``match_ready`` stalls, out-of-order interleaved
-       returns, 4 KB splits
+       returns, also of slots with long anchors, 4 KB splits
    * - test=age
      - stream start with offsets below 64, intake boundaries at the age limit,
        one byte inside and one outside, with the stream at full rate
@@ -727,8 +1038,9 @@ author than the RTL's. Its runs take under 40 s together.
        edges, a reset with a full output FIFO and ``match_ready`` low, an
        access in the first cycle after the reset
    * - test=reset_mem
-     - mem reset alone with reads outstanding, memory dropping its reads, an
-       access in the first cycle after the reset
+     - mem reset alone with reads outstanding, memory dropping its reads, a
+       reset while the second window of a long anchor is received, an access
+       in the first cycle after the reset
    * - test=reset_reg
      - reg reset alone during accesses, CTRL copy, an access in the first cycle
        after the reset
@@ -736,8 +1048,10 @@ author than the RTL's. Its runs take under 40 s together.
      - every register, unmapped addresses, CTRL and STREAM_END ordering
    * - test=cases
      - cases generated by the model (every anchor alignment mod 32, addresses
-       near 0 and 2^48, long and false anchors), and lone candidates that
-       measure the latency bound
+       near 0 and 2^48, long and false anchors, anchors near 65,535 bytes,
+       long anchors near 2^48), and lone candidates that measure the latency
+       bound at anchor lengths 1, 16, 17, 48 and 96 and the longest whose
+       match ends in the first window
 
 The project's own scripts cover a scan shift simulation through every chain, a
 four-state simulation (Icarus) in which no control output is unknown after

@@ -3,8 +3,9 @@ Tawny-MXE design review
 
 The plan was reviewed twice before design work, each time by reviewers who had
 no part in it and had only the requirements and the plan. The first review gave
-R1 to R9 (serious) and M1 to M10 (minor), and the second gave C1 to C6. Each row
-names the failing case, the fix now in the Tawny-MXE plan or the Tawny-MXE
+R1 to R9 (serious) and M1 to M10 (minor), and the second gave C1 to C6. The
+anchor rule that fixes C3 was then reviewed on its own and gave A1 to A5. Each
+row names the failing case, the fix now in the Tawny-MXE plan or the Tawny-MXE
 interface, and the run that covers it. Bench results are from ``signoff run
 --only bench`` on the RTL of commit 54d286d (all twelve runs pass), and flow
 results name their run in the run table.
@@ -199,10 +200,68 @@ results name their run in the run table.
      - The anchor is compared first, so a lone candidate with a long anchor
        cannot emerge within 8 cycles of landing.
      - serious
-     - Open deviation. The bound holds for anchors of at most 16 bytes, and a
-       longer anchor adds a cycle for every further 16 bytes.
-     - test=cases
-     - open; 13.35 of 13.41 for L <= 16
+     - Fixed by the changed anchor rule. The anchor comparator compares each
+       line as its beat is written, and the forward pass starts at the
+       compared-up-to position, so the result follows the backward pass for
+       any anchor length.
+     - test=cases at L = 1, 16, 17, 48, 96 and the longest in the first window
+     - not run yet (RTL not changed); 13.35 of 13.41 for L <= 16 on the
+       current RTL
+   * - A1
+     - Candidate Y (offset 99,990, anchor of 120 bytes) lands while its beat 4
+       needs the unwritten bytes 100,078 to 100,085. A comparison that waits
+       at the staging write blocks the beats of slot X, which holds the stream
+       off at 91,886, so the count stops at 100,078, the return FIFO fills and
+       every read stops.
+     - serious
+     - The staging write never waits. The comparator compares only words below
+       ``Cw`` and leaves the rest at the slot's compared-up-to position, where
+       the engine continues after landing as a forward wait that gives up its
+       engine.
+     - test=stream, make model (pipeline model with the comparator, and its
+       variant whose staging write waits)
+     - not run yet
+   * - A2
+     - An anchor of 4,000 bytes at offset 100,000 moved its floor to about
+       104,000 after the backward pass, so its anchor bytes 100,704 to 100,959
+       were overwritten before window 4 landed (count about 109,440).
+     - serious
+     - The floor is ``max(0, O - 64)`` until the first write-back and then the
+       compared-up-to position at every park or wait. The comparator's
+       progress within a window never moves it.
+     - test=replay (anchors over several windows, stream at full rate, memory
+       at 250 ns)
+     - not run yet
+   * - A3
+     - The second window of a 300-byte anchor failed, and the parked match was
+       sent with length 310 although its last 108 bytes were never compared.
+     - serious
+     - Comparisons count only in a window that lands without error. A failed
+       window emits a parked match with the ``b + f`` it had at the park (202
+       here), counted in ERR_TRUNC, also inside its anchor.
+     - test=errors, test=reset_mem
+     - not run yet
+   * - A4
+     - An anchor of 65,530 bytes with 6 bytes of backward extension reached a
+       length of 65,536 at the anchor's end, and the 16-bit field sent 0.
+     - minor
+     - The length and address limits apply at the compared-up-to position. A
+       match that reaches 65535 there is emitted with 65535, also inside its
+       anchor.
+     - test=cases (anchors near 65,535 bytes, long anchors near ``2^48``)
+     - not run yet
+   * - A5
+     - With the anchor compared on the side, the comparator and the engine
+       both read the words at the anchor's ends: 25 of 24 stream port cycles
+       for a window-filling match with a 100-byte anchor, 28 without a kept
+       word.
+     - minor
+     - The comparator keeps one word across the lines of a slot and goes on
+       past the anchor's end, so the engine reads only the words below the
+       anchor: 21 of 24 window-filling, 26 with returns interleaved at every
+       beat, from 23 before.
+     - test=workload, test=fill (figures before and after)
+     - not run yet
    * - C4
      - Planned skew offsets of up to 150 ps cannot land within 15 ps of plan at
        both SS and FF, because clock-cell delay changes with the corner.
@@ -232,6 +291,12 @@ results name their run in the run table.
        its transfer.
      - test=age, test=stream
      - pass
+
+Rows A1 to A5 describe the changed anchor rule, which replaces the fix of M3
+where they differ. The forward pass now starts at the compared-up-to position
+instead of the anchor's first byte, and a failed window emits a parked match
+inside its anchor instead of dropping it. A long anchor still parks like any
+match, and a mismatch inside the anchor still drops the candidate.
 
 The block keeps the whole 3% IR budget per rail. The limit is not shared inside
 it, because it is one level, and its sources are the M9 supply pins.

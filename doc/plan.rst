@@ -428,8 +428,10 @@ four steps of one cycle each:
    first byte, ``next`` moves to the item's end, and ``unequal`` is set when
    the end is an unequal byte. Otherwise the item is discarded.
 
-The comparator writes only its own flops, so the staging write never waits for
-it and the return FIFO always drains. The stream words that it reads lie
+A window split at 4 KB returns as two bursts of the same slot in address order,
+so its lines become items like any others, and beats of other slots between
+the two bursts only cause switches. The comparator writes only its own flops,
+so the staging write never waits for it and the return FIFO always drains. The stream words that it reads lie
 between ``Cw - 8192`` (the floor) and ``Cw + 4368`` (a first window starts at
 most 4096 bytes ahead of ``C``, and a later window is read only once the match
 has reached a byte below ``Cw``). A 10-bit word compare with ``Cw`` is
@@ -491,7 +493,9 @@ The first row applies before the others. The wait write-back wakes at once when
 the word of ``P`` is already below ``Cw`` (an item was refused or dropped), and
 the engine then compares from ``P`` with its own forward walk, as every replay
 does. A mismatch inside the anchor found there gives DROP_ANCHOR as before, and
-a length or address stop gives a match.
+a length or address stop gives a match. The comparator does not use
+STREAM_END. With STREAM_END set, the wait write-back wakes at once and the
+engine's walk ends at ``Cw`` as before.
 
 Under contention the lookup can come before the comparator has finished with
 the slot. It then returns a position that is correct but short, the engine

@@ -381,9 +381,15 @@ so the port may stall up to 255 bytes earlier than a byte-exact rule would.
 ``strm_ready`` is also low while the core is in reset and while its ports are
 closed after a reset of any domain.
 
-No byte that a live slot may still read is ever overwritten. A waiting match's
-floor is within 80 bytes of ``C``, far above the byte being overwritten, so a
-wait never holds the stream port and waits cannot deadlock with the hold-off.
+No byte that a live slot may still read is ever overwritten. A match that
+waits for a stream byte not yet written has its floor within 80 bytes of
+``C``, far above the byte being overwritten, so it never holds the stream
+port. A match can also wait at a byte that is already written, when the bytes
+compared before its landing stop short of its end. Its floor can then lie as
+far behind ``C`` as the candidate's own floor (for example 8,064 bytes), and it
+may hold the stream port, but it is dispatched again at once and holds the port
+only until an engine takes it. Waits therefore cannot deadlock with the
+hold-off.
 
 A long anchor moves its floor by at most one window (256 bytes) per window
 read. Once its floor is the oldest, the stream port stalls until the anchor
@@ -408,8 +414,10 @@ beat of another slot, the output FIFO is empty and ``match_ready`` is high.
 
 For an anchor that runs into later windows, the window meant here is the one in
 which the match ends, and the bound counts from that window's last beat. The
-testbench checks ``L`` = 1, 16, 17, 48 and 96, and the longest anchor whose
-match still ends in the first window.
+bound does not apply to a candidate with ``A >= 2^48 - 32`` whose ``O`` mod 16
+is greater than ``A - (2^48 - 32)``, whose result may come up to about 8 cycles
+later. The testbench checks ``L`` = 1, 16, 17, 48 and 96, and the longest
+anchor whose match still ends in the first window.
 
 Resets
 ------
@@ -576,11 +584,10 @@ Where requests meet
      - The lower engine index goes first.
    * - pending-match table port (one access a cycle)
      - An engine's write-back goes first, then the dispatcher's read, then the
-       intake write, then the anchor comparator's read. They never meet on one
-       entry with a write, because intake writes only free slots, a write-back
-       is done before the slot's next request or redispatch, the dispatcher
-       reads only landed or woken slots, and the comparator reads only slots
-       whose window is being received.
+       intake write. They never meet on one entry with a write, because intake
+       writes only free slots, a write-back is done before the slot's next
+       request or redispatch, and the dispatcher reads only landed or woken
+       slots.
    * - staging beat write and engine read on one bank
      - The beat write goes first and the read waits a cycle. They never meet on
        one line, because beats go only to slots that have not landed and a

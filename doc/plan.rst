@@ -229,16 +229,16 @@ implements them.
      - 12 to 16 of 24
    * - pending-match table
      - 12
-     - intake write, dispatch read, one comparator read at each slot switch
-       (one a window while returns are not interleaved), one write-back and
-       one read for each park or wait
-     - 3, and 3 more for each park, 2 for each wait
+     - intake write, dispatch read, one write-back and one read for each park
+       or wait
+     - 2, and 2 more for each park or wait
    * - stream buffer (2 banks)
      - 24
      - 6 word writes at 8 bytes a cycle, comparator reads of each word from
        the anchor's first byte to the stop, engine reads of the 2 or 3 words
        below the anchor, and forward walks after a comparator stop
-     - about 15 typical, 21 window-filling
+     - about 17 typical, 22 window-filling, 27 with returns interleaved at
+       every beat (see Stream port budget)
    * - return FIFO
      - 8.5 mem, 12 core
      - 8 beat writes on mem_clk, 8 beat reads on core_clk
@@ -353,10 +353,10 @@ unequal byte, the first byte whose stream word is not yet written, or the
 window end. Stopping at the anchor's end would need an end field for every
 slot, and the engine would then have to fetch the lines and words at the
 anchor's end before its backward result, which puts a jump into the read
-addresses at the end of the advance loop. Going on costs no logic and no extra
-reads, since every byte is compared once either way. In the common case the
-end of the match is then known when the backward pass finishes, and the
-engine's forward pass has nothing left to do.
+addresses at the end of the advance loop. Past a mismatch the comparator reads
+about one more line and two stream words (see Stream port budget). In the
+common case the end of the match is then known when the backward pass
+finishes, and the engine's forward pass has nothing left to do.
 
 Slot state
 ~~~~~~~~~~
@@ -377,65 +377,80 @@ Slot state
    * - ``open``
      - 1
      - the comparator still works on the slot's current window
+   * - ``tag``
+     - 1
+     - toggles at every load, so that an item of an earlier window or an
+       earlier candidate in the same slot is told apart
+   * - ``base``
+     - 14
+     - stream offset of window byte 0, modulo 16 KB
 
-The fields are flops in the comparator, 704 in all. They change at almost every
-beat, so the pending-match table, with one spare access a window in its port
-budget, cannot hold them. They are loaded when a window request is pushed,
-from the context that is written into the pending-match table in the same
-cycle (intake write or park write-back). ``next`` becomes ``A - W`` for a fresh
-candidate and the replay position ``A + f - W`` for a parked match, with ``W``
-the base of the requested window. ``unequal`` becomes 0 and ``open`` becomes
-1. A wait write-back pushes no request and changes nothing.
+The fields are flops in the comparator, 1,664 in all. They are loaded from the
+context that is written into the pending-match table, at the intake write of a
+fresh candidate and at the write-back of a park (the cycle in which the park's
+window request is pushed). ``next`` becomes ``A - W`` for a fresh candidate and
+the replay position ``A + f - W`` for a parked match, with ``W`` the base of the
+requested window. ``base`` is the context's stream field less its position
+field, which is ``O - A + W`` for a fresh context and for a parked one alike.
+``unequal`` becomes 0, ``open`` becomes 1 and ``tag`` toggles. A wait
+write-back pushes no request and changes nothing.
 
-The comparator works on one slot at a time and keeps that slot's stream base,
-the stream offset of window byte 0 modulo 16 KB (14 bits). When a beat of
-another open slot reaches the head of the return FIFO, it switches to that
-slot and reads the base from the slot's pending-match table entry, as the
-context's stream field less its position field. That difference is
-``O - A + W`` for a fresh context and for a parked one alike. The head's slot
-comes from a register of the return FIFO, so the read starts in the cycle of
-the beat's pop. With the table port free and no item of the previous slot
-still queued, the base is ready when the beat's item issues, and the switch
-costs nothing. Otherwise it delays the item by two cycles. While returns are
-not interleaved, a switch happens once a window, at its first beat.
+The base is kept for every slot, so the comparator never reads the
+pending-match table and has no current slot to switch. A single base register
+reloaded from the table would have to be reloaded at the first beat of every
+window and at every change of slot, which takes up to 10 of the table's 12 port
+cycles a window when returns interleave at every beat.
 
 Items
 ~~~~~
 
 Each beat written for an open slot whose position is not unequal and lies
-before the end of the beat's line adds an item (slot, line) to a four-entry
-queue. A full queue drops the item, and the slot's position then stays where
-it is for the rest of the window. The comparator takes one item at a time in
-four steps of one cycle each:
+before the end of the beat's line adds an item to a four-entry queue. An item
+carries its slot, line, the slot's tag and base, and its age. When the queue is
+empty and the comparator is free, the item goes straight on in the cycle of the
+beat's write. A full queue drops the item, and the slot's position then stays
+where it is for the rest of the window. The comparator takes one item at a time
+in three steps:
 
-#. Issue. From the cycle after the beat's write on, it reads the item's
-   staging line again, and the stream words that hold the line's bytes from
-   the item's first byte ``max(next, 32 line)`` to the line's end, one word
-   per bank a cycle. The last word read for the previous item is kept
-   and is not read again when the item is the same slot's next line. A line
-   that spans three stream words then needs two new words. Only the first
-   item of a window or after a switch needs three, and it takes a second issue
-   cycle. Words at or beyond ``Cw`` are not read, and the item ends before
-   them. An item that has not issued within four cycles of its beat's write
-   is dropped.
-#. Capture. Line and words are captured from the macro outputs, as an engine
-   captures its operands.
-#. Compare. The words are rotated into the line's byte order by the low four
-   bits of the stream base and compared byte by byte from the item's first
-   byte. The first unequal byte, or the first byte of a word that was not
-   read, ends the item.
-#. Update. If the slot is still open and its ``next`` still equals the item's
-   first byte, ``next`` moves to the item's end, and ``unequal`` is set when
-   the end is an unequal byte. Otherwise the item is discarded.
+#. Prepare (the cycle in which the item leaves the queue). The item's first
+   byte ``max(next, 32 line)`` is taken, and the three stream words that can
+   hold the line's bytes, from word ``(base + 32 line) >> 4`` on, are checked
+   against ``Cw``. An item whose slot is closed, has another tag or is unequal
+   is dropped here. The read addresses are registered.
+#. Issue (from the cycle after the beat's write on). The comparator reads the
+   item's staging line again and the stream words that hold its bytes from the
+   first byte to the line's end, one word per bank a cycle. Words at or beyond
+   ``Cw`` are not read, and the item ends before them. The third word of the
+   previous item is kept and is not read again when the item is the same slot's
+   next line. A line whose bytes span three stream words then needs two new
+   words, which lie in different banks. Only the first item of a window needs
+   three, and it takes a second issue cycle when its first byte lies in the
+   first word. An item that has not issued within four cycles of its beat's
+   write is dropped.
+#. Compare and update. The line and the words are captured from the macro
+   outputs in the cycle after the issue, as an engine captures its operands.
+   In the next cycle the words are rotated into the line's byte order by the
+   low four bits of the item's base and compared byte by byte from the item's
+   first byte. The first unequal byte, or the first byte of a word that was not
+   read, ends the item. In the same cycle, if the slot is still open, its tag
+   is the item's tag and its ``next`` still equals the item's first byte,
+   ``next`` moves to the item's end, and ``unequal`` is set when the end is an
+   unequal byte. Otherwise the item is discarded.
+
+The kept word is given up when an item of another slot or line takes the word
+registers, when its slot is loaded again, and at the mem reset's lost-slot
+pulse. Because the age limit ends every item within seven cycles of its beat,
+and a slot is loaded twice only after a landing and a new request, the one-bit
+tag is enough to tell a stale item apart.
 
 A window split at 4 KB returns as two bursts of the same slot in address order,
 so its lines become items like any others, and beats of other slots between
-the two bursts only cause switches. The comparator writes only its own flops,
-so the staging write never waits for it and the return FIFO always drains. The stream words that it reads lie
-between ``Cw - 8192`` (the floor) and ``Cw + 4368`` (a first window starts at
-most 4096 bytes ahead of ``C``, and a later window is read only once the match
-has reached a byte below ``Cw``). A 10-bit word compare with ``Cw`` is
-therefore exact, as it is for the engines.
+the two bursts only interleave items. The comparator writes only its own flops,
+so the staging write never waits for it and the return FIFO always drains. The
+stream words that it reads lie between ``Cw - 8192`` (the floor) and
+``Cw + 4368`` (a first window starts at most 4096 bytes ahead of ``C``, and a
+later window is read only once the match has reached a byte below ``Cw``). A
+10-bit word compare with ``Cw`` is therefore exact, as it is for the engines.
 
 Port order
 ~~~~~~~~~~
@@ -450,27 +465,28 @@ Port order
      - stream write, engine reads, comparator
    * - staging banks
      - beat write, engine reads, comparator
-   * - pending-match table
-     - engine write-back, dispatch read, intake write, comparator
 
 The comparator never delays a write or an engine read. A refused request waits
-and is dropped after four cycles, which leaves more bytes to the engine and
-changes no result. Its addresses come from registers, and its grant at a bank
-is low whenever an engine asks for that bank. The address select of each bank
-gains that one input at the end of the advance loop, which trial placement
-must confirm.
+and is dropped within the age limit, which leaves more bytes to the engine and
+changes no result. Its addresses come from registers and are merged with the
+write address before the engine's address, so the last select at each bank's
+address pins stays the 2:1 select of the engine request, as before the
+change. The comparator's grant, low whenever a write or an engine takes the
+bank, goes into its own flops only. Each bank's enable gains the comparator's
+registered request as one more input of its OR.
 
 Engine start
 ~~~~~~~~~~~~
 
 At every engine start, four cycles after the engine has taken its context, the
-dispatcher looks up ``next`` and ``unequal`` of the slot, registers them for
-that engine, clears the slot's ``open`` flag and drops the slot's queued items. The engine uses the
-lookup only for a landing whose window has not failed and whose context has the
-side bit, which intake and park write-backs set and a wait write-back clears
-(one of the 30 spare context bits). A fresh start with the side bit fetches
-only the lines and words below ``A``. After its backward pass, or at once for a
-replay, the engine waits for the lookup and then acts on ``P = W + next``:
+comparator looks up ``next`` and ``unequal`` of the slot for that engine, which
+registers them, and clears the slot's ``open`` flag if the slot still has the
+tag that it had at the start. The engine uses the lookup only for a landing
+whose window has not failed and whose context has the side bit, which intake
+and park write-backs set and a wait write-back clears (context bit 226, one of
+the 30 spare bits). A fresh start with the side bit fetches only the lines and
+words below ``A``. After its backward pass, or at once for a replay, the engine
+waits for the lookup and then acts on ``P = W + next``:
 
 .. list-table::
    :header-rows: 1
@@ -517,10 +533,18 @@ The floor table does not change. Each slot keeps a 256-byte block, set to
 park or wait by the write-back (a wait before the backward pass keeps
 ``max(0, O - 64)``). The comparator's progress within a window does not move
 the floor, so the floor never passes the compared-up-to position, also after
-the backward pass, and the comparator reads only bytes at or above it. A long anchor advances its floor by 256 bytes per window read, about 300
-core cycles at 250 ns of memory latency, while the stream moves about 2,400
-bytes at 8 bytes a cycle. Once its floor is the oldest, the port stalls. For an
-anchor of 4,000 bytes we estimate about 3,800 cycles of stall.
+the backward pass, and the comparator reads only bytes at or above it. A long
+anchor advances its floor by 256 bytes per window read, about 300 core cycles
+at 250 ns of memory latency, while the stream moves about 2,400 bytes at 8
+bytes a cycle. Once its floor is the oldest, the port stalls. For an anchor of
+4,000 bytes we estimate about 3,800 cycles of stall.
+
+A wait written back from the lookup has its floor at the compared-up-to
+position. When the comparator's items were dropped, that position can be as
+far behind ``C`` as the candidate's own floor (up to about 8,064 bytes). Such a
+wait wakes at once, because its word is below ``Cw``, and its floor holds the
+stream port only until an engine takes the slot. It cannot deadlock, because a
+waiting match never keeps an engine.
 
 Resets
 ~~~~~~
@@ -528,10 +552,10 @@ Resets
 * A core reset clears the comparator with the rest of the core, so every slot
   is closed.
 * A mem reset gives the stage writer's lost-slot pulse, which empties the item
-  queue and the compare steps. Slots that had not landed end as failed
-  landings and ignore the comparator. A landed slot whose last items were
-  emptied keeps a short position, and its engine compares the rest. Each slot
-  is loaded again at its next request.
+  queue and the compare steps and gives up the kept word. Slots that had not
+  landed end as failed landings and ignore the comparator. A landed slot whose
+  last items were emptied keeps a short position, and its engine compares the
+  rest. Each slot is loaded again, with a new tag, at its next context write.
 * A reg reset only changes STREAM_END, which the comparator does not use.
 
 Size
@@ -546,40 +570,40 @@ The estimate at ``ENGINES = 2``, before synthesis:
    * - Part
      - Flops
      - Other cells
-   * - slot state (64 x 11), load enables, two 64-to-1 selects
-     - 704
-     - 1,500
-   * - staging line, two new words, kept word
+   * - slot state (64 x 26), load enables, selects
+     - 1,664
+     - 2,400
+   * - staging line and three stream words
      - 640
-     -
-   * - stream base, current slot, item queue, control
-     - 110
+     - 400
+   * - item queue, prepare and issue registers, control
+     - 150
      - 500
    * - rotator (32 of 48 bytes), compare, first-unequal encode
      -
      - 1,500
    * - word addresses and ``Cw`` checks
-     - 30
+     -
      - 300
-   * - engines (2), dispatcher lookup, arbiters, table port
+   * - engines (2), bank selects and enables
      - 60
      - 900
    * - total
-     - 1,550
-     - 4,700
+     - 2,514
+     - 6,000
 
-That is about 6,300 cells, 9.5% on the 66,649 of the synthesis in run 8, and
-about 1,000 um2 after scan replacement at 0.36 um2 a scan flop and 0.1 um2 for
-other cells. In the fixed outline the utilization rises from 54.0% to about
-56.8%. The comparator adds no clock gate, and its flops go on the core_clk
-chains.
+That is about 8,500 cells, about 1,400 um2 after scan replacement at 0.36 um2
+a scan flop and 0.1 um2 for other cells. The outline stays as fixed at RTL
+freeze (see Outline). The comparator adds no clock gate, and its flops go on
+the core_clk chains.
 
 Stream port budget
 ~~~~~~~~~~~~~~~~~~
 
 Port cycles of the stream banks per 12-cycle candidate period at 8 bytes a
-cycle, for a window-filling match at offset ``16w + 8`` (184 bytes from the
-anchor's first byte to the window end):
+cycle, for a window-filling match at the worst alignment (``A - W = 64`` and
+``O`` of 15 mod 16, so that every line of the window spans three stream words
+and the comparator reads words ``w`` to ``w + 12`` of ``O = 16w + 15``):
 
 .. list-table::
    :header-rows: 1
@@ -591,25 +615,29 @@ anchor's first byte to the window end):
      - Total of 24
    * - before the change
      - 6
-     - 17
-     - 23
-   * - comparator, returns in order
-     - 6
-     - 15 (12 comparator, 3 engine)
+     - 15
      - 21
-   * - comparator, every line's first word read again
+   * - comparator with the kept word
      - 6
-     - 20
-     - 26
+     - 16 (13 comparator, 3 engine)
+     - 22
+   * - comparator, returns interleaved at every beat
+     - 6
+     - 21 (18 comparator, 3 engine)
+     - 27
 
-The word of ``O`` is read by both the engine and the comparator. The last row
-is the case of returns interleaved at every beat, and of a comparator without
-the kept word. A comparator that stops at the anchor's end needs 25 with the
-kept word and 28 without it in the same case with a 100-byte anchor, because
-the engine then reads the words at both ends of the anchor as well. The uniform
-mix stays near 15. A fresh candidate whose match the comparator finishes keeps
-its engine about 7 cycles instead of up to 21, so we expect the window-filling
-figure to move toward the memory bound. The fill run will measure it.
+The word of ``O`` is read by both the engine and the comparator. Each 16 bytes
+of backward match beyond ``b = 32`` adds one engine word. In the interleaved
+row the kept word is always given up, so every line reads three words, and the
+comparator, which takes the port last, is refused about 3 of them. Its items
+then end early and the engine compares the rest after landing, which costs
+rate but changes no result. A match that ends inside its window costs about one
+line and two words past the mismatch, because the item of the next beat issues
+before the unequal bit is written and later items are dropped at the prepare
+step. The uniform mix then needs about 17 of 24. A fresh candidate whose match
+the comparator finishes keeps its engine about 7 cycles instead of up to 21,
+so we expect the window-filling figure to move toward the memory bound. The
+fill run measures it at this alignment.
 
 Latency
 -------
@@ -635,7 +663,7 @@ window.
      - Cycle after the staging write
    * - lines before the last compared, one item a cycle after each beat write
      - before 0
-   * - last beat written into staging, slot marked landed, its item queued
+   * - last beat written into staging, slot marked landed, its item prepared
      - 0
    * - landing seen, queue bypassed, idle engine picked, pending-match table
        read at the beat's slot
@@ -647,12 +675,12 @@ window.
        anchor, comparator captures
      - 2
    * - engine captures its operands and requests the third word, comparator
-       compares and writes the slot's position
+       compares and writes the slot's position in the same cycle
      - 3
    * - backward compare of ``[A-32, A-16)``
      - 4
-   * - backward compare of ``[A-16, A)``, dispatcher looks up the slot's
-       position for the engine
+   * - backward compare of ``[A-16, A)``, the engine registers the slot's
+       position from the comparator
      - 5
    * - result loaded from ``b`` and the position
      - 6
@@ -662,16 +690,22 @@ window.
      - 7
 
 The comparator must issue the last line in cycle 1, because the engine's reads
-take every bank in cycle 2. Its queue is empty by then. The first item of a
-window needs two issue cycles, and the switch to the slot at the window's first
-beat costs none. The beats arrive at most one per mem_clk, 1.41 core cycles
-apart on average, so any three consecutive beats leave a free cycle in which
-the queue catches up. A replay has no backward pass and reads nothing before
-the lookup, so the comparator may issue its last line as late as cycle 2, and
-the result is loaded in cycle 6 as well. A window whose bytes the comparator could not finish
-(a stream byte not yet written, a refused or dropped item) leaves the engine a
-forward wait at the compared-up-to position, which lies outside the conditions
-of the bound.
+take every bank in cycle 2. Its queue is empty by then, because the beats
+arrive at most one per mem_clk, 1.41 core cycles apart on average, and any
+three consecutive beats leave a free cycle in which the queue catches up. The
+first item of a window takes a second issue cycle only when its line spans
+three stream words and its first byte lies in the first of them. That item is
+line 2 or 3 in every window except one whose anchor lies in the window's last
+line, which happens only at the top clamp (``A >= 2^48 - 32``). There, with
+``O`` mod 16 above ``A - (2^48 - 32)``, the two issue cycles meet the engine's
+reads and the bound does not hold, so the Tawny-MXE interface leaves this case
+out of it. A replay has no backward pass and reads nothing before the lookup,
+so the comparator may issue its last line as late as cycle 2. Its update then
+lands in cycle 4, before the lookup in cycle 5, and the result is loaded in
+cycle 6 as well. A window whose bytes the comparator could not finish (a stream
+byte not yet written, a refused or dropped item) leaves the engine a forward
+wait at the compared-up-to position, which lies outside the conditions of the
+bound.
 
 The return FIFO crossing before the staging write is a Gray pointer through a
 two-flop synchroniser, the pop, and the registered read of the macros.
@@ -1018,12 +1052,14 @@ author than the RTL's. Its runs take under 40 s together.
        core cycle. Prints ``FIGURE candidate_cycles`` and gives the activity
        for power.
    * - test=fill
-     - window-filling matches, with their own rate figure, among them anchors
-       of 100 bytes at offset ``16w + 8``
+     - window-filling matches, with their own rate figure, at the worst
+       alignment (``A - W = 64``, ``O`` of 15 mod 16), among them anchors of
+       100 bytes
    * - test=replay
      - matches parking two and more times with the stream at 8 bytes a cycle,
        stream stall cycles printed and bounded, anchors running over several
-       windows with memory at 250 ns
+       windows with memory at 250 ns, a lone 300-byte anchor that no other
+       slot's beat interrupts
    * - test=stream
      - candidates before and just after their anchors' bytes, long matches
        waiting on the stream with every engine busy, STREAM_END cases, an
@@ -1033,7 +1069,8 @@ author than the RTL's. Its runs take under 40 s together.
        second window of a 300-byte anchor
    * - test=stalls
      - ``axi_arready`` and ``match_ready`` stalls, out-of-order interleaved
-       returns, also of slots with long anchors, 4 KB splits
+       returns, also of slots with long anchors, returns interleaved at every
+       beat between two slots whose bases differ mod 16, 4 KB splits
    * - test=age
      - stream start with offsets below 64, intake boundaries at the age limit,
        one byte inside and one outside, with the stream at full rate
@@ -1043,8 +1080,9 @@ author than the RTL's. Its runs take under 40 s together.
        access in the first cycle after the reset
    * - test=reset_mem
      - mem reset alone with reads outstanding, memory dropping its reads, a
-       reset while the second window of a long anchor is received, an access
-       in the first cycle after the reset
+       reset while the second window of a long anchor is received, a reset in
+       the middle of a window whose slot 0 is then taken by a new candidate,
+       an access in the first cycle after the reset
    * - test=reset_reg
      - reg reset alone during accesses, CTRL copy, an access in the first cycle
        after the reset
@@ -1053,9 +1091,10 @@ author than the RTL's. Its runs take under 40 s together.
    * - test=cases
      - cases generated by the model (every anchor alignment mod 32, addresses
        near 0 and 2^48, long and false anchors, anchors near 65,535 bytes,
-       long anchors near 2^48), and lone candidates that measure the latency
-       bound at anchor lengths 1, 16, 17, 48 and 96 and the longest whose
-       match ends in the first window
+       long anchors near 2^48, anchors in the last line below 2^48 with
+       ``O`` mod 16 above ``A - (2^48 - 32)``), and lone candidates that
+       measure the latency bound at anchor lengths 1, 16, 17, 48 and 96 and
+       the longest whose match ends in the first window
 
 The project's own scripts cover a scan shift simulation through every chain, a
 four-state simulation (Icarus) in which no control output is unknown after

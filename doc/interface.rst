@@ -287,6 +287,13 @@ forward from where it parked.
 Matches leave in the order in which they complete. The testbench compares the
 set of matches, not their order.
 
+The output FIFO holds 8 matches, the register that drives ``match_data``
+included. That register is loaded only while ``match_valid`` is low, so after
+every transfer ``match_valid`` is low for at least one cycle and the port
+carries at most one match every two core_clk cycles. A match that completes
+while the FIFO is empty is offered in the next cycle. An engine whose match
+finds the FIFO full holds it until there is room.
+
 Park and replay
 ---------------
 
@@ -371,7 +378,8 @@ The bound below applies to a candidate with ``L <= 16`` whose match has
 ``b <= 16`` and ``f <= L + 16``, when nothing contends with it. That means its
 slot is the only live slot, every stream byte that it compares is below ``Cw``
 when its window lands, the stream port is idle, the return FIFO holds no other
-beat, the output FIFO is empty and ``match_ready`` is high.
+beat, the output FIFO is empty (``match_valid`` low) and ``match_ready`` is
+high.
 
 * ``match_valid`` is high at the eighth core_clk edge after the edge that writes
   the window's last beat into staging, at the latest.

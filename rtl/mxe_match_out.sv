@@ -109,8 +109,11 @@ module mxe_match_out #(
   assign result_accept = pick;
 
   // PORT REGISTER
+  // The port register loads only while it is empty, so that match_ready
+  // reaches no more than match_valid and the match event and stays out of
+  // the queue enables. A transfer leaves the register empty for one cycle.
   assign pop = match_valid & match_ready;
-  assign load = ~match_valid | pop;
+  assign load = ~match_valid;
 
   // The port register takes the synchroniser's reset as well, so that
   // match_valid falls as soon as the core is in reset.
@@ -119,6 +122,8 @@ module mxe_match_out #(
       match_valid <= 1'b0;
     end else if (load) begin
       match_valid <= (fill != 3'd0) | emit;
+    end else if (match_ready) begin
+      match_valid <= 1'b0;
     end
   end
 

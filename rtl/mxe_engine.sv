@@ -760,22 +760,34 @@ module mxe_engine (
 
   // HISTORY QUEUE
   // The entry of a returning line is found from its distance to the queue
-  // head before the shift, so the late retire only picks between compares.
-  logic [4:0] history_distance [2];
-  logic [2:0] history_target [2];
-  logic [2:0] history_hit_now [2];
-  logic [2:0] history_hit_after [2];
-  logic [2:0] history_valid_next;
+  // head, taken at the issue with that cycle's retire counted, so the late
+  // retire only picks between registered compares.
+  logic signed [4:0] history_low_next;
+  logic [4:0]        history_issue_distance [2];
+  logic [2:0]        history_issue_now [2];
+  logic [2:0]        history_issue_after [2];
+  logic [2:0]        history_hit_now [2];         // returning line goes to this entry without a shift
+  logic [2:0]        history_hit_after [2];       // and with one
+  logic [2:0]        history_target [2];
+  logic [2:0]        history_valid_next;
+
+  assign history_low_next = history_low + {4'd0, retire_history};
 
   always_comb begin
+    history_issue_distance[0] = history_one - history_low_next;
+    history_issue_distance[1] = history_two - history_low_next;
     for (int k = 0; k < 2; k++) begin
-      history_distance[k] = history_flight_line[k] - history_low;
       for (int p = 0; p < 3; p++) begin
-        history_hit_now[k][p] = history_distance[k] == 5'(p);
-        history_hit_after[k][p] = history_distance[k] == 5'(p + 1);
+        history_issue_now[k][p] = history_issue_distance[k] == 5'(p);
+        history_issue_after[k][p] = history_issue_distance[k] == 5'(p + 1);
         history_target[k][p] = retire_history ? history_hit_after[k][p] : history_hit_now[k][p];
       end
     end
+  end
+
+  always_ff @(posedge engine_clk) begin
+    history_hit_now <= history_issue_now;
+    history_hit_after <= history_issue_after;
   end
 
   always_comb begin
@@ -797,17 +809,41 @@ module mxe_engine (
     history_valid <= history_valid_next;
   end
 
+  // ENTRY SELECT COPIES
+  // Each 32-bit group of a history entry takes its landing selects from
+  // copies of its own, so that no select net drives more than a few dozen
+  // flops. A copy also loads when it already holds the new value, which gives
+  // each copy its own enable, so synthesis cannot merge the copies.
+  logic [1:0] history_now_copy [3][8];        // by entry, group and flight
+  logic [1:0] history_after_copy [3][8];
+
+  (* keep *) always_ff @(posedge engine_clk) begin
+    for (int p = 0; p < 3; p++) begin
+      for (int g = 0; g < 8; g++) begin
+        for (int k = 0; k < 2; k++) begin
+          if ((state != IDLE) | (history_now_copy[p][g][k] == history_issue_now[k][p])) begin
+            history_now_copy[p][g][k] <= history_issue_now[k][p];
+          end
+          if ((state != IDLE) | (history_after_copy[p][g][k] == history_issue_after[k][p])) begin
+            history_after_copy[p][g][k] <= history_issue_after[k][p];
+          end
+        end
+      end
+    end
+  end
+
   // HISTORY ENTRIES
   always_ff @(posedge engine_clk) begin
     if ((state != IDLE) & ~restart) begin
       for (int p = 0; p < 3; p++) begin
-        for (int h = 0; h < 2; h++) begin
-          if ((p < 2) & advance_copy[1 + 2 * p + h] & position[4]) begin
-            history[p][128 * h +: 128] <= history[(p + 1) % 3][128 * h +: 128];
+        for (int g = 0; g < 8; g++) begin
+          if ((p < 2) & advance_copy[1 + 2 * p + g / 4] & position[4]) begin
+            history[p][32 * g +: 32] <= history[(p + 1) % 3][32 * g +: 32];
           end
           for (int k = 0; k < 2; k++) begin
-            if (history_flight[k] & ((advance_copy[1 + 2 * p + h] & position[4]) ? history_hit_after[k][p] : history_hit_now[k][p])) begin
-              history[p][128 * h +: 128] <= history_flight_line[k][0] ? history_data1[128 * h +: 128] : history_data0[128 * h +: 128];
+            if (history_flight[k] & ((advance_copy[1 + 2 * p + g / 4] & position[4]) ? history_after_copy[p][g][k]
+                                                                                    : history_now_copy[p][g][k])) begin
+              history[p][32 * g +: 32] <= history_flight_line[k][0] ? history_data1[32 * g +: 32] : history_data0[32 * g +: 32];
             end
           end
         end

@@ -141,7 +141,6 @@ module mxe_engine (
   logic [2:0]         history_valid;
   logic signed [4:0]  history_next;
   logic [1:0]         history_flight;
-  logic signed [4:0]  history_flight_line [2];
 
   logic [127:0]       stream [4];
   logic [3:0]         stream_valid;
@@ -810,14 +809,26 @@ module mxe_engine (
   end
 
   // ENTRY SELECT COPIES
-  // Each 32-bit group of a history entry takes its landing selects from
-  // copies of its own, so that no select net drives more than a few dozen
-  // flops. A copy also loads when it already holds the new value, which gives
-  // each copy its own enable, so synthesis cannot merge the copies.
+  // Each 32-bit group of a history entry takes its landing selects and the
+  // bank of the returning line from copies of its own, so that no select net
+  // drives more than a few dozen flops. A copy also loads when it already
+  // holds the new value, which gives each copy its own enable, so synthesis
+  // cannot merge the copies.
   logic [1:0] history_now_copy [3][8];        // by entry, group and flight
   logic [1:0] history_after_copy [3][8];
+  logic [1:0] history_bank_copy [8];          // by group and flight
+  logic [1:0] history_issue_bank;
+
+  assign history_issue_bank = {history_two[0], history_one[0]};
 
   (* keep *) always_ff @(posedge engine_clk) begin
+    for (int g = 0; g < 8; g++) begin
+      for (int k = 0; k < 2; k++) begin
+        if ((state != IDLE) | (history_bank_copy[g][k] == history_issue_bank[k])) begin
+          history_bank_copy[g][k] <= history_issue_bank[k];
+        end
+      end
+    end
     for (int p = 0; p < 3; p++) begin
       for (int g = 0; g < 8; g++) begin
         for (int k = 0; k < 2; k++) begin
@@ -843,7 +854,7 @@ module mxe_engine (
           for (int k = 0; k < 2; k++) begin
             if (history_flight[k] & ((advance_copy[1 + 2 * p + g / 4] & position[4]) ? history_after_copy[p][g][k]
                                                                                     : history_now_copy[p][g][k])) begin
-              history[p][32 * g +: 32] <= history_flight_line[k][0] ? history_data1[32 * g +: 32] : history_data0[32 * g +: 32];
+              history[p][32 * g +: 32] <= history_bank_copy[g][k] ? history_data1[32 * g +: 32] : history_data0[32 * g +: 32];
             end
           end
         end
@@ -858,8 +869,6 @@ module mxe_engine (
       history_next <= (state == IDLE) ? load_position[9:5] : restart_position[9:5];
     end else begin
       history_flight <= {history_issue_two, history_issue_one};
-      history_flight_line[0] <= history_one;
-      history_flight_line[1] <= history_two;
       history_next <= history_next + {3'd0, history_issue_one} + {3'd0, history_issue_two};
       history_ahead <= history_ahead + {3'd0, history_issue_one} + {3'd0, history_issue_two} - {4'd0, retire_history};
     end

@@ -126,3 +126,12 @@ mode with 5% OCV and ideal clocks before the clock tree, propagated after it.
      - 0 (the ECO's incremental route reported overflow)
      - 0
      - 10,411.3
+   * - :doc:`r13_port_selects`
+     - f243947
+     - synthesis
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 8,659.1 (synthesis)

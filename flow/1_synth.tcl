@@ -13,7 +13,28 @@ setattr -unset init
 hierarchy -check -top $top
 
 # COARSE
-synth -top $top -flatten -run :fine -extra-map $carry_map
+# Registers keep the RTL's names and meanings up to flop mapping, because the sign-off compares them one by one with
+# the RTL. So there is no state recoding, no widening or folding of register arrays, and every flop carries keep,
+# which stops opt_merge from joining two flops of equal input. Word reduction leaves the flops alone, since it drops
+# a flop bit whose input repeats another bit's, and -keepdc stops a flop without reset from becoming a constant.
+yosys proc
+select -set held t:\$*ff* a:keep %d
+setattr -set keep 1 -set held_flop 1 @held
+check
+flatten
+opt_expr -keepdc
+opt_clean
+check
+opt -nodffe -nosdff -keepdc
+opt -keepdc
+wreduce -keepdc t:\$*ff* %n
+peepopt
+opt_clean
+alumacc
+share
+opt -keepdc
+memory -nomap -nowiden -nordff
+opt_clean
 
 # Synchroniser stages stay off the scan chains, so list their scopes while the flattened hierarchy is still known.
 set scopes [tee -q -s result.string select -list t:\$scopeinfo a:module=mxe_sync\$* %i t:\$scopeinfo a:module=mxe_reset_sync\$* %i %u]
@@ -24,14 +45,25 @@ foreach scope [lsort [split [string trim $scopes] "\n"]] {
 close $handle
 
 # FINE
-synth -top $top -run fine: -noabc -extra-map $carry_map
+opt -fast -full -keepdc
+memory_map
+select -set held t:\$*ff* a:keep %d
+setattr -set keep 1 -set held_flop 1 @held
+opt -full -keepdc
+techmap -map +/techmap.v -map $carry_map
+opt -fast -keepdc
+hierarchy -check
+check
 chformal -remove
 delete t:\$print
 
 # REGISTER NAMES
 splitnets
 yosys rename -wire t:*DFF*
-opt -purge
+
+# Flops without load go only now, and no pass that merges cells runs before they are mapped.
+setattr -unset keep -unset held_flop a:held_flop
+opt_clean -purge
 
 # FLOPS
 set dont_use_args {}

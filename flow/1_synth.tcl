@@ -65,6 +65,10 @@ yosys rename -wire t:*DFF*
 setattr -unset keep -unset held_flop a:held_flop
 opt_clean -purge
 
+# A flop whose input is its own reset value holds a constant from reset on.
+opt_dff t:\$_SDFF*
+opt_clean -purge
+
 # FLOPS
 set dont_use_args {}
 foreach pattern $dont_use {

@@ -127,11 +127,11 @@ mode with 5% OCV and ideal clocks before the clock tree, propagated after it.
      - 0
      - 10,411.3
    * - :doc:`r13_rtl_register_names`
-     - 9a2270c
+     - 8d04012
      - floorplan (rtl and equiv checks)
-     - +139.1 (floorplan, no wires)
+     - +66.1 (floorplan, no wires)
      - 0
      - not run
      - not run
      - not run
-     - 8,534.9 (synthesis)
+     - 8,477.9 (synthesis)

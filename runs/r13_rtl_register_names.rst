@@ -37,9 +37,13 @@ The synthesis script now runs the coarse steps itself: no ``fsm``,
 queue's read port), ``wreduce`` only on cells other than flops, and every
 optimisation before mapping with ``-keepdc``. Every flop that the RTL does
 not already mark carries ``keep`` from ``proc`` to just before ``dfflibmap``,
-memory words from ``memory_map`` on. The mark is then removed and
-``opt_clean`` removes flops without load. No pass that merges cells sees a
-flop before it is mapped. The RTL's own ``keep`` copies (local resets, the
+memory words from ``memory_map`` on. The mark is then removed,
+``opt_clean`` removes flops without load, and ``opt_dff`` on the flops with a
+synchronous reset removes the 10 whose input is their reset value
+(``u_axi.axi_arlen[7:3]``, ``u_intake.b_window``). No pass that merges cells
+sees a flop before it is mapped. A flop without reset whose input is constant
+stays, since its value before the first load is the RTL's unknown
+(``result_error[1]`` above). The RTL's own ``keep`` copies (local resets, the
 stream buffer's engine count) keep theirs.
 
 We ran ``make floorplan THREADS=3`` and then the rtl and equiv checks of the
@@ -51,7 +55,9 @@ floorplan's (scan flops swapped in, chains not yet stitched)::
     rtl registers pass 9999 of 9999 registers' next states proved equal to the RTL
     rtl macros pass 1653 of 1653 macro inputs proved equal to the RTL
 
-``points.txt`` is empty. Of the 9,999 flops, none lacks a load, and the 18
+``points.txt`` is empty. The check counts 9,999 RTL registers, of which
+the netlist holds 9,989 as flops and the 10 constant ones as constants. No
+flop lacks a load, and the 18
 local reset and engine count copies are all present, as before. Slack is from
 ``report_checks`` at SS in func mode on the floorplan database, without
 wires and with ideal clocks.
@@ -64,7 +70,7 @@ wires and with ideal clocks.
      - After
    * - Registers compared by the rtl check
      - 9,135 (run 11 hand-off)
-     - 9,999
+     - 9,999 (9,989 flops)
    * - Registers differing
      - 3,272
      - 0
@@ -76,26 +82,31 @@ wires and with ideal clocks.
      - 0 of 1,653
    * - Cells (``1_synth.cells.txt``)
      - 67,054
-     - 67,182 (+0.19%)
+     - 66,683 (-0.55%)
    * - Flops
      - 9,928
-     - 9,999
+     - 9,989
    * - Cell area
      - 8,512.1 um2
-     - 8,534.9 um2
+     - 8,477.9 um2
    * - SLVT cells
      - 11.0%
-     - 14.2%
+     - 12.0%
    * - Worst core_clk slack at floorplan
      - +84.1 ps (19 cell levels)
-     - +139.1 ps (17 cell levels)
+     - +66.1 ps (16 cell levels)
+   * - core_clk endpoints under 100 ps
+     - 10
+     - 21
    * - Worst mem_clk slack at floorplan
      - +248.8 ps
-     - +217.0 ps
+     - +210.2 ps
 
 The before column's synthesis figures come from the unchanged script run on
 the same RTL, which gave run 12's figures exactly, and its slack from run 12's
-floorplan database. The first trial with ``keep`` alone gave 67,622 cells;
-here the kept flops cost less because no state machine is recoded into one-hot
-flops. Not run: placement and the later stages, so the routed slack, the hand-off's
+floorplan database. The first trial with ``keep`` alone gave 67,622 cells.
+Here the kept flops cost less, because no state machine is recoded into
+one-hot flops. The same script before the reset-constant step gave 67,182
+cells and +139.1 ps, so the slack at this stage moves by tens of picoseconds
+with ABC's choices and says little about the placed design. Not run: placement and the later stages, so the routed slack, the hand-off's
 own rtl check and the ``signoff/pending`` row wait for the next full run.

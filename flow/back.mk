@@ -1,7 +1,7 @@
 HANDOFF = $(FLOW)/eco
 CHECKS = $(FLOW)/checks
 
-.PHONY: cts groute route final eco checks check-clock check-cells check-routing scan-shift xcheck
+.PHONY: cts groute route final eco checks check-clock check-shift-exceptions check-cells check-routing scan-shift xcheck
 
 cts: $(FLOW)/5_cts.odb
 groute: $(FLOW)/6_groute.odb
@@ -52,7 +52,7 @@ $(HANDOFF)/tawny_mxe.gds: $(FLOW)/9_finish.stamp
 checks: $(HANDOFF)/tawny_mxe.gds
 	@mkdir -p $(CHECKS)
 	@failed=""; \
-	for target in check-clock check-cells check-routing scan-shift xcheck; do \
+	for target in check-clock check-shift-exceptions check-cells check-routing scan-shift xcheck; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL own checks:$$failed"; exit 1; fi; \
@@ -68,6 +68,12 @@ check-clock: $(HANDOFF)/tawny_mxe.gds
 	  grep -E "^(PASS|FAIL|INFO)" $(CHECKS)/clock_$$lower.log || echo "FAIL check_clock $$lower: no verdict"; \
 	done; \
 	exit $$status
+
+check-shift-exceptions: $(HANDOFF)/tawny_mxe.gds
+	@mkdir -p $(CHECKS)
+	@ODB=$(HANDOFF)/tawny_mxe.odb CHAINS=$(FLOW)/scan_chains.txt SYNC=$(FLOW)/1_synth.sync.txt \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/check_shift_exceptions.tcl > $(CHECKS)/shift_exceptions.log 2>&1; \
+	status=$$?; grep -E "^(PASS|FAIL)" $(CHECKS)/shift_exceptions.log || echo "FAIL check_shift_exceptions: no verdict"; exit $$status
 
 check-cells: $(HANDOFF)/tawny_mxe.gds
 	@mkdir -p $(CHECKS)

@@ -120,6 +120,16 @@ foreach arguments $exceptions {
 }
 if {$hold_exceptions == 0} { error "$shift_sdc has no hold exception" }
 
+# The scan shift simulation holds each of these endpoints unknown.
+if {[info exists ::env(ENDPOINTS)]} {
+  set handle [open $::env(ENDPOINTS) w]
+  dict for {name pin} $covered {
+    set cell [get_cells -of_objects $pin]
+    puts $handle "[get_full_name $cell] [get_property $pin lib_pin_name] [get_property $cell ref_name]"
+  }
+  close $handle
+}
+
 # EACH ENDPOINT
 set first_stages 0
 set scan_d_pins 0

@@ -19,6 +19,30 @@ for vt in R L SL; do
     if [ "$vt" = R ]; then cat; else sed -E '/^primitive/,/^endprimitive/d'; fi
 done > "$work/cells.v"
 
+# EXCEPTION ENDPOINTS
+# The shift-mode hold exceptions end at D pins whose data must never reach a chain. The testbench holds each of
+# them unknown for the whole shift. The force sits on the inverted D inside the flop model, so that other loads
+# of the same net keep their value.
+endpoints=$work/exception_endpoints.txt
+rm -f "$endpoints"
+NETLIST=$netlist CHAINS=$chains SYNC=$flow/1_synth.sync.txt ENDPOINTS=$endpoints \
+  ${OPENROAD:-openroad} -no_init -no_splash -exit scripts/check_shift_exceptions.tcl > "$work/exception_endpoints.log" 2>&1 || true
+if [ ! -s "$endpoints" ]; then
+  echo "FAIL scan_shift: no endpoint list of the shift-mode hold exceptions (see $work/exception_endpoints.log)"
+  exit 1
+fi
+forces=$(awk '
+  $2 != "D" { print "bad " $0; next }
+  $3 ~ /^SDFH/ { printf "    force dut.\\%s .delayed_D__bar = 1'"'"'bx;\n", $1; next }
+  $3 ~ /^DFFHQN/ { printf "    force dut.\\%s .int_fwire_d = 1'"'"'bx;\n", $1; next }
+  { print "bad " $0 }' "$endpoints")
+if grep -q '^bad ' <<< "$forces"; then
+  echo "FAIL scan_shift: exception endpoints that the testbench cannot hold:"
+  grep '^bad ' <<< "$forces"
+  exit 1
+fi
+held=$(wc -l < "$endpoints")
+
 # TESTBENCH
 # Every chain shifts a random pattern, which must come out after exactly its length in cycles. Each SDFH stage
 # drives the next from QN, so a chain of odd length gives the pattern inverted.
@@ -40,6 +64,7 @@ cycles=$(awk '/^chain /{if ($NF > m) m = $NF} END {print m + 200}' "$chains")
   echo '    .reg_rst_n(1'"'"'b1), .scan_en(1'"'"'b1), .scan_in(scan_in), .scan_out(scan_out));'
   echo '  always #5 clock = ~clock;'
   echo '  initial begin'
+  echo "$forces"
   awk '/^chain /{printf "    length[%d] = %d;\n", $2, $NF}' "$chains"
   echo '    for (cycle = 0; cycle < CYCLES; cycle = cycle + 1) pattern[cycle] = $random;'
   echo '    for (cycle = 0; cycle < CYCLES; cycle = cycle + 1) begin'
@@ -64,8 +89,8 @@ cycles=$(awk '/^chain /{if ($NF > m) m = $NF} END {print m + 200}' "$chains")
   echo '        failures = failures + 1;'
   echo '      end'
   echo '    end'
-  echo '    if (failures) $display("FAIL scan_shift: %0d of %0d chains", failures, CHAINS);'
-  echo '    else $display("PASS scan_shift: %0d chains", CHAINS);'
+  echo "    if (failures) \$display(\"FAIL scan_shift: %0d of %0d chains, $held exception endpoints held unknown\", failures, CHAINS);"
+  echo "    else \$display(\"PASS scan_shift: %0d chains, $held exception endpoints held unknown\", CHAINS);"
   echo '    $finish;'
   echo '  end'
   echo 'endmodule'

@@ -54,7 +54,8 @@ set_false_path -hold -from $resets
 # crossings become one-clock paths that miss hold by up to 186 ps, and hold buffers on them cost the functional
 # setup of the same D logic. They have no hold check in this mode. Each ends at a synchroniser's first stage,
 # which is on no chain, or at the D pin of a scan register, which loads SI while the scan enable is high, so
-# nothing they carry reaches a chain. The scan shift simulation shifts every chain with all of that state unknown.
+# nothing they carry reaches a chain. An own check tests this on every endpoint that these exceptions cover,
+# and the scan shift simulation holds each of those endpoints unknown while every chain shifts.
 
 # Synchroniser first stages of the FIFO pointers, the reset handshakes and the register handshakes
 set sync_first_stages [get_cells {u_regs.u_core_sync.stage1* u_regs.u_reg_sync.stage1* u_request.u_read_sync.stage1* u_request.u_write_sync.stage1* u_return.u_core_sync.stage1* u_return.u_mem_sync.stage1* u_return.u_read_sync.stage1* u_return.u_write_sync.stage1*}]

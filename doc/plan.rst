@@ -432,8 +432,13 @@ insertion delay, so the crossings become paths within one clock that miss hold
 by up to 186 ps. The shift constraints remove their hold check. Each of them
 ends at a synchroniser's first stage, which is on no chain, or at the D pin of
 a scan register, which loads SI while scan_en is high. Nothing that they carry
-can therefore reach a chain, and the scan shift simulation shifts every chain
-with all other state unknown. Hold buffers on these paths would sit on the
+can therefore reach a chain. Two own checks hold the hand-off to this. A
+structural check (``scripts/check_shift_exceptions.tcl``) reads the shift
+constraints in the timer, lists every endpoint that a hold exception covers,
+and requires each to be a synchroniser first stage on no chain or the D pin of
+a scan flop whose SE is driven from scan_en through buffers only. The scan
+shift simulation then holds each of those D pins unknown for the whole shift,
+and every chain must still return its pattern. Hold buffers on these paths would sit on the
 functional D logic and cost its setup.
 
 Resets

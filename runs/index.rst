@@ -135,3 +135,12 @@ mode with 5% OCV and ideal clocks before the clock tree, propagated after it.
      - not run
      - not run
      - 8,477.9 (synthesis)
+   * - :doc:`r14_shift_exception_proof`
+     - 1316b08 on run 12's hand-off
+     - own checks only
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

@@ -302,6 +302,13 @@ stream, the cache contents and the read responses.
 Matches leave in the order in which they complete. The testbench compares the
 set of matches, not their order.
 
+The output FIFO holds 8 matches, the register that drives ``match_data``
+included. That register is loaded only while ``match_valid`` is low, so after
+every transfer ``match_valid`` is low for at least one cycle and the port
+carries at most one match every two core_clk cycles. A match that completes
+while the FIFO is empty is offered in the next cycle. An engine whose match
+finds the FIFO full holds it until there is room.
+
 Park and replay
 ---------------
 
@@ -403,7 +410,8 @@ The bound below applies to a candidate of any anchor length whose match has
 with it. That means its slot is the only live slot, every stream byte that the
 match compares is below ``Cw`` when the first beat of that window is written
 into staging, the stream port is idle from then on, the return FIFO holds no
-beat of another slot, the output FIFO is empty and ``match_ready`` is high.
+beat of another slot, the output FIFO is empty (``match_valid`` low) and
+``match_ready`` is high.
 
 * ``match_valid`` is high at the eighth core_clk edge after the edge that writes
   the last beat of that window into staging, at the latest.

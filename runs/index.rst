@@ -126,3 +126,30 @@ mode with 5% OCV and ideal clocks before the clock tree, propagated after it.
      - 0 (the ECO's incremental route reported overflow)
      - 0
      - 10,411.3
+   * - :doc:`r13_port_selects`
+     - f243947
+     - synthesis
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 8,659.1 (synthesis)
+   * - :doc:`r14_rtl_register_names`
+     - 8d04012
+     - floorplan (rtl and equiv checks)
+     - +66.1 (floorplan, no wires)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 8,477.9 (synthesis)
+   * - :doc:`r15_shift_exception_proof`
+     - 1316b08 on run 12's hand-off
+     - own checks only
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

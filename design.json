@@ -16,6 +16,7 @@
     "rtl/mxe_stream_buffer.sv",
     "rtl/mxe_stage_write.sv",
     "rtl/mxe_staging.sv",
+    "rtl/mxe_anchor_check.sv",
     "rtl/mxe_pending_table.sv",
     "rtl/mxe_read_arbiter.sv",
     "rtl/mxe_dispatch.sv",

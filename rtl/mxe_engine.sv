@@ -15,6 +15,10 @@ module mxe_engine (
   input  logic [9:0]   written_next,      // Cw / 16 in the next cycle
   input  logic         stream_end,
 
+  // ANCHOR LOOKUP
+  input  logic [8:0]   lookup_next,       // slot's compared-up-to position, 4 cycles after the start
+  input  logic         lookup_unequal,
+
   // HISTORY READS
   output logic         history_primary_valid,
   output logic         history_primary_bank,
@@ -69,7 +73,8 @@ module mxe_engine (
     RUN,
     FINISH,
     RESULT,
-    WRITEBACK
+    WRITEBACK,
+    CHECK
   } state_t;
 
   typedef enum logic [1:0] {
@@ -96,6 +101,7 @@ module mxe_engine (
   logic [15:0] context_forward;         // f
   logic        context_fresh;
   logic [25:0] context_start;           // start fields of a fresh context
+  logic        context_checked;         // window compared by the anchor comparator
 
   // WALK
   logic signed [9:0]  position;         // group start less the window base
@@ -220,6 +226,7 @@ module mxe_engine (
   logic signed [9:0]  load_position;
   logic [13:0]        load_stream;
   logic               load_below_zero;
+  logic               load_side;
 
   assign load_fresh = context_data[199];
   assign load_wide = context_data[224];
@@ -227,6 +234,7 @@ module mxe_engine (
   assign load_position = $signed(context_data[209:200]);
   assign load_stream = context_data[223:210];
   assign load_below_zero = context_data[225];
+  assign load_side = context_data[226];
 
   // FIRST CYCLE VALUES
   logic [6:0]  address_limit;
@@ -234,12 +242,16 @@ module mxe_engine (
   logic [6:0]  limit_value;
   logic [2:0]  limit_groups;
   logic [13:0] window_stream_end;
+  logic [13:0] anchor_stream_last;      // stream byte below the anchor
+  logic [9:0]  window_last_word;        // last stream word that the walk may read
 
   assign address_limit = (|context_address[47:6]) ? 7'd64 : {1'b0, context_address[5:0]};
   assign offset_limit = (|context_offset[63:6]) ? 7'd64 : {1'b0, context_offset[5:0]};
   assign limit_value = (address_limit < offset_limit) ? address_limit : offset_limit;
   assign limit_groups = 3'((limit_value + 7'd15) >> 4);
   assign window_stream_end = context_offset[13:0] + context_window[13:0] + 14'd255 - context_address[13:0];
+  assign anchor_stream_last = context_offset[13:0] - 14'd1;
+  assign window_last_word = context_checked ? anchor_stream_last[13:4] : (window_stream_end[13:4] + 10'd1);
 
   // COMPARE
   // The byte after the group is always inside both pairs, so a forward
@@ -323,6 +335,7 @@ module mxe_engine (
   logic        window_hit;
   logic        stream_hit;
   logic        limit_result;          // ends with a result whatever the compare
+  logic        limit_match;           // length or address stop, a match also inside the anchor
   logic        limit_hold;            // parks or waits unless the compare ends it
   logic        next_valid;
   logic        next_stop;
@@ -333,6 +346,7 @@ module mxe_engine (
   assign window_hit = ~length_hit & window_end & (window_count <= stream_count);
   assign stream_hit = ~length_hit & ~window_hit & (stream_count != 5'd16);
   assign limit_result = length_hit | (window_hit & top) | (stream_hit & stream_end_seen);
+  assign limit_match = length_hit | (window_hit & top);
   assign limit_hold = (window_hit & ~top) | (stream_hit & ~stream_end_seen);
   assign next_valid = ~window_end & ~length_end & stream_valid[1] & ~length_hit & ~window_hit & ~stream_hit;
   assign next_stop = next_valid & ~next_equal;
@@ -468,7 +482,7 @@ module mxe_engine (
   // leaves out the table data.
   assign stream_base = ((state == IDLE) | restart) ? ((state == IDLE) ? load_stream[13:4] : restart_word) : stream_next;
   assign stream_inside_base = restart ? restart_word : stream_next;
-  assign stream_last_next = run_first ? (window_stream_end[13:4] + 10'd1) : stream_last;
+  assign stream_last_next = run_first ? window_last_word : stream_last;
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
@@ -524,16 +538,66 @@ module mxe_engine (
 
   assign match_back = context_fresh ? run_now : context_back;
 
+  // ANCHOR LOOKUP
+  // The comparator's position for the slot comes four cycles after the
+  // start. A newer start restarts the count, so a lookup meant for an
+  // earlier start is never taken.
+  logic [2:0]  look_stage;
+  logic        look_seen;
+  logic [16:0] look_forward;            // P - A
+  logic        look_unequal;
+  logic        look_end;                // position at the window end
+
+  always_ff @(posedge engine_clk) begin
+    if (reset) begin
+      look_stage <= '0;
+      look_seen <= 1'b0;
+    end else if (state == IDLE) begin
+      look_stage <= start ? 3'd1 : 3'd0;
+      look_seen <= 1'b0;
+    end else if (look_stage != 3'd0) begin
+      look_stage <= (look_stage == 3'd4) ? 3'd0 : (look_stage + 3'd1);
+      look_seen <= look_seen | (look_stage == 3'd4);
+    end
+  end
+
+  always_ff @(posedge engine_clk) begin
+    if (look_stage == 3'd4) begin
+      look_forward <= context_window[16:0] + {8'd0, lookup_next} - context_address[16:0];
+      look_unequal <= lookup_unequal;
+      look_end <= lookup_next[8];
+    end
+  end
+
+  // CHECK OUTCOME
+  // The length limit goes first, then an unequal byte, then the window end.
+  // Anything else is a wait at the position, which wakes at once when its
+  // word is already written.
+  logic [16:0] check_total;             // b + P - A
+  logic        check_limit;
+  logic        check_short;             // position inside the anchor
+  logic        check_result;
+
+  assign check_total = {10'd0, match_back} + look_forward;
+  assign check_limit = check_total >= 17'd65535;
+  assign check_short = look_forward < {1'b0, context_length};
+  assign check_result = check_limit | look_unequal | (look_end & (&context_window[47:8]));
+
   // RUN EXIT
   // The exit taken on the limits alone is ready from registers, and a
   // compare that ends the match only overrides it with RESULT.
   state_t run_target;
   logic   compare_stop;
+  logic   check_leave;                  // last backward group of a compared window
+
+  assign check_leave = step & backward & back_done & context_checked;
 
   always_comb begin
     run_target = RUN;
     if (step & backward & back_wait) begin
       run_target = FINISH;
+    end else if (check_leave) begin
+      run_target = CHECK;
     end else if (step & ~backward & limit_result) begin
       run_target = RESULT;
     end else if (step & ~backward & limit_hold) begin
@@ -559,12 +623,17 @@ module mxe_engine (
       case (state)
         IDLE: begin
           if (start) begin
-            state <= start_failed ? FINISH : RUN;
+            state <= start_failed ? FINISH : (load_side & ~load_fresh) ? CHECK : RUN;
             run_first <= ~start_failed;
           end
         end
         RUN: begin
-          state <= compare_stop ? RESULT : run_target;
+          state <= compare_stop ? RESULT : (restart_found ? RUN : run_target);
+        end
+        CHECK: begin
+          if (look_seen) begin
+            state <= check_result ? RESULT : FINISH;
+          end
         end
         FINISH: begin
           state <= (ending == END_ERROR) ? RESULT : WRITEBACK;
@@ -599,6 +668,7 @@ module mxe_engine (
         context_forward <= context_data[198:183];
         context_fresh <= load_fresh;
         context_start <= context_data[225:200];
+        context_checked <= load_side & ~start_failed;
         ending <= END_ERROR;
         position <= load_position;
         stream_shift <= load_stream[3:0];
@@ -620,7 +690,7 @@ module mxe_engine (
         restart_word <= stream_low + {8'd0, first_span[5:4]} - {7'd0, limit_groups};
         restart_below_zero <= ~|context_offset[63:6] & ({1'b0, context_offset[5:4]} < limit_groups);
         restart_low <= 5'({limit_groups, 4'd0} - limit_value);
-        stream_last <= window_stream_end[13:4] + 10'd1;
+        stream_last <= window_last_word;
         top <= &context_window[47:8];
         forward_base <= context_forward;
         length_base <= {9'd0, context_back} + context_forward;
@@ -664,8 +734,8 @@ module mxe_engine (
       // The result and wait fields load on every step, because no step
       // follows the one that leaves the walk.
       if (step & ~backward) begin
-        result_anchor <= anchor_mask;
-        result_over <= anchor_over;
+        result_anchor <= limit_match ? (anchor_mask & limit_mask) : anchor_mask;
+        result_over <= anchor_over & ~limit_match;
         result_walked <= 1'b1;
         result_length <= back_copy ? {9'd0, run_now} : length_base;
         result_good <= good;
@@ -682,6 +752,21 @@ module mxe_engine (
       end
       if (step & backward & back_wait) begin
         ending <= END_WAIT_FRESH;
+      end
+
+      // COMPARED WINDOW
+      // The outcome is loaded once the lookup has come. No step is taken in
+      // CHECK, so nothing above writes these registers in the same cycle.
+      if ((state == CHECK) & look_seen) begin
+        result_walked <= 1'b1;
+        result_good <= '0;
+        result_anchor <= '0;
+        result_over <= ~check_limit & look_unequal & check_short;
+        result_length <= check_limit ? 16'd65535 : check_total[15:0];
+        forward_base <= look_forward[15:0];
+        park_extra <= '0;
+        ending <= look_end ? END_PARK : END_WAIT_FORWARD;
+        need_word <= 10'((context_offset[13:0] + look_forward[13:0]) >> 4);
       end
 
       // WRITE-BACK AND ERROR FIELDS
@@ -701,7 +786,7 @@ module mxe_engine (
             context_fresh <= 1'b0;
           end
           END_ERROR: begin
-            result_error <= (context_fresh | (context_forward < context_length)) ? KIND_ERROR_DROP : KIND_ERROR_TRUNC;
+            result_error <= context_fresh ? KIND_ERROR_DROP : KIND_ERROR_TRUNC;
             result_walked <= 1'b0;
             result_length <= {9'd0, context_back} + context_forward;
             result_good <= '0;
@@ -1044,7 +1129,7 @@ module mxe_engine (
   // A group that ends the walk on its compare alone leaves one more advance
   // behind it. That advance lands in RESULT or in a restart cycle, where
   // every register it moves is reloaded before it is read again.
-  assign limit_leave = step & (backward ? back_wait : (limit_result | limit_hold));
+  assign limit_leave = step & (backward ? (back_wait | (back_done & context_checked)) : (limit_result | limit_hold));
   assign active_next = ~reset & (((state == IDLE) & start & ~start_failed) | ((state == RUN) & ~limit_leave));
 
   assign backward_next = (advance & backward) ? (back_left != 3'd1) : (back_left != 3'd0);
@@ -1106,8 +1191,8 @@ module mxe_engine (
   assign writeback_park = ending == END_PARK;
   assign writeback_slot = slot;
   assign writeback_start = context_fresh ? context_start : {2'b0, floor_position, replay_position};
-  assign writeback_context = {30'd0, writeback_start, context_fresh, context_forward, context_back, context_window,
-                              context_length, context_address, context_offset};
+  assign writeback_context = {29'd0, writeback_park, writeback_start, context_fresh, context_forward, context_back,
+                              context_window, context_length, context_address, context_offset};
   assign writeback_need = need_word;
   assign writeback_floor_valid = ending != END_WAIT_FRESH;
   assign writeback_floor_page = floor_position[13:8];

@@ -13,29 +13,43 @@ module mxe_staging (
   input  logic [7:0]   read_address0,
   input  logic [7:0]   read_address1,
   output logic [255:0] read_data0,
-  output logic [255:0] read_data1
+  output logic [255:0] read_data1,
+
+  // ANCHOR COMPARATOR READ
+  input  logic [1:0]   check_request,
+  input  logic [7:0]   check_address,
+  output logic [1:0]   check_grant
 );
 
   logic [1:0] write_select;
+  logic [7:0] other_address [2];
 
   // The dispatcher grants no read on the bank that the beat takes
   assign write_select[0] = write_valid & ~write_bank;
   assign write_select[1] = write_valid & write_bank;
 
+  // BANK ADDRESS
+  // The comparator's address is merged with the write address from registers,
+  // so that the engine read stays the last select before the address pins.
+  // The comparator gets the bank only when neither of them takes it.
+  assign other_address[0] = write_select[0] ? write_address : check_address;
+  assign other_address[1] = write_select[1] ? write_address : check_address;
+  assign check_grant = check_request & ~write_select & ~read_valid;
+
   mxe_sram_256x256 ram0 (
     .clk        (clk),
-    .enable     (write_select[0] | read_valid[0]),
+    .enable     (write_select[0] | read_valid[0] | check_request[0]),
     .write      (write_select[0]),
-    .address    (write_select[0] ? write_address : read_address0),
+    .address    (read_valid[0] ? read_address0 : other_address[0]),
     .write_data (write_data),
     .read_data  (read_data0)
   );
 
   mxe_sram_256x256 ram1 (
     .clk        (clk),
-    .enable     (write_select[1] | read_valid[1]),
+    .enable     (write_select[1] | read_valid[1] | check_request[1]),
     .write      (write_select[1]),
-    .address    (write_select[1] ? write_address : read_address1),
+    .address    (read_valid[1] ? read_address1 : other_address[1]),
     .write_data (write_data),
     .read_data  (read_data1)
   );

@@ -24,6 +24,12 @@ module mxe_stream_buffer (
   output logic [127:0] read_data0,
   output logic [127:0] read_data1,
 
+  // ANCHOR COMPARATOR READS
+  input  logic [1:0]   check_request,
+  input  logic [7:0]   check_address0,
+  input  logic [7:0]   check_address1,
+  output logic [1:0]   check_grant,
+
   // FLOORS
   input  logic [3:0]       intake_floor_valid,
   input  logic [3:0][5:0]  intake_floor_page,
@@ -126,20 +132,30 @@ module mxe_stream_buffer (
   assign write_select[0] = write_valid & ~write_bank;
   assign write_select[1] = write_valid & write_bank;
 
+  // BANK ADDRESS
+  // The comparator's address is merged with the write address from registers,
+  // so that the engine read stays the last select before the address pins.
+  // The comparator gets the bank only when neither of them takes it.
+  logic [7:0] other_address [2];
+
+  assign other_address[0] = write_select[0] ? written_word[8:1] : check_address0;
+  assign other_address[1] = write_select[1] ? written_word[8:1] : check_address1;
+  assign check_grant = check_request & ~write_select & ~read_valid;
+
   mxe_sram_256x128 ram0 (
     .clk        (clk),
-    .enable     (write_select[0] | read_valid[0]),
+    .enable     (write_select[0] | read_valid[0] | check_request[0]),
     .write      (write_select[0]),
-    .address    (write_select[0] ? written_word[8:1] : read_address0),
+    .address    (read_valid[0] ? read_address0 : other_address[0]),
     .write_data (write_data),
     .read_data  (read_data0)
   );
 
   mxe_sram_256x128 ram1 (
     .clk        (clk),
-    .enable     (write_select[1] | read_valid[1]),
+    .enable     (write_select[1] | read_valid[1] | check_request[1]),
     .write      (write_select[1]),
-    .address    (write_select[1] ? written_word[8:1] : read_address1),
+    .address    (read_valid[1] ? read_address1 : other_address[1]),
     .write_data (write_data),
     .read_data  (read_data1)
   );

@@ -327,6 +327,16 @@ module tawny_mxe #(
   logic [ENGINES-1:0][5:0]   writeback_floor_page;
   logic [ENGINES-1:0]        writeback_accept;
 
+  logic [1:0]                check_line_request;
+  logic [7:0]                check_line_address;
+  logic [1:0]                check_line_grant;
+  logic [1:0]                check_word_request;
+  logic [7:0]                check_word_address0;
+  logic [7:0]                check_word_address1;
+  logic [1:0]                check_word_grant;
+  logic [8:0]                lookup_next;
+  logic                      lookup_unequal;
+
   // INTAKE
   mxe_intake u_intake (
     .clk               (core_clk),
@@ -377,6 +387,10 @@ module tawny_mxe #(
     .read_address1      (stream_read_address1),
     .read_data0         (stream_data0),
     .read_data1         (stream_data1),
+    .check_request      (check_word_request),
+    .check_address0     (check_word_address0),
+    .check_address1     (check_word_address1),
+    .check_grant        (check_word_grant),
     .intake_floor_valid (intake_floor_valid),
     .intake_floor_page  (intake_floor_page),
     .alloc_valid        (alloc_valid),
@@ -418,7 +432,42 @@ module tawny_mxe #(
     .read_address0 (staging_read_address0),
     .read_address1 (staging_read_address1),
     .read_data0    (staging_data0),
-    .read_data1    (staging_data1)
+    .read_data1    (staging_data1),
+    .check_request (check_line_request),
+    .check_address (check_line_address),
+    .check_grant   (check_line_grant)
+  );
+
+  // ANCHOR COMPARATOR
+  mxe_anchor_check u_anchor (
+    .clk            (core_clk),
+    .rst            (core_rst),
+    .mem_lost       (mem_lost),
+    .intake_valid   (intake_pending_valid & intake_pending_grant),
+    .intake_slot    (intake_pending_slot),
+    .intake_data    (intake_pending_data),
+    .park_valid     (ev_park),
+    .park_slot      (pending_write_slot),
+    .park_data      (pending_write_data),
+    .beat_valid     (staging_write_valid),
+    .beat_slot      (staging_write_address[7:2]),
+    .beat_line      ({staging_write_address[1:0], staging_write_bank}),
+    .written_word   (written_word),
+    .line_request   (check_line_request),
+    .line_address   (check_line_address),
+    .line_grant     (check_line_grant),
+    .line_data0     (staging_data0),
+    .line_data1     (staging_data1),
+    .word_request   (check_word_request),
+    .word_address0  (check_word_address0),
+    .word_address1  (check_word_address1),
+    .word_grant     (check_word_grant),
+    .word_data0     (stream_data0),
+    .word_data1     (stream_data1),
+    .start_valid    (|engine_start),
+    .start_slot     (start_slot),
+    .lookup_next    (lookup_next),
+    .lookup_unequal (lookup_unequal)
   );
 
   // PENDING-MATCH TABLE
@@ -518,6 +567,8 @@ module tawny_mxe #(
       .idle                      (engine_idle[e]),
       .written_next              (engine_written),
       .stream_end                (ctrl_stream_end),
+      .lookup_next               (lookup_next),
+      .lookup_unequal            (lookup_unequal),
       .history_primary_valid     (history_primary_valid[e]),
       .history_primary_bank      (history_primary_bank[e]),
       .history_primary_address   (history_primary_address[e]),

@@ -332,7 +332,8 @@ results name their run in the run table.
        first, so the engine request stays the last 2:1 select. The grant
        feeds the comparator's flops only.
      - timing of the synthesized netlist at SS
-     - see the Tawny-MXE plan, section Anchor comparison
+     - open; staging address +189.7 ps against +210.7 ps before, advance
+       loop +43.0 ps against +56.2 ps (synthesis, no wires)
    * - F7
      - A fresh candidate whose items were dropped waits at ``A``, so its floor
        can lie about 8,064 bytes behind ``C``, against the interface's claim

@@ -187,7 +187,12 @@ fixed at RTL freeze, and the floorplan check fails if it moves.
      - 157.410
      - 37,162.6
 
-The core is 1.500:1 and the cells and macros fill 54.0% of it.
+The core is 1.500:1 and the cells and macros fill 54.0% of it. Later changes
+with their reasons add cells inside the same outline. The floorplan check
+judges utilization at the freeze's area and reports today's figure beside it
+(54.76% before the anchor comparator). The synthesis with the comparator adds
+2,696 um2 of cells before scan replacement, which puts today's figure at about
+62%.
 
 Rate
 ~~~~
@@ -475,6 +480,39 @@ change. The comparator's grant, low whenever a write or an engine takes the
 bank, goes into its own flops only. Each bank's enable gains the comparator's
 registered request as one more input of its OR.
 
+Timing of the synthesized netlist at SS without wires (OpenSTA, the func
+constraints) gives these slacks against the same run on the synthesis before
+the change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Before (ps)
+     - With the comparator (ps)
+   * - engine request to staging address pins
+     - +210.7
+     - +189.7
+   * - engine request to stream address pins
+     - +238.3
+     - +239.5
+   * - staging read into engine history registers
+     - +390.5
+     - +387.1
+   * - stream read into engine stream registers
+     - +403.3
+     - +402.8
+   * - advance loop into the engine's advance copies
+     - +56.2
+     - +43.0
+   * - comparator rotate, compare and position update
+     -
+     - +11.0
+
+The staging address path and the advance loop are 21.0 ps and 13.2 ps longer
+than before, which misses the rule that neither grows. Neither has been traced
+to its cause yet.
+
 Engine start
 ~~~~~~~~~~~~
 
@@ -593,9 +631,30 @@ The estimate at ``ENGINES = 2``, before synthesis:
      - 6,000
 
 That is about 8,500 cells, about 1,400 um2 after scan replacement at 0.36 um2
-a scan flop and 0.1 um2 for other cells. The outline stays as fixed at RTL
-freeze (see Outline). The comparator adds no clock gate, and its flops go on
-the core_clk chains.
+a scan flop and 0.1 um2 for other cells. The first synthesis of the RTL
+(``make synth``, the same script on both) gave far more:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synthesis
+     - Cells
+     - Flops
+     - Cell area (um2)
+   * - before the change
+     - 69,097
+     - 10,217
+     - 8,724.1
+   * - with the comparator
+     - 91,968
+     - 12,864
+     - 11,420.0
+
+The flops match the estimate, but the other cells are about 20,000 more. The
+slot state is read at four slots a cycle (beat, prepare, compare and lookup),
+and each read is a 64-to-1 select. The size must come down before the change
+lands, and this synthesis has not been through the floorplan check. The
+comparator adds no clock gate, and its flops go on the core_clk chains.
 
 Stream port budget
 ~~~~~~~~~~~~~~~~~~

@@ -522,8 +522,8 @@ registers them, and clears the slot's ``open`` flag if the slot still has the
 tag that it had at the start. The engine uses the lookup only for a landing
 whose window has not failed and whose context has the side bit, which intake
 and park write-backs set and a wait write-back clears (context bit 226, one of
-the 30 spare bits). A fresh start with the side bit fetches only the lines and
-words below ``A``. After its backward pass, or at once for a replay, the engine
+the 30 spare bits). A fresh start with the side bit fetches only the stream
+words below ``A``, and its history fetch keeps its look-ahead of two lines. After its backward pass, or at once for a replay, the engine
 waits for the lookup and then acts on ``P = W + next``:
 
 .. list-table::

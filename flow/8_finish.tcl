@@ -5,32 +5,6 @@ set final_dir [expr {[info exists ::env(FINISH_DIR)] ? $::env(FINISH_DIR) : "$fl
 file mkdir $final_dir
 source $platform_dir/liberty_suppressions.tcl
 
-# TIMING VIEW OF ONE CORNER
-# Each Liberty view is written in a session with only its corner loaded, since a session with several
-# gave the fast view the slow clock-to-output.
-if {[info exists ::env(VIEW_CORNER)]} {
-  set corner $::env(VIEW_CORNER)
-  foreach lib [concat [corner_libs $corner] $macro_libs] {
-    read_liberty $lib
-  }
-  read_db $final_dir/$top.odb
-  set ::clock_tree_built 1
-  read_constraints $::env(VIEW_SDC)
-  read_spef $final_dir/${top}_[string tolower $corner].spef
-  set_propagated_clock [all_clocks]
-
-  # The clock port's driving cell would count in every arc of the model, so the ports drive ideally here.
-  set_drive 0 [all_inputs]
-  set_clock_latency -source 0 [all_clocks]
-  if {$::env(VIEW_MODE) eq "func"} {
-    write_timing_model -library_name ${top}_[string tolower $corner] $final_dir/${top}_[string tolower $corner].lib
-  }
-  if {$corner eq "SS"} {
-    write_sdc -no_timestamp $final_dir/${top}_$::env(VIEW_MODE).sdc
-  }
-  exit
-}
-
 # READ
 foreach lib [concat [corner_libs SS] $macro_libs] {
   read_liberty $lib
@@ -39,21 +13,14 @@ read_db $input
 set ::clock_tree_built 1
 read_constraints $flow_sdc
 set_propagated_clock [all_clocks]
-set block [ord::get_db_block]
 
 # FINAL DATABASE
 global_connect
 write_db $final_dir/$top.odb
 write_def $final_dir/$top.def
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} { lappend physical [$master getName] }
-  }
-}
-write_verilog -remove_cells $physical $final_dir/$top.v
 
 # PARASITICS
+# The ECO stage and the clock check read these, and the views stage takes them over as they are.
 # ASAP7 has one set of extraction rules, so every corner carries the same parasitics under its own name.
 # M8 and M9 carry no resistance in the platform, which stops the grid analysis, so they take the rules' values.
 set_layer_rc -layer M8 -resistance $m8_resistance
@@ -67,48 +34,6 @@ read_spef $final_dir/${top}_ss.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
-
-# ABSTRACT
-write_abstract_lef -bloat_occupied_layers $final_dir/$top.lef
-set handle [open $final_dir/$top.pins.txt w]
-set die [$block getDieArea]
-set sides {}
-foreach bterm [$block getBTerms] {
-  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  if {$x <= [$die xMin] + 1000} {
-    dict lappend sides west [list $y [$bterm getName] [$box getTechLayer]]
-  } elseif {$x >= [$die xMax] - 1000} {
-    dict lappend sides east [list $y [$bterm getName] [$box getTechLayer]]
-  } elseif {$y <= [$die yMin] + 1000} {
-    dict lappend sides south [list $x [$bterm getName] [$box getTechLayer]]
-  } elseif {$y >= [$die yMax] - 1000} {
-    dict lappend sides north [list $x [$bterm getName] [$box getTechLayer]]
-  } else {
-    dict lappend sides inside [list $x [$bterm getName] [$box getTechLayer]]
-  }
-}
-dict for {side pins} $sides {
-  foreach pin [lsort -integer -index 0 $pins] {
-    lassign $pin position name layer
-    puts $handle [format "%s %s %s %.3f" $side $name [$layer getName] [expr {$position / 1000.0}]]
-  }
-}
-close $handle
-
-# TIMING VIEWS AND CONSTRAINTS
-foreach mode {func shift} {
-  foreach corner {SS TT FF} {
-    if {$mode eq "shift" && $corner ne "SS"} continue
-    set ::env(VIEW_CORNER) $corner
-    set ::env(VIEW_MODE) $mode
-    set ::env(VIEW_SDC) constraints/$mode.sdc
-    set ::env(FINISH_DIR) $final_dir
-    exec openroad -no_init -no_splash -exit flow/8_finish.tcl >@ stdout 2>@ stderr
-  }
-}
-unset ::env(VIEW_CORNER)
 
 # GDS
 # The KLayout technology gets the LEFs relative to the DEF's folder, or the streamed GDS loses its vias.

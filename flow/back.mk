@@ -1,7 +1,7 @@
 HANDOFF = $(FLOW)/eco
 CHECKS = $(FLOW)/checks
 
-.PHONY: cts groute route final eco checks check-clock check-cells check-routing scan-shift xcheck
+.PHONY: cts groute route final eco views views-check skew-doc checks check-clock check-cells check-routing scan-shift xcheck
 
 cts: $(FLOW)/5_cts.odb
 groute: $(FLOW)/6_groute.odb
@@ -47,6 +47,36 @@ $(FLOW)/9_eco.odb: $(FLOW)/9_eco.stamp
 $(HANDOFF)/tawny_mxe.gds: $(FLOW)/9_finish.stamp
 	FINISH_INPUT=$(FLOW)/9_eco.odb FINISH_DIR=$(HANDOFF) $(OPENROAD) -no_init -no_splash -exit flow/8_finish.tcl > $(LOGS)/9_finish.log 2>&1 || { tail -20 $(LOGS)/9_finish.log; exit 1; }
 
+# HAND-OFF VIEWS
+# The finish stage leaves the database, its parasitics and the GDS in the hand-off folder, and the views join them.
+VIEW_MODES = func shift
+VIEW_CORNERS = ss tt ff
+VIEW_MODELS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/tawny_mxe_$(mode)_$(corner).lib))
+VIEW_FILES = $(HANDOFF)/tawny_mxe.lef $(HANDOFF)/tawny_mxe.pins.tcl $(HANDOFF)/tawny_mxe.v $(HANDOFF)/tawny_mxe_physical.v \
+  $(foreach mode,$(VIEW_MODES),$(HANDOFF)/tawny_mxe_$(mode).sdc) $(VIEW_MODELS)
+VIEW_RUN = $(OPENROAD) -no_init -no_splash -exit flow/10_views.tcl
+
+views: $(VIEW_FILES)
+	@ls -l $(VIEW_FILES) $(HANDOFF)/tawny_mxe.gds $(HANDOFF)/tawny_mxe_*.spef
+
+$(HANDOFF)/tawny_mxe.odb $(HANDOFF)/tawny_mxe_ss.spef $(HANDOFF)/tawny_mxe_tt.spef $(HANDOFF)/tawny_mxe_ff.spef: $(HANDOFF)/tawny_mxe.gds ;
+
+$(HANDOFF)/tawny_mxe.lef $(HANDOFF)/tawny_mxe.pins.tcl $(HANDOFF)/tawny_mxe.v $(HANDOFF)/tawny_mxe_physical.v &: flow/10_views.tcl $(HANDOFF)/tawny_mxe.odb
+	@mkdir -p $(LOGS)
+	VIEW=abstract $(VIEW_RUN) > $(LOGS)/10_views_abstract.log 2>&1 || { tail -20 $(LOGS)/10_views_abstract.log; exit 1; }
+	@grep -E "^(Abstract|Pins)" $(LOGS)/10_views_abstract.log
+
+$(HANDOFF)/tawny_mxe_%.sdc: flow/10_views.tcl constraints/%.sdc $(HANDOFF)/tawny_mxe.odb $(HANDOFF)/tawny_mxe_ss.spef
+	@mkdir -p $(LOGS)
+	VIEW=constraints VIEW_MODE=$* $(VIEW_RUN) > $(LOGS)/10_views_$*.log 2>&1 || { tail -20 $(LOGS)/10_views_$*.log; exit 1; }
+
+# One session for each mode and corner: tawny_mxe_MODE_CORNER.lib
+$(VIEW_MODELS): $(HANDOFF)/tawny_mxe_%.lib: flow/10_views.tcl constraints/func.sdc constraints/shift.sdc $(HANDOFF)/tawny_mxe.odb \
+    $(HANDOFF)/tawny_mxe_ss.spef $(HANDOFF)/tawny_mxe_tt.spef $(HANDOFF)/tawny_mxe_ff.spef
+	@mkdir -p $(LOGS)
+	VIEW=model VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(shell echo $(word 2,$(subst _, ,$*)) | tr a-z A-Z) \
+	  $(VIEW_RUN) > $(LOGS)/10_views_$*.log 2>&1 || { tail -20 $(LOGS)/10_views_$*.log; exit 1; }
+
 # OWN CHECKS
 # Each check runs to its end and prints its verdict; the target fails when any of them failed.
 checks: $(HANDOFF)/tawny_mxe.gds
@@ -79,7 +109,7 @@ check-routing: $(HANDOFF)/tawny_mxe.gds
 	@ODB=$(HANDOFF)/tawny_mxe.odb $(OPENROAD) -no_init -no_splash -exit scripts/check_routing.tcl > $(CHECKS)/routing.log 2>&1; \
 	status=$$?; grep -E "^(PASS|FAIL)" $(CHECKS)/routing.log || echo "FAIL check_routing: no verdict"; exit $$status
 
-scan-shift: $(HANDOFF)/tawny_mxe.gds
+scan-shift: $(HANDOFF)/tawny_mxe.v
 	@NETLIST=$(HANDOFF)/tawny_mxe.v CHAINS=$(FLOW)/scan_chains.txt FLOW_DIR=$(FLOW) bash scripts/scan_shift.sh
 
 xcheck:

@@ -189,7 +189,7 @@ puts $handle "set mxe_pins {"
 foreach side {west east north south} {
   foreach pin [lsort -integer -index 0 [dict get $sides $side]] {
     lassign $pin position name layer x y size
-    puts $handle [format "  %-5s %-18s %s %8s  %8s %8s  {%s}" $side [list $name] $layer [um $position] $x $y $size]
+    puts $handle [format "  {%-5s %-18s %s %8s  %8s %8s  {%s}}" $side [list $name] $layer [um $position] $x $y $size]
   }
 }
 puts $handle "}"

@@ -77,6 +77,35 @@ $(VIEW_MODELS): $(HANDOFF)/tawny_mxe_%.lib: flow/10_views.tcl constraints/func.s
 	VIEW=model VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(shell echo $(word 2,$(subst _, ,$*)) | tr a-z A-Z) \
 	  $(VIEW_RUN) > $(LOGS)/10_views_$*.log 2>&1 || { tail -20 $(LOGS)/10_views_$*.log; exit 1; }
 
+# VIEW COMPARISON
+# The abstract against the netlist and the pin order, then each timing model at SS and FF against the block's own
+# timing with its parasitics. The block sessions are the long ones and run in parallel under make -j.
+VIEW_CHECKS = $(CHECKS)/views
+VIEW_CHECK_CASES = func_ss func_ff shift_ss shift_ff
+VIEW_CHECK_RUN = $(OPENROAD) -no_init -no_splash -exit scripts/check_views.tcl
+
+$(VIEW_CHECKS)/block_%.txt: scripts/check_views.tcl $(VIEW_FILES)
+	@mkdir -p $(VIEW_CHECKS)
+	PART=block MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+	  $(VIEW_CHECK_RUN) > $(VIEW_CHECKS)/block_$*.log 2>&1 || { tail -20 $(VIEW_CHECKS)/block_$*.log; exit 1; }
+
+views-check: $(foreach case,$(VIEW_CHECK_CASES),$(VIEW_CHECKS)/block_$(case).txt)
+	@status=0; \
+	PART=pins $(VIEW_CHECK_RUN) > $(VIEW_CHECKS)/pins.log 2>&1 || status=1; \
+	grep -E "^(PASS|FAIL|INFO)" $(VIEW_CHECKS)/pins.log || { echo "FAIL check_views pins: no verdict"; status=1; }; \
+	for case in $(VIEW_CHECK_CASES); do \
+	  PART=model MODE=$${case%_*} CORNER=$${case#*_} $(VIEW_CHECK_RUN) > $(VIEW_CHECKS)/model_$$case.log 2>&1 || status=1; \
+	  grep -E "^(PASS|FAIL|INFO)" $(VIEW_CHECKS)/model_$$case.log || { echo "FAIL check_views $$case: no verdict"; status=1; }; \
+	done; \
+	exit $$status
+
+# SKEW SCHEDULE DOCUMENT
+# Written from the clock check's logs, also when a group misses its plan; RUN names the run that made them.
+skew-doc:
+	@test -n "$(RUN)" || { echo "FAIL skew-doc: RUN=... must name the run of the hand-off database"; exit 1; }
+	-@$(MAKE) --no-print-directory check-clock
+	python3 scripts/skew_schedule_rst.py --run "$(RUN)"
+
 # OWN CHECKS
 # Each check runs to its end and prints its verdict; the target fails when any of them failed.
 checks: $(HANDOFF)/tawny_mxe.gds

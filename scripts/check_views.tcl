@@ -30,15 +30,27 @@ proc read_file {path} {
   return $text
 }
 
+# Declarations of the netlist's top module, read up to its first wire
+proc netlist_declarations {path} {
+  if {![file exists $path]} { error "$path is missing" }
+  set handle [open $path]
+  set lines {}
+  set inside 0
+  while {[gets $handle line] >= 0} {
+    if {[regexp "^module $::top \\(" $line]} { set inside 1 }
+    if {!$inside} continue
+    if {[regexp {^\s*(wire|[A-Za-z_0-9]+_ASAP7|endmodule)} $line]} break
+    if {[regexp {^\s*(input|output|inout)\s} $line]} { lappend lines $line }
+  }
+  close $handle
+  if {![llength $lines]} { error "$path: no ports of module $::top" }
+  return $lines
+}
+
 # Ports of the netlist's top module: {name direction}, buses bit by bit
 proc netlist_ports {path} {
-  set text [read_file $path]
-  if {![regexp "module $::top \\(\[^;\]*\\);(.*?)\\n\\s*(wire|\[A-Za-z_0-9\]+_ASAP7|fake)" $text -> header]} {
-    error "$path: no module $::top"
-  }
   set ports {}
-  foreach line [split $header \n] {
-    if {[regexp {^\s*$} $line]} continue
+  foreach line [netlist_declarations $path] {
     if {![regexp {^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\S+);\s*$} $line -> direction high low name]} {
       error "$path: unread line in the port list: $line"
     }
@@ -61,27 +73,41 @@ if {$part eq "pins"} {
     dict set ports {*}$port
   }
 
-  set lef [read_file $views/$top.lef]
-  if {![regexp {SIZE\s+(\S+)\s+BY\s+(\S+)\s*;} $lef -> width height]} { error "$views/$top.lef: no SIZE" }
+  # Pins and obstructions of the abstract, line by line
   set pins {}
   set supplies {}
-  foreach {-> name body} [regexp -all -inline {\n  PIN (\S+)\n(.*?)\n  END \S+} $lef] {
-    regexp {DIRECTION\s+(\S+)\s*;} $body -> direction
-    regexp {USE\s+(\S+)\s*;} $body -> use
-    set shapes {}
-    set layer ""
-    foreach line [split $body \n] {
-      regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer
-      if {[regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1]} {
+  set obstructions {}
+  set pin ""
+  set in_obstruction 0
+  set layer ""
+  foreach line [split [read_file $views/$top.lef] \n] {
+    regexp {^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;} $line -> width height
+    if {[regexp {^  PIN (\S+)\s*$} $line -> pin]} {
+      set shapes {}
+      continue
+    }
+    if {[regexp {^  OBS\s*$} $line]} { set in_obstruction 1 }
+    regexp {^\s*DIRECTION\s+(\S+)\s*;} $line -> direction
+    regexp {^\s*USE\s+(\S+)\s*;} $line -> use
+    regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer
+    if {[regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1]} {
+      if {$in_obstruction} {
+        lappend obstructions [list $layer $x0 $y0 $x1 $y1]
+      } elseif {$pin ne ""} {
         lappend shapes [list $layer $x0 $y0 $x1 $y1]
       }
     }
-    if {$use in {POWER GROUND}} {
-      dict set supplies $name $shapes
-    } else {
-      dict set pins $name [list [string tolower $direction] $shapes]
+    if {$pin ne "" && [regexp "^  END [regsub -all {[][]} $pin {\\&}]\\s*$" $line]} {
+      if {$use in {POWER GROUND}} {
+        dict set supplies $pin $shapes
+      } else {
+        dict set pins $pin [list [string tolower $direction] $shapes]
+      }
+      set pin ""
     }
+    if {$in_obstruction && [regexp {^  END\s*$} $line]} { set in_obstruction 0 }
   }
+  if {![info exists width] || ![dict size $pins]} { error "$views/$top.lef: no size or no pins" }
 
   # Netlist ports
   set missing [lmap name [dict keys $ports] { expr {[dict exists $pins $name] ? [continue] : $name} }]
@@ -139,14 +165,10 @@ if {$part eq "pins"} {
 
   # Free M7 tracks
   # The obstruction must leave every third track of the layer's pitch open, with one spacing either side of a wire.
-  regexp {\n  OBS\n(.*?)\n  END} $lef -> obstruction
   set rects {}
-  set layer ""
-  foreach line [split $obstruction \n] {
-    regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer
-    if {$layer eq $free_track_layer && [regexp {^\s*RECT\s+(\S+)\s+\S+\s+(\S+)\s+\S+\s*;} $line -> x0 x1]} {
-      lappend rects [list $x0 $x1]
-    }
+  foreach shape $obstructions {
+    lassign $shape layer x0 - x1
+    if {$layer eq $free_track_layer} { lappend rects [list $x0 $x1] }
   }
   set tech [read_file $tech_lef]
   regexp "\\nLAYER $free_track_layer\\n.*?PITCH (\\S+) ;.*?WIDTH (\\S+) ;" $tech -> pitch wire
@@ -175,6 +197,10 @@ proc port_figures {handle} {
     foreach {kind delay} {setup max hold min} {
       set ends [find_timing_paths -from $port -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
       if {![llength $ends]} continue
+      if {[lsearch -exact [lmap end $ends { $end is_path_delay }] 1] >= 0} {
+        puts $handle [list bounded $name $kind]
+        continue
+      }
       set worst [tcl::mathfunc::min {*}[lmap end $ends { get_property $end slack }]]
       set period [get_property [get_property [lindex $ends 0] endpoint_clock] period]
       puts $handle [list port $name $kind [expr {$kind eq "setup" ? $period - $worst : -$worst}]]
@@ -266,14 +292,14 @@ set block_lines [split [string trim [read_file $block_figures]] \n]
 set wrapper $work/model_${mode}_$corner.v
 set handle [open $wrapper w]
 set names [lsort -unique [lmap port [netlist_ports $views/$top.v] { regsub {\[\d+\]$} [lindex $port 0] {} }]]
-set header [read_file $views/$top.v]
-regexp "module $top \\(\[^;\]*\\);(.*?)\\n\\s*(wire|\[A-Za-z_0-9\]+_ASAP7|fake)" $header -> declarations
 puts $handle "module view_top ([join $names {, }]);"
-puts $handle [string trimright $declarations]
+puts $handle [join [netlist_declarations $views/$top.v] \n]
 puts $handle "  $top model ([join [lmap name $names { format ".%s(%s)" $name $name }] {, }]);"
 puts $handle "endmodule"
 close $handle
 
+read_lef $tech_lef
+read_lef $views/$top.lef
 read_liberty $library
 read_verilog $wrapper
 link_design view_top
@@ -283,6 +309,7 @@ foreach line $block_lines {
     create_clock -name $name -period $period [get_ports $ports]
   }
 }
+set_propagated_clock [all_clocks]
 set clocks {}
 foreach line $block_lines {
   if {[lindex $line 0] eq "port_clock"} { dict set clocks [lindex $line 1] [lindex $line 2] }
@@ -317,8 +344,8 @@ foreach kind {setup hold late early} {
     set in_model [dict exists $model $name $kind]
     if {!$in_block && !$in_model} continue
     if {$in_block != $in_model} { lappend only $name; continue }
-    set block_value [expr {[dict get $block $name $kind] * 1e12}]
-    set model_value [expr {[dict get $model $name $kind] * 1e12}]
+    set block_value [dict get $block $name $kind]
+    set model_value [dict get $model $name $kind]
     set difference [expr {$model_value - $block_value}]
     puts $report [format "%-20s %-6s %10.1f %10.1f %8.1f" $name $kind $block_value $model_value $difference]
     incr count

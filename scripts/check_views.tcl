@@ -321,9 +321,15 @@ close $handle
 
 # COMPARISON
 set block {}
+set bounded {}
 foreach line $block_lines {
   if {[lindex $line 0] eq "port"} { dict set block [lindex $line 1] [lindex $line 2] [lindex $line 3] }
+  if {[lindex $line 0] eq "bounded"} { lappend bounded [lindex $line 1] }
 }
+
+# The resets reach only synchronisers under set_max_delay, which bounds their wire alone, so the block gives them
+# no setup time and they are left out of the comparison.
+if {[llength $bounded]} { puts "INFO $mode $corner: [llength $bounded] inputs bounded by set_max_delay, not compared: [lsort -unique $bounded]" }
 set model {}
 foreach line [split [string trim [read_file $work/model_${mode}_$corner.txt]] \n] {
   dict set model [lindex $line 1] [lindex $line 2] [lindex $line 3]
@@ -343,6 +349,7 @@ foreach kind {setup hold late early} {
     set in_block [dict exists $block $name $kind]
     set in_model [dict exists $model $name $kind]
     if {!$in_block && !$in_model} continue
+    if {$name in $bounded} continue
     if {$in_block != $in_model} { lappend only $name; continue }
     set block_value [dict get $block $name $kind]
     set model_value [dict get $model $name $kind]

@@ -2,71 +2,373 @@ Tawny-MXE integration notes
 ===========================
 
 The chip places four copies of ``tawny_mxe``, one for each compression
-pipeline. Each copy is a hardened block with its own clock trees, power grid up
-to M9 and scan chains. These notes give what the chip level needs to place,
-route, clock, power and time the block. Port behaviour is in the Tawny-MXE
-interface, and the floorplan and clock plan are in the Tawny-MXE plan.
+pipeline. Each copy is a hardened block of 238.248 x 159.570 um with its own
+clock trees, power grid up to M9 and scan chains. These notes give what the
+chip level needs to place, route, clock, power and time the block. Port
+behaviour is in the Tawny-MXE interface, and the floorplan and clock plan are
+in the Tawny-MXE plan.
+
+Every figure below is from run 12 (the hand-off database of its ECO stage)
+unless it says otherwise, and will be read again from the closing run. The
+SRAM macros have typical views only, so every timing figure that includes a
+macro path or a macro clock pin is an estimate. The timing models and the
+clock figures carry the 10% derate that the constraints put on the macros.
 
 Hand-off views
 --------------
 
-``make eco`` writes the views of the routed block into ``build/flow/eco/``.
+``make views`` writes the views beside the hand-off database in
+``build/flow/eco/``, one OpenROAD session for the abstract, one for the
+constraints of each mode and one for each timing model. ``make views-check``
+compares them with each other and with the block's own timing.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 34 50 16
 
    * - File
      - Contents
+     - Size (run 12)
    * - ``tawny_mxe.gds``
-     - layout, standard cells merged from the kit; the SRAM macros have no
-       layout in the kit, so their cells are empty
+     - layout with fill, standard cells merged from the kit; the SRAM macros
+       have no layout in the kit, so their cells are empty
+     - 107.6 MB
    * - ``tawny_mxe.lef``
-     - abstract with pins and obstructions on M1 to M7 and the supply pins on M9
-   * - ``tawny_mxe.pins.txt``
-     - pin order: side, pin, layer and position along the side in um
+     - abstract: signal pins on M4 and M5, supply pins on M9, obstructions
+       that leave every third M7 track open
+     - 184 kB
+   * - ``tawny_mxe.pins.tcl``
+     - pin order for the chip's pin placer (see Pins)
+     - 60 kB
    * - ``tawny_mxe.v``
      - netlist without filler, decap and tap cells
+     - 9.3 MB
+   * - ``tawny_mxe_physical.v``
+     - netlist with every cell, filler, decap and tap cells included
+     - 14.0 MB
    * - ``tawny_mxe_ss.spef``, ``_tt``, ``_ff``
-     - parasitics; ASAP7 has one set of extraction rules, so the three files
-       are equal
-   * - ``tawny_mxe_ss.lib``, ``_tt``, ``_ff``
-     - timing views in func mode, each written in a session with only its
-       corner loaded
+     - parasitics of the finish stage; ASAP7 has one set of extraction rules,
+       so the three files are equal
+     - 128 MB each
+   * - ``tawny_mxe_func_ss.lib``, ``_tt``, ``_ff``
+     - timing models in functional mode
+     - 0.55 MB each
+   * - ``tawny_mxe_shift_ss.lib``, ``_tt``, ``_ff``
+     - timing models in scan shift
+     - 1.26 MB each
    * - ``tawny_mxe_func.sdc``, ``tawny_mxe_shift.sdc``
-     - constraints of the two modes as the tools read them
+     - the block's constraints of each mode as the timer reads them, port
+       budgets against the extracted mean clock arrival at SS
+     - 0.37 and 0.42 MB
 
-The timing views are written with ideal drive on the inputs and no source
-latency, so that the chip's own clock driver and input drivers are counted
-once. The SRAM views are typical only, and every figure that depends on them
-is an estimate.
+Each timing model is written in a session with only its corner loaded, with
+the block's extracted parasitics and propagated clocks. The constraints that
+it reads are those of its mode without ``set_driving_cell``, because the
+model writer counts the clock port's driving cell into every arc. The chip's
+own clock drivers and input drivers are therefore counted once, at the chip.
 
 Pins
 ----
 
-The signal pins lie on M4 (west and east) and M5 (north and south), grouped
-by interface as the plan's floorplan section gives them. The middle of the
-north edge above the return macros carries no pins. core_clk enters
-mid-south at the mouth of the staging channel, mem_clk and mem_rst_n on the
-north edge, core_rst_n on the west edge, and reg_clk and reg_rst_n on the
-south edge in its east part. The block's supply pins VDD and VSS are
-straps on M9.
+Signal pins lie on M4 on the west and east edges and on M5 on the north and
+south edges, where the floorplan puts them by interface. The positions below
+are along the edge in um, from the south end of the west and east edges and
+from the west end of the north and south edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Count
+     - Position (um)
+   * - west
+     - M4
+     - ``strm_data``, ``strm_valid``, ``strm_ready``
+     - 130
+     - 87.180 to 106.284
+   * - west
+     - M4
+     - ``core_rst_n``
+     - 1
+     - 104.172
+   * - west
+     - M4
+     - ``cand_data``, ``cand_valid``, ``cand_ready``
+     - 130
+     - 119.820 to 142.284
+   * - east
+     - M4
+     - ``match_data``, ``match_valid``, ``match_ready``
+     - 98
+     - 66.444 to 91.404
+   * - north
+     - M5
+     - ``axi_rresp``, ``axi_rid``, ``axi_rdata``
+     - 264
+     - 57.516 to 163.404
+   * - north
+     - M5
+     - ``axi_ar*``, ``axi_rvalid``, ``axi_rready``, ``axi_rlast``,
+       ``mem_rst_n``, ``mem_clk``
+     - 74
+     - 149.868 to 195.564
+   * - south
+     - M5
+     - ``core_clk``
+     - 1
+     - 117.132
+   * - south
+     - M5
+     - ``reg_*``, ``reg_clk``, ``reg_rst_n``
+     - 81
+     - 182.796 to 190.476
+   * - south
+     - M5
+     - ``scan_en``, ``scan_in``
+     - 17
+     - 190.572 to 192.108
+   * - south
+     - M5
+     - ``scan_out``
+     - 16
+     - 221.580 to 236.556
+
+Two constant outputs, ``axi_arsize[0]`` and ``axi_arburst[0]``, were placed at
+2.028 and 2.220 um on the north edge, away from the other AXI pins. They carry
+no signal (every burst is INCR of 32-byte beats), so the chip can leave them
+unconnected.
+
+``tawny_mxe.pins.tcl`` is written by the views stage from the database. It
+holds one entry a pin (edge, pin, layer, position along the edge, centre and
+size in um, in the block's own coordinates) and a loop that calls OpenROAD's
+``place_pin`` for each entry. The chip sets ``mxe_origin`` to the block's lower
+left corner in its own coordinates before it sources the file, once for each
+copy and with its own port names where they differ. The check compares every
+entry with the abstract's pin and the netlist's port.
 
 Routing over the block
 ----------------------
 
-Every third M7 track across the block is kept free of block wires and grid
-vias, for chip routes between pipelines. M8 and M9 carry only the block's
-power straps. The chip grid joins the block on its M9 straps.
+The block routes signals on M2 to M7. Every third M7 track is kept free across
+the whole block, both from the block's own wires and from the power grid's
+vias, for chip routes between pipelines. The M7 tracks stand at a pitch of
+0.064 um from x = 0.016 um, so the free ones lie at x = 0.016 + 0.192 k um
+(k = 0 to 1240, 1241 tracks) in block coordinates, from the south edge to the
+north edge. The abstract's M7 obstruction leaves 0.048 um either side of each
+free track's centre open, one wire width and one spacing. The other two
+tracks of each group carry the block's M7 signals and its M7 power straps.
 
-Clocks and modes
-----------------
+M1 to M6 are covered whole, and so is M8, which carries the block's own
+horizontal straps. M9 is covered except over the supply pins and one spacing
+around them. The chip routes no signal over the block on M8 or M9.
+
+Power
+-----
+
+The grid runs M1 and M2 rails, M5 and M6 stripes, M7 straps on the tracks
+between free ones, and M8 and M9 straps. The supply pins are the M9 straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - VSS at (um)
+     - VDD at (um)
+     - Count per net
+   * - M8 (internal)
+     - horizontal
+     - 1.6
+     - y = 2.28 + 10 k to 3.88 + 10 k
+     - y = 5.48 + 10 k to 7.08 + 10 k
+     - 16
+   * - M9 (pins)
+     - vertical
+     - 1.6
+     - x = 2.28 + 10 k to 3.88 + 10 k
+     - x = 5.48 + 10 k to 7.08 + 10 k
+     - 24
+
+The M9 pins run from y = 1.071 to 158.499 um. The static IR analysis of
+sign-off fed each net over all 24 of its M9 straps along their full length,
+since the configuration names no source points of its own. At that feed, with
+89.1 mW (sign-off's power at TT with the workload's activity and the SRAM
+figures of the plan) the drop was 2.18% on VDD (15.2 mV) and 1.80% on VSS
+(12.6 mV) against the specification's limit of 3% per rail.
+
+The block was reviewed and signed off against the whole 3% per rail, with
+ideal sources on its M9 straps. The drop of the chip grid up to those straps
+adds to the block's own, so the chip must either hold its own share within
+the 0.82% (VDD) and 1.20% (VSS) that remain, or give the block a smaller share
+and have it signed off again with those sources. The chip's supply should
+reach every M9 strap of each net, with vias from the Pad layer or its own M9
+at no more than the 10 um strap pitch along the straps, because the block's
+figure assumes a feed along the whole length of each.
+
+Clocks
+------
 
 In functional mode core_clk, mem_clk and reg_clk arrive on their own pins and
 are asynchronous to each other. In scan shift the chip's clock controller puts
 scan_clk on all three pins, and scan_en is held high. The block has no clock
-mux. The chip should balance to the insertion delay that the timing views give,
-which includes the block's own trees.
+mux.
+
+The insertion delays below are from the port to the register clock pins, with
+the extracted parasitics and without the port's driver. The chip balances its
+own tree to them, and the models carry them as their clock tree paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS earliest (ps)
+     - SS latest (ps)
+     - FF earliest (ps)
+     - FF latest (ps)
+   * - core_clk
+     - 187.7
+     - 283.3
+     - 125.4
+     - 210.5
+   * - mem_clk
+     - 99.5
+     - 135.6
+     - 72.4
+     - 106.2
+   * - reg_clk
+     - 44.6
+     - 54.0
+     - 32.0
+     - 38.6
+
+These are rising edges, early and late with the 5% derates of the
+constraints, from the functional models. Sign-off's mean arrival at the
+registers, which also counts the BUFx4 driver that the constraints put on the
+clock port, is 252.6, 143.4 and 63.0 ps at SS and 167.5, 99.8 and 41.4 ps at
+FF. The skew schedule and its achieved offsets are in the Tawny-MXE skew
+schedule.
+
+Port budgets
+------------
+
+Each interface has the budget of the plan in both directions, counted from the
+mean clock arrival at the block's registers. The worst slack of sign-off's
+timing of run 12 at the port paths of each interface shows what the block
+leaves of it. Setup is at SS, hold at FF, both in functional mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Budget in / out (ps)
+     - Setup slack in / out (ps)
+     - Hold slack in / out (ps)
+   * - candidate
+     - core_clk
+     - 320 / 320
+     - **-11.4** / 268.8
+     - 16.1 / 116.9
+   * - stream
+     - core_clk
+     - 445 / 445
+     - 100.7 / 243.7
+     - 17.0 / 71.9
+   * - match
+     - core_clk
+     - 355 / 355
+     - **-22.9** / 311.5
+     - 20.8 / 58.5
+   * - AXI read
+     - mem_clk
+     - 685 / 625
+     - 58.2 / 137.9
+     - 15.1 / 108.0
+   * - registers
+     - reg_clk
+     - 5000 / 5000
+     - not listed / 4177.8
+     - 23.8 / 147.3
+   * - scan (func)
+     - own chain's clock
+     - 300 / 300
+     - 250.6 / 228.8
+     - 32.5 / 59.7
+
+The two negative figures (``cand_data[50]`` and ``match_ready``) are the
+block's open setup misses at SS, and the chip must not take more than its
+budget on those inputs until they close. Sign-off's slack list gives no path
+from a register input at SS, so that figure is left out. Minimum port delays
+are 0, so hold is checked against data that changes at the clock edge.
+
+Timing models against the block
+-------------------------------
+
+``make views-check`` times every port of the block with zero port delays, no
+uncertainty and 5 fF on the outputs, once on the block with its parasitics and
+once on the model as the only cell of a wrapper, at SS and FF in both modes.
+
+The resets are left out, because they reach only synchronisers under
+``set_max_delay``. The figures below are the largest difference, model minus
+block, over every port (run 12). A negative setup or hold figure means that
+the model asks less of the chip than the block needs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup (ps)
+     - Hold (ps)
+     - Clock-to-output, late (ps)
+     - Clock-to-output, early (ps)
+   * - func, SS
+     - -34.5 (``cand_data[50]``)
+     - -23.7 (``cand_data[43]``)
+     - +28.2 (``reg_rdata[1]``)
+     - +104.7 (``scan_out[15]``)
+   * - func, FF
+     - -23.3 (``match_ready``)
+     - -15.5 (``cand_data[43]``)
+     - +11.9 (``reg_rdata[6]``)
+     - +47.4 (``scan_out[15]``)
+   * - shift, SS
+     - -34.5
+     - -23.7
+     - +28.2
+     - +104.7
+   * - shift, FF
+     - -20.5
+     - -15.5
+     - +11.9
+     - +47.4
+
+The median differences at SS are -16.1 ps for setup, -15.4 ps for hold and
+-5.6 ps for the late clock-to-output. The check allows 2 ps, so it fails, and
+the miss is listed as pending. The abstract and the pin order pass.
+
+The cause is the model writer. In the block's own timing a setup check at an
+input register takes the early clock arrival and a hold check the late one,
+with the 5% derates on the clock tree. The setup arcs of the models count the
+late arrival and the hold arcs the early one. For ``cand_data[43]`` at SS the
+block needs 202.4 ps of setup with its capture clock at 210.5 ps, and the
+model gives 172.6 ps, which corresponds to a capture clock at about 240 ps.
+The model also carries one clock-to-output arc, the late one, so a hold check
+at a chip register that a block output feeds sees the output up to 104.7 ps
+later than its earliest change.
+
+Until the models are corrected, the chip must time the block with these
+margins on the models, or flat with the netlist and its parasitics:
+
+- setup at the block's inputs, 35 ps at SS and 24 ps at FF
+- hold at the block's inputs, 24 ps at SS and 16 ps at FF
+- hold at chip registers fed by block outputs, 105 ps at SS and 48 ps at FF
+
+The models of run 12 as first written, from constraints with the clock port's
+driving cell, were further off in setup (-55.5 ps at SS, median -32.2 ps),
+and the same check fails on them too.
 
 Scan
 ----
@@ -78,33 +380,38 @@ either. The chains are stitched by location after placement.
 .. list-table::
    :header-rows: 1
 
-   * - Chains
+   * - Chain
      - Clock
-     - Flops a chain
-   * - ``scan_in[0]`` to ``scan_in[13]``
+     - Ports
+     - Flops
+   * - 0 to 13
      - core_clk
-     - 643 or 644
-   * - ``scan_in[14]``
+     - ``scan_in[n]`` to ``scan_out[n]``
+     - 643 (chains 3 and 10: 644)
+   * - 14
      - mem_clk
+     - ``scan_in[14]`` to ``scan_out[14]``
      - 801
-   * - ``scan_in[15]``
+   * - 15
      - reg_clk
+     - ``scan_in[15]`` to ``scan_out[15]``
      - 49
 
-ASAP7's scan flop has only an inverted output, so data inverts at each flop
-along a chain. The synchroniser stages are not on a chain.
+The longest chain sets the shift length, 801 cycles of scan_clk. ASAP7's scan
+flop has only an inverted output, so data inverts at each flop along a chain.
+The synchroniser stages are not on a chain.
 
 Resets
 ------
 
-Each reset pin is asynchronous and active low, and is held for at least two
-cycles of its own clock. A reset of one domain alone is allowed at any time.
-mem_rst_n is the AXI ARESETn and must be shared with the memory fabric, since
-the block expects the fabric to drop its outstanding reads with it.
-
-Power and IR drop
------------------
-
-The block takes the whole 3% static IR budget of its rails, with its M9
-supply pins as the sources. A chip grid that drops voltage before those pins
-adds to the block's own drop.
+Each reset pin is asynchronous and active low, and must stay low for at least
+two cycles of its own clock, with that clock running. A reset of one domain
+alone is allowed at any time, and so is any order of release. The logic sees
+each reset through a synchroniser, so at power-up all three must stay low
+until their clocks run. The core's
+ports reopen only once the core has left reset and the mem and reg sides have
+acknowledged it, so after the last release the chip waits for STATUS bit 8 or
+for ``cand_ready``. mem_rst_n is the AXI ARESETn and must be shared with the
+memory fabric, since the block expects the fabric to drop its outstanding
+reads with it. Overlapping resets of several domains are allowed but were not
+tested.

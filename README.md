@@ -162,7 +162,10 @@ package) for `make model`.
 |---|---|
 | `make ci` | the test command that CI runs (`.ci/run`): `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement without timing weights, `signoff run --early` on the placed database, and the floorplan check |
 | `make synth floorplan pdn place` | the front half of the flow, one checkpoint a stage in `build/flow/` |
-| `make cts groute route final eco` | the back half, to GDS and the hand-off views |
+| `make cts groute route final eco` | the back half, to the routed GDS of the ECO stage |
+| `make views` | the hand-off views beside the ECO stage's database: abstract, pin order, netlists, constraints and six timing models |
+| `make views-check` | the abstract against the netlist and pin order, and each SS and FF model against the block's own timing |
+| `make skew-doc RUN=...` | the clock check at SS and FF, and `doc/skew_schedule.rst` written from it |
 | `make checks` | the project's own back-end checks |
 | `make signoff` | everything from a clean checkout to GDS, then `signoff run signoff/tawny_mxe.toml` and the own checks |
 | `make model` | the Murphi models of the slot protocol (outside CI) |

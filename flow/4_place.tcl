@@ -10,6 +10,7 @@ foreach lib [concat [corner_libs SS] $macro_libs] {
 read_db $flow_dir/3_pdn.odb
 read_constraints $flow_sdc
 source $platform_dir/setRC.tcl
+set_wire_rc -signal -resistance $signal_wire_resistance -capacitance $signal_wire_capacitance
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 set_dont_use $dont_use
 set block [ord::get_db_block]
@@ -117,12 +118,16 @@ puts "Scan chains: $chain, order in $flow_dir/scan_chains.txt"
 write_db $flow_dir/4_place_gp.odb
 
 # REPAIR
+set place_setup_margin 20
 # Functional constraints hold the scan enable at 0, and repair skips a constant net, so the scan enable is
 # freed here to get its buffer tree (10,001 SE pins were left on one net in run 9).
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 buffer_ports
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+
+# Wide selects (about 72 loads in run 11) are buffered by timing here, where the placer can still move cells.
+repair_timing -setup -setup_margin $place_setup_margin -repair_tns 100
 repair_tie_fanout -separation 5 [get_lib_pins */[lindex $tie_low 0]/[lindex $tie_low 1]]
 
 # The functional value comes back only after the tie repair, since the timer took the 37 tie cells added

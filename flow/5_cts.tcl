@@ -12,6 +12,7 @@ set wire_penalty 0.3
 set delay_buffer BUFx4f_ASAP7_75t_SL
 set hold_margin 20
 set setup_margin 30
+set hold_setup_margin 10
 
 # SHIFT MODE HOLD
 # In shift mode scan_clk reaches every domain, so paths into another domain's synchroniser first stages and
@@ -43,11 +44,12 @@ if {[info exists ::env(CTS_SHIFT)]} {
   set_false_path -hold -from $functional_inputs
   source $platform_dir/setRC.tcl
   set_wire_rc -clock -layer M5
+  set_wire_rc -signal -resistance $signal_wire_resistance -capacitance $signal_wire_capacitance
   set_dont_use $dont_use
   unset_dont_use [get_lib_cells HB*]
   estimate_parasitics -placement
   report_worst_slack -min -digits 1
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
   detailed_placement
   check_placement -verbose
   estimate_parasitics -placement
@@ -83,6 +85,7 @@ set db [ord::get_db]
 
 # The platform estimates clock wires at 51 ohm/um, but the trunks run on M5 and above at 19.
 set_wire_rc -clock -layer M5
+set_wire_rc -signal -resistance $signal_wire_resistance -capacitance $signal_wire_capacitance
 set_dont_use $dont_use
 
 # SCHEDULED PINS
@@ -600,8 +603,10 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 # Routed setup at SS fell 75 ps below the placement estimate in run 9, so setup is repaired with a margin.
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+# Hold buffers keep a setup margin. Without one, run 12 put a 123 ps HB4xp67 at the output of engine 0's
+# position register for a hold path of +21 ps at FF, in front of its setup-critical select net (-44.4 ps routed).
 unset_dont_use [get_lib_cells HB*]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -49,8 +49,21 @@ file mkdir $report_dir
 pin_access
 global_route -congestion_report_file $report_dir/6_groute.congestion.rpt -verbose
 
-# Repair on routed estimates is left to the ECO stage on the routed database. Here repair_design alone had not
-# finished the first tenth of 71,096 nets after 36 minutes, because each repaired net is routed again.
+# REPAIR ON GLOBAL ROUTES
+# Slew and setup are repaired on the global routes before detailed routing, so that the ECO is left a few ps.
+# Run 9's repair_design here had not finished a tenth of the nets in 36 minutes, with the placement estimate
+# then missing most slew; the stages before now repair on the corrected estimate, and the passes are bounded.
+set groute_setup_margin 10
+set groute_passes 6
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $groute_setup_margin -repair_tns 100 -max_passes $groute_passes
+unset_dont_use [get_lib_cells HB*]
+repair_timing -hold -hold_margin 10 -setup_margin $groute_setup_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/6_groute.congestion_repair.rpt
 
 # ANTENNAS
 repair_antennas -iterations $antenna_iterations

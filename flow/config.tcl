@@ -119,8 +119,15 @@ set place_density 0.62
 set scan_chains_core 14
 set scan_chains_mem 1
 set scan_chains_reg 1
-set slew_margin 10
-set cap_margin 10
+set slew_margin 20
+set cap_margin 20
+
+# Signal wires for placement estimates. On run 12's routed database the platform's figures read setup WNS -1.1 ps
+# where the extracted wires gave -44.4 ps. Extraction had 1.33 times the estimated resistance (1.6 times on nets
+# under 5 fF, mostly vias) and 1.06 times the capacitance; with the factors below the estimate of the same
+# database read -44.2 ps and TNS -4.02 ns, against -44.4 ps and -3.50 ns extracted.
+set signal_wire_resistance [expr {3.23151e-02 * 1.6}]
+set signal_wire_capacitance [expr {1.73323e-01 * 1.1}]
 
 # SHARED STEPS
 # Constraints that match nothing are only warnings in the timer, so they stop the flow here.

@@ -3,8 +3,13 @@ Tawny-MXE design review
 
 The plan was reviewed twice before design work, each time by reviewers who had
 no part in it and had only the requirements and the plan. The first review gave
-R1 to R9 (serious) and M1 to M10 (minor), and the second gave C1 to C6. Each row
-names the failing case, the fix now in the Tawny-MXE plan or the Tawny-MXE
+R1 to R9 (serious) and M1 to M10 (minor), and the second gave C1 to C6. The
+anchor rule that fixes C3 was then reviewed on its own and gave A1 to A5, and
+its detailed design (the anchor comparator) gave F1 to F8. The comparator's
+design and its first RTL are kept on the branch ``anchor`` and are not merged,
+because that RTL missed the rate and the size (run 17), so for A1 to A5 and F1
+to F8 the fix column describes that design, not the plan of this branch. Each
+row names the failing case, the fix now in the Tawny-MXE plan or the Tawny-MXE
 interface, and the run that covers it. Bench results are from ``signoff run
 --only bench`` on the RTL of commit 54d286d (all twelve runs pass), and flow
 results name their run in the run table.
@@ -199,10 +204,155 @@ results name their run in the run table.
      - The anchor is compared first, so a lone candidate with a long anchor
        cannot emerge within 8 cycles of landing.
      - serious
-     - Open deviation. The bound holds for anchors of at most 16 bytes, and a
-       longer anchor adds a cycle for every further 16 bytes.
-     - test=cases
-     - open; 13.35 of 13.41 for L <= 16
+     - To be fixed by the changed anchor rule. The anchor comparator compares each
+       line as its beat is written, and the forward pass starts at the
+       compared-up-to position, so the result follows the backward pass for
+       any anchor length.
+     - test=cases at L = 1, 16, 17, 48, 96 and the longest in the first window
+     - open: the first RTL of the comparator was not adopted (run 17); on
+       this RTL 13.35 of 13.41 for L <= 16, and a longer anchor adds a cycle
+       for every further 16 bytes
+   * - A1
+     - Candidate Y (offset 99,990, anchor of 120 bytes) lands while its beat 4
+       needs the unwritten bytes 100,078 to 100,085. A comparison that waits
+       at the staging write blocks the beats of slot X, which holds the stream
+       off at 91,886, so the count stops at 100,078, the return FIFO fills and
+       every read stops.
+     - serious
+     - The staging write never waits. The comparator compares only words below
+       ``Cw`` and leaves the rest at the slot's compared-up-to position, where
+       the engine continues after landing as a forward wait that gives up its
+       engine.
+     - test=stream, make model (pipeline model with the comparator, and its
+       variant whose staging write waits)
+     - not run yet
+   * - A2
+     - An anchor of 4,000 bytes at offset 100,000 moved its floor to about
+       104,000 after the backward pass, so its anchor bytes 100,704 to 100,959
+       were overwritten before window 4 landed (count about 109,440).
+     - serious
+     - The floor is ``max(0, O - 64)`` until the first write-back and then the
+       compared-up-to position at every park or wait. The comparator's
+       progress within a window never moves it.
+     - test=replay (anchors over several windows, stream at full rate, memory
+       at 250 ns)
+     - not run yet
+   * - A3
+     - The second window of a 300-byte anchor failed, and the parked match was
+       sent with length 310 although its last 108 bytes were never compared.
+     - serious
+     - Comparisons count only in a window that lands without error. A failed
+       window emits a parked match with the ``b + f`` it had at the park (202
+       here), counted in ERR_TRUNC, also inside its anchor.
+     - test=errors, test=reset_mem
+     - not run yet
+   * - A4
+     - An anchor of 65,530 bytes with 6 bytes of backward extension reached a
+       length of 65,536 at the anchor's end, and the 16-bit field sent 0.
+     - minor
+     - The length and address limits apply at the compared-up-to position. A
+       match that reaches 65535 there is emitted with 65535, also inside its
+       anchor.
+     - test=cases (anchors near 65,535 bytes, long anchors near ``2^48``)
+     - not run yet
+   * - A5
+     - With the anchor compared on the side, the comparator and the engine
+       both read the words at the anchor's ends: 25 of 24 stream port cycles
+       for a window-filling match with a 100-byte anchor, 28 without a kept
+       word.
+     - minor
+     - The comparator keeps one word across the lines of a slot and goes on
+       past the anchor's end, so the engine reads only the words below the
+       anchor: 21 of 24 window-filling, 26 with returns interleaved at every
+       beat, from 23 before.
+     - test=workload, test=fill (figures before and after)
+     - not run yet
+   * - F1
+     - The comparator followed the slot number, not the window, with one base
+       register reloaded only when another slot's beat reached the head. A
+       lone 300-byte anchor (``O`` = 100,000, ``A - W`` = 72) kept the base
+       99,928 in its second window and compared line 0 with bytes 256 too
+       early. After a mem reset a new candidate in slot 0 reused the old kept
+       word, and an interleaved item was rotated by the other slot's base.
+     - serious
+     - Every slot keeps its own base and a window tag that toggles at every
+       load. Each item carries its slot, tag, base and first byte through all
+       steps, and the update checks open, tag and ``next``. The kept word
+       serves only the same slot's next line and is given up when that slot is
+       loaded and at the mem reset's pulse. The comparator no longer reads the
+       pending-match table.
+     - test=replay (lone 300-byte anchor), test=reset_mem (slot 0 reused),
+       test=stalls (interleaved at every beat, bases differing mod 16)
+     - not run yet (tests with the testbench's owner)
+   * - F2
+     - Cells and macros of about 21,065 um2 fill 56.7% of the frozen core,
+       while the floorplan check required 54% within 0.5%.
+     - serious
+     - Not changed. The specification fixes the outline at RTL freeze, and the
+       54% starting utilization applies to the freeze's area, which sized the
+       outline. Later changes with their reasons add cells inside the same
+       outline. The floorplan check judges utilization at the freeze's area
+       and reports today's figure beside it, which the plan states.
+     - floorplan check
+     - not run on this change
+   * - F3
+     - Near the top of the address space (``A`` in ``[2^48 - 32, 2^48 - 17]``
+       with ``O`` mod 16 above ``A - (2^48 - 32)``) the first item is line 7
+       and needs three words in two issue cycles. The engine's reads refuse
+       the third, the lookup sees no progress, and ``match_valid`` comes at
+       about cycle 15 against 8.
+     - minor
+     - The interface leaves this case out of the latency bound. Its outcome is
+       unchanged, because the engine compares the rest after a wait that wakes
+       at once.
+     - test=cases (anchors in the last line below ``2^48``)
+     - not run yet
+   * - F4
+     - The item steps wrote the position at issue + 3 and the latency table at
+       issue + 2, so a replay whose last line issued in cycle 2 updated in the
+       cycle of the lookup and was short.
+     - minor
+     - Compare and update share one cycle, so an item issued in cycle 2
+       updates in cycle 4, before the lookup in cycle 5.
+     - test=cases (latency of lone replays)
+     - not run yet
+   * - F5
+     - The port budgets used the best alignment and left out the reads past a
+       mismatch: at ``A - W`` = 64 with ``O`` of 15 mod 16 the stream banks
+       need 22 of 24, and 27 with returns interleaved at every beat.
+     - minor
+     - Items of a slot whose unequal bit is set are dropped at the prepare
+       step. The budgets are restated at the worst alignment (22 of 24, 27
+       interleaved, about 17 typical), and since every slot keeps its base the
+       comparator takes no cycles of the pending-match table.
+     - test=fill (worst alignment), test=workload
+     - not run yet
+   * - F6
+     - The comparator's address was one more input of each bank's address
+       select, at the end of the advance loop, which already missed by
+       22.9 ps at SS in run 11.
+     - minor
+     - The comparator's registered address is merged with the write address
+       first, so the engine request stays the last 2:1 select. The grant
+       feeds the comparator's flops only.
+     - timing of the synthesized netlist at SS
+     - open; staging address +189.7 ps against +210.7 ps before, advance
+       loop +43.0 ps against +56.2 ps (synthesis, no wires)
+   * - F7
+     - A fresh candidate whose items were dropped waits at ``A``, so its floor
+       can lie about 8,064 bytes behind ``C``, against the interface's claim
+       of 80 bytes.
+     - minor
+     - The interface states that such a wait may hold the stream port until
+       an engine takes it, and that it is dispatched again at once.
+     - test=stalls, test=stream
+     - not run yet
+   * - F8
+     - A stale item could update a slot that had been freed and taken again.
+     - minor
+     - Covered by the window tag of F1.
+     - test=reset_mem, test=stalls
+     - not run yet
    * - C4
      - Planned skew offsets of up to 150 ps cannot land within 15 ps of plan at
        both SS and FF, because clock-cell delay changes with the corner.
@@ -232,6 +382,12 @@ results name their run in the run table.
        its transfer.
      - test=age, test=stream
      - pass
+
+Rows A1 to A5 describe the changed anchor rule, which replaces the fix of M3
+where they differ. The forward pass now starts at the compared-up-to position
+instead of the anchor's first byte, and a failed window emits a parked match
+inside its anchor instead of dropping it. A long anchor still parks like any
+match, and a mismatch inside the anchor still drops the candidate.
 
 The block keeps the whole 3% IR budget per rail. The limit is not shared inside
 it, because it is one level, and its sources are the M9 supply pins.

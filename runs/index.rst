@@ -153,3 +153,12 @@ mode with 5% OCV and ideal clocks before the clock tree, propagated after it.
      - not run
      - not run
      - not run
+   * - :doc:`r17_anchor_comparator_trial`
+     - 8024e80 (branch ``anchor``)
+     - synthesis and bench (not adopted)
+     - +43.0 (advance loop, no wires)
+     - not run
+     - not run
+     - not run
+     - not run
+     - 11,420.0 (synthesis)

@@ -162,3 +162,12 @@ mode with 5% OCV and ideal clocks before the clock tree, propagated after it.
      - not run
      - not run
      - 11,420.0 (synthesis)
+   * - :doc:`r16_estimate_and_groute_repair`
+     - e204f28
+     - detailed route; ECO route failed (DRT-1231)
+     - +4.5 (routed, sign-off)
+     - 0.0
+     - -2.9 (shift, FF)
+     - 0
+     - 0 (router)
+     - 10,904.5

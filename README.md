@@ -9,19 +9,21 @@ sends the extended match to the encoder. It is one flat ASAP7 block,
 clock and a 100 MHz register clock, to be signed off in functional and
 scan-shift modes at SS and FF.
 
-**The design is not signed off.** Run 12, one `make signoff` on a clean
-checkout of commit 6185af5, took the frozen RTL through placement, clock
-trees, routing, GDS, the ECO stage and the hand-off views, ran the full
-`signoff run` in both modes at SS, TT and FF and the project's checks, and
-ended in 2 hours 17 minutes with SIGNOFF OPEN: every miss is a row in
-`signoff/pending` (setup at SS in func, slew and the rtl check), and the
-project's checks pass. Its figures equal those of run 11, which reached the
-same hand-off in three invocations while the ECO script was being fixed. See
-Status.
+**The design is not signed off.** Run 16, one `make signoff` on a clean
+checkout of commit e204f28, routed the block with 0 router violations, and a
+sign-off run of its routed database before the ECO
+(`signoff run ... -D handoff=final --only slack,electrical,clocks,rtl`) gave
+setup passing in both modes at SS, TT and FF (+4.5 ps at SS in func, -22.9 ps
+in run 12), the rtl check passing, the clock check passing, slew over the
+limit on 3 pins at SS (93 in run 12), and hold in shift mode at FF short by
+2.9 ps on two input paths. The run's ECO stage then stopped: its route met a
+pin without access point (DRT-1231) in all three attempts, the last with every
+signal net unrouted, so there is no hand-off and the full sign-off has not
+run. See Status.
 
-![Routed hand-off of run 11: macros dark, engine 0 red, engine 1 salmon, stream buffer blue, intake light blue, dispatch green, match queue light green, AXI master and return FIFO violet, register block brown, other cells (repair and clock buffers among them) grey](runs/layout.png)
+![Routed database of run 16 before the ECO: macros dark, engine 0 red, engine 1 salmon, stream buffer blue, intake light blue, dispatch green, match queue light green, AXI master and return FIFO violet, register block brown, other cells (repair and clock buffers among them) grey](runs/layout.png)
 
-The picture is the hand-off database of run 11, drawn by
+The picture is run 16's routed database, drawn by
 `scripts/layout_png.py` (`make picture DB=...`).
 
 ## RTL freeze and outline
@@ -32,6 +34,20 @@ report, a review or a failing test. Since the freeze:
 - ddb084a gives the core reset synchroniser one second stage instead of three
   copies, because the sign-off crossings check found its first stage feeding
   three flip-flops. Run 11 routed it, and the crossings check passes.
+- 2c35446 loads the match port register only while `match_valid` is low, so
+  `match_ready` reaches 2 flip-flops instead of the queue's write enables
+  (run 12's worst path, -22.9 ps); the port now carries at most one match
+  every two cycles, as the interface states.
+- 72b2777 and f243947 register the history landing selects and bank selects
+  of each engine at the read's issue, with a copy for each 32-bit group
+  (run 12: -16.0 ps from engine 0's position through a 123-load select).
+
+The changed anchor rule (review case C3) has its design, review and a first
+RTL on the branch `anchor`, which is not merged (run 17).
+
+Cells grew after the freeze (69,097 after synthesis in run 16), so the
+floorplan reads 54.76% today inside the frozen outline; the floorplan check
+judges the 54% at the freeze's area and reports today's figure.
 
 The outline is fixed from 54% utilization at 1.5:1. The floorplan stage uses
 these figures, and `scripts/check_floorplan.tcl` holds them:
@@ -43,38 +59,38 @@ these figures, and `scripts/check_floorplan.tcl` holds them:
 
 ## Targets and results
 
-Figures are from run 11: flow at commit c65a9d3 for every stage up to GDS,
-and the ECO script of commit 50ff636 (RTL 9fbd96c with ddb084a). Sign-off
-figures come from `signoff run signoff/tawny_mxe.toml` on the ECO stage's
-hand-off, the others from the project's checks on the same database. Run 12
-(commit 6185af5, the same scripts) repeated every one of them, and its
-record check passed against `runs/signoff.csv`.
+Run 16 figures come from its routed database before the ECO (commit e204f28,
+`build/flow/final/`): sign-off's `slack`, `electrical`, `clocks` and `rtl`
+checks, and the project's clock and cell checks. The other sign-off checks
+were not run on it; their figures are from run 11's hand-off (flow at commit
+c65a9d3, ECO script of 50ff636, RTL 9fbd96c with ddb084a), which run 12
+repeated exactly, and from CI on commit 762b36b for the bench.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| setup at SS, func, after placement | WNS no worse than -45 ps | -5.0 ps, TNS -7.2 ps | run 11 |
-| setup, func, hand-off | no negative slack | **SS -22.9 ps** (33 endpoints, TNS -0.34 ns), TT +83.7 ps, FF +125.9 ps | run 11 sign-off |
-| hold, func, hand-off | no negative slack | SS +35.1, TT +22.3, FF +9.5 ps | run 11 sign-off |
-| setup, shift, hand-off | no negative slack | SS +827.5, TT +845.0, FF +854.4 ps | run 11 sign-off |
-| hold, shift, hand-off | no negative slack | SS +33.8, TT +19.4, FF +9.5 ps | run 11 sign-off |
-| candidate rate (bench_candidate_cycles) | at most 12 | 11.25 | run 11 sign-off |
-| window-filling rate (own figure) | reported | 16.43 | run 11 sign-off |
-| latency, short anchor, no contention | 8 core cycles after the staging write (12 cycles + 1.25 ns at the ports) | 13.35 of 13.41 core cycles at the ports | run 11 sign-off |
-| coverage | 90% lines and branches | 99.3% lines, 98.3% branches | run 11 sign-off |
-| mutants | 85% of 30, 70% of 20 control | 86.7%, 85.0% | run 11 sign-off |
-| placed cells | about 50,000 (ENGINES 2 to 6) | 66,163 after placement, 75,951 at hand-off, at ENGINES = 2, the lowest setting | run 11 |
-| utilization at floorplan, outline | 54%, 1.5:1 | 54.1%, core 236.088 x 157.410 um | run 11 |
-| SLVT share | at most 25% of cells | 6.95% (5,279 of 75,951) | run 11 |
-| core_clk insertion delay | at most 350 ps | SS 298.9 ps, FF 214.7 ps | run 11 |
-| skew among unscheduled flops | at most 80 ps | core_clk 69.3 ps SS, 67.2 ps FF; mem_clk 27.6 / 28.3 ps; reg_clk 6.0 / 4.6 ps | run 11 |
-| skew schedule, each group within 15 ps at SS and FF, at most 150 ps | | loop registers (-25 ps) within 9.1 / 4.0 ps, staging macros 1.4 / 1.5 ps, other macros 4.4 / 5.1 ps, return writes 5.5 / 5.8 ps | run 11 |
-| port registers within 5% of the period of the mean | 44.4 ps | pass (farthest 19.5 ps at FF) | run 11 sign-off |
-| hold buffers | under 10% of cell area | 8.25% (859.3 of 10,411.3 um2) | run 11 |
+| setup, func | no negative slack | SS +4.5 ps, TT +187.5 ps, FF +231.3 ps | run 16 routed |
+| hold, func | no negative slack | SS +9.6, TT +8.4, FF +1.4 ps | run 16 routed |
+| setup, shift | no negative slack | SS +818.6, TT +839.6, FF +850.6 ps | run 16 routed |
+| hold, shift | no negative slack | SS +0.1, TT +1.3, **FF -2.9 ps** (2 endpoints) | run 16 routed |
+| slew at most 320 ps | | **3 pins over at SS** (worst 343.0 ps), none at FF | run 16 routed |
+| rtl check | registers match the RTL | pass | run 16 routed |
+| setup at SS, func, at placement and global route | | -25.6 ps (corrected estimate), -7.8 ps before and +10.7 ps after repair at global route | run 16 |
+| candidate rate (bench_candidate_cycles) | at most 12 | 11.25 | CI, 762b36b |
+| window-filling rate (own figure) | reported | 16.43 | CI, 762b36b |
+| latency, short anchor, no contention | 8 core cycles after the staging write (12 cycles + 1.25 ns at the ports) | 13.35 of 13.41 core cycles at the ports; anchors over 16 bytes add a cycle for every 16 bytes (C3, open) | CI, 762b36b |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass | CI, 762b36b |
+| cells | about 50,000 (ENGINES 2 to 6) | 69,097 after synthesis, 80,504 routed, at ENGINES = 2, the lowest setting | run 16 |
+| utilization at floorplan, outline | 54% at RTL freeze, 1.5:1 | 53.99% at the freeze's area, 54.76% today, core 236.088 x 157.410 um | run 16 |
+| SLVT share | at most 25% of cells | 7.20% (5,794 of 80,504) | run 16 routed |
+| core_clk insertion delay | at most 350 ps | SS 293.9 ps, FF 213.7 ps | run 16 routed |
+| skew among unscheduled flops | at most 80 ps | core_clk 58.2 ps SS, 60.6 ps FF; mem_clk 31.5 / 31.6 ps; reg_clk 10.2 / 8.9 ps | run 16 routed |
+| skew schedule, each group within 15 ps at SS and FF, at most 150 ps | | loop registers (-25 ps) 14.8 / 14.9 ps, staging macros 14.7 / 9.1 ps, **other macros 32.7** / 12.4 ps, **return writes 24.5 / 21.7 ps** (before the ECO's trim) | run 16 routed |
+| port registers within 5% of the period of the mean | 44.4 ps | pass (farthest 17.7 ps, mem_clk at SS) | run 16 routed |
+| hold buffers | under 10% of cell area | 8.09% (882.5 of 10,904.5 um2) | run 16 routed |
 | static IR drop | at most 3% per rail | 2.18% (15.2 mV) | run 11 sign-off |
 | signals on M1..M7, every third M7 track free | | pass, 1,241 free tracks | run 11 |
-| DRC, LVS, routing | clean | pass (DRC on 77 of 384 windows) | run 11 sign-off |
-| slew at most 320 ps | | **93 pins over at SS, 74 at FF**, worst 376.8 ps | run 11 sign-off |
-| scan shift | every chain shifts | pass, 16 chains | run 11 |
+| DRC, LVS, routing | clean | pass (DRC on 77 of 384 windows); run 16 router 0 violations | run 11 sign-off |
+| scan shift, shift-mode hold exceptions | every chain shifts; every excepted endpoint off the chains | pass, 16 chains, 167 endpoints | run 12 hand-off (run 15) |
 | crossings | listed schemes | pass, 14 of 14 | run 11 sign-off |
 
 Figures that rest on the SRAM macros' typical-only views are estimates. Flat
@@ -87,69 +103,72 @@ applicable.
 Closed:
 
 - Specification (`doc/plan.rst`), interface (`doc/interface.rst`),
-  integration notes (`doc/integration.rst`) and the review table
-  (`doc/design_review.rst`).
+  integration notes (`doc/integration.rst`), the skew schedule with achieved
+  offsets (`doc/skew_schedule.rst`, generated from run 12's hand-off) and the
+  review table (`doc/design_review.rst`).
 - Murphi models of the slot protocol (`make model`), the Python reference
-  model and its generated cases.
-- Full RTL at `ENGINES = 2`, frozen, and the self-checking bench: all twelve
-  runs pass, on the RTL and at gate level on the synthesized and final
-  netlists, with coverage and mutants passing.
-- `make signoff` runs from a clean checkout to its end (run 12): floorplan,
-  power grid, scan (16 chains), clock trees with the skew schedule, routing,
-  GDS, the ECO stage on the routed database and the hand-off views.
-- Hold passes in both modes at SS, TT and FF. Every skew group lands within
-  15 ps of its plan at SS and FF, and every other clock target is met.
-- Sign-off passes lock, design, bench, coverage, mutants, gatesim, size,
+  model and its generated cases, for the current anchor rule.
+- Full RTL at `ENGINES = 2` and the self-checking bench: all twelve runs pass,
+  with coverage and mutants passing (CI).
+- `make signoff` runs from a clean checkout to its end (run 12). Run 16 with
+  the flow fixes below routed with 0 violations.
+- Setup passes in both modes at SS, TT and FF on run 16's routed database,
+  after the wire estimate was corrected against extraction (resistance 1.6,
+  capacitance 1.1 times the platform's), hold repair kept a setup margin, and
+  slew and setup were repaired on global routes (run 16).
+- The rtl check passes, with a synthesis that keeps the RTL's registers
+  (run 14).
+- The shift-mode hold exceptions have their proof: a structural check of the
+  netlist (`make check-shift-exceptions`) and the scan shift simulation with
+  every excepted endpoint held unknown (run 15).
+- Sign-off passed lock, design, bench, coverage, mutants, gatesim, size,
   structure, equiv, crossings, placement, macros, grid, routing, drc, lvs,
   power, ir, corners, parasitics, clocks, sdc, constrained, exceptions and
-  goals on run 11's hand-off.
-- `runs/signoff.csv` holds the hand-off's figures, written by
-  `signoff run signoff/tawny_mxe.toml --record` after the `make signoff` run.
-  That second run passed 25 checks and failed only on the record's own
-  pending row, now removed.
+  goals on run 11's hand-off; run 16's routed database passes clocks and rtl.
 
 Open (each is a row in `signoff/pending`):
 
-- Setup at SS in func misses by 22.9 ps on 33 endpoints. The paths run from
-  match_ready and from engine 0's position registers into output-queue
-  entry 4 and engine 0's history registers, through select nets of about 72
-  loads. The ECO stage repairs by sizing and threshold voltage only, since
-  the resizer's rebuffering stops on the routed database (RSZ-0074).
-- Slew is over 320 ps on 93 pins at SS, worst 376.8 ps. Most of them are on
-  nets that SDFHx1 flops of the AXI master and the return FIFO drive toward
-  the register files, and on the 72-load select net. The ECO stage repairs
-  slew on global-route parasitics, which showed 11 of these nets, and not
-  again on the extracted wires.
-- The rtl check finds 3,272 registers that differ from the RTL. The cause is
-  synthesis renaming (array widening, state recoding and flop merging);
-  a synthesis script that keeps the RTL's flops is tried but not adopted.
+- Hold in shift mode at FF misses by 2.9 ps on two paths from `cand_data`
+  into the intake on run 16's routed database; the ECO stage's hold repair on
+  the extracted wires is meant to close it, but that stage stopped (below).
+- Slew is over 320 ps on 3 pins at SS (worst 343.0 ps), down from 93.
+- The skew schedule misses on run 16's routed database before the ECO's trim:
+  other macros 32.7 ps from plan at SS, return writes 24.5 / 21.7 ps.
+- The timing models written by `make views` are optimistic against the
+  block's own timing at the ports (setup up to 34.5 ps at SS on run 12's
+  hand-off), since the tool takes the late clock arrival for setup arcs and
+  the early one for hold arcs.
 
-Weaknesses, not sign-off misses:
+Not done:
 
-- The router can stop on a pin without access point (DRT-1231) in the ECO
-  route. Run 10 met it four times on one scan-enable pin, and its cause is
-  not found. The ECO stage now strips that pin's net, and after a second
-  stop every signal net, and routes again; run 11 did not meet the error, so
-  this recovery has not yet been exercised in a full run.
-- The incremental global route after the ECO's repair ends with overflow,
-  which the detailed route resolved in run 11 (0 violations).
-- core_clk skew among unscheduled flops is 69.3 ps, within the 80 ps limit
-  but up from 48.1 ps in run 10.
-- The hold check is removed in shift mode on the crossing paths (see the
-  plan, Clocks and modes). The reason rests on the scan shift simulation,
-  which shifts every chain with all other state unknown, and is not proved
-  formally; sign-off notes that these exceptions need the project's proof or
-  assertion.
-- Six mutants survive. A probe that compared every output on every edge
-  across all twelve runs found no difference for any of them, and for each
-  one a reason was written down why the specification gives no observable
-  effect. None of these reasons is proved formally.
-- The 8-cycle latency bound holds for anchors of at most 16 bytes only; longer
-  anchors add a cycle for every 16 bytes (review case C3).
+- The changed anchor rule (review case C3): designed, reviewed (A1 to A5 and
+  F1 to F8) and a first RTL written on the branch `anchor`, which missed the
+  rate (13.64 cycles a candidate) and the size (91,968 cells) and is not
+  merged (run 17). Until then anchors over 16 bytes add a cycle to the
+  latency for every further 16 bytes. The reference model, cases and Murphi
+  models for the new rule are on the branch `model`.
+- Run 16's ECO stage stopped with DRT-1231 in each of its three route
+  attempts (on `u_stream.write_data[41]` SI, then twice on
+  `g_engine[0].u_engine.history_after_copy[2][11]` SI, the last time with
+  every signal net unrouted), so the pin itself, not a wire, lacks access.
+  There is no hand-off, no full sign-off of run 16 and no new
+  `runs/signoff.csv` (the file still holds run 11's figures).
+- Release 1.0: not tagged, since the block is not signed off.
 
-The figures above are from run 11 and the runs that `runs/index.rst` lists.
-`.ci/run` on a clean checkout of commit 6185af5, with an empty HOME, took
-12 minutes with 8 threads and passed.
+Weaknesses:
+
+- The cause of DRT-1231 in the ECO route is not found; stripping wires does
+  not cure it, so the next step is to read the pin's access after the ECO's
+  detailed placement and to keep the flagged cells where the first route
+  reached them.
+- The placement estimate is now pessimistic (-25.6 ps at placement against
+  +4.5 ps routed), so the clock-tree stage's 30 ps setup margin is not met
+  and it spends area on it.
+- Six mutants survived in run 9's draw; they are not yet answered by better
+  tests or formal proofs.
+
+The figures above are from runs 16 and 11 and the runs that `runs/index.rst`
+lists.
 
 ## Building and testing
 

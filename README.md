@@ -168,7 +168,8 @@ Weaknesses:
   tests or formal proofs.
 
 The figures above are from runs 16 and 11 and the runs that `runs/index.rst`
-lists.
+lists. `.ci/run` on a clean checkout of commit 45c09a9, with an empty HOME,
+took 13 minutes with 8 threads and passed.
 
 ## Building and testing
 

@@ -14,7 +14,7 @@ LOGS = $(FLOW)/logs
 RTL_FILES := $(filter-out rtl/macros/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv))
 export RTL_FILES
 
-.PHONY: all synth floorplan pdn place ci model signoff clean force picture
+.PHONY: all synth floorplan pdn place ci model formal signoff clean force picture
 
 all: place
 
@@ -62,6 +62,31 @@ ci:
 	$(MAKE) place MXE_QUICK_PLACE=1
 	$(SIGNOFF) run signoff/tawny_mxe.toml --early $(FLOW)/4_place.odb
 	$(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# MUTANT PROOFS
+# Each survivor that no port shows is proved unobservable on a changed copy
+# of its module. The check_ entry changes a port and must fail.
+FORMAL_PROOFS = engine_start_coarse engine_context_start engine_gate_test_enable engine_history_select \
+                pending_enable_on intake_wide_offset dispatch_wake_waiting
+FORMAL_CHECKS = check_lost_start_enable
+FORMAL_RESULTS = $(addprefix build/formal/,$(addsuffix .result,$(FORMAL_PROOFS) $(FORMAL_CHECKS)))
+
+build/formal/%.result: force
+	@mkdir -p $(@D)
+	@MUTANT=$* $(YOSYS) -q -c tests/formal/mutant_equiv.tcl 2>/dev/null | grep -E '^(PASS|FAIL)' > $@ || true
+	@test -s $@ || echo "FAIL $*: the proof script gave no result" > $@
+	@cat $@
+
+formal: $(FORMAL_RESULTS)
+	@passed=0; failed=0; \
+	for m in $(FORMAL_PROOFS); do \
+	  if grep -q '^PASS' build/formal/$$m.result; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	for m in $(FORMAL_CHECKS); do \
+	  if grep -q 'differ on a path from zeros' build/formal/$$m.result; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "FAIL $$m: a change of a port was not found"; fi; \
+	done; \
+	echo "formal: $$passed passed, $$failed failed"; test $$failed -eq 0
 
 model:
 	$(MAKE) -C model murphi

@@ -235,3 +235,86 @@ results name their run in the run table.
 
 The block keeps the whole 3% IR budget per rail. The limit is not shared inside
 it, because it is one level, and its sources are the M9 supply pins.
+
+Surviving mutants
+-----------------
+
+The mutant check of sign-off left seven survivors on this RTL
+(``signoff run --only mutants``, draw numbers 14, 15, 25, 28, 94, 96 and 105;
+an earlier draw numbered six of them 15, 16, 28, 94, 96 and 105). Draw numbers
+move when a module is edited, so each row names the module, the line and the
+change. None of them can be shown at a port by a bench run, so each has a
+formal proof (``make formal``) instead of a test.
+
+Each proof reads the module and a copy with the change applied, made at run
+time in ``build/formal``, and puts them side by side. Both copies start from
+zeros, with every input shared and ``scan_en`` at 0. A flop behind the engine's
+clock gate is taken as a flop on ``core_clk`` enabled by the gate's enable,
+which is what the latch-based cell gives at zero delay. Yosys ``sat`` then
+proves by induction that no compared port differs in any cycle, together
+with a stated relation between the two copies' registers: every register
+matches, except those listed with the condition under which they must match.
+Ports are compared in every cycle, except a read address or bank while its
+valid is low (the read arbiters use neither), an engine's write-back context
+while its write-back is not valid (the dispatcher selects only a valid one)
+and the intake's context while its write is not valid (the pending-match
+table writes it only then).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 22 22 10
+
+   * - Module
+     - Line
+     - Change
+     - Proof and what it assumes
+     - Result
+   * - ``mxe_sram_64x256`` in ``u_pending``
+     - ``.ce_in   (enable),``
+     - chip enable held at 1, so the read data follows the idle address
+     - ``pending_enable_on``: an engine whose context input differs in every
+       cycle without ``start``. The dispatcher starts an engine only in the
+       cycle after a granted read, when both versions hold the same word.
+     - pass
+   * - ``mxe_clock_gate`` in engine 1
+     - ``.SE (scan_en)`` of ``u_icg``
+     - test enable inverted, so the engine clock runs in every cycle
+     - ``engine_gate_test_enable``: the registers reloaded at a start match
+       while the engine is not idle
+     - pass
+   * - ``mxe_engine``
+     - ``if (start) begin`` loading ``context_start``
+     - ``context_start[4]`` set to 1 in a clocked idle cycle without start
+     - ``engine_context_start``
+     - pass
+   * - ``mxe_intake``
+     - ``assign c_wide = (c_address > 48'd16) & (c_offset > 64'd16);``
+     - ``c_offset[62]`` read as 0
+     - ``intake_wide_offset``: stream counts below 2^62 - 4096, which the
+       stream reaches only after 2^58 transfers (more than eight years at one
+       transfer a cycle). Below it such an offset is dropped as malformed.
+     - pass
+   * - ``mxe_dispatch``
+     - ``if (wake_now) begin``
+     - ``waiting[i]`` cleared there
+     - ``dispatch_wake_waiting``: a slot that an engine writes back or that
+       lands is in neither slot list, which the dispatch pipeline model checks
+     - pass
+   * - ``mxe_engine``
+     - ``if (((state == IDLE) & start) | (stream_coarse[g] == stream_coarse_value)) begin``
+     - ``start`` read as 1
+     - ``engine_start_coarse``
+     - pass
+   * - ``mxe_engine``
+     - ``advance_copy[1 + 2 * p + h] & position[4]`` in the history entry load
+     - ``advance_copy[5]`` read as 0
+     - ``engine_history_select``: also proves that no returning line is three
+       lines ahead of the queue head
+     - pass
+
+``make formal`` also runs ``check_lost_start_enable``, which drops ``start``
+from the engine's clock-gate enable, and must fail. It does, with a path from
+zeros on which the ports differ, so the comparison does see a change that
+reaches a port. The facts about the consumers (the arbiters, the dispatcher's
+start and write-back select, the pending-match table's write) are read from
+their RTL and are not part of the proofs.

@@ -1,0 +1,161 @@
+engine_start_coarse {
+  module mxe_engine
+  gated engine_clk
+  file rtl/mxe_engine.sv
+  old {if (((state == IDLE) & start) | (stream_coarse[g] == stream_coarse_value)) begin}
+  new {if (((state == IDLE) & 1'b1) | (stream_coarse[g] == stream_coarse_value)) begin}
+  context context_data
+  relaxed {
+    stream_coarse {u_original.state != 3'd0}
+    back_bad {u_original.back_step}
+  }
+}
+
+engine_context_start {
+  module mxe_engine
+  gated engine_clk
+  file rtl/mxe_engine.sv
+  old {        run <= '0;
+      end
+    end else begin
+      run <= run_now;}
+  new {        run <= '0;
+      end else begin
+        context_start[4] <= 1'b1;
+      end
+    end else begin
+      run <= run_now;}
+  context context_data
+  relaxed {
+    context_start {u_original.state != 3'd0}
+  }
+}
+
+engine_gate_test_enable {
+  module mxe_engine
+  gated engine_clk
+  file rtl/mxe_engine.sv
+  old {    .scan_en   (scan_en),
+    .gated_clk (engine_clk)}
+  new {    .scan_en   (~scan_en),
+    .gated_clk (engine_clk)}
+  context context_data
+  invariant {
+    {u_original.state != 3'd0 || (!u_original.restart && !u_original.run_first)}
+  }
+  relaxed {
+    back_bad {u_original.back_step && u_original.state != 3'd0}
+    back_copy {u_original.state != 3'd0}
+    back_step {u_original.state != 3'd0}
+    stream_written_at {u_original.state != 3'd0}
+    stream_inside_at {u_original.state == 3'd1 && !u_original.run_first}
+    stream_next_below_zero {u_original.state != 3'd0}
+    history_valid {u_original.state != 3'd0}
+    history_flight {u_original.state != 3'd0}
+    history_ahead {u_original.state != 3'd0}
+    history_next {u_original.state != 3'd0}
+    stream_valid {u_original.state != 3'd0}
+    stream_void {u_original.state != 3'd0}
+    stream_final {u_original.state != 3'd0}
+    stream_flight {u_original.state != 3'd0}
+    stream_stopped {u_original.state != 3'd0}
+    stream_stop_final {u_original.state != 3'd0 && u_original.stream_stopped}
+    stream_count {u_original.state != 3'd0}
+    stream_mask {u_original.state != 3'd0}
+    stream_end_seen {u_original.state != 3'd0}
+    stream_ready {u_original.state != 3'd0}
+    stream_ahead {u_original.state != 3'd0}
+    stream_low {u_original.state != 3'd0}
+    stream_next {u_original.state != 3'd0}
+    window_end {u_original.state != 3'd0}
+    window_count {u_original.state != 3'd0}
+    length_end {u_original.state != 3'd0}
+    length_count {u_original.state != 3'd0}
+    limit_mask {u_original.state != 3'd0}
+  }
+}
+
+pending_enable_on {
+  module mxe_engine
+  gated engine_clk
+  file rtl/mxe_engine.sv
+  old {}
+  new {}
+  context {start ? context_data : context_other}
+  relaxed {
+    stream_written_at {u_original.state != 3'd0}
+    stream_inside_at {u_original.state == 3'd1 && !u_original.run_first}
+    stream_next_below_zero {u_original.state != 3'd0}
+    history_next {u_original.state != 3'd0}
+    stream_low {u_original.state != 3'd0}
+    stream_next {u_original.state != 3'd0}
+  }
+}
+
+check_lost_start_enable {
+  module mxe_engine
+  gated engine_clk
+  file rtl/mxe_engine.sv
+  old {    .enable    (start | (state != IDLE)),}
+  new {    .enable    (state != IDLE),}
+  context context_data
+}
+
+engine_history_select {
+  module mxe_engine
+  gated engine_clk
+  file rtl/mxe_engine.sv
+  old {            if (history_flight[k] & ((advance_copy[1 + 2 * p + h] & position[4]) ? history_hit_after[k][p] : history_hit_now[k][p])) begin}
+  new {            if (history_flight[k] & (((1 + 2 * p + h == 5 ? 1'b0 : advance_copy[1 + 2 * p + h]) & position[4]) ? history_hit_after[k][p] : history_hit_now[k][p])) begin}
+  context context_data
+  relation {
+    history {(!u_original.history_valid[0] || u_original.history[0] == u_changed.history[0])
+             && (!u_original.history_valid[1] || u_original.history[1] == u_changed.history[1])
+             && (!u_original.history_valid[2] || u_original.history[2] == u_changed.history[2])}
+  }
+  relaxed {
+    back_bad {u_original.back_step}
+  }
+  invariant {
+    {u_original.active_copy == {11{u_original.active_copy[0]}}}
+    {u_original.clear_copy == {11{u_original.clear_copy[0]}}}
+    {u_original.state != 3'd0 || u_original.clear_copy == '0}
+    {!u_original.advance || u_original.history_valid[1:0] == 2'b11}
+    {u_original.state == 3'd0 || u_original.history_ahead == u_original.history_next - u_original.history_low}
+    {!u_original.history_flight[0] || u_original.history_distance[0] != 5'd3}
+    {!u_original.history_flight[1] || u_original.history_distance[1] != 5'd3}
+  }
+}
+
+intake_wide_offset {
+  module mxe_intake
+  file rtl/mxe_intake.sv
+  old {  assign c_wide = (c_address > 48'd16) & (c_offset > 64'd16);}
+  new {  assign c_wide = (c_address > 48'd16) & ({c_offset[63], 1'b0, c_offset[61:0]} > 64'd16);}
+  relation {
+    d_start {u_original.d_malformed || u_original.d_start == u_changed.d_start}
+  }
+  invariant {
+    {u_original.a_count < 64'h3FFF_FFFF_FFFF_F000}
+    {u_original.b_offset[63:62] != 2'b01
+     || ({{1'b0, u_original.b_offset[63:32]} - {1'b0, u_original.b_count_high} - {32'd0, u_original.b_lead_low[32]}, u_original.b_lead_low[31:0]} > 65'd4096
+         && {{1'b0, u_original.b_offset[63:32]} - {1'b0, u_original.b_count_high} - {32'd0, u_original.b_lead_low[32]}, u_original.b_lead_low[31:0]} < {1'b1, 64'd0})}
+    {u_original.c_offset[63:62] != 2'b01 || (!u_original.c_lead[64] && u_original.c_lead[63:0] > 64'd4096)}
+  }
+}
+
+dispatch_wake_waiting {
+  module mxe_dispatch
+  file rtl/mxe_dispatch.sv
+  uses {rtl/mxe_read_arbiter.sv}
+  old {          if (wake_now) begin
+            ready[i] <= 1'b1;}
+  new {          if (wake_now) begin
+            waiting[i] <= 1'b0;
+            ready[i] <= 1'b1;}
+  invariant {
+    {!u_original.wait_late || !u_original.waiting[u_original.wait_slot]}
+    {u_original.u_staging_arbiter.turn == u_changed.u_staging_arbiter.turn}
+    {u_original.u_stream_arbiter.turn == u_changed.u_stream_arbiter.turn}
+  }
+}

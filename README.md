@@ -140,10 +140,10 @@ Weaknesses, not sign-off misses:
   which shifts every chain with all other state unknown, and is not proved
   formally; sign-off notes that these exceptions need the project's proof or
   assertion.
-- Six mutants survive. A probe that compared every output on every edge
-  across all twelve runs found no difference for any of them, and for each
-  one a reason was written down why the specification gives no observable
-  effect. None of these reasons is proved formally.
+- Seven mutants survive the bench. `make formal` proves for each that no port
+  of its module, as the rest of the block uses it, ever differs (see the
+  design review, Surviving mutants). One of them shows only after 2^58 stream
+  transfers.
 - The 8-cycle latency bound holds for anchors of at most 16 bytes only; longer
   anchors add a cycle for every 16 bytes (review case C3).
 
@@ -166,6 +166,7 @@ package) for `make model`.
 | `make checks` | the project's own back-end checks |
 | `make signoff` | everything from a clean checkout to GDS, then `signoff run signoff/tawny_mxe.toml` and the own checks |
 | `make model` | the Murphi models of the slot protocol (outside CI) |
+| `make formal` | the proofs that the surviving mutants change no port, and one change that must fail (outside CI, about 15 minutes) |
 
 `build/` may be a link to a folder elsewhere. A stage reruns when the content
 of its inputs changes, not their dates. `THREADS` (default 8) is the thread

@@ -189,6 +189,7 @@ package) for `make model`.
 | `make checks` | the project's own back-end checks |
 | `make signoff` | everything from a clean checkout to GDS, then `signoff run signoff/tawny_mxe.toml` and the own checks |
 | `make model` | the Murphi models of the slot protocol (outside CI) |
+| `make formal` | the proofs that the surviving mutants change no port, and one change that must fail (outside CI, about 15 minutes) |
 
 `build/` may be a link to a folder elsewhere. A stage reruns when the content
 of its inputs changes, not their dates. `THREADS` (default 8) is the thread

@@ -317,6 +317,162 @@ def holdoff_block_edge():
     return case
 
 
+# LONG ANCHORS
+def window_end(address):
+    return model.window_base(address) + WINDOW - address
+
+
+def anchor_long():
+    case = Case("anchor_long", 115, 48 * 300 + 6 * 5000)
+    offset = 100
+    for index in range(36):
+        # 17, 48 and 96 bytes at several alignments, half offered before the anchor is sent
+        length = (17, 48, 96)[index % 3]
+        address = (case.address() & ~31) + (0, 7, 16, 31)[index // 3 % 4]
+        after = None if index % 2 else align_up(offset) - 16
+        case.match(offset, address, case.random.randint(0, 64), length + case.random.randint(0, 50), length, after)
+        offset += 300
+    for index in range(12):
+        # the longest anchor whose match ends in the window, one byte less, and one byte more
+        address = case.address()
+        end = window_end(address)
+        length = end - 1 + index % 3
+        case.match(offset, address, case.random.randint(0, 64), max(end - 1, length), length)
+        offset += 300
+    for index, windows in enumerate([1, 2, 3, 15]):
+        # anchors over several windows, offered before their bytes are sent
+        address = case.address()
+        length = window_end(address) + WINDOW * windows - case.random.randint(1, 200)
+        case.match(offset, address, 20, length + 30, length, after=align_up(offset))
+        offset += align_up(length + 400)
+    for index in range(2):
+        # the same, offered once the anchor is sent
+        address = case.address()
+        length = window_end(address) + WINDOW * (2 + index) + 5
+        case.match(offset, address, 30, length + 10, length)
+        offset += align_up(length + 400)
+    case.stream = case.stream[:align_up(offset)]
+    return case
+
+
+def anchor_stale():
+    case = Case("anchor_stale", 116, 40 * 600 + 3 * 5000)
+    offset = 100
+    for length in (17, 48, 96, 300, 1000):
+        for where in (0, 1, 2, length // 2, length - 2, length - 1):
+            # one wrong stream byte early, in the middle and late in the anchor
+            address = case.address()
+            case.plant(offset, address, 10, length + 20)
+            case.stream[offset + where] ^= 0x5A
+            after = align_up(offset + length) if where % 2 else align_up(offset)
+            case.candidate(offset, address, length, after)
+            offset += align_up(length + 200)
+    for index in range(4):
+        # cache line of a later window rewritten since the anchor was indexed
+        address = case.address()
+        length = window_end(address) + WINDOW * (index % 2) + 100
+        line = address + window_end(address) + WINDOW * (index % 2) + 40
+        case.override(line)
+        case.plant(offset, address, 10, length + 20)
+        case.override(line)
+        case.candidate(offset, address, length, align_up(offset))
+        offset += align_up(length + 200)
+    for index in range(2):
+        # 4000-byte anchor wrong in its last window
+        address = case.address()
+        case.plant(offset, address, 10, 4020)
+        case.stream[offset + 3990 + index] ^= 0x5A
+        case.candidate(offset, address, 4000, align_up(offset))
+        offset += 4400
+    case.stream = case.stream[:align_up(offset)]
+    return case
+
+
+def anchor_error():
+    case = Case("anchor_error", 117, 24 * 1600)
+    for index in range(20):
+        offset = 100 + index * 1600
+        address = case.address()
+        base = model.window_base(address)
+        end = window_end(address)
+        kind = index % 5
+        if kind == 0:
+            # second window of a 300-byte anchor fails
+            length = max(300, end + 20)
+            case.match(offset, address, 10, length + 20, length, align_up(offset))
+            case.errors.add(base + WINDOW + 32 * (index % 8))
+        elif kind == 1:
+            # third window of a long anchor fails
+            length = end + WINDOW + 150
+            case.match(offset, address, 10, length + 20, length)
+            case.errors.add(base + 2 * WINDOW + 32 * (index % 8))
+        elif kind == 2:
+            # fresh window of a long anchor fails
+            length = end + 100
+            case.match(offset, address, 10, length + 20, length)
+            case.errors.add(base + 32 * (index % 8))
+        elif kind == 3:
+            # mismatch in the first window, the unread second one would fail
+            length = end + 100
+            case.plant(offset, address, 10, length + 20)
+            case.stream[offset + end - 30] ^= 0x5A
+            case.candidate(offset, address, length)
+            case.errors.add(base + WINDOW)
+        else:
+            # mismatch inside the failed window, the failure decides
+            length = end + 100
+            case.plant(offset, address, 10, length + 20)
+            case.stream[offset + end + 50] ^= 0x5A
+            case.candidate(offset, address, length)
+            case.errors.add(base + WINDOW + 32 * 7)
+    return case
+
+
+def anchor_limits():
+    """Anchors that end at the length limit, and anchors that run into 2^48."""
+    case = Case("anchor_limits", 118, 66400 + 2 * 2048)
+    address = case.address()
+    case.plant(200, address, 0, 66000)
+    for shift, length in [(0, 65535), (6, 65530), (7, 65530), (64, 65471)]:
+        case.candidate(200 + shift, address + shift, length, after=256)
+    offset = 66400
+    top_base = TOP - 2 * WINDOW
+    for index, (start, length) in enumerate([(64, 448), (70, 442), (80, 460), (95, 300), (256 + 216, 64)]):
+        address = top_base + start
+        case.match(offset, address, 40, TOP - address, length, align_up(offset))
+        offset += 600
+    address = top_base + 90
+    case.plant(offset, address, 40, TOP - address)
+    case.stream[offset + 400] ^= 0x5A
+    case.candidate(offset, address, TOP - address, align_up(offset))
+    return case
+
+
+def anchor_zero():
+    case = Case("anchor_zero", 119, 16 * 300)
+    for index in range(8):
+        offset = 100 + index * 300
+        address = (0, 5, 64, TOP - 40)[index % 4] if index < 4 else case.address()
+        case.match(offset, address, 20, 40, 0 if index % 2 == 0 else 1)
+    for index in range(4):
+        # at stream offset 0 and ahead of the count
+        offset = (0, 16, 3000, 4000)[index]
+        case.candidate(offset, case.address(), 0, after=16 * index)
+    return case
+
+
+def anchor_past_count():
+    """Anchors that run past the count while an older slot holds the stream off."""
+    case = Case("anchor_past_count", 120, 16384)
+    start = 8192
+    low = start + model.PROMPT + 16 - model.AGE_LIMIT
+    case.match(low + 64, case.address(), 64, 40, 8, after=start)
+    for index in range(6):
+        offset = start + 2048 + 320 * index
+        case.match(offset, case.address(), 64, 200 + 8 * index, (120, 200)[index % 2], after=start)
+    return case
+
+
 # MIXED
 def mixed():
     case = Case("mixed", 114, 64 * 200)
@@ -343,6 +499,12 @@ BUILDERS = [
     read_error,
     stream_wait_holdoff,
     holdoff_block_edge,
+    anchor_long,
+    anchor_stale,
+    anchor_error,
+    anchor_limits,
+    anchor_zero,
+    anchor_past_count,
     mixed,
 ]
 

@@ -94,6 +94,10 @@ def intake_drop(candidate, count, stream_end):
 
 
 # EXTENSION
+def anchor_end(candidate, backward):
+    return min(candidate.length, ADDRESS_TOP - candidate.address, MAX_LENGTH - backward)
+
+
 def extend(candidate, stream, cache, error_beats, stream_end):
     """Outcome of one accepted candidate: (counter names, match or None, error base or None, parks)."""
     offset, address, length = candidate.offset, candidate.address, candidate.length
@@ -128,9 +132,9 @@ def extend(candidate, stream, cache, error_beats, stream_end):
             parks += 1
             if base + WINDOW > ADDRESS_TOP:
                 raise Unspecified("replay window at 0x%x runs past 2^48" % base)
+            # Anchor bytes that the stage writer compared in a failed window are
+            # not counted, so the length stays the one reached at the park.
             if window_failed(base, error_beats):
-                if forward < length:
-                    raise Unspecified("replay window failed inside the anchor at 0x%x" % base)
                 match = Match((offset - backward) & 0xFFFFFFFF, address - backward, backward + forward)
                 return ["ERR_TRUNC", "MATCH_COUNT"], match, base, parks
         value = stream_byte(offset + forward)
@@ -138,7 +142,8 @@ def extend(candidate, stream, cache, error_beats, stream_end):
             break
         forward += 1
 
-    if forward < length:
+    # the length and address limits end the anchor early
+    if forward < anchor_end(candidate, backward):
         return ["DROP_ANCHOR"], None, None, parks
     match = Match((offset - backward) & 0xFFFFFFFF, address - backward, backward + forward)
     return ["MATCH_COUNT"], match, None, parks
@@ -382,6 +387,22 @@ def selftest():
     matches, counters, bases = run(long_stream, cache, [Candidate(offset, address, 8, 1600)], [window_base(address)])
     expect(matches == [] and counters["ERR_DROP"] == 1, "error on the fresh window drops the candidate")
 
+    # long anchors
+    reached = window_base(address) + WINDOW - address
+    matches, counters, _ = run(long_stream, cache, [Candidate(offset, address, 400, 1600)])
+    expect(matches == [Match(offset - 10, address - 10, 410)] and counters["PARK_COUNT"] == 1,
+           "400-byte anchor over two windows is sent")
+    matches, counters, _ = run(long_stream, cache, [Candidate(offset, address, 401, 1600)])
+    expect(matches == [] and counters["DROP_ANCHOR"] == 1, "stale anchor with its last byte wrong is dropped")
+    matches, counters, bases = run(long_stream, cache, [Candidate(offset, address, 300, 1600)], [second + 64])
+    expect(matches == [Match(offset - 10, address - 10, 10 + reached)] and counters["ERR_TRUNC"] == 1
+           and counters["DROP_ANCHOR"] == 0, "failed window inside the anchor sends the length reached at the park")
+    early = bytearray(long_stream)
+    early[offset + 3] ^= 0xFF
+    matches, counters, _ = run(early, cache, [Candidate(offset, address, 300, 1600)], [second + 64])
+    expect(matches == [] and counters["DROP_ANCHOR"] == 1 and counters["ERR_TRUNC"] == 0,
+           "mismatch in the first window of a long anchor drops it before the failed window")
+
     # stream end
     short = bytes(long_stream[:offset + 20])
     matches, counters, _ = run(short, cache, [Candidate(offset, address, 8, len(short))], stream_end=True)
@@ -396,6 +417,26 @@ def selftest():
         stream[100 + k] = low.byte(k)
     matches, _, _ = run(stream, low, [Candidate(105, 5, 4, 200)])
     expect(matches and matches[0].address == 0 and matches[0].offset == 100, "backward stops at address 0")
+
+    # limits at the compared-up-to position
+    top = Cache()
+    stream = bytearray(70200)
+    start = 0x10000
+    for k in range(-6, 65600):
+        stream[100 + k] = top.byte(start + k)
+    stream[100 - 7] = top.byte(start - 7) ^ 0xFF
+    matches, counters, _ = run(stream, top, [Candidate(100, start, 65530, 200)])
+    expect(matches == [Match(94, start - 6, 65535)] and counters["DROP_ANCHOR"] == 0,
+           "anchor that reaches 65535 with its backward bytes is sent with 65535")
+    stream[100 + 65531] ^= 0xFF
+    matches, counters, _ = run(stream, top, [Candidate(100, start, 65533, 200)])
+    expect(matches == [Match(94, start - 6, 65535)], "anchor bytes beyond the length limit are not compared")
+    stream = bytearray(400)
+    for k in range(-20, 10):
+        stream[200 + k] = top.byte(ADDRESS_TOP - 10 + k)
+    matches, counters, _ = run(stream, top, [Candidate(200, ADDRESS_TOP - 10, 16, 400)])
+    expect(matches == [Match(180, ADDRESS_TOP - 30, 30)] and counters["DROP_ANCHOR"] == 0,
+           "anchor that runs past 2^48 is sent with the bytes below it")
 
     # case files round trip, and a corrupted expectation is caught
     with tempfile.TemporaryDirectory() as folder:

@@ -277,6 +277,7 @@ package mxe_tb_pkg;
       int s;
       int unsigned b;
       longint unsigned f;
+      bit mismatch;
       base = bench::window_base(c.address);
       c.parks = 0;
       c.backward = 0;
@@ -297,6 +298,7 @@ package mxe_tb_pkg;
 
       f = 0;
       c.result = RESULT_MATCH;
+      mismatch = 0;
       forever begin
         a = c.address + f;
         if (a >= ADDRESS_END) break;
@@ -311,13 +313,18 @@ package mxe_tb_pkg;
           end
         end
         s = bench::stream_byte(c.offset + f);
-        if (s < 0 || s != int'(bench::cache_byte(a))) break;
+        if (s < 0 || s != int'(bench::cache_byte(a))) begin
+          mismatch = 1;
+          break;
+        end
         f++;
       end
 
+      // Only a mismatch drops an anchor. A length or address stop inside it, and a failed window after
+      // a park inside it, still send the bytes compared equal.
       c.backward = b;
       c.forward = f;
-      if (f < c.anchor) c.result = (c.result == RESULT_ERROR_TRUNC) ? RESULT_ERROR_DROP : RESULT_ANCHOR;
+      if (mismatch && f < c.anchor) c.result = RESULT_ANCHOR;
       c.match_data = {16'(b + f), 48'(c.address - b), 32'(c.offset - b)};
       return c;
     endfunction
@@ -477,7 +484,7 @@ package mxe_tb_pkg;
       for (int unsigned k = 1; k <= c.parks; k++) begin
         reached = base + WINDOW_BYTES - c.address;
         base = bench::next_window(base);
-        if (reached >= c.anchor && c.backward + reached == length) return 1;
+        if (c.backward + reached == length) return 1;
       end
       return 0;
     endfunction

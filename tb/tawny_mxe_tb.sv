@@ -773,6 +773,48 @@ module tawny_mxe_tb;
     end
   endtask
 
+  // A live slot whose window k is ended by a mem reset, after the match parked k times
+  task automatic expect_window_lost(input int index, input int unsigned k);
+    candidate_t c;
+    candidate_t ended;
+    c = candidates[index];
+    case (c.result)
+      RESULT_MATCH: expected.emitted--;
+      RESULT_ERROR_TRUNC: begin
+        expected.emitted--;
+        expected.error_trunc--;
+      end
+      RESULT_ANCHOR: expected.anchor--;
+      RESULT_ERROR_DROP: expected.error_drop--;
+      default: ;
+    endcase
+    if (c.result == RESULT_MATCH || c.result == RESULT_ERROR_TRUNC) begin
+      expected_matches[c.match_data]--;
+      pending_matches--;
+    end
+    expected.parks -= c.parks;
+    for (int unsigned j = k + 1; j <= c.parks; j++) expected_windows[bench::window_of(c.address, j)]--;
+    error_lines[bench::window_of(c.address, k) >> 5] = 1;
+    ended = bench::extend(c);
+    case (ended.result)
+      RESULT_ERROR_TRUNC: begin
+        expected.emitted++;
+        expected.error_trunc++;
+      end
+      RESULT_ANCHOR: expected.anchor++;
+      RESULT_ERROR_DROP: expected.error_drop++;
+      default: expected.emitted++;
+    endcase
+    if (ended.result == RESULT_MATCH || ended.result == RESULT_ERROR_TRUNC) begin
+      if (expected_matches.exists(ended.match_data)) expected_matches[ended.match_data]++;
+      else expected_matches[ended.match_data] = 1;
+      pending_matches++;
+      match_owner[ended.match_data[79:0]] = index;
+    end
+    expected.parks += ended.parks;
+    candidates[index] = ended;
+  endtask
+
   task automatic check_error_address_among(input int first, input int last, input string label);
     longint unsigned error_address;
     bit known;
@@ -850,6 +892,8 @@ module tawny_mxe_tb;
     longint unsigned shortest;
     longint unsigned longest;
     int unsigned holders;
+    int unsigned anchors_before;
+    int unsigned longs [10];
 
     // TWO PARKS
     plan = traffic::plan_default(48, 1024, 256);
@@ -909,6 +953,42 @@ module tawny_mxe_tb;
     stream_rate = 16;
     stream_limit = stream_length;
     finish_phase("length limit", 150000.0, 1);
+    // STALE ANCHORS
+    // The cache line differs inside the anchor, early in a short one and late in a long one
+    offset = stream_length + 512;
+    traffic::stream_extend(offset + 4096);
+    address = traffic::take_region(2048) + 4096 + bench::random_range(0, 63);
+    traffic::shape_cache(offset, address, 20, 5);
+    traffic::add_offer(offset + 16, bench::candidate_data(offset, address, 12));
+    offset = offset + 1024;
+    address = traffic::take_region(2048) + 4096 + bench::random_range(0, 63);
+    traffic::shape_cache(offset, address, 20, 560);
+    traffic::add_offer(offset + 600, bench::candidate_data(offset, address, 600));
+    stream_rate = 16;
+    stream_limit = stream_length;
+    anchors_before = expected.anchor;
+    finish_phase("stale anchors", 40000.0, 1);
+    bench::check(expected.anchor == anchors_before + 2, "stale anchors: the plan did not drop both anchors");
+
+    // LONG ANCHORS AT FULL RATE
+    // Anchors over several windows, half of them offered before their last bytes are in the stream, while
+    // the stream runs at 16 bytes a cycle and the memory answers after 250 ns
+    longs = '{300, 700, 1200, 2000, 4000, 520, 900, 1500, 3000, 260};
+    offset = stream_length + 512;
+    foreach (longs[i]) begin
+      address = traffic::take_region(longs[i] + 2048) + 4096 + bench::random_range(0, 4095);
+      traffic::stream_extend(offset + longs[i] + 2048);
+      traffic::shape_cache(offset, address, bench::random_range(0, 64), longs[i] + bench::random_range(0, 100));
+      traffic::add_offer((i % 2 == 0) ? offset + longs[i] : offset + 64, bench::candidate_data(offset, address, longs[i]));
+      offset = offset + 1024;
+    end
+    traffic::sort_offers();
+    memory_latency_ns = 250.0;
+    stream_rate = 16;
+    stream_limit = stream_length;
+    finish_phase("long anchors", 150000.0, 1);
+    bench::check(stream_unexplained_total == 0, "long anchors: stream stalls without a floor in the overwritten block");
+
     $display("RUN replay: %0d parks, %0d stall cycles with two parks, every stall explained by a current floor, one match at the length limit",
              expected.parks, stalls);
   endtask
@@ -924,6 +1004,7 @@ module tawny_mxe_tb;
     int unsigned waiting;
     int unsigned received_before;
     int holder;
+    longint unsigned holder_base;
 
     // AROUND THE ANCHOR BYTES
     stream_rate = 8;
@@ -1021,6 +1102,36 @@ module tawny_mxe_tb;
     bench::check(stream_stalls - stalls >= 100,
           $sformatf("deadlock case: stream held off only %0d cycles, case not exercised", stream_stalls - stalls));
 
+    // ANCHOR PAST THE COUNT BEHIND A HELD STREAM
+    // An old candidate's window is kept back in the memory, so its floor holds the stream just above
+    // its own count, while a newer candidate lands with anchor bytes that are not yet written
+    count = (stream_length + 255) & ~64'd255;
+    traffic::stream_extend(count + 8192);
+    stream_rate = 16;
+    stream_limit = count;
+    wait_stream_sent(count, "anchor past the count");
+    offset = count - AGE_LIMIT + 128;
+    address = traffic::take_region(1024) + 4096 + bench::random_range(0, 4095);
+    traffic::shape_cache(offset, address, 30, 40);
+    held_windows[bench::window_base(address)] = 1;
+    holder_base = bench::window_base(address);
+    traffic::add_offer(0, bench::candidate_data(offset, address, 8));
+    wait_offers_taken("anchor past the count");
+    holder = candidates.size() - 1;
+    offset = count + 16;
+    address = traffic::take_region(1024) + 4096 + bench::random_range(0, 4095);
+    traffic::shape_cache(offset, address, 16, 150);
+    traffic::add_offer(0, bench::candidate_data(offset, address, 120));
+    stream_limit = count + 4096;
+    wait_offers_taken("anchor past the count");
+    for (int unsigned cycles = 0; candidates[holder + 1].windows_returned == 0 && cycles < 20000; cycles++)
+      @(posedge core_clk);
+    wait_core_cycles(600);
+    bench::check(!candidates[holder].finished && !candidates[holder + 1].finished && accepted_count < count + 136,
+          $sformatf("anchor past the count: case not reached (count %0d, anchor end %0d)", accepted_count, count + 136));
+    held_windows.delete(holder_base);
+    finish_phase("anchor past the count", 20000.0, 1);
+
     // STREAM END
     stream_rate = 8;
     count = stream_length;
@@ -1052,6 +1163,7 @@ module tawny_mxe_tb;
   // RUN: ERRORS
   task automatic run_errors();
     plan_t plan;
+    int unsigned truncated_before;
     longint unsigned error_address;
     longint unsigned address;
     longint unsigned offset;
@@ -1096,6 +1208,23 @@ module tawny_mxe_tb;
     bench::check(error_address == bench::window_base(address) + WINDOW_BYTES,
           $sformatf("ERR_ADDR %h after a parked window error, expected %h", error_address,
                     bench::window_base(address) + WINDOW_BYTES));
+    // LONG ANCHOR, SECOND WINDOW FAILED
+    // The match parked inside its 300-byte anchor and is sent with the length reached at the park
+    offset = stream_length;
+    traffic::stream_extend(offset + 2048);
+    address = traffic::take_region(2048) + 4096 + 32 * bench::random_range(2, 100);
+    traffic::shape_cache(offset, address, 10, 400);
+    error_lines[(bench::window_of(address, 1) >> 5) + 3] = 1;
+    traffic::add_offer(offset + 300, bench::candidate_data(offset, address, 300));
+    stream_limit = stream_length;
+    truncated_before = expected.error_trunc;
+    finish_phase("long anchor error", 20000.0, 1);
+    read_error_address(error_address);
+    bench::check(error_address == bench::window_of(address, 1),
+          $sformatf("ERR_ADDR %h after the second window of a long anchor failed, expected %h", error_address,
+                    bench::window_of(address, 1)));
+    bench::check(expected.error_trunc == truncated_before + 1 && candidates[candidates.size() - 1].match_data[95:80] == 202,
+                 "long anchor error: the plan did not send length 202 with ERR_TRUNC");
     $display("RUN errors: %0d fresh and %0d parked windows failed", expected.error_drop, expected.error_trunc);
   endtask
 
@@ -1468,7 +1597,28 @@ module tawny_mxe_tb;
     finish_phase("many slots lost", 20000.0, 1);
     bench::check(received_matches == received_before, "many slots lost: a match came out of a lost slot");
     check_error_address_among(first, candidates.size() - 1, "many slots lost");
-    $display("RUN reset_mem: mem reset in mid-traffic, then clean traffic, then slots lost behind the pick and 32 lost at once");
+    // LONG ANCHOR, SECOND WINDOW LOST
+    // The second window of a 300-byte anchor is kept back in the memory until a mem reset ends it
+    offset = stream_length + 256;
+    traffic::stream_extend(offset + 2048);
+    stream_limit = stream_length;
+    wait_stream_sent(stream_length, "long anchor lost");
+    address = traffic::take_region(2048) + 4096 + 32 * bench::random_range(2, 100);
+    traffic::shape_cache(offset, address, 10, 400);
+    held_windows[bench::window_of(address, 1)] = 1;
+    traffic::add_offer(0, bench::candidate_data(offset, address, 300));
+    wait_offers_taken("long anchor lost");
+    first = candidates.size() - 1;
+    for (int unsigned cycles = 0; candidates[first].windows_requested < 2 && cycles < 20000; cycles++) @(posedge core_clk);
+    wait_core_cycles(200);
+    bench::check(candidates[first].windows_requested == 2 && !candidates[first].finished,
+                 "long anchor lost: the match did not park before the mem reset");
+    assert_mem_reset(6);
+    expect_window_lost(first, 1);
+    finish_phase("long anchor lost", 20000.0, 1);
+    bench::check(candidates[first].result == RESULT_ERROR_TRUNC && candidates[first].match_data[95:80] == 202,
+                 "long anchor lost: the plan did not send length 202 with ERR_TRUNC");
+    $display("RUN reset_mem: mem reset in mid-traffic, then clean traffic, then slots lost behind the pick and 32 lost at once, then a long anchor's second window");
   endtask
 
   // RUN: RESET_REG
@@ -1636,44 +1786,53 @@ module tawny_mxe_tb;
     if (mem_rst_n && axi_rvalid && axi_rready && axi_rlast) last_beat_ns = $realtime;
   end
 
+  // Each anchor is a lone candidate whose match ends at most 16 bytes past the anchor in the first
+  // window, with a backward length of at most 16, and every stream byte written before the window lands.
+  // The last length is the longest anchor whose match still ends in that window.
   task automatic run_latency();
     longint unsigned offset;
     longint unsigned address;
-    int unsigned anchors [8];
-    int unsigned alignments [8];
+    longint unsigned room;
+    longint unsigned forward;
+    int unsigned anchors [6];
+    int unsigned alignments [6];
     real latency_ns;
     real bound_ns;
+    real cycles;
     real worst_cycles;
-    real excess;
     stream_rate = 16;
     traffic::stream_extend(10240);
     stream_limit = stream_length;
     wait_stream_sent(stream_length, "latency");
-    anchors = '{4, 8, 16, 1, 12, 16, 24, 40};
-    alignments = '{0, 5, 16, 17, 31, 12, 3, 29};
+    anchors = '{1, 16, 17, 48, 96, 0};
+    alignments = '{5, 16, 31, 0, 12, 0};
+    bound_ns = real'(LATENCY_CORE_CYCLES + CROSSING_CORE_CYCLES) * core_period_ns +
+               real'(CROSSING_MEM_CYCLES) * MEM_PERIOD_NS;
     worst_cycles = 0.0;
     foreach (anchors[i]) begin
-      offset = 2304 + 900 * i;
+      offset = 2304 + 1024 * i;
       address = traffic::take_region(1024) + 4096 + 64 * bench::random_range(1, 50) + alignments[i];
-      traffic::shape_cache(offset, address, bench::random_range(0, 16), bench::random_range(anchors[i], anchors[i] + 16));
+      room = bench::window_base(address) + WINDOW_BYTES - address - 1;
+      if (anchors[i] == 0) anchors[i] = room;
+      forward = (anchors[i] == room) ? room : bench::random_range(anchors[i], anchors[i] + 16);
+      if (forward > room) forward = room;
+      traffic::shape_cache(offset, address, bench::random_range(0, 16), forward);
       traffic::add_offer(0, bench::candidate_data(offset, address, anchors[i]));
       wait_received(received_matches + 1, "latency");
       latency_ns = match_rise_ns - last_beat_ns;
-      excess = (anchors[i] > 16) ? real'((anchors[i] - 1) / 16) : 0.0;
-      bound_ns = (real'(LATENCY_CORE_CYCLES + CROSSING_CORE_CYCLES) + excess) * core_period_ns +
-                 real'(CROSSING_MEM_CYCLES) * MEM_PERIOD_NS;
-      if (anchors[i] <= 16 && latency_ns / core_period_ns > worst_cycles) worst_cycles = latency_ns / core_period_ns;
+      cycles = latency_ns / core_period_ns;
+      if (cycles > worst_cycles) worst_cycles = cycles;
       bench::check(latency_ns <= bound_ns + 0.001,
                    $sformatf("latency %0.3f ns from the last beat with a %0d-byte anchor, bound %0.3f ns", latency_ns,
                              anchors[i], bound_ns));
-      $display("LATENCY anchor %0d alignment %0d: %0.3f ns, bound %0.3f ns", anchors[i], alignments[i], latency_ns,
-               bound_ns);
+      $display("LATENCY anchor %0d forward %0d alignment %0d: %0.3f ns, %0.2f core cycles, bound %0.3f ns", anchors[i],
+               forward, alignments[i], latency_ns, cycles, bound_ns);
       wait_core_cycles(50);
     end
     finish_phase("latency", 10000.0, 1);
     $display("FIGURE latency_cycles %0.2f", worst_cycles);
-    $display("RUN latency: worst %0.2f core cycles from the last R beat to match_valid for anchors up to 16 bytes",
-             worst_cycles);
+    $display("RUN latency: worst %0.2f core cycles from the last R beat to match_valid, anchors of 1 to %0d bytes",
+             worst_cycles, anchors[5]);
   endtask
 
   // RUN: CASES

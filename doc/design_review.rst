@@ -5,8 +5,11 @@ The plan was reviewed twice before design work, each time by reviewers who had
 no part in it and had only the requirements and the plan. The first review gave
 R1 to R9 (serious) and M1 to M10 (minor), and the second gave C1 to C6. The
 anchor rule that fixes C3 was then reviewed on its own and gave A1 to A5, and
-its detailed design (the anchor comparator) gave F1 to F8. Each
-row names the failing case, the fix now in the Tawny-MXE plan or the Tawny-MXE
+its detailed design (the anchor comparator) gave F1 to F8. The comparator's
+first RTL missed the rate and the size (run 17), and its design was changed to
+lanes that hold only the windows being received, with an engine that walks on
+its own after a short lookup. Rows A1 to A5 and F1 to F8 describe the changed
+design. Each row names the failing case, the fix now in the Tawny-MXE plan or the Tawny-MXE
 interface, and the run that covers it. Bench results are from ``signoff run
 --only bench`` on the RTL of commit 54d286d (all twelve runs pass), and flow
 results name their run in the run table.
@@ -217,9 +220,9 @@ results name their run in the run table.
        every read stops.
      - serious
      - The staging write never waits. The comparator compares only words below
-       ``Cw`` and leaves the rest at the slot's compared-up-to position, where
-       the engine continues after landing as a forward wait that gives up its
-       engine.
+       ``Cw`` and stops at the first that is not written. Its lookup is then
+       short, and the engine walks the window itself, waiting for the stream
+       as a forward wait that gives up its engine.
      - test=stream, make model (pipeline model with the comparator, and its
        variant whose staging write waits)
      - not run yet
@@ -258,10 +261,10 @@ results name their run in the run table.
        for a window-filling match with a 100-byte anchor, 28 without a kept
        word.
      - minor
-     - The comparator keeps one word across the lines of a slot and goes on
+     - The comparator keeps one word across consecutive lines and goes on
        past the anchor's end, so the engine reads only the words below the
-       anchor: 21 of 24 window-filling, 26 with returns interleaved at every
-       beat, from 23 before.
+       anchor: 22 of 24 window-filling at the worst alignment, 27 with returns
+       interleaved at every beat, against 21 before the change.
      - test=workload, test=fill (figures before and after)
      - not run yet
    * - F1
@@ -272,12 +275,12 @@ results name their run in the run table.
        early. After a mem reset a new candidate in slot 0 reused the old kept
        word, and an interleaved item was rotated by the other slot's base.
      - serious
-     - Every slot keeps its own base and a window tag that toggles at every
-       load. Each item carries its slot, tag, base and first byte through all
-       steps, and the update checks open, tag and ``next``. The kept word
-       serves only the same slot's next line and is given up when that slot is
-       loaded and at the mem reset's pulse. The comparator no longer reads the
-       pending-match table.
+     - Each window being compared has a lane with its own base, read from the
+       pending-match table at the window's first beat. Each item carries its
+       lane, and every item of a lane is dropped when the lane is freed at the
+       lookup, so no item outlives its window. The update also checks the
+       lane's ``next``. The kept word is known by its word number and is
+       given up at the mem reset's pulse.
      - test=replay (lone 300-byte anchor), test=reset_mem (slot 0 reused),
        test=stalls (interleaved at every beat, bases differing mod 16)
      - not run yet (tests with the testbench's owner)
@@ -300,8 +303,8 @@ results name their run in the run table.
        about cycle 15 against 8.
      - minor
      - The interface leaves this case out of the latency bound. Its outcome is
-       unchanged, because the engine compares the rest after a wait that wakes
-       at once.
+       unchanged, because a short lookup sends the engine back to its own
+       walk.
      - test=cases (anchors in the last line below ``2^48``)
      - not run yet
    * - F4
@@ -309,8 +312,9 @@ results name their run in the run table.
        issue + 2, so a replay whose last line issued in cycle 2 updated in the
        cycle of the lookup and was short.
      - minor
-     - Compare and update share one cycle, so an item issued in cycle 2
-       updates in cycle 4, before the lookup in cycle 5.
+     - The compare takes its data from the macro outputs in the cycle after
+       the read, and the update follows, so an item read in cycle 2 updates
+       in cycle 4, before the lookup in cycle 5.
      - test=cases (latency of lone replays)
      - not run yet
    * - F5
@@ -318,10 +322,10 @@ results name their run in the run table.
        mismatch: at ``A - W`` = 64 with ``O`` of 15 mod 16 the stream banks
        need 22 of 24, and 27 with returns interleaved at every beat.
      - minor
-     - Items of a slot whose unequal bit is set are dropped at the prepare
+     - Items of a lane whose unequal bit is set are dropped at the prepare
        step. The budgets are restated at the worst alignment (22 of 24, 27
-       interleaved, about 17 typical), and since every slot keeps its base the
-       comparator takes no cycles of the pending-match table.
+       interleaved, about 18 typical), and the lane's context read takes one
+       cycle of the pending-match table a window (3 of 12).
      - test=fill (worst alignment), test=workload
      - not run yet
    * - F6
@@ -340,14 +344,16 @@ results name their run in the run table.
        can lie about 8,064 bytes behind ``C``, against the interface's claim
        of 80 bytes.
      - minor
-     - The interface states that such a wait may hold the stream port until
-       an engine takes it, and that it is dispatched again at once.
+     - The engine no longer waits at the comparator's position. A short
+       lookup sends it back to its own walk, so a wait comes only where the
+       walk reaches ``Cw``, with its floor within 80 bytes of ``C``.
      - test=stalls, test=stream
      - not run yet
    * - F8
      - A stale item could update a slot that had been freed and taken again.
      - minor
-     - Covered by the window tag of F1.
+     - Covered by the lanes of F1: a lane is taken only in the cycle after
+       it was freed, and its items are dropped when it is freed.
      - test=reset_mem, test=stalls
      - not run yet
    * - C4

@@ -292,10 +292,11 @@ Every accepted candidate has ``L >= 1``, because intake drops ``L = 0`` as
 malformed.
 
 The block compares a window with the stream while the window is being
-received, and the forward pass after landing starts at the compared-up-to
-position, the first byte at or after the anchor's first byte that has not yet
-been found equal. Bytes compared before a landing count only if that window lands
-without error. Which bytes were compared before the landing, and by which
+received. When that comparison has found where the match ends in the window
+(an unequal byte, the window end or a limit), no forward step follows the
+landing, so an anchor of any length adds nothing to the latency. Otherwise the
+forward pass runs after landing as described above. Bytes compared before a
+landing count only if that window lands without error. Which bytes were compared before the landing, and by which
 unit, is not visible at the ports, and every result above depends only on the
 stream, the cache contents and the read responses.
 
@@ -391,12 +392,7 @@ closed after a reset of any domain.
 No byte that a live slot may still read is ever overwritten. A match that
 waits for a stream byte not yet written has its floor within 80 bytes of
 ``C``, far above the byte being overwritten, so it never holds the stream
-port. A match can also wait at a byte that is already written, when the bytes
-compared before its landing stop short of its end. Its floor can then lie as
-far behind ``C`` as the candidate's own floor (for example 8,064 bytes), and it
-may hold the stream port, but it is dispatched again at once and holds the port
-only until an engine takes it. Waits therefore cannot deadlock with the
-hold-off.
+port. Waits therefore cannot deadlock with the hold-off.
 
 A long anchor moves its floor by at most one window (256 bytes) per window
 read. Once its floor is the oldest, the stream port stalls until the anchor
@@ -592,10 +588,12 @@ Where requests meet
      - The lower engine index goes first.
    * - pending-match table port (one access a cycle)
      - An engine's write-back goes first, then the dispatcher's read, then the
-       intake write. They never meet on one entry with a write, because intake
+       intake write, then the anchor comparator's read of a window's context.
+       They never meet on one entry with a write, because intake
        writes only free slots, a write-back is done before the slot's next
        request or redispatch, and the dispatcher reads only landed or woken
-       slots.
+       slots. The comparator reads only slots whose window is being
+       received, which no one writes then.
    * - staging beat write and engine read on one bank
      - The beat write goes first and the read waits a cycle. They never meet on
        one line, because beats go only to slots that have not landed and a
@@ -607,9 +605,10 @@ Where requests meet
        below ``Cw`` and the hold-off keeps writes out of every floor's block.
    * - anchor comparator and other users of a staging or stream bank
      - Beat and stream writes go first, then engine reads, then the
-       comparator. A refused comparator read only leaves more bytes for the
-       engine to compare after landing, so the order is not visible in any
-       result. The comparator reads only lines already written and words
+       comparator, which tries a refused read again in the next cycle. A
+       comparison that has not reached the end of the match by the engine's
+       lookup leaves the engine to walk the window itself, so the order is not
+       visible in any result. The comparator reads only lines already written and words
        below ``Cw``.
    * - a window's error and bytes compared before its landing
      - The comparisons count only when the window lands without error. A read

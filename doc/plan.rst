@@ -25,10 +25,10 @@ the eighth beat of a slot is written, the slot has landed. The dispatcher reads
 the slot's context from the pending-match table and hands it to a free engine.
 The engine compares backward (fresh candidates only) and then forward. While
 the window is received, the anchor comparator compares each line with the
-stream as it is written, from the anchor's first byte on, and the engine's
-forward pass after landing starts where the comparator stopped (see Anchor
-comparison). A match that ends goes to the output FIFO and its slot is freed. A match that reaches
-the window end parks in its own table entry, and the next 256 bytes are read
+stream as it is written, from the anchor's first byte on. When it has found
+the end of the match by the time the engine looks, the engine makes no forward
+step (see Anchor comparison). A match that ends goes to the output FIFO and
+its slot is freed. A match that reaches the window end parks in its own table entry, and the next 256 bytes are read
 into the same slot. Because parking never needs a new slot, it cannot deadlock on
 slots. A match that needs stream bytes not yet written gives up its engine in
 the same way and waits in its entry.
@@ -61,8 +61,8 @@ the same way and waits in its entry.
        landing and errors
    * - ``mxe_anchor_check``
      - core
-     - compares each staged line with the stream from the slot's
-       compared-up-to position, keeps the positions of all slots
+     - compares each staged line with the stream from the slot's start
+       position, in four lanes loaded from the pending-match table
    * - ``mxe_staging``
      - core
      - two 256x256 macros, 64 slots of 8 lines of 32 bytes
@@ -190,9 +190,9 @@ fixed at RTL freeze, and the floorplan check fails if it moves.
 The core is 1.500:1 and the cells and macros fill 54.0% of it. Later changes
 with their reasons add cells inside the same outline. The floorplan check
 judges utilization at the freeze's area and reports today's figure beside it
-(54.76% before the anchor comparator). The synthesis with the comparator adds
-2,696 um2 of cells before scan replacement, which puts today's figure at about
-62%.
+(54.76% before the anchor comparator). The first RTL of the comparator added
+2,696 um2 of cells before scan replacement (about 62%). The lane design is
+estimated at about 600 um2 (about 56%).
 
 Rate
 ~~~~
@@ -228,21 +228,20 @@ implements them.
    * - staging (2 banks)
      - 24
      - 8 beat writes, one comparator read of each line it compares, engine
-       reads of the 2 lines below the anchor (4 with a restart), and for a
-       forward walk after a comparator stop, lines from there to the stop with
-       two lines of look-ahead
-     - 12 to 16 of 24
+       reads of the lines below the anchor and two of look-ahead (more with a
+       restart), and a whole forward walk after a short lookup
+     - about 18 of 24
    * - pending-match table
      - 12
-     - intake write, dispatch read, one write-back and one read for each park
-       or wait
-     - 2, and 2 more for each park or wait
+     - intake write, dispatch read, comparator read at a window's first beat,
+       one write-back and one read for each park or wait
+     - 3, and 2 more for each park or wait
    * - stream buffer (2 banks)
      - 24
      - 6 word writes at 8 bytes a cycle, comparator reads of each word from
        the anchor's first byte to the stop, engine reads of the 2 or 3 words
-       below the anchor, and forward walks after a comparator stop
-     - about 17 typical, 22 window-filling, 27 with returns interleaved at
+       below the anchor, and a whole forward walk after a short lookup
+     - about 18 typical, 22 window-filling, 27 with returns interleaved at
        every beat (see Stream port budget)
    * - return FIFO
      - 8.5 mem, 12 core
@@ -251,7 +250,8 @@ implements them.
 
 The stream buffer is the tightest port. Stream writes take their bank in the
 cycle after the transfer, ahead of engine reads, and each engine reads each
-stream word and history line once. The comparator takes every port last. At the full 16 bytes a cycle the writes
+stream word and history line once. The comparator takes every port last and
+tries a refused read again. At the full 16 bytes a cycle the writes
 alone take 12 port cycles, and window-filling matches then slow down. The
 12-cycle rate is specified for match lengths uniform over the first window,
 and the window-filling run reports its own figure.
@@ -346,25 +346,42 @@ schedule take their share. The first routed run gives the real figure.
 Anchor comparison
 -----------------
 
-``mxe_anchor_check`` compares each window with the stream while the window is
-received, off the latency path. Every slot has a compared-up-to position, the
-first window byte at or after the anchor's first byte that has not yet been
-found equal, and the engine's forward pass after landing starts there. As each
-beat is written into staging, the comparator compares the bytes of that line
-from the slot's position on and moves the position.
+``mxe_anchor_check`` compares a window with the stream while the window is
+received, off the latency path, and the engine uses its result only where the
+result settles the match. The comparator walks each window from the slot's
+start position (the anchor's first byte for a fresh candidate, the replay
+position for a parked match) to the first unequal byte, the first stream word
+not yet written, or the window end. At a fixed cycle after the engine start,
+the engine looks up how far it got:
 
-The comparator does not stop at the anchor's end. It goes on to the first
-unequal byte, the first byte whose stream word is not yet written, or the
-window end. Stopping at the anchor's end would need an end field for every
-slot, and the engine would then have to fetch the lines and words at the
-anchor's end before its backward result, which puts a jump into the read
-addresses at the end of the advance loop. Past a mismatch the comparator reads
-about one more line and two stream words (see Stream port budget). In the
-common case the end of the match is then known when the backward pass
-finishes, and the engine's forward pass has nothing left to do.
+* When the comparison has reached an unequal byte, the window end or the
+  length limit, the engine takes that outcome and makes no forward step.
+* Otherwise the engine walks forward on its own, from the anchor's first byte
+  or the replay position, exactly as it did before the comparator was added.
 
-Slot state
-~~~~~~~~~~
+The engine never waits for the comparator beyond the lookup cycle, and never
+writes back a wait because of it. A comparison that stopped short costs the
+engine a few cycles and no port cycle of the pending-match table. We do not
+let the engine continue from a short position, because a jump of the walk to
+any byte reloads both rotators, both operand queues and the stream shift,
+which is a second start and costs about as much as the bytes it saves. With
+the comparator keeping its reads (see Items), short lookups are expected only
+under heavy port load and with interleaved returns.
+
+The comparator reads each compared line again from staging and the stream
+words that it needs from the stream buffer, in cycles that no write and no
+engine takes. It writes only its own flops, so the staging write never waits
+for it and the return FIFO always drains (review case A1).
+
+Lanes
+~~~~~
+
+The comparator keeps the state of at most four windows at once, in lanes. A
+lane is taken at the first beat (line 0) of a window when one is free.
+Otherwise the window is not compared, and its engine walks it as before. The
+lane then reads the slot's context from the pending-match table in a free port
+cycle and keeps the fields below, worked out from the context's start fields
+in the second cycle after the read.
 
 .. list-table::
    :header-rows: 1
@@ -373,89 +390,93 @@ Slot state
    * - Field
      - Bits
      - Meaning
+   * - ``slot``
+     - 6
+     - slot of the window
+   * - ``state``
+     - 2
+     - free, loading (context read not yet back) or ready
    * - ``next``
      - 9
      - compared-up-to position as a window byte, 0 to 256
    * - ``unequal``
      - 1
      - the byte at ``next`` was compared and differs
-   * - ``open``
-     - 1
-     - the comparator still works on the slot's current window
-   * - ``tag``
-     - 1
-     - toggles at every load, so that an item of an earlier window or an
-       earlier candidate in the same slot is told apart
    * - ``base``
      - 14
      - stream offset of window byte 0, modulo 16 KB
 
-The fields are flops in the comparator, 1,664 in all. They are loaded from the
-context that is written into the pending-match table, at the intake write of a
-fresh candidate and at the write-back of a park (the cycle in which the park's
-window request is pushed). ``next`` becomes ``A - W`` for a fresh candidate and
-the replay position ``A + f - W`` for a parked match, with ``W`` the base of the
-requested window. ``base`` is the context's stream field less its position
-field, which is ``O - A + W`` for a fresh context and for a parked one alike.
-``unequal`` becomes 0, ``open`` becomes 1 and ``tag`` toggles. A wait
-write-back pushes no request and changes nothing.
+``next`` starts at ``A - W`` for a fresh context and at the replay position
+``A + f - W`` for a parked one. ``base`` is the context's stream field less its
+position field, which is ``O - A + W`` for both. The first RTL kept these
+fields for all 64 slots and read them at four places a cycle, which cost about
+12,600 of its 23,082 comparator cells (the same module synthesized with 4
+entries has 10,473 cells). A lane is held from line 0 until the lookup, about
+16 cycles for a window whose beats arrive in order. At one window each 11.25
+cycles two lanes are busy, and four also cover returns interleaved across
+slots and landed slots that wait for an engine.
 
-The base is kept for every slot, so the comparator never reads the
-pending-match table and has no current slot to switch. A single base register
-reloaded from the table would have to be reloaded at the first beat of every
-window and at every change of slot, which takes up to 10 of the table's 12 port
-cycles a window when returns interleave at every beat.
+A lane is freed at the lookup of its slot, four cycles after the engine start,
+and every item of that lane is dropped in the same cycle, in the queue and in
+every step. An item therefore never outlives its lane, and no window tag is
+needed (review cases F1 and F8). A lane is taken only from the cycle after it
+was freed. The core reset and the mem reset's lost-slot pulse free every
+lane, drop every item and give up the kept word. A lane whose slot never
+starts cannot occur, because every window either lands, and is then
+dispatched, or is lost at a mem reset.
 
 Items
 ~~~~~
 
-Each beat written for an open slot whose position is not unequal and lies
-before the end of the beat's line adds an item to a four-entry queue. An item
-carries its slot, line, the slot's tag and base, and its age. When the queue is
-empty and the comparator is free, the item goes straight on in the cycle of the
-beat's write. A full queue drops the item, and the slot's position then stays
-where it is for the rest of the window. The comparator takes one item at a time
-in three steps:
+A beat of a ready lane whose position is not unequal and lies before the end
+of the beat's line, and every beat of a loading lane, adds an item (lane and
+line) to a four-entry queue. When the queue is empty and the next step is
+free, the item goes on in the cycle of the beat's write. A full queue drops the
+item, and the lane keeps its position. Each item goes through four steps:
 
-#. Prepare (the cycle in which the item leaves the queue). The item's first
-   byte ``max(next, 32 line)`` is taken, and the three stream words that can
-   hold the line's bytes, from word ``(base + 32 line) >> 4`` on, are checked
-   against ``Cw``. An item whose slot is closed, has another tag or is unequal
-   is dropped here. The read addresses are registered.
-#. Issue (from the cycle after the beat's write on). The comparator reads the
-   item's staging line again and the stream words that hold its bytes from the
-   first byte to the line's end, one word per bank a cycle. Words at or beyond
-   ``Cw`` are not read, and the item ends before them. The third word of the
-   previous item is kept and is not read again when the item is the same slot's
-   next line. A line whose bytes span three stream words then needs two new
-   words, which lie in different banks. Only the first item of a window needs
-   three, and it takes a second issue cycle when its first byte lies in the
-   first word. An item that has not issued within four cycles of its beat's
-   write is dropped.
-#. Compare and update. The line and the words are captured from the macro
-   outputs in the cycle after the issue, as an engine captures its operands.
-   In the next cycle the words are rotated into the line's byte order by the
-   low four bits of the item's base and compared byte by byte from the item's
-   first byte. The first unequal byte, or the first byte of a word that was not
-   read, ends the item. In the same cycle, if the slot is still open, its tag
-   is the item's tag and its ``next`` still equals the item's first byte,
-   ``next`` moves to the item's end, and ``unequal`` is set when the end is an
-   unequal byte. Otherwise the item is discarded.
+#. Prepare. The item's first byte is ``max(next, 32 line)`` within the line,
+   its shift is ``s = base mod 16``, and the stream words that can hold the
+   line's bytes are ``w0 = (base + 32 line) >> 4``, ``w0 + 1`` and ``w0 + 2``
+   (only two when ``s = 0``). Each needed word is checked against ``Cw``, and
+   the first byte of the first word at or beyond ``Cw`` ends the item (its void
+   position). An item whose lane is unequal or has its position in a later
+   line, or whose first needed word is not written, is dropped. While the
+   item's lane is still loading, the queue waits.
+#. Issue. The item stays in the issue register until its reads are granted,
+   trying again in every cycle, with no age limit. Its main read takes the
+   staging line and the stream words ``w1`` and ``w2`` (or ``w0`` and ``w1``
+   when ``s = 0``). In the stream buffer ``w0`` and ``w2`` lie in bank
+   ``w0 mod 2`` and ``w1`` in the other, so one cycle serves the main read,
+   which goes ahead only when its staging bank and both stream banks are
+   granted at once. When
+   ``s != 0`` and the item needs ``w0``, that word comes from the kept word,
+   or else from a read of its own in an earlier cycle, which loads the kept
+   word.
+#. Compare (the cycle after the main read). The line and the words are taken
+   straight from the macro outputs, the 48-byte frame ``{w2, w1, w0}`` is
+   shifted down by ``s`` bytes into the line's order, and the 32 byte pairs
+   from the first byte to the void position are compared. The unequal bytes
+   are registered. The kept word takes ``w2``.
+#. Update. The first unequal byte, or else the void position, ends the item,
+   and the lane's ``next`` moves to ``32 line`` plus that end, with
+   ``unequal`` set for an unequal byte. The lane is written only if its
+   ``next`` still equals the item's first byte, so an item whose line before
+   stopped short changes nothing.
 
-The kept word is given up when an item of another slot or line takes the word
-registers, when its slot is loaded again, and at the mem reset's lost-slot
-pulse. Because the age limit ends every item within seven cycles of its beat,
-and a slot is loaded twice only after a landing and a new request, the one-bit
-tag is enough to tell a stale item apart.
+The kept word is one 16-byte register with its 10-bit word number. An item
+uses it for ``w0`` when it holds that word, or when the item in the compare
+step is loading it with that word, because the kept word is written before
+the item's own compare. It is given up once it falls below ``Cw - 8192``. A
+window split at 4 KB returns as two bursts in address order, so its lines
+become items like any others. The words that the comparator reads lie between
+the slot's floor and ``Cw + 4368``, as before, so the 10-bit word compares
+with ``Cw`` are exact, and the floor keeps every word that an item may read
+until the lookup, which comes before the slot ends.
 
-A window split at 4 KB returns as two bursts of the same slot in address order,
-so its lines become items like any others, and beats of other slots between
-the two bursts only interleave items. The comparator writes only its own flops,
-so the staging write never waits for it and the return FIFO always drains. The
-stream words that it reads lie between ``Cw - 8192`` (the floor) and
-``Cw + 4368`` (a first window starts at most 4096 bytes ahead of ``C``, and a
-later window is read only once the match has reached a byte below ``Cw``). A
-10-bit word compare with ``Cw`` is therefore exact, as it is for the engines.
+The compare step takes its data from the macro outputs instead of registers.
+This saves 640 flops, and the path from the macros through a bank select, the
+byte shift and the byte compare into 32 flops is shorter than the engines'
+staging read. The encode and the lane write get a cycle of their own.
 
 Port order
 ~~~~~~~~~~
@@ -470,61 +491,29 @@ Port order
      - stream write, engine reads, comparator
    * - staging banks
      - beat write, engine reads, comparator
+   * - pending-match table
+     - engine write-back, dispatcher read, intake write, comparator read
 
-The comparator never delays a write or an engine read. A refused request waits
-and is dropped within the age limit, which leaves more bytes to the engine and
-changes no result. Its addresses come from registers and are merged with the
-write address before the engine's address, so the last select at each bank's
-address pins stays the 2:1 select of the engine request, as before the
-change. The comparator's grant, low whenever a write or an engine takes the
-bank, goes into its own flops only. Each bank's enable gains the comparator's
-registered request as one more input of its OR.
-
-Timing of the synthesized netlist at SS without wires (OpenSTA, the func
-constraints) gives these slacks against the same run on the synthesis before
-the change:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Path
-     - Before (ps)
-     - With the comparator (ps)
-   * - engine request to staging address pins
-     - +210.7
-     - +189.7
-   * - engine request to stream address pins
-     - +238.3
-     - +239.5
-   * - staging read into engine history registers
-     - +390.5
-     - +387.1
-   * - stream read into engine stream registers
-     - +403.3
-     - +402.8
-   * - advance loop into the engine's advance copies
-     - +56.2
-     - +43.0
-   * - comparator rotate, compare and position update
-     -
-     - +11.0
-
-The staging address path and the advance loop are 21.0 ps and 13.2 ps longer
-than before, which misses the rule that neither grows. Neither has been traced
-to its cause yet.
+The comparator never delays a write, an engine read or a dispatch. A refused
+read is tried again in the next cycle and changes no result. Its addresses
+come from registers and are merged with the write address before the engine's
+address, so the last select at each bank's address pins stays the 2:1 select
+of the engine request (review case F6). The comparator's slot is the last
+choice of the table's address select. Each grant goes into the comparator's
+own flops only.
 
 Engine start
 ~~~~~~~~~~~~
 
-At every engine start, four cycles after the engine has taken its context, the
-comparator looks up ``next`` and ``unequal`` of the slot for that engine, which
-registers them, and clears the slot's ``open`` flag if the slot still has the
-tag that it had at the start. The engine uses the lookup only for a landing
-whose window has not failed and whose context has the side bit, which intake
-and park write-backs set and a wait write-back clears (context bit 226, one of
-the 30 spare bits). A fresh start with the side bit fetches only the stream
-words below ``A``, and its history fetch keeps its look-ahead of two lines. After its backward pass, or at once for a replay, the engine
-waits for the lookup and then acts on ``P = W + next``:
+The engine handles a fresh start whose context has the side bit (context bit
+226, set by intake and by park write-backs, cleared by wait write-backs) as
+before the change, except that it fetches only the stream words below ``A``.
+Its history fetch keeps its look-ahead of two lines. After the backward pass,
+or at once for a replay with the side bit, the engine enters CHECK. The
+comparator looks up the slot's lane four cycles after the start, and the
+engine registers ``next`` and ``unequal`` with a hit flag, which is clear
+when no lane holds the slot or the lane is still loading. With
+``P = W + next``:
 
 .. list-table::
    :header-rows: 1
@@ -532,74 +521,66 @@ waits for the lookup and then acts on ``P = W + next``:
 
    * - Lookup
      - Engine
-   * - ``b + P - A >= 65535``
+   * - hit and ``b + P - A >= 65535``
      - match of length 65535
-   * - unequal byte at ``P < A + L``
+   * - hit, unequal byte at ``P < A + L``
      - drop, DROP_ANCHOR
-   * - unequal byte at ``P >= A + L``
+   * - hit, unequal byte at ``P >= A + L``
      - match with ``f = P - A``
-   * - ``next = 256``
-     - park, or at ``2^48`` a match with ``f = P - A``
+   * - hit and ``next = 256``
+     - park with ``f = P - A``, or at ``2^48`` a match
    * - otherwise
-     - write-back as a forward wait at ``P``, side bit cleared
+     - back to RUN: a fresh match walks on from ``A``, a replay from its
+       replay position, with the stream fetch opened to the window end
 
-The first row applies before the others. The wait write-back wakes at once when
-the word of ``P`` is already below ``Cw`` (an item was refused or dropped), and
-the engine then compares from ``P`` with its own forward walk, as every replay
-does. A mismatch inside the anchor found there gives DROP_ANCHOR as before, and
-a length or address stop gives a match. The comparator does not use
-STREAM_END. With STREAM_END set, the wait write-back wakes at once and the
-engine's walk ends at ``Cw`` as before.
+The first row applies before the others. Returning to RUN keeps both queues,
+and the first step waits one cycle so that the walk's advance copies are
+loaded first. A fresh match then waits about three cycles for the stream
+words from ``A`` on, and a replay has spent four cycles in CHECK before its
+queues start to fill. Neither uses a port cycle for the detour, and the walk
+compares, waits, parks and ends exactly as before the change. A failed
+landing goes to the error result without the lookup, so nothing compared in a
+failed window counts, and a parked match is emitted with the ``b + f`` of its
+context (review case A3).
 
-Under contention the lookup can come before the comparator has finished with
-the slot. It then returns a position that is correct but short, the engine
-compares the bytes past it, and updates after the lookup are discarded because
-the slot is closed. A failed landing goes to the error result without the
-lookup's values, so nothing compared in a failed window counts, and a parked
-match is emitted with the ``b + f`` of its context.
-
-The result kind changes in two places. A length or address stop inside the
-anchor now gives a match, and only an unequal byte inside the anchor, or a
-STREAM_END stop there, gives DROP_ANCHOR. An error result of a parked match is
-ERR_TRUNC whatever its ``f``.
+The result kind changes in two places, as in the first RTL. A length or
+address stop inside the anchor now gives a match, and only an unequal byte
+inside the anchor, or a STREAM_END stop there, gives DROP_ANCHOR. An error
+result of a parked match is ERR_TRUNC whatever its ``f``.
 
 Hold-off
 ~~~~~~~~
 
 The floor table does not change. Each slot keeps a 256-byte block, set to
-``max(0, O - 64)`` at acceptance and to the compared-up-to position at each
-park or wait by the write-back (a wait before the backward pass keeps
-``max(0, O - 64)``). The comparator's progress within a window does not move
-the floor, so the floor never passes the compared-up-to position, also after
-the backward pass, and the comparator reads only bytes at or above it. A long
-anchor advances its floor by 256 bytes per window read, about 300 core cycles
-at 250 ns of memory latency, while the stream moves about 2,400 bytes at 8
-bytes a cycle. Once its floor is the oldest, the port stalls. For an anchor of
-4,000 bytes we estimate about 3,800 cycles of stall.
-
-A wait written back from the lookup has its floor at the compared-up-to
-position. When the comparator's items were dropped, that position can be as
-far behind ``C`` as the candidate's own floor (up to about 8,064 bytes). Such a
-wait wakes at once, because its word is below ``Cw``, and its floor holds the
-stream port only until an engine takes the slot. It cannot deadlock, because a
-waiting match never keeps an engine.
+``max(0, O - 64)`` at acceptance and to the forward position at each park or
+wait by the write-back (a wait before the backward pass keeps
+``max(0, O - 64)``). A park taken from the lookup has its forward position at
+the window end, as an engine's own park has. A wait now comes only from the
+engine's own walk at a word not yet written, so its floor lies within 80
+bytes of ``C``, and the wait at an already-written byte of the first RTL
+(review case F7) no longer occurs. The comparator's progress never moves a
+floor, so the floor never passes a byte that the comparator may still read
+(review case A2). A long anchor advances its floor by 256 bytes per window
+read, about 300 core cycles at 250 ns of memory latency, while the stream
+moves about 2,400 bytes at 8 bytes a cycle, so once its floor is the oldest
+the port stalls.
 
 Resets
 ~~~~~~
 
-* A core reset clears the comparator with the rest of the core, so every slot
-  is closed.
-* A mem reset gives the stage writer's lost-slot pulse, which empties the item
-  queue and the compare steps and gives up the kept word. Slots that had not
-  landed end as failed landings and ignore the comparator. A landed slot whose
-  last items were emptied keeps a short position, and its engine compares the
-  rest. Each slot is loaded again, with a new tag, at its next context write.
+* A core reset clears the comparator with the rest of the core.
+* A mem reset gives the stage writer's lost-slot pulse, which frees every
+  lane, drops every item and the kept word, and cancels a context read in
+  flight. Slots that had not landed end as failed landings and ignore the
+  comparator. A landed slot whose lane was freed finds no lane at its lookup,
+  and its engine walks the window itself.
 * A reg reset only changes STREAM_END, which the comparator does not use.
 
 Size
 ~~~~
 
-The estimate at ``ENGINES = 2``, before synthesis:
+The estimate at ``ENGINES = 2``, before synthesis, with the first RTL's
+module as the reference for the data path:
 
 .. list-table::
    :header-rows: 1
@@ -608,61 +589,38 @@ The estimate at ``ENGINES = 2``, before synthesis:
    * - Part
      - Flops
      - Other cells
-   * - slot state (64 x 26), load enables, selects
-     - 1,664
-     - 2,400
-   * - staging line and three stream words
-     - 640
-     - 400
-   * - item queue, prepare and issue registers, control
-     - 150
-     - 500
-   * - rotator (32 of 48 bytes), compare, first-unequal encode
-     -
-     - 1,500
-   * - word addresses and ``Cw`` checks
-     -
-     - 300
-   * - engines (2), bank selects and enables
-     - 60
+   * - lanes (4 x 32), context load register, lane selects
+     - 160
+     - 600
+   * - item queue, prepare, issue, word numbers and ``Cw`` checks
+     - 120
      - 900
+   * - kept word and its number
+     - 140
+     - 300
+   * - bank selects, byte shift of 48 to 32 bytes
+     -
+     - 1,800
+   * - byte compare, masks, unequal register, encode, update
+     - 50
+     - 700
+   * - lookup pipeline, engines (2), bank and table selects
+     - 60
+     - 500
    * - total
-     - 2,514
-     - 6,000
+     - 530
+     - 4,800
 
-That is about 8,500 cells, about 1,400 um2 after scan replacement at 0.36 um2
-a scan flop and 0.1 um2 for other cells. The first synthesis of the RTL
-(``make synth``, the same script on both) gave far more:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Synthesis
-     - Cells
-     - Flops
-     - Cell area (um2)
-   * - before the change
-     - 69,097
-     - 10,217
-     - 8,724.1
-   * - with the comparator
-     - 91,968
-     - 12,864
-     - 11,420.0
-
-The flops match the estimate, but the other cells are about 20,000 more. The
-slot state is read at four slots a cycle (beat, prepare, compare and lookup),
-and each read is a 64-to-1 select. The size must come down before the change
-lands, and this synthesis has not been through the floorplan check. The
-comparator adds no clock gate, and its flops go on the core_clk chains.
+That is about 5,300 cells, within the limit of about 8,000 cells over the
+block before the change (69,097 cells, 8,724.1 um2 after synthesis), and about
+600 um2 of cell area before scan replacement.
 
 Stream port budget
 ~~~~~~~~~~~~~~~~~~
 
 Port cycles of the stream banks per 12-cycle candidate period at 8 bytes a
 cycle, for a window-filling match at the worst alignment (``A - W = 64`` and
-``O`` of 15 mod 16, so that every line of the window spans three stream words
-and the comparator reads words ``w`` to ``w + 12`` of ``O = 16w + 15``):
+``O`` of 15 mod 16, so that every line spans three stream words):
 
 .. list-table::
    :header-rows: 1
@@ -684,19 +642,28 @@ and the comparator reads words ``w`` to ``w + 12`` of ``O = 16w + 15``):
      - 6
      - 21 (18 comparator, 3 engine)
      - 27
+   * - comparator stopped short, engine walks the window
+     - 6
+     - up to 29 (13 comparator, 16 engine)
+     - up to 35
 
-The word of ``O`` is read by both the engine and the comparator. Each 16 bytes
-of backward match beyond ``b = 32`` adds one engine word. In the interleaved
-row the kept word is always given up, so every line reads three words, and the
-comparator, which takes the port last, is refused about 3 of them. Its items
-then end early and the engine compares the rest after landing, which costs
-rate but changes no result. A match that ends inside its window costs about one
-line and two words past the mismatch, because the item of the next beat issues
-before the unequal bit is written and later items are dropped at the prepare
-step. The uniform mix then needs about 17 of 24. A fresh candidate whose match
-the comparator finishes keeps its engine about 7 cycles instead of up to 21,
-so we expect the window-filling figure to move toward the memory bound. The
-fill run measures it at this alignment.
+The comparator reads line 2 with a word of its own and the three words of
+the first item, and lines 3 to 7 with two new words each. The engine reads the
+three words below ``A``, one of which the comparator reads too. In the
+interleaved row the kept word is lost at every beat, so every line needs three
+words, and the comparator falls behind. Its lookups are then short, and the
+engine's walk adds the words of the last row, which costs rate but changes no
+result. A replayed window that the match fills reads up to 17 comparator words
+(line 0 needs three), 23 of 24 with the writes. A match that ends inside its
+window costs about one more line and two words past the unequal byte, because
+the next line's item issues before the update. The uniform mix then needs
+about 18 of 24.
+
+The staging banks take 8 beat writes, up to 6 comparator line reads for a
+fresh window (8 for a replay) and about 4 engine line reads for the backward
+pass and its look-ahead, 18 of 24. The pending-match table takes 3 accesses a
+window (intake write, dispatch read, comparator read) and 2 more for each
+park or wait, of 12.
 
 Latency
 -------
@@ -720,51 +687,51 @@ window.
 
    * - Step
      - Cycle after the staging write
-   * - lines before the last compared, one item a cycle after each beat write
+   * - earlier lines compared, one item a cycle after each beat write
      - before 0
    * - last beat written into staging, slot marked landed, its item prepared
      - 0
    * - landing seen, queue bypassed, idle engine picked, pending-match table
        read at the beat's slot
      - 0
-   * - context in the engine's registers, comparator issues the last line and
-       its new stream words
+   * - context in the engine's registers, comparator's main read of the last
+       line and its two new words
      - 1
    * - engine requests lines 1 and 2 and the first two stream words below the
-       anchor, comparator captures
+       anchor, comparator compares from the macro outputs
      - 2
    * - engine captures its operands and requests the third word, comparator
-       compares and writes the slot's position in the same cycle
+       writes the lane's position
      - 3
    * - backward compare of ``[A-32, A-16)``
      - 4
-   * - backward compare of ``[A-16, A)``, the engine registers the slot's
-       position from the comparator
+   * - backward compare of ``[A-16, A)``, lookup of the lane, the engine
+       registers the position
      - 5
-   * - result loaded from ``b`` and the position
+   * - CHECK, result loaded from ``b`` and the position
      - 6
    * - output register loaded
      - 7
    * - ``match_valid`` high
      - 7
 
-The comparator must issue the last line in cycle 1, because the engine's reads
-take every bank in cycle 2. Its queue is empty by then, because the beats
-arrive at most one per mem_clk, 1.41 core cycles apart on average, and any
-three consecutive beats leave a free cycle in which the queue catches up. The
-first item of a window takes a second issue cycle only when its line spans
-three stream words and its first byte lies in the first of them. That item is
-line 2 or 3 in every window except one whose anchor lies in the window's last
-line, which happens only at the top clamp (``A >= 2^48 - 32``). There, with
-``O`` mod 16 above ``A - (2^48 - 32)``, the two issue cycles meet the engine's
-reads and the bound does not hold, so the Tawny-MXE interface leaves this case
-out of it. A replay has no backward pass and reads nothing before the lookup,
-so the comparator may issue its last line as late as cycle 2. Its update then
-lands in cycle 4, before the lookup in cycle 5, and the result is loaded in
-cycle 6 as well. A window whose bytes the comparator could not finish (a stream
-byte not yet written, a refused or dropped item) leaves the engine a forward
-wait at the compared-up-to position, which lies outside the conditions of the
-bound.
+The comparator's main read of the last line must be granted in cycle 1,
+because the engine's reads take every bank in cycle 2, and its update in
+cycle 3 leaves one cycle before the lookup. Its queue is empty by then,
+because the beats arrive at most one per mem_clk, 1.41 core cycles apart on
+average, and any three consecutive beats leave a free cycle in which the queue
+catches up. Only the first item of a window can need a read of ``w0`` of its
+own, and that item is line 2 or 3 in every window except one whose anchor lies
+in the window's last line. That happens only at the top clamp
+(``A >= 2^48 - 32``), where with ``O`` mod 16 above ``A - (2^48 - 32)`` the two
+reads meet the engine's reads and the bound does not hold, so the Tawny-MXE
+interface leaves this case out of it (review case F3). A replay has no
+backward pass and reads nothing before the lookup, so the comparator's main
+read of its last line may come as late as cycle 2, its update in cycle 4, and
+the result is loaded in cycle 6 as well (review case F4). A window whose
+lookup is short leaves the engine its own walk, which lies outside the
+conditions of the bound. The lane's context read comes at the window's first
+beat and does not meet the dispatcher's read of the same window.
 
 The return FIFO crossing before the staging write is a Gray pointer through a
 two-flop synchroniser, the pop, and the registered read of the macros.
@@ -1093,9 +1060,9 @@ stuttering check, which cannot see a cycle of several states. Each
 counterexample became a generated case or a directed bench run.
 
 The anchor comparator changes the slot protocol, so the pipeline model gains it
-before its RTL is written: items from beat writes, refused reads, the lookup
-and close in the fourth cycle after a start, and a staging write that never
-waits. Its one-rule variant, in which the staging write waits for the stream
+before its RTL is written: lanes taken at a window's first beat and freed at
+the lookup in the fourth cycle after a start, items from beat writes, refused
+reads that are tried again, and a staging write that never waits. Its one-rule variant, in which the staging write waits for the stream
 bytes of its line, must deadlock as in the review's case A1. The reference
 model gains the changed rules (limit stops inside the anchor emit a match, and
 a failed window emits a parked match inside its anchor). Neither model has been

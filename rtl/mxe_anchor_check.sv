@@ -4,53 +4,56 @@ module mxe_anchor_check (
   input  logic         rst,
   input  logic         mem_lost,
 
-  // CONTEXT LOADS
-  input  logic         intake_valid,      // intake context write granted
-  input  logic [5:0]   intake_slot,
-  input  logic [255:0] intake_data,
-  input  logic         park_valid,        // park write-back taken with its request
-  input  logic [5:0]   park_slot,
-  input  logic [255:0] park_data,
-
   // BEAT WRITES
   input  logic         beat_valid,
   input  logic [5:0]   beat_slot,
   input  logic [2:0]   beat_line,
 
   input  logic [9:0]   written_word,      // Cw / 16, low bits
+  input  logic         stream_write_valid,
+  input  logic         stream_write_bank,
+
+  // CONTEXT READ
+  output logic         context_request,
+  output logic [5:0]   context_slot,
+  input  logic         context_grant,
+  input  logic [255:0] context_data,
 
   // STAGING READ
-  output logic [1:0]   line_request,
+  output logic [1:0]   line_request,      // claims the bank from the engines
   output logic [7:0]   line_address,
-  input  logic [1:0]   line_grant,
   input  logic [255:0] line_data0,
   input  logic [255:0] line_data1,
 
   // STREAM READS
-  output logic [1:0]   word_request,
+  output logic [1:0]   word_request,      // claims the banks from the engines
   output logic [7:0]   word_address0,
   output logic [7:0]   word_address1,
-  input  logic [1:0]   word_grant,
   input  logic [127:0] word_data0,
   input  logic [127:0] word_data1,
 
   // LOOKUP
   input  logic         start_valid,
   input  logic [5:0]   start_slot,
+  output logic         start_lane,        // a lane holds the starting slot
+  output logic         lookup_hit,
   output logic [8:0]   lookup_next,
   output logic         lookup_unequal
 );
 
-  localparam logic [2:0] AGE_LIMIT = 3'd4;
+  localparam int LANES = 4;
 
   logic reset;
+  logic clear;                          // core reset or lost slots at a mem reset
 
-  // SLOT STATE
-  logic [8:0]  slot_next [64];          // compared-up-to window byte
-  logic [63:0] slot_unequal;
-  logic [63:0] slot_open;
-  logic [63:0] slot_tag;
-  logic [13:0] slot_base [64];          // stream offset of window byte 0
+  // LANES
+  logic [5:0]  lane_slot [LANES];
+  logic [LANES-1:0] lane_busy;
+  logic [LANES-1:0] lane_ready;         // context read back, fields valid
+  logic [LANES-1:0] lane_loading;       // context read under way
+  logic [8:0]  lane_next [LANES];       // compared-up-to window byte
+  logic [LANES-1:0] lane_unequal;
+  logic [13:0] lane_base [LANES];       // stream offset of window byte 0
 
   // Lowest set bit of 32, by groups of 8, with 32 for none
   function automatic logic [5:0] lowest_set(input logic [31:0] bits);
@@ -77,47 +80,17 @@ module mxe_anchor_check (
     reset <= rst;
   end
 
-  // CONTEXT LOAD
-  // The start fields of the written context are registered first, so that
-  // the sums reach the slot state from registers.
-  logic        load_valid;
-  logic [5:0]  load_slot;
-  logic [25:0] load_start;              // wide, stream, position, fresh
-  logic        load_fresh;
-  logic        load_wide;
-  logic [9:0]  load_position;
-  logic [13:0] load_stream;
-  logic [8:0]  load_next;
-  logic [13:0] load_base;
+  assign clear = reset | mem_lost;
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      load_valid <= 1'b0;
-    end else begin
-      load_valid <= intake_valid | park_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    load_slot <= intake_valid ? intake_slot : park_slot;
-    load_start <= intake_valid ? intake_data[224:199] : park_data[224:199];
-  end
-
-  assign load_fresh = load_start[0];
-  assign load_position = load_start[10:1];
-  assign load_stream = load_start[24:11];
-  assign load_wide = load_start[25];
-  assign load_next = 9'(load_position + (load_fresh ? (load_wide ? 10'd32 : 10'd16) : 10'd0));
-  assign load_base = load_stream - {{4{load_position[9]}}, load_position};
-
-  // LOOKUP PIPELINE
-  // The lookup is made four cycles after the engine takes its context. It
-  // closes the slot only if the slot still has the tag it had at the start,
-  // because a failed start can free the slot for a new candidate by then.
+  // LOOKUP AND RELEASE
+  // The lookup is made four cycles after the engine start, and it frees the
+  // slot's lane. Every item of a freed lane is dropped in the same cycle.
   logic [4:1]       look_valid;
   logic [4:1][5:0]  look_slot;
-  logic [4:1]       look_tag;
-  logic             look_close;
+  logic [LANES-1:0] look_match;
+  logic [1:0]       look_lane;
+  logic             release_valid;
+  logic [1:0]       release_lane;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -129,79 +102,223 @@ module mxe_anchor_check (
 
   always_ff @(posedge clk) begin
     look_slot <= {look_slot[3:1], start_slot};
-    look_tag <= {look_tag[3:1], slot_tag[start_slot]};
   end
 
-  assign lookup_next = slot_next[look_slot[4]];
-  assign lookup_unequal = slot_unequal[look_slot[4]];
-  assign look_close = look_valid[4] & (slot_tag[look_slot[4]] == look_tag[4]);
+  always_comb begin
+    look_lane = '0;
+    for (int l = LANES - 1; l >= 0; l--) begin
+      look_match[l] = lane_busy[l] & (lane_slot[l] == look_slot[4]);
+      if (look_match[l]) begin
+        look_lane = 2'(l);
+      end
+    end
+  end
 
-  // ITEM QUEUE
-  // A beat adds an item while its slot is open and still needs the line.
-  // An empty queue passes the item straight to the prepare step.
-  logic             beat_item;
-  logic [2:0]       queue_count;
-  logic [3:0][5:0]  queue_slot;
-  logic [3:0][2:0]  queue_line;
-  logic [3:0]       queue_tag;
-  logic [3:0][2:0]  queue_age;
-  logic             prepare_any;
-  logic             prepare_from_queue;
-  logic [5:0]       prepare_slot;
-  logic [2:0]       prepare_line;
-  logic             prepare_tag;
-  logic [2:0]       prepare_age;
-  logic             prepare_take;
-  logic             issue_free;
-  logic             queue_pop;
-  logic             queue_push;
+  always_comb begin
+    start_lane = 1'b0;
+    for (int l = 0; l < LANES; l++) begin
+      start_lane = start_lane | (lane_busy[l] & (lane_slot[l] == start_slot));
+    end
+  end
 
-  assign beat_item = beat_valid & slot_open[beat_slot] & ~slot_unequal[beat_slot]
-                   & (slot_next[beat_slot][8:5] <= {1'b0, beat_line});
+  assign release_valid = look_valid[4] & (|look_match);
+  assign release_lane = look_lane;
+  assign lookup_hit = release_valid & lane_ready[look_lane];
+  assign lookup_next = lane_next[look_lane];
+  assign lookup_unequal = lane_unequal[look_lane];
 
-  assign prepare_from_queue = queue_count != 3'd0;
-  assign prepare_any = prepare_from_queue | beat_item;
-  assign prepare_slot = prepare_from_queue ? queue_slot[0] : beat_slot;
-  assign prepare_line = prepare_from_queue ? queue_line[0] : beat_line;
-  assign prepare_tag = prepare_from_queue ? queue_tag[0] : slot_tag[beat_slot];
-  assign prepare_age = prepare_from_queue ? queue_age[0] : 3'd0;
-  assign prepare_take = prepare_any & issue_free;
-  assign queue_pop = prepare_take & prepare_from_queue;
-  assign queue_push = beat_item & ~(prepare_take & ~prepare_from_queue)
-                    & ((queue_count != 3'd4) | queue_pop);
+  // LANE ALLOCATION
+  // The first beat of a window takes the lowest free lane. A lane freed in
+  // this cycle is still busy, so it is taken again one cycle later at most.
+  logic [LANES-1:0] beat_match;
+  logic [1:0]       beat_hit_lane;
+  logic             beat_hit;
+  logic [1:0]       free_lane;
+  logic             free_any;
+  logic             allocate;
+  logic [1:0]       beat_lane;
+
+  always_comb begin
+    beat_hit_lane = '0;
+    free_lane = '0;
+    for (int l = LANES - 1; l >= 0; l--) begin
+      beat_match[l] = lane_busy[l] & (lane_slot[l] == beat_slot);
+      if (beat_match[l]) begin
+        beat_hit_lane = 2'(l);
+      end
+      if (~lane_busy[l]) begin
+        free_lane = 2'(l);
+      end
+    end
+  end
+
+  assign beat_hit = |beat_match;
+  assign free_any = ~&lane_busy;
+  assign allocate = beat_valid & (beat_line == 3'd0) & ~beat_hit & free_any;
+  assign beat_lane = beat_hit ? beat_hit_lane : free_lane;
+
+  // CONTEXT LOAD
+  // One context read at a time, asked for in the cycle of the first beat
+  // and then from a register until granted. The start fields are registered
+  // from the table's output, and the lane's sums are formed from that
+  // register.
+  logic        load_idle;
+  logic        load_now;                // read asked for at the first beat
+  logic        load_request;
+  logic        load_data;
+  logic        load_write;
+  logic [1:0]  load_lane;
+  logic [5:0]  load_slot;
+  logic [LANES-1:0] load_wanted;
+  logic [1:0]  load_pick;
+  logic        load_cancel;
+  logic [25:0] load_start;              // wide, stream, position, fresh
+  logic        load_fresh;
+  logic        load_wide;
+  logic [9:0]  load_position;
+  logic [13:0] load_stream;
+  logic [8:0]  load_next;
+  logic [13:0] load_base;
+
+  always_comb begin
+    load_pick = '0;
+    for (int l = LANES - 1; l >= 0; l--) begin
+      load_wanted[l] = lane_busy[l] & ~lane_ready[l] & ~lane_loading[l] & ~(release_valid & (release_lane == 2'(l)));
+      if (load_wanted[l]) begin
+        load_pick = 2'(l);
+      end
+    end
+  end
+
+  assign load_idle = ~load_request & ~load_data & ~load_write;
+  assign load_now = load_idle & ~(|load_wanted) & allocate;
+  assign load_cancel = release_valid & (release_lane == load_lane);
+  assign context_request = load_request | load_now;
+  assign context_slot = load_request ? load_slot : beat_slot;
 
   always_ff @(posedge clk) begin
-    if (reset | mem_lost) begin
-      queue_count <= '0;
+    if (clear) begin
+      load_request <= 1'b0;
+      load_data <= 1'b0;
+      load_write <= 1'b0;
+    end else if (load_cancel) begin
+      load_request <= 1'b0;
+      load_data <= 1'b0;
+      load_write <= 1'b0;
     end else begin
-      queue_count <= queue_count - 3'(queue_pop) + 3'(queue_push);
+      load_request <= load_request ? ~context_grant : (load_idle & ((|load_wanted) | (load_now & ~context_grant)));
+      load_data <= context_request & context_grant;
+      load_write <= load_data;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 4; i++) begin
-      if (queue_pop & (i < 3)) begin
-        queue_slot[i] <= queue_slot[(i + 1) % 4];
-        queue_line[i] <= queue_line[(i + 1) % 4];
-        queue_tag[i] <= queue_tag[(i + 1) % 4];
-        queue_age[i] <= (queue_age[(i + 1) % 4] == 3'd7) ? 3'd7 : (queue_age[(i + 1) % 4] + 3'd1);
-      end else begin
-        queue_age[i] <= (queue_age[i] == 3'd7) ? 3'd7 : (queue_age[i] + 3'd1);
+    if (load_idle) begin
+      load_lane <= (|load_wanted) ? load_pick : free_lane;
+      load_slot <= (|load_wanted) ? lane_slot[load_pick] : beat_slot;
+    end
+    if (load_data) begin
+      load_start <= context_data[224:199];
+    end
+  end
+
+  assign load_fresh = load_start[0];
+  assign load_position = load_start[10:1];
+  assign load_stream = load_start[24:11];
+  assign load_wide = load_start[25];
+  assign load_next = 9'(load_position + (load_fresh ? (load_wide ? 10'd32 : 10'd16) : 10'd0));
+  assign load_base = load_stream - {{4{load_position[9]}}, load_position};
+
+  // LINES TO COMPARE
+  // Each lane keeps a mask of the lines written but not yet prepared, so no
+  // line is dropped. A beat sets its line while the lane is loading, or while
+  // the lane's position is not unequal and lies before the end of the line.
+  // The lowest line of the lowest lane with lines goes to the prepare step,
+  // and a beat goes straight on when no lane has one.
+  logic             beat_item;
+  logic [7:0]       lane_lines [LANES];
+  logic [LANES-1:0] lines_any;
+  logic [1:0]       pick_lane;
+  logic [7:0]       pick_lines;
+  logic [2:0]       pick_line;
+  logic             pick_any;
+  logic             prepare_any;
+  logic [1:0]       prepare_lane;
+  logic [2:0]       prepare_line;
+  logic             prepare_take;
+  logic             prepare_stuck;      // lane cannot go on in this window
+  logic             issue_free;
+  logic             beat_bypass;
+  logic             prepare_usable;
+  logic             update_stop;        // item ended before its line's end
+  logic [1:0]       update_lane;
+
+  assign beat_item = allocate
+                   | (beat_valid & beat_hit & (~lane_ready[beat_hit_lane]
+                      | (~lane_unequal[beat_hit_lane] & (lane_next[beat_hit_lane][8:5] <= {1'b0, beat_line}))));
+
+  always_comb begin
+    pick_lane = '0;
+    for (int l = LANES - 1; l >= 0; l--) begin
+      lines_any[l] = lane_ready[l] & (|lane_lines[l]);
+      if (lines_any[l]) begin
+        pick_lane = 2'(l);
       end
-      if (queue_push & (3'(i) == (queue_count - 3'(queue_pop)))) begin
-        queue_slot[i] <= beat_slot;
-        queue_line[i] <= beat_line;
-        queue_tag[i] <= slot_tag[beat_slot];
-        queue_age[i] <= 3'd1;
+    end
+    pick_lines = lane_lines[pick_lane];
+    pick_line = 3'd7;
+    for (int i = 6; i >= 0; i--) begin
+      if (pick_lines[i]) begin
+        pick_line = 3'(i);
+      end
+    end
+  end
+
+  assign pick_any = |lines_any;
+  assign beat_bypass = ~pick_any & beat_item & lane_ready[beat_lane];
+  assign prepare_any = pick_any | beat_bypass;
+  assign prepare_lane = pick_any ? pick_lane : beat_lane;
+  assign prepare_line = pick_any ? pick_line : beat_line;
+  assign prepare_take = prepare_any & (issue_free | ~prepare_usable)
+                      & ~(release_valid & (release_lane == prepare_lane));
+
+  // A lane loses its lines when it is freed, when an item finds it unequal
+  // or stopped at a word not yet written, and at its context load those
+  // below its position.
+  logic [7:0] load_keep;
+
+  assign load_keep = 8'hff << load_next[7:5];
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      if (clear | (release_valid & (release_lane == 2'(l)))) begin
+        lane_lines[l] <= '0;
+      end else if (allocate & (free_lane == 2'(l))) begin
+        lane_lines[l] <= 8'd1;
+      end else if ((prepare_take & prepare_stuck & (prepare_lane == 2'(l)))
+                 | (update_stop & (update_lane == 2'(l)))) begin
+        lane_lines[l] <= '0;
+      end else begin
+        for (int i = 0; i < 8; i++) begin
+          if (beat_item & ~(beat_bypass & prepare_take) & (beat_lane == 2'(l)) & (beat_line == 3'(i))) begin
+            lane_lines[l][i] <= 1'b1;
+          end
+          if (prepare_take & (prepare_lane == 2'(l)) & (prepare_line == 3'(i))) begin
+            lane_lines[l][i] <= 1'b0;
+          end
+          if (load_write & (load_lane == 2'(l)) & ((~load_keep[i]) | load_next[8])) begin
+            lane_lines[l][i] <= 1'b0;
+          end
+        end
       end
     end
   end
 
   // PREPARE
-  // The first byte is the slot's position or the line start, whichever is
-  // later. The three stream words from the one holding the line start are
-  // checked against Cw, and the first word is taken from the kept word when
-  // it is the word that the last third-word read fetched.
+  // The first byte is the lane's position or the line start, whichever is
+  // later. The stream words that can hold the line's bytes are checked
+  // against Cw, and the first byte of the first word not yet written ends
+  // the item.
   logic [8:0]  prepare_next;
   logic [13:0] prepare_base;
   logic        prepare_live;
@@ -209,92 +326,100 @@ module mxe_anchor_check (
   logic [13:0] prepare_frame;
   logic [9:0]  prepare_word [3];
   logic [3:0]  prepare_shift;
+  logic [5:0]  prepare_first_sum;
   logic [1:0]  prepare_first_word;
-  logic [1:0]  prepare_last_word;
   logic [2:0]  prepare_need;
   logic [2:0]  prepare_avail;
-  logic [2:0]  prepare_read;
-  logic        prepare_keep;
-  logic        prepare_usable;
   logic [9:0]  prepare_gap [3];
-  logic [5:0]  prepare_first_sum;
+  logic [5:0]  prepare_void;            // first line byte not compared
 
-  logic        kept_valid;
-  logic [9:0]  kept_word;
-  logic        third_grant;             // a third word is granted this cycle
-  logic [9:0]  issue_third;             // word number of the issue item's third word
-
-  assign prepare_next = slot_next[prepare_slot];
-  assign prepare_base = slot_base[prepare_slot];
-  assign prepare_live = slot_open[prepare_slot] & ~slot_unequal[prepare_slot]
-                      & (slot_tag[prepare_slot] == prepare_tag)
-                      & (prepare_next[8:5] <= {1'b0, prepare_line})
-                      & (prepare_age < AGE_LIMIT);
+  assign prepare_next = lane_next[prepare_lane];
+  assign prepare_base = lane_base[prepare_lane];
+  assign prepare_live = ~lane_unequal[prepare_lane] & (prepare_next[8:5] <= {1'b0, prepare_line});
   assign prepare_first = (prepare_next[8:5] == {1'b0, prepare_line}) ? prepare_next[4:0] : 5'd0;
   assign prepare_frame = prepare_base + {6'd0, prepare_line, 5'd0};
   assign prepare_shift = prepare_base[3:0];
   assign prepare_first_sum = {2'd0, prepare_shift} + {1'b0, prepare_first};
   assign prepare_first_word = prepare_first_sum[5:4];
-  assign prepare_last_word = (prepare_shift == 4'd0) ? 2'd1 : 2'd2;
 
   always_comb begin
     for (int k = 0; k < 3; k++) begin
       prepare_word[k] = prepare_frame[13:4] + 10'(k);
       prepare_gap[k] = prepare_word[k] - written_word;
       prepare_avail[k] = prepare_gap[k][9];
-      prepare_need[k] = (2'(k) >= prepare_first_word) & (2'(k) <= prepare_last_word);
+      prepare_need[k] = (2'(k) >= prepare_first_word) & ((k < 2) | (prepare_shift != 4'd0));
     end
   end
 
-  assign prepare_keep = prepare_need[0]
-                      & (third_grant ? (issue_third == prepare_word[0]) : (kept_valid & (kept_word == prepare_word[0])));
-  assign prepare_read = prepare_need & prepare_avail & {2'b11, ~prepare_keep};
-  assign prepare_usable = prepare_live & ((prepare_first_word == 2'd0) ? (prepare_avail[0] | prepare_keep)
+  assign prepare_usable = prepare_live & ((prepare_first_word == 2'd0) ? prepare_avail[0]
                                         : (prepare_first_word == 2'd1) ? prepare_avail[1]
                                         : prepare_avail[2]);
+  assign prepare_void = ~prepare_avail[1] ? (6'd16 - {2'd0, prepare_shift})
+                      : (~prepare_avail[2] & (prepare_shift != 4'd0)) ? (6'd32 - {2'd0, prepare_shift})
+                      : 6'd32;
+  assign prepare_stuck = ~prepare_usable & (lane_unequal[prepare_lane] | (prepare_next[8:5] <= {1'b0, prepare_line}));
 
   // ISSUE
-  // Requests come from registers. The bank of the first word also holds the
-  // third, so a line that needs both reads them in two cycles.
-  logic             issue_valid;
-  logic [5:0]       issue_slot;
-  logic [2:0]       issue_line;
-  logic             issue_tag;
-  logic [3:0]       issue_shift;
-  logic [4:0]       issue_first;
-  logic [2:0]       issue_have;         // words read or kept
-  logic             issue_keep;
-  logic             issue_reads_third;
-  logic [2:0]       issue_age;
-  logic             line_pending;
-  logic [1:0]       word_pending;
-  logic [1:0][7:0]  word_address;
-  logic [1:0][1:0]  word_index;
-  logic             third_pending;      // third word waits behind the first
-  logic [7:0]       third_address;
-  logic             issue_pair_bank;    // bank of the first and third words
-  logic             line_got;
-  logic [1:0]       word_got;
-  logic             issue_done;
-  logic             issue_drop;
+  // The main read takes the line and the new words in one cycle, ahead of
+  // the engines, and waits only while a write takes one of its banks. Words
+  // w0 and w2 share a stream bank. With a shift, w0 comes from the kept
+  // word, which a read of its own loads first when it holds another word.
+  logic        issue_valid;
+  logic [1:0]  issue_lane;
+  logic [5:0]  issue_slot;
+  logic [2:0]  issue_line;
+  logic [3:0]  issue_shift;
+  logic [4:0]  issue_first;
+  logic [5:0]  issue_void;
+  logic [9:0]  issue_word0;
+  logic [7:0]  issue_address1;          // bank addresses of w1 and w2
+  logic [7:0]  issue_address2;
+  logic        issue_read0;             // w0 read in the main read, no shift
+  logic        issue_read1;
+  logic        issue_read2;
+  logic        issue_kept;              // w0 needed from the kept word
+  logic        issue_kill;
+  logic        pair_bank;               // bank of w0 and w2
+  logic        kept_valid;
+  logic [9:0]  kept_word;
+  logic        kept_load;               // the kept word is written this cycle
+  logic [9:0]  kept_load_word;
+  logic        kept_has;
+  logic        pre_read;
+  logic        pre_go;
+  logic        main_read;
+  logic        main_go;
+  logic [1:0]  main_words;
+  logic        line_written;            // a beat takes the line's bank
+  logic [1:0]  words_written;           // a stream write takes a bank
 
-  assign line_request = (issue_valid & line_pending) ? (issue_line[0] ? 2'b10 : 2'b01) : 2'b00;
+  assign pair_bank = issue_word0[0];
+  assign kept_has = kept_load ? (kept_load_word == issue_word0) : (kept_valid & (kept_word == issue_word0));
+  assign issue_kill = release_valid & (release_lane == issue_lane);
+  assign pre_read = issue_valid & issue_kept & ~kept_has;
+  assign main_read = issue_valid & ~pre_read;
+
+  always_comb begin
+    main_words = '0;
+    main_words[pair_bank] = issue_read0 | issue_read2;
+    main_words[~pair_bank] = issue_read1;
+  end
+
+  assign line_written = beat_valid & (beat_line[0] == issue_line[0]);
+  assign words_written = stream_write_valid ? (stream_write_bank ? 2'b10 : 2'b01) : 2'b00;
+  assign pre_go = pre_read & ~issue_kill & ~words_written[pair_bank];
+  assign main_go = main_read & ~issue_kill & ~line_written & ~(|(main_words & words_written));
+
+  assign line_request = main_go ? (issue_line[0] ? 2'b10 : 2'b01) : 2'b00;
   assign line_address = {issue_slot, issue_line[2:1]};
-  assign word_request = issue_valid ? word_pending : 2'b00;
-  assign word_address0 = word_address[0];
-  assign word_address1 = word_address[1];
+  assign word_request = pre_go ? (pair_bank ? 2'b10 : 2'b01) : (main_go ? main_words : 2'b00);
+  assign word_address0 = pair_bank ? issue_address1 : (pre_read | issue_read0) ? issue_word0[8:1] : issue_address2;
+  assign word_address1 = pair_bank ? ((pre_read | issue_read0) ? issue_word0[8:1] : issue_address2) : issue_address1;
 
-  assign line_got = |(line_grant & line_request);
-  assign word_got = word_grant & word_request;
-  assign third_grant = (word_got[0] & (word_index[0] == 2'd2)) | (word_got[1] & (word_index[1] == 2'd2));
-  assign issue_done = issue_valid & (~line_pending | line_got)
-                    & (~word_pending[0] | (word_got[0] & ~(third_pending & ~issue_pair_bank)))
-                    & (~word_pending[1] | (word_got[1] & ~(third_pending & issue_pair_bank)));
-  assign issue_drop = issue_valid & ~issue_done & (issue_age > AGE_LIMIT);
-  assign issue_free = ~issue_valid | issue_done | issue_drop;
+  assign issue_free = ~issue_valid | main_go | issue_kill;
 
   always_ff @(posedge clk) begin
-    if (reset | mem_lost) begin
+    if (clear) begin
       issue_valid <= 1'b0;
     end else if (issue_free) begin
       issue_valid <= prepare_take & prepare_usable;
@@ -302,62 +427,101 @@ module mxe_anchor_check (
   end
 
   always_ff @(posedge clk) begin
-    issue_age <= issue_age + 3'd1;
-    if (line_got) begin
-      line_pending <= 1'b0;
-    end
-    for (int b = 0; b < 2; b++) begin
-      if (word_got[b]) begin
-        if (third_pending & (issue_pair_bank == b[0])) begin
-          word_address[b] <= third_address;
-          word_index[b] <= 2'd2;
-          third_pending <= 1'b0;
-        end else begin
-          word_pending[b] <= 1'b0;
-        end
-      end
-    end
     if (issue_free) begin
-      issue_slot <= prepare_slot;
+      issue_lane <= prepare_lane;
+      issue_slot <= lane_slot[prepare_lane];
       issue_line <= prepare_line;
-      issue_tag <= prepare_tag;
       issue_shift <= prepare_shift;
       issue_first <= prepare_first;
-      issue_have <= prepare_avail | {2'b00, prepare_keep};
-      issue_keep <= prepare_keep;
-      issue_reads_third <= prepare_read[2];
-      issue_third <= prepare_word[2];
-      issue_age <= prepare_age + 3'd1;
-      issue_pair_bank <= prepare_word[0][0];
-      line_pending <= 1'b1;
-      third_pending <= prepare_read[0] & prepare_read[2];
-      third_address <= prepare_word[2][8:1];
-      for (int b = 0; b < 2; b++) begin
-        if (prepare_word[0][0] == b[0]) begin
-          word_pending[b] <= prepare_read[0] | prepare_read[2];
-          word_address[b] <= prepare_read[0] ? prepare_word[0][8:1] : prepare_word[2][8:1];
-          word_index[b] <= prepare_read[0] ? 2'd0 : 2'd2;
-        end else begin
-          word_pending[b] <= prepare_read[1];
-          word_address[b] <= prepare_word[1][8:1];
-          word_index[b] <= 2'd1;
-        end
-      end
+      issue_void <= prepare_void;
+      issue_word0 <= prepare_word[0];
+      issue_address1 <= prepare_word[1][8:1];
+      issue_address2 <= prepare_word[2][8:1];
+      issue_read0 <= prepare_need[0] & (prepare_shift == 4'd0);
+      issue_read1 <= prepare_need[1] & prepare_avail[1];
+      issue_read2 <= prepare_need[2] & prepare_avail[2];
+      issue_kept <= prepare_need[0] & (prepare_shift != 4'd0);
+    end
+  end
+
+  // COMPARE
+  // The line and the words are taken from the macro outputs in the cycle
+  // after the main read, and the unequal bytes are registered.
+  logic         compare_valid;
+  logic [1:0]   compare_lane;
+  logic [2:0]   compare_line;
+  logic [3:0]   compare_shift;
+  logic [4:0]   compare_first;
+  logic [5:0]   compare_void;
+  logic         compare_line_bank;
+  logic         compare_pair_bank;
+  logic         compare_read2;
+  logic [9:0]   compare_word2;
+  logic         pre_arrive;             // kept word read last cycle
+  logic         pre_bank;
+  logic [9:0]   pre_word;
+  logic [255:0] compare_data;
+  logic [127:0] pair_data;
+  logic [127:0] other_data;
+  logic [127:0] kept_data;
+  logic [383:0] frame;
+  logic [255:0] stream_line;
+  logic [31:0]  compare_mask;
+  logic [31:0]  differ;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      compare_valid <= 1'b0;
+      pre_arrive <= 1'b0;
+    end else begin
+      compare_valid <= main_go;
+      pre_arrive <= pre_go;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (main_go) begin
+      compare_lane <= issue_lane;
+      compare_line <= issue_line;
+      compare_shift <= issue_shift;
+      compare_first <= issue_first;
+      compare_void <= issue_void;
+      compare_line_bank <= issue_line[0];
+      compare_pair_bank <= pair_bank;
+      compare_read2 <= issue_read2;
+      compare_word2 <= issue_word0 + 10'd2;
+    end
+    pre_bank <= pair_bank;
+    pre_word <= issue_word0;
+  end
+
+  assign compare_data = compare_line_bank ? line_data1 : line_data0;
+  assign pair_data = compare_pair_bank ? word_data1 : word_data0;
+  assign other_data = compare_pair_bank ? word_data0 : word_data1;
+  assign frame = {pair_data, other_data, (compare_shift == 4'd0) ? pair_data : kept_data};
+  assign stream_line = 256'(frame >> {compare_shift, 3'd0});
+
+  always_comb begin
+    for (int j = 0; j < 32; j++) begin
+      compare_mask[j] = (5'(j) >= compare_first) & (6'(j) < compare_void);
+      differ[j] = compare_mask[j] & (compare_data[8*j +: 8] != stream_line[8*j +: 8]);
     end
   end
 
   // KEPT WORD
-  // The word of the last granted third read stays in the third word register
-  // until the next one lands. It is given up once it falls below Cw - 8192,
-  // where its 10-bit number could come back for a later word.
+  // The kept word takes w2 at a compare and w0 after a read of its own. It
+  // is given up once it falls below Cw - 8192, where its 10-bit number could
+  // come back for a later word.
   logic [9:0] kept_age;
 
+  assign kept_load = (compare_valid & compare_read2) | pre_arrive;
+  assign kept_load_word = pre_arrive ? pre_word : compare_word2;
   assign kept_age = written_word - kept_word;
 
   always_ff @(posedge clk) begin
-    if (reset | mem_lost) begin
+    if (clear) begin
       kept_valid <= 1'b0;
-    end else if (third_grant) begin
+    end else if (kept_load) begin
       kept_valid <= 1'b1;
     end else if (kept_age[9]) begin
       kept_valid <= 1'b0;
@@ -365,183 +529,93 @@ module mxe_anchor_check (
   end
 
   always_ff @(posedge clk) begin
-    if (third_grant) begin
-      kept_word <= issue_third;
+    if (kept_load) begin
+      kept_word <= kept_load_word;
+      kept_data <= (pre_arrive ? pre_bank : compare_pair_bank) ? word_data1 : word_data0;
     end
   end
 
-  // CAPTURE
-  // Data lands one cycle after its grant. Reads of an item dropped at the age
-  // limit still land, so they count as no one's for the kept-word copy.
-  logic             line_arrive;
-  logic             line_arrive_bank;
-  logic [1:0]       word_arrive;
-  logic [1:0][1:0]  word_arrive_index;
-  logic             arrive_live;
-  logic             capture_valid;
-  logic [5:0]       capture_slot;
-  logic [2:0]       capture_line;
-  logic             capture_tag;
-  logic [3:0]       capture_shift;
-  logic [4:0]       capture_first;
-  logic [2:0]       capture_have;
-  logic             capture_keep;
-  logic             capture_reads_third;
-  logic [255:0]     data_line;
-  logic [127:0]     data_word [3];
-  logic             third_arrive;
-  logic             keep_copy;
+  // UPDATE
+  // The first unequal byte, or else the first byte not compared, ends the
+  // item. The lane moves only if it still stands at the item's first byte.
+  logic        update_valid;
+  logic [2:0]  update_line;
+  logic [4:0]  update_first;
+  logic [5:0]  update_void;
+  logic [31:0] update_differ;
+  logic [5:0]  update_unequal_at;
+  logic        update_unequal;
+  logic [5:0]  update_end;
+  logic [8:0]  update_next;
+  logic        update_live;
 
   always_ff @(posedge clk) begin
-    line_arrive <= line_got;
-    line_arrive_bank <= issue_line[0];
-    word_arrive <= word_got;
-    word_arrive_index <= word_index;
-    arrive_live <= issue_valid & ~issue_drop;
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset | mem_lost) begin
-      capture_valid <= 1'b0;
+    if (clear) begin
+      update_valid <= 1'b0;
     end else begin
-      capture_valid <= issue_done;
+      update_valid <= compare_valid & ~(release_valid & (release_lane == compare_lane));
     end
   end
 
   always_ff @(posedge clk) begin
-    if (issue_done) begin
-      capture_slot <= issue_slot;
-      capture_line <= issue_line;
-      capture_tag <= issue_tag;
-      capture_shift <= issue_shift;
-      capture_first <= issue_first;
-      capture_have <= issue_have;
-      capture_keep <= issue_keep;
-      capture_reads_third <= issue_reads_third;
+    if (compare_valid) begin
+      update_lane <= compare_lane;
+      update_line <= compare_line;
+      update_first <= compare_first;
+      update_void <= compare_void;
+      update_differ <= differ;
     end
   end
 
-  // The kept word becomes the first word when the item's own third word
-  // lands, or at its capture if it reads no third word.
-  assign third_arrive = (word_arrive[0] & (word_arrive_index[0] == 2'd2))
-                      | (word_arrive[1] & (word_arrive_index[1] == 2'd2));
-  assign keep_copy = (arrive_live & third_arrive & (capture_valid ? capture_keep : issue_keep))
-                   | (capture_valid & capture_keep & ~capture_reads_third);
+  assign update_unequal_at = lowest_set(update_differ);
+  assign update_unequal = |update_differ;
+  assign update_end = update_unequal ? update_unequal_at : update_void;
+  assign update_next = {1'b0, update_line, 5'd0} + {3'd0, update_end};
+  assign update_live = update_valid & ~(release_valid & (release_lane == update_lane))
+                     & (lane_next[update_lane] == {1'b0, update_line, update_first});
+  assign update_stop = update_live & ~update_end[5];
 
+  // LANE STATE
+  // A lane is freed at its lookup, taken at a window's first beat, loaded
+  // from its context and moved by updates, which never meet on one lane.
   always_ff @(posedge clk) begin
-    if (line_arrive) begin
-      data_line <= line_arrive_bank ? line_data1 : line_data0;
-    end
-    for (int k = 0; k < 3; k++) begin
-      if (word_arrive[0] & (word_arrive_index[0] == 2'(k))) begin
-        data_word[k] <= word_data0;
-      end
-      if (word_arrive[1] & (word_arrive_index[1] == 2'(k))) begin
-        data_word[k] <= word_data1;
-      end
-    end
-    if (keep_copy) begin
-      data_word[0] <= data_word[2];
-    end
-  end
-
-  // COMPARE MASKS
-  // The bytes from the first byte on, and the first of them whose word was
-  // not read, are worked out at the capture from the item's fields.
-  logic        compare_valid;
-  logic [5:0]  compare_slot;
-  logic [2:0]  compare_line;
-  logic        compare_tag;
-  logic [3:0]  compare_shift;
-  logic [4:0]  compare_first;
-  logic [31:0] compare_mask;
-  logic [5:0]  compare_void;
-  logic [31:0] capture_mask;
-  logic [31:0] capture_void;
-  logic [5:0]  capture_sum [32];
-
-  always_comb begin
-    for (int j = 0; j < 32; j++) begin
-      capture_sum[j] = {2'd0, capture_shift} + 6'(j);
-      capture_mask[j] = 5'(j) >= capture_first;
-      capture_void[j] = capture_mask[j] & ~capture_have[capture_sum[j][5:4]];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset | mem_lost) begin
-      compare_valid <= 1'b0;
-    end else begin
-      compare_valid <= capture_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (capture_valid) begin
-      compare_slot <= capture_slot;
-      compare_line <= capture_line;
-      compare_tag <= capture_tag;
-      compare_shift <= capture_shift;
-      compare_first <= capture_first;
-      compare_mask <= capture_mask;
-      compare_void <= lowest_set(capture_void);
-    end
-  end
-
-  // COMPARE AND UPDATE
-  // The frame of three words is rotated by the low bits of the base, so that
-  // its byte j is the stream byte of line byte j. The slot's position moves
-  // only if it still stands at the item's first byte.
-  logic [383:0] frame;
-  logic [255:0] stream_line;
-  logic [31:0]  differ;
-  logic [5:0]   differ_first;
-  logic [5:0]   compare_end;
-  logic         compare_unequal;
-  logic [8:0]   compare_next;
-  logic         compare_live;
-
-  assign frame = {data_word[2], data_word[1], data_word[0]};
-  assign stream_line = 256'(frame >> {compare_shift, 3'd0});
-
-  always_comb begin
-    for (int j = 0; j < 32; j++) begin
-      differ[j] = compare_mask[j] & (data_line[8*j +: 8] != stream_line[8*j +: 8]);
-    end
-  end
-
-  assign differ_first = lowest_set(differ);
-  assign compare_unequal = differ_first < compare_void;
-  assign compare_end = compare_unequal ? differ_first : compare_void;
-  assign compare_next = {1'b0, compare_line, 5'd0} + {3'd0, compare_end};
-  assign compare_live = compare_valid & slot_open[compare_slot] & (slot_tag[compare_slot] == compare_tag)
-                      & (slot_next[compare_slot] == {1'b0, compare_line, compare_first});
-
-  // SLOT STATE UPDATE
-  // A load goes ahead of a close and of an update in the same cycle
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 64; i++) begin
-      if (reset) begin
-        slot_open[i] <= 1'b0;
-        slot_tag[i] <= 1'b0;
-      end else if (load_valid & (load_slot == 6'(i))) begin
-        slot_open[i] <= 1'b1;
-        slot_tag[i] <= ~slot_tag[i];
-      end else if (look_close & (look_slot[4] == 6'(i))) begin
-        slot_open[i] <= 1'b0;
+    for (int l = 0; l < LANES; l++) begin
+      if (clear) begin
+        lane_busy[l] <= 1'b0;
+        lane_ready[l] <= 1'b0;
+        lane_loading[l] <= 1'b0;
+      end else if (release_valid & (release_lane == 2'(l))) begin
+        lane_busy[l] <= 1'b0;
+        lane_ready[l] <= 1'b0;
+        lane_loading[l] <= 1'b0;
+      end else if (allocate & (free_lane == 2'(l))) begin
+        lane_busy[l] <= 1'b1;
+        lane_ready[l] <= 1'b0;
+        lane_loading[l] <= load_now;
+      end else begin
+        if (load_idle & (|load_wanted) & (load_pick == 2'(l))) begin
+          lane_loading[l] <= 1'b1;
+        end
+        if (load_write & (load_lane == 2'(l))) begin
+          lane_ready[l] <= 1'b1;
+          lane_loading[l] <= 1'b0;
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 64; i++) begin
-      if (load_valid & (load_slot == 6'(i))) begin
-        slot_next[i] <= load_next;
-        slot_unequal[i] <= 1'b0;
-        slot_base[i] <= load_base;
-      end else if (compare_live & (compare_slot == 6'(i))) begin
-        slot_next[i] <= compare_next;
-        slot_unequal[i] <= compare_unequal;
+    for (int l = 0; l < LANES; l++) begin
+      if (allocate & (free_lane == 2'(l))) begin
+        lane_slot[l] <= beat_slot;
+      end
+      if (load_write & (load_lane == 2'(l))) begin
+        lane_next[l] <= load_next;
+        lane_unequal[l] <= 1'b0;
+        lane_base[l] <= load_base;
+      end else if (update_live & (update_lane == 2'(l))) begin
+        lane_next[l] <= update_next;
+        lane_unequal[l] <= update_unequal;
       end
     end
   end

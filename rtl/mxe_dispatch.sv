@@ -60,6 +60,7 @@ module mxe_dispatch #(
   // STAGING READ PORT
   input  logic                      staging_write_valid,
   input  logic                      staging_write_bank,
+  input  logic [1:0]                staging_claim,
   input  logic [ENGINES-1:0]        history_primary_valid,
   input  logic [ENGINES-1:0]        history_primary_bank,
   input  logic [ENGINES-1:0][7:0]   history_primary_address,
@@ -72,6 +73,7 @@ module mxe_dispatch #(
   output logic [7:0]                staging_read_address1,
 
   // STREAM READ PORT
+  input  logic [1:0]                stream_claim,
   input  logic [ENGINES-1:0]        stream_primary_valid,
   input  logic [ENGINES-1:0]        stream_primary_bank,
   input  logic [ENGINES-1:0][7:0]   stream_primary_address,
@@ -352,6 +354,7 @@ module mxe_dispatch #(
     .rst               (reset),
     .write_valid       (staging_write_valid),
     .write_bank        (staging_write_bank),
+    .claim             (staging_claim),
     .primary_valid     (history_primary_valid),
     .primary_bank      (history_primary_bank),
     .primary_address   (history_primary_address),
@@ -369,6 +372,7 @@ module mxe_dispatch #(
     .rst               (reset),
     .write_valid       (stream_write_valid),
     .write_bank        (stream_write_bank),
+    .claim             (stream_claim),
     .primary_valid     (stream_primary_valid),
     .primary_bank      (stream_primary_bank),
     .primary_address   (stream_primary_address),

@@ -16,7 +16,9 @@ module mxe_engine (
   input  logic         stream_end,
 
   // ANCHOR LOOKUP
-  input  logic [8:0]   lookup_next,       // slot's compared-up-to position, 4 cycles after the start
+  input  logic         start_lane,        // the comparator has a lane for the window
+  input  logic         lookup_hit,        // a lane held the slot, 4 cycles after the start
+  input  logic [8:0]   lookup_next,       // its compared-up-to position
   input  logic         lookup_unequal,
 
   // HISTORY READS
@@ -226,7 +228,6 @@ module mxe_engine (
   logic signed [9:0]  load_position;
   logic [13:0]        load_stream;
   logic               load_below_zero;
-  logic               load_side;
 
   assign load_fresh = context_data[199];
   assign load_wide = context_data[224];
@@ -234,7 +235,6 @@ module mxe_engine (
   assign load_position = $signed(context_data[209:200]);
   assign load_stream = context_data[223:210];
   assign load_below_zero = context_data[225];
-  assign load_side = context_data[226];
 
   // FIRST CYCLE VALUES
   logic [6:0]  address_limit;
@@ -544,6 +544,7 @@ module mxe_engine (
   // earlier start is never taken.
   logic [2:0]  look_stage;
   logic        look_seen;
+  logic        look_hit;
   logic [16:0] look_forward;            // P - A
   logic        look_unequal;
   logic        look_end;                // position at the window end
@@ -563,6 +564,7 @@ module mxe_engine (
 
   always_ff @(posedge engine_clk) begin
     if (look_stage == 3'd4) begin
+      look_hit <= lookup_hit;
       look_forward <= context_window[16:0] + {8'd0, lookup_next} - context_address[16:0];
       look_unequal <= lookup_unequal;
       look_end <= lookup_next[8];
@@ -571,16 +573,18 @@ module mxe_engine (
 
   // CHECK OUTCOME
   // The length limit goes first, then an unequal byte, then the window end.
-  // Anything else is a wait at the position, which wakes at once when its
-  // word is already written.
+  // Any other lookup sends the engine back to its own walk, from where the
+  // walk stands.
   logic [16:0] check_total;             // b + P - A
   logic        check_limit;
   logic        check_short;             // position inside the anchor
+  logic        check_final;
   logic        check_result;
 
   assign check_total = {10'd0, match_back} + look_forward;
   assign check_limit = check_total >= 17'd65535;
   assign check_short = look_forward < {1'b0, context_length};
+  assign check_final = look_hit & (check_limit | look_unequal | look_end);
   assign check_result = check_limit | look_unequal | (look_end & (&context_window[47:8]));
 
   // RUN EXIT
@@ -623,16 +627,18 @@ module mxe_engine (
       case (state)
         IDLE: begin
           if (start) begin
-            state <= start_failed ? FINISH : (load_side & ~load_fresh) ? CHECK : RUN;
+            state <= start_failed ? FINISH : (start_lane & ~load_fresh) ? CHECK : RUN;
             run_first <= ~start_failed;
           end
         end
         RUN: begin
           state <= compare_stop ? RESULT : (restart_found ? RUN : run_target);
         end
+        // No step can follow the return to RUN at once, because the walk has
+        // fetched no stream word from the anchor's first byte on.
         CHECK: begin
           if (look_seen) begin
-            state <= check_result ? RESULT : FINISH;
+            state <= ~check_final ? RUN : check_result ? RESULT : FINISH;
           end
         end
         FINISH: begin
@@ -668,7 +674,7 @@ module mxe_engine (
         context_forward <= context_data[198:183];
         context_fresh <= load_fresh;
         context_start <= context_data[225:200];
-        context_checked <= load_side & ~start_failed;
+        context_checked <= start_lane & ~start_failed;
         ending <= END_ERROR;
         position <= load_position;
         stream_shift <= load_stream[3:0];
@@ -756,17 +762,21 @@ module mxe_engine (
 
       // COMPARED WINDOW
       // The outcome is loaded once the lookup has come. No step is taken in
-      // CHECK, so nothing above writes these registers in the same cycle.
+      // CHECK, so nothing above writes these registers in the same cycle. A
+      // walk that goes on opens its stream fetch to the window end.
       if ((state == CHECK) & look_seen) begin
-        result_walked <= 1'b1;
-        result_good <= '0;
-        result_anchor <= '0;
-        result_over <= ~check_limit & look_unequal & check_short;
-        result_length <= check_limit ? 16'd65535 : check_total[15:0];
-        forward_base <= look_forward[15:0];
-        park_extra <= '0;
-        ending <= look_end ? END_PARK : END_WAIT_FORWARD;
-        need_word <= 10'((context_offset[13:0] + look_forward[13:0]) >> 4);
+        if (check_final) begin
+          result_walked <= 1'b1;
+          result_good <= '0;
+          result_anchor <= '0;
+          result_over <= ~check_limit & look_unequal & check_short;
+          result_length <= check_limit ? 16'd65535 : check_total[15:0];
+          forward_base <= look_forward[15:0];
+          park_extra <= '0;
+          ending <= END_PARK;
+        end else begin
+          stream_last <= window_stream_end[13:4] + 10'd1;
+        end
       end
 
       // WRITE-BACK AND ERROR FIELDS
@@ -1191,8 +1201,8 @@ module mxe_engine (
   assign writeback_park = ending == END_PARK;
   assign writeback_slot = slot;
   assign writeback_start = context_fresh ? context_start : {2'b0, floor_position, replay_position};
-  assign writeback_context = {29'd0, writeback_park, writeback_start, context_fresh, context_forward, context_back,
-                              context_window, context_length, context_address, context_offset};
+  assign writeback_context = {30'd0, writeback_start, context_fresh, context_forward, context_back, context_window,
+                              context_length, context_address, context_offset};
   assign writeback_need = need_word;
   assign writeback_floor_valid = ending != END_WAIT_FRESH;
   assign writeback_floor_page = floor_position[13:8];

@@ -290,7 +290,7 @@ module mxe_intake (
   end
 
   assign pending_slot = free_slot;
-  assign pending_data = {29'd0, 1'b1, d_start, 1'b1, 16'd0, 7'd0, d_window, d_length, d_address, d_offset};
+  assign pending_data = {30'd0, d_start, 1'b1, 16'd0, 7'd0, d_window, d_length, d_address, d_offset};
 
   // STAGE E
   always_ff @(posedge clk) begin

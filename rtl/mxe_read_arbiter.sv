@@ -8,6 +8,7 @@ module mxe_read_arbiter #(
   // WRITE PORT
   input  logic                    write_valid,
   input  logic                    write_bank,
+  input  logic [1:0]              claim,            // banks the anchor comparator reads
 
   // ENGINE REQUESTS
   input  logic [ENGINES-1:0]      primary_valid,
@@ -61,10 +62,11 @@ module mxe_read_arbiter #(
   end
 
   // GRANTS
-  // A write takes its bank first. An engine's second read goes to the other
-  // bank only with its first read granted and no first read wanting that bank.
-  assign busy[0] = write_valid & ~write_bank;
-  assign busy[1] = write_valid & write_bank;
+  // A write takes its bank first, and the comparator's read next. An
+  // engine's second read goes to the other bank only with its first read
+  // granted and no first read wanting that bank.
+  assign busy[0] = (write_valid & ~write_bank) | claim[0];
+  assign busy[1] = (write_valid & write_bank) | claim[1];
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin

@@ -16,9 +16,8 @@ module mxe_staging (
   output logic [255:0] read_data1,
 
   // ANCHOR COMPARATOR READ
-  input  logic [1:0]   check_request,
-  input  logic [7:0]   check_address,
-  output logic [1:0]   check_grant
+  input  logic [1:0]   check_request,     // claimed from the engines, never over a write
+  input  logic [7:0]   check_address
 );
 
   logic [1:0] write_select;
@@ -31,10 +30,9 @@ module mxe_staging (
   // BANK ADDRESS
   // The comparator's address is merged with the write address from registers,
   // so that the engine read stays the last select before the address pins.
-  // The comparator gets the bank only when neither of them takes it.
+  // The dispatcher grants no engine read on a bank that the comparator claims.
   assign other_address[0] = write_select[0] ? write_address : check_address;
   assign other_address[1] = write_select[1] ? write_address : check_address;
-  assign check_grant = check_request & ~write_select & ~read_valid;
 
   mxe_sram_256x256 ram0 (
     .clk        (clk),

@@ -25,10 +25,9 @@ module mxe_stream_buffer (
   output logic [127:0] read_data1,
 
   // ANCHOR COMPARATOR READS
-  input  logic [1:0]   check_request,
+  input  logic [1:0]   check_request,     // claimed from the engines, never over a write
   input  logic [7:0]   check_address0,
   input  logic [7:0]   check_address1,
-  output logic [1:0]   check_grant,
 
   // FLOORS
   input  logic [3:0]       intake_floor_valid,
@@ -135,12 +134,11 @@ module mxe_stream_buffer (
   // BANK ADDRESS
   // The comparator's address is merged with the write address from registers,
   // so that the engine read stays the last select before the address pins.
-  // The comparator gets the bank only when neither of them takes it.
+  // The dispatcher grants no engine read on a bank that the comparator claims.
   logic [7:0] other_address [2];
 
   assign other_address[0] = write_select[0] ? written_word[8:1] : check_address0;
   assign other_address[1] = write_select[1] ? written_word[8:1] : check_address1;
-  assign check_grant = check_request & ~write_select & ~read_valid;
 
   mxe_sram_256x128 ram0 (
     .clk        (clk),

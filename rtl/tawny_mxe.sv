@@ -329,11 +329,14 @@ module tawny_mxe #(
 
   logic [1:0]                check_line_request;
   logic [7:0]                check_line_address;
-  logic [1:0]                check_line_grant;
   logic [1:0]                check_word_request;
   logic [7:0]                check_word_address0;
   logic [7:0]                check_word_address1;
-  logic [1:0]                check_word_grant;
+  logic                      check_context_request;
+  logic [5:0]                check_context_slot;
+  logic                      check_context_grant;
+  logic                      start_lane;
+  logic                      lookup_hit;
   logic [8:0]                lookup_next;
   logic                      lookup_unequal;
 
@@ -390,7 +393,6 @@ module tawny_mxe #(
     .check_request      (check_word_request),
     .check_address0     (check_word_address0),
     .check_address1     (check_word_address1),
-    .check_grant        (check_word_grant),
     .intake_floor_valid (intake_floor_valid),
     .intake_floor_page  (intake_floor_page),
     .alloc_valid        (alloc_valid),
@@ -434,40 +436,39 @@ module tawny_mxe #(
     .read_data0    (staging_data0),
     .read_data1    (staging_data1),
     .check_request (check_line_request),
-    .check_address (check_line_address),
-    .check_grant   (check_line_grant)
+    .check_address (check_line_address)
   );
 
   // ANCHOR COMPARATOR
   mxe_anchor_check u_anchor (
-    .clk            (core_clk),
-    .rst            (core_rst),
-    .mem_lost       (mem_lost),
-    .intake_valid   (intake_pending_valid & intake_pending_grant),
-    .intake_slot    (intake_pending_slot),
-    .intake_data    (intake_pending_data),
-    .park_valid     (ev_park),
-    .park_slot      (pending_write_slot),
-    .park_data      (pending_write_data),
-    .beat_valid     (staging_write_valid),
-    .beat_slot      (staging_write_address[7:2]),
-    .beat_line      ({staging_write_address[1:0], staging_write_bank}),
-    .written_word   (written_word),
-    .line_request   (check_line_request),
-    .line_address   (check_line_address),
-    .line_grant     (check_line_grant),
-    .line_data0     (staging_data0),
-    .line_data1     (staging_data1),
-    .word_request   (check_word_request),
-    .word_address0  (check_word_address0),
-    .word_address1  (check_word_address1),
-    .word_grant     (check_word_grant),
-    .word_data0     (stream_data0),
-    .word_data1     (stream_data1),
-    .start_valid    (|engine_start),
-    .start_slot     (start_slot),
-    .lookup_next    (lookup_next),
-    .lookup_unequal (lookup_unequal)
+    .clk               (core_clk),
+    .rst               (core_rst),
+    .mem_lost          (mem_lost),
+    .beat_valid        (staging_write_valid),
+    .beat_slot         (staging_write_address[7:2]),
+    .beat_line         ({staging_write_address[1:0], staging_write_bank}),
+    .written_word      (written_word),
+    .stream_write_valid(stream_write_valid),
+    .stream_write_bank (stream_write_bank),
+    .context_request   (check_context_request),
+    .context_slot      (check_context_slot),
+    .context_grant     (check_context_grant),
+    .context_data      (pending_data),
+    .line_request      (check_line_request),
+    .line_address      (check_line_address),
+    .line_data0        (staging_data0),
+    .line_data1        (staging_data1),
+    .word_request      (check_word_request),
+    .word_address0     (check_word_address0),
+    .word_address1     (check_word_address1),
+    .word_data0        (stream_data0),
+    .word_data1        (stream_data1),
+    .start_valid       (|engine_start),
+    .start_slot        (start_slot),
+    .start_lane        (start_lane),
+    .lookup_hit        (lookup_hit),
+    .lookup_next       (lookup_next),
+    .lookup_unequal    (lookup_unequal)
   );
 
   // PENDING-MATCH TABLE
@@ -483,6 +484,9 @@ module tawny_mxe #(
     .intake_slot     (intake_pending_slot),
     .intake_data     (intake_pending_data),
     .intake_grant    (intake_pending_grant),
+    .check_valid     (check_context_request),
+    .check_slot      (check_context_slot),
+    .check_grant     (check_context_grant),
     .read_data       (pending_data)
   );
 
@@ -532,6 +536,7 @@ module tawny_mxe #(
     .stream_write_bank         (stream_write_bank),
     .staging_write_valid       (staging_write_valid),
     .staging_write_bank        (staging_write_bank),
+    .staging_claim             (check_line_request),
     .history_primary_valid     (history_primary_valid),
     .history_primary_bank      (history_primary_bank),
     .history_primary_address   (history_primary_address),
@@ -542,6 +547,7 @@ module tawny_mxe #(
     .staging_read_valid        (staging_read_valid),
     .staging_read_address0     (staging_read_address0),
     .staging_read_address1     (staging_read_address1),
+    .stream_claim              (check_word_request),
     .stream_primary_valid      (stream_primary_valid),
     .stream_primary_bank       (stream_primary_bank),
     .stream_primary_address    (stream_primary_address),
@@ -567,6 +573,8 @@ module tawny_mxe #(
       .idle                      (engine_idle[e]),
       .written_next              (engine_written),
       .stream_end                (ctrl_stream_end),
+      .start_lane                (start_lane),
+      .lookup_hit                (lookup_hit),
       .lookup_next               (lookup_next),
       .lookup_unequal            (lookup_unequal),
       .history_primary_valid     (history_primary_valid[e]),

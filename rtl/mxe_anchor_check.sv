@@ -330,7 +330,7 @@ module mxe_anchor_check (
   logic [1:0]  prepare_first_word;
   logic [2:0]  prepare_need;
   logic [2:0]  prepare_avail;
-  logic [9:0]  prepare_gap [3];
+  logic [9:0]  prepare_lead;            // Cw / 16 less w0
   logic [5:0]  prepare_void;            // first line byte not compared
 
   assign prepare_next = lane_next[prepare_lane];
@@ -342,11 +342,12 @@ module mxe_anchor_check (
   assign prepare_first_sum = {2'd0, prepare_shift} + {1'b0, prepare_first};
   assign prepare_first_word = prepare_first_sum[5:4];
 
+  assign prepare_lead = written_word - prepare_frame[13:4];
+
   always_comb begin
     for (int k = 0; k < 3; k++) begin
       prepare_word[k] = prepare_frame[13:4] + 10'(k);
-      prepare_gap[k] = prepare_word[k] - written_word;
-      prepare_avail[k] = prepare_gap[k][9];
+      prepare_avail[k] = ~prepare_lead[9] & (prepare_lead[8:0] > 9'(k));
       prepare_need[k] = (2'(k) >= prepare_first_word) & ((k < 2) | (prepare_shift != 4'd0));
     end
   end
@@ -450,21 +451,23 @@ module mxe_anchor_check (
   logic         compare_valid;
   logic [1:0]   compare_lane;
   logic [2:0]   compare_line;
-  logic [3:0]   compare_shift;
+  logic         compare_aligned;        // shift of 0, w0 read in the main read
+  logic [3:0]   compare_coarse;         // one-hot shift[3:2]
+  logic [3:0]   compare_fine;           // one-hot shift[1:0]
   logic [4:0]   compare_first;
   logic [5:0]   compare_void;
   logic         compare_line_bank;
-  logic         compare_pair_bank;
   logic         compare_read2;
   logic [9:0]   compare_word2;
   logic         pre_arrive;             // kept word read last cycle
-  logic         pre_bank;
+  logic         pair_select;            // pair bank of the last main or kept-word read
   logic [9:0]   pre_word;
   logic [255:0] compare_data;
   logic [127:0] pair_data;
   logic [127:0] other_data;
   logic [127:0] kept_data;
   logic [383:0] frame;
+  logic [7:0]   coarse_byte [35];
   logic [255:0] stream_line;
   logic [31:0]  compare_mask;
   logic [31:0]  differ;
@@ -483,23 +486,44 @@ module mxe_anchor_check (
     if (main_go) begin
       compare_lane <= issue_lane;
       compare_line <= issue_line;
-      compare_shift <= issue_shift;
+      compare_aligned <= issue_shift == 4'd0;
+      compare_coarse <= 4'd1 << issue_shift[3:2];
+      compare_fine <= 4'd1 << issue_shift[1:0];
       compare_first <= issue_first;
       compare_void <= issue_void;
       compare_line_bank <= issue_line[0];
-      compare_pair_bank <= pair_bank;
       compare_read2 <= issue_read2;
       compare_word2 <= issue_word0 + 10'd2;
     end
-    pre_bank <= pair_bank;
+    if (main_go | pre_go) begin
+      pair_select <= pair_bank;
+    end
     pre_word <= issue_word0;
   end
 
   assign compare_data = compare_line_bank ? line_data1 : line_data0;
-  assign pair_data = compare_pair_bank ? word_data1 : word_data0;
-  assign other_data = compare_pair_bank ? word_data0 : word_data1;
-  assign frame = {pair_data, other_data, (compare_shift == 4'd0) ? pair_data : kept_data};
-  assign stream_line = 256'(frame >> {compare_shift, 3'd0});
+  assign pair_data = pair_select ? word_data1 : word_data0;
+  assign other_data = pair_select ? word_data0 : word_data1;
+  assign frame = {pair_data, other_data, compare_aligned ? pair_data : kept_data};
+
+  // BYTE SHIFT
+  // The frame moves down by the shift in a coarse step of 4 bytes and a fine
+  // step of 1, each an AND-OR select from one-hot registers, so that byte j
+  // of the result is the stream byte of line byte j.
+  always_comb begin
+    for (int j = 0; j < 35; j++) begin
+      coarse_byte[j] = '0;
+      for (int a = 0; a < 4; a++) begin
+        coarse_byte[j] = coarse_byte[j] | ({8{compare_coarse[a]}} & frame[8*(j+4*a) +: 8]);
+      end
+    end
+    for (int j = 0; j < 32; j++) begin
+      stream_line[8*j +: 8] = '0;
+      for (int f = 0; f < 4; f++) begin
+        stream_line[8*j +: 8] = stream_line[8*j +: 8] | ({8{compare_fine[f]}} & coarse_byte[j+f]);
+      end
+    end
+  end
 
   always_comb begin
     for (int j = 0; j < 32; j++) begin
@@ -531,7 +555,7 @@ module mxe_anchor_check (
   always_ff @(posedge clk) begin
     if (kept_load) begin
       kept_word <= kept_load_word;
-      kept_data <= (pre_arrive ? pre_bank : compare_pair_bank) ? word_data1 : word_data0;
+      kept_data <= pair_data;
     end
   end
 

@@ -408,8 +408,10 @@ module mxe_anchor_check (
 
   assign line_written = beat_valid & (beat_line[0] == issue_line[0]);
   assign words_written = stream_write_valid ? (stream_write_bank ? 2'b10 : 2'b01) : 2'b00;
-  assign pre_go = pre_read & ~issue_kill & ~words_written[pair_bank];
-  assign main_go = main_read & ~issue_kill & ~line_written & ~(|(main_words & words_written));
+  // A read of a lane freed in the same cycle still goes ahead, which keeps
+  // the release out of the claims, and only its compare is dropped.
+  assign pre_go = pre_read & ~words_written[pair_bank];
+  assign main_go = main_read & ~line_written & ~(|(main_words & words_written));
 
   assign line_request = main_go ? (issue_line[0] ? 2'b10 : 2'b01) : 2'b00;
   assign line_address = {issue_slot, issue_line[2:1]};
@@ -477,7 +479,7 @@ module mxe_anchor_check (
       compare_valid <= 1'b0;
       pre_arrive <= 1'b0;
     end else begin
-      compare_valid <= main_go;
+      compare_valid <= main_go & ~issue_kill;
       pre_arrive <= pre_go;
     end
   end

@@ -604,12 +604,13 @@ Where requests meet
        a cycle. They never meet on one word, because engines read only bytes
        below ``Cw`` and the hold-off keeps writes out of every floor's block.
    * - anchor comparator and other users of a staging or stream bank
-     - Beat and stream writes go first, then engine reads, then the
-       comparator, which tries a refused read again in the next cycle. A
+     - Beat and stream writes go first, then the comparator, then engine
+       reads. A comparator read that meets a write is tried again in the next
+       cycle, and an engine read that meets the comparator waits a cycle. A
        comparison that has not reached the end of the match by the engine's
        lookup leaves the engine to walk the window itself, so the order is not
-       visible in any result. The comparator reads only lines already written and words
-       below ``Cw``.
+       visible in any result. The comparator reads only lines already
+       written and words below ``Cw``.
    * - a window's error and bytes compared before its landing
      - The comparisons count only when the window lands without error. A read
        error or a mem reset on the window gives the outcome under Read errors,

@@ -369,9 +369,10 @@ the comparator keeping its reads (see Items), short lookups are expected only
 under heavy port load and with interleaved returns.
 
 The comparator reads each compared line again from staging and the stream
-words that it needs from the stream buffer, in cycles that no write and no
-engine takes. It writes only its own flops, so the staging write never waits
-for it and the return FIFO always drains (review case A1).
+words that it needs from the stream buffer, in cycles that no write takes,
+ahead of the engines (see Port order). It writes only its own flops, so the
+staging write never waits for it and the return FIFO always drains (review
+case A1).
 
 Lanes
 ~~~~~
@@ -379,8 +380,9 @@ Lanes
 The comparator keeps the state of at most four windows at once, in lanes. A
 lane is taken at the first beat (line 0) of a window when one is free.
 Otherwise the window is not compared, and its engine walks it as before. The
-lane then reads the slot's context from the pending-match table in a free port
-cycle and keeps the fields below, worked out from the context's start fields
+lane then reads the slot's context from the pending-match table, asked for in
+the cycle of the first beat and again in each later cycle until the table
+grants it, and keeps the fields below, worked out from the context's start fields
 in the second cycle after the read.
 
 .. list-table::
@@ -417,8 +419,8 @@ cycles two lanes are busy, and four also cover returns interleaved across
 slots and landed slots that wait for an engine.
 
 A lane is freed at the lookup of its slot, four cycles after the engine start,
-and every item of that lane is dropped in the same cycle, in the queue and in
-every step. An item therefore never outlives its lane, and no window tag is
+and its lines and every item of that lane in a step are dropped in the same
+cycle. An item therefore never outlives its lane, and no window tag is
 needed (review cases F1 and F8). A lane is taken only from the cycle after it
 was freed. The core reset and the mem reset's lost-slot pulse free every
 lane, drop every item and give up the kept word. A lane whose slot never
@@ -428,11 +430,14 @@ dispatched, or is lost at a mem reset.
 Items
 ~~~~~
 
-A beat of a ready lane whose position is not unequal and lies before the end
-of the beat's line, and every beat of a loading lane, adds an item (lane and
-line) to a four-entry queue. When the queue is empty and the next step is
-free, the item goes on in the cycle of the beat's write. A full queue drops the
-item, and the lane keeps its position. Each item goes through four steps:
+Each lane keeps a mask of the lines that have been written and not yet
+prepared, so no line is ever dropped. A beat sets its line's bit while its
+lane is loading, or while the lane's position is not unequal and lies before
+the end of the line. The prepare step takes the lowest line of the lowest lane
+that has one, and a beat goes straight to it in the cycle of its write when no
+lane has a line waiting. A lane's mask is cleared when the lane is freed, when
+an item finds an unequal byte or a word not yet written, and, at the context
+load, below the lane's position. Each line then goes through four steps:
 
 #. Prepare. The item's first byte is ``max(next, 32 line)`` within the line,
    its shift is ``s = base mod 16``, and the stream words that can hold the
@@ -440,15 +445,16 @@ item, and the lane keeps its position. Each item goes through four steps:
    (only two when ``s = 0``). Each needed word is checked against ``Cw``, and
    the first byte of the first word at or beyond ``Cw`` ends the item (its void
    position). An item whose lane is unequal or has its position in a later
-   line, or whose first needed word is not written, is dropped. While the
-   item's lane is still loading, the queue waits.
-#. Issue. The item stays in the issue register until its reads are granted,
+   line, or whose first needed word is not written, is dropped. Only lanes
+   whose context is loaded take part.
+#. Issue. The item stays in the issue register until its reads go ahead,
    trying again in every cycle, with no age limit. Its main read takes the
    staging line and the stream words ``w1`` and ``w2`` (or ``w0`` and ``w1``
    when ``s = 0``). In the stream buffer ``w0`` and ``w2`` lie in bank
    ``w0 mod 2`` and ``w1`` in the other, so one cycle serves the main read,
-   which goes ahead only when its staging bank and both stream banks are
-   granted at once. When
+   which goes ahead in the first cycle in which no write takes its staging
+   bank or either stream bank it needs, and claims those banks from the
+   engines. When
    ``s != 0`` and the item needs ``w0``, that word comes from the kept word,
    or else from a read of its own in an earlier cycle, which loads the kept
    word.
@@ -488,31 +494,44 @@ Port order
    * - Port
      - Order
    * - stream banks
-     - stream write, engine reads, comparator
+     - stream write, comparator, engine reads
    * - staging banks
-     - beat write, engine reads, comparator
+     - beat write, comparator, engine reads
    * - pending-match table
      - engine write-back, dispatcher read, intake write, comparator read
 
-The comparator never delays a write, an engine read or a dispatch. A refused
-read is tried again in the next cycle and changes no result. Its addresses
-come from registers and are merged with the write address before the engine's
-address, so the last select at each bank's address pins stays the 2:1 select
-of the engine request (review case F6). The comparator's slot is the last
-choice of the table's address select. Each grant goes into the comparator's
-own flops only.
+The comparator never delays a write or a dispatch, and a read that meets a
+write on one of its banks is tried again in the next cycle. Its reads go ahead
+of the engines' because, taken last, the main read found its staging bank and
+both stream banks free in the same cycle too seldom: in the workload run of
+the first lane RTL, 274 of 384 windows found no free lane, because the
+windows whose lookups came back short kept the engines busy and the landed
+slots waited with their lanes held. The comparator claims a bank only for a
+read that goes ahead in that cycle, from registers and the two write
+registers, and the dispatcher's arbiters treat the claim like a write, so an
+engine read on that bank waits a cycle. A refused engine read changes only
+timing. Each compared line saves the engine more than the read it delays.
+
+The comparator's addresses come from registers and are merged with the write
+address before the engine's address, so the last select at each bank's
+address pins stays the 2:1 select of the engine request (review case F6). A
+claimed bank gets no engine grant, so that select then passes the comparator's
+address. The comparator's slot is the last choice of the table's address
+select.
 
 Engine start
 ~~~~~~~~~~~~
 
-The engine handles a fresh start whose context has the side bit (context bit
-226, set by intake and by park write-backs, cleared by wait write-backs) as
-before the change, except that it fetches only the stream words below ``A``.
-Its history fetch keeps its look-ahead of two lines. After the backward pass,
-or at once for a replay with the side bit, the engine enters CHECK. The
+At the engine start the comparator tells the engine whether a lane holds the
+slot, which is true only for a window that was compared while it was
+received, since a lane is freed at the slot's first lookup. Without a lane
+the engine runs exactly as before the change. With a lane, a fresh start
+fetches only the stream words below ``A`` and its history fetch keeps its
+look-ahead of two lines, and after the backward pass, or at once for a
+replay, the engine enters CHECK. The
 comparator looks up the slot's lane four cycles after the start, and the
 engine registers ``next`` and ``unequal`` with a hit flag, which is clear
-when no lane holds the slot or the lane is still loading. With
+when no lane holds the slot any more or the lane is still loading. With
 ``P = W + next``:
 
 .. list-table::
@@ -715,16 +734,17 @@ window.
    * - ``match_valid`` high
      - 7
 
-The comparator's main read of the last line must be granted in cycle 1,
-because the engine's reads take every bank in cycle 2, and its update in
-cycle 3 leaves one cycle before the lookup. Its queue is empty by then,
-because the beats arrive at most one per mem_clk, 1.41 core cycles apart on
-average, and any three consecutive beats leave a free cycle in which the queue
-catches up. Only the first item of a window can need a read of ``w0`` of its
+The comparator's main read of the last line goes ahead in cycle 1, because
+no write takes a bank then, and its update in cycle 3 leaves one cycle before
+the lookup. A read in cycle 2 would delay the engine's first reads by a cycle.
+No earlier line is waiting by then, because the beats arrive at most one per
+mem_clk, 1.41 core cycles apart on average, and any three consecutive beats
+leave a free cycle in which the comparator catches up. The latency run
+measured this at anchors of 1 to 191 bytes (see Size and timing). Only the first item of a window can need a read of ``w0`` of its
 own, and that item is line 2 or 3 in every window except one whose anchor lies
 in the window's last line. That happens only at the top clamp
 (``A >= 2^48 - 32``), where with ``O`` mod 16 above ``A - (2^48 - 32)`` the two
-reads meet the engine's reads and the bound does not hold, so the Tawny-MXE
+reads delay the last line past the lookup and the bound does not hold, so the Tawny-MXE
 interface leaves this case out of it (review case F3). A replay has no
 backward pass and reads nothing before the lookup, so the comparator's main
 read of its last line may come as late as cycle 2, its update in cycle 4, and

@@ -378,14 +378,19 @@ module mxe_anchor_check (
   logic        issue_read0;             // w0 read in the main read, no shift
   logic        issue_read1;
   logic        issue_read2;
-  logic        issue_kept;              // w0 needed from the kept word
+  logic        issue_pre;               // w0 still to be read into the kept word
+  logic [7:0]  issue_pair_address;      // pair bank address of the next read
   logic        issue_kill;
   logic        pair_bank;               // bank of w0 and w2
   logic        kept_valid;
   logic [9:0]  kept_word;
   logic        kept_load;               // the kept word is written this cycle
   logic [9:0]  kept_load_word;
-  logic        kept_has;
+  logic        kept_next_valid;         // kept word at the start of the next cycle
+  logic [9:0]  kept_next_word;
+  logic        kept_then_valid;         // kept word when an item entering now reads
+  logic [9:0]  kept_then_word;
+  logic        prepare_pre;
   logic        pre_read;
   logic        pre_go;
   logic        main_read;
@@ -395,10 +400,9 @@ module mxe_anchor_check (
   logic [1:0]  words_written;           // a stream write takes a bank
 
   assign pair_bank = issue_word0[0];
-  assign kept_has = kept_load ? (kept_load_word == issue_word0) : (kept_valid & (kept_word == issue_word0));
   assign issue_kill = release_valid & (release_lane == issue_lane);
-  assign pre_read = issue_valid & issue_kept & ~kept_has;
-  assign main_read = issue_valid & ~pre_read;
+  assign pre_read = issue_valid & issue_pre;
+  assign main_read = issue_valid & ~issue_pre;
 
   always_comb begin
     main_words = '0;
@@ -416,8 +420,18 @@ module mxe_anchor_check (
   assign line_request = main_go ? (issue_line[0] ? 2'b10 : 2'b01) : 2'b00;
   assign line_address = {issue_slot, issue_line[2:1]};
   assign word_request = pre_go ? (pair_bank ? 2'b10 : 2'b01) : (main_go ? main_words : 2'b00);
-  assign word_address0 = pair_bank ? issue_address1 : (pre_read | issue_read0) ? issue_word0[8:1] : issue_address2;
-  assign word_address1 = pair_bank ? ((pre_read | issue_read0) ? issue_word0[8:1] : issue_address2) : issue_address1;
+  assign word_address0 = pair_bank ? issue_address1 : issue_pair_address;
+  assign word_address1 = pair_bank ? issue_pair_address : issue_address1;
+
+  // KEPT WORD FORECAST
+  // Whether an item needs its own read of w0 is settled as it enters the
+  // issue register, from the kept word as it will stand after the compare of
+  // the item ahead of it, so that the read requests come from registers. No
+  // other item writes the kept word before the entering item's main read.
+  assign kept_then_valid = (main_go & ~issue_kill & issue_read2) | kept_next_valid;
+  assign kept_then_word = (main_go & ~issue_kill & issue_read2) ? (issue_word0 + 10'd2) : kept_next_word;
+  assign prepare_pre = prepare_need[0] & (prepare_shift != 4'd0)
+                     & ~(kept_then_valid & (kept_then_word == prepare_word[0]));
 
   assign issue_free = ~issue_valid | main_go | issue_kill;
 
@@ -443,7 +457,12 @@ module mxe_anchor_check (
       issue_read0 <= prepare_need[0] & (prepare_shift == 4'd0);
       issue_read1 <= prepare_need[1] & prepare_avail[1];
       issue_read2 <= prepare_need[2] & prepare_avail[2];
-      issue_kept <= prepare_need[0] & (prepare_shift != 4'd0);
+      issue_pre <= prepare_pre;
+      issue_pair_address <= (prepare_pre | (prepare_need[0] & (prepare_shift == 4'd0))) ? prepare_word[0][8:1]
+                                                                                       : prepare_word[2][8:1];
+    end else if (pre_go) begin
+      issue_pre <= 1'b0;
+      issue_pair_address <= issue_address2;
     end
   end
 
@@ -543,6 +562,8 @@ module mxe_anchor_check (
   assign kept_load = (compare_valid & compare_read2) | pre_arrive;
   assign kept_load_word = pre_arrive ? pre_word : compare_word2;
   assign kept_age = written_word - kept_word;
+  assign kept_next_valid = kept_load | (kept_valid & ~kept_age[9]);
+  assign kept_next_word = kept_load ? kept_load_word : kept_word;
 
   always_ff @(posedge clk) begin
     if (clear) begin

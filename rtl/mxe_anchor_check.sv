@@ -398,6 +398,7 @@ module mxe_anchor_check (
   logic [1:0]  main_words;
   logic        line_written;            // a beat takes the line's bank
   logic [1:0]  words_written;           // a stream write takes a bank
+  logic        words_clear;             // no stream write on the words' banks
 
   assign pair_bank = issue_word0[0];
   assign issue_kill = release_valid & (release_lane == issue_lane);
@@ -412,12 +413,17 @@ module mxe_anchor_check (
 
   assign line_written = beat_valid & (beat_line[0] == issue_line[0]);
   assign words_written = stream_write_valid ? (stream_write_bank ? 2'b10 : 2'b01) : 2'b00;
-  // A read of a lane freed in the same cycle still goes ahead, which keeps
-  // the release out of the claims, and only its compare is dropped.
+  // The staging claim checks only the beat write, to keep the stream write
+  // out of the staging grant and address paths, and the release never gates
+  // a claim. The main read goes ahead when neither memory has a write on its
+  // banks. Otherwise it is tried again, and a staging claim that was not
+  // needed only delays an engine read by a cycle. A read of a lane freed in
+  // the same cycle has its compare dropped.
+  assign words_clear = ~(|(main_words & words_written));
   assign pre_go = pre_read & ~words_written[pair_bank];
-  assign main_go = main_read & ~line_written & ~(|(main_words & words_written));
+  assign main_go = main_read & ~line_written & words_clear;
 
-  assign line_request = main_go ? (issue_line[0] ? 2'b10 : 2'b01) : 2'b00;
+  assign line_request = (main_read & ~line_written) ? (issue_line[0] ? 2'b10 : 2'b01) : 2'b00;
   assign line_address = {issue_slot, issue_line[2:1]};
   assign word_request = pre_go ? (pair_bank ? 2'b10 : 2'b01) : (main_go ? main_words : 2'b00);
   assign word_address0 = pair_bank ? issue_address1 : issue_pair_address;
@@ -499,7 +505,7 @@ module mxe_anchor_check (
       pre_arrive <= 1'b0;
     end else begin
       compare_valid <= main_go & ~issue_kill;
-      pre_arrive <= pre_go;
+      pre_arrive <= pre_go & ~issue_kill;
     end
   end
 

@@ -16,7 +16,7 @@ module mxe_staging (
   output logic [255:0] read_data1,
 
   // ANCHOR COMPARATOR READ
-  input  logic [1:0]   check_request,     // claimed from the engines, never over a write
+  input  logic [1:0]   check_request,     // claimed from the engines, behind a write
   input  logic [7:0]   check_address
 );
 

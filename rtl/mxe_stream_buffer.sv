@@ -25,7 +25,7 @@ module mxe_stream_buffer (
   output logic [127:0] read_data1,
 
   // ANCHOR COMPARATOR READS
-  input  logic [1:0]   check_request,     // claimed from the engines, never over a write
+  input  logic [1:0]   check_request,     // claimed from the engines, behind a write
   input  logic [7:0]   check_address0,
   input  logic [7:0]   check_address1,
 

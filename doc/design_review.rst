@@ -11,8 +11,9 @@ lanes that hold only the windows being received, with an engine that walks on
 its own after a short lookup. Rows A1 to A5 and F1 to F8 describe the changed
 design. Each row names the failing case, the fix now in the Tawny-MXE plan or the Tawny-MXE
 interface, and the run that covers it. Bench results are from ``signoff run
---only bench`` on the RTL of commit 54d286d (all twelve runs pass), and flow
-results name their run in the run table.
+--only bench`` on the RTL of commit 54d286d (all twelve runs pass), except
+rows C3, A1 to A5 and F1 to F8, which give the bench on the lane RTL of commit
+d9844d7 (all 17 runs pass), and flow results name their run in the run table.
 
 .. list-table::
    :header-rows: 1
@@ -209,9 +210,8 @@ results name their run in the run table.
        compared-up-to position, so the result follows the backward pass for
        any anchor length.
      - test=cases at L = 1, 16, 17, 48, 96 and the longest in the first window
-     - open: the first RTL of the comparator was not adopted (run 17); on
-       this RTL 13.35 of 13.41 for L <= 16, and a longer anchor adds a cycle
-       for every further 16 bytes
+     - pass on the lane RTL: 11.96 to 12.35 of 13.41 core cycles at
+       L = 1 to 191
    * - A1
      - Candidate Y (offset 99,990, anchor of 120 bytes) lands while its beat 4
        needs the unwritten bytes 100,078 to 100,085. A comparison that waits
@@ -225,7 +225,7 @@ results name their run in the run table.
        as a forward wait that gives up its engine.
      - test=stream, make model (pipeline model with the comparator, and its
        variant whose staging write waits)
-     - not run yet
+     - test=stream passes; the pipeline model has not been changed
    * - A2
      - An anchor of 4,000 bytes at offset 100,000 moved its floor to about
        104,000 after the backward pass, so its anchor bytes 100,704 to 100,959
@@ -236,7 +236,7 @@ results name their run in the run table.
        progress within a window never moves it.
      - test=replay (anchors over several windows, stream at full rate, memory
        at 250 ns)
-     - not run yet
+     - test=replay passes
    * - A3
      - The second window of a 300-byte anchor failed, and the parked match was
        sent with length 310 although its last 108 bytes were never compared.
@@ -245,7 +245,7 @@ results name their run in the run table.
        window emits a parked match with the ``b + f`` it had at the park (202
        here), counted in ERR_TRUNC, also inside its anchor.
      - test=errors, test=reset_mem
-     - not run yet
+     - test=errors and test=reset_mem pass
    * - A4
      - An anchor of 65,530 bytes with 6 bytes of backward extension reached a
        length of 65,536 at the anchor's end, and the 16-bit field sent 0.
@@ -254,7 +254,7 @@ results name their run in the run table.
        match that reaches 65535 there is emitted with 65535, also inside its
        anchor.
      - test=cases (anchors near 65,535 bytes, long anchors near ``2^48``)
-     - not run yet
+     - test=cases passes
    * - A5
      - With the anchor compared on the side, the comparator and the engine
        both read the words at the anchor's ends: 25 of 24 stream port cycles
@@ -266,7 +266,8 @@ results name their run in the run table.
        anchor: 22 of 24 window-filling at the worst alignment, 27 with returns
        interleaved at every beat, against 21 before the change.
      - test=workload, test=fill (figures before and after)
-     - not run yet
+     - 11.67 candidate cycles against 11.25; window-filling 16.37
+       against 16.43
    * - F1
      - The comparator followed the slot number, not the window, with one base
        register reloaded only when another slot's beat reached the head. A
@@ -283,7 +284,7 @@ results name their run in the run table.
        given up at the mem reset's pulse.
      - test=replay (lone 300-byte anchor), test=reset_mem (slot 0 reused),
        test=stalls (interleaved at every beat, bases differing mod 16)
-     - not run yet (tests with the testbench's owner)
+     - test=replay, test=reset_mem and test=stalls pass
    * - F2
      - Cells and macros of about 21,065 um2 fill 56.7% of the frozen core,
        while the floorplan check required 54% within 0.5%.
@@ -294,7 +295,7 @@ results name their run in the run table.
        outline. The floorplan check judges utilization at the freeze's area
        and reports today's figure beside it, which the plan states.
      - floorplan check
-     - not run on this change
+     - floorplan check not run; the floorplan stage reports 57.3%
    * - F3
      - Near the top of the address space (``A`` in ``[2^48 - 32, 2^48 - 17]``
        with ``O`` mod 16 above ``A - (2^48 - 32)``) the first item is line 7
@@ -306,7 +307,7 @@ results name their run in the run table.
        unchanged, because a short lookup sends the engine back to its own
        walk.
      - test=cases (anchors in the last line below ``2^48``)
-     - not run yet
+     - test=cases passes (outcome only)
    * - F4
      - The item steps wrote the position at issue + 3 and the latency table at
        issue + 2, so a replay whose last line issued in cycle 2 updated in the
@@ -316,7 +317,8 @@ results name their run in the run table.
        the read, and the update follows, so an item read in cycle 2 updates
        in cycle 4, before the lookup in cycle 5.
      - test=cases (latency of lone replays)
-     - not run yet
+     - test=cases passes; the latency run starts fresh candidates only,
+       so the replay's cycle is not measured
    * - F5
      - The port budgets used the best alignment and left out the reads past a
        mismatch: at ``A - W`` = 64 with ``O`` of 15 mod 16 the stream banks
@@ -327,7 +329,7 @@ results name their run in the run table.
        interleaved, about 18 typical), and the lane's context read takes one
        cycle of the pending-match table a window (3 of 12).
      - test=fill (worst alignment), test=workload
-     - not run yet
+     - test=fill and test=workload pass (16.37 and 11.67)
    * - F6
      - The comparator's address was one more input of each bank's address
        select, at the end of the advance loop, which already missed by
@@ -337,8 +339,10 @@ results name their run in the run table.
        first, so the engine request stays the last 2:1 select. The grant
        feeds the comparator's flops only.
      - timing of the synthesized netlist at SS
-     - open; staging address +189.7 ps against +210.7 ps before, advance
-       loop +43.0 ps against +56.2 ps (synthesis, no wires)
+     - open; synthesis at SS without wires: staging address +245.7 ps
+       against +210.7, advance loop +7.2 ps against +56.2 on a path from the
+       table read that does not pass the comparator; quick placement: engine
+       loop -49.2 ps through the comparator's stream claim (run 18)
    * - F7
      - A fresh candidate whose items were dropped waits at ``A``, so its floor
        can lie about 8,064 bytes behind ``C``, against the interface's claim
@@ -348,14 +352,14 @@ results name their run in the run table.
        lookup sends it back to its own walk, so a wait comes only where the
        walk reaches ``Cw``, with its floor within 80 bytes of ``C``.
      - test=stalls, test=stream
-     - not run yet
+     - test=stalls and test=stream pass
    * - F8
      - A stale item could update a slot that had been freed and taken again.
      - minor
      - Covered by the lanes of F1: a lane is taken only in the cycle after
        it was freed, and its items are dropped when it is freed.
      - test=reset_mem, test=stalls
-     - not run yet
+     - test=reset_mem and test=stalls pass
    * - C4
      - Planned skew offsets of up to 150 ps cannot land within 15 ps of plan at
        both SS and FF, because clock-cell delay changes with the corner.

@@ -191,8 +191,9 @@ The core is 1.500:1 and the cells and macros fill 54.0% of it. Later changes
 with their reasons add cells inside the same outline. The floorplan check
 judges utilization at the freeze's area and reports today's figure beside it
 (54.76% before the anchor comparator). The first RTL of the comparator added
-2,696 um2 of cells before scan replacement (about 62%). The lane design is
-estimated at about 600 um2 (about 56%).
+2,696 um2 of cells before scan replacement (about 62%). The lane design adds
+899.3 um2, and the floorplan stage reports 57.3% (10,405.3 um2 of cells after
+scan replacement).
 
 Rate
 ~~~~
@@ -453,8 +454,9 @@ load, below the lane's position. Each line then goes through four steps:
    when ``s = 0``). In the stream buffer ``w0`` and ``w2`` lie in bank
    ``w0 mod 2`` and ``w1`` in the other, so one cycle serves the main read,
    which goes ahead in the first cycle in which no write takes its staging
-   bank or either stream bank it needs, and claims those banks from the
-   engines. When
+   bank or either stream bank it needs. It claims its staging bank from the
+   engines in every cycle in which no beat write takes it, and its stream
+   banks only in the cycle in which it goes ahead. When
    ``s != 0`` and the item needs ``w0``, that word comes from the kept word,
    or else from a read of its own in an earlier cycle, which loads the kept
    word.
@@ -506,11 +508,16 @@ of the engines' because, taken last, the main read found its staging bank and
 both stream banks free in the same cycle too seldom: in the workload run of
 the first lane RTL, 274 of 384 windows found no free lane, because the
 windows whose lookups came back short kept the engines busy and the landed
-slots waited with their lanes held. The comparator claims a bank only for a
-read that goes ahead in that cycle, from registers and the two write
-registers, and the dispatcher's arbiters treat the claim like a write, so an
-engine read on that bank waits a cycle. A refused engine read changes only
-timing. Each compared line saves the engine more than the read it delays.
+slots waited with their lanes held. The dispatcher's arbiters treat a claim
+like a write, so an engine read on that bank waits a cycle, which changes
+only timing. The stream claims are made only for a main read that goes
+ahead, which depends on both memories' writes. The staging claim depends on
+the beat write alone, because the quick placement of b0ad2de put the stream
+write through the staging claim into the staging address pins at -68.6 ps.
+A staging claim in a cycle in which a stream write holds the main read back
+costs an engine read a cycle. Claiming every bank from the issue register
+alone, without any write, lowered the rate to 12.50 cycles a candidate and
+was not kept.
 
 The comparator's addresses come from registers and are merged with the write
 address before the engine's address, so the last select at each bank's
@@ -595,44 +602,128 @@ Resets
   and its engine walks the window itself.
 * A reg reset only changes STREAM_END, which the comparator does not use.
 
-Size
-~~~~
+Size and timing
+~~~~~~~~~~~~~~~
 
-The estimate at ``ENGINES = 2``, before synthesis, with the first RTL's
-module as the reference for the data path:
+We estimated about 5,300 cells for the comparator before its RTL (4,800
+logic cells and 530 flops). The module alone, synthesized with the block's
+script, has 6,849 cells, most of the difference in the bank selects and the
+byte shift. A plain shift operator gave 3,080 cells for the shift alone, and
+the coarse and fine AND-OR selects from one-hot registers, as in the engines'
+rotators, saved about 1,200. The block's synthesis (``make synth``, the same
+script on both):
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 16 16
 
-   * - Part
+   * - Synthesis
+     - Cells
      - Flops
-     - Other cells
-   * - lanes (4 x 32), context load register, lane selects
-     - 160
-     - 600
-   * - item queue, prepare, issue, word numbers and ``Cw`` checks
-     - 120
-     - 900
-   * - kept word and its number
-     - 140
-     - 300
-   * - bank selects, byte shift of 48 to 32 bytes
-     -
-     - 1,800
-   * - byte compare, masks, unequal register, encode, update
-     - 50
-     - 700
-   * - lookup pipeline, engines (2), bank and table selects
-     - 60
-     - 500
-   * - total
-     - 530
-     - 4,800
+     - Cell area (um2)
+   * - before the change (89795ca)
+     - 69,097
+     - 10,217
+     - 8,724.1
+   * - first RTL of the comparator (8024e80)
+     - 91,968
+     - 12,864
+     - 11,420.0
+   * - comparator in lanes (d9844d7)
+     - 76,540
+     - 10,800
+     - 9,623.4
 
-That is about 5,300 cells, within the limit of about 8,000 cells over the
-block before the change (69,097 cells, 8,724.1 um2 after synthesis), and about
-600 um2 of cell area before scan replacement.
+The lanes add 7,443 cells and 899.3 um2 before scan replacement, which puts
+the utilization of the frozen core at 57.3% after scan replacement, as the
+floorplan stage reports it. The comparator adds no clock
+gate, and its flops go on the core_clk chains.
+
+Timing of the synthesized netlists at SS without wires (OpenSTA in OpenROAD,
+the func constraints, ideal clocks), with b0ad2de, an earlier lane RTL that
+claimed every bank only for a read that went ahead:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Before (ps)
+     - b0ad2de (ps)
+     - d9844d7 (ps)
+   * - advance loop into the engine's advance copies
+     - +56.2
+     - +63.1
+     - +7.2
+   * - staging read into engine history registers
+     - +390.5
+     - +390.5
+     - +390.4
+   * - stream read into engine stream registers
+     - +403.3
+     - +403.0
+     - +402.9
+   * - engine request to staging address pins
+     - +210.7
+     - +207.3
+     - +245.7
+   * - engine request to stream address pins
+     - +238.3
+     - +178.9
+     - +183.8
+   * - pending-match table address pins
+     - +321.4
+     - +313.1
+     - +291.8
+   * - comparator registers (worst, a lane's line mask)
+     -
+     - +77.7
+     - +48.6
+   * - comparator lookup into the engine's registers
+     -
+     - +74.9
+     - +43.2
+   * - comparator claims through the arbiters into the engines
+     -
+     - +119.4
+     - +170.2
+
+The worst advance-copy path is the same in all three netlists, from the
+pending-match table's output through an engine's start into its advance
+copies, and it does not pass through the comparator, which only adds 26 loads
+on the table's start fields. Its slack moved between +63.1 and +7.2 ps with
+the mapping of the unchanged engine logic, so the d9844d7 figure misses the
+rule that the loop keeps its slack. The stream address path is the engine
+request, the arbiter and the bank's address select, which now has the
+comparator's address as a third source.
+
+A quick placement (``make place MXE_QUICK_PLACE=1``) of each lane RTL gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at placement, SS
+     - b0ad2de
+     - d9844d7
+   * - setup WNS (ps)
+     - -75.4
+     - -75.1
+   * - setup TNS (ns)
+     - -35.5
+     - -26.5
+   * - engine loop slack (ps)
+     - -68.6
+     - -49.2
+   * - staging read slack (ps)
+     - +189.1
+     - +224.5
+   * - placed cells
+     - 79,497
+     - 79,083
+
+In both the engine loop figure is a comparator path: the stream write register
+through the claims into a bank's address pins, staging in b0ad2de and stream
+in d9844d7. The worst path of d9844d7 is an engine's compare into its state
+register. The block before the change was not placed with the quick setting,
+so these figures have no baseline here.
 
 Stream port budget
 ~~~~~~~~~~~~~~~~~~
@@ -677,6 +768,32 @@ result. A replayed window that the match fills reads up to 17 comparator words
 window costs about one more line and two words past the unequal byte, because
 the next line's item issues before the update. The uniform mix then needs
 about 18 of 24.
+
+The bench runs on the lane RTL gave these figures against the RTL before the
+change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - With the lanes
+   * - candidate cycles of the workload run (goal at most 12)
+     - 11.25
+     - 11.67
+   * - window-filling figure
+     - 16.43
+     - 16.37
+   * - stream stall cycles of the replay run
+     - 147
+     - 191
+
+In the workload run 89 of 384 windows held a lane at their start, and 86 of
+their lookups settled the match. The other windows were walked by the
+engines as before the change. In the window-filling run only 38 of 256
+windows held a lane, because landed slots wait there for an engine with their
+lanes held, so the figure moves little. More lanes would raise that share at
+about 350 cells a lane.
 
 The staging banks take 8 beat writes, up to 6 comparator line reads for a
 fresh window (8 for a replay) and about 4 engine line reads for the backward
@@ -739,8 +856,10 @@ no write takes a bank then, and its update in cycle 3 leaves one cycle before
 the lookup. A read in cycle 2 would delay the engine's first reads by a cycle.
 No earlier line is waiting by then, because the beats arrive at most one per
 mem_clk, 1.41 core cycles apart on average, and any three consecutive beats
-leave a free cycle in which the comparator catches up. The latency run
-measured this at anchors of 1 to 191 bytes (see Size and timing). Only the first item of a window can need a read of ``w0`` of its
+leave a free cycle in which the comparator catches up. The testbench's
+latency run measured 11.96 to 12.35 core cycles from the last R beat to
+``match_valid`` at anchors of 1 to 191 bytes, against 13.41. Only the first
+item of a window can need a read of ``w0`` of its
 own, and that item is line 2 or 3 in every window except one whose anchor lies
 in the window's last line. That happens only at the top clamp
 (``A >= 2^48 - 32``), where with ``O`` mod 16 above ``A - (2^48 - 32)`` the two

@@ -171,3 +171,12 @@ mode with 5% OCV and ideal clocks before the clock tree, propagated after it.
      - 0
      - 0 (router)
      - 10,904.5
+   * - :doc:`r18_anchor_lanes`
+     - d9844d7 (branch ``anchor``)
+     - quick placement
+     - -75.1
+     - -26.5
+     - not run
+     - not run
+     - not run
+     - 10,720.0

@@ -42,8 +42,9 @@ report, a review or a failing test. Since the freeze:
   of each engine at the read's issue, with a copy for each 32-bit group
   (run 12: -16.0 ps from engine 0's position through a 123-load select).
 
-The changed anchor rule (review case C3) has its design, review and a first
-RTL on the branch `anchor`, which is not merged (run 17).
+The changed anchor rule (review case C3) is implemented on the branch `anchor`
+by an anchor comparator in four lanes (run 18), after a first RTL that was not
+adopted (run 17).
 
 Cells grew after the freeze (69,097 after synthesis in run 16), so the
 floorplan reads 54.76% today inside the frozen outline; the floorplan check
@@ -75,9 +76,9 @@ repeated exactly, and from CI on commit 762b36b for the bench.
 | slew at most 320 ps | | **3 pins over at SS** (worst 343.0 ps), none at FF | run 16 routed |
 | rtl check | registers match the RTL | pass | run 16 routed |
 | setup at SS, func, at placement and global route | | -25.6 ps (corrected estimate), -7.8 ps before and +10.7 ps after repair at global route | run 16 |
-| candidate rate (bench_candidate_cycles) | at most 12 | 11.25 | CI, 762b36b |
-| window-filling rate (own figure) | reported | 16.43 | CI, 762b36b |
-| latency, short anchor, no contention | 8 core cycles after the staging write (12 cycles + 1.25 ns at the ports) | 13.35 of 13.41 core cycles at the ports; anchors over 16 bytes add a cycle for every 16 bytes (C3, open) | CI, 762b36b |
+| candidate rate (bench_candidate_cycles) | at most 12 | 11.67 | bench, d9844d7 |
+| window-filling rate (own figure) | reported | 16.37 | bench, d9844d7 |
+| latency, any anchor length, no contention | 8 core cycles after the staging write (12 cycles + 1.25 ns at the ports) | 11.96 to 12.35 of 13.41 core cycles at the ports for anchors of 1 to 191 bytes | bench, d9844d7 |
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass | CI, 762b36b |
 | cells | about 50,000 (ENGINES 2 to 6) | 69,097 after synthesis, 80,504 routed, at ENGINES = 2, the lowest setting | run 16 |
 | utilization at floorplan, outline | 54% at RTL freeze, 1.5:1 | 53.99% at the freeze's area, 54.76% today, core 236.088 x 157.410 um | run 16 |
@@ -141,11 +142,11 @@ Open (each is a row in `signoff/pending`):
 
 Not done:
 
-- The changed anchor rule (review case C3): designed, reviewed (A1 to A5 and
-  F1 to F8) and a first RTL written on the branch `anchor`, which missed the
-  rate (13.64 cycles a candidate) and the size (91,968 cells) and is not
-  merged (run 17). Until then anchors over 16 bytes add a cycle to the
-  latency for every further 16 bytes. The reference model, cases and Murphi
+- The changed anchor rule (review case C3) on the branch `anchor` (run 18):
+  its bench passes, at 76,540 cells after synthesis, but the advance loop
+  reads +7.2 ps without wires and -49.2 ps at a quick placement, the lane
+  design has not been reviewed again, and the floorplan check, coverage,
+  mutants, the formal proofs and the Murphi model have not been run on it. The reference model, cases and Murphi
   models for the new rule are on the branch `model`.
 - Run 16's ECO stage stopped with DRT-1231 in each of its three route
   attempts (on `u_stream.write_data[41]` SI, then twice on

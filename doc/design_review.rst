@@ -5,7 +5,7 @@ The plan was reviewed twice before design work, each time by reviewers who had
 no part in it and had only the requirements and the plan. The first review gave
 R1 to R9 (serious) and M1 to M10 (minor), and the second gave C1 to C6. The
 anchor rule that fixes C3 was then reviewed on its own and gave A1 to A5, and
-its detailed design (the anchor comparator) gave F1 to F8. The comparator's
+its detailed design (the anchor comparator) gave F1 to F8, and a fresh review of the lane design gave G1 to G4. The comparator's
 first RTL missed the rate and the size (run 17), and its design was changed to
 lanes that hold only the windows being received, with an engine that walks on
 its own after a short lookup. Rows A1 to A5 and F1 to F8 describe the changed
@@ -342,7 +342,7 @@ d9844d7 (all 17 runs pass), and flow results name their run in the run table.
      - open; synthesis at SS without wires: staging address +245.7 ps
        against +210.7, advance loop +7.2 ps against +56.2 on a path from the
        table read that does not pass the comparator; quick placement: engine
-       loop -49.2 ps through the comparator's stream claim (run 18)
+       loop -49.2 ps through the comparator's stream claim (run 21)
    * - F7
      - A fresh candidate whose items were dropped waits at ``A``, so its floor
        can lie about 8,064 bytes behind ``C``, against the interface's claim
@@ -360,6 +360,49 @@ d9844d7 (all 17 runs pass), and flow results name their run in the run table.
        it was freed, and its items are dropped when it is freed.
      - test=reset_mem, test=stalls
      - test=reset_mem and test=stalls pass
+   * - G1
+     - With the window base clamped at 2^48 - 256, an anchor can start 160 to
+       223 bytes into the window, so the first item can be line 5 or 6.
+       ``A = 2^48 - 64``, ``O = 100,001``, ``L = 48`` and an unequal byte at
+       ``A + 40``: line 7 is read only in cycle 3, the lookup in cycle 5 sees
+       position 224, and the match leaves at about cycle 11 against 8.
+     - minor
+     - Not answered yet. Either the lane reads the first item's own word as
+       soon as it is ready, or the interface's exclusion widens to
+       ``A >= 2^48 - 96``.
+     - a latency case at ``A = 2^48 - 64`` with ``O mod 16 = 1`` (not written)
+     - open
+   * - G2
+     - The plan and the interface give the comparator the last place at every
+       port and a four-entry queue that drops items, while the RTL claims
+       each bank ahead of the engines and behind writes and keeps a mask of
+       lines per lane that drops none.
+     - minor
+     - Not answered yet. The text is to state the order and the mask as
+       built, and the latency table and the loop timing are to be read again
+       with the claim in the engines' grant.
+     - reading of the plan against the RTL
+     - open
+   * - G3
+     - A match that ends in its window still has the two lines after the
+       unequal line read, since the unequal bit is seen four cycles after
+       the item is prepared, so the stream port budget of the uniform mix is
+       about 20 of 24 rather than 18.
+     - minor
+     - Not answered yet. Either a lane's remaining lines are dropped at issue
+       once the unequal bit lands, or the plan restates the figure.
+     - workload run (11.67 cycles a candidate)
+     - open
+   * - G4
+     - ``load_cancel`` is not gated by ``~load_idle``, so with every lane busy
+       a release of lane 0 cancels a granted context read of lane 2, which
+       keeps ``lane_loading`` and is never loaded; its engine walks the
+       window by itself.
+     - minor
+     - Not answered yet: gate the cancel with ``~load_idle``. It costs rate,
+       never a result.
+     - a stalls case with four busy lanes (not written)
+     - open
    * - C4
      - Planned skew offsets of up to 150 ps cannot land within 15 ps of plan at
        both SS and FF, because clock-cell delay changes with the corner.

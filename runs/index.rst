@@ -171,7 +171,7 @@ mode with 5% OCV and ideal clocks before the clock tree, propagated after it.
      - 0
      - 0 (router)
      - 10,904.5
-   * - :doc:`r18_anchor_lanes`
+   * - :doc:`r21_anchor_lanes_branch`
      - d9844d7 (branch ``anchor``)
      - quick placement
      - -75.1

@@ -1,4 +1,4 @@
-Run 18: anchor comparator in lanes
+Run 21: anchor comparator in lanes
 ==================================
 
 The first RTL of the anchor comparator missed the rate and the size (run 17).

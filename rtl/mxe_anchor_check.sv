@@ -192,7 +192,9 @@ module mxe_anchor_check (
 
   assign load_idle = ~load_request & ~load_data & ~load_write;
   assign load_now = load_idle & ~(|load_wanted) & allocate;
-  assign load_cancel = release_valid & (release_lane == load_lane);
+  // Only a read under way is cancelled. While idle, load_lane holds no
+  // read, and a release that matched it would drop the read asked for now.
+  assign load_cancel = ~load_idle & release_valid & (release_lane == load_lane);
   assign context_request = load_request | load_now;
   assign context_slot = load_request ? load_slot : beat_slot;
 

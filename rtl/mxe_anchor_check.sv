@@ -26,7 +26,7 @@ module mxe_anchor_check (
   input  logic [255:0] line_data1,
 
   // STREAM READS
-  output logic [1:0]   word_request,      // claims the banks from the engines
+  output logic [1:0]   word_request,      // banks of the next read, before the stream write
   output logic [7:0]   word_address0,
   output logic [7:0]   word_address1,
   input  logic [127:0] word_data0,
@@ -415,19 +415,20 @@ module mxe_anchor_check (
 
   assign line_written = beat_valid & (beat_line[0] == issue_line[0]);
   assign words_written = stream_write_valid ? (stream_write_bank ? 2'b10 : 2'b01) : 2'b00;
-  // The staging claim checks only the beat write, to keep the stream write
-  // out of the staging grant and address paths, and the release never gates
-  // a claim. The main read goes ahead when neither memory has a write on its
-  // banks. Otherwise it is tried again, and a staging claim that was not
-  // needed only delays an engine read by a cycle. A read of a lane freed in
-  // the same cycle has its compare dropped.
+  // Each claim checks only its own memory's write, and the stream buffer
+  // applies the stream write to the word request next to its write register,
+  // so that neither write passes through here on its way to the address
+  // pins. The release never gates a claim. The main read goes ahead when
+  // neither memory has a write on its banks. Otherwise it is tried again,
+  // and a claim that was not needed only delays an engine read by a cycle. A
+  // read of a lane freed in the same cycle has its compare dropped.
   assign words_clear = ~(|(main_words & words_written));
   assign pre_go = pre_read & ~words_written[pair_bank];
   assign main_go = main_read & ~line_written & words_clear;
 
   assign line_request = (main_read & ~line_written) ? (issue_line[0] ? 2'b10 : 2'b01) : 2'b00;
   assign line_address = {issue_slot, issue_line[2:1]};
-  assign word_request = pre_go ? (pair_bank ? 2'b10 : 2'b01) : (main_go ? main_words : 2'b00);
+  assign word_request = pre_read ? (pair_bank ? 2'b10 : 2'b01) : ((main_read & ~line_written) ? main_words : 2'b00);
   assign word_address0 = pair_bank ? issue_address1 : issue_pair_address;
   assign word_address1 = pair_bank ? issue_pair_address : issue_address1;
 

@@ -108,6 +108,7 @@ module mxe_engine (
   // WALK
   logic signed [9:0]  position;         // group start less the window base
   logic [3:0]         stream_shift;     // group start within its stream word
+  logic [3:0]         walk_shift;       // copy of stream_shift for the step limits
   logic [2:0]         back_left;        // backward groups still to compare
   logic [15:0]        back_mask;        // bytes of this group at or above the backward limit
   logic [6:0]         run;              // equal bytes at the top of the backward groups so far
@@ -678,6 +679,7 @@ module mxe_engine (
         ending <= END_ERROR;
         position <= load_position;
         stream_shift <= load_stream[3:0];
+        walk_shift <= load_stream[3:0];
         back_left <= load_fresh ? (load_wide ? 3'd2 : 3'd1) : 3'd0;
         first_groups <= load_fresh;
         first_span <= load_span;
@@ -1104,13 +1106,16 @@ module mxe_engine (
                            : forward_advance ? 5'(16'd65519 - length_base)
                            : 5'(16'd65535 - length_base);
 
-  // The step limits take the stream shift from its register, because no
-  // step follows a start in the next cycle, to keep the table read out.
+  // The step limits take the stream shift from a register, because no step
+  // follows a start in the next cycle, to keep the table read out. It is a
+  // copy of stream_shift of its own, because with stream_shift itself
+  // synthesis finds that these terms equal stream_count_next outside IDLE,
+  // shares the logic, and puts the table read back into the limit copies.
   assign stream_count_walk = stream_gone_next[0] ? 5'd0
-                           : ((stream_shift != 4'd0) & stream_gone_next[1]) ? (5'd16 - {1'b0, stream_shift})
+                           : ((walk_shift != 4'd0) & stream_gone_next[1]) ? (5'd16 - {1'b0, walk_shift})
                            : 5'd16;
   assign stream_ready_walk = stream_gone_next[0]
-                           | (stream_valid_next[0] & ((stream_shift == 4'd0) | stream_valid_next[1] | stream_gone_next[1]));
+                           | (stream_valid_next[0] & ((walk_shift == 4'd0) | stream_valid_next[1] | stream_gone_next[1]));
 
   always_ff @(posedge engine_clk) begin
     window_end <= window_end_next;

@@ -25,9 +25,10 @@ module mxe_stream_buffer (
   output logic [127:0] read_data1,
 
   // ANCHOR COMPARATOR READS
-  input  logic [1:0]   check_request,     // claimed from the engines, behind a write
+  input  logic [1:0]   check_request,     // banks of the comparator's next read
   input  logic [7:0]   check_address0,
   input  logic [7:0]   check_address1,
+  output logic [1:0]   check_claim,       // claimed from the engines, behind a write
 
   // FLOORS
   input  logic [3:0]       intake_floor_valid,
@@ -131,6 +132,15 @@ module mxe_stream_buffer (
   assign write_select[0] = write_valid & ~write_bank;
   assign write_select[1] = write_valid & write_bank;
 
+  // COMPARATOR CLAIM
+  // A read of two words goes ahead only when the write takes neither bank,
+  // so a write on one bank gives up the claim on the other. The write's own
+  // bank needs no mask, because the write wins it anyway. The mask sits here
+  // next to the write register, to keep the write out of the comparator and
+  // its long way to the address pins.
+  assign check_claim[0] = check_request[0] & ~(check_request[1] & write_select[1]);
+  assign check_claim[1] = check_request[1] & ~(check_request[0] & write_select[0]);
+
   // BANK ADDRESS
   // The comparator's address is merged with the write address from registers,
   // so that the engine read stays the last select before the address pins.
@@ -142,7 +152,7 @@ module mxe_stream_buffer (
 
   mxe_sram_256x128 ram0 (
     .clk        (clk),
-    .enable     (write_select[0] | read_valid[0] | check_request[0]),
+    .enable     (write_select[0] | read_valid[0] | check_claim[0]),
     .write      (write_select[0]),
     .address    (read_valid[0] ? read_address0 : other_address[0]),
     .write_data (write_data),
@@ -151,7 +161,7 @@ module mxe_stream_buffer (
 
   mxe_sram_256x128 ram1 (
     .clk        (clk),
-    .enable     (write_select[1] | read_valid[1] | check_request[1]),
+    .enable     (write_select[1] | read_valid[1] | check_claim[1]),
     .write      (write_select[1]),
     .address    (read_valid[1] ? read_address1 : other_address[1]),
     .write_data (write_data),

@@ -330,6 +330,7 @@ module tawny_mxe #(
   logic [1:0]                check_line_request;
   logic [7:0]                check_line_address;
   logic [1:0]                check_word_request;
+  logic [1:0]                check_word_claim;
   logic [7:0]                check_word_address0;
   logic [7:0]                check_word_address1;
   logic                      check_context_request;
@@ -391,6 +392,7 @@ module tawny_mxe #(
     .read_data0         (stream_data0),
     .read_data1         (stream_data1),
     .check_request      (check_word_request),
+    .check_claim        (check_word_claim),
     .check_address0     (check_word_address0),
     .check_address1     (check_word_address1),
     .intake_floor_valid (intake_floor_valid),
@@ -547,7 +549,7 @@ module tawny_mxe #(
     .staging_read_valid        (staging_read_valid),
     .staging_read_address0     (staging_read_address0),
     .staging_read_address1     (staging_read_address1),
-    .stream_claim              (check_word_request),
+    .stream_claim              (check_word_claim),
     .stream_primary_valid      (stream_primary_valid),
     .stream_primary_bank       (stream_primary_bank),
     .stream_primary_address    (stream_primary_address),

@@ -1786,6 +1786,26 @@ module tawny_mxe_tb;
     if (mem_rst_n && axi_rvalid && axi_rready && axi_rlast) last_beat_ns = $realtime;
   end
 
+  real latency_bound_ns = 0.0;
+  real latency_worst_cycles = 0.0;
+
+  // One lone candidate, offered once the stream holds every byte that its match compares
+  task automatic measure_latency(input longint unsigned offset, input longint unsigned address,
+                                 input int unsigned anchor, input int unsigned backward, input longint unsigned forward,
+                                 input string label, output real cycles);
+    real latency_ns;
+    traffic::shape_cache(offset, address, backward, forward);
+    traffic::add_offer(0, bench::candidate_data(offset, address, anchor));
+    wait_received(received_matches + 1, "latency");
+    latency_ns = match_rise_ns - last_beat_ns;
+    cycles = latency_ns / core_period_ns;
+    if (cycles > latency_worst_cycles) latency_worst_cycles = cycles;
+    bench::check(latency_ns <= latency_bound_ns + 0.001,
+                 $sformatf("latency %0.3f ns from the last beat, %s, bound %0.3f ns", latency_ns, label,
+                           latency_bound_ns));
+    wait_core_cycles(50);
+  endtask
+
   // Each anchor is a lone candidate whose match ends at most 16 bytes past the anchor in the first
   // window, with a backward length of at most 16, and every stream byte written before the window lands.
   // The last length is the longest anchor whose match still ends in that window.
@@ -1794,21 +1814,25 @@ module tawny_mxe_tb;
     longint unsigned address;
     longint unsigned room;
     longint unsigned forward;
+    int unsigned backward;
     int unsigned anchors [6];
     int unsigned alignments [6];
-    real latency_ns;
-    real bound_ns;
+    int unsigned top_starts [2];
+    int unsigned top_anchors [2];
+    int unsigned top_forwards [2];
+    int unsigned over;
     real cycles;
-    real worst_cycles;
+    real worst;
+    string label;
     stream_rate = 16;
     traffic::stream_extend(10240);
     stream_limit = stream_length;
     wait_stream_sent(stream_length, "latency");
     anchors = '{1, 16, 17, 48, 96, 0};
     alignments = '{5, 16, 31, 0, 12, 0};
-    bound_ns = real'(LATENCY_CORE_CYCLES + CROSSING_CORE_CYCLES) * core_period_ns +
-               real'(CROSSING_MEM_CYCLES) * MEM_PERIOD_NS;
-    worst_cycles = 0.0;
+    latency_bound_ns = real'(LATENCY_CORE_CYCLES + CROSSING_CORE_CYCLES) * core_period_ns +
+                       real'(CROSSING_MEM_CYCLES) * MEM_PERIOD_NS;
+    latency_worst_cycles = 0.0;
     foreach (anchors[i]) begin
       offset = 2304 + 1024 * i;
       address = traffic::take_region(1024) + 4096 + 64 * bench::random_range(1, 50) + alignments[i];
@@ -1816,23 +1840,47 @@ module tawny_mxe_tb;
       if (anchors[i] == 0) anchors[i] = room;
       forward = (anchors[i] == room) ? room : bench::random_range(anchors[i], anchors[i] + 16);
       if (forward > room) forward = room;
-      traffic::shape_cache(offset, address, bench::random_range(0, 16), forward);
-      traffic::add_offer(0, bench::candidate_data(offset, address, anchors[i]));
-      wait_received(received_matches + 1, "latency");
-      latency_ns = match_rise_ns - last_beat_ns;
-      cycles = latency_ns / core_period_ns;
-      if (cycles > worst_cycles) worst_cycles = cycles;
-      bench::check(latency_ns <= bound_ns + 0.001,
-                   $sformatf("latency %0.3f ns from the last beat with a %0d-byte anchor, bound %0.3f ns", latency_ns,
-                             anchors[i], bound_ns));
-      $display("LATENCY anchor %0d forward %0d alignment %0d: %0.3f ns, %0.2f core cycles, bound %0.3f ns", anchors[i],
-               forward, alignments[i], latency_ns, cycles, bound_ns);
-      wait_core_cycles(50);
+      backward = bench::random_range(0, 16);
+      label = $sformatf("anchor %0d alignment %0d", anchors[i], alignments[i]);
+      measure_latency(offset, address, anchors[i], backward, forward, label, cycles);
+      $display("LATENCY %s, backward %0d, forward %0d: %0.2f core cycles, bound %0.2f", label, backward, forward,
+               cycles, latency_bound_ns / core_period_ns);
+    end
+
+    // TOP OF THE ADDRESS SPACE
+    // The window base is clamped at 2^48 - 256, so these anchors start 192 and 160 bytes into the
+    // window, and the first line that the comparator reads is line 6 or 5. The first is the review's
+    // case G1 (O = 100,001 in the first repeat), with its unequal byte moved past the 48-byte anchor
+    // so that the match is sent. Each is repeated 64 times, one core cycle later each time, because
+    // whether the comparator's reads meet the last beat writes depends on the phase of mem_clk.
+    top_starts = '{64, 96};
+    top_anchors = '{48, 60};
+    top_forwards = '{56, 70};
+    traffic::stream_extend(98976);
+    stream_limit = stream_length;
+    wait_stream_sent(stream_length, "latency at the top");
+    foreach (top_starts[i]) begin
+      over = 0;
+      worst = 0.0;
+      label = $sformatf("anchor %0d at 2^48 - %0d, O mod 16 = 1", top_anchors[i], top_starts[i]);
+      for (int k = 0; k < 64; k++) begin
+        traffic::stream_extend(stream_length + 2048);
+        stream_limit = stream_length;
+        wait_stream_sent(stream_length, "latency at the top");
+        wait_core_cycles(k);
+        offset = stream_length - 1024 + 1;
+        measure_latency(offset, ADDRESS_END - top_starts[i], top_anchors[i], 5, top_forwards[i],
+                        $sformatf("%s, delay %0d", label, k), cycles);
+        if (cycles > worst) worst = cycles;
+        if (cycles * core_period_ns > latency_bound_ns + 0.001) over++;
+      end
+      $display("LATENCY %s, backward 5, forward %0d, 64 delays: worst %0.2f core cycles, %0d over the bound of %0.2f",
+               label, top_forwards[i], worst, over, latency_bound_ns / core_period_ns);
     end
     finish_phase("latency", 10000.0, 1);
-    $display("FIGURE latency_cycles %0.2f", worst_cycles);
-    $display("RUN latency: worst %0.2f core cycles from the last R beat to match_valid, anchors of 1 to %0d bytes",
-             worst_cycles, anchors[5]);
+    $display("FIGURE latency_cycles %0.2f", latency_worst_cycles);
+    $display("RUN latency: worst %0.2f core cycles from the last R beat to match_valid, anchors of 1 to %0d bytes and two at the top clamp",
+             latency_worst_cycles, anchors[5]);
   endtask
 
   // RUN: CASES

@@ -254,6 +254,7 @@ module mxe_anchor_check (
   logic             prepare_usable;
   logic             update_stop;        // item ended before its line's end
   logic [1:0]       update_lane;
+  logic             early_read;         // kept-word read ahead of a lane's first item
 
   assign beat_item = allocate
                    | (beat_valid & beat_hit & (~lane_ready[beat_hit_lane]
@@ -281,7 +282,7 @@ module mxe_anchor_check (
   assign prepare_any = pick_any | beat_bypass;
   assign prepare_lane = pick_any ? pick_lane : beat_lane;
   assign prepare_line = pick_any ? pick_line : beat_line;
-  assign prepare_take = prepare_any & (issue_free | ~prepare_usable)
+  assign prepare_take = prepare_any & (issue_free | ~prepare_usable) & ~early_read
                       & ~(release_valid & (release_lane == prepare_lane));
 
   // A lane loses its lines when it is freed, when an item finds it unequal
@@ -428,9 +429,11 @@ module mxe_anchor_check (
 
   assign line_request = (main_read & ~line_written) ? (issue_line[0] ? 2'b10 : 2'b01) : 2'b00;
   assign line_address = {issue_slot, issue_line[2:1]};
-  assign word_request = pre_read ? (pair_bank ? 2'b10 : 2'b01) : ((main_read & ~line_written) ? main_words : 2'b00);
-  assign word_address0 = pair_bank ? issue_address1 : issue_pair_address;
-  assign word_address1 = pair_bank ? issue_pair_address : issue_address1;
+  assign word_request = pre_read ? (pair_bank ? 2'b10 : 2'b01)
+                      : early_read ? (early_word[0] ? 2'b10 : 2'b01)
+                      : ((main_read & ~line_written) ? main_words : 2'b00);
+  assign word_address0 = early_read ? early_word[8:1] : pair_bank ? issue_address1 : issue_pair_address;
+  assign word_address1 = early_read ? early_word[8:1] : pair_bank ? issue_pair_address : issue_address1;
 
   // KEPT WORD FORECAST
   // Whether an item needs its own read of w0 is settled as it enters the
@@ -443,6 +446,52 @@ module mxe_anchor_check (
                      & ~(kept_then_valid & (kept_then_word == prepare_word[0]));
 
   assign issue_free = ~issue_valid | main_go | issue_kill;
+
+  // EARLY KEPT-WORD READ
+  // A lane's first item needs a read of its own for w0 when its first byte
+  // lies in w0 and the shift is not 0. That read is made once the context is
+  // loaded and w0 is written, in a cycle with the issue register empty, so
+  // the item needs only its main read when its beat comes. Near the top
+  // clamp the first item can be line 5, and its own read there could hold
+  // line 7 past the lookup. No item is prepared in the cycle of this read,
+  // so no forecast is made without it.
+  logic        early_valid;
+  logic [1:0]  early_lane;
+  logic [9:0]  early_word;
+  logic        early_written;           // w0 below Cw, a cycle late
+  logic        early_go;
+  logic        load_early;
+  logic [13:0] load_frame;
+  logic [5:0]  load_first_sum;
+  logic [9:0]  early_lead;
+
+  assign load_frame = load_base + {6'd0, load_next[7:5], 5'd0};
+  assign load_first_sum = {2'd0, load_base[3:0]} + {1'b0, load_next[4:0]};
+  assign load_early = ~load_next[8] & (load_base[3:0] != 4'd0) & ~load_first_sum[4];
+  assign early_lead = written_word - early_word;
+  assign early_read = early_valid & early_written & ~issue_valid;
+  assign early_go = early_read & ~words_written[early_word[0]];
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      early_valid <= 1'b0;
+    end else if (load_write & load_early & ~(release_valid & (release_lane == load_lane))) begin
+      early_valid <= 1'b1;
+    end else if (early_go | (release_valid & (release_lane == early_lane))
+               | (prepare_take & (prepare_lane == early_lane))) begin
+      early_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_write) begin
+      early_lane <= load_lane;
+      early_word <= load_frame[13:4];
+      early_written <= 1'b0;
+    end else begin
+      early_written <= ~early_lead[9] & (|early_lead);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -508,7 +557,7 @@ module mxe_anchor_check (
       pre_arrive <= 1'b0;
     end else begin
       compare_valid <= main_go & ~issue_kill;
-      pre_arrive <= pre_go & ~issue_kill;
+      pre_arrive <= (pre_go & ~issue_kill) | early_go;
     end
   end
 
@@ -525,10 +574,10 @@ module mxe_anchor_check (
       compare_read2 <= issue_read2;
       compare_word2 <= issue_word0 + 10'd2;
     end
-    if (main_go | pre_go) begin
-      pair_select <= pair_bank;
+    if (main_go | pre_go | early_go) begin
+      pair_select <= early_read ? early_word[0] : pair_bank;
     end
-    pre_word <= issue_word0;
+    pre_word <= early_read ? early_word : issue_word0;
   end
 
   assign compare_data = compare_line_bank ? line_data1 : line_data0;

@@ -402,6 +402,15 @@ module mxe_anchor_check (
   logic        line_written;            // a beat takes the line's bank
   logic [1:0]  words_written;           // a stream write takes a bank
   logic        words_clear;             // no stream write on the words' banks
+  logic        early_valid;
+  logic [1:0]  early_lane;
+  logic [9:0]  early_word;
+  logic        early_written;           // w0 below Cw, a cycle late
+  logic        early_go;
+  logic        load_early;
+  logic [13:0] load_frame;
+  logic [5:0]  load_first_sum;
+  logic [9:0]  early_lead;
 
   assign pair_bank = issue_word0[0];
   assign issue_kill = release_valid & (release_lane == issue_lane);
@@ -455,19 +464,9 @@ module mxe_anchor_check (
   // clamp the first item can be line 5, and its own read there could hold
   // line 7 past the lookup. No item is prepared in the cycle of this read,
   // so no forecast is made without it.
-  logic        early_valid;
-  logic [1:0]  early_lane;
-  logic [9:0]  early_word;
-  logic        early_written;           // w0 below Cw, a cycle late
-  logic        early_go;
-  logic        load_early;
-  logic [13:0] load_frame;
-  logic [5:0]  load_first_sum;
-  logic [9:0]  early_lead;
-
   assign load_frame = load_base + {6'd0, load_next[7:5], 5'd0};
   assign load_first_sum = {2'd0, load_base[3:0]} + {1'b0, load_next[4:0]};
-  assign load_early = ~load_next[8] & (load_base[3:0] != 4'd0) & ~load_first_sum[4];
+  assign load_early = ~load_next[8] & (load_base[3:0] != 4'd0) & (load_first_sum[5:4] == 2'd0);
   assign early_lead = written_word - early_word;
   assign early_read = early_valid & early_written & ~issue_valid;
   assign early_go = early_read & ~words_written[early_word[0]];

@@ -12,8 +12,9 @@ its own after a short lookup. Rows A1 to A5 and F1 to F8 describe the changed
 design. Each row names the failing case, the fix now in the Tawny-MXE plan or the Tawny-MXE
 interface, and the run that covers it. Bench results are from ``signoff run
 --only bench`` on the RTL of commit 54d286d (all twelve runs pass), except
-rows C3, A1 to A5 and F1 to F8, which give the bench on the lane RTL of commit
-d9844d7 (all 17 runs pass), and flow results name their run in the run table.
+rows C3, A1 to A5, F1 to F8 and G1 to G4, which give the bench on the lane
+RTL of commit f12703a (all 17 runs pass, with the top-clamp latency cases of
+G1), and flow results name their run in the run table.
 
 .. list-table::
    :header-rows: 1
@@ -367,42 +368,55 @@ d9844d7 (all 17 runs pass), and flow results name their run in the run table.
        ``A + 40``: line 7 is read only in cycle 3, the lookup in cycle 5 sees
        position 224, and the match leaves at about cycle 11 against 8.
      - minor
-     - Not answered yet. Either the lane reads the first item's own word as
-       soon as it is ready, or the interface's exclusion widens to
-       ``A >= 2^48 - 96``.
-     - a latency case at ``A = 2^48 - 64`` with ``O mod 16 = 1`` (not written)
-     - open
+     - The lane reads its first item's ``w0`` into the kept word as soon as
+       the context is loaded and the word is written, in a cycle with the
+       issue register empty, so a first item in line 5 or 6 needs only its
+       main read (c4d9455). The interface's exclusion stays at
+       ``A >= 2^48 - 32`` (F3).
+     - test=cases, latency at ``A = 2^48 - 64`` and ``2^48 - 96`` with
+       ``O mod 16 = 1``, each at 64 start delays
+     - pass on f12703a: worst 12.38 and 12.41 of 13.41 core cycles; on
+       745cf68 the case at ``2^48 - 96`` missed at 6 of 64 delays (worst
+       21.60) and the review's case passed (worst 13.00)
    * - G2
      - The plan and the interface give the comparator the last place at every
        port and a four-entry queue that drops items, while the RTL claims
        each bank ahead of the engines and behind writes and keeps a mask of
        lines per lane that drops none.
      - minor
-     - Not answered yet. The text is to state the order and the mask as
-       built, and the latency table and the loop timing are to be read again
-       with the claim in the engines' grant.
-     - reading of the plan against the RTL
-     - open
+     - The plan (Macro port budgets, Items, Port order) and the interface
+       (Where requests meet) state the order as built: writes, then the
+       comparator's claims, then engine reads, each claim formed from its own
+       memory's write, and a mask of lines per lane that drops no written
+       line before the lane stops or is freed. The latency table holds with
+       the claim, because the comparator's read of the last line in cycle 1
+       blocks the engines only in that cycle and their first reads come in
+       cycle 2. The loop timing was read again (run 23).
+     - reading of the plan against the RTL; test=cases latency runs
+     - done; latency 11.96 to 12.41 of 13.41 core cycles (f12703a)
    * - G3
      - A match that ends in its window still has the two lines after the
        unequal line read, since the unequal bit is seen four cycles after
        the item is prepared, so the stream port budget of the uniform mix is
        about 20 of 24 rather than 18.
      - minor
-     - Not answered yet. Either a lane's remaining lines are dropped at issue
-       once the unequal bit lands, or the plan restates the figure.
-     - workload run (11.67 cycles a candidate)
-     - open
+     - The plan restates the uniform mix's stream budget as about 20 of 24.
+       Dropping the items at the issue would bring the update's result into
+       the claims, which are on the path to the address pins, and would save
+       at most one line, because the next line's read has gone ahead when
+       the unequal bit lands.
+     - test=workload
+     - pass; 11.67 cycles a candidate (f12703a)
    * - G4
      - ``load_cancel`` is not gated by ``~load_idle``, so with every lane busy
        a release of lane 0 cancels a granted context read of lane 2, which
        keeps ``lane_loading`` and is never loaded; its engine walks the
        window by itself.
      - minor
-     - Not answered yet: gate the cancel with ``~load_idle``. It costs rate,
-       never a result.
-     - a stalls case with four busy lanes (not written)
-     - open
+     - The cancel is gated with ``~load_idle``, so only a context read under
+       way is cancelled (dd7d9ae). It cost rate, never a result.
+     - a stalls case with four busy lanes (not written yet)
+     - fixed; the case is not in the bench yet
    * - C4
      - Planned skew offsets of up to 150 ps cannot land within 15 ps of plan at
        both SS and FF, because clock-cell delay changes with the corner.

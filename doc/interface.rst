@@ -606,11 +606,16 @@ Where requests meet
    * - anchor comparator and other users of a staging or stream bank
      - Beat and stream writes go first, then the comparator, then engine
        reads. A comparator read that meets a write is tried again in the next
-       cycle, and an engine read that meets the comparator waits a cycle. A
-       comparison that has not reached the end of the match by the engine's
-       lookup leaves the engine to walk the window itself, so the order is not
-       visible in any result. The comparator reads only lines already
-       written and words below ``Cw``.
+       cycle. An engine read waits a cycle on a bank that the comparator
+       claims, also when a write on the other memory holds the comparator's
+       read back in that cycle. The comparator compares every written line
+       of a window that holds a lane, in line order, until it stops at an
+       unequal byte or an unwritten word or the lane is freed at the
+       engine's lookup, and drops no line before that. A comparison that
+       has not reached the end of the match by the engine's lookup leaves
+       the engine to walk the window itself, so the order is not visible in
+       any result. The comparator reads only lines already written and words
+       below ``Cw``.
    * - a window's error and bytes compared before its landing
      - The comparisons count only when the window lands without error. A read
        error or a mem reset on the window gives the outcome under Read errors,

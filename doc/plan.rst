@@ -242,7 +242,7 @@ implements them.
      - 6 word writes at 8 bytes a cycle, comparator reads of each word from
        the anchor's first byte to the stop, engine reads of the 2 or 3 words
        below the anchor, and a whole forward walk after a short lookup
-     - about 18 typical, 22 window-filling, 27 with returns interleaved at
+     - about 20 typical, 22 window-filling, 27 with returns interleaved at
        every beat (see Stream port budget)
    * - return FIFO
      - 8.5 mem, 12 core
@@ -251,8 +251,9 @@ implements them.
 
 The stream buffer is the tightest port. Stream writes take their bank in the
 cycle after the transfer, ahead of engine reads, and each engine reads each
-stream word and history line once. The comparator takes every port last and
-tries a refused read again. At the full 16 bytes a cycle the writes
+stream word and history line once. The comparator's reads come after the
+writes and before the engine reads (see Port order), and a read that a write
+holds back is tried again. At the full 16 bytes a cycle the writes
 alone take 12 port cycles, and window-filling matches then slow down. The
 12-cycle rate is specified for match lengths uniform over the first window,
 and the window-filling run reports its own figure.
@@ -454,12 +455,12 @@ load, below the lane's position. Each line then goes through four steps:
    when ``s = 0``). In the stream buffer ``w0`` and ``w2`` lie in bank
    ``w0 mod 2`` and ``w1`` in the other, so one cycle serves the main read,
    which goes ahead in the first cycle in which no write takes its staging
-   bank or either stream bank it needs. It claims its staging bank from the
-   engines in every cycle in which no beat write takes it, and its stream
-   banks only in the cycle in which it goes ahead. When
-   ``s != 0`` and the item needs ``w0``, that word comes from the kept word,
-   or else from a read of its own in an earlier cycle, which loads the kept
-   word.
+   bank or either stream bank it needs. In every cycle in which no beat
+   write takes its staging bank, it claims that bank and asks for its stream
+   banks, and the stream buffer keeps those that its write leaves (see Port
+   order). When ``s != 0`` and the item needs ``w0``, that word comes from
+   the kept word, or else from a read of its own in an earlier cycle, which
+   loads the kept word.
 #. Compare (the cycle after the main read). The line and the words are taken
    straight from the macro outputs, the 48-byte frame ``{w2, w1, w0}`` is
    shifted down by ``s`` bytes into the line's order, and the 32 byte pairs
@@ -474,7 +475,16 @@ load, below the lane's position. Each line then goes through four steps:
 The kept word is one 16-byte register with its 10-bit word number. An item
 uses it for ``w0`` when it holds that word, or when the item in the compare
 step is loading it with that word, because the kept word is written before
-the item's own compare. It is given up once it falls below ``Cw - 8192``. A
+the item's own compare. It is given up once it falls below ``Cw - 8192``.
+
+Only the first item of a lane can need a read of ``w0`` of its own, because
+every later item finds its ``w0`` in the kept word. That read is made early:
+once the lane's context is loaded, ``w0`` of its first item is worked out,
+and it is read as soon as it is written in a cycle with the issue register
+empty. No item is prepared in that cycle, so no item's forecast of the kept
+word leaves the read out. The first item is then prepared as usual and finds
+``w0`` kept, unless another lane's item has taken the kept word since, in
+which case it reads ``w0`` itself as before. A
 window split at 4 KB returns as two bursts in address order, so its lines
 become items like any others. The words that the comparator reads lie between
 the slot's floor and ``Cw + 4368``, as before, so the 10-bit word compares
@@ -509,15 +519,30 @@ both stream banks free in the same cycle too seldom: in the workload run of
 the first lane RTL, 274 of 384 windows found no free lane, because the
 windows whose lookups came back short kept the engines busy and the landed
 slots waited with their lanes held. The dispatcher's arbiters treat a claim
-like a write, so an engine read on that bank waits a cycle, which changes
-only timing. The stream claims are made only for a main read that goes
-ahead, which depends on both memories' writes. The staging claim depends on
-the beat write alone, because the quick placement of b0ad2de put the stream
-write through the staging claim into the staging address pins at -68.6 ps.
-A staging claim in a cycle in which a stream write holds the main read back
-costs an engine read a cycle. Claiming every bank from the issue register
-alone, without any write, lowered the rate to 12.50 cycles a candidate and
-was not kept.
+like a write, so an engine read on a claimed bank waits a cycle, which
+changes only timing.
+
+Each memory's claim is formed from the comparator's registers and that
+memory's own write only:
+
+* The staging claim is made for a main read whenever the beat write leaves
+  its bank free.
+* The comparator asks for the stream banks of its next read from registers:
+  the one bank of a kept-word read, or the one or two banks of a main read
+  while the beat write leaves its staging bank free. The stream buffer drops
+  the request for the other bank when the stream write takes one of two
+  requested banks, next to its write register. A write always wins its own
+  bank, so that bank needs no mask.
+
+A claim is therefore also made for a read that the other memory's write holds
+back, and it then costs an engine read on that bank a cycle. Claiming every
+bank from the issue register alone, without any write, lowered the rate to
+12.50 cycles a candidate and was not kept. Earlier lane RTLs formed the
+claims inside the comparator from both writes, which put a write on a path
+through the comparator and back to the address pins. The quick placements put
+the stream write there at -68.6 ps into the staging pins (b0ad2de) and at
+-49.2 ps into the stream pins (d9844d7, run 21). The claims seen at the macro
+pins and the arbiters are the same as in d9844d7.
 
 The comparator's addresses come from registers and are merged with the write
 address before the engine's address, so the last select at each bank's
@@ -765,9 +790,13 @@ words, and the comparator falls behind. Its lookups are then short, and the
 engine's walk adds the words of the last row, which costs rate but changes no
 result. A replayed window that the match fills reads up to 17 comparator words
 (line 0 needs three), 23 of 24 with the writes. A match that ends inside its
-window costs about one more line and two words past the unequal byte, because
-the next line's item issues before the update. The uniform mix then needs
-about 18 of 24.
+window still has the two lines after the unequal line read, because the
+unequal bit reaches the lane four cycles after its item is prepared, and by
+then the items of the next two lines have issued. That is up to four stream
+words past the unequal line, and the uniform mix then needs about 20 of 24
+(review case G3). Dropping those items at the issue would take the update's
+result into the claims, which are on the path to the address pins, so we
+keep the reads.
 
 The bench runs on the lane RTL gave these figures against the RTL before the
 change:
@@ -858,13 +887,17 @@ No earlier line is waiting by then, because the beats arrive at most one per
 mem_clk, 1.41 core cycles apart on average, and any three consecutive beats
 leave a free cycle in which the comparator catches up. The testbench's
 latency run measured 11.96 to 12.35 core cycles from the last R beat to
-``match_valid`` at anchors of 1 to 191 bytes, against 13.41. Only the first
-item of a window can need a read of ``w0`` of its
-own, and that item is line 2 or 3 in every window except one whose anchor lies
-in the window's last line. That happens only at the top clamp
-(``A >= 2^48 - 32``), where with ``O`` mod 16 above ``A - (2^48 - 32)`` the two
-reads delay the last line past the lookup and the bound does not hold, so the Tawny-MXE
-interface leaves this case out of it (review case F3). A replay has no
+``match_valid`` at anchors of 1 to 191 bytes, against 13.41. The first item
+of a window is line 2 or 3 in every window except at the top clamp, where the
+anchor can start up to 255 bytes into the window. There the first item's own
+read of ``w0`` and a staging bank shared with the last beat held line 7 past
+the lookup: at ``A = 2^48 - 96`` (line 5, ``O`` of 1 mod 16) 6 of 64 start
+delays gave 19.1 to 21.6 core cycles (review case G1). The early read of
+``w0`` removes that cycle, and the same run now gives at most 12.41 at
+``2^48 - 96`` and 12.38 at ``2^48 - 64`` (f12703a). The Tawny-MXE interface
+still leaves ``A >= 2^48 - 32`` with ``O`` mod 16 above ``A - (2^48 - 32)``
+out of the bound (review case F3), since the first item there is line 7 and
+no latency run measures it. A replay has no
 backward pass and reads nothing before the lookup, so the comparator's main
 read of its last line may come as late as cycle 2, its update in cycle 4, and
 the result is loaded in cycle 6 as well (review case F4). A window whose

@@ -135,6 +135,15 @@ module mxe_tb_memory (
     int choice;
     int eligible [$];
     bit seen [64];
+    if (beat_script.size() > 0) begin
+      for (int k = 0; k < bursts.size(); k++) begin
+        if (bursts[k].window == beat_script[0] && bursts[k].ready_ns <= $realtime) begin
+          void'(beat_script.pop_front());
+          return k;
+        end
+      end
+      return -1;
+    end
     if (current >= 0 && !memory_interleave) return current;
     for (int k = 0; k < bursts.size(); k++) begin
       if (!seen[bursts[k].id]) begin
@@ -200,6 +209,7 @@ module mxe_tb_memory (
       // The fabric shares ARESETn, so every read in flight is dropped.
       bursts.delete();
       held_windows.delete();
+      beat_script.delete();
       for (int k = 0; k < 64; k++) begin
         outstanding[k] = 0;
         continuation[k] = 0;

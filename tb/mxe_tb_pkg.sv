@@ -38,6 +38,7 @@ package mxe_tb_pkg;
     bit finished;
     longint unsigned accept_cycle;
     longint unsigned finish_cycle;
+    longint unsigned land_cycle;     // R transfer of the last window's last beat
     int unsigned windows_requested;
     int unsigned windows_returned;
     bit shared_window;             // a window base also used by another live slot
@@ -156,6 +157,7 @@ package mxe_tb_pkg;
   bit memory_hold_arready = 0;
   bit memory_pause = 0;                      // no beat is returned
   bit held_windows [longint unsigned];       // windows whose beats are kept back
+  longint unsigned beat_script [$];          // window of each next beat, in order
 
   // WINDOW BOOKKEEPING
   int expected_windows [longint unsigned];
@@ -347,6 +349,7 @@ package mxe_tb_pkg;
       c.finished = 0;
       c.accept_cycle = 0;
       c.finish_cycle = 0;
+      c.land_cycle = 0;
       c.windows_requested = 0;
       c.windows_returned = 0;
       c.shared_window = 0;
@@ -398,6 +401,7 @@ package mxe_tb_pkg;
       if (index < 0 || index >= candidates.size()) return;
       if (window_number[base] + 1 > candidates[index].windows_returned)
         candidates[index].windows_returned = window_number[base] + 1;
+      candidates[index].land_cycle = core_cycle;
     endfunction
 
     static function automatic void fail(string reason);

@@ -25,6 +25,9 @@ module tawny_mxe_tb;
   localparam int unsigned LATENCY_CORE_CYCLES = 8;
   localparam int unsigned CROSSING_CORE_CYCLES = 4;  // return FIFO crossing
   localparam int unsigned CROSSING_MEM_CYCLES = 1;
+  // A group of five windows is walked by two engines in well under 100 cycles after its last beat,
+  // so a candidate not sent by then is taken as stuck.
+  localparam longint unsigned LANE_TIMEOUT_CYCLES = 100;
 
   // CANDIDATE PORT ALLOWANCES
   // The request queue can stay full for two mem_clk edges after the AXI master is released (the pop,
@@ -1231,6 +1234,20 @@ module tawny_mxe_tb;
   // RUN: STALLS
   task automatic run_stalls();
     plan_t plan;
+    longint unsigned offset;
+    longint unsigned address;
+    longint unsigned forward;
+    longint unsigned bases [5];
+    longint unsigned slowest;
+    longint unsigned target_fastest;
+    longint unsigned target_slowest;
+    longint unsigned cycles_taken;
+    int unsigned anchor;
+    int unsigned order [22];
+    int unsigned tail [10];
+    int unsigned groups;
+    int first;
+    real latency;
     plan = traffic::plan_default(160, 512, 96);
     plan.park_percent = 25;
     plan.parks_max = 2;
@@ -1256,7 +1273,97 @@ module tawny_mxe_tb;
     memory_arready_stall_percent = 0;
     memory_extra_latency_ns = 0;
     match_ready_percent = 100;
-    $display("RUN stalls: %0d beats out of order, %0d split windows", out_of_order_beats, split_windows);
+
+    // FOUR BUSY LANES
+    // Groups of five candidates whose beats are returned in a set order. The first beats of Q, P, R
+    // and S take lanes 0 to 3, P and Q land back to back, so that lanes 1 and 0 are freed at their
+    // lookups in consecutive cycles, and the first beat of T follows a few beats later while R and S
+    // still hold their lanes. Spacing and start phase vary, so that in some groups T takes lane 1
+    // and its context read is granted in the cycle in which lane 0 is freed.
+    memory_latency_ns = 20.0;
+    memory_interleave = 1;
+    stream_rate = 16;
+    groups = 0;
+    slowest = 0;
+    target_fastest = 64'hFFFF_FFFF;
+    target_slowest = 0;
+    for (int unsigned spacing = 2; spacing <= 5; spacing++) begin
+      for (int unsigned delay = 0; delay < 32; delay++) begin
+        traffic::stream_extend(stream_length + 2048);
+        stream_limit = stream_length;
+        wait_stream_sent(stream_length, "four busy lanes");
+        memory_pause = 1;
+        first = candidates.size();
+        for (int i = 0; i < 5; i++) begin
+          offset = stream_length - 1536 + 256 * i + bench::random_range(0, 15);
+          address = traffic::take_region(1024) + 4096 + 64 * bench::random_range(2, 50) + bench::random_range(0, 31);
+          anchor = (i == 4) ? 120 : bench::random_range(4, 16);
+          forward = (i == 4) ? 130 : bench::random_range(anchor, 100);
+          traffic::shape_cache(offset, address, bench::random_range(0, 16), forward);
+          traffic::add_offer(0, bench::candidate_data(offset, address, anchor));
+          bases[i] = bench::window_base(address);
+        end
+        wait_offers_taken("four busy lanes");
+        for (int unsigned cycles = 0; candidates[first + 4].windows_requested == 0 && cycles < 2000; cycles++)
+          @(posedge core_clk);
+        wait_core_cycles(40 + delay);
+
+        // Q P R S, Q and P to line 6 with R and S to line 2, P7 Q7, then T0 after spacing - 1 beats
+        order = '{0, 1, 2, 3, 0, 1, 0, 1, 2, 3, 0, 1, 0, 1, 2, 3, 0, 1, 0, 1, 1, 0};
+        tail = '{2, 3, 2, 3, 2, 3, 2, 3, 2, 3};
+        foreach (order[k]) beat_script.push_back(bases[order[k]]);
+        foreach (tail[k]) begin
+          if (k == spacing - 1) beat_script.push_back(bases[4]);
+          beat_script.push_back(bases[tail[k]]);
+        end
+        repeat (7) beat_script.push_back(bases[4]);
+        memory_pause = 0;
+
+        // Every candidate of the group must be sent within LANE_TIMEOUT_CYCLES of its last beat
+        for (int unsigned cycles = 0; cycles < 4000; cycles++) begin
+          bit done;
+          done = 1;
+          for (int i = first; i < first + 5; i++) done &= candidates[i].finished;
+          if (done) break;
+          @(posedge core_clk);
+        end
+        for (int i = first; i < first + 5; i++) begin
+          if (!candidates[i].finished) begin
+            bench::fail($sformatf("four busy lanes: candidate %0d of group %0d not sent after 4000 core cycles",
+                                  i - first, groups));
+            continue;
+          end
+          cycles_taken = candidates[i].finish_cycle - candidates[i].land_cycle;
+          bench::check(cycles_taken <= LANE_TIMEOUT_CYCLES,
+                       $sformatf("four busy lanes: candidate %0d of group %0d sent %0d core cycles after its last beat, bound %0d",
+                                 i - first, groups, cycles_taken, LANE_TIMEOUT_CYCLES));
+          if (cycles_taken > slowest) slowest = cycles_taken;
+        end
+        cycles_taken = candidates[first + 4].finish_cycle - candidates[first + 4].land_cycle;
+        if (cycles_taken < target_fastest) target_fastest = cycles_taken;
+        if (cycles_taken > target_slowest) target_slowest = cycles_taken;
+        bench::check(beat_script.size() == 0, "four busy lanes: beats of the set order left over");
+        beat_script.delete();
+        groups++;
+        wait_core_cycles(20);
+      end
+    end
+    memory_latency_ns = 250.0;
+    memory_interleave = 0;
+    finish_phase("four busy lanes", 20000.0, 1);
+    $display("PHASE four busy lanes: %0d groups, T sent %0d to %0d core cycles after its last R beat, every candidate within %0d (bound %0d)",
+             groups, target_fastest, target_slowest, slowest, LANE_TIMEOUT_CYCLES);
+
+    // LANES AFTER THE GROUPS
+    // A lone candidate with a 48-byte anchor meets the latency bound only if a lane compares it.
+    traffic::stream_extend(stream_length + 2048);
+    stream_limit = stream_length;
+    wait_stream_sent(stream_length, "lanes after the groups");
+    address = traffic::take_region(1024) + 4096 + 64 * bench::random_range(2, 50);
+    measure_latency(stream_length - 1024 + 7, address, 48, 3, 56, "anchor 48 after the groups", latency);
+    finish_phase("lanes after the groups", 20000.0, 1);
+    $display("RUN stalls: %0d beats out of order, %0d split windows, T of four busy lanes sent %0d to %0d core cycles after its last beat, lone 48-byte anchor %0.2f core cycles after the groups",
+             out_of_order_beats, split_windows, target_fastest, target_slowest, latency);
   endtask
 
   // RUN: AGE
@@ -1786,8 +1893,11 @@ module tawny_mxe_tb;
     if (mem_rst_n && axi_rvalid && axi_rready && axi_rlast) last_beat_ns = $realtime;
   end
 
-  real latency_bound_ns = 0.0;
   real latency_worst_cycles = 0.0;
+
+  function automatic real latency_bound_ns();
+    return real'(LATENCY_CORE_CYCLES + CROSSING_CORE_CYCLES) * core_period_ns + real'(CROSSING_MEM_CYCLES) * MEM_PERIOD_NS;
+  endfunction
 
   // One lone candidate, offered once the stream holds every byte that its match compares
   task automatic measure_latency(input longint unsigned offset, input longint unsigned address,
@@ -1800,9 +1910,9 @@ module tawny_mxe_tb;
     latency_ns = match_rise_ns - last_beat_ns;
     cycles = latency_ns / core_period_ns;
     if (cycles > latency_worst_cycles) latency_worst_cycles = cycles;
-    bench::check(latency_ns <= latency_bound_ns + 0.001,
+    bench::check(latency_ns <= latency_bound_ns() + 0.001,
                  $sformatf("latency %0.3f ns from the last beat, %s, bound %0.3f ns", latency_ns, label,
-                           latency_bound_ns));
+                           latency_bound_ns()));
     wait_core_cycles(50);
   endtask
 
@@ -1830,8 +1940,6 @@ module tawny_mxe_tb;
     wait_stream_sent(stream_length, "latency");
     anchors = '{1, 16, 17, 48, 96, 0};
     alignments = '{5, 16, 31, 0, 12, 0};
-    latency_bound_ns = real'(LATENCY_CORE_CYCLES + CROSSING_CORE_CYCLES) * core_period_ns +
-                       real'(CROSSING_MEM_CYCLES) * MEM_PERIOD_NS;
     latency_worst_cycles = 0.0;
     foreach (anchors[i]) begin
       offset = 2304 + 1024 * i;
@@ -1844,15 +1952,15 @@ module tawny_mxe_tb;
       label = $sformatf("anchor %0d alignment %0d", anchors[i], alignments[i]);
       measure_latency(offset, address, anchors[i], backward, forward, label, cycles);
       $display("LATENCY %s, backward %0d, forward %0d: %0.2f core cycles, bound %0.2f", label, backward, forward,
-               cycles, latency_bound_ns / core_period_ns);
+               cycles, latency_bound_ns() / core_period_ns);
     end
 
     // TOP OF THE ADDRESS SPACE
     // The window base is clamped at 2^48 - 256, so these anchors start 192 and 160 bytes into the
-    // window, and the first line that the comparator reads is line 6 or 5. The first is the review's
-    // case G1 (O = 100,001 in the first repeat), with its unequal byte moved past the 48-byte anchor
-    // so that the match is sent. Each is repeated 64 times, one core cycle later each time, because
-    // whether the comparator's reads meet the last beat writes depends on the phase of mem_clk.
+    // window, and the first line that the comparator reads is line 6 or 5. The first repeat of the
+    // first has O = 100,001, and its unequal byte lies in line 7 past the anchor so that the match is
+    // sent. Each is repeated 64 times, one core cycle later each time, because whether the
+    // comparator's reads meet the last beat writes depends on the phase of mem_clk.
     top_starts = '{64, 96};
     top_anchors = '{48, 60};
     top_forwards = '{56, 70};
@@ -1872,10 +1980,10 @@ module tawny_mxe_tb;
         measure_latency(offset, ADDRESS_END - top_starts[i], top_anchors[i], 5, top_forwards[i],
                         $sformatf("%s, delay %0d", label, k), cycles);
         if (cycles > worst) worst = cycles;
-        if (cycles * core_period_ns > latency_bound_ns + 0.001) over++;
+        if (cycles * core_period_ns > latency_bound_ns() + 0.001) over++;
       end
       $display("LATENCY %s, backward 5, forward %0d, 64 delays: worst %0.2f core cycles, %0d over the bound of %0.2f",
-               label, top_forwards[i], worst, over, latency_bound_ns / core_period_ns);
+               label, top_forwards[i], worst, over, latency_bound_ns() / core_period_ns);
     end
     finish_phase("latency", 10000.0, 1);
     $display("FIGURE latency_cycles %0.2f", latency_worst_cycles);

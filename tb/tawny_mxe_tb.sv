@@ -1916,78 +1916,71 @@ module tawny_mxe_tb;
     wait_core_cycles(50);
   endtask
 
+  // The same candidate at 64 start delays, one core cycle apart, because whether the comparator's
+  // reads meet the beat writes depends on the phase of mem_clk. A residue below 0 takes O mod 16 from
+  // the delay.
+  task automatic sweep_latency(input longint unsigned address, input int unsigned anchor,
+                               input int unsigned backward, input longint unsigned forward, input int residue,
+                               input string label);
+    longint unsigned offset;
+    int unsigned over;
+    real cycles;
+    real worst;
+    over = 0;
+    worst = 0.0;
+    for (int k = 0; k < 64; k++) begin
+      traffic::stream_extend(stream_length + 256);
+      stream_limit = stream_length;
+      wait_stream_sent(stream_length, "latency");
+      wait_core_cycles(k);
+      offset = stream_length - 1024 + ((residue < 0) ? k % 16 : residue);
+      measure_latency(offset, address, anchor, backward, forward, $sformatf("%s, delay %0d", label, k), cycles);
+      if (cycles > worst) worst = cycles;
+      if (cycles * core_period_ns > latency_bound_ns() + 0.001) over++;
+    end
+    $display("LATENCY %s, backward %0d, forward %0d, 64 delays: worst %0.2f core cycles, %0d over the bound of %0.2f",
+             label, backward, forward, worst, over, latency_bound_ns() / core_period_ns);
+  endtask
+
   // Each anchor is a lone candidate whose match ends at most 16 bytes past the anchor in the first
   // window, with a backward length of at most 16, and every stream byte written before the window lands.
   // The last length is the longest anchor whose match still ends in that window.
   task automatic run_latency();
-    longint unsigned offset;
     longint unsigned address;
     longint unsigned room;
     longint unsigned forward;
-    int unsigned backward;
     int unsigned anchors [6];
     int unsigned alignments [6];
-    int unsigned top_starts [2];
-    int unsigned top_anchors [2];
-    int unsigned top_forwards [2];
-    int unsigned over;
-    real cycles;
-    real worst;
-    string label;
     stream_rate = 16;
-    traffic::stream_extend(10240);
+    traffic::stream_extend(2048);
     stream_limit = stream_length;
     wait_stream_sent(stream_length, "latency");
     anchors = '{1, 16, 17, 48, 96, 0};
     alignments = '{5, 16, 31, 0, 12, 0};
     latency_worst_cycles = 0.0;
     foreach (anchors[i]) begin
-      offset = 2304 + 1024 * i;
       address = traffic::take_region(1024) + 4096 + 64 * bench::random_range(1, 50) + alignments[i];
       room = bench::window_base(address) + WINDOW_BYTES - address - 1;
       if (anchors[i] == 0) anchors[i] = room;
       forward = (anchors[i] == room) ? room : bench::random_range(anchors[i], anchors[i] + 16);
       if (forward > room) forward = room;
-      backward = bench::random_range(0, 16);
-      label = $sformatf("anchor %0d alignment %0d", anchors[i], alignments[i]);
-      measure_latency(offset, address, anchors[i], backward, forward, label, cycles);
-      $display("LATENCY %s, backward %0d, forward %0d: %0.2f core cycles, bound %0.2f", label, backward, forward,
-               cycles, latency_bound_ns() / core_period_ns);
+      sweep_latency(address, anchors[i], bench::random_range(0, 16), forward, -1,
+                    $sformatf("anchor %0d alignment %0d", anchors[i], alignments[i]));
     end
 
     // TOP OF THE ADDRESS SPACE
     // The window base is clamped at 2^48 - 256, so these anchors start 192 and 160 bytes into the
-    // window, and the first line that the comparator reads is line 6 or 5. The first repeat of the
-    // first has O = 100,001, and its unequal byte lies in line 7 past the anchor so that the match is
-    // sent. Each is repeated 64 times, one core cycle later each time, because whether the
-    // comparator's reads meet the last beat writes depends on the phase of mem_clk.
-    top_starts = '{64, 96};
-    top_anchors = '{48, 60};
-    top_forwards = '{56, 70};
-    traffic::stream_extend(98976);
+    // window, and the first line that the comparator reads is line 6 or 5. The stream is brought to
+    // 100,768 first, so that the first repeat of the first has O = 100,001. Its unequal byte lies in
+    // line 7 past the anchor, so that the match is sent.
+    traffic::stream_extend(100768);
     stream_limit = stream_length;
     wait_stream_sent(stream_length, "latency at the top");
-    foreach (top_starts[i]) begin
-      over = 0;
-      worst = 0.0;
-      label = $sformatf("anchor %0d at 2^48 - %0d, O mod 16 = 1", top_anchors[i], top_starts[i]);
-      for (int k = 0; k < 64; k++) begin
-        traffic::stream_extend(stream_length + 2048);
-        stream_limit = stream_length;
-        wait_stream_sent(stream_length, "latency at the top");
-        wait_core_cycles(k);
-        offset = stream_length - 1024 + 1;
-        measure_latency(offset, ADDRESS_END - top_starts[i], top_anchors[i], 5, top_forwards[i],
-                        $sformatf("%s, delay %0d", label, k), cycles);
-        if (cycles > worst) worst = cycles;
-        if (cycles * core_period_ns > latency_bound_ns() + 0.001) over++;
-      end
-      $display("LATENCY %s, backward 5, forward %0d, 64 delays: worst %0.2f core cycles, %0d over the bound of %0.2f",
-               label, top_forwards[i], worst, over, latency_bound_ns() / core_period_ns);
-    end
+    sweep_latency(ADDRESS_END - 64, 48, 5, 56, 1, "anchor 48 at 2^48 - 64, O mod 16 = 1");
+    sweep_latency(ADDRESS_END - 96, 60, 5, 70, 1, "anchor 60 at 2^48 - 96, O mod 16 = 1");
     finish_phase("latency", 10000.0, 1);
     $display("FIGURE latency_cycles %0.2f", latency_worst_cycles);
-    $display("RUN latency: worst %0.2f core cycles from the last R beat to match_valid, anchors of 1 to %0d bytes and two at the top clamp",
+    $display("RUN latency: worst %0.2f core cycles from the last R beat to match_valid, anchors of 1 to %0d bytes and two at the top clamp, each at 64 start delays",
              latency_worst_cycles, anchors[5]);
   endtask
 

@@ -1951,6 +1951,7 @@ module tawny_mxe_tb;
     longint unsigned forward;
     int unsigned anchors [6];
     int unsigned alignments [6];
+    memory_latency_ns = 40.0;
     stream_rate = 16;
     traffic::stream_extend(2048);
     stream_limit = stream_length;
@@ -1978,6 +1979,7 @@ module tawny_mxe_tb;
     wait_stream_sent(stream_length, "latency at the top");
     sweep_latency(ADDRESS_END - 64, 48, 5, 56, 1, "anchor 48 at 2^48 - 64, O mod 16 = 1");
     sweep_latency(ADDRESS_END - 96, 60, 5, 70, 1, "anchor 60 at 2^48 - 96, O mod 16 = 1");
+    memory_latency_ns = 250.0;
     finish_phase("latency", 10000.0, 1);
     $display("FIGURE latency_cycles %0.2f", latency_worst_cycles);
     $display("RUN latency: worst %0.2f core cycles from the last R beat to match_valid, anchors of 1 to %0d bytes and two at the top clamp, each at 64 start delays",

@@ -12,8 +12,11 @@ its own after a short lookup. Rows A1 to A5 and F1 to F8 describe the changed
 design. Each row names the failing case, the fix now in the Tawny-MXE plan or the Tawny-MXE
 interface, and the run that covers it. Bench results are from ``signoff run
 --only bench`` on the RTL of commit 54d286d (all twelve runs pass), except
-rows C3, A1 to A5 and F1 to F8, which give the bench on the lane RTL of commit
-d9844d7 (all 17 runs pass), and flow results name their run in the run table.
+rows A1 to A5 and F1 to F8, which give the bench on the lane RTL of commit
+d9844d7 (all 17 runs pass), and rows C3, G1 and G4, which give the bench of
+commit 5249068 on the lane RTL of commit c00e83b (16 of 17 items pass, and
+test=cases fails on the latency misses in those rows). Flow results name their
+run in the run table.
 
 .. list-table::
    :header-rows: 1
@@ -209,9 +212,11 @@ d9844d7 (all 17 runs pass), and flow results name their run in the run table.
        line as its beat is written, and the forward pass starts at the
        compared-up-to position, so the result follows the backward pass for
        any anchor length.
-     - test=cases at L = 1, 16, 17, 48, 96 and the longest in the first window
-     - pass on the lane RTL: 11.96 to 12.35 of 13.41 core cycles at
-       L = 1 to 191
+     - test=cases at L = 1, 16, 17, 48, 96 and the longest in the first
+       window, each at 64 start delays one core cycle apart
+     - open: L = 1 to 48 stay within 12.56 of 13.41 core cycles at every
+       delay, while L = 96 misses at 8 of 64 delays (14.38) and L = 191 at
+       31 of 64 (29.40); with one delay each, d9844d7 read 11.96 to 12.35
    * - A1
      - Candidate Y (offset 99,990, anchor of 120 bytes) lands while its beat 4
        needs the unwritten bytes 100,078 to 100,085. A comparison that waits
@@ -370,8 +375,13 @@ d9844d7 (all 17 runs pass), and flow results name their run in the run table.
      - Not answered yet. Either the lane reads the first item's own word as
        soon as it is ready, or the interface's exclusion widens to
        ``A >= 2^48 - 96``.
-     - a latency case at ``A = 2^48 - 64`` with ``O mod 16 = 1`` (not written)
-     - open
+     - test=cases at ``A = 2^48 - 64`` (``O`` = 100,001, ``L = 48``, the
+       unequal byte at ``A + 56`` so that the match is sent) and at
+       ``A = 2^48 - 96`` (``L = 60``, unequal at ``A + 70``), both with
+       ``O mod 16 = 1`` and 64 start delays
+     - open: ``A = 2^48 - 96`` misses at 13 of 64 delays (21.57 of 13.41
+       core cycles), while ``A = 2^48 - 64`` stays within 12.98 at every
+       delay
    * - G2
      - The plan and the interface give the comparator the last place at every
        port and a four-entry queue that drops items, while the RTL claims
@@ -401,8 +411,14 @@ d9844d7 (all 17 runs pass), and flow results name their run in the run table.
      - minor
      - Not answered yet: gate the cancel with ``~load_idle``. It costs rate,
        never a result.
-     - a stalls case with four busy lanes (not written)
-     - open
+     - test=stalls, 128 groups of five windows returned in a set beat order,
+       in which lanes 1 and 0 are freed in consecutive cycles while a fifth
+       window's first beat takes lane 1, every result checked and every
+       candidate sent within 100 core cycles of its last beat
+     - open; the run passes, and the fifth window is sent 13 to 28 core
+       cycles after its last beat. The cancel itself is not visible at the
+       ports, and a copy of the bench that read the comparator's signals
+       counted it 3 times in the run
    * - C4
      - Planned skew offsets of up to 150 ps cannot land within 15 ps of plan at
        both SS and FF, because clock-cell delay changes with the corner.

@@ -1240,7 +1240,9 @@ author than the RTL's. Its runs take under 40 s together.
    * - test=stalls
      - ``axi_arready`` and ``match_ready`` stalls, out-of-order interleaved
        returns, also of slots with long anchors, returns interleaved at every
-       beat between two slots whose bases differ mod 16, 4 KB splits
+       beat between two slots whose bases differ mod 16, 4 KB splits, and
+       groups of five windows returned in a set beat order so that two lanes
+       are freed in consecutive cycles while a fifth window takes one
    * - test=age
      - stream start with offsets below 64, intake boundaries at the age limit,
        one byte inside and one outside, with the stream at full rate
@@ -1263,8 +1265,10 @@ author than the RTL's. Its runs take under 40 s together.
        near 0 and 2^48, long and false anchors, anchors near 65,535 bytes,
        long anchors near 2^48, anchors in the last line below 2^48 with
        ``O`` mod 16 above ``A - (2^48 - 32)``), and lone candidates that
-       measure the latency bound at anchor lengths 1, 16, 17, 48 and 96 and
-       the longest whose match ends in the first window
+       measure the latency bound at anchor lengths 1, 16, 17, 48 and 96, the
+       longest whose match ends in the first window and two anchors at the
+       top clamp (``A = 2^48 - 64`` and ``2^48 - 96``), each at 64 start
+       delays
 
 The project's own scripts cover a scan shift simulation through every chain, a
 four-state simulation (Icarus) in which no control output is unknown after

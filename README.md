@@ -78,7 +78,7 @@ repeated exactly, and from CI on commit 762b36b for the bench.
 | setup at SS, func, at placement and global route | | -25.6 ps (corrected estimate), -7.8 ps before and +10.7 ps after repair at global route | run 16 |
 | candidate rate (bench_candidate_cycles) | at most 12 | 11.67 | bench, d9844d7 |
 | window-filling rate (own figure) | reported | 16.37 | bench, d9844d7 |
-| latency, any anchor length, no contention | 8 core cycles after the staging write (12 cycles + 1.25 ns at the ports) | 11.96 to 12.35 of 13.41 core cycles at the ports for anchors of 1 to 191 bytes | bench, d9844d7 |
+| latency, any anchor length, no contention | 8 core cycles after the staging write (12 cycles + 1.25 ns at the ports) | **missed**: at 64 start delays each, anchors of 1 to 48 bytes within 12.56 of 13.41 core cycles at the ports, 96 bytes over at 8 delays (14.38), 191 bytes at 31 (29.40), 2^48 - 96 at 13 (21.57) | bench 5249068 on the RTL of c00e83b |
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass | CI, 762b36b |
 | cells | about 50,000 (ENGINES 2 to 6) | 69,097 after synthesis, 80,504 routed, at ENGINES = 2, the lowest setting | run 16 |
 | utilization at floorplan, outline | 54% at RTL freeze, 1.5:1 | 53.99% at the freeze's area, 54.76% today, core 236.088 x 157.410 um | run 16 |

@@ -860,10 +860,9 @@ leave a free cycle in which the comparator catches up. The testbench's
 latency run measured 11.96 to 12.35 core cycles from the last R beat to
 ``match_valid`` at anchors of 1 to 191 bytes, against 13.41, with one start
 delay for each length (d9844d7). That premise does not hold at every phase of
-mem_clk. With the same window started at 64 delays one core cycle apart, the
-staging writes of three beats in a row can fall in consecutive core cycles,
-where the return FIFO's read side catches up after its pointer crossing. The
-comparator's reads of the last lines then go on past the landing, ahead of the
+mem_clk. Two beat periods are 2.81 core cycles, so the staging writes of
+three beats in a row fall in consecutive core cycles at about one phase in
+five. The comparator's reads of the last lines then go on past the landing, ahead of the
 engine's backward reads, and anchors of 96 and 191 bytes miss the bound at 8
 and 31 of 64 delays (14.38 and 29.40 core cycles, bench of 5249068 on the RTL
 of c00e83b). This is open under review case C3. Only the first

@@ -856,16 +856,16 @@ no write takes a bank then, and its update in cycle 3 leaves one cycle before
 the lookup. A read in cycle 2 would delay the engine's first reads by a cycle.
 No earlier line is waiting by then, because the beats arrive at most one per
 mem_clk, 1.41 core cycles apart on average, and any three consecutive beats
-leave a free cycle in which the comparator catches up. The testbench's
-latency run measured 11.96 to 12.35 core cycles from the last R beat to
-``match_valid`` at anchors of 1 to 191 bytes, against 13.41, with one start
-delay for each length (d9844d7). That premise does not hold at every phase of
-mem_clk. Two beat periods are 2.81 core cycles, so the staging writes of
-three beats in a row fall in consecutive core cycles at about one phase in
-five. The comparator's reads of the last lines then go on past the landing, ahead of the
-engine's backward reads, and anchors of 96 and 191 bytes miss the bound at 8
-and 31 of 64 delays (14.38 and 29.40 core cycles, bench of 5249068 on the RTL
-of c00e83b). This is open under review case C3. Only the first
+leave a free cycle in which the comparator catches up. That premise does not
+hold at every phase of mem_clk. Two beat periods are 2.81 core cycles, so the
+staging writes of three beats in a row fall in consecutive core cycles at about
+one phase in five, and the comparator's reads of the last lines then go on past
+the landing, ahead of the engine's backward reads. The testbench's latency run
+measured 11.96 to 12.35 core cycles from the last R beat to ``match_valid`` at
+anchors of 1 to 191 bytes, against 13.41, with one start delay for each length
+(d9844d7). At 64 start delays one core cycle apart, anchors of 96 and 191
+bytes miss the bound at 8 and 31 of the delays (14.38 and 29.40 core cycles,
+bench of 5249068 on the RTL of c00e83b), which leaves review case C3 open. Only the first
 item of a window can need a read of ``w0`` of its
 own, and that item is line 2 or 3 in every window except one whose anchor lies
 in the window's last line. That happens only at the top clamp

@@ -12,9 +12,12 @@ its own after a short lookup. Rows A1 to A5 and F1 to F8 describe the changed
 design. Each row names the failing case, the fix now in the Tawny-MXE plan or the Tawny-MXE
 interface, and the run that covers it. Bench results are from ``signoff run
 --only bench`` on the RTL of commit 54d286d (all twelve runs pass), except
-rows C3, A1 to A5, F1 to F8 and G1 to G4, which give the bench on the lane
-RTL of commit f12703a (all 17 runs pass, with the top-clamp latency cases of
-G1), and flow results name their run in the run table.
+rows A1 to A5 and F1 to F8, which give the bench on the lane RTL of commit
+d9844d7 (all 17 runs pass), and rows C3 and G1 to G4, which give the bench
+of the branch ``anchor-tests`` (its latency run at 64 start delays and the
+four busy lanes) on the lane RTL of commit f12703a (16 of 17 items pass, and
+test=cases fails on the latency misses of row C3). Flow results name their
+run in the run table.
 
 .. list-table::
    :header-rows: 1
@@ -210,9 +213,12 @@ G1), and flow results name their run in the run table.
        line as its beat is written, and the forward pass starts at the
        compared-up-to position, so the result follows the backward pass for
        any anchor length.
-     - test=cases at L = 1, 16, 17, 48, 96 and the longest in the first window
-     - pass on the lane RTL: 11.96 to 12.35 of 13.41 core cycles at
-       L = 1 to 191
+     - test=cases at L = 1, 16, 17, 48, 96 and the longest in the first
+       window, each at 64 start delays one core cycle apart
+     - open: L = 1 to 48 stay within 12.56 of 13.41 core cycles at every
+       delay, while L = 96 misses at 8 of 64 delays (14.38) and L = 191 at
+       31 of 64 (29.40), on c00e83b and on f12703a alike; with one delay
+       each, d9844d7 read 11.96 to 12.35
    * - A1
      - Candidate Y (offset 99,990, anchor of 120 bytes) lands while its beat 4
        needs the unwritten bytes 100,078 to 100,085. A comparison that waits
@@ -373,11 +379,12 @@ G1), and flow results name their run in the run table.
        issue register empty, so a first item in line 5 or 6 needs only its
        main read (c4d9455). The interface's exclusion stays at
        ``A >= 2^48 - 32`` (F3).
-     - test=cases, latency at ``A = 2^48 - 64`` and ``2^48 - 96`` with
-       ``O mod 16 = 1``, each at 64 start delays
-     - pass on f12703a: worst 12.38 and 12.41 of 13.41 core cycles; on
-       745cf68 the case at ``2^48 - 96`` missed at 6 of 64 delays (worst
-       21.60) and the review's case passed (worst 13.00)
+     - test=cases at ``A = 2^48 - 64`` (``O`` = 100,001, ``L = 48``, the
+       unequal byte at ``A + 56`` so that the match is sent) and at
+       ``A = 2^48 - 96`` (``L = 60``, unequal at ``A + 70``), both with
+       ``O mod 16 = 1`` and 64 start delays
+     - pass on f12703a: worst 12.41 and 12.40 of 13.41 core cycles at every
+       delay; c00e83b missed at ``2^48 - 96`` at 13 of 64 delays (21.57)
    * - G2
      - The plan and the interface give the comparator the last place at every
        port and a four-entry queue that drops items, while the RTL claims
@@ -415,8 +422,14 @@ G1), and flow results name their run in the run table.
      - minor
      - The cancel is gated with ``~load_idle``, so only a context read under
        way is cancelled (dd7d9ae). It cost rate, never a result.
-     - a stalls case with four busy lanes (not written yet)
-     - fixed; the case is not in the bench yet
+     - test=stalls, 128 groups of five windows returned in a set beat order,
+       in which lanes 1 and 0 are freed in consecutive cycles while a fifth
+       window's first beat takes lane 1, every result checked and every
+       candidate sent within 100 core cycles of its last beat
+     - pass on f12703a: the fifth window is sent 13 to 28 core cycles after
+       its last beat. The cancel is not visible at the ports, and on
+       c00e83b a copy of the bench that read the comparator's signals
+       counted it 3 times in the run
    * - C4
      - Planned skew offsets of up to 150 ps cannot land within 15 ps of plan at
        both SS and FF, because clock-cell delay changes with the corner.

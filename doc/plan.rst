@@ -885,9 +885,17 @@ no write takes a bank then, and its update in cycle 3 leaves one cycle before
 the lookup. A read in cycle 2 would delay the engine's first reads by a cycle.
 No earlier line is waiting by then, because the beats arrive at most one per
 mem_clk, 1.41 core cycles apart on average, and any three consecutive beats
-leave a free cycle in which the comparator catches up. The testbench's
-latency run measured 11.96 to 12.35 core cycles from the last R beat to
-``match_valid`` at anchors of 1 to 191 bytes, against 13.41. The first item
+leave a free cycle in which the comparator catches up. That premise does not
+hold at every phase of mem_clk. Two beat periods are 2.81 core cycles, so the
+staging writes of three beats in a row fall in consecutive core cycles at about
+one phase in five, and the comparator's reads of the last lines then go on past
+the landing, ahead of the engine's backward reads. The testbench's latency run
+measured 11.96 to 12.35 core cycles from the last R beat to ``match_valid`` at
+anchors of 1 to 191 bytes, against 13.41, with one start delay for each length
+(d9844d7). At 64 start delays one core cycle apart, anchors of 96 and 191
+bytes miss the bound at 8 and 31 of the delays (14.38 and 29.40 core cycles,
+bench of 5249068 on the RTL of c00e83b, and the same on f12703a), which leaves
+review case C3 open. The first item
 of a window is line 2 or 3 in every window except at the top clamp, where the
 anchor can start up to 255 bytes into the window. There the first item's own
 read of ``w0`` and a staging bank shared with the last beat held line 7 past
@@ -1273,7 +1281,9 @@ author than the RTL's. Its runs take under 40 s together.
    * - test=stalls
      - ``axi_arready`` and ``match_ready`` stalls, out-of-order interleaved
        returns, also of slots with long anchors, returns interleaved at every
-       beat between two slots whose bases differ mod 16, 4 KB splits
+       beat between two slots whose bases differ mod 16, 4 KB splits, and
+       groups of five windows returned in a set beat order so that two lanes
+       are freed in consecutive cycles while a fifth window takes one
    * - test=age
      - stream start with offsets below 64, intake boundaries at the age limit,
        one byte inside and one outside, with the stream at full rate
@@ -1296,8 +1306,10 @@ author than the RTL's. Its runs take under 40 s together.
        near 0 and 2^48, long and false anchors, anchors near 65,535 bytes,
        long anchors near 2^48, anchors in the last line below 2^48 with
        ``O`` mod 16 above ``A - (2^48 - 32)``), and lone candidates that
-       measure the latency bound at anchor lengths 1, 16, 17, 48 and 96 and
-       the longest whose match ends in the first window
+       measure the latency bound at anchor lengths 1, 16, 17, 48 and 96, the
+       longest whose match ends in the first window and two anchors at the
+       top clamp (``A = 2^48 - 64`` and ``2^48 - 96``), each at 64 start
+       delays
 
 The project's own scripts cover a scan shift simulation through every chain, a
 four-state simulation (Icarus) in which no control output is unknown after

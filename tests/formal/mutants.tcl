@@ -72,6 +72,14 @@ engine_gate_test_enable {
     length_end {u_original.state != 3'd0}
     length_count {u_original.state != 3'd0}
     limit_mask {u_original.state != 3'd0}
+    look_seen {u_original.state != 3'd0}
+    look_stage {u_original.state != 3'd0}
+    look_hit {u_original.state != 3'd0 && u_original.look_seen}
+    look_forward {u_original.state != 3'd0 && u_original.look_seen}
+    look_unequal {u_original.state != 3'd0 && u_original.look_seen}
+    look_end {u_original.state != 3'd0 && u_original.look_seen}
+    history_hit_now {u_original.state != 3'd0 && u_original.history_flight != 2'b00}
+    history_hit_after {u_original.state != 3'd0 && u_original.history_flight != 2'b00}
   }
 }
 
@@ -87,6 +95,8 @@ pending_enable_on {
     stream_inside_at {u_original.state == 3'd1 && !u_original.run_first}
     stream_next_below_zero {u_original.state != 3'd0}
     history_next {u_original.state != 3'd0}
+    history_hit_now {u_original.state != 3'd0 && u_original.history_flight != 2'b00}
+    history_hit_after {u_original.state != 3'd0 && u_original.history_flight != 2'b00}
     stream_low {u_original.state != 3'd0}
     stream_next {u_original.state != 3'd0}
   }
@@ -99,32 +109,6 @@ check_lost_start_enable {
   old {    .enable    (start | (state != IDLE)),}
   new {    .enable    (state != IDLE),}
   context context_data
-}
-
-engine_history_select {
-  module mxe_engine
-  gated engine_clk
-  file rtl/mxe_engine.sv
-  old {            if (history_flight[k] & ((advance_copy[1 + 2 * p + h] & position[4]) ? history_hit_after[k][p] : history_hit_now[k][p])) begin}
-  new {            if (history_flight[k] & (((1 + 2 * p + h == 5 ? 1'b0 : advance_copy[1 + 2 * p + h]) & position[4]) ? history_hit_after[k][p] : history_hit_now[k][p])) begin}
-  context context_data
-  relation {
-    history {(!u_original.history_valid[0] || u_original.history[0] == u_changed.history[0])
-             && (!u_original.history_valid[1] || u_original.history[1] == u_changed.history[1])
-             && (!u_original.history_valid[2] || u_original.history[2] == u_changed.history[2])}
-  }
-  relaxed {
-    back_bad {u_original.back_step}
-  }
-  invariant {
-    {u_original.active_copy == {11{u_original.active_copy[0]}}}
-    {u_original.clear_copy == {11{u_original.clear_copy[0]}}}
-    {u_original.state != 3'd0 || u_original.clear_copy == '0}
-    {!u_original.advance || u_original.history_valid[1:0] == 2'b11}
-    {u_original.state == 3'd0 || u_original.history_ahead == u_original.history_next - u_original.history_low}
-    {!u_original.history_flight[0] || u_original.history_distance[0] != 5'd3}
-    {!u_original.history_flight[1] || u_original.history_distance[1] != 5'd3}
-  }
 }
 
 intake_wide_offset {

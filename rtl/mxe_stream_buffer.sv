@@ -12,7 +12,7 @@ module mxe_stream_buffer (
 
   // COUNTS
   output logic [63:0]  count,             // C
-  output logic [9:0]   written_word,      // Cw / 16, low bits
+  output logic [9:0]   written_word,      // Cw / 16, low bits, for the comparator and the dispatcher
   output logic [9:0]   engine_written,    // Cw / 16 in the next cycle, for the engines
   output logic         write_valid,
   output logic         write_bank,
@@ -126,9 +126,7 @@ module mxe_stream_buffer (
   end
 
   assign count = {count_words, 4'd0};
-  assign written_word = written_words[0][9:0];
-
-  assign write_bank = written_word[0];
+  assign write_bank = written_words[0][0];
   assign write_select[0] = write_valid & ~write_bank;
   assign write_select[1] = write_valid & write_bank;
 
@@ -147,8 +145,8 @@ module mxe_stream_buffer (
   // The dispatcher grants no engine read on a bank that the comparator claims.
   logic [7:0] other_address [2];
 
-  assign other_address[0] = write_select[0] ? written_word[8:1] : check_address0;
-  assign other_address[1] = write_select[1] ? written_word[8:1] : check_address1;
+  assign other_address[0] = write_select[0] ? written_words[0][8:1] : check_address0;
+  assign other_address[1] = write_select[1] ? written_words[0][8:1] : check_address1;
 
   mxe_sram_256x128 ram0 (
     .clk        (clk),
@@ -182,6 +180,23 @@ module mxe_stream_buffer (
   end
 
   assign engine_written = engine_word + {9'd0, engine_step};
+
+  // COMPARATOR AND DISPATCHER COPY
+  // The comparator's word checks and the dispatcher's wake compares take Cw
+  // from a copy of their own, so that their loads stay off the count that
+  // drives the write address (run 23: -26.2 ps at the quick placement from
+  // the count through its buffers to the stream address pins).
+  logic [9:0] written_copy;
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (reset) begin
+      written_copy <= '0;
+    end else begin
+      written_copy <= written_copy + {9'd0, write_valid};
+    end
+  end
+
+  assign written_word = written_copy;
 
   // FLOOR TABLE
   // Floors are kept as 256-byte blocks modulo 64. Every live floor lies

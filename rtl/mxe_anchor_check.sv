@@ -405,12 +405,19 @@ module mxe_anchor_check (
   logic        early_valid;
   logic [1:0]  early_lane;
   logic [9:0]  early_word;
-  logic        early_written;           // w0 below Cw, a cycle late
   logic        early_go;
-  logic        load_early;
-  logic [13:0] load_frame;
-  logic [5:0]  load_first_sum;
+  logic        early_written;           // w0 was below Cw at the read
+  logic        early_arrive;            // the kept-word read of last cycle was early
   logic [9:0]  early_lead;
+  logic        table_fresh;             // start fields straight from the table
+  logic        table_wide;
+  logic [9:0]  table_position;
+  logic [13:0] table_stream;
+  logic [8:0]  table_next;
+  logic [13:0] table_base;
+  logic [13:0] table_frame;
+  logic [5:0]  table_first_sum;
+  logic        table_early;
 
   assign pair_bank = issue_word0[0];
   assign issue_kill = release_valid & (release_lane == issue_lane);
@@ -458,23 +465,35 @@ module mxe_anchor_check (
 
   // EARLY KEPT-WORD READ
   // A lane's first item needs a read of its own for w0 when its first byte
-  // lies in w0 and the shift is not 0. That read is made once the context is
-  // loaded and w0 is written, in a cycle with the issue register empty, so
-  // the item needs only its main read when its beat comes. Near the top
-  // clamp the first item can be line 5, and its own read there could hold
-  // line 7 past the lookup. No item is prepared in the cycle of this read,
-  // so no forecast is made without it.
-  assign load_frame = load_base + {6'd0, load_next[7:5], 5'd0};
-  assign load_first_sum = {2'd0, load_base[3:0]} + {1'b0, load_next[4:0]};
-  assign load_early = ~load_next[8] & (load_base[3:0] != 4'd0) & (load_first_sum[5:4] == 2'd0);
+  // lies in w0 and the shift is not 0. That word is worked out from the
+  // table's output as the context arrives and read in the next cycle, while
+  // the lane's fields are written, if the issue register is empty. The lane
+  // is ready a cycle later and finds w0 kept, so its first item needs only
+  // its main read. A lane is loaded about three cycles after its first beat,
+  // when the first item's line has often been written already, and the
+  // extra read then kept the lane two lines behind its beats, where every
+  // main read met the beat write two lines on in the same bank (run 23).
+  // The read is not held back for Cw, so the kept word takes it only if w0
+  // was written by then. No item is prepared in the cycle of this read, so
+  // no forecast is made without it.
+  assign table_fresh = context_data[199];
+  assign table_position = context_data[209:200];
+  assign table_stream = context_data[223:210];
+  assign table_wide = context_data[224];
+  assign table_next = 9'(table_position + (table_fresh ? (table_wide ? 10'd32 : 10'd16) : 10'd0));
+  assign table_base = table_stream - {{4{table_position[9]}}, table_position};
+  assign table_frame = table_base + {6'd0, table_next[7:5], 5'd0};
+  assign table_first_sum = {2'd0, table_base[3:0]} + {1'b0, table_next[4:0]};
+  assign table_early = ~table_next[8] & (table_base[3:0] != 4'd0) & (table_first_sum[5:4] == 2'd0);
+
   assign early_lead = written_word - early_word;
-  assign early_read = early_valid & early_written & ~issue_valid;
+  assign early_read = early_valid & ~issue_valid;
   assign early_go = early_read & ~words_written[early_word[0]];
 
   always_ff @(posedge clk) begin
     if (clear) begin
       early_valid <= 1'b0;
-    end else if (load_write & load_early & ~(release_valid & (release_lane == load_lane))) begin
+    end else if (load_data & ~load_cancel & table_early) begin
       early_valid <= 1'b1;
     end else if (early_go | (release_valid & (release_lane == early_lane))
                | (prepare_take & (prepare_lane == early_lane))) begin
@@ -483,13 +502,12 @@ module mxe_anchor_check (
   end
 
   always_ff @(posedge clk) begin
-    if (load_write) begin
+    if (load_data) begin
       early_lane <= load_lane;
-      early_word <= load_frame[13:4];
-      early_written <= 1'b0;
-    end else begin
-      early_written <= ~early_lead[9] & (|early_lead);
+      early_word <= table_frame[13:4];
     end
+    early_written <= ~early_lead[9] & (|early_lead);
+    early_arrive <= early_go;
   end
 
   always_ff @(posedge clk) begin
@@ -616,7 +634,7 @@ module mxe_anchor_check (
   // come back for a later word.
   logic [9:0] kept_age;
 
-  assign kept_load = (compare_valid & compare_read2) | pre_arrive;
+  assign kept_load = (compare_valid & compare_read2) | (pre_arrive & (~early_arrive | early_written));
   assign kept_load_word = pre_arrive ? pre_word : compare_word2;
   assign kept_age = written_word - kept_word;
   assign kept_next_valid = kept_load | (kept_valid & ~kept_age[9]);

@@ -413,10 +413,7 @@ module mxe_anchor_check (
   logic        table_wide;
   logic [9:0]  table_position;
   logic [13:0] table_stream;
-  logic [8:0]  table_next;
-  logic [13:0] table_base;
-  logic [13:0] table_frame;
-  logic [5:0]  table_first_sum;
+  logic        table_first_high;        // bit 4 of the first byte within its line
   logic        table_early;
 
   assign pair_bank = issue_word0[0];
@@ -476,15 +473,20 @@ module mxe_anchor_check (
   // The read is not held back for Cw, so the kept word takes it only if w0
   // was written by then. No item is prepared in the cycle of this read, so
   // no forecast is made without it.
+  //
+  // The first byte's stream offset is the stream field plus the 16 or 32
+  // bytes of a fresh start, and its byte within the line is the position
+  // plus the same. It needs its own w0 exactly when it lies in the word of
+  // its line's start and that start is not aligned, so when its low four
+  // bits exceed those of its byte in the line. w0 is then the word of the
+  // first byte. This form keeps the sums of the lane fields off the path
+  // from the table's output.
   assign table_fresh = context_data[199];
   assign table_position = context_data[209:200];
   assign table_stream = context_data[223:210];
   assign table_wide = context_data[224];
-  assign table_next = 9'(table_position + (table_fresh ? (table_wide ? 10'd32 : 10'd16) : 10'd0));
-  assign table_base = table_stream - {{4{table_position[9]}}, table_position};
-  assign table_frame = table_base + {6'd0, table_next[7:5], 5'd0};
-  assign table_first_sum = {2'd0, table_base[3:0]} + {1'b0, table_next[4:0]};
-  assign table_early = ~table_next[8] & (table_base[3:0] != 4'd0) & (table_first_sum[5:4] == 2'd0);
+  assign table_first_high = table_position[4] ^ (table_fresh & ~table_wide);
+  assign table_early = ~table_first_high & (table_position[3:0] < table_stream[3:0]);
 
   assign early_lead = written_word - early_word;
   assign early_read = early_valid & ~issue_valid;
@@ -504,7 +506,7 @@ module mxe_anchor_check (
   always_ff @(posedge clk) begin
     if (load_data) begin
       early_lane <= load_lane;
-      early_word <= table_frame[13:4];
+      early_word <= table_stream[13:4] + {8'd0, table_fresh & table_wide, table_fresh & ~table_wide};
     end
     early_written <= ~early_lead[9] & (|early_lead);
     early_arrive <= early_go;

@@ -15,9 +15,8 @@ interface, and the run that covers it. Bench results are from ``signoff run
 rows A1 to A5 and F1 to F8, which give the bench on the lane RTL of commit
 d9844d7 (all 17 runs pass), and rows C3 and G1 to G4, which give the bench
 of the branch ``anchor-tests`` (its latency run at 64 start delays and the
-four busy lanes) on the lane RTL of commit f12703a (16 of 17 items pass, and
-test=cases fails on the latency misses of row C3). Flow results name their
-run in the run table.
+four busy lanes) on the lane RTL of commit f5a7adf (all 17 runs pass). Flow
+results name their run in the run table.
 
 .. list-table::
    :header-rows: 1
@@ -212,13 +211,14 @@ run in the run table.
      - Fixed by the changed anchor rule. The anchor comparator compares each
        line as its beat is written, and the forward pass starts at the
        compared-up-to position, so the result follows the backward pass for
-       any anchor length.
+       any anchor length. The first item's own read of ``w0`` is made as
+       the lane's context arrives (bf4800c), so the comparator is never more
+       than one line behind beats that come in consecutive cycles.
      - test=cases at L = 1, 16, 17, 48, 96 and the longest in the first
        window, each at 64 start delays one core cycle apart
-     - open: L = 1 to 48 stay within 12.56 of 13.41 core cycles at every
-       delay, while L = 96 misses at 8 of 64 delays (14.38) and L = 191 at
-       31 of 64 (29.40), on c00e83b and on f12703a alike; with one delay
-       each, d9844d7 read 11.96 to 12.35
+     - pass on f5a7adf: at most 12.41 of 13.41 core cycles for L = 1 to 191
+       at every delay; c00e83b and f12703a missed at L = 96 at 8 of 64
+       delays (14.38) and at L = 191 at 31 of 64 (29.40)
    * - A1
      - Candidate Y (offset 99,990, anchor of 120 bytes) lands while its beat 4
        needs the unwritten bytes 100,078 to 100,085. A comparison that waits
@@ -346,10 +346,13 @@ run in the run table.
        first, so the engine request stays the last 2:1 select. The grant
        feeds the comparator's flops only.
      - timing of the synthesized netlist at SS
-     - open; synthesis at SS without wires: staging address +245.7 ps
-       against +210.7, advance loop +7.2 ps against +56.2 on a path from the
-       table read that does not pass the comparator; quick placement: engine
-       loop -49.2 ps through the comparator's stream claim (run 21)
+     - f5a7adf at SS without wires: staging address +216.1 ps against
+       +210.7, stream address +214.5 against +238.3, advance copies +118.2
+       against +56.2, which was a false path from the table read; quick
+       placement: no comparator path left in the engine loop figure, which
+       reads -13.7 ps on 227a00d and -66.0 ps on f5a7adf (+19.4 on 89795ca),
+       on an engine request, with the quick placement moving such paths by
+       more than 50 ps between netlists (run 23)
    * - F7
      - A fresh candidate whose items were dropped waits at ``A``, so its floor
        can lie about 8,064 bytes behind ``C``, against the interface's claim
@@ -377,14 +380,15 @@ run in the run table.
      - The lane reads its first item's ``w0`` into the kept word as soon as
        the context is loaded and the word is written, in a cycle with the
        issue register empty, so a first item in line 5 or 6 needs only its
-       main read (c4d9455). The interface's exclusion stays at
+       main read (c4d9455; made as the context arrives since bf4800c). The
+       interface's exclusion stays at
        ``A >= 2^48 - 32`` (F3).
      - test=cases at ``A = 2^48 - 64`` (``O`` = 100,001, ``L = 48``, the
        unequal byte at ``A + 56`` so that the match is sent) and at
        ``A = 2^48 - 96`` (``L = 60``, unequal at ``A + 70``), both with
        ``O mod 16 = 1`` and 64 start delays
-     - pass on f12703a: worst 12.41 and 12.40 of 13.41 core cycles at every
-       delay; c00e83b missed at ``2^48 - 96`` at 13 of 64 delays (21.57)
+     - pass on f5a7adf: at most 12.40 of 13.41 core cycles at every delay
+       for both; c00e83b missed at ``2^48 - 96`` at 13 of 64 delays (21.57)
    * - G2
      - The plan and the interface give the comparator the last place at every
        port and a four-entry queue that drops items, while the RTL claims
@@ -400,7 +404,7 @@ run in the run table.
        blocks the engines only in that cycle and their first reads come in
        cycle 2. The loop timing was read again (run 23).
      - reading of the plan against the RTL; test=cases latency runs
-     - done; latency 11.96 to 12.41 of 13.41 core cycles (f12703a)
+     - done; latency at most 12.41 of 13.41 core cycles (f5a7adf)
    * - G3
      - A match that ends in its window still has the two lines after the
        unequal line read, since the unequal bit is seen four cycles after
@@ -413,7 +417,7 @@ run in the run table.
        at most one line, because the next line's read has gone ahead when
        the unequal bit lands.
      - test=workload
-     - pass; 11.67 cycles a candidate (f12703a)
+     - pass; 11.70 cycles a candidate (f5a7adf)
    * - G4
      - ``load_cancel`` is not gated by ``~load_idle``, so with every lane busy
        a release of lane 0 cancels a granted context read of lane 2, which
@@ -426,7 +430,7 @@ run in the run table.
        in which lanes 1 and 0 are freed in consecutive cycles while a fifth
        window's first beat takes lane 1, every result checked and every
        candidate sent within 100 core cycles of its last beat
-     - pass on f12703a: the fifth window is sent 13 to 28 core cycles after
+     - pass on f5a7adf: the fifth window is sent 13 to 29 core cycles after
        its last beat. The cancel is not visible at the ports, and on
        c00e83b a copy of the bench that read the comparator's signals
        counted it 3 times in the run
@@ -472,12 +476,33 @@ it, because it is one level, and its sources are the M9 supply pins.
 Surviving mutants
 -----------------
 
-The mutant check of sign-off left seven survivors on this RTL
-(``signoff run --only mutants``, draw numbers 14, 15, 25, 28, 94, 96 and 105;
-an earlier draw numbered six of them 15, 16, 28, 94, 96 and 105). Draw numbers
-move when a module is edited, so each row names the module, the line and the
-change. None of them can be shown at a port by a bench run, so each has a
-formal proof (``make formal``) instead of a test.
+The mutant check of sign-off left nine survivors on the lane RTL of f5a7adf
+(``signoff run --only mutants``, draw numbers 15, 16, 26, 28, 95, 96, 97, 105
+and 112, the same as on c4d9455), with 26 of 30 and 15 of 20 caught. Draw numbers move when a module
+is edited, so each row names the module, the line and the change. Four have
+a formal proof (``make formal``) instead of a test, and five are left:
+
+* 26 and 96 change the line mask of a lane (``mxe_anchor_check``, the value
+  of ``lane_lines[l] <= 8'd1`` at a lane's allocation and of the clear at a
+  stop), and 28 writes one bit of a beat's line into lane 3 instead of lane
+  2. A line that a lane loses only sends its engine to its own walk, and the
+  bench has no case in which a line marked too early is compared before its
+  beat.
+* 112 sets ``load_data`` while the comparator is cleared (core reset or the
+  lost-slot pulse). In the next cycle it marks a free lane ready with no
+  line to compare, which we expect no result to show.
+* 105 holds one of the engine's landing-select copies
+  (``history_after_copy``) at its value while the engine runs. If it is a
+  copy for entry 2, its select (a line three lines ahead of the queue head)
+  is never true, which the proof of the earlier draw
+  (``engine_history_select``) showed before the selects were copied. Which
+  copy the draw holds was not worked out.
+
+No proof has been written for these five yet, and the bench, which the RTL's
+author does not write, has no case for 26, 28 and 96. The proofs of the
+earlier draw that no longer match a line (``engine_history_select``) were
+removed, and ``engine_context_start`` and ``intake_wide_offset``, whose
+mutants this draw does not hold, still pass.
 
 Each proof reads the module and a copy with the change applied, made at run
 time in ``build/formal``, and puts them side by side. Both copies start from
@@ -537,12 +562,6 @@ table writes it only then).
      - ``if (((state == IDLE) & start) | (stream_coarse[g] == stream_coarse_value)) begin``
      - ``start`` read as 1
      - ``engine_start_coarse``
-     - pass
-   * - ``mxe_engine``
-     - ``advance_copy[1 + 2 * p + h] & position[4]`` in the history entry load
-     - ``advance_copy[5]`` read as 0
-     - ``engine_history_select``: also proves that no returning line is three
-       lines ahead of the queue head
      - pass
 
 ``make formal`` also runs ``check_lost_start_enable``, which drops ``start``

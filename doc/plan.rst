@@ -478,13 +478,25 @@ step is loading it with that word, because the kept word is written before
 the item's own compare. It is given up once it falls below ``Cw - 8192``.
 
 Only the first item of a lane can need a read of ``w0`` of its own, because
-every later item finds its ``w0`` in the kept word. That read is made early:
-once the lane's context is loaded, ``w0`` of its first item is worked out,
-and it is read as soon as it is written in a cycle with the issue register
-empty. No item is prepared in that cycle, so no item's forecast of the kept
-word leaves the read out. The first item is then prepared as usual and finds
-``w0`` kept, unless another lane's item has taken the kept word since, in
-which case it reads ``w0`` itself as before. A
+every later item finds its ``w0`` in the kept word. That read is made early.
+As the context arrives from the table, the first byte's stream offset is the
+stream field plus the 16 or 32 bytes of a fresh start, and the item needs
+its own ``w0`` exactly when that byte lies in the word of its line's start
+and the start is not aligned. That word is read in the next cycle, while the
+lane's fields are written, if the issue register is empty, and the lane is
+ready a cycle later with ``w0`` kept. The read does not wait for ``Cw``, so
+the kept word takes it only if the word was written by then. No item is
+prepared in the cycle of the read, so no item's forecast of the kept word
+leaves it out. If another lane's item has taken the kept word since, the
+first item reads ``w0`` itself as before.
+
+The lane is loaded about three cycles after its first beat, and the beats of
+a window often come in consecutive core cycles, so the first item's line has
+usually been written by then. With a read of its own, the first item left
+the lane two lines behind its beats, and every main read then met the beat
+write two lines on, which takes the same staging bank. The last line was
+compared after the lookup at about half the phases of mem_clk (review case
+C3, run 23). A
 window split at 4 KB returns as two bursts in address order, so its lines
 become items like any others. The words that the comparator reads lie between
 the slot's floor and ``Cw + 4368``, as before, so the 10-bit word compares
@@ -657,98 +669,120 @@ script on both):
      - 76,540
      - 10,800
      - 9,623.4
+   * - lanes with the early read and the loop changes (f5a7adf)
+     - 76,587
+     - 10,833
+     - 9,624.1
 
-The lanes add 7,443 cells and 899.3 um2 before scan replacement, which puts
-the utilization of the frozen core at 57.3% after scan replacement, as the
-floorplan stage reports it. The comparator adds no clock
-gate, and its flops go on the core_clk chains.
+The lanes add 7,443 cells and 899.3 um2 before scan replacement (d9844d7),
+and 7,490 cells and 900.0 um2 with the early read and the loop changes of
+run 23 (f5a7adf). The floorplan stage puts the utilization of the frozen
+core at 57.3% after scan replacement. The comparator adds no clock gate,
+and its flops go on the core_clk chains.
 
 Timing of the synthesized netlists at SS without wires (OpenSTA in OpenROAD,
-the func constraints, ideal clocks), with b0ad2de, an earlier lane RTL that
-claimed every bank only for a read that went ahead:
+the func constraints, ideal clocks):
 
 .. list-table::
    :header-rows: 1
 
    * - Path
-     - Before (ps)
-     - b0ad2de (ps)
+     - Before (89795ca, ps)
      - d9844d7 (ps)
-   * - advance loop into the engine's advance copies
+     - f5a7adf (ps)
+   * - worst of the block
      - +56.2
-     - +63.1
      - +7.2
-   * - staging read into engine history registers
-     - +390.5
-     - +390.5
-     - +390.4
-   * - stream read into engine stream registers
-     - +403.3
-     - +403.0
-     - +402.9
+     - +68.8
+   * - into the engine's advance copies
+     - +56.2
+     - +7.2
+     - +118.2
+   * - into the advance copies from flops only
+     - +144.4
+     - +78.5
+     - +118.2
    * - engine request to staging address pins
      - +210.7
-     - +207.3
      - +245.7
+     - +216.1
    * - engine request to stream address pins
      - +238.3
-     - +178.9
      - +183.8
-   * - pending-match table address pins
-     - +321.4
-     - +313.1
-     - +291.8
-   * - comparator registers (worst, a lane's line mask)
-     -
-     - +77.7
-     - +48.6
-   * - comparator lookup into the engine's registers
-     -
-     - +74.9
-     - +43.2
-   * - comparator claims through the arbiters into the engines
-     -
-     - +119.4
-     - +170.2
+     - +214.5
 
-The worst advance-copy path is the same in all three netlists, from the
-pending-match table's output through an engine's start into its advance
-copies, and it does not pass through the comparator, which only adds 26 loads
-on the table's start fields. Its slack moved between +63.1 and +7.2 ps with
-the mapping of the unchanged engine logic, so the d9844d7 figure misses the
-rule that the loop keeps its slack. The stream address path is the engine
-request, the arbiter and the bank's address select, which now has the
-comparator's address as a third source.
+The worst advance-copy path of 89795ca and d9844d7 is a false path. The
+engine's step limits take the stream shift from its register, so that the
+table read stays out of the advance copies, but outside IDLE those terms
+equal the ones of ``stream_count_next``, which takes the shift from the table
+at a start. Synthesis shares the two and puts the table read, which comes
+240 ps after the clock, back into every advance copy. A start never comes
+outside IDLE, so no cycle uses that path, yet it set the figure of both
+netlists. The step limits now read a copy of the shift of their own
+(``walk_shift``), which synthesis cannot merge. The other figures move by
+some tens of ps from one netlist to the next, because ABC maps the whole
+block at once to one delay target, so only a change in the structure of a
+path can be read from them.
 
-A quick placement (``make place MXE_QUICK_PLACE=1``) of each lane RTL gave:
+A quick placement (``make place MXE_QUICK_PLACE=1``, global placement
+without timing weights, then repair) gave:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure at placement, SS
-     - b0ad2de
+     - 89795ca
      - d9844d7
+     - 227a00d
+     - f5a7adf
    * - setup WNS (ps)
-     - -75.4
+     - -35.9
      - -75.1
+     - -34.4
+     - -100.6
    * - setup TNS (ns)
-     - -35.5
+     - -2.4
      - -26.5
+     - -4.5
+     - -54.6
    * - engine loop slack (ps)
-     - -68.6
+     - +19.4
      - -49.2
+     - -13.7
+     - -66.0
    * - staging read slack (ps)
-     - +189.1
+     - +268.7
      - +224.5
+     - +230.3
+     - +225.8
    * - placed cells
-     - 79,497
+     - 71,956
      - 79,083
+     - 79,918
+     - 79,493
 
-In both the engine loop figure is a comparator path: the stream write register
-through the claims into a bank's address pins, staging in b0ad2de and stream
-in d9844d7. The worst path of d9844d7 is an engine's compare into its state
-register. The block before the change was not placed with the quick setting,
-so these figures have no baseline here.
+The engine loop figure is the worst path into the address pins of the
+staging and stream banks. In d9844d7 (and in b0ad2de, -68.6 ps) it ran from
+the stream write register through the comparator's claims to a bank's
+address pins, because the claims were formed in the comparator from both
+writes. The stream claims are now masked with the stream write in the
+stream buffer (see Port order), and the comparator and the dispatcher read
+a copy of the word count of their own, so that the count that drives the
+stream write address keeps few loads. No comparator path is left in the
+engine loop figure of 227a00d or f5a7adf, which is an engine's request
+through the arbiter, mostly wire buffers on the way to the stream banks.
+
+Between 227a00d and f5a7adf only the comparator's early read changed, yet
+the quick placement moved by more than 50 ps, so one quick placement is no
+measure of a path that runs across the block. The worst path of f5a7adf is
+the comparator's compare from the stream macro outputs into
+``update_differ``: the placement without timing weights puts the comparator
+far from the stream banks, and the macro output drives 44 fF unbuffered
+(198 ps to the first gate). The worst path of 89795ca is the false path
+above. If a placement with timing weights still misses the compare from the
+stream banks, the stream words can be registered for the compare
+(256 flops) at the cost of one more cycle to the update, which the latency
+table cannot spare without moving the lookup.
 
 Stream port budget
 ~~~~~~~~~~~~~~~~~~
@@ -806,16 +840,20 @@ change:
 
    * - Figure
      - Before
-     - With the lanes
+     - Lanes (d9844d7)
+     - Lanes (f5a7adf)
    * - candidate cycles of the workload run (goal at most 12)
      - 11.25
      - 11.67
+     - 11.70
    * - window-filling figure
      - 16.43
      - 16.37
+     - 16.52
    * - stream stall cycles of the replay run
      - 147
      - 191
+     - 206
 
 In the workload run 89 of 384 windows held a lane at their start, and 86 of
 their lookups settled the match. The other windows were walked by the
@@ -883,26 +921,24 @@ window.
 The comparator's main read of the last line goes ahead in cycle 1, because
 no write takes a bank then, and its update in cycle 3 leaves one cycle before
 the lookup. A read in cycle 2 would delay the engine's first reads by a cycle.
-No earlier line is waiting by then, because the beats arrive at most one per
-mem_clk, 1.41 core cycles apart on average, and any three consecutive beats
-leave a free cycle in which the comparator catches up. That premise does not
-hold at every phase of mem_clk. Two beat periods are 2.81 core cycles, so the
-staging writes of three beats in a row fall in consecutive core cycles at about
-one phase in five, and the comparator's reads of the last lines then go on past
-the landing, ahead of the engine's backward reads. The testbench's latency run
-measured 11.96 to 12.35 core cycles from the last R beat to ``match_valid`` at
-anchors of 1 to 191 bytes, against 13.41, with one start delay for each length
-(d9844d7). At 64 start delays one core cycle apart, anchors of 96 and 191
-bytes miss the bound at 8 and 31 of the delays (14.38 and 29.40 core cycles,
-bench of 5249068 on the RTL of c00e83b, and the same on f12703a), which leaves
-review case C3 open. The first item
+No earlier line is waiting by then. The beats arrive at most one per
+mem_clk, 1.41 core cycles apart on average, and two beat periods are 2.81
+core cycles, so three beats in a row are written in consecutive core cycles
+at about one phase in five. The comparator keeps up with them only while it
+is at most one line behind, and the early read of the first item's ``w0``
+(see Items) keeps it there in every case of the latency run. Without it, at 64 start delays one core cycle apart,
+anchors of 96 and 191 bytes missed the bound at 8 and 31 of the delays
+(14.38 and 29.40 core cycles, bench of 5249068 on c00e83b, and the same on
+f12703a). The testbench's latency run now gives at most 12.41 core cycles
+from the last R beat to ``match_valid`` for anchors of 1 to 191 bytes at
+every delay, against 13.41 (f5a7adf). The first item
 of a window is line 2 or 3 in every window except at the top clamp, where the
 anchor can start up to 255 bytes into the window. There the first item's own
 read of ``w0`` and a staging bank shared with the last beat held line 7 past
 the lookup: at ``A = 2^48 - 96`` (line 5, ``O`` of 1 mod 16) 6 of 64 start
 delays gave 19.1 to 21.6 core cycles (review case G1). The early read of
-``w0`` removes that cycle, and the same run now gives at most 12.41 at
-``2^48 - 96`` and 12.38 at ``2^48 - 64`` (f12703a). The Tawny-MXE interface
+``w0`` removes that cycle, and the same run now gives at most 12.40 at
+``2^48 - 96`` and at ``2^48 - 64`` (f5a7adf). The Tawny-MXE interface
 still leaves ``A >= 2^48 - 32`` with ``O`` mod 16 above ``A - (2^48 - 32)``
 out of the bound (review case F3), since the first item there is line 7 and
 no latency run measures it. A replay has no

@@ -180,3 +180,12 @@ mode with 5% OCV and ideal clocks before the clock tree, propagated after it.
      - not run
      - not run
      - 10,720.0
+   * - :doc:`r23_anchor_loop`
+     - f12703a (branch ``anchor``)
+     - quick placement
+     - -74.9
+     - -4.3
+     - not run
+     - not run
+     - not run
+     - 10,752.6

@@ -78,7 +78,7 @@ repeated exactly, and from CI on commit 762b36b for the bench.
 | setup at SS, func, at placement and global route | | -25.6 ps (corrected estimate), -7.8 ps before and +10.7 ps after repair at global route | run 16 |
 | candidate rate (bench_candidate_cycles) | at most 12 | 11.67 | bench, d9844d7 |
 | window-filling rate (own figure) | reported | 16.37 | bench, d9844d7 |
-| latency, any anchor length, no contention | 8 core cycles after the staging write (12 cycles + 1.25 ns at the ports) | **missed**: at 64 start delays each, anchors of 1 to 48 bytes within 12.56 of 13.41 core cycles at the ports, 96 bytes over at 8 delays (14.38), 191 bytes at 31 (29.40), 2^48 - 96 at 13 (21.57) | bench 5249068 on the RTL of c00e83b |
+| latency, any anchor length, no contention | 8 core cycles after the staging write (12 cycles + 1.25 ns at the ports) | met on the branch `anchor`: at 64 start delays each, anchors of 1 to 191 bytes and two at the top clamp within 12.41 of 13.41 core cycles at the ports | bench of branch `anchor-tests` on the RTL of f5a7adf (run 23) |
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass | CI, 762b36b |
 | cells | about 50,000 (ENGINES 2 to 6) | 69,097 after synthesis, 80,504 routed, at ENGINES = 2, the lowest setting | run 16 |
 | utilization at floorplan, outline | 54% at RTL freeze, 1.5:1 | 53.99% at the freeze's area, 54.76% today, core 236.088 x 157.410 um | run 16 |
@@ -142,12 +142,15 @@ Open (each is a row in `signoff/pending`):
 
 Not done:
 
-- The changed anchor rule (review case C3) on the branch `anchor` (run 18):
-  its bench passes, at 76,540 cells after synthesis, but the advance loop
-  reads +7.2 ps without wires and -49.2 ps at a quick placement, the lane
-  design has not been reviewed again, and the floorplan check, coverage,
-  mutants, the formal proofs and the Murphi model have not been run on it. The reference model, cases and Murphi
-  models for the new rule are on the branch `model`.
+- The changed anchor rule (review case C3) on the branch `anchor` (runs 21
+  and 23): its bench passes all 17 runs with the latency run at 64 start
+  delays, coverage and mutants pass, review cases G1 to G4 are answered, and
+  the loop paths at synthesis are above the figures before the change, while
+  its quick placements spread by more than 50 ps (engine loop -13.7 and
+  -66.0 ps against +19.4 before the change, run 23), but it is not merged, five mutants survive without a proof, no placement with
+  timing weights, clock tree or route has been run on it, and the floorplan
+  check and the Murphi model have not been run on it. The reference model,
+  cases and Murphi models for the new rule are on the branch `model`.
 - Run 16's ECO stage stopped with DRT-1231 in each of its three route
   attempts (on `u_stream.write_data[41]` SI, then twice on
   `g_engine[0].u_engine.history_after_copy[2][11]` SI, the last time with

@@ -480,7 +480,8 @@ The mutant check of sign-off left nine survivors on the lane RTL of f5a7adf
 (``signoff run --only mutants``, draw numbers 15, 16, 26, 28, 95, 96, 97, 105
 and 112, the same as on c4d9455), with 26 of 30 and 15 of 20 caught. Draw numbers move when a module
 is edited, so each row names the module, the line and the change. Four have
-a formal proof (``make formal``) instead of a test, and five are left:
+a formal proof (``make formal``, all proofs pass on f5a7adf) instead of a
+test, and five are left:
 
 * 26 and 96 change the line mask of a lane (``mxe_anchor_check``, the value
   of ``lane_lines[l] <= 8'd1`` at a lane's allocation and of the clear at a
@@ -490,7 +491,10 @@ a formal proof (``make formal``) instead of a test, and five are left:
   beat.
 * 112 sets ``load_data`` while the comparator is cleared (core reset or the
   lost-slot pulse). In the next cycle it marks a free lane ready with no
-  line to compare, which we expect no result to show.
+  line to compare, and it may start one early read of the kept word, which
+  takes the word only if it was written. We expect no result to show
+  either, but the comparator's own ports do change, so a proof would have
+  to cover the stream buffer and the kept word too.
 * 105 holds one of the engine's landing-select copies
   (``history_after_copy``) at its value while the engine runs. If it is a
   copy for entry 2, its select (a line three lines ahead of the queue head)

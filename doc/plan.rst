@@ -495,9 +495,10 @@ a window often come in consecutive core cycles, so the first item's line has
 usually been written by then. With a read of its own, the first item left
 the lane two lines behind its beats, and every main read then met the beat
 write two lines on, which takes the same staging bank. The last line was
-compared after the lookup at about half the phases of mem_clk (review case
-C3, run 23). A
-window split at 4 KB returns as two bursts in address order, so its lines
+compared after the lookup at up to half the start delays of the latency
+run (review case C3, run 23).
+
+A window split at 4 KB returns as two bursts in address order, so its lines
 become items like any others. The words that the comparator reads lie between
 the slot's floor and ``Cw + 4368``, as before, so the 10-bit word compares
 with ``Cw`` are exact, and the floor keeps every word that an item may read

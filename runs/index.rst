@@ -181,11 +181,11 @@ mode with 5% OCV and ideal clocks before the clock tree, propagated after it.
      - not run
      - 10,720.0
    * - :doc:`r23_anchor_loop`
-     - f12703a (branch ``anchor``)
+     - f5a7adf (branch ``anchor``)
      - quick placement
-     - -74.9
-     - -4.3
+     - -100.6
+     - -54.6
      - not run
      - not run
      - not run
-     - 10,752.6
+     - 10,767.2

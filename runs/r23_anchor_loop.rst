@@ -229,6 +229,9 @@ Not run
 
 * No placement with timing weights, clock tree or routing was run on the
   lane RTL, and the floorplan check was not run.
-* Five mutants survive without a proof or a test (design review, Surviving
-  mutants).
+* Coverage (lines 99.195%, branches 98.512%) and mutants (26 of 30, 15 of
+  20) pass on f5a7adf, and ``make formal`` passes its six proofs and the
+  lost-start check after the pairs took the engine's and the dispatcher's
+  new inputs. Five mutants survive without a proof or a test (design
+  review, Surviving mutants).
 * The Murphi pipeline model with the comparator is still not written.

@@ -352,7 +352,9 @@ results name their run in the run table.
        placement: no comparator path left in the engine loop figure, which
        reads -13.7 ps on 227a00d and -66.0 ps on f5a7adf (+19.4 on 89795ca),
        on an engine request, with the quick placement moving such paths by
-       more than 50 ps between netlists (run 23)
+       more than 50 ps between netlists; placement with timing weights of
+       f5a7adf: engine loop -2.4 ps from the beat line through the stream
+       claim (run 23)
    * - F7
      - A fresh candidate whose items were dropped waits at ``A``, so its floor
        can lie about 8,064 bytes behind ``C``, against the interface's claim

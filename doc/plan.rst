@@ -780,10 +780,18 @@ the comparator's compare from the stream macro outputs into
 ``update_differ``: the placement without timing weights puts the comparator
 far from the stream banks, and the macro output drives 44 fF unbuffered
 (198 ps to the first gate). The worst path of 89795ca is the false path
-above. If a placement with timing weights still misses the compare from the
-stream banks, the stream words can be registered for the compare
-(256 flops) at the cost of one more cycle to the update, which the latency
-table cannot spare without moving the lookup.
+above.
+
+A placement with timing weights (``make place``, one thread) of f5a7adf
+gave setup WNS -38.7 ps, TNS -1.18 ns, an engine loop of -2.4 ps, a staging
+read of +240.7 ps and 79,951 placed cells. Its worst path is again the
+comparator's compare, now from ``pair_select``, the one register that picks
+the pair bank's word for all 128 bits of the frame, through its buffers into
+``update_differ``. Copies of that select for each group of bytes, as the
+engines' rotators have, are the next step. Its engine loop figure runs from
+the beat's line register through the check of the line's staging bank into
+the stream claim and the arbiter. No such placement of 89795ca was run
+here.
 
 Stream port budget
 ~~~~~~~~~~~~~~~~~~

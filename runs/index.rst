@@ -182,10 +182,10 @@ mode with 5% OCV and ideal clocks before the clock tree, propagated after it.
      - 10,720.0
    * - :doc:`r23_anchor_loop`
      - f5a7adf (branch ``anchor``)
-     - quick placement
-     - -100.6
-     - -54.6
+     - placement with timing weights (quick placement: -100.6 ps, -54.6 ns)
+     - -38.7
+     - -1.18
      - not run
      - not run
      - not run
-     - 10,767.2
+     - 10,928.1

@@ -224,11 +224,26 @@ clocks, by the same script for all. The quick placement is ``make place
 MXE_QUICK_PLACE=1`` for the lane RTL and the same stage scripts on the
 netlist of 89795ca.
 
+A placement with timing weights (``make place``, one thread, 22 minutes) of
+f5a7adf gave::
+
+  setup WNS -38.7 ps, TNS -1177.7 ps at SS, func
+  staging read slack 240.7 ps, engine loop slack -2.4 ps
+  placed cells 79951 (10111 buffers), cell area 10928.1 um2
+
+Its worst path runs from the comparator's ``pair_select``, one register that
+picks the pair bank's word for all 128 bits of the compare frame, through
+its buffers into ``update_differ``. Its engine loop path runs from the
+stage writer's beat line register through the comparator's check of the
+line's staging bank into the stream claim, the mask in the stream buffer,
+the arbiter and the stream address pins. Neither was changed in this run.
+
 Not run
 -------
 
-* No placement with timing weights, clock tree or routing was run on the
-  lane RTL, and the floorplan check was not run.
+* No placement with timing weights of 89795ca was run to compare with, no
+  clock tree or routing was run on the lane RTL, and the floorplan check
+  was not run.
 * Coverage (lines 99.195%, branches 98.512%) and mutants (26 of 30, 15 of
   20) pass on f5a7adf, and ``make formal`` passes its six proofs and the
   lost-start check after the pairs took the engine's and the dispatcher's

@@ -558,7 +558,7 @@ module mxe_anchor_check (
   logic         compare_read2;
   logic [9:0]   compare_word2;
   logic         pre_arrive;             // kept word read last cycle
-  logic         pair_select;            // pair bank of the last main or kept-word read
+  logic [15:0]  pair_select;            // pair bank of the last main or kept-word read, a copy a byte
   logic [9:0]   pre_word;
   logic [255:0] compare_data;
   logic [127:0] pair_data;
@@ -593,15 +593,26 @@ module mxe_anchor_check (
       compare_read2 <= issue_read2;
       compare_word2 <= issue_word0 + 10'd2;
     end
-    if (main_go | pre_go | early_go) begin
-      pair_select <= early_read ? early_word[0] : pair_bank;
-    end
     pre_word <= early_read ? early_word : issue_word0;
   end
 
+  // keep stops synthesis from merging the copies
+  (* keep *) always_ff @(posedge clk) begin
+    if (main_go | pre_go | early_go) begin
+      pair_select <= {16{early_read ? early_word[0] : pair_bank}};
+    end
+  end
+
   assign compare_data = compare_line_bank ? line_data1 : line_data0;
-  assign pair_data = pair_select ? word_data1 : word_data0;
-  assign other_data = pair_select ? word_data0 : word_data1;
+  // Each byte takes its bank select from a copy of its own, because one
+  // register driving all 256 selects set the worst path of the placement
+  // with timing weights (run 23: -38.7 ps into update_differ).
+  always_comb begin
+    for (int b = 0; b < 16; b++) begin
+      pair_data[8*b +: 8] = pair_select[b] ? word_data1[8*b +: 8] : word_data0[8*b +: 8];
+      other_data[8*b +: 8] = pair_select[b] ? word_data0[8*b +: 8] : word_data1[8*b +: 8];
+    end
+  end
   assign frame = {pair_data, other_data, compare_aligned ? pair_data : kept_data};
 
   // BYTE SHIFT

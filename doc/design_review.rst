@@ -15,7 +15,8 @@ interface, and the run that covers it. Bench results are from ``signoff run
 rows A1 to A5 and F1 to F8, which give the bench on the lane RTL of commit
 d9844d7 (all 17 runs pass), and rows C3 and G1 to G4, which give the bench
 of the branch ``anchor-tests`` (its latency run at 64 start delays and the
-four busy lanes) on the lane RTL of commit f5a7adf (all 17 runs pass). Flow
+four busy lanes) on the lane RTL of commits f5a7adf and fd4de3d (all 17 runs
+pass, with the same figures). Flow
 results name their run in the run table.
 
 .. list-table::
@@ -352,9 +353,9 @@ results name their run in the run table.
        placement: no comparator path left in the engine loop figure, which
        reads -13.7 ps on 227a00d and -66.0 ps on f5a7adf (+19.4 on 89795ca),
        on an engine request, with the quick placement moving such paths by
-       more than 50 ps between netlists; placement with timing weights of
-       f5a7adf: engine loop -2.4 ps from the beat line through the stream
-       claim (run 23)
+       more than 50 ps between netlists; placement with timing weights:
+       engine loop -2.4 ps from the beat line through the stream claim on
+       f5a7adf, +28.0 ps on an engine request on fd4de3d (run 23)
    * - F7
      - A fresh candidate whose items were dropped waits at ``A``, so its floor
        can lie about 8,064 bytes behind ``C``, against the interface's claim
@@ -478,9 +479,10 @@ it, because it is one level, and its sources are the M9 supply pins.
 Surviving mutants
 -----------------
 
-The mutant check of sign-off left nine survivors on the lane RTL of f5a7adf
+The mutant check of sign-off left nine survivors on the lane RTL of fd4de3d
 (``signoff run --only mutants``, draw numbers 15, 16, 26, 28, 95, 96, 97, 105
-and 112, the same as on c4d9455), with 26 of 30 and 15 of 20 caught. Draw numbers move when a module
+and 112, the same as on c4d9455 and f5a7adf), with 26 of 30 and 15 of 20
+caught. Draw numbers move when a module
 is edited, so each row names the module, the line and the change. Four have
 a formal proof (``make formal``, all proofs pass on f5a7adf) instead of a
 test, and five are left:

@@ -787,11 +787,15 @@ gave setup WNS -38.7 ps, TNS -1.18 ns, an engine loop of -2.4 ps, a staging
 read of +240.7 ps and 79,951 placed cells. Its worst path is again the
 comparator's compare, now from ``pair_select``, the one register that picks
 the pair bank's word for all 128 bits of the frame, through its buffers into
-``update_differ``. Copies of that select for each group of bytes, as the
-engines' rotators have, are the next step. Its engine loop figure runs from
-the beat's line register through the check of the line's staging bank into
-the stream claim and the arbiter. No such placement of 89795ca was run
-here.
+``update_differ``, and its engine loop figure runs from the beat's line
+register through the check of the line's staging bank into the stream claim
+and the arbiter. With one copy of that select for each byte (fd4de3d) the
+same placement gave setup WNS -23.1 ps, TNS -0.46 ns, an engine loop of
++28.0 ps on an engine's stream request, a staging read of +230.9 ps and
+80,517 placed cells. Its worst path is the beat's slot register through the
+lane match of the allocation into a lane's line mask. No such placement of
+89795ca was run here, and its quick placement read +19.4 ps on the engine
+loop.
 
 Stream port budget
 ~~~~~~~~~~~~~~~~~~

@@ -181,11 +181,12 @@ mode with 5% OCV and ideal clocks before the clock tree, propagated after it.
      - not run
      - 10,720.0
    * - :doc:`r23_anchor_loop`
-     - f5a7adf (branch ``anchor``)
-     - placement with timing weights (quick placement: -100.6 ps, -54.6 ns)
-     - -38.7
-     - -1.18
+     - fd4de3d (branch ``anchor``)
+     - placement with timing weights (f5a7adf: -38.7 ps, -1.18 ns; quick
+       placement -100.6 ps, -54.6 ns)
+     - -23.1
+     - -0.46
      - not run
      - not run
      - not run
-     - 10,928.1
+     - 10,955.5

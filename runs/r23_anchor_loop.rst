@@ -236,7 +236,16 @@ picks the pair bank's word for all 128 bits of the compare frame, through
 its buffers into ``update_differ``. Its engine loop path runs from the
 stage writer's beat line register through the comparator's check of the
 line's staging bank into the stream claim, the mask in the stream buffer,
-the arbiter and the stream address pins. Neither was changed in this run.
+the arbiter and the stream address pins. fd4de3d keeps one copy of the pair
+select for each byte, and the same placement then gave::
+
+  setup WNS -23.1 ps, TNS -456.5 ps at SS, func
+  staging read slack 230.9 ps, engine loop slack 28.0 ps
+  placed cells 80517 (10321 buffers), cell area 10955.5 um2
+
+The worst path is now the beat's slot register through the lane match of
+the allocation into a lane's line mask, and the engine loop figure an
+engine's stream request.
 
 Not run
 -------
@@ -244,8 +253,8 @@ Not run
 * No placement with timing weights of 89795ca was run to compare with, no
   clock tree or routing was run on the lane RTL, and the floorplan check
   was not run.
-* Coverage (lines 99.195%, branches 98.512%) and mutants (26 of 30, 15 of
-  20) pass on f5a7adf, and ``make formal`` passes its six proofs and the
+* Coverage (lines 99.197%, branches 98.507%) and mutants (26 of 30, 15 of
+  20) pass on fd4de3d, whose bench figures are those of f5a7adf, and ``make formal`` passes its six proofs and the
   lost-start check after the pairs took the engine's and the dispatcher's
   new inputs. Five mutants survive without a proof or a test (design
   review, Surviving mutants).

@@ -148,8 +148,8 @@ Not done:
   the loop paths at synthesis are above the figures before the change, while
   its quick placements spread by more than 50 ps (engine loop -13.7 and
   -66.0 ps against +19.4 before the change), and a placement with timing
-  weights reads -38.7 ps on the comparator's compare and -2.4 ps on the
-  engine loop (run 23), but it is not merged, five mutants survive without a proof, no
+  weights of fd4de3d reads WNS -23.1 ps (the comparator's lane allocation)
+  and +28.0 ps on the engine loop (run 23), but it is not merged, five mutants survive without a proof, no
   clock tree or route has been run on it, and the floorplan
   check and the Murphi model have not been run on it. The reference model,
   cases and Murphi models for the new rule are on the branch `model`.

@@ -535,6 +535,16 @@ MATCH_COUNT.
 Where requests meet
 -------------------
 
+Requests that meet on one address, slot or macro port are served in the orders
+below, grouped by the resource they share. Where a row calls an order free,
+the testbench must accept every outcome that the row allows. Unless a row says
+otherwise, an order changes only the timing and the order of matches at the
+match port, and not the set of matches or the counter values once the core is
+idle.
+
+Candidate intake
+~~~~~~~~~~~~~~~~
+
 .. list-table::
    :header-rows: 1
    :widths: 30 70
@@ -543,57 +553,251 @@ Where requests meet
      - Outcome
    * - stream transfer and candidate in one cycle
      - The candidate is checked against ``C`` before the transfer.
+   * - candidate at the age limit and stream transfers at full rate
+     - A candidate with ``max(0, O - 64) = C - 8128`` is accepted. The
+       transfer of its acceptance cycle and the three after it overwrite bytes
+       below ``C - 8128`` only, and from then on its floor holds the port (see
+       Hold-off), so none of its bytes is overwritten. A candidate one byte
+       older is dropped as DROP_AGE, and its floor still takes part in the
+       hold-off during the four check stages.
    * - candidate and a slot freed in one cycle
      - The freed slot can be taken from the next cycle on. Which slot a
        candidate gets is seen only as its ARID, and the testbench checks ARIDs
        for reuse only.
-   * - two engines finishing in one cycle
-     - The lower engine index enters the output FIFO first. The match order is
-       free and this is not tested.
-   * - a park and a new candidate wanting the request queue in one cycle
-     - The park goes first. Both windows are read, so only the AR order
-       differs.
-   * - two engines writing back (park or wait) in one cycle
-     - The lower engine index goes first.
-   * - pending-match table port (one access a cycle)
-     - An engine's write-back goes first, then the dispatcher's read, then the
-       intake write. They never meet on one entry, because intake writes only
-       free slots, a write-back is done before the slot's next request or
-       redispatch, and the dispatcher reads only landed or woken slots.
+   * - candidate and a CTRL write
+     - The candidate is checked against the core's copy of CTRL in its
+       acceptance cycle. A candidate offered after ``reg_ack`` sees the new
+       value, and one accepted between the write and its ``reg_ack`` may see
+       either. With STREAM_END, a candidate with ``O >= C`` accepted before
+       the copy changes is dropped as DROP_ANCHOR rather than DROP_MALFORMED,
+       which the testbench avoids by offering such candidates after
+       ``reg_ack``.
+
+Stream buffer
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Meeting
+     - Outcome
+   * - stream write and engine read on one bank
+     - The write (in the cycle after its transfer) goes first and the read waits
+       a cycle. They never meet on one word, because engines read only bytes
+       below ``Cw`` and the hold-off keeps writes out of every floor's block.
+   * - two engine reads on one bank in one cycle
+     - One read is served and the other waits. The priority among the
+       engines rotates every cycle, so the order is free.
+   * - stream write and a match waiting for that word
+     - The match is dispatched again once the word it needs is written. A wait
+       whose word is written in the cycle of its write-back is dispatched
+       again at once, so no wait misses its word.
+   * - stream transfer and a floor write-back in one cycle
+     - A write-back only ever raises a slot's floor, so a transfer accepted
+       against the old floor never overwrites a byte that the new floor
+       protects.
+
+Staging buffer
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Meeting
+     - Outcome
    * - staging beat write and engine read on one bank
      - The beat write goes first and the read waits a cycle. They never meet on
        one line, because beats go only to slots that have not landed and a
        slot's next window is requested only after its engine's last read of the
        current one.
-   * - stream write and engine read on one bank
-     - The write (in the cycle after its transfer) goes first and the read waits
-       a cycle. They never meet on one word, because engines read only bytes
-       below ``Cw`` and the hold-off keeps writes out of every floor's block.
-   * - CTRL write and matches waiting on the stream
-     - Once the core's copy has STREAM_END, every waiting match is dispatched
-       again and ends at ``Cw``. With the stream finished, the result does not
-       depend on the order. A candidate with ``O >= C`` accepted before the
-       copy changes is dropped as DROP_ANCHOR rather than DROP_MALFORMED, which
-       the testbench avoids by offering such candidates after ``reg_ack``.
-   * - counter event and counter read in one cycle
-     - The read returns the value before or after the event, so the order is
-       free.
-   * - ERR_ADDR with several slots ended at once by a mem reset
-     - The slots are ended one a cycle in a free order, and ERR_ADDR keeps the
-       base of the last one.
+   * - two engine reads on one bank in one cycle
+     - As for the stream buffer, one waits and the order is free.
+
+Pending-match table
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Meeting
+     - Outcome
+   * - pending-match table port (one access a cycle)
+     - An engine's write-back goes first, then the dispatcher's read, then the
+       intake write. They never meet on one entry, because intake writes only
+       free slots, a write-back is done before the slot's next request or
+       redispatch, and the dispatcher reads only landed or woken slots.
+   * - park write-back and a fresh context write in one cycle
+     - The park's write-back goes first and the fresh context is written in a
+       later cycle. A park's write-back is taken only together with its window
+       request, so while the request queue is full the engine holds it and the
+       port serves the others.
+   * - two engines writing back (park or wait) in one cycle
+     - The lower engine index goes first. Write-backs are taken in engine
+       order, so a park held for the request queue also holds a wait
+       write-back of a higher engine.
+
+Landed slots and engines
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Meeting
+     - Outcome
+   * - landing and a slot already queued for an engine
+     - The queued slot is dispatched first, and the landed slot joins the
+       queue.
+   * - landing with nothing queued
+     - The slot goes to an idle engine in the cycle of its last beat's staging
+       write (see Latency). If no engine is idle, or an engine's write-back
+       takes the table port in that cycle, the slot joins the queue.
+   * - landing and dispatch of one slot
+     - They never meet. A slot joins the queue only after it has landed or
+       been woken, and it lands only while its window is being read.
+   * - several queued slots and one idle engine
+     - Queued slots are taken in turn, starting after the slot last taken from
+       the queue. The order is free.
+   * - landing and wake in one cycle
+     - Both slots join the queue.
+   * - landings and the slots ended by a mem reset
+     - Landings go first. The ended slots are reported one a cycle in the
+       cycles between, and each takes an engine for its error outcome (see Read
+       errors).
+
+Request queue and AXI read master
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Meeting
+     - Outcome
+   * - a park and a new candidate wanting the request queue in one cycle
+     - The park goes first. Both windows are read, so only the AR order
+       differs.
+   * - ARID reuse
+     - No ARID is issued while a burst with that ID is outstanding. After a core
+       reset the AXI master drains every outstanding read before any new AR.
    * - mem reset and a slot's last beat
      - A slot whose last beat was written into staging before the core ends the
        lost slots has landed and carries on. Otherwise it ends as a read error.
        Which happens to a beat in the crossing at the reset is free.
+
+Match queue and match port
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Meeting
+     - Outcome
+   * - two engines finishing in one cycle
+     - The lower engine index enters the output FIFO first. The match order is
+       free and this is not tested.
+   * - a dropped candidate and a match waiting for room
+     - A candidate that ends without a match (DROP_ANCHOR or ERR_DROP) needs no
+       room in the output FIFO, so its slot is freed ahead of a match from a
+       lower engine index that waits for room.
+   * - ERR_ADDR with several slots ended at once by a mem reset
+     - The slots are ended one a cycle in a free order, and ERR_ADDR keeps the
+       base of the last one.
+   * - match transfer and core reset
+     - A match transferred before the core sees the reset counts. Every other
+       match is lost.
+
+Registers and the core's copy of CTRL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Meeting
+     - Outcome
+   * - CTRL write and matches waiting on the stream
+     - Once the core's copy has STREAM_END, every waiting match is dispatched
+       again and ends at ``Cw``. With the stream finished, the result does not
+       depend on the order.
+   * - CTRL write and a match running in an engine
+     - The engine takes the copy as it issues each stream read, so a step
+       whose read was issued before the change uses the old value. When
+       STREAM_END is set after the last stream word, a match that waits on the
+       old value is woken at once and ends at ``Cw``, so the result is the
+       same either way.
+   * - CTRL write and the copy sent again after a reset
+     - The write is acknowledged only after a transfer started after the write
+       has reached the core, so the copy ends with the written value.
+   * - counter event and counter read in one cycle
+     - The read returns the value before or after the event, so the order is
+       free.
    * - reset during a register access
      - A reg reset abandons the access (no ``reg_ack``). A core reset during a
        read of a core register returns the value before the reset or 0, and
        reads return 0 until the core's ports reopen. A core reset during a
        CTRL write keeps the written value, which is sent to the core before
        the ports reopen. A mem reset does not affect the register port.
-   * - match transfer and core reset
-     - A match transferred before the core sees the reset counts. Every other
-       match is lost.
-   * - ARID reuse
-     - No ARID is issued while a burst with that ID is outstanding. After a core
-       reset the AXI master drains every outstanding read before any new AR.
+
+Resets during transfers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The table gives what becomes of a transfer that is offered or in progress at
+each port when one domain alone is reset. The state that each reset clears is
+listed under Resets, and a transfer offered in the first cycle after a reset
+waits until its port reopens.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 29 29 29
+
+   * - Port
+     - core reset
+     - mem reset
+     - reg reset
+   * - candidate
+     - ``cand_ready`` falls. A candidate not yet finished is lost with the
+       rest of the core state.
+     - ``cand_ready`` falls until the ports reopen. A candidate whose window
+       has not landed ends as a read error if its request was queued before
+       the reset, and is read after the ports reopen otherwise. For a
+       candidate accepted just before the reset, which one applies is free.
+     - ``cand_ready`` falls until the core has taken CTRL again. Accepted
+       candidates carry on, with the old copy of CTRL until then.
+   * - stream
+     - ``strm_ready`` falls. Every accepted word is lost, and ``C`` and
+       ``Cw`` restart at 0.
+     - ``strm_ready`` falls until the ports reopen. Accepted words are kept.
+     - As for a mem reset.
+   * - match
+     - ``match_valid`` falls without a transfer, and the match is lost.
+     - Carries on. Slots ended by the reset give their outcome under Read
+       errors.
+     - Carries on.
+   * - AXI AR
+     - An AR on offer stays until its transfer, and its beats are drained.
+       A second burst of a split window that is not yet on offer is not
+       issued.
+     - ``axi_arvalid`` falls without a transfer, and the fabric drops the
+       read.
+     - Not affected.
+   * - AXI R
+     - ``axi_rready`` is high, and every beat of an outstanding burst is
+       taken and discarded.
+     - ``axi_rready`` is low during the reset. The fabric has dropped every
+       outstanding read, so no beat is expected before the next AR.
+     - Not affected.
+   * - registers
+     - Open. See the row on a reset during a register access.
+     - Not affected.
+     - ``reg_ack`` stays low, and the access is abandoned.
+
+Anchor rule
+~~~~~~~~~~~
+
+Where the changed anchor rule meets other requests, the outcomes follow the
+Anchor rule of the Tawny-MXE plan.

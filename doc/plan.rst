@@ -97,11 +97,48 @@ about 27,000 outside them. The plan had assumed 8,000 an engine. Most of the
 engine goes on the operand queues that keep one compare a cycle behind a
 two-cycle macro read (3 history lines and 4 stream words, 1,280 flops with
 4-input capture muxes), and the rest on the two rotators, the context and the
-control. Halving the queues would halve the extension rate, so we keep them and
-set ``ENGINES = 2``, the value nearest 50,000 (about 60,000 cells). At 2 engines
-the rate depends on the match mix, because a window-filling candidate keeps an
-engine about 21 cycles, and the bench reports the window-filling figure on its
-own.
+control. Halving the queues would halve the extension rate, so we keep them.
+
+The outside part is 92,530 - 4 x 16,270 = 27,450 cells, so the first synthesis
+gives about 27,450 + 16,270 x ``ENGINES`` cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ENGINES``
+     - Cells (estimate)
+     - Against 50,000
+   * - 2
+     - 60,000
+     - +20%
+   * - 3
+     - 76,300
+     - +53%
+   * - 4
+     - 92,500
+     - +85%
+
+We set ``ENGINES = 2``, the value nearest 50,000 and the lowest that the
+specification allows. Nothing is cut or added to come nearer. The frozen RTL
+synthesized to 66,649 cells at 2 engines (run 8), and today's RTL gives 69,097
+(run 16), with the match port and select copies of run 13 and the synthesis of
+run 14 that keeps every RTL register.
+
+At 2 engines the rate depends on the match mix. An engine is busy from the
+cycle in which the context reaches it until it hands over its result or
+write-back. Its first forward compare comes 5 cycles after the context (see
+Latency), every further 16 bytes take one cycle, a backward pass past 32
+bytes adds a few cycles, and the hand-over takes about 2. These are estimates
+from the cycle budget, not measurements.
+
+* A window-filling candidate compares 64 bytes backward and up to 192 forward
+  and keeps its engine about 21 cycles, so two engines take at most one such
+  candidate every 10.5 cycles. The bench reports the window-filling figure on
+  its own (16.43 cycles a candidate, CI on 762b36b).
+* The uniform mix compares about 90 bytes forward and 32 backward on average
+  and keeps an engine about 15 cycles, so two engines could take one
+  candidate every 7.5 cycles. The memory's 11.25 cycles a window then sets the
+  rate, and the workload run measures 11.25 (CI on 762b36b).
 
 Memories
 --------
@@ -158,11 +195,28 @@ The estimate for standard cells is 7,000 um2 after scan insertion (about
 (33,227 um2, 53.8%). The outline is confirmed at trial synthesis and fixed at
 RTL freeze.
 
-The floorplan stage derives the outline from the synthesized area after scan
-replacement. The frozen RTL (``ENGINES = 2``, 9,177.8 um2 of cells after scan
-replacement) gives the outline below, about 12% more area than the estimate,
-because the design has about 66,000 cells instead of 50,000. The outline was
-fixed at RTL freeze, and the floorplan check fails if it moves.
+At RTL freeze the floorplan stage derived the outline from the synthesized
+area after scan replacement, and it now places the frozen figures. The frozen
+RTL (``ENGINES = 2``, 9,177.8 um2 of cells after scan replacement) gives the
+outline below, about 12% more area than the estimate, because the design has
+about 66,000 cells instead of 50,000. The outline was fixed at RTL freeze, and
+the floorplan check fails if it moves. The steps are:
+
+* Cells and macros take 9,177.8 + 10,887.4 = 20,065.2 um2, with the macros at
+  their LEF footprints (see Memories).
+* At 54% the core needs 20,065.2 / 0.54 = 37,157.8 um2.
+* At 1.5:1 the height is the square root of 37,157.8 / 1.5, 157.39 um,
+  rounded up to 583 rows of 0.27 um, 157.410 um.
+* The width is 1.5 x 157.410 = 236.115 um, rounded to 4,372 sites of
+  0.054 um, 236.088 um.
+* The core then holds 37,162.6 um2 at 20,065.2 / 37,162.6 = 53.99%.
+* The die adds 1.08 um (4 rows, 20 sites) on every side, 238.248 x 159.570 um.
+  Its area of 38,017.2 um2 sits under the specification's goal of 38,018 um2.
+
+Cells grew after the freeze to 9,462.8 um2 after scan replacement (run 16), so
+today the core is filled to (9,462.8 + 10,887.4) / 37,162.6 = 54.76%. The
+floorplan check judges the 54% at the freeze's area and reports today's figure
+beside it.
 
 .. list-table::
    :header-rows: 1

@@ -295,6 +295,30 @@ alone take 12 port cycles, and window-filling matches then slow down. The
 12-cycle rate is specified for match lengths uniform over the first window,
 and the window-filling run reports its own figure.
 
+The loads in the table follow from the read rules, with ``W`` the window base,
+``A - W`` from 64 to 95 when no clamp applies and ``f`` the forward length:
+
+* Staging. A window brings 8 beats, one write each. The engine reads from the
+  line that holds ``A - 32``, which is line 1, to two lines past the line of
+  its stop and never past line 7. A match that stops in line 2 reads 4 lines,
+  and one that stops in line 5 or later reads 7, so the port carries 12 to 15
+  of its 24 cycles.
+* Pending-match table. Every candidate takes one intake write and one
+  dispatch read, 2 of 12 cycles. A park or a wait adds a write-back and the
+  dispatch read of its next run.
+* Stream buffer. At 8 bytes a cycle, 12 cycles bring 96 bytes, 6 word writes.
+  The engine reads the words from the one that holds ``O - 32`` to the one
+  that holds its stop, which is ``(f + 32) / 16`` words plus 1 or 2 by the
+  alignment of ``O``, and up to 3 past the stop within the window. The
+  shortest match reads 6 or 7 words, 12 or 13 cycles in all. One that stops
+  halfway through the window (``f`` near 90) reads 8 or 9 words to its stop,
+  17 or 18 cycles in all. A window-filling match reads 14 or 15 words to the window
+  end, 2 more when the backward pass goes on to 64 bytes, and nothing past the
+  end, 20 to 23 cycles in all.
+* Return FIFO. At 12 core cycles a window (10.67 ns) the write side has
+  10.67 / 1.25 = 8.5 mem_clk cycles for its 8 beats, and the read side 12
+  core cycles for the same 8 beats.
+
 Stream margins
 ~~~~~~~~~~~~~~
 
@@ -315,10 +339,19 @@ Ports and budgets
 -----------------
 
 Port behaviour is in the Tawny-MXE interface. The table gives the external
-delays and what remains inside the block after the setup uncertainty. Output
-paths also carry the clock insertion of the launching register (up to 350 ps
-on core_clk). Their registers are therefore placed at the pins and kept within 30 ps
-of the mean clock arrival.
+delays and what remains inside the block after the setup uncertainty, which is
+the period less the delay and the uncertainty. On the candidate port, for
+example, 888.9 - 320 - 25 = 544 ps remain in each direction, and on the AXI
+inputs 1,250 - 685 - 30 = 535 ps.
+
+The constraints count every port delay from the mean clock arrival at the
+block's registers, so the insertion delay (up to 350 ps on core_clk) is not
+taken from the budget. A port register whose clock arrives away from the mean
+gains or loses the difference, though. Port registers are therefore placed at
+the pins and kept within 30 ps of the mean clock arrival, inside sign-off's
+bound of 5% of the period (44.4 ps on core_clk). The slack that the block
+leaves of each budget is given in the Tawny-MXE integration notes, section
+Port budgets.
 
 .. list-table::
    :header-rows: 1

@@ -576,14 +576,15 @@ sinks and core_clk entering mid-south at the mouth of the staging channel.
 Unscheduled flops stay within 80 ps of each other, and registers on port paths
 stay within 30 ps of the mean arrival.
 
-The skew schedule has three groups, each with a planned offset from the mean
-arrival of the unscheduled flops:
+The skew schedule has four groups, each with a planned offset from the mean
+arrival of the unscheduled flops of its clock:
 
 * engine loop registers, planned early, so that the loop launches sooner and
   the staging read, which has slack, captures sooner. Some of them are also
   port registers, so their offset stays within the 30 ps port bound (-25 ps),
 * staging macro clock pins, at zero unless trial timing shows a reason,
-* the other macro clock pins, at zero unless trial timing shows a reason.
+* the other macro clock pins on core_clk, and the return macros' write clocks
+  on mem_clk, at zero unless trial timing shows a reason.
 
 Each group must land within 15 ps of its plan at SS and at FF. An offset built
 from clock cells scales with their delay. If a cell's delay at SS is ``r``
@@ -597,6 +598,57 @@ the clock cells and stays well below the 150 ps ceiling. Early offsets are
 preferred because they also lower insertion, and a late offset needs room under
 both the insertion and the hold-buffer budgets. The schedule is a committed file
 that the clock-tree stage applies and a project script measures at SS and FF.
+
+The clock trees use SLVT BUFx12f and BUFx16f cells. Their ratio came out at
+1.631 on the first tree (run 4) and at 1.64 summed over every tree buffer after
+the clock-tree stage, so the cap is 15 x 2.64 / 0.64 = 62 ps. Every planned
+offset lies within it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 30 10 34
+
+   * - Group
+     - Clock
+     - Clock pins
+     - Plan (ps)
+     - Chosen from
+   * - ``loop_registers``
+     - core_clk
+     - ``position``, ``stream_shift`` and ``history_next`` of every engine
+     - -25
+     - the slacks below
+   * - ``staging_macros``
+     - core_clk
+     - both staging macros
+     - 0
+     - the staging read keeps +258.1 ps at placement (run 8), and an early
+       macro clock would take its time from the loop
+   * - ``core_macros``
+     - core_clk
+     - both stream macros, the pending-match table, the read clocks of the
+       return macros
+     - 0
+     - no trial run showed a path that needs an offset
+   * - ``return_writes``
+     - mem_clk
+     - the write clocks of the return macros
+     - 0
+     - no trial run showed a path that needs an offset
+
+The loop registers' offset follows from three runs:
+
+* After the trial placement at 4 engines the engine loop had -365.2 ps and
+  the staging read +149.1 ps (run 1), so the loop registers go early.
+* At a plan of -50 ps the loop kept +55.4 ps at placement (run 8), but a loop
+  register that is also a port register sat 49.1 ps early at SS (run 9),
+  beyond sign-off's bound of 44.4 ps for port registers.
+* At -25 ps such a register stays within 25 + 15 = 40 ps of the mean even
+  when its group lands 15 ps off plan. Counting the offset one for one, the
+  loop keeps about +30 ps at run 8's placement, which is an estimate.
+
+The achieved offsets of run 12 are in the Tawny-MXE skew schedule, and those of
+the closing database are under Closing figures.
 
 Floorplan
 ---------

@@ -773,6 +773,193 @@ fixed at FF and SS after the tree, within the hold-buffer budget. LVT is the
 main flavour, and SLVT is allowed on at most 25% of cells. These figures are
 estimates until trial placement gives both halves at SS.
 
+Timing margins
+--------------
+
+Sign-off times every path at SS and FF with the constraints of its mode. The
+constraints carry the specification's figures, and the flow adds margins of its
+own at each repair, so that the more exact parasitics of a later stage still
+find slack.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Constraint
+     - Value
+     - Source
+   * - setup uncertainty
+     - core_clk 25 ps, mem_clk 30 ps, reg_clk and scan_clk 300 ps
+     - the specification
+   * - hold uncertainty
+     - 10 ps on every clock
+     - the specification
+   * - on-chip variation
+     - every delay early x0.95 and late x1.05
+     - the specification's 5%
+   * - SRAM macro cells
+     - early x0.90 and late x1.10
+     - the kit's SRAM views are typical only
+   * - port drivers and loads
+     - BUFx4_ASAP7_75t_L, 5 fF
+     - the specification
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 20 24 16
+
+   * - Stage
+     - Parasitics
+     - Setup repair
+     - Hold repair
+     - Slew and capacitance
+   * - placement
+     - estimate, signal wires at 1.6 x R and 1.1 x C
+     - 20 ps margin
+     - not run
+     - 20% margin
+   * - clock tree
+     - as placement, clock wires as M5
+     - 30 ps margin
+     - 20 ps margin keeping 10 ps of setup, in func and then in shift with
+       the data inputs left to the func repair
+     - not run
+   * - global route
+     - global routes
+     - 10 ps margin, 6 passes
+     - 10 ps margin keeping 10 ps of setup
+     - 20% margin
+   * - ECO
+     - global routes for setup and slew, extracted wires for hold
+     - 5 ps margin, sizing and pin swaps only
+     - 10 ps margin
+     - no margin
+
+The figures come from these runs:
+
+* Wire estimate. On run 12's routed database the placement estimate read
+  -1.1 ps where the extracted wires gave -44.4 ps. Net by net, extraction had
+  1.61 times the estimated resistance on the 70,482 nets under 5 fF, whose
+  resistance is mostly vias, and 1.33 times over all 75,042 nets. Its
+  capacitance was 1.04 to 1.10 times the estimate. Scaled by 1.6 and 1.1, the
+  estimate of the same database read -44.2 ps and TNS -4.02 ns, against
+  -44.4 ps and -3.50 ns extracted. The overall ratios (1.33 and 1.06) read
+  -25.2 ps and a larger pair (2.0 and 1.15) -88.8 ps, so we took the pair that
+  matches the worst slack (run 16).
+* Setup margins. The clock-tree stage repairs setup to 30 ps, because routed
+  setup at SS fell 75 ps below the placement estimate in run 9. With the
+  corrected estimate, run 16 read -25.6 ps at placement, +10.8 ps after the
+  clock-tree repair, +10.7 ps after the repair on global routes and +4.5 ps on
+  the extracted wires. The estimate is therefore now pessimistic, and the
+  margins before global route are not reached. The global-route margin of
+  10 ps left 4.5 ps after routing, and the ECO then repairs to 5 ps by sizing
+  alone.
+* Hold margins. Hold repair keeps 10 ps of setup. In run 12, without that
+  margin, the clock-tree stage put a 123 ps HB4xp67 at the output of engine
+  0's position register for a hold path of about +21 ps at FF, in front of a
+  setup-critical select (run 16's record). With the 10 ps hold margin at
+  global route, run 16 read +9.6 ps at SS and +1.4 ps at FF in func on the
+  extracted wires, and -2.9 ps at FF in shift, which the ECO's repair on the
+  extracted wires is meant to close.
+* Slew and capacitance margins. With a 20% margin, repair treats 80% of each
+  limit as the limit, 256 ps of the library's 320 ps for slew, which sign-off
+  also uses. Run 16 raised the
+  margin from 10% together with its other changes, and its routed database
+  then missed slew on 3 pins at SS, against 93 in run 12.
+
+Closing figures
+---------------
+
+The table holds the figures of the routed database that closes the flow.
+Today that is run 16's routed database before the ECO (commit e204f28), as the
+README gives them, because run 16's ECO route stopped and there is no hand-off.
+A figure from another run names it. Figures that include a macro path or a
+macro clock pin rest on the typical-only SRAM views and are estimates. The
+block is not signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 38 16
+
+   * - Target
+     - Limit
+     - Result
+     - Run
+   * - setup, func
+     - no negative slack
+     - SS +4.5, TT +187.5, FF +231.3 ps
+     - 16, routed
+   * - hold, func
+     - no negative slack
+     - SS +9.6, TT +8.4, FF +1.4 ps
+     - 16, routed
+   * - setup, shift
+     - no negative slack
+     - SS +818.6, TT +839.6, FF +850.6 ps
+     - 16, routed
+   * - hold, shift
+     - no negative slack
+     - SS +0.1, TT +1.3 ps, FF -2.9 ps on 2 endpoints (missed)
+     - 16, routed
+   * - slew
+     - at most 320 ps
+     - 3 pins over at SS, worst 343.0 ps (missed), none at FF
+     - 16, routed
+   * - cells
+     - about 50,000
+     - 69,097 after synthesis, 80,504 routed, at ``ENGINES = 2``
+     - 16
+   * - utilization at floorplan
+     - 54% at RTL freeze
+     - 53.99% at the freeze's area, 54.76% today
+     - 16
+   * - SLVT cells
+     - at most 25%
+     - 7.20% (5,794 of 80,504)
+     - 16, routed
+   * - core_clk insertion delay
+     - at most 350 ps
+     - SS 293.9 ps, FF 213.7 ps
+     - 16, routed
+   * - skew among unscheduled flops (SS / FF)
+     - at most 80 ps
+     - core_clk 58.2 / 60.6 ps, mem_clk 31.5 / 31.6 ps, reg_clk 10.2 / 8.9 ps
+     - 16, routed
+   * - skew schedule, worst from plan (SS / FF)
+     - 15 ps
+     - loop registers 14.8 / 14.9 ps, staging macros 14.7 / 9.1 ps, other
+       core_clk macros 32.7 / 12.4 ps (missed), return writes 24.5 /
+       21.7 ps (missed), before the ECO's trim
+     - 16, routed
+   * - port registers from the mean arrival
+     - 44.4 ps
+     - farthest 17.7 ps (mem_clk at SS)
+     - 16, routed
+   * - hold buffers
+     - under 10% of cell area
+     - 8.09% (882.5 of 10,904.5 um2)
+     - 16, routed
+   * - static IR drop
+     - at most 3% per rail
+     - VDD 2.18% (15.2 mV), VSS 1.80% (12.6 mV)
+     - 11, sign-off
+   * - DRC, LVS
+     - clean
+     - pass (DRC on 77 of 384 windows), run 16's router 0 violations
+     - 11, sign-off
+   * - candidate rate
+     - at most 12 cycles
+     - 11.25 cycles
+     - CI on 762b36b
+   * - window-filling rate
+     - reported
+     - 16.43 cycles
+     - CI on 762b36b
+   * - latency at the ports, anchors up to 16 bytes
+     - 13.41 core cycles
+     - 13.35 core cycles
+     - CI on 762b36b
+
 Verification plan
 -----------------
 

@@ -663,39 +663,56 @@ in channel mouths if global routing overflows there.
 
    * - Macro
      - Orient
-     - Lower left (um)
+     - Lower left in the block (um)
      - Placement
    * - ``u_stream.ram0`` (B0)
      - MY
-     - 2.00, 0.00
+     - 1.080, 1.104
      - west end of the south tier, pins east into the stream channel
    * - ``u_stream.ram1`` (B1)
      - R0
-     - 41.72, 0.00
+     - 40.800, 1.104
      - across the 23 um stream channel from B0, pins west
    * - ``u_staging.ram0`` (S0)
      - MY
-     - 62.44, 0.00
+     - 57.520, 1.104
      - back to back with B1, pins east into the staging channel
    * - ``u_staging.ram1`` (S1)
      - R0
-     - 135.69, 0.00
-     - across the 40 um staging channel from S0, pins west
+     - 147.478, 1.104
+     - across the 56.7 um staging channel from S0, pins west
    * - ``u_return.ram0``, ``ram1``
      - MY, R0
-     - 87.00, 88.00 and 105.36, 88.00
-     - north tier above the staging channel, facing across a 10 um channel
+     - 90.404, 130.416 and 110.764, 130.416
+     - north edge above the staging channel, facing across a 12 um channel
    * - ``u_return.ram2``, ``ram3``
      - MY, R0
-     - 117.72, 88.00 and 136.08, 88.00
-     - next pair, facing across a 10 um channel
+     - 119.124, 130.416 and 139.484, 130.416
+     - next pair, facing across a 12 um channel
    * - ``u_pending.ram``
      - R0
-     - 187.75, 100.20
+     - 203.818, 111.600
      - north-east corner, pins west
 
-The positions are the starting point of the floorplan script, which finds the
-macros by query and checks halos and orientation.
+The positions are those of the floorplan stage on commit 89795ca, whose RTL
+and flow settings are those of run 16. The script finds the macros by query,
+places them from their LEF sizes and the channel widths, and checks halos and
+orientation. The core's lower left corner is at 1.08, 1.08.
+
+* B0 starts at the core's west edge, and B1 follows across the 23 um stream
+  channel. S0 is back to back with B1, so it starts at
+  1.08 + 16.72 + 23.0 + 16.72 = 57.52 um.
+* The staging channel is centred on the core's middle (x 119.124), so it is
+  2 x (119.124 - 90.770) = 56.71 um wide, above its 40 um minimum. S1 then
+  runs from 147.48 to 180.73 um.
+* The south tier holds the 84 um macros and their 2 um halos, 86 um, and the
+  north tier the other 71.4 um of the core.
+* The four return macros (8.36 x 28.0 um) form two facing pairs with 12 um
+  channels, 4 x 8.36 + 2 x 12 = 57.44 um, centred over the staging channel
+  against the north edge. The pending-match table (33.25 x 46.8 um) takes the
+  north-east corner.
+* Between the halos of the south tier (y 87.1) and of the return macros
+  (y 128.4), standard-cell rows run the full width for 41.3 um.
 
 * The south tier runs from y 0 to 86, the 84 um macros and their halos. The
   stream logic sits in the stream channel next to the stream pins. The

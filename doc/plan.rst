@@ -871,7 +871,9 @@ The figures come from these runs:
   margins before global route are not reached. The global-route margin of
   10 ps left 4.5 ps after routing, and the ECO then repairs to 5 ps by sizing
   alone.
-* Hold margins. Hold repair keeps 10 ps of setup. In run 12, without that
+* Hold margins. The clock-tree stage has repaired hold to 20 ps since run 10.
+  Run 9, before it, routed with func hold at -9.4 ps at SS and -16.2 ps at FF.
+  Hold repair keeps 10 ps of setup. In run 12, without that
   margin, the clock-tree stage put a 123 ps HB4xp67 at the output of engine
   0's position register for a hold path of about +21 ps at FF, in front of a
   setup-critical select (run 16's record). With the 10 ps hold margin at

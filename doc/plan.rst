@@ -312,9 +312,9 @@ The loads in the table follow from the read rules, with ``W`` the window base,
   alignment of ``O``, and up to 3 past the stop within the window. The
   shortest match reads 6 or 7 words, 12 or 13 cycles in all. One that stops
   halfway through the window (``f`` near 90) reads 8 or 9 words to its stop,
-  17 or 18 cycles in all. A window-filling match reads 14 or 15 words to the window
-  end, 2 more when the backward pass goes on to 64 bytes, and nothing past the
-  end, 20 to 23 cycles in all.
+  17 or 18 cycles in all. A window-filling match reads 14 or 15 words to the
+  window end, 2 more when the backward pass goes on to 64 bytes, and nothing
+  past the end, 20 to 23 cycles in all.
 * Return FIFO. At 12 core cycles a window (10.67 ns) the write side has
   10.67 / 1.25 = 8.5 mem_clk cycles for its 8 beats, and the read side 12
   core cycles for the same 8 beats.
@@ -705,14 +705,15 @@ orientation. The core's lower left corner is at 1.08, 1.08.
 * The staging channel is centred on the core's middle (x 119.124), so it is
   2 x (119.124 - 90.770) = 56.71 um wide, above its 40 um minimum. S1 then
   runs from 147.48 to 180.73 um.
-* The south tier holds the 84 um macros and their 2 um halos, 86 um, and the
-  north tier the other 71.4 um of the core.
 * The four return macros (8.36 x 28.0 um) form two facing pairs with 12 um
   channels, 4 x 8.36 + 2 x 12 = 57.44 um, centred over the staging channel
   against the north edge. The pending-match table (33.25 x 46.8 um) takes the
   north-east corner.
-* Between the halos of the south tier (y 87.1) and of the return macros
-  (y 128.4), standard-cell rows run the full width for 41.3 um.
+* The north tier takes the 71.4 um of the core above the south tier. Between
+  the halos of the south tier (y 87.1) and of the return macros (y 128.4),
+  standard-cell rows run the full width for 41.3 um.
+
+The logic sits in the tiers as follows.
 
 * The south tier runs from y 0 to 86, the 84 um macros and their halos. The
   stream logic sits in the stream channel next to the stream pins. The
@@ -793,7 +794,7 @@ estimates until trial placement gives both halves at SS.
 Timing margins
 --------------
 
-Sign-off times every path at SS and FF with the constraints of its mode. The
+Sign-off times every path at SS, TT and FF with the constraints of its mode. The
 constraints carry the specification's figures, and the flow adds margins of its
 own at each repair, so that the more exact parasitics of a later stage still
 find slack.
@@ -849,7 +850,7 @@ find slack.
    * - ECO
      - global routes for setup and slew, extracted wires for hold
      - 5 ps margin, sizing and pin swaps only
-     - 10 ps margin
+     - 10 ps margin, no setup margin kept
      - no margin
 
 The figures come from these runs:
@@ -873,7 +874,7 @@ The figures come from these runs:
   alone.
 * Hold margins. The clock-tree stage has repaired hold to 20 ps since run 10.
   Run 9, before it, routed with func hold at -9.4 ps at SS and -16.2 ps at FF.
-  Hold repair keeps 10 ps of setup. In run 12, without that
+  Hold repair before the ECO keeps 10 ps of setup. In run 12, without that
   margin, the clock-tree stage put a 123 ps HB4xp67 at the output of engine
   0's position register for a hold path of about +21 ps at FF, in front of a
   setup-critical select (run 16's record). With the 10 ps hold margin at
@@ -882,9 +883,9 @@ The figures come from these runs:
   extracted wires is meant to close.
 * Slew and capacitance margins. With a 20% margin, repair treats 80% of each
   limit as the limit, 256 ps of the library's 320 ps for slew, which sign-off
-  also uses. Run 16 raised the
-  margin from 10% together with its other changes, and its routed database
-  then missed slew on 3 pins at SS, against 93 in run 12.
+  also uses. Run 16 raised the margin from 10% together with its other
+  changes, and its routed database then missed slew on 3 pins at SS, against
+  93 in run 12.
 
 Closing figures
 ---------------

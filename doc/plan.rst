@@ -891,8 +891,9 @@ Closing figures
 ---------------
 
 The table holds the figures of the routed database that closes the flow.
-Today that is run 16's routed database before the ECO (commit e204f28), as the
-README gives them, because run 16's ECO route stopped and there is no hand-off.
+Today that is run 16's routed database before the ECO (commit e204f28), with
+the figures of the block's table of targets and results, because run 16's ECO
+route stopped and there is no hand-off.
 A figure from another run names it. Figures that include a macro path or a
 macro clock pin rest on the typical-only SRAM views and are estimates. The
 block is not signed off.

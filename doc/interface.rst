@@ -664,9 +664,9 @@ Landed slots and engines
    * - landing and wake in one cycle
      - Both slots join the queue.
    * - landings and the slots ended by a mem reset
-     - Landings go first. The ended slots are reported one a cycle in the
-       cycles between, and each takes an engine for its error outcome (see Read
-       errors).
+     - Landings go first. The ended slots are reported one a cycle in cycles
+       without a landing, and each takes an engine for its error outcome (see
+       Read errors).
 
 Request queue and AXI read master
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

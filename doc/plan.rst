@@ -97,11 +97,48 @@ about 27,000 outside them. The plan had assumed 8,000 an engine. Most of the
 engine goes on the operand queues that keep one compare a cycle behind a
 two-cycle macro read (3 history lines and 4 stream words, 1,280 flops with
 4-input capture muxes), and the rest on the two rotators, the context and the
-control. Halving the queues would halve the extension rate, so we keep them and
-set ``ENGINES = 2``, the value nearest 50,000 (about 60,000 cells). At 2 engines
-the rate depends on the match mix, because a window-filling candidate keeps an
-engine about 21 cycles, and the bench reports the window-filling figure on its
-own.
+control. Halving the queues would halve the extension rate, so we keep them.
+
+The outside part is 92,530 - 4 x 16,270 = 27,450 cells, so the first synthesis
+gives about 27,450 + 16,270 x ``ENGINES`` cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ENGINES``
+     - Cells (estimate)
+     - Against 50,000
+   * - 2
+     - 60,000
+     - +20%
+   * - 3
+     - 76,300
+     - +53%
+   * - 4
+     - 92,500
+     - +85%
+
+We set ``ENGINES = 2``, the value nearest 50,000 and the lowest that the
+specification allows. Nothing is cut or added to come nearer. The frozen RTL
+synthesized to 66,649 cells at 2 engines (run 8), and today's RTL gives 69,097
+(run 16), with the match port and select copies of run 13 and the synthesis of
+run 14 that keeps every RTL register.
+
+At 2 engines the rate depends on the match mix. An engine is busy from the
+cycle in which the context reaches it until it hands over its result or
+write-back. Its first forward compare comes 5 cycles after the context (see
+Latency), every further 16 bytes take one cycle, a backward pass past 32
+bytes adds a few cycles, and the hand-over takes about 2. These are estimates
+from the cycle budget, not measurements.
+
+* A window-filling candidate compares 64 bytes backward and up to 192 forward
+  and keeps its engine about 21 cycles, so two engines take at most one such
+  candidate every 10.5 cycles. The bench reports the window-filling figure on
+  its own (16.43 cycles a candidate, CI on 762b36b).
+* The uniform mix compares about 90 bytes forward and 32 backward on average
+  and keeps an engine about 15 cycles, so two engines could take one
+  candidate every 7.5 cycles. The memory's 11.25 cycles a window then sets the
+  rate, and the workload run measures 11.25 (CI on 762b36b).
 
 Memories
 --------
@@ -158,11 +195,28 @@ The estimate for standard cells is 7,000 um2 after scan insertion (about
 (33,227 um2, 53.8%). The outline is confirmed at trial synthesis and fixed at
 RTL freeze.
 
-The floorplan stage derives the outline from the synthesized area after scan
-replacement. The frozen RTL (``ENGINES = 2``, 9,177.8 um2 of cells after scan
-replacement) gives the outline below, about 12% more area than the estimate,
-because the design has about 66,000 cells instead of 50,000. The outline was
-fixed at RTL freeze, and the floorplan check fails if it moves.
+At RTL freeze the floorplan stage derived the outline from the synthesized
+area after scan replacement, and it now places the frozen figures. The frozen
+RTL (``ENGINES = 2``, 9,177.8 um2 of cells after scan replacement) gives the
+outline below, about 12% more area than the estimate, because the design has
+about 66,000 cells instead of 50,000. The outline was fixed at RTL freeze, and
+the floorplan check fails if it moves. The steps are:
+
+* Cells and macros take 9,177.8 + 10,887.4 = 20,065.2 um2, with the macros at
+  their LEF footprints (see Memories).
+* At 54% the core needs 20,065.2 / 0.54 = 37,157.8 um2.
+* At 1.5:1 the height is the square root of 37,157.8 / 1.5, 157.39 um,
+  rounded up to 583 rows of 0.27 um, 157.410 um.
+* The width is 1.5 x 157.410 = 236.115 um, rounded to 4,372 sites of
+  0.054 um, 236.088 um.
+* The core then holds 37,162.6 um2 at 20,065.2 / 37,162.6 = 53.99%.
+* The die adds 1.08 um (4 rows, 20 sites) on every side, 238.248 x 159.570 um.
+  Its area of 38,017.2 um2 sits under the specification's goal of 38,018 um2.
+
+Cells grew after the freeze to 9,462.8 um2 after scan replacement (run 16), so
+today the core is filled to (9,462.8 + 10,887.4) / 37,162.6 = 54.76%. The
+floorplan check judges the 54% at the freeze's area and reports today's figure
+beside it.
 
 .. list-table::
    :header-rows: 1
@@ -241,6 +295,30 @@ alone take 12 port cycles, and window-filling matches then slow down. The
 12-cycle rate is specified for match lengths uniform over the first window,
 and the window-filling run reports its own figure.
 
+The loads in the table follow from the read rules, with ``W`` the window base,
+``A - W`` from 64 to 95 when no clamp applies and ``f`` the forward length:
+
+* Staging. A window brings 8 beats, one write each. The engine reads from the
+  line that holds ``A - 32``, which is line 1, to two lines past the line of
+  its stop and never past line 7. A match that stops in line 2 reads 4 lines,
+  and one that stops in line 5 or later reads 7, so the port carries 12 to 15
+  of its 24 cycles.
+* Pending-match table. Every candidate takes one intake write and one
+  dispatch read, 2 of 12 cycles. A park or a wait adds a write-back and the
+  dispatch read of its next run.
+* Stream buffer. At 8 bytes a cycle, 12 cycles bring 96 bytes, 6 word writes.
+  The engine reads the words from the one that holds ``O - 32`` to the one
+  that holds its stop, which is ``(f + 32) / 16`` words plus 1 or 2 by the
+  alignment of ``O``, and up to 3 past the stop within the window. The
+  shortest match reads 6 or 7 words, 12 or 13 cycles in all. One that stops
+  halfway through the window (``f`` near 90) reads 8 or 9 words to its stop,
+  17 or 18 cycles in all. A window-filling match reads 14 or 15 words to the
+  window end, 2 more when the backward pass goes on to 64 bytes, and nothing
+  past the end, 20 to 23 cycles in all.
+* Return FIFO. At 12 core cycles a window (10.67 ns) the write side has
+  10.67 / 1.25 = 8.5 mem_clk cycles for its 8 beats, and the read side 12
+  core cycles for the same 8 beats.
+
 Stream margins
 ~~~~~~~~~~~~~~
 
@@ -261,10 +339,19 @@ Ports and budgets
 -----------------
 
 Port behaviour is in the Tawny-MXE interface. The table gives the external
-delays and what remains inside the block after the setup uncertainty. Output
-paths also carry the clock insertion of the launching register (up to 350 ps
-on core_clk). Their registers are therefore placed at the pins and kept within 30 ps
-of the mean clock arrival.
+delays and what remains inside the block after the setup uncertainty, which is
+the period less the delay and the uncertainty. On the candidate port, for
+example, 888.9 - 320 - 25 = 544 ps remain in each direction, and on the AXI
+inputs 1,250 - 685 - 30 = 535 ps.
+
+The constraints count every port delay from the mean clock arrival at the
+block's registers, so the insertion delay (up to 350 ps on core_clk) is not
+taken from the budget. A port register whose clock arrives away from the mean
+gains or loses the difference, though. Port registers are therefore placed at
+the pins and kept within 30 ps of the mean clock arrival, inside sign-off's
+bound of 5% of the period (44.4 ps on core_clk). The slack that the block
+leaves of each budget is given in the Tawny-MXE integration notes, section
+Port budgets.
 
 .. list-table::
    :header-rows: 1
@@ -489,14 +576,15 @@ sinks and core_clk entering mid-south at the mouth of the staging channel.
 Unscheduled flops stay within 80 ps of each other, and registers on port paths
 stay within 30 ps of the mean arrival.
 
-The skew schedule has three groups, each with a planned offset from the mean
-arrival of the unscheduled flops:
+The skew schedule has four groups, each with a planned offset from the mean
+arrival of the unscheduled flops of its clock:
 
 * engine loop registers, planned early, so that the loop launches sooner and
   the staging read, which has slack, captures sooner. Some of them are also
   port registers, so their offset stays within the 30 ps port bound (-25 ps),
 * staging macro clock pins, at zero unless trial timing shows a reason,
-* the other macro clock pins, at zero unless trial timing shows a reason.
+* the other macro clock pins on core_clk, and the return macros' write clocks
+  on mem_clk, at zero unless trial timing shows a reason.
 
 Each group must land within 15 ps of its plan at SS and at FF. An offset built
 from clock cells scales with their delay. If a cell's delay at SS is ``r``
@@ -511,6 +599,57 @@ preferred because they also lower insertion, and a late offset needs room under
 both the insertion and the hold-buffer budgets. The schedule is a committed file
 that the clock-tree stage applies and a project script measures at SS and FF.
 
+The clock trees use SLVT BUFx12f and BUFx16f cells. Their ratio came out at
+1.631 on the first tree (run 4) and at 1.64 summed over every tree buffer after
+the clock-tree stage, so the cap is 15 x 2.64 / 0.64 = 62 ps. Every planned
+offset lies within it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 30 10 34
+
+   * - Group
+     - Clock
+     - Clock pins
+     - Plan (ps)
+     - Chosen from
+   * - ``loop_registers``
+     - core_clk
+     - ``position``, ``stream_shift`` and ``history_next`` of every engine
+     - -25
+     - the slacks below
+   * - ``staging_macros``
+     - core_clk
+     - both staging macros
+     - 0
+     - the staging read keeps +258.1 ps at placement (run 8), and an early
+       macro clock would take its time from the loop
+   * - ``core_macros``
+     - core_clk
+     - both stream macros, the pending-match table, the read clocks of the
+       return macros
+     - 0
+     - no trial run showed a path that needs an offset
+   * - ``return_writes``
+     - mem_clk
+     - the write clocks of the return macros
+     - 0
+     - no trial run showed a path that needs an offset
+
+The loop registers' offset follows from three runs:
+
+* After the trial placement at 4 engines the engine loop had -365.2 ps and
+  the staging read +149.1 ps (run 1), so the loop registers go early.
+* At a plan of -50 ps the loop kept +55.4 ps at placement (run 8), but a loop
+  register that is also a port register sat 49.1 ps early at SS (run 9),
+  beyond sign-off's bound of 44.4 ps for port registers.
+* At -25 ps such a register stays within 25 + 15 = 40 ps of the mean even
+  when its group lands 15 ps off plan. Counting the offset one for one, the
+  loop keeps about +30 ps at run 8's placement, which is an estimate.
+
+The achieved offsets of run 12 are in the Tawny-MXE skew schedule, and those of
+the closing database are under Closing figures.
+
 Floorplan
 ---------
 
@@ -524,39 +663,57 @@ in channel mouths if global routing overflows there.
 
    * - Macro
      - Orient
-     - Lower left (um)
+     - Lower left in the block (um)
      - Placement
    * - ``u_stream.ram0`` (B0)
      - MY
-     - 2.00, 0.00
+     - 1.080, 1.104
      - west end of the south tier, pins east into the stream channel
    * - ``u_stream.ram1`` (B1)
      - R0
-     - 41.72, 0.00
+     - 40.800, 1.104
      - across the 23 um stream channel from B0, pins west
    * - ``u_staging.ram0`` (S0)
      - MY
-     - 62.44, 0.00
+     - 57.520, 1.104
      - back to back with B1, pins east into the staging channel
    * - ``u_staging.ram1`` (S1)
      - R0
-     - 135.69, 0.00
-     - across the 40 um staging channel from S0, pins west
+     - 147.478, 1.104
+     - across the 56.7 um staging channel from S0, pins west
    * - ``u_return.ram0``, ``ram1``
      - MY, R0
-     - 87.00, 88.00 and 105.36, 88.00
-     - north tier above the staging channel, facing across a 10 um channel
+     - 90.404, 130.416 and 110.764, 130.416
+     - north edge above the staging channel, facing across a 12 um channel
    * - ``u_return.ram2``, ``ram3``
      - MY, R0
-     - 117.72, 88.00 and 136.08, 88.00
-     - next pair, facing across a 10 um channel
+     - 119.124, 130.416 and 139.484, 130.416
+     - next pair, facing across a 12 um channel
    * - ``u_pending.ram``
      - R0
-     - 187.75, 100.20
+     - 203.818, 111.600
      - north-east corner, pins west
 
-The positions are the starting point of the floorplan script, which finds the
-macros by query and checks halos and orientation.
+The positions are those of the floorplan stage on commit 89795ca, whose RTL
+and flow settings are those of run 16. The script finds the macros by query,
+places them from their LEF sizes and the channel widths, and checks halos and
+orientation. The core's lower left corner is at 1.08, 1.08.
+
+* B0 starts at the core's west edge, and B1 follows across the 23 um stream
+  channel. S0 is back to back with B1, so it starts at
+  1.08 + 16.72 + 23.0 + 16.72 = 57.52 um.
+* The staging channel is centred on the core's middle (x 119.124), so it is
+  2 x (119.124 - 90.770) = 56.71 um wide, above its 40 um minimum. S1 then
+  runs from 147.48 to 180.73 um.
+* The four return macros (8.36 x 28.0 um) form two facing pairs with 12 um
+  channels, 4 x 8.36 + 2 x 12 = 57.44 um, centred over the staging channel
+  against the north edge. The pending-match table (33.25 x 46.8 um) takes the
+  north-east corner.
+* The north tier takes the 71.4 um of the core above the south tier. Between
+  the halos of the south tier (y 87.1) and of the return macros (y 128.4),
+  standard-cell rows run the full width for 41.3 um.
+
+The logic sits in the tiers as follows.
 
 * The south tier runs from y 0 to 86, the 84 um macros and their halos. The
   stream logic sits in the stream channel next to the stream pins. The
@@ -633,6 +790,196 @@ work onto the staging macros' inputs and onto the scan chains at FF. Hold is
 fixed at FF and SS after the tree, within the hold-buffer budget. LVT is the
 main flavour, and SLVT is allowed on at most 25% of cells. These figures are
 estimates until trial placement gives both halves at SS.
+
+Timing margins
+--------------
+
+Sign-off times every path at SS, TT and FF with the constraints of its mode. The
+constraints carry the specification's figures, and the flow adds margins of its
+own at each repair, so that the more exact parasitics of a later stage still
+find slack.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Constraint
+     - Value
+     - Source
+   * - setup uncertainty
+     - core_clk 25 ps, mem_clk 30 ps, reg_clk and scan_clk 300 ps
+     - the specification
+   * - hold uncertainty
+     - 10 ps on every clock
+     - the specification
+   * - on-chip variation
+     - every delay early x0.95 and late x1.05
+     - the specification's 5%
+   * - SRAM macro cells
+     - early x0.90 and late x1.10
+     - the kit's SRAM views are typical only
+   * - port drivers and loads
+     - BUFx4_ASAP7_75t_L, 5 fF
+     - the specification
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 20 24 16
+
+   * - Stage
+     - Parasitics
+     - Setup repair
+     - Hold repair
+     - Slew and capacitance
+   * - placement
+     - estimate, signal wires at 1.6 x R and 1.1 x C
+     - 20 ps margin
+     - not run
+     - 20% margin
+   * - clock tree
+     - as placement, clock wires as M5
+     - 30 ps margin
+     - 20 ps margin keeping 10 ps of setup, in func and then in shift with
+       the data inputs left to the func repair
+     - not run
+   * - global route
+     - global routes
+     - 10 ps margin, 6 passes
+     - 10 ps margin keeping 10 ps of setup
+     - 20% margin
+   * - ECO
+     - global routes for setup and slew, extracted wires for hold
+     - 5 ps margin, sizing and pin swaps only
+     - 10 ps margin, no setup margin kept
+     - no margin
+
+The figures come from these runs:
+
+* Wire estimate. On run 12's routed database the placement estimate read
+  -1.1 ps where the extracted wires gave -44.4 ps. Net by net, extraction had
+  1.61 times the estimated resistance on the 70,482 nets under 5 fF, whose
+  resistance is mostly vias, and 1.33 times over all 75,042 nets. Its
+  capacitance was 1.04 to 1.10 times the estimate. Scaled by 1.6 and 1.1, the
+  estimate of the same database read -44.2 ps and TNS -4.02 ns, against
+  -44.4 ps and -3.50 ns extracted. The overall ratios (1.33 and 1.06) read
+  -25.2 ps and a larger pair (2.0 and 1.15) -88.8 ps, so we took the pair that
+  matches the worst slack (run 16).
+* Setup margins. The clock-tree stage repairs setup to 30 ps, because routed
+  setup at SS fell 75 ps below the placement estimate in run 9. With the
+  corrected estimate, run 16 read -25.6 ps at placement, +10.8 ps after the
+  clock-tree repair, +10.7 ps after the repair on global routes and +4.5 ps on
+  the extracted wires. The estimate is therefore now pessimistic, and the
+  margins before global route are not reached. The global-route margin of
+  10 ps left 4.5 ps after routing, and the ECO then repairs to 5 ps by sizing
+  alone.
+* Hold margins. The clock-tree stage has repaired hold to 20 ps since run 10.
+  Run 9, before it, routed with func hold at -9.4 ps at SS and -16.2 ps at FF.
+  Hold repair before the ECO keeps 10 ps of setup. In run 12, without that
+  margin, the clock-tree stage put a 123 ps HB4xp67 at the output of engine
+  0's position register for a hold path of about +21 ps at FF, in front of a
+  setup-critical select (run 16's record). With the 10 ps hold margin at
+  global route, run 16 read +9.6 ps at SS and +1.4 ps at FF in func on the
+  extracted wires, and -2.9 ps at FF in shift, which the ECO's repair on the
+  extracted wires is meant to close.
+* Slew and capacitance margins. With a 20% margin, repair treats 80% of each
+  limit as the limit, 256 ps of the library's 320 ps for slew, which sign-off
+  also uses. Run 16 raised the margin from 10% together with its other
+  changes, and its routed database then missed slew on 3 pins at SS, against
+  93 in run 12.
+
+Closing figures
+---------------
+
+The table holds the figures of the routed database that closes the flow.
+Today that is run 16's routed database before the ECO (commit e204f28), with
+the figures of the block's table of targets and results, because run 16's ECO
+route stopped and there is no hand-off.
+A figure from another run names it. Figures that include a macro path or a
+macro clock pin rest on the typical-only SRAM views and are estimates. The
+block is not signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 38 16
+
+   * - Target
+     - Limit
+     - Result
+     - Run
+   * - setup, func
+     - no negative slack
+     - SS +4.5, TT +187.5, FF +231.3 ps
+     - 16, routed
+   * - hold, func
+     - no negative slack
+     - SS +9.6, TT +8.4, FF +1.4 ps
+     - 16, routed
+   * - setup, shift
+     - no negative slack
+     - SS +818.6, TT +839.6, FF +850.6 ps
+     - 16, routed
+   * - hold, shift
+     - no negative slack
+     - SS +0.1, TT +1.3 ps, FF -2.9 ps on 2 endpoints (missed)
+     - 16, routed
+   * - slew
+     - at most 320 ps
+     - 3 pins over at SS, worst 343.0 ps (missed), none at FF
+     - 16, routed
+   * - cells
+     - about 50,000
+     - 69,097 after synthesis, 80,504 routed, at ``ENGINES = 2``
+     - 16
+   * - utilization at floorplan
+     - 54% at RTL freeze
+     - 53.99% at the freeze's area, 54.76% today
+     - 16
+   * - SLVT cells
+     - at most 25%
+     - 7.20% (5,794 of 80,504)
+     - 16, routed
+   * - core_clk insertion delay
+     - at most 350 ps
+     - SS 293.9 ps, FF 213.7 ps
+     - 16, routed
+   * - skew among unscheduled flops (SS / FF)
+     - at most 80 ps
+     - core_clk 58.2 / 60.6 ps, mem_clk 31.5 / 31.6 ps, reg_clk 10.2 / 8.9 ps
+     - 16, routed
+   * - skew schedule, worst from plan (SS / FF)
+     - 15 ps
+     - loop registers 14.8 / 14.9 ps, staging macros 14.7 / 9.1 ps, other
+       core_clk macros 32.7 / 12.4 ps (missed), return writes 24.5 /
+       21.7 ps (missed), before the ECO's trim
+     - 16, routed
+   * - port registers from the mean arrival
+     - 44.4 ps
+     - farthest 17.7 ps (mem_clk at SS)
+     - 16, routed
+   * - hold buffers
+     - under 10% of cell area
+     - 8.09% (882.5 of 10,904.5 um2)
+     - 16, routed
+   * - static IR drop
+     - at most 3% per rail
+     - VDD 2.18% (15.2 mV), VSS 1.80% (12.6 mV)
+     - 11, sign-off
+   * - DRC, LVS
+     - clean
+     - pass (DRC on 77 of 384 windows), run 16's router 0 violations
+     - 11, sign-off
+   * - candidate rate
+     - at most 12 cycles
+     - 11.25 cycles
+     - CI on 762b36b
+   * - window-filling rate
+     - reported
+     - 16.43 cycles
+     - CI on 762b36b
+   * - latency at the ports, anchors up to 16 bytes
+     - 13.41 core cycles
+     - 13.35 core cycles
+     - CI on 762b36b
 
 Verification plan
 -----------------

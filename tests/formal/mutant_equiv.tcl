@@ -16,15 +16,23 @@ set new [dict get $entry new]
 set source [open $file]
 set text [read $source]
 close $source
+# The line text is matched with any run of white space, line breaks included,
+# standing for any other, so that indentation and line wrapping may change.
 # An entry without line text changes an input of the module instead (see its context).
 set changed_text $text
 if {$old ne ""} {
-  set first [string first $old $text]
-  if {$first < 0 || $first != [string last $old $text]} {
-    puts "FAIL $name: the line text is not found exactly once in $file"
+  set pattern {}
+  foreach word [regexp -all -inline {\S+} $old] {
+    lappend pattern [regsub -all {[][{}()*+?.\\^$|]} $word {\\&}]
+  }
+  set pattern [join $pattern {\s+}]
+  set places [regexp -all -indices -inline -- $pattern $text]
+  if {[llength $places] != 1} {
+    puts "FAIL $name: the line text is found [llength $places] times in $file, not once"
     exit 1
   }
-  set changed_text [string replace $text $first [expr {$first + [string length $old] - 1}] $new]
+  lassign [lindex $places 0] first last
+  set changed_text [string replace $text $first $last [string trim $new]]
 }
 
 # COPIES

@@ -11,26 +11,6 @@ engine_start_coarse {
   }
 }
 
-engine_context_start {
-  module mxe_engine
-  gated engine_clk
-  file rtl/mxe_engine.sv
-  old {        run <= '0;
-      end
-    end else begin
-      run <= run_now;}
-  new {        run <= '0;
-      end else begin
-        context_start[4] <= 1'b1;
-      end
-    end else begin
-      run <= run_now;}
-  context context_data
-  relaxed {
-    context_start {u_original.state != 3'd0}
-  }
-}
-
 engine_gate_test_enable {
   module mxe_engine
   gated engine_clk
@@ -54,6 +34,8 @@ engine_gate_test_enable {
     history_flight {u_original.state != 3'd0}
     history_ahead {u_original.state != 3'd0}
     history_next {u_original.state != 3'd0}
+    history_hit_now {u_original.state != 3'd0 && u_original.history_flight != 2'd0}
+    history_hit_after {u_original.state != 3'd0 && u_original.history_flight != 2'd0}
     stream_valid {u_original.state != 3'd0}
     stream_void {u_original.state != 3'd0}
     stream_final {u_original.state != 3'd0}
@@ -87,6 +69,8 @@ pending_enable_on {
     stream_inside_at {u_original.state == 3'd1 && !u_original.run_first}
     stream_next_below_zero {u_original.state != 3'd0}
     history_next {u_original.state != 3'd0}
+    history_hit_now {u_original.state != 3'd0 && u_original.history_flight != 2'd0}
+    history_hit_after {u_original.state != 3'd0 && u_original.history_flight != 2'd0}
     stream_low {u_original.state != 3'd0}
     stream_next {u_original.state != 3'd0}
   }
@@ -101,17 +85,32 @@ check_lost_start_enable {
   context context_data
 }
 
-engine_history_select {
+engine_after_copy {
   module mxe_engine
   gated engine_clk
   file rtl/mxe_engine.sv
-  old {            if (history_flight[k] & ((advance_copy[1 + 2 * p + h] & position[4]) ? history_hit_after[k][p] : history_hit_now[k][p])) begin}
-  new {            if (history_flight[k] & (((1 + 2 * p + h == 5 ? 1'b0 : advance_copy[1 + 2 * p + h]) & position[4]) ? history_hit_after[k][p] : history_hit_now[k][p])) begin}
+  old {if ((state != IDLE) | (history_after_copy[p][g][k] == history_issue_after[k][p])) begin}
+  new {if ((((p == 0) && (k == 1)) ? 1'b0 : (state != IDLE)) | (history_after_copy[p][g][k] == history_issue_after[k][p])) begin}
   context context_data
   relation {
-    history {(!u_original.history_valid[0] || u_original.history[0] == u_changed.history[0])
-             && (!u_original.history_valid[1] || u_original.history[1] == u_changed.history[1])
-             && (!u_original.history_valid[2] || u_original.history[2] == u_changed.history[2])}
+    history_after_copy {u_original.history_after_copy[1] == u_changed.history_after_copy[1]
+             && u_original.history_after_copy[2] == u_changed.history_after_copy[2]
+             && u_original.history_after_copy[0][0][0] == u_changed.history_after_copy[0][0][0]
+             && u_original.history_after_copy[0][1][0] == u_changed.history_after_copy[0][1][0]
+             && u_original.history_after_copy[0][2][0] == u_changed.history_after_copy[0][2][0]
+             && u_original.history_after_copy[0][3][0] == u_changed.history_after_copy[0][3][0]
+             && u_original.history_after_copy[0][4][0] == u_changed.history_after_copy[0][4][0]
+             && u_original.history_after_copy[0][5][0] == u_changed.history_after_copy[0][5][0]
+             && u_original.history_after_copy[0][6][0] == u_changed.history_after_copy[0][6][0]
+             && u_original.history_after_copy[0][7][0] == u_changed.history_after_copy[0][7][0]
+             && u_changed.history_after_copy[0][0][1] == 1'b0
+             && u_changed.history_after_copy[0][1][1] == 1'b0
+             && u_changed.history_after_copy[0][2][1] == 1'b0
+             && u_changed.history_after_copy[0][3][1] == 1'b0
+             && u_changed.history_after_copy[0][4][1] == 1'b0
+             && u_changed.history_after_copy[0][5][1] == 1'b0
+             && u_changed.history_after_copy[0][6][1] == 1'b0
+             && u_changed.history_after_copy[0][7][1] == 1'b0}
   }
   relaxed {
     back_bad {u_original.back_step}
@@ -122,8 +121,43 @@ engine_history_select {
     {u_original.state != 3'd0 || u_original.clear_copy == '0}
     {!u_original.advance || u_original.history_valid[1:0] == 2'b11}
     {u_original.state == 3'd0 || u_original.history_ahead == u_original.history_next - u_original.history_low}
-    {!u_original.history_flight[0] || u_original.history_distance[0] != 5'd3}
-    {!u_original.history_flight[1] || u_original.history_distance[1] != 5'd3}
+    {u_original.state == 3'd0 || (u_original.history_ahead >= 5'sd0 && u_original.history_ahead <= 5'sd3)}
+    {!u_original.history_flight[1] || u_original.history_flight[0]}
+    {u_original.state == 3'd0 || !u_original.history_valid[0] || ($signed({4'd0, u_original.history_flight[0]}) + $signed({4'd0, u_original.history_flight[1]})) < u_original.history_ahead}
+    {u_original.state == 3'd0 || !u_original.history_valid[1] || ($signed({4'd0, u_original.history_flight[0]}) + $signed({4'd0, u_original.history_flight[1]})) + 5'sd1 < u_original.history_ahead}
+    {u_original.state == 3'd0 || !u_original.history_valid[2] || ($signed({4'd0, u_original.history_flight[0]}) + $signed({4'd0, u_original.history_flight[1]})) + 5'sd2 < u_original.history_ahead}
+    {u_original.state == 3'd0 || !u_original.history_flight[0]
+     || u_original.history_hit_now[0][0] == (u_original.history_ahead - ($signed({4'd0, u_original.history_flight[0]}) + $signed({4'd0, u_original.history_flight[1]})) == 5'sd0)}
+    {u_original.state == 3'd0 || !u_original.history_flight[0]
+     || u_original.history_hit_after[0][0] == (u_original.history_ahead - ($signed({4'd0, u_original.history_flight[0]}) + $signed({4'd0, u_original.history_flight[1]})) == 5'sd1)}
+    {u_original.state == 3'd0 || !u_original.history_flight[0]
+     || u_original.history_hit_now[0][1] == (u_original.history_ahead - ($signed({4'd0, u_original.history_flight[0]}) + $signed({4'd0, u_original.history_flight[1]})) == 5'sd1)}
+    {u_original.state == 3'd0 || !u_original.history_flight[0]
+     || u_original.history_hit_after[0][1] == (u_original.history_ahead - ($signed({4'd0, u_original.history_flight[0]}) + $signed({4'd0, u_original.history_flight[1]})) == 5'sd2)}
+    {u_original.state == 3'd0 || !u_original.history_flight[0]
+     || u_original.history_hit_now[0][2] == (u_original.history_ahead - ($signed({4'd0, u_original.history_flight[0]}) + $signed({4'd0, u_original.history_flight[1]})) == 5'sd2)}
+    {u_original.state == 3'd0 || !u_original.history_flight[0]
+     || u_original.history_hit_after[0][2] == (u_original.history_ahead - ($signed({4'd0, u_original.history_flight[0]}) + $signed({4'd0, u_original.history_flight[1]})) == 5'sd3)}
+    {u_original.state == 3'd0 || !u_original.history_flight[1]
+     || u_original.history_hit_now[1][0] == (u_original.history_ahead - ($signed({4'd0, u_original.history_flight[0]}) + $signed({4'd0, u_original.history_flight[1]})) + 5'sd1 == 5'sd0)}
+    {u_original.state == 3'd0 || !u_original.history_flight[1]
+     || u_original.history_hit_after[1][0] == (u_original.history_ahead - ($signed({4'd0, u_original.history_flight[0]}) + $signed({4'd0, u_original.history_flight[1]})) + 5'sd1 == 5'sd1)}
+    {u_original.state == 3'd0 || !u_original.history_flight[1]
+     || u_original.history_hit_now[1][1] == (u_original.history_ahead - ($signed({4'd0, u_original.history_flight[0]}) + $signed({4'd0, u_original.history_flight[1]})) + 5'sd1 == 5'sd1)}
+    {u_original.state == 3'd0 || !u_original.history_flight[1]
+     || u_original.history_hit_after[1][1] == (u_original.history_ahead - ($signed({4'd0, u_original.history_flight[0]}) + $signed({4'd0, u_original.history_flight[1]})) + 5'sd1 == 5'sd2)}
+    {u_original.state == 3'd0 || !u_original.history_flight[1]
+     || u_original.history_hit_now[1][2] == (u_original.history_ahead - ($signed({4'd0, u_original.history_flight[0]}) + $signed({4'd0, u_original.history_flight[1]})) + 5'sd1 == 5'sd2)}
+    {u_original.state == 3'd0 || !u_original.history_flight[1]
+     || u_original.history_hit_after[1][2] == (u_original.history_ahead - ($signed({4'd0, u_original.history_flight[0]}) + $signed({4'd0, u_original.history_flight[1]})) + 5'sd1 == 5'sd3)}
+    {u_original.state == 3'd0 || !u_original.history_flight[1] || u_original.history_after_copy[0][0][1] == u_original.history_hit_after[1][0]}
+    {u_original.state == 3'd0 || !u_original.history_flight[1] || u_original.history_after_copy[0][1][1] == u_original.history_hit_after[1][0]}
+    {u_original.state == 3'd0 || !u_original.history_flight[1] || u_original.history_after_copy[0][2][1] == u_original.history_hit_after[1][0]}
+    {u_original.state == 3'd0 || !u_original.history_flight[1] || u_original.history_after_copy[0][3][1] == u_original.history_hit_after[1][0]}
+    {u_original.state == 3'd0 || !u_original.history_flight[1] || u_original.history_after_copy[0][4][1] == u_original.history_hit_after[1][0]}
+    {u_original.state == 3'd0 || !u_original.history_flight[1] || u_original.history_after_copy[0][5][1] == u_original.history_hit_after[1][0]}
+    {u_original.state == 3'd0 || !u_original.history_flight[1] || u_original.history_after_copy[0][6][1] == u_original.history_hit_after[1][0]}
+    {u_original.state == 3'd0 || !u_original.history_flight[1] || u_original.history_after_copy[0][7][1] == u_original.history_hit_after[1][0]}
   }
 }
 

@@ -59,6 +59,7 @@ $(FLOW)/4_place.odb: $(FLOW)/4_place.stamp
 # CHECKS
 ci:
 	$(SIGNOFF) run signoff/tawny_mxe.toml --only lock,design,bench,coverage,mutants
+	$(MAKE) formal -j$(THREADS)
 	$(MAKE) place MXE_QUICK_PLACE=1
 	$(SIGNOFF) run signoff/tawny_mxe.toml --early $(FLOW)/4_place.odb
 	$(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl

@@ -395,82 +395,132 @@ it, because it is one level, and its sources are the M9 supply pins.
 Surviving mutants
 -----------------
 
-The mutant check of sign-off left seven survivors on this RTL
-(``signoff run --only mutants``, draw numbers 14, 15, 25, 28, 94, 96 and 105;
-an earlier draw numbered six of them 15, 16, 28, 94, 96 and 105). Draw numbers
-move when a module is edited, so each row names the module, the line and the
-change. None of them can be shown at a port by a bench run, so each has a
-formal proof (``make formal``) instead of a test.
+The mutant check of sign-off (``signoff run --only design,bench,coverage,mutants``
+on the RTL of commit 89795ca) caught 27 of the 30 mutants drawn over all
+modules and 17 of the 20 drawn in control logic, which passes. Six survived:
+numbers 14, 15 and 29 of the first draw and 95, 96 and 104 of the second.
+Draw numbers move when a module is edited, so each row names the module, the
+line and the change. Two survivors of the draw on the RTL of ac88803 are gone.
+The early ``context_start[4]`` load (now number 26) is proved equivalent by
+the check itself, and the old history select line was rewritten by the entry
+select copies and is no longer drawn, so their proofs were dropped.
+
+We looked for a bench run that kills each survivor first. None exists,
+because no port can show any of them in functional mode. Each is a register
+load or clock enable whose extra value is never read, or, for the intake, an
+offset that the stream count cannot reach. Each therefore has a formal proof
+(``make formal``) instead of a test.
 
 Each proof reads the module and a copy with the change applied, made at run
-time in ``build/formal``, and puts them side by side. Both copies start from
-zeros, with every input shared and ``scan_en`` at 0. A flop behind the engine's
-clock gate is taken as a flop on ``core_clk`` enabled by the gate's enable,
-which is what the latch-based cell gives at zero delay. Yosys ``sat`` then
-proves by induction that no compared port differs in any cycle, together
+time in ``build/formal``, and puts them side by side. The change is placed by
+finding the line's text once in the source, with any run of white space
+standing for any other, so that indentation and line wrapping can change. A
+line that is not found exactly once fails the proof. Both copies start from
+zeros, with every input shared and ``scan_en`` at 0. A flop behind the
+engine's clock gate is taken as a flop on ``core_clk`` enabled by the gate's
+enable, which is what the latch-based cell gives at zero delay. Yosys ``sat``
+then proves by induction that no compared port differs in any cycle, together
 with a stated relation between the two copies' registers: every register
 matches, except those listed with the condition under which they must match.
 Ports are compared in every cycle, except a read address or bank while its
-valid is low (the read arbiters use neither), an engine's write-back context
-while its write-back is not valid (the dispatcher selects only a valid one)
-and the intake's context while its write is not valid (the pending-match
-table writes it only then).
+valid is low, an engine's write-back context while its write-back is not
+valid and the intake's context while its write is not valid.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 30 22 22 10
+   :widths: 6 16 26 20 24 8
 
-   * - Module
+   * - Number
+     - Module
      - Line
      - Change
      - Proof and what it assumes
      - Result
-   * - ``mxe_sram_64x256`` in ``u_pending``
+   * - 14
+     - ``mxe_sram_64x256`` in ``u_pending``
      - ``.ce_in   (enable),``
      - chip enable held at 1, so the read data follows the idle address
      - ``pending_enable_on``: an engine whose context input differs in every
-       cycle without ``start``. The dispatcher starts an engine only in the
-       cycle after a granted read, when both versions hold the same word.
+       cycle without ``start``
      - pass
-   * - ``mxe_clock_gate`` in engine 1
+   * - 15
+     - ``mxe_clock_gate`` in engine 1
      - ``.SE (scan_en)`` of ``u_icg``
      - test enable inverted, so the engine clock runs in every cycle
-     - ``engine_gate_test_enable``: the registers reloaded at a start match
-       while the engine is not idle
+     - ``engine_gate_test_enable``: the registers reloaded at a start, and
+       the landing selects outside a line in flight, match while the engine
+       is not idle
      - pass
-   * - ``mxe_engine``
-     - ``if (start) begin`` loading ``context_start``
-     - ``context_start[4]`` set to 1 in a clocked idle cycle without start
-     - ``engine_context_start``
-     - pass
-   * - ``mxe_intake``
+   * - 29
+     - ``mxe_intake``
      - ``assign c_wide = (c_address > 48'd16) & (c_offset > 64'd16);``
      - ``c_offset[62]`` read as 0
-     - ``intake_wide_offset``: stream counts below 2^62 - 4096, which the
-       stream reaches only after 2^58 transfers (more than eight years at one
-       transfer a cycle). Below it such an offset is dropped as malformed.
+     - ``intake_wide_offset``: stream counts below 2^62 - 4096. Below it such
+       an offset is dropped as malformed.
      - pass
-   * - ``mxe_dispatch``
+   * - 95
+     - ``mxe_dispatch``
      - ``if (wake_now) begin``
      - ``waiting[i]`` cleared there
      - ``dispatch_wake_waiting``: a slot that an engine writes back or that
-       lands is in neither slot list, which the dispatch pipeline model checks
+       lands is in neither slot list
      - pass
-   * - ``mxe_engine``
+   * - 96
+     - ``mxe_engine``
      - ``if (((state == IDLE) & start) | (stream_coarse[g] == stream_coarse_value)) begin``
      - ``start`` read as 1
      - ``engine_start_coarse``
      - pass
-   * - ``mxe_engine``
-     - ``advance_copy[1 + 2 * p + h] & position[4]`` in the history entry load
-     - ``advance_copy[5]`` read as 0
-     - ``engine_history_select``: also proves that no returning line is three
-       lines ahead of the queue head
+   * - 104
+     - ``mxe_engine``
+     - ``if ((state != IDLE) | (history_after_copy[p][g][k] == history_issue_after[k][p])) begin``
+     - ``state != IDLE`` read as 0 for one copy, so it keeps its first value
+     - ``engine_after_copy``: the copies of entry 0 for the second line in
+       flight (all eight groups) frozen
      - pass
+
+Number 104 names no loop index. Its mutated netlist puts it on one group's
+copy of entry 0 for the second line in flight (``k`` = 1), and the proof
+freezes all eight such copies, which covers it. That copy only matters when a
+returning line lands in entry 0 in a cycle in which the queue shifts. The
+second line of a pair lands there only if both lines were issued with nothing
+held beyond the head, and then entry 0 is itself still in flight, so no step
+can shift the queue in that cycle. The proof states this with the queue's
+counts: every valid entry lies below the lines issued but not returned
+(``history_ahead`` less the lines in flight), each line in flight lands at
+the distance that this count gives, and an advance needs entries 0 and 1
+valid. These invariants are proved with the rest. We also ran the same proof
+once, outside ``make formal``, on copies frozen for entry 1 and the first line
+in flight, which lands there in most shifting cycles. It is not proved (the
+step breaks ``history``), so the invariants do not hide a change that matters.
 
 ``make formal`` also runs ``check_lost_start_enable``, which drops ``start``
 from the engine's clock-gate enable, and must fail. It does, with a path from
 zeros on which the ports differ, so the comparison does see a change that
-reaches a port. The facts about the consumers (the arbiters, the dispatcher's
-start and write-back select, the pending-match table's write) are read from
-their RTL and are not part of the proofs.
+reaches a port.
+
+The proofs rest on these facts about neighbouring units, which are not part
+of any proof. We read each again on the RTL of 89795ca, and each still holds.
+
+- The read arbiters use an engine's read address or bank only with its valid
+  (``mxe_read_arbiter``: requests, grants and the address select are all
+  gated by the valids).
+- The dispatcher takes write-back fields only from an engine whose write-back
+  is valid (``mxe_dispatch``, write-back select).
+- The engines are the only readers of the pending-match table's read data,
+  and the dispatcher raises ``engine_start`` only in the cycle after a
+  granted table read (``engine_start`` is registered from ``dispatch``). In
+  that read cycle the table is enabled in both versions, so both hold the
+  same word at the start (``pending_enable_on``).
+- The pending-match table writes the intake's context only with its grant,
+  and no other unit reads it (``intake_wide_offset``).
+- The stream count starts at 0 and grows by at most 16 bytes a cycle, so it
+  stays below 2^62 - 4096 for more than eight years at 1.125 GHz. This bound
+  in time is not proved (``intake_wide_offset``).
+- Each slot is in one place at a time, so a slot that is written back or
+  lands is in neither slot list. This is checked by the Murphi model of the
+  dispatch pipeline and not proved on the RTL (``dispatch_wake_waiting``).
+- ``scan_en`` is 0 in functional operation. In shift mode number 15 would
+  hold the engine clock off while ``scan_en`` is 1, and the scan shift
+  simulation of the netlist would see it, but that simulation is not run on
+  mutants (``engine_gate_test_enable``).

@@ -78,7 +78,7 @@ repeated exactly, and from CI on commit 762b36b for the bench.
 | candidate rate (bench_candidate_cycles) | at most 12 | 11.25 | CI, 762b36b |
 | window-filling rate (own figure) | reported | 16.43 | CI, 762b36b |
 | latency, short anchor, no contention | 8 core cycles after the staging write (12 cycles + 1.25 ns at the ports) | 13.35 of 13.41 core cycles at the ports; anchors over 16 bytes add a cycle for every 16 bytes (C3, open) | CI, 762b36b |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass | CI, 762b36b |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass (27 of 30 and 17 of 20; the six survivors proved unobservable by `make formal`) | 89795ca |
 | cells | about 50,000 (ENGINES 2 to 6) | 69,097 after synthesis, 80,504 routed, at ENGINES = 2, the lowest setting | run 16 |
 | utilization at floorplan, outline | 54% at RTL freeze, 1.5:1 | 53.99% at the freeze's area, 54.76% today, core 236.088 x 157.410 um | run 16 |
 | SLVT share | at most 25% of cells | 7.20% (5,794 of 80,504) | run 16 routed |
@@ -164,8 +164,12 @@ Weaknesses:
 - The placement estimate is now pessimistic (-25.6 ps at placement against
   +4.5 ps routed), so the clock-tree stage's 30 ps setup margin is not met
   and it spends area on it.
-- Six mutants survived in run 9's draw; they are not yet answered by better
-  tests or formal proofs.
+- Six mutants survive the draw on today's RTL (27 of 30 and 17 of 20 caught).
+  No port shows any of them in functional mode, so each has a formal proof
+  instead of a test (`make formal`, in CI). Three of the proofs rest on facts
+  that are not proved on the RTL: a bound in time on the stream count, the
+  slot protocol as the Murphi model checks it, and `scan_en` at 0, so shift
+  mode is not covered for the clock-gate survivor.
 
 The figures above are from runs 16 and 11 and the runs that `runs/index.rst`
 lists. `.ci/run` on a clean checkout of commit 45c09a9, with an empty HOME,
@@ -180,7 +184,7 @@ package) for `make model`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that CI runs (`.ci/run`): `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement without timing weights, `signoff run --early` on the placed database, and the floorplan check |
+| `make ci` | the test command that CI runs (`.ci/run`): `signoff run --only lock,design,bench,coverage,mutants`, `make formal`, the flow through placement without timing weights, `signoff run --early` on the placed database, and the floorplan check |
 | `make synth floorplan pdn place` | the front half of the flow, one checkpoint a stage in `build/flow/` |
 | `make cts groute route final eco` | the back half, to the routed GDS of the ECO stage |
 | `make views` | the hand-off views beside the ECO stage's database: abstract, pin order, netlists, constraints and six timing models |
@@ -189,7 +193,7 @@ package) for `make model`.
 | `make checks` | the project's own back-end checks |
 | `make signoff` | everything from a clean checkout to GDS, then `signoff run signoff/tawny_mxe.toml` and the own checks |
 | `make model` | the Murphi models of the slot protocol (outside CI) |
-| `make formal` | the proofs that the surviving mutants change no port, and one change that must fail (outside CI, about 15 minutes) |
+| `make formal` | the proofs that the six surviving mutants change no port, and one change that must fail: seven Yosys runs of up to 1 GB each. CI runs them at `-j$(THREADS)`, all at once with 8 threads, so CI takes about as long as the longest proof (5 min 3 s in a `-j3` run that took 8 min 27 s in all; the 8-thread time is not measured) |
 
 `build/` may be a link to a folder elsewhere. A stage reruns when the content
 of its inputs changes, not their dates. `THREADS` (default 8) is the thread

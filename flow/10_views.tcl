@@ -8,6 +8,14 @@ source $platform_dir/liberty_suppressions.tcl
 # Each model is written in a session with only its corner loaded, since a session with several gave the fast
 # view the slow clock-to-output. write_timing_model counts the clock port's driving cell into every arc, and
 # set_drive does not remove a driving cell, so the model reads a copy of the constraints without it.
+#
+# write_timing_model also ignores set_timing_derate, writes only the late clock-to-output, and its output tables
+# lay up to 53 ps above the block's underated arrival at the constraints' load (run 12). A top that reads the model with the block's constraints
+# derates the model's clock-to-output arcs as cell delays and leaves its setup and hold arcs as they are, since
+# the constraints set no -cell_check derate. The tool's model therefore gives only the pins, arcs and table
+# indices, and its values are replaced by the block's own timing with the derates of the constraints: setup and
+# hold as measured, clock-to-output as measured at each load of the table divided by the derate that the top
+# applies, in one late and one early arc.
 if {$view eq "model"} {
   set mode $::env(VIEW_MODE)
   set corner $::env(VIEW_CORNER)
@@ -30,10 +38,239 @@ if {$view eq "model"} {
   puts -nonewline $handle [join $kept \n]
   close $handle
 
+  # Derates that the top applies to the model
+  set derate {}
+  foreach line $kept {
+    if {[regexp {^\s*set_timing_derate\s+-(early|late)\s+([0-9.]+)\s*$} $line -> side value]} { dict set derate $side $value }
+  }
+  if {[lsort [dict keys $derate]] ne {early late}} { error "constraints/$mode.sdc sets no global early and late derate" }
+  if {[lsearch -regexp $kept {set_timing_derate.*-cell_check}] >= 0} { error "constraints/$mode.sdc derates timing checks" }
+
   set ::clock_tree_built 1
   read_constraints $view_sdc
   set_propagated_clock [all_clocks]
-  write_timing_model -library_name ${top}_${mode}_$lower -cell_name $top $handoff_dir/${top}_${mode}_$lower.lib
+  set raw_model $handoff_dir/views/${top}_${mode}_$lower.raw.lib
+  write_timing_model -library_name ${top}_${mode}_$lower -cell_name $top $raw_model
+
+  # Arcs of the tool's model, pin by pin
+  set handle [open $raw_model]
+  set raw_lines [split [read $handle] \n]
+  close $handle
+  set arcs {}
+  set capacitance {}
+  set loads {}
+  set pin ""
+  foreach line $raw_lines {
+    if {[regexp {^\s*pin\("(.+)"\)\s*\{} $line -> pin]} continue
+    if {[regexp {^\s*bus\(} $line]} { set pin "" }
+    if {$pin eq ""} continue
+    if {[regexp {^\s*capacitance\s*:\s*(\S+);} $line -> value]} { dict set capacitance $pin $value }
+    if {[regexp {^\s*related_pin\s*:\s*"(.+)";} $line -> related]} continue
+    if {[regexp {^\s*timing_type\s*:\s*(\S+);} $line -> type]} { dict lappend arcs $pin [list $related $type] }
+    if {[regexp {^\s*index_1\("(.+)"\);} $line -> index]} {
+      set index [lmap value [split $index ,] { string trim $value }]
+      if {[dict exists $loads $pin] && [dict get $loads $pin] ne $index} { error "$raw_model: tables of $pin on different loads" }
+      dict set loads $pin $index
+    }
+  }
+
+  set source_clock {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      dict set source_clock [get_full_name $source] [get_full_name $clock]
+    }
+  }
+  set_clock_uncertainty 0 [all_clocks]
+
+  # SETUP AND HOLD AT THE INPUTS
+  # Each input starts at its clock's edge with no delay, so the slack gives the setup and hold times at the
+  # clock port. Inputs bounded only by set_max_delay keep the tool's arcs.
+  set checks {}
+  set measured {}
+  dict for {pin pin_arcs} $arcs {
+    set clocks {}
+    foreach arc $pin_arcs {
+      lassign $arc related type
+      if {$type in {setup_rising hold_rising}} { lappend clocks [dict get $source_clock $related] }
+      if {$type in {setup_falling hold_falling}} { error "$raw_model: $pin has a falling-edge check" }
+    }
+    if {![llength $clocks]} continue
+    set port [get_ports $pin]
+    set clocks [lsort -unique $clocks]
+    set_input_delay 0 -clock [lindex $clocks 0] $port
+    foreach clock [lrange $clocks 1 end] {
+      set_input_delay 0 -clock $clock -add_delay $port
+    }
+    lappend measured $pin
+  }
+  foreach pin $measured {
+    set port [get_ports $pin]
+    foreach rf {rise fall} {
+      foreach end [find_timing_paths -${rf}_from $port -path_delay min_max -group_path_count 1 -endpoint_path_count 1] {
+        if {[$end is_path_delay]} continue
+        set clock [get_full_name [get_property $end endpoint_clock]]
+        set slack [get_property $end slack]
+        if {[$end min_max] eq "max"} {
+          set kind setup
+          set value [expr {[get_property [get_clocks $clock] period] - $slack}]
+        } else {
+          set kind hold
+          set value [expr {-$slack}]
+        }
+        set key [list $pin $clock $kind $rf]
+        if {![dict exists $checks $key] || $value > [dict get $checks $key]} { dict set checks $key $value }
+      }
+    }
+  }
+
+  # CLOCK TO OUTPUT AT EACH LOAD
+  # The top looks a table up at its own load plus the model pin's capacitance, which stands for the block's wire,
+  # so the block is timed at each index load less that capacitance. The constraints' output load joins the index,
+  # so that the tables are exact at the load of the plan.
+  # The timer takes an output's load into the reduced parasitics of its net when it first times the net, and a
+  # later load below that total is not seen, so the parasitics are read again at each step of loads.
+  set output_load [lsearch -inline -regexp $kept {^\s*set_load\s+[0-9.]+\s+\[all_outputs\]\s*$}]
+  if {$output_load eq ""} { error "constraints/$mode.sdc sets no load on all outputs" }
+  set output_load [lindex $output_load 1]
+  set outputs [lmap pin [dict keys $loads] { expr {[get_property [get_ports $pin] direction] eq "output" ? $pin : [continue]} }]
+  set rounds 0
+  foreach pin $outputs {
+    set specified [expr {$output_load + [dict get $capacitance $pin]}]
+    set index [dict get $loads $pin]
+    if {[lsearch -exact -real $index $specified] < 0} { lappend index $specified }
+    dict set loads $pin [lsort -real $index]
+    set rounds [expr {max($rounds, [llength [dict get $loads $pin]])}]
+  }
+  set delays {}
+  set slews {}
+  for {set round 0} {$round < $rounds} {incr round} {
+    foreach pin $outputs {
+      set index [dict get $loads $pin]
+      if {$round >= [llength $index]} continue
+      set_load [expr {max(0.0, [lindex $index $round] - [dict get $capacitance $pin])}] [get_ports $pin]
+    }
+    read_spef $handoff_dir/${top}_$lower.spef
+    sta::worst_slack_cmd max
+    foreach pin $outputs {
+      if {$round >= [llength [dict get $loads $pin]]} continue
+      set port [get_ports $pin]
+      foreach vertex [[sta::get_port_pin $port] vertices] {
+        foreach rf {rise fall} {
+          foreach side {min max} {
+            set paths [$vertex path_iterator $rf $side]
+            while {[$paths has_next]} {
+              set path [$paths next]
+              if {![regexp {^\S+ \S+ [v^](?:min|max) (\S+) ([v^]) } [$path tag] -> clock edge]} continue
+              if {$edge ne "^"} { error "$pin is launched by a falling edge of $clock" }
+              set time [sta::time_sta_ui [expr {[$path arrival] - [[sta::find_clock $clock] time rise]}]]
+              set key [list $pin $clock $side $rf $round]
+              if {![dict exists $delays $key] || [tcl::mathfunc::$side $time [dict get $delays $key]] != [dict get $delays $key]} {
+                dict set delays $key $time
+              }
+            }
+            $paths finish
+          }
+        }
+      }
+      foreach rf {rise fall} {
+        foreach side {min max} {
+          dict set slews [list $pin $side $rf $round] [get_property $port slew_${side}_$rf]
+        }
+      }
+    }
+  }
+
+  # MODEL
+  proc table_values {values} { return "values(\"[join [lmap value $values { format %.5f $value }] {,}]\");" }
+  set output {}
+  set group {}
+  set in_group 0
+  set pin ""
+  set rewritten 0
+  foreach line $raw_lines {
+    regexp {^\s*pin\("(.+)"\)\s*\{} $line -> pin
+    if {!$in_group && [regexp {^(\s*)timing\(\)\s*\{} $line -> indent]} {
+      set in_group 1
+      set group [list $line]
+      set related ""
+      set type ""
+      continue
+    }
+    if {!$in_group} {
+      lappend output $line
+      continue
+    }
+    lappend group $line
+    regexp {^\s*related_pin\s*:\s*"(.+)";} $line -> related
+    regexp {^\s*timing_type\s*:\s*(\S+);} $line -> type
+    if {$line ne "$indent\}"} continue
+    set in_group 0
+
+    # Setup and hold groups take the block's figures, clock-to-output groups become a late and an early group.
+    if {$type in {setup_rising hold_rising}} {
+      set clock [dict get $source_clock $related]
+      set kind [string map {_rising ""} $type]
+      if {![dict exists $checks [list $pin $clock $kind rise]] && ![dict exists $checks [list $pin $clock $kind fall]]} {
+        lappend output {*}$group
+        continue
+      }
+      set table ""
+      foreach line $group {
+        regexp {^\s*(rise|fall)_constraint\(} $line -> table
+        if {[regexp {^(\s*)values\(} $line -> space]} {
+          set key [list $pin $clock $kind $table]
+          if {![dict exists $checks $key]} { error "no $table $kind time of $pin against $clock in the block" }
+          set line "$space[table_values [list [dict get $checks $key]]]"
+          incr rewritten
+        }
+        lappend output $line
+      }
+      continue
+    }
+    if {$type ne "rising_edge"} {
+      lappend output {*}$group
+      continue
+    }
+    set clock [dict get $source_clock $related]
+    foreach {side factor} [list max [dict get $derate late] min [dict get $derate early]] {
+      set table ""
+      foreach line $group {
+        regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table
+        if {$side eq "min" && [regexp {^(\s*)timing_type\s*:} $line -> space]} {
+          lappend output $line
+          # OpenSTA keeps only the first of two groups with the same pins, type and condition.
+          lappend output "${space}sdf_cond : \"early\";"
+          continue
+        }
+        if {[regexp {^(\s*)index_1\(} $line -> space]} {
+          set line "${space}index_1(\"[join [lmap value [dict get $loads $pin] { format %.5f $value }] {, }]\");"
+        }
+        if {[regexp {^(\s*)values\(} $line -> space]} {
+          set values {}
+          for {set round 0} {$round < [llength [dict get $loads $pin]]} {incr round} {
+            switch $table {
+              cell_rise - cell_fall {
+                set key [list $pin $clock $side [string range $table 5 end] $round]
+                if {![dict exists $delays $key]} { error "no $side [string range $table 5 end] arrival at $pin from $clock in the block" }
+                lappend values [expr {[dict get $delays $key] / $factor}]
+              }
+              default {
+                lappend values [dict get $slews [list $pin $side [lindex [split $table _] 0] $round]]
+              }
+            }
+          }
+          set line "$space[table_values $values]"
+          incr rewritten
+        }
+        lappend output $line
+      }
+    }
+  }
+  set handle [open $handoff_dir/${top}_${mode}_$lower.lib w]
+  puts -nonewline $handle [join $output \n]
+  close $handle
+  puts [format "Model %s %s: %d inputs with setup or hold, %d outputs at up to %d loads, %d tables from the block" \
+    $mode $corner [llength [lsort -unique [lmap key [dict keys $checks] { lindex $key 0 }]]] [llength $outputs] $rounds $rewritten]
   exit
 }
 

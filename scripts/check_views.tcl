@@ -284,6 +284,9 @@ if {$part eq "block"} {
 
 # MODEL TIMING AT THE PORTS
 # The model is the only cell of a wrapper with the netlist's ports, under the same clocks and port delays.
+# The top reads the model with the block's constraints, so the wrapper takes their global early and late
+# derates. These multiply the model's clock-to-output arcs as cell delays and leave its setup and hold arcs as
+# they are, since the constraints set no -cell_check derate.
 if {$part ne "model"} { error "PART must be pins, block or model, not $part" }
 set library $views/${top}_${mode}_$corner.lib
 if {![file exists $library]} { error "$library is missing" }
@@ -303,6 +306,15 @@ read_lef $views/$top.lef
 read_liberty $library
 read_verilog $wrapper
 link_design view_top
+set derates 0
+foreach line [split [read_file $views/views/${mode}_$corner.sdc] \n] {
+  if {[regexp {^\s*set_timing_derate\s+-(early|late)\s+([0-9.]+)\s*$} $line -> side value]} {
+    set_timing_derate -$side $value
+    incr derates
+  }
+  if {[regexp {set_timing_derate.*-cell_check} $line]} { error "$views/views/${mode}_$corner.sdc derates timing checks" }
+}
+if {$derates != 2} { error "$views/views/${mode}_$corner.sdc: $derates global derates, 2 expected" }
 foreach line $block_lines {
   if {[lindex $line 0] eq "clock"} {
     lassign $line - name period ports
@@ -367,11 +379,6 @@ foreach kind {setup hold late early} {
     $mode $corner $kind $count [expr {$low eq "" ? 0 : $low}] [expr {$high eq "" ? 0 : $high}] $worst $worst_name]
   if {[llength $only]} { append text ", [llength $only] ports timed on one side only [lrange $only 0 3]" }
 
-  # The model has one clock-to-output arc, the late one, so the early figure is shown and not judged.
-  if {$kind eq "early"} {
-    puts "INFO $text, since the model carries the late arc only"
-    continue
-  }
   verdict [expr {$count && ![llength $only] && abs($worst) <= $arc_tolerance}] "$text, limit $arc_tolerance"
 }
 close $report

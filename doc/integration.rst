@@ -67,6 +67,27 @@ it reads are those of its mode without ``set_driving_cell``, because the
 model writer counts the clock port's driving cell into every arc. The chip's
 own clock drivers and input drivers are therefore counted once, at the chip.
 
+The chip reads each model with the block's constraints, including their 5%
+derates. These multiply the model's clock-to-output arcs like the delay of
+any cell (1.05 late, 0.95 early) and leave its setup and hold arcs as they
+are, since the constraints set no ``-cell_check`` derate. The models are
+written for exactly that reading:
+
+- Setup and hold arcs hold the block's own figures with its derates, the 10%
+  on the SRAM macros included.
+- Each output has two clock-to-output arcs for each clock pin. The first
+  holds the block's latest arrival divided by 1.05, the second its earliest
+  divided by 0.95, each at every load of the table. The timer takes the later
+  arc for setup and the earlier one for hold. The second arc is marked
+  ``sdf_cond : "early"``, because OpenSTA keeps only the first of two timing
+  groups that agree in pins, type and condition.
+- The load index is the model writer's, with 5 fF plus the pin's capacitance
+  added, so that the tables are exact at the load that the plan gives for
+  the chip.
+
+A chip that derates differently, or derates timing checks, must rewrite the
+models for its derates or time the block flat.
+
 Pins
 ----
 
@@ -244,8 +265,10 @@ own tree to them, and the models carry them as their clock tree paths.
      - 32.0
      - 38.6
 
-These are rising edges, early and late with the 5% derates of the
-constraints, from the functional models. Sign-off's mean arrival at the
+These are rising edges from the clock tree paths of the functional models.
+The model writer gives them without the constraints' derates (a model written
+with the derates set to 1.0 is the same file), and the chip's timer uses them
+for no check. Sign-off's mean arrival at the
 registers, which also counts the BUFx4 driver that the constraints put on the
 clock port, is 252.6, 143.4 and 63.0 ps at SS and 167.5, 99.8 and 41.4 ps at
 FF. The skew schedule and its achieved offsets are in the Tawny-MXE skew
@@ -310,65 +333,97 @@ Timing models against the block
 ``make views-check`` times every port of the block with zero port delays, no
 uncertainty and 5 fF on the outputs, once on the block with its parasitics and
 once on the model as the only cell of a wrapper, at SS and FF in both modes.
-
+The wrapper takes the global derates of the constraints, as the chip does.
 The resets are left out, because they reach only synchronisers under
-``set_max_delay``. The figures below are the largest difference, model minus
-block, over every port (run 12). A negative setup or hold figure means that
-the model asks less of the chip than the block needs.
+``set_max_delay``, and keep the model writer's arcs.
+
+The figures below are the largest difference, model minus block, over every
+port of run 12's hand-off. A negative setup or hold figure, or a positive
+early clock-to-output, means that the model asks less of the chip than the
+block needs. The check allows 2 ps.
 
 .. list-table::
    :header-rows: 1
 
    * - Mode, corner
+     - Models
      - Setup (ps)
      - Hold (ps)
      - Clock-to-output, late (ps)
      - Clock-to-output, early (ps)
    * - func, SS
+     - as first written
      - -34.5 (``cand_data[50]``)
      - -23.7 (``cand_data[43]``)
-     - +28.2 (``reg_rdata[1]``)
-     - +104.7 (``scan_out[15]``)
+     - +56.5 (``scan_out[15]``)
+     - +76.2 (``reg_rdata[1]``)
    * - func, FF
+     - as first written
      - -23.3 (``match_ready``)
      - -15.5 (``cand_data[43]``)
-     - +11.9 (``reg_rdata[6]``)
-     - +47.4 (``scan_out[15]``)
+     - +25.9 (``scan_out[15]``)
+     - +33.8 (``reg_rdata[1]``)
    * - shift, SS
+     - as first written
      - -34.5
      - -23.7
-     - +28.2
-     - +104.7
+     - +56.5
+     - +76.2
    * - shift, FF
+     - as first written
      - -20.5
      - -15.5
-     - +11.9
-     - +47.4
+     - +25.9
+     - +33.8
+   * - each of the four
+     - from the block's timing
+     - under 0.05
+     - under 0.05
+     - under 0.05
+     - under 0.05
 
-The median differences at SS are -16.1 ps for setup, -15.4 ps for hold and
--5.6 ps for the late clock-to-output. The check allows 2 ps, so it fails, and
-the miss is listed as pending. The abstract and the pin order pass.
+The first models were written by ``write_timing_model`` alone. It ignores
+``set_timing_derate``: a model written with the derates set to 1.0 is the
+same file. Its setup and hold arcs are therefore the block's underated
+figures, and the chip, which derates no timing check, takes them as they are.
+For ``cand_data[50]`` at SS the block needs 492.0 ps of data (derated late)
+less 210.6 ps of capture clock (derated early) plus 19.5 ps of setup, which is
+300.9 ps. The model gave 468.5 - 221.6 + 19.5 = 266.4 ps. Hold is short by
+the same kind of sum, 72.1 against 52.2 ps. The clock-to-output tables lay
+above the block's underated arrival (556.5 against 503.2 ps for
+``reg_rdata[1]`` at 5 fF), and the chip's 1.05 made that worse. Only the late
+arc was written, so the chip took it for hold too.
 
-The cause is the model writer. In the block's own timing a setup check at an
-input register takes the early clock arrival and a hold check the late one,
-with the 5% derates on the clock tree. The setup arcs of the models count the
-late arrival and the hold arcs the early one. For ``cand_data[43]`` at SS the
-block needs 202.4 ps of setup with its capture clock at 210.5 ps, and the
-model gives 172.6 ps, which corresponds to a capture clock at about 240 ps.
-The model also carries one clock-to-output arc, the late one, so a hold check
-at a chip register that a block output feeds sees the output up to 104.7 ps
-later than its earliest change.
+The models now hold the block's figures as described under Hand-off views.
+The same check fails on the first models in all four cases, and on the new
+func SS model with its early arcs removed::
 
-Until the models are corrected, the chip must time the block with these
-margins on the models, or flat with the netlist and its parasitics:
+    FAIL func ss early: 207 ports, block 321.1 to 509.4 ps, largest model difference +33.1 ps at axi_arvalid, limit 2.0
 
-- setup at the block's inputs, 35 ps at SS and 24 ps at FF
-- hold at the block's inputs, 24 ps at SS and 16 ps at FF
-- hold at chip registers fed by block outputs, 105 ps at SS and 48 ps at FF
+The tables hold 5 fF plus each pin's capacitance as a load of their own. A
+linear lookup between the model writer's loads on either side of it differs
+from the measured value by at most 0.06 ps, so the tables can be read at any
+load inside their range.
 
-The models of run 12 as first written, from constraints with the clock port's
-driving cell, were further off in setup (-55.5 ps at SS, median -32.2 ps),
-and the same check fails on them too.
+What the models cannot carry:
+
+- In scan shift one clock enters on three pins. The model writer gives each
+  arc to every pin of the clock, with the worst figure over the three, so the
+  chip must bring scan_clk to the three pins together. Any difference in its
+  arrivals adds to the figures of the ports.
+- Setup and hold arcs are single values, and the clock-to-output tables have
+  no slew axis. Both are measured with no slew at the inputs and clock ports,
+  while the chip's slew at a pin changes the block's first gate there. With a
+  slew of 20 ps at every input and clock port, the block's figures at
+  SS in func mode moved by -2.0 to +3.9 ps in setup (median +2.7), by -4.1 to
+  +1.0 ps in hold (median -3.4) and by +2.2 to +4.6 ps in clock-to-output.
+  The chip should allow for that where its slew at the pins is of this order.
+- CRPR needs no allowance. No clock path inside the block is shared with a
+  chip register, so the block's port figures have no pessimism to remove.
+- The clock tree paths are the model writer's, without derates.
+
+The TT models are written the same way and are not compared. A model takes
+about 12 minutes on one thread.
 
 Scan
 ----

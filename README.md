@@ -118,6 +118,10 @@ Closed:
   slew and setup were repaired on global routes (run 16).
 - The rtl check passes, with a synthesis that keeps the RTL's registers
   (run 14).
+- The timing models agree with the block's own timing at every port, at SS
+  and FF in both modes, as a chip with the block's constraints reads them
+  (setup, hold and both clock-to-output arcs within 0.05 ps on run 12's
+  hand-off, from up to 76.2 ps before; run 18).
 - The shift-mode hold exceptions have their proof: a structural check of the
   netlist (`make check-shift-exceptions`) and the scan shift simulation with
   every excepted endpoint held unknown (run 15).
@@ -134,10 +138,6 @@ Open (each is a row in `signoff/pending`):
 - Slew is over 320 ps on 3 pins at SS (worst 343.0 ps), down from 93.
 - The skew schedule misses on run 16's routed database before the ECO's trim:
   other macros 32.7 ps from plan at SS, return writes 24.5 / 21.7 ps.
-- The timing models written by `make views` are optimistic against the
-  block's own timing at the ports (setup up to 34.5 ps at SS on run 12's
-  hand-off), since the tool takes the late clock arrival for setup arcs and
-  the early one for hold arcs.
 
 Not done:
 

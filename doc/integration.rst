@@ -52,10 +52,10 @@ compares them with each other and with the block's own timing.
      - 128 MB each
    * - ``tawny_mxe_func_ss.lib``, ``_tt``, ``_ff``
      - timing models in functional mode
-     - 0.55 MB each
+     - 0.79 MB each
    * - ``tawny_mxe_shift_ss.lib``, ``_tt``, ``_ff``
      - timing models in scan shift
-     - 1.26 MB each
+     - 1.92 MB each
    * - ``tawny_mxe_func.sdc``, ``tawny_mxe_shift.sdc``
      - the block's constraints of each mode as the timer reads them, port
        budgets against the extracted mean clock arrival at SS

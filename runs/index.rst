@@ -171,7 +171,7 @@ mode with 5% OCV and ideal clocks before the clock tree, propagated after it.
      - 0
      - 0 (router)
      - 10,904.5
-   * - :doc:`r18_timing_models`
+   * - :doc:`r19_timing_models`
      - 5d3ea83 on run 12's hand-off
      - views and own checks only
      - not run

@@ -1,4 +1,4 @@
-Run 18: timing models that agree with the block at the ports
+Run 19: timing models that agree with the block at the ports
 =============================================================
 
 The views check of run 12's hand-off failed every model against the block's

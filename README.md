@@ -121,7 +121,7 @@ Closed:
 - The timing models agree with the block's own timing at every port, at SS
   and FF in both modes, as a chip with the block's constraints reads them
   (setup, hold and both clock-to-output arcs within 0.05 ps on run 12's
-  hand-off, from up to 76.2 ps before; run 18).
+  hand-off, from up to 76.2 ps before; run 19).
 - The shift-mode hold exceptions have their proof: a structural check of the
   netlist (`make check-shift-exceptions`) and the scan shift simulation with
   every excepted endpoint held unknown (run 15).

@@ -171,6 +171,15 @@ mode with 5% OCV and ideal clocks before the clock tree, propagated after it.
      - 0
      - 0 (router)
      - 10,904.5
+   * - :doc:`r18_eco_route_attempts`
+     - 1da2946 on run 16's routed database
+     - ECO and hand-off, full sign-off (SIGNOFF FAIL)
+     - -10.8
+     - 0.0
+     - -1.3 (FF)
+     - 0
+     - 0 (router), DRC pass
+     - 10,907.0
    * - :doc:`r19_timing_models`
      - 5d3ea83 on run 12's hand-off
      - views and own checks only

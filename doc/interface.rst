@@ -521,9 +521,12 @@ unmapped addresses return 0, and unused bits read 0.
 
 CTRL lives in the reg domain, and the core keeps a working copy. A CTRL write is
 acknowledged once the core's copy holds the new value, so a candidate offered
-after ``reg_ack`` is checked against it. A CTRL write made while the core is in
-reset is acknowledged once the core has left reset and taken the new value, so
-for such a write the 64-cycle bound counts from the end of the core reset.
+after ``reg_ack`` is checked against it. The core side of this transfer takes
+no reset, so a CTRL write made while the core is in reset is acknowledged
+within the usual 64 cycles, and ``reg_ack`` can come while the core is still
+in reset. The register block sends CTRL to the core again after every core
+reset and before the core's ports reopen, so the first candidate after the
+reset is checked against the written value.
 
 STATUS, the counters and ERR_ADDR live in the core domain and are read through a
 request and acknowledge crossing. The counters are 32 bits, wrap, and clear only
@@ -740,8 +743,10 @@ Registers and the core's copy of CTRL
      - A reg reset abandons the access (no ``reg_ack``). A core reset during a
        read of a core register returns the value before the reset or 0, and
        reads return 0 until the core's ports reopen. A core reset during a
-       CTRL write keeps the written value, which is sent to the core before
-       the ports reopen. A mem reset does not affect the register port.
+       CTRL write keeps the written value. The write is acknowledged as
+       usual, also during the reset, and the value is sent to the core again
+       before the ports reopen. A mem reset does not affect the register
+       port.
 
 Resets during transfers
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -742,7 +742,11 @@ Registers and the core's copy of CTRL
    * - reset during a register access
      - A reg reset abandons the access (no ``reg_ack``). A core reset during a
        read of a core register returns the value before the reset or 0, and
-       reads return 0 until the core's ports reopen. A core reset during a
+       reads return 0 until the core's ports reopen. STATUS can also return
+       bit 8 = 0 with the live count of before the reset. Bit 8 falls with
+       the core's reset synchroniser, while the live count and the counters
+       clear two core_clk edges later (see Resets), so a read captured at the
+       third or fourth edge after the pin falls sees both. A core reset during a
        CTRL write keeps the written value. The write is acknowledged as
        usual, also during the reset, and the value is sent to the core again
        before the ports reopen. A mem reset does not affect the register

@@ -395,11 +395,25 @@ bytes or part of 16 bytes, because the anchor is compared first.
 Resets
 ------
 
-Each reset pin goes through a two-flop synchroniser in its own domain, and the
-logic sees a synchronous reset from the third or fourth clock edge after the
-pin falls (the ports close from the second or third). A reset pin must stay low for at least two cycles of its own clock. Transfers accepted before that point are lost with the rest of the
-state. Each reset is also held as a request to every other domain that it
-touches until that domain acknowledges it, so a reset of any length is seen,
+Each reset pin goes through a two-flop synchroniser in its own domain. We count
+the first clock edge after the pin falls as edge 1. The synchroniser output is
+asserted after edge 2, or after edge 3 when the pin falls too close to edge 1
+for the first stage. Every edge count below is one higher in that case.
+
+* ``cand_ready``, ``strm_ready`` and ``match_valid`` fall at edge 3 of
+  core_clk, ``axi_arvalid`` and ``axi_rready`` at edge 3 of mem_clk, and
+  ``reg_ack`` is held low from edge 3 of reg_clk. The mem and reg logic is
+  reset at that same edge.
+* Each core unit registers its own copy of the core reset, so the core's state
+  (slots, stream counts, live count, counters) is cleared at edge 4.
+* A transfer can still take place at edge 3, because ready and valid are
+  sampled before they fall. A candidate or stream word accepted at or before
+  edge 3 is lost with the rest of the state, and a match transferred at
+  edge 3 has left the block.
+
+A reset pin must stay low for at least two cycles of its own clock. Each reset
+is also held as a request to every other domain that it touches until that
+domain acknowledges it, so a reset of any length is seen,
 even one of a few core_clk cycles between two reg_clk edges. While a domain is
 in reset, none of its ports accepts a transfer.
 

@@ -187,7 +187,8 @@ applies decides its fate.
      - dropped, DROP_AGE
    * - 5
      - none of the above
-     - takes the lowest-numbered free slot (0 to 63) and its window is read
+     - takes a free slot (0 to 63, see Where requests meet) and its window is
+       read
 
 Every accepted candidate counts in CAND_COUNT, including dropped ones. A
 dropped candidate takes no slot and reads nothing.
@@ -578,7 +579,12 @@ Candidate intake
        older is dropped as DROP_AGE, and its floor still takes part in the
        hold-off during the four check stages.
    * - candidate and a slot freed in one cycle
-     - The freed slot can be taken from the next cycle on. Which slot a
+     - The intake sees a slot released in the cycle after the output stage
+       takes the slot's outcome (a match into the output FIFO, or a drop). A
+       context write takes the lowest-numbered slot that was free in the cycle
+       before the write. A slot released in the write's own cycle or the one
+       before is therefore passed over for a higher one, and a released slot
+       can be taken from the second cycle after its release on. Which slot a
        candidate gets is seen only as its ARID, and the testbench checks ARIDs
        for reuse only.
    * - candidate and a CTRL write

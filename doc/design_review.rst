@@ -95,9 +95,12 @@ results name their run in the run table.
        shows a reason. The loop estimate counts the rotator and the address
        select.
      - skew schedule check, sign-off timing
-     - placed (run 7): staging read +280.6 ps, loop +48.3 ps; loop registers
-       land at -59.5 to -56.6 ps (SS) and -43.6 to -41.2 ps (FF) for -50
-       (run 4); sign-off timing not run yet
+     - open; placed at SS (run 8): staging read +258.1 ps, loop +55.4 ps. Loop
+       registers (plan -25 ps) land 9.1 ps from plan on run 11's hand-off,
+       14.8 / 14.9 ps (SS / FF) on run 16's routed database and 15.1 ps at
+       SS on run 18's hand-off (missed). Sign-off setup at SS is -22.9 ps
+       (run 11, worst from match_ready), +4.5 ps (run 16) and -10.8 ps
+       (run 18, worst from cand_data)
    * - R9
      - A BUFx12 tree behind a clock mux, with a far corner 259 um from the pin,
        gave 330 to 410 ps of core_clk insertion against 350 ps.
@@ -106,7 +109,10 @@ results name their run in the run table.
        buffers on M5 and above, root at the centre of the sinks, early offsets
        preferred.
      - sign-off timing, skew schedule check
-     - not run yet
+     - pass; core_clk insertion 298.9 ps at SS (run 11), 293.9 / 213.7 ps at
+       SS / FF (run 16 routed), 294.4 / 214.1 ps (run 18), limit 350; skew
+       among unscheduled core_clk flops 69.3 ps at SS (run 11), 58.2 /
+       60.6 ps (run 16), 58.5 / 60.9 ps (run 18), limit 80
    * - M1
      - With 5.5% of windows split at 4 KB, 32 bursts cover 313 ns of memory
        latency, and at 320 ns the rate falls to 12.2 cycles.
@@ -182,7 +188,9 @@ results name their run in the run table.
      - minor
      - Port registers stay within 30 ps of the mean arrival.
      - sign-off timing, skew schedule check
-     - not run yet
+     - pass; farthest port register 17.7 ps from the mean (mem_clk at SS,
+       run 16 routed) against sign-off's 44.4 ps; sign-off's clock check
+       passes on the hand-offs of runs 11 and 18
    * - C1
      - Matches waiting for stream bytes held every engine, while a landed slot
        that needed an engine held off the stream, so nothing could move.

@@ -369,8 +369,14 @@ results name their run in the run table.
        SS to FF delay ratio of the clock cells, measured at 1.631 after the first
        tree, so offsets stay within 62 ps.
      - skew schedule check
-     - open; three of four groups land within 15 ps at SS and FF, the group of
-       the other macros misses by 64 ps (run 4)
+     - open; three of four groups landed within 15 ps at SS and FF on the
+       first tree, and the other macros missed by 64 ps (run 4). On run 11's
+       hand-off every group lands within 15 ps at both corners (worst
+       9.1 ps). Run 16's routed database, before the ECO's trim, misses with
+       the other macros (32.7 / 12.4 ps) and the return writes (24.5 /
+       21.7 ps), and run 18's hand-off with the loop registers (15.1 ps) and
+       the return writes (25.9 ps, from 38 ps of clock wire to one return
+       macro), both at SS
    * - C5
      - A core reset of a few cycles between two reg_clk edges was missed by the
        register domain, CTRL was never sent again, and the core's ports never

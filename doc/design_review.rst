@@ -178,10 +178,11 @@ results name their run in the run table.
        the LEF footprint (10,887 um2), and the south tier had no room for
        halos.
      - minor
-     - Outline from the LEF footprints, 223 x 149 um, with an 86 um south
-       tier.
+     - Outline from the LEF footprints, with an 86 um south tier. It was
+       planned at 223 x 149 um from the cell estimate and fixed at RTL freeze
+       at 236.088 x 157.410 um from the synthesized area.
      - floorplan check
-     - pass (31 of 31)
+     - pass; 53.99% at the freeze's area, 54.76% today (run 16)
    * - M10
      - Registers on port paths had no skew bound, while sign-off holds them
        near the mean clock arrival.

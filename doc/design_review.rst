@@ -10,9 +10,9 @@ design and its first RTL are kept on the branch ``anchor`` and are not merged,
 because that RTL missed the rate and the size (run 17), so for A1 to A5 and F1
 to F8 the fix column describes that design, not the plan of this branch. Each
 row names the failing case, the fix now in the Tawny-MXE plan or the Tawny-MXE
-interface, and the run that covers it. Bench results are from ``signoff run
---only bench`` on the RTL of commit 54d286d (all twelve runs pass), and flow
-results name their run in the run table.
+interface, and the run that covers it. Bench results are from CI on commit
+762b36b, where all twelve bench runs pass. The RTL and testbench have not
+changed since. Flow results name their run in the run table.
 
 .. list-table::
    :header-rows: 1
@@ -405,7 +405,9 @@ inside its anchor instead of dropping it. A long anchor still parks like any
 match, and a mismatch inside the anchor still drops the candidate.
 
 The block keeps the whole 3% IR budget per rail. The limit is not shared inside
-it, because it is one level, and its sources are the M9 supply pins.
+it, because it is one level, and its sources are the M9 supply pins. Sign-off
+reads a static drop of 2.18% on VDD and 1.80% on VSS on run 11's hand-off, and
+2.16% on run 18's.
 
 Surviving mutants
 -----------------

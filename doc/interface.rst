@@ -763,10 +763,10 @@ Registers and the core's copy of CTRL
      - A reg reset abandons the access (no ``reg_ack``). A core reset during a
        read of a core register returns the value before the reset or 0, and
        reads return 0 until the core's ports reopen. STATUS can also return
-       bit 8 = 0 with the live count of before the reset. Bit 8 falls with
-       the core's reset synchroniser, while the live count and the counters
-       clear two core_clk edges later (see Resets), so a read captured at the
-       third or fourth edge after the pin falls sees both. A core reset during a
+       bit 8 = 0 with the live count from before the reset. Bit 8 falls after
+       edge 2 with the core's reset synchroniser, while the live count and the
+       counters clear at edge 4 (see Resets), so a read captured at edge 3 or
+       edge 4 sees both. A core reset during a
        CTRL write keeps the written value. The write is acknowledged as
        usual, also during the reset, and the value is sent to the core again
        before the ports reopen. A mem reset does not affect the register

@@ -10,9 +10,9 @@ design and its first RTL are kept on the branch ``anchor`` and are not merged,
 because that RTL missed the rate and the size (run 17), so for A1 to A5 and F1
 to F8 the fix column describes that design, not the plan of this branch. Each
 row names the failing case, the fix now in the Tawny-MXE plan or the Tawny-MXE
-interface, and the run that covers it. Bench results are from ``signoff run
---only bench`` on the RTL of commit 54d286d (all twelve runs pass), and flow
-results name their run in the run table.
+interface, and the run that covers it. Bench results are from CI on commit
+762b36b, where all twelve bench runs pass. The RTL and testbench have not
+changed since. Flow results name their run in the run table.
 
 .. list-table::
    :header-rows: 1
@@ -95,9 +95,12 @@ results name their run in the run table.
        shows a reason. The loop estimate counts the rotator and the address
        select.
      - skew schedule check, sign-off timing
-     - placed (run 7): staging read +280.6 ps, loop +48.3 ps; loop registers
-       land at -59.5 to -56.6 ps (SS) and -43.6 to -41.2 ps (FF) for -50
-       (run 4); sign-off timing not run yet
+     - open; placed at SS (run 8): staging read +258.1 ps, loop +55.4 ps. Loop
+       registers (plan -25 ps) land 9.1 ps from plan on run 11's hand-off,
+       14.8 / 14.9 ps (SS / FF) on run 16's routed database and 15.1 ps at
+       SS on run 18's hand-off (missed). Sign-off setup at SS is -22.9 ps
+       (run 11, worst from match_ready), +4.5 ps (run 16) and -10.8 ps
+       (run 18, worst from cand_data)
    * - R9
      - A BUFx12 tree behind a clock mux, with a far corner 259 um from the pin,
        gave 330 to 410 ps of core_clk insertion against 350 ps.
@@ -106,7 +109,10 @@ results name their run in the run table.
        buffers on M5 and above, root at the centre of the sinks, early offsets
        preferred.
      - sign-off timing, skew schedule check
-     - not run yet
+     - pass; core_clk insertion 298.9 ps at SS (run 11), 293.9 / 213.7 ps at
+       SS / FF (run 16 routed), 294.4 / 214.1 ps (run 18), limit 350; skew
+       among unscheduled core_clk flops 69.3 ps at SS (run 11), 58.2 /
+       60.6 ps (run 16), 58.5 / 60.9 ps (run 18), limit 80
    * - M1
      - With 5.5% of windows split at 4 KB, 32 bursts cover 313 ns of memory
        latency, and at 320 ns the rate falls to 12.2 cycles.
@@ -172,17 +178,20 @@ results name their run in the run table.
        the LEF footprint (10,887 um2), and the south tier had no room for
        halos.
      - minor
-     - Outline from the LEF footprints, 223 x 149 um, with an 86 um south
-       tier.
+     - Outline from the LEF footprints, with an 86 um south tier. It was
+       planned at 223 x 149 um from the cell estimate and fixed at RTL freeze
+       at 236.088 x 157.410 um from the synthesized area.
      - floorplan check
-     - pass (31 of 31)
+     - pass; 53.99% at the freeze's area, 54.76% today (run 16)
    * - M10
      - Registers on port paths had no skew bound, while sign-off holds them
        near the mean clock arrival.
      - minor
      - Port registers stay within 30 ps of the mean arrival.
      - sign-off timing, skew schedule check
-     - not run yet
+     - pass; farthest port register 17.7 ps from the mean (mem_clk at SS,
+       run 16 routed) against sign-off's 44.4 ps; sign-off's clock check
+       passes on the hand-offs of runs 11 and 18
    * - C1
      - Matches waiting for stream bytes held every engine, while a landed slot
        that needed an engine held off the stream, so nothing could move.
@@ -361,8 +370,14 @@ results name their run in the run table.
        SS to FF delay ratio of the clock cells, measured at 1.631 after the first
        tree, so offsets stay within 62 ps.
      - skew schedule check
-     - open; three of four groups land within 15 ps at SS and FF, the group of
-       the other macros misses by 64 ps (run 4)
+     - open; three of four groups landed within 15 ps at SS and FF on the
+       first tree, and the other macros missed by 64 ps (run 4). On run 11's
+       hand-off every group lands within 15 ps at both corners (worst
+       9.1 ps). Run 16's routed database, before the ECO's trim, misses with
+       the other macros (32.7 / 12.4 ps) and the return writes (24.5 /
+       21.7 ps), and run 18's hand-off with the loop registers (15.1 ps) and
+       the return writes (25.9 ps, from 38 ps of clock wire to one return
+       macro), both at SS
    * - C5
      - A core reset of a few cycles between two reg_clk edges was missed by the
        register domain, CTRL was never sent again, and the core's ports never
@@ -390,7 +405,9 @@ inside its anchor instead of dropping it. A long anchor still parks like any
 match, and a mismatch inside the anchor still drops the candidate.
 
 The block keeps the whole 3% IR budget per rail. The limit is not shared inside
-it, because it is one level, and its sources are the M9 supply pins.
+it, because it is one level, and its sources are the M9 supply pins. Sign-off
+reads a static drop of 2.18% on VDD and 1.80% on VSS on run 11's hand-off, and
+2.16% on run 18's.
 
 Surviving mutants
 -----------------

@@ -187,7 +187,8 @@ applies decides its fate.
      - dropped, DROP_AGE
    * - 5
      - none of the above
-     - takes the lowest-numbered free slot (0 to 63) and its window is read
+     - takes a free slot (0 to 63, see Where requests meet) and its window is
+       read
 
 Every accepted candidate counts in CAND_COUNT, including dropped ones. A
 dropped candidate takes no slot and reads nothing.
@@ -395,11 +396,25 @@ bytes or part of 16 bytes, because the anchor is compared first.
 Resets
 ------
 
-Each reset pin goes through a two-flop synchroniser in its own domain, and the
-logic sees a synchronous reset from the third or fourth clock edge after the
-pin falls (the ports close from the second or third). A reset pin must stay low for at least two cycles of its own clock. Transfers accepted before that point are lost with the rest of the
-state. Each reset is also held as a request to every other domain that it
-touches until that domain acknowledges it, so a reset of any length is seen,
+Each reset pin goes through a two-flop synchroniser in its own domain. We count
+the first clock edge after the pin falls as edge 1. The synchroniser output is
+asserted after edge 2, or after edge 3 when the pin falls too close to edge 1
+for the first stage. Every edge count below is one higher in that case.
+
+* ``cand_ready``, ``strm_ready`` and ``match_valid`` fall at edge 3 of
+  core_clk, ``axi_arvalid`` and ``axi_rready`` at edge 3 of mem_clk, and
+  ``reg_ack`` is held low from edge 3 of reg_clk. The mem and reg logic is
+  reset at that same edge.
+* Each core unit registers its own copy of the core reset, so the core's state
+  (slots, stream counts, live count, counters) is cleared at edge 4.
+* A transfer can still take place at edge 3, because ready and valid are
+  sampled before they fall. A candidate or stream word accepted at or before
+  edge 3 is lost with the rest of the state, and a match transferred at
+  edge 3 has left the block.
+
+A reset pin must stay low for at least two cycles of its own clock. Each reset
+is also held as a request to every other domain that it touches until that
+domain acknowledges it, so a reset of any length is seen,
 even one of a few core_clk cycles between two reg_clk edges. While a domain is
 in reset, none of its ports accepts a transfer.
 
@@ -521,9 +536,12 @@ unmapped addresses return 0, and unused bits read 0.
 
 CTRL lives in the reg domain, and the core keeps a working copy. A CTRL write is
 acknowledged once the core's copy holds the new value, so a candidate offered
-after ``reg_ack`` is checked against it. A CTRL write made while the core is in
-reset is acknowledged once the core has left reset and taken the new value, so
-for such a write the 64-cycle bound counts from the end of the core reset.
+after ``reg_ack`` is checked against it. The core side of this transfer takes
+no reset, so a CTRL write made while the core is in reset is acknowledged
+within the usual 64 cycles, and ``reg_ack`` can come while the core is still
+in reset. The register block sends CTRL to the core again after every core
+reset and before the core's ports reopen, so the first candidate after the
+reset is checked against the written value.
 
 STATUS, the counters and ERR_ADDR live in the core domain and are read through a
 request and acknowledge crossing. The counters are 32 bits, wrap, and clear only
@@ -561,7 +579,12 @@ Candidate intake
        older is dropped as DROP_AGE, and its floor still takes part in the
        hold-off during the four check stages.
    * - candidate and a slot freed in one cycle
-     - The freed slot can be taken from the next cycle on. Which slot a
+     - The intake sees a slot released in the cycle after the output stage
+       takes the slot's outcome (a match into the output FIFO, or a drop). A
+       context write takes the lowest-numbered slot that was free in the cycle
+       before the write. A slot released in the write's own cycle or the one
+       before is therefore passed over for a higher one, and a released slot
+       can be taken from the second cycle after its release on. Which slot a
        candidate gets is seen only as its ARID, and the testbench checks ARIDs
        for reuse only.
    * - candidate and a CTRL write
@@ -739,9 +762,15 @@ Registers and the core's copy of CTRL
    * - reset during a register access
      - A reg reset abandons the access (no ``reg_ack``). A core reset during a
        read of a core register returns the value before the reset or 0, and
-       reads return 0 until the core's ports reopen. A core reset during a
-       CTRL write keeps the written value, which is sent to the core before
-       the ports reopen. A mem reset does not affect the register port.
+       reads return 0 until the core's ports reopen. STATUS can also return
+       bit 8 = 0 with the live count from before the reset. Bit 8 falls after
+       edge 2 with the core's reset synchroniser, while the live count and the
+       counters clear at edge 4 (see Resets), so a read captured at edge 3 or
+       edge 4 sees both. A core reset during a
+       CTRL write keeps the written value. The write is acknowledged as
+       usual, also during the reset, and the value is sent to the core again
+       before the ports reopen. A mem reset does not affect the register
+       port.
 
 Resets during transfers
 ~~~~~~~~~~~~~~~~~~~~~~~

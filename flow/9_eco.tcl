@@ -2,23 +2,59 @@ source flow/config.tcl
 set_thread_count $threads
 
 # ROUTE SESSION
-# The ECO route runs in a session of its own, started further down, which reports a pin without access point.
+# Each route attempt runs in a session of its own (ECO_ROUTE=N, started by make after the edits), so that only
+# the router's memory is in use. A pin without access point (DRT-1231) stops an attempt; every signal net of that
+# pin's cell then loses its wires, the list grows from attempt to attempt, and the next attempt routes them again.
 if {[info exists ::env(ECO_ROUTE)]} {
   read_db $flow_dir/9_eco_unrouted.odb
+  set block [ord::get_db_block]
+  set strip_file $flow_dir/9_eco_strip.txt
+  set stripped {}
+  if {[file exists $strip_file]} {
+    set handle [open $strip_file]
+    set stripped [split [string trim [read $handle]] \n]
+    close $handle
+  }
+  if {$stripped eq "all"} {
+    set stripped {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND}} { lappend stripped [$net getName] }
+    }
+  }
+  foreach name $stripped {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  puts "ECO: route attempt $::env(ECO_ROUTE), [llength $stripped] nets without wires beyond the edits"
+
   set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $report_dir/9_eco.drc.rpt -droute_end_iter 30 -verbose 1} message]
   set output [utl::teeStringEnd]
   if {$failed} {
-    set handle [open $flow_dir/9_eco_route.failed w]
-    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin]} { puts $handle $pin }
-    close $handle
+    set pins [regexp -all -inline {DRT-1231\] Pin \S+ does not have access point} $output]
+    foreach line $pins {
+      regexp {Pin (\S+) does} $line -> pin
+      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      if {$inst eq "NULL"} continue
+      puts "ECO: no access point at $pin"
+      foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend stripped [$net getName] }
+      }
+    }
+    if {[llength $pins] > 0} {
+      set handle [open $strip_file w]
+      puts $handle [join [lsort -unique $stripped] \n]
+      close $handle
+    }
     error $message
   }
   check_placement -verbose
   if {![design_is_routed]} { error "Design has unrouted nets" }
   write_db $flow_dir/9_eco.odb
   file copy -force $flow_sdc $flow_dir/9_eco.sdc
+  file delete -force $flow_dir/9_eco_unrouted.odb $strip_file
   exit
 }
 set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "$flow_dir/final/$top.odb"}]
@@ -309,41 +345,6 @@ foreach inst [$block getInsts] {
   $inst setPinAccessIdx -1
 }
 
-# The router can stop on an untouched pin without an access point (DRT-1231), as it did four times in run 10.
-# Each route runs in a session of its own: after the first stop the pin's net loses its wires too, and after the
-# second every signal net does, so that the last attempt routes the whole block again from new guides.
-set attempt 0
-while 1 {
-  incr attempt
-  write_db $flow_dir/9_eco_unrouted.odb
-  file delete -force $flow_dir/9_eco_route.failed
-  set ::env(ECO_ROUTE) $attempt
-  set failed [catch {exec openroad -no_init -no_splash -exit flow/9_eco.tcl >@ stdout 2>@ stderr}]
-  unset ::env(ECO_ROUTE)
-  if {!$failed} break
-  set pin ""
-  if {[file exists $flow_dir/9_eco_route.failed]} {
-    set handle [open $flow_dir/9_eco_route.failed]
-    set pin [string trim [read $handle]]
-    close $handle
-  }
-  if {$pin eq "" || $attempt >= 3} { error "ECO route failed in attempt $attempt" }
-  set stripped {}
-  if {$attempt == 1} {
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    lappend stripped [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-  } else {
-    foreach net [$block getNets] {
-      if {[$net getSigType] ni {POWER GROUND}} { lappend stripped $net }
-    }
-  }
-  global_route -start_incremental
-  foreach net $stripped {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  }
-  global_route -end_incremental
-  puts "ECO: route attempt $attempt stopped on $pin, [llength $stripped] nets lose their wires"
-}
-file delete $flow_dir/9_eco_unrouted.odb
-puts "ECO: routed in attempt $attempt"
+# The route follows in sessions of its own (see the top of this script).
+file delete -force $flow_dir/9_eco_strip.txt
+write_db $flow_dir/9_eco_unrouted.odb

@@ -40,9 +40,20 @@ $(FLOW)/7_route.odb: $(FLOW)/7_route.stamp
 $(FLOW)/final/tawny_mxe.gds: $(FLOW)/8_finish.stamp
 	$(OPENROAD) -no_init -no_splash -exit flow/8_finish.tcl > $(LOGS)/8_finish.log 2>&1 || { tail -20 $(LOGS)/8_finish.log; exit 1; }
 
+# Route attempts after the edits: a stop on a pin without access point (DRT-1231) strips that cell's nets and
+# tries again, and the last attempt routes every signal net again from its guides.
+ECO_ATTEMPTS = 1 2 3 4 5 6
 $(FLOW)/9_eco.odb: $(FLOW)/9_eco.stamp
 	$(OPENROAD) -no_init -no_splash -exit flow/9_eco.tcl > $(LOGS)/9_eco.log 2>&1 || { tail -20 $(LOGS)/9_eco.log; exit 1; }
 	@grep -E "^ECO:" $(LOGS)/9_eco.log
+	@rm -f $(LOGS)/9_eco_route*.log
+	@for attempt in $(ECO_ATTEMPTS); do \
+	  if [ $$attempt = $(lastword $(ECO_ATTEMPTS)) ]; then echo all > $(FLOW)/9_eco_strip.txt; fi; \
+	  log=$(LOGS)/9_eco_route$$attempt.log; \
+	  ECO_ROUTE=$$attempt $(OPENROAD) -no_init -no_splash -exit flow/9_eco.tcl > $$log 2>&1 && { grep -E "^ECO:" $$log; break; }; \
+	  grep -E "^ECO:" $$log; \
+	  if [ $$attempt = $(lastword $(ECO_ATTEMPTS)) ] || ! grep -q "DRT-1231" $$log; then tail -20 $$log; exit 1; fi; \
+	done
 
 $(HANDOFF)/tawny_mxe.gds: $(FLOW)/9_finish.stamp
 	FINISH_INPUT=$(FLOW)/9_eco.odb FINISH_DIR=$(HANDOFF) $(OPENROAD) -no_init -no_splash -exit flow/8_finish.tcl > $(LOGS)/9_finish.log 2>&1 || { tail -20 $(LOGS)/9_finish.log; exit 1; }

@@ -1,14 +1,17 @@
 source flow/config.tcl
 set_thread_count $threads
 
+# The ECO runs in two rounds: 9_eco on the routed database, 9_eco2 on the first round's extracted hand-off.
+set stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "9_eco"}]
+
 # ROUTE SESSION
 # Each route attempt runs in a session of its own (ECO_ROUTE=N, started by make after the edits), so that only
 # the router's memory is in use. A pin without access point (DRT-1231) stops an attempt; every signal net of that
 # pin's cell then loses its wires, the list grows from attempt to attempt, and the next attempt routes them again.
 if {[info exists ::env(ECO_ROUTE)]} {
-  read_db $flow_dir/9_eco_unrouted.odb
+  read_db $flow_dir/${stage}_unrouted.odb
   set block [ord::get_db_block]
-  set strip_file $flow_dir/9_eco_strip.txt
+  set strip_file $flow_dir/${stage}_strip.txt
   set stripped {}
   if {[file exists $strip_file]} {
     set handle [open $strip_file]
@@ -29,7 +32,7 @@ if {[info exists ::env(ECO_ROUTE)]} {
 
   set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
   utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $report_dir/9_eco.drc.rpt -droute_end_iter 30 -verbose 1} message]
+  set failed [catch {detailed_route -output_drc $report_dir/$stage.drc.rpt -droute_end_iter 30 -verbose 1} message]
   set output [utl::teeStringEnd]
   if {$failed} {
     set pins [regexp -all -inline {DRT-1231\] Pin \S+ does not have access point} $output]
@@ -52,9 +55,9 @@ if {[info exists ::env(ECO_ROUTE)]} {
   }
   check_placement -verbose
   if {![design_is_routed]} { error "Design has unrouted nets" }
-  write_db $flow_dir/9_eco.odb
-  file copy -force $flow_sdc $flow_dir/9_eco.sdc
-  file delete -force $flow_dir/9_eco_unrouted.odb $strip_file
+  write_db $flow_dir/$stage.odb
+  file copy -force $flow_sdc $flow_dir/$stage.sdc
+  file delete -force $flow_dir/${stage}_unrouted.odb $strip_file
   exit
 }
 set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "$flow_dir/final/$top.odb"}]
@@ -261,7 +264,7 @@ puts "ECO: [llength $port_hold_buffers] hold buffers taken off input ports"
 # where the extracted wires of the same nets gave -21.2 ps, and the hand-off came back at -65.7 ps. With the
 # global route it counted +16.0 ps there and the extracted wires gave +14.6 ps.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 # Setup is repaired by sizing and pin swaps alone. The resizer's buffer removal crashes on parasitics read from
 # SPEF (signal 11), and its rebuffering stops on guides older than the fill (RSZ-0074).
@@ -269,8 +272,12 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_re
 
 # Hold is repaired on the extracted wires again, where the nets the repair touched keep their global-route estimate.
 read_parasitics
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 unset_dont_use [get_lib_cells HB*]
-repair_timing -hold -hold_margin $hold_margin
+
+# Hold repair keeps the setup margin, since in run 18 its buffers on cand_data fixed shift-mode hold at FF and
+# left func setup at SS 10.8 ps short on the same inputs.
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 
 # Cells that the repair left alone or only gave another threshold voltage stay where they are, so only new and
 # resized ones move. The flavours of a cell share its footprint and pin shapes, so a swapped cell keeps its wires.
@@ -330,7 +337,7 @@ puts "ECO: $repinned nets with changed pins on unchanged cells"
 puts "ECO: [llength $changed] new, moved or resized cells, [dict size $rerouted] nets to route again"
 # After a repair on global-route parasitics the incremental global route ends with overflow (GRT-0116 in run 11),
 # which it reports here, and the detailed router resolves it.
-global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/9_eco.congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/$stage.congestion.rpt
 
 # ROUTE
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
@@ -346,5 +353,5 @@ foreach inst [$block getInsts] {
 }
 
 # The route follows in sessions of its own (see the top of this script).
-file delete -force $flow_dir/9_eco_strip.txt
-write_db $flow_dir/9_eco_unrouted.odb
+file delete -force $flow_dir/${stage}_strip.txt
+write_db $flow_dir/${stage}_unrouted.odb

@@ -20,7 +20,11 @@ $(FLOW)/8_finish.stamp: flow/8_finish.tcl $(FLOW)/7_route.odb constraints/func.s
 	$(stamp)
 $(FLOW)/9_eco.stamp: flow/9_eco.tcl $(FLOW)/final/tawny_mxe.gds $(MXE_SDC) force
 	$(stamp)
-$(FLOW)/9_finish.stamp: flow/8_finish.tcl $(FLOW)/9_eco.odb constraints/func.sdc constraints/shift.sdc force
+$(FLOW)/9_finish1.stamp: flow/8_finish.tcl $(FLOW)/9_eco.odb constraints/func.sdc constraints/shift.sdc force
+	$(stamp)
+$(FLOW)/9_eco2.stamp: flow/9_eco.tcl $(FLOW)/eco1/tawny_mxe.gds $(MXE_SDC) force
+	$(stamp)
+$(FLOW)/9_finish.stamp: flow/8_finish.tcl $(FLOW)/9_eco2.odb constraints/func.sdc constraints/shift.sdc force
 	$(stamp)
 
 # STAGES
@@ -41,22 +45,33 @@ $(FLOW)/final/tawny_mxe.gds: $(FLOW)/8_finish.stamp
 	$(OPENROAD) -no_init -no_splash -exit flow/8_finish.tcl > $(LOGS)/8_finish.log 2>&1 || { tail -20 $(LOGS)/8_finish.log; exit 1; }
 
 # Route attempts after the edits: a stop on a pin without access point (DRT-1231) strips that cell's nets and
-# tries again, and the last attempt routes every signal net again from its guides.
+# tries again, and the last attempt routes every signal net again from its guides. $(1) is the round's stage name,
+# $(2) its input database.
 ECO_ATTEMPTS = 1 2 3 4 5 6
-$(FLOW)/9_eco.odb: $(FLOW)/9_eco.stamp
-	$(OPENROAD) -no_init -no_splash -exit flow/9_eco.tcl > $(LOGS)/9_eco.log 2>&1 || { tail -20 $(LOGS)/9_eco.log; exit 1; }
-	@grep -E "^ECO:" $(LOGS)/9_eco.log
-	@rm -f $(LOGS)/9_eco_route*.log
+define eco_round
+	ECO_STAGE=$(1) ECO_INPUT=$(2) $(OPENROAD) -no_init -no_splash -exit flow/9_eco.tcl > $(LOGS)/$(1).log 2>&1 || { tail -20 $(LOGS)/$(1).log; exit 1; }
+	@grep -E "^ECO:" $(LOGS)/$(1).log
+	@rm -f $(LOGS)/$(1)_route*.log
 	@for attempt in $(ECO_ATTEMPTS); do \
-	  if [ $$attempt = $(lastword $(ECO_ATTEMPTS)) ]; then echo all > $(FLOW)/9_eco_strip.txt; fi; \
-	  log=$(LOGS)/9_eco_route$$attempt.log; \
-	  ECO_ROUTE=$$attempt $(OPENROAD) -no_init -no_splash -exit flow/9_eco.tcl > $$log 2>&1 && { grep -E "^ECO:" $$log; break; }; \
+	  if [ $$attempt = $(lastword $(ECO_ATTEMPTS)) ]; then echo all > $(FLOW)/$(1)_strip.txt; fi; \
+	  log=$(LOGS)/$(1)_route$$attempt.log; \
+	  ECO_STAGE=$(1) ECO_ROUTE=$$attempt $(OPENROAD) -no_init -no_splash -exit flow/9_eco.tcl > $$log 2>&1 && { grep -E "^ECO:" $$log; break; }; \
 	  grep -E "^ECO:" $$log; \
 	  if [ $$attempt = $(lastword $(ECO_ATTEMPTS)) ] || ! grep -q "DRT-1231" $$log; then tail -20 $$log; exit 1; fi; \
 	done
+endef
+
+$(FLOW)/9_eco.odb: $(FLOW)/9_eco.stamp
+	$(call eco_round,9_eco,$(FLOW)/final/tawny_mxe.odb)
+
+$(FLOW)/eco1/tawny_mxe.gds: $(FLOW)/9_finish1.stamp
+	FINISH_INPUT=$(FLOW)/9_eco.odb FINISH_DIR=$(FLOW)/eco1 $(OPENROAD) -no_init -no_splash -exit flow/8_finish.tcl > $(LOGS)/9_finish1.log 2>&1 || { tail -20 $(LOGS)/9_finish1.log; exit 1; }
+
+$(FLOW)/9_eco2.odb: $(FLOW)/9_eco2.stamp
+	$(call eco_round,9_eco2,$(FLOW)/eco1/tawny_mxe.odb)
 
 $(HANDOFF)/tawny_mxe.gds: $(FLOW)/9_finish.stamp
-	FINISH_INPUT=$(FLOW)/9_eco.odb FINISH_DIR=$(HANDOFF) $(OPENROAD) -no_init -no_splash -exit flow/8_finish.tcl > $(LOGS)/9_finish.log 2>&1 || { tail -20 $(LOGS)/9_finish.log; exit 1; }
+	FINISH_INPUT=$(FLOW)/9_eco2.odb FINISH_DIR=$(HANDOFF) $(OPENROAD) -no_init -no_splash -exit flow/8_finish.tcl > $(LOGS)/9_finish.log 2>&1 || { tail -20 $(LOGS)/9_finish.log; exit 1; }
 
 # HAND-OFF VIEWS
 # The finish stage leaves the database, its parasitics and the GDS in the hand-off folder, and the views join them.

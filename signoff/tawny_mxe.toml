@@ -82,8 +82,8 @@ reason = "reg_rst_n is asserted asynchronously and enters its own two-flop synch
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_request.write_gray", "u_request.write_count[3]", "u_request.read_gray", "u_request.read_count[3]", "u_return.write_gray", "u_return.write_count[6]", "u_return.read_gray", "u_return.read_count[6]"]
-reason = "Gray pointers of the request and return FIFOs; the top bit of each binary count is the Gray pointer's top bit, which synthesis merges"
+from = ["u_request.write_gray", "u_request.read_gray", "u_return.write_gray", "u_return.read_gray"]
+reason = "Gray pointers of the request and return FIFOs"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -189,3 +189,12 @@ mode with 5% OCV and ideal clocks before the clock tree, propagated after it.
      - not run
      - not run
      - not run
+   * - :doc:`r21_anchor_lanes` (branch ``anchor``)
+     - d9844d7
+     - synthesis, bench, quick placement
+     - -75.1 (quick placement, no timing weights)
+     - -26.5
+     - not run
+     - not run
+     - not run
+     - 9,623.4 (synthesis)

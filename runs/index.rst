@@ -189,6 +189,15 @@ mode with 5% OCV and ideal clocks before the clock tree, propagated after it.
      - not run
      - not run
      - not run
+   * - :doc:`r20_two_round_eco`
+     - 4a1a84a on run 16's routed database
+     - two ECO rounds and hand-off; full sign-off lost with the build
+     - -23.7 (round 1), +6.4 (round 2, ECO estimate)
+     - not run
+     - -0.6 (round 1, FF)
+     - 0
+     - 0 (router)
+     - not recorded
    * - :doc:`r21_anchor_lanes` (branch ``anchor``)
      - d9844d7
      - synthesis, bench, quick placement

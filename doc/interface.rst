@@ -828,5 +828,9 @@ waits until its port reopens.
 Anchor rule
 ~~~~~~~~~~~
 
-Where the changed anchor rule meets other requests, the outcomes follow the
-Anchor rule of the Tawny-MXE plan.
+This RTL keeps the anchor rule of the RTL freeze. The forward pass compares
+the anchor again after its window lands, so the anchor meets no other request
+beyond those of the forward pass, whose outcomes are given above. The changed
+rule of review case C3, in which anchor bytes are compared as their beats are
+written into staging, is not in this RTL (see the Tawny-MXE design review,
+case C3), and its outcomes will be stated here when it is.

@@ -24,7 +24,11 @@ $(FLOW)/9_finish1.stamp: flow/8_finish.tcl $(FLOW)/9_eco.odb constraints/func.sd
 	$(stamp)
 $(FLOW)/9_eco2.stamp: flow/9_eco.tcl $(FLOW)/eco1/tawny_mxe.gds $(MXE_SDC) force
 	$(stamp)
-$(FLOW)/9_finish.stamp: flow/8_finish.tcl $(FLOW)/9_eco2.odb constraints/func.sdc constraints/shift.sdc force
+$(FLOW)/9_finish2.stamp: flow/8_finish.tcl $(FLOW)/9_eco2.odb constraints/func.sdc constraints/shift.sdc force
+	$(stamp)
+$(FLOW)/9_eco3.stamp: flow/9_eco3.tcl $(FLOW)/eco2/tawny_mxe.gds $(MXE_SDC) force
+	$(stamp)
+$(FLOW)/9_finish.stamp: flow/8_finish.tcl $(FLOW)/9_eco3.odb constraints/func.sdc constraints/shift.sdc force
 	$(stamp)
 
 # STAGES
@@ -46,10 +50,10 @@ $(FLOW)/final/tawny_mxe.gds: $(FLOW)/8_finish.stamp
 
 # Route attempts after the edits: a stop on a pin without access point (DRT-1231) strips that cell's nets and
 # tries again, and the last attempt routes every signal net again from its guides. $(1) is the round's stage name,
-# $(2) its input database.
+# $(2) its input database, $(3) the script of its edits if not flow/9_eco.tcl.
 ECO_ATTEMPTS = 1 2 3 4 5 6
 define eco_round
-	ECO_STAGE=$(1) ECO_INPUT=$(2) $(OPENROAD) -no_init -no_splash -exit flow/9_eco.tcl > $(LOGS)/$(1).log 2>&1 || { tail -20 $(LOGS)/$(1).log; exit 1; }
+	ECO_STAGE=$(1) ECO_INPUT=$(2) $(OPENROAD) -no_init -no_splash -exit $(if $(3),$(3),flow/9_eco.tcl) > $(LOGS)/$(1).log 2>&1 || { tail -20 $(LOGS)/$(1).log; exit 1; }
 	@grep -E "^ECO:" $(LOGS)/$(1).log
 	@rm -f $(LOGS)/$(1)_route*.log
 	@for attempt in $(ECO_ATTEMPTS); do \
@@ -70,8 +74,15 @@ $(FLOW)/eco1/tawny_mxe.gds: $(FLOW)/9_finish1.stamp
 $(FLOW)/9_eco2.odb: $(FLOW)/9_eco2.stamp
 	$(call eco_round,9_eco2,$(FLOW)/eco1/tawny_mxe.odb)
 
+$(FLOW)/eco2/tawny_mxe.gds: $(FLOW)/9_finish2.stamp
+	FINISH_INPUT=$(FLOW)/9_eco2.odb FINISH_DIR=$(FLOW)/eco2 $(OPENROAD) -no_init -no_splash -exit flow/8_finish.tcl > $(LOGS)/9_finish2.log 2>&1 || { tail -20 $(LOGS)/9_finish2.log; exit 1; }
+
+# The third round moves clock cells of the skew groups only (flow/9_eco3.tcl).
+$(FLOW)/9_eco3.odb: $(FLOW)/9_eco3.stamp
+	$(call eco_round,9_eco3,$(FLOW)/eco2/tawny_mxe.odb,flow/9_eco3.tcl)
+
 $(HANDOFF)/tawny_mxe.gds: $(FLOW)/9_finish.stamp
-	FINISH_INPUT=$(FLOW)/9_eco2.odb FINISH_DIR=$(HANDOFF) $(OPENROAD) -no_init -no_splash -exit flow/8_finish.tcl > $(LOGS)/9_finish.log 2>&1 || { tail -20 $(LOGS)/9_finish.log; exit 1; }
+	FINISH_INPUT=$(FLOW)/9_eco3.odb FINISH_DIR=$(HANDOFF) $(OPENROAD) -no_init -no_splash -exit flow/8_finish.tcl > $(LOGS)/9_finish.log 2>&1 || { tail -20 $(LOGS)/9_finish.log; exit 1; }
 
 # HAND-OFF VIEWS
 # The finish stage leaves the database, its parasitics and the GDS in the hand-off folder, and the views join them.

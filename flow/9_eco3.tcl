@@ -1,0 +1,304 @@
+source flow/config.tcl
+set_thread_count $threads
+
+# The third ECO round works on the second round's extracted hand-off and moves only clock cells of the skew
+# groups. Run 22 left the return register file's write clocks 25.8 ps from plan at SS, where the unit roots sit
+# next to their tap and drive up to 47 um of clock wire to the macro pin (37.4 ps of wire at SS), and the loop
+# registers 15.1 ps from plan. Resizing the roots, as the first two rounds do, cannot take out wire delay.
+set stage 9_eco3
+set input $flow_dir/eco2/$top.odb
+
+# SCHEDULE SETTINGS
+set move_threshold 12.0
+set move_steps {0.2 0.4 0.6 0.8 0.9}
+set setup_margin 5
+set hold_margin 10
+set fill_cells {}
+foreach vt $vts {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+
+# READ
+source $platform_dir/liberty_suppressions.tcl
+define_corners ss ff
+foreach corner {ss ff} {
+  foreach lib [concat [corner_libs [string toupper $corner]] $macro_libs] {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $input
+set ::clock_tree_built 1
+read_constraints $flow_sdc
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_wire_rc -signal -resistance $signal_wire_resistance -capacitance $signal_wire_capacitance
+set_dont_use $dont_use
+set block [ord::get_db_block]
+unset_case_analysis [get_ports scan_en]
+foreach corner {ss ff} {
+  read_spef -corner $corner [file dirname $input]/${top}_$corner.spef
+}
+
+# BEFORE
+file mkdir $report_dir
+foreach corner {ss ff} {
+  report_checks -path_delay min_max -scenes $corner -group_path_count 1 -format end -digits 1
+}
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# CLOCK ARRIVALS
+# Midway between early and late rising arrival at a pin, in ps, as {clock,corner time}
+proc clock_arrival {pin} {
+  sta::redirect_string_begin
+  catch {report_arrival -scene ss [get_full_name $pin]}
+  sta::redirect_string_end
+  set vertex [lindex [$pin vertices] 0]
+  set found {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop} [$path tag] -> corner clock]} continue
+      dict lappend found $clock,$corner [expr {[$path arrival] * 1e12}]
+    }
+    $paths finish
+  }
+  return [dict map {key times} $found {
+    expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}
+  }]
+}
+
+source flow/skew_schedule.tcl
+set scheduled {}
+set units {}
+foreach {group clock offset patterns} $skew_schedule {
+  set pins {}
+  foreach pattern $patterns {
+    lappend pins {*}[get_pins $pattern]
+  }
+  set pins [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} $pins]
+  set macros 1
+  foreach pin $pins {
+    lappend scheduled [get_full_name $pin]
+    if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} { set macros 0 }
+  }
+  if {!$macros} {
+    dict set units sched_$group [list $group $clock $offset $pins]
+    continue
+  }
+  set index 0
+  foreach pin $pins {
+    dict set units sched_${group}_$index [list $group $clock $offset [list $pin]]
+    incr index
+  }
+}
+set mean_pins {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_full_name $pin] in $scheduled || [string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+  lappend mean_pins $pin
+}
+
+# Offsets of a unit's pins from the mean of the unscheduled flops, as {corner {offset ...}}
+proc unit_offsets {clock pins} {
+  set sums {}
+  foreach pin $::mean_pins {
+    dict for {key time} [clock_arrival $pin] {
+      dict lappend sums $key $time
+    }
+  }
+  set result {}
+  foreach corner {ss ff} {
+    set times [dict get $sums $clock,$corner]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    foreach pin $pins {
+      dict lappend result $corner [expr {[dict get [clock_arrival $pin] $clock,$corner] - $mean}]
+    }
+  }
+  return $result
+}
+
+proc worst_from_plan {offsets plan} {
+  set worst 0.0
+  dict for {corner values} $offsets {
+    foreach value $values {
+      set worst [expr {max($worst, abs($value - $plan))}]
+    }
+  }
+  return $worst
+}
+
+proc estimate_nets {nets} {
+  foreach net $nets {
+    est::estimate_parasitic_net [get_nets [$net getName]]
+  }
+}
+
+# MACRO ROOT MOVES
+# A late macro unit's root moves from its tap toward the macro pin, so that the tap drives the longer wire into
+# the root's small input instead of the root driving it into the macro's clock pin. Trials are judged on the
+# estimate of the two nets the move changes, corrected by the difference between the extracted and the estimated
+# offset at the unit's present place, taken in proportion to the root's output wire.
+set dbu [$block getDbUnitsPerMicron]
+set moved_nets {}
+dict for {unit spec} $units {
+  lassign $spec group clock plan pins
+  if {[llength $pins] != 1} continue
+  set root [$block findInst $unit]
+  set offsets [unit_offsets $clock $pins]
+  set error [worst_from_plan $offsets $plan]
+  puts [format "Skew group %s unit %s: %.1f ps from plan extracted" $group $unit $error]
+  if {$error <= $move_threshold} continue
+  set delays 0
+  foreach inst [$block getInsts] {
+    if {[string match ${unit}_delay* [$inst getName]]} { incr delays }
+  }
+  if {$delays} {
+    puts "  $unit has delay buffers and stays"
+    continue
+  }
+  set input_net [[$root findITerm A] getNet]
+  set output_net [[$root findITerm Y] getNet]
+  set macro_term [sta::sta_to_db_pin [lindex $pins 0]]
+  lassign [$macro_term getAvgXY] ok pin_x pin_y
+  lassign [$root getLocation] start_x start_y
+  set start_length [expr {abs($pin_x - $start_x) + abs($pin_y - $start_y)}]
+
+  estimate_nets [list $input_net $output_net]
+  set estimated [unit_offsets $clock $pins]
+  set bias {}
+  foreach corner {ss ff} {
+    dict set bias $corner [expr {[lindex [dict get $offsets $corner] 0] - [lindex [dict get $estimated $corner] 0]}]
+  }
+  set best [list $error 0.0 $start_x $start_y]
+  foreach step $move_steps {
+    set x [expr {int($start_x + $step * ($pin_x - $start_x))}]
+    set y [expr {int($start_y + $step * ($pin_y - $start_y))}]
+    $root setLocation $x $y
+    estimate_nets [list $input_net $output_net]
+    set length [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+    set trial [unit_offsets $clock $pins]
+    set predicted {}
+    foreach corner {ss ff} {
+      dict set predicted $corner [list [expr {[lindex [dict get $trial $corner] 0] + [dict get $bias $corner] * $length / $start_length}]]
+    }
+    set worst [worst_from_plan $predicted $plan]
+    puts [format "  %s moved %.0f%% toward the pin: %.1f ps from plan predicted (SS %+.1f, FF %+.1f)" $unit [expr {100 * $step}] \
+      $worst [dict get $predicted ss] [dict get $predicted ff]]
+    if {$worst < [lindex $best 0]} { set best [list $worst $step $x $y] }
+  }
+  lassign $best worst step x y
+  $root setLocation $x $y
+  $root setPlacementStatus PLACED
+  estimate_nets [list $input_net $output_net]
+  if {$step > 0} {
+    lappend moved_nets $input_net $output_net
+  }
+  puts [format "Skew group %s unit %s: moved %.0f%% toward the pin, %.1f ps from plan predicted" $group $unit [expr {100 * $step}] $worst]
+}
+
+# LOOP REGISTER TRIM
+# The register groups hang from a tree of their own. Its buffers are resized, one at a time, while the group comes
+# nearer its plan; the footprints differ, so a resized buffer is legalized and its nets routed again.
+set trim_masters {}
+foreach size {6f 8 10 12f 16f} {
+  lappend trim_masters BUFx${size}_ASAP7_75t_SL
+}
+dict for {unit spec} $units {
+  lassign $spec group clock plan pins
+  if {[llength $pins] == 1} continue
+  set error [worst_from_plan [unit_offsets $clock $pins] $plan]
+  puts [format "Skew group %s unit %s: %.1f ps from plan extracted" $group $unit $error]
+  if {$error <= $move_threshold} continue
+  set tree {}
+  set front [list [[$block findInst $unit] findITerm Y]]
+  while {[llength $front]} {
+    set term [lindex $front 0]
+    set front [lrange $front 1 end]
+    foreach load [[$term getNet] getITerms] {
+      set inst [$load getInst]
+      set master [[$inst getMaster] getName]
+      if {![$load isInputSignal]} continue
+      if {[string match ICG* $master] && [[$load getMTerm] getName] eq "CLK"} {
+        lappend front [$inst findITerm GCLK]
+      } elseif {[string match BUF* $master]} {
+        lappend tree $inst
+        lappend front [$inst findITerm Y]
+      }
+    }
+  }
+  foreach cell $tree {
+    if {$error <= $move_threshold} break
+    set best [list $error [$cell getMaster]]
+    foreach name $trim_masters {
+      $cell swapMaster [[ord::get_db] findMaster $name]
+      set trial [worst_from_plan [unit_offsets $clock $pins] $plan]
+      if {$trial < [lindex $best 0]} { set best [list $trial [$cell getMaster]] }
+    }
+    $cell swapMaster [lindex $best 1]
+    set error [lindex $best 0]
+  }
+  puts [format "Skew group %s unit %s: %.1f ps from plan after %d tree buffers were tried" $group $unit $error [llength $tree]]
+}
+
+# EDITS
+remove_fillers
+global_route -start_incremental
+foreach corner {ss ff} {
+  report_checks -path_delay min_max -scenes $corner -group_path_count 1 -format end -digits 1
+}
+unset_dont_use [get_lib_cells HB*]
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+
+# Only new, moved and resized cells may move in legalization.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+  if {[dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+    continue
+  }
+  if {[$inst getPlacementStatus] eq "FIRM" || [[$inst getMaster] isBlock]} continue
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+  lappend changed $inst
+}
+set rerouted {}
+foreach inst $changed {
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $rerouted [$net getName]]} continue
+    dict set rerouted [$net getName] 1
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+}
+puts "ECO: [llength $changed] new, moved or resized cells, [dict size $rerouted] nets to route again"
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/$stage.congestion.rpt
+
+# ROUTE
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
+filler_placement $fill_cells
+global_connect
+foreach inst [$block getInsts] {
+  foreach term [$inst getITerms] {
+    $term clearPrefAccessPoints
+  }
+  $inst setPinAccessIdx -1
+}
+
+# The route follows in sessions of the second round's script (ECO_STAGE=9_eco3 ECO_ROUTE=N).
+file delete -force $flow_dir/${stage}_strip.txt
+write_db $flow_dir/${stage}_unrouted.odb

@@ -10,7 +10,7 @@ set input $flow_dir/eco2/$top.odb
 
 # SCHEDULE SETTINGS
 set move_threshold 12.0
-set move_steps {0.2 0.4 0.6 0.8 0.9}
+set move_steps {0.5 0.9}
 set setup_margin 5
 set hold_margin 10
 set fill_cells {}
@@ -134,23 +134,16 @@ proc worst_from_plan {offsets plan} {
   return $worst
 }
 
-proc estimate_nets {nets} {
-  foreach net $nets {
-    est::estimate_parasitic_net [get_nets [$net getName]]
-  }
-}
-
 # MACRO ROOT MOVES
 # A late macro unit's root moves from its tap toward the macro pin, so that the tap drives the longer wire into
-# the root's small input instead of the root driving it into the macro's clock pin. Trials are judged on the
-# estimate of the two nets the move changes, corrected by the difference between the extracted and the estimated
-# offset at the unit's present place, taken in proportion to the root's output wire.
+# the root's small input instead of the root driving it into the macro's clock pin. Extracted parasitics do not
+# follow a moved cell, so each trial is judged by the change that the placement estimate of every net gives
+# against the estimate with the root in place, added to the extracted offset.
 set dbu [$block getDbUnitsPerMicron]
-set moved_nets {}
+set late {}
 dict for {unit spec} $units {
   lassign $spec group clock plan pins
   if {[llength $pins] != 1} continue
-  set root [$block findInst $unit]
   set offsets [unit_offsets $clock $pins]
   set error [worst_from_plan $offsets $plan]
   puts [format "Skew group %s unit %s: %.1f ps from plan extracted" $group $unit $error]
@@ -163,44 +156,42 @@ dict for {unit spec} $units {
     puts "  $unit has delay buffers and stays"
     continue
   }
-  set input_net [[$root findITerm A] getNet]
-  set output_net [[$root findITerm Y] getNet]
-  set macro_term [sta::sta_to_db_pin [lindex $pins 0]]
-  lassign [$macro_term getAvgXY] ok pin_x pin_y
-  lassign [$root getLocation] start_x start_y
-  set start_length [expr {abs($pin_x - $start_x) + abs($pin_y - $start_y)}]
-
-  estimate_nets [list $input_net $output_net]
-  set estimated [unit_offsets $clock $pins]
-  set bias {}
-  foreach corner {ss ff} {
-    dict set bias $corner [expr {[lindex [dict get $offsets $corner] 0] - [lindex [dict get $estimated $corner] 0]}]
-  }
-  set best [list $error 0.0 $start_x $start_y]
-  foreach step $move_steps {
-    set x [expr {int($start_x + $step * ($pin_x - $start_x))}]
-    set y [expr {int($start_y + $step * ($pin_y - $start_y))}]
-    $root setLocation $x $y
-    estimate_nets [list $input_net $output_net]
-    set length [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
-    set trial [unit_offsets $clock $pins]
-    set predicted {}
-    foreach corner {ss ff} {
-      dict set predicted $corner [list [expr {[lindex [dict get $trial $corner] 0] + [dict get $bias $corner] * $length / $start_length}]]
+  dict set late $unit $offsets
+}
+if {[dict size $late]} {
+  estimate_parasitics -placement
+  dict for {unit extracted} $late {
+    lassign [dict get $units $unit] group clock plan pins
+    set root [$block findInst $unit]
+    set macro_term [sta::sta_to_db_pin [lindex $pins 0]]
+    lassign [$macro_term getAvgXY] ok pin_x pin_y
+    lassign [$root getLocation] start_x start_y
+    set base [unit_offsets $clock $pins]
+    set best [list [worst_from_plan $extracted $plan] 0.0 $start_x $start_y]
+    foreach step $move_steps {
+      set x [expr {int($start_x + $step * ($pin_x - $start_x))}]
+      set y [expr {int($start_y + $step * ($pin_y - $start_y))}]
+      $root setLocation $x $y
+      estimate_parasitics -placement
+      set trial [unit_offsets $clock $pins]
+      set predicted {}
+      foreach corner {ss ff} {
+        dict set predicted $corner [list [expr {[lindex [dict get $extracted $corner] 0] + \
+          [lindex [dict get $trial $corner] 0] - [lindex [dict get $base $corner] 0]}]]
+      }
+      set worst [worst_from_plan $predicted $plan]
+      puts [format "  %s moved %.0f%% toward the pin: %.1f ps from plan predicted (SS %+.1f, FF %+.1f)" $unit \
+        [expr {100 * $step}] $worst [dict get $predicted ss] [dict get $predicted ff]]
+      if {$worst < [lindex $best 0]} { set best [list $worst $step $x $y] }
     }
-    set worst [worst_from_plan $predicted $plan]
-    puts [format "  %s moved %.0f%% toward the pin: %.1f ps from plan predicted (SS %+.1f, FF %+.1f)" $unit [expr {100 * $step}] \
-      $worst [dict get $predicted ss] [dict get $predicted ff]]
-    if {$worst < [lindex $best 0]} { set best [list $worst $step $x $y] }
+    lassign $best worst step x y
+    $root setLocation $x $y
+    estimate_parasitics -placement
+    puts [format "Skew group %s unit %s: moved %.0f%% toward the pin, %.1f ps from plan predicted" $group $unit [expr {100 * $step}] $worst]
   }
-  lassign $best worst step x y
-  $root setLocation $x $y
-  $root setPlacementStatus PLACED
-  estimate_nets [list $input_net $output_net]
-  if {$step > 0} {
-    lappend moved_nets $input_net $output_net
+  foreach corner {ss ff} {
+    read_spef -corner $corner [file dirname $input]/${top}_$corner.spef
   }
-  puts [format "Skew group %s unit %s: moved %.0f%% toward the pin, %.1f ps from plan predicted" $group $unit [expr {100 * $step}] $worst]
 }
 
 # LOOP REGISTER TRIM

@@ -241,6 +241,13 @@ dict for {unit spec} $units {
 # EDITS
 remove_fillers
 global_route -start_incremental
+
+# The resizer needs parasitics of its own source before the extracted ones are read again (EST-0104 otherwise),
+# as in the first two rounds.
+estimate_parasitics -global_routing
+foreach corner {ss ff} {
+  read_spef -corner $corner [file dirname $input]/${top}_$corner.spef
+}
 foreach corner {ss ff} {
   report_checks -path_delay min_max -scenes $corner -group_path_count 1 -format end -digits 1
 }

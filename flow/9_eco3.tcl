@@ -28,7 +28,10 @@ foreach corner {ss ff} {
     read_liberty -corner $corner $lib
   }
 }
-read_db $input
+# The edits after the moves run in a session of their own (ECO3_EDITS), since repair_timing stops with EST-0104
+# in a session that has used the placement estimate.
+set edit_session [info exists ::env(ECO3_EDITS)]
+read_db [expr {$edit_session ? "$flow_dir/${stage}_moved.odb" : $input}]
 set ::clock_tree_built 1
 read_constraints $flow_sdc
 set_propagated_clock [all_clocks]
@@ -44,14 +47,25 @@ foreach corner {ss ff} {
 
 # BEFORE
 file mkdir $report_dir
-foreach corner {ss ff} {
-  report_checks -path_delay min_max -scenes $corner -group_path_count 1 -format end -digits 1
-}
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+set before_file $flow_dir/${stage}_before.txt
+if {!$edit_session} {
+  foreach corner {ss ff} {
+    report_checks -path_delay min_max -scenes $corner -group_path_count 1 -format end -digits 1
+  }
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  set handle [open $before_file w]
+  puts $handle $before
+  close $handle
+} else {
+  set handle [open $before_file]
+  set before [read $handle]
+  close $handle
 }
 
+if {!$edit_session} {
 # CLOCK ARRIVALS
 # Midway between early and late rising arrival at a pin, in ps, as {clock,corner time}
 proc clock_arrival {pin} {
@@ -236,6 +250,12 @@ dict for {unit spec} $units {
     set error [lindex $best 0]
   }
   puts [format "Skew group %s unit %s: %.1f ps from plan after %d tree buffers were tried" $group $unit $error [llength $tree]]
+}
+
+  write_db $flow_dir/${stage}_moved.odb
+  set ::env(ECO3_EDITS) 1
+  exec openroad -no_init -no_splash -exit flow/9_eco3.tcl >@ stdout 2>@ stderr
+  exit
 }
 
 # EDITS

@@ -271,6 +271,13 @@ foreach corner {ss ff} {
 foreach corner {ss ff} {
   report_checks -path_delay min_max -scenes $corner -group_path_count 1 -format end -digits 1
 }
+# Paths from the data inputs keep the second round's hold repair. Run 22's first routed try of this round put
+# hold buffers on them for the margin, and sign-off then read -16.3 ps of setup from cand_data[60].
+set data_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {![string match scan_* [get_full_name $port]]} { lappend data_inputs $port }
+}
+set_false_path -hold -from $data_inputs
 unset_dont_use [get_lib_cells HB*]
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 

@@ -95,12 +95,14 @@ changed since. Flow results name their run in the run table.
        shows a reason. The loop estimate counts the rotator and the address
        select.
      - skew schedule check, sign-off timing
-     - open; placed at SS (run 8): staging read +258.1 ps, loop +55.4 ps. Loop
+     - pass (run 22); placed at SS (run 8): staging read +258.1 ps, loop +55.4 ps. Loop
        registers (plan -25 ps) land 9.1 ps from plan on run 11's hand-off,
-       14.8 / 14.9 ps (SS / FF) on run 16's routed database and 15.1 ps at
-       SS on run 18's hand-off (missed). Sign-off setup at SS is -22.9 ps
-       (run 11, worst from match_ready), +4.5 ps (run 16) and -10.8 ps
-       (run 18, worst from cand_data)
+       14.8 / 14.9 ps (SS / FF) on run 16's routed database, 15.1 ps on
+       run 18's hand-off and after run 22's second ECO round (missed), and
+       10.4 / 11.8 ps after run 22's third round, which resized the group's
+       own tree buffers. Sign-off setup at SS is -22.9 ps (run 11, worst
+       from match_ready), -10.8 ps (run 18, worst from cand_data) and
+       +4.1 ps on run 22's hand-off
    * - R9
      - A BUFx12 tree behind a clock mux, with a far corner 259 um from the pin,
        gave 330 to 410 ps of core_clk insertion against 350 ps.
@@ -370,14 +372,16 @@ changed since. Flow results name their run in the run table.
        SS to FF delay ratio of the clock cells, measured at 1.631 after the first
        tree, so offsets stay within 62 ps.
      - skew schedule check
-     - open; three of four groups landed within 15 ps at SS and FF on the
+     - pass (run 22); three of four groups landed within 15 ps at SS and FF on the
        first tree, and the other macros missed by 64 ps (run 4). On run 11's
        hand-off every group lands within 15 ps at both corners (worst
        9.1 ps). Run 16's routed database, before the ECO's trim, misses with
        the other macros (32.7 / 12.4 ps) and the return writes (24.5 /
        21.7 ps), and run 18's hand-off with the loop registers (15.1 ps) and
        the return writes (25.9 ps, from 38 ps of clock wire to one return
-       macro), both at SS
+       macro), both at SS. Run 22's third ECO round moved the roots of two
+       return macros toward their pins, and every group lands within 15 ps
+       at SS and FF (worst 11.8 ps, loop registers at FF)
    * - C5
      - A core reset of a few cycles between two reg_clk edges was missed by the
        register domain, CTRL was never sent again, and the core's ports never

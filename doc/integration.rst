@@ -8,8 +8,8 @@ chip level needs to place, route, clock, power and time the block. Port
 behaviour is in the Tawny-MXE interface, and the floorplan and clock plan are
 in the Tawny-MXE plan.
 
-Every figure below is from run 12 (the hand-off database of its ECO stage)
-unless it says otherwise, and will be read again from the closing run. The
+Every figure below is from run 22 (the hand-off database of its third ECO
+round, the closing database) unless it says otherwise. The
 SRAM macros have typical views only, so every timing figure that includes a
 macro path or a macro clock pin is an estimate. The timing models and the
 clock figures carry the 10% derate that the constraints put on the macros.
@@ -28,38 +28,38 @@ compares them with each other and with the block's own timing.
 
    * - File
      - Contents
-     - Size (run 12)
+     - Size (run 22)
    * - ``tawny_mxe.gds``
      - layout with fill, standard cells merged from the kit; the SRAM macros
        have no layout in the kit, so their cells are empty
-     - 107.6 MB
+     - 111.3 MB
    * - ``tawny_mxe.lef``
      - abstract: signal pins on M4 and M5, supply pins on M9, obstructions
        that leave every third M7 track open
      - 184 kB
    * - ``tawny_mxe.pins.tcl``
      - pin order for the chip's pin placer (see Pins)
-     - 60 kB
+     - 61 kB
    * - ``tawny_mxe.v``
      - netlist without filler, decap and tap cells
-     - 9.3 MB
+     - 9.7 MB
    * - ``tawny_mxe_physical.v``
      - netlist with every cell, filler, decap and tap cells included
-     - 14.0 MB
+     - 14.5 MB
    * - ``tawny_mxe_ss.spef``, ``_tt``, ``_ff``
      - parasitics of the finish stage; ASAP7 has one set of extraction rules,
        so the three files are equal
-     - 128 MB each
+     - 133 MB each
    * - ``tawny_mxe_func_ss.lib``, ``_tt``, ``_ff``
      - timing models in functional mode
      - 0.79 MB each
    * - ``tawny_mxe_shift_ss.lib``, ``_tt``, ``_ff``
      - timing models in scan shift
-     - 1.92 MB each
+     - 1.91 MB each
    * - ``tawny_mxe_func.sdc``, ``tawny_mxe_shift.sdc``
      - the block's constraints of each mode as the timer reads them, port
        budgets against the extracted mean clock arrival at SS
-     - 0.37 and 0.42 MB
+     - 0.37 and 0.44 MB
 
 Each timing model is written in a session with only its corner loaded, with
 the block's extracted parasitics and propagated clocks. The constraints that
@@ -216,14 +216,14 @@ between free ones, and M8 and M9 straps. The supply pins are the M9 straps.
 The M9 pins run from y = 1.071 to 158.499 um. The static IR analysis of
 sign-off fed each net over all 24 of its M9 straps along their full length,
 since the configuration names no source points of its own. At that feed, with
-89.1 mW (sign-off's power at TT with the workload's activity and the SRAM
-figures of the plan) the drop was 2.18% on VDD (15.2 mV) and 1.80% on VSS
+90.9 mW (sign-off's power at TT with the workload's activity and the SRAM
+figures of the plan) the drop was 2.17% on VDD (15.2 mV) and 1.80% on VSS
 (12.6 mV) against the specification's limit of 3% per rail.
 
-The block was reviewed and signed off against the whole 3% per rail, with
-ideal sources on its M9 straps. The drop of the chip grid up to those straps
+Sign-off judged the block's drop against the whole 3% per rail, with ideal
+sources on its M9 straps. The drop of the chip grid up to those straps
 adds to the block's own, so the chip must either hold its own share within
-the 0.82% (VDD) and 1.20% (VSS) that remain, or give the block a smaller share
+the 0.83% (VDD) and 1.20% (VSS) that remain, or give the block a smaller share
 and have it signed off again with those sources. The chip's supply should
 reach every M9 strap of each net, with vias from the Pad layer or its own M9
 at no more than the 10 um strap pitch along the straps, because the block's
@@ -250,27 +250,27 @@ own tree to them, and the models carry them as their clock tree paths.
      - FF earliest (ps)
      - FF latest (ps)
    * - core_clk
-     - 187.7
-     - 283.3
-     - 125.4
-     - 210.5
+     - 212.2
+     - 288.4
+     - 141.9
+     - 213.4
    * - mem_clk
-     - 99.5
-     - 135.6
-     - 72.4
-     - 106.2
+     - 98.1
+     - 127.5
+     - 69.4
+     - 98.8
    * - reg_clk
-     - 44.6
-     - 54.0
-     - 32.0
-     - 38.6
+     - 45.9
+     - 60.2
+     - 34.6
+     - 46.3
 
 These are rising edges from the clock tree paths of the functional models.
 The model writer gives them without the constraints' derates (a model written
 with the derates set to 1.0 is the same file), and the chip's timer uses them
 for no check. Sign-off's mean arrival at the
 registers, which also counts the BUFx4 driver that the constraints put on the
-clock port, is 252.6, 143.4 and 63.0 ps at SS and 167.5, 99.8 and 41.4 ps at
+clock port, is 259.2, 140.8 and 64.5 ps at SS and 174.8, 96.7 and 44.7 ps at
 FF. The skew schedule and its achieved offsets are in the Tawny-MXE skew
 schedule.
 
@@ -279,7 +279,7 @@ Port budgets
 
 Each interface has the budget of the plan in both directions, counted from the
 mean clock arrival at the block's registers. The worst slack of sign-off's
-timing of run 12 at the port paths of each interface shows what the block
+timing of run 22 at the port paths of each interface shows what the block
 leaves of it. Setup is at SS, hold at FF, both in functional mode.
 
 .. list-table::
@@ -293,39 +293,38 @@ leaves of it. Setup is at SS, hold at FF, both in functional mode.
    * - candidate
      - core_clk
      - 320 / 320
-     - **-11.4** / 268.8
-     - 16.1 / 116.9
+     - 7.2 / 217.2
+     - 15.2 / 137.0
    * - stream
      - core_clk
      - 445 / 445
-     - 100.7 / 243.7
-     - 17.0 / 71.9
+     - 90.1 / 194.6
+     - 19.3 / 89.7
    * - match
      - core_clk
      - 355 / 355
-     - **-22.9** / 311.5
-     - 20.8 / 58.5
+     - 201.3 / 257.8
+     - 39.0 / 45.1
    * - AXI read
      - mem_clk
      - 685 / 625
-     - 58.2 / 137.9
-     - 15.1 / 108.0
+     - 39.6 / 177.8
+     - 16.5 / 105.9
    * - registers
      - reg_clk
      - 5000 / 5000
-     - not listed / 4177.8
-     - 23.8 / 147.3
+     - 849.0 / 4225.2
+     - 20.5 / 146.5
    * - scan (func)
      - own chain's clock
      - 300 / 300
-     - 250.6 / 228.8
-     - 32.5 / 59.7
+     - 248.8 / 203.2
+     - 35.2 / 52.5
 
-The two negative figures (``cand_data[50]`` and ``match_ready``) are the
-block's open setup misses at SS, and the chip must not take more than its
-budget on those inputs until they close. Sign-off's slack list gives no path
-from a register input at SS, so that figure is left out. Minimum port delays
-are 0, so hold is checked against data that changes at the clock edge.
+Every interface keeps positive slack inside its budget. The candidate inputs
+have the least, 7.2 ps at SS into ``u_intake``, so the chip must not take
+more than its budget on them. Minimum port delays are 0, so hold is checked
+against data that changes at the clock edge.
 
 Timing models against the block
 -------------------------------

@@ -847,11 +847,17 @@ find slack.
      - 10 ps margin, 6 passes
      - 10 ps margin keeping 10 ps of setup
      - 20% margin
-   * - ECO
-     - global routes for setup and slew, extracted wires for hold
+   * - ECO rounds 1 and 2
+     - global routes for setup and slew, extracted wires for hold and slew
      - 5 ps margin, sizing and pin swaps only
-     - 10 ps margin, no setup margin kept
-     - no margin
+     - 10 ps margin keeping 5 ps of setup; a delay cell on an input port
+       that a failing setup path runs through is taken out first
+     - 20% margin
+   * - ECO round 3
+     - extracted wires, placement estimate for moved clock roots
+     - not run
+     - 10 ps margin keeping 5 ps of setup, data inputs left to round 2
+     - not run
 
 The figures come from these runs:
 
@@ -885,18 +891,26 @@ The figures come from these runs:
   limit as the limit, 256 ps of the library's 320 ps for slew, which sign-off
   also uses. Run 16 raised the margin from 10% together with its other
   changes, and its routed database then missed slew on 3 pins at SS, against
-  93 in run 12.
+  93 in run 12. The ECO's repair on the extracted wires took those out
+  (runs 20 and 22).
+* ECO margins. A hold buffer placed for the 10 ps margin on an input port
+  cost setup twice once routed (-23.7 ps in run 20's first round, -16.3 ps
+  in run 22's first routed try of round 3), because the resizer judges the
+  new net on its estimate. Round 2 therefore takes such buffers out again,
+  and round 3 repairs no hold from the data inputs.
+* Skew schedule in the ECO. The clock-tree estimate of single macro clock
+  nets is off by -25 to +9 ps against extraction (run 22), so the ECO
+  trims the groups on the extracted wires. Resizing cannot take out wire
+  delay, so round 3 moves a late macro unit's root toward its pin, which
+  took the return writes from 25.8 to 9.1 ps from plan at SS (run 22).
 
 Closing figures
 ---------------
 
-The table holds the figures of the routed database that closes the flow.
-Today that is run 16's routed database before the ECO (commit e204f28), with
-the figures of the block's table of targets and results, because run 16's ECO
-route stopped and there is no hand-off.
-A figure from another run names it. Figures that include a macro path or a
-macro clock pin rest on the typical-only SRAM views and are estimates. The
-block is not signed off.
+The table holds the figures of the closing database, run 22's hand-off after
+its third ECO round, from the sign-off run on it and the project's own
+checks. A figure from another run names it. Figures that include a macro path
+or a macro clock pin rest on the typical-only SRAM views and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -908,78 +922,78 @@ block is not signed off.
      - Run
    * - setup, func
      - no negative slack
-     - SS +4.5, TT +187.5, FF +231.3 ps
-     - 16, routed
+     - SS +4.1, TT +169.1, FF +230.7 ps
+     - 22
    * - hold, func
      - no negative slack
-     - SS +9.6, TT +8.4, FF +1.4 ps
-     - 16, routed
+     - SS +29.3, TT +20.1, FF +10.9 ps
+     - 22
    * - setup, shift
      - no negative slack
-     - SS +818.6, TT +839.6, FF +850.6 ps
-     - 16, routed
+     - SS +818.6, TT +839.5, FF +850.6 ps
+     - 22
    * - hold, shift
      - no negative slack
-     - SS +0.1, TT +1.3 ps, FF -2.9 ps on 2 endpoints (missed)
-     - 16, routed
+     - SS +29.3, TT +19.0, FF +7.9 ps
+     - 22
    * - slew
      - at most 320 ps
-     - 3 pins over at SS, worst 343.0 ps (missed), none at FF
-     - 16, routed
+     - none over, worst 255.0 ps at SS and 250.8 ps at FF
+     - 22
    * - cells
      - about 50,000
-     - 69,097 after synthesis, 80,504 routed, at ``ENGINES = 2``
-     - 16
+     - 69,097 after synthesis, 80,593 placed, at ``ENGINES = 2``
+     - 22
    * - utilization at floorplan
      - 54% at RTL freeze
      - 53.99% at the freeze's area, 54.76% today
-     - 16
+     - 22
    * - SLVT cells
      - at most 25%
-     - 7.20% (5,794 of 80,504)
-     - 16, routed
+     - 7.22% (5,818 of 80,593)
+     - 22
    * - core_clk insertion delay
      - at most 350 ps
-     - SS 293.9 ps, FF 213.7 ps
-     - 16, routed
+     - SS 294.0 ps, FF 213.8 ps
+     - 22
    * - skew among unscheduled flops (SS / FF)
      - at most 80 ps
-     - core_clk 58.2 / 60.6 ps, mem_clk 31.5 / 31.6 ps, reg_clk 10.2 / 8.9 ps
-     - 16, routed
+     - core_clk 58.1 / 60.6 ps, mem_clk 20.8 / 24.0 ps, reg_clk 10.2 / 8.9 ps
+     - 22
    * - skew schedule, worst from plan (SS / FF)
      - 15 ps
-     - loop registers 14.8 / 14.9 ps, staging macros 14.7 / 9.1 ps, other
-       core_clk macros 32.7 / 12.4 ps (missed), return writes 24.5 /
-       21.7 ps (missed), before the ECO's trim
-     - 16, routed
+     - loop registers 10.4 / 11.8 ps, staging macros 2.8 / 3.2 ps, other
+       core_clk macros 6.8 / 7.0 ps, return writes 9.1 / 4.7 ps
+     - 22
    * - port registers from the mean arrival
      - 44.4 ps
-     - farthest 17.7 ps (mem_clk at SS)
-     - 16, routed
+     - farthest 15.3 ps (mem_clk at FF)
+     - 22
    * - hold buffers
      - under 10% of cell area
-     - 8.09% (882.5 of 10,904.5 um2)
-     - 16, routed
+     - 8.13% (887.5 of 10,911.6 um2)
+     - 22
    * - static IR drop
      - at most 3% per rail
-     - VDD 2.18% (15.2 mV), VSS 1.80% (12.6 mV)
-     - 11, sign-off
+     - VDD 2.17% (15.2 mV), VSS 1.80% (12.6 mV)
+     - 22
    * - DRC, LVS
      - clean
-     - pass (DRC on 77 of 384 windows), run 16's router 0 violations
-     - 11, sign-off
+     - pass (DRC on 77 of 384 windows), router 0 violations
+     - 22
    * - candidate rate
      - at most 12 cycles
      - 11.25 cycles
-     - CI on 762b36b
+     - 22
    * - window-filling rate
      - reported
      - 16.43 cycles
-     - CI on 762b36b
+     - 22
    * - latency at the ports, anchors up to 16 bytes
      - 13.41 core cycles
-     - 13.35 core cycles
-     - CI on 762b36b
+     - 13.35 core cycles; longer anchors add a cycle for every further
+       16 bytes (review case C3, open)
+     - 22
 
 Verification plan
 -----------------

@@ -207,3 +207,12 @@ mode with 5% OCV and ideal clocks before the clock tree, propagated after it.
      - not run
      - not run
      - 9,623.4 (synthesis)
+   * - :doc:`r22_clean_run`
+     - ff7bd41 (clean clone), ECO round 3 at 65c703c
+     - hand-off, sign-off, own checks, views
+     - +4.1
+     - 0.0
+     - +7.9 (shift, FF)
+     - 0
+     - 0 (router), DRC pass
+     - 10,911.6

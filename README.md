@@ -9,22 +9,28 @@ sends the extended match to the encoder. It is one flat ASAP7 block,
 clock and a 100 MHz register clock, to be signed off in functional and
 scan-shift modes at SS and FF.
 
-**The design is not signed off.** Run 16, one `make signoff` on a clean
-checkout of commit e204f28, routed the block with 0 router violations, and a
-sign-off run of its routed database before the ECO
-(`signoff run ... -D handoff=final --only slack,electrical,clocks,rtl`) gave
-setup passing in both modes at SS, TT and FF (+4.5 ps at SS in func, -22.9 ps
-in run 12), the rtl check passing, the clock check passing, slew over the
-limit on 3 pins at SS (93 in run 12), and hold in shift mode at FF short by
-2.9 ps on two input paths. The run's ECO stage then stopped: its route met a
-pin without access point (DRT-1231) in all three attempts, the last with every
-signal net unrouted, so there is no hand-off and the full sign-off has not
-run. See Status.
+**Release 1.0.** Run 22's hand-off passes sign-off,
+`signoff run signoff/tawny_mxe.toml --release` gave SIGNOFF PASS on it, and
+the project's own checks pass. Setup and hold are met in both modes at SS, TT
+and FF (worst setup +4.1 ps at SS in func, worst hold +7.9 ps at FF in
+shift), with no pin over the slew limit, and every skew group lands within
+15 ps of its plan. The database comes from one `make signoff THREADS=12` in
+a clean clone of commit ff7bd41, which ran synthesis to the second ECO round.
+ECO round 3, which moves clock cells of the skew groups, was added later
+(commit 65c703c), and make then ran only that round and the finish stage in
+the same build. One `make signoff` of the release commit from a clean
+checkout has not been run. The annotated tag `v1.0` marks the commit that carries this README, whose
+RTL and flow are those of 65c703c.
 
-![Routed database of run 16 before the ECO: macros dark, engine 0 red, engine 1 salmon, stream buffer blue, intake light blue, dispatch green, match queue light green, AXI master and return FIFO violet, register block brown, other cells (repair and clock buffers among them) grey](runs/layout.png)
+One requirement is not met. Review case C3 stays open: a lone candidate with
+an anchor longer than 16 bytes misses the 8-cycle latency by a cycle for
+every further 16 bytes. The fix is on the branch `anchor` and is not merged
+(see Status).
 
-The picture is run 16's routed database, drawn by
-`scripts/layout_png.py` (`make picture DB=...`).
+![Hand-off database of run 22: macros dark, engine 0 red, engine 1 salmon, stream buffer blue, intake light blue, dispatch green, match queue light green, AXI master and return FIFO violet, register block brown, other cells (repair and clock buffers among them) grey](runs/layout.png)
+
+The picture is run 22's hand-off database, drawn by `scripts/layout_png.py`
+(`make picture DB=...`).
 
 ## RTL freeze and outline
 
@@ -42,10 +48,10 @@ report, a review or a failing test. Since the freeze:
   of each engine at the read's issue, with a copy for each 32-bit group
   (run 12: -16.0 ps from engine 0's position through a 123-load select).
 
-The changed anchor rule (review case C3) has its design, review and a first
-RTL on the branch `anchor`, which is not merged (run 17).
+The changed anchor rule (review case C3) has its design, review and RTL on
+the branch `anchor`, which is not merged (runs 17, 21 and 23).
 
-Cells grew after the freeze (69,097 after synthesis in run 16), so the
+Cells grew after the freeze (69,097 after synthesis in runs 16 and 22), so the
 floorplan reads 54.76% today inside the frozen outline; the floorplan check
 judges the 54% at the freeze's area and reports today's figure.
 
@@ -59,39 +65,37 @@ these figures, and `scripts/check_floorplan.tcl` holds them:
 
 ## Targets and results
 
-Run 16 figures come from its routed database before the ECO (commit e204f28,
-`build/flow/final/`): sign-off's `slack`, `electrical`, `clocks` and `rtl`
-checks, and the project's clock and cell checks. The other sign-off checks
-were not run on it; their figures are from run 11's hand-off (flow at commit
-c65a9d3, ECO script of 50ff636, RTL 9fbd96c with ddb084a), which run 12
-repeated exactly, and from CI on commit 762b36b for the bench.
+The figures below are run 22's hand-off (build/flow/eco/ after ECO round 3),
+from the sign-off run `signoff run signoff/tawny_mxe.toml --release` on it
+and the project's own checks, unless the row names another run.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| setup, func | no negative slack | SS +4.5 ps, TT +187.5 ps, FF +231.3 ps | run 16 routed |
-| hold, func | no negative slack | SS +9.6, TT +8.4, FF +1.4 ps | run 16 routed |
-| setup, shift | no negative slack | SS +818.6, TT +839.6, FF +850.6 ps | run 16 routed |
-| hold, shift | no negative slack | SS +0.1, TT +1.3, **FF -2.9 ps** (2 endpoints) | run 16 routed |
-| slew at most 320 ps | | **3 pins over at SS** (worst 343.0 ps), none at FF | run 16 routed |
-| rtl check | registers match the RTL | pass | run 16 routed |
-| setup at SS, func, at placement and global route | | -25.6 ps (corrected estimate), -7.8 ps before and +10.7 ps after repair at global route | run 16 |
-| candidate rate (bench_candidate_cycles) | at most 12 | 11.25 | CI, 762b36b |
-| window-filling rate (own figure) | reported | 16.43 | CI, 762b36b |
-| latency, short anchor, no contention | 8 core cycles after the staging write (12 cycles + 1.25 ns at the ports) | 13.35 of 13.41 core cycles at the ports; anchors over 16 bytes add a cycle for every 16 bytes (C3, open) | CI, 762b36b |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass (27 of 30 and 17 of 20; the six survivors proved unobservable by `make formal`) | 89795ca |
-| cells | about 50,000 (ENGINES 2 to 6) | 69,097 after synthesis, 80,504 routed, at ENGINES = 2, the lowest setting | run 16 |
-| utilization at floorplan, outline | 54% at RTL freeze, 1.5:1 | 53.99% at the freeze's area, 54.76% today, core 236.088 x 157.410 um | run 16 |
-| SLVT share | at most 25% of cells | 7.20% (5,794 of 80,504) | run 16 routed |
-| core_clk insertion delay | at most 350 ps | SS 293.9 ps, FF 213.7 ps | run 16 routed |
-| skew among unscheduled flops | at most 80 ps | core_clk 58.2 ps SS, 60.6 ps FF; mem_clk 31.5 / 31.6 ps; reg_clk 10.2 / 8.9 ps | run 16 routed |
-| skew schedule, each group within 15 ps at SS and FF, at most 150 ps | | loop registers (-25 ps) 14.8 / 14.9 ps, staging macros 14.7 / 9.1 ps, **other macros 32.7** / 12.4 ps, **return writes 24.5 / 21.7 ps** (before the ECO's trim) | run 16 routed |
-| port registers within 5% of the period of the mean | 44.4 ps | pass (farthest 17.7 ps, mem_clk at SS) | run 16 routed |
-| hold buffers | under 10% of cell area | 8.09% (882.5 of 10,904.5 um2) | run 16 routed |
-| static IR drop | at most 3% per rail | 2.18% (15.2 mV) | run 11 sign-off |
-| signals on M1..M7, every third M7 track free | | pass, 1,241 free tracks | run 11 |
-| DRC, LVS, routing | clean | pass (DRC on 77 of 384 windows); run 16 router 0 violations | run 11 sign-off |
-| scan shift, shift-mode hold exceptions | every chain shifts; every excepted endpoint off the chains | pass, 16 chains, 167 endpoints | run 12 hand-off (run 15) |
-| crossings | listed schemes | pass, 14 of 14 | run 11 sign-off |
+| setup, func | no negative slack | SS +4.1, TT +169.1, FF +230.7 ps | run 22 |
+| hold, func | no negative slack | SS +29.3, TT +20.1, FF +10.9 ps | run 22 |
+| setup, shift | no negative slack | SS +818.6, TT +839.5, FF +850.6 ps | run 22 |
+| hold, shift | no negative slack | SS +29.3, TT +19.0, FF +7.9 ps | run 22 |
+| slew | at most 320 ps | none over; worst 255.0 ps at SS, 250.8 ps at FF | run 22 |
+| rtl check | registers match the RTL | pass | run 22 |
+| setup at SS, func, before routing | | -25.6 ps at placement (corrected estimate), -7.8 ps before and +10.7 ps after repair at global route | runs 16 and 22 |
+| candidate rate (bench_candidate_cycles) | at most 12 | 11.25 | run 22 |
+| window-filling rate (own figure) | reported | 16.43 | run 22 |
+| latency, short anchor, no contention | 8 core cycles after the staging write (12 cycles + 1.25 ns at the ports) | 13.35 of 13.41 core cycles at the ports for anchors up to 16 bytes; anchors over 16 bytes add a cycle for every 16 bytes (review case C3, open) | run 22 |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | lines 99.3%, branches 98.4%; 27 of 30 and 17 of 20, the six survivors proved unobservable by `make formal` | run 22 |
+| cells | about 50,000 (ENGINES 2 to 6) | 69,097 after synthesis, 80,593 placed, at ENGINES = 2, the lowest setting | run 22 |
+| utilization at floorplan, outline | 54% at RTL freeze, 1.5:1 | 53.99% at the freeze's area, 54.76% today, core 236.088 x 157.410 um | run 22 |
+| SLVT share | at most 25% of cells | 7.22% (5,818 of 80,593) | run 22 |
+| core_clk insertion delay | at most 350 ps | SS 294.0 ps, FF 213.8 ps | run 22 |
+| skew among unscheduled flops (SS / FF) | at most 80 ps | core_clk 58.1 / 60.6 ps, mem_clk 20.8 / 24.0 ps, reg_clk 10.2 / 8.9 ps | run 22 |
+| skew schedule, each group within 15 ps of plan at SS and FF, at most 150 ps | | loop registers (-25 ps) 10.4 / 11.8 ps, staging macros 2.8 / 3.2 ps, other macros 6.8 / 7.0 ps, return writes 9.1 / 4.7 ps | run 22 |
+| port registers from the mean arrival | 44.4 ps (5% of the period) | farthest 15.3 ps (mem_clk at FF) | run 22 |
+| hold buffers | under 10% of cell area | 8.13% (887.5 of 10,911.6 um2) | run 22 |
+| static IR drop | at most 3% per rail | VDD 2.17% (15.2 mV), VSS 1.80% (12.6 mV) | run 22 |
+| signals on M1..M7, every third M7 track free | | pass, 1,241 free tracks | run 22 |
+| DRC, LVS, routing | clean | pass (DRC on 77 of 384 windows), router 0 violations | run 22 |
+| scan shift, shift-mode hold exceptions | every chain shifts; every excepted endpoint off the chains | pass, 16 chains, 167 endpoints | run 22 |
+| crossings | listed schemes | pass, 13 of 13 | run 22 |
+| timing models against the block | within 2 ps at every port | pass at SS and FF in both modes, largest difference under 0.05 ps | run 22 |
 
 Figures that rest on the SRAM macros' typical-only views are estimates. Flat
 timing across a hierarchy does not apply: the block is one flat level. The
@@ -104,76 +108,68 @@ Closed:
 
 - Specification (`doc/plan.rst`), interface (`doc/interface.rst`),
   integration notes (`doc/integration.rst`), the skew schedule with achieved
-  offsets (`doc/skew_schedule.rst`, generated from run 12's hand-off) and the
+  offsets (`doc/skew_schedule.rst`, generated from run 22's hand-off) and the
   review table (`doc/design_review.rst`).
 - Murphi models of the slot protocol (`make model`), the Python reference
   model and its generated cases, for the current anchor rule.
-- Full RTL at `ENGINES = 2` and the self-checking bench: all twelve runs pass,
-  with coverage and mutants passing (CI).
-- `make signoff` runs from a clean checkout to its end (run 12). Run 16 with
-  the flow fixes below routed with 0 violations.
-- Setup passes in both modes at SS, TT and FF on run 16's routed database,
-  after the wire estimate was corrected against extraction (resistance 1.6,
-  capacitance 1.1 times the platform's), hold repair kept a setup margin, and
-  slew and setup were repaired on global routes (run 16).
-- The rtl check passes, with a synthesis that keeps the RTL's registers
-  (run 14).
-- The timing models agree with the block's own timing at every port, at SS
-  and FF in both modes, as a chip with the block's constraints reads them
-  (setup, hold and both clock-to-output arcs within 0.05 ps on run 12's
-  hand-off, from up to 76.2 ps before; run 19).
-- The shift-mode hold exceptions have their proof: a structural check of the
-  netlist (`make check-shift-exceptions`) and the scan shift simulation with
-  every excepted endpoint held unknown (run 15).
-- Sign-off passed lock, design, bench, coverage, mutants, gatesim, size,
-  structure, equiv, crossings, placement, macros, grid, routing, drc, lvs,
-  power, ir, corners, parasitics, clocks, sdc, constrained, exceptions and
-  goals on run 11's hand-off; run 16's routed database passes clocks and rtl.
+- Full RTL at `ENGINES = 2` and the self-checking bench: all twelve runs
+  pass, with coverage and mutants passing.
+- Setup, hold, slew and capacitance in both modes at SS, TT and FF, the rtl
+  check and every other sign-off check on run 22's hand-off: SIGNOFF PASS, also with `--release`.
+- The project's own checks on the same hand-off: the clock check (skew,
+  insertion and the skew schedule, after the third ECO round moved two
+  return-macro clock roots toward their pins and resized the loop registers'
+  tree), the cell check, free M7 tracks, the shift-mode hold exceptions, the
+  scan shift through all 16 chains and the four-state check.
+- The hand-off views and their comparison (`make views`, `make views-check`):
+  every model within 0.05 ps of the block at SS and FF in both modes.
 
-Open (each is a row in `signoff/pending`):
+Open:
 
-- Hold in shift mode at FF misses by 2.9 ps on two paths from `cand_data`
-  into the intake on run 16's routed database; the ECO stage's hold repair on
-  the extracted wires is meant to close it, but that stage stopped (below).
-- Slew is over 320 ps on 3 pins at SS (worst 343.0 ps), down from 93.
-- The skew schedule misses on run 16's routed database before the ECO's trim:
-  other macros 32.7 ps from plan at SS, return writes 24.5 / 21.7 ps.
+- Review case C3: on this RTL a lone candidate whose anchor is longer than
+  16 bytes misses the 8-cycle latency by a cycle for every further 16 bytes,
+  because the forward pass compares the anchor again after landing. The
+  changed anchor rule is built on the branch `anchor` (commit 56d381c, run
+  23): all 17 bench runs pass there, with every anchor length within the
+  bound at 64 start delays, candidate cycles 11.70, coverage and mutants
+  passing and `make formal` passing, but five mutants survive without a
+  proof and no clock tree or route has been run on it (timing-driven
+  placement -23.1 ps at SS). Until it is merged and closed, the block meets
+  the limits of the specification but not this requirement.
+- The sign-off run of record was not one `make signoff` from a clean
+  checkout: run 22 was one for commit ff7bd41, and ECO round 3 was added
+  later in the same build, where make ran only that round and the finish
+  stage (see the run record).
 
 Not done:
 
-- The changed anchor rule (review case C3): designed, reviewed (A1 to A5 and
-  F1 to F8) and a first RTL written on the branch `anchor`, which missed the
-  rate (13.64 cycles a candidate) and the size (91,968 cells) and is not
-  merged (run 17). Until then anchors over 16 bytes add a cycle to the
-  latency for every further 16 bytes. The reference model, cases and Murphi
-  models for the new rule are on the branch `model`.
-- Run 16's ECO stage stopped with DRT-1231 in each of its three route
-  attempts (on `u_stream.write_data[41]` SI, then twice on
-  `g_engine[0].u_engine.history_after_copy[2][11]` SI, the last time with
-  every signal net unrouted), so the pin itself, not a wire, lacks access.
-  There is no hand-off, no full sign-off of run 16 and no new
-  `runs/signoff.csv` (the file still holds run 11's figures).
-- Release 1.0: not tagged, since the block is not signed off.
+- Cells: 69,097 after synthesis at the lowest setting `ENGINES = 2`, above
+  the mission's estimate of about 50,000; no smaller setting exists.
 
 Weaknesses:
 
-- The cause of DRT-1231 in the ECO route is not found; stripping wires does
-  not cure it, so the next step is to read the pin's access after the ECO's
-  detailed placement and to keep the flagged cells where the first route
-  reached them.
-- The placement estimate is now pessimistic (-25.6 ps at placement against
-  +4.5 ps routed), so the clock-tree stage's 30 ps setup margin is not met
-  and it spends area on it.
-- Six mutants survive the draw on today's RTL (27 of 30 and 17 of 20 caught).
-  No port shows any of them in functional mode, so each has a formal proof
-  instead of a test (`make formal`, in CI). Three of the proofs rest on facts
-  that are not proved on the RTL: a bound in time on the stream count, the
-  slot protocol as the Murphi model checks it, and `scan_en` at 0, so shift
-  mode is not covered for the clock-gate survivor.
+- DRT-1231 stops the first route attempt of ECO round 1 on the same two pins
+  in every run, and the second attempt, with their nets stripped, routes
+  clean. Its cause is not found.
+- The clock-tree stage's estimate of clock wires differs from the extraction
+  by -25 to +9 ps at single macro pins (`scripts/clock_estimate.tcl`), so
+  the skew schedule lands only after the ECO rounds. The next full run should
+  hang the macro units on a calibrated estimate, or on global-route
+  parasitics.
+- The placement estimate is pessimistic (-25.6 ps at placement against
+  +4.0 ps routed before the ECO), so the clock-tree stage's 30 ps setup
+  margin is not met and it spends area on it.
+- Six mutants survive the draw (27 of 30 and 17 of 20 caught). No port shows
+  any of them in functional mode, so each has a formal proof instead of a
+  test (`make formal`, in CI). Three of the proofs rest on facts that are not
+  proved on the RTL: a bound in time on the stream count, the slot protocol
+  as the Murphi model checks it, and `scan_en` at 0, so shift mode is not
+  covered for the clock-gate survivor.
 
-The figures above are from runs 16 and 11 and the runs that `runs/index.rst`
-lists. `.ci/run` on a clean checkout of commit 45c09a9, with an empty HOME,
-took 13 minutes with 8 threads and passed.
+The figures above are from run 22 and the runs that `runs/index.rst` lists.
+`.ci/run` on a clean checkout of commit 65c703c, whose code this commit
+keeps, with an empty HOME, took 20 minutes 23 seconds with 8 threads beside
+an ECO run, and passed.
 
 ## Building and testing
 
@@ -186,7 +182,7 @@ package) for `make model`.
 |---|---|
 | `make ci` | the test command that CI runs (`.ci/run`): `signoff run --only lock,design,bench,coverage,mutants`, `make formal`, the flow through placement without timing weights, `signoff run --early` on the placed database, and the floorplan check |
 | `make synth floorplan pdn place` | the front half of the flow, one checkpoint a stage in `build/flow/` |
-| `make cts groute route final eco` | the back half, to the routed GDS of the ECO stage |
+| `make cts groute route final eco` | the back half, to the hand-off in `build/flow/eco/` after three ECO rounds (repair on global routes and extracted wires twice, then the skew groups' clock cells) |
 | `make views` | the hand-off views beside the ECO stage's database: abstract, pin order, netlists, constraints and six timing models |
 | `make views-check` | the abstract against the netlist and pin order, and each SS and FF model against the block's own timing |
 | `make skew-doc RUN=...` | the clock check at SS and FF, and `doc/skew_schedule.rst` written from it |

@@ -119,7 +119,16 @@ from this hand-off, and its record check failed only against run 11's
 figures that it replaced. ``signoff run signoff/tawny_mxe.toml --release``
 then gave::
 
-RELEASE_LINES
+    PASS  slack        36 of 36 items passed, 259 s
+    PASS  electrical   13 of 13 items passed, 246 s
+    PASS  drc          3 of 3 items passed, 928 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS tawny_mxe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with the release flag set in its report. The own checks (``make checks``'s
+targets, run one by one with make) all pass on the same hand-off, and the
+views were built again from it with ``make views`` and compared with ``make
+views-check``.
 
 .. list-table::
    :header-rows: 1

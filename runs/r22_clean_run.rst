@@ -128,7 +128,12 @@ then gave::
 with the release flag set in its report. The own checks (``make checks``'s
 targets, run one by one with make) all pass on the same hand-off, and the
 views were built again from it with ``make views`` and compared with ``make
-views-check``.
+views-check``: the abstract matches the netlist's 812 ports and the pin
+order, the M7 obstruction leaves all 1,240 openings, and every model is
+within 0.05 ps of the block at every port in both modes at SS and FF::
+
+    PASS func ss setup: 555 ports, block -117.4 to 489.6 ps, largest model difference +0.0 ps at axi_rdata[169], limit 2.0
+    PASS shift ff early: 193 ports, block 191.9 to 302.9 ps, largest model difference -0.0 ps at match_data[49], limit 2.0
 
 .. list-table::
    :header-rows: 1

@@ -49,7 +49,8 @@ report, a review or a failing test. Since the freeze:
   (run 12: -16.0 ps from engine 0's position through a 123-load select).
 
 The changed anchor rule (review case C3) has its design, review and RTL on
-the branch `anchor`, which is not merged (runs 17, 21 and 23).
+the branch `anchor`, which is not merged (runs 17 and 21 here, run 23 on
+the branch).
 
 Cells grew after the freeze (69,097 after synthesis in runs 16 and 22), so the
 floorplan reads 54.76% today inside the frozen outline; the floorplan check
@@ -156,8 +157,11 @@ Weaknesses:
   the skew schedule lands only after the ECO rounds. The next full run should
   hang the macro units on a calibrated estimate, or on global-route
   parasitics.
+- `flow/9_eco3.tcl` repeats the clock-arrival procedures of `flow/9_eco.tcl`,
+  because a change to that script would have rerun the first two ECO rounds
+  of run 22; the next full run should let both source one copy.
 - The placement estimate is pessimistic (-25.6 ps at placement against
-  +4.0 ps routed before the ECO), so the clock-tree stage's 30 ps setup
+  +4.5 ps routed before the ECO), so the clock-tree stage's 30 ps setup
   margin is not met and it spends area on it.
 - Six mutants survive the draw (27 of 30 and 17 of 20 caught). No port shows
   any of them in functional mode, so each has a formal proof instead of a

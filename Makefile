@@ -59,6 +59,7 @@ $(FLOW)/4_place.odb: $(FLOW)/4_place.stamp
 # CHECKS
 ci:
 	$(SIGNOFF) run signoff/tawny_mxe.toml --only lock,design,bench,coverage,mutants
+	$(MAKE) formal -j$(THREADS)
 	$(MAKE) place MXE_QUICK_PLACE=1
 	$(SIGNOFF) run signoff/tawny_mxe.toml --early $(FLOW)/4_place.odb
 	$(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
@@ -66,7 +67,7 @@ ci:
 # MUTANT PROOFS
 # Each survivor that no port shows is proved unobservable on a changed copy
 # of its module. The check_ entry changes a port and must fail.
-FORMAL_PROOFS = engine_start_coarse engine_context_start engine_gate_test_enable \
+FORMAL_PROOFS = engine_start_coarse engine_context_start engine_gate_test_enable engine_after_copy \
                 pending_enable_on intake_wide_offset dispatch_wake_waiting
 FORMAL_CHECKS = check_lost_start_enable
 FORMAL_RESULTS = $(addprefix build/formal/,$(addsuffix .result,$(FORMAL_PROOFS) $(FORMAL_CHECKS)))

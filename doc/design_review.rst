@@ -100,9 +100,14 @@ results name their run in the run table.
        shows a reason. The loop estimate counts the rotator and the address
        select.
      - skew schedule check, sign-off timing
-     - placed (run 7): staging read +280.6 ps, loop +48.3 ps; loop registers
-       land at -59.5 to -56.6 ps (SS) and -43.6 to -41.2 ps (FF) for -50
-       (run 4); sign-off timing not run yet
+     - pass (run 22); placed at SS (run 8): staging read +258.1 ps, loop +55.4 ps. Loop
+       registers (plan -25 ps) land 9.1 ps from plan on run 11's hand-off,
+       14.8 / 14.9 ps (SS / FF) on run 16's routed database, 15.1 ps on
+       run 18's hand-off and after run 22's second ECO round (missed), and
+       10.4 / 11.8 ps after run 22's third round, which resized the group's
+       own tree buffers. Sign-off setup at SS is -22.9 ps (run 11, worst
+       from match_ready), -10.8 ps (run 18, worst from cand_data) and
+       +4.1 ps on run 22's hand-off
    * - R9
      - A BUFx12 tree behind a clock mux, with a far corner 259 um from the pin,
        gave 330 to 410 ps of core_clk insertion against 350 ps.
@@ -111,7 +116,10 @@ results name their run in the run table.
        buffers on M5 and above, root at the centre of the sinks, early offsets
        preferred.
      - sign-off timing, skew schedule check
-     - not run yet
+     - pass; core_clk insertion 298.9 ps at SS (run 11), 293.9 / 213.7 ps at
+       SS / FF (run 16 routed), 294.4 / 214.1 ps (run 18), limit 350; skew
+       among unscheduled core_clk flops 69.3 ps at SS (run 11), 58.2 /
+       60.6 ps (run 16), 58.5 / 60.9 ps (run 18), limit 80
    * - M1
      - With 5.5% of windows split at 4 KB, 32 bursts cover 313 ns of memory
        latency, and at 320 ns the rate falls to 12.2 cycles.
@@ -177,17 +185,20 @@ results name their run in the run table.
        the LEF footprint (10,887 um2), and the south tier had no room for
        halos.
      - minor
-     - Outline from the LEF footprints, 223 x 149 um, with an 86 um south
-       tier.
+     - Outline from the LEF footprints, with an 86 um south tier. It was
+       planned at 223 x 149 um from the cell estimate and fixed at RTL freeze
+       at 236.088 x 157.410 um from the synthesized area.
      - floorplan check
-     - pass (31 of 31)
+     - pass; 53.99% at the freeze's area, 54.76% today (run 16)
    * - M10
      - Registers on port paths had no skew bound, while sign-off holds them
        near the mean clock arrival.
      - minor
      - Port registers stay within 30 ps of the mean arrival.
      - sign-off timing, skew schedule check
-     - not run yet
+     - pass; farthest port register 17.7 ps from the mean (mem_clk at SS,
+       run 16 routed) against sign-off's 44.4 ps; sign-off's clock check
+       passes on the hand-offs of runs 11 and 18
    * - C1
      - Matches waiting for stream bytes held every engine, while a landed slot
        that needed an engine held off the stream, so nothing could move.
@@ -445,8 +456,16 @@ results name their run in the run table.
        SS to FF delay ratio of the clock cells, measured at 1.631 after the first
        tree, so offsets stay within 62 ps.
      - skew schedule check
-     - open; three of four groups land within 15 ps at SS and FF, the group of
-       the other macros misses by 64 ps (run 4)
+     - pass (run 22); three of four groups landed within 15 ps at SS and FF on the
+       first tree, and the other macros missed by 64 ps (run 4). On run 11's
+       hand-off every group lands within 15 ps at both corners (worst
+       9.1 ps). Run 16's routed database, before the ECO's trim, misses with
+       the other macros (32.7 / 12.4 ps) and the return writes (24.5 /
+       21.7 ps), and run 18's hand-off with the loop registers (15.1 ps) and
+       the return writes (25.9 ps, from 38 ps of clock wire to one return
+       macro), both at SS. Run 22's third ECO round moved the roots of two
+       return macros toward their pins, and every group lands within 15 ps
+       at SS and FF (worst 11.8 ps, loop registers at FF)
    * - C5
      - A core reset of a few cycles between two reg_clk edges was missed by the
        register domain, CTRL was never sent again, and the core's ports never
@@ -474,7 +493,9 @@ inside its anchor instead of dropping it. A long anchor still parks like any
 match, and a mismatch inside the anchor still drops the candidate.
 
 The block keeps the whole 3% IR budget per rail. The limit is not shared inside
-it, because it is one level, and its sources are the M9 supply pins.
+it, because it is one level, and its sources are the M9 supply pins. Sign-off
+reads a static drop of 2.18% on VDD and 1.80% on VSS on run 11's hand-off, and
+2.16% on run 18's.
 
 Surviving mutants
 -----------------
@@ -513,68 +534,108 @@ removed, and ``engine_context_start`` and ``intake_wide_offset``, whose
 mutants this draw does not hold, still pass.
 
 Each proof reads the module and a copy with the change applied, made at run
-time in ``build/formal``, and puts them side by side. Both copies start from
-zeros, with every input shared and ``scan_en`` at 0. A flop behind the engine's
-clock gate is taken as a flop on ``core_clk`` enabled by the gate's enable,
-which is what the latch-based cell gives at zero delay. Yosys ``sat`` then
-proves by induction that no compared port differs in any cycle, together
+time in ``build/formal``, and puts them side by side. The change is placed by
+finding the line's text once in the source, with any run of white space
+standing for any other, so that indentation and line wrapping can change. A
+line that is not found exactly once fails the proof. Both copies start from
+zeros, with every input shared and ``scan_en`` at 0. A flop behind the
+engine's clock gate is taken as a flop on ``core_clk`` enabled by the gate's
+enable, which is what the latch-based cell gives at zero delay. Yosys ``sat``
+then proves by induction that no compared port differs in any cycle, together
 with a stated relation between the two copies' registers: every register
 matches, except those listed with the condition under which they must match.
 Ports are compared in every cycle, except a read address or bank while its
-valid is low (the read arbiters use neither), an engine's write-back context
-while its write-back is not valid (the dispatcher selects only a valid one)
-and the intake's context while its write is not valid (the pending-match
-table writes it only then).
+valid is low, an engine's write-back context while its write-back is not
+valid and the intake's context while its write is not valid.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 30 22 22 10
+   :widths: 6 16 26 20 24 8
 
-   * - Module
+   * - Number
+     - Module
      - Line
      - Change
      - Proof and what it assumes
      - Result
-   * - ``mxe_sram_64x256`` in ``u_pending``
+   * - 14
+     - ``mxe_sram_64x256`` in ``u_pending``
      - ``.ce_in   (enable),``
      - chip enable held at 1, so the read data follows the idle address
      - ``pending_enable_on``: an engine whose context input differs in every
-       cycle without ``start``. The dispatcher starts an engine only in the
-       cycle after a granted read, when both versions hold the same word.
+       cycle without ``start``
      - pass
-   * - ``mxe_clock_gate`` in engine 1
+   * - 15
+     - ``mxe_clock_gate`` in engine 1
      - ``.SE (scan_en)`` of ``u_icg``
      - test enable inverted, so the engine clock runs in every cycle
-     - ``engine_gate_test_enable``: the registers reloaded at a start match
-       while the engine is not idle
+     - ``engine_gate_test_enable``: the registers reloaded at a start, and
+       the landing selects outside a line in flight, match while the engine
+       is not idle
      - pass
-   * - ``mxe_engine``
-     - ``if (start) begin`` loading ``context_start``
-     - ``context_start[4]`` set to 1 in a clocked idle cycle without start
-     - ``engine_context_start``
-     - pass
-   * - ``mxe_intake``
+   * - 29
+     - ``mxe_intake``
      - ``assign c_wide = (c_address > 48'd16) & (c_offset > 64'd16);``
      - ``c_offset[62]`` read as 0
-     - ``intake_wide_offset``: stream counts below 2^62 - 4096, which the
-       stream reaches only after 2^58 transfers (more than eight years at one
-       transfer a cycle). Below it such an offset is dropped as malformed.
+     - ``intake_wide_offset``: stream counts below 2^62 - 4096. Below it such
+       an offset is dropped as malformed.
      - pass
-   * - ``mxe_dispatch``
+   * - 95
+     - ``mxe_dispatch``
      - ``if (wake_now) begin``
      - ``waiting[i]`` cleared there
      - ``dispatch_wake_waiting``: a slot that an engine writes back or that
-       lands is in neither slot list, which the dispatch pipeline model checks
+       lands is in neither slot list
      - pass
-   * - ``mxe_engine``
+   * - 96
+     - ``mxe_engine``
      - ``if (((state == IDLE) & start) | (stream_coarse[g] == stream_coarse_value)) begin``
      - ``start`` read as 1
      - ``engine_start_coarse``
      - pass
 
+Number 104 names no loop index. Its mutated netlist puts it on one group's
+copy of entry 0 for the second line in flight (``k`` = 1), and the proof
+freezes all eight such copies, which covers it. That copy only matters when a
+returning line lands in entry 0 in a cycle in which the queue shifts. The
+second line of a pair lands there only if both lines were issued with nothing
+held beyond the head, and then entry 0 is itself still in flight, so no step
+can shift the queue in that cycle. The proof states this with the queue's
+counts: every valid entry lies below the lines issued but not returned
+(``history_ahead`` less the lines in flight), each line in flight lands at
+the distance that this count gives, and an advance needs entries 0 and 1
+valid. These invariants are proved with the rest. We also ran the same proof
+once, outside ``make formal``, on copies frozen for entry 1 and the first line
+in flight, which lands there in most shifting cycles. It is not proved (the
+step breaks ``history``), so the invariants do not hide a change that matters.
+
 ``make formal`` also runs ``check_lost_start_enable``, which drops ``start``
 from the engine's clock-gate enable, and must fail. It does, with a path from
 zeros on which the ports differ, so the comparison does see a change that
-reaches a port. The facts about the consumers (the arbiters, the dispatcher's
-start and write-back select, the pending-match table's write) are read from
-their RTL and are not part of the proofs.
+reaches a port.
+
+The proofs rest on these facts about neighbouring units, which are not part
+of any proof. We read each again on the RTL of 89795ca, and each still holds.
+
+- The read arbiters use an engine's read address or bank only with its valid
+  (``mxe_read_arbiter``: requests, grants and the address select are all
+  gated by the valids).
+- The dispatcher takes write-back fields only from an engine whose write-back
+  is valid (``mxe_dispatch``, write-back select).
+- The engines are the only readers of the pending-match table's read data,
+  and the dispatcher raises ``engine_start`` only in the cycle after a
+  granted table read (``engine_start`` is registered from ``dispatch``). In
+  that read cycle the table is enabled in both versions, so both hold the
+  same word at the start (``pending_enable_on``).
+- The pending-match table writes the intake's context only with its grant,
+  and no other unit reads it (``intake_wide_offset``).
+- The stream count starts at 0 and grows by at most 16 bytes a cycle, so it
+  stays below 2^62 - 4096 for more than eight years at 1.125 GHz. This bound
+  in time is not proved (``intake_wide_offset``).
+- Each slot is in one place at a time, so a slot that is written back or
+  lands is in neither slot list. This is checked by the Murphi model of the
+  dispatch pipeline and not proved on the RTL (``dispatch_wake_waiting``).
+- ``scan_en`` is 0 in functional operation. In shift mode number 15 would
+  hold the engine clock off while ``scan_en`` is 1, and the scan shift
+  simulation of the netlist would see it, but that simulation is not run on
+  mutants (``engine_gate_test_enable``).

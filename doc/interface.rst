@@ -187,7 +187,8 @@ applies decides its fate.
      - dropped, DROP_AGE
    * - 5
      - none of the above
-     - takes the lowest-numbered free slot (0 to 63) and its window is read
+     - takes a free slot (0 to 63, see Where requests meet) and its window is
+       read
 
 Every accepted candidate counts in CAND_COUNT, including dropped ones. A
 dropped candidate takes no slot and reads nothing.
@@ -426,11 +427,25 @@ anchor whose match still ends in the first window.
 Resets
 ------
 
-Each reset pin goes through a two-flop synchroniser in its own domain, and the
-logic sees a synchronous reset from the third or fourth clock edge after the
-pin falls (the ports close from the second or third). A reset pin must stay low for at least two cycles of its own clock. Transfers accepted before that point are lost with the rest of the
-state. Each reset is also held as a request to every other domain that it
-touches until that domain acknowledges it, so a reset of any length is seen,
+Each reset pin goes through a two-flop synchroniser in its own domain. We count
+the first clock edge after the pin falls as edge 1. The synchroniser output is
+asserted after edge 2, or after edge 3 when the pin falls too close to edge 1
+for the first stage. Every edge count below is one higher in that case.
+
+* ``cand_ready``, ``strm_ready`` and ``match_valid`` fall at edge 3 of
+  core_clk, ``axi_arvalid`` and ``axi_rready`` at edge 3 of mem_clk, and
+  ``reg_ack`` is held low from edge 3 of reg_clk. The mem and reg logic is
+  reset at that same edge.
+* Each core unit registers its own copy of the core reset, so the core's state
+  (slots, stream counts, live count, counters) is cleared at edge 4.
+* A transfer can still take place at edge 3, because ready and valid are
+  sampled before they fall. A candidate or stream word accepted at or before
+  edge 3 is lost with the rest of the state, and a match transferred at
+  edge 3 has left the block.
+
+A reset pin must stay low for at least two cycles of its own clock. Each reset
+is also held as a request to every other domain that it touches until that
+domain acknowledges it, so a reset of any length is seen,
 even one of a few core_clk cycles between two reg_clk edges. While a domain is
 in reset, none of its ports accepts a transfer.
 
@@ -552,9 +567,12 @@ unmapped addresses return 0, and unused bits read 0.
 
 CTRL lives in the reg domain, and the core keeps a working copy. A CTRL write is
 acknowledged once the core's copy holds the new value, so a candidate offered
-after ``reg_ack`` is checked against it. A CTRL write made while the core is in
-reset is acknowledged once the core has left reset and taken the new value, so
-for such a write the 64-cycle bound counts from the end of the core reset.
+after ``reg_ack`` is checked against it. The core side of this transfer takes
+no reset, so a CTRL write made while the core is in reset is acknowledged
+within the usual 64 cycles, and ``reg_ack`` can come while the core is still
+in reset. The register block sends CTRL to the core again after every core
+reset and before the core's ports reopen, so the first candidate after the
+reset is checked against the written value.
 
 STATUS, the counters and ERR_ADDR live in the core domain and are read through a
 request and acknowledge crossing. The counters are 32 bits, wrap, and clear only
@@ -566,6 +584,16 @@ MATCH_COUNT.
 Where requests meet
 -------------------
 
+Requests that meet on one address, slot or macro port are served in the orders
+below, grouped by the resource they share. Where a row calls an order free,
+the testbench must accept every outcome that the row allows. Unless a row says
+otherwise, an order changes only the timing and the order of matches at the
+match port, and not the set of matches or the counter values once the core is
+idle.
+
+Candidate intake
+~~~~~~~~~~~~~~~~
+
 .. list-table::
    :header-rows: 1
    :widths: 30 70
@@ -574,8 +602,20 @@ Where requests meet
      - Outcome
    * - stream transfer and candidate in one cycle
      - The candidate is checked against ``C`` before the transfer.
+   * - candidate at the age limit and stream transfers at full rate
+     - A candidate with ``max(0, O - 64) = C - 8128`` is accepted. The
+       transfer of its acceptance cycle and the three after it overwrite bytes
+       below ``C - 8128`` only, and from then on its floor holds the port (see
+       Hold-off), so none of its bytes is overwritten. A candidate one byte
+       older is dropped as DROP_AGE, and its floor still takes part in the
+       hold-off during the four check stages.
    * - candidate and a slot freed in one cycle
-     - The freed slot can be taken from the next cycle on. Which slot a
+     - The intake sees a slot released in the cycle after the output stage
+       takes the slot's outcome (a match into the output FIFO, or a drop). A
+       context write takes the lowest-numbered slot that was free in the cycle
+       before the write. A slot released in the write's own cycle or the one
+       before is therefore passed over for a higher one, and a released slot
+       can be taken from the second cycle after its release on. Which slot a
        candidate gets is seen only as its ARID, and the testbench checks ARIDs
        for reuse only.
    * - two engines finishing in one cycle
@@ -636,15 +676,127 @@ Where requests meet
      - A slot whose last beat was written into staging before the core ends the
        lost slots has landed and carries on. Otherwise it ends as a read error.
        Which happens to a beat in the crossing at the reset is free.
-   * - reset during a register access
-     - A reg reset abandons the access (no ``reg_ack``). A core reset during a
-       read of a core register returns the value before the reset or 0, and
-       reads return 0 until the core's ports reopen. A core reset during a
-       CTRL write keeps the written value, which is sent to the core before
-       the ports reopen. A mem reset does not affect the register port.
+
+Match queue and match port
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Meeting
+     - Outcome
+   * - two engines finishing in one cycle
+     - The lower engine index enters the output FIFO first. The match order is
+       free and this is not tested.
+   * - a dropped candidate and a match waiting for room
+     - A candidate that ends without a match (DROP_ANCHOR or ERR_DROP) needs no
+       room in the output FIFO, so its slot is freed ahead of a match from a
+       lower engine index that waits for room.
+   * - ERR_ADDR with several slots ended at once by a mem reset
+     - The slots are ended one a cycle in a free order, and ERR_ADDR keeps the
+       base of the last one.
    * - match transfer and core reset
      - A match transferred before the core sees the reset counts. Every other
        match is lost.
-   * - ARID reuse
-     - No ARID is issued while a burst with that ID is outstanding. After a core
-       reset the AXI master drains every outstanding read before any new AR.
+
+Registers and the core's copy of CTRL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Meeting
+     - Outcome
+   * - CTRL write and matches waiting on the stream
+     - Once the core's copy has STREAM_END, every waiting match is dispatched
+       again and ends at ``Cw``. With the stream finished, the result does not
+       depend on the order.
+   * - CTRL write and a match running in an engine
+     - The engine takes the copy as it issues each stream read, so a step
+       whose read was issued before the change uses the old value. When
+       STREAM_END is set after the last stream word, a match that waits on the
+       old value is woken at once and ends at ``Cw``, so the result is the
+       same either way.
+   * - CTRL write and the copy sent again after a reset
+     - The write is acknowledged only after a transfer started after the write
+       has reached the core, so the copy ends with the written value.
+   * - counter event and counter read in one cycle
+     - The read returns the value before or after the event, so the order is
+       free.
+   * - reset during a register access
+     - A reg reset abandons the access (no ``reg_ack``). A core reset during a
+       read of a core register returns the value before the reset or 0, and
+       reads return 0 until the core's ports reopen. STATUS can also return
+       bit 8 = 0 with the live count from before the reset. Bit 8 falls after
+       edge 2 with the core's reset synchroniser, while the live count and the
+       counters clear at edge 4 (see Resets), so a read captured at edge 3 or
+       edge 4 sees both. A core reset during a
+       CTRL write keeps the written value. The write is acknowledged as
+       usual, also during the reset, and the value is sent to the core again
+       before the ports reopen. A mem reset does not affect the register
+       port.
+
+Resets during transfers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The table gives what becomes of a transfer that is offered or in progress at
+each port when one domain alone is reset. The state that each reset clears is
+listed under Resets, and a transfer offered in the first cycle after a reset
+waits until its port reopens.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 29 29 29
+
+   * - Port
+     - core reset
+     - mem reset
+     - reg reset
+   * - candidate
+     - ``cand_ready`` falls. A candidate not yet finished is lost with the
+       rest of the core state.
+     - ``cand_ready`` falls until the ports reopen. A candidate whose window
+       has not landed ends as a read error if its request was queued before
+       the reset, and is read after the ports reopen otherwise. For a
+       candidate accepted just before the reset, which one applies is free.
+     - ``cand_ready`` falls until the core has taken CTRL again. Accepted
+       candidates carry on, with the old copy of CTRL until then.
+   * - stream
+     - ``strm_ready`` falls. Every accepted word is lost, and ``C`` and
+       ``Cw`` restart at 0.
+     - ``strm_ready`` falls until the ports reopen. Accepted words are kept.
+     - As for a mem reset.
+   * - match
+     - ``match_valid`` falls without a transfer, and the match is lost.
+     - Carries on. Slots ended by the reset give their outcome under Read
+       errors.
+     - Carries on.
+   * - AXI AR
+     - An AR on offer stays until its transfer, and its beats are drained.
+       A second burst of a split window that is not yet on offer is not
+       issued.
+     - ``axi_arvalid`` falls without a transfer, and the fabric drops the
+       read.
+     - Not affected.
+   * - AXI R
+     - ``axi_rready`` is high, and every beat of an outstanding burst is
+       taken and discarded.
+     - ``axi_rready`` is low during the reset. The fabric has dropped every
+       outstanding read, so no beat is expected before the next AR.
+     - Not affected.
+   * - registers
+     - Open. See the row on a reset during a register access.
+     - Not affected.
+     - ``reg_ack`` stays low, and the access is abandoned.
+
+Anchor rule
+~~~~~~~~~~~
+
+This RTL keeps the anchor rule of the RTL freeze. The forward pass compares
+the anchor again after its window lands, so the anchor meets no other request
+beyond those of the forward pass, whose outcomes are given above. The changed
+rule of review case C3, in which anchor bytes are compared as their beats are
+written into staging, is not in this RTL (see the Tawny-MXE design review,
+case C3), and its outcomes will be stated here when it is.

@@ -1,24 +1,63 @@
 source flow/config.tcl
 set_thread_count $threads
 
+# The ECO runs in two rounds: 9_eco on the routed database, 9_eco2 on the first round's extracted hand-off.
+set stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "9_eco"}]
+
 # ROUTE SESSION
-# The ECO route runs in a session of its own, started further down, which reports a pin without access point.
+# Each route attempt runs in a session of its own (ECO_ROUTE=N, started by make after the edits), so that only
+# the router's memory is in use. A pin without access point (DRT-1231) stops an attempt; every signal net of that
+# pin's cell then loses its wires, the list grows from attempt to attempt, and the next attempt routes them again.
 if {[info exists ::env(ECO_ROUTE)]} {
-  read_db $flow_dir/9_eco_unrouted.odb
+  read_db $flow_dir/${stage}_unrouted.odb
+  set block [ord::get_db_block]
+  set strip_file $flow_dir/${stage}_strip.txt
+  set stripped {}
+  if {[file exists $strip_file]} {
+    set handle [open $strip_file]
+    set stripped [split [string trim [read $handle]] \n]
+    close $handle
+  }
+  if {$stripped eq "all"} {
+    set stripped {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND}} { lappend stripped [$net getName] }
+    }
+  }
+  foreach name $stripped {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  puts "ECO: route attempt $::env(ECO_ROUTE), [llength $stripped] nets without wires beyond the edits"
+
   set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
   utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $report_dir/9_eco.drc.rpt -droute_end_iter 30 -verbose 1} message]
+  set failed [catch {detailed_route -output_drc $report_dir/$stage.drc.rpt -droute_end_iter 30 -verbose 1} message]
   set output [utl::teeStringEnd]
   if {$failed} {
-    set handle [open $flow_dir/9_eco_route.failed w]
-    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin]} { puts $handle $pin }
-    close $handle
+    set pins [regexp -all -inline {DRT-1231\] Pin \S+ does not have access point} $output]
+    foreach line $pins {
+      regexp {Pin (\S+) does} $line -> pin
+      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      if {$inst eq "NULL"} continue
+      puts "ECO: no access point at $pin"
+      foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend stripped [$net getName] }
+      }
+    }
+    if {[llength $pins] > 0} {
+      set handle [open $strip_file w]
+      puts $handle [join [lsort -unique $stripped] \n]
+      close $handle
+    }
     error $message
   }
   check_placement -verbose
   if {![design_is_routed]} { error "Design has unrouted nets" }
-  write_db $flow_dir/9_eco.odb
-  file copy -force $flow_sdc $flow_dir/9_eco.sdc
+  write_db $flow_dir/$stage.odb
+  file copy -force $flow_sdc $flow_dir/$stage.sdc
+  file delete -force $flow_dir/${stage}_unrouted.odb $strip_file
   exit
 }
 set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "$flow_dir/final/$top.odb"}]
@@ -225,7 +264,7 @@ puts "ECO: [llength $port_hold_buffers] hold buffers taken off input ports"
 # where the extracted wires of the same nets gave -21.2 ps, and the hand-off came back at -65.7 ps. With the
 # global route it counted +16.0 ps there and the extracted wires gave +14.6 ps.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 # Setup is repaired by sizing and pin swaps alone. The resizer's buffer removal crashes on parasitics read from
 # SPEF (signal 11), and its rebuffering stops on guides older than the fill (RSZ-0074).
@@ -233,8 +272,12 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_re
 
 # Hold is repaired on the extracted wires again, where the nets the repair touched keep their global-route estimate.
 read_parasitics
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 unset_dont_use [get_lib_cells HB*]
-repair_timing -hold -hold_margin $hold_margin
+
+# Hold repair keeps the setup margin, since in run 18 its buffers on cand_data fixed shift-mode hold at FF and
+# left func setup at SS 10.8 ps short on the same inputs.
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 
 # Cells that the repair left alone or only gave another threshold voltage stay where they are, so only new and
 # resized ones move. The flavours of a cell share its footprint and pin shapes, so a swapped cell keeps its wires.
@@ -294,7 +337,7 @@ puts "ECO: $repinned nets with changed pins on unchanged cells"
 puts "ECO: [llength $changed] new, moved or resized cells, [dict size $rerouted] nets to route again"
 # After a repair on global-route parasitics the incremental global route ends with overflow (GRT-0116 in run 11),
 # which it reports here, and the detailed router resolves it.
-global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/9_eco.congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/$stage.congestion.rpt
 
 # ROUTE
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
@@ -309,41 +352,6 @@ foreach inst [$block getInsts] {
   $inst setPinAccessIdx -1
 }
 
-# The router can stop on an untouched pin without an access point (DRT-1231), as it did four times in run 10.
-# Each route runs in a session of its own: after the first stop the pin's net loses its wires too, and after the
-# second every signal net does, so that the last attempt routes the whole block again from new guides.
-set attempt 0
-while 1 {
-  incr attempt
-  write_db $flow_dir/9_eco_unrouted.odb
-  file delete -force $flow_dir/9_eco_route.failed
-  set ::env(ECO_ROUTE) $attempt
-  set failed [catch {exec openroad -no_init -no_splash -exit flow/9_eco.tcl >@ stdout 2>@ stderr}]
-  unset ::env(ECO_ROUTE)
-  if {!$failed} break
-  set pin ""
-  if {[file exists $flow_dir/9_eco_route.failed]} {
-    set handle [open $flow_dir/9_eco_route.failed]
-    set pin [string trim [read $handle]]
-    close $handle
-  }
-  if {$pin eq "" || $attempt >= 3} { error "ECO route failed in attempt $attempt" }
-  set stripped {}
-  if {$attempt == 1} {
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    lappend stripped [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-  } else {
-    foreach net [$block getNets] {
-      if {[$net getSigType] ni {POWER GROUND}} { lappend stripped $net }
-    }
-  }
-  global_route -start_incremental
-  foreach net $stripped {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  }
-  global_route -end_incremental
-  puts "ECO: route attempt $attempt stopped on $pin, [llength $stripped] nets lose their wires"
-}
-file delete $flow_dir/9_eco_unrouted.odb
-puts "ECO: routed in attempt $attempt"
+# The route follows in sessions of its own (see the top of this script).
+file delete -force $flow_dir/${stage}_strip.txt
+write_db $flow_dir/${stage}_unrouted.odb

@@ -9,22 +9,28 @@ sends the extended match to the encoder. It is one flat ASAP7 block,
 clock and a 100 MHz register clock, to be signed off in functional and
 scan-shift modes at SS and FF.
 
-**The design is not signed off.** Run 16, one `make signoff` on a clean
-checkout of commit e204f28, routed the block with 0 router violations, and a
-sign-off run of its routed database before the ECO
-(`signoff run ... -D handoff=final --only slack,electrical,clocks,rtl`) gave
-setup passing in both modes at SS, TT and FF (+4.5 ps at SS in func, -22.9 ps
-in run 12), the rtl check passing, the clock check passing, slew over the
-limit on 3 pins at SS (93 in run 12), and hold in shift mode at FF short by
-2.9 ps on two input paths. The run's ECO stage then stopped: its route met a
-pin without access point (DRT-1231) in all three attempts, the last with every
-signal net unrouted, so there is no hand-off and the full sign-off has not
-run. See Status.
+**Release 1.0.** Run 22's hand-off passes sign-off,
+`signoff run signoff/tawny_mxe.toml --release` gave SIGNOFF PASS on it, and
+the project's own checks pass. Setup and hold are met in both modes at SS, TT
+and FF (worst setup +4.1 ps at SS in func, worst hold +7.9 ps at FF in
+shift), with no pin over the slew limit, and every skew group lands within
+15 ps of its plan. The database comes from one `make signoff THREADS=12` in
+a clean clone of commit ff7bd41, which ran synthesis to the second ECO round.
+ECO round 3, which moves clock cells of the skew groups, was added later
+(commit 65c703c), and make then ran only that round and the finish stage in
+the same build. One `make signoff` of the release commit from a clean
+checkout has not been run. The annotated tag `v1.0` marks the commit that carries this README, whose
+RTL and flow are those of 65c703c.
 
-![Routed database of run 16 before the ECO: macros dark, engine 0 red, engine 1 salmon, stream buffer blue, intake light blue, dispatch green, match queue light green, AXI master and return FIFO violet, register block brown, other cells (repair and clock buffers among them) grey](runs/layout.png)
+One requirement is not met. Review case C3 stays open: a lone candidate with
+an anchor longer than 16 bytes misses the 8-cycle latency by a cycle for
+every further 16 bytes. The fix is on the branch `anchor` and is not merged
+(see Status).
 
-The picture is run 16's routed database, drawn by
-`scripts/layout_png.py` (`make picture DB=...`).
+![Hand-off database of run 22: macros dark, engine 0 red, engine 1 salmon, stream buffer blue, intake light blue, dispatch green, match queue light green, AXI master and return FIFO violet, register block brown, other cells (repair and clock buffers among them) grey](runs/layout.png)
+
+The picture is run 22's hand-off database, drawn by `scripts/layout_png.py`
+(`make picture DB=...`).
 
 ## RTL freeze and outline
 
@@ -46,7 +52,7 @@ The changed anchor rule (review case C3) is implemented on the branch `anchor`
 by an anchor comparator in four lanes (run 18), after a first RTL that was not
 adopted (run 17).
 
-Cells grew after the freeze (69,097 after synthesis in run 16), so the
+Cells grew after the freeze (69,097 after synthesis in runs 16 and 22), so the
 floorplan reads 54.76% today inside the frozen outline; the floorplan check
 judges the 54% at the freeze's area and reports today's figure.
 
@@ -60,12 +66,9 @@ these figures, and `scripts/check_floorplan.tcl` holds them:
 
 ## Targets and results
 
-Run 16 figures come from its routed database before the ECO (commit e204f28,
-`build/flow/final/`): sign-off's `slack`, `electrical`, `clocks` and `rtl`
-checks, and the project's clock and cell checks. The other sign-off checks
-were not run on it; their figures are from run 11's hand-off (flow at commit
-c65a9d3, ECO script of 50ff636, RTL 9fbd96c with ddb084a), which run 12
-repeated exactly, and from CI on commit 762b36b for the bench.
+The figures below are run 22's hand-off (build/flow/eco/ after ECO round 3),
+from the sign-off run `signoff run signoff/tawny_mxe.toml --release` on it
+and the project's own checks, unless the row names another run.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -105,40 +108,38 @@ Closed:
 
 - Specification (`doc/plan.rst`), interface (`doc/interface.rst`),
   integration notes (`doc/integration.rst`), the skew schedule with achieved
-  offsets (`doc/skew_schedule.rst`, generated from run 12's hand-off) and the
+  offsets (`doc/skew_schedule.rst`, generated from run 22's hand-off) and the
   review table (`doc/design_review.rst`).
 - Murphi models of the slot protocol (`make model`), the Python reference
   model and its generated cases, for the current anchor rule.
-- Full RTL at `ENGINES = 2` and the self-checking bench: all twelve runs pass,
-  with coverage and mutants passing (CI).
-- `make signoff` runs from a clean checkout to its end (run 12). Run 16 with
-  the flow fixes below routed with 0 violations.
-- Setup passes in both modes at SS, TT and FF on run 16's routed database,
-  after the wire estimate was corrected against extraction (resistance 1.6,
-  capacitance 1.1 times the platform's), hold repair kept a setup margin, and
-  slew and setup were repaired on global routes (run 16).
-- The rtl check passes, with a synthesis that keeps the RTL's registers
-  (run 14).
-- The shift-mode hold exceptions have their proof: a structural check of the
-  netlist (`make check-shift-exceptions`) and the scan shift simulation with
-  every excepted endpoint held unknown (run 15).
-- Sign-off passed lock, design, bench, coverage, mutants, gatesim, size,
-  structure, equiv, crossings, placement, macros, grid, routing, drc, lvs,
-  power, ir, corners, parasitics, clocks, sdc, constrained, exceptions and
-  goals on run 11's hand-off; run 16's routed database passes clocks and rtl.
+- Full RTL at `ENGINES = 2` and the self-checking bench: all twelve runs
+  pass, with coverage and mutants passing.
+- Setup, hold, slew and capacitance in both modes at SS, TT and FF, the rtl
+  check and every other sign-off check on run 22's hand-off: SIGNOFF PASS, also with `--release`.
+- The project's own checks on the same hand-off: the clock check (skew,
+  insertion and the skew schedule, after the third ECO round moved two
+  return-macro clock roots toward their pins and resized the loop registers'
+  tree), the cell check, free M7 tracks, the shift-mode hold exceptions, the
+  scan shift through all 16 chains and the four-state check.
+- The hand-off views and their comparison (`make views`, `make views-check`):
+  every model within 0.05 ps of the block at SS and FF in both modes.
 
-Open (each is a row in `signoff/pending`):
+Open:
 
-- Hold in shift mode at FF misses by 2.9 ps on two paths from `cand_data`
-  into the intake on run 16's routed database; the ECO stage's hold repair on
-  the extracted wires is meant to close it, but that stage stopped (below).
-- Slew is over 320 ps on 3 pins at SS (worst 343.0 ps), down from 93.
-- The skew schedule misses on run 16's routed database before the ECO's trim:
-  other macros 32.7 ps from plan at SS, return writes 24.5 / 21.7 ps.
-- The timing models written by `make views` are optimistic against the
-  block's own timing at the ports (setup up to 34.5 ps at SS on run 12's
-  hand-off), since the tool takes the late clock arrival for setup arcs and
-  the early one for hold arcs.
+- Review case C3: on this RTL a lone candidate whose anchor is longer than
+  16 bytes misses the 8-cycle latency by a cycle for every further 16 bytes,
+  because the forward pass compares the anchor again after landing. The
+  changed anchor rule is built on the branch `anchor` (commit 56d381c, run
+  23): all 17 bench runs pass there, with every anchor length within the
+  bound at 64 start delays, candidate cycles 11.70, coverage and mutants
+  passing and `make formal` passing, but five mutants survive without a
+  proof and no clock tree or route has been run on it (timing-driven
+  placement -23.1 ps at SS). Until it is merged and closed, the block meets
+  the limits of the specification but not this requirement.
+- The sign-off run of record was not one `make signoff` from a clean
+  checkout: run 22 was one for commit ff7bd41, and ECO round 3 was added
+  later in the same build, where make ran only that round and the finish
+  stage (see the run record).
 
 Not done:
 
@@ -163,19 +164,31 @@ Not done:
 
 Weaknesses:
 
-- The cause of DRT-1231 in the ECO route is not found; stripping wires does
-  not cure it, so the next step is to read the pin's access after the ECO's
-  detailed placement and to keep the flagged cells where the first route
-  reached them.
-- The placement estimate is now pessimistic (-25.6 ps at placement against
-  +4.5 ps routed), so the clock-tree stage's 30 ps setup margin is not met
-  and it spends area on it.
-- Six mutants survived in run 9's draw; they are not yet answered by better
-  tests or formal proofs.
+- DRT-1231 stops the first route attempt of ECO round 1 on the same two pins
+  in every run, and the second attempt, with their nets stripped, routes
+  clean. Its cause is not found.
+- The clock-tree stage's estimate of clock wires differs from the extraction
+  by -25 to +9 ps at single macro pins (`scripts/clock_estimate.tcl`), so
+  the skew schedule lands only after the ECO rounds. The next full run should
+  hang the macro units on a calibrated estimate, or on global-route
+  parasitics.
+- `flow/9_eco3.tcl` repeats the clock-arrival procedures of `flow/9_eco.tcl`,
+  because a change to that script would have rerun the first two ECO rounds
+  of run 22; the next full run should let both source one copy.
+- The placement estimate is pessimistic (-25.6 ps at placement against
+  +4.5 ps routed before the ECO), so the clock-tree stage's 30 ps setup
+  margin is not met and it spends area on it.
+- Six mutants survive the draw (27 of 30 and 17 of 20 caught). No port shows
+  any of them in functional mode, so each has a formal proof instead of a
+  test (`make formal`, in CI). Three of the proofs rest on facts that are not
+  proved on the RTL: a bound in time on the stream count, the slot protocol
+  as the Murphi model checks it, and `scan_en` at 0, so shift mode is not
+  covered for the clock-gate survivor.
 
-The figures above are from runs 16 and 11 and the runs that `runs/index.rst`
-lists. `.ci/run` on a clean checkout of commit 45c09a9, with an empty HOME,
-took 13 minutes with 8 threads and passed.
+The figures above are from run 22 and the runs that `runs/index.rst` lists.
+`.ci/run` on a clean checkout of commit 65c703c, whose code this commit
+keeps, with an empty HOME, took 20 minutes 23 seconds with 8 threads beside
+an ECO run, and passed.
 
 ## Building and testing
 
@@ -186,16 +199,16 @@ package) for `make model`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that CI runs (`.ci/run`): `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement without timing weights, `signoff run --early` on the placed database, and the floorplan check |
+| `make ci` | the test command that CI runs (`.ci/run`): `signoff run --only lock,design,bench,coverage,mutants`, `make formal`, the flow through placement without timing weights, `signoff run --early` on the placed database, and the floorplan check |
 | `make synth floorplan pdn place` | the front half of the flow, one checkpoint a stage in `build/flow/` |
-| `make cts groute route final eco` | the back half, to the routed GDS of the ECO stage |
+| `make cts groute route final eco` | the back half, to the hand-off in `build/flow/eco/` after three ECO rounds (repair on global routes and extracted wires twice, then the skew groups' clock cells) |
 | `make views` | the hand-off views beside the ECO stage's database: abstract, pin order, netlists, constraints and six timing models |
 | `make views-check` | the abstract against the netlist and pin order, and each SS and FF model against the block's own timing |
 | `make skew-doc RUN=...` | the clock check at SS and FF, and `doc/skew_schedule.rst` written from it |
 | `make checks` | the project's own back-end checks |
 | `make signoff` | everything from a clean checkout to GDS, then `signoff run signoff/tawny_mxe.toml` and the own checks |
 | `make model` | the Murphi models of the slot protocol (outside CI) |
-| `make formal` | the proofs that the surviving mutants change no port, and one change that must fail (outside CI, about 15 minutes) |
+| `make formal` | the proofs that the six surviving mutants change no port, and one change that must fail: seven Yosys runs of up to 1 GB each. CI runs them at `-j$(THREADS)`, all at once with 8 threads, so CI takes about as long as the longest proof (5 min 3 s in a `-j3` run that took 8 min 27 s in all; the 8-thread time is not measured) |
 
 `build/` may be a link to a folder elsewhere. A stage reruns when the content
 of its inputs changes, not their dates. `THREADS` (default 8) is the thread

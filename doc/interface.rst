@@ -618,14 +618,66 @@ Candidate intake
        can be taken from the second cycle after its release on. Which slot a
        candidate gets is seen only as its ARID, and the testbench checks ARIDs
        for reuse only.
-   * - two engines finishing in one cycle
-     - The lower engine index enters the output FIFO first. The match order is
-       free and this is not tested.
-   * - a park and a new candidate wanting the request queue in one cycle
-     - The park goes first. Both windows are read, so only the AR order
-       differs.
-   * - two engines writing back (park or wait) in one cycle
-     - The lower engine index goes first.
+   * - candidate and a CTRL write
+     - The candidate is checked against the core's copy of CTRL in its
+       acceptance cycle. A candidate offered after ``reg_ack`` sees the new
+       value, and one accepted between the write and its ``reg_ack`` may see
+       either. With STREAM_END, a candidate with ``O >= C`` accepted before
+       the copy changes is dropped as DROP_ANCHOR rather than DROP_MALFORMED,
+       which the testbench avoids by offering such candidates after
+       ``reg_ack``.
+
+Stream buffer
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Meeting
+     - Outcome
+   * - stream write and engine read on one bank
+     - The write (in the cycle after its transfer) goes first and the read waits
+       a cycle. They never meet on one word, because engines read only bytes
+       below ``Cw`` and the hold-off keeps writes out of every floor's block.
+   * - two engine reads on one bank in one cycle
+     - One read is served and the other waits. The priority among the
+       engines rotates every cycle, so the order is free.
+   * - stream write and a match waiting for that word
+     - The match is dispatched again once the word it needs is written. A wait
+       whose word is written in the cycle of its write-back is dispatched
+       again at once, so no wait misses its word.
+   * - stream transfer and a floor write-back in one cycle
+     - A write-back only ever raises a slot's floor, so a transfer accepted
+       against the old floor never overwrites a byte that the new floor
+       protects.
+
+Staging buffer
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Meeting
+     - Outcome
+   * - staging beat write and engine read on one bank
+     - The beat write goes first and the read waits a cycle. They never meet on
+       one line, because beats go only to slots that have not landed and a
+       slot's next window is requested only after its engine's last read of the
+       current one.
+   * - two engine reads on one bank in one cycle
+     - As for the stream buffer, one waits and the order is free.
+
+Pending-match table
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Meeting
+     - Outcome
    * - pending-match table port (one access a cycle)
      - An engine's write-back goes first, then the dispatcher's read, then the
        intake write, then the anchor comparator's read of a window's context.
@@ -634,15 +686,25 @@ Candidate intake
        request or redispatch, and the dispatcher reads only landed or woken
        slots. The comparator reads only slots whose window is being
        received, which no one writes then.
-   * - staging beat write and engine read on one bank
-     - The beat write goes first and the read waits a cycle. They never meet on
-       one line, because beats go only to slots that have not landed and a
-       slot's next window is requested only after its engine's last read of the
-       current one.
-   * - stream write and engine read on one bank
-     - The write (in the cycle after its transfer) goes first and the read waits
-       a cycle. They never meet on one word, because engines read only bytes
-       below ``Cw`` and the hold-off keeps writes out of every floor's block.
+   * - park write-back and a fresh context write in one cycle
+     - The park's write-back goes first and the fresh context is written in a
+       later cycle. A park's write-back is taken only together with its window
+       request, so while the request queue is full the engine holds it and the
+       port serves the others.
+   * - two engines writing back (park or wait) in one cycle
+     - The lower engine index goes first. Write-backs are taken in engine
+       order, so a park held for the request queue also holds a wait
+       write-back of a higher engine.
+
+Anchor comparator
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Meeting
+     - Outcome
    * - anchor comparator and other users of a staging or stream bank
      - Beat and stream writes go first, then the comparator, then engine
        reads. A comparator read that meets a write is tried again in the next
@@ -660,18 +722,51 @@ Candidate intake
      - The comparisons count only when the window lands without error. A read
        error or a mem reset on the window gives the outcome under Read errors,
        whatever was compared before it.
-   * - CTRL write and matches waiting on the stream
-     - Once the core's copy has STREAM_END, every waiting match is dispatched
-       again and ends at ``Cw``. With the stream finished, the result does not
-       depend on the order. A candidate with ``O >= C`` accepted before the
-       copy changes is dropped as DROP_ANCHOR rather than DROP_MALFORMED, which
-       the testbench avoids by offering such candidates after ``reg_ack``.
-   * - counter event and counter read in one cycle
-     - The read returns the value before or after the event, so the order is
-       free.
-   * - ERR_ADDR with several slots ended at once by a mem reset
-     - The slots are ended one a cycle in a free order, and ERR_ADDR keeps the
-       base of the last one.
+
+Landed slots and engines
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Meeting
+     - Outcome
+   * - landing and a slot already queued for an engine
+     - The queued slot is dispatched first, and the landed slot joins the
+       queue.
+   * - landing with nothing queued
+     - The slot goes to an idle engine in the cycle of its last beat's staging
+       write (see Latency). If no engine is idle, or an engine's write-back
+       takes the table port in that cycle, the slot joins the queue.
+   * - landing and dispatch of one slot
+     - They never meet. A slot joins the queue only after it has landed or
+       been woken, and it lands only while its window is being read.
+   * - several queued slots and one idle engine
+     - Queued slots are taken in turn, starting after the slot last taken from
+       the queue. The order is free.
+   * - landing and wake in one cycle
+     - Both slots join the queue.
+   * - landings and the slots ended by a mem reset
+     - Landings go first. The ended slots are reported one a cycle in cycles
+       without a landing, and each takes an engine for its error outcome (see
+       Read errors).
+
+Request queue and AXI read master
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Meeting
+     - Outcome
+   * - a park and a new candidate wanting the request queue in one cycle
+     - The park goes first. Both windows are read, so only the AR order
+       differs.
+   * - ARID reuse
+     - No ARID is issued while a burst with that ID is outstanding. After a core
+       reset the AXI master drains every outstanding read before any new AR.
    * - mem reset and a slot's last beat
      - A slot whose last beat was written into staging before the core ends the
        lost slots has landed and carries on. Otherwise it ends as a read error.
@@ -794,9 +889,8 @@ waits until its port reopens.
 Anchor rule
 ~~~~~~~~~~~
 
-This RTL keeps the anchor rule of the RTL freeze. The forward pass compares
-the anchor again after its window lands, so the anchor meets no other request
-beyond those of the forward pass, whose outcomes are given above. The changed
-rule of review case C3, in which anchor bytes are compared as their beats are
-written into staging, is not in this RTL (see the Tawny-MXE design review,
-case C3), and its outcomes will be stated here when it is.
+Anchor bytes are compared by the anchor comparator as the beats that hold
+them are written into staging, and the forward pass after landing starts at
+the slot's compared-up-to position. The comparator's meetings with the other
+users of the staging and stream banks and of the pending-match table are
+given above.

@@ -171,15 +171,51 @@ mode with 5% OCV and ideal clocks before the clock tree, propagated after it.
      - 0
      - 0 (router)
      - 10,904.5
-   * - :doc:`r21_anchor_lanes_branch`
-     - d9844d7 (branch ``anchor``)
-     - quick placement
-     - -75.1
+   * - :doc:`r18_eco_route_attempts`
+     - 1da2946 on run 16's routed database
+     - ECO and hand-off, full sign-off (SIGNOFF FAIL)
+     - -10.8
+     - 0.0
+     - -1.3 (FF)
+     - 0
+     - 0 (router), DRC pass
+     - 10,907.0
+   * - :doc:`r19_timing_models`
+     - 5d3ea83 on run 12's hand-off
+     - views and own checks only
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - :doc:`r20_two_round_eco`
+     - 4a1a84a on run 16's routed database
+     - two ECO rounds and hand-off; full sign-off lost with the build
+     - -23.7 (round 1), +6.4 (round 2, ECO estimate)
+     - not run
+     - -0.6 (round 1, FF)
+     - 0
+     - 0 (router)
+     - not recorded
+   * - :doc:`r21_anchor_lanes` (branch ``anchor``)
+     - d9844d7
+     - synthesis, bench, quick placement
+     - -75.1 (quick placement, no timing weights)
      - -26.5
      - not run
      - not run
      - not run
-     - 10,720.0
+     - 9,623.4 (synthesis)
+   * - :doc:`r22_clean_run`
+     - ff7bd41 (clean clone), ECO round 3 at 65c703c
+     - hand-off, sign-off, own checks, views
+     - +4.1
+     - 0.0
+     - +7.9 (shift, FF)
+     - 0
+     - 0 (router), DRC pass
+     - 10,911.6
    * - :doc:`r23_anchor_loop`
      - fd4de3d (branch ``anchor``)
      - placement with timing weights (f5a7adf: -38.7 ps, -1.18 ns; quick

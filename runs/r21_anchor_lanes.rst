@@ -1,30 +1,42 @@
-Run 21: anchor comparator in four lanes, second RTL, not adopted yet
-=====================================================================
+Run 21: anchor comparator in lanes
+==================================
 
-Run 17's comparator missed the rate and the size because it took every bank
-last, dropped most of its reads, and made the engine wait for a lookup that
-came back short, and because it read the 64 slots' state at four places
-through 64-to-1 selects. The second design (commit 5381cc1 on the branch
-``anchor``, RTL up to d9844d7) keeps state for at most four windows, one lane
-each, taken at a window's first beat. A lane reads its start fields from the
-pending-match table as that port's lowest user, keeps a mask of the lines
-still to compare, reads each line and its stream words in one cycle ahead of
-the engines and behind the writes, and is freed at the engine's lookup. The
-engine takes the lookup only when it settles the match (an unequal byte, the
-window end or the length limit) and otherwise walks on from its own start, as
-on main, so there is no wait and no second dispatch.
+The first RTL of the anchor comparator missed the rate and the size (run 17).
+Its per-slot fields were read through 64-to-1 selects at four places a cycle,
+and its reads, taken last on every bank, were mostly refused, so most lookups
+came back short and cost a wait and a second dispatch. The second design
+(commit 5381cc1, Tawny-MXE plan, section Anchor comparison) keeps the state of
+at most four windows in lanes loaded from the pending-match table, and the
+engine takes a lookup only when it settles the match. Otherwise it walks the
+window itself as before the change.
 
-The branch's bench (the anchor tests of the branch ``bench``: latency over
-anchor lengths, stale and long anchors, failed windows, the model's generated
-cases) passes all 17 runs on it, and 14 of 17 on main's RTL.
+Synthesis of the comparator module alone showed where the first RTL's cells
+went: 23,082 cells with 64 slots and 10,473 with the same code at 4 entries.
+The lane module came to 8,286 cells, 3,080 of them in the byte shift, and a
+coarse and fine AND-OR select from one-hot registers brought it to 6,849.
+
+The first bench run of the lanes (commit cab9f70 before its last fixes) failed
+the latency run at the 96- and 191-byte anchors (19.563 and 24.161 ns against
+11.917 ns). The debug trace showed the lane's context read four cycles after
+the first beat, two dead lines of a four-entry queue in front of line 2, and
+then reads refused on the staging bank of the next beat. Asking for the
+context read in the cycle of the first beat and replacing the queue with a
+mask of lines per lane fixed both latencies (10.673 and 10.686 ns). The
+workload run then gave 12.10 cycles a candidate. Its trace showed 274 of 384
+windows without a lane, because the main read found its staging bank and both
+stream banks free in the same cycle too seldom, short lookups kept the engines
+busy, and landed slots waited with their lanes held. Two changes gave 11.25:
+the comparator's reads go ahead of the engines' (behind writes), and the
+engine takes the checked path only for a window that holds a lane at its
+start, so a window without one costs exactly what it cost before.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - main
-     - run 17 (7b4f0f0)
-     - run 21 (d9844d7)
+     - before the change (89795ca)
+     - first RTL (8024e80)
+     - lanes (d9844d7)
    * - cells after synthesis
      - 69,097
      - 91,968
@@ -33,11 +45,7 @@ cases) passes all 17 runs on it, and 14 of 17 on main's RTL.
      - 8,724.1
      - 11,420.0
      - 9,623.4
-   * - utilization at floorplan, frozen outline
-     - 54.76%
-     - about 62%
-     - 57.3%
-   * - bench_candidate_cycles (at most 12)
+   * - bench_candidate_cycles (goal at most 12)
      - 11.25
      - 13.64
      - 11.67
@@ -45,58 +53,77 @@ cases) passes all 17 runs on it, and 14 of 17 on main's RTL.
      - 16.43
      - 18.81
      - 16.37
-   * - replay stream stalls
+   * - stream stall cycles of the replay run
      - 147
      - 448
      - 191
-   * - latency at anchors of 1, 16, 17, 48, 96, 191 bytes (core cycles from the last R beat, bound 13.41)
-     - 12.35, 12.96, 12.57, 15.18, 17.98, 22.96
-     - not run
-     - 12.35, 11.96, 11.98, 11.99, 12.01, 12.02
-   * - advance loop slack at SS, synthesized netlist, no wires (ps)
+   * - latency, core cycles from the last R beat (bound 13.41)
+     - 12.35 to 12.96 at L = 1 to 17, then 15.18, 17.98 and 22.96 at 48, 96
+       and 191
+     - 12.35 (L up to 40 only, an older latency run)
+     - 11.96 to 12.35 at L = 1 to 191
+   * - advance loop slack at SS, no wires (ps)
      - +56.2
      - +43.0
      - +7.2
    * - staging read slack at SS, no wires (ps)
      - +390.5
-     - not run
+     - +387.1
      - +390.4
    * - bench runs passing
-     - 14 of 17 (anchor tests)
+     - 14 of 17
      - 16 of 17
      - 17 of 17
 
-Two quick placements (``MXE_QUICK_PLACE=1``, no timing weights) read the new
-paths. The first (b0ad2de) had the advance loop at -68.6 ps from the stream
-write through the comparator's staging claim into the staging address pins,
-which d9844d7 took out of that path; the second read -49.2 ps through the
-comparator's stream claim, with a total WNS of -75.1 ps. Main has no quick
-placement of its own to set against these, since CI's placement does not
-report timing.
+The latency runs at anchors of 1, 16, 17, 48, 96 and 191 bytes (the longest
+whose match ends in the first window) printed::
 
-Not adopted yet, for these reasons:
+  LATENCY anchor 1 forward 16 alignment 5: 10.982 ns, 12.35 core cycles, bound 11.917 ns
+  LATENCY anchor 96 forward 109 alignment 12: 10.673 ns, 12.01 core cycles, bound 11.917 ns
+  LATENCY anchor 191 forward 191 alignment 0: 10.686 ns, 12.02 core cycles, bound 11.917 ns
 
-* The advance loop, one of the two one-cycle paths of the plan, loses most of
-  its margin at synthesis (+7.2 against +56.2 ps) and misses at the quick
-  placement. The worst path runs from the pending-match table's output
-  through an engine start, not through the comparator, and moved with the
-  mapping (the earlier netlist of b0ad2de read +63.1 ps on it).
-* A fresh review of the lane design (read from 5381cc1 and the RTL of
-  cab9f70) found four minor faults, not yet answered: the latency bound also
-  fails for anchors 160 to 223 bytes into a window whose base is clamped at
-  2^48 - 256 (the interface excludes only A >= 2^48 - 32); the plan and the
-  interface give the comparator the opposite port order from the RTL and
-  still describe a four-entry queue that drops items; the stream port budget
-  of the uniform mix is about 20 of 24, not 18, since two lines past an
-  unequal byte are still read; and a lane's context read can be lost when a
-  lane is released while the loader is idle (``load_cancel`` not gated by
-  ``~load_idle``), which costs rate but never a result.
-* Only 89 of 384 workload windows and 38 of 256 window-filling windows held a
-  lane under load, so the comparator helps mostly without contention, which
-  is the case that the latency bound is stated for.
-* Coverage, mutants and the formal proofs were not run on the branch, and the
-  Murphi pipeline model does not include the comparator.
+The figures before the change are the same bench (commit 3473c36 of the
+branch ``bench``) on the RTL of 89795ca, where it fails three runs on the
+changed rule (``test=cases`` at the 48-byte anchor, ``test=errors`` and
+``test=reset_mem`` on a long anchor's failed second window). The stale anchors of the replay run and the generated case
+``anchor_stale`` are dropped and counted in DROP_ANCHOR as the model expects.
+Commit b0ad2de, with every claim made only for a read that went ahead, gave
+11.25, 16.18 and 178 on the same bench and +63.1 ps on the loop without wires.
+Its quick placement put the stream write register through the staging claim
+into the staging address pins::
 
-The next step is to answer the four review findings, find the loop's margin
-back at synthesis (the engine start path), and carry the branch through one
-closure run before it is merged.
+  staging read slack 189.1 ps, engine loop slack -68.6 ps
+
+d9844d7 gates the staging claim with the beat write alone, which costs an
+engine read a cycle whenever a stream write holds the main read back, hence
+the lower rate. Claims without any write check gave 12.50 and were not kept.
+One bench variant on the way failed ``test=replay`` with an unexpected match
+of length 94. A read of the kept word whose lane was freed in the same cycle
+still loaded the kept word, over a word that the item entering the issue
+register had counted on. The read now drops its load as well, and all 17 runs
+pass. b0ad2de has the same fault, which its bench runs did not reach.
+
+The quick placement of d9844d7::
+
+  setup WNS -75.1 ps, TNS -26451.4 ps at SS, func
+  staging read slack 224.5 ps, engine loop slack -49.2 ps
+  placed cells 79083 (9307 buffers), cell area 10720.0 um2
+
+Its engine loop figure is again a comparator path, from the stream write
+register through the stream claims to the stream address pins, and its worst
+path is an engine's compare into its state register. The block before the
+change has no quick placement to compare with.
+
+Timing without wires is OpenSTA in OpenROAD on each synthesized netlist with
+the func constraints, at SS, ideal clocks, by the same script for all. The
+worst advance-copy path is the same in all netlists, from the pending-match
+table's output through an engine's start, and does not pass through the
+comparator. It read +56.2 ps before the change, +63.1 ps on b0ad2de and +7.2
+ps on d9844d7, with the mapping of unchanged engine logic, so the loop misses
+its rule on the final netlist. The comparator's own worst paths on d9844d7
+are +48.6 ps into a lane's line mask, +43.2 ps from the lookup into the
+engines and +170.2 ps from the claims through the arbiters.
+
+Not run: the floorplan check, coverage, mutants and ``make formal``, whose
+dispatch and engine proofs read the changed modules, and the Murphi pipeline
+model with the comparator.

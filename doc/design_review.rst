@@ -504,9 +504,9 @@ The mutant check of sign-off left nine survivors on the lane RTL of fd4de3d
 (``signoff run --only mutants``, draw numbers 15, 16, 26, 28, 95, 96, 97, 105
 and 112, the same as on c4d9455 and f5a7adf), with 26 of 30 and 15 of 20
 caught. Draw numbers move when a module
-is edited, so each row names the module, the line and the change. Four have
-a formal proof (``make formal``, all proofs pass on f5a7adf) instead of a
-test, and five are left:
+is edited, so each row names the module, the line and the change. Five have
+a formal proof (``make formal``, all proofs pass on f5a7adf, and 105 on
+af364b4) instead of a test, and four are left:
 
 * 26 and 96 change the line mask of a lane (``mxe_anchor_check``, the value
   of ``lane_lines[l] <= 8'd1`` at a lane's allocation and of the clear at a
@@ -514,20 +514,29 @@ test, and five are left:
   2. A line that a lane loses only sends its engine to its own walk, and the
   bench has no case in which a line marked too early is compared before its
   beat.
-* 112 sets ``load_data`` while the comparator is cleared (core reset or the
-  lost-slot pulse). In the next cycle it marks a free lane ready with no
-  line to compare, and it may start one early read of the kept word, which
-  takes the word only if it was written. We expect no result to show
-  either, but the comparator's own ports do change, so a proof would have
-  to cover the stream buffer and the kept word too.
-* 105 holds one of the engine's landing-select copies
-  (``history_after_copy``) at its value while the engine runs. If it is a
-  copy for entry 2, its select (a line three lines ahead of the queue head)
-  is never true, which the proof of the earlier draw
-  (``engine_history_select``) showed before the selects were copied. Which
-  copy the draw holds was not worked out.
+* 112 sets ``load_data`` in the cycle after the comparator is cleared (core
+  reset or the lost-slot pulse), so ``load_write`` follows and marks the lane
+  in ``load_lane`` ready while it is free, with fields taken from whatever
+  word the pending-match table put out last. It may also start an early read
+  of the kept word. This is seen at the block's ports, because the first
+  window after the reset takes that lane at its first beat, and the beat goes
+  straight to the issue register with the stale fields. That item can hold the
+  register while the lane's own lines wait, so the engine finds the lane short
+  of the window's end, compares the rest itself and emits its match later. We
+  ran the sign-off's mutated netlist of af364b4 in the bench's ``test=cases``
+  run (seed 1, flops starting at 1) with 112 on and off and compared every
+  port in every cycle, and ran the same change in a copy of the RTL to follow
+  the comparator. Counting core cycles from the start of the run,
+  ``core_rst_n`` rises again at cycle 96269 ahead of case ``address_top``,
+  lane 0 reads ready from cycle 96274, the first beat of slot 0 takes it at
+  96742, and at the lookup the lane stands at byte 255 instead of 256. The
+  case's first match leaves at cycle 96776 (86034 ns) instead of 96770 (86029
+  ns) with the same data, and the AXI reads that follow carry other IDs
+  (``axi_arid`` 0x0d instead of 0x00 at 86038 ns). The bench passes, because
+  it checks neither the match cycle nor the ID order, so 112 needs a bench
+  case and cannot be proved unobservable.
 
-No proof has been written for these five yet, and the bench, which the RTL's
+No proof has been written for these four, and the bench, which the RTL's
 author does not write, has no case for 26, 28 and 96. The proofs of the
 earlier draw that no longer match a line (``engine_history_select``) were
 removed, and ``engine_context_start`` and ``intake_wide_offset``, whose
@@ -593,6 +602,16 @@ valid and the intake's context while its write is not valid.
      - ``start`` read as 1
      - ``engine_start_coarse``
      - pass
+   * - 105
+     - ``mxe_engine`` in engine 0
+     - ``if ((state != IDLE) | (history_after_copy[p][g][k] == history_issue_after[k][p])) begin``
+     - ``state != IDLE`` read as 0 for entry 0, group 7 and the second line
+       in flight, so that copy stays at 0
+     - ``engine_after_copy``, which holds the copies of all eight groups:
+       every valid entry lies below the lines issued but not returned, each
+       line in flight lands at the distance that this count gives, and an
+       advance needs entries 0 and 1 valid
+     - pass
 
 Number 104 names no loop index. Its mutated netlist puts it on one group's
 copy of entry 0 for the second line in flight (``k`` = 1), and the proof
@@ -608,6 +627,14 @@ valid. These invariants are proved with the rest. We also ran the same proof
 once, outside ``make formal``, on copies frozen for entry 1 and the first line
 in flight, which lands there in most shifting cycles. It is not proved (the
 step breaks ``history``), so the invariants do not hide a change that matters.
+
+On this branch the same change is number 105. Its mutated netlist of
+af364b4 places it on the copy of group 7 (``history_after_copy[0][7][1]``),
+one of the eight that the proof freezes. Each copy selects for its own group
+alone, so holding one copy changes a part of what holding all eight changes,
+and ``engine_after_copy`` covers it. We also ran the proof once, outside
+``make formal``, with only that copy frozen and the other seven matched, and
+it passes (5.6 minutes).
 
 ``make formal`` also runs ``check_lost_start_enable``, which drops ``start``
 from the engine's clock-gate enable, and must fail. It does, with a path from

@@ -107,6 +107,7 @@ module mxe_tb_memory (
         split_windows++;
       end
       window_requests++;
+      window_arid[address] = id;
       if (expected_windows.exists(address) && expected_windows[address] > 0) begin
         expected_windows[address]--;
       end else if (optional_windows.exists(address) && optional_windows[address] > 0) begin

@@ -164,6 +164,7 @@ package mxe_tb_pkg;
   int optional_windows [longint unsigned];       // windows of a core epoch ended by reset
   int window_owner [longint unsigned];
   int unsigned window_number [longint unsigned];
+  int window_arid [longint unsigned];            // ARID of the latest read of each window
   bit windows_strict = 1;
   int unsigned window_requests = 0;
   int unsigned burst_requests = 0;

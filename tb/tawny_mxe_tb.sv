@@ -1246,6 +1246,8 @@ module tawny_mxe_tb;
     int unsigned order [22];
     int unsigned tail [10];
     int unsigned groups;
+    int unsigned stale_groups;
+    int unsigned stale_reused;
     int first;
     real latency;
     plan = traffic::plan_default(160, 512, 96);
@@ -1354,6 +1356,12 @@ module tawny_mxe_tb;
     $display("PHASE four busy lanes: %0d groups, T sent %0d to %0d core cycles after its last R beat, every candidate within %0d (bound %0d)",
              groups, target_fastest, target_slowest, slowest, LANE_TIMEOUT_CYCLES);
 
+    stale_line_groups(stale_groups, stale_reused);
+    finish_phase("stale line", 20000.0, 1);
+    bench::check(stale_reused == stale_groups,
+                 $sformatf("stale line: S took the primer's slot in %0d of %0d groups", stale_reused, stale_groups));
+    $display("PHASE stale line: %0d groups, S read into the primer's slot in %0d", stale_groups, stale_reused);
+
     // LANES AFTER THE GROUPS
     // A lone candidate with a 48-byte anchor meets the latency bound only if a lane compares it.
     traffic::stream_extend(stream_length + 2048);
@@ -1364,6 +1372,107 @@ module tawny_mxe_tb;
     finish_phase("lanes after the groups", 20000.0, 1);
     $display("RUN stalls: %0d beats out of order, %0d split windows, T of four busy lanes sent %0d to %0d core cycles after its last beat, lone 48-byte anchor %0.2f core cycles after the groups",
              out_of_order_beats, split_windows, target_fastest, target_slowest, latency);
+  endtask
+
+  // STALE STAGING LINE
+  // A staging line keeps the bytes of the slot's previous window until its new beat is written. Each
+  // group first sends a primer alone, which leaves slot 0 with a line 4 that differs from S's stream
+  // at every byte. S then takes slot 0 again and lane 3 behind Q, P and R, and its lines 2 and 3 are
+  // compared. R lands, its lookup frees lane 2, and T takes lane 2 and sends lines 0 to 4 while S's
+  // beat 4 is held back. S's match runs on into line 6, so a compare of S's line 4 before its beat
+  // would end the match early.
+  task automatic stale_line_groups(output int unsigned groups, output int unsigned reused);
+    longint unsigned offsets [5];
+    longint unsigned addresses [5];
+    longint unsigned bases [5];
+    int unsigned anchors [5];
+    longint unsigned stream_base;
+    longint unsigned primer_offset;
+    longint unsigned primer_address;
+    longint unsigned primer_base;
+    int first;
+    bit done;
+    memory_latency_ns = 20.0;
+    memory_interleave = 1;
+    stream_rate = 16;
+    groups = 0;
+    reused = 0;
+    for (int unsigned gap = 4; gap <= 10; gap++) begin
+      for (int unsigned delay = 0; delay < 4; delay++) begin
+        traffic::stream_extend(stream_length + 2048);
+        stream_limit = stream_length;
+        wait_stream_sent(stream_length, "stale line");
+
+        // S, Q, P, R and T, in the order of their slots
+        for (int i = 0; i < 5; i++) begin
+          offsets[i] = stream_length - 1536 + 256 * i + bench::random_range(0, 15);
+          addresses[i] = traffic::take_region(1024) + 4096 + 64 * bench::random_range(2, 50) + bench::random_range(0, 31);
+          bases[i] = bench::window_base(addresses[i]);
+          anchors[i] = bench::random_range(4, 16);
+          if (i == 0) traffic::shape_cache(offsets[i], addresses[i], bench::random_range(0, 16),
+                                           bases[i] + 192 + bench::random_range(0, 40) - addresses[i]);
+          else traffic::shape_cache(offsets[i], addresses[i], bench::random_range(0, 16), bench::random_range(anchors[i], 100));
+        end
+
+        // PRIMER
+        primer_offset = stream_length - 1792 + bench::random_range(0, 15);
+        primer_address = traffic::take_region(1024) + 4096 + 64 * bench::random_range(2, 50) + bench::random_range(0, 31);
+        primer_base = bench::window_base(primer_address);
+        traffic::shape_cache(primer_offset, primer_address, bench::random_range(0, 16), bench::random_range(8, 24));
+        stream_base = offsets[0] - (addresses[0] - bases[0]);
+        for (int j = 0; j < 32; j++) bench::set_cache_byte(primer_base + 128 + j, ~stream_bytes[stream_base + 128 + j]);
+        traffic::add_offer(0, bench::candidate_data(primer_offset, primer_address, 8));
+        wait_offers_taken("stale line primer");
+        for (int unsigned cycles = 0; !candidates[candidates.size() - 1].finished && cycles < 4000; cycles++)
+          @(posedge core_clk);
+        if (!candidates[candidates.size() - 1].finished) bench::fail("stale line: primer not sent after 4000 core cycles");
+
+        // GROUP
+        memory_pause = 1;
+        first = candidates.size();
+        for (int i = 0; i < 5; i++)
+          traffic::add_offer(0, bench::candidate_data(offsets[i], addresses[i], anchors[i]));
+        wait_offers_taken("stale line");
+        for (int unsigned cycles = 0; candidates[first + 4].windows_requested == 0 && cycles < 2000; cycles++)
+          @(posedge core_clk);
+        if (window_arid.exists(bases[0]) && window_arid.exists(primer_base) && window_arid[bases[0]] == window_arid[primer_base])
+          reused++;
+        wait_core_cycles(40 + delay);
+
+        // Q P R S, S to line 3, Q1 P1, R to line 7, spacers from Q and P, T to line 4, S to line 7, then the rest
+        beat_script.push_back(bases[1]);
+        beat_script.push_back(bases[2]);
+        beat_script.push_back(bases[3]);
+        repeat (4) beat_script.push_back(bases[0]);
+        beat_script.push_back(bases[1]);
+        beat_script.push_back(bases[2]);
+        repeat (7) beat_script.push_back(bases[3]);
+        for (int k = 0; k < gap; k++) beat_script.push_back(bases[1 + k % 2]);
+        repeat (5) beat_script.push_back(bases[4]);
+        repeat (4) beat_script.push_back(bases[0]);
+        repeat (6 - (gap + 1) / 2) beat_script.push_back(bases[1]);
+        repeat (6 - gap / 2) beat_script.push_back(bases[2]);
+        repeat (3) beat_script.push_back(bases[4]);
+        memory_pause = 0;
+
+        for (int unsigned cycles = 0; cycles < 4000; cycles++) begin
+          done = 1;
+          for (int i = first; i < first + 5; i++) done &= candidates[i].finished;
+          if (done) break;
+          @(posedge core_clk);
+        end
+        for (int i = first; i < first + 5; i++) begin
+          if (!candidates[i].finished)
+            bench::fail($sformatf("stale line: candidate %0d of group %0d not sent after 4000 core cycles", i - first, groups));
+        end
+        bench::check(beat_script.size() == 0, "stale line: beats of the set order left over");
+        beat_script.delete();
+        groups++;
+        wait_core_cycles(20);
+      end
+    end
+    memory_latency_ns = 250.0;
+    memory_interleave = 0;
   endtask
 
   // RUN: AGE
@@ -1969,6 +2078,15 @@ module tawny_mxe_tb;
                     $sformatf("anchor %0d alignment %0d", anchors[i], alignments[i]));
     end
 
+    // REPLAY
+    // The anchor runs past its first window and the match ends 200 bytes into the second, so the
+    // bound counts from the second window's last beat. The replay starts at byte 0 of that window, so
+    // its comparison starts in line 0, where no fresh anchor starts away from address 0.
+    address = traffic::take_region(1024) + 4096 + 64 * bench::random_range(1, 50) + 9;
+    forward = bench::window_base(address) + WINDOW_BYTES - address + 200;
+    sweep_latency(address, forward - 8, bench::random_range(0, 16), forward, -1,
+                  $sformatf("replay, anchor %0d", forward - 8));
+
     // TOP OF THE ADDRESS SPACE
     // The window base is clamped at 2^48 - 256, so these anchors start 192 and 160 bytes into the
     // window, and the first line that the comparator reads is line 6 or 5. The stream is brought to
@@ -1982,7 +2100,7 @@ module tawny_mxe_tb;
     memory_latency_ns = 250.0;
     finish_phase("latency", 10000.0, 1);
     $display("FIGURE latency_cycles %0.2f", latency_worst_cycles);
-    $display("RUN latency: worst %0.2f core cycles from the last R beat to match_valid, anchors of 1 to %0d bytes and two at the top clamp, each at 64 start delays",
+    $display("RUN latency: worst %0.2f core cycles from the last R beat to match_valid, anchors of 1 to %0d bytes, a replay and two at the top clamp, each at 64 start delays",
              latency_worst_cycles, anchors[5]);
   endtask
 

@@ -573,6 +573,29 @@ valid and the intake's context while its write is not valid.
        the landing selects outside a line in flight, match while the engine
        is not idle
      - pass
+   * - 26
+     - ``mxe_anchor_check``
+     - ``lane_lines[l] <= 8'd1;``
+     - in lane 2, the enable of the prepare step's clear of line 7 held at
+       1, so lane 2 keeps no line 7 waiting and compares it only when its
+       beat goes straight to the prepare step
+     - no test: a lost line only sends the engine to its own walk, which
+       gives the same result, and lane 2 is taken only while lanes 0 and 1
+       hold two other windows, so the latency bound, which needs a lone
+       slot, never applies
+     - survives on 2db4095, timing only (test=workload 11.73 against 11.70
+       cycles a candidate)
+   * - 28
+     - ``mxe_anchor_check``
+     - ``lane_lines[l][i] <= 1'b1;`` (beat)
+     - a lane 2 beat of line 4 is marked in lane 3, so lane 2 loses the
+       line and lane 3 has line 4 marked before its own beat is written
+     - test=stalls, phase stale line: in 28 groups S stands at line 4 in
+       lane 3 with its beat 4 held back while T's beats 0 to 4 take lane 2,
+       and S's slot still holds a primer's line 4 that differs from S's
+       stream at every byte
+     - caught by test=stalls on 2db4095. Applied by hand, it sends S short
+       in 14 of 28 groups, and all 28 pass unchanged
    * - 29
      - ``mxe_intake``
      - ``assign c_wide = (c_address > 48'd16) & (c_offset > 64'd16);``
@@ -593,6 +616,18 @@ valid and the intake's context while its write is not valid.
      - ``start`` read as 1
      - ``engine_start_coarse``
      - pass
+   * - 96
+     - ``mxe_anchor_check``
+     - ``lane_lines[l] <= '0;`` (stop)
+     - in lane 0, the enable of the context load's clear of line 0 inverted,
+       so lane 0 clears line 0 in almost every cycle, and a window that it
+       compares from line 0 never moves
+     - test=cases, latency run: a replay whose 375-byte anchor parks once
+       and whose match ends 200 bytes into the second window, at 64 start
+       delays
+     - caught by test=cases on 2db4095. Applied by hand, it gives 28.40
+       core cycles against the bound of 13.41 at all 64 delays, and 12.38
+       unchanged
 
 Number 104 names no loop index. Its mutated netlist puts it on one group's
 copy of entry 0 for the second line in flight (``k`` = 1), and the proof

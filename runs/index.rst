@@ -226,3 +226,12 @@ mode with 5% OCV and ideal clocks before the clock tree, propagated after it.
      - not run
      - not run
      - 10,955.5
+   * - :doc:`r24_anchor_flow` (branch ``anchor``)
+     - af364b4 (clean clone)
+     - synthesis to global route, stopped before detailed routing
+     - -43.5 (global route, after repair)
+     - -1.22
+     - not run
+     - 0
+     - not run
+     - not recorded

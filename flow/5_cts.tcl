@@ -535,31 +535,23 @@ dict for {unit spec} $units {
 }
 
 # A root hung later loads the taps of those hung before it, which moved one macro 31 ps from plan. Each unit is
-# measured again with every root in place, and a unit that moved beyond the allowance is hung again. A unit hung
-# again moves the others in turn (run 24's loop registers went from 6.4 to 16.5 ps from plan after two macros
-# were hung again), so the check repeats until no unit moved, for at most rehang_passes passes.
-set rehang_passes 3
-for {set pass 1} {$pass <= $rehang_passes} {incr pass} {
-  set moved 0
-  dict for {unit spec} $units {
-    lassign $spec group clock offset terms
-    set error [group_error $clock $terms $offset [dict get [flop_means] $clock]]
-    if {$error <= $close_enough} continue
-    incr moved
-    puts [format "Skew group unit %s moved to %.1f ps from plan, hung again (pass %d)" $unit $error $pass]
-    set root [$block findInst $unit]
-    [$root findITerm A] disconnect
-    foreach inst [$block getInsts] {
-      if {![string match ${unit}_delay* [$inst getName]]} continue
-      set delay_net [[$inst findITerm Y] getNet]
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $delay_net
-    }
-    place_at $root {*}[centre $terms]
-    estimate_parasitics -placement
-    hang_group $unit $clock $offset $terms
+# measured again with every root in place, and a unit that moved beyond the allowance is hung again.
+dict for {unit spec} $units {
+  lassign $spec group clock offset terms
+  set error [group_error $clock $terms $offset [dict get [flop_means] $clock]]
+  if {$error <= $close_enough} continue
+  puts [format "Skew group unit %s moved to %.1f ps from plan, hung again" $unit $error]
+  set root [$block findInst $unit]
+  [$root findITerm A] disconnect
+  foreach inst [$block getInsts] {
+    if {![string match ${unit}_delay* [$inst getName]]} continue
+    set delay_net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $delay_net
   }
-  if {!$moved} break
+  place_at $root {*}[centre $terms]
+  estimate_parasitics -placement
+  hang_group $unit $clock $offset $terms
 }
 
 # Offsets of every group at both corners, as report lines

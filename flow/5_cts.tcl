@@ -433,7 +433,13 @@ proc try_tap {unit root net pads x y clock terms offset} {
   foreach {delay delay_net} $delays {
     lappend changed $delay_net
   }
-  estimate_nets $changed
+  # A register group's trial on per-net estimates read 7.6 ps from plan where the full estimate read 16.5 ps
+  # (run 24), so those trials take the full estimate.
+  if {[llength $terms] > 1} {
+    estimate_parasitics -placement
+  } else {
+    estimate_nets $changed
+  }
   set means [dict get [flop_means] $clock]
   set error [group_error $clock $terms $offset $means]
   set low [lindex [dict get [group_offsets $clock $terms $means] ss] 0]
@@ -443,7 +449,11 @@ proc try_tap {unit root net pads x y clock terms offset} {
     odb::dbInst_destroy $delay
     odb::dbNet_destroy $delay_net
   }
-  estimate_nets [list $net]
+  if {[llength $terms] > 1} {
+    estimate_parasitics -placement
+  } else {
+    estimate_nets [list $net]
+  }
   return [list $error $low]
 }
 

@@ -1986,6 +1986,133 @@ module tawny_mxe_tb;
              latency_worst_cycles, anchors[5]);
   endtask
 
+  // RUN: RESET_LATENCY
+  // Every round sends one lone match, resets the core or the mem side and then measures the first
+  // lone candidate after the reset, so that its window is the first to meet the comparator lanes that
+  // the reset has cleared. The match before the reset is in turn a plain one, one that runs into a
+  // second window and one at a cache address below 16, which leave different contexts as the last
+  // read of the pending-match table. Between core resets the stream is 2048 bytes long, and after
+  // each one it restarts at 0 and is sent again in full before the candidate. After a mem reset the
+  // stream is kept, and in even rounds the candidate is offered in the first cycle after the reset
+  // ends, so that it waits at the port.
+  localparam int unsigned RESET_LATENCY_ROUNDS = 12;
+
+  task automatic run_reset_latency();
+    longint unsigned address;
+    longint unsigned room;
+    longint unsigned forward;
+    longint unsigned offset;
+    int unsigned anchor;
+    int unsigned backward;
+    int unsigned residue;
+    int unsigned anchors [8];
+    int unsigned alignments [8];
+    string kinds [2];
+    string label;
+    real cycles;
+    real worst [2];
+    int unsigned over [2];
+    int unsigned rounds;
+    kinds = '{"core reset", "mem reset"};
+    anchors = '{1, 16, 17, 48, 96, 0, 48, 60};
+    alignments = '{5, 16, 31, 0, 12, 0, 0, 0};
+    memory_latency_ns = 40.0;
+    match_hold = 0;
+    match_ready_percent = 100;
+    stream_rate = 16;
+    rounds = 0;
+
+    // FRESH CORE
+    assert_core_reset();
+    wait_core_cycles(4);
+    core_rst_n = 1;
+    wait_ports_open("reset latency");
+
+    for (int kind = 0; kind < 2; kind++) begin
+      worst[kind] = 0.0;
+      over[kind] = 0;
+      foreach (anchors[i]) begin
+        for (int k = 0; k < RESET_LATENCY_ROUNDS; k++) begin
+          label = $sformatf("before a %s, round %0d", kinds[kind], k);
+          traffic::stream_extend((kind == 0) ? 2048 : stream_length + 1024);
+          stream_limit = stream_length;
+          wait_stream_sent(stream_length, label);
+
+          // MATCH BEFORE THE RESET
+          offset = stream_length - 768 + bench::random_range(0, 15);
+          case (k % 3)
+            0: begin
+              address = traffic::take_region(1024) + 4096 + 64 * bench::random_range(1, 50) + bench::random_range(0, 31);
+              forward = bench::random_range(8, 24);
+              measure_latency(offset, address, 8, bench::random_range(0, 16), forward, label, cycles);
+            end
+            1: begin
+              address = traffic::take_region(1024) + 4096 + 64 * bench::random_range(1, 50) + bench::random_range(0, 31);
+              forward = bench::window_base(address) + WINDOW_BYTES - address + bench::random_range(8, 200);
+              measure_latency(offset, address, forward - 8, bench::random_range(0, 16), forward, label, cycles);
+            end
+            default: begin
+              address = bench::random_range(0, 15);
+              forward = bench::random_range(8, 24);
+              measure_latency(offset, address, 8, bench::random_range(0, address), forward, label, cycles);
+            end
+          endcase
+
+          // CANDIDATE AFTER THE RESET
+          // The last two are the top-clamp anchors of the latency run, 192 and 160 bytes into their window.
+          if (i >= 6) begin
+            address = ADDRESS_END - ((i == 6) ? 64 : 96);
+            anchor = anchors[i];
+            backward = 5;
+            forward = anchor + ((i == 6) ? 8 : 10);
+            residue = 1;
+          end else begin
+            address = traffic::take_region(1024) + 4096 + 64 * bench::random_range(1, 50) + alignments[i];
+            room = bench::window_base(address) + WINDOW_BYTES - address - 1;
+            anchor = (anchors[i] == 0) ? room : anchors[i];
+            forward = (anchor == room) ? room : bench::random_range(anchor, anchor + 16);
+            if (forward > room) forward = room;
+            backward = bench::random_range(0, 16);
+            residue = k % 16;
+          end
+          label = $sformatf("after a %s, anchor %0d at %h, round %0d", kinds[kind], anchor, address, k);
+
+          // RESET
+          if (kind == 0) begin
+            assert_core_reset();
+            wait_core_cycles(4);
+            core_rst_n = 1;
+            wait_ports_open(label);
+            traffic::stream_extend(2048);
+            stream_limit = stream_length;
+            wait_stream_sent(stream_length, label);
+            wait_core_cycles(k);
+          end else begin
+            assert_mem_reset(6);
+            if (k % 2 == 1) begin
+              wait_ports_open(label);
+              wait_core_cycles(k);
+            end
+          end
+
+          // LONE CANDIDATE
+          offset = stream_length - 768 + residue;
+          measure_latency(offset, address, anchor, backward, forward, label, cycles);
+          if (cycles > worst[kind]) worst[kind] = cycles;
+          if (cycles * core_period_ns > latency_bound_ns() + 0.001) over[kind]++;
+          rounds++;
+        end
+      end
+      finish_phase($sformatf("latency after each %s", kinds[kind]), 10000.0, 1);
+      $display("LATENCY after each %s, %0d anchors of 1 to %0d bytes, %0d rounds each: worst %0.2f core cycles, %0d over the bound of %0.2f",
+               kinds[kind], $size(anchors), room, RESET_LATENCY_ROUNDS, worst[kind], over[kind],
+               latency_bound_ns() / core_period_ns);
+    end
+    memory_latency_ns = 250.0;
+    $display("RUN reset_latency: %0d lone candidates, each the first after a core or mem reset, worst %0.2f and %0.2f core cycles from the last R beat to match_valid",
+             rounds, worst[0], worst[1]);
+  endtask
+
   // RUN: CASES
   task automatic run_cases();
     int list;
@@ -2132,7 +2259,11 @@ module tawny_mxe_tb;
       "errors": run_errors();
       "stalls": run_stalls();
       "age": run_age();
-      "reset_core": run_reset_core();
+      "reset_core": begin
+        run_reset_core();
+        run_reset_latency();
+      end
+      "reset_latency": run_reset_latency();
       "reset_mem": run_reset_mem();
       "reset_reg": run_reset_reg();
       "regs": run_regs();

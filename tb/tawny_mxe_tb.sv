@@ -1994,8 +1994,11 @@ module tawny_mxe_tb;
   // read of the pending-match table. Between core resets the stream is 2048 bytes long, and after
   // each one it restarts at 0 and is sent again in full before the candidate. After a mem reset the
   // stream is kept, and in even rounds the candidate is offered in the first cycle after the reset
-  // ends, so that it waits at the port.
+  // ends, so that it waits at the port. The longest anchor ends its match in the window's last line,
+  // so it gets more rounds, one core cycle of delay apart, because whether the comparator finishes
+  // that line by the engine's lookup depends on the phase of mem_clk.
   localparam int unsigned RESET_LATENCY_ROUNDS = 12;
+  localparam int unsigned RESET_LATENCY_SWEEP = 64;
 
   task automatic run_reset_latency();
     longint unsigned address;
@@ -2032,7 +2035,7 @@ module tawny_mxe_tb;
       worst[kind] = 0.0;
       over[kind] = 0;
       foreach (anchors[i]) begin
-        for (int k = 0; k < RESET_LATENCY_ROUNDS; k++) begin
+        for (int k = 0; k < ((anchors[i] == 0) ? RESET_LATENCY_SWEEP : RESET_LATENCY_ROUNDS); k++) begin
           label = $sformatf("before a %s, round %0d", kinds[kind], k);
           traffic::stream_extend((kind == 0) ? 2048 : stream_length + 1024);
           stream_limit = stream_length;
@@ -2104,8 +2107,8 @@ module tawny_mxe_tb;
         end
       end
       finish_phase($sformatf("latency after each %s", kinds[kind]), 10000.0, 1);
-      $display("LATENCY after each %s, %0d anchors of 1 to %0d bytes, %0d rounds each: worst %0.2f core cycles, %0d over the bound of %0.2f",
-               kinds[kind], $size(anchors), room, RESET_LATENCY_ROUNDS, worst[kind], over[kind],
+      $display("LATENCY after each %s, %0d anchors of 1 to %0d bytes, %0d rounds each and %0d for the longest: worst %0.2f core cycles, %0d over the bound of %0.2f",
+               kinds[kind], $size(anchors), room, RESET_LATENCY_ROUNDS, RESET_LATENCY_SWEEP, worst[kind], over[kind],
                latency_bound_ns() / core_period_ns);
     end
     memory_latency_ns = 250.0;

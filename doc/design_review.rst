@@ -612,6 +612,20 @@ valid and the intake's context while its write is not valid.
        line in flight lands at the distance that this count gives, and an
        advance needs entries 0 and 1 valid
      - pass
+   * - 112
+     - ``mxe_anchor_check``
+     - ``load_data <= 1'b0;`` under ``if (clear) begin``
+     - value inverted, so the cycle after a clear marks a free lane ready
+       with the fields of the table's last output word
+     - test=reset_latency, run after test=reset_core in that entry: the
+       first lone candidate after each core reset and each mem reset is held
+       to the latency bound, for anchors of 1 to 191 bytes and the two at
+       the top clamp, the longest at 64 delays, each after a plain match, a
+       replay or a match below cache address 16
+     - caught by test=reset_core on 7143bb9 (mutant check 26 of 30 and 17 of 20). Applied
+       by hand, 11 of the longest anchor's 64 rounds after a core reset give
+       up to 29.39 core cycles against the bound of 13.41, and 12.41
+       unchanged. The rounds after a mem reset do not catch it
 
 Number 104 names no loop index. Its mutated netlist puts it on one group's
 copy of entry 0 for the second line in flight (``k`` = 1), and the proof

@@ -434,7 +434,7 @@ proc try_tap {unit root net pads x y clock terms offset} {
     lappend changed $delay_net
   }
   # A register group's trial on per-net estimates read 7.6 ps from plan where the full estimate read 16.5 ps
-  # (run 24), so those trials take the full estimate.
+  # (run 24, hung after the macros), so those trials take the full estimate.
   if {[llength $terms] > 1} {
     estimate_parasitics -placement
   } else {
@@ -539,6 +539,19 @@ proc hang_group {unit clock offset terms} {
   puts [format "Skew group unit %s: tap %s, %d delay buffers, worst %.1f ps from plan" $unit [$net getName] $pads $error]
 }
 
+# Register groups hang after the macro units, since a macro root on a tap slows the flops below it and so moves
+# the mean that a register group is measured from. In run 24 the loop registers, hung first at 6.4 ps from plan,
+# ended 16.5 ps from it once the macros hung.
+set macro_units {}
+set register_units {}
+dict for {unit spec} $units {
+  if {[llength [lindex $spec 3]] == 1} {
+    dict set macro_units $unit $spec
+  } else {
+    dict set register_units $unit $spec
+  }
+}
+set units [dict merge $macro_units $register_units]
 dict for {unit spec} $units {
   lassign $spec group clock offset terms
   hang_group $unit $clock $offset $terms

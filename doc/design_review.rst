@@ -500,47 +500,36 @@ reads a static drop of 2.18% on VDD and 1.80% on VSS on run 11's hand-off, and
 Surviving mutants
 -----------------
 
-The mutant check of sign-off left nine survivors on the lane RTL of fd4de3d
-(``signoff run --only mutants``, draw numbers 15, 16, 26, 28, 95, 96, 97, 105
-and 112, the same as on c4d9455 and f5a7adf), with 26 of 30 and 15 of 20
-caught. Draw numbers move when a module
-is edited, so each row names the module, the line and the change. Five have
-a formal proof (``make formal``, all proofs pass on f5a7adf, and 105 on
-af364b4) instead of a test, and four are left:
+The mutant check of sign-off drew the same mutants on every commit of the
+lane RTL from c4d9455 on, since the RTL has not changed since fd4de3d. On
+af364b4 nine survived (draw numbers 15, 16, 26, 28, 95, 96, 97, 105 and
+112), with 26 of 30 and 15 of 20 caught. Draw numbers move when a module is
+edited, so each row below names the module, the line and the change, and
+rows carried over from main's draw give this draw's number. Since af364b4:
 
-* 26 and 96 change the line mask of a lane (``mxe_anchor_check``, the value
-  of ``lane_lines[l] <= 8'd1`` at a lane's allocation and of the clear at a
-  stop), and 28 writes one bit of a beat's line into lane 3 instead of lane
-  2. A line that a lane loses only sends its engine to its own walk, and the
-  bench has no case in which a line marked too early is compared before its
-  beat.
-* 112 sets ``load_data`` in the cycle after the comparator is cleared (core
-  reset or the lost-slot pulse), so ``load_write`` follows and marks the lane
-  in ``load_lane`` ready while it is free, with fields taken from whatever
-  word the pending-match table put out last. It may also start an early read
-  of the kept word. This is seen at the block's ports, because the first
-  window after the reset takes that lane at its first beat, and the beat goes
-  straight to the issue register with the stale fields. That item can hold the
-  register while the lane's own lines wait, so the engine finds the lane short
-  of the window's end, compares the rest itself and emits its match later. We
-  ran the sign-off's mutated netlist of af364b4 in the bench's ``test=cases``
-  run (seed 1, flops starting at 1) with 112 on and off and compared every
-  port in every cycle, and ran the same change in a copy of the RTL to follow
-  the comparator. Counting core cycles from the start of the run,
-  ``core_rst_n`` rises again at cycle 96269 ahead of case ``address_top``,
-  lane 0 reads ready from cycle 96274, the first beat of slot 0 takes it at
-  96742, and at the lookup the lane stands at byte 255 instead of 256. The
-  case's first match leaves at cycle 96776 (86034 ns) instead of 96770 (86029
-  ns) with the same data, and the AXI reads that follow carry other IDs
-  (``axi_arid`` 0x0d instead of 0x00 at 86038 ns). The bench passes, because
-  it checks neither the match cycle nor the ID order, so 112 needs a bench
-  case and cannot be proved unobservable.
+* Three got bench cases written from the specification by a helper that did
+  not write the RTL. 28 marks a beat's line in the wrong lane, and the
+  ``stale line`` phase of ``test=stalls`` makes a lane compare such a line
+  over a slot's old staging content. 96 makes lane 0 drop line 0 at almost
+  every cycle, and a replay whose match ends in its second window then
+  misses the latency bound in ``test=cases``. 112 leaves a free lane marked
+  ready after a core reset, and the first lone candidate after each reset is
+  now held to the latency bound in ``test=reset_core``.
+* Five have a formal proof (``make formal``) instead of a test: 15, 16, 95,
+  97 and 105. 105 holds one of the engine's landing-select copies, and the
+  proof ``engine_after_copy`` holds all eight copies of that kind.
+* 26 is left. In lane 2 it drops line 7 from the lines still to compare.
+  That only sends the engine to walk the line itself, which gives the same
+  result, and lane 2 is taken only while lanes 0 and 1 hold other windows,
+  so the latency bound, which needs a lone slot, never applies. It moved
+  ``test=workload`` from 11.70 to 11.73 cycles a candidate. No test or proof
+  covers it.
 
-No proof has been written for these four, and the bench, which the RTL's
-author does not write, has no case for 26, 28 and 96. The proofs of the
-earlier draw that no longer match a line (``engine_history_select``) were
-removed, and ``engine_context_start`` and ``intake_wide_offset``, whose
-mutants this draw does not hold, still pass.
+The mutant check on 5ecf4bf (``signoff run --only
+lock,design,bench,coverage,mutants``) catches 27 of 30 and 17 of 20 and
+passes, with survivors 15, 16, 26, 95, 97 and 105. ``make formal`` passes
+on af364b4 (six proofs, and the lost start enable fails as required), and
+neither the RTL nor ``tests/formal`` has changed since.
 
 Each proof reads the module and a copy with the change applied, made at run
 time in ``build/formal``, and puts them side by side. The change is placed by
@@ -565,16 +554,16 @@ valid and the intake's context while its write is not valid.
      - Module
      - Line
      - Change
-     - Proof and what it assumes
+     - Test or proof, and what it assumes
      - Result
-   * - 14
+   * - 15
      - ``mxe_sram_64x256`` in ``u_pending``
      - ``.ce_in   (enable),``
      - chip enable held at 1, so the read data follows the idle address
      - ``pending_enable_on``: an engine whose context input differs in every
        cycle without ``start``
      - pass
-   * - 15
+   * - 16
      - ``mxe_clock_gate`` in engine 1
      - ``.SE (scan_en)`` of ``u_icg``
      - test enable inverted, so the engine clock runs in every cycle
@@ -605,13 +594,6 @@ valid and the intake's context while its write is not valid.
        stream at every byte
      - caught by test=stalls on 2db4095. Applied by hand, it sends S short
        in 14 of 28 groups, and all 28 pass unchanged
-   * - 29
-     - ``mxe_intake``
-     - ``assign c_wide = (c_address > 48'd16) & (c_offset > 64'd16);``
-     - ``c_offset[62]`` read as 0
-     - ``intake_wide_offset``: stream counts below 2^62 - 4096. Below it such
-       an offset is dropped as malformed.
-     - pass
    * - 95
      - ``mxe_dispatch``
      - ``if (wake_now) begin``
@@ -620,6 +602,18 @@ valid and the intake's context while its write is not valid.
        lands is in neither slot list
      - pass
    * - 96
+     - ``mxe_anchor_check``
+     - ``lane_lines[l] <= '0;`` (stop)
+     - in lane 0, the enable of the context load's clear of line 0 inverted,
+       so lane 0 clears line 0 in almost every cycle, and a window that it
+       compares from line 0 never moves
+     - test=cases, latency run: a replay whose 375-byte anchor parks once
+       and whose match ends 200 bytes into the second window, at 64 start
+       delays
+     - caught by test=cases on 2db4095. Applied by hand, it gives 28.40
+       core cycles against the bound of 13.41 at all 64 delays, and 12.38
+       unchanged
+   * - 97
      - ``mxe_engine``
      - ``if (((state == IDLE) & start) | (stream_coarse[g] == stream_coarse_value)) begin``
      - ``start`` read as 1
@@ -635,18 +629,6 @@ valid and the intake's context while its write is not valid.
        line in flight lands at the distance that this count gives, and an
        advance needs entries 0 and 1 valid
      - pass
-   * - 96
-     - ``mxe_anchor_check``
-     - ``lane_lines[l] <= '0;`` (stop)
-     - in lane 0, the enable of the context load's clear of line 0 inverted,
-       so lane 0 clears line 0 in almost every cycle, and a window that it
-       compares from line 0 never moves
-     - test=cases, latency run: a replay whose 375-byte anchor parks once
-       and whose match ends 200 bytes into the second window, at 64 start
-       delays
-     - caught by test=cases on 2db4095. Applied by hand, it gives 28.40
-       core cycles against the bound of 13.41 at all 64 delays, and 12.38
-       unchanged
    * - 112
      - ``mxe_anchor_check``
      - ``load_data <= 1'b0;`` under ``if (clear) begin``
@@ -661,8 +643,16 @@ valid and the intake's context while its write is not valid.
        by hand, 11 of the longest anchor's 64 rounds after a core reset give
        up to 29.39 core cycles against the bound of 13.41, and 12.41
        unchanged. The rounds after a mem reset do not catch it
+   * - none (main's 29)
+     - ``mxe_intake``
+     - ``assign c_wide = (c_address > 48'd16) & (c_offset > 64'd16);``
+     - ``c_offset[62]`` read as 0
+     - ``intake_wide_offset``: stream counts below 2^62 - 4096. Below it such
+       an offset is dropped as malformed.
+     - pass
 
-Number 104 names no loop index. Its mutated netlist puts it on one group's
+On main this change is number 104 and names no loop index. Its mutated
+netlist there puts it on one group's
 copy of entry 0 for the second line in flight (``k`` = 1), and the proof
 freezes all eight such copies, which covers it. That copy only matters when a
 returning line lands in entry 0 in a cycle in which the queue shifts. The

@@ -90,14 +90,67 @@ advance loop. Engine 1's ``restart_position`` paths read -44.2 ps after the
 tree in the same way, behind a 101.7 ps HB4xp67 (``hold22668``) that the
 tree stage's functional hold repair put on ``context_offset[58]``.
 
+Loop registers at the tree stage
+--------------------------------
+
+The tree stage hangs each skew group's root on the tap that brings the group
+nearest its plan. It hung the loop registers first, at 6.4 ps from plan, and
+the macro roots hung after them slowed the flops below their taps, which
+moved the unscheduled mean that the loop registers are measured from, so
+they ended 16.5 ps from plan. Repeating the check that hangs a moved unit
+again (three passes) ended where one pass ended. Hanging the register groups
+after the macros alone did not help either, because a register group's
+trial on per-net estimates read 7.6 ps from plan where the full estimate
+read 16.5 ps. Both together land them (commits 6016773 and 61f76cf): the
+register groups hang last, and their trials take the full placement
+estimate. Rerun from the tree stage in the same build (stamps unchanged up
+to placement):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Point, SS
+     - Run 24
+     - Rerun
+   * - loop registers after legalization, SS / FF (plan -25 ps)
+     - -40.9 to -37.8 / -31.6 to -28.6 ps
+     - -25.7 to -22.7 / -22.4 to -19.4 ps
+   * - after the clock tree's repair
+     - -44.8 ps
+     - -44.8 ps
+   * - global route before repair, violating endpoints
+     - -57.5 ps, 203
+     - -57.5 ps, 140
+   * - global route after repair
+     - -43.5 ps
+     - -49.0 ps
+   * - TNS on the global-route database (placement estimate)
+     - -2.13 ns
+     - -1.50 ns
+
+Worst slack of each register class on the rerun's global-route database::
+
+  u_anchor.lane_lines[*][*]                -54.6 ps   (run 24: -45.6)
+  u_anchor.early_valid                     -31.2      (-26.2)
+  g_engine[*].u_engine.look_forward[*]     -18.8      (-20.4)
+  g_engine[*].u_engine.clear_copy[*]        -5.1      (-31.1)
+
+The advance-loop endpoints of the engines (``history_ahead``,
+``history_next``, the landing-select copies) no longer fail, and every
+class left but ``clear_copy`` ends in the comparator or starts there:
+``look_forward`` is loaded from the comparator's lookup
+(``u_anchor.look_slot`` through 27 cells). The repair at global route
+spends its effort on the comparator's endpoints, so the lane lines end
+worse than in run 24.
+
 What follows
 ------------
 
-* RTL: the lane-line update must lose about a third of its depth (branch
-  ``anchor-pipe``).
-* Flow: the loop registers' tree must land on its plan at the tree stage
-  (the third ECO round trims it only after routing), and hold repair must
-  keep its buffers off the advance loop, for example by fixing hold at the
-  loads of the short paths.
+* RTL: the lane-line update must lose about a third of its depth, and the
+  comparator's early read and lookup paths into the engines need slack too.
+* Flow: with the loop registers on plan, one advance-loop class is left
+  (``clear_copy``, -5.1 ps), whose hold buffers at the loop registers'
+  outputs the hold repair should keep off the loop.
 * Not run: detailed routing, the ECO rounds, extraction and sign-off of the
   lane RTL.

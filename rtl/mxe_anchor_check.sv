@@ -8,6 +8,7 @@ module mxe_anchor_check (
   input  logic         beat_valid,
   input  logic [5:0]   beat_slot,
   input  logic [2:0]   beat_line,
+  input  logic [5:0]   next_beat_slot,    // beat_slot in the next cycle
 
   input  logic [9:0]   written_word,      // Cw / 16, low bits
   input  logic         stream_write_valid,
@@ -130,22 +131,21 @@ module mxe_anchor_check (
   // LANE ALLOCATION
   // The first beat of a window takes the lowest free lane. A lane freed in
   // this cycle is still busy, so it is taken again one cycle later at most.
-  logic [LANES-1:0] beat_match;
-  logic [1:0]       beat_hit_lane;
+  // The beat's lane match is registered a cycle ahead, from the slot that the
+  // stage writer holds next and the lanes as they will stand, to keep the
+  // slot compare off the path into the lane lines (run 24).
+  logic [LANES-1:0] beat_match;         // busy lanes holding the beat's slot
+  logic [LANES-1:0] beat_match_next;
+  logic [LANES-1:0] release_hit;
+  logic [LANES-1:0] allocate_lane;
   logic             beat_hit;
   logic [1:0]       free_lane;
   logic             free_any;
   logic             allocate;
-  logic [1:0]       beat_lane;
 
   always_comb begin
-    beat_hit_lane = '0;
     free_lane = '0;
     for (int l = LANES - 1; l >= 0; l--) begin
-      beat_match[l] = lane_busy[l] & (lane_slot[l] == beat_slot);
-      if (beat_match[l]) begin
-        beat_hit_lane = 2'(l);
-      end
       if (~lane_busy[l]) begin
         free_lane = 2'(l);
       end
@@ -155,7 +155,23 @@ module mxe_anchor_check (
   assign beat_hit = |beat_match;
   assign free_any = ~&lane_busy;
   assign allocate = beat_valid & (beat_line == 3'd0) & ~beat_hit & free_any;
-  assign beat_lane = beat_hit ? beat_hit_lane : free_lane;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      release_hit[l] = release_valid & (release_lane == 2'(l));
+      allocate_lane[l] = allocate & (free_lane == 2'(l));
+      beat_match_next[l] = allocate_lane[l] ? (beat_slot == next_beat_slot)
+                                            : (lane_busy[l] & (lane_slot[l] == next_beat_slot));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      beat_match <= '0;
+    end else begin
+      beat_match <= beat_match_next & ~release_hit;
+    end
+  end
 
   // CONTEXT LOAD
   // One context read at a time, asked for in the cycle of the first beat
@@ -183,7 +199,7 @@ module mxe_anchor_check (
   always_comb begin
     load_pick = '0;
     for (int l = LANES - 1; l >= 0; l--) begin
-      load_wanted[l] = lane_busy[l] & ~lane_ready[l] & ~lane_loading[l] & ~(release_valid & (release_lane == 2'(l)));
+      load_wanted[l] = lane_busy[l] & ~lane_ready[l] & ~lane_loading[l] & ~release_hit[l];
       if (load_wanted[l]) begin
         load_pick = 2'(l);
       end
@@ -236,54 +252,59 @@ module mxe_anchor_check (
   // line is dropped. A beat sets its line while the lane is loading, or while
   // the lane's position is not unequal and lies before the end of the line.
   // The lowest line of the lowest lane with lines goes to the prepare step,
-  // and a beat goes straight on when no lane has one.
-  logic             beat_item;
+  // and a beat goes straight on when no lane has one. Every lane works out
+  // its own line and whether it can go on, and the chosen lane's results are
+  // selected afterwards, so that the choice and the word checks run side by
+  // side (run 24).
   logic [7:0]       lane_lines [LANES];
+  logic [LANES-1:0] beat_mark;          // the beat sets its line in the lane
+  logic [7:0]       beat_bit;
   logic [LANES-1:0] lines_any;
-  logic [1:0]       pick_lane;
-  logic [7:0]       pick_lines;
-  logic [2:0]       pick_line;
   logic             pick_any;
-  logic             prepare_any;
-  logic [1:0]       prepare_lane;
-  logic [2:0]       prepare_line;
-  logic             prepare_take;
-  logic             prepare_stuck;      // lane cannot go on in this window
+  logic [LANES-1:0] pick_select;
+  logic [LANES-1:0] bypass_select;
+  logic [LANES-1:0] prepare_select;     // lane of the prepare step
+  logic [7:0]       lowest_bit [LANES];
+  logic [2:0]       lowest_line [LANES];
+  logic [7:0]       lane_line_bit [LANES]; // line that each lane would prepare
+  logic [2:0]       lane_line [LANES];
+  logic [LANES-1:0] lane_usable;
+  logic [LANES-1:0] lane_stuck;         // lane cannot go on in this window
+  logic [LANES-1:0] prepare_take;
   logic             issue_free;
-  logic             beat_bypass;
-  logic             prepare_usable;
   logic             update_stop;        // item ended before its line's end
   logic [1:0]       update_lane;
   logic             early_read;         // kept-word read ahead of a lane's first item
 
-  assign beat_item = allocate
-                   | (beat_valid & beat_hit & (~lane_ready[beat_hit_lane]
-                      | (~lane_unequal[beat_hit_lane] & (lane_next[beat_hit_lane][8:5] <= {1'b0, beat_line}))));
+  assign beat_bit = 8'd1 << beat_line;
 
   always_comb begin
-    pick_lane = '0;
-    for (int l = LANES - 1; l >= 0; l--) begin
+    pick_any = 1'b0;
+    for (int l = 0; l < LANES; l++) begin
+      beat_mark[l] = beat_valid & beat_match[l]
+                   & (~lane_ready[l] | (~lane_unequal[l] & (lane_next[l][8:5] <= {1'b0, beat_line})));
       lines_any[l] = lane_ready[l] & (|lane_lines[l]);
-      if (lines_any[l]) begin
-        pick_lane = 2'(l);
+      pick_select[l] = lines_any[l] & ~pick_any;
+      pick_any = pick_any | lines_any[l];
+      lowest_line[l] = 3'd7;
+      for (int i = 7; i >= 0; i--) begin
+        lowest_bit[l][i] = lane_lines[l][i] & ~(|(lane_lines[l] & 8'((1 << i) - 1)));
+        if ((i < 7) & lane_lines[l][i]) begin
+          lowest_line[l] = 3'(i);
+        end
       end
-    end
-    pick_lines = lane_lines[pick_lane];
-    pick_line = 3'd7;
-    for (int i = 6; i >= 0; i--) begin
-      if (pick_lines[i]) begin
-        pick_line = 3'(i);
-      end
+      lane_line_bit[l] = (|lane_lines[l]) ? lowest_bit[l] : beat_bit;
+      lane_line[l] = (|lane_lines[l]) ? lowest_line[l] : beat_line;
     end
   end
 
-  assign pick_any = |lines_any;
-  assign beat_bypass = ~pick_any & beat_item & lane_ready[beat_lane];
-  assign prepare_any = pick_any | beat_bypass;
-  assign prepare_lane = pick_any ? pick_lane : beat_lane;
-  assign prepare_line = pick_any ? pick_line : beat_line;
-  assign prepare_take = prepare_any & (issue_free | ~prepare_usable) & ~early_read
-                      & ~(release_valid & (release_lane == prepare_lane));
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      bypass_select[l] = ~pick_any & beat_mark[l] & lane_ready[l];
+      prepare_select[l] = pick_select[l] | bypass_select[l];
+      prepare_take[l] = prepare_select[l] & (issue_free | ~lane_usable[l]) & ~early_read & ~release_hit[l];
+    end
+  end
 
   // A lane loses its lines when it is freed, when an item finds it unequal
   // or stopped at a word not yet written, and at its context load those
@@ -294,19 +315,18 @@ module mxe_anchor_check (
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
-      if (clear | (release_valid & (release_lane == 2'(l)))) begin
+      if (clear | release_hit[l]) begin
         lane_lines[l] <= '0;
-      end else if (allocate & (free_lane == 2'(l))) begin
+      end else if (allocate_lane[l]) begin
         lane_lines[l] <= 8'd1;
-      end else if ((prepare_take & prepare_stuck & (prepare_lane == 2'(l)))
-                 | (update_stop & (update_lane == 2'(l)))) begin
+      end else if ((prepare_take[l] & lane_stuck[l]) | (update_stop & (update_lane == 2'(l)))) begin
         lane_lines[l] <= '0;
       end else begin
         for (int i = 0; i < 8; i++) begin
-          if (beat_item & ~(beat_bypass & prepare_take) & (beat_lane == 2'(l)) & (beat_line == 3'(i))) begin
+          if (beat_mark[l] & beat_bit[i]) begin
             lane_lines[l][i] <= 1'b1;
           end
-          if (prepare_take & (prepare_lane == 2'(l)) & (prepare_line == 3'(i))) begin
+          if (prepare_take[l] & lane_line_bit[l][i]) begin
             lane_lines[l][i] <= 1'b0;
           end
           if (load_write & (load_lane == 2'(l)) & ((~load_keep[i]) | load_next[8])) begin
@@ -321,47 +341,115 @@ module mxe_anchor_check (
   // The first byte is the lane's position or the line start, whichever is
   // later. The stream words that can hold the line's bytes are checked
   // against Cw, and the first byte of the first word not yet written ends
-  // the item.
-  logic [8:0]  prepare_next;
-  logic [13:0] prepare_base;
-  logic        prepare_live;
-  logic [4:0]  prepare_first;
-  logic [13:0] prepare_frame;
-  logic [9:0]  prepare_word [3];
+  // the item. A lane's word checks are made for all eight lines from its
+  // lead, and its line picks one of them.
+  logic [9:0]  lane_lead [LANES];       // Cw / 16 less the word of window byte 0
+  logic [5:0]  lane_first_sum [LANES];  // shift plus the position within its line
+  logic [2:0]  line_avail [LANES][8];   // w0 to w2 of the line written
+  logic [7:0]  line_usable [LANES];
+  logic [7:0]  line_stuck [LANES];
+  logic [1:0]  line_first_word;
+  logic        line_ahead;              // position at or before the line
+  logic        line_at;                 // position within the line
+  logic        line_open;
+  logic        lane_at [LANES];
+  logic [4:0]  lane_first [LANES];
+  logic [1:0]  lane_first_word [LANES];
+  logic [9:0]  lane_word [LANES];
+  logic [2:0]  lane_avail [LANES];
+  logic [2:0]  lane_need [LANES];
+  logic [5:0]  lane_void [LANES];
+  logic [1:0]  prepare_lane;
+  logic [2:0]  prepare_line;
+  logic [5:0]  prepare_slot;
   logic [3:0]  prepare_shift;
-  logic [5:0]  prepare_first_sum;
-  logic [1:0]  prepare_first_word;
+  logic [4:0]  prepare_first;
+  logic [9:0]  prepare_word [3];
   logic [2:0]  prepare_need;
   logic [2:0]  prepare_avail;
-  logic [9:0]  prepare_lead;            // Cw / 16 less w0
   logic [5:0]  prepare_void;            // first line byte not compared
-
-  assign prepare_next = lane_next[prepare_lane];
-  assign prepare_base = lane_base[prepare_lane];
-  assign prepare_live = ~lane_unequal[prepare_lane] & (prepare_next[8:5] <= {1'b0, prepare_line});
-  assign prepare_first = (prepare_next[8:5] == {1'b0, prepare_line}) ? prepare_next[4:0] : 5'd0;
-  assign prepare_frame = prepare_base + {6'd0, prepare_line, 5'd0};
-  assign prepare_shift = prepare_base[3:0];
-  assign prepare_first_sum = {2'd0, prepare_shift} + {1'b0, prepare_first};
-  assign prepare_first_word = prepare_first_sum[5:4];
-
-  assign prepare_lead = written_word - prepare_frame[13:4];
+  logic        prepare_valid;           // item goes to the issue register
 
   always_comb begin
-    for (int k = 0; k < 3; k++) begin
-      prepare_word[k] = prepare_frame[13:4] + 10'(k);
-      prepare_avail[k] = ~prepare_lead[9] & (prepare_lead[8:0] > 9'(k));
-      prepare_need[k] = (2'(k) >= prepare_first_word) & ((k < 2) | (prepare_shift != 4'd0));
+    for (int l = 0; l < LANES; l++) begin
+      lane_first_sum[l] = {2'd0, lane_base[l][3:0]} + {1'b0, lane_next[l][4:0]};
+      for (int i = 0; i < 8; i++) begin
+        line_ahead = lane_next[l][8:5] <= 4'(i);
+        line_at = lane_next[l][8:5] == 4'(i);
+        line_first_word = line_at ? lane_first_sum[l][5:4] : 2'd0;
+        for (int k = 0; k < 3; k++) begin
+          line_avail[l][i][k] = (lane_lead[l] > 10'(2 * i + k)) & (lane_lead[l] <= 10'(2 * i + 511));
+        end
+        line_open = (line_first_word == 2'd0) ? line_avail[l][i][0]
+                  : (line_first_word == 2'd1) ? line_avail[l][i][1]
+                  : line_avail[l][i][2];
+        line_usable[l][i] = ~lane_unequal[l] & line_ahead & line_open;
+        line_stuck[l][i] = ~line_usable[l][i] & (lane_unequal[l] | line_ahead);
+      end
+      lane_usable[l] = |(lane_line_bit[l] & line_usable[l]);
+      lane_stuck[l] = |(lane_line_bit[l] & line_stuck[l]);
     end
   end
 
-  assign prepare_usable = prepare_live & ((prepare_first_word == 2'd0) ? prepare_avail[0]
-                                        : (prepare_first_word == 2'd1) ? prepare_avail[1]
-                                        : prepare_avail[2]);
-  assign prepare_void = ~prepare_avail[1] ? (6'd16 - {2'd0, prepare_shift})
-                      : (~prepare_avail[2] & (prepare_shift != 4'd0)) ? (6'd32 - {2'd0, prepare_shift})
-                      : 6'd32;
-  assign prepare_stuck = ~prepare_usable & (lane_unequal[prepare_lane] | (prepare_next[8:5] <= {1'b0, prepare_line}));
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      lane_at[l] = lane_next[l][8:5] == {1'b0, lane_line[l]};
+      lane_first[l] = lane_at[l] ? lane_next[l][4:0] : 5'd0;
+      lane_first_word[l] = lane_at[l] ? lane_first_sum[l][5:4] : 2'd0;
+      lane_word[l] = lane_base[l][13:4] + {6'd0, lane_line[l], 1'b0};
+      for (int k = 0; k < 3; k++) begin
+        lane_avail[l][k] = |(lane_line_bit[l] & {line_avail[l][7][k], line_avail[l][6][k], line_avail[l][5][k],
+                                                 line_avail[l][4][k], line_avail[l][3][k], line_avail[l][2][k],
+                                                 line_avail[l][1][k], line_avail[l][0][k]});
+        lane_need[l][k] = (2'(k) >= lane_first_word[l]) & ((k < 2) | (lane_base[l][3:0] != 4'd0));
+      end
+      lane_void[l] = ~lane_avail[l][1] ? (6'd16 - {2'd0, lane_base[l][3:0]})
+                   : (~lane_avail[l][2] & (lane_base[l][3:0] != 4'd0)) ? (6'd32 - {2'd0, lane_base[l][3:0]})
+                   : 6'd32;
+    end
+  end
+
+  // Selected lane
+  always_comb begin
+    prepare_lane = '0;
+    prepare_line = '0;
+    prepare_slot = '0;
+    prepare_shift = '0;
+    prepare_first = '0;
+    prepare_word[0] = '0;
+    prepare_need = '0;
+    prepare_avail = '0;
+    prepare_void = '0;
+    for (int l = 0; l < LANES; l++) begin
+      prepare_lane = prepare_lane | ({2{prepare_select[l]}} & 2'(l));
+      prepare_line = prepare_line | ({3{prepare_select[l]}} & lane_line[l]);
+      prepare_slot = prepare_slot | ({6{prepare_select[l]}} & lane_slot[l]);
+      prepare_shift = prepare_shift | ({4{prepare_select[l]}} & lane_base[l][3:0]);
+      prepare_first = prepare_first | ({5{prepare_select[l]}} & lane_first[l]);
+      prepare_word[0] = prepare_word[0] | ({10{prepare_select[l]}} & lane_word[l]);
+      prepare_need = prepare_need | ({3{prepare_select[l]}} & lane_need[l]);
+      prepare_avail = prepare_avail | ({3{prepare_select[l]}} & lane_avail[l]);
+      prepare_void = prepare_void | ({6{prepare_select[l]}} & lane_void[l]);
+    end
+    prepare_word[1] = prepare_word[0] + 10'd1;
+    prepare_word[2] = prepare_word[0] + 10'd2;
+  end
+
+  assign prepare_valid = |(prepare_take & lane_usable);
+
+  // Each lane counts Cw / 16 less the word of its window byte 0, so that its
+  // word checks start from a register. Cw moves up by one word in the cycle
+  // after each stream write, and a core reset clears both the count and
+  // every lane.
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      if (load_write & (load_lane == 2'(l))) begin
+        lane_lead[l] <= written_word + {9'd0, stream_write_valid} - load_base[13:4];
+      end else begin
+        lane_lead[l] <= lane_lead[l] + {9'd0, stream_write_valid};
+      end
+    end
+  end
 
   // ISSUE
   // The main read takes the line and the new words in one cycle, ahead of
@@ -498,7 +586,7 @@ module mxe_anchor_check (
     end else if (load_data & ~load_cancel & table_early) begin
       early_valid <= 1'b1;
     end else if (early_go | (release_valid & (release_lane == early_lane))
-               | (prepare_take & (prepare_lane == early_lane))) begin
+               | prepare_take[early_lane]) begin
       early_valid <= 1'b0;
     end
   end
@@ -516,14 +604,14 @@ module mxe_anchor_check (
     if (clear) begin
       issue_valid <= 1'b0;
     end else if (issue_free) begin
-      issue_valid <= prepare_take & prepare_usable;
+      issue_valid <= prepare_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (issue_free) begin
       issue_lane <= prepare_lane;
-      issue_slot <= lane_slot[prepare_lane];
+      issue_slot <= prepare_slot;
       issue_line <= prepare_line;
       issue_shift <= prepare_shift;
       issue_first <= prepare_first;
@@ -719,11 +807,11 @@ module mxe_anchor_check (
         lane_busy[l] <= 1'b0;
         lane_ready[l] <= 1'b0;
         lane_loading[l] <= 1'b0;
-      end else if (release_valid & (release_lane == 2'(l))) begin
+      end else if (release_hit[l]) begin
         lane_busy[l] <= 1'b0;
         lane_ready[l] <= 1'b0;
         lane_loading[l] <= 1'b0;
-      end else if (allocate & (free_lane == 2'(l))) begin
+      end else if (allocate_lane[l]) begin
         lane_busy[l] <= 1'b1;
         lane_ready[l] <= 1'b0;
         lane_loading[l] <= load_now;
@@ -741,7 +829,7 @@ module mxe_anchor_check (
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
-      if (allocate & (free_lane == 2'(l))) begin
+      if (allocate_lane[l]) begin
         lane_slot[l] <= beat_slot;
       end
       if (load_write & (load_lane == 2'(l))) begin

@@ -18,6 +18,7 @@ module mxe_stage_write (
   output logic       write_valid,
   output logic       write_bank,
   output logic [7:0] write_address,
+  output logic [5:0] next_slot,         // slot of the write in the next cycle
 
   // LANDING
   output logic       land_valid,
@@ -106,6 +107,7 @@ module mxe_stage_write (
   assign write_valid = beat_valid;
   assign write_bank = beat_line[0];
   assign write_address = {beat_slot, beat_line[2:1]};
+  assign next_slot = ret_pop ? ret_slot : beat_slot;
 
   // LANDING
   // Normal landings go first, and the slots lost at a mem reset are reported

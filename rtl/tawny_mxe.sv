@@ -262,6 +262,7 @@ module tawny_mxe #(
   logic              staging_write_valid;
   logic              staging_write_bank;
   logic [7:0]        staging_write_address;
+  logic [5:0]        staging_next_slot;
   logic              land_valid;
   logic [5:0]        land_slot;
   logic              land_failed;
@@ -421,6 +422,7 @@ module tawny_mxe #(
     .write_valid   (staging_write_valid),
     .write_bank    (staging_write_bank),
     .write_address (staging_write_address),
+    .next_slot     (staging_next_slot),
     .land_valid    (land_valid),
     .land_slot     (land_slot),
     .land_failed   (land_failed)
@@ -449,6 +451,7 @@ module tawny_mxe #(
     .beat_valid        (staging_write_valid),
     .beat_slot         (staging_write_address[7:2]),
     .beat_line         ({staging_write_address[1:0], staging_write_bank}),
+    .next_beat_slot    (staging_next_slot),
     .written_word      (written_word),
     .stream_write_valid(stream_write_valid),
     .stream_write_bank (stream_write_bank),

@@ -86,9 +86,11 @@ module mxe_anchor_check (
   // LOOKUP AND RELEASE
   // The lookup is made four cycles after the engine start, and it frees the
   // slot's lane. Every item of a freed lane is dropped in the same cycle.
+  // Its lane match is registered a cycle ahead like the beat's (see below).
   logic [4:1]       look_valid;
-  logic [4:1][5:0]  look_slot;
-  logic [LANES-1:0] look_match;
+  logic [3:1][5:0]  look_slot;
+  logic [LANES-1:0] look_match;         // busy lanes holding the looked-up slot
+  logic [LANES-1:0] look_match_next;
   logic [1:0]       look_lane;
   logic             release_valid;
   logic [1:0]       release_lane;
@@ -102,13 +104,12 @@ module mxe_anchor_check (
   end
 
   always_ff @(posedge clk) begin
-    look_slot <= {look_slot[3:1], start_slot};
+    look_slot <= {look_slot[2:1], start_slot};
   end
 
   always_comb begin
     look_lane = '0;
     for (int l = LANES - 1; l >= 0; l--) begin
-      look_match[l] = lane_busy[l] & (lane_slot[l] == look_slot[4]);
       if (look_match[l]) begin
         look_lane = 2'(l);
       end
@@ -162,14 +163,18 @@ module mxe_anchor_check (
       allocate_lane[l] = allocate & (free_lane == 2'(l));
       beat_match_next[l] = allocate_lane[l] ? (beat_slot == next_beat_slot)
                                             : (lane_busy[l] & (lane_slot[l] == next_beat_slot));
+      look_match_next[l] = allocate_lane[l] ? (beat_slot == look_slot[3])
+                                            : (lane_busy[l] & (lane_slot[l] == look_slot[3]));
     end
   end
 
   always_ff @(posedge clk) begin
     if (clear) begin
       beat_match <= '0;
+      look_match <= '0;
     end else begin
       beat_match <= beat_match_next & ~release_hit;
+      look_match <= look_match_next & ~release_hit;
     end
   end
 
@@ -352,6 +357,8 @@ module mxe_anchor_check (
   logic        line_ahead;              // position at or before the line
   logic        line_at;                 // position within the line
   logic        line_open;
+  logic [16:0] lead_above;              // lead above 0 to 16
+  logic        lead_below;
   logic        lane_at [LANES];
   logic [4:0]  lane_first [LANES];
   logic [1:0]  lane_first_word [LANES];
@@ -373,12 +380,17 @@ module mxe_anchor_check (
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       lane_first_sum[l] = {2'd0, lane_base[l][3:0]} + {1'b0, lane_next[l][4:0]};
+      // w0 of line i is written when the lead lies in 2i + 1 to 2i + 511
+      for (int c = 0; c < 17; c++) begin
+        lead_above[c] = (|lane_lead[l][9:5]) | (lane_lead[l][4:0] > 5'(c));
+      end
       for (int i = 0; i < 8; i++) begin
+        lead_below = ~lane_lead[l][9] | ((lane_lead[l][9:4] == 6'b100000) & (lane_lead[l][3:0] < 4'(2 * i)));
         line_ahead = lane_next[l][8:5] <= 4'(i);
         line_at = lane_next[l][8:5] == 4'(i);
         line_first_word = line_at ? lane_first_sum[l][5:4] : 2'd0;
         for (int k = 0; k < 3; k++) begin
-          line_avail[l][i][k] = (lane_lead[l] > 10'(2 * i + k)) & (lane_lead[l] <= 10'(2 * i + 511));
+          line_avail[l][i][k] = lead_above[2 * i + k] & lead_below;
         end
         line_open = (line_first_word == 2'd0) ? line_avail[l][i][0]
                   : (line_first_word == 2'd1) ? line_avail[l][i][1]

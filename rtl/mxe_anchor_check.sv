@@ -55,6 +55,7 @@ module mxe_anchor_check (
   logic [8:0]  lane_next [LANES];       // compared-up-to window byte
   logic [LANES-1:0] lane_unequal;
   logic [13:0] lane_base [LANES];       // stream offset of window byte 0
+  logic [1:0]  lane_next_word [LANES];  // stream word of next within its line, from the shift
 
   // Lowest set bit of 32, by groups of 8, with 32 for none
   function automatic logic [5:0] lowest_set(input logic [31:0] bits);
@@ -72,6 +73,11 @@ module mxe_anchor_check (
     end
     group = group_any[0] ? 2'd0 : group_any[1] ? 2'd1 : group_any[2] ? 2'd2 : 2'd3;
     lowest_set = (|group_any) ? {1'b0, group, member[group]} : 6'd32;
+  endfunction
+
+  // Stream word of a line byte counted from w0, for a shift
+  function automatic logic [1:0] word_of(input logic [3:0] shift, input logic [4:0] byte_in_line);
+    word_of = 2'(({2'd0, shift} + {1'b0, byte_in_line}) >> 4);
   endfunction
 
   // LOCAL RESET
@@ -277,7 +283,7 @@ module mxe_anchor_check (
   logic [LANES-1:0] lane_stuck;         // lane cannot go on in this window
   logic [LANES-1:0] prepare_take;
   logic             issue_free;
-  logic             update_stop;        // item ended before its line's end
+  logic [LANES-1:0] update_stop;        // item ended before its line's end
   logic [1:0]       update_lane;
   logic             early_read;         // kept-word read ahead of a lane's first item
 
@@ -324,7 +330,7 @@ module mxe_anchor_check (
         lane_lines[l] <= '0;
       end else if (allocate_lane[l]) begin
         lane_lines[l] <= 8'd1;
-      end else if ((prepare_take[l] & lane_stuck[l]) | (update_stop & (update_lane == 2'(l)))) begin
+      end else if ((prepare_take[l] & lane_stuck[l]) | update_stop[l]) begin
         lane_lines[l] <= '0;
       end else begin
         for (int i = 0; i < 8; i++) begin
@@ -349,7 +355,6 @@ module mxe_anchor_check (
   // the item. A lane's word checks are made for all eight lines from its
   // lead, and its line picks one of them.
   logic [9:0]  lane_lead [LANES];       // Cw / 16 less the word of window byte 0
-  logic [5:0]  lane_first_sum [LANES];  // shift plus the position within its line
   logic [2:0]  line_avail [LANES][8];   // w0 to w2 of the line written
   logic [7:0]  line_usable [LANES];
   logic [7:0]  line_stuck [LANES];
@@ -379,7 +384,6 @@ module mxe_anchor_check (
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      lane_first_sum[l] = {2'd0, lane_base[l][3:0]} + {1'b0, lane_next[l][4:0]};
       // w0 of line i is written when the lead lies in 2i + 1 to 2i + 511
       for (int c = 0; c < 17; c++) begin
         lead_above[c] = (|lane_lead[l][9:5]) | (lane_lead[l][4:0] > 5'(c));
@@ -388,7 +392,7 @@ module mxe_anchor_check (
         lead_below = ~lane_lead[l][9] | ((lane_lead[l][9:4] == 6'b100000) & (lane_lead[l][3:0] < 4'(2 * i)));
         line_ahead = lane_next[l][8:5] <= 4'(i);
         line_at = lane_next[l][8:5] == 4'(i);
-        line_first_word = line_at ? lane_first_sum[l][5:4] : 2'd0;
+        line_first_word = line_at ? lane_next_word[l] : 2'd0;
         for (int k = 0; k < 3; k++) begin
           line_avail[l][i][k] = lead_above[2 * i + k] & lead_below;
         end
@@ -407,7 +411,7 @@ module mxe_anchor_check (
     for (int l = 0; l < LANES; l++) begin
       lane_at[l] = lane_next[l][8:5] == {1'b0, lane_line[l]};
       lane_first[l] = lane_at[l] ? lane_next[l][4:0] : 5'd0;
-      lane_first_word[l] = lane_at[l] ? lane_first_sum[l][5:4] : 2'd0;
+      lane_first_word[l] = lane_at[l] ? lane_next_word[l] : 2'd0;
       lane_word[l] = lane_base[l][13:4] + {6'd0, lane_line[l], 1'b0};
       for (int k = 0; k < 3; k++) begin
         lane_avail[l][k] = |(lane_line_bit[l] & {line_avail[l][7][k], line_avail[l][6][k], line_avail[l][5][k],
@@ -782,7 +786,7 @@ module mxe_anchor_check (
   logic        update_unequal;
   logic [5:0]  update_end;
   logic [8:0]  update_next;
-  logic        update_live;
+  logic [LANES-1:0] update_live;
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -806,9 +810,14 @@ module mxe_anchor_check (
   assign update_unequal = |update_differ;
   assign update_end = update_unequal ? update_unequal_at : update_void;
   assign update_next = {1'b0, update_line, 5'd0} + {3'd0, update_end};
-  assign update_live = update_valid & ~(release_valid & (release_lane == update_lane))
-                     & (lane_next[update_lane] == {1'b0, update_line, update_first});
-  assign update_stop = update_live & ~update_end[5];
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      update_live[l] = update_valid & (update_lane == 2'(l)) & ~release_hit[l]
+                     & (lane_next[l] == {1'b0, update_line, update_first});
+      update_stop[l] = update_live[l] & ~update_end[5];
+    end
+  end
 
   // LANE STATE
   // A lane is freed at its lookup, taken at a window's first beat, loaded
@@ -848,9 +857,11 @@ module mxe_anchor_check (
         lane_next[l] <= load_next;
         lane_unequal[l] <= 1'b0;
         lane_base[l] <= load_base;
-      end else if (update_live & (update_lane == 2'(l))) begin
+        lane_next_word[l] <= word_of(load_base[3:0], load_next[4:0]);
+      end else if (update_live[l]) begin
         lane_next[l] <= update_next;
         lane_unequal[l] <= update_unequal;
+        lane_next_word[l] <= word_of(lane_base[l][3:0], update_next[4:0]);
       end
     end
   end

@@ -456,11 +456,19 @@ module mxe_anchor_check (
   // Each lane counts Cw / 16 less the word of its window byte 0, so that its
   // word checks start from a register. Cw moves up by one word in the cycle
   // after each stream write, and a core reset clears both the count and
-  // every lane.
+  // every lane. At the load the lead is one sum of the start fields, with
+  // the borrow of the low bits, rather than a difference of load_base.
+  logic [9:0] load_lead;
+  logic       load_borrow;
+
+  assign load_borrow = load_stream[3:0] < load_position[3:0];
+  assign load_lead = written_word + {9'd0, stream_write_valid} - load_stream[13:4]
+                   + {{4{load_position[9]}}, load_position[9:4]} + {9'd0, load_borrow};
+
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
       if (load_write & (load_lane == 2'(l))) begin
-        lane_lead[l] <= written_word + {9'd0, stream_write_valid} - load_base[13:4];
+        lane_lead[l] <= load_lead;
       end else begin
         lane_lead[l] <= lane_lead[l] + {9'd0, stream_write_valid};
       end

@@ -761,6 +761,14 @@ script on both):
      - 76,587
      - 10,833
      - 9,624.1
+   * - per-lane byte compare selects (c78470c)
+     - 76,899
+     - 10,848
+     - 9,642.2
+   * - lane-line path restructured (4e59aac)
+     - 78,213
+     - 10,898
+     - 9,768.2
 
 The lanes add 7,443 cells and 899.3 um2 before scan replacement (d9844d7),
 and 7,490 cells and 900.0 um2 with the early read and the loop changes of
@@ -880,9 +888,105 @@ and the arbiter. With one copy of that select for each byte (fd4de3d) the
 same placement gave setup WNS -23.1 ps, TNS -0.46 ns, an engine loop of
 +28.0 ps on an engine's stream request, a staging read of +230.9 ps and
 80,517 placed cells. Its worst path is the beat's slot register through the
-lane match of the allocation into a lane's line mask. No such placement of
+lane match of the allocation into a lane's line mask (see Lane-line path).
+No such placement of
 89795ca was run here, and its quick placement read +19.4 ps on the engine
 loop.
+
+Lane-line path
+~~~~~~~~~~~~~~
+
+Run 24 (a full flow run of af364b4) stopped before detailed routing because
+all 32 ``lane_lines`` flops led the setup endpoints at SS. The worst path
+ran from the stage writer's ``beat_slot`` through 31 cells: the slot compare
+with the four lanes, the lane hit, the allocation and the free lane, the
+prepare step's choice of lane, its position and base, the word checks
+against ``Cw``, the take and the mask update. It had 864 ps of data path and
+-44.6 ps of slack after the clock tree (-45.6 ps at global routing). The
+paths from the masks back to the masks were at -16.5 ps and ``early_valid``
+at -26.2 ps.
+
+We changed the structure and kept the function. The lanes, the items and the
+requests of the comparator are the same in every cycle as before. Only the
+fields of an empty issue register can differ, and they reach a macro's
+address pins only in cycles in which the comparator does not enable it:
+
+* The lanes that hold the beat's slot are registered a cycle ahead
+  (``beat_match``), from the slot that the stage writer will hold in the next
+  cycle (``next_slot``) and the lanes as this cycle's allocation and release
+  leave them. The lookup's lane match (``look_match``) is registered in the
+  same way from ``look_slot[3]``, so the release also comes from a register.
+* Every lane works out its own candidate line (the lowest line of its mask,
+  or the beat's line), whether that item can go on, and whether the lane is
+  stuck. The prepare step's lane then only selects among the four results,
+  so the lane choice and the word checks run side by side.
+* The word checks start from a register of each lane, ``lane_lead``, which
+  holds ``Cw / 16`` less the word of window byte 0. It is loaded with the
+  context and counts up with each stream write, because ``Cw`` moves up one
+  word in the cycle after a stream write. The checks are made for all eight
+  lines at once, and the candidate line picks one.
+* The stream word of the lane's position within its line, with the shift, is
+  kept in ``lane_next_word``, which is written together with ``next``.
+* The update checks the position against each lane's own ``next``.
+
+The selects by lane rely on two rules that the lanes already kept: no two
+busy lanes hold one slot, because a beat allocates only when no lane holds
+its slot, and only a busy lane is ready, because a release cancels the
+lane's context read.
+
+The stage writer gained the ``next_slot`` output. Nothing changes at the
+block's ports, and the bench figures of 4e59aac equal those of c78470c to
+the last digit (11.70 candidate cycles, 16.52 window-filling, 206 replay
+stall cycles, worst latency 12.41 of 13.41). A monitor of the comparator's
+lane state, items and requests, bound into both RTLs outside the
+repository, printed the same lines in every cycle of all twelve bench runs.
+
+Note that ``lane_lead`` depends on the stream buffer's count rule. If the
+stream buffer's ``written_word`` ever moves other than by one word in the
+cycle after ``write_valid``, the comparator's word checks go wrong without
+any other sign.
+
+Timing of the synthesized netlists at SS without wires (as above, the same
+script for both):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - c78470c slack (ps)
+     - c78470c cells
+     - 4e59aac slack (ps)
+     - 4e59aac cells
+   * - ``lane_lines``
+     - +55.3
+     - 24
+     - +185.9
+     - 15
+   * - ``early_valid``
+     - +85.7
+     - 23
+     - +260.3
+     - 17
+   * - ``issue_*``
+     - +101.4
+     - 20
+     - +135.8
+     - 19
+   * - ``lane_lead`` (new)
+     - none
+     - none
+     - +236.0
+     - 15
+   * - comparator's worst (``update_differ``, from the stream macro)
+     - +102.0
+     - 13
+     - +116.0
+     - 13
+
+The cells are the logic cells between the two flops, buffers included. The
+change adds 1,314 cells and 126.0 um2 to the block's synthesis (+1.7% and
++1.3%), most of it in the per-lane word checks and selects and in the 50 new
+flops.
 
 Stream port budget
 ~~~~~~~~~~~~~~~~~~

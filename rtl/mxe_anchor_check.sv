@@ -55,7 +55,7 @@ module mxe_anchor_check (
   logic [8:0]  lane_next [LANES];       // compared-up-to window byte
   logic [LANES-1:0] lane_unequal;
   logic [13:0] lane_base [LANES];       // stream offset of window byte 0
-  logic [1:0]  lane_next_word [LANES];  // stream word of next within its line, from the shift
+  logic [1:0]  lane_next_word [LANES];  // stream word of next in its line, counted from w0
 
   // Lowest set bit of 32, by groups of 8, with 32 for none
   function automatic logic [5:0] lowest_set(input logic [31:0] bits);
@@ -384,7 +384,7 @@ module mxe_anchor_check (
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      // w0 of line i is written when the lead lies in 2i + 1 to 2i + 511
+      // Word k of line i is written when the lead lies in 2i + k + 1 to 2i + 511
       for (int c = 0; c < 17; c++) begin
         lead_above[c] = (|lane_lead[l][9:5]) | (lane_lead[l][4:0] > 5'(c));
       end

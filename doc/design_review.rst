@@ -531,6 +531,15 @@ passes, with survivors 15, 16, 26, 95, 97 and 105. ``make formal`` passes
 on af364b4 (six proofs, and the lost start enable fails as required), and
 neither the RTL nor ``tests/formal`` has changed since.
 
+The comparator's lane-line path was then restructured (30b5652, run 25), and
+the draw moved. On ab4c096 it catches 26 of 30 and 15 of 20, which passes,
+with survivors 0, 15, 16, 27, 95, 96, 98, 106 and 113. Numbers 15, 16, 96,
+98 and 106 are the five that ``make formal`` proves above, and 27 is number
+26 above. 113 is number 112 above, which ``test=reset_core`` no longer
+catches on this RTL, and 0 (the stream word of a lane's position read as 2
+where a line follows it) and 95 (one lane's release compared with the wrong
+lane number) are new. These four have no test or proof yet.
+
 Each proof reads the module and a copy with the change applied, made at run
 time in ``build/formal``, and puts them side by side. The change is placed by
 finding the line's text once in the source, with any run of white space

@@ -235,3 +235,12 @@ mode with 5% OCV and ideal clocks before the clock tree, propagated after it.
      - 0
      - not run
      - not recorded
+   * - :doc:`r25_comparator_pipeline` (branch ``run25``)
+     - ab4c096
+     - global route, then detailed routing
+     - -0.3 (global route, after repair)
+     - 0.0
+     - not run
+     - 0
+     - not run
+     - 10,841.4 (placement)

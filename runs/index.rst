@@ -216,3 +216,31 @@ mode with 5% OCV and ideal clocks before the clock tree, propagated after it.
      - 0
      - 0 (router), DRC pass
      - 10,911.6
+   * - :doc:`r23_anchor_loop`
+     - fd4de3d (branch ``anchor``)
+     - placement with timing weights (f5a7adf: -38.7 ps, -1.18 ns; quick
+       placement -100.6 ps, -54.6 ns)
+     - -23.1
+     - -0.46
+     - not run
+     - not run
+     - not run
+     - 10,955.5
+   * - :doc:`r24_anchor_flow` (branch ``anchor``)
+     - af364b4 (clean clone)
+     - synthesis to global route, stopped before detailed routing
+     - -43.5 (global route, after repair)
+     - -1.22
+     - not run
+     - 0
+     - not run
+     - not recorded
+   * - :doc:`r25_comparator_pipeline` (branch ``run25``)
+     - ab4c096
+     - global route, then detailed routing
+     - -0.3 (global route, after repair)
+     - 0.0
+     - not run
+     - 0
+     - not run
+     - 10,841.4 (placement)

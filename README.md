@@ -130,13 +130,28 @@ Open:
 - Review case C3: on this RTL a lone candidate whose anchor is longer than
   16 bytes misses the 8-cycle latency by a cycle for every further 16 bytes,
   because the forward pass compares the anchor again after landing. The
-  changed anchor rule is built on the branch `anchor` (commit 56d381c, run
-  23): all 17 bench runs pass there, with every anchor length within the
-  bound at 64 start delays, candidate cycles 11.70, coverage and mutants
-  passing and `make formal` passing, but five mutants survive without a
-  proof and no clock tree or route has been run on it (timing-driven
-  placement -23.1 ps at SS). Until it is merged and closed, the block meets
-  the limits of the specification but not this requirement.
+  changed anchor rule is built on the branch `anchor` (commit 4039bc5, with
+  this flow merged in). There all bench runs pass (17 items), every anchor
+  length meets the bound at 64 start delays and after core and mem resets
+  (worst 12.41 of 13.41 cycles), candidate cycles are 11.70 and the
+  window-filling figure 16.52, and coverage (99.2% lines, 98.5% branches)
+  and mutants (27 of 30, 17 of 20) pass (sign-off run on 5ecf4bf). Of the six
+  survivors, five are proved by `make formal` and one (26) has neither test
+  nor proof: it changes only the timing of a window that holds the third of
+  four comparator lanes, where no bound applies. Run 24, one `make signoff`
+  from a clean clone of af364b4, was stopped before detailed routing with
+  setup at SS at -43.5 ps after repair at global route (run 22: +10.7 ps),
+  on the comparator's lane-line update (31 cells deep) and on advance-loop
+  paths behind hold buffers; a fix of the tree stage put the loop registers
+  on their plan and cleared most of the second class
+  (`runs/r24_anchor_flow.rst`). The branch `run25` registers the
+  comparator's lane matches a cycle ahead: +13.2 ps at placement and
+  -0.3 ps after repair at global route, with the same bench figures, but
+  the mutant draw moved and four survivors there have no test or proof
+  (`runs/r25_comparator_pipeline.rst`). Run 25 was still routing when this
+  README was written, so no routed figure of the changed rule exists here.
+  Until the rule is signed off and merged, the block meets the limits of the
+  specification but not this requirement.
 - The sign-off run of record was not one `make signoff` from a clean
   checkout: run 22 was one for commit ff7bd41, and ECO round 3 was added
   later in the same build, where make ran only that round and the finish

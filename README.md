@@ -48,9 +48,9 @@ report, a review or a failing test. Since the freeze:
   of each engine at the read's issue, with a copy for each 32-bit group
   (run 12: -16.0 ps from engine 0's position through a 123-load select).
 
-The changed anchor rule (review case C3) is implemented on the branch `anchor`
-by an anchor comparator in four lanes (run 18), after a first RTL that was not
-adopted (run 17).
+The changed anchor rule (review case C3) has its design, review and RTL on
+the branch `anchor`, which is not merged (runs 17 and 21 here, run 23 on
+the branch).
 
 Cells grew after the freeze (69,097 after synthesis in runs 16 and 22), so the
 floorplan reads 54.76% today inside the frozen outline; the floorplan check
@@ -72,30 +72,31 @@ and the project's own checks, unless the row names another run.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| setup, func | no negative slack | SS +4.5 ps, TT +187.5 ps, FF +231.3 ps | run 16 routed |
-| hold, func | no negative slack | SS +9.6, TT +8.4, FF +1.4 ps | run 16 routed |
-| setup, shift | no negative slack | SS +818.6, TT +839.6, FF +850.6 ps | run 16 routed |
-| hold, shift | no negative slack | SS +0.1, TT +1.3, **FF -2.9 ps** (2 endpoints) | run 16 routed |
-| slew at most 320 ps | | **3 pins over at SS** (worst 343.0 ps), none at FF | run 16 routed |
-| rtl check | registers match the RTL | pass | run 16 routed |
-| setup at SS, func, at placement and global route | | -25.6 ps (corrected estimate), -7.8 ps before and +10.7 ps after repair at global route | run 16 |
-| candidate rate (bench_candidate_cycles) | at most 12 | 11.67 | bench, d9844d7 |
-| window-filling rate (own figure) | reported | 16.37 | bench, d9844d7 |
-| latency, any anchor length, no contention | 8 core cycles after the staging write (12 cycles + 1.25 ns at the ports) | met on the branch `anchor`: at 64 start delays each, anchors of 1 to 191 bytes and two at the top clamp within 12.41 of 13.41 core cycles at the ports | bench of branch `anchor-tests` on the RTL of f5a7adf (run 23) |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass | CI, 762b36b |
-| cells | about 50,000 (ENGINES 2 to 6) | 69,097 after synthesis, 80,504 routed, at ENGINES = 2, the lowest setting | run 16 |
-| utilization at floorplan, outline | 54% at RTL freeze, 1.5:1 | 53.99% at the freeze's area, 54.76% today, core 236.088 x 157.410 um | run 16 |
-| SLVT share | at most 25% of cells | 7.20% (5,794 of 80,504) | run 16 routed |
-| core_clk insertion delay | at most 350 ps | SS 293.9 ps, FF 213.7 ps | run 16 routed |
-| skew among unscheduled flops | at most 80 ps | core_clk 58.2 ps SS, 60.6 ps FF; mem_clk 31.5 / 31.6 ps; reg_clk 10.2 / 8.9 ps | run 16 routed |
-| skew schedule, each group within 15 ps at SS and FF, at most 150 ps | | loop registers (-25 ps) 14.8 / 14.9 ps, staging macros 14.7 / 9.1 ps, **other macros 32.7** / 12.4 ps, **return writes 24.5 / 21.7 ps** (before the ECO's trim) | run 16 routed |
-| port registers within 5% of the period of the mean | 44.4 ps | pass (farthest 17.7 ps, mem_clk at SS) | run 16 routed |
-| hold buffers | under 10% of cell area | 8.09% (882.5 of 10,904.5 um2) | run 16 routed |
-| static IR drop | at most 3% per rail | 2.18% (15.2 mV) | run 11 sign-off |
-| signals on M1..M7, every third M7 track free | | pass, 1,241 free tracks | run 11 |
-| DRC, LVS, routing | clean | pass (DRC on 77 of 384 windows); run 16 router 0 violations | run 11 sign-off |
-| scan shift, shift-mode hold exceptions | every chain shifts; every excepted endpoint off the chains | pass, 16 chains, 167 endpoints | run 12 hand-off (run 15) |
-| crossings | listed schemes | pass, 14 of 14 | run 11 sign-off |
+| setup, func | no negative slack | SS +4.1, TT +169.1, FF +230.7 ps | run 22 |
+| hold, func | no negative slack | SS +29.3, TT +20.1, FF +10.9 ps | run 22 |
+| setup, shift | no negative slack | SS +818.6, TT +839.5, FF +850.6 ps | run 22 |
+| hold, shift | no negative slack | SS +29.3, TT +19.0, FF +7.9 ps | run 22 |
+| slew | at most 320 ps | none over; worst 255.0 ps at SS, 250.8 ps at FF | run 22 |
+| rtl check | registers match the RTL | pass | run 22 |
+| setup at SS, func, before routing | | -25.6 ps at placement (corrected estimate), -7.8 ps before and +10.7 ps after repair at global route | runs 16 and 22 |
+| candidate rate (bench_candidate_cycles) | at most 12 | 11.25 | run 22 |
+| window-filling rate (own figure) | reported | 16.43 | run 22 |
+| latency, short anchor, no contention | 8 core cycles after the staging write (12 cycles + 1.25 ns at the ports) | 13.35 of 13.41 core cycles at the ports for anchors up to 16 bytes; anchors over 16 bytes add a cycle for every 16 bytes (review case C3, open) | run 22 |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | lines 99.3%, branches 98.4%; 27 of 30 and 17 of 20, the six survivors proved unobservable by `make formal` | run 22 |
+| cells | about 50,000 (ENGINES 2 to 6) | 69,097 after synthesis, 80,593 placed, at ENGINES = 2, the lowest setting | run 22 |
+| utilization at floorplan, outline | 54% at RTL freeze, 1.5:1 | 53.99% at the freeze's area, 54.76% today, core 236.088 x 157.410 um | run 22 |
+| SLVT share | at most 25% of cells | 7.22% (5,818 of 80,593) | run 22 |
+| core_clk insertion delay | at most 350 ps | SS 294.0 ps, FF 213.8 ps | run 22 |
+| skew among unscheduled flops (SS / FF) | at most 80 ps | core_clk 58.1 / 60.6 ps, mem_clk 20.8 / 24.0 ps, reg_clk 10.2 / 8.9 ps | run 22 |
+| skew schedule, each group within 15 ps of plan at SS and FF, at most 150 ps | | loop registers (-25 ps) 10.4 / 11.8 ps, staging macros 2.8 / 3.2 ps, other macros 6.8 / 7.0 ps, return writes 9.1 / 4.7 ps | run 22 |
+| port registers from the mean arrival | 44.4 ps (5% of the period) | farthest 15.3 ps (mem_clk at FF) | run 22 |
+| hold buffers | under 10% of cell area | 8.13% (887.5 of 10,911.6 um2) | run 22 |
+| static IR drop | at most 3% per rail | VDD 2.17% (15.2 mV), VSS 1.80% (12.6 mV) | run 22 |
+| signals on M1..M7, every third M7 track free | | pass, 1,241 free tracks | run 22 |
+| DRC, LVS, routing | clean | pass (DRC on 77 of 384 windows), router 0 violations | run 22 |
+| scan shift, shift-mode hold exceptions | every chain shifts; every excepted endpoint off the chains | pass, 16 chains, 167 endpoints | run 22 |
+| crossings | listed schemes | pass, 13 of 13 | run 22 |
+| timing models against the block | within 2 ps at every port | pass at SS and FF in both modes, largest difference under 0.05 ps | run 22 |
 
 Figures that rest on the SRAM macros' typical-only views are estimates. Flat
 timing across a hierarchy does not apply: the block is one flat level. The
@@ -129,13 +130,28 @@ Open:
 - Review case C3: on this RTL a lone candidate whose anchor is longer than
   16 bytes misses the 8-cycle latency by a cycle for every further 16 bytes,
   because the forward pass compares the anchor again after landing. The
-  changed anchor rule is built on the branch `anchor` (commit 56d381c, run
-  23): all 17 bench runs pass there, with every anchor length within the
-  bound at 64 start delays, candidate cycles 11.70, coverage and mutants
-  passing and `make formal` passing, but five mutants survive without a
-  proof and no clock tree or route has been run on it (timing-driven
-  placement -23.1 ps at SS). Until it is merged and closed, the block meets
-  the limits of the specification but not this requirement.
+  changed anchor rule is built on the branch `anchor` (commit 4039bc5, with
+  this flow merged in). There all bench runs pass (17 items), every anchor
+  length meets the bound at 64 start delays and after core and mem resets
+  (worst 12.41 of 13.41 cycles), candidate cycles are 11.70 and the
+  window-filling figure 16.52, and coverage (99.2% lines, 98.5% branches)
+  and mutants (27 of 30, 17 of 20) pass (sign-off run on 5ecf4bf). Of the six
+  survivors, five are proved by `make formal` and one (26) has neither test
+  nor proof: it changes only the timing of a window that holds the third of
+  four comparator lanes, where no bound applies. Run 24, one `make signoff`
+  from a clean clone of af364b4, was stopped before detailed routing with
+  setup at SS at -43.5 ps after repair at global route (run 22: +10.7 ps),
+  on the comparator's lane-line update (31 cells deep) and on advance-loop
+  paths behind hold buffers; a fix of the tree stage put the loop registers
+  on their plan and cleared most of the second class
+  (`runs/r24_anchor_flow.rst`). The branch `run25` registers the
+  comparator's lane matches a cycle ahead: +13.2 ps at placement and
+  -0.3 ps after repair at global route, with the same bench figures, but
+  the mutant draw moved and four survivors there have no test or proof
+  (`runs/r25_comparator_pipeline.rst`). Run 25 was still routing when this
+  README was written, so no routed figure of the changed rule exists here.
+  Until the rule is signed off and merged, the block meets the limits of the
+  specification but not this requirement.
 - The sign-off run of record was not one `make signoff` from a clean
   checkout: run 22 was one for commit ff7bd41, and ECO round 3 was added
   later in the same build, where make ran only that round and the finish
@@ -143,24 +159,8 @@ Open:
 
 Not done:
 
-- The changed anchor rule (review case C3) on the branch `anchor` (runs 21
-  and 23): its bench passes all 17 runs with the latency run at 64 start
-  delays, coverage and mutants pass, review cases G1 to G4 are answered, and
-  the loop paths at synthesis are above the figures before the change, while
-  its quick placements spread by more than 50 ps (engine loop -13.7 and
-  -66.0 ps against +19.4 before the change), and a placement with timing
-  weights of fd4de3d reads WNS -23.1 ps (the comparator's lane allocation)
-  and +28.0 ps on the engine loop (run 23), but it is not merged, five mutants survive without a proof, no
-  clock tree or route has been run on it, and the floorplan
-  check and the Murphi model have not been run on it. The reference model,
-  cases and Murphi models for the new rule are on the branch `model`.
-- Run 16's ECO stage stopped with DRT-1231 in each of its three route
-  attempts (on `u_stream.write_data[41]` SI, then twice on
-  `g_engine[0].u_engine.history_after_copy[2][11]` SI, the last time with
-  every signal net unrouted), so the pin itself, not a wire, lacks access.
-  There is no hand-off, no full sign-off of run 16 and no new
-  `runs/signoff.csv` (the file still holds run 11's figures).
-- Release 1.0: not tagged, since the block is not signed off.
+- Cells: 69,097 after synthesis at the lowest setting `ENGINES = 2`, above
+  the mission's estimate of about 50,000; no smaller setting exists.
 
 Weaknesses:
 

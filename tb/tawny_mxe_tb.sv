@@ -1248,6 +1248,8 @@ module tawny_mxe_tb;
     int unsigned groups;
     int unsigned stale_groups;
     int unsigned stale_reused;
+    int unsigned reuse_groups;
+    int unsigned reuse_slots;
     int first;
     real latency;
     plan = traffic::plan_default(160, 512, 96);
@@ -1362,6 +1364,12 @@ module tawny_mxe_tb;
                  $sformatf("stale line: S took the primer's slot in %0d of %0d groups", stale_reused, stale_groups));
     $display("PHASE stale line: %0d groups, S read into the primer's slot in %0d", stale_groups, stale_reused);
 
+    slot_reuse_groups(reuse_groups, reuse_slots);
+    finish_phase("slot reuse", 20000.0, 1);
+    bench::check(reuse_slots == reuse_groups,
+                 $sformatf("slot reuse: Z took Y's slot in %0d of %0d groups", reuse_slots, reuse_groups));
+    $display("PHASE slot reuse: %0d groups, Z read into Y's slot in %0d", reuse_groups, reuse_slots);
+
     // LANES AFTER THE GROUPS
     // A lone candidate with a 48-byte anchor meets the latency bound only if a lane compares it.
     traffic::stream_extend(stream_length + 2048);
@@ -1470,6 +1478,83 @@ module tawny_mxe_tb;
         groups++;
         wait_core_cycles(20);
       end
+    end
+    memory_latency_ns = 250.0;
+    memory_interleave = 0;
+  endtask
+
+  // SLOT REUSE BEHIND A HELD LANE
+  // X takes lane 0 with its first beat and keeps the rest back, so that Y takes lane 1. Y ends at an
+  // unequal byte early in its window and is sent, and Z then takes Y's slot while X still holds lane 0.
+  // Z's match runs past Y's unequal byte, so a lane that kept Y's position after Y's lookup would end
+  // Z there. X is let go once Z has been sent.
+  task automatic slot_reuse_groups(output int unsigned groups, output int unsigned reused);
+    longint unsigned offsets [3];
+    longint unsigned addresses [3];
+    longint unsigned bases [3];
+    int unsigned anchors [3];
+    int first;
+    memory_latency_ns = 20.0;
+    memory_interleave = 1;
+    stream_rate = 16;
+    groups = 0;
+    reused = 0;
+    for (int unsigned delay = 0; delay < 8; delay++) begin
+      traffic::stream_extend(stream_length + 2048);
+      stream_limit = stream_length;
+      wait_stream_sent(stream_length, "slot reuse");
+
+      // X, Y and Z, with Y's unequal byte at window byte 68 to 135 and Z's at 194 to 245
+      for (int i = 0; i < 3; i++) begin
+        offsets[i] = stream_length - 1536 + 256 * i + bench::random_range(0, 15);
+        addresses[i] = traffic::take_region(1024) + 4096 + 64 * bench::random_range(2, 50) + bench::random_range(0, 31);
+        bases[i] = bench::window_base(addresses[i]);
+        anchors[i] = bench::random_range(4, 16);
+      end
+      traffic::shape_cache(offsets[0], addresses[0], bench::random_range(0, 16), bench::random_range(anchors[0], 100));
+      traffic::shape_cache(offsets[1], addresses[1], bench::random_range(0, 16), bench::random_range(anchors[1], 40));
+      traffic::shape_cache(offsets[2], addresses[2], bench::random_range(0, 16), bench::random_range(130, 150));
+
+      // X0, then all of Y
+      memory_pause = 1;
+      first = candidates.size();
+      traffic::add_offer(0, bench::candidate_data(offsets[0], addresses[0], anchors[0]));
+      traffic::add_offer(0, bench::candidate_data(offsets[1], addresses[1], anchors[1]));
+      wait_offers_taken("slot reuse");
+      for (int unsigned cycles = 0; candidates[first + 1].windows_requested == 0 && cycles < 2000; cycles++)
+        @(posedge core_clk);
+      wait_core_cycles(40 + delay);
+      held_windows[bases[0]] = 1;
+      beat_script.push_back(bases[0]);
+      repeat (8) beat_script.push_back(bases[1]);
+      memory_pause = 0;
+      for (int unsigned cycles = 0; !candidates[first + 1].finished && cycles < 2000; cycles++)
+        @(posedge core_clk);
+      if (!candidates[first + 1].finished) bench::fail($sformatf("slot reuse: Y of group %0d not sent after 2000 core cycles", groups));
+
+      // Z while X holds lane 0
+      wait_core_cycles(4 + delay);
+      traffic::add_offer(0, bench::candidate_data(offsets[2], addresses[2], anchors[2]));
+      wait_offers_taken("slot reuse");
+      for (int unsigned cycles = 0; candidates[first + 2].windows_requested == 0 && cycles < 2000; cycles++)
+        @(posedge core_clk);
+      if (window_arid.exists(bases[1]) && window_arid.exists(bases[2]) && window_arid[bases[1]] == window_arid[bases[2]])
+        reused++;
+      for (int unsigned cycles = 0; !candidates[first + 2].finished && cycles < 2000; cycles++)
+        @(posedge core_clk);
+      if (!candidates[first + 2].finished) bench::fail($sformatf("slot reuse: Z of group %0d not sent after 2000 core cycles", groups));
+      bench::check(candidates[first].windows_returned == 0,
+                   $sformatf("slot reuse: X of group %0d landed before Z was sent", groups));
+
+      // X let go
+      held_windows.delete(bases[0]);
+      for (int unsigned cycles = 0; !candidates[first].finished && cycles < 2000; cycles++)
+        @(posedge core_clk);
+      if (!candidates[first].finished) bench::fail($sformatf("slot reuse: X of group %0d not sent after 2000 core cycles", groups));
+      bench::check(beat_script.size() == 0, "slot reuse: beats of the set order left over");
+      beat_script.delete();
+      groups++;
+      wait_core_cycles(20);
     end
     memory_latency_ns = 250.0;
     memory_interleave = 0;

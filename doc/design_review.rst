@@ -538,7 +538,20 @@ with survivors 0, 15, 16, 27, 95, 96, 98, 106 and 113. Numbers 15, 16, 96,
 26 above. 113 is number 112 above, which ``test=reset_core`` no longer
 catches on this RTL, and 0 (the stream word of a lane's position read as 2
 where a line follows it) and 95 (one lane's release compared with the wrong
-lane number) are new. These four have no test or proof yet.
+lane number) are new.
+
+Of these four, 95 now has a bench case, the ``slot reuse`` phase of
+``test=stalls`` (dca8f58). The mutant check on dca8f58 (``signoff run
+--only bench,coverage,mutants``, RTL as on ab4c096) catches 26 of 30 and 16
+of 20 and passes, with survivors 0, 15, 16, 27, 96, 98, 106 and 113, and
+gives 17 of 17 bench items, 99.24% of lines and 98.53% of branches. 0, 27
+and 113 have no test or proof. Their rows below, numbered in the ab4c096
+draw, say why no port result or bound of the Tawny-MXE interface can show
+them. For each we also applied the change by hand to a copy of the RTL
+outside the repository and compared every change of ``cand_ready``,
+``strm_ready``, ``match_valid``, ``match_data``, the AR channel and
+``axi_rready`` with the unchanged RTL, cycle by cycle, in the bench runs
+named in the row.
 
 Each proof reads the module and a copy with the change applied, made at run
 time in ``build/formal``, and puts them side by side. The change is placed by
@@ -652,6 +665,58 @@ valid and the intake's context while its write is not valid.
        by hand, 11 of the longest anchor's 64 rounds after a core reset give
        up to 29.39 core cycles against the bound of 13.41, and 12.41
        unchanged. The rounds after a mem reset do not catch it
+   * - 0 (ab4c096)
+     - ``mxe_anchor_check``
+     - ``line_first_word = line_at ? lane_next_word[l] : 2'd0;``
+     - in lane 1, line 2 is taken to start in ``w2`` while the lane's
+       position still lies in line 0 or 1, so the line waits for ``w2`` to be
+       written instead of ``w0``
+     - no test: the change can only stop lane 1 at line 2 when ``w0`` of the
+       line is written and ``w2`` is not, and the engine then walks the
+       window itself with the same result. Lane 1 is taken only while lane 0
+       holds the window of another live slot, so the latency bound, which
+       needs a lone slot, never applies
+     - survives on dca8f58. Applied by hand, the port trace is the same in
+       every cycle of test=workload, fill, replay, stalls, cases and
+       reset_core
+   * - 27 (ab4c096), 26 before
+     - ``mxe_anchor_check``
+     - ``lane_lines[l] <= 8'd1;``
+     - as number 26 above: lane 2 keeps no line 7 waiting
+     - no test, for the reason given under 26
+     - survives on dca8f58, timing only. Applied by hand (line 7 of lane 2
+       cleared in every cycle without a clear, release or allocation), the
+       same six runs pass with other port timing, test=workload gives 11.73
+       cycles a candidate against 11.70 and test=replay 273 stream stall
+       cycles against 206
+   * - 95 (ab4c096)
+     - ``mxe_anchor_check``
+     - ``release_hit[l] = release_valid & (release_lane == 2'(l));``
+     - lane 1's release compared with lane number 0, so a lookup of lane 1
+       leaves that lane busy with its slot and its position, and a lookup of
+       lane 0 frees lane 1 as well
+     - test=stalls, phase slot reuse: in 8 groups X takes lane 0 with its
+       first beat and its other beats are held back, Y takes lane 1 and ends
+       at an unequal byte at window byte 68 to 135, and Z then takes Y's slot
+       while X still holds lane 0, with its unequal byte at window byte 194
+       to 245
+     - caught by test=stalls on dca8f58 (mutant check 26 of 30 and 16 of
+       20). Applied by hand, Z ends at Y's unequal byte in all 8 groups (7
+       wrong matches and one DROP_ANCHOR), and all 8 pass unchanged
+   * - 113 (ab4c096), 112 before
+     - ``mxe_anchor_check``
+     - ``load_data <= 1'b0;`` under ``if (clear) begin``
+     - as number 112 above
+     - no test: on this RTL the change only marks a free lane ready, which
+       the lane's allocation clears before any use, holds the context load
+       busy for the two cycles after a clear, when no beat of a window that
+       will land can arrive, and
+       may read one stream word into the kept word. That word is read while
+       it is still in the stream buffer and is given up before it can come
+       back, so it can only save a later item its own read
+     - survives on dca8f58. Applied by hand, the port trace is the same in
+       every cycle of test=reset_core (with its reset latency run),
+       reset_mem, workload, stalls and cases
    * - none (main's 29)
      - ``mxe_intake``
      - ``assign c_wide = (c_address > 48'd16) & (c_offset > 64'd16);``

@@ -9,7 +9,12 @@ set stage 9_eco3
 set input $flow_dir/eco2/$top.odb
 
 # SCHEDULE SETTINGS
-set move_threshold 12.0
+# A macro root moves only when its unit misses the schedule tolerance (15 ps). In run 25 the staging macro unit 1,
+# 12.5 ps from plan, was moved halfway to its pin on a predicted -5.0 ps at SS and was read at +15.2 ps once
+# extracted: the placement estimate of a moved root is about 20 ps off, so a move is no trim for a unit inside
+# the tolerance. The loop register trim resizes buffers on extracted wires, and starts from 12 ps.
+set move_threshold 15.0
+set trim_threshold 12.0
 set move_steps {0.5 0.9}
 set setup_margin 5
 set hold_margin 10
@@ -220,7 +225,7 @@ dict for {unit spec} $units {
   if {[llength $pins] == 1} continue
   set error [worst_from_plan [unit_offsets $clock $pins] $plan]
   puts [format "Skew group %s unit %s: %.1f ps from plan extracted" $group $unit $error]
-  if {$error <= $move_threshold} continue
+  if {$error <= $trim_threshold} continue
   set tree {}
   set front [list [[$block findInst $unit] findITerm Y]]
   while {[llength $front]} {
@@ -239,7 +244,7 @@ dict for {unit spec} $units {
     }
   }
   foreach cell $tree {
-    if {$error <= $move_threshold} break
+    if {$error <= $trim_threshold} break
     set best [list $error [$cell getMaster]]
     foreach name $trim_masters {
       $cell swapMaster [[ord::get_db] findMaster $name]

@@ -237,7 +237,7 @@ mode with 5% OCV and ideal clocks before the clock tree, propagated after it.
      - not recorded
    * - :doc:`r25_comparator_pipeline` (branch ``run25``)
      - ab4c096
-     - global route, then detailed routing
+     - detailed route, ECO round 1 running
      - -0.3 (global route, after repair)
      - 0.0
      - not run

@@ -56,7 +56,15 @@ whether the comparator finishes a window's last line before the engine's
 lookup, which the new RTL moves by a cycle here and there; the cause on this
 RTL was not traced. 0 (the word of a lane's position read as 2 where a line
 follows it) and 95 (one lane's release compared with the wrong lane number)
-are new. None of 0, 27, 95 and 113 has a test or proof yet.
+are new. A later bench phase (``slot reuse`` in ``test=stalls``, dca8f58)
+catches 95: the mutant check on dca8f58, whose RTL is that of ab4c096,
+catches 26 of 30 and 16 of 20. 0, 27 and 113 have neither test nor proof.
+From the RTL and from port traces of each change applied by hand in six
+bench runs (identical for 0 and 113, and for 27 only later timing), none
+changes a result or a bound that the specification gives: 0 and 27 only
+stop a lane early, which sends the engine to walk the window itself while
+other slots are live, and on this RTL 113's ready mark is cleared when the
+lane is next allocated. These are readings, not proofs.
 
 Back end
 --------
@@ -105,4 +113,13 @@ the macros to plan.
 Setup was nearly met at global route, so the run went on to detailed
 routing.
 
-Detailed routing started at 08:38 UTC. The routed, ECO and sign-off figures follow when the run has them.
+Detailed routing (08:38 to 09:17 UTC) ended with no router violations, and
+the finish stage read setup +2.7 ps and hold +26.0 ps at SS on the
+extracted wires (run 22: +4.5 and +0.7 ps). ECO round 1 resized or added
+59 cells and routed them again. Its first route attempt stopped with
+DRT-1231 (no access point) on ``g_engine[1].u_engine.length_base[6]`` SE,
+and its second on ``g_engine[0].u_engine.stream_fine[8][6]`` SI, each time
+on a pin that no edit touched, as in every run since run 16; the third
+attempt was running at 10:30 UTC, when this record was written. The ECO
+rounds, the hand-off, the sign-off run and the own checks of run 25 have
+not finished, so none of their figures is given here.

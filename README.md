@@ -190,9 +190,9 @@ Weaknesses:
   covered for the clock-gate survivor.
 
 The figures above are from run 22 and the runs that `runs/index.rst` lists.
-`.ci/run` on a clean checkout of commit 65c703c, whose code this commit
-keeps, with an empty HOME, took 20 minutes 23 seconds with 8 threads beside
-an ECO run, and passed.
+`.ci/run` on a clean checkout of commit 40c34d1, whose code this commit
+keeps, with an empty HOME, took 23 minutes 13 seconds with 8 threads beside
+a routing run, and passed.
 
 ## Building and testing
 

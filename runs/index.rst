@@ -237,7 +237,7 @@ mode with 5% OCV and ideal clocks before the clock tree, propagated after it.
      - not recorded
    * - :doc:`r25_comparator_pipeline` (branch ``run25``)
      - ab4c096
-     - detailed route, ECO round 1 running
+     - hand-off, sign-off (fails record only), own checks (clock check misses by 0.2 ps)
      - -0.3 (global route, after repair)
      - 0.0
      - not run

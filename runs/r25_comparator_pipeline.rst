@@ -115,11 +115,62 @@ routing.
 
 Detailed routing (08:38 to 09:17 UTC) ended with no router violations, and
 the finish stage read setup +2.7 ps and hold +26.0 ps at SS on the
-extracted wires (run 22: +4.5 and +0.7 ps). ECO round 1 resized or added
-59 cells and routed them again. Its first route attempt stopped with
-DRT-1231 (no access point) on ``g_engine[1].u_engine.length_base[6]`` SE,
-and its second on ``g_engine[0].u_engine.stream_fine[8][6]`` SI, each time
-on a pin that no edit touched, as in every run since run 16; the third
-attempt was running at 10:30 UTC, when this record was written. The ECO
-rounds, the hand-off, the sign-off run and the own checks of run 25 have
-not finished, so none of their figures is given here.
+extracted wires (run 22: +4.5 and +0.7 ps). ECO round 1 (59 cells) needed
+three route attempts, stopping twice with DRT-1231 on pins that no edit
+touched (``g_engine[1].u_engine.length_base[6]`` SE, then
+``g_engine[0].u_engine.stream_fine[8][6]`` SI), and left +10.5 ps. Round 2
+(63 cells) left +10.2 ps, and round 3 moved one staging macro root halfway
+toward its pin and tried nine loop-register tree buffers (3 cells).
+
+Sign-off of the hand-off (``signoff run signoff/tawny_mxe.toml`` from
+``make signoff``) passes every check except ``record``, which compares with
+``runs/signoff.csv`` and so with run 22's figures on main's RTL (8 of 19
+items differ, among them synthesis cells 78,213 against 69,097). So the
+verdict is SIGNOFF FAIL on the record alone. A ``--record`` run, which would
+write this run's figures to the file, was not made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Run 22 (main)
+     - Run 25
+   * - setup func SS / TT / FF
+     - +4.1 / +169.1 / +230.7 ps
+     - +10.3 / +180.6 / +230.5 ps
+   * - hold func SS / TT / FF
+     - +29.3 / +20.1 / +10.9 ps
+     - +23.0 / +14.4 / +7.5 ps
+   * - setup shift SS / TT / FF
+     - +818.6 / +839.5 / +850.6 ps
+     - +838.6 / +852.2 / +859.6 ps
+   * - hold shift SS / TT / FF
+     - +29.3 / +19.0 / +7.9 ps
+     - +15.0 / +13.5 / +4.5 ps
+   * - cells after synthesis, placed in the hand-off
+     - 69,097, 80,591
+     - 78,213, 90,164
+   * - core_clk insertion SS / FF
+     - 294.0 / 213.8 ps
+     - 288.6 / 202.8 ps
+   * - core_clk skew among unscheduled flops SS / FF
+     - 58.1 / 60.6 ps
+     - 72.0 / 64.4 ps
+   * - hold buffers, SLVT
+     - 8.13%, 7.22%
+     - 7.64%, 8.28%
+   * - IR drop, power
+     - 2.17%, 90.9 mW
+     - 2.17%, 93.6 mW
+
+The project's own checks pass except one item of the clock check: at SS
+the staging macros stand 12.0 to 15.2 ps from the core_clk mean, 0.2 ps
+beyond the 15 ps allowance (13.9 ps at FF). The loop registers are 13.2 ps
+(SS) and 13.9 ps (FF) from plan, the other macros 11.5 and 10.3 ps, the
+return writes 8.0 and 7.1 ps. Shift exceptions, cells, routing, the scan
+shift of all 16 chains and the four-state check pass.
+
+Not done on run 25: the ``--record`` sign-off, the views and their check,
+and a fix for the staging macros' 0.2 ps. The branch is not merged into
+main.

@@ -146,14 +146,15 @@ Open:
   on their plan and cleared most of the second class
   (`runs/r24_anchor_flow.rst`). The branch `run25` registers the
   comparator's lane matches a cycle ahead: +13.2 ps at placement and
-  -0.3 ps after repair at global route, with the same bench figures. It
-  routed with no violations at +2.7 ps setup and +26.0 ps hold at SS before
-  the ECO rounds (run 22: +4.5 and +0.7 ps), and its ECO rounds were still
-  running when this README was written, so it has no hand-off or sign-off
-  yet. The mutant draw moved there (26 of 30, 16 of 20 after a new bench
-  phase, commit 42a30db), and three survivors have no test or proof
+  -0.3 ps after repair at global route, with the same bench figures. Its
+  hand-off after three ECO rounds passes every sign-off check except
+  `record`, which still holds run 22's figures (setup +10.3 ps at SS, hold
+  +4.5 ps worst, shift FF), and the own clock check misses by 0.2 ps on the
+  staging macros at SS (15.2 ps from plan). No `--record` run or views were
+  made for it, and it is not merged. Its mutant draw catches 26 of 30 and
+  16 of 20, with three survivors without test or proof
   (`runs/r25_comparator_pipeline.rst`). CI's test command passes on that
-  branch (`.ci/run` on 3f2bc60, 32 min beside the routing run).
+  branch (`.ci/run` on 3f2bc60).
   Until the rule is signed off and merged, the block meets the limits of the
   specification but not this requirement.
 - The sign-off run of record was not one `make signoff` from a clean

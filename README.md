@@ -146,10 +146,15 @@ Open:
   on their plan and cleared most of the second class
   (`runs/r24_anchor_flow.rst`). The branch `run25` registers the
   comparator's lane matches a cycle ahead: +13.2 ps at placement and
-  -0.3 ps after repair at global route, with the same bench figures, but
-  the mutant draw moved and four survivors there have no test or proof
-  (`runs/r25_comparator_pipeline.rst`). Run 25 was still routing when this
-  README was written, so no routed figure of the changed rule exists here.
+  -0.3 ps after repair at global route, with the same bench figures. Its
+  hand-off after three ECO rounds passes every sign-off check except
+  `record`, which still holds run 22's figures (setup +10.3 ps at SS, hold
+  +4.5 ps worst, shift FF), and the own clock check misses by 0.2 ps on the
+  staging macros at SS (15.2 ps from plan). No `--record` run or views were
+  made for it, and it is not merged. Its mutant draw catches 26 of 30 and
+  16 of 20, with three survivors without test or proof
+  (`runs/r25_comparator_pipeline.rst`). CI's test command passes on that
+  branch (`.ci/run` on 3f2bc60).
   Until the rule is signed off and merged, the block meets the limits of the
   specification but not this requirement.
 - The sign-off run of record was not one `make signoff` from a clean
@@ -186,9 +191,9 @@ Weaknesses:
   covered for the clock-gate survivor.
 
 The figures above are from run 22 and the runs that `runs/index.rst` lists.
-`.ci/run` on a clean checkout of commit 65c703c, whose code this commit
-keeps, with an empty HOME, took 20 minutes 23 seconds with 8 threads beside
-an ECO run, and passed.
+`.ci/run` on a clean checkout of commit 40c34d1, whose code this commit
+keeps, with an empty HOME, took 23 minutes 13 seconds with 8 threads beside
+a routing run, and passed.
 
 ## Building and testing
 

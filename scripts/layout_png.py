@@ -10,13 +10,13 @@ height = int(die.dy() / 1000 * scale) + 1
 image = [[(255, 255, 255)] * width for _ in range(height)]
 colours = {"engine0": (214, 96, 77), "engine1": (244, 165, 130), "stream": (67, 147, 195), "intake": (146, 197, 222),
            "dispatch": (90, 174, 97), "match": (166, 217, 106), "axi": (153, 112, 171), "return": (194, 165, 207),
-           "regs": (191, 129, 45), "other": (160, 160, 160)}
+           "regs": (191, 129, 45), "anchor": (222, 190, 40), "other": (160, 160, 160)}
 def colour_of(name):
     name = name.replace("\\", "")
     if "g_engine[0]" in name: return colours["engine0"]
     if "g_engine[1]" in name: return colours["engine1"]
     for key, unit in (("u_stream", "stream"), ("u_intake", "intake"), ("u_dispatch", "dispatch"), ("u_match_out", "match"),
-                      ("u_axi", "axi"), ("u_return", "return"), ("u_request", "return"), ("u_regs", "regs")):
+                      ("u_axi", "axi"), ("u_return", "return"), ("u_request", "return"), ("u_regs", "regs"), ("u_anchor", "anchor")):
         if key in name: return colours[unit]
     return colours["other"]
 def fill(box, colour):

@@ -14,7 +14,7 @@ LOGS = $(FLOW)/logs
 RTL_FILES := $(filter-out rtl/macros/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv))
 export RTL_FILES
 
-.PHONY: all synth floorplan pdn place ci model formal signoff clean force picture
+.PHONY: all synth floorplan pdn place ci model formal monitor signoff clean force picture
 
 all: place
 
@@ -88,6 +88,13 @@ formal: $(FORMAL_RESULTS)
 	  else failed=$$((failed + 1)); echo "FAIL $$m: a change of a port was not found"; fi; \
 	done; \
 	echo "formal: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+# ANCHOR RULE MONITOR
+# Every bench run again, with a monitor of the comparator's position at each
+# lookup bound into the design. Sign-off's bench may not reach inside the
+# design, so this check runs here and not in the mutant check.
+monitor:
+	scripts/anchor_rule.sh
 
 model:
 	$(MAKE) -C model murphi

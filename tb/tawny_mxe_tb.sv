@@ -1250,6 +1250,8 @@ module tawny_mxe_tb;
     int unsigned stale_reused;
     int unsigned reuse_groups;
     int unsigned reuse_slots;
+    int unsigned held_groups;
+    real held_worst;
     int first;
     real latency;
     plan = traffic::plan_default(160, 512, 96);
@@ -1369,6 +1371,11 @@ module tawny_mxe_tb;
     bench::check(reuse_slots == reuse_groups,
                  $sformatf("slot reuse: Z took Y's slot in %0d of %0d groups", reuse_slots, reuse_groups));
     $display("PHASE slot reuse: %0d groups, Z read into Y's slot in %0d", reuse_groups, reuse_slots);
+
+    held_lane_groups(held_groups, held_worst);
+    finish_phase("held lanes", 20000.0, 1);
+    $display("PHASE held lanes: %0d groups, Y sent at most %0.2f core cycles after its last R beat, bound %0.2f",
+             held_groups, held_worst, latency_bound_ns() / core_period_ns);
 
     // LANES AFTER THE GROUPS
     // A lone candidate with a 48-byte anchor meets the latency bound only if a lane compares it.
@@ -1555,6 +1562,130 @@ module tawny_mxe_tb;
       beat_script.delete();
       groups++;
       wait_core_cycles(20);
+    end
+    memory_latency_ns = 250.0;
+    memory_interleave = 0;
+  endtask
+
+  // HELD LANES
+  // Holders take the lowest lanes with their first beats and keep the rest of their windows back, so
+  // that Y takes lane 1 behind one holder or lane 2 behind two. Once its context is loaded, a holder
+  // uses no port, bank, engine, table cycle or comparator step while Y's window is received, so Y is
+  // held to the latency bound of a lone candidate. Y meets it only if the comparison has reached Y's
+  // unequal byte by the engine's lookup.
+  // In lane 1, Y lies at cache address 1 to 16, so its comparison starts in line 0 or 1 and crosses
+  // into line 2. The stream stops at the end of the word that holds Y's unequal byte, which lies in
+  // the first two stream words of line 2, so the third is not yet written when the window arrives.
+  // In lane 2, Y's unequal byte lies in line 7, past an anchor of up to 191 bytes.
+  task automatic held_lane_groups(output int unsigned groups, output real worst);
+    longint unsigned count;
+    longint unsigned base;
+    longint unsigned offset;
+    longint unsigned address;
+    longint unsigned forward;
+    longint unsigned unequal;
+    longint unsigned holders [2];
+    longint unsigned holder_offset;
+    longint unsigned holder_address;
+    int unsigned lane;
+    int unsigned shift;
+    int unsigned backward;
+    int unsigned anchor;
+    int target;
+    real latency_ns;
+    real taken;
+    memory_latency_ns = 20.0;
+    memory_interleave = 1;
+    stream_rate = 16;
+    groups = 0;
+    worst = 0.0;
+    for (lane = 1; lane <= 2; lane++) begin
+      for (int unsigned delay = 0; delay < 32; delay++) begin
+        count = (accepted_count + 1024) & ~64'd15;
+        traffic::stream_extend(count + 1024);
+
+        // Y
+        if (lane == 1) begin
+          shift = bench::random_range(1, 15);
+          unequal = bench::random_range(64, 95 - shift);
+          base = count - 16 + ((shift + unequal) % 16) - unequal;
+          address = bench::random_range(1, 16);
+          offset = base + address;
+          forward = unequal - address;
+          backward = bench::random_range(0, address);
+          traffic::shape_stream(offset, address, backward, forward);
+        end else begin
+          address = traffic::take_region(1024) + 4096 + 64 * bench::random_range(2, 50) + bench::random_range(0, 31);
+          unequal = bench::random_range(224, 255);
+          forward = bench::window_base(address) + unequal - address;
+          offset = count - 768 + bench::random_range(0, 15);
+          backward = bench::random_range(0, 16);
+          traffic::shape_cache(offset, address, backward, forward);
+        end
+        anchor = forward - bench::random_range(0, 16);
+        stream_limit = count;
+        wait_stream_sent(count, "held lanes");
+
+        // HOLDERS, THEN Y
+        memory_pause = 1;
+        for (int i = 0; i < lane; i++) begin
+          holder_offset = count - 1536 + 256 * i + bench::random_range(0, 15);
+          holder_address = traffic::take_region(1024) + 4096 + 64 * bench::random_range(2, 50) + bench::random_range(0, 31);
+          holders[i] = bench::window_base(holder_address);
+          traffic::shape_cache(holder_offset, holder_address, bench::random_range(0, 16), bench::random_range(8, 100));
+          traffic::add_offer(0, bench::candidate_data(holder_offset, holder_address, 8));
+        end
+        traffic::add_offer(0, bench::candidate_data(offset, address, anchor));
+        wait_offers_taken("held lanes");
+        target = candidates.size() - 1;
+        for (int unsigned cycles = 0; candidates[target].windows_requested == 0 && cycles < 2000; cycles++)
+          @(posedge core_clk);
+        wait_core_cycles(40);
+        for (int i = 0; i < lane; i++) begin
+          held_windows[holders[i]] = 1;
+          beat_script.push_back(holders[i]);
+        end
+        held_windows[bench::window_base(address)] = 1;
+        memory_pause = 0;
+
+        // Y's beats only once the holders' context reads are done, because the comparator loads one
+        // lane at a time and a late load leaves Y's lane lines behind its beats.
+        for (int unsigned cycles = 0; beat_script.size() > 0 && cycles < 2000; cycles++)
+          @(posedge core_clk);
+        wait_core_cycles(30 + delay);
+        repeat (8) beat_script.push_back(bench::window_base(address));
+
+        for (int unsigned cycles = 0; !candidates[target].finished && cycles < 2000; cycles++)
+          @(posedge core_clk);
+        if (!candidates[target].finished) begin
+          bench::fail($sformatf("held lanes: Y of group %0d not sent after 2000 core cycles", groups));
+        end else begin
+          latency_ns = match_rise_ns - last_beat_ns;
+          taken = latency_ns / core_period_ns;
+          if (taken > worst) worst = taken;
+          bench::check(latency_ns <= latency_bound_ns() + 0.001,
+                       $sformatf("held lanes: Y in lane %0d, unequal at window byte %0d, delay %0d, sent %0.3f ns after its last beat, bound %0.3f ns",
+                                 lane, unequal, delay, latency_ns, latency_bound_ns()));
+        end
+
+        // HOLDERS LET GO
+        held_windows.delete();
+        for (int unsigned cycles = 0; cycles < 2000; cycles++) begin
+          bit done;
+          done = 1;
+          for (int i = target - lane; i < target; i++) done &= candidates[i].finished;
+          if (done) break;
+          @(posedge core_clk);
+        end
+        for (int i = target - lane; i < target; i++) begin
+          if (!candidates[i].finished)
+            bench::fail($sformatf("held lanes: holder %0d of group %0d not sent after 2000 core cycles", i - target + lane, groups));
+        end
+        bench::check(beat_script.size() == 0, "held lanes: beats of the set order left over");
+        beat_script.delete();
+        groups++;
+        wait_core_cycles(20);
+      end
     end
     memory_latency_ns = 250.0;
     memory_interleave = 0;

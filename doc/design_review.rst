@@ -553,6 +553,47 @@ outside the repository and compared every change of ``cand_ready``,
 ``axi_rready`` with the unchanged RTL, cycle by cycle, in the bench runs
 named in the row.
 
+For 0 and 27 we then wrote checks of the anchor rule from the plan. Lanes 1
+and 2 are taken only while lower lanes hold other windows, but such a
+window uses no port, bank, engine, table cycle or comparator step once its
+context is loaded and its other beats are held back in the memory. A
+candidate behind it must then meet the latency bound of a lone candidate,
+which needs the comparison to have reached its unequal byte by the lookup.
+The ``held lanes`` phase of ``test=stalls`` checks this in 32 groups in lane
+1 and 32 in lane 2, and catches 0. The lane 1 candidate lies at cache
+address 1 to 16, so its comparison starts in line 0 or 1, and the stream
+ends at its unequal byte in the first two stream words of line 2.
+
+No bench case catches 27. In a window that meets the conditions of the
+bound, the beat of line 7 goes straight to the prepare step, which the
+change leaves intact, and lane 2 keeps line 7 waiting only under
+contention, where no bound applies.
+
+The comparator's position can be checked directly only from inside the
+design. Sign-off's bench may not do that, and the mutant check simulates a
+flattened netlist in which the comparator's registers keep no hierarchical
+names, so this check runs outside sign-off. ``make monitor`` builds the
+bench with a monitor bound into the design top (``tests/monitor``) and
+repeats all twelve runs. At each lookup of a loaded lane it checks that
+every byte below the lane's position is equal and that a position marked
+unequal holds an unequal byte. If the comparator has been idle (no line
+waiting in any lane and no item in the issue, compare or update step) in a
+cycle after the lane's context load and after the beat of every line below,
+the position must also have reached the first unequal byte, or else the
+first byte whose stream word was not below ``Cw`` when its line's beat was
+written, or the window end. We use the comparator's idle cycle instead of a
+number of cycles, because the issue step has no age limit.
+
+The mutant check on 25829f8 (``signoff run --only bench,coverage,mutants``,
+RTL as on ab4c096) catches 27 of 30 and 16 of 20 and passes, with survivors
+15, 16, 27, 96, 98, 106 and 113, and gives 17 of 17 bench items, 99.24% of
+lines and 98.53% of branches. The bench figures are unchanged (11.70, 16.52,
+206 and 12.41). ``make monitor`` on 25829f8 passes in all twelve runs. It
+checked the position at 3,284 lookups and left 2,143 unchecked because the
+comparator was still busy. With each change applied by hand to a copy of
+the RTL outside the repository (the line of the row, limited to its lane
+and line), it fails as given in rows 0 and 27 below.
+
 Each proof reads the module and a copy with the change applied, made at run
 time in ``build/formal``, and puts them side by side. The change is placed by
 finding the line's text once in the source, with any run of white space
@@ -671,24 +712,30 @@ valid and the intake's context while its write is not valid.
      - in lane 1, line 2 is taken to start in ``w2`` while the lane's
        position still lies in line 0 or 1, so the line waits for ``w2`` to be
        written instead of ``w0``
-     - no test: the change can only stop lane 1 at line 2 when ``w0`` of the
-       line is written and ``w2`` is not, and the engine then walks the
-       window itself with the same result. Lane 1 is taken only while lane 0
-       holds the window of another live slot, so the latency bound, which
-       needs a lone slot, never applies
-     - survives on dca8f58. Applied by hand, the port trace is the same in
-       every cycle of test=workload, fill, replay, stalls, cases and
-       reset_core
+     - test=stalls, phase held lanes: in 32 groups a holder keeps lane 0
+       with its first beat and holds back the rest, and Y at cache address 1
+       to 16 takes lane 1 with its unequal byte in the first two stream words
+       of line 2, which are the last written. Y is held to the lone latency
+       bound. ``make monitor`` checks the lane's position at each lookup
+     - caught by test=stalls on 25829f8 (mutant check 27 of 30 and 16 of
+       20). Applied by hand, Y takes 18.12 to 21.37 core cycles against
+       13.41 in all 32 lane 1 groups, and at most 12.39 unchanged.
+       ``make monitor`` fails with it at the same 32 lookups, each at window
+       byte 64, and passes unchanged
    * - 27 (ab4c096), 26 before
      - ``mxe_anchor_check``
      - ``lane_lines[l] <= 8'd1;``
      - as number 26 above: lane 2 keeps no line 7 waiting
-     - no test, for the reason given under 26
-     - survives on dca8f58, timing only. Applied by hand (line 7 of lane 2
-       cleared in every cycle without a clear, release or allocation), the
-       same six runs pass with other port timing, test=workload gives 11.73
-       cycles a candidate against 11.70 and test=replay 273 stream stall
-       cycles against 206
+     - ``make monitor``, outside sign-off. No bench case: lane 2 keeps
+       line 7 waiting only under contention, where no bound applies, and
+       the held lanes phase of test=stalls (32 groups in lane 2, unequal
+       byte in line 7) passes with it
+     - survives the mutant check on 25829f8, timing only. Applied by hand
+       (line 7 of lane 2 cleared in every cycle without a clear, release or
+       allocation), every bench run passes, and ``make monitor`` fails in 9
+       of 12 runs at 41 lookups, each at window byte 224 in lane 2. On
+       dca8f58 it gave test=workload 11.73 cycles a candidate against 11.70
+       and test=replay 273 stream stall cycles against 206
    * - 95 (ab4c096)
      - ``mxe_anchor_check``
      - ``release_hit[l] = release_valid & (release_lane == 2'(l));``

@@ -213,6 +213,7 @@ package) for `make model`.
 | `make checks` | the project's own back-end checks |
 | `make signoff` | everything from a clean checkout to GDS, then `signoff run signoff/tawny_mxe.toml` and the own checks |
 | `make model` | the Murphi models of the slot protocol (outside CI) |
+| `make monitor` | every bench run again with a monitor of the anchor comparator's position at each lookup (outside CI and sign-off, since it reads inside the design) |
 | `make formal` | the proofs that the six surviving mutants change no port, and one change that must fail: seven Yosys runs of up to 1 GB each. CI runs them at `-j$(THREADS)`, all at once with 8 threads, so CI takes about as long as the longest proof (5 min 3 s in a `-j3` run that took 8 min 27 s in all; the 8-thread time is not measured) |
 
 `build/` may be a link to a folder elsewhere. A stage reruns when the content

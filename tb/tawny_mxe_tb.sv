@@ -2303,6 +2303,12 @@ module tawny_mxe_tb;
     sweep_latency(address, forward - 8, bench::random_range(0, 16), forward, -1,
                   $sformatf("replay, anchor %0d", forward - 8));
 
+    // The same with the match ending in line 7 of the second window
+    address = traffic::take_region(1024) + 4096 + 64 * bench::random_range(1, 50) + 9;
+    forward = bench::window_base(address) + WINDOW_BYTES - address + bench::random_range(224, 255);
+    sweep_latency(address, forward - 8, bench::random_range(0, 16), forward, -1,
+                  $sformatf("replay to line 7, anchor %0d", forward - 8));
+
     // TOP OF THE ADDRESS SPACE
     // The window base is clamped at 2^48 - 256, so these anchors start 192 and 160 bytes into the
     // window, and the first line that the comparator reads is line 6 or 5. The stream is brought to

@@ -331,13 +331,21 @@ results name their run in the run table.
      - The item steps wrote the position at issue + 3 and the latency table at
        issue + 2, so a replay whose last line issued in cycle 2 updated in the
        cycle of the lookup and was short.
-     - minor
+     - serious
      - The compare takes its data from the macro outputs in the cycle after
        the read, and the update follows, so an item read in cycle 2 updates
-       in cycle 4, before the lookup in cycle 5.
-     - test=cases (latency of lone replays)
-     - test=cases passes; the latency run starts fresh candidates only,
-       so the replay's cycle is not measured
+       in cycle 4, before the lookup in cycle 5. That is not enough for a
+       replay whose match ends in line 7. A replay is compared from line 0
+       and its lane is loaded about two cycles after its first beat, so with
+       beats in consecutive cycles the comparator stays two lines behind,
+       where its main reads meet the beat writes two lines on in the same
+       bank. Line 7 is then read in cycle 3 and updated in the cycle of the
+       lookup, which drops it. No fix yet.
+     - test=cases, latency run: lone replays whose match ends 200 bytes into
+       the second window (line 6) and in line 7 of it, each at 64 start
+       delays
+     - fails on 3fae963: the replay to line 7 takes up to 30.38 core cycles
+       against 13.41 at 64 of 64 delays; the replay to line 6 passes (12.38)
    * - F5
      - The port budgets used the best alignment and left out the reads past a
        mismatch: at ``A - W`` = 64 with ``O`` of 15 mod 16 the stream banks
@@ -567,7 +575,10 @@ ends at its unequal byte in the first two stream words of line 2.
 No bench case catches 27. In a window that meets the conditions of the
 bound, the beat of line 7 goes straight to the prepare step, which the
 change leaves intact, and lane 2 keeps line 7 waiting only under
-contention, where no bound applies.
+contention, where no bound applies. A replay in lane 2 does keep line 7
+waiting, but a lone replay whose match ends in line 7 of its second window
+misses the bound in any lane on the unchanged RTL (row F4), so it cannot
+tell the change apart.
 
 The comparator's position can be checked directly only from inside the
 design. Sign-off's bench may not do that, and the mutant check simulates a

@@ -157,6 +157,14 @@ Open:
   branch (`.ci/run` on 3f2bc60).
   Until the rule is signed off and merged, the block meets the limits of the
   specification but not this requirement.
+- Review case F4, found on the branch `run26-mutants` (3fae963): a lone
+  replay whose match ends in line 7 of its second window takes up to 30.38
+  core cycles from its last R beat to `match_valid` against the bound of
+  13.41, at all 64 start delays of the latency run. The comparator stays two
+  lines behind the beats of a replay and updates line 7 in the cycle of the
+  lookup. test=cases fails on it, and `signoff/pending` lists the bench,
+  coverage, mutant and gatesim checks that this blocks. The RTL has no fix
+  yet.
 - The sign-off run of record was not one `make signoff` from a clean
   checkout: run 22 was one for commit ff7bd41, and ECO round 3 was added
   later in the same build, where make ran only that round and the finish
@@ -213,6 +221,7 @@ package) for `make model`.
 | `make checks` | the project's own back-end checks |
 | `make signoff` | everything from a clean checkout to GDS, then `signoff run signoff/tawny_mxe.toml` and the own checks |
 | `make model` | the Murphi models of the slot protocol (outside CI) |
+| `make monitor` | every bench run again with a monitor of the anchor comparator's position at each lookup (outside CI and sign-off, since it reads inside the design) |
 | `make formal` | the proofs that the six surviving mutants change no port, and one change that must fail: seven Yosys runs of up to 1 GB each. CI runs them at `-j$(THREADS)`, all at once with 8 threads, so CI takes about as long as the longest proof (5 min 3 s in a `-j3` run that took 8 min 27 s in all; the 8-thread time is not measured) |
 
 `build/` may be a link to a folder elsewhere. A stage reruns when the content

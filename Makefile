@@ -66,10 +66,10 @@ ci:
 
 # MUTANT PROOFS
 # Each survivor that no port shows is proved unobservable on a changed copy
-# of its module. The check_ entry changes a port and must fail.
+# of its module. Each check_ entry changes a port and must fail.
 FORMAL_PROOFS = engine_start_coarse engine_gate_test_enable engine_after_copy \
                 pending_enable_on intake_wide_offset dispatch_wake_waiting
-FORMAL_CHECKS = check_lost_start_enable
+FORMAL_CHECKS = check_lost_start_enable check_anchor_load_after_clear
 FORMAL_RESULTS = $(addprefix build/formal/,$(addsuffix .result,$(FORMAL_PROOFS) $(FORMAL_CHECKS)))
 
 build/formal/%.result: force

@@ -133,6 +133,10 @@ set uses {}
 if {[dict exists $entry uses]} {
   set uses [dict get $entry uses]
 }
+set steps 2
+if {[dict exists $entry steps]} {
+  set steps [dict get $entry steps]
+}
 file delete $work/sat.log
 set result [catch {
   yosys read_slang --top ${module}_pair --ignore-assertions -I $work tests/formal/mxe_clock_gate_enable.sv {*}$uses \
@@ -142,7 +146,7 @@ set result [catch {
   yosys memory
   yosys opt -fast
   yosys setundef -zero
-  yosys tee -q -o $work/sat.log sat -tempinduct -maxsteps 2 -set-init-zero -prove differ 0 -prove hold 1 \
+  yosys tee -q -o $work/sat.log sat -tempinduct -maxsteps $steps -set-init-zero -prove differ 0 -prove hold 1 \
     -show differ,hold,$show
 }]
 set log ""

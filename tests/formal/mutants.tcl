@@ -201,3 +201,25 @@ dispatch_wake_waiting {
     {u_original.u_stream_arbiter.turn == u_changed.u_stream_arbiter.turn}
   }
 }
+
+check_anchor_load_after_clear {
+  module mxe_anchor_check
+  file rtl/mxe_anchor_check.sv
+  old {    if (clear) begin
+      load_request <= 1'b0;
+      load_data <= 1'b0;}
+  new {    if (clear) begin
+      load_request <= 1'b0;
+      load_data <= 1'b1;}
+  steps 3
+  relaxed {
+    load_data {1'b0}
+    load_write {1'b0}
+    load_lane {1'b0}
+    load_slot {1'b0}
+    load_start {1'b0}
+    early_valid {1'b0}
+    early_lane {1'b0}
+    early_word {1'b0}
+  }
+}

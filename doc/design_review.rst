@@ -553,6 +553,52 @@ outside the repository and compared every change of ``cand_ready``,
 ``axi_rready`` with the unchanged RTL, cycle by cycle, in the bench runs
 named in the row.
 
+113 has since been settled, and it stays without a test. The check
+``check_anchor_load_after_clear`` of ``make formal`` must fail, and it does.
+From zeros, with no beat in the two cycles after a clear, the changed
+comparator asks for a stream word (``word_request``) in the second cycle
+after a clear whenever the table's output word in the first cycle has the
+fields of an early ``w0`` read. So no proof at the comparator's ports can
+hold. In the block, that read claims one stream bank from the engines for a
+cycle. After a core reset the engines are idle by then, but after a mem
+reset an engine can be reading that bank, and its read then waits a cycle.
+The word read into the kept word is the right one after a mem reset. After a
+core reset it can be old data under a word number that the new stream
+reaches only after the kept word is given up. Either way it is replaced or
+given up before any item uses it, so no result changes.
+
+We applied the change by hand to a copy of the RTL of e2919fd outside the
+repository and ran a copy of the testbench with probes. In 400 mem resets in
+mid-traffic (two engines, interleaved returns, seed 5) the first 35 gave the
+extra read 5 times, and at the 35th it held back engine 0's stream read, so
+the same two matches left one cycle later than on the unchanged RTL. Both
+runs passed. The later mem resets then met the traffic at other points, so
+the runs were not compared beyond that one. No port result can show this, and the latency bound
+cannot either. A lone slot's engine reads no stream word in the cycle of the
+extra read unless the lost-slot pulse freed its lane before the engine's
+lookup, and the unchanged RTL then misses the bound by itself. In 336 lone
+candidates (anchors of 1 to 191 bytes, the mem reset pin falling at 14
+times one mem_clk cycle apart from the window's first beat on) the match
+came in the same cycle with and without the change, or the window was lost
+in both.
+
+That sweep also found a miss of the unchanged RTL of e2919fd. When the mem
+reset pin falls 0.40 ns after the last R beat of a lone window, the window
+still lands, but the lost-slot pulse comes 3 or 4 cycles after the landing and
+frees the lane before the lookup. The engine then walks the window itself,
+and ``match_valid`` rises 15.58 to 27.15 core cycles after the last beat
+(24 rounds, anchors of 1 to 191 bytes) against the bound of 13.41. The
+Tawny-MXE interface does not count a mem reset as contention, and it leaves
+free only whether a beat in the crossing lands. This case is open. Either
+the interface excludes such a slot from the bound, or the lost-slot pulse
+keeps the lanes of landed slots. No bench run covers it.
+
+On e2919fd ``make formal`` passes (six proofs, and both checks fail as
+required, 8 min 41 s at two jobs). The mutant check there (``signoff run
+--only coverage,mutants``, RTL and bench as on ab4c096) catches 26 of 30 and
+16 of 20 and passes, with the same survivors 0, 15, 16, 27, 96, 98, 106 and
+113, and gives 99.24% of lines and 98.53% of branches.
+
 Each proof reads the module and a copy with the change applied, made at run
 time in ``build/formal``, and puts them side by side. The change is placed by
 finding the line's text once in the source, with any run of white space
@@ -566,7 +612,11 @@ with a stated relation between the two copies' registers: every register
 matches, except those listed with the condition under which they must match.
 Ports are compared in every cycle, except a read address or bank while its
 valid is low, an engine's write-back context while its write-back is not
-valid and the intake's context while its write is not valid.
+valid, the intake's context while its write is not valid and the
+comparator's lookup fields without a hit. A ``check_`` entry must fail
+instead, with a difference found on a path from zeros. It may lengthen the
+base case beyond two cycles (``steps``) and list the registers that the
+change is known to alter, so that the difference found is one at a port.
 
 .. list-table::
    :header-rows: 1
@@ -707,16 +757,15 @@ valid and the intake's context while its write is not valid.
      - ``mxe_anchor_check``
      - ``load_data <= 1'b0;`` under ``if (clear) begin``
      - as number 112 above
-     - no test: on this RTL the change only marks a free lane ready, which
-       the lane's allocation clears before any use, holds the context load
-       busy for the two cycles after a clear, when no beat of a window that
-       will land can arrive, and
-       may read one stream word into the kept word. That word is read while
-       it is still in the stream buffer and is given up before it can come
-       back, so it can only save a later item its own read
-     - survives on dca8f58. Applied by hand, the port trace is the same in
-       every cycle of test=reset_core (with its reset latency run),
-       reset_mem, workload, stalls and cases
+     - no test: ``check_anchor_load_after_clear`` shows the comparator
+       asking for a stream word in the second cycle after a clear. After a
+       mem reset that claim can hold back an engine's stream read by a
+       cycle, which only delays a match. The free lane marked ready is
+       cleared at its allocation before any use, and the kept word it loads
+       is replaced or given up before any item uses it
+     - survives on e2919fd (mutant check 26 of 30 and 16 of 20), timing
+       only. The check fails as required there. Applied by hand, the 35th of a run of mem resets in
+       mid-traffic moved two matches a cycle later, with the same data
    * - none (main's 29)
      - ``mxe_intake``
      - ``assign c_wide = (c_address > 48'd16) & (c_offset > 64'd16);``

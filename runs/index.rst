@@ -238,9 +238,18 @@ mode with 5% OCV and ideal clocks before the clock tree, propagated after it.
    * - :doc:`r25_comparator_pipeline` (branch ``run25``)
      - ab4c096
      - hand-off, sign-off (fails record only), own checks (clock check misses by 0.2 ps)
-     - -0.3 (global route, after repair)
+     - +10.3 (extracted; -0.3 at global route after repair)
      - 0.0
-     - not run
+     - +23.0
      - 0
-     - not run
+     - 0, DRC pass
      - 10,841.4 (placement)
+   * - :doc:`r26_staging_root` (branch ``run26``)
+     - b1736ed
+     - ECO round 3 to the hand-off, sign-off (passes with ``--record``), own checks pass; a clean clone stopped at detailed routing (out of memory)
+     - +10.3 (extracted)
+     - 0.0
+     - +23.4
+     - 0
+     - 0, DRC pass
+     - 12,071.5

@@ -39,7 +39,10 @@ module mxe_anchor_check (
   output logic         start_lane,        // a lane holds the starting slot
   output logic         lookup_hit,
   output logic [8:0]   lookup_next,
-  output logic         lookup_unequal
+  output logic         lookup_unequal,
+  output logic         late_valid,        // the cycle after the lookup, an update that met it
+  output logic [8:0]   late_next,
+  output logic         late_unequal
 );
 
   localparam int LANES = 4;
@@ -794,6 +797,7 @@ module mxe_anchor_check (
   logic        update_unequal;
   logic [5:0]  update_end;
   logic [8:0]  update_next;
+  logic [LANES-1:0] update_match;       // update at the lane's position
   logic [LANES-1:0] update_live;
 
   always_ff @(posedge clk) begin
@@ -821,10 +825,30 @@ module mxe_anchor_check (
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      update_live[l] = update_valid & (update_lane == 2'(l)) & ~release_hit[l]
-                     & (lane_next[l] == {1'b0, update_line, update_first});
+      update_match[l] = update_valid & (update_lane == 2'(l))
+                      & (lane_next[l] == {1'b0, update_line, update_first});
+      update_live[l] = update_match[l] & ~release_hit[l];
       update_stop[l] = update_live[l] & ~update_end[5];
     end
+  end
+
+  // LATE UPDATE
+  // An update that lands in the cycle of its lane's lookup is not written to
+  // the lane, which is freed. It is registered here instead and offered to
+  // the engine in the next cycle, so that the lookup itself stays a select
+  // of lane registers. A replay compared from line 0 updates its last line
+  // in that cycle when its beats come in consecutive cycles.
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      late_valid <= 1'b0;
+    end else begin
+      late_valid <= lookup_hit & (|(update_match & release_hit));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    late_next <= update_next;
+    late_unequal <= update_unequal;
   end
 
   // LANE STATE

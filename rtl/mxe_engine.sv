@@ -20,6 +20,9 @@ module mxe_engine (
   input  logic         lookup_hit,        // a lane held the slot, 4 cycles after the start
   input  logic [8:0]   lookup_next,       // its compared-up-to position
   input  logic         lookup_unequal,
+  input  logic         late_valid,        // an update that met the lookup, a cycle later
+  input  logic [8:0]   late_next,
+  input  logic         late_unequal,
 
   // HISTORY READS
   output logic         history_primary_valid,
@@ -545,10 +548,13 @@ module mxe_engine (
   // earlier start is never taken.
   logic [2:0]  look_stage;
   logic        look_seen;
+  logic        look_after;              // the cycle after the lookup
   logic        look_hit;
   logic [16:0] look_forward;            // P - A
   logic        look_unequal;
   logic        look_end;                // position at the window end
+  logic [16:0] look_window;             // W - A
+  logic [16:0] look_total;              // b + W - A of a replay
 
   always_ff @(posedge engine_clk) begin
     if (reset) begin
@@ -564,11 +570,21 @@ module mxe_engine (
   end
 
   always_ff @(posedge engine_clk) begin
+    if (reset) begin
+      look_after <= 1'b0;
+    end else begin
+      look_after <= look_stage == 3'd4;
+    end
+  end
+
+  always_ff @(posedge engine_clk) begin
     if (look_stage == 3'd4) begin
       look_hit <= lookup_hit;
       look_forward <= context_window[16:0] + {8'd0, lookup_next} - context_address[16:0];
       look_unequal <= lookup_unequal;
       look_end <= lookup_next[8];
+      look_window <= context_window[16:0] - context_address[16:0];
+      look_total <= {10'd0, context_back} + context_window[16:0] - context_address[16:0];
     end
   end
 
@@ -576,17 +592,30 @@ module mxe_engine (
   // The length limit goes first, then an unequal byte, then the window end.
   // Any other lookup sends the engine back to its own walk, from where the
   // walk stands.
+  logic        check_late;              // a replay takes the late update
+  logic [16:0] check_forward;
+  logic        check_unequal;
+  logic        check_end;
   logic [16:0] check_total;             // b + P - A
   logic        check_limit;
   logic        check_short;             // position inside the anchor
   logic        check_final;
   logic        check_result;
 
-  assign check_total = {10'd0, match_back} + look_forward;
+  // LATE UPDATE
+  // The comparator's update of the lookup cycle comes a cycle later from its
+  // registers and replaces the lookup. Only a replay takes it, because its
+  // b is the context's and the sums are ready from the lookup cycle, while a
+  // fresh match still takes b from run here.
+  assign check_late = look_after & late_valid & ~context_fresh;
+  assign check_forward = check_late ? (look_window + {8'd0, late_next}) : look_forward;
+  assign check_unequal = check_late ? late_unequal : look_unequal;
+  assign check_end = check_late ? late_next[8] : look_end;
+  assign check_total = check_late ? (look_total + {8'd0, late_next}) : ({10'd0, match_back} + look_forward);
   assign check_limit = check_total >= 17'd65535;
-  assign check_short = look_forward < {1'b0, context_length};
-  assign check_final = look_hit & (check_limit | look_unequal | look_end);
-  assign check_result = check_limit | look_unequal | (look_end & (&context_window[47:8]));
+  assign check_short = check_forward < {1'b0, context_length};
+  assign check_final = look_hit & (check_limit | check_unequal | check_end);
+  assign check_result = check_limit | check_unequal | (check_end & (&context_window[47:8]));
 
   // RUN EXIT
   // The exit taken on the limits alone is ready from registers, and a
@@ -771,9 +800,9 @@ module mxe_engine (
           result_walked <= 1'b1;
           result_good <= '0;
           result_anchor <= '0;
-          result_over <= ~check_limit & look_unequal & check_short;
+          result_over <= ~check_limit & check_unequal & check_short;
           result_length <= check_limit ? 16'd65535 : check_total[15:0];
-          forward_base <= look_forward[15:0];
+          forward_base <= check_forward[15:0];
           park_extra <= '0;
           ending <= END_PARK;
         end else begin

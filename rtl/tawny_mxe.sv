@@ -341,6 +341,9 @@ module tawny_mxe #(
   logic                      lookup_hit;
   logic [8:0]                lookup_next;
   logic                      lookup_unequal;
+  logic                      late_valid;
+  logic [8:0]                late_next;
+  logic                      late_unequal;
 
   // INTAKE
   mxe_intake u_intake (
@@ -473,7 +476,10 @@ module tawny_mxe #(
     .start_lane        (start_lane),
     .lookup_hit        (lookup_hit),
     .lookup_next       (lookup_next),
-    .lookup_unequal    (lookup_unequal)
+    .lookup_unequal    (lookup_unequal),
+    .late_valid        (late_valid),
+    .late_next         (late_next),
+    .late_unequal      (late_unequal)
   );
 
   // PENDING-MATCH TABLE
@@ -582,6 +588,9 @@ module tawny_mxe #(
       .lookup_hit                (lookup_hit),
       .lookup_next               (lookup_next),
       .lookup_unequal            (lookup_unequal),
+      .late_valid                (late_valid),
+      .late_next                 (late_next),
+      .late_unequal              (late_unequal),
       .history_primary_valid     (history_primary_valid[e]),
       .history_primary_bank      (history_primary_bank[e]),
       .history_primary_address   (history_primary_address[e]),

@@ -340,12 +340,17 @@ results name their run in the run table.
        beats in consecutive cycles the comparator stays two lines behind,
        where its main reads meet the beat writes two lines on in the same
        bank. Line 7 is then read in cycle 3 and updated in the cycle of the
-       lookup, which drops it. No fix yet.
+       lookup, which dropped it. An update that meets its lane's lookup now
+       goes to a late register in the comparator, and a replay's engine
+       takes it in place of the lookup in its first cycle of CHECK, from
+       registers only, so the lookup, the lane-line update and the bank
+       addresses gain no logic (03b771c).
      - test=cases, latency run: lone replays whose match ends 200 bytes into
        the second window (line 6) and in line 7 of it, each at 64 start
        delays
-     - fails on 3fae963: the replay to line 7 takes up to 30.38 core cycles
-       against 13.41 at 64 of 64 delays; the replay to line 6 passes (12.38)
+     - pass on 03b771c: at most 12.38 of 13.41 core cycles for both replays
+       at every delay; 3fae963 took up to 30.38 for the replay to line 7 at
+       64 of 64 delays
    * - F5
      - The port budgets used the best alignment and left out the reads past a
        mismatch: at ``A - W`` = 64 with ``O`` of 15 mod 16 the stream banks
@@ -576,9 +581,10 @@ No bench case catches 27. In a window that meets the conditions of the
 bound, the beat of line 7 goes straight to the prepare step, which the
 change leaves intact, and lane 2 keeps line 7 waiting only under
 contention, where no bound applies. A replay in lane 2 does keep line 7
-waiting, but a lone replay whose match ends in line 7 of its second window
-misses the bound in any lane on the unchanged RTL (row F4), so it cannot
-tell the change apart.
+waiting. A lone replay whose match ends in line 7 of its second window
+missed the bound in any lane before the late update (row F4), and since
+03b771c it meets the bound in lane 0, but no bench case yet puts such a
+replay in lane 2.
 
 The comparator's position can be checked directly only from inside the
 design. Sign-off's bench may not do that, and the mutant check simulates a
@@ -604,6 +610,16 @@ checked the position at 3,284 lookups and left 2,143 unchecked because the
 comparator was still busy. With each change applied by hand to a copy of
 the RTL outside the repository (the line of the row, limited to its lane
 and line), it fails as given in rows 0 and 27 below.
+
+The late update of row F4 (03b771c) edits the comparator and the engine, so
+the draw moved again. The check on 03b771c (``signoff run --only
+lock,design,bench,coverage,mutants``) catches 27 of 30 and 17 of 20, with
+one more proved equivalent, and passes. Its survivors are 15, 16, 27, 96,
+98 and 107, where 107 is the engine's ``history_after_copy`` change that was
+106 above. The draw of 03b771c has no control mutant above 110, so the
+change that was 113 is not in it. It gives 17 of 17 bench items, 99.25% of
+lines and 98.56% of branches, with the bench figures unchanged (11.70,
+16.52, 206 and 12.41).
 
 Each proof reads the module and a copy with the change applied, made at run
 time in ``build/formal``, and puts them side by side. The change is placed by

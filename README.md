@@ -158,13 +158,13 @@ Open:
   Until the rule is signed off and merged, the block meets the limits of the
   specification but not this requirement.
 - Review case F4, found on the branch `run26-mutants` (3fae963): a lone
-  replay whose match ends in line 7 of its second window takes up to 30.38
+  replay whose match ends in line 7 of its second window took up to 30.38
   core cycles from its last R beat to `match_valid` against the bound of
-  13.41, at all 64 start delays of the latency run. The comparator stays two
-  lines behind the beats of a replay and updates line 7 in the cycle of the
-  lookup. test=cases fails on it, and `signoff/pending` lists the bench,
-  coverage, mutant and gatesim checks that this blocks. The RTL has no fix
-  yet.
+  13.41, because the comparator updated line 7 in the cycle of the lookup.
+  Since 03b771c the engine of a replay takes that update a cycle later from
+  a register of the comparator, and both replays of the latency run end
+  within 12.38 cycles at all 64 delays. The gatesim check has not been
+  rerun on netlists of this RTL and stays in `signoff/pending`.
 - The sign-off run of record was not one `make signoff` from a clean
   checkout: run 22 was one for commit ff7bd41, and ECO round 3 was added
   later in the same build, where make ran only that round and the finish

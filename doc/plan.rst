@@ -557,7 +557,9 @@ load, below the lane's position. Each line then goes through four steps:
    and the lane's ``next`` moves to ``32 line`` plus that end, with
    ``unequal`` set for an unequal byte. The lane is written only if its
    ``next`` still equals the item's first byte, so an item whose line before
-   stopped short changes nothing.
+   stopped short changes nothing. An update that meets its lane's lookup is
+   not written to the lane, which is freed in that cycle. Its ``next`` and
+   ``unequal`` go to the late register instead (see Engine start).
 
 The kept word is one 16-byte register with its 10-bit word number. An item
 uses it for ``w0`` when it holds that word, or when the item in the compare
@@ -694,6 +696,100 @@ landing goes to the error result without the lookup, so nothing compared in a
 failed window counts, and a parked match is emitted with the ``b + f`` of its
 context (review case A3).
 
+A replay takes one more input. When the update of the replay's lane comes in
+the lookup cycle, the comparator keeps it in its late register, and in the
+next cycle, the engine's first cycle in CHECK with the lookup seen, the
+engine uses it in place of the lookup, in every row of the table above:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 66
+
+   * - Register
+     - Bits
+     - Content
+   * - ``late_valid``
+     - 1
+     - the lookup hit and its lane had an update at its own position
+   * - ``late_next``
+     - 9
+     - that update's ``next``
+   * - ``late_unequal``
+     - 1
+     - that update's ``unequal``
+   * - ``look_window`` (engine)
+     - 17
+     - ``W - A``, loaded with the lookup
+   * - ``look_total`` (engine)
+     - 17
+     - ``b + W - A``, loaded with the lookup
+
+The engine forms ``P - A`` as ``look_window`` plus ``late_next`` and
+``b + P - A`` as ``look_total`` plus ``late_next``. A fresh match does not
+take the late update, because its ``b`` is still taken from the walk's run
+in that cycle, and the update of its last line comes in cycle 3 (see
+Latency). An update that is live at the lookup can only move the position on.
+An unequal lane or a lane at the window end accepts no further update, so a
+late update never overrides an unequal byte or the window end, and a length
+limit reached at the lookup is still reached after it.
+
+The late path leaves the three paths that limited timing as they were. The
+lookup is still a select of lane registers by the registered ``look_match``,
+and ``late_valid`` only adds a load on ``lookup_hit``. ``late_next`` is a
+second register on ``update_next``, next to ``lane_next``, so the lane write
+and the lane-line masks gain nothing. The staging and stream addresses are
+not touched. The new logic sits in the engine's CHECK cycle, where the 17-bit
+sum from ``late_next`` runs beside the existing sum of ``b`` and
+``look_forward``. Both then pass one 2:1 select, added ahead of the length
+limit compare, the anchor compare and the outcome registers. The sums for the
+late update start from registers, one in the comparator and one in the
+engine, so the path is one 17-bit add and one compare long, shorter than the
+existing sum from ``run_now``.
+
+Timing of the synthesized netlists at SS without wires (OpenSTA in OpenROAD,
+the func constraints, ideal clocks, two engines), before (262c86e) and after
+(03b771c) the change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - Before (ps)
+     - After (ps)
+   * - ``result_length``
+     - +149.5
+     - +148.8
+   * - ``forward_base``
+     - +144.2
+     - +140.0
+   * - ``result_over``
+     - +168.0
+     - +170.0
+   * - engine ``state``
+     - +166.8
+     - +166.7
+   * - ``look_forward`` (the lookup)
+     - +152.6
+     - +182.1
+   * - ``lane_lines``
+     - +185.9
+     - +238.1
+   * - ``lane_next`` and ``lane_next_word``
+     - +236.4
+     - +262.9
+   * - ``look_window`` and ``look_total`` (new)
+     - none
+     - +200.3
+   * - ``late_valid`` and ``late_next`` (new)
+     - none
+     - +406.5
+
+The outcome registers of CHECK lose at most 4.2 ps. The other rows move by
+the usual spread of one ABC mapping to the next, since no logic was added to
+them. These netlists have no wires, and the new path from ``late_next`` runs
+from the comparator to every engine, so its figure after placement is not
+known yet.
+
 The result kind changes in two places, as in the first RTL. A length or
 address stop inside the anchor now gives a match, and only an unequal byte
 inside the anchor, or a STREAM_END stop there, gives DROP_ANCHOR. An error
@@ -769,6 +865,14 @@ script on both):
      - 78,213
      - 10,898
      - 9,768.2
+   * - late update for a replay (03b771c)
+     - 79,255
+     - 10,979
+     - 9,889.4
+
+The late update adds 1,042 cells, 81 flops and 121.2 um2 to the synthesis
+of 262c86e, which gives the same figures as 4e59aac. The SLVT share of the
+synthesis moved from 11.8% to 15.2%.
 
 The lanes add 7,443 cells and 899.3 um2 before scan replacement (d9844d7),
 and 7,490 cells and 900.0 um2 with the early read and the loop changes of
@@ -1145,10 +1249,20 @@ delays gave 19.1 to 21.6 core cycles (review case G1). The early read of
 ``2^48 - 96`` and at ``2^48 - 64`` (f5a7adf). The Tawny-MXE interface
 still leaves ``A >= 2^48 - 32`` with ``O`` mod 16 above ``A - (2^48 - 32)``
 out of the bound (review case F3), since the first item there is line 7 and
-no latency run measures it. A replay has no
-backward pass and reads nothing before the lookup, so the comparator's main
-read of its last line may come as late as cycle 2, its update in cycle 4, and
-the result is loaded in cycle 6 as well (review case F4). A window whose
+no latency run measures it.
+
+A replay is compared from line 0. Its lane is ready three cycles after its
+first beat, when lines 0 to 2 are written, and with beats in consecutive
+cycles the comparator then stays two lines behind them. There each main read
+meets the beat write two lines on, which takes the same staging bank, so the
+last line's main read comes in cycle 3 and its update in cycle 5, the
+cycle of the lookup. The engine takes that update from the late register in
+cycle 6 (see Engine start), so the result is loaded in cycle 6 as for a fresh
+match. Before the late register the update was dropped with the lane, and a
+replay whose match ends in line 7 was walked by its engine, over the bound
+at every delay and up to 30.38 core cycles (review case F4, 3fae963). With it, the latency run
+gives at most 12.38 core cycles for replays ending in line 6 and in line 7
+(03b771c). A window whose
 lookup is short leaves the engine its own walk, which lies outside the
 conditions of the bound. The lane's context read comes at the window's first
 beat and does not meet the dispatcher's read of the same window.

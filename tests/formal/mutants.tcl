@@ -60,6 +60,9 @@ engine_gate_test_enable {
     look_forward {u_original.state != 3'd0 && u_original.look_seen}
     look_unequal {u_original.state != 3'd0 && u_original.look_seen}
     look_end {u_original.state != 3'd0 && u_original.look_seen}
+    look_after {u_original.state != 3'd0 && u_original.look_seen}
+    look_window {u_original.state != 3'd0 && u_original.look_seen}
+    look_total {u_original.state != 3'd0 && u_original.look_seen}
     history_hit_now {u_original.state != 3'd0 && u_original.history_flight != 2'b00}
     history_hit_after {u_original.state != 3'd0 && u_original.history_flight != 2'b00}
   }

@@ -783,10 +783,22 @@ the func constraints, ideal clocks, two engines), before (262c86e) and after
    * - ``late_valid`` and ``late_next`` (new)
      - none
      - +406.5
+   * - staging address pins, bank 0 and bank 1
+     - +264.9, +258.8
+     - +296.8, +225.4
+   * - stream address pins, bank 0 and bank 1
+     - +195.3, +242.9
+     - +238.4, +236.0
+   * - worst of the block
+     - +116.0 (``update_differ``)
+     - +111.4 (``replay_position``)
 
 The outcome registers of CHECK lose at most 4.2 ps. The other rows move by
 the usual spread of one ABC mapping to the next, since no logic was added to
-them. These netlists have no wires, and the new path from ``late_next`` runs
+them. The worst path after the change runs from ``context_window`` through
+the top-of-space clamp of the next window into the write-back's
+``replay_position``, which was at +150.2 ps before and which the change does
+not touch. These netlists have no wires, and the new path from ``late_next`` runs
 from the comparator to every engine, so its figure after placement is not
 known yet.
 

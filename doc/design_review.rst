@@ -619,7 +619,15 @@ one more proved equivalent, and passes. Its survivors are 15, 16, 27, 96,
 106 above. The draw of 03b771c has no control mutant above 110, so the
 change that was 113 is not in it. It gives 17 of 17 bench items, 99.25% of
 lines and 98.56% of branches, with the bench figures unchanged (11.70,
-16.52, 206 and 12.41).
+16.52, 206 and 12.41). ``make formal`` passes on 15a4771 (six proofs,
+and the lost start enable fails as required). The proof
+``engine_gate_test_enable`` now relaxes the engine's three new lookup
+registers outside a seen lookup, as it does ``look_forward``, because with
+the gate's test enable inverted the changed engine clocks them while idle.
+``make monitor`` on 15a4771 passes in all twelve runs, with 2,834 lookups
+checked and 2,716 left unchecked because the comparator was still busy. It
+reads the lookup, not the late register, so the late update is checked only
+by the bench.
 
 Each proof reads the module and a copy with the change applied, made at run
 time in ``build/formal``, and puts them side by side. The change is placed by

@@ -253,3 +253,12 @@ mode with 5% OCV and ideal clocks before the clock tree, propagated after it.
      - 0
      - 0, DRC pass
      - 12,071.5
+   * - :doc:`r27_f4_fix` (branch ``run27``)
+     - 3687de1 (clean clone)
+     - placement when recorded; the run goes on
+     - -7.1 (placement)
+     - -0.02
+     - not run
+     - not run
+     - not run
+     - 10,947.6 (placement)

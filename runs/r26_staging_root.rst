@@ -96,6 +96,14 @@ match ends in line 7 of its second window, review case F4) fails on this
 RTL, so the RTL must change before the next full run. Detailed routing needs
 about 32 GB, so nothing that takes more than 10 GB may run beside it.
 
+Later in the same build, ``make skew-doc RUN="run 26"`` was given without
+``THREADS=12``. The stamps hold the thread count, so make redid synthesis,
+floorplan, placement, the clock tree and global routing at 8 threads and
+was stopped in detailed routing. The hand-off and the ECO rounds' databases
+were not touched, ``doc/skew_schedule.rst`` was then written by
+``scripts/skew_schedule_rst.py`` from the clock check logs of this run, and
+the clean clone keeps the 12-thread databases to global route.
+
 Not run
 -------
 

@@ -9,27 +9,32 @@ sends the extended match to the encoder. It is one flat ASAP7 block,
 clock and a 100 MHz register clock, to be signed off in functional and
 scan-shift modes at SS and FF.
 
-**Release 1.0.** Run 22's hand-off passes sign-off,
-`signoff run signoff/tawny_mxe.toml --release` gave SIGNOFF PASS on it, and
-the project's own checks pass. Setup and hold are met in both modes at SS, TT
-and FF (worst setup +4.1 ps at SS in func, worst hold +7.9 ps at FF in
-shift), with no pin over the slew limit, and every skew group lands within
-15 ps of its plan. The database comes from one `make signoff THREADS=12` in
-a clean clone of commit ff7bd41, which ran synthesis to the second ECO round.
-ECO round 3, which moves clock cells of the skew groups, was added later
-(commit 65c703c), and make then ran only that round and the finish stage in
-the same build. One `make signoff` of the release commit from a clean
-checkout has not been run. The annotated tag `v1.0` marks the commit that carries this README, whose
-RTL and flow are those of 65c703c.
+This commit carries the changed anchor rule of review case C3, in which
+each slot keeps a compared-up-to position, the anchor comparator compares
+the anchor's bytes as their beats are written into staging, and the forward
+pass after landing starts there. Its RTL is that of run 26 with the fix of
+review case F4 (03b771c). On it the bench, coverage and mutant checks of
+sign-off and `make formal` pass, and every anchor length, both replays and
+the bench's first candidate after each core and mem reset meet the latency
+bound.
 
-One requirement is not met. Review case C3 stays open: a lone candidate with
-an anchor longer than 16 bytes misses the 8-cycle latency by a cycle for
-every further 16 bytes. The fix is on the branch `anchor` and is not merged
-(see Status).
+This commit is not signed off, because its layout has not passed sign-off
+yet. Run 26's hand-off, of the same rule without the F4 fix (RTL ab4c096,
+flow b1736ed), passes: `signoff run signoff/tawny_mxe.toml --record` gave
+SIGNOFF PASS on it, and the project's own checks pass. Setup and hold are
+met in both modes at SS, TT and FF (worst setup +10.3 ps at SS in func, worst
+hold +4.4 ps at FF in shift), no pin is over the slew limit, and every skew
+group lands within 15 ps of its plan. A bench case added after that run
+showed F4 on that RTL, so run 26 is not this commit's sign-off. It was not
+one `make signoff` from a clean checkout either: the build is run 25's,
+where make reran ECO round 3 and the stages after it.
 
-![Hand-off database of run 22: macros dark, engine 0 red, engine 1 salmon, stream buffer blue, intake light blue, dispatch green, match queue light green, AXI master and return FIFO violet, register block brown, other cells (repair and clock buffers among them) grey](runs/layout.png)
+Release 1.0 (tag `v1.0`, run 22) is the last release. It holds the old
+anchor rule, under which C3 was open.
 
-The picture is run 22's hand-off database, drawn by `scripts/layout_png.py`
+![Hand-off database of run 26: macros dark, engine 0 red, engine 1 salmon, anchor comparator yellow, stream buffer blue, intake light blue, dispatch green, match queue light green, AXI master and return FIFO violet, register block brown, other cells (repair and clock buffers among them) grey](runs/layout.png)
+
+The picture is run 26's hand-off database, drawn by `scripts/layout_png.py`
 (`make picture DB=...`).
 
 ## RTL freeze and outline
@@ -47,14 +52,20 @@ report, a review or a failing test. Since the freeze:
 - 72b2777 and f243947 register the history landing selects and bank selects
   of each engine at the read's issue, with a copy for each 32-bit group
   (run 12: -16.0 ps from engine 0's position through a 123-load select).
+- The changed anchor rule (review case C3, an item of the closure work)
+  adds the anchor comparator `mxe_anchor_check` and the slot's
+  compared-up-to position (runs 17, 21, 23 and 24). 30b5652 registers the
+  comparator's lane matches a cycle ahead, because its lane-line update was
+  the worst path class of run 24 (-45.6 ps at SS at global route).
+- 03b771c registers an update of the comparator that meets its lane's lookup
+  and gives it to the engine of a replay a cycle later, because the bench
+  showed a lone replay to line 7 of its second window at 30.38 of 13.41
+  core cycles (review case F4).
 
-The changed anchor rule (review case C3) has its design, review and RTL on
-the branch `anchor`, which is not merged (runs 17 and 21 here, run 23 on
-the branch).
-
-Cells grew after the freeze (69,097 after synthesis in runs 16 and 22), so the
-floorplan reads 54.76% today inside the frozen outline; the floorplan check
-judges the 54% at the freeze's area and reports today's figure.
+Cells grew after the freeze (78,213 after synthesis in run 26, 69,097 before
+the anchor comparator), so the floorplan reads 57.7% today inside the frozen
+outline; the floorplan check judges the 54% at the freeze's area and reports
+today's figure.
 
 The outline is fixed from 54% utilization at 1.5:1. The floorplan stage uses
 these figures, and `scripts/check_floorplan.tcl` holds them:
@@ -66,37 +77,39 @@ these figures, and `scripts/check_floorplan.tcl` holds them:
 
 ## Targets and results
 
-The figures below are run 22's hand-off (build/flow/eco/ after ECO round 3),
-from the sign-off run `signoff run signoff/tawny_mxe.toml --release` on it
-and the project's own checks, unless the row names another run.
+The figures below are run 26's hand-off (`build/flow/eco/` after ECO round
+3, RTL ab4c096, flow b1736ed), from `signoff run signoff/tawny_mxe.toml
+--record` on it and the project's own checks, unless the row names another
+run. The RTL of that run lacks the fix of review case F4, and its bench
+lacks the replay case that shows F4.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| setup, func | no negative slack | SS +4.1, TT +169.1, FF +230.7 ps | run 22 |
-| hold, func | no negative slack | SS +29.3, TT +20.1, FF +10.9 ps | run 22 |
-| setup, shift | no negative slack | SS +818.6, TT +839.5, FF +850.6 ps | run 22 |
-| hold, shift | no negative slack | SS +29.3, TT +19.0, FF +7.9 ps | run 22 |
-| slew | at most 320 ps | none over; worst 255.0 ps at SS, 250.8 ps at FF | run 22 |
-| rtl check | registers match the RTL | pass | run 22 |
-| setup at SS, func, before routing | | -25.6 ps at placement (corrected estimate), -7.8 ps before and +10.7 ps after repair at global route | runs 16 and 22 |
-| candidate rate (bench_candidate_cycles) | at most 12 | 11.25 | run 22 |
-| window-filling rate (own figure) | reported | 16.43 | run 22 |
-| latency, short anchor, no contention | 8 core cycles after the staging write (12 cycles + 1.25 ns at the ports) | 13.35 of 13.41 core cycles at the ports for anchors up to 16 bytes; anchors over 16 bytes add a cycle for every 16 bytes (review case C3, open) | run 22 |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | lines 99.3%, branches 98.4%; 27 of 30 and 17 of 20, the six survivors proved unobservable by `make formal` | run 22 |
-| cells | about 50,000 (ENGINES 2 to 6) | 69,097 after synthesis, 80,593 placed, at ENGINES = 2, the lowest setting | run 22 |
-| utilization at floorplan, outline | 54% at RTL freeze, 1.5:1 | 53.99% at the freeze's area, 54.76% today, core 236.088 x 157.410 um | run 22 |
-| SLVT share | at most 25% of cells | 7.22% (5,818 of 80,593) | run 22 |
-| core_clk insertion delay | at most 350 ps | SS 294.0 ps, FF 213.8 ps | run 22 |
-| skew among unscheduled flops (SS / FF) | at most 80 ps | core_clk 58.1 / 60.6 ps, mem_clk 20.8 / 24.0 ps, reg_clk 10.2 / 8.9 ps | run 22 |
-| skew schedule, each group within 15 ps of plan at SS and FF, at most 150 ps | | loop registers (-25 ps) 10.4 / 11.8 ps, staging macros 2.8 / 3.2 ps, other macros 6.8 / 7.0 ps, return writes 9.1 / 4.7 ps | run 22 |
-| port registers from the mean arrival | 44.4 ps (5% of the period) | farthest 15.3 ps (mem_clk at FF) | run 22 |
-| hold buffers | under 10% of cell area | 8.13% (887.5 of 10,911.6 um2) | run 22 |
-| static IR drop | at most 3% per rail | VDD 2.17% (15.2 mV), VSS 1.80% (12.6 mV) | run 22 |
-| signals on M1..M7, every third M7 track free | | pass, 1,241 free tracks | run 22 |
-| DRC, LVS, routing | clean | pass (DRC on 77 of 384 windows), router 0 violations | run 22 |
-| scan shift, shift-mode hold exceptions | every chain shifts; every excepted endpoint off the chains | pass, 16 chains, 167 endpoints | run 22 |
-| crossings | listed schemes | pass, 13 of 13 | run 22 |
-| timing models against the block | within 2 ps at every port | pass at SS and FF in both modes, largest difference under 0.05 ps | run 22 |
+| setup, func | no negative slack | SS +10.3, TT +180.8, FF +230.7 ps | run 26 |
+| hold, func | no negative slack | SS +23.4, TT +18.1, FF +9.6 ps | run 26 |
+| setup, shift | no negative slack | SS +838.6, TT +852.2, FF +859.6 ps | run 26 |
+| hold, shift | no negative slack | SS +15.7, TT +13.4, FF +4.4 ps | run 26 |
+| slew | at most 320 ps | none over; worst 255.4 ps at SS and FF, 239.7 ps at TT | run 26 |
+| rtl check | registers match the RTL | pass, 10,908 of 10,908 next states, 201 outputs, 1,653 macro inputs | run 26 |
+| setup at SS, func, before routing | | +13.2 ps at placement, -0.3 ps after repair at global route, +2.7 ps routed | run 25 (same database) |
+| candidate rate (bench_candidate_cycles) | at most 12 | 11.70 | run 26 |
+| window-filling rate (own figure) | reported | 16.52 | run 26 |
+| latency, no contention | 8 core cycles after the staging write (12 cycles + 1.25 ns at the ports, 13.41 core cycles) | worst 12.41 for anchors of 1, 16, 17, 48, 96 and 191 bytes (12.41, 12.40, 12.40, 12.40, 12.40, 12.39), a replay whose match ends in line 6 of its second window (12.38) and two anchors at the top clamp, each at 64 start delays, and 12.41 after core and mem resets; a replay whose match ends in line 7 of its second window, added after run 26, missed it on run 26's RTL (30.38, review case F4) and takes 12.38 with the fix | run 26; F4 on 3fae963 and 03b771c |
+| coverage, mutants | 90% lines and branches; 85% of 30 and 70% of 20 | lines 99.24%, branches 98.53%; 26 of 30 and 16 of 20 (run 26); with the F4 fix 99.25%, 98.56%; 27 of 30 and 17 of 20 | run 26; 03b771c |
+| cells | about 50,000 (ENGINES 2 to 6) | 78,213 after synthesis, 90,164 placed, at ENGINES = 2, the lowest setting | run 26 |
+| utilization at floorplan, outline | 54% at RTL freeze, 1.5:1 | 53.99% at the freeze's area, 57.7% today, core 236.088 x 157.410 um | run 26 |
+| SLVT share | at most 25% of cells | 8.28% (7,466 of 90,164) | run 26 |
+| core_clk insertion delay | at most 350 ps | SS 288.6 ps, FF 202.8 ps | run 26 |
+| skew among unscheduled flops (SS / FF) | at most 80 ps | core_clk 72.0 / 64.4 ps, mem_clk 57.2 / 54.8 ps, reg_clk 2.2 / 2.4 ps | run 26 |
+| skew schedule, each group within 15 ps of plan at SS and FF, at most 150 ps | | loop registers (-25 ps) 13.2 / 13.9 ps, staging macros 12.5 / 10.7 ps, other macros 11.5 / 10.3 ps, return writes 8.0 / 7.1 ps | run 26 |
+| port registers from the mean arrival | 44.4 ps (5% of the period) | farthest 42.3 ps (mem_clk at SS) | run 26 |
+| hold buffers | under 10% of cell area | 7.64% (922.5 of 12,071.5 um2) | run 26 |
+| static IR drop | at most 3% per rail | VDD 2.17% (15.2 mV), VSS 1.80% (12.6 mV) | run 26 |
+| signals on M1..M7, every third M7 track free | | pass, 1,241 free tracks | run 26 |
+| DRC, LVS, routing | clean | pass (DRC on 77 of 384 windows), router 0 violations | run 26 |
+| scan shift, shift-mode hold exceptions | every chain shifts; every excepted endpoint off the chains | pass, 16 chains, 167 endpoints | run 26 |
+| crossings | listed schemes | pass, 13 of 13 | run 26 |
+| timing models against the block | within 2 ps at every port | pass at SS and FF in both modes, largest difference printed as 0.0 ps; abstract, pin order and M7 openings pass | run 26 |
 
 Figures that rest on the SRAM macros' typical-only views are estimates. Flat
 timing across a hierarchy does not apply: the block is one flat level. The
@@ -107,101 +120,95 @@ applicable.
 
 Closed:
 
-- Specification (`doc/plan.rst`), interface (`doc/interface.rst`),
-  integration notes (`doc/integration.rst`), the skew schedule with achieved
-  offsets (`doc/skew_schedule.rst`, generated from run 22's hand-off) and the
-  review table (`doc/design_review.rst`).
+- Specification (`doc/plan.rst`), interface (`doc/interface.rst`), the skew
+  schedule with achieved offsets (`doc/skew_schedule.rst`, generated from run
+  26's hand-off) and the review table (`doc/design_review.rst`). The
+  integration notes (`doc/integration.rst`) still give run 22's figures, of
+  the RTL before the anchor comparator.
 - Murphi models of the slot protocol (`make model`), the Python reference
-  model and its generated cases, for the current anchor rule.
-- Full RTL at `ENGINES = 2` and the self-checking bench: all twelve runs
-  pass, with coverage and mutants passing.
-- Setup, hold, slew and capacitance in both modes at SS, TT and FF, the rtl
-  check and every other sign-off check on run 22's hand-off: SIGNOFF PASS, also with `--release`.
-- The project's own checks on the same hand-off: the clock check (skew,
-  insertion and the skew schedule, after the third ECO round moved two
-  return-macro clock roots toward their pins and resized the loop registers'
-  tree), the cell check, free M7 tracks, the shift-mode hold exceptions, the
-  scan shift through all 16 chains and the four-state check.
-- The hand-off views and their comparison (`make views`, `make views-check`):
-  every model within 0.05 ps of the block at SS and FF in both modes.
+  model and its generated cases, for the changed anchor rule.
+- Full RTL at `ENGINES = 2` with the changed anchor rule, and the
+  self-checking bench.
+- On run 26's hand-off: setup, hold, slew and capacitance in both modes at
+  SS, TT and FF, the rtl check and every other sign-off check (SIGNOFF PASS
+  with `--record`), and the project's own checks: the clock check (skew,
+  insertion and the skew schedule), the cell check, free M7 tracks, the
+  shift-mode hold exceptions, the scan shift through all 16 chains and the
+  four-state check.
+- Bench, coverage, mutants and `make formal` on this commit's RTL: 17 of 17
+  bench items, 99.25% of lines and 98.56% of branches, 27 of 30 and 17 of
+  20 mutants caught (survivors 15, 16, 96, 98 and 107 proved by `make
+  formal`, and 27 without test or proof), on 03b771c.
+- In run 26's draw, mutant 0 is caught by the `held lanes` phase of
+  `test=stalls`, and mutant 113 is shown by `make formal` to reach the
+  comparator's ports (`check_anchor_load_after_clear` fails as it must);
+  the review table gives why no block port result or bound shows it.
 
 Open:
 
-- Review case C3: on this RTL a lone candidate whose anchor is longer than
-  16 bytes misses the 8-cycle latency by a cycle for every further 16 bytes,
-  because the forward pass compares the anchor again after landing. The
-  changed anchor rule is built on the branch `anchor` (commit 4039bc5, with
-  this flow merged in). There all bench runs pass (17 items), every anchor
-  length meets the bound at 64 start delays and after core and mem resets
-  (worst 12.41 of 13.41 cycles), candidate cycles are 11.70 and the
-  window-filling figure 16.52, and coverage (99.2% lines, 98.5% branches)
-  and mutants (27 of 30, 17 of 20) pass (sign-off run on 5ecf4bf). Of the six
-  survivors, five are proved by `make formal` and one (26) has neither test
-  nor proof: it changes only the timing of a window that holds the third of
-  four comparator lanes, where no bound applies. Run 24, one `make signoff`
-  from a clean clone of af364b4, was stopped before detailed routing with
-  setup at SS at -43.5 ps after repair at global route (run 22: +10.7 ps),
-  on the comparator's lane-line update (31 cells deep) and on advance-loop
-  paths behind hold buffers; a fix of the tree stage put the loop registers
-  on their plan and cleared most of the second class
-  (`runs/r24_anchor_flow.rst`). The branch `run25` registers the
-  comparator's lane matches a cycle ahead: +13.2 ps at placement and
-  -0.3 ps after repair at global route, with the same bench figures. Its
-  hand-off after three ECO rounds passes every sign-off check except
-  `record`, which still holds run 22's figures (setup +10.3 ps at SS, hold
-  +4.5 ps worst, shift FF), and the own clock check misses by 0.2 ps on the
-  staging macros at SS (15.2 ps from plan). No `--record` run or views were
-  made for it, and it is not merged. Its mutant draw catches 26 of 30 and
-  16 of 20, with three survivors without test or proof
-  (`runs/r25_comparator_pipeline.rst`). CI's test command passes on that
-  branch (`.ci/run` on 3f2bc60).
-  Until the rule is signed off and merged, the block meets the limits of the
-  specification but not this requirement.
-- Review case F4, found on the branch `run26-mutants` (3fae963): a lone
-  replay whose match ends in line 7 of its second window took up to 30.38
-  core cycles from its last R beat to `match_valid` against the bound of
-  13.41, because the comparator updated line 7 in the cycle of the lookup.
-  Since 03b771c the engine of a replay takes that update a cycle later from
-  a register of the comparator, and both replays of the latency run end
-  within 12.38 cycles at all 64 delays. The gatesim check has not been
-  rerun on netlists of this RTL and stays in `signoff/pending`.
-- The sign-off run of record was not one `make signoff` from a clean
-  checkout: run 22 was one for commit ff7bd41, and ECO round 3 was added
-  later in the same build, where make ran only that round and the finish
-  stage (see the run record).
+- Sign-off of this commit's RTL. It is run 26's RTL with the fix of review
+  case F4 (03b771c): a lone replay whose match ends in line 7 of its second
+  window took up to 30.38 core cycles from its last R beat to `match_valid`
+  against the bound of 13.41, because the comparator updated line 7 in the
+  cycle of the lookup, which frees the lane. The comparator now registers
+  such an update and the engine of a replay takes it a cycle later, and both
+  replays of the latency run end within 12.38 cycles at all 64 start delays.
+  The fix adds registers and a path from the comparator to both engines'
+  lookup result, timed so far only on the synthesized netlist without wires
+  at SS (+406.5 ps into the new registers, the engines' result registers
+  4 ps worse), and 1,042 cells after synthesis. Run 27, one `make signoff
+  THREADS=12` from a clean clone of 3687de1, whose RTL and flow this commit
+  keeps, was still running when this commit was made: placement read
+  -7.1 ps at SS (TNS -23.4 ps) on the comparator's stream compare into
+  `update_differ`, a path that the fix does not touch, against +13.2 ps in
+  run 25 (`runs/r27_f4_fix.rst`).
+- A lone window whose mem reset pin falls 0.40 ns after its last R beat
+  still lands, but the lost-slot pulse frees its comparator lane before the
+  lookup, and `match_valid` comes 15.58 to 27.15 core cycles after the last
+  beat (24 rounds, in a probe outside the repository, against 13.41). The
+  interface does not say whether a mem reset counts as contention. No bench
+  run covers it (review table, surviving mutants).
+- Mutant 27 of run 26's draw (lane 2's line 7 mask) survives the mutant
+  check, as does the same change in this commit's draw. `make monitor`
+  catches it outside sign-off, since it reads inside the design.
+- No one `make signoff` from a clean checkout has run to its end for the
+  changed anchor rule (run 26 record).
 
 Not done:
 
-- Cells: 69,097 after synthesis at the lowest setting `ENGINES = 2`, above
+- Cells: 78,213 after synthesis at the lowest setting `ENGINES = 2`, above
   the mission's estimate of about 50,000; no smaller setting exists.
 
 Weaknesses:
 
-- DRT-1231 stops the first route attempt of ECO round 1 on the same two pins
-  in every run, and the second attempt, with their nets stripped, routes
-  clean. Its cause is not found.
+- DRT-1231 stops the first route attempt of ECO round 1 on two pins that no
+  edit touched, in every run, and a later attempt routes clean. Its cause
+  is not found.
 - The clock-tree stage's estimate of clock wires differs from the extraction
-  by -25 to +9 ps at single macro pins (`scripts/clock_estimate.tcl`), so
-  the skew schedule lands only after the ECO rounds. The next full run should
-  hang the macro units on a calibrated estimate, or on global-route
-  parasitics.
-- `flow/9_eco3.tcl` repeats the clock-arrival procedures of `flow/9_eco.tcl`,
-  because a change to that script would have rerun the first two ECO rounds
-  of run 22; the next full run should let both source one copy.
-- The placement estimate is pessimistic (-25.6 ps at placement against
-  +4.5 ps routed before the ECO), so the clock-tree stage's 30 ps setup
-  margin is not met and it spends area on it.
-- Six mutants survive the draw (27 of 30 and 17 of 20 caught). No port shows
-  any of them in functional mode, so each has a formal proof instead of a
-  test (`make formal`, in CI). Three of the proofs rest on facts that are not
-  proved on the RTL: a bound in time on the stream count, the slot protocol
-  as the Murphi model checks it, and `scan_en` at 0, so shift mode is not
-  covered for the clock-gate survivor.
+  by -25 to +9 ps at single macro pins (`scripts/clock_estimate.tcl`), and
+  the estimate of a moved macro root was 20 ps off in run 25, so the skew
+  schedule lands only after the ECO rounds, and ECO round 3 now moves a root
+  only for a unit outside the tolerance.
+- `flow/9_eco3.tcl` repeats the clock-arrival procedures of `flow/9_eco.tcl`.
+- Detailed routing takes about 32 GB of the machine's 47 GB, so a full run
+  must not have other large jobs beside it.
+- Every stage's stamp holds `THREADS` and the Makefile's checksum, and
+  `make skew-doc` and `make checks` depend on the hand-off. Run without the
+  build's `THREADS`, they rebuild the flow from synthesis: in run 26's build
+  `make skew-doc RUN=...` at the default of 8 threads redid synthesis to
+  global route before it was stopped at detailed routing. Give both the
+  build's `THREADS=12`.
+- Three of the formal proofs rest on facts that are not proved on the RTL: a
+  bound in time on the stream count, the slot protocol as the Murphi model
+  checks it, and `scan_en` at 0, so shift mode is not covered for the
+  clock-gate survivor.
+- `make monitor` checks a lane's progress only at lookups after the
+  comparator has gone idle, and it is not in CI.
 
-The figures above are from run 22 and the runs that `runs/index.rst` lists.
-`.ci/run` on a clean checkout of commit 40c34d1, whose code this commit
-keeps, with an empty HOME, took 23 minutes 13 seconds with 8 threads beside
-a routing run, and passed.
+The figures above are from run 26 and the runs that `runs/index.rst` lists.
+`.ci/run` on a clean checkout of commit 3687de1, whose code this commit
+keeps, with an empty HOME, took 22 minutes 7 seconds with 8 threads beside
+run 27's synthesis and placement, and passed.
 
 ## Building and testing
 
@@ -222,7 +229,7 @@ package) for `make model`.
 | `make signoff` | everything from a clean checkout to GDS, then `signoff run signoff/tawny_mxe.toml` and the own checks |
 | `make model` | the Murphi models of the slot protocol (outside CI) |
 | `make monitor` | every bench run again with a monitor of the anchor comparator's position at each lookup (outside CI and sign-off, since it reads inside the design) |
-| `make formal` | the proofs that the six surviving mutants change no port, and one change that must fail: seven Yosys runs of up to 1 GB each. CI runs them at `-j$(THREADS)`, all at once with 8 threads, so CI takes about as long as the longest proof (5 min 3 s in a `-j3` run that took 8 min 27 s in all; the 8-thread time is not measured) |
+| `make formal` | the proofs that six surviving mutants change no port, and two changes that must fail: eight Yosys runs of up to 1 GB each. CI runs them at `-j$(THREADS)`, all at once with 8 threads, so CI takes about as long as the longest proof (5 min 3 s in a `-j3` run that took 8 min 27 s in all; the 8-thread time is not measured) |
 
 `build/` may be a link to a folder elsewhere. A stage reruns when the content
 of its inputs changes, not their dates. `THREADS` (default 8) is the thread

@@ -520,8 +520,8 @@ af364b4 nine survived (draw numbers 15, 16, 26, 28, 95, 96, 97, 105 and
 edited, so each row below names the module, the line and the change, and
 rows carried over from main's draw give this draw's number. Since af364b4:
 
-* Three got bench cases written from the specification by a helper that did
-  not write the RTL. 28 marks a beat's line in the wrong lane, and the
+* Three got bench cases written from the specification, apart from the
+  RTL. 28 marks a beat's line in the wrong lane, and the
   ``stale line`` phase of ``test=stalls`` makes a lane compare such a line
   over a slot's old staging content. 96 makes lane 0 drop line 0 at almost
   every cycle, and a replay whose match ends in its second window then

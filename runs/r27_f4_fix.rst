@@ -11,7 +11,7 @@ later (plan, Engine start). The replay then ends within 12.38 cycles.
 
 Run 27 is ``make signoff THREADS=12`` in a clean clone of 3687de1 (branch
 ``run27``: run 26's flow and documents with 03b771c merged), started at an
-empty build. Nothing larger than 10 GB ran beside it after its placement.
+empty build. CI's rehearsal ran beside its synthesis and placement.
 
 Front end
 ---------
@@ -56,10 +56,9 @@ the comparator's ``update_differ`` (13 cells, an AO21x1 in SLVT driving
                              -7.1   slack (VIOLATED)
 
 The fix does not touch that path. Synthesis maps it differently after the
-change (the synthesized netlist's own worst path moved from
-``update_differ`` at +116.0 ps to the write-back's window clamp at +111.4 ps
-without wires, the fix's helper run found), and the placement buffers it
-late.
+change: timed without wires at SS, the synthesized netlist's worst path
+moved from ``update_differ`` (+116.0 ps) to the write-back's window clamp
+(+111.4 ps), and placement buffers the stream compare late.
 
 Not run at this commit
 ----------------------

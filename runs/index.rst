@@ -255,10 +255,10 @@ mode with 5% OCV and ideal clocks before the clock tree, propagated after it.
      - 12,071.5
    * - :doc:`r27_f4_fix` (branch ``run27``)
      - 3687de1 (clean clone)
-     - placement when recorded; the run goes on
-     - -7.1 (placement)
-     - -0.02
+     - global route when recorded; the run goes on
+     - -3.9 (global route, after repair)
+     - 0.0
+     - +10.4
+     - 0
      - not run
-     - not run
-     - not run
-     - 10,947.6 (placement)
+     - not recorded

@@ -43,6 +43,18 @@ formal`` 8 of 8 (six proofs hold, both must-fail checks fail).
    * - staging read, engine loop slack at placement
      - not recorded here
      - +127.6 ps, +23.5 ps
+   * - setup WNS at SS after the clock tree, before and after repair
+     - -59.9 ps, -10.8 ps
+     - -79.3 ps, -1.4 ps (45 endpoints)
+   * - setup WNS at SS at global route, before and after repair
+     - -20.9 ps, -0.3 ps (13 endpoints)
+     - -61.7 ps (70 endpoints), -3.9 ps (2 endpoints)
+   * - hold WNS after global-route repair
+     - +10.0 ps
+     - +10.4 ps
+   * - global-route overflow
+     - 0
+     - 0
 
 The worst path after placement runs from the stream macro's read data into
 the comparator's ``update_differ`` (13 cells, an AO21x1 in SLVT driving
@@ -60,8 +72,16 @@ change: timed without wires at SS, the synthesized netlist's worst path
 moved from ``update_differ`` (+116.0 ps) to the write-back's window clamp
 (+111.4 ps), and placement buffers the stream compare late.
 
+The clock tree put every skew group within 14 ps of its plan on the
+estimate (core macros worst, 13.8 ps), and its repair left -1.4 ps on the
+engines' ``clear_copy``. At global route the worst endpoint before repair
+was ``u_stream.strm_ready`` (-61.7 ps), and after repair two endpoints are
+left, the worst engine 0's ``state[0]`` at -3.9 ps. Run 25 routed from
+-0.3 ps at global route to +2.7 ps on extracted wires before its ECO rounds,
+so this run goes on to detailed routing.
+
 Not run at this commit
 ----------------------
 
-The clock tree, routing, the ECO rounds and sign-off of run 27 were still
-running when this record was committed.
+Detailed routing, the ECO rounds and sign-off of run 27 were still running
+when this record was committed.

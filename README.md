@@ -158,10 +158,10 @@ Open:
   at SS (+406.5 ps into the new registers, the engines' result registers
   4 ps worse), and 1,042 cells after synthesis. Run 27, one `make signoff
   THREADS=12` from a clean clone of 3687de1, whose RTL and flow this commit
-  keeps, was still running when this commit was made: placement read
-  -7.1 ps at SS (TNS -23.4 ps) on the comparator's stream compare into
-  `update_differ`, a path that the fix does not touch, against +13.2 ps in
-  run 25 (`runs/r27_f4_fix.rst`).
+  keeps, was still running when this commit was made. It read -7.1 ps at
+  SS after placement (run 25: +13.2), -1.4 ps after the clock tree's repair
+  (run 25: -10.8) and -3.9 ps on two endpoints after repair at global route
+  (run 25: -0.3), with no overflow (`runs/r27_f4_fix.rst`).
 - A lone window whose mem reset pin falls 0.40 ns after its last R beat
   still lands, but the lost-slot pulse frees its comparator lane before the
   lookup, and `match_valid` comes 15.58 to 27.15 core cycles after the last

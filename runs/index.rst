@@ -255,10 +255,10 @@ mode with 5% OCV and ideal clocks before the clock tree, propagated after it.
      - 12,071.5
    * - :doc:`r27_f4_fix` (branch ``run27``)
      - 3687de1 (clean clone)
-     - global route when recorded; the run goes on
-     - -3.9 (global route, after repair)
-     - 0.0
-     - +10.4
+     - detailed routing when recorded; ECO rounds go on
+     - -3.9 (extracted, routed)
+     - -0.004
+     - +1.0
      - 0
-     - not run
+     - 0 (router)
      - not recorded

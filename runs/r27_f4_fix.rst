@@ -55,6 +55,12 @@ formal`` 8 of 8 (six proofs hold, both must-fail checks fail).
    * - global-route overflow
      - 0
      - 0
+   * - detailed routing, violations
+     - 0
+     - 0
+   * - setup / hold WNS at SS on extracted wires (finish stage)
+     - +2.7 ps / +26.0 ps
+     - -3.9 ps (one endpoint) / +1.0 ps
 
 The worst path after placement runs from the stream macro's read data into
 the comparator's ``update_differ`` (13 cells, an AO21x1 in SLVT driving
@@ -80,8 +86,19 @@ left, the worst engine 0's ``state[0]`` at -3.9 ps. Run 25 routed from
 -0.3 ps at global route to +2.7 ps on extracted wires before its ECO rounds,
 so this run goes on to detailed routing.
 
+Detailed routing ended with no violation. On the extracted wires the only
+setup miss at SS is engine 0's ``state[0]``, which the engine's lookup
+outcome feeds:
+
+.. code-block:: text
+
+   g_engine[0].u_engine.state[0]$_SDFFE_PP0P_/D (SDFHx1_ASAP7_75t_L) 1106.4 1110.3   -3.9 (VIOLATED)
+
+ECO round 1 then took 111 new, moved or resized cells and 205 nets to route
+again.
+
 Not run at this commit
 ----------------------
 
-Detailed routing, the ECO rounds and sign-off of run 27 were still running
-when this record was committed.
+The ECO rounds, sign-off and the own checks of run 27 were still running
+when this record was committed, so the F4 fix's layout is not signed off.

@@ -161,7 +161,11 @@ Open:
   keeps, was still running when this commit was made. It read -7.1 ps at
   SS after placement (run 25: +13.2), -1.4 ps after the clock tree's repair
   (run 25: -10.8) and -3.9 ps on two endpoints after repair at global route
-  (run 25: -0.3), with no overflow (`runs/r27_f4_fix.rst`).
+  (run 25: -0.3), with no overflow. Detailed routing ended with no
+  violation, and on extracted wires setup reads -3.9 ps on one endpoint
+  (engine 0's `state[0]`) and hold +1.0 ps at SS (run 25: +2.7 and
+  +26.0 ps) before the ECO rounds, which were running
+  (`runs/r27_f4_fix.rst`).
 - A lone window whose mem reset pin falls 0.40 ns after its last R beat
   still lands, but the lost-slot pulse frees its comparator lane before the
   lookup, and `match_valid` comes 15.58 to 27.15 core cycles after the last

@@ -9,7 +9,12 @@ behaviour is in the Tawny-MXE interface, and the floorplan and clock plan are
 in the Tawny-MXE plan.
 
 Every figure below is from run 22 (the hand-off database of its third ECO
-round, the closing database) unless it says otherwise. The
+round, the closing database) unless it says otherwise.
+``CORNER=ss openroad -no_init -no_splash -exit scripts/integration_figures.tcl``
+prints the timing figures of these notes for the hand-off in
+``build/flow/eco/``, one corner a session (``VIEWS_DIR`` names another
+hand-off, and ``PORT_REFERENCE=extracted`` gives the port slacks of sign-off's
+reading of the constraints instead of the finish stage's). The
 SRAM macros have typical views only, so every timing figure that includes a
 macro path or a macro clock pin is an estimate. The timing models and the
 clock figures carry the 10% derate that the constraints put on the macros.

@@ -141,12 +141,12 @@ proc delay_range {names limit} {
   return [join [lmap value $values { format %g $value }] ,]
 }
 
-# Slack of the worst port path with its register end, or a reason
+# Worst slack of the port paths, with the register at their other end and its clock against the mean
 proc port_slack {names direction delay} {
-  if {![llength $names]} { return "no port" }
+  if {![llength $names]} { return "NOT MEASURED: no port" }
   set side [expr {$direction eq "in" ? "from" : "to"}]
   set worst [worst_end $side [get_ports $names] $delay]
-  if {![llength $worst]} { return "not timed" }
+  if {![llength $worst]} { return "NOT MEASURED: no timed path" }
   lassign $worst end slack
   if {$direction eq "in"} {
     set pin [get_property $end endpoint]
@@ -155,30 +155,31 @@ proc port_slack {names direction delay} {
     set pin [get_property $end startpoint]
     set clock [get_full_name [get_property $end startpoint_clock]]
   }
-  set register [get_cells -of_objects $pin]
-  set offset "no clock pin"
-  foreach clock_pin [get_pins -of_objects $register] {
+  set offset "no register clock pin"
+  foreach clock_pin [get_pins -of_objects [get_cells -of_objects $pin]] {
     if {![get_property $clock_pin is_register_clock]} continue
     set arrival [midway_arrival $clock_pin $clock]
     if {$arrival ne ""} { set offset "clock [ps [expr {$arrival - [dict get $::means $clock]}]] ps from the mean" }
   }
-  return [list [ps $slack] "[get_full_name $pin], $offset" $clock]
+  return "[ps $slack] ps ($clock, [get_full_name $pin], $offset)"
 }
 
 foreach {interface patterns} $interfaces {
   set members [dict get $interface_ports $interface]
-  set in [lmap name $members { expr {$name in $::inputs ? $name : [continue]} }]
-  set out [lmap name $members { expr {$name in $::outputs ? $name : [continue]} }]
+  set ports [dict create \
+    in [lmap name $members { expr {$name in $inputs ? $name : [continue]} }] \
+    out [lmap name $members { expr {$name in $outputs ? $name : [continue]} }]]
+  set in [dict get $ports in]
+  set out [dict get $ports out]
   puts "budget $interface: in [delay_range $in max] ps, out [delay_range $out max] ps, minimum in [delay_range $in min] ps, out [delay_range $out min] ps ([llength $in] in, [llength $out] out)"
   foreach {check delay} {setup max hold min} {
-    foreach direction {in out} {
-      set result [port_slack [set $direction] $direction $delay]
-      if {[llength $result] != 3} {
-        puts "NOT MEASURED $check $corner $interface $direction: $result"
-        continue
+    dict for {direction names} $ports {
+      set result [port_slack $names $direction $delay]
+      if {[regsub {^NOT MEASURED: } $result {} reason]} {
+        puts "NOT MEASURED $check $corner $interface $direction: $reason"
+      } else {
+        puts "$check $corner $interface $direction: $result"
       }
-      lassign $result slack register clock
-      puts "$check $corner $interface $direction: $slack ps ($clock, $register)"
     }
   }
 }
@@ -233,7 +234,36 @@ foreach clock $clocks {
   puts "insertion $corner $clock: earliest [ps [dict get $extremes $clock min]] ps, latest [ps [dict get $extremes $clock max]] ps"
 }
 
+# CLOCK TREE PATHS OF THE MODEL
+# The insertion figures above should equal these, as the notes take them from the model.
+set model $views/${top}_func_$corner.lib
+set tree_paths {}
+if {[file exists $model]} {
+  set handle [open $model]
+  set pin ""
+  set type ""
+  set table ""
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^\s*pin\("(.+)"\)\s*\{} $line -> pin]} { set type "" }
+    regexp {^\s*timing_type\s*:\s*(\S+);} $line -> type
+    regexp {^\s*(cell_rise|cell_fall)\(} $line -> table
+    if {$table eq "cell_rise" && [regexp {^(min|max)_clock_tree_path$} $type -> side]
+        && [regexp {^\s*values\("([^"]+)"\);} $line -> value]} {
+      dict set tree_paths $pin $side $value
+    }
+  }
+  close $handle
+}
+foreach clock $clocks {
+  if {![dict exists $tree_paths $clock min] || ![dict exists $tree_paths $clock max]} {
+    puts "NOT MEASURED model clock tree path $corner $clock: no rising min and max clock tree path in $model"
+    continue
+  }
+  puts "model clock tree path $corner $clock: min [ps [dict get $tree_paths $clock min]] ps, max [ps [dict get $tree_paths $clock max]] ps ([file tail $model])"
+}
+
 # OTHER FIGURES OF THE NOTES
-puts "NOT MEASURED model against block: make views-check times the block with zero port delays and each model in a wrapper, in sessions of their own"
-puts "NOT MEASURED first models (cand_data\[50\] and reg_rdata\[1\] sums, func SS early-arc failure): run 12's hand-off and models written before the models took the block's figures"
+puts "NOT MEASURED model against block (largest differences in func and shift at SS and FF, table lookup between loads): make views-check times the block with zero port delays and then each model in a wrapper, in sessions of their own"
+puts "NOT MEASURED first models (cand_data\[50\] and reg_rdata\[1\] sums, func SS failure without early arcs): they belong to run 12's hand-off and to models that were rewritten since"
+puts "NOT MEASURED port figures with 20 ps input slew: they need the block with zero port delays and no driving cells, once as is and once with 20 ps at every input and clock port, and this session keeps the constraints' port delays, whose reference pins keep OpenSTA from removing them"
 exit

@@ -36,8 +36,8 @@ proc worst_end {side ports delay} {
   return $worst
 }
 
-# Midway between the early and late rising arrival of the clock at the pin, in ps
-proc midway_arrival {pin clock} {
+# Earliest and latest rising arrival of the clock at the pin, in ps; empty where it does not arrive
+proc clock_arrivals {pin clock} {
   set vertex [lindex [$pin vertices] 0]
   set times {}
   foreach side {min max} {
@@ -50,8 +50,14 @@ proc midway_arrival {pin clock} {
     }
     $paths finish
   }
+  if {![llength $times]} { return {} }
+  return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+
+proc midway_arrival {pin clock} {
+  set times [clock_arrivals $pin $clock]
   if {![llength $times]} { return "" }
-  return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
+  return [expr {([lindex $times 0] + [lindex $times 1]) / 2}]
 }
 
 # WHOLE BLOCK
@@ -77,10 +83,12 @@ set lines [split [read $handle] \n]
 close $handle
 file delete $copy_name
 set delays {}
+set port_clock {}
 set references {}
 foreach line $lines {
   if {![regexp {^set_(input|output)_delay\s+(\S+)\s.*-clock \[get_clocks \{(\S+)\}\]} $line -> direction value clock]} continue
   if {![regexp {\[get_ports \{([^\}]+)\}\]\s*$} $line -> names]} continue
+  foreach name $names { dict set port_clock $name $clock }
   set side [expr {[regexp {\s-min\s} $line] ? "min" : [regexp {\s-max\s} $line] ? "max" : "both"}]
   foreach name $names {
     foreach limit [expr {$side eq "both" ? {min max} : $side}] {
@@ -196,18 +204,87 @@ foreach name [lsort [lmap name $inputs { expr {[regexp {_rst_n$} $name] ? $name 
   puts "reset bound $corner $name: [ps [get_property $end slack]] ps ([get_full_name [get_property $end endpoint]])"
 }
 
-# INSERTION DELAY
-# The functional models carry the clock tree paths of their writer, which reads the constraints without the clock
-# port's driving cell and leaves out every derate. The global derates go to 1.0 here and the clock ports lose their
-# driving cell, so this part comes last. OpenSTA has no command to remove a driving cell, and a null cell leaves
-# the port with no drive, as in the model writer's session.
-set_timing_derate -early 1.0
-set_timing_derate -late 1.0
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    sta::set_drive_cell_cmd NULL NULL [get_ports [get_full_name $source]] NULL 0 0 NULL rise_fall all
+# INPUT SLEW
+# The notes give how far the block's port figures move when every input and clock port has a slew of 20 ps
+# instead of none. Those figures count from the clock edge at the port with zero port delays, and the slacks here
+# count from the reference pins, so each change of slack is corrected by the change at its clock's reference pin.
+# Every input loses its driving cell for this and keeps none to the end. OpenSTA has no command to remove a
+# driving cell, and a null cell leaves the port with no drive, as in the model writer's session.
+proc port_state {names} {
+  set slacks {}
+  foreach name $names {
+    set port [get_ports $name]
+    dict set slacks $name [list [get_property $port slack_max] [get_property $port slack_min]]
+  }
+  set arrivals {}
+  dict for {clock pin} $::references {
+    dict set arrivals $clock [clock_arrivals [get_pins $pin] $clock]
+  }
+  return [list $slacks $arrivals [list [worst_slack -max] [worst_slack -min]]]
+}
+
+proc spread {values} {
+  if {![llength $values]} { return "no port" }
+  set values [lsort -real $values]
+  set count [llength $values]
+  set median [expr {($count % 2) ? [lindex $values [expr {$count / 2}]]
+    : ([lindex $values [expr {$count / 2 - 1}]] + [lindex $values [expr {$count / 2}]]) / 2}]
+  return [format "%+.1f to %+.1f ps (median %+.1f, %d ports)" [lindex $values 0] [lindex $values end] $median $count]
+}
+
+foreach port [all_inputs] {
+  sta::set_drive_cell_cmd NULL NULL $port NULL 0 0 NULL rise_fall all
+}
+lassign [port_state $grouped] slacks_before arrivals_before worst_before
+set_input_transition 20 [all_inputs]
+lassign [port_state $grouped] slacks_after arrivals_after worst_after
+# A port without a timed path reads no slack or one below the block's worst, since its required time is not set
+# by any check (reg_wdata[5] read -5059 ps at SS on run 26's hand-off, and no path starts there).
+set worst_setup [expr {min([lindex $worst_before 0], [lindex $worst_after 0]) - 1.0}]
+set worst_hold [expr {min([lindex $worst_before 1], [lindex $worst_after 1]) - 1.0}]
+set untimed {}
+set moves {setup {} hold {} late {} early {}}
+foreach name $grouped {
+  lassign [dict get $slacks_before $name] setup_before hold_before
+  lassign [dict get $slacks_after $name] setup_after hold_after
+  if {max($setup_before, $setup_after, $hold_before, $hold_after) > 1e9
+      || min($setup_before, $setup_after) < $worst_setup || min($hold_before, $hold_after) < $worst_hold} {
+    lappend untimed $name
+    continue
+  }
+  set clock [dict get $port_clock $name]
+  if {![dict exists $arrivals_before $clock]} continue
+  lassign [dict get $arrivals_before $clock] early_before late_before
+  lassign [dict get $arrivals_after $clock] early_after late_after
+  set early_shift [expr {$early_after - $early_before}]
+  set late_shift [expr {$late_after - $late_before}]
+  set setup_change [expr {$setup_after - $setup_before}]
+  set hold_change [expr {$hold_after - $hold_before}]
+  if {$name in $inputs} {
+    dict lappend moves setup [expr {-$setup_change - $late_shift}]
+    dict lappend moves hold [expr {$early_shift - $hold_change}]
+  } else {
+    dict lappend moves late [expr {$early_shift - $setup_change}]
+    dict lappend moves early [expr {$hold_change + $late_shift}]
   }
 }
+set shifts {}
+dict for {clock times} $arrivals_after {
+  lassign [dict get $arrivals_before $clock] early_before late_before
+  lassign $times early_after late_after
+  lappend shifts [format "%s %+.1f / %+.1f ps" $clock [expr {$early_after - $early_before}] [expr {$late_after - $late_before}]]
+}
+puts "INFO input slew 20 ps $corner: [llength $untimed] ports without a timed path left out, such as [join [lrange [lsort -dictionary $untimed] 0 3] {, }]"
+puts "INFO input slew 20 ps $corner: reference pins moved early / late by [join $shifts {, }]"
+puts "input slew 20 ps $corner: setup [spread [dict get $moves setup]], hold [spread [dict get $moves hold]]"
+puts "input slew 20 ps $corner: clock-to-output late [spread [dict get $moves late]], early [spread [dict get $moves early]]"
+set_input_transition 0 [all_inputs]
+
+# INSERTION DELAY
+# The functional models carry the clock tree paths of their writer, which reads the constraints without the clock
+# port's driving cell and leaves out every derate. The global derates go to 1.0 here, so this part comes last.
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
 sta::find_timing
 set extremes {}
 foreach pin [all_registers -clock_pins] {
@@ -265,5 +342,4 @@ foreach clock $clocks {
 # OTHER FIGURES OF THE NOTES
 puts "NOT MEASURED model against block (largest differences in func and shift at SS and FF, table lookup between loads): make views-check times the block with zero port delays and then each model in a wrapper, in sessions of their own"
 puts "NOT MEASURED first models (cand_data\[50\] and reg_rdata\[1\] sums, func SS failure without early arcs): they belong to run 12's hand-off and to models that were rewritten since"
-puts "NOT MEASURED port figures with 20 ps input slew: they need the block with zero port delays and no driving cells, once as is and once with 20 ps at every input and clock port, and this session keeps the constraints' port delays, whose reference pins keep OpenSTA from removing them"
 exit

@@ -282,7 +282,8 @@ set_input_transition 0 [all_inputs]
 
 # INSERTION DELAY
 # The functional models carry the clock tree paths of their writer, which reads the constraints without the clock
-# port's driving cell and leaves out every derate. The global derates go to 1.0 here, so this part comes last.
+# port's driving cell and leaves out every derate. The driving cells are off already, and the global derates go
+# to 1.0 here, so this part comes last.
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
 sta::find_timing

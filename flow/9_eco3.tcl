@@ -276,6 +276,34 @@ foreach corner {ss ff} {
 foreach corner {ss ff} {
   report_checks -path_delay min_max -scenes $corner -group_path_count 1 -format end -digits 1
 }
+# SETUP ON EXTRACTED WIRES
+# The first two rounds repair setup on global-route parasitics. In run 28 those read engine 0's state[0] path about
+# 12 ps kinder than its extracted wires, and the path kept -3.9 ps through both rounds. Here each logic cell on a
+# path under the setup margin takes its SLVT flavour, judged on the extracted wires. A flavour has the footprint
+# and pin shapes of the cell, so the cell keeps its place and wires. Flops and clock cells keep theirs.
+set vt_swaps {}
+for {set pass 1} {$pass <= 5} {incr pass} {
+  set ends [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 200 -endpoint_path_count 1]
+  if {![llength $ends]} break
+  set swapped 0
+  foreach end $ends {
+    foreach point [get_property $end points] {
+      set inst [[sta::sta_to_db_pin [get_property $point pin]] getInst]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(.+_ASAP7_75t_)(L|R)$} $master -> stem]} continue
+      if {[string match *DFF* $master] || [string match SDF* $master] || [string match ICG* $master] || [string match *DHL* $master]} continue
+      set faster [[ord::get_db] findMaster ${stem}SL]
+      if {$faster eq "NULL"} continue
+      $inst swapMaster $faster
+      lappend vt_swaps [$inst getName]
+      incr swapped
+    }
+  }
+  puts [format "ECO: setup pass %d, %d endpoints under %.1f ps, %d cells to SLVT" $pass [llength $ends] $setup_margin $swapped]
+  if {!$swapped} break
+}
+puts "ECO: [llength $vt_swaps] cells on setup paths changed to SLVT"
+
 # Paths from the data inputs keep the second round's hold repair. Run 22's first routed try of this round put
 # hold buffers on them for the margin, and sign-off then read -16.3 ps of setup from cand_data[60].
 set data_inputs {}
@@ -286,13 +314,19 @@ set_false_path -hold -from $data_inputs
 unset_dont_use [get_lib_cells HB*]
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 
-# Only new, moved and resized cells may move in legalization.
-foreach inst [$block getInsts] {
+# Only new, moved and resized cells may move in legalization. A cell that only changed flavour counts as unchanged.
+proc footprint {master} {
+  return [regsub {_ASAP7_75t_(SL|L|R)$} $master {}]
+}
+proc unchanged {before inst} {
   set name [$inst getName]
-  if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-  if {[dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    $inst setPlacementStatus LOCKED
-  }
+  if {![dict exists $before $name]} { return 0 }
+  lassign [dict get $before $name] master x y
+  return [expr {[footprint $master] eq [footprint [[$inst getMaster] getName]] && [list $x $y] eq [$inst getLocation]}]
+}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {[unchanged $before $inst]} { $inst setPlacementStatus LOCKED }
 }
 detailed_placement
 set changed {}
@@ -303,7 +337,7 @@ foreach inst [$block getInsts] {
     continue
   }
   if {[$inst getPlacementStatus] eq "FIRM" || [[$inst getMaster] isBlock]} continue
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+  if {[unchanged $before $inst]} continue
   lappend changed $inst
 }
 set rerouted {}

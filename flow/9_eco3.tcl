@@ -304,6 +304,16 @@ for {set pass 1} {$pass <= 5} {incr pass} {
 }
 puts "ECO: [llength $vt_swaps] cells on setup paths changed to SLVT"
 
+# A swap leaves the resizer's parasitics inconsistent (EST-0104 in the hold repair), so its own source and the
+# extracted wires are read again. The flavours share pins, so the extracted wires still apply.
+if {[llength $vt_swaps]} {
+  estimate_parasitics -global_routing
+  foreach corner {ss ff} {
+    read_spef -corner $corner [file dirname $input]/${top}_$corner.spef
+  }
+  report_worst_slack -max -digits 1
+}
+
 # Paths from the data inputs keep the second round's hold repair. Run 22's first routed try of this round put
 # hold buffers on them for the margin, and sign-off then read -16.3 ps of setup from cand_data[60].
 set data_inputs {}

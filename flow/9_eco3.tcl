@@ -257,25 +257,6 @@ dict for {unit spec} $units {
   puts [format "Skew group %s unit %s: %.1f ps from plan after %d tree buffers were tried" $group $unit $error [llength $tree]]
 }
 
-  write_db $flow_dir/${stage}_moved.odb
-  set ::env(ECO3_EDITS) 1
-  exec openroad -no_init -no_splash -exit flow/9_eco3.tcl >@ stdout 2>@ stderr
-  exit
-}
-
-# EDITS
-remove_fillers
-global_route -start_incremental
-
-# The resizer needs parasitics of its own source before the extracted ones are read again (EST-0104 otherwise),
-# as in the first two rounds.
-estimate_parasitics -global_routing
-foreach corner {ss ff} {
-  read_spef -corner $corner [file dirname $input]/${top}_$corner.spef
-}
-foreach corner {ss ff} {
-  report_checks -path_delay min_max -scenes $corner -group_path_count 1 -format end -digits 1
-}
 # SETUP ON EXTRACTED WIRES
 # The first two rounds repair setup on global-route parasitics. In run 28 those read engine 0's state[0] path about
 # 12 ps kinder than its extracted wires, and the path kept -3.9 ps through both rounds. Here each logic cell on a
@@ -304,16 +285,25 @@ for {set pass 1} {$pass <= 5} {incr pass} {
 }
 puts "ECO: [llength $vt_swaps] cells on setup paths changed to SLVT"
 
-# A swap leaves the resizer's parasitics inconsistent (EST-0104 in the hold repair), so its own source and the
-# extracted wires are read again. The flavours share pins, so the extracted wires still apply.
-if {[llength $vt_swaps]} {
-  estimate_parasitics -global_routing
-  foreach corner {ss ff} {
-    read_spef -corner $corner [file dirname $input]/${top}_$corner.spef
-  }
-  report_worst_slack -max -digits 1
+  write_db $flow_dir/${stage}_moved.odb
+  set ::env(ECO3_EDITS) 1
+  exec openroad -no_init -no_splash -exit flow/9_eco3.tcl >@ stdout 2>@ stderr
+  exit
 }
 
+# EDITS
+remove_fillers
+global_route -start_incremental
+
+# The resizer needs parasitics of its own source before the extracted ones are read again (EST-0104 otherwise),
+# as in the first two rounds.
+estimate_parasitics -global_routing
+foreach corner {ss ff} {
+  read_spef -corner $corner [file dirname $input]/${top}_$corner.spef
+}
+foreach corner {ss ff} {
+  report_checks -path_delay min_max -scenes $corner -group_path_count 1 -format end -digits 1
+}
 # Paths from the data inputs keep the second round's hold repair. Run 22's first routed try of this round put
 # hold buffers on them for the margin, and sign-off then read -16.3 ps of setup from cand_data[60].
 set data_inputs {}

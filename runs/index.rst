@@ -255,10 +255,19 @@ mode with 5% OCV and ideal clocks before the clock tree, propagated after it.
      - 12,071.5
    * - :doc:`r27_f4_fix` (branch ``run27``)
      - 3687de1 (clean clone)
-     - detailed routing when recorded; ECO rounds go on
+     - ECO round 1, then stopped with the session
      - -3.9 (extracted, routed)
      - -0.004
      - +1.0
      - 0
      - 0 (router)
      - not recorded
+   * - :doc:`r28_clean_run`
+     - c4e8b68 (clean clone), round 3 on fcd5686
+     - hand-off, sign-off (fails ``record`` only, passes with ``--record``), own checks (core_clk skew 85.5 ps at SS fails)
+     - +6.3 (extracted; -3.9 after rounds 1 and 2)
+     - 0.0
+     - +26.0
+     - 0
+     - 0, DRC pass
+     - 12,195.7

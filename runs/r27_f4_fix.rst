@@ -102,3 +102,7 @@ Not run at this commit
 
 The ECO rounds, sign-off and the own checks of run 27 were still running
 when this record was committed, so the F4 fix's layout is not signed off.
+
+The run was then stopped with the session, during ECO round 1, and not
+resumed. Run 28 (:doc:`r28_clean_run`) repeats it from a clean clone, with
+the same databases up to the finish stage.

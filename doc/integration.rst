@@ -8,8 +8,10 @@ chip level needs to place, route, clock, power and time the block. Port
 behaviour is in the Tawny-MXE interface, and the floorplan and clock plan are
 in the Tawny-MXE plan.
 
-Every figure below is from run 22 (the hand-off database of its third ECO
-round, the closing database) unless it says otherwise.
+The insertion delays, mean arrivals and port slacks below are from run 28's
+hand-off (the anchor comparator with the F4 fix). Every other figure is from
+run 22 (the hand-off database of its third ECO round, before the anchor
+comparator) unless it says otherwise.
 ``CORNER=ss openroad -no_init -no_splash -exit scripts/integration_figures.tcl``
 prints the timing figures of these notes for the hand-off in
 ``build/flow/eco/``, one corner a session (``VIEWS_DIR`` names another
@@ -242,7 +244,7 @@ are asynchronous to each other. In scan shift the chip's clock controller puts
 scan_clk on all three pins, and scan_en is held high. The block has no clock
 mux.
 
-The insertion delays below are from the port to the register clock pins, with
+The insertion delays below are run 28's, from the port to the register clock pins, with
 the extracted parasitics and without the port's driver. The chip balances its
 own tree to them, and the models carry them as their clock tree paths.
 
@@ -255,27 +257,27 @@ own tree to them, and the models carry them as their clock tree paths.
      - FF earliest (ps)
      - FF latest (ps)
    * - core_clk
-     - 212.2
-     - 288.4
-     - 141.9
-     - 213.4
+     - 195.5
+     - 302.7
+     - 133.3
+     - 221.3
    * - mem_clk
-     - 98.1
-     - 127.5
-     - 69.4
-     - 98.8
+     - 98.9
+     - 131.1
+     - 70.7
+     - 100.8
    * - reg_clk
-     - 45.9
-     - 60.2
-     - 34.6
-     - 46.3
+     - 44.3
+     - 51.1
+     - 32.2
+     - 37.7
 
 These are rising edges from the clock tree paths of the functional models.
 The model writer gives them without the constraints' derates (a model written
 with the derates set to 1.0 is the same file), and the chip's timer uses them
 for no check. Sign-off's mean arrival at the
 registers, which also counts the BUFx4 driver that the constraints put on the
-clock port, is 259.2, 140.8 and 64.5 ps at SS and 174.8, 96.7 and 44.7 ps at
+clock port, is 253.8, 138.1 and 62.9 ps at SS and 168.6, 94.1 and 41.8 ps at
 FF. The skew schedule and its achieved offsets are in the Tawny-MXE skew
 schedule.
 
@@ -284,8 +286,10 @@ Port budgets
 
 Each interface has the budget of the plan in both directions, counted from the
 mean clock arrival at the block's registers. The worst slack of sign-off's
-timing of run 22 at the port paths of each interface shows what the block
-leaves of it. Setup is at SS, hold at FF, both in functional mode.
+timing of run 28 at the port paths of each interface shows what the block
+leaves of it. Setup is at SS, hold at FF, both in functional mode, as
+``scripts/integration_figures.tcl`` prints them with
+``PORT_REFERENCE=extracted`` (``runs/r28_integration_figures.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -298,37 +302,37 @@ leaves of it. Setup is at SS, hold at FF, both in functional mode.
    * - candidate
      - core_clk
      - 320 / 320
-     - 7.2 / 217.2
-     - 15.2 / 137.0
+     - 30.4 / 228.2
+     - 7.6 / 128.6
    * - stream
      - core_clk
      - 445 / 445
-     - 90.1 / 194.6
-     - 19.3 / 89.7
+     - 68.9 / 229.4
+     - 20.7 / 73.7
    * - match
      - core_clk
      - 355 / 355
-     - 201.3 / 257.8
-     - 39.0 / 45.1
+     - 204.8 / 233.9
+     - 34.1 / 50.3
    * - AXI read
      - mem_clk
      - 685 / 625
-     - 39.6 / 177.8
-     - 16.5 / 105.9
+     - 41.2 / 184.2
+     - 15.4 / 91.9
    * - registers
      - reg_clk
      - 5000 / 5000
-     - 849.0 / 4225.2
-     - 20.5 / 146.5
+     - 4066.0 / 4195.2
+     - 23.3 / 143.1
    * - scan (func)
      - own chain's clock
      - 300 / 300
-     - 248.8 / 203.2
-     - 35.2 / 52.5
+     - 195.8 / 200.5
+     - 11.6 / 56.0
 
 Every interface keeps positive slack inside its budget. The candidate inputs
-have the least, 7.2 ps at SS into ``u_intake``, so the chip must not take
-more than its budget on them. Minimum port delays are 0, so hold is checked
+have the least, 30.4 ps of setup at SS and 7.6 ps of hold at FF into
+``u_intake``, so the chip must not take more than its budget on them. Minimum port delays are 0, so hold is checked
 against data that changes at the clock edge.
 
 Timing models against the block

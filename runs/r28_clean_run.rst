@@ -172,3 +172,20 @@ Not run at this commit
   ECO round 2 ran from c4e8b68, and round 3 onward from fcd5686, in one
   build (see Fix).
 - A fix of the core_clk skew at SS (above).
+
+Views and records
+-----------------
+
+``make views THREADS=12 -j3`` and ``make views-check THREADS=12 -j2`` on the
+hand-off pass: abstract against netlist and pin order, 1,240 M7 openings,
+and every SS and FF model within 0.0 ps of the block in both modes.
+``signoff run signoff/tawny_mxe.toml --record`` on it ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS tawny_mxe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``doc/skew_schedule.rst`` and ``runs/layout.png`` are written from this
+hand-off, and ``runs/r28_integration_figures.txt`` holds the output of
+``scripts/integration_figures.tcl`` at SS and FF, from which the
+integration notes take their insertion delays and port slacks.

@@ -12,29 +12,26 @@ scan-shift modes at SS and FF.
 This commit carries the changed anchor rule of review case C3, in which
 each slot keeps a compared-up-to position, the anchor comparator compares
 the anchor's bytes as their beats are written into staging, and the forward
-pass after landing starts there. Its RTL is that of run 26 with the fix of
-review case F4 (03b771c). On it the bench, coverage and mutant checks of
-sign-off and `make formal` pass, and every anchor length, both replays and
-the bench's first candidate after each core and mem reset meet the latency
-bound.
+pass after landing starts there, with the fix of review case F4 (03b771c).
 
-This commit is not signed off, because its layout has not passed sign-off
-yet. Run 26's hand-off, of the same rule without the F4 fix (RTL ab4c096,
-flow b1736ed), passes: `signoff run signoff/tawny_mxe.toml --record` gave
-SIGNOFF PASS on it, and the project's own checks pass. Setup and hold are
-met in both modes at SS, TT and FF (worst setup +10.3 ps at SS in func, worst
-hold +4.4 ps at FF in shift), no pin is over the slew limit, and every skew
-group lands within 15 ps of its plan. A bench case added after that run
-showed F4 on that RTL, so run 26 is not this commit's sign-off. It was not
-one `make signoff` from a clean checkout either: the build is run 25's,
-where make reran ECO round 3 and the stages after it.
+This commit is not signed off. Run 28 (`runs/r28_clean_run.rst`) built it
+with `make signoff THREADS=12` from a clean clone: setup and hold are met in
+both modes at SS, TT and FF (worst setup +6.3 ps at SS in func, worst hold
++1.7 ps at FF in shift), no pin is over the slew limit, the rtl check and
+every other sign-off check pass, and `signoff run --record` on its hand-off
+gives SIGNOFF PASS. Two things keep it open. The project's own clock check
+fails at SS: core_clk skew among the unscheduled flops is 85.5 ps against
+80 ps, from one long branch of engine 0's gated clock tree. And the run is
+not one `make signoff` of this commit: its stages up to ECO round 2 ran
+from c4e8b68, and ECO round 3, which gained an SLVT setup step on extracted
+wires during the run, onward from fcd5686, in the same build.
 
 Release 1.0 (tag `v1.0`, run 22) is the last release. It holds the old
 anchor rule, under which C3 was open.
 
-![Hand-off database of run 26: macros dark, engine 0 red, engine 1 salmon, anchor comparator yellow, stream buffer blue, intake light blue, dispatch green, match queue light green, AXI master and return FIFO violet, register block brown, other cells (repair and clock buffers among them) grey](runs/layout.png)
+![Hand-off database of run 28: macros dark, engine 0 red, engine 1 salmon, anchor comparator yellow, stream buffer blue, intake light blue, dispatch green, match queue light green, AXI master and return FIFO violet, register block brown, other cells (repair and clock buffers among them) grey](runs/layout.png)
 
-The picture is run 26's hand-off database, drawn by `scripts/layout_png.py`
+The picture is run 28's hand-off database, drawn by `scripts/layout_png.py`
 (`make picture DB=...`).
 
 ## RTL freeze and outline
@@ -62,8 +59,8 @@ report, a review or a failing test. Since the freeze:
   showed a lone replay to line 7 of its second window at 30.38 of 13.41
   core cycles (review case F4).
 
-Cells grew after the freeze (78,213 after synthesis in run 26, 69,097 before
-the anchor comparator), so the floorplan reads 57.7% today inside the frozen
+Cells grew after the freeze (79,255 after synthesis in run 28, 69,097 before
+the anchor comparator), so the floorplan reads 58.1% today inside the frozen
 outline; the floorplan check judges the 54% at the freeze's area and reports
 today's figure.
 
@@ -77,39 +74,38 @@ these figures, and `scripts/check_floorplan.tcl` holds them:
 
 ## Targets and results
 
-The figures below are run 26's hand-off (`build/flow/eco/` after ECO round
-3, RTL ab4c096, flow b1736ed), from `signoff run signoff/tawny_mxe.toml
---record` on it and the project's own checks, unless the row names another
-run. The RTL of that run lacks the fix of review case F4, and its bench
-lacks the replay case that shows F4.
+The figures below are run 28's hand-off (`build/flow/eco/` after ECO round
+3; RTL 03b771c as in c4e8b68, ECO round 3 of fcd5686), from `make signoff`'s
+sign-off run and own checks and `signoff run signoff/tawny_mxe.toml
+--record` on the same hand-off, unless the row names another run.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| setup, func | no negative slack | SS +10.3, TT +180.8, FF +230.7 ps | run 26 |
-| hold, func | no negative slack | SS +23.4, TT +18.1, FF +9.6 ps | run 26 |
-| setup, shift | no negative slack | SS +838.6, TT +852.2, FF +859.6 ps | run 26 |
-| hold, shift | no negative slack | SS +15.7, TT +13.4, FF +4.4 ps | run 26 |
-| slew | at most 320 ps | none over; worst 255.4 ps at SS and FF, 239.7 ps at TT | run 26 |
-| rtl check | registers match the RTL | pass, 10,908 of 10,908 next states, 201 outputs, 1,653 macro inputs | run 26 |
-| setup at SS, func, before routing | | +13.2 ps at placement, -0.3 ps after repair at global route, +2.7 ps routed | run 25 (same database) |
-| candidate rate (bench_candidate_cycles) | at most 12 | 11.70 | run 26 |
-| window-filling rate (own figure) | reported | 16.52 | run 26 |
-| latency, no contention | 8 core cycles after the staging write (12 cycles + 1.25 ns at the ports, 13.41 core cycles) | worst 12.41 for anchors of 1, 16, 17, 48, 96 and 191 bytes (12.41, 12.40, 12.40, 12.40, 12.40, 12.39), a replay whose match ends in line 6 of its second window (12.38) and two anchors at the top clamp, each at 64 start delays, and 12.41 after core and mem resets; a replay whose match ends in line 7 of its second window, added after run 26, missed it on run 26's RTL (30.38, review case F4) and takes 12.38 with the fix | run 26; F4 on 3fae963 and 03b771c |
-| coverage, mutants | 90% lines and branches; 85% of 30 and 70% of 20 | lines 99.24%, branches 98.53%; 26 of 30 and 16 of 20 (run 26); with the F4 fix 99.25%, 98.56%; 27 of 30 and 17 of 20 | run 26; 03b771c |
-| cells | about 50,000 (ENGINES 2 to 6) | 78,213 after synthesis, 90,164 placed, at ENGINES = 2, the lowest setting | run 26 |
-| utilization at floorplan, outline | 54% at RTL freeze, 1.5:1 | 53.99% at the freeze's area, 57.7% today, core 236.088 x 157.410 um | run 26 |
-| SLVT share | at most 25% of cells | 8.28% (7,466 of 90,164) | run 26 |
-| core_clk insertion delay | at most 350 ps | SS 288.6 ps, FF 202.8 ps | run 26 |
-| skew among unscheduled flops (SS / FF) | at most 80 ps | core_clk 72.0 / 64.4 ps, mem_clk 57.2 / 54.8 ps, reg_clk 2.2 / 2.4 ps | run 26 |
-| skew schedule, each group within 15 ps of plan at SS and FF, at most 150 ps | | loop registers (-25 ps) 13.2 / 13.9 ps, staging macros 12.5 / 10.7 ps, other macros 11.5 / 10.3 ps, return writes 8.0 / 7.1 ps | run 26 |
-| port registers from the mean arrival | 44.4 ps (5% of the period) | farthest 42.3 ps (mem_clk at SS) | run 26 |
-| hold buffers | under 10% of cell area | 7.64% (922.5 of 12,071.5 um2) | run 26 |
-| static IR drop | at most 3% per rail | VDD 2.17% (15.2 mV), VSS 1.80% (12.6 mV) | run 26 |
-| signals on M1..M7, every third M7 track free | | pass, 1,241 free tracks | run 26 |
-| DRC, LVS, routing | clean | pass (DRC on 77 of 384 windows), router 0 violations | run 26 |
-| scan shift, shift-mode hold exceptions | every chain shifts; every excepted endpoint off the chains | pass, 16 chains, 167 endpoints | run 26 |
-| crossings | listed schemes | pass, 13 of 13 | run 26 |
-| timing models against the block | within 2 ps at every port | pass at SS and FF in both modes, largest difference printed as 0.0 ps; abstract, pin order and M7 openings pass | run 26 |
+| setup, func | no negative slack | SS +6.3, TT +184.2, FF +238.2 ps | run 28 |
+| hold, func | no negative slack | SS +26.0, TT +19.6, FF +5.8 ps | run 28 |
+| setup, shift | no negative slack | SS +840.8, TT +853.7, FF +861.3 ps | run 28 |
+| hold, shift | no negative slack | SS +17.2, TT +13.9, FF +1.7 ps | run 28 |
+| slew | at most 320 ps | none over; worst 255.4 ps at SS, 233.6 at TT, 239.0 at FF | run 28 |
+| rtl check | registers match the RTL | pass, 10,989 of 10,989 next states, 201 outputs, 1,653 macro inputs | run 28 |
+| setup at SS, func, before routing | | -7.1 ps at placement, -1.4 ps after the tree's repair, -3.9 ps after repair at global route, -3.9 ps routed; ECO rounds 1 and 2 left -3.9 ps, round 3 +6.3 ps | run 28 |
+| candidate rate (bench_candidate_cycles) | at most 12 | 11.70 | run 28 |
+| window-filling rate (own figure) | reported | 16.52 | run 28 |
+| latency, no contention | 8 core cycles after the staging write (12 cycles + 1.25 ns at the ports, 13.41 core cycles) | worst 12.41 for anchors of 1, 16, 17, 48, 96 and 191 bytes (12.41, 12.40, 12.40, 12.40, 12.40, 12.39), 12.38 for replays whose match ends in line 6 and in line 7 of their second window, 12.41 and 12.40 at the top clamp, each at 64 start delays, and 12.41 after core and mem resets | run 28 |
+| coverage, mutants | 90% lines and branches; 85% of 30 and 70% of 20 | lines 99.25%, branches 98.55%; 27 of 30 and 17 of 20 | run 28 |
+| cells | about 50,000 (ENGINES 2 to 6) | 79,255 after synthesis, 91,052 placed, at ENGINES = 2, the lowest setting | run 28 |
+| utilization at floorplan, outline | 54% at RTL freeze, 1.5:1 | 53.99% at the freeze's area, 58.1% today, core 236.088 x 157.410 um | run 28 |
+| SLVT share | at most 25% of cells | 11.26% (10,250 of 91,052) | run 28 |
+| core_clk insertion delay | at most 350 ps | SS 317.9 ps, FF 225.9 ps | run 28 |
+| skew among unscheduled flops (SS / FF) | at most 80 ps | **core_clk 85.5 (fails) / 74.6 ps**, mem_clk 24.3 / 24.9 ps, reg_clk 3.4 / 3.3 ps | run 28 |
+| skew schedule, each group within 15 ps of plan at SS and FF, at most 150 ps | | loop registers (-25 ps) 3.9 / 4.4 ps, staging macros 3.4 / 3.1 ps, other macros 4.5 / 4.3 ps, return writes 11.1 / 9.4 ps | run 28 |
+| port registers from the mean arrival | 44.4 ps (5% of the period) | farthest 40.7 ps (core_clk at FF) | run 28 |
+| hold buffers | under 10% of cell area | 7.68% (936.8 of 12,195.7 um2) | run 28 |
+| static IR drop | at most 3% per rail | VDD 2.16% (15.1 mV), VSS 1.80% (12.6 mV) | run 28 |
+| signals on M1..M7, every third M7 track free | | pass, 1,241 free tracks | run 28 |
+| DRC, LVS, routing | clean | pass (DRC on 77 of 384 windows), router 0 violations | run 28 |
+| scan shift, shift-mode hold exceptions | every chain shifts; every excepted endpoint off the chains | pass, 16 chains, 167 endpoints | run 28 |
+| crossings | listed schemes | pass, 13 of 13 | run 28 |
+| timing models against the block | within 2 ps at every port | pass at SS and FF in both modes, largest difference printed as 0.0 ps; abstract, pin order and M7 openings (1,240 needed and found) pass | run 28 |
 
 Figures that rest on the SRAM macros' typical-only views are estimates. Flat
 timing across a hierarchy does not apply: the block is one flat level. The
@@ -122,23 +118,26 @@ Closed:
 
 - Specification (`doc/plan.rst`), interface (`doc/interface.rst`), the skew
   schedule with achieved offsets (`doc/skew_schedule.rst`, generated from run
-  26's hand-off) and the review table (`doc/design_review.rst`). The
-  integration notes (`doc/integration.rst`) still give run 22's figures, of
-  the RTL before the anchor comparator.
+  28's hand-off) and the review table (`doc/design_review.rst`). The
+  integration notes (`doc/integration.rst`) give run 28's insertion delays,
+  mean arrivals and port slacks, printed by `scripts/integration_figures.tcl`
+  (`runs/r28_integration_figures.txt`), and run 22's figures elsewhere
+  (view sizes, the first models, scan chains).
 - Murphi models of the slot protocol (`make model`), the Python reference
   model and its generated cases, for the changed anchor rule.
-- Full RTL at `ENGINES = 2` with the changed anchor rule, and the
-  self-checking bench.
-- On run 26's hand-off: setup, hold, slew and capacitance in both modes at
+- Full RTL at `ENGINES = 2` with the changed anchor rule and the F4 fix, and
+  the self-checking bench.
+- On run 28's hand-off: setup, hold, slew and capacitance in both modes at
   SS, TT and FF, the rtl check and every other sign-off check (SIGNOFF PASS
-  with `--record`), and the project's own checks: the clock check (skew,
-  insertion and the skew schedule), the cell check, free M7 tracks, the
-  shift-mode hold exceptions, the scan shift through all 16 chains and the
-  four-state check.
+  with `--record`; without it the record check failed on wire length, 4.0%
+  over run 26's), gatesim on this RTL's synthesized and final netlists, and
+  the project's own checks except the core_clk skew at SS: the skew
+  schedule, insertion, the cell check, free M7 tracks, the shift-mode hold
+  exceptions, the scan shift through all 16 chains and the four-state check.
 - Bench, coverage, mutants and `make formal` on this commit's RTL: 17 of 17
-  bench items, 99.25% of lines and 98.56% of branches, 27 of 30 and 17 of
+  bench items, 99.25% of lines and 98.55% of branches, 27 of 30 and 17 of
   20 mutants caught (survivors 15, 16, 96, 98 and 107 proved by `make
-  formal`, and 27 without test or proof), on 03b771c.
+  formal`, and 27 without test or proof), in run 28's sign-off.
 - In run 26's draw, mutant 0 is caught by the `held lanes` phase of
   `test=stalls`, and mutant 113 is shown by `make formal` to reach the
   comparator's ports (`check_anchor_load_after_clear` fails as it must);
@@ -146,26 +145,18 @@ Closed:
 
 Open:
 
-- Sign-off of this commit's RTL. It is run 26's RTL with the fix of review
-  case F4 (03b771c): a lone replay whose match ends in line 7 of its second
-  window took up to 30.38 core cycles from its last R beat to `match_valid`
-  against the bound of 13.41, because the comparator updated line 7 in the
-  cycle of the lookup, which frees the lane. The comparator now registers
-  such an update and the engine of a replay takes it a cycle later, and both
-  replays of the latency run end within 12.38 cycles at all 64 start delays.
-  The fix adds registers and a path from the comparator to both engines'
-  lookup result, timed so far only on the synthesized netlist without wires
-  at SS (+406.5 ps into the new registers, the engines' result registers
-  4 ps worse), and 1,042 cells after synthesis. Run 27, one `make signoff
-  THREADS=12` from a clean clone of 3687de1, whose RTL and flow this commit
-  keeps, was still running when this commit was made. It read -7.1 ps at
-  SS after placement (run 25: +13.2), -1.4 ps after the clock tree's repair
-  (run 25: -10.8) and -3.9 ps on two endpoints after repair at global route
-  (run 25: -0.3), with no overflow. Detailed routing ended with no
-  violation, and on extracted wires setup reads -3.9 ps on one endpoint
-  (engine 0's `state[0]`) and hold +1.0 ps at SS (run 25: +2.7 and
-  +26.0 ps) before the ECO rounds, which were running
-  (`runs/r27_f4_fix.rst`).
+- core_clk skew among the unscheduled flops at SS: 85.5 ps against 80 in
+  run 28 (74.6 ps at FF). The 29 latest flops are history registers of
+  engine 0 on two leaves of its gated tree, one of which is reached over
+  64.1 ps of wire at a 196.6 ps slew. The routed database before the ECO
+  rounds already reads 84.3 ps, so the clock-tree stage left it; its
+  estimate of clock wires does not show such a branch. Not yet fixed.
+- One `make signoff` of this commit from a clean checkout. Run 28 began as
+  one of c4e8b68; ECO rounds 1 and 2 left -3.9 ps of setup at SS on engine
+  0's `state[0]`, because both repair on global-route parasitics, and ECO
+  round 3 gained an SLVT step on the extracted wires (f4691e0, fcd5686)
+  before it ran again in the same build. The stages before round 3 have
+  the same inputs at both commits, so their stamps held.
 - A lone window whose mem reset pin falls 0.40 ns after its last R beat
   still lands, but the lost-slot pulse frees its comparator lane before the
   lookup, and `match_valid` comes 15.58 to 27.15 core cycles after the last
@@ -173,21 +164,32 @@ Open:
   interface does not say whether a mem reset counts as contention. No bench
   run covers it (review table, surviving mutants).
 - Mutant 27 of run 26's draw (lane 2's line 7 mask) survives the mutant
-  check, as does the same change in this commit's draw. `make monitor`
+  check, as does the same change in this commit's draw (run 28's sign-off:
+  `rtl/mxe_anchor_check.sv:335`). It changes only when lane 2's line 7 is
+  compared, which the interface leaves free and which shows only in timing
+  under contention, where no bound applies. `make monitor`
   catches it outside sign-off, since it reads inside the design.
-- No one `make signoff` from a clean checkout has run to its end for the
-  changed anchor rule (run 26 record).
 
 Not done:
 
-- Cells: 78,213 after synthesis at the lowest setting `ENGINES = 2`, above
+- Cells: 79,255 after synthesis (run 28) at the lowest setting `ENGINES = 2`, above
   the mission's estimate of about 50,000; no smaller setting exists.
 
 Weaknesses:
 
-- DRT-1231 stops the first route attempt of ECO round 1 on two pins that no
-  edit touched, in every run, and a later attempt routes clean. Its cause
-  is not found.
+- DRT-1231 stopped the first route attempt of ECO round 1 on two pins that
+  no edit touched in every run up to run 26, and a later attempt routed
+  clean; in run 28 the first attempt routed. Its cause is not found.
+- ECO rounds 1 and 2 repair setup on global-route parasitics, which read
+  run 28's worst path about 12 ps kinder than its extracted wires. Round 3's
+  SLVT step judges extracted wires but only changes flavours.
+- The finish stage reads the constraints before the parasitics, so the
+  port budgets count from a register chosen without wires, and its port
+  slacks differ from sign-off's by up to about 14 ps (run 26, measured with
+  `scripts/integration_figures.tcl`).
+- Run 28's global-route database differs from run 27's in bytes (one list
+  of 2,646 entries against 2,645) with equal log and guides; every other
+  stage database up to the finish stage is equal.
 - The clock-tree stage's estimate of clock wires differs from the extraction
   by -25 to +9 ps at single macro pins (`scripts/clock_estimate.tcl`), and
   the estimate of a moved macro root was 20 ps off in run 25, so the skew
@@ -209,10 +211,11 @@ Weaknesses:
 - `make monitor` checks a lane's progress only at lookups after the
   comparator has gone idle, and it is not in CI.
 
-The figures above are from run 26 and the runs that `runs/index.rst` lists.
-`.ci/run` on a clean checkout of commit 3687de1, whose code this commit
-keeps, with an empty HOME, took 22 minutes 7 seconds with 8 threads beside
-run 27's synthesis and placement, and passed.
+The figures above are from run 28 and the runs that `runs/index.rst` lists.
+`.ci/run` on a clean checkout of commit 3687de1, with an empty HOME, took 22 minutes 7 seconds with 8 threads beside
+run 27's synthesis and placement, and passed. Since then only ECO round 3
+and `scripts/integration_figures.tcl` have changed among the code, and CI
+runs neither; CI was not run again here.
 
 ## Building and testing
 
@@ -225,7 +228,7 @@ package) for `make model`.
 |---|---|
 | `make ci` | the test command that CI runs (`.ci/run`): `signoff run --only lock,design,bench,coverage,mutants`, `make formal`, the flow through placement without timing weights, `signoff run --early` on the placed database, and the floorplan check |
 | `make synth floorplan pdn place` | the front half of the flow, one checkpoint a stage in `build/flow/` |
-| `make cts groute route final eco` | the back half, to the hand-off in `build/flow/eco/` after three ECO rounds (repair on global routes and extracted wires twice, then the skew groups' clock cells) |
+| `make cts groute route final eco` | the back half, to the hand-off in `build/flow/eco/` after three ECO rounds (repair on global routes and extracted wires twice, then the skew groups' clock cells and SLVT flavours on setup paths under 5 ps, judged on extracted wires) |
 | `make views` | the hand-off views beside the ECO stage's database: abstract, pin order, netlists, constraints and six timing models |
 | `make views-check` | the abstract against the netlist and pin order, and each SS and FF model against the block's own timing |
 | `make skew-doc RUN=...` | the clock check at SS and FF, and `doc/skew_schedule.rst` written from it |

@@ -157,13 +157,21 @@ slew:
                 196.6   64.1  304.0 ^ clkbuf_leaf_121_g_engine[0].u_engine.engine_clk/A (BUFx12f_ASAP7_75t_SL)
     12   19.6   31.6   34.3  338.2 ^ clkbuf_leaf_121_g_engine[0].u_engine.engine_clk/Y (BUFx12f_ASAP7_75t_SL)
 
+The two late leaves stand about 40 um west of their driver, whose other
+seven leaves lie within 20 um to its east, and the net carries 35.3 fF of
+wire and a CKINVDCx14 dummy load (5.3 to 7.8 fF) that the tree builder put
+beside the driver, 56.7 to 64.2 fF in all (``report_net`` on the hand-off at
+SS).
+
 The routed database before the ECO rounds already reads 84.3 ps at SS on
 the same flops (316.5 ps latest), so the clock tree stage left it, and its
 estimate of clock wires did not show it (the known difference of the
 clock-wire estimate). Run 26, of the RTL before the F4 fix, read 72.0 ps.
 The same branch also launches the state[0] path above. No fix was tried in
-this run: a split of that wire or a tree stage that judges leaf arrivals on
-global-route parasitics is the next step.
+this run. Candidates for the next run are a driver of their own for the two
+west leaves, a smaller cluster diameter for the gated trees, or leaving out
+the dummy load, each judged at the clock-tree stage on global-route
+parasitics.
 
 Not run at this commit
 ----------------------

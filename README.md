@@ -212,10 +212,9 @@ Weaknesses:
   comparator has gone idle, and it is not in CI.
 
 The figures above are from run 28 and the runs that `runs/index.rst` lists.
-`.ci/run` on a clean checkout of commit 3687de1, with an empty HOME, took 22 minutes 7 seconds with 8 threads beside
-run 27's synthesis and placement, and passed. Since then only ECO round 3
-and `scripts/integration_figures.tcl` have changed among the code, and CI
-runs neither; CI was not run again here.
+`.ci/run` on a clean checkout of commit efde14c, whose code this commit
+keeps, with an empty HOME, took 17 minutes 32 seconds with 8 threads on an
+otherwise idle machine, and passed (`make formal`: 8 passed).
 
 ## Building and testing
 

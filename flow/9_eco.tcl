@@ -229,9 +229,118 @@ dict for {unit spec} $units {
   puts [format "Skew group %s unit %s: worst %.1f ps from plan" $group $unit $error]
 }
 
+# SKEW REPAIR
+# A routed clock net can detour far beyond the clock-tree stage's estimate. In run 28 two leaf buffers of engine 0's
+# gated tree stood 40 um west of their driver, whose net was routed over 185 um (120 um of it on M5) with 35.3 fF
+# of wire: their 29 flops arrived at 311 to 318 ps at SS against a flop mean of 254 ps (core_clk skew 85.5 ps, limit
+# 80), where the placement estimate had put them at the mean. On the extracted wires, each clock's unscheduled flops
+# that arrive later than its earliest by more than skew_target at either corner are found. Where the wire from a late
+# leaf buffer's driver to the leaf is slow (split_wire_delay or more at SS), the late leaves of that driver get a
+# buffer of their own beside it, on the driver's input net, so that their long wire no longer carries the driver's
+# other loads. Nothing is split while the skew is within the target, so the second round splits only what the
+# first left late.
+set skew_target 60.0
+set split_wire_delay 20.0
+proc input_pin {cell} {
+  return [lindex [get_pins -of_objects $cell -filter "direction == input"] 0]
+}
+proc net_driver {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} { return "" }
+  return [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+}
+set skew_times {}
+set skew_flops {}
+foreach pin [all_registers -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {[get_full_name $pin] in $scheduled || [string match ICG* [get_property $cell ref_name]]} continue
+  if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+  set times [clock_arrival $pin]
+  lappend skew_flops $pin $times
+  dict for {key time} $times {
+    dict lappend skew_times $key $time
+  }
+}
+set earliest {}
+dict for {key times} $skew_times {
+  set low [tcl::mathfunc::min {*}$times]
+  set high [tcl::mathfunc::max {*}$times]
+  dict set earliest $key $low
+  puts [format "ECO: %s skew among %d unscheduled flops %.1f ps (%.1f to %.1f), target %.0f" \
+    [string map {, " at "} $key] [llength $times] [expr {$high - $low}] $low $high $skew_target]
+}
+set late_leaves {}
+foreach {pin times} $skew_flops {
+  set late 0
+  dict for {key time} $times {
+    if {$time > [dict get $earliest $key] + $skew_target} { set late 1 }
+  }
+  if {!$late} continue
+  set leaf_output [net_driver $pin]
+  if {$leaf_output eq ""} continue
+  set leaf [get_cells -of_objects $leaf_output]
+  if {![string match BUF* [get_property $leaf ref_name]]} {
+    puts "ECO: late flop [get_full_name $pin] hangs from [get_full_name $leaf_output], which is no buffer: not split"
+    continue
+  }
+  dict set late_leaves [get_full_name $leaf] $leaf
+}
+set skew_splits {}
+dict for {name leaf} $late_leaves {
+  set leaf_input [input_pin $leaf]
+  set upper_output [net_driver $leaf_input]
+  if {$upper_output eq "" || ![string match BUF* [get_property [get_cells -of_objects $upper_output] ref_name]]} {
+    puts "ECO: late leaf $name has no buffer driving it: not split"
+    continue
+  }
+  set wire 0.0
+  dict for {key time} [clock_arrival $leaf_input] {
+    if {[string match *,ss $key]} {
+      set wire [expr {$time - [dict get [clock_arrival $upper_output] $key]}]
+    }
+  }
+  if {$wire < $split_wire_delay} {
+    puts [format "ECO: late leaf %s: wire from its driver %.1f ps at SS, below %.0f: not split" $name $wire $split_wire_delay]
+    continue
+  }
+  puts [format "ECO: late leaf %s: wire from %s %.1f ps at SS" $name [get_full_name $upper_output] $wire]
+  dict lappend skew_splits [[sta::sta_to_db_pin $upper_output] getInst] [[sta::sta_to_db_pin $leaf_input] getInst]
+}
+set split_plan {}
+dict for {upper leaves} $skew_splits {
+  set loads 0
+  foreach term [[[$upper findITerm Y] getNet] getITerms] {
+    if {[$term isInputSignal]} { incr loads }
+  }
+  if {[llength $leaves] >= $loads} {
+    puts "ECO: every load of [$upper getName] is late: not split"
+    continue
+  }
+  lappend split_plan $upper $leaves
+}
+
 # EDITS
 remove_fillers
 global_route -start_incremental
+
+# The late leaves found by the skew repair move to a buffer of their own beside their driver.
+set split_index 0
+foreach {upper leaves} $split_plan {
+  set buffer [odb::dbInst_create $block [$upper getMaster] ${stage}_skew_split$split_index]
+  set net [odb::dbNet_create $block ${stage}_skew_split${split_index}_clock]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$upper findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation {*}[$upper getLocation]
+  $buffer setPlacementStatus PLACED
+  foreach leaf $leaves {
+    set term [$leaf findITerm A]
+    $term disconnect
+    $term connect $net
+  }
+  puts "ECO: [llength $leaves] late leaves of [$upper getName] moved to [$buffer getName]"
+  incr split_index
+}
 
 # The clock-tree stage's shift-mode hold repair sees no functional setup, and in run 10 its buffer on match_ready
 # failed 657 functional endpoints. A hold buffer on an input port that a failing setup path runs through is taken

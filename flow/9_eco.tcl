@@ -319,6 +319,34 @@ dict for {upper leaves} $skew_splits {
   lappend split_plan $upper $leaves
 }
 
+# The late leaves move to a buffer of their own beside their driver, before the incremental global route starts.
+# The new net takes a copy of the driver net's guides, which reach the same leaves: without guides it stopped the
+# global-route estimate (EST-0005, "Run global_route before estimating parasitics"), and made after that estimate
+# it stopped the slew repair (EST-0104, inconsistent parasitics state). Legalization moves the new buffer off its
+# driver, so the incremental global route then routes its nets again.
+set split_index 0
+foreach {upper leaves} $split_plan {
+  set buffer [odb::dbInst_create $block [$upper getMaster] ${stage}_skew_split$split_index]
+  set net [odb::dbNet_create $block ${stage}_skew_split${split_index}_clock]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$upper findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation {*}[$upper getLocation]
+  $buffer setPlacementStatus PLACED
+  foreach leaf $leaves {
+    set term [$leaf findITerm A]
+    $term disconnect
+    $term connect $net
+  }
+  foreach guide [[[$upper findITerm Y] getNet] getGuides] {
+    set copy [odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
+    $copy setIsConnectedToTerm [$guide isConnectedToTerm]
+    $copy setIsJumper [$guide isJumper]
+  }
+  puts "ECO: [llength $leaves] late leaves of [$upper getName] moved to [$buffer getName]"
+  incr split_index
+}
+
 # EDITS
 remove_fillers
 global_route -start_incremental
@@ -354,27 +382,6 @@ puts "ECO: [llength $port_hold_buffers] hold buffers taken off input ports"
 # where the extracted wires of the same nets gave -21.2 ps, and the hand-off came back at -65.7 ps. With the
 # global route it counted +16.0 ps there and the extracted wires gave +14.6 ps.
 estimate_parasitics -global_routing
-
-# The late leaves found by the skew repair move to a buffer of their own beside their driver. Made before the
-# global-route estimate, the new net stopped it (EST-0005, "Run global_route before estimating parasitics"), so the
-# split follows the estimate, and the repairs below route the new net incrementally, as they do their own buffers.
-set split_index 0
-foreach {upper leaves} $split_plan {
-  set buffer [odb::dbInst_create $block [$upper getMaster] ${stage}_skew_split$split_index]
-  set net [odb::dbNet_create $block ${stage}_skew_split${split_index}_clock]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$upper findITerm A] getNet]
-  [$buffer findITerm Y] connect $net
-  $buffer setLocation {*}[$upper getLocation]
-  $buffer setPlacementStatus PLACED
-  foreach leaf $leaves {
-    set term [$leaf findITerm A]
-    $term disconnect
-    $term connect $net
-  }
-  puts "ECO: [llength $leaves] late leaves of [$upper getName] moved to [$buffer getName]"
-  incr split_index
-}
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 # Setup is repaired by sizing and pin swaps alone. The resizer's buffer removal crashes on parasitics read from

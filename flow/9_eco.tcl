@@ -323,11 +323,12 @@ dict for {upper leaves} $skew_splits {
 # The new net takes a copy of the driver net's guides, which reach the same leaves: without guides it stopped the
 # global-route estimate (EST-0005, "Run global_route before estimating parasitics"), and made after that estimate
 # it stopped the slew repair (EST-0104, inconsistent parasitics state). Legalization moves the new buffer off its
-# driver, so the incremental global route then routes its nets again.
+# driver, so the incremental global route then routes its nets again. The names begin with a letter, because the
+# netlist writer left a name that began with the stage's digit unescaped, which Yosys then refused (run 29).
 set split_index 0
 foreach {upper leaves} $split_plan {
-  set buffer [odb::dbInst_create $block [$upper getMaster] ${stage}_skew_split$split_index]
-  set net [odb::dbNet_create $block ${stage}_skew_split${split_index}_clock]
+  set buffer [odb::dbInst_create $block [$upper getMaster] skew_split_${stage}_$split_index]
+  set net [odb::dbNet_create $block skew_split_${stage}_${split_index}_clock]
   $net setSigType CLOCK
   [$buffer findITerm A] connect [[$upper findITerm A] getNet]
   [$buffer findITerm Y] connect $net

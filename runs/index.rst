@@ -271,3 +271,12 @@ mode with 5% OCV and ideal clocks before the clock tree, propagated after it.
      - 0
      - 0, DRC pass
      - 12,195.7
+   * - :doc:`r29_eco_skew_repair`
+     - fae51c2 (clean clone)
+     - hand-off, sign-off (fails every check that reads the hand-off netlist, which a split buffer's name broke), own checks (scan shift fails for the same reason)
+     - +6.6 (extracted)
+     - 0.0
+     - +25.4
+     - 0
+     - 0, DRC pass
+     - 12,199.1

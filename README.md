@@ -14,17 +14,19 @@ each slot keeps a compared-up-to position, the anchor comparator compares
 the anchor's bytes as their beats are written into staging, and the forward
 pass after landing starts there, with the fix of review case F4 (03b771c).
 
-This commit is not signed off. Run 28 (`runs/r28_clean_run.rst`) built it
-with `make signoff THREADS=12` from a clean clone: setup and hold are met in
-both modes at SS, TT and FF (worst setup +6.3 ps at SS in func, worst hold
-+1.7 ps at FF in shift), no pin is over the slew limit, the rtl check and
-every other sign-off check pass, and `signoff run --record` on its hand-off
-gives SIGNOFF PASS. Two things keep it open. The project's own clock check
-fails at SS: core_clk skew among the unscheduled flops is 85.5 ps against
-80 ps, from one long branch of engine 0's gated clock tree. And the run is
-not one `make signoff` of this commit: its stages up to ECO round 2 ran
-from c4e8b68, and ECO round 3, which gained an SLVT setup step on extracted
-wires during the run, onward from fcd5686, in the same build.
+This commit is not signed off. Run 28 (`runs/r28_clean_run.rst`) built
+the design with `make signoff THREADS=12` from a clean clone: setup and
+hold are met in both modes at SS, TT and FF, no pin is over the slew limit,
+and `signoff run --record` on its hand-off gives SIGNOFF PASS, but the own
+clock check failed at SS (core_clk skew 85.5 ps against 80 ps, from one
+detoured branch of engine 0's gated clock tree). ECO rounds 1 and 2 now
+split such a branch on the extracted wires. Run 29
+(`runs/r29_eco_skew_repair.rst`, a clean clone of fae51c2) took the skew to
+58.7 ps at SS and 60.0 ps at FF with setup and hold still met, but the split
+buffer's name began with a digit, so every check that reads the hand-off
+netlist failed. 33843ab renames it, and run 30, `make signoff THREADS=12`
+from a clean clone of 33843ab, has not finished. The table below is still
+run 28's.
 
 Release 1.0 (tag `v1.0`, run 22) is the last release. It holds the old
 anchor rule, under which C3 was open.
@@ -146,17 +148,13 @@ Closed:
 Open:
 
 - core_clk skew among the unscheduled flops at SS: 85.5 ps against 80 in
-  run 28 (74.6 ps at FF). The 29 latest flops are history registers of
-  engine 0 on two leaves of its gated tree, one of which is reached over
-  64.1 ps of wire at a 196.6 ps slew. The routed database before the ECO
-  rounds already reads 84.3 ps, so the clock-tree stage left it; its
-  estimate of clock wires does not show such a branch. Not yet fixed.
-- One `make signoff` of this commit from a clean checkout. Run 28 began as
-  one of c4e8b68; ECO rounds 1 and 2 left -3.9 ps of setup at SS on engine
-  0's `state[0]`, because both repair on global-route parasitics, and ECO
-  round 3 gained an SLVT step on the extracted wires (f4691e0, fcd5686)
-  before it ran again in the same build. The stages before round 3 have
-  the same inputs at both commits, so their stamps held.
+  run 28. ECO rounds 1 and 2 now give late leaf buffers whose wire from
+  their driver is slow a driver of their own (fae51c2), and run 29 measured
+  58.7 ps at SS and 60.0 ps at FF on its hand-off. Its sign-off failed on
+  the split buffer's name (fixed in 33843ab), so the fix has no sign-off
+  yet.
+- One `make signoff` from a clean checkout that passes: run 30, of 33843ab,
+  has not finished.
 - A lone window whose mem reset pin falls 0.40 ns after its last R beat
   still lands, but the lost-slot pulse frees its comparator lane before the
   lookup, and `match_valid` comes 15.58 to 27.15 core cycles after the last
@@ -195,6 +193,9 @@ Weaknesses:
   the estimate of a moved macro root was 20 ps off in run 25, so the skew
   schedule lands only after the ECO rounds, and ECO round 3 now moves a root
   only for a unit outside the tolerance.
+- The skew repair of ECO rounds 1 and 2 splits a late leaf only where the
+  wire from its driver takes 20 ps or more at SS. A branch that is late for
+  another reason is printed as not split and left to the clock check.
 - `flow/9_eco3.tcl` repeats the clock-arrival procedures of `flow/9_eco.tcl`.
 - Detailed routing takes about 32 GB of the machine's 47 GB, so a full run
   must not have other large jobs beside it.

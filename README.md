@@ -213,9 +213,9 @@ Weaknesses:
   comparator has gone idle, and it is not in CI.
 
 The figures above are from run 28 and the runs that `runs/index.rst` lists.
-`.ci/run` on a clean checkout of commit efde14c, whose code this commit
-keeps, with an empty HOME, took 17 minutes 32 seconds with 8 threads on an
-otherwise idle machine, and passed (`make formal`: 8 passed).
+`.ci/run` on a clean checkout of commit 7ed4b97, whose code this commit
+keeps, with an empty HOME, took 13 minutes 54 seconds with 8 threads while
+run 30's flow ran beside it, and passed (`make formal`: 8 passed).
 
 ## Building and testing
 

@@ -280,3 +280,12 @@ mode with 5% OCV and ideal clocks before the clock tree, propagated after it.
      - 0
      - 0, DRC pass
      - 12,199.1
+   * - :doc:`r30_clean_run`
+     - 33843ab (clean clone)
+     - hand-off, sign-off (SIGNOFF PASS, 29 passed), own checks pass, views and view comparison pass
+     - +6.6 (extracted)
+     - 0.0
+     - +25.4
+     - 0
+     - 0, DRC pass
+     - 12,199.1

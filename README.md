@@ -14,26 +14,20 @@ each slot keeps a compared-up-to position, the anchor comparator compares
 the anchor's bytes as their beats are written into staging, and the forward
 pass after landing starts there, with the fix of review case F4 (03b771c).
 
-This commit is not signed off. Run 28 (`runs/r28_clean_run.rst`) built
-the design with `make signoff THREADS=12` from a clean clone: setup and
-hold are met in both modes at SS, TT and FF, no pin is over the slew limit,
-and `signoff run --record` on its hand-off gives SIGNOFF PASS, but the own
-clock check failed at SS (core_clk skew 85.5 ps against 80 ps, from one
-detoured branch of engine 0's gated clock tree). ECO rounds 1 and 2 now
-split such a branch on the extracted wires. Run 29
-(`runs/r29_eco_skew_repair.rst`, a clean clone of fae51c2) took the skew to
-58.7 ps at SS and 60.0 ps at FF with setup and hold still met, but the split
-buffer's name began with a digit, so every check that reads the hand-off
-netlist failed. 33843ab renames it, and run 30, `make signoff THREADS=12`
-from a clean clone of 33843ab, has not finished. The table below is still
-run 28's.
+Run 30 (`runs/r30_clean_run.rst`) built commit 33843ab with `make signoff
+THREADS=12` from a clean clone and an empty build. Its sign-off ended
+SIGNOFF PASS (29 checks passed, 5 not applicable), and the project's own
+checks passed. Setup and hold are met in both modes at SS, TT and FF (worst
+setup +6.6 ps at SS in func, worst hold +0.4 ps at FF in shift), and core_clk
+skew among the unscheduled flops is 58.7 ps at SS and 60.0 ps at FF. Later
+commits change only documents.
 
 Release 1.0 (tag `v1.0`, run 22) is the last release. It holds the old
 anchor rule, under which C3 was open.
 
-![Hand-off database of run 28: macros dark, engine 0 red, engine 1 salmon, anchor comparator yellow, stream buffer blue, intake light blue, dispatch green, match queue light green, AXI master and return FIFO violet, register block brown, other cells (repair and clock buffers among them) grey](runs/layout.png)
+![Hand-off database of run 30: macros dark, engine 0 red, engine 1 salmon, anchor comparator yellow, stream buffer blue, intake light blue, dispatch green, match queue light green, AXI master and return FIFO violet, register block brown, other cells (repair and clock buffers among them) grey](runs/layout.png)
 
-The picture is run 28's hand-off database, drawn by `scripts/layout_png.py`
+The picture is run 30's hand-off database, drawn by `scripts/layout_png.py`
 (`make picture DB=...`).
 
 ## RTL freeze and outline
@@ -61,7 +55,7 @@ report, a review or a failing test. Since the freeze:
   showed a lone replay to line 7 of its second window at 30.38 of 13.41
   core cycles (review case F4).
 
-Cells grew after the freeze (79,255 after synthesis in run 28, 69,097 before
+Cells grew after the freeze (79,255 after synthesis in run 30, 69,097 before
 the anchor comparator), so the floorplan reads 58.1% today inside the frozen
 outline; the floorplan check judges the 54% at the freeze's area and reports
 today's figure.
@@ -76,38 +70,37 @@ these figures, and `scripts/check_floorplan.tcl` holds them:
 
 ## Targets and results
 
-The figures below are run 28's hand-off (`build/flow/eco/` after ECO round
-3; RTL 03b771c as in c4e8b68, ECO round 3 of fcd5686), from `make signoff`'s
-sign-off run and own checks and `signoff run signoff/tawny_mxe.toml
---record` on the same hand-off, unless the row names another run.
+The figures below are run 30's hand-off (`build/flow/eco/` after ECO round
+3, commit 33843ab), from the sign-off run and own checks of its `make
+signoff`, unless the row names another run.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| setup, func | no negative slack | SS +6.3, TT +184.2, FF +238.2 ps | run 28 |
-| hold, func | no negative slack | SS +26.0, TT +19.6, FF +5.8 ps | run 28 |
-| setup, shift | no negative slack | SS +840.8, TT +853.7, FF +861.3 ps | run 28 |
-| hold, shift | no negative slack | SS +17.2, TT +13.9, FF +1.7 ps | run 28 |
-| slew | at most 320 ps | none over; worst 255.4 ps at SS, 233.6 at TT, 239.0 at FF | run 28 |
-| rtl check | registers match the RTL | pass, 10,989 of 10,989 next states, 201 outputs, 1,653 macro inputs | run 28 |
-| setup at SS, func, before routing | | -7.1 ps at placement, -1.4 ps after the tree's repair, -3.9 ps after repair at global route, -3.9 ps routed; ECO rounds 1 and 2 left -3.9 ps, round 3 +6.3 ps | run 28 |
-| candidate rate (bench_candidate_cycles) | at most 12 | 11.70 | run 28 |
-| window-filling rate (own figure) | reported | 16.52 | run 28 |
-| latency, no contention | 8 core cycles after the staging write (12 cycles + 1.25 ns at the ports, 13.41 core cycles) | worst 12.41 for anchors of 1, 16, 17, 48, 96 and 191 bytes (12.41, 12.40, 12.40, 12.40, 12.40, 12.39), 12.38 for replays whose match ends in line 6 and in line 7 of their second window, 12.41 and 12.40 at the top clamp, each at 64 start delays, and 12.41 after core and mem resets | run 28 |
-| coverage, mutants | 90% lines and branches; 85% of 30 and 70% of 20 | lines 99.25%, branches 98.55%; 27 of 30 and 17 of 20 | run 28 |
-| cells | about 50,000 (ENGINES 2 to 6) | 79,255 after synthesis, 91,052 placed, at ENGINES = 2, the lowest setting | run 28 |
-| utilization at floorplan, outline | 54% at RTL freeze, 1.5:1 | 53.99% at the freeze's area, 58.1% today, core 236.088 x 157.410 um | run 28 |
-| SLVT share | at most 25% of cells | 11.26% (10,250 of 91,052) | run 28 |
-| core_clk insertion delay | at most 350 ps | SS 317.9 ps, FF 225.9 ps | run 28 |
-| skew among unscheduled flops (SS / FF) | at most 80 ps | **core_clk 85.5 (fails) / 74.6 ps**, mem_clk 24.3 / 24.9 ps, reg_clk 3.4 / 3.3 ps | run 28 |
-| skew schedule, each group within 15 ps of plan at SS and FF, at most 150 ps | | loop registers (-25 ps) 3.9 / 4.4 ps, staging macros 3.4 / 3.1 ps, other macros 4.5 / 4.3 ps, return writes 11.1 / 9.4 ps | run 28 |
-| port registers from the mean arrival | 44.4 ps (5% of the period) | farthest 40.7 ps (core_clk at FF) | run 28 |
-| hold buffers | under 10% of cell area | 7.68% (936.8 of 12,195.7 um2) | run 28 |
-| static IR drop | at most 3% per rail | VDD 2.16% (15.1 mV), VSS 1.80% (12.6 mV) | run 28 |
-| signals on M1..M7, every third M7 track free | | pass, 1,241 free tracks | run 28 |
-| DRC, LVS, routing | clean | pass (DRC on 77 of 384 windows), router 0 violations | run 28 |
-| scan shift, shift-mode hold exceptions | every chain shifts; every excepted endpoint off the chains | pass, 16 chains, 167 endpoints | run 28 |
-| crossings | listed schemes | pass, 13 of 13 | run 28 |
-| timing models against the block | within 2 ps at every port | pass at SS and FF in both modes, largest difference printed as 0.0 ps; abstract, pin order and M7 openings (1,240 needed and found) pass | run 28 |
+| setup, func | no negative slack | SS +6.6, TT +185.5, FF +236.9 ps | run 30 |
+| hold, func | no negative slack | SS +25.4, TT +20.5, FF +5.0 ps | run 30 |
+| setup, shift | no negative slack | SS +840.8, TT +853.7, FF +861.3 ps | run 30 |
+| hold, shift | no negative slack | SS +16.7, TT +14.0, FF +0.4 ps | run 30 |
+| slew | at most 320 ps | none over; worst 254.8 ps at SS, 233.6 at TT, 239.0 at FF | run 30 |
+| rtl check | registers match the RTL | pass, 10,989 of 10,989 next states, 201 outputs, 1,653 macro inputs | run 30 |
+| setup at SS, func, before routing | | -7.1 ps at placement, -1.4 ps after the tree's repair, -3.9 ps after repair at global route, -3.9 ps routed; +2.4 ps after ECO rounds 1 and 2 (finish stage), +6.6 ps after round 3 | run 30 |
+| candidate rate (bench_candidate_cycles) | at most 12 | 11.70 | run 30 |
+| window-filling rate (own figure) | reported | 16.52 | run 30 |
+| latency, no contention | 8 core cycles after the staging write (12 cycles + 1.25 ns at the ports, 13.41 core cycles) | worst 12.41 for anchors of 1, 16, 17, 48, 96 and 191 bytes (12.41, 12.40, 12.40, 12.40, 12.40, 12.39), 12.38 for replays whose match ends in line 6 and in line 7 of their second window, 12.41 and 12.40 at the top clamp, each at 64 start delays, and 12.41 after core and mem resets | run 30 |
+| coverage, mutants | 90% lines and branches; 85% of 30 and 70% of 20 | lines 99.25%, branches 98.55%; 27 of 30 and 17 of 20 | run 30 |
+| cells | about 50,000 (ENGINES 2 to 6) | 79,255 after synthesis, 91,061 placed, at ENGINES = 2, the lowest setting | run 30 |
+| utilization at floorplan, outline | 54% at RTL freeze, 1.5:1 | 53.99% at the freeze's area, 58.1% today, core 236.088 x 157.410 um | run 30 |
+| SLVT share | at most 25% of cells | 11.24% (10,231 of 91,061) | run 30 |
+| core_clk insertion delay | at most 350 ps | SS 291.0 ps, FF 211.3 ps | run 30 |
+| skew among unscheduled flops (SS / FF) | at most 80 ps | core_clk 58.7 / 60.0 ps, mem_clk 24.7 / 25.2 ps, reg_clk 3.4 / 3.3 ps | run 30 |
+| skew schedule, each group within 15 ps of plan at SS and FF, at most 150 ps | | loop registers (-25 ps) 3.3 / 5.0 ps, staging macros 3.7 / 2.9 ps, other macros 4.2 / 4.1 ps, return writes 11.1 / 9.4 ps | run 30 |
+| port registers from the mean arrival | 44.4 ps (5% of the period) | farthest 41.0 ps (core_clk at FF) | run 30 |
+| hold buffers | under 10% of cell area | 7.68% (936.9 of 12,199.1 um2) | run 30 |
+| static IR drop | at most 3% per rail | VDD 2.16% (15.1 mV), VSS 1.80% (12.6 mV) | run 30 |
+| signals on M1..M7, every third M7 track free | | pass, 1,241 free tracks | run 30 |
+| DRC, LVS, routing | clean | pass (DRC on 77 of 384 windows), router 0 violations | run 30 |
+| scan shift, shift-mode hold exceptions | every chain shifts; every excepted endpoint off the chains | pass, 16 chains, 167 endpoints | run 30 |
+| crossings | listed schemes | pass, 13 of 13 | run 30 |
+| timing models against the block | within 2 ps at every port | pass at SS and FF in both modes, largest difference printed as 0.0 ps; abstract, pin order and M7 openings (1,240 needed and found) pass | run 30 |
 
 Figures that rest on the SRAM macros' typical-only views are estimates. Flat
 timing across a hierarchy does not apply: the block is one flat level. The
@@ -120,26 +113,30 @@ Closed:
 
 - Specification (`doc/plan.rst`), interface (`doc/interface.rst`), the skew
   schedule with achieved offsets (`doc/skew_schedule.rst`, generated from run
-  28's hand-off) and the review table (`doc/design_review.rst`). The
+  30's hand-off) and the review table (`doc/design_review.rst`). The
   integration notes (`doc/integration.rst`) give run 28's insertion delays,
   mean arrivals and port slacks, printed by `scripts/integration_figures.tcl`
   (`runs/r28_integration_figures.txt`), and run 22's figures elsewhere
-  (view sizes, the first models, scan chains).
+  (view sizes, the first models, scan chains). Run 30's output of the same
+  script is in `runs/r30_integration_figures.txt`.
 - Murphi models of the slot protocol (`make model`), the Python reference
   model and its generated cases, for the changed anchor rule.
 - Full RTL at `ENGINES = 2` with the changed anchor rule and the F4 fix, and
   the self-checking bench.
-- On run 28's hand-off: setup, hold, slew and capacitance in both modes at
-  SS, TT and FF, the rtl check and every other sign-off check (SIGNOFF PASS
-  with `--record`; without it the record check failed on wire length, 4.0%
-  over run 26's), gatesim on this RTL's synthesized and final netlists, and
-  the project's own checks except the core_clk skew at SS: the skew
-  schedule, insertion, the cell check, free M7 tracks, the shift-mode hold
-  exceptions, the scan shift through all 16 chains and the four-state check.
+- Sign-off: one `make signoff THREADS=12` from a clean clone of 33843ab (run
+  30) gave SIGNOFF PASS, with setup, hold, slew and capacitance in both modes
+  at SS, TT and FF, the rtl check, gatesim on the synthesized and final
+  netlists and the record check, and the project's own checks passed: the
+  clock check (skew, insertion, skew schedule) at SS and FF, the cell check,
+  free M7 tracks, the shift-mode hold exceptions, the scan shift through all
+  16 chains and the four-state check.
+- The core_clk skew miss of run 28 (85.5 ps at SS): ECO rounds 1 and 2 give
+  late leaf buffers whose wire from their driver is slow a driver of their
+  own, on the extracted wires (runs 29 and 30).
 - Bench, coverage, mutants and `make formal` on this commit's RTL: 17 of 17
   bench items, 99.25% of lines and 98.55% of branches, 27 of 30 and 17 of
   20 mutants caught (survivors 15, 16, 96, 98 and 107 proved by `make
-  formal`, and 27 without test or proof), in run 28's sign-off.
+  formal`, and 27 without test or proof), in run 30's sign-off.
 - In run 26's draw, mutant 0 is caught by the `held lanes` phase of
   `test=stalls`, and mutant 113 is shown by `make formal` to reach the
   comparator's ports (`check_anchor_load_after_clear` fails as it must);
@@ -147,14 +144,6 @@ Closed:
 
 Open:
 
-- core_clk skew among the unscheduled flops at SS: 85.5 ps against 80 in
-  run 28. ECO rounds 1 and 2 now give late leaf buffers whose wire from
-  their driver is slow a driver of their own (fae51c2), and run 29 measured
-  58.7 ps at SS and 60.0 ps at FF on its hand-off. Its sign-off failed on
-  the split buffer's name (fixed in 33843ab), so the fix has no sign-off
-  yet.
-- One `make signoff` from a clean checkout that passes: run 30, of 33843ab,
-  has not finished.
 - A lone window whose mem reset pin falls 0.40 ns after its last R beat
   still lands, but the lost-slot pulse frees its comparator lane before the
   lookup, and `match_valid` comes 15.58 to 27.15 core cycles after the last
@@ -162,7 +151,7 @@ Open:
   interface does not say whether a mem reset counts as contention. No bench
   run covers it (review table, surviving mutants).
 - Mutant 27 of run 26's draw (lane 2's line 7 mask) survives the mutant
-  check, as does the same change in this commit's draw (run 28's sign-off:
+  check, as does the same change in this commit's draw (run 30's sign-off:
   `rtl/mxe_anchor_check.sv:335`). It changes only when lane 2's line 7 is
   compared, which the interface leaves free and which shows only in timing
   under contention, where no bound applies. `make monitor`
@@ -170,14 +159,15 @@ Open:
 
 Not done:
 
-- Cells: 79,255 after synthesis (run 28) at the lowest setting `ENGINES = 2`, above
+- Cells: 79,255 after synthesis (run 30) at the lowest setting `ENGINES = 2`, above
   the mission's estimate of about 50,000; no smaller setting exists.
 
 Weaknesses:
 
 - DRT-1231 stopped the first route attempt of ECO round 1 on two pins that
   no edit touched in every run up to run 26, and a later attempt routed
-  clean; in run 28 the first attempt routed. Its cause is not found.
+  clean; in runs 28 to 30 every first attempt routed. Its cause is not
+  found.
 - ECO rounds 1 and 2 repair setup on global-route parasitics, which read
   run 28's worst path about 12 ps kinder than its extracted wires. Round 3's
   SLVT step judges extracted wires but only changes flavours.
@@ -187,7 +177,8 @@ Weaknesses:
   `scripts/integration_figures.tcl`).
 - Run 28's global-route database differs from run 27's in bytes (one list
   of 2,646 entries against 2,645) with equal log and guides; every other
-  stage database up to the finish stage is equal.
+  stage database up to the finish stage is equal. Runs 28, 29 and 30 have
+  equal databases up to the finish stage.
 - The clock-tree stage's estimate of clock wires differs from the extraction
   by -25 to +9 ps at single macro pins (`scripts/clock_estimate.tcl`), and
   the estimate of a moved macro root was 20 ps off in run 25, so the skew
@@ -212,7 +203,7 @@ Weaknesses:
 - `make monitor` checks a lane's progress only at lookups after the
   comparator has gone idle, and it is not in CI.
 
-The figures above are from run 28 and the runs that `runs/index.rst` lists.
+The figures above are from run 30 and the runs that `runs/index.rst` lists.
 `.ci/run` on a clean checkout of commit 7ed4b97, whose code this commit
 keeps, with an empty HOME, took 13 minutes 54 seconds with 8 threads while
 run 30's flow ran beside it, and passed (`make formal`: 8 passed).

@@ -130,6 +130,13 @@ in both modes.
    PASS check_views shift ss
    PASS check_views shift ff
 
+Release
+-------
+
+``signoff run signoff/tawny_mxe.toml --release`` on the same hand-off, in
+the clean clone, ended ``SIGNOFF PASS tawny_mxe: 29 passed``, and 33843ab
+is tagged ``v1.1``.
+
 Not run
 -------
 

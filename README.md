@@ -22,8 +22,10 @@ setup +6.6 ps at SS in func, worst hold +0.4 ps at FF in shift), and core_clk
 skew among the unscheduled flops is 58.7 ps at SS and 60.0 ps at FF. Later
 commits change only documents.
 
-Release 1.0 (tag `v1.0`, run 22) is the last release. It holds the old
-anchor rule, under which C3 was open.
+Release 1.1 (tag `v1.1`, commit 33843ab, run 30) is the last release:
+`signoff run signoff/tawny_mxe.toml --release` on run 30's hand-off also
+ended SIGNOFF PASS (29 passed). Release 1.0 (tag `v1.0`, run 22) holds the
+old anchor rule, under which C3 was open.
 
 ![Hand-off database of run 30: macros dark, engine 0 red, engine 1 salmon, anchor comparator yellow, stream buffer blue, intake light blue, dispatch green, match queue light green, AXI master and return FIFO violet, register block brown, other cells (repair and clock buffers among them) grey](runs/layout.png)
 
@@ -156,6 +158,10 @@ Open:
   compared, which the interface leaves free and which shows only in timing
   under contention, where no bound applies. `make monitor`
   catches it outside sign-off, since it reads inside the design.
+
+- `runs/signoff.csv` holds run 28's record, against which run 30's record
+  check passed, and `doc/integration.rst` keeps run 28's tables beside run
+  30's output of the same script (`runs/r30_integration_figures.txt`).
 
 Not done:
 

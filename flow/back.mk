@@ -145,10 +145,12 @@ skew-doc:
 
 # OWN CHECKS
 # Each check runs to its end and prints its verdict; the target fails when any of them failed.
+OWN_CHECKS = check-clock check-shift-exceptions check-cells check-routing scan-shift xcheck
+
 checks: $(HANDOFF)/tawny_mxe.gds
 	@mkdir -p $(CHECKS)
 	@failed=""; \
-	for target in check-clock check-shift-exceptions check-cells check-routing scan-shift xcheck; do \
+	for target in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL own checks:$$failed"; exit 1; fi; \
@@ -188,10 +190,12 @@ xcheck:
 	@FLOW_DIR=$(FLOW) bash scripts/xcheck.sh
 
 # SIGN-OFF
-# The sign-off command and the own checks both run, and the target fails if either failed.
+# The sign-off command and the own checks run for release 1.1 and then for each ECO on its hand-off, and the target
+# fails if any of them failed.
 signoff: $(HANDOFF)/tawny_mxe.gds
 	@mkdir -p $(CHECKS)
 	@rm -f $(CHECKS)/signoff.failed
 	$(SIGNOFF) run signoff/tawny_mxe.toml || touch $(CHECKS)/signoff.failed
-	$(MAKE) --no-print-directory checks
+	$(MAKE) --no-print-directory checks || touch $(CHECKS)/signoff.failed
+	$(MAKE) --no-print-directory eco-signoff || touch $(CHECKS)/signoff.failed
 	@test ! -e $(CHECKS)/signoff.failed

@@ -3,7 +3,7 @@ set -euo pipefail
 flow=${FLOW_DIR:-build/flow}
 netlist=${NETLIST:-$flow/eco/tawny_mxe.v}
 chains=${CHAINS:-$flow/scan_chains.txt}
-work=$flow/scan_shift
+work=${SCAN_SHIFT_DIR:-$flow/scan_shift}
 mkdir -p "$work"
 stdcells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 

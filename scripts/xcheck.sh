@@ -1,9 +1,9 @@
 #!/bin/bash
 set -euo pipefail
 flow=${FLOW_DIR:-build/flow}
-work=$flow/xcheck
+work=${XCHECK_DIR:-$flow/xcheck}
 mkdir -p "$work"
-rtl_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
+rtl_files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "${DESIGN_JSON:-design.json}")
 
 # CLOCK GATE MODEL
 # The kit's model with LVT names; the timing checks' delayed inputs are never driven in Icarus.

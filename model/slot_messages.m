@@ -5,15 +5,19 @@ const
   REQUEST_DEPTH : 2;
   RETURN_DEPTH : 2;
   MAX_OUTSTANDING : 3;                  -- bursts, fewer than two split windows need
+  LANES : 2;
+  LANES_CLEARED_AT_LOSS : false;        -- true gives release 1.1
 
 type
   slot_t : scalarset(SLOTS);
   beat_t : 0..BEATS-1;
   count_t : 0..BEATS;
-  state_t : enum { FREE, ALLOC, READ, LANDED, WAIT };
+  -- STARTED is an engine before its lookup, LOOKED after it, and REPORTED
+  -- a failed landing whose error result went out before its lookup
+  state_t : enum { FREE, ALLOC, READ, LANDED, STARTED, LOOKED, WAIT, REPORTED };
   kind_t : enum { NEW, REPLAY };
   mem_mode_t : enum { MEM_RUN, MEM_DRAIN, MEM_RESET };
-  mem_reset_t : enum { MR_NONE, MR_ASSERTED, MR_SEEN };
+  mem_reset_t : enum { MR_NONE, MR_ASSERTED, MR_SEEN, MR_LOST };
 
   slot_record_t : record
     state : state_t;
@@ -21,6 +25,9 @@ type
     count : count_t;
     failed : boolean;
     staged : array [beat_t] of boolean;   -- ghost, beat of the current window
+    lane : boolean;                     -- comparator lane held, its items and context read left out
+    compared : boolean;                 -- ghost, lane taken by this window, lookup not made
+    lost : boolean;                     -- ghost, ended by a mem reset
   end;
 
   -- stale is a ghost bit set once the window that sent the message has ended
@@ -58,6 +65,8 @@ var
   request_count : 0..REQUEST_DEPTH;
   return_queue : array [0..RETURN_DEPTH-1] of beat_message_t;
   return_count : 0..RETURN_DEPTH;
+  beat_held : boolean;                  -- popped, written next
+  held : beat_message_t;
 
   mem_mode : mem_mode_t;
   issue_busy : boolean;
@@ -73,7 +82,7 @@ var
 -- HELPERS
 function core_open() : boolean;
 begin
-  return !core_reset & mem_reset != MR_SEEN;
+  return !core_reset & (mem_reset = MR_NONE | mem_reset = MR_ASSERTED);
 end;
 
 function fabric_bursts() : 0..2*SLOTS;
@@ -87,6 +96,21 @@ begin
   return total;
 end;
 
+function lanes_used() : 0..SLOTS;
+var
+  total : 0..SLOTS;
+begin
+  total := 0;
+  for s : slot_t do
+    if slot[s].lane then
+      total := total + 1;
+    end;
+  end;
+  return total;
+end;
+
+-- The lane is left alone, so that a slot freed with its lane still held
+-- shows up in the checks.
 procedure clear_slot(s : slot_t);
 begin
   slot[s].state := FREE;
@@ -94,6 +118,7 @@ begin
   undefine slot[s].count;
   undefine slot[s].failed;
   undefine slot[s].staged;
+  slot[s].lost := false;
 end;
 
 procedure open_window(s : slot_t; k : kind_t);
@@ -105,6 +130,12 @@ begin
   for b : beat_t do
     slot[s].staged[b] := false;
   end;
+end;
+
+procedure free_lane(s : slot_t);
+begin
+  slot[s].lane := false;
+  slot[s].compared := false;
 end;
 
 procedure mark_stale(s : slot_t);
@@ -136,6 +167,11 @@ begin
       if return_queue[i].slot = s then
         return_queue[i].stale := true;
       end;
+    end;
+  end;
+  if beat_held then
+    if held.slot = s then
+      held.stale := true;
     end;
   end;
 end;
@@ -185,15 +221,48 @@ ruleset s : slot_t do
     slot[s].state := READ;
   end;
 
-  rule "engine finishes"
+  rule "engine start"
     slot[s].state = LANDED
+  ==>
+  begin
+    slot[s].state := STARTED;
+  end;
+
+  -- The lookup comes a fixed time after the start, and a failed landing's
+  -- error result may go out before it. The slot is then freed at the lookup,
+  -- so that no free slot holds a lane.
+  rule "lookup"
+    slot[s].state = STARTED | slot[s].state = REPORTED
+  ==>
+  begin
+    free_lane(s);
+    if slot[s].state = REPORTED then
+      end_slot(s);
+    else
+      slot[s].state := LOOKED;
+    end;
+  end;
+
+  rule "error result"
+    (slot[s].state = STARTED | slot[s].state = LOOKED) & slot[s].failed
+  ==>
+  begin
+    if slot[s].state = LOOKED then
+      end_slot(s);
+    else
+      slot[s].state := REPORTED;
+    end;
+  end;
+
+  rule "engine finishes"
+    slot[s].state = LOOKED & !slot[s].failed
   ==>
   begin
     end_slot(s);
   end;
 
   rule "engine parks"
-    slot[s].state = LANDED
+    slot[s].state = LOOKED & !slot[s].failed
   ==>
   begin
     mark_stale(s);
@@ -201,7 +270,7 @@ ruleset s : slot_t do
   end;
 
   rule "engine waits on stream"
-    slot[s].state = LANDED
+    slot[s].state = LOOKED & !slot[s].failed
   ==>
   begin
     slot[s].state := WAIT;
@@ -215,24 +284,44 @@ ruleset s : slot_t do
   end;
 end;
 
-rule "stage write"
-  return_count > 0 & !core_reset & mem_reset != MR_SEEN
+-- STAGE WRITER
+rule "pop beat"
+  return_count > 0 & !beat_held & core_open()
 ==>
-var
-  message : beat_message_t;
-  s : slot_t;
 begin
-  message := return_queue[0];
+  held := return_queue[0];
+  beat_held := true;
   for i := 0 to RETURN_DEPTH-2 do
     return_queue[i] := return_queue[i+1];
   end;
   undefine return_queue[RETURN_DEPTH-1];
   return_count := return_count - 1;
+end;
+
+rule "write beat"
+  beat_held
+==>
+var
+  message : beat_message_t;
+  s : slot_t;
+begin
+  message := held;
+  beat_held := false;
+  undefine held;
 
   s := message.slot;
   assert !message.stale "beat of an ended window reached staging";
   assert slot[s].state = READ "beat for a slot that expects none";
   assert message.index = slot[s].count "beats of one ID out of order";
+
+  -- lane at the first beat
+  if message.index = 0 then
+    assert !slot[s].lane "first beat found the lane of an earlier window";
+    if lanes_used() < LANES then
+      slot[s].lane := true;
+      slot[s].compared := true;
+    end;
+  end;
 
   slot[s].staged[message.index] := true;
   slot[s].count := slot[s].count + 1;
@@ -245,11 +334,9 @@ begin
     for b : beat_t do
       assert slot[s].staged[b] "landed window holds a beat of another window";
     end;
-    if slot[s].failed then
-      end_slot(s);
-    else
-      slot[s].state := LANDED;
-    end;
+    slot[s].state := LANDED;
+    undefine slot[s].count;
+    undefine slot[s].staged;
   end;
 end;
 
@@ -353,7 +440,10 @@ rule "core reset"
 begin
   for s : slot_t do
     end_slot(s);
+    free_lane(s);
   end;
+  beat_held := false;
+  undefine held;
   core_reset := true;
 end;
 
@@ -394,24 +484,44 @@ begin
   mem_reset := MR_ASSERTED;
 end;
 
--- Only slots whose request was pushed are lost; a slot still waiting to push
--- keeps its request and pushes it once the ports reopen.
+-- Pops and pushes stop here, and a beat already popped is still written.
 rule "core sees mem reset"
   mem_reset = MR_ASSERTED
 ==>
 begin
   clear_request_queue();
   clear_return_queue();
-  for s : slot_t do
-    if slot[s].state = READ then
-      end_slot(s);
-    end;
-  end;
   mem_reset := MR_SEEN;
 end;
 
+-- The lost set is taken only after the popped beat is written, because a
+-- window that this beat completes has landed and must not be lost. Only
+-- slots whose request was pushed are lost. A slot still waiting to push
+-- keeps its request and pushes it once the ports reopen. A lost slot goes to
+-- the dispatcher as a failed landing and keeps its lane until its lookup.
+rule "lost-slot pulse"
+  mem_reset = MR_SEEN & !beat_held
+==>
+begin
+  if LANES_CLEARED_AT_LOSS then
+    for s : slot_t do
+      slot[s].lane := false;
+    end;
+  end;
+  for s : slot_t do
+    if slot[s].state = READ then
+      slot[s].state := LANDED;
+      slot[s].failed := true;
+      slot[s].lost := true;
+      undefine slot[s].count;
+      undefine slot[s].staged;
+    end;
+  end;
+  mem_reset := MR_LOST;
+end;
+
 rule "mem reset released"
-  mem_reset = MR_SEEN
+  mem_reset = MR_LOST
 ==>
 begin
   mem_mode := MEM_RUN;
@@ -430,6 +540,7 @@ startstate
 begin
   for s : slot_t do
     clear_slot(s);
+    free_lane(s);
     fabric[s].count := 0;
     undefine fabric[s].burst;
   end;
@@ -438,6 +549,8 @@ begin
   mem_reset := MR_NONE;
   clear_request_queue();
   clear_return_queue();
+  beat_held := false;
+  undefine held;
   mem_mode := MEM_RUN;
   clear_issue();
   ar_valid := false;
@@ -462,7 +575,36 @@ invariant "ports open only with clean crossings"
        end
      end;
 
+invariant "a landed slot keeps its lane until its lookup"
+  forall s : slot_t do
+    (slot[s].compared & !slot[s].lost
+     & (slot[s].state = LANDED | slot[s].state = STARTED | slot[s].state = REPORTED))
+    -> slot[s].lane
+  end;
+
+invariant "a lost slot ends as a read error"
+  forall s : slot_t do
+    slot[s].lost
+    -> (slot[s].failed
+        & (slot[s].state = LANDED | slot[s].state = STARTED
+           | slot[s].state = LOOKED | slot[s].state = REPORTED))
+  end;
+
+invariant "a freed slot holds no lane"
+  forall s : slot_t do
+    slot[s].state = FREE -> !slot[s].lane
+  end;
+
+invariant "a lane is held only by the window that took it"
+  forall s : slot_t do
+    slot[s].lane -> slot[s].compared
+  end;
+
+invariant "lanes in use fit the comparator"
+  lanes_used() <= LANES;
+
 liveness "every slot can drain"
   !resets_allowed
-  & forall s : slot_t do slot[s].state = FREE end
-  & request_count = 0 & return_count = 0 & !core_reset & mem_reset = MR_NONE;
+  & forall s : slot_t do slot[s].state = FREE & !slot[s].lane end
+  & request_count = 0 & return_count = 0 & !beat_held
+  & !core_reset & mem_reset = MR_NONE;

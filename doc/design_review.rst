@@ -623,7 +623,9 @@ reset an engine can be reading that bank, and its read then waits a cycle.
 The word read into the kept word is the right one after a mem reset. After a
 core reset it can be old data under a word number that the new stream
 reaches only after the kept word is given up. Either way it is replaced or
-given up before any item uses it, so no result changes.
+given up before any item uses it, so no result changes. Since ECO 1 a mem
+reset no longer clears the comparator, so in the patched design the extra
+read follows only a core reset.
 
 We applied the change by hand to a copy of the RTL of e2919fd outside the
 repository and ran a copy of the testbench with probes. In 400 mem resets in
@@ -647,9 +649,9 @@ frees the lane before the lookup. The engine then walks the window itself,
 and ``match_valid`` rises 15.58 to 27.15 core cycles after the last beat
 (24 rounds, anchors of 1 to 191 bytes) against the bound of 13.41. The
 Tawny-MXE interface does not count a mem reset as contention, and it leaves
-free only whether a beat in the crossing lands. This case is open. Either
-the interface excludes such a slot from the bound, or the lost-slot pulse
-keeps the lanes of landed slots. No bench run covers it.
+free only whether a beat in the crossing lands. ECO 1 keeps the lanes of
+landed slots, and ``test=mem_reset_latency`` covers the case (section Review
+of the landed-slot rule).
 
 On e2919fd ``make formal`` passes (six proofs, and both checks fail as
 required, 8 min 41 s at two jobs). The mutant check there (``signoff run
@@ -910,3 +912,125 @@ of any proof. We read each again on the RTL of 89795ca, and each still holds.
   hold the engine clock off while ``scan_en`` is 1, and the scan shift
   simulation of the netlist would see it, but that simulation is not run on
   mutants (``engine_gate_test_enable``).
+
+Review of the landed-slot rule
+------------------------------
+
+After release 1.1 a probe of the bench found the miss described above: a mem
+reset pin falling 0.40 ns after the last beat of a lone window let the
+lost-slot pulse free that slot's comparator lane after it had landed, so the
+match came 15.6 to 27.2 core cycles after the last beat against 13.41. The
+plan now says which slots a mem reset ends and when (Tawny-MXE plan, sections
+Resets and Changes after release), and the change is made as ECO 1 on release
+1.1's database. Rows L1 to L5 are the cases of the plan's review of the rule.
+One fresh reviewer then read the detailed change and the requirements against
+the RTL with the patch applied, and gave E1 and E2. The reviewer worked L1 to
+L5 through the patched RTL line by line and found that it does what each fix
+says, and also ran three probes of its own on the patched RTL (48 resets 0.40
+ns after a last beat, worst 12.38 cycles against 27.19 unpatched; resets at 64
+points 0.25 ns apart from a window's first beat; four lanes held by lost
+slots). The bench results below are the two new runs and ``test=reset_mem``
+built with Verilator outside sign-off on the ECO's patched copy (patched RTL)
+and on release 1.1's RTL with the patched bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 16 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+     - Result
+   * - L1
+     - Slot 7's last beat is popped in the cycle before the synchronised mem
+       reset stops the read side and reaches staging after the pulse. The
+       pulse ends slot 7 as not landed, the write then lands it, and it is
+       dispatched against a new owner's context or freed twice, and ARID 7 is
+       reused in flight.
+     - serious
+     - The core stops popping in cycle ``s``, writes a beat popped in ``s - 1``
+       in cycle ``s`` and gives the pulse in ``s + 2`` (plan, Resets), so every
+       popped beat is written and marked in its lane first. Unchanged RTL; the
+       ECO keeps the lane.
+     - test=mem_reset_latency (pin at 14 mem_clk points from the first beat
+       and 0.40 ns after the last, 6 anchors, outcome, counters and ARID reuse)
+     - pass on the patch, worst 12.40 cycles; release 1.1 fails 12 of 90
+       (16.40 to 27.26)
+   * - L2
+     - Slot 5 landed, parked and sent the read of its next window, which a mem
+       reset drops. Taken as landed, it is never freed and its floor stops the
+       stream port.
+     - serious
+     - Landing belongs to the current window. The push of the next read sets
+       the slot's expected bit, so the pulse ends it and the parked match is
+       emitted as extended so far. Unchanged RTL.
+     - test=reset_mem (long anchor lost), test=mem_reset_cases (replay read in
+       the memory and held at the AR port, with ERR_ADDR and a stream word and
+       candidate in the first open cycle)
+     - pass
+   * - L3
+     - With AR stalled, candidate A's read is still held in the core when a mem
+       reset empties the request queue; A is dropped although its read was
+       never sent, or sends it later on an ID given to a new candidate.
+     - serious
+     - Only a push into the request queue makes a slot expected, so a read
+       held in the core is pushed after the ports reopen. Unchanged RTL.
+     - test=mem_reset_cases (request queue full, 14 accepted: the oldest 9
+       dropped, the last read after reopening)
+     - pass
+   * - L4
+     - Slots 3, 4 and 9 are parked with the output FIFO full when a mem reset
+       ends them. Freed at once, slot 3 takes a new candidate's context before
+       its early match is read out.
+     - serious
+     - A lost slot is freed only when its engine's outcome is taken (drop
+       counted or match in the output FIFO). Unchanged RTL. Its lane is freed
+       earlier, see E2.
+     - test=mem_reset_cases (three parked, ``match_ready`` low for 400 cycles,
+       each early match exact)
+     - pass
+   * - L5
+     - ``axi_arvalid`` and ``axi_rready`` stay high for up to three mem_clk
+       edges after ARESETn falls, and ``cand_ready`` and ``strm_ready`` likewise
+       after ``core_rst_n``.
+     - minor
+     - No change. The interface gives the edge at which each port falls and
+       says that the fabric holds RVALID and ARREADY low in reset.
+     - every mem reset run: the memory model drops RVALID and ARREADY at the
+       pin, no AR or R transfer at an edge with ARESETn low, ``axi_arvalid``
+       low until an edge with ARESETn high
+     - pass
+   * - E1
+     - The comparator's formal harness still connected ``mem_lost``, so with
+       the port removed ``check_anchor_load_after_clear`` stopped on
+       elaboration. With the port taken out there, the check no longer found
+       its path from zeros in three steps, because the clear now comes a cycle
+       after the registered reset.
+     - serious
+     - The ECO patch takes the input out of the harness and gives the check
+       four steps.
+     - ``make eco1-formal``
+     - six proofs pass, both checks fail as required
+   * - E2
+     - The rule frees a lost slot and its lane after its outcome. In the RTL
+       the lane is freed at the lookup four cycles after the failed landing's
+       engine start, so with the output FIFO full it is freed before the match
+       enters it.
+     - minor
+     - No change. The lane belongs to a window of a slot that is still held,
+       no beat of that slot can arrive by then, and the lookup drops the
+       lane's items. The plan states that a lost slot's lane is freed at its
+       lookup and the slot when its outcome is taken.
+     - test=mem_reset_cases (three parked, and lanes held by lost slots
+       followed by lone candidates within the bound)
+     - pass
+
+The runs also showed what the interface leaves open. STATUS counted 10 live
+slots with 14 candidates accepted in the queue-full case, because four sat in
+the intake's check stages, so that check was dropped. The interface gives no
+request queue depth, so the queue-full case checks the order of the dropped
+candidates rather than their number. No run covers a core reset during or
+right after a mem reset, a context read in flight at the pulse, or the kept
+word at a mem reset.

@@ -424,6 +424,11 @@ is greater than ``A - (2^48 - 32)``, whose result may come up to about 8 cycles
 later. The testbench checks ``L`` = 1, 16, 17, 48 and 96, and the longest
 anchor whose match still ends in the first window.
 
+A mem reset is no contention for a slot whose window has landed: the bound
+holds for it, whatever the reset ends around it. The testbench checks ``L`` =
+1, 16, 17, 48, 96 and 191 with ``mem_rst_n`` falling at 14 points one mem_clk
+cycle apart from the window's first beat on, and 0.40 ns after its last beat.
+
 Resets
 ------
 
@@ -442,6 +447,12 @@ for the first stage. Every edge count below is one higher in that case.
   sampled before they fall. A candidate or stream word accepted at or before
   edge 3 is lost with the rest of the state, and a match transferred at
   edge 3 has left the block.
+
+While ``mem_rst_n`` is low the fabric holds ``axi_rvalid`` and
+``axi_arready`` low, as AXI4 requires of a subordinate in reset, so no R or AR
+transfer completes after the pin falls, although ``axi_rready`` and
+``axi_arvalid`` stay high up to edge 3. ``axi_arvalid`` rises again only at a
+mem_clk edge at which ``mem_rst_n`` is high.
 
 A reset pin must stay low for at least two cycles of its own clock. Each reset
 is also held as a request to every other domain that it touches until that
@@ -472,9 +483,19 @@ in reset, none of its ports accepts a transfer.
        ``strm_ready`` are low until the crossing has been cleared. The match
        port carries on.
      - ``mem_rst_n`` is the AXI ARESETn, and the fabric drops its reads too. The
-       queued requests and the beats in the return FIFO are lost. Every slot
-       whose window has not landed (request queued, issued or partly returned)
-       ends as a read error (see Read errors). Landed slots carry on. The
+       core first stops popping the return FIFO and writing the request queue,
+       writes every beat that it has already popped into staging and passes it
+       to the anchor comparator. Only then does it end the lost slots, those
+       whose current read has entered the request queue and whose window has
+       not landed (queued, issued or partly returned). The beats still in the
+       return FIFO are lost. Each lost slot ends as a read error (see Read
+       errors), so a parked one emits its match as extended so far, and the
+       slot is freed only after its drop is counted or its match is in the
+       output FIFO. A slot whose current window has landed
+       carries on with its comparator lane and compared-up-to position, and
+       the latency bound holds for it. Landing belongs to the current window:
+       a parked slot whose next read has entered the request queue is lost. A
+       read still held in the core is sent after the ports reopen. The
        counters are kept.
    * - reg
      - ``reg_ack`` is low. ``cand_ready`` and ``strm_ready`` are low until the
@@ -722,6 +743,10 @@ Anchor comparator
      - The comparisons count only when the window lands without error. A read
        error or a mem reset on the window gives the outcome under Read errors,
        whatever was compared before it.
+   * - mem reset and a lane
+     - A mem reset frees no lane. A landed slot keeps its lane, and its
+       comparison goes on. A lost slot keeps its lane until the lookup of its
+       failed landing, whose outcome ignores the comparison.
 
 Landed slots and engines
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -768,9 +793,11 @@ Request queue and AXI read master
      - No ARID is issued while a burst with that ID is outstanding. After a core
        reset the AXI master drains every outstanding read before any new AR.
    * - mem reset and a slot's last beat
-     - A slot whose last beat was written into staging before the core ends the
-       lost slots has landed and carries on. Otherwise it ends as a read error.
-       Which happens to a beat in the crossing at the reset is free.
+     - A last beat popped from the return FIFO before the core stops popping is
+       written into staging before the core ends the lost slots, so its slot
+       lands and carries on with its lane. A slot whose last beat was not
+       popped by then ends as a read error. Which happens to a beat in the
+       crossing at the reset is free.
 
 Match queue and match port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -511,10 +511,10 @@ A lane is freed at the lookup of its slot, four cycles after the engine start,
 and its lines and every item of that lane in a step are dropped in the same
 cycle. An item therefore never outlives its lane, and no window tag is
 needed (review cases F1 and F8). A lane is taken only from the cycle after it
-was freed. The core reset and the mem reset's lost-slot pulse free every
-lane, drop every item and give up the kept word. A lane whose slot never
-starts cannot occur, because every window either lands, and is then
-dispatched, or is lost at a mem reset.
+was freed. The core reset frees every lane, drops every item and gives up
+the kept word. A mem reset frees no lane (see Resets below). A lane whose slot
+never starts cannot occur, because every window either lands, and is then
+dispatched, or is lost at a mem reset and dispatched as a failed landing.
 
 Items
 ~~~~~
@@ -828,11 +828,14 @@ Resets
 ~~~~~~
 
 * A core reset clears the comparator with the rest of the core.
-* A mem reset gives the stage writer's lost-slot pulse, which frees every
-  lane, drops every item and the kept word, and cancels a context read in
-  flight. Slots that had not landed end as failed landings and ignore the
-  comparator. A landed slot whose lane was freed finds no lane at its lookup,
-  and its engine walks the window itself.
+* A mem reset leaves the comparator alone. The stage writer's lost-slot pulse
+  comes two cycles after the last pop from the return FIFO, so every popped
+  beat has been written and marked in its lane by then. A landed slot keeps
+  its lane and meets the latency bound. A lost slot keeps its lane, items and
+  any context read until the lookup of its failed landing, which frees them
+  and whose outcome ignores the comparison. Release 1.1 freed every lane at
+  the pulse, and a slot that had landed just before it walked its window
+  itself, up to 27 cycles after its last beat (ECO 1).
 * A reg reset only changes STREAM_END, which the comparator does not use.
 
 Size and timing
@@ -1362,9 +1365,17 @@ synchronised pointers are equal again.
   drains and discards the outstanding reads, issues nothing new until none is
   outstanding, and then acknowledges. The register block acknowledges and sends
   CTRL again. The core's ports reopen after both acknowledgements.
-* A mem reset is the AXI ARESETn, shared with the fabric. The core clears its
-  FIFO sides and receives one pulse on which it ends every slot whose window
-  has not landed.
+* A mem reset is the AXI ARESETn, shared with the fabric. The synchronised
+  request closes the core's side of the return FIFO in cycle ``s``, so no beat
+  is popped from then on, and a beat popped in cycle ``s - 1`` is written into
+  staging in cycle ``s``. The core pointers read zero in cycle ``s + 1``, and
+  the lost-slot pulse follows in cycle ``s + 2``. At the pulse the stage writer
+  takes as lost every slot whose request was pushed and whose window has not
+  landed, a push in that cycle included, and reports them one a cycle as
+  failed landings between normal ones. Each failed landing takes an engine,
+  which counts the drop or emits the parked match, and frees the slot. A
+  landed slot is no longer expected, so it carries on. A request still held in
+  the core is pushed only after the ports reopen.
 * A reg reset returns CTRL to 0, and the core's copy follows.
 
 Every clock gate is forced on while its domain is in reset, to make sure that
@@ -1842,10 +1853,12 @@ pipeline model with two engines. ``make model`` runs both outside CI.
      - States
      - Checks
    * - ``slot_messages``
-     - 3 slots, 2 beats a window, FIFOs 2 deep, 3 bursts outstanding
-     - 61,214
+     - 3 slots, 2 beats a window, FIFOs 2 deep, 3 bursts outstanding,
+       2 comparator lanes
+     - 1,123,654
      - unexpected messages, ARID ownership, landed data, per-ID order,
-       progress after resets
+       progress after resets, a landed slot keeping its lane until its
+       lookup, lost slots ending as read errors, no lane on a freed slot
    * - ``dispatch_pipeline``
      - 3 slots, 2 engines, 2 lines a window, 3-word stream
      - 4,483,628
@@ -1878,6 +1891,18 @@ pointers and synchroniser delays, and the register domain. Rumur's liveness
 proof of the pipeline model did not finish in 10 minutes, so it uses the
 stuttering check, which cannot see a cycle of several states. Each
 counterexample became a generated case or a directed bench run.
+
+For ECO 1 the message model splits the stage writer's pop from its staging
+write and gives the mem reset four steps (pin, the core's stop, the lost-slot
+pulse, release), so that the reset meets a slot's last beat before its pop,
+between pop and write, after the write and during the landing's dispatch.
+Lanes are taken at a window's first beat and freed at the lookup after the
+engine start, failed or not. Lane items, the context read and the kept word
+are left out. The variant ``lanes_cleared_at_loss`` frees every lane at the
+pulse, as release 1.1 did, and ``make model`` passes only when it fails on "a
+landed slot keeps its lane until its lookup". Its trace is a lone window that
+lands, then the reset and the pulse. The pipeline model has no lanes and is
+unchanged, and the Python reference model has no mem reset.
 
 The anchor comparator changes the slot protocol, so the pipeline model gains it
 before its RTL is written: lanes taken at a window's first beat and freed at
@@ -1955,3 +1980,57 @@ The project's own scripts cover a scan shift simulation through every chain, a
 four-state simulation (Icarus) in which no control output is unknown after
 reset, the skew schedule check at SS and FF, and the floorplan check of
 utilization, halos, pin sides, macro orientation, chains and routing layers.
+
+Changes after release
+---------------------
+
+Release 1.1 (tag ``v1.1``, run 30) is frozen. Its RTL, bench, flow scripts and
+limits stay as they are, and ``make`` still builds and signs off its database.
+A change after release is an ECO on that database.
+
+* The RTL, bench and formal harness changes of ECO N are one patch,
+  ``eco/ecoN.patch``, which make applies to a copy under
+  ``build/ecoN/source``. That copy's design file names the copied files.
+* The ECO stage ``eco/ecoN.tcl`` starts from release 1.1's hand-off database
+  and its extracted parasitics, and its route attempts, finish stage, own
+  checks and views reuse the release's scripts in ``build/ecoN``.
+* ``signoff/tawny_mxe_ecoN.toml`` includes the same locked limits and the
+  release's shared settings (``signoff/tawny_mxe.common.toml``), names the
+  patched design and its synthesis, and holds a [frozen] table against the
+  released database and the ECO's own targets as goals.
+* ``make signoff`` signs off release 1.1 and then each ECO in order.
+
+ECO 1: a landed slot keeps its comparator lane
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 freed every comparator lane at the lost-slot pulse of a mem
+reset. A lone window whose mem reset pin fell 0.40 ns after its last R beat
+still landed, but its lane was gone at the lookup, and the engine walked the
+window itself: ``match_valid`` came 15.6 to 27.2 core cycles after the last
+beat, against the bound of 13.41. The rule is now that a mem reset ends only
+the lost slots and frees no lane (Resets above, and the Tawny-MXE interface,
+section Resets).
+
+The RTL change removes ``mem_lost`` from ``mxe_anchor_check``, whose clear is
+now the core reset alone. The stage writer is unchanged. The patch also takes
+the input out of the formal harness of the comparator, and the check
+``check_anchor_load_after_clear`` needs four steps instead of three, because
+the clear now comes a cycle after the registered reset and no longer from an
+input.
+
+The edit is derived from the patched RTL. ``eco/eco1_derive.tcl`` reads both
+versions of the comparator, finds the removed input and proves with Yosys's
+equivalence passes that the patched module equals the released one with that
+input held at 0. The comparator's ``mem_lost`` is the return FIFO's register of
+that name, so in the released netlist every load of that register (through
+buffers and inverters) whose fan-out reaches only comparator registers reads
+the comparator's input. The ECO stage moves each such pin to a tie cell of
+the constant that the inversions give, placed in the room of filler cells of
+its exact width next to the loads. No other cell moves. The net of the
+register loses those loads and is routed again, with the tie cell's net.
+
+On release 1.1's database this finds two gates, the comparator's clear and
+its inverse (``AND2`` and ``NAND2`` of the pulse and the comparator's reset
+copy), both on the inverted pulse, so one ``TIEHIx1`` replaces two fillers.
+The ECO's targets in ``signoff/tawny_mxe_eco1.toml`` follow from that: one
+cell added, two removed, none moved, two nets routed again.

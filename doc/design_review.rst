@@ -650,7 +650,7 @@ and ``match_valid`` rises 15.58 to 27.15 core cycles after the last beat
 (24 rounds, anchors of 1 to 191 bytes) against the bound of 13.41. The
 Tawny-MXE interface does not count a mem reset as contention, and it leaves
 free only whether a beat in the crossing lands. ECO 1 keeps the lanes of
-landed slots, and ``test=mem_reset_latency`` covers the case (section Review
+landed slots, and the mem reset latency phase of ``test=reset_mem`` covers the case (section Review
 of the landed-slot rule).
 
 On e2919fd ``make formal`` passes (six proofs, and both checks fail as
@@ -929,9 +929,10 @@ L5 through the patched RTL line by line and found that it does what each fix
 says, and also ran three probes of its own on the patched RTL (48 resets 0.40
 ns after a last beat, worst 12.38 cycles against 27.19 unpatched; resets at 64
 points 0.25 ns apart from a window's first beat; four lanes held by lost
-slots). The bench results below are the two new runs and ``test=reset_mem``
-built with Verilator outside sign-off on the ECO's patched copy (patched RTL)
-and on release 1.1's RTL with the patched bench.
+slots). The bench results below are from ``test=reset_mem``, which gains two phases,
+mem reset latency and mem reset cases, run by ``signoff run
+signoff/tawny_mxe_eco1.toml --only bench`` on the ECO's patched copy, and by
+``make eco1-release-bench`` on release 1.1's RTL with the patched bench.
 
 .. list-table::
    :header-rows: 1
@@ -954,10 +955,11 @@ and on release 1.1's RTL with the patched bench.
        in cycle ``s`` and gives the pulse in ``s + 2`` (plan, Resets), so every
        popped beat is written and marked in its lane first. Unchanged RTL; the
        ECO keeps the lane.
-     - test=mem_reset_latency (pin at 14 mem_clk points from the first beat
-       and 0.40 ns after the last, 6 anchors, outcome, counters and ARID reuse)
-     - pass on the patch, worst 12.40 cycles; release 1.1 fails 12 of 90
-       (16.40 to 27.26)
+     - test=reset_mem, mem reset latency phase (pin at 14 mem_clk points from
+       the first beat and 0.40 ns after the last, 6 anchors, outcome, counters
+       and ARID reuse)
+     - pass on the patch, worst 12.41 cycles; release 1.1 fails 12 of 90
+       rounds (15.79 to 27.39, run 31)
    * - L2
      - Slot 5 landed, parked and sent the read of its next window, which a mem
        reset drops. Taken as landed, it is never freed and its floor stops the
@@ -966,7 +968,7 @@ and on release 1.1's RTL with the patched bench.
      - Landing belongs to the current window. The push of the next read sets
        the slot's expected bit, so the pulse ends it and the parked match is
        emitted as extended so far. Unchanged RTL.
-     - test=reset_mem (long anchor lost), test=mem_reset_cases (replay read in
+     - test=reset_mem (long anchor lost), test=reset_mem, mem reset cases (replay read in
        the memory and held at the AR port, with ERR_ADDR and a stream word and
        candidate in the first open cycle)
      - pass
@@ -977,7 +979,7 @@ and on release 1.1's RTL with the patched bench.
      - serious
      - Only a push into the request queue makes a slot expected, so a read
        held in the core is pushed after the ports reopen. Unchanged RTL.
-     - test=mem_reset_cases (request queue full, 14 accepted: the oldest 9
+     - test=reset_mem, mem reset cases (request queue full, 14 accepted: the oldest 9
        dropped, the last read after reopening)
      - pass
    * - L4
@@ -988,7 +990,7 @@ and on release 1.1's RTL with the patched bench.
      - A lost slot is freed only when its engine's outcome is taken (drop
        counted or match in the output FIFO). Unchanged RTL. Its lane is freed
        earlier, see E2.
-     - test=mem_reset_cases (three parked, ``match_ready`` low for 400 cycles,
+     - test=reset_mem, mem reset cases (three parked, ``match_ready`` low for 400 cycles,
        each early match exact)
      - pass
    * - L5
@@ -1023,7 +1025,7 @@ and on release 1.1's RTL with the patched bench.
        no beat of that slot can arrive by then, and the lookup drops the
        lane's items. The plan states that a lost slot's lane is freed at its
        lookup and the slot when its outcome is taken.
-     - test=mem_reset_cases (three parked, and lanes held by lost slots
+     - test=reset_mem, mem reset cases (three parked, and lanes held by lost slots
        followed by lone candidates within the bound)
      - pass
 

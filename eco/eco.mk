@@ -6,7 +6,7 @@ ECO1_CHECKS = $(ECO1)/checks
 ECO1_START = build/flow/eco/tawny_mxe.odb
 ECO1_RTL = $(addprefix $(ECO1_SOURCE)/,$(RTL_FILES))
 
-.PHONY: eco1-source eco1-synth eco1 eco1-round eco1-checks eco1-formal eco1-views eco1-views-check eco-signoff eco-ci
+.PHONY: eco1-source eco1-synth eco1 eco1-round eco1-checks eco1-formal eco1-views eco1-views-check eco-signoff eco-ci eco1-release-bench
 
 eco1-source: $(ECO1)/design.json
 eco1-synth: $(ECO1_FLOW)/1_synth.v
@@ -107,3 +107,19 @@ eco-signoff: $(ECO1_HANDOFF)/tawny_mxe.gds $(ECO1_FLOW)/1_synth.v
 eco-ci: $(ECO1)/design.json
 	$(SIGNOFF) run signoff/tawny_mxe_eco1.toml --only design,bench
 	$(MAKE) --no-print-directory eco1-formal
+
+# FAILING CASE
+# Release 1.1's RTL against the ECO's bench must fail the mem reset latency phase, which the change mends.
+eco1-release-bench: $(ECO1)/design.json
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	  d["files"] = [f.replace(sys.argv[2] + "/", "") for f in d["files"]]; json.dump(d, open(sys.argv[3], "w"), indent=2)' \
+	  $(ECO1)/design.json $(ECO1_SOURCE) $(ECO1)/release_bench.json
+	printf '%s\n' 'include = ["signoff/tawny_mxe.limits.toml", "signoff/tawny_mxe.common.toml"]' \
+	  'design = "$(ECO1)/release_bench.json"' 'name = "tawny_mxe"' > $(ECO1)/release_bench.toml
+	$(SIGNOFF) run $(ECO1)/release_bench.toml --only bench --out $(ECO1)/release_bench \
+	  | tee $(ECO1)/release_bench.txt || true
+	@grep -h -E "^(BENCH FAIL at .* mem reset, anchor|LATENCY|RUN mem_reset_latency)" \
+	  $(ECO1)/release_bench/bench/run.test=reset_mem.log
+	@grep -q -E "^BENCH FAIL at .* mem reset, anchor" $(ECO1)/release_bench/bench/run.test=reset_mem.log \
+	  || { echo "FAIL eco1-release-bench: release 1.1's RTL passes the mem reset latency phase"; exit 1; }
+	@echo "PASS eco1-release-bench: release 1.1's RTL fails the mem reset latency phase of test=reset_mem"

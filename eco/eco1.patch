@@ -1,16 +1,3 @@
-diff --git a/design.json b/design.json
-index 8a40c3f..e2141ca 100644
---- a/design.json
-+++ b/design.json
-@@ -52,6 +52,8 @@
-       "+test=age",
-       "+test=reset_core",
-       "+test=reset_mem",
-+      "+test=mem_reset_latency",
-+      "+test=mem_reset_cases",
-       "+test=reset_reg",
-       "+test=regs",
-       "+test=cases"
 diff --git a/rtl/mxe_anchor_check.sv b/rtl/mxe_anchor_check.sv
 index e4556a2..84d8361 100644
 --- a/rtl/mxe_anchor_check.sv
@@ -142,7 +129,7 @@ index 565a859..e20857f 100644
 +
  endmodule
 diff --git a/tb/tawny_mxe_tb.sv b/tb/tawny_mxe_tb.sv
-index 0cf0145..b978354 100644
+index 0cf0145..b5c2fed 100644
 --- a/tb/tawny_mxe_tb.sv
 +++ b/tb/tawny_mxe_tb.sv
 @@ -2456,6 +2456,561 @@ module tawny_mxe_tb;
@@ -707,10 +694,16 @@ index 0cf0145..b978354 100644
    // RUN: CASES
    task automatic run_cases();
      int list;
-@@ -2608,6 +3163,8 @@ module tawny_mxe_tb;
+@@ -2607,7 +3162,13 @@ module tawny_mxe_tb;
+         run_reset_latency();
        end
        "reset_latency": run_reset_latency();
-       "reset_mem": run_reset_mem();
+-      "reset_mem": run_reset_mem();
++      "reset_mem": begin
++        run_reset_mem();
++        run_mem_reset_latency();
++        run_mem_reset_cases();
++      end
 +      "mem_reset_latency": run_mem_reset_latency();
 +      "mem_reset_cases": run_mem_reset_cases();
        "reset_reg": run_reset_reg();

@@ -289,3 +289,12 @@ mode with 5% OCV and ideal clocks before the clock tree, propagated after it.
      - 0
      - 0, DRC pass
      - 12,199.1
+   * - :doc:`r31_mem_reset_failing_case`
+     - ECO 1 bench on release 1.1's RTL (33843ab)
+     - bench only: the mem reset latency phase fails 12 of 90 rounds (worst 27.39 cycles), the patched copy passes
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

@@ -169,7 +169,7 @@ foreach constant {0 1} {
   set run [filler_run $fillers [$master getWidth] [expr {$x_sum / [llength $terms]}] [expr {$y_sum / [llength $terms]}]]
   if {[llength $run] == 0} { error "no filler run of [$master getName]'s width found" }
   set first [lindex $run 0]
-  set name eco1_tie_$constant
+  set name eco1_tie_[dict get {0 low 1 high} $constant]
   set tie [odb::dbInst_create $block $master $name]
   $tie setOrient [$first getOrient]
   $tie setLocation {*}[$first getLocation]
@@ -179,7 +179,8 @@ foreach constant {0 1} {
     odb::dbInst_destroy $cell
   }
   $tie setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  # The net needs a name of its own, since Yosys refuses a cell and a net of one name.
+  set net [odb::dbNet_create $block ${name}_net]
   [$tie findITerm $tie_pin] connect $net
 
   # The net that the loads leave keeps wires to pins it no longer has, so it is routed again.
@@ -188,7 +189,7 @@ foreach constant {0 1} {
     $term disconnect
     $term connect $net
     if {[$old getWire] ne "NULL"} { odb::dbWire_destroy [$old getWire] }
-    puts "ECO: [[$term getInst] getName]/[[$term getMTerm] getName] moved from [$old getName] to $name"
+    puts "ECO: [[$term getInst] getName]/[[$term getMTerm] getName] moved from [$old getName] to [$net getName]"
   }
   puts "ECO: $name ([$master getName]) at [$tie getLocation] in the place of [llength $run] fillers"
 }

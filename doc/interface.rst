@@ -424,6 +424,13 @@ is greater than ``A - (2^48 - 32)``, whose result may come up to about 8 cycles
 later. The testbench checks ``L`` = 1, 16, 17, 48 and 96, and the longest
 anchor whose match still ends in the first window.
 
+Windows of other slots whose remaining beats the memory holds back are no
+contention either, once their contexts have been read: they use no port,
+bank, engine, table cycle or comparator step. With up to two such windows
+open, the bound holds for a fresh candidate and for a replay, also one whose
+match ends in line 7 of its second window. The testbench checks this with one
+and two held windows.
+
 A mem reset is no contention for a slot whose window has landed: the bound
 holds for it, whatever the reset ends around it. The testbench checks ``L`` =
 1, 16, 17, 48, 96 and 191 with ``mem_rst_n`` falling at 14 points one mem_clk

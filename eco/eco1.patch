@@ -129,10 +129,127 @@ index 565a859..e20857f 100644
 +
  endmodule
 diff --git a/tb/tawny_mxe_tb.sv b/tb/tawny_mxe_tb.sv
-index 0cf0145..b5c2fed 100644
+index 0cf0145..0f1e5ce 100644
 --- a/tb/tawny_mxe_tb.sv
 +++ b/tb/tawny_mxe_tb.sv
-@@ -2456,6 +2456,561 @@ module tawny_mxe_tb;
+@@ -1252,6 +1252,7 @@ module tawny_mxe_tb;
+     int unsigned reuse_slots;
+     int unsigned held_groups;
+     real held_worst;
++    real held_replay_worst;
+     int first;
+     real latency;
+     plan = traffic::plan_default(160, 512, 96);
+@@ -1372,10 +1373,10 @@ module tawny_mxe_tb;
+                  $sformatf("slot reuse: Z took Y's slot in %0d of %0d groups", reuse_slots, reuse_groups));
+     $display("PHASE slot reuse: %0d groups, Z read into Y's slot in %0d", reuse_groups, reuse_slots);
+ 
+-    held_lane_groups(held_groups, held_worst);
++    held_lane_groups(held_groups, held_worst, held_replay_worst);
+     finish_phase("held lanes", 20000.0, 1);
+-    $display("PHASE held lanes: %0d groups, Y sent at most %0.2f core cycles after its last R beat, bound %0.2f",
+-             held_groups, held_worst, latency_bound_ns() / core_period_ns);
++    $display("PHASE held lanes: %0d groups, Y sent at most %0.2f core cycles after its last R beat, as a replay in lane 2 at most %0.2f, bound %0.2f",
++             held_groups, held_worst, held_replay_worst, latency_bound_ns() / core_period_ns);
+ 
+     // LANES AFTER THE GROUPS
+     // A lone candidate with a 48-byte anchor meets the latency bound only if a lane compares it.
+@@ -1577,17 +1578,23 @@ module tawny_mxe_tb;
+   // into line 2. The stream stops at the end of the word that holds Y's unequal byte, which lies in
+   // the first two stream words of line 2, so the third is not yet written when the window arrives.
+   // In lane 2, Y's unequal byte lies in line 7, past an anchor of up to 191 bytes.
+-  task automatic held_lane_groups(output int unsigned groups, output real worst);
++  // In the last groups Y is a replay in lane 2. Its anchor runs past the first window and its match
++  // ends in line 7 of the second, so the bound counts from the second window's last beat. A replay is
++  // compared from line 0 and trails its beats, so line 7 waits in the lane's mask instead of going
++  // straight to the prepare step.
++  task automatic held_lane_groups(output int unsigned groups, output real worst, output real replay_worst);
+     longint unsigned count;
+     longint unsigned base;
+     longint unsigned offset;
+     longint unsigned address;
+     longint unsigned forward;
+     longint unsigned unequal;
++    longint unsigned second;
+     longint unsigned holders [2];
+     longint unsigned holder_offset;
+     longint unsigned holder_address;
+     int unsigned lane;
++    bit replay;
+     int unsigned shift;
+     int unsigned backward;
+     int unsigned anchor;
+@@ -1599,8 +1606,11 @@ module tawny_mxe_tb;
+     stream_rate = 16;
+     groups = 0;
+     worst = 0.0;
+-    for (lane = 1; lane <= 2; lane++) begin
+-      for (int unsigned delay = 0; delay < 32; delay++) begin
++    replay_worst = 0.0;
++    for (int unsigned pass = 0; pass < 3; pass++) begin
++      lane = (pass == 0) ? 1 : 2;
++      replay = (pass == 2);
++      for (int unsigned delay = 0; delay < (replay ? 8 : 32); delay++) begin
+         count = (accepted_count + 1024) & ~64'd15;
+         traffic::stream_extend(count + 1024);
+ 
+@@ -1614,6 +1624,13 @@ module tawny_mxe_tb;
+           forward = unequal - address;
+           backward = bench::random_range(0, address);
+           traffic::shape_stream(offset, address, backward, forward);
++        end else if (replay) begin
++          address = traffic::take_region(1024) + 4096 + 64 * bench::random_range(2, 50) + bench::random_range(0, 31);
++          unequal = bench::random_range(224, 255);
++          forward = bench::next_window(bench::window_base(address)) + unequal - address;
++          offset = count - 768 + bench::random_range(0, 15);
++          backward = bench::random_range(0, 16);
++          traffic::shape_cache(offset, address, backward, forward);
+         end else begin
+           address = traffic::take_region(1024) + 4096 + 64 * bench::random_range(2, 50) + bench::random_range(0, 31);
+           unequal = bench::random_range(224, 255);
+@@ -1645,7 +1662,9 @@ module tawny_mxe_tb;
+           held_windows[holders[i]] = 1;
+           beat_script.push_back(holders[i]);
+         end
++        second = bench::next_window(bench::window_base(address));
+         held_windows[bench::window_base(address)] = 1;
++        if (replay) held_windows[second] = 1;
+         memory_pause = 0;
+ 
+         // Y's beats only once the holders' context reads are done, because the comparator loads one
+@@ -1655,6 +1674,16 @@ module tawny_mxe_tb;
+         wait_core_cycles(30 + delay);
+         repeat (8) beat_script.push_back(bench::window_base(address));
+ 
++        // Second window of a replay, late enough that the memory latency does not set its phase
++        if (replay) begin
++          for (int unsigned cycles = 0; candidates[target].windows_requested < 2 && cycles < 2000; cycles++)
++            @(posedge core_clk);
++          if (candidates[target].windows_requested < 2)
++            bench::fail($sformatf("held lanes: replay of group %0d did not ask for its second window", groups));
++          wait_core_cycles(30 + delay);
++          repeat (8) beat_script.push_back(second);
++        end
++
+         for (int unsigned cycles = 0; !candidates[target].finished && cycles < 2000; cycles++)
+           @(posedge core_clk);
+         if (!candidates[target].finished) begin
+@@ -1662,10 +1691,11 @@ module tawny_mxe_tb;
+         end else begin
+           latency_ns = match_rise_ns - last_beat_ns;
+           taken = latency_ns / core_period_ns;
+-          if (taken > worst) worst = taken;
++          if (!replay && taken > worst) worst = taken;
++          if (replay && taken > replay_worst) replay_worst = taken;
+           bench::check(latency_ns <= latency_bound_ns() + 0.001,
+-                       $sformatf("held lanes: Y in lane %0d, unequal at window byte %0d, delay %0d, sent %0.3f ns after its last beat, bound %0.3f ns",
+-                                 lane, unequal, delay, latency_ns, latency_bound_ns()));
++                       $sformatf("held lanes: Y in lane %0d%s, unequal at window byte %0d, delay %0d, sent %0.3f ns after its last beat, bound %0.3f ns",
++                                 lane, replay ? " as a replay" : "", unequal, delay, latency_ns, latency_bound_ns()));
+         end
+ 
+         // HOLDERS LET GO
+@@ -2456,6 +2486,561 @@ module tawny_mxe_tb;
               rounds, worst[0], worst[1]);
    endtask
  
@@ -694,7 +811,7 @@ index 0cf0145..b5c2fed 100644
    // RUN: CASES
    task automatic run_cases();
      int list;
-@@ -2607,7 +3162,13 @@ module tawny_mxe_tb;
+@@ -2607,7 +3192,13 @@ module tawny_mxe_tb;
          run_reset_latency();
        end
        "reset_latency": run_reset_latency();

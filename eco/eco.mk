@@ -76,7 +76,8 @@ endif
 # built: a make below them would not inherit -o and would finish release 1.1's database into that folder.
 ECO1_MAKE = VIEWS_DIR=$(ECO1_HANDOFF) CHECK_DIR=$(ECO1_CHECKS)/views DESIGN_JSON=$(ECO1)/design.json \
   XCHECK_DIR=$(ECO1_CHECKS)/xcheck SCAN_SHIFT_DIR=$(ECO1_CHECKS)/scan_shift \
-  $(MAKE) --no-print-directory HANDOFF=$(ECO1_HANDOFF) CHECKS=$(ECO1_CHECKS) -o $(ECO1_HANDOFF)/tawny_mxe.gds
+  $(MAKE) --no-print-directory HANDOFF=$(ECO1_HANDOFF) CHECKS=$(ECO1_CHECKS) LOGS=$(ECO1_FLOW)/logs \
+  -o $(ECO1_HANDOFF)/tawny_mxe.gds
 
 eco1-checks: $(ECO1_HANDOFF)/tawny_mxe.gds $(ECO1)/design.json
 	@mkdir -p $(ECO1_CHECKS)

@@ -16,3 +16,20 @@ tawny_mxe,setup_slack_ns,0.006281
 tawny_mxe,synth_cells,79255
 tawny_mxe,timed_endpoints,46904
 tawny_mxe,wire_length_um,704325
+tawny_mxe_eco1,bench_candidate_cycles,11.7
+tawny_mxe_eco1,bench_fill_candidate_cycles,16.52
+tawny_mxe_eco1,bench_latency_cycles,12.41
+tawny_mxe_eco1,bench_replay_stall_cycles,206
+tawny_mxe_eco1,cell_area_um2,12199.2
+tawny_mxe_eco1,core_area_um2,37162.6
+tawny_mxe_eco1,die_area_um2,38017.2
+tawny_mxe_eco1,excepted_endpoints,504
+tawny_mxe_eco1,exceptions,20
+tawny_mxe_eco1,hold_slack_ns,0.001287
+tawny_mxe_eco1,max_delays_ns,0.88
+tawny_mxe_eco1,period_ns,0.8889
+tawny_mxe_eco1,power_mw,93.7644
+tawny_mxe_eco1,setup_slack_ns,0.006613
+tawny_mxe_eco1,synth_cells,78762
+tawny_mxe_eco1,timed_endpoints,46904
+tawny_mxe_eco1,wire_length_um,704210

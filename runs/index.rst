@@ -298,3 +298,12 @@ mode with 5% OCV and ideal clocks before the clock tree, propagated after it.
      - not run
      - not run
      - not run
+   * - :doc:`r32_eco1_trial`
+     - ECO 1 on run 30's hand-off (65e05ba to 4405d86)
+     - ECO edit, route (43 to 0 violations), finish, sign-off of tawny_mxe_eco1 (SIGNOFF PASS, 29 passed) after three fixes, own checks pass
+     - +6.6 (extracted)
+     - 0.0
+     - +26.1
+     - 0
+     - 0, DRC pass
+     - 12,199.2

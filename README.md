@@ -9,23 +9,35 @@ sends the extended match to the encoder. It is one flat ASAP7 block,
 clock and a 100 MHz register clock, to be signed off in functional and
 scan-shift modes at SS and FF.
 
-This commit carries the changed anchor rule of review case C3, in which
-each slot keeps a compared-up-to position, the anchor comparator compares
-the anchor's bytes as their beats are written into staging, and the forward
-pass after landing starts there, with the fix of review case F4 (03b771c).
+The current hand-off is ECO 1 on release 1.1. Under release 1.1 a mem
+reset that fell just after the last beat of a lone window freed that
+window's comparator lane after it had landed, and the match came up to 27.4
+core cycles after the last beat against the latency bound of 13.41. A mem
+reset now ends only the slots whose read is lost and frees no lane
+(Tawny-MXE plan, sections Resets and Changes after release). The RTL and
+bench changes are one patch, `eco/eco1.patch`, which make applies to a copy
+under `build/eco1/source`, and the ECO stage `eco/eco1.tcl` edits release
+1.1's routed database: one tie cell in the place of two fillers holds the
+two gates of the comparator's clear that read the lost-slot pulse. The edit
+is derived from the patched RTL by `eco/eco1_derive.tcl`, which proves the
+patched comparator equal to the released one with that input held at 0.
+`signoff/tawny_mxe_eco1.toml` signs it off with the same limits, a [frozen]
+table against release 1.1's hand-off and the ECO's own goals.
 
-Run 30 (`runs/r30_clean_run.rst`) built commit 33843ab with `make signoff
-THREADS=12` from a clean clone and an empty build. Its sign-off ended
-SIGNOFF PASS (29 checks passed, 5 not applicable), and the project's own
-checks passed. Setup and hold are met in both modes at SS, TT and FF (worst
-setup +6.6 ps at SS in func, worst hold +0.4 ps at FF in shift), and core_clk
-skew among the unscheduled flops is 58.7 ps at SS and 60.0 ps at FF. Later
-commits change only documents.
+Run 32 (`runs/r32_eco1_trial.rst`) made the ECO on run 30's hand-off and
+ended SIGNOFF PASS for `tawny_mxe_eco1` (29 passed), with the project's own
+checks passing on it. Run 33, one `make signoff THREADS=12` that builds and
+signs off release 1.1 and then the ECO from a clean clone, is recorded in
+`runs/r33_clean_run.rst`.
 
 Release 1.1 (tag `v1.1`, commit 33843ab, run 30) is the last release:
-`signoff run signoff/tawny_mxe.toml --release` on run 30's hand-off also
-ended SIGNOFF PASS (29 passed). Release 1.0 (tag `v1.0`, run 22) holds the
-old anchor rule, under which C3 was open.
+`signoff run signoff/tawny_mxe.toml --release` on run 30's hand-off ended
+SIGNOFF PASS (29 passed). Release 1.0 (tag `v1.0`, run 22) holds the old
+anchor rule, under which review case C3 was open. Release 1.1 carries the
+changed anchor rule of C3, in which each slot keeps a compared-up-to
+position, the anchor comparator compares the anchor's bytes as their beats
+are written into staging, and the forward pass after landing starts there,
+with the fix of review case F4 (03b771c).
 
 ![Hand-off database of run 30: macros dark, engine 0 red, engine 1 salmon, anchor comparator yellow, stream buffer blue, intake light blue, dispatch green, match queue light green, AXI master and return FIFO violet, register block brown, other cells (repair and clock buffers among them) grey](runs/layout.png)
 
@@ -72,37 +84,38 @@ these figures, and `scripts/check_floorplan.tcl` holds them:
 
 ## Targets and results
 
-The figures below are run 30's hand-off (`build/flow/eco/` after ECO round
-3, commit 33843ab), from the sign-off run and own checks of its `make
-signoff`, unless the row names another run.
+The ECO 1 column is run 32's hand-off (`build/eco1/handoff/`, the ECO stage on
+run 30's database, commits 65e05ba to 4405d86), from its sign-off run and own
+checks. The release 1.1 column is run 30's hand-off (`build/flow/eco/` after
+ECO round 3, commit 33843ab), from its `make signoff`.
 
-| Target | Limit | Result | Run |
+| Target | Limit | ECO 1 (run 32) | Release 1.1 (run 30) |
 |---|---|---|---|
-| setup, func | no negative slack | SS +6.6, TT +185.5, FF +236.9 ps | run 30 |
-| hold, func | no negative slack | SS +25.4, TT +20.5, FF +5.0 ps | run 30 |
-| setup, shift | no negative slack | SS +840.8, TT +853.7, FF +861.3 ps | run 30 |
-| hold, shift | no negative slack | SS +16.7, TT +14.0, FF +0.4 ps | run 30 |
-| slew | at most 320 ps | none over; worst 254.8 ps at SS, 233.6 at TT, 239.0 at FF | run 30 |
-| rtl check | registers match the RTL | pass, 10,989 of 10,989 next states, 201 outputs, 1,653 macro inputs | run 30 |
-| setup at SS, func, before routing | | -7.1 ps at placement, -1.4 ps after the tree's repair, -3.9 ps after repair at global route, -3.9 ps routed; +2.4 ps after ECO rounds 1 and 2 (finish stage), +6.6 ps after round 3 | run 30 |
-| candidate rate (bench_candidate_cycles) | at most 12 | 11.70 | run 30 |
-| window-filling rate (own figure) | reported | 16.52 | run 30 |
-| latency, no contention | 8 core cycles after the staging write (12 cycles + 1.25 ns at the ports, 13.41 core cycles) | worst 12.41 for anchors of 1, 16, 17, 48, 96 and 191 bytes (12.41, 12.40, 12.40, 12.40, 12.40, 12.39), 12.38 for replays whose match ends in line 6 and in line 7 of their second window, 12.41 and 12.40 at the top clamp, each at 64 start delays, and 12.41 after core and mem resets | run 30 |
-| coverage, mutants | 90% lines and branches; 85% of 30 and 70% of 20 | lines 99.25%, branches 98.55%; 27 of 30 and 17 of 20 | run 30 |
-| cells | about 50,000 (ENGINES 2 to 6) | 79,255 after synthesis, 91,061 placed, at ENGINES = 2, the lowest setting | run 30 |
-| utilization at floorplan, outline | 54% at RTL freeze, 1.5:1 | 53.99% at the freeze's area, 58.1% today, core 236.088 x 157.410 um | run 30 |
-| SLVT share | at most 25% of cells | 11.24% (10,231 of 91,061) | run 30 |
-| core_clk insertion delay | at most 350 ps | SS 291.0 ps, FF 211.3 ps | run 30 |
-| skew among unscheduled flops (SS / FF) | at most 80 ps | core_clk 58.7 / 60.0 ps, mem_clk 24.7 / 25.2 ps, reg_clk 3.4 / 3.3 ps | run 30 |
-| skew schedule, each group within 15 ps of plan at SS and FF, at most 150 ps | | loop registers (-25 ps) 3.3 / 5.0 ps, staging macros 3.7 / 2.9 ps, other macros 4.2 / 4.1 ps, return writes 11.1 / 9.4 ps | run 30 |
-| port registers from the mean arrival | 44.4 ps (5% of the period) | farthest 41.0 ps (core_clk at FF) | run 30 |
-| hold buffers | under 10% of cell area | 7.68% (936.9 of 12,199.1 um2) | run 30 |
-| static IR drop | at most 3% per rail | VDD 2.16% (15.1 mV), VSS 1.80% (12.6 mV) | run 30 |
-| signals on M1..M7, every third M7 track free | | pass, 1,241 free tracks | run 30 |
-| DRC, LVS, routing | clean | pass (DRC on 77 of 384 windows), router 0 violations | run 30 |
-| scan shift, shift-mode hold exceptions | every chain shifts; every excepted endpoint off the chains | pass, 16 chains, 167 endpoints | run 30 |
-| crossings | listed schemes | pass, 13 of 13 | run 30 |
-| timing models against the block | within 2 ps at every port | pass at SS and FF in both modes, largest difference printed as 0.0 ps; abstract, pin order and M7 openings (1,240 needed and found) pass | run 30 |
+| setup, func | no negative slack | SS +6.6, TT +185.5, FF +238.4 ps | SS +6.6, TT +185.5, FF +236.9 ps |
+| hold, func | no negative slack | SS +26.1, TT +20.5, FF +5.0 ps | SS +25.4, TT +20.5, FF +5.0 ps |
+| setup, shift | no negative slack | SS +840.8, TT +853.7, FF +861.3 ps | SS +840.8, TT +853.7, FF +861.3 ps |
+| hold, shift | no negative slack | SS +17.3, TT +13.1, FF +1.3 ps | SS +16.7, TT +14.0, FF +0.4 ps |
+| slew | at most 320 ps | none over; worst 254.8 ps at SS, 233.6 at TT, 239.0 at FF | the same |
+| rtl check | registers match the RTL | pass against the patched RTL, 10,989 of 10,989 next states, 201 outputs, 1,653 macro inputs | pass, the same counts |
+| ECO goals | 1 cell added, none removed or moved, at most 30 nets routed again | 1 added (the tie cell), 0 removed, resized or moved, 25 nets rerouted (2 of them the change's); ports, pins, pin order, outline, placement and clock tree unchanged | |
+| candidate rate (bench_candidate_cycles) | at most 12 | 11.70 | 11.70 |
+| window-filling rate (own figure) | reported | 16.52 | 16.52 |
+| latency, no contention | 8 core cycles after the staging write (12 cycles + 1.25 ns at the ports, 13.41 core cycles) | worst 12.41 as in release 1.1, and 12.41 with a mem reset at 14 points from a lone window's first beat and 0.40 ns after its last (anchors of 1 to 191 bytes) | worst 12.41 for anchors of 1 to 191 bytes, replays 12.38, top clamp 12.41, after core and mem resets 12.41; the mem reset points give up to 27.39 (run 31) |
+| coverage, mutants | 90% lines and branches; 85% of 30 and 70% of 20 | lines 99.25%, branches 98.56%; 27 of 30 and 17 of 20 | lines 99.25%, branches 98.55%; 27 of 30 and 17 of 20 |
+| cells | about 50,000 (ENGINES 2 to 6) | 78,762 after synthesis of the patched RTL, 91,062 placed, at ENGINES = 2, the lowest setting | 79,255 after synthesis, 91,061 placed |
+| utilization at floorplan, outline | 54% at RTL freeze, 1.5:1 | unchanged | 53.99% at the freeze's area, 58.1% today, core 236.088 x 157.410 um |
+| SLVT share | at most 25% of cells | 11.24% (10,231 of 91,062) | 11.24% (10,231 of 91,061) |
+| core_clk insertion delay | at most 350 ps | SS 290.9 ps, FF 211.2 ps | SS 291.0 ps, FF 211.3 ps |
+| skew among unscheduled flops (SS / FF) | at most 80 ps | core_clk 58.6 / 59.9 ps, mem_clk 24.7 / 25.2 ps, reg_clk 3.4 / 3.3 ps | core_clk 58.7 / 60.0 ps, mem_clk 24.7 / 25.2 ps, reg_clk 3.4 / 3.3 ps |
+| skew schedule, each group within 15 ps of plan at SS and FF, at most 150 ps | | loop registers (-25 ps) 4.0 / 4.6 ps, staging macros 3.7 / 2.9 ps, other macros 4.2 / 4.1 ps, return writes 11.1 / 9.4 ps | loop registers 3.3 / 5.0 ps, staging macros 3.7 / 2.9 ps, other macros 4.2 / 4.1 ps, return writes 11.1 / 9.4 ps |
+| port registers from the mean arrival | 44.4 ps (5% of the period) | farthest 40.9 ps (core_clk at FF) | farthest 41.0 ps (core_clk at FF) |
+| hold buffers | under 10% of cell area | 7.68% (936.9 of 12,199.2 um2) | 7.68% (936.9 of 12,199.1 um2) |
+| static IR drop | at most 3% per rail | VDD 2.16% (15.1 mV), VSS 1.80% (12.6 mV) | the same |
+| signals on M1..M7, every third M7 track free | | pass, 1,241 free tracks | pass, 1,241 free tracks |
+| DRC, LVS, routing | clean | pass, router 0 violations | pass (DRC on 77 of 384 windows), router 0 violations |
+| scan shift, shift-mode hold exceptions | every chain shifts; every excepted endpoint off the chains | pass, 16 chains, 167 endpoints | pass, 16 chains, 167 endpoints |
+| crossings | listed schemes | pass, 13 of 13 | pass, 13 of 13 |
+| timing models against the block | within 2 ps at every port | see run 33 | pass at SS and FF in both modes; abstract, pin order and M7 openings pass |
 
 Figures that rest on the SRAM macros' typical-only views are estimates. Flat
 timing across a hierarchy does not apply: the block is one flat level. The
@@ -113,55 +126,42 @@ applicable.
 
 Closed:
 
-- Specification (`doc/plan.rst`), interface (`doc/interface.rst`), the skew
+- Specification (`doc/plan.rst`, with the landed-slot rule and the section
+  Changes after release), interface (`doc/interface.rst`, with the rule in
+  its mem reset rows and the latency bound behind held windows), the skew
   schedule with achieved offsets (`doc/skew_schedule.rst`, generated from run
-  30's hand-off) and the review table (`doc/design_review.rst`). The
-  integration notes (`doc/integration.rst`) give run 28's insertion delays,
-  mean arrivals and port slacks, printed by `scripts/integration_figures.tcl`
-  (`runs/r28_integration_figures.txt`), and run 22's figures elsewhere
-  (view sizes, the first models, scan chains). Run 30's output of the same
-  script is in `runs/r30_integration_figures.txt`.
-- Murphi models of the slot protocol (`make model`), the Python reference
-  model and its generated cases, for the changed anchor rule.
+  30's hand-off) and the review table (`doc/design_review.rst`, with rows L1
+  to L5, E1 and E2 of the landed-slot rule).
+- Murphi models of the slot protocol (`make model`): the message model gives
+  a mem reset at each point of a slot's last beat and holds the comparator
+  lanes (1,123,654 states, no error), and its variant that frees a landed
+  slot's lane at the lost-slot pulse fails as it must. The Python reference
+  model has no mem reset and is unchanged.
 - Full RTL at `ENGINES = 2` with the changed anchor rule and the F4 fix, and
-  the self-checking bench.
-- Sign-off: one `make signoff THREADS=12` from a clean clone of 33843ab (run
-  30) gave SIGNOFF PASS, with setup, hold, slew and capacitance in both modes
-  at SS, TT and FF, the rtl check, gatesim on the synthesized and final
-  netlists and the record check, and the project's own checks passed: the
-  clock check (skew, insertion, skew schedule) at SS and FF, the cell check,
-  free M7 tracks, the shift-mode hold exceptions, the scan shift through all
-  16 chains and the four-state check.
-- The core_clk skew miss of run 28 (85.5 ps at SS): ECO rounds 1 and 2 give
-  late leaf buffers whose wire from their driver is slow a driver of their
-  own, on the extracted wires (runs 29 and 30).
-- Bench, coverage, mutants and `make formal` on this commit's RTL: 17 of 17
-  bench items, 99.25% of lines and 98.55% of branches, 27 of 30 and 17 of
-  20 mutants caught (survivors 15, 16, 96, 98 and 107 proved by `make
-  formal`, and 27 without test or proof), in run 30's sign-off.
-- In run 26's draw, mutant 0 is caught by the `held lanes` phase of
-  `test=stalls`, and mutant 113 is shown by `make formal` to reach the
-  comparator's ports (`check_anchor_load_after_clear` fails as it must);
-  the review table gives why no block port result or bound shows it.
+  the self-checking bench (release 1.1); ECO 1's patch of both.
+- ECO 1: the failing case first (run 31, release 1.1's RTL fails 12 of 90
+  mem reset rounds, 15.79 to 27.39 cycles), the edit derived from the
+  patched RTL, the ECO stage on release 1.1's hand-off, and its sign-off
+  (run 32: SIGNOFF PASS for `tawny_mxe_eco1`, own checks pass).
+- Release 1.1 sign-off: one `make signoff THREADS=12` from a clean clone of
+  33843ab (run 30) gave SIGNOFF PASS and the own checks passed.
+- Mutant 27 (lane 2's line 7 mask): the interface now states that the
+  latency bound holds behind up to two windows whose beats the memory holds
+  back, and `test=stalls` checks it with replays whose match ends in line 7
+  of their second window in lane 2 (at most 12.38 cycles; the mutation by
+  hand gives 29.41 to 30.52 and fails all 8 groups).
 
 Open:
 
-- A lone window whose mem reset pin falls 0.40 ns after its last R beat
-  still lands, but the lost-slot pulse frees its comparator lane before the
-  lookup, and `match_valid` comes 15.58 to 27.15 core cycles after the last
-  beat (24 rounds, in a probe outside the repository, against 13.41). The
-  interface does not say whether a mem reset counts as contention. No bench
-  run covers it (review table, surviving mutants).
-- Mutant 27 of run 26's draw (lane 2's line 7 mask) survives the mutant
-  check, as does the same change in this commit's draw (run 30's sign-off:
-  `rtl/mxe_anchor_check.sv:335`). It changes only when lane 2's line 7 is
-  compared, which the interface leaves free and which shows only in timing
-  under contention, where no bound applies. `make monitor`
-  catches it outside sign-off, since it reads inside the design.
-
-- `runs/signoff.csv` holds run 28's record, against which run 30's record
-  check passed, and `doc/integration.rst` keeps run 28's tables beside run
-  30's output of the same script (`runs/r30_integration_figures.txt`).
+- Run 33, the clean `make signoff` of release 1.1 and ECO 1 in one run, is
+  reported in `runs/r33_clean_run.rst`; until it has passed, ECO 1 is signed
+  off only on run 32's trial database and is not released.
+- `runs/signoff.csv` holds run 28's record for `tawny_mxe` and run 32's for
+  `tawny_mxe_eco1`, and `doc/integration.rst` keeps run 28's tables beside
+  run 30's output of the same script (`runs/r30_integration_figures.txt`).
+- The ECO's route reroutes about 23 nets away from the edit (run 32), where
+  the router's first pass over the released database finds violations; the
+  change itself needs two.
 
 Not done:
 
@@ -223,14 +223,18 @@ package) for `make model`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that CI runs (`.ci/run`): `signoff run --only lock,design,bench,coverage,mutants`, `make formal`, the flow through placement without timing weights, `signoff run --early` on the placed database, and the floorplan check |
+| `make ci` | the test command that CI runs (`.ci/run`): `signoff run --only lock,design,bench,coverage,mutants`, `make formal`, the flow through placement without timing weights, `signoff run --early` on the placed database, the floorplan check, and ECO 1's design and bench checks and mutant proofs on the patched copy (`make eco-ci`) |
 | `make synth floorplan pdn place` | the front half of the flow, one checkpoint a stage in `build/flow/` |
 | `make cts groute route final eco` | the back half, to the hand-off in `build/flow/eco/` after three ECO rounds (repair on global routes and extracted wires twice, then the skew groups' clock cells and SLVT flavours on setup paths under 5 ps, judged on extracted wires) |
 | `make views` | the hand-off views beside the ECO stage's database: abstract, pin order, netlists, constraints and six timing models |
 | `make views-check` | the abstract against the netlist and pin order, and each SS and FF model against the block's own timing |
 | `make skew-doc RUN=...` | the clock check at SS and FF, and `doc/skew_schedule.rst` written from it |
 | `make checks` | the project's own back-end checks |
-| `make signoff` | everything from a clean checkout to GDS, then `signoff run signoff/tawny_mxe.toml` and the own checks |
+| `make signoff` | everything from a clean checkout to GDS, then `signoff run signoff/tawny_mxe.toml` and the own checks, then ECO 1 (`make eco-signoff`) |
+| `make eco1` | ECO 1: the patched copy in `build/eco1/source`, the derive step, the ECO stage on release 1.1's hand-off and its finish, to `build/eco1/handoff/` |
+| `make eco-signoff` | the patched RTL's synthesis, `signoff run signoff/tawny_mxe_eco1.toml`, the own checks on the ECO's hand-off (`make eco1-checks`) and the mutant proofs on the patched copy (`make eco1-formal`) |
+| `make eco1-views-check` | the ECO's views, the views check on them, and `scripts/compare_views.py` against release 1.1's views |
+| `make eco1-release-bench` | release 1.1's RTL against the ECO's bench, which must fail the mem reset latency phase |
 | `make model` | the Murphi models of the slot protocol (outside CI) |
 | `make monitor` | every bench run again with a monitor of the anchor comparator's position at each lookup (outside CI and sign-off, since it reads inside the design) |
 | `make formal` | the proofs that six surviving mutants change no port, and two changes that must fail: eight Yosys runs of up to 1 GB each. CI runs them at `-j$(THREADS)`, all at once with 8 threads, so CI takes about as long as the longest proof (5 min 3 s in a `-j3` run that took 8 min 27 s in all; the 8-thread time is not measured) |
@@ -250,6 +254,7 @@ count of every OpenROAD stage.
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | one Tcl script per stage, settings in `flow/config.tcl`, skew schedule |
 | `scripts/` | the project's own checks and the layout picture |
-| `signoff/` | sign-off configuration, the specification's limits, pending items |
+| `signoff/` | sign-off configuration (release 1.1, ECO 1, their shared settings), the specification's limits, pending items |
+| `eco/` | ECO 1: the patch of RTL, bench and formal harness, the derive step, the ECO stage and its make rules |
 | `doc/` | plan (specification with floorplan and clocking), interface, review table |
 | `runs/` | table of runs, run records and the layout picture |

@@ -586,6 +586,17 @@ missed the bound in any lane before the late update (row F4), and since
 03b771c it meets the bound in lane 0, but no bench case yet puts such a
 replay in lane 2.
 
+ECO 1 closes this. The Tawny-MXE interface now states that windows whose
+remaining beats the memory holds back are no contention once their contexts
+have been read, so the bound holds with up to two of them open, and the
+``held lanes`` phase of ``test=stalls`` in ECO 1's bench gains eight groups
+in which two such windows hold lanes 0 and 1 and a replay whose match ends in
+line 7 of its second window takes lane 2. On the patched RTL they take 11.58
+to 12.38 cycles. With 27 applied by hand to a copy of the patched RTL
+(lane 2's line 7 bit cleared in every cycle without a clear, release or
+allocation, which is where the draw's mutated netlist of run 30 puts it),
+all eight fail at 29.41 to 30.52 cycles against 13.41.
+
 The comparator's position can be checked directly only from inside the
 design. Sign-off's bench may not do that, and the mutant check simulates a
 flattened netlist in which the comparator's registers keep no hierarchical

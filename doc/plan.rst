@@ -1948,7 +1948,10 @@ author than the RTL's. Its runs take under 40 s together.
        returns, also of slots with long anchors, returns interleaved at every
        beat between two slots whose bases differ mod 16, 4 KB splits, and
        groups of five windows returned in a set beat order so that two lanes
-       are freed in consecutive cycles while a fifth window takes one
+       are freed in consecutive cycles while a fifth window takes one, and
+       held lanes: candidates in lanes 1 and 2 behind windows whose beats the
+       memory holds back, with ECO 1 also replays ending in line 7 of their
+       second window in lane 2
    * - test=age
      - stream start with offsets below 64, intake boundaries at the age limit,
        one byte inside and one outside, with the stream at full rate
@@ -1960,7 +1963,11 @@ author than the RTL's. Its runs take under 40 s together.
      - mem reset alone with reads outstanding, memory dropping its reads, a
        reset while the second window of a long anchor is received, a reset in
        the middle of a window whose slot 0 is then taken by a new candidate,
-       an access in the first cycle after the reset
+       an access in the first cycle after the reset. ECO 1 adds the mem reset
+       latency phase (the pin at 14 mem_clk points from a lone window's first
+       beat and 0.40 ns after its last, anchors of 1 to 191 bytes) and the mem
+       reset cases (a replay's read outstanding, lanes held by lost slots, a
+       full request queue, three parked matches with ``match_ready`` low)
    * - test=reset_reg
      - reg reset alone during accesses, CTRL copy, an access in the first cycle
        after the reset

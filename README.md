@@ -223,7 +223,7 @@ package) for `make model`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that CI runs (`.ci/run`): `signoff run --only lock,design,bench,coverage,mutants`, `make formal`, the flow through placement without timing weights, `signoff run --early` on the placed database, the floorplan check, and ECO 1's design and bench checks and mutant proofs on the patched copy (`make eco-ci`) |
+| `make ci` | the test command that CI runs (`.ci/run`): `signoff run --only lock,design,bench,coverage,mutants`, `make formal`, the flow through placement without timing weights, `signoff run --early` on the placed database, the floorplan check, and ECO 1's design and bench checks on the patched copy (`make eco-ci`) |
 | `make synth floorplan pdn place` | the front half of the flow, one checkpoint a stage in `build/flow/` |
 | `make cts groute route final eco` | the back half, to the hand-off in `build/flow/eco/` after three ECO rounds (repair on global routes and extracted wires twice, then the skew groups' clock cells and SLVT flavours on setup paths under 5 ps, judged on extracted wires) |
 | `make views` | the hand-off views beside the ECO stage's database: abstract, pin order, netlists, constraints and six timing models |

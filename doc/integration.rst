@@ -8,10 +8,13 @@ chip level needs to place, route, clock, power and time the block. Port
 behaviour is in the Tawny-MXE interface, and the floorplan and clock plan are
 in the Tawny-MXE plan.
 
-The insertion delays, mean arrivals and port slacks below are from run 28's
-hand-off (the anchor comparator with the F4 fix). Every other figure is from
-run 22 (the hand-off database of its third ECO round, before the anchor
-comparator) unless it says otherwise.
+The insertion delays, mean arrivals, port slacks and scan chains below are
+from ECO 1's hand-off (``build/eco1/handoff/``), which runs 32 and 33 wrote as
+the same database file, and the timing models against the block from run 33's
+views check. Release 1.1's hand-off (run 30) differs from it by less than 1 ps
+in every model arc. Every other figure is from run 22 (the hand-off database
+of its third ECO round, before the anchor comparator) unless it says
+otherwise.
 ``CORNER=ss openroad -no_init -no_splash -exit scripts/integration_figures.tcl``
 prints the timing figures of these notes for the hand-off in
 ``build/flow/eco/``, one corner a session (``VIEWS_DIR`` names another
@@ -244,7 +247,7 @@ are asynchronous to each other. In scan shift the chip's clock controller puts
 scan_clk on all three pins, and scan_en is held high. The block has no clock
 mux.
 
-The insertion delays below are run 28's, from the port to the register clock pins, with
+The insertion delays below are ECO 1's, from the port to the register clock pins, with
 the extracted parasitics and without the port's driver. The chip balances its
 own tree to them, and the models carry them as their clock tree paths.
 
@@ -257,15 +260,15 @@ own tree to them, and the models carry them as their clock tree paths.
      - FF earliest (ps)
      - FF latest (ps)
    * - core_clk
-     - 195.5
-     - 302.7
-     - 133.3
-     - 221.3
+     - 195.1
+     - 273.0
+     - 132.9
+     - 206.1
    * - mem_clk
      - 98.9
-     - 131.1
-     - 70.7
-     - 100.8
+     - 131.4
+     - 71.0
+     - 101.1
    * - reg_clk
      - 44.3
      - 51.1
@@ -277,7 +280,7 @@ The model writer gives them without the constraints' derates (a model written
 with the derates set to 1.0 is the same file), and the chip's timer uses them
 for no check. Sign-off's mean arrival at the
 registers, which also counts the BUFx4 driver that the constraints put on the
-clock port, is 253.8, 138.1 and 62.9 ps at SS and 168.6, 94.1 and 41.8 ps at
+clock port, is 253.5, 138.1 and 62.9 ps at SS and 168.3, 94.1 and 41.8 ps at
 FF. The skew schedule and its achieved offsets are in the Tawny-MXE skew
 schedule.
 
@@ -286,10 +289,10 @@ Port budgets
 
 Each interface has the budget of the plan in both directions, counted from the
 mean clock arrival at the block's registers. The worst slack of sign-off's
-timing of run 28 at the port paths of each interface shows what the block
+timing of ECO 1's hand-off at the port paths of each interface shows what the block
 leaves of it. Setup is at SS, hold at FF, both in functional mode, as
 ``scripts/integration_figures.tcl`` prints them with
-``PORT_REFERENCE=extracted`` (``runs/r28_integration_figures.txt``).
+``PORT_REFERENCE=extracted`` (``runs/r32_integration_figures.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -302,36 +305,36 @@ leaves of it. Setup is at SS, hold at FF, both in functional mode, as
    * - candidate
      - core_clk
      - 320 / 320
-     - 30.4 / 228.2
-     - 7.6 / 128.6
+     - 30.8 / 227.8
+     - 7.2 / 128.9
    * - stream
      - core_clk
      - 445 / 445
-     - 68.9 / 229.4
-     - 20.7 / 73.7
+     - 69.4 / 229.1
+     - 20.4 / 73.9
    * - match
      - core_clk
      - 355 / 355
-     - 204.8 / 233.9
-     - 34.1 / 50.3
+     - 205.1 / 233.6
+     - 33.9 / 50.5
    * - AXI read
      - mem_clk
      - 685 / 625
-     - 41.2 / 184.2
-     - 15.4 / 91.9
+     - 41.2 / 183.4
+     - 15.2 / 90.9
    * - registers
      - reg_clk
      - 5000 / 5000
-     - 4066.0 / 4195.2
+     - 4066.1 / 4195.2
      - 23.3 / 143.1
    * - scan (func)
      - own chain's clock
      - 300 / 300
-     - 195.8 / 200.5
-     - 11.6 / 56.0
+     - 196.1 / 200.1
+     - 11.3 / 57.3
 
 Every interface keeps positive slack inside its budget. The candidate inputs
-have the least, 30.4 ps of setup at SS and 7.6 ps of hold at FF into
+have the least, 30.8 ps of setup at SS and 7.2 ps of hold at FF into
 ``u_intake``, so the chip must not take more than its budget on them. Minimum port delays are 0, so hold is checked
 against data that changes at the clock edge.
 
@@ -451,17 +454,17 @@ either. The chains are stitched by location after placement.
    * - 0 to 13
      - core_clk
      - ``scan_in[n]`` to ``scan_out[n]``
-     - 643 (chains 3 and 10: 644)
+     - 718 (chains 2, 6 and 11: 719)
    * - 14
      - mem_clk
      - ``scan_in[14]`` to ``scan_out[14]``
-     - 801
+     - 803
    * - 15
      - reg_clk
      - ``scan_in[15]`` to ``scan_out[15]``
-     - 49
+     - 47
 
-The longest chain sets the shift length, 801 cycles of scan_clk. ASAP7's scan
+The longest chain sets the shift length, 803 cycles of scan_clk. ASAP7's scan
 flop has only an inverted output, so data inverts at each flop along a chain.
 The synchroniser stages are not on a chain.
 

@@ -39,9 +39,9 @@ position, the anchor comparator compares the anchor's bytes as their beats
 are written into staging, and the forward pass after landing starts there,
 with the fix of review case F4 (03b771c).
 
-![Hand-off database of run 30: macros dark, engine 0 red, engine 1 salmon, anchor comparator yellow, stream buffer blue, intake light blue, dispatch green, match queue light green, AXI master and return FIFO violet, register block brown, other cells (repair and clock buffers among them) grey](runs/layout.png)
+![Hand-off database of ECO 1 (run 33): macros dark, engine 0 red, engine 1 salmon, anchor comparator yellow, stream buffer blue, intake light blue, dispatch green, match queue light green, AXI master and return FIFO violet, register block brown, other cells (repair and clock buffers among them) grey](runs/layout.png)
 
-The picture is run 30's hand-off database, drawn by `scripts/layout_png.py`
+The picture is ECO 1's hand-off database of run 33, drawn by `scripts/layout_png.py`
 (`make picture DB=...`).
 
 ## RTL freeze and outline

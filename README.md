@@ -24,11 +24,14 @@ patched comparator equal to the released one with that input held at 0.
 `signoff/tawny_mxe_eco1.toml` signs it off with the same limits, a [frozen]
 table against release 1.1's hand-off and the ECO's own goals.
 
-Run 32 (`runs/r32_eco1_trial.rst`) made the ECO on run 30's hand-off and
-ended SIGNOFF PASS for `tawny_mxe_eco1` (29 passed), with the project's own
-checks passing on it. Run 33, one `make signoff THREADS=12` that builds and
-signs off release 1.1 and then the ECO from a clean clone, is recorded in
-`runs/r33_clean_run.rst`.
+Run 33 (`runs/r33_clean_run.rst`) is `make signoff THREADS=12` from a
+clean clone with an empty build. It rebuilt release 1.1 to the same hand-off
+database as run 30 and signed it off (SIGNOFF PASS, 29 passed, own checks
+pass), then built ECO 1 on it and signed that off (SIGNOFF PASS for
+`tawny_mxe_eco1`, 30 passed, own checks and `make eco1-formal` pass). Its
+route stage was killed once for memory and make resumed from it in the same
+build, as the record says. Run 32 (`runs/r32_eco1_trial.rst`) was the trial
+of the ECO on run 30's hand-off, and wrote the same ECO database file.
 
 Release 1.1 (tag `v1.1`, commit 33843ab, run 30) is the last release:
 `signoff run signoff/tawny_mxe.toml --release` on run 30's hand-off ended
@@ -84,12 +87,12 @@ these figures, and `scripts/check_floorplan.tcl` holds them:
 
 ## Targets and results
 
-The ECO 1 column is run 32's hand-off (`build/eco1/handoff/`, the ECO stage on
-run 30's database, commits 65e05ba to 4405d86), from its sign-off run and own
-checks. The release 1.1 column is run 30's hand-off (`build/flow/eco/` after
+The ECO 1 column is run 33's ECO hand-off (`build/eco1/handoff/`, commit
+e73439f for the ECO part), from the sign-off run and own checks of its `make
+signoff`. The release 1.1 column is run 30's hand-off (`build/flow/eco/` after
 ECO round 3, commit 33843ab), from its `make signoff`.
 
-| Target | Limit | ECO 1 (run 32) | Release 1.1 (run 30) |
+| Target | Limit | ECO 1 (run 33) | Release 1.1 (run 30, repeated by run 33) |
 |---|---|---|---|
 | setup, func | no negative slack | SS +6.6, TT +185.5, FF +238.4 ps | SS +6.6, TT +185.5, FF +236.9 ps |
 | hold, func | no negative slack | SS +26.1, TT +20.5, FF +5.0 ps | SS +25.4, TT +20.5, FF +5.0 ps |
@@ -101,7 +104,7 @@ ECO round 3, commit 33843ab), from its `make signoff`.
 | candidate rate (bench_candidate_cycles) | at most 12 | 11.70 | 11.70 |
 | window-filling rate (own figure) | reported | 16.52 | 16.52 |
 | latency, no contention | 8 core cycles after the staging write (12 cycles + 1.25 ns at the ports, 13.41 core cycles) | worst 12.41 as in release 1.1, and 12.41 with a mem reset at 14 points from a lone window's first beat and 0.40 ns after its last (anchors of 1 to 191 bytes) | worst 12.41 for anchors of 1 to 191 bytes, replays 12.38, top clamp 12.41, after core and mem resets 12.41; the mem reset points give up to 27.39 (run 31) |
-| coverage, mutants | 90% lines and branches; 85% of 30 and 70% of 20 | lines 99.25%, branches 98.56%; 27 of 30 and 17 of 20 | lines 99.25%, branches 98.55%; 27 of 30 and 17 of 20 |
+| coverage, mutants | 90% lines and branches; 85% of 30 and 70% of 20 | lines 99.25%, branches 98.56%; 28 of 30 and 17 of 20 (27 now caught) | lines 99.25%, branches 98.55%; 27 of 30 and 17 of 20 |
 | cells | about 50,000 (ENGINES 2 to 6) | 78,762 after synthesis of the patched RTL, 91,062 placed, at ENGINES = 2, the lowest setting | 79,255 after synthesis, 91,061 placed |
 | utilization at floorplan, outline | 54% at RTL freeze, 1.5:1 | unchanged | 53.99% at the freeze's area, 58.1% today, core 236.088 x 157.410 um |
 | SLVT share | at most 25% of cells | 11.24% (10,231 of 91,062) | 11.24% (10,231 of 91,061) |
@@ -112,10 +115,10 @@ ECO round 3, commit 33843ab), from its `make signoff`.
 | hold buffers | under 10% of cell area | 7.68% (936.9 of 12,199.2 um2) | 7.68% (936.9 of 12,199.1 um2) |
 | static IR drop | at most 3% per rail | VDD 2.16% (15.1 mV), VSS 1.80% (12.6 mV) | the same |
 | signals on M1..M7, every third M7 track free | | pass, 1,241 free tracks | pass, 1,241 free tracks |
-| DRC, LVS, routing | clean | pass, router 0 violations | pass (DRC on 77 of 384 windows), router 0 violations |
+| DRC, LVS, routing | clean | pass, ECO route 43 to 0 violations | pass (DRC on 77 of 384 windows), router 0 violations |
 | scan shift, shift-mode hold exceptions | every chain shifts; every excepted endpoint off the chains | pass, 16 chains, 167 endpoints | pass, 16 chains, 167 endpoints |
 | crossings | listed schemes | pass, 13 of 13 | pass, 13 of 13 |
-| timing models against the block | within 2 ps at every port | see run 33 | pass at SS and FF in both modes; abstract, pin order and M7 openings pass |
+| timing models against the block | within 2 ps at every port | pass at SS and FF in both modes (views check of run 33); against release 1.1's models at most 0.81 ps apart (`runs/r33_compare_views.txt`), pins and pin order equal | pass at SS and FF in both modes; abstract, pin order and M7 openings pass |
 
 Figures that rest on the SRAM macros' typical-only views are estimates. Flat
 timing across a hierarchy does not apply: the block is one flat level. The
@@ -130,7 +133,7 @@ Closed:
   Changes after release), interface (`doc/interface.rst`, with the rule in
   its mem reset rows and the latency bound behind held windows), the skew
   schedule with achieved offsets (`doc/skew_schedule.rst`, generated from run
-  30's hand-off) and the review table (`doc/design_review.rst`, with rows L1
+  33's ECO 1 hand-off) and the review table (`doc/design_review.rst`, with rows L1
   to L5, E1 and E2 of the landed-slot rule).
 - Murphi models of the slot protocol (`make model`): the message model gives
   a mem reset at each point of a slot's last beat and holds the comparator
@@ -142,9 +145,14 @@ Closed:
 - ECO 1: the failing case first (run 31, release 1.1's RTL fails 12 of 90
   mem reset rounds, 15.79 to 27.39 cycles), the edit derived from the
   patched RTL, the ECO stage on release 1.1's hand-off, and its sign-off
-  (run 32: SIGNOFF PASS for `tawny_mxe_eco1`, own checks pass).
+  (runs 32 and 33: SIGNOFF PASS for `tawny_mxe_eco1`, own checks pass, views
+  check passes, views compared with release 1.1's).
 - Release 1.1 sign-off: one `make signoff THREADS=12` from a clean clone of
-  33843ab (run 30) gave SIGNOFF PASS and the own checks passed.
+  33843ab (run 30) gave SIGNOFF PASS and the own checks passed, and run 33
+  repeated it on the same database.
+- The tables of `doc/integration.rst` are from ECO 1's hand-off
+  (`runs/r32_integration_figures.txt`), and `doc/skew_schedule.rst` from run
+  33's clock check of it.
 - Mutant 27 (lane 2's line 7 mask): the interface now states that the
   latency bound holds behind up to two windows whose beats the memory holds
   back, and `test=stalls` checks it with replays whose match ends in line 7
@@ -153,12 +161,9 @@ Closed:
 
 Open:
 
-- Run 33, the clean `make signoff` of release 1.1 and ECO 1 in one run, is
-  reported in `runs/r33_clean_run.rst`; until it has passed, ECO 1 is signed
-  off only on run 32's trial database and is not released.
-- `runs/signoff.csv` holds run 28's record for `tawny_mxe` and run 32's for
-  `tawny_mxe_eco1`, and `doc/integration.rst` keeps run 28's tables beside
-  run 30's output of the same script (`runs/r30_integration_figures.txt`).
+- `runs/signoff.csv` holds run 28's record for `tawny_mxe`, against which
+  run 33's release sign-off passed its record check, and run 32's for
+  `tawny_mxe_eco1`, which is the same database as run 33's.
 - The ECO's route reroutes about 23 nets away from the edit (run 32), where
   the router's first pass over the released database finds violations; the
   change itself needs two.

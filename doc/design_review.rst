@@ -595,7 +595,10 @@ line 7 of its second window takes lane 2. On the patched RTL they take 11.58
 to 12.38 cycles. With 27 applied by hand to a copy of the patched RTL
 (lane 2's line 7 bit cleared in every cycle without a clear, release or
 allocation, which is where the draw's mutated netlist of run 30 puts it),
-all eight fail at 29.41 to 30.52 cycles against 13.41.
+all eight fail at 29.41 to 30.52 cycles against 13.41. Sign-off's mutant check of ECO 1
+in run 33 draws the same 30 mutants on the patched RTL and catches 27, so it
+catches 28 of 30 and 17 of 20, with survivors 15, 16, 96, 98 and 107, which
+``make eco1-formal`` proves as before.
 
 The comparator's position can be checked directly only from inside the
 design. Sign-off's bench may not do that, and the mutant check simulates a

@@ -157,7 +157,9 @@ Closed:
   latency bound holds behind up to two windows whose beats the memory holds
   back, and `test=stalls` checks it with replays whose match ends in line 7
   of their second window in lane 2 (at most 12.38 cycles; the mutation by
-  hand gives 29.41 to 30.52 and fails all 8 groups).
+  hand gives 29.41 to 30.52 and fails all 8 groups). Sign-off's mutant check
+  on ECO 1 catches it (run 33: 28 of 30 and 17 of 20; survivors 15, 16, 96,
+  98 and 107, which `make eco1-formal` proves).
 
 Open:
 

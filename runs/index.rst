@@ -307,3 +307,12 @@ mode with 5% OCV and ideal clocks before the clock tree, propagated after it.
      - 0
      - 0, DRC pass
      - 12,199.2
+   * - :doc:`r33_clean_run`
+     - 65e05ba, c89c130 and e73439f (clean clone; the route stage resumed once)
+     - release 1.1 (SIGNOFF PASS, 29 passed, own checks pass) and ECO 1 (SIGNOFF PASS, 30 passed, own checks, formal and views check pass)
+     - +6.6 (extracted)
+     - 0.0
+     - +26.1
+     - 0
+     - 0, DRC pass
+     - 12,199.2

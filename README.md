@@ -216,10 +216,13 @@ Weaknesses:
 - `make monitor` checks a lane's progress only at lookups after the
   comparator has gone idle, and it is not in CI.
 
-The figures above are from run 30 and the runs that `runs/index.rst` lists.
-`.ci/run` on a clean checkout of commit 7ed4b97, whose code this commit
-keeps, with an empty HOME, took 13 minutes 54 seconds with 8 threads while
-run 30's flow ran beside it, and passed (`make formal`: 8 passed).
+The figures above are from runs 30 and 33 and the runs that `runs/index.rst`
+lists. `.ci/run` on a clean checkout of commit cfcff85 with an empty HOME
+passed in 24 minutes 29 seconds with 8 threads while run 33's flow ran beside
+it (its detailed routes take 12 of the 15 cores); that CI also ran the ECO's
+mutant proofs, which e73439f moved out of CI into `make signoff` to keep CI
+near 20 minutes. CI on the final commit is not rehearsed unless a line below
+says so.
 
 ## Building and testing
 

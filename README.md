@@ -177,6 +177,25 @@ Not done:
 
 Weaknesses:
 
+- ECO 1's mem reset latency phase takes a landing as required only from
+  4.81 ns after the last beat, because the interface gives no time at which
+  the core ends the lost slots; at the pins 0.625 ns and 0.40 ns after the
+  last beat either outcome passes, though a landed slot must meet the bound.
+  The pin always falls at one phase of mem_clk.
+- The held-lane groups reach lane 2 only because lanes are taken lowest
+  first, which no port shows, and they catch mutant 27 only while the
+  replay's comparison trails its beats.
+- No bench run covers a core reset during or right after a mem reset, a
+  context read in flight at the lost-slot pulse, or the kept word at a mem
+  reset. STATUS counts candidates in the intake's check stages as not live,
+  which the interface does not say, and the interface gives no request queue
+  depth.
+- `scripts/compare_views.py` compares the worst value of each table, so a
+  change inside a table that leaves its worst value is not reported.
+- Run 33's route stage was killed once for memory and resumed in the same
+  build, and the patched RTL's synthesis ran in a second make of the same
+  build (`runs/r33_clean_run.rst`).
+
 - DRT-1231 stopped the first route attempt of ECO round 1 on two pins that
   no edit touched in every run up to run 26, and a later attempt routed
   clean; in runs 28 to 30 every first attempt routed. Its cause is not

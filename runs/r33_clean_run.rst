@@ -119,7 +119,9 @@ Views
 -----
 
 The ECO's views were built beside its sign-off by the release's view rules on
-the ECO folder, and ``make views-check`` passes on them. ``scripts/compare_views.py``
+the ECO folder. The first ``make views-check`` on them was stopped at 18:37 by
+our memory guard, with two sign-off runs beside it, after its shift-mode block
+timing had finished; the second run is reported below. ``scripts/compare_views.py``
 compared them with release 1.1's views of run 30 (run 33's release database is
 the same file, so its views were not built again). Pins, shapes and pin order
 are equal, every port and arc is in both, and the largest difference of any
@@ -155,3 +157,14 @@ arc is 0.81 ps (``runs/r33_compare_views.txt``):
 
 In shift mode the clock tree paths move by 0.11 ps at most, and the other
 groups as in func mode.
+
+Release and record
+------------------
+
+After the ``make signoff``, ``signoff run signoff/tawny_mxe_eco1.toml
+--release`` on the same hand-off (clone at e73439f) ended ``SIGNOFF PASS
+tawny_mxe_eco1: 30 passed``. ``--release`` refuses ``--record`` ("CI and
+releases compare figures with the record; write it in a run of your own"),
+so a run of its own, ``--only bench,size,placement,routing,power,slack,
+exceptions,constrained --record``, wrote the ECO's 17 figures, which equal
+run 32's, so ``runs/signoff.csv`` did not change.

@@ -121,7 +121,17 @@ Views
 The ECO's views were built beside its sign-off by the release's view rules on
 the ECO folder. The first ``make views-check`` on them was stopped at 18:37 by
 our memory guard, with two sign-off runs beside it, after its shift-mode block
-timing had finished; the second run is reported below. ``scripts/compare_views.py``
+timing had finished. The second run, started at 18:49, passes:
+
+.. code-block:: text
+
+   PASS check_views pins
+   PASS func ss setup: 555 ports, block -96.9 to 573.6 ps, largest model difference +0.0 ps at strm_data[26], limit 2.0
+   PASS check_views func ss
+   PASS check_views func ff
+   PASS check_views shift ss
+   PASS check_views shift ff
+ ``scripts/compare_views.py``
 compared them with release 1.1's views of run 30 (run 33's release database is
 the same file, so its views were not built again). Pins, shapes and pin order
 are equal, every port and arc is in both, and the largest difference of any

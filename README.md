@@ -33,9 +33,13 @@ route stage was killed once for memory and make resumed from it in the same
 build, as the record says. Run 32 (`runs/r32_eco1_trial.rst`) was the trial
 of the ECO on run 30's hand-off, and wrote the same ECO database file.
 
-Release 1.1 (tag `v1.1`, commit 33843ab, run 30) is the last release:
-`signoff run signoff/tawny_mxe.toml --release` on run 30's hand-off ended
-SIGNOFF PASS (29 passed). Release 1.0 (tag `v1.0`, run 22) holds the old
+Release 1.2 (tag `v1.2`, on the commit of this README) is ECO 1 on release
+1.1: `signoff run signoff/tawny_mxe_eco1.toml --release` on run 33's ECO
+hand-off (clone at e73439f, whose code and configuration this commit keeps)
+ended SIGNOFF PASS (30 passed). Release 1.1 (tag `v1.1`, commit 33843ab, run
+30) is the frozen level that ECO 1 starts from: `signoff run
+signoff/tawny_mxe.toml --release` on run 30's hand-off ended SIGNOFF PASS (29
+passed). Release 1.0 (tag `v1.0`, run 22) holds the old
 anchor rule, under which review case C3 was open. Release 1.1 carries the
 changed anchor rule of C3, in which each slot keeps a compared-up-to
 position, the anchor comparator compares the anchor's bytes as their beats

@@ -350,7 +350,7 @@ The resets are left out, because they reach only synchronisers under
 
 The figures below are the largest difference, model minus block, over every
 port. The rows of the models as first written are from run 12's hand-off
-(run 19), and the last row from run 22's. A negative setup or hold figure, or a positive
+(run 19), and the last row from run 33's ECO 1 views. A negative setup or hold figure, or a positive
 early clock-to-output, means that the model asks less of the chip than the
 block needs. The check allows 2 ps.
 

@@ -178,3 +178,6 @@ releases compare figures with the record; write it in a run of your own"),
 so a run of its own, ``--only bench,size,placement,routing,power,slack,
 exceptions,constrained --record``, wrote the ECO's 17 figures, which equal
 run 32's, so ``runs/signoff.csv`` did not change.
+A run of the same kind for ``tawny_mxe`` wrote release 1.1's figures from
+run 33, which moved five rows of run 28's record (setup and hold slack, wire
+length, power and cell area) by less than the record check's bounds.

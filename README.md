@@ -154,6 +154,9 @@ Closed:
 - Release 1.1 sign-off: one `make signoff THREADS=12` from a clean clone of
   33843ab (run 30) gave SIGNOFF PASS and the own checks passed, and run 33
   repeated it on the same database.
+- `runs/signoff.csv` is run 33's record for both levels (`--record` runs of
+  their own after its `make signoff`; its release and ECO sign-offs had
+  passed their record checks against runs 28 and 32).
 - The tables of `doc/integration.rst` are from ECO 1's hand-off
   (`runs/r32_integration_figures.txt`), and `doc/skew_schedule.rst` from run
   33's clock check of it.
@@ -167,9 +170,6 @@ Closed:
 
 Open:
 
-- `runs/signoff.csv` holds run 28's record for `tawny_mxe`, against which
-  run 33's release sign-off passed its record check, and run 32's for
-  `tawny_mxe_eco1`, which is the same database as run 33's.
 - The ECO's route reroutes about 23 nets away from the edit (run 32), where
   the router's first pass over the released database finds violations; the
   change itself needs two.

@@ -244,8 +244,9 @@ lists. `.ci/run` on a clean checkout of commit cfcff85 with an empty HOME
 passed in 24 minutes 29 seconds with 8 threads while run 33's flow ran beside
 it (its detailed routes take 12 of the 15 cores); that CI also ran the ECO's
 mutant proofs, which e73439f moved out of CI into `make signoff` to keep CI
-near 20 minutes. CI on the final commit is not rehearsed unless a line below
-says so.
+near 20 minutes. `.ci/run` on a clean checkout of 45d9fee, whose code and
+configuration this commit keeps, with an empty HOME passed in 17 minutes 48
+seconds while the views check and a record run of run 33 ran beside it.
 
 ## Building and testing
 

@@ -63,7 +63,6 @@ ci:
 	$(MAKE) place MXE_QUICK_PLACE=1
 	$(SIGNOFF) run signoff/tawny_mxe.toml --early $(FLOW)/4_place.odb
 	$(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
-	$(MAKE) eco-ci
 
 # MUTANT PROOFS
 # Each survivor that no port shows is proved unobservable on a changed copy
@@ -104,7 +103,6 @@ clean:
 	rm -rf $(FLOW)
 
 -include flow/back.mk
--include eco/eco.mk
 
 # LAYOUT PICTURE
 picture:

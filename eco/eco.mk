@@ -99,7 +99,7 @@ eco1-views-check: eco1-views views
 eco-signoff: $(ECO1_HANDOFF)/tawny_mxe.gds $(ECO1_FLOW)/1_synth.v
 	@mkdir -p $(ECO1_CHECKS)
 	@rm -f $(ECO1_CHECKS)/signoff.failed
-	$(SIGNOFF) run signoff/tawny_mxe_eco1.toml || touch $(ECO1_CHECKS)/signoff.failed
+	$(SIGNOFF) run eco/tawny_mxe_eco1.toml || touch $(ECO1_CHECKS)/signoff.failed
 	$(MAKE) --no-print-directory eco1-checks || touch $(ECO1_CHECKS)/signoff.failed
 	$(MAKE) --no-print-directory eco1-formal || touch $(ECO1_CHECKS)/signoff.failed
 	@test ! -e $(ECO1_CHECKS)/signoff.failed
@@ -107,7 +107,7 @@ eco-signoff: $(ECO1_HANDOFF)/tawny_mxe.gds $(ECO1_FLOW)/1_synth.v
 # The ECO's design and bench checks run on the patched copy in CI. Its mutant proofs run in make signoff, since
 # with them CI took 24 min 29 s beside a flow run.
 eco-ci: $(ECO1)/design.json
-	$(SIGNOFF) run signoff/tawny_mxe_eco1.toml --only design,bench
+	$(SIGNOFF) run eco/tawny_mxe_eco1.toml --only design,bench
 
 # FAILING CASE
 # Release 1.1's RTL against the ECO's bench must fail the mem reset latency phase, which the change mends.

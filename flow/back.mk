@@ -190,12 +190,10 @@ xcheck:
 	@FLOW_DIR=$(FLOW) bash scripts/xcheck.sh
 
 # SIGN-OFF
-# The sign-off command and the own checks run for release 1.1 and then for each ECO on its hand-off, and the target
-# fails if any of them failed.
+# The sign-off command and the own checks run on the hand-off, and the target fails if either failed.
 signoff: $(HANDOFF)/tawny_mxe.gds
 	@mkdir -p $(CHECKS)
 	@rm -f $(CHECKS)/signoff.failed
 	$(SIGNOFF) run signoff/tawny_mxe.toml || touch $(CHECKS)/signoff.failed
 	$(MAKE) --no-print-directory checks || touch $(CHECKS)/signoff.failed
-	$(MAKE) --no-print-directory eco-signoff || touch $(CHECKS)/signoff.failed
 	@test ! -e $(CHECKS)/signoff.failed

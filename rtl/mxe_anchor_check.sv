@@ -2,7 +2,6 @@
 module mxe_anchor_check (
   input  logic         clk,
   input  logic         rst,
-  input  logic         mem_lost,
 
   // BEAT WRITES
   input  logic         beat_valid,
@@ -48,7 +47,7 @@ module mxe_anchor_check (
   localparam int LANES = 4;
 
   logic reset;
-  logic clear;                          // core reset or lost slots at a mem reset
+  logic clear;                          // core reset only: a mem reset keeps every lane
 
   // LANES
   logic [5:0]  lane_slot [LANES];
@@ -90,7 +89,7 @@ module mxe_anchor_check (
     reset <= rst;
   end
 
-  assign clear = reset | mem_lost;
+  assign clear = reset;
 
   // LOOKUP AND RELEASE
   // The lookup is made four cycles after the engine start, and it frees the

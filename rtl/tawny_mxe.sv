@@ -450,7 +450,6 @@ module tawny_mxe #(
   mxe_anchor_check u_anchor (
     .clk               (core_clk),
     .rst               (core_rst),
-    .mem_lost          (mem_lost),
     .beat_valid        (staging_write_valid),
     .beat_slot         (staging_write_address[7:2]),
     .beat_line         ({staging_write_address[1:0], staging_write_bank}),

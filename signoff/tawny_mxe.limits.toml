@@ -84,3 +84,7 @@ max = 12.0
 [[goal]]
 figure = "die_area_um2"
 max = 38018
+
+[[goal]]
+figure = "bench_fill_candidate_cycles"
+max = 12.0

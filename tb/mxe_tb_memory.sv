@@ -53,6 +53,15 @@ module mxe_tb_memory (
   bit previous_arready = 0;
   logic [66:0] previous_ar = '0;
 
+  // FABRIC RESET
+  // ARESETn clears the fabric's valid and ready flops at once, so no beat or AR moves in the edges
+  // before the block's own synchroniser closes its side.
+  logic beat_valid;
+  logic address_ready;
+
+  assign axi_rvalid = beat_valid & mem_rst_n;
+  assign axi_arready = address_ready & mem_rst_n;
+
   function automatic int unsigned total_outstanding();
     return bursts.size();
   endfunction
@@ -162,7 +171,7 @@ module mxe_tb_memory (
   function automatic void present_beat(int index);
     longint unsigned beat_address;
     beat_address = bursts[index].address + 32 * bursts[index].sent;
-    axi_rvalid <= 1;
+    beat_valid <= 1;
     axi_rid <= 6'(bursts[index].id);
     axi_rdata <= bench::cache_line(beat_address >> 5);
     axi_rresp <= error_lines.exists(beat_address >> 5) ? 2'b10 : 2'b00;
@@ -170,8 +179,8 @@ module mxe_tb_memory (
   endfunction
 
   initial begin
-    axi_arready = 0;
-    axi_rvalid = 0;
+    address_ready = 0;
+    beat_valid = 0;
     axi_rid = 0;
     axi_rdata = 0;
     axi_rresp = 0;
@@ -207,6 +216,9 @@ module mxe_tb_memory (
     previous_ar = {axi_arid, axi_araddr, axi_arlen, axi_arsize, axi_arburst};
 
     if (!mem_rst_n) begin
+      bench::check(!(axi_arvalid && axi_arready), "AR transfer while ARESETn is low");
+      bench::check(!(axi_rvalid && axi_rready), "R transfer while ARESETn is low");
+
       // The fabric shares ARESETn, so every read in flight is dropped.
       bursts.delete();
       held_windows.delete();
@@ -217,8 +229,8 @@ module mxe_tb_memory (
         continuation_optional[k] = 0;
       end
       current = -1;
-      axi_arready <= !memory_hold_arready;
-      axi_rvalid <= 0;
+      address_ready <= 0;
+      beat_valid <= 0;
       axi_rlast <= 0;
     end else begin
       if (!core_rst_n && core_was_running && bursts.size() > 0) core_resets_with_reads++;
@@ -267,7 +279,7 @@ module mxe_tb_memory (
         if (!memory_pause && !bench::random_percent(memory_gap_percent)) index = choose_burst();
         if (index >= 0) present_beat(index);
         else begin
-          axi_rvalid <= 0;
+          beat_valid <= 0;
           axi_rlast <= 0;
         end
       end
@@ -281,9 +293,16 @@ module mxe_tb_memory (
         end
       end
 
-      axi_arready <= !memory_hold_arready && !bench::random_percent(memory_arready_stall_percent);
+      address_ready <= !memory_hold_arready && !bench::random_percent(memory_arready_stall_percent);
     end
     outstanding_bursts = bursts.size();
+  end
+
+  // ARVALID AROUND A MEM RESET
+  // From edge 4 of a mem reset until a mem_clk edge with ARESETn high, the master may not raise ARVALID.
+  always @(posedge axi_arvalid) begin
+    checks++;
+    if (reset_low_edges >= 4) bench::fail("axi_arvalid rose in a mem reset or before a mem_clk edge with ARESETn high");
   end
 
 endmodule

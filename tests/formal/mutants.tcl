@@ -214,7 +214,7 @@ check_anchor_load_after_clear {
   new {    if (clear) begin
       load_request <= 1'b0;
       load_data <= 1'b1;}
-  steps 3
+  steps 4
   relaxed {
     load_data {1'b0}
     load_write {1'b0}

@@ -2,7 +2,6 @@
 module mxe_anchor_check_pair (
   input  logic         clk,
   input  logic         rst,
-  input  logic         mem_lost,
   input  logic         beat_valid,
   input  logic [5:0]   beat_slot,
   input  logic [2:0]   beat_line,
@@ -40,7 +39,7 @@ module mxe_anchor_check_pair (
   ports_t changed;
 
   mxe_anchor_check u_original (
-    .clk (clk), .rst (rst), .mem_lost (mem_lost),
+    .clk (clk), .rst (rst),
     .beat_valid (beat_valid), .beat_slot (beat_slot), .beat_line (beat_line), .next_beat_slot (next_beat_slot),
     .written_word (written_word), .stream_write_valid (stream_write_valid), .stream_write_bank (stream_write_bank),
     .context_request (original.context_request), .context_slot (original.context_slot),
@@ -54,7 +53,7 @@ module mxe_anchor_check_pair (
   );
 
   mxe_anchor_check_changed u_changed (
-    .clk (clk), .rst (rst), .mem_lost (mem_lost),
+    .clk (clk), .rst (rst),
     .beat_valid (beat_valid), .beat_slot (beat_slot), .beat_line (beat_line), .next_beat_slot (next_beat_slot),
     .written_word (written_word), .stream_write_valid (stream_write_valid), .stream_write_bank (stream_write_bank),
     .context_request (changed.context_request), .context_slot (changed.context_slot),
@@ -68,9 +67,8 @@ module mxe_anchor_check_pair (
   );
 
   // BEATS AFTER A CLEAR
-  // The stage writer is reset with the comparator, and a mem reset empties
-  // the return FIFO before the lost-slot pulse, so no beat is written in the
-  // two cycles after a clear. Paths with such a beat are ignored.
+  // The stage writer is reset with the comparator, so no beat is written in
+  // the two cycles after a clear. Paths with such a beat are ignored.
   logic [1:0] clear_late;
   logic       beats_broken;
 

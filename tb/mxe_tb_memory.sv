@@ -52,15 +52,16 @@ module mxe_tb_memory (
   bit previous_arvalid = 0;
   bit previous_arready = 0;
   logic [66:0] previous_ar = '0;
+  bit previous_pin = 0;
 
   // FABRIC RESET
-  // ARESETn clears the fabric's valid and ready flops at once, so no beat or AR moves in the edges
-  // before the block's own synchroniser closes its side.
+  // ARESETn clears RVALID at once. ARREADY may take any value in reset, and the fabric leaves reset
+  // ready, so an AR that the master offers at the first edge after the pin rises is taken and answered.
   logic beat_valid;
   logic address_ready;
 
   assign axi_rvalid = beat_valid & mem_rst_n;
-  assign axi_arready = address_ready & mem_rst_n;
+  assign axi_arready = mem_rst_n ? address_ready : memory_reset_arready;
 
   function automatic int unsigned total_outstanding();
     return bursts.size();
@@ -199,11 +200,18 @@ module mxe_tb_memory (
       reset_high_edges++;
       reset_low_edges = 0;
     end
-    if ((!mem_rst_n && reset_low_edges >= 4) || (mem_rst_n && reset_high_edges <= 2 && reset_was_long)) begin
-      bench::check(!axi_arvalid, "axi_arvalid high while the mem_clk logic is in reset");
+    if ((!mem_rst_n && reset_low_edges >= 4) || (mem_rst_n && reset_high_edges <= 2 && reset_was_long))
       bench::check(!axi_rready, "axi_rready high while the mem_clk logic is in reset");
-    end
     if (mem_rst_n && reset_high_edges > 2) reset_was_long = 0;
+
+    // ARVALID AROUND A MEM RESET
+    // ARVALID is low at every edge with ARESETn low, and it can rise only at an edge with ARESETn high,
+    // so it is also low at the first edge after the pin rises.
+    if (!mem_rst_n) bench::check(!axi_arvalid, $sformatf("axi_arvalid high at a mem_clk edge at which mem_rst_n is low (ARID %0d, address %h)",
+                                                         axi_arid, axi_araddr));
+    else if (!previous_pin) bench::check(!axi_arvalid, $sformatf("axi_arvalid high at the first mem_clk edge after mem_rst_n rose (ARID %0d, address %h)",
+                                                                 axi_arid, axi_araddr));
+    previous_pin = mem_rst_n;
 
     // AR STABILITY
     if (mem_rst_n && reset_high_edges > 1 && previous_arvalid && !previous_arready) begin
@@ -216,7 +224,6 @@ module mxe_tb_memory (
     previous_ar = {axi_arid, axi_araddr, axi_arlen, axi_arsize, axi_arburst};
 
     if (!mem_rst_n) begin
-      bench::check(!(axi_arvalid && axi_arready), "AR transfer while ARESETn is low");
       bench::check(!(axi_rvalid && axi_rready), "R transfer while ARESETn is low");
 
       // The fabric shares ARESETn, so every read in flight is dropped.
@@ -229,7 +236,7 @@ module mxe_tb_memory (
         continuation_optional[k] = 0;
       end
       current = -1;
-      address_ready <= 0;
+      address_ready <= 1;
       beat_valid <= 0;
       axi_rlast <= 0;
     end else begin
@@ -296,13 +303,6 @@ module mxe_tb_memory (
       address_ready <= !memory_hold_arready && !bench::random_percent(memory_arready_stall_percent);
     end
     outstanding_bursts = bursts.size();
-  end
-
-  // ARVALID AROUND A MEM RESET
-  // From edge 4 of a mem reset until a mem_clk edge with ARESETn high, the master may not raise ARVALID.
-  always @(posedge axi_arvalid) begin
-    checks++;
-    if (reset_low_edges >= 4) bench::fail("axi_arvalid rose in a mem reset or before a mem_clk edge with ARESETn high");
   end
 
 endmodule

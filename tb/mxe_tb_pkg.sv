@@ -60,7 +60,8 @@ package mxe_tb_pkg;
   typedef enum int {
     OFFER_PLAIN,
     OFFER_AGE_PROBE,
-    OFFER_LEAD_PROBE
+    OFFER_LEAD_PROBE,
+    OFFER_BEHIND_PROBE
   } offer_kind_t;
 
   typedef struct {
@@ -155,6 +156,7 @@ package mxe_tb_pkg;
   int unsigned memory_gap_percent = 0;
   int unsigned memory_arready_stall_percent = 0;
   bit memory_hold_arready = 0;
+  bit memory_reset_arready = 1;              // axi_arready while mem_rst_n is low
   bit memory_pause = 0;                      // no beat is returned
   bit held_windows [longint unsigned];       // windows whose beats are kept back
   longint unsigned beat_script [$];          // window of each next beat, in order
@@ -725,12 +727,38 @@ package mxe_tb_pkg;
       longint unsigned offset;
       longint unsigned address;
       int unsigned forward;
+      if (offer.kind == OFFER_BEHIND_PROBE) return traffic::behind_candidate(offer.probe != 0);
       if (offer.kind == OFFER_AGE_PROBE) offset = accepted_count - AGE_LIMIT + 64 + offer.probe;
       else offset = accepted_count + LEAD_LIMIT + offer.probe;
       address = traffic::take_region(1024) + 4096 + bench::random_range(0, 4095);
       forward = bench::random_range(16, 100);
       traffic::shape_cache(offset, address, 64, forward);
       return bench::candidate_data(offset, address, 8);
+    endfunction
+
+    // A candidate 300 to 1200 bytes behind the count, with one window and its match ending in it.
+    // The uniform mix has b from 0 to 64 and any end, the window-filling mix b = 64 and its unequal
+    // byte at the window's last byte.
+    static function automatic logic [127:0] behind_candidate(bit fill);
+      longint unsigned offset;
+      longint unsigned address;
+      longint unsigned window_end;
+      longint unsigned forward;
+      int unsigned backward;
+      int unsigned anchor;
+      offset = accepted_count - bench::random_range(300, 1200);
+      address = traffic::pick_address(WINDOW_BYTES * 2, 0);
+      window_end = bench::window_base(address) + WINDOW_BYTES - address;
+      anchor = bench::random_range(4, 16);
+      if (fill) begin
+        backward = 64;
+        forward = window_end - 1;
+      end else begin
+        backward = bench::random_range(0, 64);
+        forward = bench::random_range(anchor, window_end - 1);
+      end
+      traffic::shape_cache(offset, address, backward, forward);
+      return bench::candidate_data(offset, address, anchor);
     endfunction
 
     // TRAFFIC PLANS

@@ -187,6 +187,46 @@ module tawny_mxe_tb;
     return core_rst_n && mem_rst_n && reg_rst_n && $realtime - reset_release_ns > 200.0;
   endfunction
 
+  // PORT CLOSING AT A MEM RESET
+  // The core logic is not reset by a mem reset, and its ports close only once the clearing of the
+  // return FIFO crossing has come through the mem synchroniser, the mem-side request and the core
+  // synchroniser. Until 8.6 ns after the pin falls they may still take a transfer, also when the pin
+  // has risen again. Edges from that bound on must sample both ports low until they reopen, which the
+  // first ready marks.
+  localparam real MEM_CLOSE_NS = 8.6;
+  real mem_fall_ns = -1000.0;
+  bit mem_closing = 0;             // from the pin falling until the ports reopen
+  bit mem_closed = 0;              // both ports low at the bound
+  bit closing_candidates [int];    // candidates taken after the pin fell and before the bound
+  int unsigned closing_accepts = 0;
+
+  function automatic bit before_close_bound();
+    return $realtime - mem_fall_ns < MEM_CLOSE_NS - 0.0005;
+  endfunction
+
+  // Overlapping resets are not tested, so a mem reset is watched only while the others are high.
+  always @(negedge mem_rst_n) begin
+    mem_fall_ns = $realtime;
+    mem_closing = core_rst_n && reg_rst_n;
+    mem_closed = 0;
+  end
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n || !reg_rst_n) mem_closing = 0;
+    if (mem_closing && !before_close_bound()) begin
+      if (!mem_closed) begin
+        bench::check(!cand_ready && !strm_ready,
+                     $sformatf("cand_ready %0d and strm_ready %0d at a core_clk edge %0.3f ns after mem_rst_n fell, bound %0.1f ns",
+                               cand_ready, strm_ready, $realtime - mem_fall_ns, MEM_CLOSE_NS));
+        mem_closed = !cand_ready && !strm_ready;
+        mem_closing = mem_closed;
+      end else if (cand_ready || strm_ready) begin
+        bench::check(mem_rst_n, "a core port reopened while mem_rst_n is low");
+        mem_closing = 0;
+      end
+    end
+  end
+
   // CORE SIDE STATE
   string test_name = "workload";
   bit ports_watch = 0;
@@ -236,6 +276,10 @@ module tawny_mxe_tb;
     // HANDSHAKES
     if (cand_fire) begin
       traffic::accept_candidate(cand_data);
+      if (mem_closing && before_close_bound()) begin
+        closing_candidates[candidates.size() - 1] = 1;
+        closing_accepts++;
+      end
       offer_presenting = 0;
       if (ports_settled()) cand_open = 1;
     end
@@ -706,6 +750,7 @@ module tawny_mxe_tb;
     end
     expected_windows.delete();
     candidates.delete();
+    closing_candidates.delete();
     window_owner.delete();
     window_number.delete();
     hold_list.delete();
@@ -859,6 +904,44 @@ module tawny_mxe_tb;
     finish_phase("workload", 20000.0, 1);
     $display("RUN workload: candidate_cycles %0.2f over candidates 96 to 384 (goal at most 12), %0d stream stall cycles",
              figure, stream_stalls);
+    measure_behind("candidate_idle_cycles", 0, 0);
+    measure_behind("candidate_full_cycles", 0, 1);
+  endtask
+
+  // RATE BEHIND THE COUNT
+  // 384 candidates 300 to 1200 bytes behind C are offered back to back, and the rate is taken over the
+  // last 288 of them, as in the workload run. The stream is either stopped or offered every cycle, in
+  // which case the hold-off alone paces it. The figure is reported only.
+  task automatic measure_behind(input string name, input bit fill, input bit stream_full);
+    real figure;
+    int unsigned first;
+    int unsigned idle_before;
+    int unsigned idle_during;
+    string label;
+    label = "uniform mix";
+    if (fill) label = "window-filling mix";
+    if (stream_full) label = {label, " with the stream offered every cycle"};
+    else label = {label, " with the stream idle"};
+    stream_rate = 0;
+    while (stream_presenting) @(posedge core_clk);
+    traffic::stream_extend(accepted_count + (stream_full ? 131072 : 1024));
+    stream_limit = stream_length;
+    memory_latency_ns = 250.0;
+    first = accept_cycles.size();
+    for (int i = 0; i < 384; i++) traffic::add_probe(OFFER_BEHIND_PROBE, fill, 0);
+    stream_rate = stream_full ? 16 : 0;
+    wait_accepted(first + 96, label);
+    idle_before = offer_idle_cycles;
+    wait_accepted(first + 384, label);
+    idle_during = offer_idle_cycles - idle_before;
+    figure = traffic::cycles_per_candidate(first + 95, first + 383);
+    $display("FIGURE %s %0.2f", name, figure);
+    bench::check(idle_during * 100 <= (accept_cycles[first + 383] - accept_cycles[first + 95]),
+                 $sformatf("%s: not backlogged, candidate port idle %0d cycles of the measurement", label, idle_during));
+    stream_rate = 0;
+    finish_phase(label, 20000.0, 1);
+    $display("RUN %s: %s %0.2f over candidates %0d to %0d, 250 ns memory latency (reported)", label, name, figure,
+             first + 96, first + 384);
   endtask
 
   // RUN: FILL
@@ -881,6 +964,8 @@ module tawny_mxe_tb;
     $display("FIGURE fill_candidate_cycles %0.2f", figure);
     finish_phase("fill", 20000.0, 1);
     $display("RUN fill: fill_candidate_cycles %0.2f over candidates 128 to 256", figure);
+    measure_behind("fill_idle_cycles", 1, 0);
+    measure_behind("fill_full_cycles", 1, 1);
   endtask
 
   // RUN: REPLAY
@@ -1825,8 +1910,81 @@ module tawny_mxe_tb;
     bench::check(limit_hits[0] > 0 && limit_hits[1] > 0 && limit_hits[2] > 0,
           $sformatf("age limit: boundaries not all exercised (outside %0d, at %0d, inside %0d)", limit_hits[0],
                     limit_hits[1], limit_hits[2]));
-    $display("RUN age: limit accepted %0d times, one inside %0d, one outside %0d, %0d age drops", limit_hits[1],
-             limit_hits[2], limit_hits[0], expected.age);
+    age_below_64();
+    age_drops_behind_full_queue();
+    $display("RUN age: limit accepted %0d times, one inside %0d, one outside %0d, age below offset 64 and age drops behind a full request queue done",
+             limit_hits[1], limit_hits[2], limit_hits[0]);
+  endtask
+
+  // AGE BELOW OFFSET 64
+  // For O < 64 the age check compares 0 with C - 8128, so every such candidate is dropped once C
+  // exceeds 8128. At C = 8144 the limit is O = 80. At C = 16384 each candidate's cache copies the
+  // stream bytes that overwrite offset O in the buffer, and the stream then moves on, so a candidate
+  // that took a slot would send a false match.
+  task automatic age_below_64();
+    longint unsigned address;
+    longint unsigned early [7];
+    longint unsigned late [6];
+    int unsigned ages_before;
+    assert_core_reset();
+    wait_core_cycles(4);
+    core_rst_n = 1;
+    wait_ports_open("age below offset 64");
+    stream_rate = 16;
+    traffic::stream_extend(16384 + 4096);
+    stream_limit = 8144;
+    wait_stream_sent(8144, "age below offset 64");
+    ages_before = expected.age;
+    early = '{0, 15, 16, 63, 79, 80, 100};
+    foreach (early[i]) begin
+      address = traffic::pick_address(1024, 0);
+      traffic::shape_cache(early[i], address, 16, 40);
+      traffic::add_offer(0, bench::candidate_data(early[i], address, 4));
+    end
+    wait_offers_taken("age below offset 64");
+    bench::check(expected.age == ages_before + 5, "age below offset 64: the plan does not drop five candidates at C = 8144");
+
+    stream_limit = 16384;
+    wait_stream_sent(16384, "age below offset 64");
+    late = '{0, 1, 63, 64, 65, 100};
+    foreach (late[i]) begin
+      address = traffic::pick_address(1024, 0);
+      for (longint unsigned k = 0; k < 64; k++) bench::set_cache_byte(address + k, stream_bytes[late[i] + 16384 + k]);
+      traffic::add_offer(0, bench::candidate_data(late[i], address, 4));
+    end
+    wait_offers_taken("age below offset 64");
+    bench::check(expected.age == ages_before + 11, "age below offset 64: the plan does not drop six candidates at C = 16384");
+    wait_core_cycles(300);
+    reg_expect(REG_STATUS, 32'h100, "age below offset 64, stream idle at C = 16384");
+    stream_limit = 16384 + 2048;
+    finish_phase("age below offset 64", 4000.0, 1);
+  endtask
+
+  // AGE DROPS BEHIND A FULL REQUEST QUEUE
+  // The memory answers after 4 us, so the request queue fills. Fresh candidates 100 bytes behind C
+  // alternate with candidates one byte past the age limit, whose floor lies in the block that the next
+  // stream word overwrites. Such a candidate is dropped and may hold the stream port for at most four
+  // cycles, also while an older candidate waits for the queue.
+  task automatic age_drops_behind_full_queue();
+    int unsigned ages_before;
+    longint unsigned queue_cycles_before;
+    memory_latency_ns = 4000.0;
+    stream_rate = 16;
+    traffic::stream_extend(accepted_count + 32768);
+    stream_limit = stream_length;
+    wait_stream_sent(accepted_count + 256, "age drops behind a full queue");
+    ages_before = expected.age;
+    queue_cycles_before = cand_low_queue;
+    for (int i = 0; i < 60; i++) begin
+      traffic::add_probe(OFFER_AGE_PROBE, AGE_LIMIT - 64 - 100, 0);
+      traffic::add_probe(OFFER_AGE_PROBE, -1, 0);
+    end
+    wait_offers_taken("age drops behind a full queue");
+    finish_phase("age drops behind a full queue", 20000.0, 1);
+    bench::check(expected.age >= ages_before + 60, $sformatf("age drops behind a full queue: only %0d age drops planned",
+                                                             expected.age - ages_before));
+    bench::check(cand_low_queue > queue_cycles_before, "age drops behind a full queue: the request queue never held the candidate port");
+    memory_latency_ns = 250.0;
   endtask
 
   // RUN: RESET_CORE
@@ -2349,11 +2507,79 @@ module tawny_mxe_tb;
     wait_stream_sent(stream_length, "latency at the top");
     sweep_latency(ADDRESS_END - 64, 48, 5, 56, 1, "anchor 48 at 2^48 - 64, O mod 16 = 1");
     sweep_latency(ADDRESS_END - 96, 60, 5, 70, 1, "anchor 60 at 2^48 - 96, O mod 16 = 1");
+    window_base_zero_latency();
     memory_latency_ns = 250.0;
     finish_phase("latency", 10000.0, 1);
     $display("FIGURE latency_cycles %0.2f", latency_worst_cycles);
     $display("RUN latency: worst %0.2f core cycles from the last R beat to match_valid, anchors of 1 to %0d bytes, a replay and two at the top clamp, each at 64 start delays",
              latency_worst_cycles, anchors[5]);
+  endtask
+
+  // WINDOW BASE 0
+  // Anchors at cache addresses below 96 share window base 0, so their comparison starts in line 0, 1
+  // or 2. Each has b = 0 and L = f, and its unequal byte at the first and at the last byte of every
+  // line from the anchor's own to line 7, then at 16 random places with addresses below 128. The
+  // stream is shaped to the cache, because these candidates share its lines, and is written up to 32
+  // bytes past the unequal byte before the candidate is offered.
+  task automatic window_base_zero_latency();
+    longint unsigned addresses [8];
+    longint unsigned address;
+    longint unsigned stop;
+    int unsigned delay;
+    int unsigned over;
+    int unsigned measured;
+    real cycles;
+    real worst;
+    addresses = '{0, 8, 16, 32, 48, 63, 64, 80};
+    delay = 0;
+    foreach (addresses[i]) begin
+      over = 0;
+      measured = 0;
+      worst = 0.0;
+      for (longint unsigned line = (addresses[i] + 1) / 32; line < 8; line++) begin
+        for (int k = 0; k < 2; k++) begin
+          stop = (k == 0) ? 32 * line : 32 * line + 31;
+          if (stop <= addresses[i]) stop = addresses[i] + 1;
+          low_address_latency(addresses[i], stop, delay, cycles);
+          if (cycles > worst) worst = cycles;
+          if (cycles * core_period_ns > latency_bound_ns() + 0.001) over++;
+          measured++;
+          delay++;
+        end
+      end
+      $display("LATENCY window base 0, anchor at address %0d, b = 0, L = f, unequal byte in each line from the anchor's to line 7: worst %0.2f core cycles, %0d of %0d over the bound of %0.2f",
+               addresses[i], worst, over, measured, latency_bound_ns() / core_period_ns);
+    end
+
+    over = 0;
+    worst = 0.0;
+    for (int k = 0; k < 16; k++) begin
+      address = bench::random_range(0, 127);
+      stop = bench::random_range(address + 1, bench::window_base(address) + WINDOW_BYTES - 1);
+      low_address_latency(address, stop, delay, cycles);
+      if (cycles > worst) worst = cycles;
+      if (cycles * core_period_ns > latency_bound_ns() + 0.001) over++;
+      delay++;
+    end
+    $display("LATENCY 16 anchors at random addresses below 128, b = 0, L = f: worst %0.2f core cycles, %0d over the bound of %0.2f",
+             worst, over, latency_bound_ns() / core_period_ns);
+  endtask
+
+  // One lone candidate whose match runs from the anchor to the unequal byte at cache address stop
+  task automatic low_address_latency(input longint unsigned address, input longint unsigned stop, input int unsigned delay,
+                                     output real cycles);
+    longint unsigned offset;
+    longint unsigned forward;
+    string label;
+    forward = stop - address;
+    offset = accepted_count + 64 + delay % 16;
+    traffic::stream_extend(offset + forward + 1024);
+    traffic::shape_stream(offset, address, 0, forward);
+    stream_limit = (offset + forward + 32 + 15) & ~64'd15;
+    label = $sformatf("window base 0, anchor %0d at address %0d, unequal byte %0d, delay %0d", forward, address, stop, delay);
+    wait_stream_sent(stream_limit, label);
+    wait_core_cycles(delay % 23);
+    measure_latency(offset, address, forward, 0, forward, label, cycles);
   endtask
 
   // RUN: RESET_LATENCY
@@ -2554,14 +2780,24 @@ module tawny_mxe_tb;
     #0.3;
   endtask
 
-  // The offers queued before the release are driven from the first core cycle after it. They must
-  // wait with ready low, and the candidate goes through at the first edge that samples cand_ready high.
+  // The offers queued before the release are driven from the first core cycle after it. The edge
+  // that ends that cycle may take them only if it comes before the closing bound, and otherwise
+  // they wait with ready low. The first candidate still waiting goes through at the first edge that
+  // samples cand_ready high after the ports reopen.
   task automatic release_mem_reset(input string label, output longint unsigned open_cycle);
     int unsigned cycles;
+    bit open;
     mem_rst_n = 1;
     @(posedge core_clk);
     #0.1;
-    bench::check(!cand_ready && !strm_ready, $sformatf("%s: a core port open in the first cycle after the mem reset", label));
+    open = cand_ready || strm_ready;
+    @(posedge core_clk);
+    if (open)
+      bench::check(before_close_bound(),
+                   $sformatf("%s: a core port open at the edge that ends the first cycle after the mem reset, %0.3f ns after the pin fell, bound %0.1f ns",
+                             label, $realtime - mem_fall_ns, MEM_CLOSE_NS));
+    while (before_close_bound()) @(posedge core_clk);
+    #0.1;
     for (cycles = 0; !cand_ready && cycles < 4000; cycles++) begin
       @(posedge core_clk);
       #0.1;
@@ -3041,6 +3277,156 @@ module tawny_mxe_tb;
              worst, lost, accepted);
   endtask
 
+  // RUN: SHORT MEM RESETS
+  // The pin is low for exactly two mem_clk periods and falls at five phases of the period. Either a
+  // candidate X has its AR on offer with axi_arready low, or the master is draining five queued reads
+  // and the pin falls after its first or second AR transfer. The fabric leaves reset with axi_arready
+  // high. Reads issued or queued before the reset end as read errors, a read still held in the core
+  // is issued after it, and three candidates offered after the reset, at once or after a burst time,
+  // must all be read and answered. Offered at once, they meet ports that have not yet closed, and a
+  // candidate taken then is either read after the ports reopen or ends as a read error.
+  localparam int unsigned SHORT_RESET_PHASES = 5;
+  localparam real SHORT_RESET_LATER_NS = 500.0;
+
+  task automatic short_mem_reset_round(input real phase_ns, input int unsigned transfers, input bit ready_in_reset,
+                                       input bit late, output int unsigned lost, output int unsigned closing_lost);
+    longint unsigned open_cycle;
+    longint unsigned requests;
+    longint unsigned base;
+    real open_ns;
+    int first;
+    int later;
+    int waiting;
+    int count;
+    bit prefix;
+    string label;
+    string later_text;
+    string ready_text;
+    later_text = "at once";
+    if (late) later_text = "after a burst time";
+    ready_text = "low";
+    if (ready_in_reset) ready_text = "high";
+    label = $sformatf("short mem reset %0.2f ns after an edge, %0d AR transfers before it, axi_arready %s in reset, later candidates %s",
+                      phase_ns, transfers, ready_text, later_text);
+    traffic::stream_extend(stream_length + 1024);
+    stream_limit = stream_length;
+    wait_stream_sent(stream_length, label);
+
+    // READS HELD AT THE AR PORT
+    count = (transfers == 0) ? 1 : 5;
+    memory_hold_arready = 1;
+    first = candidates.size();
+    for (int i = 0; i < count; i++)
+      traffic::add_offer(0, lone_candidate(8, bench::random_range(0, 31), bench::random_range(0, 15)));
+    wait_offers_taken(label);
+    base = bench::window_base(candidates[first].address);
+    for (int unsigned cycles = 0; !(axi_arvalid && axi_araddr == base) && cycles < 4000; cycles++) @(posedge core_clk);
+    wait_core_cycles(40);
+    bench::check(axi_arvalid && axi_araddr == base, $sformatf("%s: the first read is not on offer at the AR port", label));
+
+    // RESET
+    if (transfers == 0) begin
+      @(posedge mem_clk);
+      #(phase_ns);
+    end else begin
+      requests = burst_requests;
+      memory_hold_arready = 0;
+      for (int unsigned edges = 0; burst_requests < requests + transfers && edges < 100; edges++) begin
+        @(posedge mem_clk);
+        #0.01;
+      end
+      #(phase_ns - 0.01);
+    end
+    memory_reset_arready = ready_in_reset;
+    mem_rst_n = 0;
+    memory_hold_arready = 0;
+    for (int i = first; i < first + count; i++) begin
+      if (candidates[i].windows_requested > 0) expect_lost(i);
+    end
+    if (transfers == 0) expect_lost(first);
+    repeat (2) @(posedge mem_clk);
+    #(phase_ns);
+
+    // LATER CANDIDATES
+    later = candidates.size();
+    if (late) begin
+      release_mem_reset(label, open_cycle);
+      open_ns = $realtime;
+      while ($realtime - open_ns < SHORT_RESET_LATER_NS) @(posedge core_clk);
+    end
+    for (int i = 0; i < 3; i++)
+      traffic::add_offer(0, lone_candidate(8, bench::random_range(0, 31), bench::random_range(0, 15)));
+    if (!late) begin
+      release_mem_reset(label, open_cycle);
+      wait_offers_taken(label);
+      waiting = later;
+      while (waiting < later + 3 && closing_candidates.exists(waiting)) waiting++;
+      if (waiting < later + 3)
+        bench::check(candidates[waiting].accept_cycle == open_cycle,
+                     $sformatf("%s: the waiting candidate not taken in the first cycle that cand_ready was high", label));
+    end
+    wait_offers_taken(label);
+
+    // OUTCOMES
+    // A queued read that has had no AR by now was lost with the queue. The lost reads are the oldest.
+    wait_core_cycles(1000);
+    for (int i = first; i < first + count; i++) begin
+      if (!candidates[i].finished && candidates[i].windows_requested == 0) expect_lost(i);
+    end
+    lost = 0;
+    prefix = 1;
+    for (int i = first; i < first + count; i++) begin
+      if (candidates[i].result == RESULT_ERROR_DROP) begin
+        if (i != first + lost) prefix = 0;
+        lost++;
+      end
+    end
+    bench::check(prefix, $sformatf("%s: a lost read is younger than one read after the reset", label));
+    closing_lost = 0;
+    for (int i = later; i < candidates.size(); i++) begin
+      if (closing_candidates.exists(i) && !candidates[i].finished) begin
+        expect_lost(i);
+        closing_lost++;
+      end
+    end
+    finish_phase(label, 4000.0, 1);
+    check_error_address_in(first, candidates.size() - 1, label);
+  endtask
+
+  task automatic run_short_mem_resets();
+    real phases [SHORT_RESET_PHASES];
+    int unsigned lost;
+    int unsigned closing_lost;
+    int unsigned all_lost;
+    int unsigned all_closing_lost;
+    int unsigned accepts_before;
+    int unsigned rounds;
+    phases = '{0.10, 0.35, 0.60, 0.85, 1.10};
+    memory_latency_ns = 250.0;
+    match_ready_percent = 100;
+    stream_rate = 16;
+    all_lost = 0;
+    all_closing_lost = 0;
+    accepts_before = closing_accepts;
+    rounds = 0;
+    foreach (phases[i]) begin
+      for (int variant = 0; variant < 4; variant++) begin
+        case (variant)
+          0: short_mem_reset_round(phases[i], 0, 0, 0, lost, closing_lost);
+          1: short_mem_reset_round(phases[i], 0, 0, 1, lost, closing_lost);
+          2: short_mem_reset_round(phases[i], 0, 1, 0, lost, closing_lost);
+          default: short_mem_reset_round(phases[i], 1 + i % 2, i % 2, 0, lost, closing_lost);
+        endcase
+        all_lost += lost;
+        all_closing_lost += closing_lost;
+        rounds++;
+      end
+    end
+    memory_reset_arready = 1;
+    $display("RUN short_mem_resets: %0d resets of two mem_clk periods at %0d phases, %0d reads ended as read errors, three later candidates after each, %0d of them taken before the ports closed and %0d of those ended as read errors",
+             rounds, SHORT_RESET_PHASES, all_lost, closing_accepts - accepts_before, all_closing_lost);
+  endtask
+
   // RUN: CASES
   task automatic run_cases();
     int list;
@@ -3196,6 +3582,7 @@ module tawny_mxe_tb;
         run_reset_mem();
         run_mem_reset_latency();
         run_mem_reset_cases();
+        run_short_mem_resets();
       end
       "mem_reset_latency": run_mem_reset_latency();
       "mem_reset_cases": run_mem_reset_cases();

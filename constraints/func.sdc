@@ -89,6 +89,8 @@ set_input_delay 0 -clock mem_clk [get_ports mem_rst_n]
 set_input_delay 0 -clock reg_clk [get_ports reg_rst_n]
 
 # Each reset pin is asynchronous and enters a two-flop synchroniser, so only its wire delay is bounded.
+# mem_rst_n also gates axi_arvalid, where the bound less the port's output delay leaves 255 ps, so the fabric
+# sees ARVALID low within 880 ps of the pin falling.
 set_max_delay 880 -ignore_clock_latency -from $resets
 
 # The synchronisers resolve any arrival, so the reset pins have no hold check.

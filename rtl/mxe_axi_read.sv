@@ -2,6 +2,7 @@
 module mxe_axi_read (
   input  logic         mem_clk,
   input  logic         mem_rst,
+  input  logic         mem_rst_n,  // raw pin
 
   // READ ADDRESS CHANNEL
   output logic         axi_arvalid,
@@ -36,6 +37,7 @@ module mxe_axi_read (
   output logic         axi_idle
 );
 
+  logic       address_valid;  // AR on offer, before the ARESETn gate
   logic [5:0] outstanding;  // bursts from AR transfer to last beat
   logic       split;        // burst on offer is the first of two
   logic       second_pending;
@@ -48,7 +50,14 @@ module mxe_axi_read (
   assign axi_arsize = 3'b101;
   assign axi_arburst = 2'b01;
 
-  assign address_done = axi_arvalid & axi_arready;
+  // ARESETn takes the offer off the port at once, because the synchronised reset
+  // reaches the register two or three edges later. The offer stays off until that
+  // reset is released, by which time the reset has cleared the register.
+  assign axi_arvalid = address_valid & mem_rst_n & ~mem_rst;
+
+  // The transfer is taken from the register, so that the raw pin reaches no flop.
+  // What it counts in the edges before the reset arrives, the reset clears.
+  assign address_done = address_valid & axi_arready;
   assign last_done = axi_rvalid & axi_rready & axi_rlast;
   assign room = outstanding < 6'd32;
 
@@ -56,23 +65,23 @@ module mxe_axi_read (
   assign crosses = (fetch_base[11:8] == 4'hf) & (fetch_base[7:5] != 3'd0);
 
   // New bursts are loaded only while AR is idle, so axi_arready drives few flops
-  assign fetch_pop = fetch_valid & ~axi_arvalid & ~second_pending & room;
-  assign second_issue = second_pending & ~axi_arvalid & room & mem_fifo_open;
+  assign fetch_pop = fetch_valid & ~address_valid & ~second_pending & room;
+  assign second_issue = second_pending & ~address_valid & room & mem_fifo_open;
 
   // ADDRESS CONTROL
   always_ff @(posedge mem_clk) begin
     if (mem_rst) begin
-      axi_arvalid <= 1'b0;
+      address_valid <= 1'b0;
       split <= 1'b0;
       second_pending <= 1'b0;
     end else if (address_done) begin
-      axi_arvalid <= 1'b0;
+      address_valid <= 1'b0;
       second_pending <= split & mem_fifo_open;
     end else if (fetch_pop) begin
-      axi_arvalid <= 1'b1;
+      address_valid <= 1'b1;
       split <= crosses;
     end else if (second_issue) begin
-      axi_arvalid <= 1'b1;
+      address_valid <= 1'b1;
       split <= 1'b0;
       second_pending <= 1'b0;
     end else if (~mem_fifo_open) begin
@@ -104,7 +113,17 @@ module mxe_axi_read (
     end
   end
 
-  assign axi_idle = (outstanding == '0) & ~axi_arvalid & ~second_pending;
+  // COUNT LIMITS
+  // The count is never clamped, because a last beat with nothing outstanding or a
+  // transfer at 32 outstanding would be a lost or extra burst that a clamp hides.
+  always_ff @(posedge mem_clk) begin
+    if (~mem_rst) begin
+      assert (~(last_done & ~address_done) | (outstanding != '0));
+      assert (~(address_done & ~last_done) | (outstanding != 6'd32));
+    end
+  end
+
+  assign axi_idle = (outstanding == '0) & ~address_valid & ~second_pending;
 
   // READ DATA
   // While the crossing is closed every beat is taken and dropped, which drains

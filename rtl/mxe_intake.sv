@@ -50,17 +50,16 @@ module mxe_intake (
   logic [63:0]  a_count;                // C before this cycle's transfer
   logic         a_end;
   logic [5:0]   a_page;
+  logic         a_drop;                 // dropped in stage D, known from the second cycle
 
   // STAGE B
   logic         b_valid;
   logic [63:0]  b_offset;
   logic [47:0]  b_address;
   logic [15:0]  b_length;
-  logic [31:0]  b_count_high;
-  logic [32:0]  b_lead_low;             // low half of O - C, with its borrow
-  logic         b_end;
   logic         b_low_offset;           // O < 64
-  logic         b_young;                // C <= 8128
+  logic         b_malformed;
+  logic         b_old;
   logic [47:0]  b_window;
   logic [5:0]   b_page;
 
@@ -69,10 +68,9 @@ module mxe_intake (
   logic [63:0]  c_offset;
   logic [47:0]  c_address;
   logic [15:0]  c_length;
-  logic [64:0]  c_lead;                 // O - C, signed
-  logic         c_end;
   logic         c_low_offset;
-  logic         c_young;
+  logic         c_malformed;
+  logic         c_old;
   logic [47:0]  c_window;
   logic [5:0]   c_page;
 
@@ -189,6 +187,29 @@ module mxe_intake (
     end
   end
 
+  // DROP CHECKS
+  // The checks are taken from stage A's registers, which hold the candidate
+  // until the next acceptance, and their outcome moves with the candidate.
+  // A candidate held behind stage D then leaves the hold-off as soon as its
+  // drop is known, whichever stage it waits in.
+  logic [64:0] lead;                    // O - C, signed
+  logic        low_offset;              // O < 64
+  logic        young;                   // C <= 8128
+  logic        malformed;
+  logic        old;
+
+  assign lead = {1'b0, a_offset} - {1'b0, a_count};
+  assign low_offset = ~|a_offset[63:6];
+  assign young = ~|a_count[63:13] & (a_count[12:0] <= 13'd8128);
+  assign malformed = (a_length == 16'd0)
+                   | (~lead[64] & (lead[63:0] > 64'd4096))
+                   | (a_end & ~lead[64]);
+  assign old = low_offset ? ~young : ($signed(lead) < -65'sd8064);
+
+  always_ff @(posedge clk) begin
+    a_drop <= ~accept & (malformed | old);
+  end
+
   // STAGE B
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -209,11 +230,9 @@ module mxe_intake (
       b_offset <= a_offset;
       b_address <= a_address;
       b_length <= a_length;
-      b_count_high <= a_count[63:32];
-      b_lead_low <= {1'b0, a_offset[31:0]} - {1'b0, a_count[31:0]};
-      b_end <= a_end;
-      b_low_offset <= ~|a_offset[63:6];
-      b_young <= ~|a_count[63:13] | (a_count[12:0] <= 13'd8128);
+      b_low_offset <= low_offset;
+      b_malformed <= malformed;
+      b_old <= old;
       b_page <= a_page;
       if (~|a_address[47:6]) begin
         b_window <= '0;
@@ -238,7 +257,6 @@ module mxe_intake (
   assign c_below_zero = c_low_offset & (c_offset[5:0] < c_span);
 
   // STAGE C
-  // O - C is split over stages B and C, and compared with its limits on the way into D
   always_ff @(posedge clk) begin
     if (reset) begin
       c_valid <= 1'b0;
@@ -254,10 +272,9 @@ module mxe_intake (
       c_offset <= b_offset;
       c_address <= b_address;
       c_length <= b_length;
-      c_lead <= {{1'b0, b_offset[63:32]} - {1'b0, b_count_high} - {32'd0, b_lead_low[32]}, b_lead_low[31:0]};
-      c_end <= b_end;
       c_low_offset <= b_low_offset;
-      c_young <= b_young;
+      c_malformed <= b_malformed;
+      c_old <= b_old;
       c_window <= b_window;
       c_page <= b_page;
     end
@@ -282,10 +299,8 @@ module mxe_intake (
       d_window <= c_window;
       d_page <= c_page;
       d_start <= {c_below_zero, c_wide, c_offset[13:0] - {8'd0, c_span}, c_address[9:0] - c_window[9:0] - {4'd0, c_span}};
-      d_malformed <= (c_length == 16'd0)
-                   | (~c_lead[64] & (c_lead[63:0] > 64'd4096))
-                   | (c_end & ~c_lead[64]);
-      d_old <= c_low_offset ? ~c_young : ($signed(c_lead) < -65'sd8064);
+      d_malformed <= c_malformed;
+      d_old <= c_old;
     end
   end
 
@@ -346,7 +361,12 @@ module mxe_intake (
   assign alloc_page = d_page;
 
   // FLOORS IN FLIGHT
-  assign floor_valid = {d_valid, c_valid, b_valid, a_valid};
+  // A candidate that will be dropped reads nothing, so its floor holds the
+  // stream port only in its first cycle, before its checks are known.
+  assign floor_valid[0] = a_valid & ~a_drop;
+  assign floor_valid[1] = b_valid & ~b_malformed & ~b_old;
+  assign floor_valid[2] = c_valid & ~c_malformed & ~c_old;
+  assign floor_valid[3] = d_valid & ~d_malformed & ~d_old;
   assign floor_page = {d_page, c_page, b_page, a_page};
 
   // EVENTS

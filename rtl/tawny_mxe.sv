@@ -139,6 +139,7 @@ module tawny_mxe #(
   mxe_axi_read u_axi (
     .mem_clk       (mem_clk),
     .mem_rst       (mem_rst),
+    .mem_rst_n     (mem_rst_n),
     .axi_arvalid   (axi_arvalid),
     .axi_arready   (axi_arready),
     .axi_arid      (axi_arid),

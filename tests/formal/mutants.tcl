@@ -182,10 +182,8 @@ intake_wide_offset {
   }
   invariant {
     {u_original.a_count < 64'h3FFF_FFFF_FFFF_F000}
-    {u_original.b_offset[63:62] != 2'b01
-     || ({{1'b0, u_original.b_offset[63:32]} - {1'b0, u_original.b_count_high} - {32'd0, u_original.b_lead_low[32]}, u_original.b_lead_low[31:0]} > 65'd4096
-         && {{1'b0, u_original.b_offset[63:32]} - {1'b0, u_original.b_count_high} - {32'd0, u_original.b_lead_low[32]}, u_original.b_lead_low[31:0]} < {1'b1, 64'd0})}
-    {u_original.c_offset[63:62] != 2'b01 || (!u_original.c_lead[64] && u_original.c_lead[63:0] > 64'd4096)}
+    {u_original.b_offset[63:62] != 2'b01 || u_original.b_malformed}
+    {u_original.c_offset[63:62] != 2'b01 || u_original.c_malformed}
   }
 }
 

@@ -585,6 +585,10 @@ module mxe_engine (
       look_end <= lookup_next[8];
       look_window <= context_window[16:0] - context_address[16:0];
       look_total <= {10'd0, context_back} + context_window[16:0] - context_address[16:0];
+    end else if (look_after & late_valid) begin
+      look_forward <= look_window + {8'd0, late_next};
+      look_unequal <= late_unequal;
+      look_end <= late_next[8];
     end
   end
 
@@ -593,6 +597,7 @@ module mxe_engine (
   // Any other lookup sends the engine back to its own walk, from where the
   // walk stands.
   logic        check_late;              // a replay takes the late update
+  logic        check_ready;             // lookup seen, late update in registers
   logic [16:0] check_forward;
   logic        check_unequal;
   logic        check_end;
@@ -604,10 +609,13 @@ module mxe_engine (
 
   // LATE UPDATE
   // The comparator's update of the lookup cycle comes a cycle later from its
-  // registers and replaces the lookup. Only a replay takes it, because its
-  // b is the context's and the sums are ready from the lookup cycle, while a
-  // fresh match still takes b from run here.
+  // registers and replaces the lookup. A replay takes it in that cycle, since
+  // its b is the context's and its sums are ready. The lookup registers take
+  // it as well, and a fresh match reads it from them. A fresh match already in
+  // CHECK in that cycle waits one cycle for them, to keep b from run out of
+  // the late sums.
   assign check_late = look_after & late_valid & ~context_fresh;
+  assign check_ready = ~(context_fresh & late_valid & look_after) & look_seen;
   assign check_forward = check_late ? (look_window + {8'd0, late_next}) : look_forward;
   assign check_unequal = check_late ? late_unequal : look_unequal;
   assign check_end = check_late ? late_next[8] : look_end;
@@ -667,7 +675,7 @@ module mxe_engine (
         // No step can follow the return to RUN at once, because the walk has
         // fetched no stream word from the anchor's first byte on.
         CHECK: begin
-          if (look_seen) begin
+          if (check_ready) begin
             state <= ~check_final ? RUN : check_result ? RESULT : FINISH;
           end
         end
@@ -795,7 +803,7 @@ module mxe_engine (
       // The outcome is loaded once the lookup has come. No step is taken in
       // CHECK, so nothing above writes these registers in the same cycle. A
       // walk that goes on opens its stream fetch to the window end.
-      if ((state == CHECK) & look_seen) begin
+      if ((state == CHECK) & check_ready) begin
         if (check_final) begin
           result_walked <= 1'b1;
           result_good <= '0;

@@ -371,8 +371,9 @@ The stream buffer holds the latest 8192 bytes. Each live slot (accepted and not
 yet finished) has a floor ``F``, the lowest stream byte it may still read.
 
 * From acceptance until the match first parks or waits, ``F = max(0, O - 64)``.
-  This includes the four intake check stages, so a candidate that is then
-  dropped holds the port as well for up to four cycles.
+  This includes the intake's check stages, however long a checked candidate
+  waits there. A candidate that is then dropped holds the port only in the
+  cycle after its acceptance, before its checks are known.
 * At each park or wait, ``F`` becomes the lowest stream byte that the match
   still needs, and it keeps that value until the match runs again. After the
   backward pass this is the stream byte of the compared-up-to position, so a
@@ -445,9 +446,9 @@ asserted after edge 2, or after edge 3 when the pin falls too close to edge 1
 for the first stage. Every edge count below is one higher in that case.
 
 * ``cand_ready``, ``strm_ready`` and ``match_valid`` fall at edge 3 of
-  core_clk, ``axi_arvalid`` and ``axi_rready`` at edge 3 of mem_clk, and
-  ``reg_ack`` is held low from edge 3 of reg_clk. The mem and reg logic is
-  reset at that same edge.
+  core_clk, ``axi_rready`` at edge 3 of mem_clk, and ``reg_ack`` is held low
+  from edge 3 of reg_clk. The mem and reg logic is reset at that same edge.
+  ``axi_arvalid`` follows ``mem_rst_n`` itself, as given below.
 * Each core unit registers its own copy of the core reset, so the core's state
   (slots, stream counts, live count, counters) is cleared at edge 4.
 * A transfer can still take place at edge 3, because ready and valid are
@@ -455,13 +456,27 @@ for the first stage. Every edge count below is one higher in that case.
   edge 3 is lost with the rest of the state, and a match transferred at
   edge 3 has left the block.
 
-While ``mem_rst_n`` is low the fabric holds ``axi_rvalid`` and
-``axi_arready`` low, as AXI4 requires of a subordinate in reset, so no R or AR
-transfer completes after the pin falls, although ``axi_rready`` and
-``axi_arvalid`` stay high up to edge 3. ``axi_arvalid`` rises again only at a
-mem_clk edge at which ``mem_rst_n`` is high.
+``mem_rst_n`` is the AXI ARESETn and gates ``axi_arvalid`` directly, within
+255 ps of the pin falling. ``axi_arvalid`` is therefore low at every mem_clk
+edge at which ``mem_rst_n`` is low (at edge 1 only when the pin falls at least
+255 ps before it), and at the first three edges at which the pin is high again,
+because the synchroniser holds the mem logic in reset at the first two and the
+offer has been cleared by the third. It can be high again from the fourth such
+edge on. The fabric holds ``axi_rvalid`` low while ``mem_rst_n`` is low, as
+AXI4 requires of a subordinate in reset, and ``axi_arready`` may take any
+value then. ``axi_rready`` can stay high up to edge 3, but no R transfer
+completes after the pin falls.
 
-A reset pin must stay low for at least two cycles of its own clock. Each reset
+After a mem reset, ``cand_ready`` and ``strm_ready`` fall at the third core_clk
+edge after edge 3 of mem_clk, or one edge of either clock later when a first
+synchroniser stage misses, which is at most 8.6 ns after ``mem_rst_n`` falls.
+They fall even when the pin has risen again by then, because the core's ports
+close only while the return FIFO crossing is cleared. Up to that edge a
+candidate or stream word is accepted as usual, and a candidate accepted then
+ends as in the candidate row of Resets during transfers.
+
+A reset pin must stay low for at least two cycles of its own clock.
+``mem_rst_n`` rises in step with mem_clk, as AXI4 requires of ARESETn. Each reset
 is also held as a request to every other domain that it touches until that
 domain acknowledges it, so a reset of any length is seen,
 even one of a few core_clk cycles between two reg_clk edges. While a domain is
@@ -486,9 +501,10 @@ in reset, none of its ports accepts a transfer.
        and ERR_ADDR clear to 0. The register block sends CTRL to the core again
        before the ports reopen.
    * - mem
-     - ``axi_arvalid`` and ``axi_rready`` are low. ``cand_ready`` and
-       ``strm_ready`` are low until the crossing has been cleared. The match
-       port carries on.
+     - ``axi_arvalid`` is low from the fall of ``mem_rst_n`` until the fourth
+       mem_clk edge at which the pin is high again. ``axi_rready`` is low while
+       the mem logic is in reset. ``cand_ready`` and ``strm_ready`` are low
+       until the crossing has been cleared. The match port carries on.
      - ``mem_rst_n`` is the AXI ARESETn, and the fabric drops its reads too. The
        core first stops popping the return FIFO and writing the request queue,
        writes every beat that it has already popped into staging and passes it
@@ -512,7 +528,9 @@ in reset, none of its ports accepts a transfer.
        counters are kept.
 
 A transfer offered in the first cycle after a reset ends waits with ready low
-until its port reopens, and then completes as usual. STATUS bit 8 shows whether
+until its port reopens, and then completes as usual. The core's ports after a
+mem reset shorter than their closing time are the exception given above: a
+candidate or stream word offered before they fall is accepted. STATUS bit 8 shows whether
 the core's ports are open. Overlapping resets of several domains lose what each
 reset loses. Each port then reopens once every reset that closed it has been
 acknowledged, and we do not test this case.
@@ -635,8 +653,8 @@ Candidate intake
        transfer of its acceptance cycle and the three after it overwrite bytes
        below ``C - 8128`` only, and from then on its floor holds the port (see
        Hold-off), so none of its bytes is overwritten. A candidate one byte
-       older is dropped as DROP_AGE, and its floor still takes part in the
-       hold-off during the four check stages.
+       older is dropped as DROP_AGE, and its floor takes part in the hold-off
+       only in the cycle after its acceptance.
    * - candidate and a slot freed in one cycle
      - The intake sees a slot released in the cycle after the output stage
        takes the slot's outcome (a match into the output FIFO, or a drop). A
@@ -906,8 +924,9 @@ waits until its port reopens.
      - An AR on offer stays until its transfer, and its beats are drained.
        A second burst of a split window that is not yet on offer is not
        issued.
-     - ``axi_arvalid`` falls without a transfer, and the fabric drops the
-       read.
+     - ``axi_arvalid`` falls with ``mem_rst_n``, without a transfer, and the
+       fabric drops the read. No AR is offered before the fourth mem_clk edge
+       at which ``mem_rst_n`` is high.
      - Not affected.
    * - AXI R
      - ``axi_rready`` is high, and every beat of an outstanding burst is

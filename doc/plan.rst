@@ -131,21 +131,24 @@ synthesized to 66,649 cells at 2 engines (run 8), and today's RTL gives 69,097
 (run 16), with the match port and select copies of run 13 and the synthesis of
 run 14 that keeps every RTL register.
 
-At 2 engines the rate depends on the match mix. An engine is busy from the
-cycle in which the context reaches it until it hands over its result or
-write-back. Its first forward compare comes 5 cycles after the context (see
-Latency), every further 16 bytes take one cycle, a backward pass past 32
-bytes adds a few cycles, and the hand-over takes about 2. These are estimates
-from the cycle budget, not measurements.
+At 2 engines the rate depends on the match mix and on the stream load. An
+engine is busy from the cycle in which the context reaches it until it hands
+over its result or write-back. Its first forward compare comes 5 cycles after
+the context (see Latency), every further 16 bytes take one cycle, a backward
+pass past 32 bytes adds a few cycles, and the hand-over takes about 2.
 
-* A window-filling candidate compares 64 bytes backward and up to 192 forward
-  and keeps its engine about 21 cycles, so two engines take at most one such
-  candidate every 10.5 cycles. The bench reports the window-filling figure on
-  its own (16.43 cycles a candidate, CI on 762b36b).
 * The uniform mix compares about 90 bytes forward and 32 backward on average
   and keeps an engine about 15 cycles, so two engines could take one
-  candidate every 7.5 cycles. The memory's 11.25 cycles a window then sets the
-  rate, and the workload run measures 11.25 (CI on 762b36b).
+  candidate every 7.5 cycles, and the memory's 11.25 cycles a window sets the
+  rate.
+* A window-filling candidate compares 64 bytes backward and up to 192 forward.
+  The cycle budget gives about 21 engine cycles for it. The bench measures
+  14.62 cycles a candidate with the stream idle, about 29 engine cycles a
+  candidate at two engines, so the engines, not the memory, set the rate. We
+  have not broken those 29 cycles down by cause.
+* A stream source that offers a word every cycle, paced only by the
+  hold-off, takes up to 16 stream port cycles of every 12 and leaves the
+  engines' reads waiting, so both mixes slow down (see Rate).
 
 Memories
 --------
@@ -266,6 +269,62 @@ follows from three figures:
 The workload run uses 250 ns, which leaves 63 ns. At 320 ns the rate would fall
 to 12.2 cycles.
 
+The rate of one candidate per 12 core cycles holds for this workload, which
+the bench's workload run measures (``FIGURE candidate_cycles``, goal at most
+12): match lengths uniform over the first window (backward extension from 0
+to 64 bytes, the match ending anywhere in the window), one window a
+candidate, memory latency 250 ns with 32 reads outstanding, candidates
+offered back to back, and the stream written at 8 bytes a core cycle with
+candidates arriving up to 2048 bytes ahead of their anchors' bytes, or the
+stream idle. Under the other workloads that the bench measures, the rate at
+``ENGINES = 2`` misses the requirement, because the engines and the stream
+banks limit it before the memory does. The window-filling figure has the
+goal of at most 12 as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 16 16 16
+
+   * - Mix
+     - Stream during the run
+     - Bench figure
+     - Core cycles a candidate
+     - Requirement (at most 12)
+   * - uniform
+     - 8 bytes a core cycle
+     - ``candidate_cycles``
+     - 11.70
+     - met
+   * - uniform
+     - idle
+     - ``candidate_idle_cycles``
+     - 11.21
+     - met
+   * - uniform
+     - a word offered every cycle
+     - ``candidate_full_cycles``
+     - 13.91
+     - missed
+   * - window-filling
+     - 8 bytes a core cycle
+     - ``fill_candidate_cycles``
+     - 16.52
+     - missed
+   * - window-filling
+     - idle
+     - ``fill_idle_cycles``
+     - 14.62
+     - missed
+   * - window-filling
+     - a word offered every cycle
+     - ``fill_full_cycles``
+     - 18.72
+     - missed
+
+In the runs with the stream idle or offered every cycle the candidates lie 300
+to 1200 bytes behind ``C`` when they are offered. The window-filling mix has
+``b = 64`` and matches to the window's last byte.
+
 Macro port budgets
 ~~~~~~~~~~~~~~~~~~
 
@@ -308,9 +367,7 @@ cycle after the transfer, ahead of engine reads, and each engine reads each
 stream word and history line once. The comparator's reads come after the
 writes and before the engine reads (see Port order), and a read that a write
 holds back is tried again. At the full 16 bytes a cycle the writes
-alone take 12 port cycles, and window-filling matches then slow down. The
-12-cycle rate is specified for match lengths uniform over the first window,
-and the window-filling run reports its own figure.
+alone take 12 port cycles, and the engines' reads then wait (see Rate).
 
 The loads in the table follow from the read rules, with ``W`` the window base,
 ``A - W`` from 64 to 95 when no clamp applies and ``f`` the forward length:
@@ -1376,6 +1433,15 @@ synchronised pointers are equal again.
   which counts the drop or emits the parked match, and frees the slot. A
   landed slot is no longer expected, so it carries on. A request still held in
   the core is pushed only after the ports reopen.
+* The synchronised mem reset reaches the AXI master two or three edges after
+  the pin falls and releases it two edges after the pin rises, so the AR offer
+  at the port is the offer register gated by the ``mem_rst_n`` pin and by the
+  synchroniser's second stage. ``axi_arvalid`` is then low at every edge at
+  which ARESETn is low, and no AR can be taken at an edge at which the
+  master's logic is still in reset, whatever the phase of a reset of two
+  mem_clk cycles or more. The transfer is counted from the register, so the
+  pin reaches no flop. The pin-to-port path is bounded by the reset's
+  ``set_max_delay`` of 880 ps less the port's output delay, 255 ps.
 * A reg reset returns CTRL to 0, and the core's copy follows.
 
 Every clock gate is forced on while its domain is in reset, to make sure that
@@ -1926,11 +1992,17 @@ author than the RTL's. Its runs take under 40 s together.
      - sustained candidates with match lengths uniform over the first window,
        memory answering a beat each mem_clk after 250 ns, stream at 8 bytes a
        core cycle. Prints ``FIGURE candidate_cycles`` and gives the activity
-       for power.
+       for power. Further phases measure the same mix with the stream idle
+       (``candidate_idle_cycles``) and with a stream source that offers a
+       word every cycle (``candidate_full_cycles``), candidates 300 to 1200
+       bytes behind ``C``
    * - test=fill
      - window-filling matches, with their own rate figure, at the worst
        alignment (``A - W = 64``, ``O`` of 15 mod 16), among them anchors of
-       100 bytes
+       100 bytes, stream at 8 bytes a core cycle
+       (``fill_candidate_cycles``), and phases with the stream idle
+       (``fill_idle_cycles``) and offered every cycle
+       (``fill_full_cycles``)
    * - test=replay
      - matches parking two and more times with the stream at 8 bytes a cycle,
        stream stall cycles printed and bounded, anchors running over several
@@ -1950,11 +2022,14 @@ author than the RTL's. Its runs take under 40 s together.
        groups of five windows returned in a set beat order so that two lanes
        are freed in consecutive cycles while a fifth window takes one, and
        held lanes: candidates in lanes 1 and 2 behind windows whose beats the
-       memory holds back, with ECO 1 also replays ending in line 7 of their
-       second window in lane 2
+       memory holds back, also replays ending in line 7 of their second
+       window in lane 2
    * - test=age
      - stream start with offsets below 64, intake boundaries at the age limit,
-       one byte inside and one outside, with the stream at full rate
+       one byte inside and one outside, with the stream at full rate, offsets
+       below 64 at ``C = 8144`` and ``C = 16384`` that must be dropped, and
+       aged candidates behind a full request queue, each holding the stream
+       port for at most four cycles
    * - test=reset_core
      - core reset alone in mid-traffic, a short core reset between two reg_clk
        edges, a reset with a full output FIFO and ``match_ready`` low, an
@@ -1963,11 +2038,16 @@ author than the RTL's. Its runs take under 40 s together.
      - mem reset alone with reads outstanding, memory dropping its reads, a
        reset while the second window of a long anchor is received, a reset in
        the middle of a window whose slot 0 is then taken by a new candidate,
-       an access in the first cycle after the reset. ECO 1 adds the mem reset
-       latency phase (the pin at 14 mem_clk points from a lone window's first
-       beat and 0.40 ns after its last, anchors of 1 to 191 bytes) and the mem
-       reset cases (a replay's read outstanding, lanes held by lost slots, a
-       full request queue, three parked matches with ``match_ready`` low)
+       an access in the first cycle after the reset, the mem reset latency
+       phase (the pin at 14 mem_clk points from a lone window's first beat
+       and 0.40 ns after its last, anchors of 1 to 191 bytes), the mem reset
+       cases (a replay's read outstanding, lanes held by lost slots, a full
+       request queue, three parked matches with ``match_ready`` low), and 20
+       resets of exactly two mem_clk periods at five phases with a memory
+       that may leave ``axi_arready`` high in reset, in which ``axi_arvalid``
+       must be low at every edge with the pin low and the first edge after
+       it rises. In every mem reset the core's ports must be closed from
+       8.6 ns after the pin falls
    * - test=reset_reg
      - reg reset alone during accesses, CTRL copy, an access in the first cycle
        after the reset
@@ -1981,7 +2061,9 @@ author than the RTL's. Its runs take under 40 s together.
        measure the latency bound at anchor lengths 1, 16, 17, 48 and 96, the
        longest whose match ends in the first window and two anchors at the
        top clamp (``A = 2^48 - 64`` and ``2^48 - 96``), each at 64 start
-       delays
+       delays, and lone candidates at window base 0 (``A`` of 0, 8, 16, 32,
+       48, 63, 64 and 80) with the match ending at the first and last byte of
+       every line
 
 The project's own scripts cover a scan shift simulation through every chain, a
 four-state simulation (Icarus) in which no control output is unknown after
@@ -1991,53 +2073,21 @@ utilization, halos, pin sides, macro orientation, chains and routing layers.
 Changes after release
 ---------------------
 
-Release 1.1 (tag ``v1.1``, run 30) is frozen. Its RTL, bench, flow scripts and
-limits stay as they are, and ``make`` still builds and signs off its database.
-A change after release is an ECO on that database.
+Each release is laid out in full from the RTL by ``make signoff``, and is then
+frozen. A change to a frozen release is made as an ECO on its database.
 
 * The RTL, bench and formal harness changes of ECO N are one patch,
   ``eco/ecoN.patch``, which make applies to a copy under
   ``build/ecoN/source``. That copy's design file names the copied files.
-* The ECO stage ``eco/ecoN.tcl`` starts from release 1.1's hand-off database
+* The ECO stage ``eco/ecoN.tcl`` starts from the release's hand-off database
   and its extracted parasitics, and its route attempts, finish stage, own
   checks and views reuse the release's scripts in ``build/ecoN``.
-* ``signoff/tawny_mxe_ecoN.toml`` includes the same locked limits and the
-  release's shared settings (``signoff/tawny_mxe.common.toml``), names the
-  patched design and its synthesis, and holds a [frozen] table against the
-  released database and the ECO's own targets as goals.
-* ``make signoff`` signs off release 1.1 and then each ECO in order.
+* The ECO's sign-off configuration includes the same locked limits and the
+  shared settings (``signoff/tawny_mxe.common.toml``), names the patched
+  design and its synthesis, and holds a [frozen] table against the released
+  database and the ECO's own targets as goals.
 
-ECO 1: a landed slot keeps its comparator lane
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Release 1.1 freed every comparator lane at the lost-slot pulse of a mem
-reset. A lone window whose mem reset pin fell 0.40 ns after its last R beat
-still landed, but its lane was gone at the lookup, and the engine walked the
-window itself: ``match_valid`` came 15.6 to 27.2 core cycles after the last
-beat, against the bound of 13.41. The rule is now that a mem reset ends only
-the lost slots and frees no lane (Resets above, and the Tawny-MXE interface,
-section Resets).
-
-The RTL change removes ``mem_lost`` from ``mxe_anchor_check``, whose clear is
-now the core reset alone. The stage writer is unchanged. The patch also takes
-the input out of the formal harness of the comparator, and the check
-``check_anchor_load_after_clear`` needs four steps instead of three, because
-the clear now comes a cycle after the registered reset and no longer from an
-input.
-
-The edit is derived from the patched RTL. ``eco/eco1_derive.tcl`` reads both
-versions of the comparator, finds the removed input and proves with Yosys's
-equivalence passes that the patched module equals the released one with that
-input held at 0. The comparator's ``mem_lost`` is the return FIFO's register of
-that name, so in the released netlist every load of that register (through
-buffers and inverters) whose fan-out reaches only comparator registers reads
-the comparator's input. The ECO stage moves each such pin to a tie cell of
-the constant that the inversions give, placed in the room of filler cells of
-its exact width next to the loads. No other cell moves. The net of the
-register loses those loads and is routed again, with the tie cell's net.
-
-On release 1.1's database this finds two gates, the comparator's clear and
-its inverse (``AND2`` and ``NAND2`` of the pulse and the comparator's reset
-copy), both on the inverted pulse, so one ``TIEHIx1`` replaces two fillers.
-The ECO's targets in ``signoff/tawny_mxe_eco1.toml`` follow from that: one
-cell added, two removed, none moved, two nets routed again.
+ECO 1 (release 1.2) was made this way on release 1.1. Its files stay in
+``eco/`` and run at commit 3c61937, where ``make signoff`` still includes
+them. Its rule, that a mem reset ends only the lost slots and frees no
+comparator lane, is part of the RTL from release 1.3 on (Resets above).

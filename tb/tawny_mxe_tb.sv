@@ -150,6 +150,10 @@ module tawny_mxe_tb;
     longint period_ps;
     void'($value$plusargs("period_ns=%f", core_period_ns));
     period_ps = longint'(core_period_ns * 1000.0 + 0.5);
+
+    // The clock runs at the period rounded to the 1 ps time step, so every
+    // bound in core cycles is counted in that period.
+    core_period_ns = real'(period_ps) / 1000.0;
     high_ns = real'(period_ps / 2) / 1000.0;
     low_ns = real'(period_ps - period_ps / 2) / 1000.0;
     forever begin

@@ -1012,8 +1012,9 @@ signoff/tawny_mxe_eco1.toml --only bench`` on the ECO's patched copy, and by
        edges after ARESETn falls, and ``cand_ready`` and ``strm_ready`` likewise
        after ``core_rst_n``.
      - minor
-     - No change. The interface gives the edge at which each port falls and
-       says that the fabric holds RVALID and ARREADY low in reset.
+     - No change at the time. The interface gave the edge at which each port
+       falls and said that the fabric holds RVALID and ARREADY low in reset.
+       Superseded by P2 below.
      - every mem reset run: the memory model drops RVALID and ARREADY at the
        pin, no AR or R transfer at an edge with ARESETn low, ``axi_arvalid``
        low until an edge with ARESETn high
@@ -1050,3 +1051,76 @@ request queue depth, so the queue-full case checks the order of the dropped
 candidates rather than their number. No run covers a core reset during or
 right after a mem reset, a context read in flight at the pulse, or the kept
 word at a mem reset.
+
+Faults found after release 1.2
+------------------------------
+
+Simulation probes of release 1.2 at the ports found four faults, each against
+a rule that the interface already stated, and the bench run that tests the
+fourth found a fifth mismatch in the interface text. Each of the four faults
+has a bench check that failed on the RTL of 6356642 before its fix. The fixes are laid
+out in release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covering test and result
+   * - P1
+     - Stream at ``C = 16384``, candidates at ``O`` = 0, 1 and 63 whose bytes
+       have been overwritten: they take slots, read windows and give three
+       false matches, because the intake's young test took "C below 8192" or
+       "C mod 8192 at most 8128" for ``C <= 8128``.
+     - serious
+     - Both terms must hold (``mxe_intake``).
+     - test=age, ages below offset 64 at ``C = 8144`` and ``16384``: pass
+   * - P2
+     - A mem reset of exactly two mem_clk cycles with an AR on offer and a
+       subordinate that leaves reset ready: ``axi_arvalid`` is high at edges 1
+       and 2 with ARESETn low, the AR is taken at the first edge after the
+       rise while the master's synchronised reset still clears its count, the
+       count wraps to 63 and no AR is issued again.
+     - serious
+     - ``axi_arvalid`` is the offer register gated by the pin and by the
+       synchroniser's release, and the transfer is counted from the
+       register (``mxe_axi_read``). The interface now says that AXI4 lets
+       ARREADY take any value in reset.
+     - test=reset_mem, 20 resets of two mem_clk cycles at five phases,
+       ARREADY high or low in reset: pass
+   * - P3
+     - Memory at 4 us, stream offered every cycle, fresh and aged candidates
+       alternating: once the request queue is full an aged candidate waiting
+       in stage B or C holds ``strm_ready`` low for about 4,300 cycles.
+     - serious
+     - Every drop check is taken from stage A's registers and moves with the
+       candidate, and a stage whose candidate will be dropped leaves the
+       hold-off (``mxe_intake``).
+     - test=age, age drops behind a full queue: pass (one cycle of hold)
+   * - P4
+     - Lone candidates at window base 0 with ``A`` below 64 whose match ends
+       in line 7 come up to 28.8 ns after the last beat against 11.92 ns,
+       because a fresh match did not take the comparator's late update.
+     - serious
+     - The engine's lookup registers take the late update, and a fresh match
+       reads it from there (``mxe_engine``). ``A`` of 17 to 63 with the match
+       ending in lines 4 to 7 stays one cycle over the bound, because the
+       comparator's reads of a lane starting in line 0 or 1 delay the
+       engine's backward pass (plan, Latency). Not fixed.
+     - test=cases, latency at window base 0: fails, 13 of 40 cases over,
+       worst 14.39 core cycles against 13.41
+   * - P5
+     - A mem reset of two mem_clk cycles: ``cand_ready`` and ``strm_ready``
+       are still high in the first core cycle after the pin rises, because
+       the core's ports close through the crossing's synchronisers 4.4 to
+       6.9 ns after the fall, while the interface said that a transfer in the
+       first cycle after a reset waits.
+     - minor
+     - No RTL change. The interface states when the core's ports fall after a
+       mem reset (at most 8.6 ns after the pin falls, also when the pin has
+       risen by then).
+     - every mem reset run: ports closed from 8.6 ns after the fall: pass
+

@@ -345,8 +345,9 @@ Timing models against the block
 uncertainty and 5 fF on the outputs, once on the block with its parasitics and
 once on the model as the only cell of a wrapper, at SS and FF in both modes.
 The wrapper takes the global derates of the constraints, as the chip does.
-The resets are left out, because they reach only synchronisers under
-``set_max_delay``, and keep the model writer's arcs.
+The resets are left out, because they reach synchronisers and, for
+``mem_rst_n``, the gate of ``axi_arvalid``, all under ``set_max_delay``, and
+keep the model writer's arcs.
 
 The figures below are the largest difference, model minus block, over every
 port. The rows of the models as first written are from run 12's hand-off
@@ -480,5 +481,8 @@ ports reopen only once the core has left reset and the mem and reg sides have
 acknowledged it, so after the last release the chip waits for STATUS bit 8 or
 for ``cand_ready``. mem_rst_n is the AXI ARESETn and must be shared with the
 memory fabric, since the block expects the fabric to drop its outstanding
-reads with it. Overlapping resets of several domains are allowed but were not
+reads with it. It must rise in step with mem_clk, as AXI4 requires. It also
+gates ``axi_arvalid`` directly, so the timing model has an arc from
+``mem_rst_n`` to ``axi_arvalid``. Inside the block that path is bounded at
+255 ps, the reset bound of 880 ps less the port's output delay. Overlapping resets of several domains are allowed but were not
 tested.

@@ -753,10 +753,12 @@ landing goes to the error result without the lookup, so nothing compared in a
 failed window counts, and a parked match is emitted with the ``b + f`` of its
 context (review case A3).
 
-A replay takes one more input. When the update of the replay's lane comes in
-the lookup cycle, the comparator keeps it in its late register, and in the
-next cycle, the engine's first cycle in CHECK with the lookup seen, the
-engine uses it in place of the lookup, in every row of the table above:
+The engine takes one more input. When the update of the window's lane comes
+in the lookup cycle, the comparator keeps it in its late register. In the
+next cycle a replay, whose first cycle in CHECK with the lookup seen it is,
+uses it in place of the lookup, in every row of the table above. In the same
+cycle the engine's lookup registers take it, and a fresh match reads it from
+there:
 
 .. list-table::
    :header-rows: 1
@@ -782,10 +784,13 @@ engine uses it in place of the lookup, in every row of the table above:
      - ``b + W - A``, loaded with the lookup
 
 The engine forms ``P - A`` as ``look_window`` plus ``late_next`` and
-``b + P - A`` as ``look_total`` plus ``late_next``. A fresh match does not
-take the late update, because its ``b`` is still taken from the walk's run
-in that cycle, and the update of its last line comes in cycle 3 (see
-Latency). An update that is live at the lookup can only move the position on.
+``b + P - A`` as ``look_total`` plus ``late_next``. A fresh match cannot
+use the late register in that cycle, because its ``b`` may still come from
+the walk's run, so ``look_forward``, ``look_unequal`` and ``look_end`` are
+loaded from the late update instead. A fresh match that is already in CHECK
+in the late cycle waits one cycle for them, which no lone candidate does,
+because a late update means that the comparator read in the engine's first
+cycles. An update that is live at the lookup can only move the position on.
 An unequal lane or a lane at the window end accepts no further update, so a
 late update never overrides an unequal byte or the window end, and a length
 limit reached at the lookup is still reached after it.
@@ -1312,7 +1317,8 @@ anchors of 96 and 191 bytes missed the bound at 8 and 31 of the delays
 f12703a). The testbench's latency run now gives at most 12.41 core cycles
 from the last R beat to ``match_valid`` for anchors of 1 to 191 bytes at
 every delay, against 13.41 (f5a7adf). The first item
-of a window is line 2 or 3 in every window except at the top clamp, where the
+of a window is line 2 or 3 in every window except at window base 0 with
+``A`` below 64, where it is line 0 or 1 (see below), and at the top clamp, where the
 anchor can start up to 255 bytes into the window. There the first item's own
 read of ``w0`` and a staging bank shared with the last beat held line 7 past
 the lookup: at ``A = 2^48 - 96`` (line 5, ``O`` of 1 mod 16) 6 of 64 start
@@ -1338,6 +1344,21 @@ gives at most 12.38 core cycles for replays ending in line 6 and in line 7
 lookup is short leaves the engine its own walk, which lies outside the
 conditions of the bound. The lane's context read comes at the window's first
 beat and does not meet the dispatcher's read of the same window.
+
+A fresh window at base 0 with ``A`` below 64 is compared like a replay, from
+line 0 or 1, so its comparator also stays two lines behind the beats and
+sends the update of line 7 in the lookup cycle. The engine takes it through
+its lookup registers (see Engine start), and ``A`` of 0 to 16 meets the bound
+(at most 13.31 core cycles in the latency run, 42705d8). For ``A`` of 17 to
+63 the bound is missed by one cycle when the match ends in lines 4 to 7:
+the comparator's main reads of lines 6 and 7 come in cycles 2 and 3, each
+with a staging bank and both stream banks, so the engine's first backward
+compare comes in cycle 6 instead of 4, and a backward pass of two steps loads
+the result in cycle 9. The latency run gives up to 14.39 core cycles for
+``A`` of 32, 48 and 63 (13 of 40 cases over the bound), and this stays open.
+Meeting the bound there needs a comparator that compares the head of such a
+window in cycles without a beat write, which is a change of the anchor
+comparison that has not been made.
 
 The return FIFO crossing before the staging write is a Gray pointer through a
 two-flop synchroniser, the pop, and the registered read of the macros.

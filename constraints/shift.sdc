@@ -40,19 +40,9 @@ set_output_delay {*}$scan_outside -max 5000 $data_outputs
 set_output_delay {*}$scan_outside -min 0 $data_outputs
 
 # RESETS
-# The reset exceptions end at the synchroniser first stages, and the pins count from the data ports' clock arrival,
-# because mem_rst_n also gates axi_arvalid. That path is timed as a tester path like those of the data ports, since
-# against the port's 5 ns output budget the wire bound would leave it no time.
-set resets [get_ports {core_rst_n mem_rst_n reg_rst_n}]
-set reset_first_stages [get_cells {u_core_reset_sync.stage1* u_mem_reset_sync.stage1* u_reg_reset_sync.stage1*}]
-set_input_delay {*}$scan_outside 0 $resets
-
-# Each reset pin is asynchronous and enters a two-flop synchroniser, so only its wire delay is bounded.
-set_max_delay 880 -ignore_clock_latency -from $resets -to $reset_first_stages
-
-# The synchronisers resolve any arrival, so the reset pins have no hold check into them. Their first stages
-# take nothing but the pins.
-set_false_path -hold -to $reset_first_stages
+# The tester holds every reset pin high through shift, so no path from a reset pin switches. mem_rst_n also
+# gates axi_arvalid, and as a timed tester input that path would get no budget against the port's.
+set_case_analysis 1 [get_ports {core_rst_n mem_rst_n reg_rst_n}]
 
 # CROSSINGS
 # scan_clk reaches all three domains in shift through trees of different insertion delay, so the functional

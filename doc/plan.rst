@@ -1407,7 +1407,8 @@ The functional clocks are asynchronous to each other. There are two modes:
 * ``func`` has scan_en at 0 and core_clk, mem_clk and reg_clk on their pins.
 * ``shift`` has scan_en at 1 and scan_clk created on the three functional clock
   pins, where the chip's clock controller puts it. The block has no clock mux,
-  and none adds to the insertion delay.
+  and none adds to the insertion delay. The tester holds the three reset pins
+  high through shift, and the shift constraints hold them at 1.
 
 Every crossing is one of three schemes: a two-flop synchroniser, a Gray-pointer
 FIFO, or a request and acknowledge handshake. Each is bounded by set_max_delay

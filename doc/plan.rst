@@ -293,17 +293,17 @@ goal of at most 12 as well.
    * - uniform
      - 8 bytes a core cycle
      - ``candidate_cycles``
-     - 11.70
+     - 11.71
      - met
    * - uniform
      - idle
      - ``candidate_idle_cycles``
-     - 11.21
+     - 11.25
      - met
    * - uniform
      - a word offered every cycle
      - ``candidate_full_cycles``
-     - 13.91
+     - 14.31
      - missed
    * - window-filling
      - 8 bytes a core cycle
@@ -321,8 +321,9 @@ goal of at most 12 as well.
      - 18.72
      - missed
 
-In the runs with the stream idle or offered every cycle the candidates lie 300
-to 1200 bytes behind ``C`` when they are offered. The window-filling mix has
+The figures are from the bench at 42705d8. In the runs with the stream idle or
+offered every cycle the candidates lie 300 to 1200 bytes behind ``C`` when
+they are offered. The window-filling mix has
 ``b = 64`` and matches to the window's last byte.
 
 Macro port budgets

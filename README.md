@@ -9,47 +9,42 @@ sends the extended match to the encoder. It is one flat ASAP7 block,
 clock and a 100 MHz register clock, to be signed off in functional and
 scan-shift modes at SS and FF.
 
-The current hand-off is ECO 1 on release 1.1. Under release 1.1 a mem
-reset that fell just after the last beat of a lone window freed that
-window's comparator lane after it had landed, and the match came up to 27.4
-core cycles after the last beat against the latency bound of 13.41. A mem
-reset now ends only the slots whose read is lost and frees no lane
-(Tawny-MXE plan, sections Resets and Changes after release). The RTL and
-bench changes are one patch, `eco/eco1.patch`, which make applies to a copy
-under `build/eco1/source`, and the ECO stage `eco/eco1.tcl` edits release
-1.1's routed database: one tie cell in the place of two fillers holds the
-two gates of the comparator's clear that read the lost-slot pulse. The edit
-is derived from the patched RTL by `eco/eco1_derive.tcl`, which proves the
-patched comparator equal to the released one with that input held at 0.
-`signoff/tawny_mxe_eco1.toml` signs it off with the same limits, a [frozen]
-table against release 1.1's hand-off and the ECO's own goals.
+The current hand-off is release 1.3, laid out in full from the RTL by run 34
+(`make signoff THREADS=12` in a clean clone, `runs/r34_release_1_3.rst`).
+It is not signed off. At this commit run 34 has routed the block (0 router
+violations) and is in its ECO rounds, so its sign-off has not run. Each
+item known to fail is a row of `signoff/pending`:
 
-Run 33 (`runs/r33_clean_run.rst`) is `make signoff THREADS=12` from a
-clean clone with an empty build. It rebuilt release 1.1 to the same hand-off
-database as run 30 and signed it off (SIGNOFF PASS, 29 passed, own checks
-pass), then built ECO 1 on it and signed that off (SIGNOFF PASS for
-`tawny_mxe_eco1`, 30 passed, own checks and `make eco1-formal` pass). Its
-route stage was killed once for memory and make resumed from it in the same
-build, as the record says. Run 32 (`runs/r32_eco1_trial.rst`) was the trial
-of the ECO on run 30's hand-off, and wrote the same ECO database file.
+- The latency bound is missed by one core cycle for lone candidates at
+  window base 0 with an anchor address of 17 to 63 whose match ends in lines
+  4 to 7 of the window (up to 14.39 core cycles against 13.41). That bench
+  run fails, so sign-off also measures no coverage, judges no mutant and
+  fails the gate-level runs.
+- The rate of one candidate per 12 core cycles holds for the uniform mix
+  with the stream idle or at 8 bytes a core cycle, and is missed for
+  window-filling matches (14.62 to 18.72) and for the uniform mix with a
+  stream source that offers a word every cycle (14.31).
 
-Release 1.2 (tag `v1.2`, on the commit of this README) is ECO 1 on release
-1.1: `signoff run signoff/tawny_mxe_eco1.toml --release` on run 33's ECO
-hand-off (clone at e73439f, whose code and configuration this commit keeps)
-ended SIGNOFF PASS (30 passed). Release 1.1 (tag `v1.1`, commit 33843ab, run
-30) is the frozen level that ECO 1 starts from: `signoff run
-signoff/tawny_mxe.toml --release` on run 30's hand-off ended SIGNOFF PASS (29
-passed). Release 1.0 (tag `v1.0`, run 22) holds the old
-anchor rule, under which review case C3 was open. Release 1.1 carries the
-changed anchor rule of C3, in which each slot keeps a compared-up-to
-position, the anchor comparator compares the anchor's bytes as their beats
-are written into staging, and the forward pass after landing starts there,
-with the fix of review case F4 (03b771c).
+Release 1.3 carries ECO 1's rule in its RTL (a mem reset ends only the lost
+slots and frees no comparator lane) and fixes four faults of release 1.2: the
+intake's age check for offsets below 64, the AR channel at a mem reset, the
+hold-off of candidates that are dropped while the intake waits, and the
+engine's use of the comparator's late update for fresh matches. The fourth
+fix is partial, as above. `doc/design_review.rst` lists them as rows P1 to
+P5.
 
-![Hand-off database of ECO 1 (run 33): macros dark, engine 0 red, engine 1 salmon, anchor comparator yellow, stream buffer blue, intake light blue, dispatch green, match queue light green, AXI master and return FIFO violet, register block brown, other cells (repair and clock buffers among them) grey](runs/layout.png)
+Earlier releases are tagged. Release 1.2 (`v1.2`, 3c61937) is ECO 1 on
+release 1.1 and was signed off (SIGNOFF PASS, 30 passed, run 33). Its patch,
+derive step, ECO stage, make rules and sign-off configuration stay in `eco/`
+outside the build and CI, and they run at commit 3c61937. Release 1.1
+(`v1.1`, 33843ab, run 30) was signed off (SIGNOFF PASS, 29 passed). Release
+1.0 (`v1.0`, run 22) holds the old anchor rule.
 
-The picture is ECO 1's hand-off database of run 33, drawn by `scripts/layout_png.py`
-(`make picture DB=...`).
+![Hand-off database of release 1.2 (run 33's ECO 1): macros dark, engine 0 red, engine 1 salmon, anchor comparator yellow, stream buffer blue, intake light blue, dispatch green, match queue light green, AXI master and return FIFO violet, register block brown, other cells (repair and clock buffers among them) grey](runs/layout.png)
+
+The picture is release 1.2's hand-off database (run 33), drawn by
+`scripts/layout_png.py` (`make picture DB=...`); run 34's is drawn when its
+hand-off is written.
 
 ## RTL freeze and outline
 
@@ -75,8 +70,16 @@ report, a review or a failing test. Since the freeze:
   and gives it to the engine of a replay a cycle later, because the bench
   showed a lone replay to line 7 of its second window at 30.38 of 13.41
   core cycles (review case F4).
+- 6356642 takes ECO 1's change into the RTL: the anchor comparator's clear
+  is the core reset alone, so a mem reset frees no comparator lane.
+- 7a427a1 mends the intake's age check for offsets below 64 and takes every
+  drop check from stage A, so a candidate that is dropped leaves the
+  hold-off at once (review rows P1 and P3), and gates `axi_arvalid` with the
+  `mem_rst_n` pin and the synchroniser's release (P2).
+- 9edc167 lets a fresh match take the comparator's late update through the
+  engine's lookup registers (P4, partly mended).
 
-Cells grew after the freeze (79,255 after synthesis in run 30, 69,097 before
+Cells grew after the freeze (79,608 after synthesis in run 34, 69,097 before
 the anchor comparator), so the floorplan reads 58.1% today inside the frozen
 outline; the floorplan check judges the 54% at the freeze's area and reports
 today's figure.
@@ -91,38 +94,41 @@ these figures, and `scripts/check_floorplan.tcl` holds them:
 
 ## Targets and results
 
-The ECO 1 column is run 33's ECO hand-off (`build/eco1/handoff/`, commit
-e73439f for the ECO part), from the sign-off run and own checks of its `make
-signoff`. The release 1.1 column is run 30's hand-off (`build/flow/eco/` after
-ECO round 3, commit 33843ab), from its `make signoff`.
+The release 1.3 column takes its bench figures from `signoff run --only
+design,bench` at 42705d8 (the RTL and bench of this commit) and its layout
+figures from run 34 (clone at 1e72549, whose RTL, flow, constraints and
+settings this commit keeps), whose sign-off had not run at this commit. The
+release 1.2 column is run 33's ECO 1 hand-off.
 
-| Target | Limit | ECO 1 (run 33) | Release 1.1 (run 30, repeated by run 33) |
+| Target | Limit | Release 1.3 (run 34) | Release 1.2 (ECO 1, run 33) |
 |---|---|---|---|
-| setup, func | no negative slack | SS +6.6, TT +185.5, FF +238.4 ps | SS +6.6, TT +185.5, FF +236.9 ps |
-| hold, func | no negative slack | SS +26.1, TT +20.5, FF +5.0 ps | SS +25.4, TT +20.5, FF +5.0 ps |
-| setup, shift | no negative slack | SS +840.8, TT +853.7, FF +861.3 ps | SS +840.8, TT +853.7, FF +861.3 ps |
-| hold, shift | no negative slack | SS +17.3, TT +13.1, FF +1.3 ps | SS +16.7, TT +14.0, FF +0.4 ps |
-| slew | at most 320 ps | none over; worst 254.8 ps at SS, 233.6 at TT, 239.0 at FF | the same |
-| rtl check | registers match the RTL | pass against the patched RTL, 10,989 of 10,989 next states, 201 outputs, 1,653 macro inputs | pass, the same counts |
-| ECO goals | 1 cell added, none removed or moved, at most 30 nets routed again | 1 added (the tie cell), 0 removed, resized or moved, 25 nets rerouted (2 of them the change's); ports, pins, pin order, outline, placement and clock tree unchanged | |
-| candidate rate (bench_candidate_cycles) | at most 12 | 11.70 | 11.70 |
-| window-filling rate (own figure) | reported | 16.52 | 16.52 |
-| latency, no contention | 8 core cycles after the staging write (12 cycles + 1.25 ns at the ports, 13.41 core cycles) | worst 12.41 as in release 1.1, and 12.41 with a mem reset at 14 points from a lone window's first beat and 0.40 ns after its last (anchors of 1 to 191 bytes) | worst 12.41 for anchors of 1 to 191 bytes, replays 12.38, top clamp 12.41, after core and mem resets 12.41; the mem reset points give up to 27.39 (run 31) |
-| coverage, mutants | 90% lines and branches; 85% of 30 and 70% of 20 | lines 99.25%, branches 98.56%; 28 of 30 and 17 of 20 (27 now caught) | lines 99.25%, branches 98.55%; 27 of 30 and 17 of 20 |
-| cells | about 50,000 (ENGINES 2 to 6) | 78,762 after synthesis of the patched RTL, 91,062 placed, at ENGINES = 2, the lowest setting | 79,255 after synthesis, 91,061 placed |
-| utilization at floorplan, outline | 54% at RTL freeze, 1.5:1 | unchanged | 53.99% at the freeze's area, 58.1% today, core 236.088 x 157.410 um |
-| SLVT share | at most 25% of cells | 11.24% (10,231 of 91,062) | 11.24% (10,231 of 91,061) |
-| core_clk insertion delay | at most 350 ps | SS 290.9 ps, FF 211.2 ps | SS 291.0 ps, FF 211.3 ps |
-| skew among unscheduled flops (SS / FF) | at most 80 ps | core_clk 58.6 / 59.9 ps, mem_clk 24.7 / 25.2 ps, reg_clk 3.4 / 3.3 ps | core_clk 58.7 / 60.0 ps, mem_clk 24.7 / 25.2 ps, reg_clk 3.4 / 3.3 ps |
-| skew schedule, each group within 15 ps of plan at SS and FF, at most 150 ps | | loop registers (-25 ps) 4.0 / 4.6 ps, staging macros 3.7 / 2.9 ps, other macros 4.2 / 4.1 ps, return writes 11.1 / 9.4 ps | loop registers 3.3 / 5.0 ps, staging macros 3.7 / 2.9 ps, other macros 4.2 / 4.1 ps, return writes 11.1 / 9.4 ps |
-| port registers from the mean arrival | 44.4 ps (5% of the period) | farthest 40.9 ps (core_clk at FF) | farthest 41.0 ps (core_clk at FF) |
-| hold buffers | under 10% of cell area | 7.68% (936.9 of 12,199.2 um2) | 7.68% (936.9 of 12,199.1 um2) |
-| static IR drop | at most 3% per rail | VDD 2.16% (15.1 mV), VSS 1.80% (12.6 mV) | the same |
-| signals on M1..M7, every third M7 track free | | pass, 1,241 free tracks | pass, 1,241 free tracks |
-| DRC, LVS, routing | clean | pass, ECO route 43 to 0 violations | pass (DRC on 77 of 384 windows), router 0 violations |
-| scan shift, shift-mode hold exceptions | every chain shifts; every excepted endpoint off the chains | pass, 16 chains, 167 endpoints | pass, 16 chains, 167 endpoints |
-| crossings | listed schemes | pass, 13 of 13 | pass, 13 of 13 |
-| timing models against the block | within 2 ps at every port | pass at SS and FF in both modes (views check of run 33); against release 1.1's models at most 0.81 ps apart (`runs/r33_compare_views.txt`), pins and pin order equal | pass at SS and FF in both modes; abstract, pin order and M7 openings pass |
+| setup, func | no negative slack | run 34 not finished | SS +6.6, TT +185.5, FF +238.4 ps |
+| hold, func | no negative slack | run 34 not finished | SS +26.1, TT +20.5, FF +5.0 ps |
+| setup, shift | no negative slack | run 34 not finished | SS +840.8, TT +853.7, FF +861.3 ps |
+| hold, shift | no negative slack | run 34 not finished | SS +17.3, TT +13.1, FF +1.3 ps |
+| slew | at most 320 ps | run 34 not finished | none over; worst 254.8 ps at SS |
+| candidate rate, uniform mix, stream at 8 bytes a core cycle (`bench_candidate_cycles`) | at most 12 | 11.71 | 11.70 |
+| window-filling rate, stream at 8 bytes a core cycle (`bench_fill_candidate_cycles`) | at most 12 | 16.52, missed | 16.52 (then reported only) |
+| rate, uniform mix, stream idle (`candidate_idle_cycles`) | at most 12 | 11.25 | not measured |
+| rate, uniform mix, stream offered every cycle (`candidate_full_cycles`) | at most 12 | 14.31, missed | not measured |
+| rate, window-filling, stream idle (`fill_idle_cycles`) | at most 12 | 14.62, missed | not measured |
+| rate, window-filling, stream offered every cycle (`fill_full_cycles`) | at most 12 | 18.72, missed | not measured |
+| latency, no contention | 12 core cycles + 1.25 ns at the ports (13.41 core cycles) | worst 12.41 for anchors of 1 to 191 bytes, replays, the top clamp and after resets; at window base 0 met for anchor addresses 0 to 16 and 64 and above, missed for 17 to 63 with the match ending in lines 4 to 7 (up to 14.39) | worst 12.41; at window base 0 up to 32.25 (not measured then) |
+| coverage, mutants | 90% lines and branches; 85% of 30 and 70% of 20 | not measured by sign-off (the cases run fails); on a scratch copy without the failing checks 99.25%, 98.56%, 28 of 30 and 17 of 20 | 99.25%, 98.56%; 28 of 30 and 17 of 20 |
+| cells | about 50,000 (ENGINES 2 to 6) | 79,608 after synthesis, run 34 not finished at hand-off, at ENGINES = 2, the lowest setting | 78,762 after synthesis, 91,062 placed |
+| utilization at floorplan, outline | 54% at RTL freeze, 1.5:1 | 53.99% at the freeze's area, 58.1% today, core 236.088 x 157.410 um | the same |
+| SLVT share | at most 25% of cells | run 34 not finished | 11.24% |
+| core_clk insertion delay | at most 350 ps | run 34 not finished | SS 290.9 ps, FF 211.2 ps |
+| skew among unscheduled flops (SS / FF) | at most 80 ps | run 34 not finished | core_clk 58.6 / 59.9 ps, mem_clk 24.7 / 25.2 ps, reg_clk 3.4 / 3.3 ps |
+| skew schedule, each group within 15 ps of plan at SS and FF, at most 150 ps | | run 34 not finished | loop registers (-25 ps) 4.0 / 4.6 ps, staging macros 3.7 / 2.9 ps, other macros 4.2 / 4.1 ps, return writes 11.1 / 9.4 ps |
+| port registers from the mean arrival | 44.4 ps (5% of the period) | run 34 not finished | farthest 40.9 ps |
+| hold buffers | under 10% of cell area | run 34 not finished | 7.68% |
+| static IR drop | at most 3% per rail | run 34 not finished | VDD 2.16%, VSS 1.80% |
+| signals on M1..M7, every third M7 track free | | run 34 not finished | pass, 1,241 free tracks |
+| DRC, LVS, routing | clean | run 34 not finished | pass |
+| scan shift, shift-mode hold exceptions | every chain shifts; every excepted endpoint off the chains | run 34 not finished | pass, 16 chains, 167 endpoints |
+| crossings | listed schemes | run 34 not finished | pass, 13 of 13 |
+| timing models against the block | within 2 ps at every port | run 34 not finished | pass at SS and FF in both modes |
 
 Figures that rest on the SRAM macros' typical-only views are estimates. Flat
 timing across a hierarchy does not apply: the block is one flat level. The
@@ -133,59 +139,77 @@ applicable.
 
 Closed:
 
-- Specification (`doc/plan.rst`, with the landed-slot rule and the section
-  Changes after release), interface (`doc/interface.rst`, with the rule in
-  its mem reset rows and the latency bound behind held windows), the skew
-  schedule with achieved offsets (`doc/skew_schedule.rst`, generated from run
-  33's ECO 1 hand-off) and the review table (`doc/design_review.rst`, with rows L1
-  to L5, E1 and E2 of the landed-slot rule).
-- Murphi models of the slot protocol (`make model`): the message model gives
-  a mem reset at each point of a slot's last beat and holds the comparator
-  lanes (1,123,654 states, no error), and its variant that frees a landed
-  slot's lane at the lost-slot pulse fails as it must. The Python reference
-  model has no mem reset and is unchanged.
-- Full RTL at `ENGINES = 2` with the changed anchor rule and the F4 fix, and
-  the self-checking bench (release 1.1); ECO 1's patch of both.
-- ECO 1: the failing case first (run 31, release 1.1's RTL fails 12 of 90
-  mem reset rounds, 15.79 to 27.39 cycles), the edit derived from the
-  patched RTL, the ECO stage on release 1.1's hand-off, and its sign-off
-  (runs 32 and 33: SIGNOFF PASS for `tawny_mxe_eco1`, own checks pass, views
-  check passes, views compared with release 1.1's).
-- Release 1.1 sign-off: one `make signoff THREADS=12` from a clean clone of
-  33843ab (run 30) gave SIGNOFF PASS and the own checks passed, and run 33
-  repeated it on the same database.
-- `runs/signoff.csv` is run 33's record for both levels (`--record` runs of
-  their own after its `make signoff`; its release and ECO sign-offs had
-  passed their record checks against runs 28 and 32).
-- The tables of `doc/integration.rst` are from ECO 1's hand-off
-  (`runs/r32_integration_figures.txt`), and `doc/skew_schedule.rst` from run
-  33's clock check of it.
-- Mutant 27 (lane 2's line 7 mask): the interface now states that the
-  latency bound holds behind up to two windows whose beats the memory holds
-  back, and `test=stalls` checks it with replays whose match ends in line 7
-  of their second window in lane 2 (at most 12.38 cycles; the mutation by
-  hand gives 29.41 to 30.52 and fails all 8 groups). Sign-off's mutant check
-  on ECO 1 catches it (run 33: 28 of 30 and 17 of 20; survivors 15, 16, 96,
-  98 and 107, which `make eco1-formal` proves).
+- Specification (`doc/plan.rst`, with the workloads under which the 12-cycle
+  rate holds and the figures of those under which it does not), interface
+  (`doc/interface.rst`, with the AR channel and the core's ports at a mem
+  reset and the hold-off of dropped candidates), the skew schedule with
+  achieved offsets (`doc/skew_schedule.rst`, generated from run 33's ECO 1 hand-off; release 1.3's is written when run 34's clock check has run) and the review table
+  (`doc/design_review.rst`, with rows P1 to P5).
+- Murphi models of the slot protocol (`make model`, unchanged since release
+  1.2): the message model gives a mem reset at each point of a slot's last
+  beat and holds the comparator lanes (1,123,654 states, no error), and its
+  variant that frees a landed slot's lane at the lost-slot pulse fails as it
+  must. The Python reference model has no mem reset.
+- Faults P1, P2 and P3 of release 1.2: each has a bench check that failed on
+  release 1.2's RTL (6356642) and passes on release 1.3's (runs
+  `test=age` and `test=reset_mem`), and run 34 lays them out.
+- The rate's workloads: the bench measures the uniform and window-filling
+  mixes with the stream idle, at 8 bytes a core cycle and offered every
+  cycle, and `signoff/pending` lists each that misses 12 (see the table).
+- CI: `.ci/run` on a clean checkout of 1e72549 with an empty HOME passed in
+  26 minutes 8 seconds with 8 threads while run 34's clock-tree stage ran
+  beside it (SIGNOFF PARTIAL with bench, coverage and mutants open on the
+  pending rows, formal 8 passed, early sign-off and floorplan check pass).
+  Later commits change documents, `signoff/pending` and `runs/` only.
 
-Open:
+Open (rows of `signoff/pending`):
 
-- The ECO's route reroutes about 23 nets away from the edit (run 32), where
-  the router's first pass over the released database finds violations; the
-  change itself needs two.
+- Latency at window base 0 (P4): lone candidates with an anchor address of
+  17 to 63 whose match ends in lines 4 to 7 miss the bound by one core cycle,
+  up to 14.39 core cycles against 13.41 (13 of 40 such cases in `test=cases`).
+  The comparator's reads of a lane that starts in line 0 or 1 take the
+  staging and stream banks in cycles 2 and 3, so the engine's backward pass
+  starts in cycle 6. Meeting the bound needs a change of the anchor
+  comparison. Because the run fails, sign-off measures no coverage, judges
+  no mutant and fails the gate-level runs. On a scratch copy in which those
+  13 checks print instead of failing (not committed), coverage was 99.25% of
+  lines and 98.56% of branches, and the mutant check caught 28 of 30 and 17
+  of 20, its survivors 15, 16, 96, 98 and 107 being those that `make formal`
+  proves.
+- The rate requirement is missed for the window-filling mix at every stream
+  load (16.52 at 8 bytes a core cycle, the goal `bench_fill_candidate_cycles`;
+  14.62 idle; 18.72 offered every cycle) and for the uniform mix with the
+  stream offered every cycle (14.31). At `ENGINES = 2` the engines and the
+  stream banks set these rates. More engines would raise the cell count
+  further above the estimate of about 50,000.
+- Run 34's ECO rounds, finish, sign-off and own checks had not finished at
+  this commit, so the layout targets of release 1.3 are not yet measured.
 
 Not done:
 
-- Cells: 79,255 after synthesis (run 30) at the lowest setting `ENGINES = 2`, above
-  the mission's estimate of about 50,000; no smaller setting exists.
+- Cells: 79,608 after synthesis (run 34) at the lowest setting `ENGINES = 2`,
+  above the mission's estimate of about 50,000; no smaller setting exists.
 
 Weaknesses:
 
+- The bench's latency run at window base 0 takes one mem_clk phase for each
+  anchor and end, and 16 random anchors below 128; the full sweep of anchors
+  0 to 80 at 16 phases was run only on a copy of the bench outside the
+  repository, with the same result.
+- A fresh match in CHECK in the cycle of a late update waits one cycle. No
+  bench run reaches that case, so a mutant there would survive.
+- The short mem reset rounds never see a candidate accepted before the
+  core's ports fall end as a read error; all 15 such candidates were read
+  after the ports reopened. The long mem reset rounds still require the
+  first-cycle candidate to wait, which holds only while the ports close
+  within about 7.5 ns.
+- Each rate figure comes from one seed, and the candidates of the new phases
+  lie 300 to 1200 bytes behind `C` when they are offered, not when they are
+  accepted.
 - ECO 1's mem reset latency phase takes a landing as required only from
   4.81 ns after the last beat, because the interface gives no time at which
-  the core ends the lost slots; at the pins 0.625 ns and 0.40 ns after the
-  last beat either outcome passes, though a landed slot must meet the bound.
-  The pin always falls at one phase of mem_clk.
+  the core ends the lost slots. The pin always falls at one phase of
+  mem_clk.
 - The held-lane groups reach lane 2 only because lanes are taken lowest
   first, which no port shows, and they catch mutant 27 only while the
   replay's comparison trails its beats.
@@ -194,16 +218,14 @@ Weaknesses:
   reset. STATUS counts candidates in the intake's check stages as not live,
   which the interface does not say, and the interface gives no request queue
   depth.
-- `scripts/compare_views.py` compares the worst value of each table, so a
-  change inside a table that leaves its worst value is not reported.
-- Run 33's route stage was killed once for memory and resumed in the same
-  build, and the patched RTL's synthesis ran in a second make of the same
-  build (`runs/r33_clean_run.rst`).
-
-- DRT-1231 stopped the first route attempt of ECO round 1 on two pins that
-  no edit touched in every run up to run 26, and a later attempt routed
-  clean; in runs 28 to 30 every first attempt routed. Its cause is not
-  found.
+- `axi_arvalid` stays low only for resets of at least two mem_clk cycles
+  whose release is in step with mem_clk, as the interface requires. A
+  shorter pulse or an asynchronous release can let an AR be taken while the
+  master is in reset.
+- DRT-1231 stopped the first route attempt of ECO round 1 on pins that no
+  edit touched in every run up to run 26 and again in run 34 (its first two
+  attempts), and a later attempt routed; in runs 28 to 30 every first
+  attempt routed. Its cause is not found.
 - ECO rounds 1 and 2 repair setup on global-route parasitics, which read
   run 28's worst path about 12 ps kinder than its extracted wires. Round 3's
   SLVT step judges extracted wires but only changes flavours.
@@ -224,8 +246,8 @@ Weaknesses:
   wire from its driver takes 20 ps or more at SS. A branch that is late for
   another reason is printed as not split and left to the clock check.
 - `flow/9_eco3.tcl` repeats the clock-arrival procedures of `flow/9_eco.tcl`.
-- Detailed routing takes about 32 GB of the machine's 47 GB, so a full run
-  must not have other large jobs beside it.
+- Detailed routing takes about 34 GB of the machine's 47 GB (run 34's peak
+  33.8 GB), so a full run must not have other large jobs beside it.
 - Every stage's stamp holds `THREADS` and the Makefile's checksum, and
   `make skew-doc` and `make checks` depend on the hand-off. Run without the
   build's `THREADS`, they rebuild the flow from synthesis: in run 26's build
@@ -239,14 +261,8 @@ Weaknesses:
 - `make monitor` checks a lane's progress only at lookups after the
   comparator has gone idle, and it is not in CI.
 
-The figures above are from runs 30 and 33 and the runs that `runs/index.rst`
-lists. `.ci/run` on a clean checkout of commit cfcff85 with an empty HOME
-passed in 24 minutes 29 seconds with 8 threads while run 33's flow ran beside
-it (its detailed routes take 12 of the 15 cores); that CI also ran the ECO's
-mutant proofs, which e73439f moved out of CI into `make signoff` to keep CI
-near 20 minutes. `.ci/run` on a clean checkout of 45d9fee, whose code and
-configuration this commit keeps, with an empty HOME passed in 17 minutes 48
-seconds while the views check and a record run of run 33 ran beside it.
+Figures name their runs; `runs/index.rst` lists every run. The bench figures
+of release 1.3 are from `signoff run --only design,bench` at 42705d8.
 
 ## Building and testing
 
@@ -257,18 +273,14 @@ package) for `make model`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that CI runs (`.ci/run`): `signoff run --only lock,design,bench,coverage,mutants`, `make formal`, the flow through placement without timing weights, `signoff run --early` on the placed database, the floorplan check, and ECO 1's design and bench checks on the patched copy (`make eco-ci`) |
+| `make ci` | the test command that CI runs (`.ci/run`): `signoff run --only lock,design,bench,coverage,mutants`, `make formal`, the flow through placement without timing weights, `signoff run --early` on the placed database, and the floorplan check |
 | `make synth floorplan pdn place` | the front half of the flow, one checkpoint a stage in `build/flow/` |
 | `make cts groute route final eco` | the back half, to the hand-off in `build/flow/eco/` after three ECO rounds (repair on global routes and extracted wires twice, then the skew groups' clock cells and SLVT flavours on setup paths under 5 ps, judged on extracted wires) |
 | `make views` | the hand-off views beside the ECO stage's database: abstract, pin order, netlists, constraints and six timing models |
 | `make views-check` | the abstract against the netlist and pin order, and each SS and FF model against the block's own timing |
 | `make skew-doc RUN=...` | the clock check at SS and FF, and `doc/skew_schedule.rst` written from it |
 | `make checks` | the project's own back-end checks |
-| `make signoff` | everything from a clean checkout to GDS, then `signoff run signoff/tawny_mxe.toml` and the own checks, then ECO 1 (`make eco-signoff`) |
-| `make eco1` | ECO 1: the patched copy in `build/eco1/source`, the derive step, the ECO stage on release 1.1's hand-off and its finish, to `build/eco1/handoff/` |
-| `make eco-signoff` | the patched RTL's synthesis, `signoff run signoff/tawny_mxe_eco1.toml`, the own checks on the ECO's hand-off (`make eco1-checks`) and the mutant proofs on the patched copy (`make eco1-formal`) |
-| `make eco1-views-check` | the ECO's views, the views check on them, and `scripts/compare_views.py` against release 1.1's views |
-| `make eco1-release-bench` | release 1.1's RTL against the ECO's bench, which must fail the mem reset latency phase |
+| `make signoff` | everything from a clean checkout to GDS, then `signoff run signoff/tawny_mxe.toml` and the own checks |
 | `make model` | the Murphi models of the slot protocol (outside CI) |
 | `make monitor` | every bench run again with a monitor of the anchor comparator's position at each lookup (outside CI and sign-off, since it reads inside the design) |
 | `make formal` | the proofs that six surviving mutants change no port, and two changes that must fail: eight Yosys runs of up to 1 GB each. CI runs them at `-j$(THREADS)`, all at once with 8 threads, so CI takes about as long as the longest proof (5 min 3 s in a `-j3` run that took 8 min 27 s in all; the 8-thread time is not measured) |
@@ -288,7 +300,7 @@ count of every OpenROAD stage.
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | one Tcl script per stage, settings in `flow/config.tcl`, skew schedule |
 | `scripts/` | the project's own checks and the layout picture |
-| `signoff/` | sign-off configuration (release 1.1, ECO 1, their shared settings), the specification's limits, pending items |
-| `eco/` | ECO 1: the patch of RTL, bench and formal harness, the derive step, the ECO stage and its make rules |
+| `signoff/` | sign-off configuration and shared settings, the specification's limits, pending items |
+| `eco/` | ECO 1 of release 1.2, outside the build and CI: the patch of RTL, bench and formal harness, the derive step, the ECO stage, its make rules and its sign-off configuration; they run at commit 3c61937 |
 | `doc/` | plan (specification with floorplan and clocking), interface, review table |
 | `runs/` | table of runs, run records and the layout picture |

@@ -316,3 +316,12 @@ mode with 5% OCV and ideal clocks before the clock tree, propagated after it.
      - 0
      - 0, DRC pass
      - 12,199.2
+   * - :doc:`r34_release_1_3`
+     - 737c3ff, then 1e72549 from the clock-tree stage (clean clone)
+     - ECO rounds (route 0 violations); sign-off not run at this commit
+     - -2.8 (finish stage, before the ECO rounds)
+     - not measured
+     - +23.9 (finish stage)
+     - 0
+     - router 0 violations
+     - not measured

@@ -9,9 +9,11 @@ behaviour is in the Tawny-MXE interface, and the floorplan and clock plan are
 in the Tawny-MXE plan.
 
 The insertion delays, mean arrivals, port slacks and scan chains below are
-from ECO 1's hand-off (``build/eco1/handoff/``), which runs 32 and 33 wrote as
-the same database file, and the timing models against the block from run 33's
-views check. Release 1.1's hand-off (run 30) differs from it by less than 1 ps
+from release 1.2's hand-off (ECO 1, ``build/eco1/handoff/``), which runs 32
+and 33 wrote as the same database file, and the timing models against the
+block from run 33's views check. They have not been written again for release
+1.3 (run 34), whose core_clk insertion delay is 319.1 ps at SS and 229.1 ps at
+FF and whose views were not written. Release 1.1's hand-off (run 30) differs from it by less than 1 ps
 in every model arc. Every other figure is from run 22 (the hand-off database
 of its third ECO round, before the anchor comparator) unless it says
 otherwise.

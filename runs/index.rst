@@ -318,10 +318,10 @@ mode with 5% OCV and ideal clocks before the clock tree, propagated after it.
      - 12,199.2
    * - :doc:`r34_release_1_3`
      - 737c3ff, then 1e72549 from the clock-tree stage (clean clone)
-     - ECO rounds (route 0 violations); sign-off not run at this commit
-     - -2.8 (finish stage, before the ECO rounds)
-     - not measured
-     - +23.9 (finish stage)
+     - release 1.3 (SIGNOFF FAIL, 23 passed, open on pending rows, record failed; own clock check failed on skew)
+     - +6.4 (extracted)
+     - 0.0
+     - +10.2 (FF)
      - 0
-     - router 0 violations
-     - not measured
+     - 0, DRC pass
+     - 12,266.9

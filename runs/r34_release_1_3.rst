@@ -100,5 +100,77 @@ make went on from the clock-tree stage in the same build.
 
 The first two route attempts of ECO round 1 stopped on DRT-1231 at pins that
 no edit touched (``history[1][221]`` SE of engine 1, then two SI pins), and
-the third went on with those nets' wires destroyed, as the round's attempts
-do.
+the third routed with those nets' wires destroyed, as the round's attempts
+do. Rounds 2 and 3 routed at their first attempt, and make finished at 09:01
+(274 min in all, with the restart).
+
+ECO round 1 read core_clk skew of 88.5 ps at SS among the unscheduled flops.
+It found leaf buffers of engine 1's gated tree with 64 to 70 ps of wire from
+their level-4 driver (``clkbuf_4_4_0`` of engine 1 at 92.9, 41.3 um, its
+leaves near 200 to 224, 92 to 109 um) and gave 11 of them a split driver at
+187.3, 88.3 um. Round 2 still read 21 to 34 ps of wire from that driver and
+left it, since every load of it was late. After round 1 setup read -30.4 ps
+at the finish stage, and round 2's repair brought it back (-3.2 ps at the
+finish stage, on the finish stage's reading). Round 3 moved the root of one
+staging macro group with a predicted 4.1 ps from plan, and tried 9 tree
+buffers for the loop registers (13.5 ps from plan).
+
+.. code-block:: text
+
+   SIGNOFF FAIL tawny_mxe (not signed off): 23 passed; failed: record; open: bench, coverage, mutants, gatesim, goals; not applicable: frozen, antenna, rebuilt, levels, faults
+   FAIL ss core_clk skew among 9924 unscheduled flops 88.5 ps (230.6 to 319.1, mean 262.1), limit 80
+   FAIL ss staging_macros 2 pins at 11.1 to 22.4 ps from the core_clk mean, plan 0, worst 22.4 from plan, limit 15
+   FAIL ss core_macros 7 pins at 0.9 to 20.7 ps from the core_clk mean, plan 0, worst 20.7 from plan, limit 15
+   FAIL ff core_clk skew among 9924 unscheduled flops 80.2 ps (148.9 to 229.1, mean 174.8), limit 80
+   FAIL ff staging_macros 2 pins at 8.3 to 19.3 ps from the core_clk mean, plan 0, worst 19.3 from plan, limit 15
+   PASS check_shift_exceptions: 164 endpoints of 6 hold exceptions: 34 synchroniser first stages, 130 scan flop D pins
+   PASS hold buffers 9111, 929.5 um2 of 12266.9 um2 standard-cell area (7.58%), limit under 10%
+   PASS SLVT cells 8497 of 92102 (9.23%), limit 25%
+   PASS scan_shift: 16 chains, 164 exception endpoints held unknown
+   PASS xcheck: no unknown control output in 1012 samples
+
+The open items are the rows of ``signoff/pending``: the cases run
+(latency at window base 0) and with it coverage, mutants and gatesim, and the
+window-filling goal (16.52). The record check failed on figures that moved
+from run 33's record (replay stall cycles 222 against 206, 500 excepted
+endpoints against 504 and 19 exceptions against 20 after the shift
+constraints' change, wire length 718,740 um against 704,220) and on the four
+new bench figures, and a ``--record`` run on the same hand-off wrote
+``runs/signoff.csv`` afterwards. The clock misses are own rows of
+``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (run 33)
+     - Release 1.3 (run 34)
+   * - setup func SS / TT / FF (ps)
+     - +6.6 / +185.5 / +238.4
+     - +6.4 / +167.1 / +197.0
+   * - hold func SS / TT / FF (ps)
+     - +26.1 / +20.5 / +5.0
+     - +34.2 / +20.7 / +10.2
+   * - hold shift SS / TT / FF (ps)
+     - +17.3 / +13.1 / +1.3
+     - +23.8 / +20.5 / +10.2
+   * - cells after synthesis / at hand-off
+     - 78,762 / 91,062
+     - 79,608 / 92,102
+   * - core_clk insertion SS / FF (ps)
+     - 290.9 / 211.2
+     - 319.1 / 229.1
+   * - core_clk skew SS / FF (ps)
+     - 58.6 / 59.9
+     - 88.5 / 80.2
+   * - hold buffers, SLVT
+     - 7.68%, 11.24%
+     - 7.58%, 9.23%
+   * - IR drop VDD / VSS, power
+     - 2.16% / 1.80%, 93.8 mW
+     - 2.17% / 1.80%, 92.9 mW
+
+Not run: ``make views`` and ``make views-check`` on run 34's hand-off, and
+the integration figures of ``scripts/integration_figures.tcl``. The run was
+not uninterrupted: it was stopped once in the clock-tree stage and resumed in
+the same build from a later commit.

@@ -11,9 +11,11 @@ scan-shift modes at SS and FF.
 
 The current hand-off is release 1.3, laid out in full from the RTL by run 34
 (`make signoff THREADS=12` in a clean clone, `runs/r34_release_1_3.rst`).
-It is not signed off. At this commit run 34 has routed the block (0 router
-violations) and is in its ECO rounds, so its sign-off has not run. Each
-item known to fail is a row of `signoff/pending`:
+It is not signed off. Its sign-off ended SIGNOFF FAIL, 23 checks passed,
+with bench, coverage, mutants, gatesim and goals open on rows of
+`signoff/pending` and the record check failed because its figures had moved
+from release 1.2's (a `--record` run then wrote `runs/signoff.csv`). The own
+clock check failed on skew. Each miss is a row of `signoff/pending`:
 
 - The latency bound is missed by one core cycle for lone candidates at
   window base 0 with an anchor address of 17 to 63 whose match ends in lines
@@ -24,6 +26,9 @@ item known to fail is a row of `signoff/pending`:
   with the stream idle or at 8 bytes a core cycle, and is missed for
   window-filling matches (14.62 to 18.72) and for the uniform mix with a
   stream source that offers a word every cycle (14.31).
+- core_clk skew among unscheduled flops is 88.5 ps at SS and 80.2 ps at FF
+  against 80, and the staging macros (22.4 ps) and the other core macros
+  (20.7 ps at SS) land outside the schedule's 15 ps.
 
 Release 1.3 carries ECO 1's rule in its RTL (a mem reset ends only the lost
 slots and frees no comparator lane) and fixes four faults of release 1.2: the
@@ -40,11 +45,10 @@ outside the build and CI, and they run at commit 3c61937. Release 1.1
 (`v1.1`, 33843ab, run 30) was signed off (SIGNOFF PASS, 29 passed). Release
 1.0 (`v1.0`, run 22) holds the old anchor rule.
 
-![Hand-off database of release 1.2 (run 33's ECO 1): macros dark, engine 0 red, engine 1 salmon, anchor comparator yellow, stream buffer blue, intake light blue, dispatch green, match queue light green, AXI master and return FIFO violet, register block brown, other cells (repair and clock buffers among them) grey](runs/layout.png)
+![Hand-off database of release 1.3 (run 34): macros dark, engine 0 red, engine 1 salmon, anchor comparator yellow, stream buffer blue, intake light blue, dispatch green, match queue light green, AXI master and return FIFO violet, register block brown, other cells (repair and clock buffers among them) grey](runs/layout.png)
 
-The picture is release 1.2's hand-off database (run 33), drawn by
-`scripts/layout_png.py` (`make picture DB=...`); run 34's is drawn when its
-hand-off is written.
+The picture is run 34's hand-off database, drawn by `scripts/layout_png.py`
+(`make picture DB=...`).
 
 ## RTL freeze and outline
 
@@ -94,19 +98,18 @@ these figures, and `scripts/check_floorplan.tcl` holds them:
 
 ## Targets and results
 
-The release 1.3 column takes its bench figures from `signoff run --only
-design,bench` at 42705d8 (the RTL and bench of this commit) and its layout
-figures from run 34 (clone at 1e72549, whose RTL, flow, constraints and
-settings this commit keeps), whose sign-off had not run at this commit. The
-release 1.2 column is run 33's ECO 1 hand-off.
+The release 1.3 column is run 34's hand-off (`build/flow/eco/` after ECO
+round 3, clone at 1e72549, whose RTL, bench, flow, constraints and settings
+this commit keeps), from the sign-off run and own checks of its `make
+signoff`. The release 1.2 column is run 33's ECO 1 hand-off.
 
 | Target | Limit | Release 1.3 (run 34) | Release 1.2 (ECO 1, run 33) |
 |---|---|---|---|
-| setup, func | no negative slack | run 34 not finished | SS +6.6, TT +185.5, FF +238.4 ps |
-| hold, func | no negative slack | run 34 not finished | SS +26.1, TT +20.5, FF +5.0 ps |
-| setup, shift | no negative slack | run 34 not finished | SS +840.8, TT +853.7, FF +861.3 ps |
-| hold, shift | no negative slack | run 34 not finished | SS +17.3, TT +13.1, FF +1.3 ps |
-| slew | at most 320 ps | run 34 not finished | none over; worst 254.8 ps at SS |
+| setup, func | no negative slack | SS +6.4, TT +167.1, FF +197.0 ps | SS +6.6, TT +185.5, FF +238.4 ps |
+| hold, func | no negative slack | SS +34.2, TT +20.7, FF +10.2 ps | SS +26.1, TT +20.5, FF +5.0 ps |
+| setup, shift | no negative slack | SS +3,850.7, TT +4,104.1, FF +4,237.2 ps (the reset pins are held in shift) | SS +840.8, TT +853.7, FF +861.3 ps |
+| hold, shift | no negative slack | SS +23.8, TT +20.5, FF +10.2 ps | SS +17.3, TT +13.1, FF +1.3 ps |
+| slew | at most 320 ps | none over; worst 253.4 ps at SS, 238.2 at TT, 247.2 at FF | none over; worst 254.8 ps at SS |
 | candidate rate, uniform mix, stream at 8 bytes a core cycle (`bench_candidate_cycles`) | at most 12 | 11.71 | 11.70 |
 | window-filling rate, stream at 8 bytes a core cycle (`bench_fill_candidate_cycles`) | at most 12 | 16.52, missed | 16.52 (then reported only) |
 | rate, uniform mix, stream idle (`candidate_idle_cycles`) | at most 12 | 11.25 | not measured |
@@ -115,20 +118,20 @@ release 1.2 column is run 33's ECO 1 hand-off.
 | rate, window-filling, stream offered every cycle (`fill_full_cycles`) | at most 12 | 18.72, missed | not measured |
 | latency, no contention | 12 core cycles + 1.25 ns at the ports (13.41 core cycles) | worst 12.41 for anchors of 1 to 191 bytes, replays, the top clamp and after resets; at window base 0 met for anchor addresses 0 to 16 and 64 and above, missed for 17 to 63 with the match ending in lines 4 to 7 (up to 14.39) | worst 12.41; at window base 0 up to 32.25 (not measured then) |
 | coverage, mutants | 90% lines and branches; 85% of 30 and 70% of 20 | not measured by sign-off (the cases run fails); on a scratch copy without the failing checks 99.25%, 98.56%, 28 of 30 and 17 of 20 | 99.25%, 98.56%; 28 of 30 and 17 of 20 |
-| cells | about 50,000 (ENGINES 2 to 6) | 79,608 after synthesis, run 34 not finished at hand-off, at ENGINES = 2, the lowest setting | 78,762 after synthesis, 91,062 placed |
+| cells | about 50,000 (ENGINES 2 to 6) | 79,608 after synthesis, 92,102 at hand-off, at ENGINES = 2, the lowest setting | 78,762 after synthesis, 91,062 placed |
 | utilization at floorplan, outline | 54% at RTL freeze, 1.5:1 | 53.99% at the freeze's area, 58.1% today, core 236.088 x 157.410 um | the same |
-| SLVT share | at most 25% of cells | run 34 not finished | 11.24% |
-| core_clk insertion delay | at most 350 ps | run 34 not finished | SS 290.9 ps, FF 211.2 ps |
-| skew among unscheduled flops (SS / FF) | at most 80 ps | run 34 not finished | core_clk 58.6 / 59.9 ps, mem_clk 24.7 / 25.2 ps, reg_clk 3.4 / 3.3 ps |
-| skew schedule, each group within 15 ps of plan at SS and FF, at most 150 ps | | run 34 not finished | loop registers (-25 ps) 4.0 / 4.6 ps, staging macros 3.7 / 2.9 ps, other macros 4.2 / 4.1 ps, return writes 11.1 / 9.4 ps |
-| port registers from the mean arrival | 44.4 ps (5% of the period) | run 34 not finished | farthest 40.9 ps |
-| hold buffers | under 10% of cell area | run 34 not finished | 7.68% |
-| static IR drop | at most 3% per rail | run 34 not finished | VDD 2.16%, VSS 1.80% |
-| signals on M1..M7, every third M7 track free | | run 34 not finished | pass, 1,241 free tracks |
-| DRC, LVS, routing | clean | run 34 not finished | pass |
-| scan shift, shift-mode hold exceptions | every chain shifts; every excepted endpoint off the chains | run 34 not finished | pass, 16 chains, 167 endpoints |
-| crossings | listed schemes | run 34 not finished | pass, 13 of 13 |
-| timing models against the block | within 2 ps at every port | run 34 not finished | pass at SS and FF in both modes |
+| SLVT share | at most 25% of cells | 9.23% (8,497 of 92,102) | 11.24% |
+| core_clk insertion delay | at most 350 ps | SS 319.1 ps, FF 229.1 ps | SS 290.9 ps, FF 211.2 ps |
+| skew among unscheduled flops (SS / FF) | at most 80 ps | core_clk 88.5 / 80.2 ps, missed; mem_clk 40.2 / 38.4 ps, reg_clk 3.6 / 3.9 ps | core_clk 58.6 / 59.9 ps, mem_clk 24.7 / 25.2 ps, reg_clk 3.4 / 3.3 ps |
+| skew schedule, each group within 15 ps of plan at SS and FF, at most 150 ps | | loop registers (-25 ps) 14.3 / 13.5 ps, staging macros 22.4 / 19.3 ps, missed, other macros 20.7 / 12.7 ps, missed at SS, return writes 9.4 / 9.0 ps | loop registers (-25 ps) 4.0 / 4.6 ps, staging macros 3.7 / 2.9 ps, other macros 4.2 / 4.1 ps, return writes 11.1 / 9.4 ps |
+| port registers from the mean arrival | 44.4 ps (5% of the period) | farthest 23.4 ps (mem_clk at SS) | farthest 40.9 ps |
+| hold buffers | under 10% of cell area | 7.58% (929.5 of 12,266.9 um2) | 7.68% |
+| static IR drop | at most 3% per rail | VDD 2.17% (15.2 mV), VSS 1.80% (12.6 mV) | VDD 2.16%, VSS 1.80% |
+| signals on M1..M7, every third M7 track free | | pass, 1,241 free tracks | pass, 1,241 free tracks |
+| DRC, LVS, routing | clean | pass, router 0 violations | pass |
+| scan shift, shift-mode hold exceptions | every chain shifts; every excepted endpoint off the chains | pass, 16 chains, 164 endpoints | pass, 16 chains, 167 endpoints |
+| crossings | listed schemes | pass, 13 of 13 | pass, 13 of 13 |
+| timing models against the block | within 2 ps at every port | not run for release 1.3 | pass at SS and FF in both modes |
 
 Figures that rest on the SRAM macros' typical-only views are estimates. Flat
 timing across a hierarchy does not apply: the block is one flat level. The
@@ -143,7 +146,8 @@ Closed:
   rate holds and the figures of those under which it does not), interface
   (`doc/interface.rst`, with the AR channel and the core's ports at a mem
   reset and the hold-off of dropped candidates), the skew schedule with
-  achieved offsets (`doc/skew_schedule.rst`, generated from run 33's ECO 1 hand-off; release 1.3's is written when run 34's clock check has run) and the review table
+  achieved offsets (`doc/skew_schedule.rst`, generated from run 34's clock
+  check, with two groups outside the tolerance) and the review table
   (`doc/design_review.rst`, with rows P1 to P5).
 - Murphi models of the slot protocol (`make model`, unchanged since release
   1.2): the message model gives a mem reset at each point of a slot's last
@@ -182,8 +186,15 @@ Open (rows of `signoff/pending`):
   stream offered every cycle (14.31). At `ENGINES = 2` the engines and the
   stream banks set these rates. More engines would raise the cell count
   further above the estimate of about 50,000.
-- Run 34's ECO rounds, finish, sign-off and own checks had not finished at
-  this commit, so the layout targets of release 1.3 are not yet measured.
+- core_clk skew among unscheduled flops: 88.5 ps at SS and 80.2 ps at FF
+  against 80. ECO round 1 found leaf buffers of engine 1's gated tree 64 to
+  70 ps of wire from their driver at SS and gave them a split driver, from
+  which round 2 still read 21 to 34 ps. The staging macros' clock pins land
+  22.4 ps (SS) and 19.3 ps (FF) from their plan and the other core macros'
+  20.7 ps at SS, against 15. No further clock ECO was tried in run 34.
+- The timing models of release 1.3 were not written or checked (`make views`
+  and `make views-check` were not run), and `doc/integration.rst` still
+  gives release 1.2's insertion delays, mean arrivals and port slacks.
 
 Not done:
 

@@ -135,8 +135,10 @@ window-filling goal (16.52). The record check failed on figures that moved
 from run 33's record (replay stall cycles 222 against 206, 500 excepted
 endpoints against 504 and 19 exceptions against 20 after the shift
 constraints' change, wire length 718,740 um against 704,220) and on the four
-new bench figures, and a ``--record`` run on the same hand-off wrote
-``runs/signoff.csv`` afterwards. The clock misses are own rows of
+new bench figures. ``signoff run signoff/tawny_mxe.toml --record`` on the
+same hand-off then wrote ``runs/signoff.csv`` and ended
+``SIGNOFF OPEN tawny_mxe (not signed off): 23 passed; open: bench, coverage,
+mutants, gatesim, goals``. The clock misses are own rows of
 ``signoff/pending``.
 
 .. list-table::

@@ -1,21 +1,24 @@
 name,figure,value
-tawny_mxe,bench_candidate_cycles,11.7
+tawny_mxe,bench_candidate_cycles,11.71
+tawny_mxe,bench_candidate_full_cycles,14.31
+tawny_mxe,bench_candidate_idle_cycles,11.25
 tawny_mxe,bench_fill_candidate_cycles,16.52
-tawny_mxe,bench_latency_cycles,12.41
-tawny_mxe,bench_replay_stall_cycles,206
-tawny_mxe,cell_area_um2,12199.1
+tawny_mxe,bench_fill_full_cycles,18.72
+tawny_mxe,bench_fill_idle_cycles,14.62
+tawny_mxe,bench_replay_stall_cycles,222
+tawny_mxe,cell_area_um2,12266.9
 tawny_mxe,core_area_um2,37162.6
 tawny_mxe,die_area_um2,38017.2
-tawny_mxe,excepted_endpoints,504
-tawny_mxe,exceptions,20
-tawny_mxe,hold_slack_ns,0.000409
+tawny_mxe,excepted_endpoints,500
+tawny_mxe,exceptions,19
+tawny_mxe,hold_slack_ns,0.010188
 tawny_mxe,max_delays_ns,0.88
 tawny_mxe,period_ns,0.8889
-tawny_mxe,power_mw,93.7646
-tawny_mxe,setup_slack_ns,0.006611
-tawny_mxe,synth_cells,79255
-tawny_mxe,timed_endpoints,46904
-tawny_mxe,wire_length_um,704217
+tawny_mxe,power_mw,92.9391
+tawny_mxe,setup_slack_ns,0.006364
+tawny_mxe,synth_cells,79608
+tawny_mxe,timed_endpoints,46385
+tawny_mxe,wire_length_um,718743
 tawny_mxe_eco1,bench_candidate_cycles,11.7
 tawny_mxe_eco1,bench_fill_candidate_cycles,16.52
 tawny_mxe_eco1,bench_latency_cycles,12.41

@@ -11,11 +11,13 @@ scan-shift modes at SS and FF.
 
 The current hand-off is release 1.3, laid out in full from the RTL by run 34
 (`make signoff THREADS=12` in a clean clone, `runs/r34_release_1_3.rst`).
-It is not signed off. Its sign-off ended SIGNOFF FAIL, 23 checks passed,
-with bench, coverage, mutants, gatesim and goals open on rows of
-`signoff/pending` and the record check failed because its figures had moved
-from release 1.2's (a `--record` run then wrote `runs/signoff.csv`). The own
-clock check failed on skew. Each miss is a row of `signoff/pending`:
+It is not signed off. The sign-off of its `make signoff` ended SIGNOFF FAIL,
+23 checks passed, with bench, coverage, mutants, gatesim and goals open on
+rows of `signoff/pending` and the record check failed because its figures had
+moved from release 1.2's. A `signoff run --record` on the same hand-off then
+wrote `runs/signoff.csv` and ended SIGNOFF OPEN (23 passed, every failure on
+a pending row). The own clock check failed on skew. Each miss is a row of
+`signoff/pending`:
 
 - The latency bound is missed by one core cycle for lone candidates at
   window base 0 with an anchor address of 17 to 63 whose match ends in lines

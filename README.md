@@ -162,11 +162,11 @@ Closed:
 - The rate's workloads: the bench measures the uniform and window-filling
   mixes with the stream idle, at 8 bytes a core cycle and offered every
   cycle, and `signoff/pending` lists each that misses 12 (see the table).
-- CI: `.ci/run` on a clean checkout of 1e72549 with an empty HOME passed in
-  26 minutes 8 seconds with 8 threads while run 34's clock-tree stage ran
-  beside it (SIGNOFF PARTIAL with bench, coverage and mutants open on the
-  pending rows, formal 8 passed, early sign-off and floorplan check pass).
-  Later commits change documents, `signoff/pending` and `runs/` only.
+- CI: `.ci/run` on a clean checkout of 4c7e320 with an empty HOME passed in
+  18 minutes 17 seconds with 8 threads while run 34's views were written
+  beside it (SIGNOFF PARTIAL with bench, coverage and mutants open on their
+  pending rows, formal 8 passed, early sign-off 4 passed, floorplan check 32
+  passed). Later commits change documents and `runs/` only.
 
 Open (rows of `signoff/pending`):
 

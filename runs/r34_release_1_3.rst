@@ -172,7 +172,19 @@ mutants, gatesim, goals``. The clock misses are own rows of
      - 2.16% / 1.80%, 93.8 mW
      - 2.17% / 1.80%, 92.9 mW
 
-Not run: ``make views`` and ``make views-check`` on run 34's hand-off, and
-the integration figures of ``scripts/integration_figures.tcl``. The run was
+``make views`` and ``make -j4 views-check`` ran on run 34's hand-off after
+the sign-off. The views check passes the pins, abstract, pin order and M7
+openings and every port in shift mode, and fails at ``axi_arvalid`` in func
+mode:
+
+.. code-block:: text
+
+   FAIL func ss early: 207 ports, block 298.5 to 556.0 ps, largest model difference -264.2 ps at axi_arvalid, limit 2.0
+   FAIL func ff late: 207 ports, block 218.6 to 424.8 ps, largest model difference -140.8 ps at axi_arvalid, limit 2.0
+   FAIL func ff early: 207 ports, block 180.7 to 340.6 ps, largest model difference -154.2 ps at axi_arvalid, limit 2.0
+
+``axi_arvalid`` is the port that the ``mem_rst_n`` gate now drives, which is
+the likely cause. It is not traced. Not run: the integration figures of
+``scripts/integration_figures.tcl``. The run was
 not uninterrupted: it was stopped once in the clock-tree stage and resumed in
 the same build from a later commit.

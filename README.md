@@ -133,7 +133,7 @@ signoff`. The release 1.2 column is run 33's ECO 1 hand-off.
 | DRC, LVS, routing | clean | pass, router 0 violations | pass |
 | scan shift, shift-mode hold exceptions | every chain shifts; every excepted endpoint off the chains | pass, 16 chains, 164 endpoints | pass, 16 chains, 167 endpoints |
 | crossings | listed schemes | pass, 13 of 13 | pass, 13 of 13 |
-| timing models against the block | within 2 ps at every port | not run for release 1.3 | pass at SS and FF in both modes |
+| timing models against the block | within 2 ps at every port | fails at `axi_arvalid` in func mode (up to 264.2 ps); every other port passes | pass at SS and FF in both modes |
 
 Figures that rest on the SRAM macros' typical-only views are estimates. Flat
 timing across a hierarchy does not apply: the block is one flat level. The
@@ -194,9 +194,14 @@ Open (rows of `signoff/pending`):
   which round 2 still read 21 to 34 ps. The staging macros' clock pins land
   22.4 ps (SS) and 19.3 ps (FF) from their plan and the other core macros'
   20.7 ps at SS, against 15. No further clock ECO was tried in run 34.
-- The timing models of release 1.3 were not written or checked (`make views`
-  and `make views-check` were not run), and `doc/integration.rst` still
-  gives release 1.2's insertion delays, mean arrivals and port slacks.
+- Timing models of release 1.3: `make views` wrote them on run 34's
+  hand-off, and `make views-check` fails at `axi_arvalid` in func mode. The
+  model's clock-to-output there is 264.2 ps earlier than the block's (early,
+  SS) and 140.8 and 154.2 ps earlier (late and early, FF), against 2 ps.
+  Pins, abstract, pin order, M7 openings and every other port and mode pass.
+  `axi_arvalid` is the port that the `mem_rst_n` gate now drives, which is
+  the likely cause; it is not traced. `doc/integration.rst` still gives
+  release 1.2's insertion delays, mean arrivals and port slacks.
 
 Not done:
 

@@ -166,7 +166,8 @@ Closed:
   18 minutes 17 seconds with 8 threads while run 34's views were written
   beside it (SIGNOFF PARTIAL with bench, coverage and mutants open on their
   pending rows, formal 8 passed, early sign-off 4 passed, floorplan check 32
-  passed). Later commits change documents and `runs/` only.
+  passed). Later commits change documents, `runs/` and own rows of
+  `signoff/pending` only.
 
 Open (rows of `signoff/pending`):
 

@@ -129,6 +129,8 @@ if {$view eq "model"} {
   # so that the tables are exact at the load of the plan.
   # The timer takes an output's load into the reduced parasitics of its net when it first times the net, and a
   # later load below that total is not seen, so the parasitics are read again at each step of loads.
+  # A path launched at an input port, such as mem_rst_n through to axi_arvalid, is skipped, because the tool's
+  # combinational arc from that input carries it and the clock-to-output arcs hold register launches only.
   set output_load [lsearch -inline -regexp $kept {^\s*set_load\s+[0-9.]+\s+\[all_outputs\]\s*$}]
   if {$output_load eq ""} { error "constraints/$mode.sdc sets no load on all outputs" }
   set output_load [lindex $output_load 1]
@@ -161,6 +163,7 @@ if {$view eq "model"} {
             while {[$paths has_next]} {
               set path [$paths next]
               if {![regexp {^\S+ \S+ [v^](?:min|max) (\S+) ([v^]) } [$path tag] -> clock edge]} continue
+              if {[get_property [[$path start_path] pin] is_port]} continue
               if {$edge ne "^"} { error "$pin is launched by a falling edge of $clock" }
               set time [sta::time_sta_ui [expr {[$path arrival] - [[sta::find_clock $clock] time rise]}]]
               set key [list $pin $clock $side $rf $round]

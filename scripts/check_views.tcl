@@ -192,7 +192,8 @@ if {$part eq "pins"} {
 # Each port is timed against its own clock with zero port delays, no uncertainty and 5 fF on outputs, so that
 # the slacks give the setup and hold times at the inputs and the clock-to-output times at the outputs:
 # setup = T - setup slack, hold = -hold slack, late output = T - setup slack, early output = hold slack.
-proc port_figures {handle} {
+proc input_figures {handle} {
+  set bounded {}
   foreach port [all_inputs -no_clocks] {
     set name [get_full_name $port]
     foreach {kind delay} {setup max hold min} {
@@ -200,6 +201,7 @@ proc port_figures {handle} {
       if {![llength $ends]} continue
       if {[lsearch -exact [lmap end $ends { $end is_path_delay }] 1] >= 0} {
         puts $handle [list bounded $name $kind]
+        lappend bounded $name
         continue
       }
       set worst [tcl::mathfunc::min {*}[lmap end $ends { get_property $end slack }]]
@@ -207,6 +209,24 @@ proc port_figures {handle} {
       puts $handle [list port $name $kind [expr {$kind eq "setup" ? $period - $worst : -$worst}]]
     }
   }
+  return [lsort -unique $bounded]
+}
+
+# Paths from bounded inputs to outputs
+# mem_rst_n also gates axi_arvalid under its set_max_delay. Each such path is written with its late arrival and
+# then cut, so that the clock-to-output figures count register launches only.
+proc bounded_paths {handle names} {
+  set outputs [all_outputs]
+  foreach name $names {
+    set port [get_ports $name]
+    foreach end [find_timing_paths -from $port -to $outputs -path_delay max -group_path_count [llength $outputs] -endpoint_path_count 1] {
+      puts $handle [list bounded_path $name [get_full_name [$end pin]] [sta::time_sta_ui [$end data_arrival_time]]]
+    }
+    set_false_path -from $port -to $outputs
+  }
+}
+
+proc output_figures {handle} {
   foreach port [all_outputs] {
     set name [get_full_name $port]
     foreach {kind delay} {late max early min} {
@@ -276,7 +296,9 @@ if {$part eq "block"} {
   dict for {name clock} $clocks {
     puts $handle [list port_clock $name $clock]
   }
-  port_figures $handle
+  set bounded [input_figures $handle]
+  bounded_paths $handle $bounded
+  output_figures $handle
   close $handle
   file rename -force $block_figures.new $block_figures
   puts "Block figures: $block_figures"
@@ -327,27 +349,48 @@ set clocks {}
 foreach line $block_lines {
   if {[lindex $line 0] eq "port_clock"} { dict set clocks [lindex $line 1] [lindex $line 2] }
 }
+set bounded {}
+foreach line $block_lines {
+  if {[lindex $line 0] eq "bounded"} { lappend bounded [lindex $line 1] }
+}
+set bounded [lsort -unique $bounded]
 zero_port_delays $clocks
 set handle [open $work/model_${mode}_$corner.txt w]
-port_figures $handle
+input_figures $handle
+bounded_paths $handle $bounded
+output_figures $handle
 close $handle
 
 # COMPARISON
 set block {}
-set bounded {}
+set block_paths {}
 foreach line $block_lines {
   if {[lindex $line 0] eq "port"} { dict set block [lindex $line 1] [lindex $line 2] [lindex $line 3] }
-  if {[lindex $line 0] eq "bounded"} { lappend bounded [lindex $line 1] }
+  if {[lindex $line 0] eq "bounded_path"} { dict set block_paths [lrange $line 1 2] [lindex $line 3] }
 }
 
-# The resets reach only synchronisers under set_max_delay, which bounds their wire alone, so the block gives them
-# no setup time and they are left out of the comparison.
-if {[llength $bounded]} { puts "INFO $mode $corner: [llength $bounded] inputs bounded by set_max_delay, not compared: [lsort -unique $bounded]" }
+# The resets are bounded by set_max_delay, which bounds their wire alone, so the block gives them no setup time
+# and they are left out of the setup and hold comparison.
+if {[llength $bounded]} { puts "INFO $mode $corner: [llength $bounded] inputs bounded by set_max_delay, not compared: $bounded" }
 set model {}
+set model_paths {}
 foreach line [split [string trim [read_file $work/model_${mode}_$corner.txt]] \n] {
-  dict set model [lindex $line 1] [lindex $line 2] [lindex $line 3]
+  if {[lindex $line 0] eq "port"} { dict set model [lindex $line 1] [lindex $line 2] [lindex $line 3] }
+  if {[lindex $line 0] eq "bounded_path"} { dict set model_paths [lrange $line 1 2] [lindex $line 3] }
 }
 if {![dict size $block]} { error "$block_figures holds no port figures" }
+
+# Bounded paths to outputs
+# The model carries these as the tool's combinational arcs, which lie above the block's arrival, so each must
+# be present on both sides and no faster in the model.
+foreach key [lsort -unique [concat [dict keys $block_paths] [dict keys $model_paths]]] {
+  lassign $key start end
+  set block_value [expr {[dict exists $block_paths $key] ? [dict get $block_paths $key] : ""}]
+  set model_value [expr {[dict exists $model_paths $key] ? [dict get $model_paths $key] : ""}]
+  set ok [expr {$block_value ne "" && $model_value ne "" && $model_value >= $block_value - $arc_tolerance}]
+  set shown [lmap value [list $block_value $model_value] { expr {$value eq "" ? "none" : [format "%.1f ps" $value]} }]
+  verdict $ok "$mode $corner $start to $end under set_max_delay: block [lindex $shown 0], model [lindex $shown 1], model at least the block less $arc_tolerance ps"
+}
 
 set report [open $work/compare_${mode}_$corner.txt w]
 puts $report [format "%-20s %-6s %10s %10s %8s" port figure block_ps model_ps diff_ps]

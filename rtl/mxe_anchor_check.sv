@@ -4,7 +4,9 @@ module mxe_anchor_check (
   input  logic         rst,
 
   // BEAT WRITES
-  input  logic         beat_valid,
+  input  logic         beat_request,      // beat on its way, written or held
+  input  logic         beat_hold_room,    // the beat may wait for a main read
+  input  logic         beat_valid,        // beat written
   input  logic [5:0]   beat_slot,
   input  logic [2:0]   beat_line,
   input  logic [5:0]   next_beat_slot,    // beat_slot in the next cycle
@@ -21,6 +23,7 @@ module mxe_anchor_check (
 
   // STAGING READ
   output logic [1:0]   line_request,      // claims the bank from the engines
+  output logic [1:0]   line_take,         // bank read this cycle, ahead of a beat write
   output logic [7:0]   line_address,
   input  logic [255:0] line_data0,
   input  logic [255:0] line_data1,
@@ -479,9 +482,10 @@ module mxe_anchor_check (
 
   // ISSUE
   // The main read takes the line and the new words in one cycle, ahead of
-  // the engines, and waits only while a write takes one of its banks. Words
-  // w0 and w2 share a stream bank. With a shift, w0 comes from the kept
-  // word, which a read of its own loads first when it holds another word.
+  // the engines and of a beat of its own slot, and waits only while a beat
+  // of another slot or a stream write takes one of its banks. Words w0 and
+  // w2 share a stream bank. With a shift, w0 comes from the kept word, which
+  // a read of its own loads first when it holds another word.
   logic        issue_valid;
   logic [1:0]  issue_lane;
   logic [5:0]  issue_slot;
@@ -513,7 +517,7 @@ module mxe_anchor_check (
   logic        main_read;
   logic        main_go;
   logic [1:0]  main_words;
-  logic        line_written;            // a beat takes the line's bank
+  logic        line_blocked;            // a beat that may not wait takes the line's bank
   logic [1:0]  words_written;           // a stream write takes a bank
   logic        words_clear;             // no stream write on the words' banks
   logic        early_valid;
@@ -541,24 +545,33 @@ module mxe_anchor_check (
     main_words[~pair_bank] = issue_read1;
   end
 
-  assign line_written = beat_valid & (beat_line[0] == issue_line[0]);
   assign words_written = stream_write_valid ? (stream_write_bank ? 2'b10 : 2'b01) : 2'b00;
-  // Each claim checks only its own memory's write, and the stream buffer
+  // Each claim checks only the beat's registers, and the stream buffer
   // applies the stream write to the word request next to its write register,
-  // so that neither write passes through here on its way to the address
-  // pins. The release never gates a claim. The main read goes ahead when
-  // neither memory has a write on its banks. Otherwise it is tried again,
-  // and a claim that was not needed only delays an engine read by a cycle. A
-  // read of a lane freed in the same cycle has its compare dropped.
+  // so that no write decision passes through here on its way to the address
+  // pins. The release never gates a claim. The main read goes ahead when no
+  // beat of another slot and no stream write takes its banks. Otherwise it is
+  // tried again, and a claim that was not needed only delays an engine read
+  // by a cycle. A read of a lane freed in the same cycle has its compare
+  // dropped.
+  //
+  // A beat of the same slot on the line's bank waits for the main read,
+  // which the stage writer sees on line_take. A lane that trails its beats
+  // by two lines would otherwise meet the beat write on its bank at every
+  // beat and stay behind until the last line has landed. Beats of other
+  // slots go first, and so does a beat once three of its window have
+  // waited, so that the comparator does not slow the return path.
   assign words_clear = ~(|(main_words & words_written));
   assign pre_go = pre_read & ~words_written[pair_bank];
-  assign main_go = main_read & ~line_written & words_clear;
+  assign line_blocked = beat_request & (beat_line[0] == issue_line[0]) & ((beat_slot != issue_slot) | ~beat_hold_room);
+  assign main_go = main_read & ~line_blocked & words_clear;
 
-  assign line_request = (main_read & ~line_written) ? (issue_line[0] ? 2'b10 : 2'b01) : 2'b00;
+  assign line_request = (main_read & ~line_blocked) ? (issue_line[0] ? 2'b10 : 2'b01) : 2'b00;
+  assign line_take = main_go ? (issue_line[0] ? 2'b10 : 2'b01) : 2'b00;
   assign line_address = {issue_slot, issue_line[2:1]};
   assign word_request = pre_read ? (pair_bank ? 2'b10 : 2'b01)
                       : early_read ? (early_word[0] ? 2'b10 : 2'b01)
-                      : ((main_read & ~line_written) ? main_words : 2'b00);
+                      : ((main_read & ~line_blocked) ? main_words : 2'b00);
   assign word_address0 = early_read ? early_word[8:1] : pair_bank ? issue_address1 : issue_pair_address;
   assign word_address1 = early_read ? early_word[8:1] : pair_bank ? issue_pair_address : issue_address1;
 

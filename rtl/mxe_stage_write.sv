@@ -10,11 +10,16 @@ module mxe_stage_write (
   input  logic       ret_err,
   input  logic       mem_lost,
 
+  // COMPARATOR READ
+  input  logic [1:0] line_take,         // staging bank that the comparator reads
+  output logic       hold_room,         // a beat may still wait for it in this window
+
   // WINDOW REQUESTS
   input  logic       expect_valid,
   input  logic [5:0] expect_slot,
 
   // STAGING WRITE
+  output logic       write_request,     // beat on ret_data, written or held
   output logic       write_valid,
   output logic       write_bank,
   output logic [7:0] write_address,
@@ -27,7 +32,9 @@ module mxe_stage_write (
 );
 
   logic        reset;
-  logic        beat_valid;              // beat popped last cycle, on ret_data now
+  logic        beat_valid;              // beat popped, on ret_data now
+  logic        beat_hold;               // its bank is read, write in the next cycle
+  logic [1:0]  hold_count;              // beats held since the last line 0
   logic [5:0]  beat_slot;
   logic [2:0]  beat_line;               // its line, looked up at the pop
   logic        beat_failed;             // its window has failed so far
@@ -81,7 +88,11 @@ module mxe_stage_write (
   // The line and failed state of a beat are looked up when it is popped, so
   // that its staging write and its landing come from registers. A beat of
   // the slot written in this cycle takes the count after that write.
-  assign ret_pop = ret_avail & ~reset;
+  // A beat whose bank the comparator reads waits a cycle. The FIFO is not
+  // popped then, so the macros keep the beat on ret_data. A beat held at a
+  // mem reset is dropped, as its slot is lost.
+  assign beat_hold = beat_valid & line_take[beat_line[0]];
+  assign ret_pop = ret_avail & ~reset & ~beat_hold;
   assign same_slot = beat_valid & (beat_slot == ret_slot);
   assign head_line = same_slot ? (beat_line + 3'd1) : line_count[ret_slot];
   assign head_failed = same_slot ? (~beat_land & beat_failed) : failed[ret_slot];
@@ -90,9 +101,23 @@ module mxe_stage_write (
     if (reset) begin
       beat_valid <= 1'b0;
     end else begin
-      beat_valid <= ret_pop;
+      beat_valid <= ret_pop | (beat_hold & ~mem_lost);
     end
   end
+
+  // At most three beats wait between two first lines, so that eight beats
+  // take at most eleven core_clk cycles, less than eight mem_clk cycles.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      hold_count <= '0;
+    end else if (write_valid & (beat_line == 3'd0)) begin
+      hold_count <= '0;
+    end else if (beat_hold) begin
+      hold_count <= hold_count + 2'd1;
+    end
+  end
+
+  assign hold_room = hold_count != 2'd3;
 
   always_ff @(posedge clk) begin
     if (ret_pop) begin
@@ -104,7 +129,8 @@ module mxe_stage_write (
 
   // BEAT WRITE
   // The beat goes from the return macros straight into its staging line
-  assign write_valid = beat_valid;
+  assign write_request = beat_valid;
+  assign write_valid = beat_valid & ~beat_hold;
   assign write_bank = beat_line[0];
   assign write_address = {beat_slot, beat_line[2:1]};
   assign next_slot = ret_pop ? ret_slot : beat_slot;
@@ -112,7 +138,7 @@ module mxe_stage_write (
   // LANDING
   // Normal landings go first, and the slots lost at a mem reset are reported
   // one a cycle as failed landings in the cycles between.
-  assign beat_land = beat_valid & (beat_line == 3'd7) & ~mem_lost;
+  assign beat_land = write_valid & (beat_line == 3'd7) & ~mem_lost;
   assign land_valid = beat_land | lost_any;
   assign land_slot = beat_land ? beat_slot : lost_slot;
   assign land_failed = beat_land ? beat_failed : 1'b1;
@@ -124,7 +150,7 @@ module mxe_stage_write (
         line_count[i] <= '0;
       end
       failed <= '0;
-    end else if (beat_valid) begin
+    end else if (write_valid) begin
       line_count[beat_slot] <= beat_line + 3'd1;
       failed[beat_slot] <= ~beat_land & beat_failed;
     end

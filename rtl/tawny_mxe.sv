@@ -260,6 +260,8 @@ module tawny_mxe #(
 
   logic              expect_valid;
   logic [5:0]        expect_slot;
+  logic              staging_write_request;
+  logic              staging_hold_room;
   logic              staging_write_valid;
   logic              staging_write_bank;
   logic [7:0]        staging_write_address;
@@ -330,6 +332,7 @@ module tawny_mxe #(
   logic [ENGINES-1:0]        writeback_accept;
 
   logic [1:0]                check_line_request;
+  logic [1:0]                check_line_take;
   logic [7:0]                check_line_address;
   logic [1:0]                check_word_request;
   logic [1:0]                check_word_claim;
@@ -421,8 +424,11 @@ module tawny_mxe #(
     .ret_slot      (ret_slot),
     .ret_err       (ret_err),
     .mem_lost      (mem_lost),
+    .line_take     (check_line_take),
+    .hold_room     (staging_hold_room),
     .expect_valid  (expect_valid),
     .expect_slot   (expect_slot),
+    .write_request (staging_write_request),
     .write_valid   (staging_write_valid),
     .write_bank    (staging_write_bank),
     .write_address (staging_write_address),
@@ -451,6 +457,8 @@ module tawny_mxe #(
   mxe_anchor_check u_anchor (
     .clk               (core_clk),
     .rst               (core_rst),
+    .beat_request      (staging_write_request),
+    .beat_hold_room    (staging_hold_room),
     .beat_valid        (staging_write_valid),
     .beat_slot         (staging_write_address[7:2]),
     .beat_line         ({staging_write_address[1:0], staging_write_bank}),
@@ -463,6 +471,7 @@ module tawny_mxe #(
     .context_grant     (check_context_grant),
     .context_data      (pending_data),
     .line_request      (check_line_request),
+    .line_take         (check_line_take),
     .line_address      (check_line_address),
     .line_data0        (staging_data0),
     .line_data1        (staging_data1),
@@ -502,6 +511,8 @@ module tawny_mxe #(
   );
 
   // DISPATCH
+  // The staging arbiter counts a beat held for the comparator as a write,
+  // since the comparator's claim takes that bank anyway.
   mxe_dispatch #(.ENGINES(ENGINES)) u_dispatch (
     .clk                       (core_clk),
     .rst                       (core_rst),
@@ -545,7 +556,7 @@ module tawny_mxe #(
     .written_word              (written_word),
     .stream_write_valid        (stream_write_valid),
     .stream_write_bank         (stream_write_bank),
-    .staging_write_valid       (staging_write_valid),
+    .staging_write_valid       (staging_write_request),
     .staging_write_bank        (staging_write_bank),
     .staging_claim             (check_line_request),
     .history_primary_valid     (history_primary_valid),

@@ -2,7 +2,8 @@
 module mxe_anchor_check_pair (
   input  logic         clk,
   input  logic         rst,
-  input  logic         beat_valid,
+  input  logic         beat_request,
+  input  logic         beat_hold_room,
   input  logic [5:0]   beat_slot,
   input  logic [2:0]   beat_line,
   input  logic [5:0]   next_beat_slot,
@@ -25,6 +26,7 @@ module mxe_anchor_check_pair (
     logic         context_request;
     logic [5:0]   context_slot;
     logic [1:0]   line_request;
+    logic [1:0]   line_take;
     logic [7:0]   line_address;
     logic [1:0]   word_request;
     logic [7:0]   word_address0;
@@ -38,13 +40,21 @@ module mxe_anchor_check_pair (
   ports_t original;
   ports_t changed;
 
+  // A beat on a bank that the comparator reads waits, as in the stage writer
+  logic original_beat;
+  logic changed_beat;
+
+  assign original_beat = beat_request & ~original.line_take[beat_line[0]];
+  assign changed_beat = beat_request & ~changed.line_take[beat_line[0]];
+
   mxe_anchor_check u_original (
     .clk (clk), .rst (rst),
-    .beat_valid (beat_valid), .beat_slot (beat_slot), .beat_line (beat_line), .next_beat_slot (next_beat_slot),
+    .beat_request (beat_request), .beat_hold_room (beat_hold_room), .beat_valid (original_beat), .beat_slot (beat_slot), .beat_line (beat_line),
+    .next_beat_slot (next_beat_slot),
     .written_word (written_word), .stream_write_valid (stream_write_valid), .stream_write_bank (stream_write_bank),
     .context_request (original.context_request), .context_slot (original.context_slot),
     .context_grant (context_grant), .context_data (context_data),
-    .line_request (original.line_request), .line_address (original.line_address),
+    .line_request (original.line_request), .line_take (original.line_take), .line_address (original.line_address),
     .line_data0 (line_data0), .line_data1 (line_data1),
     .word_request (original.word_request), .word_address0 (original.word_address0),
     .word_address1 (original.word_address1), .word_data0 (word_data0), .word_data1 (word_data1),
@@ -54,11 +64,12 @@ module mxe_anchor_check_pair (
 
   mxe_anchor_check_changed u_changed (
     .clk (clk), .rst (rst),
-    .beat_valid (beat_valid), .beat_slot (beat_slot), .beat_line (beat_line), .next_beat_slot (next_beat_slot),
+    .beat_request (beat_request), .beat_hold_room (beat_hold_room), .beat_valid (changed_beat), .beat_slot (beat_slot), .beat_line (beat_line),
+    .next_beat_slot (next_beat_slot),
     .written_word (written_word), .stream_write_valid (stream_write_valid), .stream_write_bank (stream_write_bank),
     .context_request (changed.context_request), .context_slot (changed.context_slot),
     .context_grant (context_grant), .context_data (context_data),
-    .line_request (changed.line_request), .line_address (changed.line_address),
+    .line_request (changed.line_request), .line_take (changed.line_take), .line_address (changed.line_address),
     .line_data0 (line_data0), .line_data1 (line_data1),
     .word_request (changed.word_request), .word_address0 (changed.word_address0),
     .word_address1 (changed.word_address1), .word_data0 (word_data0), .word_data1 (word_data1),
@@ -74,7 +85,7 @@ module mxe_anchor_check_pair (
 
   always_ff @(posedge clk) begin
     clear_late <= {clear_late[0], u_original.clear};
-    beats_broken <= beats_broken | (beat_valid & (|clear_late));
+    beats_broken <= beats_broken | (beat_request & (|clear_late));
   end
 
   logic relation_holds;
@@ -96,7 +107,7 @@ module mxe_anchor_check_pair (
     mask.lookup_unequal = original.lookup_hit;
   end
 
-  assign differ = ~beats_broken & ~(beat_valid & (|clear_late)) & (|((original ^ changed) & mask));
-  assign hold = beats_broken | (beat_valid & (|clear_late)) | relation_holds;
+  assign differ = ~beats_broken & ~(beat_request & (|clear_late)) & (|((original ^ changed) & mask));
+  assign hold = beats_broken | (beat_request & (|clear_late)) | relation_holds;
 
 endmodule

@@ -106,7 +106,8 @@ module mxe_stage_write (
   end
 
   // At most three beats wait between two first lines, so that eight beats
-  // take at most eleven core_clk cycles, less than eight mem_clk cycles.
+  // take at most eleven core_clk cycles, less than eight mem_clk cycles. A
+  // last line never waits, so that the comparator never delays a landing.
   always_ff @(posedge clk) begin
     if (reset) begin
       hold_count <= '0;
@@ -117,7 +118,7 @@ module mxe_stage_write (
     end
   end
 
-  assign hold_room = hold_count != 2'd3;
+  assign hold_room = (hold_count != 2'd3) & (beat_line != 3'd7);
 
   always_ff @(posedge clk) begin
     if (ret_pop) begin

@@ -90,18 +90,22 @@ Ports
      - scan_clk
      - scan chains, connected at scan insertion
 
-The three functional clocks are asynchronous to each other. In shift mode the
-tester's scan_clk arrives on ``core_clk``, ``mem_clk`` and ``reg_clk``. The top
-has one parameter, ``ENGINES`` (2 to 6, default 2), the number of extension
-engines. It changes timing and throughput but no rule in this note.
+The three functional clocks are asynchronous to each other. Every function
+holds with each clock at or below its rated frequency, in any ratio. The figures
+in cycles and nanoseconds, such as the latency, the rate and ``reg_ack`` within
+64 cycles, hold at the rated frequencies. In shift mode the tester's scan_clk
+arrives on ``core_clk``, ``mem_clk`` and ``reg_clk``. The top has one
+parameter, ``ENGINES`` (2 to 6, default 2), the number of extension engines. It
+changes timing and throughput but no rule in this note.
 
 A transfer on a valid/ready port or AXI channel takes place at a rising clock
 edge at which valid and ready are both high. Once the block raises
 ``match_valid`` or ``axi_arvalid``, it holds the signal and its data until the
 transfer. The only exceptions are a core reset for ``match_valid`` and a mem
-reset for ``axi_arvalid``. The senders must follow the same rule. Every output
-is driven from a register, and no output depends on an input in the same
-cycle.
+reset for ``axi_arvalid``. The senders must follow the same rule, except at a
+core reset (see Stream counts). Every output is driven from a register, and no
+output depends on an input in the same cycle, except that ``axi_arvalid`` falls
+with ``mem_rst_n`` (see Resets).
 
 Formats
 -------
@@ -156,8 +160,10 @@ core reset.
   value that ``C`` had one cycle earlier. The engines use only ``Cw`` to decide
   whether a stream byte is present.
 
-Offsets never wrap. They restart at 0 only at a core reset, where the anchor
-block and the stream source must also restart their numbering.
+Offsets never wrap, and they restart at 0 only at a core reset. The anchor
+block and the stream source may drop ``cand_valid`` and ``strm_valid`` without
+a transfer when ``core_rst_n`` falls, and what they offer after it rises is
+numbered from 0.
 
 Intake
 ------
@@ -203,14 +209,23 @@ holds. The margin covers four stream transfers, which are the transfer in the
 acceptance cycle and the three after it. From the fourth cycle after
 acceptance on, the new slot's floor holds the stream port (see Hold-off).
 
-``cand_ready`` comes from a register. It is low in the two cycles after each
-acceptance, so the port takes at most one candidate every three cycles. It is
-also low while the free slots are all claimed by candidates still in the
-intake's four check stages, while a checked candidate waits for the
-pending-table port or the request queue (the queue fills only while the AXI
-master has 32 bursts outstanding or ``axi_arready`` is held low), while the
-core is in reset and while the core's ports are closed after a reset of any
-domain.
+``cand_ready`` comes from a register. It is low only in these cases:
+
+* in the two cycles after each acceptance, so the port takes at most one
+  candidate every three cycles,
+* while every slot is live or claimed by a candidate in the intake's four
+  check stages,
+* while a checked candidate waits for the pending-table port or the request
+  queue,
+* while the core is in reset and while the core's ports are closed after a
+  reset of any domain.
+
+The request queue holds 8 window reads besides the one on offer at the AR
+port. The AXI master takes at most one read from it every second mem_clk
+cycle, or every fourth for a split window, and none while 32 bursts are
+outstanding or ``axi_arready`` is low. With ``axi_arready`` held low from idle,
+the port accepts 14 candidates that pass the checks (9 reads queued or on
+offer, 5 candidates in the intake) and then holds ``cand_ready`` low.
 
 Window reads
 ------------
@@ -261,7 +276,12 @@ Beats of different IDs may interleave. The block counts beats per slot, and a
 window has landed when its eighth beat has been written into the staging
 buffer. ``axi_rlast`` is used only for the outstanding count. The fabric must
 return exactly ``axi_arlen + 1`` beats for each burst and only IDs that are
-outstanding. ``axi_rready`` falls while the 64-beat return FIFO is full.
+outstanding. ``axi_rready`` falls while the 64-beat return FIFO is full. The
+core takes a beat from the return FIFO in every core_clk cycle in which the FIFO
+holds one, outside resets, except that a beat waits one cycle while the anchor
+comparator reads its staging bank for the same window, at most three beats a
+window and never the last. Eight beats thus take at most 11 core_clk cycles, so
+at the rated frequencies ``axi_rready`` is low only around a reset.
 
 Extension
 ---------
@@ -276,7 +296,9 @@ forward from where it parked.
 * The forward length ``f`` counts the equal byte pairs at ``a = A``, ``A + 1``
   and so on, the anchor's own bytes first. It stops at the first mismatch, at
   ``a = 2^48`` and at ``b + f = 65535``. At the window end (``a = W + 256``)
-  the match parks unless one of these stops applies there.
+  the match parks unless one of these stops applies there. This holds also
+  when the next stream byte is at ``Cw`` with STREAM_END set, and the match
+  then ends when the next window lands.
 * If ``f`` stops at a mismatch inside the anchor (``f < L``), the candidate is
   dropped and counted in DROP_ANCHOR. A cache line rewritten since the anchor
   block indexed it shows up this way, and it never becomes a match.
@@ -291,6 +313,10 @@ forward from where it parked.
 
 Every accepted candidate has ``L >= 1``, because intake drops ``L = 0`` as
 malformed.
+
+Every accepted candidate ends once its last window has landed and every stream
+byte that it compares is below ``Cw``, or STREAM_END is set, as long as the
+encoder keeps taking matches.
 
 The block compares a window with the stream while the window is being
 received. When that comparison has found where the match ends in the window
@@ -307,9 +333,11 @@ set of matches, not their order.
 The output FIFO holds 8 matches, the register that drives ``match_data``
 included. That register is loaded only while ``match_valid`` is low, so after
 every transfer ``match_valid`` is low for at least one cycle and the port
-carries at most one match every two core_clk cycles. A match that completes
-while the FIFO is empty is offered in the next cycle. An engine whose match
-finds the FIFO full holds it until there is room.
+carries at most one match every two core_clk cycles. While the FIFO holds a
+match, ``match_valid`` is low only in the cycle after each transfer and during a
+core reset. A match that completes while the FIFO is empty is offered in the
+next cycle. An engine whose match finds the FIFO full holds it until there is
+room.
 
 Park and replay
 ---------------
@@ -388,8 +416,12 @@ has ``F >> 8 = (C - 8192) >> 8``, where ``C`` is the count at the start of the
 cycle. The floor of a slot accepted in cycle ``t`` takes part from cycle
 ``t + 4`` at the latest (see Intake). We track floors at 256-byte granularity,
 so the port may stall up to 255 bytes earlier than a byte-exact rule would.
-``strm_ready`` is also low while the core is in reset and while its ports are
-closed after a reset of any domain.
+Floors are compared modulo 16 KB, so a candidate that is dropped also holds the
+port in the cycle after its acceptance when its floor is a multiple of 16 KB
+from that block. The floors of live slots and of candidates that pass the
+checks are never that far from it. ``strm_ready`` is low only while a floor
+holds the port, while the core is in reset and while its ports are closed after
+a reset of any domain.
 
 No byte that a live slot may still read is ever overwritten. A match that
 waits for a stream byte not yet written has its floor within 80 bytes of
@@ -467,13 +499,11 @@ AXI4 requires of a subordinate in reset, and ``axi_arready`` may take any
 value then. ``axi_rready`` can stay high up to edge 3, but no R transfer
 completes after the pin falls.
 
-After a mem reset, ``cand_ready`` and ``strm_ready`` fall at the third core_clk
-edge after edge 3 of mem_clk, or one edge of either clock later when a first
-synchroniser stage misses, which is at most 8.6 ns after ``mem_rst_n`` falls.
-They fall even when the pin has risen again by then, because the core's ports
-close only while the return FIFO crossing is cleared. Up to that edge a
-candidate or stream word is accepted as usual, and a candidate accepted then
-ends as in the candidate row of Resets during transfers.
+A mem or reg reset closes the core's ports at the core_clk edge given in the
+candidate row of Resets during transfers. They close even when the pin has
+risen again by then, because each reset is held as a request until the core
+has seen it. Up to that edge a candidate or stream word is accepted as usual,
+and a candidate accepted then ends as in the same row.
 
 A reset pin must stay low for at least two cycles of its own clock.
 ``mem_rst_n`` rises in step with mem_clk, as AXI4 requires of ARESETn. Each reset
@@ -544,7 +574,10 @@ high for exactly one reg_clk cycle per access and carries ``reg_rdata`` for a
 read. In the next cycle the master drops ``reg_req`` or starts a new access.
 ``reg_rdata`` has no meaning while ``reg_ack`` is low. ``reg_ack`` follows
 ``reg_req`` within 64 reg_clk cycles, counted from the later of ``reg_req``
-rising and the register port reopening after a reset.
+rising and the register port reopening after a reset. The port reopens at the
+second reg_clk edge at which ``reg_rst_n`` is high, or the third when the pin
+rises too close to the first for the synchroniser, and it samples requests from
+the next edge on.
 
 Registers are 32 bits wide at byte addresses, and ``reg_addr[1:0]`` is ignored.
 Writes to read-only or unmapped addresses are acknowledged and ignored. Reads of
@@ -569,7 +602,9 @@ unmapped addresses return 0, and unused bits read 0.
    * - 0x008
      - STATUS
      - RO
-     - [6:0] live slots (0 to 64), [8] core ports open
+     - [6:0] slots taken (0 to 64), counted from the context write after the
+       four check stages until the match enters the output FIFO or the
+       candidate is dropped. [8] core ports open.
    * - 0x010
      - CAND_COUNT
      - RO
@@ -752,11 +787,13 @@ Anchor comparator
    * - Meeting
      - Outcome
    * - anchor comparator and other users of a staging or stream bank
-     - Beat and stream writes go first, then the comparator, then engine
-       reads. A comparator read that meets a write is tried again in the next
-       cycle. An engine read waits a cycle on a bank that the comparator
-       claims, also when a write on the other memory holds the comparator's
-       read back in that cycle. The comparator compares every written line
+     - Stream writes and beats of other windows go first, then the
+       comparator, then engine reads. A beat of the comparator's own window on
+       the bank of its line read waits one cycle, at most three beats a window
+       and never the last. A comparator read that meets a write is tried again
+       in the next cycle. An engine read waits a cycle on a bank that the
+       comparator claims, also when a write on the other memory holds the
+       comparator's read back in that cycle. The comparator compares every written line
        of a window that holds a lane, in line order, until it stops at an
        unequal byte or an unwritten word or the lane is freed at the
        engine's lookup, and drops no line before that. A comparison that
@@ -904,16 +941,22 @@ waits until its port reopens.
    * - candidate
      - ``cand_ready`` falls. A candidate not yet finished is lost with the
        rest of the core state.
-     - ``cand_ready`` falls until the ports reopen. A candidate whose window
-       has not landed ends as a read error if its request was queued before
-       the reset, and is read after the ports reopen otherwise. For a
+     - ``cand_ready`` falls at the third core_clk edge after edge 3 of
+       mem_clk, or one edge of either clock later when a first synchroniser
+       stage misses, which is at most 8.6 ns after ``mem_rst_n`` falls. It
+       stays low until the ports reopen. A candidate whose window has not
+       landed ends as a read error if its request was queued before the
+       reset, and is read after the ports reopen otherwise. For a
        candidate accepted just before the reset, which one applies is free.
-     - ``cand_ready`` falls until the core has taken CTRL again. Accepted
-       candidates carry on, with the old copy of CTRL until then.
+     - ``cand_ready`` falls at the third core_clk edge after edge 3 of
+       reg_clk, counted as for a mem reset, and stays low until the core has
+       taken CTRL again. Accepted candidates carry on, with the old copy of
+       CTRL until then.
    * - stream
      - ``strm_ready`` falls. Every accepted word is lost, and ``C`` and
        ``Cw`` restart at 0.
-     - ``strm_ready`` falls until the ports reopen. Accepted words are kept.
+     - ``strm_ready`` falls with ``cand_ready`` and stays low until the ports
+       reopen. Accepted words are kept.
      - As for a mem reset.
    * - match
      - ``match_valid`` falls without a transfer, and the match is lost.
@@ -922,8 +965,8 @@ waits until its port reopens.
      - Carries on.
    * - AXI AR
      - An AR on offer stays until its transfer, and its beats are drained.
-       A second burst of a split window that is not yet on offer is not
-       issued.
+       A second burst of a split window that is not yet on offer when the
+       core reset reaches the mem side is not issued.
      - ``axi_arvalid`` falls with ``mem_rst_n``, without a transfer, and the
        fabric drops the read. No AR is offered before the fourth mem_clk edge
        at which ``mem_rst_n`` is high.

@@ -1106,12 +1106,14 @@ out in release 1.3.
        because a fresh match did not take the comparator's late update.
      - serious
      - The engine's lookup registers take the late update, and a fresh match
-       reads it from there (``mxe_engine``). ``A`` of 17 to 63 with the match
-       ending in lines 4 to 7 stays one cycle over the bound, because the
-       comparator's reads of a lane starting in line 0 or 1 delay the
-       engine's backward pass (plan, Latency). Not fixed.
-     - test=cases, latency at window base 0: fails, 13 of 40 cases over,
-       worst 14.39 core cycles against 13.41
+       reads it from there (``mxe_engine``). That left ``A`` of 17 to 63 with
+       the match ending in lines 4 to 7 one cycle over the bound, because the
+       lane trailed its beats by two lines and its last reads delayed the
+       engine's backward pass. A beat of the lane's own window now waits one
+       cycle for the lane's main read on its bank (``mxe_stage_write``,
+       ``mxe_anchor_check``, see P6).
+     - test=cases, latency at window base 0: pass, worst 12.56 core cycles
+       against 13.41
    * - P5
      - A mem reset of two mem_clk cycles: ``cand_ready`` and ``strm_ready``
        are still high in the first core cycle after the pin rises, because

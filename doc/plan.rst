@@ -517,9 +517,10 @@ under heavy port load and with interleaved returns.
 
 The comparator reads each compared line again from staging and the stream
 words that it needs from the stream buffer, in cycles that no write takes,
-ahead of the engines (see Port order). It writes only its own flops, so the
-staging write never waits for it and the return FIFO always drains (review
-case A1).
+ahead of the engines (see Port order). It writes only its own flops. A beat
+of its own window waits one cycle for its main read on the same bank, at most
+three beats a window and never the last, so eight beats take at most 11 core
+cycles and the return FIFO drains at the rated clocks (review cases A1, P6).
 
 Lanes
 ~~~~~
@@ -668,12 +669,23 @@ Port order
    * - stream banks
      - stream write, comparator, engine reads
    * - staging banks
-     - beat write, comparator, engine reads
+     - beat write of another window, comparator, beat write of the
+       comparator's own window, engine reads
    * - pending-match table
      - engine write-back, dispatcher read, intake write, comparator read
 
-The comparator never delays a write or a dispatch, and a read that meets a
-write on one of its banks is tried again in the next cycle. Its reads go ahead
+The comparator never delays a stream write, a beat of another window or a
+dispatch, and a read that meets such a write on one of its banks is tried
+again in the next cycle. A beat of the comparator's own window on the bank of
+its main read waits one cycle instead: the stage writer does not pop the return
+FIFO, whose macros keep the beat on their outputs, and writes it in the next
+cycle. A lane left two lines behind its beats, as after its context load,
+otherwise met the beat write on its own bank at every beat and stayed behind
+to the last line. At most three beats wait between two first lines, and a last
+line never waits, so the comparator never delays a landing and eight beats
+take at most 11 core cycles, less than eight mem_clk cycles. The hold for
+beats of every window lowered the uniform rate to 12.30 cycles a candidate and
+was not kept. Its reads go ahead
 of the engines' because, taken last, the main read found its staging bank and
 both stream banks free in the same cycle too seldom: in the workload run of
 the first lane RTL, 274 of 384 windows found no free lane, because the
@@ -685,11 +697,15 @@ changes only timing.
 Each memory's claim is formed from the comparator's registers and that
 memory's own write only:
 
-* The staging claim is made for a main read whenever the beat write leaves
-  its bank free.
+* The staging claim is made for a main read whenever no beat that may not
+  wait takes its bank: a beat of another window, or one of the same window
+  after three waits or in its last line. The claim and the hold are formed
+  from the comparator's and the stage writer's registers. The dispatcher's
+  arbiter takes the beat request as the write, held or not, since a held
+  beat's bank is claimed anyway.
 * The comparator asks for the stream banks of its next read from registers:
   the one bank of a kept-word read, or the one or two banks of a main read
-  while the beat write leaves its staging bank free. The stream buffer drops
+  while the beat write leaves its staging bank free or waits. The stream buffer drops
   the request for the other bank when the stream write takes one of two
   requested banks, next to its write register. A write always wins its own
   bank, so that bank needs no mask.
@@ -1347,19 +1363,17 @@ conditions of the bound. The lane's context read comes at the window's first
 beat and does not meet the dispatcher's read of the same window.
 
 A fresh window at base 0 with ``A`` below 64 is compared like a replay, from
-line 0 or 1, so its comparator also stays two lines behind the beats and
-sends the update of line 7 in the lookup cycle. The engine takes it through
-its lookup registers (see Engine start), and ``A`` of 0 to 16 meets the bound
-(at most 13.31 core cycles in the latency run, 42705d8). For ``A`` of 17 to
-63 the bound is missed by one cycle when the match ends in lines 4 to 7:
-the comparator's main reads of lines 6 and 7 come in cycles 2 and 3, each
-with a staging bank and both stream banks, so the engine's first backward
-compare comes in cycle 6 instead of 4, and a backward pass of two steps loads
-the result in cycle 9. The latency run gives up to 14.39 core cycles for
-``A`` of 32, 48 and 63 (13 of 40 cases over the bound), and this stays open.
-Meeting the bound there needs a comparator that compares the head of such a
-window in cycles without a beat write, which is a change of the anchor
-comparison that has not been made.
+line 0 or 1. Left two lines behind the beats, its main reads of lines 6 and 7
+came in cycles 2 and 3, each with a staging bank and both stream banks, so the
+engine's first backward compare came in cycle 6 instead of 4, and for ``A`` of
+17 to 63 with the match ending in lines 4 to 7 the result was loaded one cycle
+past the bound (up to 14.39 core cycles, 9edc167). A beat of the lane's own
+window now waits one cycle for a main read on its bank (see Port order), so
+the lane catches up with the beats after one or two such waits and reads the
+last line in the cycle after it lands. The engine's first reads then find the
+banks free. The latency run gives at most 12.56 core cycles at window base 0
+(``A`` of 0 to 80, the match ending in every line, 7de1fc5), and the engine
+also takes a late update through its lookup registers (see Engine start).
 
 The return FIFO crossing before the staging write is a Gray pointer through a
 two-flop synchroniser, the pop, and the registered read of the macros.

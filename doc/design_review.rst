@@ -1057,7 +1057,8 @@ Faults found after release 1.2
 
 Simulation probes of release 1.2 at the ports found four faults, each against
 a rule that the interface already stated, and the bench run that tests the
-fourth found a fifth mismatch in the interface text. Each of the four faults
+fourth found a fifth mismatch in the interface text. P6 is a review of the
+mend of the fourth. Each of the four faults
 has a bench check that failed on the RTL of 6356642 before its fix. The fixes are laid
 out in release 1.3.
 
@@ -1125,4 +1126,31 @@ out in release 1.3.
        mem reset (at most 8.6 ns after the pin falls, also when the pin has
        risen by then).
      - every mem reset run: ports closed from 8.6 ns after the fall: pass
+   * - P6
+     - A review of the hold on a window's own beats (592e68b) found: (a) a
+       last beat popped just before a mem reset and held once was written in
+       the cycle of the lost-slot pulse, which comes one cycle after the
+       return FIFO closes when the request queue's write count also reads 0,
+       and its slot was reported lost (shown in a unit run of the FIFOs and
+       stage writer); (b) a held beat delays every beat behind it, so the
+       crossing term of the latency rule could be exceeded by up to three
+       core cycles (up to 5.04 ns for last lines in test=cases, against
+       4.81); (c) the hold follows the main read's go, which puts the stream
+       buffer's write registers on paths to the staging, return FIFO and
+       pending-table macro pins; (d) the cap of three counts beats between
+       two first lines for all windows, so it is an average a window; (e) the
+       pipeline model still gives the beat write its bank first, and review
+       case A1's rule that the staging write never waits no longer holds as
+       written.
+     - minor
+     - (a) A last line never waits (7de1fc5), so the pulse never meets one.
+       (b) and (d) The interface and the plan state the crossing with up to
+       three waits and the cap as between two first lines. (c) No change:
+       at run 35's clock-tree stage the worst path from the stream write had
+       49.6 ps of slack at SS; deciding the hold from the claim alone would
+       take the stream write off these paths. (e) A1 still holds, because a
+       beat waits only in a cycle in which the comparator's read goes, and
+       that read never waits for ``Cw``; the pipeline model was not changed.
+     - every bench run passes; make monitor passes; a unit run of the FIFOs
+       with 7de1fc5's stage writer lands the slot of (a)
 

@@ -279,9 +279,10 @@ return exactly ``axi_arlen + 1`` beats for each burst and only IDs that are
 outstanding. ``axi_rready`` falls while the 64-beat return FIFO is full. The
 core takes a beat from the return FIFO in every core_clk cycle in which the FIFO
 holds one, outside resets, except that a beat waits one cycle while the anchor
-comparator reads its staging bank for the same window, at most three beats a
-window and never the last. Eight beats thus take at most 11 core_clk cycles, so
-at the rated frequencies ``axi_rready`` is low only around a reset.
+comparator reads its staging bank for the same window. At most three beats wait
+between the first beats of two windows, and a window's last beat never waits,
+so a window's eight beats take 11 core_clk cycles at most on average, and at the
+rated frequencies ``axi_rready`` is low only around a reset.
 
 Extension
 ---------
@@ -446,9 +447,14 @@ beat of another slot, the output FIFO is empty (``match_valid`` low) and
 * ``match_valid`` is high at the eighth core_clk edge after the edge that writes
   the last beat of that window into staging, at the latest.
 * The return FIFO crossing adds at most 4 core_clk cycles plus one mem_clk
-  period between the R transfer of that beat and its staging write.
-* At the ports, ``match_valid`` is therefore high within 12 core_clk cycles plus
-  1.25 ns (11.92 ns) after the mem_clk edge of the last beat's R transfer.
+  period between the R transfer of that beat and its staging write, and one
+  core_clk cycle more for each earlier beat of the window that waited for the
+  anchor comparator (at most three, see Window reads).
+* At the ports, ``match_valid`` is high within 12 core_clk cycles plus 1.25 ns
+  (11.92 ns) after the mem_clk edge of the last beat's R transfer. The two
+  terms above are not added in full: a beat waits only while the comparator
+  catches up with its own window, and in the latency runs the bound holds at
+  every start delay, with and without such waits.
 
 For an anchor that runs into later windows, the window meant here is the one in
 which the match ends, and the bound counts from that window's last beat. The
@@ -743,7 +749,8 @@ Staging buffer
    * - Meeting
      - Outcome
    * - staging beat write and engine read on one bank
-     - The beat write goes first and the read waits a cycle. They never meet on
+     - The beat write goes first and the read waits a cycle, or two behind a
+       beat that waits for the anchor comparator. They never meet on
        one line, because beats go only to slots that have not landed and a
        slot's next window is requested only after its engine's last read of the
        current one.
@@ -789,8 +796,8 @@ Anchor comparator
    * - anchor comparator and other users of a staging or stream bank
      - Stream writes and beats of other windows go first, then the
        comparator, then engine reads. A beat of the comparator's own window on
-       the bank of its line read waits one cycle, at most three beats a window
-       and never the last. A comparator read that meets a write is tried again
+       the bank of its line read waits one cycle, at most three beats between
+       the first beats of two windows and never a window's last. A comparator read that meets a write is tried again
        in the next cycle. An engine read waits a cycle on a bank that the
        comparator claims, also when a write on the other memory holds the
        comparator's read back in that cycle. The comparator compares every written line

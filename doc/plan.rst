@@ -519,8 +519,9 @@ The comparator reads each compared line again from staging and the stream
 words that it needs from the stream buffer, in cycles that no write takes,
 ahead of the engines (see Port order). It writes only its own flops. A beat
 of its own window waits one cycle for its main read on the same bank, at most
-three beats a window and never the last, so eight beats take at most 11 core
-cycles and the return FIFO drains at the rated clocks (review cases A1, P6).
+three beats between two first lines and never a last line, so a window's beats
+take at most 11 core cycles on average and the return FIFO drains at the rated
+clocks (review cases A1, P6).
 
 Lanes
 ~~~~~
@@ -682,10 +683,11 @@ FIFO, whose macros keep the beat on their outputs, and writes it in the next
 cycle. A lane left two lines behind its beats, as after its context load,
 otherwise met the beat write on its own bank at every beat and stayed behind
 to the last line. At most three beats wait between two first lines, and a last
-line never waits, so the comparator never delays a landing and eight beats
-take at most 11 core cycles, less than eight mem_clk cycles. The hold for
-beats of every window lowered the uniform rate to 12.30 cycles a candidate and
-was not kept. Its reads go ahead
+line never waits itself. A held beat still delays the beats behind it in the
+return FIFO, the last one included, by up to three cycles a window, and a
+window's beats take at most 11 core cycles on average, less than eight mem_clk
+cycles. The hold for beats of every window lowered the uniform rate to 12.30
+cycles a candidate and was not kept. Its reads go ahead
 of the engines' because, taken last, the main read found its staging bank and
 both stream banks free in the same cycle too seldom: in the workload run of
 the first lane RTL, 274 of 384 windows found no free lane, because the
@@ -699,10 +701,12 @@ memory's own write only:
 
 * The staging claim is made for a main read whenever no beat that may not
   wait takes its bank: a beat of another window, or one of the same window
-  after three waits or in its last line. The claim and the hold are formed
-  from the comparator's and the stage writer's registers. The dispatcher's
-  arbiter takes the beat request as the write, held or not, since a held
-  beat's bank is claimed anyway.
+  after three waits or in its last line. The claim is formed from the
+  comparator's and the stage writer's registers. The hold follows the main
+  read's go, so the stream buffer's write registers now reach the staging and
+  return FIFO macro pins and the pending-table port through it (review case
+  P6). The dispatcher's arbiter takes the beat request as the write, held or
+  not, since a held beat's bank is claimed anyway.
 * The comparator asks for the stream banks of its next read from registers:
   the one bank of a kept-word read, or the one or two banks of a main read
   while the beat write leaves its staging bank free or waits. The stream buffer drops

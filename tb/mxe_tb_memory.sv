@@ -42,6 +42,7 @@ module mxe_tb_memory (
   int unsigned continuation_beats [64];
   longint unsigned burst_order = 0;
   int current = -1;
+  int unsigned beat_wait = 0;
 
   int unsigned reset_low_edges = 0;
   int unsigned reset_high_edges = 0;
@@ -236,6 +237,7 @@ module mxe_tb_memory (
         continuation_optional[k] = 0;
       end
       current = -1;
+      beat_wait = 0;
       address_ready <= 1;
       beat_valid <= 0;
       axi_rlast <= 0;
@@ -283,9 +285,12 @@ module mxe_tb_memory (
       // NEXT BEAT
       if (!(axi_rvalid && !axi_rready)) begin
         index = -1;
-        if (!memory_pause && !bench::random_percent(memory_gap_percent)) index = choose_burst();
-        if (index >= 0) present_beat(index);
-        else begin
+        if (beat_wait > 0) beat_wait--;
+        else if (!memory_pause && !bench::random_percent(memory_gap_percent)) index = choose_burst();
+        if (index >= 0) begin
+          present_beat(index);
+          beat_wait = memory_beat_gap;
+        end else begin
           beat_valid <= 0;
           axi_rlast <= 0;
         end

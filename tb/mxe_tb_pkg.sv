@@ -158,6 +158,7 @@ package mxe_tb_pkg;
   bit memory_hold_arready = 0;
   bit memory_reset_arready = 1;              // axi_arready while mem_rst_n is low
   bit memory_pause = 0;                      // no beat is returned
+  int unsigned memory_beat_gap = 0;          // idle mem_clk cycles after each beat
   bit held_windows [longint unsigned];       // windows whose beats are kept back
   longint unsigned beat_script [$];          // window of each next beat, in order
 

@@ -1342,6 +1342,9 @@ module tawny_mxe_tb;
     int unsigned held_groups;
     real held_worst;
     real held_replay_worst;
+    int unsigned slow_groups;
+    int unsigned slow_reused;
+    real slow_worst;
     int first;
     real latency;
     plan = traffic::plan_default(160, 512, 96);
@@ -1466,6 +1469,13 @@ module tawny_mxe_tb;
     finish_phase("held lanes", 20000.0, 1);
     $display("PHASE held lanes: %0d groups, Y sent at most %0.2f core cycles after its last R beat, as a replay in lane 2 at most %0.2f, bound %0.2f",
              held_groups, held_worst, held_replay_worst, latency_bound_ns() / core_period_ns);
+
+    slow_beat_groups(slow_groups, slow_reused, slow_worst);
+    finish_phase("slow beats", 20000.0, 1);
+    bench::check(slow_reused == slow_groups,
+                 $sformatf("slow beats: the candidate took the primer's slot in %0d of %0d groups", slow_reused, slow_groups));
+    $display("PHASE slow beats: %0d groups with 1 to 8 idle mem_clk cycles after each beat, the candidate read into the primer's slot in %0d, long anchors sent at most %0.2f core cycles after their last R beat, bound %0.2f",
+             slow_groups, slow_reused, slow_worst, latency_bound_ns() / core_period_ns);
 
     // LANES AFTER THE GROUPS
     // A lone candidate with a 48-byte anchor meets the latency bound only if a lane compares it.
@@ -1808,6 +1818,87 @@ module tawny_mxe_tb;
     end
     memory_latency_ns = 250.0;
     memory_interleave = 0;
+  endtask
+
+  // SLOW BEATS
+  // A lone candidate takes the slot that a primer has just left, and the memory returns its windows
+  // with idle mem_clk cycles after every beat, so the comparator waits for each line. Its match ends
+  // in lines 4 to 7, or parks and ends in the second window, which the slot reads over the first.
+  // The primer's lines 4 to 7 differ from the candidate's stream at every byte, so a line compared
+  // before its beat is written would end the match early. The stream is written before any beat,
+  // and a long anchor is held to the latency bound of a lone candidate.
+  task automatic slow_beat_groups(output int unsigned groups, output int unsigned reused, output real worst);
+    longint unsigned offset;
+    longint unsigned address;
+    longint unsigned base;
+    longint unsigned unequal;
+    longint unsigned forward;
+    longint unsigned stream_base;
+    longint unsigned primer_offset;
+    longint unsigned primer_address;
+    longint unsigned primer_base;
+    int unsigned anchor;
+    int target;
+    real latency_ns;
+    memory_latency_ns = 20.0;
+    stream_rate = 16;
+    groups = 0;
+    reused = 0;
+    worst = 0.0;
+    for (int unsigned gap = 1; gap <= 8; gap++) begin
+      for (int unsigned kind = 0; kind < 4; kind++) begin
+        traffic::stream_extend(stream_length + 2048);
+        stream_limit = stream_length;
+        wait_stream_sent(stream_length, "slow beats");
+
+        // Kinds 0 and 1 end in the first window, 2 and 3 in the second, and 1 and 3 have long anchors
+        offset = stream_length - 1536 + bench::random_range(0, 15);
+        address = traffic::take_region(1024) + 4096 + 64 * bench::random_range(2, 50) + bench::random_range(0, 31);
+        base = bench::window_base(address);
+        if (kind < 2) unequal = base + bench::random_range(128, 255);
+        else unequal = bench::next_window(base) + bench::random_range(32, 255);
+        forward = unequal - address;
+        anchor = (kind % 2 == 1) ? forward - bench::random_range(0, 16) : bench::random_range(4, 16);
+        traffic::shape_cache(offset, address, bench::random_range(0, 16), forward);
+
+        // PRIMER
+        primer_offset = stream_length - 1792 + bench::random_range(0, 15);
+        primer_address = traffic::take_region(1024) + 4096 + 64 * bench::random_range(2, 50) + bench::random_range(0, 31);
+        primer_base = bench::window_base(primer_address);
+        traffic::shape_cache(primer_offset, primer_address, bench::random_range(0, 16), bench::random_range(8, 24));
+        stream_base = offset - (address - base);
+        for (int j = 128; j < 256; j++) bench::set_cache_byte(primer_base + j, ~stream_bytes[stream_base + j]);
+        traffic::add_offer(0, bench::candidate_data(primer_offset, primer_address, 8));
+        wait_offers_taken("slow beats primer");
+        for (int unsigned cycles = 0; !candidates[candidates.size() - 1].finished && cycles < 4000; cycles++)
+          @(posedge core_clk);
+        if (!candidates[candidates.size() - 1].finished) bench::fail("slow beats: primer not sent after 4000 core cycles");
+
+        // CANDIDATE
+        wait_core_cycles(4 + kind);
+        memory_beat_gap = gap;
+        traffic::add_offer(0, bench::candidate_data(offset, address, anchor));
+        wait_offers_taken("slow beats");
+        target = candidates.size() - 1;
+        for (int unsigned cycles = 0; !candidates[target].finished && cycles < 4000; cycles++)
+          @(posedge core_clk);
+        if (!candidates[target].finished) begin
+          bench::fail($sformatf("slow beats: candidate of group %0d not sent after 4000 core cycles", groups));
+        end else if (kind % 2 == 1) begin
+          latency_ns = match_rise_ns - last_beat_ns;
+          if (latency_ns / core_period_ns > worst) worst = latency_ns / core_period_ns;
+          bench::check(latency_ns <= latency_bound_ns() + 0.001,
+                       $sformatf("slow beats: anchor %0d with %0d idle mem_clk cycles after each beat, unequal at byte %0d, sent %0.3f ns after its last beat, bound %0.3f ns",
+                                 anchor, gap, unequal - base, latency_ns, latency_bound_ns()));
+        end
+        if (window_arid.exists(base) && window_arid.exists(primer_base) && window_arid[base] == window_arid[primer_base])
+          reused++;
+        memory_beat_gap = 0;
+        groups++;
+        wait_core_cycles(20);
+      end
+    end
+    memory_latency_ns = 250.0;
   endtask
 
   // RUN: AGE

@@ -2064,7 +2064,8 @@ author than the RTL's. Its runs take under 40 s together.
        are freed in consecutive cycles while a fifth window takes one, and
        held lanes: candidates in lanes 1 and 2 behind windows whose beats the
        memory holds back, also replays ending in line 7 of their second
-       window in lane 2
+       window in lane 2, and slow beats: gaps of 1 to 8 mem_clk cycles after
+       each beat of a window whose slot last held other bytes in lines 4 to 7
    * - test=age
      - stream start with offsets below 64, intake boundaries at the age limit,
        one byte inside and one outside, with the stream at full rate, offsets

@@ -230,15 +230,13 @@ dict for {unit spec} $units {
 }
 
 # SKEW REPAIR
-# A routed clock net can detour far beyond the clock-tree stage's estimate. In run 28 two leaf buffers of engine 0's
-# gated tree stood 40 um west of their driver, whose net was routed over 185 um (120 um of it on M5) with 35.3 fF
-# of wire: their 29 flops arrived at 311 to 318 ps at SS against a flop mean of 254 ps (core_clk skew 85.5 ps, limit
-# 80), where the placement estimate had put them at the mean. On the extracted wires, each clock's unscheduled flops
-# that arrive later than its earliest by more than skew_target at either corner are found. Where the wire from a late
-# leaf buffer's driver to the leaf is slow (split_wire_delay or more at SS), the late leaves of that driver get a
-# buffer of their own beside it, on the driver's input net, so that their long wire no longer carries the driver's
-# other loads. Nothing is split while the skew is within the target, so the second round splits only what the
-# first left late.
+# A routed clock net can detour far beyond the clock-tree stage's estimate, and a tree buffer can stand far from the
+# leaves it drives. On the extracted wires, each clock's unscheduled flops that arrive later than its earliest by
+# more than skew_target at either corner are found. Where the wire from a late leaf buffer's driver to the leaf is
+# slow (split_wire_delay or more at SS), the late leaves of that driver get a buffer of their own placed among them,
+# so that the long wire runs into that one buffer input instead of into every leaf. A driver whose every load is
+# late moves there itself. Nothing is split while the skew is within the target, so the second round splits only
+# what the first left late.
 set skew_target 60.0
 set split_wire_delay 20.0
 proc input_pin {cell} {
@@ -306,52 +304,176 @@ dict for {name leaf} $late_leaves {
   puts [format "ECO: late leaf %s: wire from %s %.1f ps at SS" $name [get_full_name $upper_output] $wire]
   dict lappend skew_splits [[sta::sta_to_db_pin $upper_output] getInst] [[sta::sta_to_db_pin $leaf_input] getInst]
 }
+
+# Wire delay into a lone buffer input, in ps, is b d + a d^2 over a length of d um. Both factors of each corner are
+# fitted to the extracted clock nets of 20 um or more with one or two loads. The factors of run 34 at SS (b = 0.08,
+# a = 0.0014) stand in where fewer than three such nets exist.
+set dbu [$block getDbUnitsPerMicron]
+proc distance {first second} {
+  lassign $first x1 y1
+  lassign $second x2 y2
+  return [expr {(abs($x1 - $x2) + abs($y1 - $y2)) / double($::dbu)}]
+}
+proc term_pin {term} {
+  return [sta::find_pin [[$term getInst] getName]/[[$term getMTerm] getName]]
+}
+set wire_samples {}
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm A] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [llength [$net getITerms]] > 3} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set length [distance [[$driver getInst] getLocation] [$inst getLocation]]
+  if {$length < 20.0} continue
+  set start [clock_arrival [term_pin $driver]]
+  dict for {key time} [clock_arrival [term_pin [$inst findITerm A]]] {
+    if {![dict exists $start $key]} continue
+    dict lappend wire_samples [lindex [split $key ,] 1] $length [expr {$time - [dict get $start $key]}]
+  }
+}
+set wire_factors {ss {0.08 0.0014} ff {0.08 0.0014}}
+dict for {corner samples} $wire_samples {
+  set sums {0.0 0.0 0.0 0.0 0.0}
+  foreach {length delay} $samples {
+    lassign $sums d2 d3 d4 td td2
+    set sums [list [expr {$d2 + $length ** 2}] [expr {$d3 + $length ** 3}] [expr {$d4 + $length ** 4}] \
+      [expr {$td + $delay * $length}] [expr {$td2 + $delay * $length ** 2}]]
+  }
+  lassign $sums d2 d3 d4 td td2
+  set determinant [expr {$d2 * $d4 - $d3 * $d3}]
+  if {[llength $samples] < 6 || $determinant <= 0} continue
+  dict set wire_factors $corner [list [expr {($td * $d4 - $td2 * $d3) / $determinant}] \
+    [expr {($d2 * $td2 - $d3 * $td) / $determinant}]]
+}
+proc wire_delay {corner length} {
+  lassign [dict get $::wire_factors $corner] linear square
+  return [expr {$linear * $length + $square * $length * $length}]
+}
+puts [format "ECO: clock wire delay over 100 um %.1f ps at SS and %.1f at FF, fitted to %d nets" [wire_delay ss 100.0] \
+  [wire_delay ff 100.0] [expr {[llength [dict get [dict merge {ss {}} $wire_samples] ss]] / 2}]]
+
+# Delay from input to output of a clock buffer, as {clock,corner delay}
+proc cell_delay {inst} {
+  set input [clock_arrival [term_pin [$inst findITerm A]]]
+  set delays {}
+  dict for {key time} [clock_arrival [term_pin [$inst findITerm Y]]] {
+    if {[dict exists $input $key]} { dict set delays $key [expr {$time - [dict get $input $key]}] }
+  }
+  return $delays
+}
+
+# The new buffer stands at the centre of the late leaves. Its input taps the driver's input net or a net further
+# up the same tree, whichever brings the late flops nearest split_target ps after the earliest flop at both corners,
+# predicted from the tap's arrival, the wire delay, the driver's own delay and the leaves' delay. Setup was repaired
+# against the present tree, so the late flops move no earlier than the skew needs. On run 34's hand-off, a tap that
+# put them at the flop mean, 60 ps earlier, left 125 setup paths failing by up to 79.6 ps on the global route.
+set split_target 50.0
 set split_plan {}
 dict for {upper leaves} $skew_splits {
   set loads 0
   foreach term [[[$upper findITerm Y] getNet] getITerms] {
     if {[$term isInputSignal]} { incr loads }
   }
-  if {[llength $leaves] >= $loads} {
-    puts "ECO: every load of [$upper getName] is late: not split"
+  set sum_x 0
+  set sum_y 0
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set centre [list [expr {$sum_x / [llength $leaves]}] [expr {$sum_y / [llength $leaves]}]]
+  set below [cell_delay $upper]
+  set leaf_sums {}
+  foreach leaf $leaves {
+    dict for {key delay} [cell_delay $leaf] {
+      dict lappend leaf_sums $key $delay
+    }
+  }
+  dict for {key delays} $leaf_sums {
+    if {[dict exists $below $key]} {
+      dict set below $key [expr {[dict get $below $key] + [tcl::mathop::+ {*}$delays] / [llength $delays]}]
+    }
+  }
+  set best {}
+  set net [[$upper findITerm A] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set length [distance [[$driver getInst] getLocation] $centre]
+    set worst 0.0
+    set predicted {}
+    dict for {key time} [clock_arrival [term_pin $driver]] {
+      if {![dict exists $below $key] || ![dict exists $earliest $key]} continue
+      set corner [lindex [split $key ,] 1]
+      set arrival [expr {$time + [wire_delay $corner $length] + [dict get $below $key]}]
+      dict set predicted $corner $arrival
+      set worst [expr {max($worst, abs($arrival - [dict get $earliest $key] - $split_target))}]
+    }
+    if {[dict size $predicted] && (![llength $best] || $worst < [lindex $best 0])} {
+      set best [list $worst $net $predicted]
+    }
+    if {![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  if {![llength $best]} {
+    puts "ECO: late leaves of [$upper getName] have no clock arrival on their driver's input: not split"
     continue
   }
-  lappend split_plan $upper $leaves
+  lassign $best worst net predicted
+  lassign $centre x y
+  set times [dict values [dict map {corner time} $predicted {format "%.1f ps at %s" $time [string toupper $corner]}]]
+  puts [format "ECO: %d of %d loads of %s late, new driver at (%.1f, %.1f) on %s, late flops predicted at %s" \
+    [llength $leaves] $loads [$upper getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$net getName] \
+    [join $times " and "]]
+  lappend split_plan $upper $leaves [expr {[llength $leaves] >= $loads}] $net $centre
 }
 
-# The late leaves move to a buffer of their own beside their driver, before the incremental global route starts.
-# The new net takes a copy of the driver net's guides, which reach the same leaves: without guides it stopped the
-# global-route estimate (EST-0005, "Run global_route before estimating parasitics"), and made after that estimate
-# it stopped the slew repair (EST-0104, inconsistent parasitics state). Legalization moves the new buffer off its
-# driver, so the incremental global route then routes its nets again. The names begin with a letter, because the
-# netlist writer left a name that began with the stage's digit unescaped, which Yosys then refused (run 29).
+# A new buffer is made beside the driver and takes the late leaves before the incremental global route starts, and
+# its net takes a copy of the driver net's guides: a net made later had no routes and stopped the parasitic
+# estimate of the repairs below (EST-0005). Inside the incremental global route, each buffer then moves among its
+# leaves and its input moves to the chosen tap, so that both nets are routed again. The names begin with a letter,
+# because the netlist writer left a name that began with the stage's digit unescaped, which Yosys then refused
+# (run 29).
 set split_index 0
-foreach {upper leaves} $split_plan {
+set split_moves {}
+foreach {upper leaves all_late net centre} $split_plan {
+  if {$all_late} {
+    lappend split_moves $upper $net $centre [llength $leaves]
+    continue
+  }
   set buffer [odb::dbInst_create $block [$upper getMaster] skew_split_${stage}_$split_index]
-  set net [odb::dbNet_create $block skew_split_${stage}_${split_index}_clock]
-  $net setSigType CLOCK
+  set output [odb::dbNet_create $block skew_split_${stage}_${split_index}_clock]
+  $output setSigType CLOCK
   [$buffer findITerm A] connect [[$upper findITerm A] getNet]
-  [$buffer findITerm Y] connect $net
+  [$buffer findITerm Y] connect $output
   $buffer setLocation {*}[$upper getLocation]
   $buffer setPlacementStatus PLACED
   foreach leaf $leaves {
     set term [$leaf findITerm A]
     $term disconnect
-    $term connect $net
+    $term connect $output
   }
   foreach guide [[[$upper findITerm Y] getNet] getGuides] {
-    set copy [odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
+    set copy [odb::dbGuide_create $output [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
     $copy setIsConnectedToTerm [$guide isConnectedToTerm]
     $copy setIsJumper [$guide isJumper]
   }
-  puts "ECO: [llength $leaves] late leaves of [$upper getName] moved to [$buffer getName]"
+  lappend split_moves $buffer $net $centre [llength $leaves]
   incr split_index
+}
+remove_fillers
+global_route -start_incremental
+foreach {buffer net centre count} $split_moves {
+  set term [$buffer findITerm A]
+  $term disconnect
+  $term connect $net
+  $buffer setLocation {*}$centre
+  $buffer setPlacementStatus PLACED
+  puts "ECO: $count late leaves on [$buffer getName], placed among them on [$net getName]"
 }
 
 # EDITS
-remove_fillers
-global_route -start_incremental
-
 # The clock-tree stage's shift-mode hold repair sees no functional setup, and in run 10 its buffer on match_ready
 # failed 657 functional endpoints. A hold buffer on an input port that a failing setup path runs through is taken
 # out, and the functional hold repair below decides again.
@@ -410,6 +532,7 @@ foreach inst [$block getInsts] {
   set old_master [lindex [dict get $before $name] 0]
   set new_master [[$inst getMaster] getName]
   if {[footprint $old_master] ne [footprint $new_master]} continue
+  if {[lrange [dict get $before $name] 1 2] ne [$inst getLocation]} continue
   if {$old_master ne $new_master} { incr vt_swaps }
   $inst setPlacementStatus LOCKED
 }

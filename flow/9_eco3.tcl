@@ -153,12 +153,74 @@ proc worst_from_plan {offsets plan} {
   return $worst
 }
 
+# MACRO UNIT TAPS
+# A late macro unit can also start earlier in the tree. Two changes are predicted from the extracted arrivals: the
+# unit drops the delay buffer in front of its root, or its first cell taps the net one tree level up. The new wire
+# from that tap is counted at 0.08 ps/um plus 0.0014 ps/um2, as the clock nets of run 34 gave at SS. The change
+# that leaves the unit nearest its plan is made in the edit session, and that unit's root then stays in place.
+proc term_pin {term} {
+  return [sta::find_pin [[$term getInst] getName]/[[$term getMTerm] getName]]
+}
+proc shifted {offsets shift} {
+  return [dict map {corner values} $offsets {lmap value $values {expr {$value + [dict get $shift $corner]}}}]
+}
+proc arrival_shift {clock from to {length 0.0}} {
+  set start [clock_arrival [term_pin $from]]
+  set end [clock_arrival [term_pin $to]]
+  set shift {}
+  foreach corner {ss ff} {
+    if {![dict exists $start $clock,$corner] || ![dict exists $end $clock,$corner]} { return {} }
+    dict set shift $corner [expr {[dict get $start $clock,$corner] + 0.08 * $length + 0.0014 * $length * $length \
+      - [dict get $end $clock,$corner]}]
+  }
+  return $shift
+}
+set dbu [$block getDbUnitsPerMicron]
+set tap_plan {}
+dict for {unit spec} $units {
+  lassign $spec group clock plan pins
+  if {[llength $pins] != 1} continue
+  set offsets [unit_offsets $clock $pins]
+  set error [worst_from_plan $offsets $plan]
+  if {$error <= $move_threshold} continue
+  set root [$block findInst $unit]
+  set choices [list [list $error keep]]
+  set driver [[[$root findITerm A] getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match ${unit}_delay* [[$driver getInst] getName]]} {
+    set shift [arrival_shift $clock [[$driver getInst] findITerm A] [$root findITerm A]]
+    if {[llength $shift]} {
+      lappend choices [list [worst_from_plan [shifted $offsets $shift] $plan] drop [[$driver getInst] getName] {}]
+    }
+  }
+  set head $root
+  while {$driver ne "NULL" && [string match ${unit}_delay* [[$driver getInst] getName]]} {
+    set head [$driver getInst]
+    set driver [[[$head findITerm A] getNet] getFirstOutput]
+  }
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set net [[[$driver getInst] findITerm A] getNet]
+    set tap [$net getFirstOutput]
+    if {$tap ne "NULL"} {
+      lassign [[$tap getInst] getLocation] tap_x tap_y
+      lassign [$head getLocation] head_x head_y
+      set length [expr {(abs($tap_x - $head_x) + abs($tap_y - $head_y)) / double($dbu)}]
+      set shift [arrival_shift $clock $tap [$head findITerm A] $length]
+      if {[llength $shift]} {
+        lappend choices [list [worst_from_plan [shifted $offsets $shift] $plan] tap [$head getName] [$net getName]]
+      }
+    }
+  }
+  lassign [lindex [lsort -real -index 0 $choices] 0] worst action cell net_name
+  puts [format "Skew group %s unit %s: %.1f ps from plan extracted, %s %s %s: %.1f predicted" $group $unit $error \
+    $action $cell $net_name $worst]
+  if {$action ne "keep"} { lappend tap_plan $unit $action $cell $net_name }
+}
+
 # MACRO ROOT MOVES
 # A late macro unit's root moves from its tap toward the macro pin, so that the tap drives the longer wire into
 # the root's small input instead of the root driving it into the macro's clock pin. Extracted parasitics do not
 # follow a moved cell, so each trial is judged by the change that the placement estimate of every net gives
 # against the estimate with the root in place, added to the extracted offset.
-set dbu [$block getDbUnitsPerMicron]
 set late {}
 dict for {unit spec} $units {
   lassign $spec group clock plan pins
@@ -166,7 +228,7 @@ dict for {unit spec} $units {
   set offsets [unit_offsets $clock $pins]
   set error [worst_from_plan $offsets $plan]
   puts [format "Skew group %s unit %s: %.1f ps from plan extracted" $group $unit $error]
-  if {$error <= $move_threshold} continue
+  if {$error <= $move_threshold || $unit in $tap_plan} continue
   set delays 0
   foreach inst [$block getInsts] {
     if {[string match ${unit}_delay* [$inst getName]]} { incr delays }
@@ -285,6 +347,9 @@ for {set pass 1} {$pass <= 5} {incr pass} {
 }
 puts "ECO: [llength $vt_swaps] cells on setup paths changed to SLVT"
 
+  set handle [open $flow_dir/${stage}_taps.txt w]
+  puts $handle $tap_plan
+  close $handle
   write_db $flow_dir/${stage}_moved.odb
   set ::env(ECO3_EDITS) 1
   exec openroad -no_init -no_splash -exit flow/9_eco3.tcl >@ stdout 2>@ stderr
@@ -294,6 +359,36 @@ puts "ECO: [llength $vt_swaps] cells on setup paths changed to SLVT"
 # EDITS
 remove_fillers
 global_route -start_incremental
+
+# The tap changes are made inside the incremental global route, which routes their nets again. The router keeps
+# the wires of nets whose cells did not move, so the nets that changed pins lose theirs.
+set handle [open $flow_dir/${stage}_taps.txt]
+set tap_plan [read $handle]
+close $handle
+foreach {unit action cell net_name} $tap_plan {
+  set inst [$block findInst $cell]
+  if {$action eq "drop"} {
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm Y] getNet]
+    foreach term [$output_net getITerms] {
+      if {[$term getInst] eq $inst} continue
+      $term disconnect
+      $term connect $input_net
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+    set touched [list $input_net]
+  } else {
+    set term [$inst findITerm A]
+    set touched [list [$term getNet] [$block findNet $net_name]]
+    $term disconnect
+    $term connect [lindex $touched 1]
+  }
+  foreach net $touched {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  puts "ECO: skew group unit $unit: $action $cell $net_name"
+}
 
 # The resizer needs parasitics of its own source before the extracted ones are read again (EST-0104 otherwise),
 # as in the first two rounds.

@@ -347,9 +347,12 @@ Timing models against the block
 uncertainty and 5 fF on the outputs, once on the block with its parasitics and
 once on the model as the only cell of a wrapper, at SS and FF in both modes.
 The wrapper takes the global derates of the constraints, as the chip does.
-The resets are left out, because they reach synchronisers and, for
-``mem_rst_n``, the gate of ``axi_arvalid``, all under ``set_max_delay``, and
-keep the model writer's arcs.
+The resets are left out of the setup and hold comparison, because they reach
+synchronisers under ``set_max_delay`` and keep the model writer's arcs. The
+path from ``mem_rst_n`` through the gate of ``axi_arvalid`` is compared on its
+own: its late arrival is written on both sides and then cut, so that the
+clock-to-output figures count register launches only, and the model's
+combinational arc must be no faster than the block's path.
 
 The figures below are the largest difference, model minus block, over every
 port. The rows of the models as first written are from run 12's hand-off
@@ -484,7 +487,10 @@ acknowledged it, so after the last release the chip waits for STATUS bit 8 or
 for ``cand_ready``. mem_rst_n is the AXI ARESETn and must be shared with the
 memory fabric, since the block expects the fabric to drop its outstanding
 reads with it. It must rise in step with mem_clk, as AXI4 requires. It also
-gates ``axi_arvalid`` directly, so the timing model has an arc from
-``mem_rst_n`` to ``axi_arvalid``. Inside the block that path is bounded at
-255 ps, the reset bound of 880 ps less the port's output delay. Overlapping resets of several domains are allowed but were not
+gates ``axi_arvalid`` directly, so the timing model has a combinational arc
+from ``mem_rst_n`` to ``axi_arvalid``. Inside the block that path is bounded at
+255 ps, the reset bound of 880 ps less the port's output delay. The chip must
+keep the block's exceptions on ``mem_rst_n`` (its ``set_max_delay`` and the
+hold false path), because the model's arc also serves as an early arc and would
+otherwise be timed as an ordinary hold path into the port. Overlapping resets of several domains are allowed but were not
 tested.

@@ -83,9 +83,14 @@ report, a review or a failing test. Since the freeze:
   hold-off at once (review rows P1 and P3), and gates `axi_arvalid` with the
   `mem_rst_n` pin and the synchroniser's release (P2).
 - 9edc167 lets a fresh match take the comparator's late update through the
-  engine's lookup registers (P4, partly mended).
+  engine's lookup registers (P4).
+- 592e68b and 7de1fc5 let a beat of the comparator's own window wait one
+  cycle for the comparator's read of its staging bank, at most three beats
+  between two first lines and never a last line, because a lane that trailed
+  its beats by two lines kept the latency at window base 0 one core cycle
+  over the bound (P4, P6).
 
-Cells grew after the freeze (79,608 after synthesis in run 34, 69,097 before
+Cells grew after the freeze (79,713 after synthesis in run 35, 69,097 before
 the anchor comparator), so the floorplan reads 58.1% today inside the frozen
 outline; the floorplan check judges the 54% at the freeze's area and reports
 today's figure.

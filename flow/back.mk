@@ -28,7 +28,11 @@ $(FLOW)/9_finish2.stamp: flow/8_finish.tcl $(FLOW)/9_eco2.odb constraints/func.s
 	$(stamp)
 $(FLOW)/9_eco3.stamp: flow/9_eco3.tcl $(FLOW)/eco2/tawny_mxe.gds $(MXE_SDC) force
 	$(stamp)
-$(FLOW)/9_finish.stamp: flow/8_finish.tcl $(FLOW)/9_eco3.odb constraints/func.sdc constraints/shift.sdc force
+$(FLOW)/9_finish3.stamp: flow/8_finish.tcl $(FLOW)/9_eco3.odb constraints/func.sdc constraints/shift.sdc force
+	$(stamp)
+$(FLOW)/9_eco4.stamp: flow/9_eco4.tcl $(FLOW)/eco3/tawny_mxe.gds $(MXE_SDC) force
+	$(stamp)
+$(FLOW)/9_finish.stamp: flow/8_finish.tcl $(FLOW)/9_eco4.odb constraints/func.sdc constraints/shift.sdc force
 	$(stamp)
 
 # STAGES
@@ -81,8 +85,15 @@ $(FLOW)/eco2/tawny_mxe.gds: $(FLOW)/9_finish2.stamp
 $(FLOW)/9_eco3.odb: $(FLOW)/9_eco3.stamp
 	$(call eco_round,9_eco3,$(FLOW)/eco2/tawny_mxe.odb,flow/9_eco3.tcl)
 
+$(FLOW)/eco3/tawny_mxe.gds: $(FLOW)/9_finish3.stamp
+	FINISH_INPUT=$(FLOW)/9_eco3.odb FINISH_DIR=$(FLOW)/eco3 $(OPENROAD) -no_init -no_splash -exit flow/8_finish.tcl > $(LOGS)/9_finish3.log 2>&1 || { tail -20 $(LOGS)/9_finish3.log; exit 1; }
+
+# The fourth round repairs hold only, on every path (flow/9_eco4.tcl).
+$(FLOW)/9_eco4.odb: $(FLOW)/9_eco4.stamp
+	$(call eco_round,9_eco4,$(FLOW)/eco3/tawny_mxe.odb,flow/9_eco4.tcl)
+
 $(HANDOFF)/tawny_mxe.gds: $(FLOW)/9_finish.stamp
-	FINISH_INPUT=$(FLOW)/9_eco3.odb FINISH_DIR=$(HANDOFF) $(OPENROAD) -no_init -no_splash -exit flow/8_finish.tcl > $(LOGS)/9_finish.log 2>&1 || { tail -20 $(LOGS)/9_finish.log; exit 1; }
+	FINISH_INPUT=$(FLOW)/9_eco4.odb FINISH_DIR=$(HANDOFF) $(OPENROAD) -no_init -no_splash -exit flow/8_finish.tcl > $(LOGS)/9_finish.log 2>&1 || { tail -20 $(LOGS)/9_finish.log; exit 1; }
 
 # HAND-OFF VIEWS
 # The finish stage leaves the database, its parasitics and the GDS in the hand-off folder, and the views join them.

@@ -9,36 +9,37 @@ sends the extended match to the encoder. It is one flat ASAP7 block,
 clock and a 100 MHz register clock, to be signed off in functional and
 scan-shift modes at SS and FF.
 
-The current hand-off is release 1.3, laid out in full from the RTL by run 34
-(`make signoff THREADS=12` in a clean clone, `runs/r34_release_1_3.rst`).
-It is not signed off. The sign-off of its `make signoff` ended SIGNOFF FAIL,
-23 checks passed, with bench, coverage, mutants, gatesim and goals open on
-rows of `signoff/pending` and the record check failed because its figures had
-moved from release 1.2's. A `signoff run --record` on the same hand-off then
-wrote `runs/signoff.csv` and ended SIGNOFF OPEN (23 passed, every failure on
-a pending row). The own clock check failed on skew. Each miss is a row of
-`signoff/pending`:
+Release 1.3 is being laid out again by run 35 (`make signoff THREADS=12` in a
+clean clone of 7de1fc5, whose ECO stages ran at 7be2990), because the RTL of
+run 34 missed the latency bound at window base 0. Run 35's RTL meets it
+(`test=cases` worst 12.56 core cycles against 13.41), and every bench run,
+coverage (99.26% of lines, 98.58% of branches), the mutant check (27 of 30,
+17 of 20) and the gate-level runs pass in its sign-off. Its hand-off is not
+signed off: sign-off read 26 hold endpoints under 0 at FF (worst -11.4 ps,
+after ECO round 3's clock moves), and six of its checks (routing rules, IR
+drop, clocks, constraints, exceptions, constrained) were stopped by our own
+memory guard while another route ran, so they have no result. A fourth ECO
+round that repairs hold on every path (`flow/9_eco4.tcl`) was running on a
+copy of run 35's build at this commit; its sign-off is the release's. The
+figures in the table below are still run 34's unless marked. Each open item
+is a row of `signoff/pending`:
 
-- The latency bound is missed by one core cycle for lone candidates at
-  window base 0 with an anchor address of 17 to 63 whose match ends in lines
-  4 to 7 of the window (up to 14.39 core cycles against 13.41). That bench
-  run fails, so sign-off also measures no coverage, judges no mutant and
-  fails the gate-level runs.
 - The rate of one candidate per 12 core cycles holds for the uniform mix
   with the stream idle or at 8 bytes a core cycle, and is missed for
-  window-filling matches (14.62 to 18.72) and for the uniform mix with a
-  stream source that offers a word every cycle (14.31).
-- core_clk skew among unscheduled flops is 88.5 ps at SS and 80.2 ps at FF
-  against 80, and the staging macros (22.4 ps) and the other core macros
-  (20.7 ps at SS) land outside the schedule's 15 ps.
+  window-filling matches (14.66 to 18.16) and for the uniform mix with a
+  stream source that offers a word every cycle (13.48).
+- Hold at FF on run 35's hand-off, as above, until round 4 is signed off.
+- The return FIFO's write clock pins land 15.2 ps from their plan at SS
+  against 15 (own clock check on run 35's hand-off); core_clk skew (62.1 ps
+  SS, 61.0 ps FF), mem_clk skew (58.3 and 56.7 ps) and the other groups pass.
 
 Release 1.3 carries ECO 1's rule in its RTL (a mem reset ends only the lost
 slots and frees no comparator lane) and fixes four faults of release 1.2: the
 intake's age check for offsets below 64, the AR channel at a mem reset, the
 hold-off of candidates that are dropped while the intake waits, and the
-engine's use of the comparator's late update for fresh matches. The fourth
-fix is partial, as above. `doc/design_review.rst` lists them as rows P1 to
-P5.
+engine's use of the comparator's late update for fresh matches, with a
+comparator that no longer trails its own window's beats. `doc/design_review.rst`
+lists them as rows P1 to P6.
 
 Earlier releases are tagged. Release 1.2 (`v1.2`, 3c61937) is ECO 1 on
 release 1.1 and was signed off (SIGNOFF PASS, 30 passed, run 33). Its patch,
@@ -163,51 +164,44 @@ Closed:
   must. The Python reference model has no mem reset.
 - Faults P1, P2 and P3 of release 1.2: each has a bench check that failed on
   release 1.2's RTL (6356642) and passes on release 1.3's (runs
-  `test=age` and `test=reset_mem`), and run 34 lays them out.
+  `test=age` and `test=reset_mem`), and run 34 lays them out. P4's check
+  (`test=cases`, latency at window base 0) failed on run 34's RTL (up to
+  14.39 core cycles) and passes on 7de1fc5 (12.56).
+- The interface gaps of the review after release 1.2 (STATUS, request queue
+  depth, reset closing edges, register reopening, rated frequencies, the
+  liveness rule and others) are closed in `doc/interface.rst`.
 - The rate's workloads: the bench measures the uniform and window-filling
   mixes with the stream idle, at 8 bytes a core cycle and offered every
   cycle, and `signoff/pending` lists each that misses 12 (see the table).
-- CI: `.ci/run` on a clean checkout of 4c7e320 with an empty HOME passed in
-  18 minutes 17 seconds with 8 threads while run 34's views were written
-  beside it (SIGNOFF PARTIAL with bench, coverage and mutants open on their
-  pending rows, formal 8 passed, early sign-off 4 passed, floorplan check 32
-  passed). Later commits change documents, `runs/` and own rows of
-  `signoff/pending` only.
+- CI: `.ci/run` on a clean checkout of 808c9bc with an empty HOME passed in
+  23 minutes 17 seconds with 8 threads while run 35's ECO round 1 ran beside
+  it (SIGNOFF PARTIAL, 5 passed: lock, design, bench, coverage, mutants;
+  formal 8 passed; early sign-off 5 passed; floorplan check 32 passed).
+  Later commits change documents, the ECO stages after placement, `runs/`
+  and `signoff/pending` only.
 
 Open (rows of `signoff/pending`):
 
-- Latency at window base 0 (P4): lone candidates with an anchor address of
-  17 to 63 whose match ends in lines 4 to 7 miss the bound by one core cycle,
-  up to 14.39 core cycles against 13.41 (13 of 40 such cases in `test=cases`).
-  The comparator's reads of a lane that starts in line 0 or 1 take the
-  staging and stream banks in cycles 2 and 3, so the engine's backward pass
-  starts in cycle 6. Meeting the bound needs a change of the anchor
-  comparison. Because the run fails, sign-off measures no coverage, judges
-  no mutant and fails the gate-level runs. On a scratch copy in which those
-  13 checks print instead of failing (not committed), coverage was 99.25% of
-  lines and 98.56% of branches, and the mutant check caught 28 of 30 and 17
-  of 20, its survivors 15, 16, 96, 98 and 107 being those that `make formal`
-  proves.
+- Latency at window base 0 (P4) is mended in the RTL (592e68b, 7de1fc5) and
+  passes in run 35's sign-off; it is closed once a hand-off of that RTL is
+  signed off.
 - The rate requirement is missed for the window-filling mix at every stream
-  load (16.52 at 8 bytes a core cycle, the goal `bench_fill_candidate_cycles`;
-  14.62 idle; 18.72 offered every cycle) and for the uniform mix with the
-  stream offered every cycle (14.31). At `ENGINES = 2` the engines and the
-  stream banks set these rates. More engines would raise the cell count
-  further above the estimate of about 50,000.
-- core_clk skew among unscheduled flops: 88.5 ps at SS and 80.2 ps at FF
-  against 80. ECO round 1 found leaf buffers of engine 1's gated tree 64 to
-  70 ps of wire from their driver at SS and gave them a split driver, from
-  which round 2 still read 21 to 34 ps. The staging macros' clock pins land
-  22.4 ps (SS) and 19.3 ps (FF) from their plan and the other core macros'
-  20.7 ps at SS, against 15. No further clock ECO was tried in run 34.
-- Timing models of release 1.3: `make views` wrote them on run 34's
-  hand-off, and `make views-check` fails at `axi_arvalid` in func mode. The
-  model's clock-to-output there is 264.2 ps earlier than the block's (early,
-  SS) and 140.8 and 154.2 ps earlier (late and early, FF), against 2 ps.
-  Pins, abstract, pin order, M7 openings and every other port and mode pass.
-  `axi_arvalid` is the port that the `mem_rst_n` gate now drives, which is
-  the likely cause; it is not traced. `doc/integration.rst` still gives
-  release 1.2's insertion delays, mean arrivals and port slacks.
+  load (16.45 at 8 bytes a core cycle, the goal `bench_fill_candidate_cycles`;
+  14.66 idle; 18.16 offered every cycle) and for the uniform mix with the
+  stream offered every cycle (13.48), bench at 7de1fc5. At `ENGINES = 2` the
+  engines and the stream banks set these rates. More engines would raise the
+  cell count further above the estimate of about 50,000.
+- Hold at FF on run 35's hand-off (26 endpoints, worst -11.4 ps in func
+  mode, the same scan input at -11.4 ps in shift mode), repaired by ECO round
+  4, whose sign-off had not ended at this commit.
+- The return FIFO's write clock pins are 15.2 ps from plan at SS against 15
+  on run 35's hand-off. ECO rounds 1 and 2 moved eight mem_clk leaves
+  earlier, which moved the mem_clk mean, and round 3's root move was
+  predicted at 16.4 ps.
+- Views of release 1.3: the views check itself was mended (a16bf13) and
+  passes on run 34's hand-off; run 35's views were being written at this
+  commit. `doc/integration.rst` still gives release 1.2's insertion delays,
+  mean arrivals and port slacks.
 
 Not done:
 
@@ -215,6 +209,33 @@ Not done:
   above the mission's estimate of about 50,000; no smaller setting exists.
 
 Weaknesses:
+
+- Sign-off's mutant 27 (a stuck bit of a comparator lane's line mask at
+  allocation) survives. With one or two windows receiving beats its port logs
+  equal the design's, and with three or more it only moves when matches
+  leave, where the interface sets no bound; the bench's slow-beats phase
+  (`test=stalls`) catches a mask that takes every line as received, not this
+  mutant.
+- The bench's hold-off check for a dropped candidate compares floors
+  exactly, not modulo 16 KB as the design does, and allows four cycles where
+  the design holds one; for register requests in the first eight edges after
+  `reg_rst_n` rises it checks reopening at edge 8, not edge 2; and it
+  explains a full request queue only by `axi_arready` low or 32 bursts
+  outstanding, not by the AR rate. No run varies the clock ratio or checks
+  that `axi_rready` stays high outside resets.
+- The comparator's hold of a beat follows its main read's go, so the stream
+  buffer's write registers reach the staging and return FIFO macro pins
+  through it (review row P6). At run 35's clock-tree stage the worst path from
+  the stream write had 49.6 ps of slack at SS; deciding the hold from the
+  claim alone would take the stream write off these paths.
+- The ECO skew repair predicts a moved leaf driver's arrival from a wire
+  delay fitted to the extracted clock nets; in run 35 round 1's mem_clk move
+  landed about 14 ps earlier than predicted, and its moves of mem_clk leaves
+  (skew 68.3 ps, under the limit of 80 but over the repair's target of 60)
+  moved the mem_clk mean, which left the return FIFO's write clocks 15.2 ps
+  from plan and input hold at FF under 0 after round 3.
+- Our memory guard for run 35 stopped sign-off's own sessions while another
+  route ran (15:46), so six checks of run 35's sign-off have no result.
 
 - The bench's latency run at window base 0 takes one mem_clk phase for each
   anchor and end, and 16 random anchors below 128; the full sweep of anchors

@@ -325,3 +325,12 @@ mode with 5% OCV and ideal clocks before the clock tree, propagated after it.
      - 0
      - 0, DRC pass
      - 12,266.9
+   * - :doc:`r35_release_1_3_again`
+     - 7de1fc5, ECO stages at 7be2990 (clean clone)
+     - release 1.3 with the latency fix (SIGNOFF FAIL, 20 passed: hold at FF, six checks stopped by our memory guard; own clock check fails on return writes by 0.2 ps); ECO round 4 under way
+     - +5.8 (extracted)
+     - 0.0
+     - -11.4 (FF)
+     - 0
+     - 0, DRC pass
+     - not read

@@ -1,0 +1,117 @@
+Run 35: release 1.3 again, with the latency fix at window base 0
+=================================================================
+
+Run 34 laid out release 1.3 with three of the four faults of release 1.2
+mended. The fourth, the latency bound at window base 0, stayed one core cycle
+over for anchor addresses 17 to 63 whose match ends in lines 4 to 7. Run 35
+lays out the RTL that mends it, with the views check and the ECO skew repair
+changed after run 34.
+
+The failing case
+----------------
+
+``test=cases`` (commit e1cd223) failed on run 34's RTL (9edc167 and 42705d8):
+13 of 40 lone candidates at window base 0 over the bound, worst 14.39 core
+cycles against 13.41. A trace of the anchor comparator and the engine for
+``A = 32``, ``L = 160``, the unequal byte at 192, showed the cause. The lane
+was ready four cycles after its window's first beat, with lines 1 to 3
+written. Trailing the beats by two lines, its main read met the beat write
+on the same staging bank at every third cycle (lines 1, 3 and 5 against
+beats 3, 5 and 7), and it read lines 5, 6 and 7 in the engine's start cycle
+and the two after it. Those reads took a staging bank and both stream banks,
+so the engine's backward reads were granted only in cycles 2 and 3, its two
+backward steps came in cycles 5 and 6, and ``match_valid`` rose in cycle 9.
+
+The mend (592e68b, 7de1fc5): a beat of the comparator's own window on the
+bank of its main read waits one cycle. The stage writer does not pop the
+return FIFO, whose register files keep the beat on their outputs, and writes
+it in the next cycle. Beats of other windows still go first, at most three
+beats wait between two first lines, and a last line never waits. The lane
+then reads each line in the cycle after it lands, and the engine's first reads
+find the banks free.
+
+.. code-block:: text
+
+   test=cases before (42705d8)  LATENCY window base 0, anchor at address 32, ...: worst 14.39 core cycles, 5 of 14 over the bound of 13.41
+   test=cases after (7de1fc5)   LATENCY window base 0, anchor at address 32, ...: worst 12.36 core cycles, 0 of 14 over the bound of 13.41
+                                LATENCY window base 0, anchor at address 0, ...: worst 12.56 core cycles, 0 of 16 over the bound of 13.41
+
+A hold for beats of every window (the first form of 592e68b in a scratch
+build) lowered the uniform rate to 12.30 core cycles a candidate, so beats of
+other windows go first. A review of the change (review row P6) found that a
+held last beat could meet the lost-slot pulse of a mem reset; 7de1fc5 keeps a
+last line from waiting. The bench's figures on 7de1fc5 (``signoff --only
+design,bench,coverage,mutants``): candidate 11.79, idle 11.21, full 13.48,
+fill 16.45, fill idle 14.66, fill full 18.16, latency 12.56; coverage 99.26%
+of lines and 98.58% of branches; mutants 27 of 30 and 17 of 20. Mutant 27
+(a stuck bit of a lane's line mask at allocation) survives: a bench phase of
+slow beats over reused slots (ed340b9) does not catch it, since with one or
+two windows receiving its port logs equal the design's, and with three or
+more it only moves when matches leave, where the interface sets no bound.
+
+The layout run
+--------------
+
+Run 35 is ``make signoff THREADS=12`` in a clean clone of 7de1fc5 with an
+empty build, started at 11:33 (an earlier start at 592e68b was stopped in
+placement when 7de1fc5 changed the RTL). The clone was moved to 7be2990
+before the ECO stages began, for the new skew repair, and to later commits
+that change only documents and the bench before its sign-off.
+
+.. code-block:: text
+
+   synthesis     cells 79713, flops 10852
+   placement     setup WNS -7.3 ps, TNS -16.2 ps at SS, func (u_stream.ram1 into u_anchor.update_differ)
+                 staging read slack 203.5 ps, engine loop slack 20.9 ps
+                 placed cells 81838 (9115 buffers), cell area 11072.0 um2
+   clock tree    setup repair to -23.1 ps on its estimate (engine 1 clear_copy, from the comparator's slot compare)
+   global route  setup repair to +4.4 ps, hold to +10.2 ps
+   route         Router violations: 0 (41 min 33 s, peak 34.0 GB)
+   ECO round 1   core_clk skew 55.5 ps SS on the extracted wires; mem_clk 68.3 ps: two leaves 69 to 70 ps of
+                 wire from their driver moved to a new driver among them; route attempts 1 and 2 stopped on
+                 DRT-1231, attempt 3 routed
+   ECO round 2   mem_clk 66.1 ps: six more leaves moved; routed at the first attempt
+   ECO round 3   core macro unit 1 (35.1 ps from plan) tapped one level up, predicted 10.4 ps; return writes
+                 units 1 and 2 moved toward their pins, predicted 16.4 and 15.0 ps
+
+Own clock check on the hand-off (``scripts/check_clock.tcl``):
+
+.. code-block:: text
+
+   PASS ss core_clk skew among 9926 unscheduled flops 62.1 ps (222.2 to 284.3, mean 249.5), limit 80
+   PASS ss mem_clk skew among 831 unscheduled flops 58.3 ps (104.3 to 162.5, mean 130.9), limit 80
+   PASS ss staging_macros 2 pins at -2.8 to -1.7 ps from the core_clk mean, plan 0, worst 2.8 from plan, limit 15
+   PASS ss core_macros 7 pins at -10.1 to 6.8 ps from the core_clk mean, plan 0, worst 10.1 from plan, limit 15
+   FAIL ss return_writes 4 pins at -8.0 to 15.2 ps from the mem_clk mean, plan 0, worst 15.2 from plan, limit 15
+   PASS ff core_clk skew among 9926 unscheduled flops 61.0 ps (141.5 to 202.5, mean 166.1), limit 80
+   PASS ff return_writes 4 pins at -12.6 to 8.2 ps from the mem_clk mean, plan 0, worst 12.6 from plan, limit 15
+
+Sign-off of the hand-off:
+
+.. code-block:: text
+
+   FAIL  slack        34 of 36 items passed
+         fail hold/func/FF: -0.011352 ns, u_request.read_gray[3]/QN to u_return.write_gray[2]/SI; 26 of 22954 endpoints miss
+         fail hold/shift/FF: -0.011352 ns, the same path; 1 of 22954 endpoints miss
+   ERROR ir, sdc, exceptions, clocks, constrained, routing (rules): openroad exited with -15
+   SIGNOFF FAIL tawny_mxe (not signed off): 20 passed; failed: routing, ir, slack, clocks, sdc, constrained, exceptions, record; open: goals
+
+The six errors are our own doing: a memory guard started for this run killed
+every OpenROAD session outside the run's clone when less than 7 GB was free,
+and at 15:46, with ECO round 4 routing in a copy of the build, that took
+sign-off's own sessions. They have no result for this hand-off. Bench,
+coverage, mutants, gatesim (24 of 24), equivalence, crossings, DRC, LVS,
+power and the corners passed. Other hold misses at FF are four ``axi_rdata``
+inputs into ``u_axi.beat_data`` (-3.5 to -5.3 ps). Round 3 moves clock cells
+after round 2's hold repair and keeps the data inputs out of its own, and
+rounds 1 and 2 had moved eight mem_clk leaves earlier.
+
+ECO round 4 (``flow/9_eco4.tcl``, a46b9d0) repairs hold on every path of round
+3's extracted hand-off with the setup margin kept. It runs in a copy of run
+35's build (``make eco`` from a clean clone of a46b9d0 with that build), which
+remade only the rounds' new stages: round 3's hand-off in ``eco3/``, then round
+4 (50 new or resized cells, 100 nets to route again).
+
+Slack in run 35's sign-off (ps, extracted): setup func SS / TT / FF +5.8 /
++151.1 / +199.2; hold func +27.1 / +6.0 / -11.4; setup shift +3,874.7 /
++4,120.5 / +4,252.3; hold shift +19.3 / +6.0 / -11.4.

@@ -107,11 +107,79 @@ after round 2's hold repair and keeps the data inputs out of its own, and
 rounds 1 and 2 had moved eight mem_clk leaves earlier.
 
 ECO round 4 (``flow/9_eco4.tcl``, a46b9d0) repairs hold on every path of round
-3's extracted hand-off with the setup margin kept. It runs in a copy of run
-35's build (``make eco`` from a clean clone of a46b9d0 with that build), which
-remade only the rounds' new stages: round 3's hand-off in ``eco3/``, then round
-4 (50 new or resized cells, 100 nets to route again).
+3's extracted hand-off with the setup margin kept. It ran in a copy of run
+35's build (``make eco THREADS=12`` from a clean clone of a46b9d0 with that
+build), which remade only the new stages: round 3's hand-off in ``eco3/``,
+then round 4. The repair inserted 50 hold buffers (worst hold 10.3 ps on its
+own reading), legalisation touched 50 cells and 100 nets were routed again,
+at the first attempt (0 violations), and the finish stage read worst setup
++5.9 ps and hold +20.1 ps.
+
+The clone was then moved to bd530da, ``signoff/pending`` lost its two hold
+rows by hand (as the next commit does), and ``signoff run
+signoff/tawny_mxe.toml --record`` ran on the new hand-off:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  routing, ir, clocks, sdc, constrained, exceptions, drc, lvs, gatesim (24 of 24), mutants (27 of 30, 17 of 20), ...
+   OPEN  goals        2 of 3 items passed: bench_fill_candidate_cycles 16.45 (at most 12), on its pending row
+   N/A   record       21 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN tawny_mxe (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 34
+     - Run 35 with ECO round 4
+   * - setup func SS / TT / FF (ps)
+     - +6.4 / +167.1 / +197.0
+     - +5.9 / +152.2 / +199.3
+   * - hold func SS / TT / FF (ps)
+     - +34.2 / +20.7 / +10.2
+     - +29.5 / +22.5 / +10.3
+   * - hold shift SS / TT / FF (ps)
+     - +23.8 / +20.5 / +10.2
+     - +19.2 / +17.3 / +10.3
+   * - cells after synthesis / at hand-off
+     - 79,608 / 92,102
+     - 79,713 / 92,885
+   * - core_clk insertion SS / FF (ps)
+     - 319.1 / 229.1
+     - 283.7 / 201.9
+   * - core_clk skew SS / FF (ps)
+     - 88.5 / 80.2
+     - 61.6 / 60.5
+   * - mem_clk skew SS / FF (ps)
+     - 40.2 / 38.4
+     - 58.5 / 56.9
+   * - worst schedule group from plan SS / FF (ps)
+     - 22.4 / 19.3 (staging macros)
+     - 15.0 / 12.7 (return writes)
+   * - hold buffers, SLVT
+     - 7.58%, 9.23%
+     - 7.68%, 9.55%
+   * - IR drop VDD / VSS, power
+     - 2.17% / 1.80%, 92.9 mW
+     - 2.17% / 1.80%, 92.9 mW
+
+Own checks on the hand-off (``make checks THREADS=12``): shift exceptions
+(164 endpoints), cells (hold buffers 7.68%, SLVT 9.55% of 92,885), routing
+(1,241 free M7 tracks), scan shift (16 chains) and xcheck pass; the clock
+check fails on one group, the return FIFO's write clocks, 15.0 ps (as
+printed) from plan at SS against 15 (12.7 ps at FF). ECO rounds 1 and 2 moved
+eight mem_clk leaves earlier (mem_clk skew 68.3 ps before, under the limit of
+80 but over the repair's target of 60), which moved the mem_clk mean; round
+1's move landed about 14 ps earlier than its prediction.
 
 Slack in run 35's sign-off (ps, extracted): setup func SS / TT / FF +5.8 /
 +151.1 / +199.2; hold func +27.1 / +6.0 / -11.4; setup shift +3,874.7 /
 +4,120.5 / +4,252.3; hold shift +19.3 / +6.0 / -11.4.
+
+``make views THREADS=12`` and ``make views-check THREADS=12 -j4`` on the same
+hand-off: pins, abstract, pin order and M7 openings pass, and every port
+passes at SS and FF in both modes (``mem_rst_n`` to ``axi_arvalid``: block
+105.2 ps, model 119.8 ps at SS; 53.3 and 60.0 ps at FF). The layout picture
+(``runs/layout.png``) is this hand-off. Not run: the integration figures of
+``scripts/integration_figures.tcl``.

@@ -1,24 +1,25 @@
 name,figure,value
-tawny_mxe,bench_candidate_cycles,11.71
-tawny_mxe,bench_candidate_full_cycles,14.31
-tawny_mxe,bench_candidate_idle_cycles,11.25
-tawny_mxe,bench_fill_candidate_cycles,16.52
-tawny_mxe,bench_fill_full_cycles,18.72
-tawny_mxe,bench_fill_idle_cycles,14.62
-tawny_mxe,bench_replay_stall_cycles,222
-tawny_mxe,cell_area_um2,12266.9
+tawny_mxe,bench_candidate_cycles,11.79
+tawny_mxe,bench_candidate_full_cycles,13.48
+tawny_mxe,bench_candidate_idle_cycles,11.21
+tawny_mxe,bench_fill_candidate_cycles,16.45
+tawny_mxe,bench_fill_full_cycles,18.16
+tawny_mxe,bench_fill_idle_cycles,14.66
+tawny_mxe,bench_latency_cycles,12.56
+tawny_mxe,bench_replay_stall_cycles,197
+tawny_mxe,cell_area_um2,12341.4
 tawny_mxe,core_area_um2,37162.6
 tawny_mxe,die_area_um2,38017.2
 tawny_mxe,excepted_endpoints,500
 tawny_mxe,exceptions,19
-tawny_mxe,hold_slack_ns,0.010188
+tawny_mxe,hold_slack_ns,0.010321
 tawny_mxe,max_delays_ns,0.88
 tawny_mxe,period_ns,0.8889
-tawny_mxe,power_mw,92.9391
-tawny_mxe,setup_slack_ns,0.006364
-tawny_mxe,synth_cells,79608
-tawny_mxe,timed_endpoints,46385
-tawny_mxe,wire_length_um,718743
+tawny_mxe,power_mw,92.8826
+tawny_mxe,setup_slack_ns,0.005931
+tawny_mxe,synth_cells,79713
+tawny_mxe,timed_endpoints,46393
+tawny_mxe,wire_length_um,698704
 tawny_mxe_eco1,bench_candidate_cycles,11.7
 tawny_mxe_eco1,bench_fill_candidate_cycles,16.52
 tawny_mxe_eco1,bench_latency_cycles,12.41

@@ -9,29 +9,26 @@ sends the extended match to the encoder. It is one flat ASAP7 block,
 clock and a 100 MHz register clock, to be signed off in functional and
 scan-shift modes at SS and FF.
 
-Release 1.3 is being laid out again by run 35 (`make signoff THREADS=12` in a
-clean clone of 7de1fc5, whose ECO stages ran at 7be2990), because the RTL of
-run 34 missed the latency bound at window base 0. Run 35's RTL meets it
-(`test=cases` worst 12.56 core cycles against 13.41), and every bench run,
-coverage (99.26% of lines, 98.58% of branches), the mutant check (27 of 30,
-17 of 20) and the gate-level runs pass in its sign-off. Its hand-off is not
-signed off: sign-off read 26 hold endpoints under 0 at FF (worst -11.4 ps,
-after ECO round 3's clock moves), and six of its checks (routing rules, IR
-drop, clocks, constraints, exceptions, constrained) were stopped by our own
-memory guard while another route ran, so they have no result. A fourth ECO
-round that repairs hold on every path (`flow/9_eco4.tcl`) was running on a
-copy of run 35's build at this commit; its sign-off is the release's. The
-figures in the table below are still run 34's unless marked. Each open item
-is a row of `signoff/pending`:
+The current hand-off is release 1.3, laid out in full from the RTL by run 35
+(`make signoff THREADS=12` in a clean clone of 7de1fc5, its ECO stages at
+7be2990) and finished by ECO round 4 (a46b9d0) in a copy of that build
+(`runs/r35_release_1_3_again.rst`). Its sign-off
+(`signoff run signoff/tawny_mxe.toml --record`, at bd530da with the hold rows
+taken out of `signoff/pending`) ended SIGNOFF OPEN, 27 passed, with one
+item open on a pending row: the window-filling rate goal. Every other check
+passes, the latency bound at window base 0 included. The release is not
+tagged, because that goal and the rate requirement behind it are missed. The
+own checks pass except one clock group. Each open item is a row of
+`signoff/pending`:
 
 - The rate of one candidate per 12 core cycles holds for the uniform mix
   with the stream idle or at 8 bytes a core cycle, and is missed for
   window-filling matches (14.66 to 18.16) and for the uniform mix with a
   stream source that offers a word every cycle (13.48).
-- Hold at FF on run 35's hand-off, as above, until round 4 is signed off.
-- The return FIFO's write clock pins land 15.2 ps from their plan at SS
-  against 15 (own clock check on run 35's hand-off); core_clk skew (62.1 ps
-  SS, 61.0 ps FF), mem_clk skew (58.3 and 56.7 ps) and the other groups pass.
+- The return FIFO's write clock pins land 15.0 ps (as printed) from their
+  plan at SS, which the own clock check judges over its 15 ps tolerance;
+  core_clk skew (61.6 ps SS, 60.5 ps FF), mem_clk skew (58.5 and 56.9 ps) and
+  the other groups pass.
 
 Release 1.3 carries ECO 1's rule in its RTL (a mem reset ends only the lost
 slots and frees no comparator lane) and fixes four faults of release 1.2: the
@@ -48,9 +45,9 @@ outside the build and CI, and they run at commit 3c61937. Release 1.1
 (`v1.1`, 33843ab, run 30) was signed off (SIGNOFF PASS, 29 passed). Release
 1.0 (`v1.0`, run 22) holds the old anchor rule.
 
-![Hand-off database of release 1.3 (run 34): macros dark, engine 0 red, engine 1 salmon, anchor comparator yellow, stream buffer blue, intake light blue, dispatch green, match queue light green, AXI master and return FIFO violet, register block brown, other cells (repair and clock buffers among them) grey](runs/layout.png)
+![Hand-off database of release 1.3 (run 35 with ECO round 4): macros dark, engine 0 red, engine 1 salmon, anchor comparator yellow, stream buffer blue, intake light blue, dispatch green, match queue light green, AXI master and return FIFO violet, register block brown, other cells (repair and clock buffers among them) grey](runs/layout.png)
 
-The picture is run 34's hand-off database, drawn by `scripts/layout_png.py`
+The picture is the hand-off database of run 35 with ECO round 4, drawn by `scripts/layout_png.py`
 (`make picture DB=...`).
 
 ## RTL freeze and outline
@@ -111,35 +108,35 @@ round 3, clone at 1e72549, whose RTL, bench, flow, constraints and settings
 this commit keeps), from the sign-off run and own checks of its `make
 signoff`. The release 1.2 column is run 33's ECO 1 hand-off.
 
-| Target | Limit | Release 1.3 (run 34) | Release 1.2 (ECO 1, run 33) |
+| Target | Limit | Release 1.3 (run 35, ECO round 4) | Release 1.3, first layout (run 34) |
 |---|---|---|---|
-| setup, func | no negative slack | SS +6.4, TT +167.1, FF +197.0 ps | SS +6.6, TT +185.5, FF +238.4 ps |
-| hold, func | no negative slack | SS +34.2, TT +20.7, FF +10.2 ps | SS +26.1, TT +20.5, FF +5.0 ps |
-| setup, shift | no negative slack | SS +3,850.7, TT +4,104.1, FF +4,237.2 ps (the reset pins are held in shift) | SS +840.8, TT +853.7, FF +861.3 ps |
-| hold, shift | no negative slack | SS +23.8, TT +20.5, FF +10.2 ps | SS +17.3, TT +13.1, FF +1.3 ps |
-| slew | at most 320 ps | none over; worst 253.4 ps at SS, 238.2 at TT, 247.2 at FF | none over; worst 254.8 ps at SS |
-| candidate rate, uniform mix, stream at 8 bytes a core cycle (`bench_candidate_cycles`) | at most 12 | 11.71 | 11.70 |
-| window-filling rate, stream at 8 bytes a core cycle (`bench_fill_candidate_cycles`) | at most 12 | 16.52, missed | 16.52 (then reported only) |
-| rate, uniform mix, stream idle (`candidate_idle_cycles`) | at most 12 | 11.25 | not measured |
-| rate, uniform mix, stream offered every cycle (`candidate_full_cycles`) | at most 12 | 14.31, missed | not measured |
-| rate, window-filling, stream idle (`fill_idle_cycles`) | at most 12 | 14.62, missed | not measured |
-| rate, window-filling, stream offered every cycle (`fill_full_cycles`) | at most 12 | 18.72, missed | not measured |
-| latency, no contention | 12 core cycles + 1.25 ns at the ports (13.41 core cycles) | worst 12.41 for anchors of 1 to 191 bytes, replays, the top clamp and after resets; at window base 0 met for anchor addresses 0 to 16 and 64 and above, missed for 17 to 63 with the match ending in lines 4 to 7 (up to 14.39) | worst 12.41; at window base 0 up to 32.25 (not measured then) |
-| coverage, mutants | 90% lines and branches; 85% of 30 and 70% of 20 | not measured by sign-off (the cases run fails); on a scratch copy without the failing checks 99.25%, 98.56%, 28 of 30 and 17 of 20 | 99.25%, 98.56%; 28 of 30 and 17 of 20 |
-| cells | about 50,000 (ENGINES 2 to 6) | 79,608 after synthesis, 92,102 at hand-off, at ENGINES = 2, the lowest setting | 78,762 after synthesis, 91,062 placed |
-| utilization at floorplan, outline | 54% at RTL freeze, 1.5:1 | 53.99% at the freeze's area, 58.1% today, core 236.088 x 157.410 um | the same |
-| SLVT share | at most 25% of cells | 9.23% (8,497 of 92,102) | 11.24% |
-| core_clk insertion delay | at most 350 ps | SS 319.1 ps, FF 229.1 ps | SS 290.9 ps, FF 211.2 ps |
-| skew among unscheduled flops (SS / FF) | at most 80 ps | core_clk 88.5 / 80.2 ps, missed; mem_clk 40.2 / 38.4 ps, reg_clk 3.6 / 3.9 ps | core_clk 58.6 / 59.9 ps, mem_clk 24.7 / 25.2 ps, reg_clk 3.4 / 3.3 ps |
-| skew schedule, each group within 15 ps of plan at SS and FF, at most 150 ps | | loop registers (-25 ps) 14.3 / 13.5 ps, staging macros 22.4 / 19.3 ps, missed, other macros 20.7 / 12.7 ps, missed at SS, return writes 9.4 / 9.0 ps | loop registers (-25 ps) 4.0 / 4.6 ps, staging macros 3.7 / 2.9 ps, other macros 4.2 / 4.1 ps, return writes 11.1 / 9.4 ps |
-| port registers from the mean arrival | 44.4 ps (5% of the period) | farthest 23.4 ps (mem_clk at SS) | farthest 40.9 ps |
-| hold buffers | under 10% of cell area | 7.58% (929.5 of 12,266.9 um2) | 7.68% |
-| static IR drop | at most 3% per rail | VDD 2.17% (15.2 mV), VSS 1.80% (12.6 mV) | VDD 2.16%, VSS 1.80% |
+| setup, func | no negative slack | SS +5.9, TT +152.2, FF +199.3 ps | SS +6.4, TT +167.1, FF +197.0 ps |
+| hold, func | no negative slack | SS +29.5, TT +22.5, FF +10.3 ps | SS +34.2, TT +20.7, FF +10.2 ps |
+| setup, shift | no negative slack | SS +3,875.0, TT +4,120.6, FF +4,252.9 ps (the reset pins are held in shift) | SS +3,850.7, TT +4,104.1, FF +4,237.2 ps (the reset pins are held in shift) |
+| hold, shift | no negative slack | SS +19.2, TT +17.3, FF +10.3 ps | SS +23.8, TT +20.5, FF +10.2 ps |
+| slew | at most 320 ps | none over; worst 268.2 ps at SS, 239.0 at TT, 243.3 at FF | none over; worst 253.4 ps at SS, 238.2 at TT, 247.2 at FF |
+| candidate rate, uniform mix, stream at 8 bytes a core cycle (`bench_candidate_cycles`) | at most 12 | 11.79 | 11.71 |
+| window-filling rate, stream at 8 bytes a core cycle (`bench_fill_candidate_cycles`) | at most 12 | 16.45, missed | 16.52, missed |
+| rate, uniform mix, stream idle (`candidate_idle_cycles`) | at most 12 | 11.21 | 11.25 |
+| rate, uniform mix, stream offered every cycle (`candidate_full_cycles`) | at most 12 | 13.48, missed | 14.31, missed |
+| rate, window-filling, stream idle (`fill_idle_cycles`) | at most 12 | 14.66, missed | 14.62, missed |
+| rate, window-filling, stream offered every cycle (`fill_full_cycles`) | at most 12 | 18.16, missed | 18.72, missed |
+| latency, no contention | 12 core cycles + 1.25 ns at the ports (13.41 core cycles) | worst 12.56 for anchors of 1 to 191 bytes, replays, the top clamp, after resets and at window base 0 (anchor addresses 0 to 80, every end line) | worst 12.41 for anchors of 1 to 191 bytes, replays, the top clamp and after resets; at window base 0 met for anchor addresses 0 to 16 and 64 and above, missed for 17 to 63 with the match ending in lines 4 to 7 (up to 14.39) |
+| coverage, mutants | 90% lines and branches; 85% of 30 and 70% of 20 | 99.26%, 98.58%; 27 of 30 and 17 of 20 | not measured by sign-off (the cases run fails); on a scratch copy without the failing checks 99.25%, 98.56%, 28 of 30 and 17 of 20 |
+| cells | about 50,000 (ENGINES 2 to 6) | 79,713 after synthesis, 92,885 at hand-off, at ENGINES = 2, the lowest setting | 79,608 after synthesis, 92,102 at hand-off, at ENGINES = 2, the lowest setting |
+| utilization at floorplan, outline | 54% at RTL freeze, 1.5:1 | 53.99% at the freeze's area, 58.1% today, core 236.088 x 157.410 um | 53.99% at the freeze's area, 58.1% today, core 236.088 x 157.410 um |
+| SLVT share | at most 25% of cells | 9.55% (8,875 of 92,885) | 9.23% (8,497 of 92,102) |
+| core_clk insertion delay | at most 350 ps | SS 283.7 ps, FF 201.9 ps | SS 319.1 ps, FF 229.1 ps |
+| skew among unscheduled flops (SS / FF) | at most 80 ps | core_clk 61.6 / 60.5 ps, mem_clk 58.5 / 56.9 ps, reg_clk 4.0 / 4.1 ps | core_clk 88.5 / 80.2 ps, missed; mem_clk 40.2 / 38.4 ps, reg_clk 3.6 / 3.9 ps |
+| skew schedule, each group within 15 ps of plan at SS and FF, at most 150 ps | | loop registers (-25 ps) 6.8 / 7.2 ps, staging macros 3.1 / 7.6 ps, other macros 10.4 / 5.0 ps, return writes 15.0 (as printed, judged over) / 12.7 ps, missed at SS | loop registers (-25 ps) 14.3 / 13.5 ps, staging macros 22.4 / 19.3 ps, missed, other macros 20.7 / 12.7 ps, missed at SS, return writes 9.4 / 9.0 ps |
+| port registers from the mean arrival | 44.4 ps (5% of the period) | farthest 34.6 ps (core_clk at FF) | farthest 23.4 ps (mem_clk at SS) |
+| hold buffers | under 10% of cell area | 7.68% (948.4 of 12,341.4 um2) | 7.58% (929.5 of 12,266.9 um2) |
+| static IR drop | at most 3% per rail | VDD 2.17% (15.2 mV), VSS 1.80% (12.6 mV) | VDD 2.17% (15.2 mV), VSS 1.80% (12.6 mV) |
 | signals on M1..M7, every third M7 track free | | pass, 1,241 free tracks | pass, 1,241 free tracks |
-| DRC, LVS, routing | clean | pass, router 0 violations | pass |
-| scan shift, shift-mode hold exceptions | every chain shifts; every excepted endpoint off the chains | pass, 16 chains, 164 endpoints | pass, 16 chains, 167 endpoints |
+| DRC, LVS, routing | clean | pass, router 0 violations | pass, router 0 violations |
+| scan shift, shift-mode hold exceptions | every chain shifts; every excepted endpoint off the chains | pass, 16 chains, 164 endpoints | pass, 16 chains, 164 endpoints |
 | crossings | listed schemes | pass, 13 of 13 | pass, 13 of 13 |
-| timing models against the block | within 2 ps at every port | fails at `axi_arvalid` in func mode (up to 264.2 ps); every other port passes | pass at SS and FF in both modes |
+| timing models against the block | within 2 ps at every port | pass at SS and FF in both modes; `mem_rst_n` to `axi_arvalid` block 105.2 / model 119.8 ps at SS | fails at `axi_arvalid` in func mode (up to 264.2 ps); every other port passes |
 
 Figures that rest on the SRAM macros' typical-only views are estimates. Flat
 timing across a hierarchy does not apply: the block is one flat level. The
@@ -154,19 +151,24 @@ Closed:
   rate holds and the figures of those under which it does not), interface
   (`doc/interface.rst`, with the AR channel and the core's ports at a mem
   reset and the hold-off of dropped candidates), the skew schedule with
-  achieved offsets (`doc/skew_schedule.rst`, generated from run 34's clock
-  check, with two groups outside the tolerance) and the review table
-  (`doc/design_review.rst`, with rows P1 to P5).
+  achieved offsets (`doc/skew_schedule.rst`, generated from the clock check
+  of run 35 with ECO round 4, with the return writes judged outside the
+  tolerance at SS) and the review table (`doc/design_review.rst`, with rows
+  P1 to P6).
 - Murphi models of the slot protocol (`make model`, unchanged since release
   1.2): the message model gives a mem reset at each point of a slot's last
   beat and holds the comparator lanes (1,123,654 states, no error), and its
   variant that frees a landed slot's lane at the lost-slot pulse fails as it
   must. The Python reference model has no mem reset.
-- Faults P1, P2 and P3 of release 1.2: each has a bench check that failed on
-  release 1.2's RTL (6356642) and passes on release 1.3's (runs
-  `test=age` and `test=reset_mem`), and run 34 lays them out. P4's check
-  (`test=cases`, latency at window base 0) failed on run 34's RTL (up to
-  14.39 core cycles) and passes on 7de1fc5 (12.56).
+- Faults P1 to P4 of release 1.2: each has a bench check that failed on
+  the RTL before its fix (P1 to P3 on 6356642, P4's latency at window base 0
+  on run 34's RTL, up to 14.39 core cycles) and passes on 7de1fc5 (P4: 12.56
+  core cycles against 13.41), and run 35 lays them out. Review row P6 covers
+  the mend of P4.
+- Sign-off of release 1.3 (run 35 with ECO round 4): SIGNOFF OPEN, 27
+  passed, every failure on a pending row (the window-filling goal). Hold at
+  FF, which round 3's clock moves had left 11.4 ps under 0, is repaired by
+  round 4.
 - The interface gaps of the review after release 1.2 (STATUS, request queue
   depth, reset closing edges, register reopening, rated frequencies, the
   liveness rule and others) are closed in `doc/interface.rst`.
@@ -182,26 +184,20 @@ Closed:
 
 Open (rows of `signoff/pending`):
 
-- Latency at window base 0 (P4) is mended in the RTL (592e68b, 7de1fc5) and
-  passes in run 35's sign-off; it is closed once a hand-off of that RTL is
-  signed off.
 - The rate requirement is missed for the window-filling mix at every stream
   load (16.45 at 8 bytes a core cycle, the goal `bench_fill_candidate_cycles`;
   14.66 idle; 18.16 offered every cycle) and for the uniform mix with the
-  stream offered every cycle (13.48), bench at 7de1fc5. At `ENGINES = 2` the
-  engines and the stream banks set these rates. More engines would raise the
-  cell count further above the estimate of about 50,000.
-- Hold at FF on run 35's hand-off (26 endpoints, worst -11.4 ps in func
-  mode, the same scan input at -11.4 ps in shift mode), repaired by ECO round
-  4, whose sign-off had not ended at this commit.
-- The return FIFO's write clock pins are 15.2 ps from plan at SS against 15
-  on run 35's hand-off. ECO rounds 1 and 2 moved eight mem_clk leaves
-  earlier, which moved the mem_clk mean, and round 3's root move was
-  predicted at 16.4 ps.
-- Views of release 1.3: the views check itself was mended (a16bf13) and
-  passes on run 34's hand-off; run 35's views were being written at this
-  commit. `doc/integration.rst` still gives release 1.2's insertion delays,
-  mean arrivals and port slacks.
+  stream offered every cycle (13.48), from the sign-off of run 35 with ECO
+  round 4. At `ENGINES = 2` the engines and the stream banks set these rates.
+  More engines would raise the cell count further above the estimate of
+  about 50,000.
+- The return FIFO's write clock pins are 15.0 ps (as printed) from plan at
+  SS, which the own clock check judges over its 15 ps tolerance (12.7 ps at
+  FF). ECO rounds 1 and 2 moved eight mem_clk leaves earlier, which moved the
+  mem_clk mean, and round 3's root moves were predicted at 16.4 and 15.0 ps.
+- `doc/integration.rst` still gives release 1.2's insertion delays, mean
+  arrivals and port slacks; `scripts/integration_figures.tcl` was not run on
+  this hand-off.
 
 Not done:
 
@@ -234,15 +230,20 @@ Weaknesses:
   (skew 68.3 ps, under the limit of 80 but over the repair's target of 60)
   moved the mem_clk mean, which left the return FIFO's write clocks 15.2 ps
   from plan and input hold at FF under 0 after round 3.
-- Our memory guard for run 35 stopped sign-off's own sessions while another
-  route ran (15:46), so six checks of run 35's sign-off have no result.
+- Our memory guard for run 35 stopped sign-off's own sessions while ECO
+  round 4 routed (15:46), so six checks of the sign-off of run 35 before
+  round 4 have no result; the sign-off of the round 4 hand-off ran them all.
+- ECO round 4 ran in a copy of run 35's build from a clean clone of a46b9d0
+  (`make eco`), not in one uninterrupted `make signoff`; its sign-off ran
+  with the two hold rows taken out of `signoff/pending` by hand, as the
+  commit after it does.
 
 - The bench's latency run at window base 0 takes one mem_clk phase for each
   anchor and end, and 16 random anchors below 128; the full sweep of anchors
   0 to 80 at 16 phases was run only on a copy of the bench outside the
   repository, with the same result.
 - A fresh match in CHECK in the cycle of a late update waits one cycle. No
-  bench run reaches that case, so a mutant there would survive.
+  bench run is known to reach that case, so a mutant there would survive.
 - The short mem reset rounds never see a candidate accepted before the
   core's ports fall end as a read error; all 15 such candidates were read
   after the ports reopened. The long mem reset rounds still require the
@@ -268,9 +269,9 @@ Weaknesses:
   shorter pulse or an asynchronous release can let an AR be taken while the
   master is in reset.
 - DRT-1231 stopped the first route attempt of ECO round 1 on pins that no
-  edit touched in every run up to run 26 and again in run 34 (its first two
-  attempts), and a later attempt routed; in runs 28 to 30 every first
-  attempt routed. Its cause is not found.
+  edit touched in every run up to run 26 and again in runs 34 and 35 (their
+  first two attempts), and a later attempt routed; in runs 28 to 30 every
+  first attempt routed. Its cause is not found.
 - ECO rounds 1 and 2 repair setup on global-route parasitics, which read
   run 28's worst path about 12 ps kinder than its extracted wires. Round 3's
   SLVT step judges extracted wires but only changes flavours.
@@ -306,8 +307,9 @@ Weaknesses:
 - `make monitor` checks a lane's progress only at lookups after the
   comparator has gone idle, and it is not in CI.
 
-Figures name their runs; `runs/index.rst` lists every run. The bench figures
-of release 1.3 are from `signoff run --only design,bench` at 42705d8.
+Figures name their runs; `runs/index.rst` lists every run. The figures of
+release 1.3 are from the sign-off of run 35 with ECO round 4 (bd530da, the
+same RTL and bench as 7de1fc5 and ed340b9) and from its own checks.
 
 ## Building and testing
 

@@ -32,7 +32,11 @@ $(FLOW)/9_finish3.stamp: flow/8_finish.tcl $(FLOW)/9_eco3.odb constraints/func.s
 	$(stamp)
 $(FLOW)/9_eco4.stamp: flow/9_eco4.tcl $(FLOW)/eco3/tawny_mxe.gds $(MXE_SDC) force
 	$(stamp)
-$(FLOW)/9_finish.stamp: flow/8_finish.tcl $(FLOW)/9_eco4.odb constraints/func.sdc constraints/shift.sdc force
+$(FLOW)/9_finish4.stamp: flow/8_finish.tcl $(FLOW)/9_eco4.odb constraints/func.sdc constraints/shift.sdc force
+	$(stamp)
+$(FLOW)/9_eco5.stamp: flow/9_eco5.tcl flow/skew_schedule.tcl $(FLOW)/eco4/tawny_mxe.gds $(MXE_SDC) force
+	$(stamp)
+$(FLOW)/9_finish.stamp: flow/8_finish.tcl $(FLOW)/9_eco5.odb constraints/func.sdc constraints/shift.sdc force
 	$(stamp)
 
 # STAGES
@@ -92,8 +96,15 @@ $(FLOW)/eco3/tawny_mxe.gds: $(FLOW)/9_finish3.stamp
 $(FLOW)/9_eco4.odb: $(FLOW)/9_eco4.stamp
 	$(call eco_round,9_eco4,$(FLOW)/eco3/tawny_mxe.odb,flow/9_eco4.tcl)
 
+$(FLOW)/eco4/tawny_mxe.gds: $(FLOW)/9_finish4.stamp
+	FINISH_INPUT=$(FLOW)/9_eco4.odb FINISH_DIR=$(FLOW)/eco4 $(OPENROAD) -no_init -no_splash -exit flow/8_finish.tcl > $(LOGS)/9_finish4.log 2>&1 || { tail -20 $(LOGS)/9_finish4.log; exit 1; }
+
+# The fifth round moves the root of a macro unit that sits far from its pin next to that pin (flow/9_eco5.tcl).
+$(FLOW)/9_eco5.odb: $(FLOW)/9_eco5.stamp
+	$(call eco_round,9_eco5,$(FLOW)/eco4/tawny_mxe.odb,flow/9_eco5.tcl)
+
 $(HANDOFF)/tawny_mxe.gds: $(FLOW)/9_finish.stamp
-	FINISH_INPUT=$(FLOW)/9_eco4.odb FINISH_DIR=$(HANDOFF) $(OPENROAD) -no_init -no_splash -exit flow/8_finish.tcl > $(LOGS)/9_finish.log 2>&1 || { tail -20 $(LOGS)/9_finish.log; exit 1; }
+	FINISH_INPUT=$(FLOW)/9_eco5.odb FINISH_DIR=$(HANDOFF) $(OPENROAD) -no_init -no_splash -exit flow/8_finish.tcl > $(LOGS)/9_finish.log 2>&1 || { tail -20 $(LOGS)/9_finish.log; exit 1; }
 
 # HAND-OFF VIEWS
 # The finish stage leaves the database, its parasitics and the GDS in the hand-off folder, and the views join them.

@@ -9,14 +9,10 @@ behaviour is in the Tawny-MXE interface, and the floorplan and clock plan are
 in the Tawny-MXE plan.
 
 The insertion delays, mean arrivals, port slacks and scan chains below are
-from release 1.2's hand-off (ECO 1, ``build/eco1/handoff/``), which runs 32
-and 33 wrote as the same database file, and the timing models against the
-block from run 33's views check. They have not been written again for release
-1.3 (run 34), whose core_clk insertion delay is 319.1 ps at SS and 229.1 ps at
-FF and whose views were not written. Release 1.1's hand-off (run 30) differs from it by less than 1 ps
-in every model arc. Every other figure is from run 22 (the hand-off database
-of its third ECO round, before the anchor comparator) unless it says
-otherwise.
+from release 1.3's hand-off (run 35 after ECO round 5, ``build/flow/eco/``),
+and the timing models against the block from that hand-off's views check.
+Every other figure is from run 22 (the hand-off database of its third ECO
+round, before the anchor comparator) unless it says otherwise.
 ``CORNER=ss openroad -no_init -no_splash -exit scripts/integration_figures.tcl``
 prints the timing figures of these notes for the hand-off in
 ``build/flow/eco/``, one corner a session (``VIEWS_DIR`` names another
@@ -228,8 +224,8 @@ between free ones, and M8 and M9 straps. The supply pins are the M9 straps.
 The M9 pins run from y = 1.071 to 158.499 um. The static IR analysis of
 sign-off fed each net over all 24 of its M9 straps along their full length,
 since the configuration names no source points of its own. At that feed, with
-90.9 mW (sign-off's power at TT with the workload's activity and the SRAM
-figures of the plan) the drop was 2.17% on VDD (15.2 mV) and 1.80% on VSS
+92.9 mW (sign-off's power of release 1.3's hand-off at TT with the workload's
+activity and the SRAM figures of the plan) the drop was 2.17% on VDD (15.2 mV) and 1.80% on VSS
 (12.6 mV) against the specification's limit of 3% per rail.
 
 Sign-off judged the block's drop against the whole 3% per rail, with ideal
@@ -249,7 +245,7 @@ are asynchronous to each other. In scan shift the chip's clock controller puts
 scan_clk on all three pins, and scan_en is held high. The block has no clock
 mux.
 
-The insertion delays below are ECO 1's, from the port to the register clock pins, with
+The insertion delays below are release 1.3's, from the port to the register clock pins, with
 the extracted parasitics and without the port's driver. The chip balances its
 own tree to them, and the models carry them as their clock tree paths.
 
@@ -262,27 +258,27 @@ own tree to them, and the models carry them as their clock tree paths.
      - FF earliest (ps)
      - FF latest (ps)
    * - core_clk
-     - 195.1
-     - 273.0
-     - 132.9
-     - 206.1
+     - 188.0
+     - 265.9
+     - 127.4
+     - 197.2
    * - mem_clk
-     - 98.9
-     - 131.4
-     - 71.0
-     - 101.1
+     - 79.8
+     - 147.1
+     - 58.2
+     - 121.4
    * - reg_clk
-     - 44.3
-     - 51.1
-     - 32.2
-     - 37.7
+     - 45.7
+     - 53.2
+     - 32.9
+     - 39.2
 
 These are rising edges from the clock tree paths of the functional models.
 The model writer gives them without the constraints' derates (a model written
 with the derates set to 1.0 is the same file), and the chip's timer uses them
 for no check. Sign-off's mean arrival at the
 registers, which also counts the BUFx4 driver that the constraints put on the
-clock port, is 253.5, 138.1 and 62.9 ps at SS and 168.3, 94.1 and 41.8 ps at
+clock port, is 249.4, 130.7 and 65.3 ps at SS and 166.0, 92.2 and 42.8 ps at
 FF. The skew schedule and its achieved offsets are in the Tawny-MXE skew
 schedule.
 
@@ -291,10 +287,10 @@ Port budgets
 
 Each interface has the budget of the plan in both directions, counted from the
 mean clock arrival at the block's registers. The worst slack of sign-off's
-timing of ECO 1's hand-off at the port paths of each interface shows what the block
+timing of release 1.3's hand-off at the port paths of each interface shows what the block
 leaves of it. Setup is at SS, hold at FF, both in functional mode, as
 ``scripts/integration_figures.tcl`` prints them with
-``PORT_REFERENCE=extracted`` (``runs/r32_integration_figures.txt``).
+``PORT_REFERENCE=extracted`` (``runs/r35_integration_figures.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -307,36 +303,36 @@ leaves of it. Setup is at SS, hold at FF, both in functional mode, as
    * - candidate
      - core_clk
      - 320 / 320
-     - 30.8 / 227.8
-     - 7.2 / 128.9
+     - 18.5 / 227.3
+     - 17.0 / 136.0
    * - stream
      - core_clk
      - 445 / 445
-     - 69.4 / 229.1
-     - 20.4 / 73.9
+     - 69.6 / 172.7
+     - 19.7 / 106.5
    * - match
      - core_clk
      - 355 / 355
-     - 205.1 / 233.6
-     - 33.9 / 50.5
+     - 212.3 / 288.7
+     - 41.2 / 42.9
    * - AXI read
      - mem_clk
      - 685 / 625
-     - 41.2 / 183.4
-     - 15.2 / 90.9
+     - 84.4 / 211.8
+     - 25.2 / 73.9
    * - registers
      - reg_clk
      - 5000 / 5000
-     - 4066.1 / 4195.2
-     - 23.3 / 143.1
+     - 4064.4 / 4214.2
+     - 20.6 / 118.3
    * - scan (func)
      - own chain's clock
      - 300 / 300
-     - 196.1 / 200.1
-     - 11.3 / 57.3
+     - 228.6 / 212.2
+     - 21.2 / 40.7
 
 Every interface keeps positive slack inside its budget. The candidate inputs
-have the least, 30.8 ps of setup at SS and 7.2 ps of hold at FF into
+have the least, 18.5 ps of setup at SS and 17.0 ps of hold at FF into
 ``u_intake``, so the chip must not take more than its budget on them. Minimum port delays are 0, so hold is checked
 against data that changes at the clock edge.
 
@@ -356,7 +352,7 @@ combinational arc must be no faster than the block's path.
 
 The figures below are the largest difference, model minus block, over every
 port. The rows of the models as first written are from run 12's hand-off
-(run 19), and the last row from run 33's ECO 1 views. A negative setup or hold figure, or a positive
+(run 19), and the last row from the views of run 35 after ECO round 5. A negative setup or hold figure, or a positive
 early clock-to-output, means that the model asks less of the chip than the
 block needs. The check allows 2 ps.
 
@@ -460,7 +456,7 @@ either. The chains are stitched by location after placement.
    * - 0 to 13
      - core_clk
      - ``scan_in[n]`` to ``scan_out[n]``
-     - 718 (chains 2, 6 and 11: 719)
+     - 709 (chains 3 and 10: 710)
    * - 14
      - mem_clk
      - ``scan_in[14]`` to ``scan_out[14]``

@@ -1797,6 +1797,17 @@ find slack.
      - not run
      - 10 ps margin keeping 5 ps of setup, data inputs left to round 2
      - not run
+   * - ECO round 4
+     - extracted wires
+     - not run
+     - 10 ps margin keeping 5 ps of setup, on every path, data inputs
+       included
+     - not run
+   * - ECO round 5
+     - extracted wires, placement estimate printed for a moved clock root
+     - not run
+     - not run
+     - not run
 
 The figures come from these runs:
 
@@ -1842,6 +1853,15 @@ The figures come from these runs:
   trims the groups on the extracted wires. Resizing cannot take out wire
   delay, so round 3 moves a late macro unit's root toward its pin, which
   took the return writes from 25.8 to 9.1 ps from plan at SS (run 22).
+* Hold after the clock moves. Round 3 moves clock cells after round 2's hold
+  repair and keeps the data inputs out of its own, which left 26 hold
+  endpoints at FF under 0 in run 35 (worst -11.4 ps), so round 4 repairs hold
+  on every path and moves no clock cell.
+* Far macro roots. Round 5 moves the root of a macro unit that is more than
+  12 ps from plan and more than 20 um from its pin to the rows outside the
+  pin's macro edge. In run 35 the return register file ram0's write clock
+  root sat 37.9 um from its pin, and the move took that unit from +15.0 to
+  -3.1 ps from plan at SS (+8.1 to -9.6 ps at FF).
 
 Closing figures
 ---------------

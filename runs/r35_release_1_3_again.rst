@@ -181,5 +181,91 @@ Slack in run 35's sign-off (ps, extracted): setup func SS / TT / FF +5.8 /
 hand-off: pins, abstract, pin order and M7 openings pass, and every port
 passes at SS and FF in both modes (``mem_rst_n`` to ``axi_arvalid``: block
 105.2 ps, model 119.8 ps at SS; 53.3 and 60.0 ps at FF). The layout picture
-(``runs/layout.png``) is this hand-off. Not run: the integration figures of
-``scripts/integration_figures.tcl``.
+(``runs/layout.png``) showed this hand-off until round 5. Not run on it: the
+integration figures of ``scripts/integration_figures.tcl``.
+
+ECO round 5
+-----------
+
+Round 4's hand-off left one own check failing, the return FIFO's write clocks
+at 15.0 ps (as printed) from plan at SS. A probe of that hand-off's clock
+arrivals (extracted, SS) found the cause in one unit: ram0's write clock root
+sat beside its tap at (136.4, 155.8) um, 37.9 um from the macro's pin at
+(98.8, 156.1) across ram1 and ram2, and its output wire took 29.4 ps against
+2.4 to 3.4 ps for the other three units, whose roots sit within 5 um of their
+pins. The tap net already runs along the same rows to a mem_clk leaf 12 um
+past that pin. The register file's write clock launches no path, and its
+write pins had 502 ps of setup slack at SS.
+
+``flow/9_eco5.tcl`` (0a18631) moves the root of a macro unit more than 12 ps
+from plan and more than 20 um from its pin to the rows outside the macro edge
+that carries the pin, and changes nothing else. ``make eco THREADS=12`` in a
+clean clone of 0a18631 with a copy of the build after round 4 remade round
+4's hand-off in ``eco4/`` (finish stage only), then round 5 and the hand-off:
+
+.. code-block:: text
+
+   Skew group return_writes unit sched_return_writes_0: 15.0 ps from plan extracted (SS +15.0, FF +8.1), root 37.9 um from its pin
+   Skew group return_writes unit sched_return_writes_0: root to 98.980 156.060, predicted 9.1 ps from plan (SS +9.1, FF +2.2)
+   ECO: sched_return_writes_0 legalized at 101.034 156.060
+   ECO: 1 moved cells, 2 nets to route again
+   route attempt 1: 0 violations (22 min 43 s, peak 33.2 GB); finish stage worst setup +5.8 ps, hold +20.5 ps
+
+The unit landed at -3.1 ps at SS and -9.6 ps at FF (probe of the extracted
+hand-off), 18 ps earlier than before where the placement estimate had
+predicted 6; the prediction decides nothing in this round.
+
+Own checks on the round 5 hand-off (``make checks THREADS=12``): all pass.
+
+.. code-block:: text
+
+   PASS ss core_clk skew among 9926 unscheduled flops 62.1 ps (222.2 to 284.3, mean 249.5), limit 80
+   PASS ss mem_clk skew among 831 unscheduled flops 58.5 ps (104.3 to 162.8, mean 130.7), limit 80
+   PASS ss loop_registers 38 pins at -32.0 to -22.9 ps from the core_clk mean, plan -25, worst 7.0 from plan, limit 15
+   PASS ss staging_macros 2 pins at -2.8 to -1.7 ps from the core_clk mean, plan 0, worst 2.8 from plan, limit 15
+   PASS ss core_macros 7 pins at -10.1 to 6.8 ps from the core_clk mean, plan 0, worst 10.1 from plan, limit 15
+   PASS ss return_writes 4 pins at -7.8 to -3.0 ps from the mem_clk mean, plan 0, worst 7.8 from plan, limit 15
+   PASS ff core_clk skew among 9926 unscheduled flops 61.0 ps (141.5 to 202.5, mean 166.1), limit 80
+   PASS ff mem_clk skew among 831 unscheduled flops 56.9 ps (68.7 to 125.6, mean 92.2), limit 80
+   PASS ff return_writes 4 pins at -12.8 to -9.4 ps from the mem_clk mean, plan 0, worst 12.8 from plan, limit 15
+   PASS check_shift_exceptions: 164 endpoints of 6 hold exceptions: 34 synchroniser first stages, 130 scan flop D pins
+   PASS hold buffers 9295, 948.4 um2 of 12341.4 um2 standard-cell area (7.68%), limit under 10%
+   PASS SLVT cells 8875 of 92885 (9.55%), limit 25%
+   PASS 1241 free M7 tracks (every 3) carry no signal wire
+   PASS scan_shift: 16 chains, 164 exception endpoints held unknown
+   PASS xcheck: no unknown control output in 1012 samples
+   PASS own checks
+
+Sign-off of the round 5 hand-off (``signoff run signoff/tawny_mxe.toml
+--record`` in that clone at 7a06318, whose ``signoff/pending`` no longer has
+the return writes row):
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  routing, ir, clocks, sdc, constrained, exceptions, drc, lvs, gatesim (24 of 24), mutants, ...
+   OPEN  goals        2 of 3 items passed: bench_fill_candidate_cycles 16.45 (at most 12), on its pending row
+   SIGNOFF OPEN tawny_mxe (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Slack (ps, the worse of the register and output items): setup func SS / TT /
+FF +5.8 / +150.9 / +199.3 (FF: ``mem_rst_n`` to ``axi_arvalid``); hold func
++29.5 / +22.7 / +10.3; setup shift +3,875.4 / +4,120.5 / +4,252.6; hold
+shift +20.0 / +17.5 / +10.1. Slew worst 268.2 ps at SS; IR drop VDD 2.17%,
+VSS 1.80%; power 92.9 mW. ``runs/signoff.csv`` is this run's record, and
+``runs/layout.png`` is this hand-off.
+
+``make views THREADS=12 -j4`` and ``make views-check THREADS=12 -j4`` on the
+round 5 hand-off: pins, abstract, pin order and M7 openings pass, and every
+port passes at SS and FF in both modes, with model differences of 0.0 ps
+(``mem_rst_n`` to ``axi_arvalid``: block 105.2 ps, model 119.8 ps at SS;
+53.3 and 60.0 ps at FF). ``scripts/integration_figures.tcl`` at SS and FF
+(``PORT_REFERENCE=extracted``) wrote ``runs/r35_integration_figures.txt``,
+whose insertion delays, mean arrivals and port slacks are now those of the
+Tawny-MXE integration notes.
+
+A first start of ``make views-check`` in this build at ``THREADS=8`` began
+synthesis again, since every stamp holds ``THREADS``, and was stopped within
+two minutes. The synthesis netlist was not rewritten, the two side files it
+had rewritten were equal to round 4's, and the synthesis stamp was restored
+from round 4's build; the check then ran at ``THREADS=12``.
+

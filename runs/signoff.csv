@@ -12,14 +12,14 @@ tawny_mxe,core_area_um2,37162.6
 tawny_mxe,die_area_um2,38017.2
 tawny_mxe,excepted_endpoints,500
 tawny_mxe,exceptions,19
-tawny_mxe,hold_slack_ns,0.010321
+tawny_mxe,hold_slack_ns,0.010112
 tawny_mxe,max_delays_ns,0.88
 tawny_mxe,period_ns,0.8889
-tawny_mxe,power_mw,92.8826
-tawny_mxe,setup_slack_ns,0.005931
+tawny_mxe,power_mw,92.8749
+tawny_mxe,setup_slack_ns,0.005841
 tawny_mxe,synth_cells,79713
 tawny_mxe,timed_endpoints,46393
-tawny_mxe,wire_length_um,698704
+tawny_mxe,wire_length_um,698633
 tawny_mxe_eco1,bench_candidate_cycles,11.7
 tawny_mxe_eco1,bench_fill_candidate_cycles,16.52
 tawny_mxe_eco1,bench_latency_cycles,12.41

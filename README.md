@@ -11,24 +11,18 @@ scan-shift modes at SS and FF.
 
 The current hand-off is release 1.3, laid out in full from the RTL by run 35
 (`make signoff THREADS=12` in a clean clone of 7de1fc5, its ECO stages at
-7be2990) and finished by ECO round 4 (a46b9d0) in a copy of that build
-(`runs/r35_release_1_3_again.rst`). Its sign-off
-(`signoff run signoff/tawny_mxe.toml --record`, at bd530da with the hold rows
-taken out of `signoff/pending`) ended SIGNOFF OPEN, 27 passed, with one
-item open on a pending row: the window-filling rate goal. Every other check
-passes, the latency bound at window base 0 included. The release is not
-tagged, because that goal and the rate requirement behind it are missed. The
-own checks pass except one clock group. Each open item is a row of
-`signoff/pending`:
-
-- The rate of one candidate per 12 core cycles holds for the uniform mix
-  with the stream idle or at 8 bytes a core cycle, and is missed for
-  window-filling matches (14.66 to 18.16) and for the uniform mix with a
-  stream source that offers a word every cycle (13.48).
-- The return FIFO's write clock pins land 15.0 ps (as printed) from their
-  plan at SS, which the own clock check judges over its 15 ps tolerance;
-  core_clk skew (61.6 ps SS, 60.5 ps FF), mem_clk skew (58.5 and 56.9 ps) and
-  the other groups pass.
+7be2990) and finished by ECO rounds 4 (a46b9d0) and 5 (0a18631), each in a
+copy of that build (`runs/r35_release_1_3_again.rst`). Its sign-off
+(`signoff run signoff/tawny_mxe.toml --record`, at 7a06318) ended SIGNOFF
+OPEN, 27 passed, with one item open on a pending row: the window-filling
+rate goal. Every other check passes, the latency bound at window base 0
+included, and so does every own check (`make checks THREADS=12`). The
+release is not tagged, because that goal and the rate requirement behind it
+are missed: the rate of one candidate per 12 core cycles holds for the
+uniform mix with the stream idle or at 8 bytes a core cycle, and is missed
+for window-filling matches (14.66 to 18.16) and for the uniform mix with a
+stream source that offers a word every cycle (13.48). Each miss is a row of
+`signoff/pending`.
 
 Release 1.3 carries ECO 1's rule in its RTL (a mem reset ends only the lost
 slots and frees no comparator lane) and fixes four faults of release 1.2: the
@@ -45,9 +39,9 @@ outside the build and CI, and they run at commit 3c61937. Release 1.1
 (`v1.1`, 33843ab, run 30) was signed off (SIGNOFF PASS, 29 passed). Release
 1.0 (`v1.0`, run 22) holds the old anchor rule.
 
-![Hand-off database of release 1.3 (run 35 with ECO round 4): macros dark, engine 0 red, engine 1 salmon, anchor comparator yellow, stream buffer blue, intake light blue, dispatch green, match queue light green, AXI master and return FIFO violet, register block brown, other cells (repair and clock buffers among them) grey](runs/layout.png)
+![Hand-off database of release 1.3 (run 35 with ECO round 5): macros dark, engine 0 red, engine 1 salmon, anchor comparator yellow, stream buffer blue, intake light blue, dispatch green, match queue light green, AXI master and return FIFO violet, register block brown, other cells (repair and clock buffers among them) grey](runs/layout.png)
 
-The picture is the hand-off database of run 35 with ECO round 4, drawn by `scripts/layout_png.py`
+The picture is the hand-off database of run 35 with ECO round 5, drawn by `scripts/layout_png.py`
 (`make picture DB=...`).
 
 ## RTL freeze and outline
@@ -103,17 +97,19 @@ these figures, and `scripts/check_floorplan.tcl` holds them:
 
 ## Targets and results
 
-The release 1.3 column is run 34's hand-off (`build/flow/eco/` after ECO
-round 3, clone at 1e72549, whose RTL, bench, flow, constraints and settings
-this commit keeps), from the sign-off run and own checks of its `make
-signoff`. The release 1.2 column is run 33's ECO 1 hand-off.
+The release 1.3 column is run 35's hand-off (`build/flow/eco/` after ECO
+round 5, RTL and bench of 7de1fc5 and ed340b9, which this commit keeps), from
+its sign-off at 7a06318 and its own checks. The first layout column is run
+34's hand-off (ECO round 3), from the sign-off and own checks of its `make
+signoff`. Setup and hold are the worse of sign-off's register and output
+items.
 
-| Target | Limit | Release 1.3 (run 35, ECO round 4) | Release 1.3, first layout (run 34) |
+| Target | Limit | Release 1.3 (run 35, ECO round 5) | Release 1.3, first layout (run 34) |
 |---|---|---|---|
-| setup, func | no negative slack | SS +5.9, TT +152.2, FF +199.3 ps | SS +6.4, TT +167.1, FF +197.0 ps |
-| hold, func | no negative slack | SS +29.5, TT +22.5, FF +10.3 ps | SS +34.2, TT +20.7, FF +10.2 ps |
-| setup, shift | no negative slack | SS +3,875.0, TT +4,120.6, FF +4,252.9 ps (the reset pins are held in shift) | SS +3,850.7, TT +4,104.1, FF +4,237.2 ps (the reset pins are held in shift) |
-| hold, shift | no negative slack | SS +19.2, TT +17.3, FF +10.3 ps | SS +23.8, TT +20.5, FF +10.2 ps |
+| setup, func | no negative slack | SS +5.8, TT +150.9, FF +199.3 ps | SS +6.4, TT +167.1, FF +197.0 ps |
+| hold, func | no negative slack | SS +29.5, TT +22.7, FF +10.3 ps | SS +34.2, TT +20.7, FF +10.2 ps |
+| setup, shift | no negative slack | SS +3,875.4, TT +4,120.5, FF +4,252.6 ps (the reset pins are held in shift) | SS +3,850.7, TT +4,104.1, FF +4,237.2 ps (the reset pins are held in shift) |
+| hold, shift | no negative slack | SS +20.0, TT +17.5, FF +10.1 ps | SS +23.8, TT +20.5, FF +10.2 ps |
 | slew | at most 320 ps | none over; worst 268.2 ps at SS, 239.0 at TT, 243.3 at FF | none over; worst 253.4 ps at SS, 238.2 at TT, 247.2 at FF |
 | candidate rate, uniform mix, stream at 8 bytes a core cycle (`bench_candidate_cycles`) | at most 12 | 11.79 | 11.71 |
 | window-filling rate, stream at 8 bytes a core cycle (`bench_fill_candidate_cycles`) | at most 12 | 16.45, missed | 16.52, missed |
@@ -126,17 +122,17 @@ signoff`. The release 1.2 column is run 33's ECO 1 hand-off.
 | cells | about 50,000 (ENGINES 2 to 6) | 79,713 after synthesis, 92,885 at hand-off, at ENGINES = 2, the lowest setting | 79,608 after synthesis, 92,102 at hand-off, at ENGINES = 2, the lowest setting |
 | utilization at floorplan, outline | 54% at RTL freeze, 1.5:1 | 53.99% at the freeze's area, 58.1% today, core 236.088 x 157.410 um | 53.99% at the freeze's area, 58.1% today, core 236.088 x 157.410 um |
 | SLVT share | at most 25% of cells | 9.55% (8,875 of 92,885) | 9.23% (8,497 of 92,102) |
-| core_clk insertion delay | at most 350 ps | SS 283.7 ps, FF 201.9 ps | SS 319.1 ps, FF 229.1 ps |
-| skew among unscheduled flops (SS / FF) | at most 80 ps | core_clk 61.6 / 60.5 ps, mem_clk 58.5 / 56.9 ps, reg_clk 4.0 / 4.1 ps | core_clk 88.5 / 80.2 ps, missed; mem_clk 40.2 / 38.4 ps, reg_clk 3.6 / 3.9 ps |
-| skew schedule, each group within 15 ps of plan at SS and FF, at most 150 ps | | loop registers (-25 ps) 6.8 / 7.2 ps, staging macros 3.1 / 7.6 ps, other macros 10.4 / 5.0 ps, return writes 15.0 (as printed, judged over) / 12.7 ps, missed at SS | loop registers (-25 ps) 14.3 / 13.5 ps, staging macros 22.4 / 19.3 ps, missed, other macros 20.7 / 12.7 ps, missed at SS, return writes 9.4 / 9.0 ps |
-| port registers from the mean arrival | 44.4 ps (5% of the period) | farthest 34.6 ps (core_clk at FF) | farthest 23.4 ps (mem_clk at SS) |
+| core_clk insertion delay | at most 350 ps | SS 284.3 ps, FF 202.5 ps | SS 319.1 ps, FF 229.1 ps |
+| skew among unscheduled flops (SS / FF) | at most 80 ps | core_clk 62.1 / 61.0 ps, mem_clk 58.5 / 56.9 ps, reg_clk 4.0 / 4.1 ps | core_clk 88.5 / 80.2 ps, missed; mem_clk 40.2 / 38.4 ps, reg_clk 3.6 / 3.9 ps |
+| skew schedule, each group within 15 ps of plan at SS and FF, at most 150 ps | | loop registers (-25 ps) 7.0 / 6.9 ps, staging macros 2.8 / 7.3 ps, other macros 10.1 / 5.3 ps, return writes 7.8 / 12.8 ps | loop registers (-25 ps) 14.3 / 13.5 ps, staging macros 22.4 / 19.3 ps, missed, other macros 20.7 / 12.7 ps, missed at SS, return writes 9.4 / 9.0 ps |
+| port registers from the mean arrival | 44.4 ps (5% of the period) | farthest 34.8 ps (core_clk at FF) | farthest 23.4 ps (mem_clk at SS) |
 | hold buffers | under 10% of cell area | 7.68% (948.4 of 12,341.4 um2) | 7.58% (929.5 of 12,266.9 um2) |
 | static IR drop | at most 3% per rail | VDD 2.17% (15.2 mV), VSS 1.80% (12.6 mV) | VDD 2.17% (15.2 mV), VSS 1.80% (12.6 mV) |
 | signals on M1..M7, every third M7 track free | | pass, 1,241 free tracks | pass, 1,241 free tracks |
 | DRC, LVS, routing | clean | pass, router 0 violations | pass, router 0 violations |
 | scan shift, shift-mode hold exceptions | every chain shifts; every excepted endpoint off the chains | pass, 16 chains, 164 endpoints | pass, 16 chains, 164 endpoints |
 | crossings | listed schemes | pass, 13 of 13 | pass, 13 of 13 |
-| timing models against the block | within 2 ps at every port | pass at SS and FF in both modes; `mem_rst_n` to `axi_arvalid` block 105.2 / model 119.8 ps at SS | fails at `axi_arvalid` in func mode (up to 264.2 ps); every other port passes |
+| timing models against the block | within 2 ps at every port | pass at SS and FF in both modes (largest difference 0.0 ps); `mem_rst_n` to `axi_arvalid` block 105.2 / model 119.8 ps at SS | fails at `axi_arvalid` in func mode (up to 264.2 ps); every other port passes |
 
 Figures that rest on the SRAM macros' typical-only views are estimates. Flat
 timing across a hierarchy does not apply: the block is one flat level. The
@@ -152,8 +148,11 @@ Closed:
   (`doc/interface.rst`, with the AR channel and the core's ports at a mem
   reset and the hold-off of dropped candidates), the skew schedule with
   achieved offsets (`doc/skew_schedule.rst`, generated from the clock check
-  of run 35 with ECO round 4, with the return writes judged outside the
-  tolerance at SS) and the review table (`doc/design_review.rst`, with rows
+  of run 35 with ECO round 5, every group within its tolerance), the
+  integration notes (`doc/integration.rst`, with release 1.3's insertion
+  delays, mean arrivals, port slacks and scan chains from
+  `scripts/integration_figures.tcl`, `runs/r35_integration_figures.txt`)
+  and the review table (`doc/design_review.rst`, with rows
   P1 to P6).
 - Murphi models of the slot protocol (`make model`, unchanged since release
   1.2): the message model gives a mem reset at each point of a slot's last
@@ -165,10 +164,15 @@ Closed:
   on run 34's RTL, up to 14.39 core cycles) and passes on 7de1fc5 (P4: 12.56
   core cycles against 13.41), and run 35 lays them out. Review row P6 covers
   the mend of P4.
-- Sign-off of release 1.3 (run 35 with ECO round 4): SIGNOFF OPEN, 27
+- Sign-off of release 1.3 (run 35 with ECO round 5): SIGNOFF OPEN, 27
   passed, every failure on a pending row (the window-filling goal). Hold at
   FF, which round 3's clock moves had left 11.4 ps under 0, is repaired by
   round 4.
+- Own checks of release 1.3 (`make checks THREADS=12` on run 35 with ECO
+  round 5): all pass. The return FIFO's write clocks, 15.0 ps (as printed)
+  from plan at SS after round 4, land at -7.8 to -3.0 ps at SS and -12.8 to
+  -9.4 ps at FF after round 5 moved the one root that sat 37.9 um from its
+  macro pin next to it.
 - The interface gaps of the review after release 1.2 (STATUS, request queue
   depth, reset closing edges, register reopening, rated frequencies, the
   liveness rule and others) are closed in `doc/interface.rst`.
@@ -188,20 +192,13 @@ Open (rows of `signoff/pending`):
   load (16.45 at 8 bytes a core cycle, the goal `bench_fill_candidate_cycles`;
   14.66 idle; 18.16 offered every cycle) and for the uniform mix with the
   stream offered every cycle (13.48), from the sign-off of run 35 with ECO
-  round 4. At `ENGINES = 2` the engines and the stream banks set these rates.
+  round 5. At `ENGINES = 2` the engines and the stream banks set these rates.
   More engines would raise the cell count further above the estimate of
   about 50,000.
-- The return FIFO's write clock pins are 15.0 ps (as printed) from plan at
-  SS, which the own clock check judges over its 15 ps tolerance (12.7 ps at
-  FF). ECO rounds 1 and 2 moved eight mem_clk leaves earlier, which moved the
-  mem_clk mean, and round 3's root moves were predicted at 16.4 and 15.0 ps.
-- `doc/integration.rst` still gives release 1.2's insertion delays, mean
-  arrivals and port slacks; `scripts/integration_figures.tcl` was not run on
-  this hand-off.
 
 Not done:
 
-- Cells: 79,608 after synthesis (run 34) at the lowest setting `ENGINES = 2`,
+- Cells: 79,713 after synthesis (run 35) at the lowest setting `ENGINES = 2`,
   above the mission's estimate of about 50,000; no smaller setting exists.
 
 Weaknesses:
@@ -229,14 +226,21 @@ Weaknesses:
   landed about 14 ps earlier than predicted, and its moves of mem_clk leaves
   (skew 68.3 ps, under the limit of 80 but over the repair's target of 60)
   moved the mem_clk mean, which left the return FIFO's write clocks 15.2 ps
-  from plan and input hold at FF under 0 after round 3.
+  from plan and input hold at FF under 0 after round 3. Round 5's root move
+  was predicted from the placement estimate at 6 ps earlier and landed 18 ps
+  earlier; the prediction is printed only, and the clock check judged the
+  result.
 - Our memory guard for run 35 stopped sign-off's own sessions while ECO
   round 4 routed (15:46), so six checks of the sign-off of run 35 before
   round 4 have no result; the sign-off of the round 4 hand-off ran them all.
-- ECO round 4 ran in a copy of run 35's build from a clean clone of a46b9d0
-  (`make eco`), not in one uninterrupted `make signoff`; its sign-off ran
-  with the two hold rows taken out of `signoff/pending` by hand, as the
-  commit after it does.
+- ECO rounds 4 and 5 each ran in a copy of run 35's build from a clean
+  clone of their commit (a46b9d0, 0a18631; `make eco`), not in one
+  uninterrupted `make signoff`; round 4's sign-off ran with the two hold rows
+  taken out of `signoff/pending` by hand, as the commit after it does. In
+  round 5's build a first start of `make views-check` at `THREADS=8` began
+  synthesis again (the stamps hold `THREADS`) and was stopped within two
+  minutes; the synthesis stamp was restored from round 4's build, and no
+  stage output had changed.
 
 - The bench's latency run at window base 0 takes one mem_clk phase for each
   anchor and end, and 16 random anchors below 128; the full sweep of anchors
@@ -291,7 +295,8 @@ Weaknesses:
 - The skew repair of ECO rounds 1 and 2 splits a late leaf only where the
   wire from its driver takes 20 ps or more at SS. A branch that is late for
   another reason is printed as not split and left to the clock check.
-- `flow/9_eco3.tcl` repeats the clock-arrival procedures of `flow/9_eco.tcl`.
+- `flow/9_eco3.tcl` and `flow/9_eco5.tcl` repeat the clock-arrival
+  procedures of `flow/9_eco.tcl`.
 - Detailed routing takes about 34 GB of the machine's 47 GB (run 34's peak
   33.8 GB), so a full run must not have other large jobs beside it.
 - Every stage's stamp holds `THREADS` and the Makefile's checksum, and
@@ -308,7 +313,7 @@ Weaknesses:
   comparator has gone idle, and it is not in CI.
 
 Figures name their runs; `runs/index.rst` lists every run. The figures of
-release 1.3 are from the sign-off of run 35 with ECO round 4 (bd530da, the
+release 1.3 are from the sign-off of run 35 with ECO round 5 (7a06318, the
 same RTL and bench as 7de1fc5 and ed340b9) and from its own checks.
 
 ## Building and testing
@@ -322,7 +327,7 @@ package) for `make model`.
 |---|---|
 | `make ci` | the test command that CI runs (`.ci/run`): `signoff run --only lock,design,bench,coverage,mutants`, `make formal`, the flow through placement without timing weights, `signoff run --early` on the placed database, and the floorplan check |
 | `make synth floorplan pdn place` | the front half of the flow, one checkpoint a stage in `build/flow/` |
-| `make cts groute route final eco` | the back half, to the hand-off in `build/flow/eco/` after three ECO rounds (repair on global routes and extracted wires twice, then the skew groups' clock cells and SLVT flavours on setup paths under 5 ps, judged on extracted wires) |
+| `make cts groute route final eco` | the back half, to the hand-off in `build/flow/eco/` after five ECO rounds (repair on global routes and extracted wires twice; the skew groups' clock cells and SLVT flavours on setup paths under 5 ps, judged on extracted wires; hold repair on every path; a macro unit's far root moved next to its pin) |
 | `make views` | the hand-off views beside the ECO stage's database: abstract, pin order, netlists, constraints and six timing models |
 | `make views-check` | the abstract against the netlist and pin order, and each SS and FF model against the block's own timing |
 | `make skew-doc RUN=...` | the clock check at SS and FF, and `doc/skew_schedule.rst` written from it |

@@ -179,12 +179,11 @@ Closed:
 - The rate's workloads: the bench measures the uniform and window-filling
   mixes with the stream idle, at 8 bytes a core cycle and offered every
   cycle, and `signoff/pending` lists each that misses 12 (see the table).
-- CI: `.ci/run` on a clean checkout of 808c9bc with an empty HOME passed in
-  23 minutes 17 seconds with 8 threads while run 35's ECO round 1 ran beside
-  it (SIGNOFF PARTIAL, 5 passed: lock, design, bench, coverage, mutants;
-  formal 8 passed; early sign-off 5 passed; floorplan check 32 passed).
-  Later commits change documents, the ECO stages after placement, `runs/`
-  and `signoff/pending` only.
+- CI: `.ci/run` on a clean checkout of f821abc with an empty HOME passed in
+  26 minutes 35 seconds with 8 threads, with nothing else running
+  (SIGNOFF PARTIAL, 5 passed: lock, design, bench, coverage, mutants; formal
+  8 passed; early sign-off 5 passed; floorplan check 32 passed). The commit
+  after it changes this README only.
 
 Open (rows of `signoff/pending`):
 

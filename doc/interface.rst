@@ -402,7 +402,7 @@ yet finished) has a floor ``F``, the lowest stream byte it may still read.
 * From acceptance until the match first parks or waits, ``F = max(0, O - 64)``.
   This includes the intake's check stages, however long a checked candidate
   waits there. A candidate that is then dropped holds the port only in the
-  cycle after its acceptance, before its checks are known.
+  second cycle after its acceptance, before its checks are known.
 * At each park or wait, ``F`` becomes the lowest stream byte that the match
   still needs, and it keeps that value until the match runs again. After the
   backward pass this is the stream byte of the compared-up-to position, so a
@@ -418,8 +418,8 @@ cycle. The floor of a slot accepted in cycle ``t`` takes part from cycle
 ``t + 4`` at the latest (see Intake). We track floors at 256-byte granularity,
 so the port may stall up to 255 bytes earlier than a byte-exact rule would.
 Floors are compared modulo 16 KB, so a candidate that is dropped also holds the
-port in the cycle after its acceptance when its floor is a multiple of 16 KB
-from that block. The floors of live slots and of candidates that pass the
+port in the second cycle after its acceptance when its floor is a multiple of
+16 KB from that block. The floors of live slots and of candidates that pass the
 checks are never that far from it. ``strm_ready`` is low only while a floor
 holds the port, while the core is in reset and while its ports are closed after
 a reset of any domain.
@@ -695,7 +695,7 @@ Candidate intake
        below ``C - 8128`` only, and from then on its floor holds the port (see
        Hold-off), so none of its bytes is overwritten. A candidate one byte
        older is dropped as DROP_AGE, and its floor takes part in the hold-off
-       only in the cycle after its acceptance.
+       only in the second cycle after its acceptance.
    * - candidate and a slot freed in one cycle
      - The intake sees a slot released in the cycle after the output stage
        takes the slot's outcome (a match into the output FIFO, or a drop). A

@@ -95,8 +95,8 @@ the same way and waits in its entry.
 
 ``ENGINES`` was planned at 4 and may be set from 2 to 6. The value is set once,
 from the first synthesis, to come nearest 50,000 placed cells. It changes how
-many replays overlap, not the rate, as long as the workload run still meets 12
-cycles a candidate.
+many replays overlap. At 2 engines it also sets the rate of several workloads
+(see Rate).
 
 The first synthesis (Yosys, hierarchy kept, LVT at SS, no scan or buffering)
 gave 92,530 cells at 4 engines, with 16,166 to 16,371 cells in each engine and
@@ -142,8 +142,8 @@ pass past 32 bytes adds a few cycles, and the hand-over takes about 2.
   candidate every 7.5 cycles, and the memory's 11.25 cycles a window sets the
   rate.
 * A window-filling candidate compares 64 bytes backward and up to 192 forward.
-  The cycle budget gives about 21 engine cycles for it. The bench measures
-  14.62 cycles a candidate with the stream idle, about 29 engine cycles a
+  The cycle budget gives about 21 engine cycles for it. With the stream idle
+  the bench's window-filling figure comes to about 29 engine cycles a
   candidate at two engines, so the engines, not the memory, set the rate. We
   have not broken those 29 cycles down by cause.
 * A stream source that offers a word every cycle, paced only by the
@@ -269,62 +269,69 @@ follows from three figures:
 The workload run uses 250 ns, which leaves 63 ns. At 320 ns the rate would fall
 to 12.2 cycles.
 
-The rate of one candidate per 12 core cycles holds for this workload, which
-the bench's workload run measures (``FIGURE candidate_cycles``, goal at most
-12): match lengths uniform over the first window (backward extension from 0
-to 64 bytes, the match ending anywhere in the window), one window a
-candidate, memory latency 250 ns with 32 reads outstanding, candidates
-offered back to back, and the stream written at 8 bytes a core cycle with
-candidates arriving up to 2048 bytes ahead of their anchors' bytes, or the
-stream idle. Under the other workloads that the bench measures, the rate at
-``ENGINES = 2`` misses the requirement, because the engines and the stream
-banks limit it before the memory does. The window-filling figure has the
-goal of at most 12 as well.
+The bench measures the rate under seven workloads. All of them have one
+window a candidate, memory latency 250 ns with 32 reads outstanding, beats
+back to back, ``axi_arready`` and ``match_ready`` high, and anchors of 4 to 16 bytes
+(1 to 32 in the spread workload). Each candidate is offered once the one
+before it is accepted and, in the offset-order workloads, once the stream
+count reaches its lead. The uniform mix has a backward extension from 0 to 64 bytes and
+the match ending anywhere in the window, and the window-filling mix has
+``b = 64`` and the match ending at the window's last byte. A stream at 8 bytes
+a core cycle is a source that offers a word in half the cycles and holds it
+until it is taken.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 30 16 16 16
+   :widths: 16 24 44 16
 
    * - Mix
-     - Stream during the run
+     - Stream
+     - Candidates
      - Bench figure
-     - Core cycles a candidate
-     - Requirement (at most 12)
    * - uniform
      - 8 bytes a core cycle
+     - 384, 88 bytes apart, each offered when ``C`` reaches 2048 bytes below
+       its offset, so they arrive in offset order 2048 bytes ahead
      - ``candidate_cycles``
-     - 11.71
-     - met
+   * - uniform
+     - 8 bytes a core cycle, from ``C = 16384``
+     - 1,200, each made when it is offered, with ``O`` drawn from ``C`` to
+       ``C + 2048``, ``L`` from 1 to 32 and a cache region of its own
+     - ``candidate_spread_cycles``
    * - uniform
      - idle
+     - 384, made when offered, 300 to 1200 bytes behind ``C``
      - ``candidate_idle_cycles``
-     - 11.25
-     - met
    * - uniform
      - a word offered every cycle
+     - 384, made when offered, 300 to 1200 bytes behind ``C``
      - ``candidate_full_cycles``
-     - 14.31
-     - missed
    * - window-filling
      - 8 bytes a core cycle
+     - 256, as for ``candidate_cycles``
      - ``fill_candidate_cycles``
-     - 16.52
-     - missed
    * - window-filling
      - idle
+     - 384, as for ``candidate_idle_cycles``
      - ``fill_idle_cycles``
-     - 14.62
-     - missed
    * - window-filling
      - a word offered every cycle
+     - 384, as for ``candidate_full_cycles``
      - ``fill_full_cycles``
-     - 18.72
-     - missed
 
-The figures are from the bench at 42705d8. In the runs with the stream idle or
-offered every cycle the candidates lie 300 to 1200 bytes behind ``C`` when
-they are offered. The window-filling mix has
-``b = 64`` and matches to the window's last byte.
+Each workload runs eight times in its bench run, each time from another seed,
+and the figure is the worst of the eight. The rate is taken over the last
+three quarters of the candidates (the last half for the window-filling mix at
+8 bytes a core cycle), and for the spread workload between the acceptances of
+candidates 200 and 1,100. ``candidate_cycles`` and
+``fill_candidate_cycles`` are goals of at most 12.
+
+At ``ENGINES = 2`` one candidate per 12 core cycles holds for the uniform mix
+with the stream idle and with the stream at 8 bytes a core cycle and the
+candidates in offset order 2048 bytes ahead. It is missed for the uniform mix
+at leads spread from 0 to 2048 bytes, for the uniform mix with a stream
+offered every cycle, and for the window-filling mix at every stream load. The
+README's table of targets and results gives each figure.
 
 Macro port budgets
 ~~~~~~~~~~~~~~~~~~
@@ -1136,12 +1143,8 @@ busy lanes hold one slot, because a beat allocates only when no lane holds
 its slot, and only a busy lane is ready, because a release cancels the
 lane's context read.
 
-The stage writer gained the ``next_slot`` output. Nothing changes at the
-block's ports, and the bench figures of 4e59aac equal those of c78470c to
-the last digit (11.70 candidate cycles, 16.52 window-filling, 206 replay
-stall cycles, worst latency 12.41 of 13.41). A monitor of the comparator's
-lane state, items and requests, bound into both RTLs outside the
-repository, printed the same lines in every cycle of all twelve bench runs.
+The stage writer has a ``next_slot`` output for this. Nothing changes at
+the block's ports.
 
 Note that ``lane_lead`` depends on the stream buffer's count rule. If the
 stream buffer's ``written_word`` ever moves other than by one word in the
@@ -1238,35 +1241,9 @@ words past the unequal line, and the uniform mix then needs about 20 of 24
 result into the claims, which are on the path to the address pins, so we
 keep the reads.
 
-The bench runs on the lane RTL gave these figures against the RTL before the
-change:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Before
-     - Lanes (d9844d7)
-     - Lanes (f5a7adf)
-   * - candidate cycles of the workload run (goal at most 12)
-     - 11.25
-     - 11.67
-     - 11.70
-   * - window-filling figure
-     - 16.43
-     - 16.37
-     - 16.52
-   * - stream stall cycles of the replay run
-     - 147
-     - 191
-     - 206
-
-In the workload run 89 of 384 windows held a lane at their start, and 86 of
-their lookups settled the match. The other windows were walked by the
-engines as before the change. In the window-filling run only 38 of 256
-windows held a lane, because landed slots wait there for an engine with their
-lanes held, so the figure moves little. More lanes would raise that share at
-about 350 cells a lane.
+In the window-filling mix few windows hold a lane at their start, because
+landed slots wait for an engine with their lanes held. More lanes would raise
+that share at about 350 cells a lane.
 
 The staging banks take 8 beat writes, up to 6 comparator line reads for a
 fresh window (8 for a replay) and about 4 engine line reads for the backward
@@ -1584,8 +1561,7 @@ The loop registers' offset follows from three runs:
   when its group lands 15 ps off plan. Counting the offset one for one, the
   loop keeps about +30 ps at run 8's placement, which is an estimate.
 
-The achieved offsets of run 12 are in the Tawny-MXE skew schedule, and those of
-the closing database are under Closing figures.
+The achieved offsets of the hand-off are in the Tawny-MXE skew schedule.
 
 Floorplan
 ---------
@@ -1866,93 +1842,9 @@ The figures come from these runs:
 Closing figures
 ---------------
 
-The table holds the figures of the closing database, run 22's hand-off after
-its third ECO round, from the sign-off run on it and the project's own
-checks. A figure from another run names it. Figures that include a macro path
-or a macro clock pin rest on the typical-only SRAM views and are estimates.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 18 38 16
-
-   * - Target
-     - Limit
-     - Result
-     - Run
-   * - setup, func
-     - no negative slack
-     - SS +4.1, TT +169.1, FF +230.7 ps
-     - 22
-   * - hold, func
-     - no negative slack
-     - SS +29.3, TT +20.1, FF +10.9 ps
-     - 22
-   * - setup, shift
-     - no negative slack
-     - SS +818.6, TT +839.5, FF +850.6 ps
-     - 22
-   * - hold, shift
-     - no negative slack
-     - SS +29.3, TT +19.0, FF +7.9 ps
-     - 22
-   * - slew
-     - at most 320 ps
-     - none over, worst 255.0 ps at SS and 250.8 ps at FF
-     - 22
-   * - cells
-     - about 50,000
-     - 69,097 after synthesis, 80,593 placed, at ``ENGINES = 2``
-     - 22
-   * - utilization at floorplan
-     - 54% at RTL freeze
-     - 53.99% at the freeze's area, 54.76% today
-     - 22
-   * - SLVT cells
-     - at most 25%
-     - 7.22% (5,818 of 80,593)
-     - 22
-   * - core_clk insertion delay
-     - at most 350 ps
-     - SS 294.0 ps, FF 213.8 ps
-     - 22
-   * - skew among unscheduled flops (SS / FF)
-     - at most 80 ps
-     - core_clk 58.1 / 60.6 ps, mem_clk 20.8 / 24.0 ps, reg_clk 10.2 / 8.9 ps
-     - 22
-   * - skew schedule, worst from plan (SS / FF)
-     - 15 ps
-     - loop registers 10.4 / 11.8 ps, staging macros 2.8 / 3.2 ps, other
-       core_clk macros 6.8 / 7.0 ps, return writes 9.1 / 4.7 ps
-     - 22
-   * - port registers from the mean arrival
-     - 44.4 ps
-     - farthest 15.3 ps (mem_clk at FF)
-     - 22
-   * - hold buffers
-     - under 10% of cell area
-     - 8.13% (887.5 of 10,911.6 um2)
-     - 22
-   * - static IR drop
-     - at most 3% per rail
-     - VDD 2.17% (15.2 mV), VSS 1.80% (12.6 mV)
-     - 22
-   * - DRC, LVS
-     - clean
-     - pass (DRC on 77 of 384 windows), router 0 violations
-     - 22
-   * - candidate rate
-     - at most 12 cycles
-     - 11.25 cycles
-     - 22
-   * - window-filling rate
-     - reported
-     - 16.43 cycles
-     - 22
-   * - latency at the ports, anchors up to 16 bytes
-     - 13.41 core cycles
-     - 13.35 core cycles; longer anchors add a cycle for every further
-       16 bytes (review case C3, open)
-     - 22
+The figures of the hand-off, each with the run that gave it, are in the
+README's table of targets and results. Figures that include a macro path or a
+macro clock pin rest on the typical-only SRAM views and are estimates.
 
 Verification plan
 -----------------
@@ -2050,20 +1942,16 @@ author than the RTL's. Its runs take under 40 s together.
    * - Run
      - Content
    * - test=workload
-     - sustained candidates with match lengths uniform over the first window,
-       memory answering a beat each mem_clk after 250 ns, stream at 8 bytes a
-       core cycle. Prints ``FIGURE candidate_cycles`` and gives the activity
-       for power. Further phases measure the same mix with the stream idle
-       (``candidate_idle_cycles``) and with a stream source that offers a
-       word every cycle (``candidate_full_cycles``), candidates 300 to 1200
-       bytes behind ``C``
+     - the uniform mix under four of the rate workloads of section Rate, each
+       eight times from its own seed, every match checked against the model:
+       offset order at 8 bytes a core cycle (``FIGURE candidate_cycles``),
+       leads spread from 0 to 2048 bytes (``candidate_spread_cycles``), the
+       stream idle (``candidate_idle_cycles``) and offered every cycle
+       (``candidate_full_cycles``). It gives the activity for power
    * - test=fill
-     - window-filling matches, with their own rate figure, at the worst
-       alignment (``A - W = 64``, ``O`` of 15 mod 16), among them anchors of
-       100 bytes, stream at 8 bytes a core cycle
-       (``fill_candidate_cycles``), and phases with the stream idle
-       (``fill_idle_cycles``) and offered every cycle
-       (``fill_full_cycles``)
+     - the window-filling mix under the other three rate workloads, eight
+       times each (``fill_candidate_cycles``, ``fill_idle_cycles``,
+       ``fill_full_cycles``)
    * - test=replay
      - matches parking two and more times with the stream at 8 bytes a cycle,
        stream stall cycles printed and bounded, anchors running over several

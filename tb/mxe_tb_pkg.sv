@@ -61,7 +61,8 @@ package mxe_tb_pkg;
     OFFER_PLAIN,
     OFFER_AGE_PROBE,
     OFFER_LEAD_PROBE,
-    OFFER_BEHIND_PROBE
+    OFFER_BEHIND_PROBE,
+    OFFER_SPREAD_PROBE
   } offer_kind_t;
 
   typedef struct {
@@ -188,6 +189,13 @@ package mxe_tb_pkg;
     static function automatic void random_seed(longint unsigned seed);
       random_state = seed ^ 64'h9E37_79B9_7F4A_7C15;
       if (random_state == 0) random_state = 1;
+    endfunction
+    // The name is folded into the seed, so that workloads given one seed number draw apart.
+    static function automatic void random_seed_named(longint unsigned seed, string name);
+      longint unsigned mixed;
+      mixed = seed;
+      for (int i = 0; i < name.len(); i++) mixed = (mixed ^ longint'(name[i])) * 64'h0000_0100_0000_01B3;
+      bench::random_seed(mixed);
     endfunction
     static function automatic longint unsigned random64();
       random_state = random_state ^ (random_state >> 12);
@@ -729,6 +737,7 @@ package mxe_tb_pkg;
       longint unsigned address;
       int unsigned forward;
       if (offer.kind == OFFER_BEHIND_PROBE) return traffic::behind_candidate(offer.probe != 0);
+      if (offer.kind == OFFER_SPREAD_PROBE) return traffic::spread_candidate();
       if (offer.kind == OFFER_AGE_PROBE) offset = accepted_count - AGE_LIMIT + 64 + offer.probe;
       else offset = accepted_count + LEAD_LIMIT + offer.probe;
       address = traffic::take_region(1024) + 4096 + bench::random_range(0, 4095);
@@ -758,6 +767,32 @@ package mxe_tb_pkg;
         backward = bench::random_range(0, 64);
         forward = bench::random_range(anchor, window_end - 1);
       end
+      traffic::shape_cache(offset, address, backward, forward);
+      return bench::candidate_data(offset, address, anchor);
+    endfunction
+
+    // A candidate 0 to 2048 bytes ahead of the count, with one window and its match ending in it
+    static function automatic logic [127:0] spread_candidate();
+      longint unsigned offset;
+      longint unsigned address;
+      longint unsigned window_end;
+      longint unsigned forward;
+      int unsigned backward;
+      int unsigned anchor;
+
+      // The stream is drawn 64 KB at a time and kept at least 8 KB ahead of the count, so that every
+      // candidate finds its bytes drawn and the stream never stops at the end of what was drawn.
+      if (accepted_count + 8192 > stream_length) begin
+        traffic::stream_extend(accepted_count + 65536);
+        stream_limit = stream_length;
+      end
+
+      offset = accepted_count + bench::random_range(0, 2048);
+      address = traffic::pick_address(WINDOW_BYTES * 2, 0);
+      window_end = bench::window_base(address) + WINDOW_BYTES - address;
+      anchor = bench::random_range(1, 32);
+      backward = bench::random_range(0, 64);
+      forward = bench::random_range(anchor, window_end - 1);
       traffic::shape_cache(offset, address, backward, forward);
       return bench::candidate_data(offset, address, anchor);
     endfunction

@@ -879,53 +879,136 @@ module tawny_mxe_tb;
                                   error_address));
   endtask
 
+  // RATE OVER SEEDS
+  localparam int unsigned RATE_REPEATS = 8;
+  longint unsigned run_seed = 1;
+
+  // Repeat k reseeds the generator with 1000 * seed + k, folded with the figure's name. It goes on
+  // from the stream count, the stream bytes and the cache regions that the previous repeat left, and
+  // the figure is the worst repeat.
+  task automatic measure_rate(input string name);
+    real rates [RATE_REPEATS];
+    longint unsigned seeds [RATE_REPEATS];
+    real rate;
+    string label;
+    int lowest;
+    int highest;
+
+    for (int k = 0; k < RATE_REPEATS; k++) begin
+      seeds[k] = 1000 * run_seed + k + 1;
+      bench::random_seed_named(seeds[k], name);
+
+      // Every window of the earlier repeats has been read, and regions are never reused, so their
+      // cache lines are dropped to keep lookups short.
+      bench::clear_cache();
+
+      label = $sformatf("seed %0d", seeds[k]);
+      case (name)
+        "candidate_cycles": measure_streaming({"workload, ", label}, 0, 384, 96, rate);
+        "candidate_spread_cycles": measure_spread({"spread leads, ", label}, rate);
+        "candidate_idle_cycles": measure_behind({"uniform mix with the stream idle, ", label}, 0, 0, rate);
+        "candidate_full_cycles": measure_behind({"uniform mix with the stream offered every cycle, ", label}, 0, 1, rate);
+        "fill_candidate_cycles": measure_streaming({"fill, ", label}, 1, 256, 128, rate);
+        "fill_idle_cycles": measure_behind({"window-filling mix with the stream idle, ", label}, 1, 0, rate);
+        "fill_full_cycles": measure_behind({"window-filling mix with the stream offered every cycle, ", label}, 1, 1,
+                                           rate);
+        default: abort_run($sformatf("no rate workload named %s", name));
+      endcase
+      rates[k] = rate;
+      $display("RATE %s seed %0d: %0.2f", name, seeds[k], rate);
+    end
+
+    lowest = 0;
+    highest = 0;
+    for (int k = 1; k < RATE_REPEATS; k++) begin
+      if (rates[k] < rates[lowest]) lowest = k;
+      if (rates[k] > rates[highest]) highest = k;
+    end
+    $display("RATE %s: lowest %0.2f (seed %0d), highest %0.2f (seed %0d), seeds %0d to %0d", name, rates[lowest],
+             seeds[lowest], rates[highest], seeds[highest], seeds[0], seeds[RATE_REPEATS - 1]);
+    $display("FIGURE %s %0.2f", name, rates[highest]);
+  endtask
+
   // RUN: WORKLOAD
   task automatic run_workload();
+    measure_rate("candidate_cycles");
+    measure_rate("candidate_spread_cycles");
+    measure_rate("candidate_idle_cycles");
+    measure_rate("candidate_full_cycles");
+  endtask
+
+  // STREAMING MIX
+  // Candidates lie 88 bytes apart from 256 bytes past the count, and each is offered once the stream
+  // is 2048 bytes short of its offset, with the stream at 8 bytes a core cycle. The rate leaves out
+  // the first warm candidates.
+  task automatic measure_streaming(input string label, input bit fill, input int unsigned count, input int unsigned warm,
+                                   output real figure);
     plan_t plan;
-    real figure;
+    longint unsigned start;
+    int unsigned first;
     int unsigned idle_before;
     int unsigned idle_during;
-    plan = traffic::plan_default(384, 256, 88);
-    plan.ahead = 0;
+    start = accepted_count;
+    first = accept_cycles.size();
+    plan = traffic::plan_default(count, start + 256, 88);
+    plan.fill = fill;
     traffic::stream_extend(plan.first + plan.spacing * plan.count + 12288);
     traffic::plan_traffic(plan);
-    offers[0].after = 2048;
-    for (int i = 1; i < offers.size(); i++) begin
+    foreach (offers[i]) begin
       longint unsigned offset = offers[i].data[63:0];
-      offers[i].after = (offset > 2048) ? offset - 2048 : 0;
-      if (offers[i].after < 2048) offers[i].after = 2048;
+      offers[i].after = (offset > start + 4096) ? offset - 2048 : start + 2048;
     end
     stream_rate = 8;
     stream_limit = stream_length;
-    wait_accepted(96, "workload");
+
+    wait_accepted(first + warm, label);
     idle_before = offer_idle_cycles;
-    wait_accepted(384, "workload");
+    wait_accepted(first + count, label);
     idle_during = offer_idle_cycles - idle_before;
-    figure = traffic::cycles_per_candidate(95, 383);
-    $display("FIGURE candidate_cycles %0.2f", figure);
-    bench::check(idle_during * 100 <= (accept_cycles[383] - accept_cycles[95]),
-          $sformatf("workload not backlogged: candidate port idle %0d cycles of the measurement", idle_during));
-    finish_phase("workload", 20000.0, 1);
-    $display("RUN workload: candidate_cycles %0.2f over candidates 96 to 384 (goal at most 12), %0d stream stall cycles",
-             figure, stream_stalls);
-    measure_behind("candidate_idle_cycles", 0, 0);
-    measure_behind("candidate_full_cycles", 0, 1);
+    figure = traffic::cycles_per_candidate(first + warm - 1, first + count - 1);
+
+    // The window-filling mix holds slots long enough for the hold-off to stop the stream, and its
+    // offers wait for the stream, so its port is not checked for backlog.
+    if (!fill)
+      bench::check(idle_during * 100 <= (accept_cycles[first + count - 1] - accept_cycles[first + warm - 1]),
+                   $sformatf("%s: not backlogged, candidate port idle %0d cycles of the measurement", label,
+                             idle_during));
+    finish_phase(label, 20000.0, 1);
+  endtask
+
+  // SPREAD LEADS
+  // 1200 candidates are offered back to back, each made as it is offered, 0 to 2048 bytes ahead of
+  // the count, with the stream at 8 bytes a core cycle. The rate is taken from candidate 200 to 1100.
+  task automatic measure_spread(input string label, output real figure);
+    int unsigned first;
+    int unsigned idle_before;
+    int unsigned idle_during;
+    memory_latency_ns = 250.0;
+    traffic::stream_extend(((accepted_count > 16384) ? accepted_count : 16384) + 8192);
+    stream_limit = stream_length;
+    stream_rate = 8;
+    wait_stream_sent(16384, label);
+
+    first = accept_cycles.size();
+    for (int i = 0; i < 1200; i++) traffic::add_probe(OFFER_SPREAD_PROBE, 0, 0);
+    wait_accepted(first + 200, label);
+    idle_before = offer_idle_cycles;
+    wait_accepted(first + 1100, label);
+    idle_during = offer_idle_cycles - idle_before;
+    figure = traffic::cycles_per_candidate(first + 199, first + 1099);
+    bench::check(idle_during * 100 <= (accept_cycles[first + 1099] - accept_cycles[first + 199]),
+                 $sformatf("%s: not backlogged, candidate port idle %0d cycles of the measurement", label, idle_during));
+    finish_phase(label, 20000.0, 1);
   endtask
 
   // RATE BEHIND THE COUNT
   // 384 candidates 300 to 1200 bytes behind C are offered back to back, and the rate is taken over the
   // last 288 of them, as in the workload run. The stream is either stopped or offered every cycle, in
   // which case the hold-off alone paces it. The figure is reported only.
-  task automatic measure_behind(input string name, input bit fill, input bit stream_full);
-    real figure;
+  task automatic measure_behind(input string label, input bit fill, input bit stream_full, output real figure);
     int unsigned first;
     int unsigned idle_before;
     int unsigned idle_during;
-    string label;
-    label = "uniform mix";
-    if (fill) label = "window-filling mix";
-    if (stream_full) label = {label, " with the stream offered every cycle"};
-    else label = {label, " with the stream idle"};
     stream_rate = 0;
     while (stream_presenting) @(posedge core_clk);
     traffic::stream_extend(accepted_count + (stream_full ? 131072 : 1024));
@@ -939,37 +1022,17 @@ module tawny_mxe_tb;
     wait_accepted(first + 384, label);
     idle_during = offer_idle_cycles - idle_before;
     figure = traffic::cycles_per_candidate(first + 95, first + 383);
-    $display("FIGURE %s %0.2f", name, figure);
     bench::check(idle_during * 100 <= (accept_cycles[first + 383] - accept_cycles[first + 95]),
                  $sformatf("%s: not backlogged, candidate port idle %0d cycles of the measurement", label, idle_during));
     stream_rate = 0;
     finish_phase(label, 20000.0, 1);
-    $display("RUN %s: %s %0.2f over candidates %0d to %0d, 250 ns memory latency (reported)", label, name, figure,
-             first + 96, first + 384);
   endtask
 
   // RUN: FILL
   task automatic run_fill();
-    plan_t plan;
-    real figure;
-    plan = traffic::plan_default(256, 256, 88);
-    plan.fill = 1;
-    traffic::stream_extend(plan.first + plan.spacing * plan.count + 12288);
-    traffic::plan_traffic(plan);
-    foreach (offers[i]) begin
-      longint unsigned offset = offers[i].data[63:0];
-      offers[i].after = (offset > 2048) ? offset - 2048 : 0;
-      if (offers[i].after < 2048) offers[i].after = 2048;
-    end
-    stream_rate = 8;
-    stream_limit = stream_length;
-    wait_accepted(256, "fill");
-    figure = traffic::cycles_per_candidate(127, 255);
-    $display("FIGURE fill_candidate_cycles %0.2f", figure);
-    finish_phase("fill", 20000.0, 1);
-    $display("RUN fill: fill_candidate_cycles %0.2f over candidates 128 to 256", figure);
-    measure_behind("fill_idle_cycles", 1, 0);
-    measure_behind("fill_full_cycles", 1, 1);
+    measure_rate("fill_candidate_cycles");
+    measure_rate("fill_idle_cycles");
+    measure_rate("fill_full_cycles");
   endtask
 
   // RUN: REPLAY
@@ -3652,11 +3715,9 @@ module tawny_mxe_tb;
 
   // MAIN
   initial begin
-    longint unsigned seed;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    seed = 1;
-    void'($value$plusargs("seed=%d", seed));
-    bench::random_seed(seed ^ {32'h0, test_name.len()});
+    void'($value$plusargs("seed=%d", run_seed));
+    bench::random_seed(run_seed ^ {32'h0, test_name.len()});
     expected = '{default: 0};
     limit_hits = '{0, 0, 0};
     power_up();

@@ -224,7 +224,7 @@ between free ones, and M8 and M9 straps. The supply pins are the M9 straps.
 The M9 pins run from y = 1.071 to 158.499 um. The static IR analysis of
 sign-off fed each net over all 24 of its M9 straps along their full length,
 since the configuration names no source points of its own. At that feed, with
-92.9 mW (sign-off's power of release 1.3's hand-off at TT with the workload's
+95.7 mW (sign-off's power of release 1.3's hand-off at TT with the workload's
 activity and the SRAM figures of the plan) the drop was 2.17% on VDD (15.2 mV) and 1.80% on VSS
 (12.6 mV) against the specification's limit of 3% per rail.
 

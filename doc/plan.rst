@@ -138,9 +138,20 @@ the context (see Latency), every further 16 bytes take one cycle, a backward
 pass past 32 bytes adds a few cycles, and the hand-over takes about 2.
 
 * The uniform mix compares about 90 bytes forward and 32 backward on average
-  and keeps an engine about 15 cycles, so two engines could take one
-  candidate every 7.5 cycles, and the memory's 11.25 cycles a window sets the
-  rate.
+  and keeps an engine about 15 cycles when the comparator has settled its
+  window, so two engines could take one candidate every 7.5 cycles, and the
+  memory's 11.25 cycles a window would set the rate.
+* That holds only while the comparator's four lanes reach most windows. A
+  lane is taken at a window's first beat and freed when an engine starts that
+  slot. Once landed slots queue for the engines, a lane is held for hundreds
+  of cycles, most windows land without a lane, and the engines walk them at
+  about 23 cycles a window. With 2 engines the queue then grows until every
+  slot is taken, and the rate settles at about 12 cycles a candidate, set by
+  the engines. The spread workload reaches this state and misses 12. The
+  offset-order workload reaches it later and stays just under 12, since its
+  engines wait less for stream reads (run 35's record, section Rate over
+  seeds). Taking landed slots that hold a lane ahead of the others would free
+  the lanes, at a few hundred cells, and is not in the RTL.
 * A window-filling candidate compares 64 bytes backward and up to 192 forward.
   The cycle budget gives about 21 engine cycles for it. With the stream idle
   the bench's window-filling figure comes to about 29 engine cycles a

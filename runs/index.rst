@@ -326,8 +326,8 @@ mode with 5% OCV and ideal clocks before the clock tree, propagated after it.
      - 0, DRC pass
      - 12,266.9
    * - :doc:`r35_release_1_3_again`
-     - 7de1fc5, ECO stages at 7be2990 (clean clone); ECO rounds 4 at a46b9d0 and 5 at 0a18631, each in a copy of its build; sign-off at 7a06318
-     - release 1.3 with the latency fix: before round 4 SIGNOFF FAIL (hold at FF, six checks stopped by our memory guard); after round 4 SIGNOFF OPEN, 27 passed, own clock check over on the return writes (15.0 ps as printed, limit 15); after round 5 SIGNOFF OPEN, 27 passed, open on the window-filling goal, every own check passes
+     - 7de1fc5, ECO stages at 7be2990 (clean clone); ECO rounds 4 at a46b9d0 and 5 at 0a18631, each in a copy of its build; sign-off at 7a06318, and at 3dd1042 with the bench's rate workloads over eight seeds
+     - release 1.3 with the latency fix: before round 4 SIGNOFF FAIL (hold at FF, six checks stopped by our memory guard); after round 4 SIGNOFF OPEN, 27 passed, own clock check over on the return writes (15.0 ps as printed, limit 15); after round 5 SIGNOFF OPEN, 27 passed, open on the window-filling goal, every own check passes; at 3dd1042 SIGNOFF OPEN, 27 passed, spread-lead rate 12.15 missed (pending row)
      - +5.8 (extracted)
      - 0.0
      - +10.1 (FF)

@@ -269,3 +269,127 @@ two minutes. The synthesis netlist was not rewritten, the two side files it
 had rewritten were equal to round 4's, and the synthesis stamp was restored
 from round 4's build; the check then ran at ``THREADS=12``.
 
+
+Rate over seeds
+---------------
+
+The rate figures above come from one draw each. The bench at 3dd1042 runs
+every rate workload eight times, each from a seed derived from ``+seed`` and
+the figure's name, and gives the worst. It also adds the uniform mix at 8
+bytes a core cycle with leads spread from 0 to 2048 bytes
+(``candidate_spread_cycles``, 1,200 candidates a repeat, the rate between
+candidates 200 and 1,100). Sign-off's bench run (``+seed=1``, seeds 1001 to
+1008):
+
+.. code-block:: text
+
+   RATE candidate_spread_cycles: lowest 11.82 (seed 1006), highest 12.15 (seed 1007), seeds 1001 to 1008
+   figures: bench_candidate_cycles=11.81 bench_candidate_spread_cycles=12.15 bench_candidate_idle_cycles=11.33
+            bench_candidate_full_cycles=14.22 bench_fill_candidate_cycles=16.55 bench_fill_idle_cycles=14.72
+            bench_fill_full_cycles=18.9
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - One draw (7a06318)
+     - Seeds 1001 to 1008, worst
+     - Seeds 2001 to 2008 and 7001 to 7008, worst
+   * - ``candidate_cycles``
+     - 11.79
+     - 11.81
+     - 11.92
+   * - ``candidate_spread_cycles``
+     - not measured
+     - 12.15
+     - 12.16
+   * - ``candidate_idle_cycles``
+     - 11.21
+     - 11.33
+     - 11.36
+   * - ``candidate_full_cycles``
+     - 13.48
+     - 14.22
+     - 15.12
+   * - ``fill_candidate_cycles``
+     - 16.45
+     - 16.55
+     - 16.58
+   * - ``fill_idle_cycles``
+     - 14.66
+     - 14.72
+     - 14.75
+   * - ``fill_full_cycles``
+     - 18.16
+     - 18.90
+     - 19.75
+
+Sign-off of the round 5 hand-off with this bench (``signoff run
+signoff/tawny_mxe.toml --record`` in a clone at 3dd1042, the same build):
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 909 s
+   PASS  power        5 of 5 items passed, 925 s
+   PASS  mutants      2 of 2 items passed, 1093 s
+   OPEN  goals        2 of 3 items passed, 0 s
+           fail bench_fill_candidate_cycles: 16.55 (at most 12) [open: ...]
+   SIGNOFF OPEN tawny_mxe (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every layout figure equals the sign-off at 7a06318. Power rose from 92.9 to
+95.7 mW, since the workload run that gives the activity now holds all four
+uniform workloads eight times each. ``runs/signoff.csv`` is this run's
+record.
+
+The last column is the same bench binary run by hand with ``+seed=2`` and
+``+seed=7``; every run ended BENCH PASS. The worst of eight is not a bound,
+and the mixes with the stream offered every cycle move by more than a cycle
+between seed sets.
+
+A probe of the spread workload at d77f3a6's RTL (counters on inside signals
+in a scratch copy of the bench, seeds 1 to 4, not in the repository) found
+the engines setting the rate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seeds 1 to 4
+     - Spread leads
+     - Offset order, 1,200 candidates
+   * - core cycles a candidate
+     - 11.88 to 12.12
+     - 11.44 to 11.68
+   * - landed slots waiting for an engine (mean)
+     - 32.5 to 34.8
+     - 25.7 to 30.0
+   * - landing to engine start (cycles)
+     - 385 to 416
+     - 290 to 346
+   * - windows holding a comparator lane at landing
+     - 11.0 to 11.9%
+     - 13.2 to 15.0%
+   * - engine cycles, walked window / lane-settled window
+     - 22.5 to 23.4 / 14.7 to 15.6
+     - 22.0 to 22.6 / 15.0 to 15.7
+   * - engine cycles waiting for stream reads, per start
+     - 2.6 to 3.2
+     - 1.8 to 2.1
+   * - R channel busy
+     - 94.4 to 96.1%
+     - 98.1 to 100%
+   * - AR idle with the request FIFO empty
+     - 59 to 71%
+     - 23 to 48%
+
+A lane is taken at a window's first beat and freed only when an engine
+starts that slot. With about 33 landed slots queued, a lane is held about 400
+cycles, the four lanes reach about one window in nine, and the engines walk
+the rest. The intake then waits on slots (every slot claimed in 69 to 75% of
+the cycles in which ``cand_ready`` is low), the request FIFO runs empty, and
+the R channel idles. No candidate's anchor bytes were missing at its landing.
+The extra stream-read waits of the spread workload were not traced to a
+cause. Placing its candidates 512 to 2,560 bytes behind ``C`` (11.80 to
+12.01) or giving them anchors of 4 to 16 bytes (11.95 to 11.98) left the
+rate near 12. Dispatching landed slots that hold a lane first should free the
+lanes within about 20 cycles (an estimate), and it was not tried.
+``signoff/pending`` lists the spread workload as ``rate_uniform_spread``.

@@ -1,10 +1,11 @@
 name,figure,value
-tawny_mxe,bench_candidate_cycles,11.79
-tawny_mxe,bench_candidate_full_cycles,13.48
-tawny_mxe,bench_candidate_idle_cycles,11.21
-tawny_mxe,bench_fill_candidate_cycles,16.45
-tawny_mxe,bench_fill_full_cycles,18.16
-tawny_mxe,bench_fill_idle_cycles,14.66
+tawny_mxe,bench_candidate_cycles,11.81
+tawny_mxe,bench_candidate_full_cycles,14.22
+tawny_mxe,bench_candidate_idle_cycles,11.33
+tawny_mxe,bench_candidate_spread_cycles,12.15
+tawny_mxe,bench_fill_candidate_cycles,16.55
+tawny_mxe,bench_fill_full_cycles,18.9
+tawny_mxe,bench_fill_idle_cycles,14.72
 tawny_mxe,bench_latency_cycles,12.56
 tawny_mxe,bench_replay_stall_cycles,197
 tawny_mxe,cell_area_um2,12341.4
@@ -15,7 +16,7 @@ tawny_mxe,exceptions,19
 tawny_mxe,hold_slack_ns,0.010112
 tawny_mxe,max_delays_ns,0.88
 tawny_mxe,period_ns,0.8889
-tawny_mxe,power_mw,92.8749
+tawny_mxe,power_mw,95.6771
 tawny_mxe,setup_slack_ns,0.005841
 tawny_mxe,synth_cells,79713
 tawny_mxe,timed_endpoints,46393

@@ -13,16 +13,19 @@ The current hand-off is release 1.3, laid out in full from the RTL by run 35
 (`make signoff THREADS=12` in a clean clone of 7de1fc5, its ECO stages at
 7be2990) and finished by ECO rounds 4 (a46b9d0) and 5 (0a18631), each in a
 copy of that build (`runs/r35_release_1_3_again.rst`). Its sign-off
-(`signoff run signoff/tawny_mxe.toml --record`, at 7a06318) ended SIGNOFF
+(`signoff run signoff/tawny_mxe.toml --record`, at 3dd1042) ended SIGNOFF
 OPEN, 27 passed, with one item open on a pending row: the window-filling
 rate goal. Every other check passes, the latency bound at window base 0
 included, and so does every own check (`make checks THREADS=12`). The
-release is not tagged, because that goal and the rate requirement behind it
-are missed: the rate of one candidate per 12 core cycles holds for the
-uniform mix with the stream idle or at 8 bytes a core cycle, and is missed
-for window-filling matches (14.66 to 18.16) and for the uniform mix with a
-stream source that offers a word every cycle (13.48). Each miss is a row of
-`signoff/pending`.
+release is not tagged, because the rate requirement is missed. The bench
+measures seven workloads, each from eight seeds, and each rate figure here
+is the worst of the eight. One candidate per 12 core cycles holds for the
+uniform mix with the stream idle (11.33), and with the stream at 8 bytes a
+core cycle and the candidates in offset order 2048 bytes ahead (11.81). It is
+missed for the uniform mix at 8 bytes a core cycle with the candidates at
+leads spread from 0 to 2048 bytes (12.15), for the uniform mix with a stream
+source that offers a word every cycle (14.22) and for window-filling matches
+(14.72 to 18.90). Each miss is a row of `signoff/pending`.
 
 Release 1.3 carries ECO 1's rule in its RTL (a mem reset ends only the lost
 slots and frees no comparator lane) and fixes four faults of release 1.2: the
@@ -97,42 +100,41 @@ these figures, and `scripts/check_floorplan.tcl` holds them:
 
 ## Targets and results
 
-The release 1.3 column is run 35's hand-off (`build/flow/eco/` after ECO
-round 5, RTL and bench of 7de1fc5 and ed340b9, which this commit keeps), from
-its sign-off at 7a06318 and its own checks. The first layout column is run
-34's hand-off (ECO round 3), from the sign-off and own checks of its `make
-signoff`. Setup and hold are the worse of sign-off's register and output
-items.
+The results are those of run 35's hand-off (`build/flow/eco/` after ECO
+round 5, RTL of 7de1fc5), from its sign-off at 3dd1042, whose bench runs each
+rate workload from eight seeds and gives the worst, and from its own checks.
+Setup and hold are the worse of sign-off's register and output items.
 
-| Target | Limit | Release 1.3 (run 35, ECO round 5) | Release 1.3, first layout (run 34) |
-|---|---|---|---|
-| setup, func | no negative slack | SS +5.8, TT +150.9, FF +199.3 ps | SS +6.4, TT +167.1, FF +197.0 ps |
-| hold, func | no negative slack | SS +29.5, TT +22.7, FF +10.3 ps | SS +34.2, TT +20.7, FF +10.2 ps |
-| setup, shift | no negative slack | SS +3,875.4, TT +4,120.5, FF +4,252.6 ps (the reset pins are held in shift) | SS +3,850.7, TT +4,104.1, FF +4,237.2 ps (the reset pins are held in shift) |
-| hold, shift | no negative slack | SS +20.0, TT +17.5, FF +10.1 ps | SS +23.8, TT +20.5, FF +10.2 ps |
-| slew | at most 320 ps | none over; worst 268.2 ps at SS, 239.0 at TT, 243.3 at FF | none over; worst 253.4 ps at SS, 238.2 at TT, 247.2 at FF |
-| candidate rate, uniform mix, stream at 8 bytes a core cycle (`bench_candidate_cycles`) | at most 12 | 11.79 | 11.71 |
-| window-filling rate, stream at 8 bytes a core cycle (`bench_fill_candidate_cycles`) | at most 12 | 16.45, missed | 16.52, missed |
-| rate, uniform mix, stream idle (`candidate_idle_cycles`) | at most 12 | 11.21 | 11.25 |
-| rate, uniform mix, stream offered every cycle (`candidate_full_cycles`) | at most 12 | 13.48, missed | 14.31, missed |
-| rate, window-filling, stream idle (`fill_idle_cycles`) | at most 12 | 14.66, missed | 14.62, missed |
-| rate, window-filling, stream offered every cycle (`fill_full_cycles`) | at most 12 | 18.16, missed | 18.72, missed |
-| latency, no contention | 12 core cycles + 1.25 ns at the ports (13.41 core cycles) | worst 12.56 for anchors of 1 to 191 bytes, replays, the top clamp, after resets and at window base 0 (anchor addresses 0 to 80, every end line) | worst 12.41 for anchors of 1 to 191 bytes, replays, the top clamp and after resets; at window base 0 met for anchor addresses 0 to 16 and 64 and above, missed for 17 to 63 with the match ending in lines 4 to 7 (up to 14.39) |
-| coverage, mutants | 90% lines and branches; 85% of 30 and 70% of 20 | 99.26%, 98.58%; 27 of 30 and 17 of 20 | not measured by sign-off (the cases run fails); on a scratch copy without the failing checks 99.25%, 98.56%, 28 of 30 and 17 of 20 |
-| cells | about 50,000 (ENGINES 2 to 6) | 79,713 after synthesis, 92,885 at hand-off, at ENGINES = 2, the lowest setting | 79,608 after synthesis, 92,102 at hand-off, at ENGINES = 2, the lowest setting |
-| utilization at floorplan, outline | 54% at RTL freeze, 1.5:1 | 53.99% at the freeze's area, 58.1% today, core 236.088 x 157.410 um | 53.99% at the freeze's area, 58.1% today, core 236.088 x 157.410 um |
-| SLVT share | at most 25% of cells | 9.55% (8,875 of 92,885) | 9.23% (8,497 of 92,102) |
-| core_clk insertion delay | at most 350 ps | SS 284.3 ps, FF 202.5 ps | SS 319.1 ps, FF 229.1 ps |
-| skew among unscheduled flops (SS / FF) | at most 80 ps | core_clk 62.1 / 61.0 ps, mem_clk 58.5 / 56.9 ps, reg_clk 4.0 / 4.1 ps | core_clk 88.5 / 80.2 ps, missed; mem_clk 40.2 / 38.4 ps, reg_clk 3.6 / 3.9 ps |
-| skew schedule, each group within 15 ps of plan at SS and FF, at most 150 ps | | loop registers (-25 ps) 7.0 / 6.9 ps, staging macros 2.8 / 7.3 ps, other macros 10.1 / 5.3 ps, return writes 7.8 / 12.8 ps | loop registers (-25 ps) 14.3 / 13.5 ps, staging macros 22.4 / 19.3 ps, missed, other macros 20.7 / 12.7 ps, missed at SS, return writes 9.4 / 9.0 ps |
-| port registers from the mean arrival | 44.4 ps (5% of the period) | farthest 34.8 ps (core_clk at FF) | farthest 23.4 ps (mem_clk at SS) |
-| hold buffers | under 10% of cell area | 7.68% (948.4 of 12,341.4 um2) | 7.58% (929.5 of 12,266.9 um2) |
-| static IR drop | at most 3% per rail | VDD 2.17% (15.2 mV), VSS 1.80% (12.6 mV) | VDD 2.17% (15.2 mV), VSS 1.80% (12.6 mV) |
-| signals on M1..M7, every third M7 track free | | pass, 1,241 free tracks | pass, 1,241 free tracks |
-| DRC, LVS, routing | clean | pass, router 0 violations | pass, router 0 violations |
-| scan shift, shift-mode hold exceptions | every chain shifts; every excepted endpoint off the chains | pass, 16 chains, 164 endpoints | pass, 16 chains, 164 endpoints |
-| crossings | listed schemes | pass, 13 of 13 | pass, 13 of 13 |
-| timing models against the block | within 2 ps at every port | pass at SS and FF in both modes (largest difference 0.0 ps); `mem_rst_n` to `axi_arvalid` block 105.2 / model 119.8 ps at SS | fails at `axi_arvalid` in func mode (up to 264.2 ps); every other port passes |
+| Target | Limit | Release 1.3 (run 35, ECO round 5) |
+|---|---|---|
+| setup, func | no negative slack | SS +5.8, TT +150.9, FF +199.3 ps |
+| hold, func | no negative slack | SS +29.5, TT +22.7, FF +10.3 ps |
+| setup, shift | no negative slack | SS +3,875.4, TT +4,120.5, FF +4,252.6 ps (the reset pins are held in shift) |
+| hold, shift | no negative slack | SS +20.0, TT +17.5, FF +10.1 ps |
+| slew | at most 320 ps | none over; worst 268.2 ps at SS, 239.0 at TT, 243.3 at FF |
+| candidate rate, uniform mix, stream at 8 bytes a core cycle, candidates in offset order 2048 bytes ahead (`bench_candidate_cycles`) | at most 12 | 11.81 |
+| rate, uniform mix, stream at 8 bytes a core cycle, leads spread from 0 to 2048 bytes (`candidate_spread_cycles`) | at most 12 | 12.15, missed |
+| rate, uniform mix, stream idle (`candidate_idle_cycles`) | at most 12 | 11.33 |
+| rate, uniform mix, stream offered every cycle (`candidate_full_cycles`) | at most 12 | 14.22, missed |
+| window-filling rate, stream at 8 bytes a core cycle (`bench_fill_candidate_cycles`) | at most 12 | 16.55, missed |
+| rate, window-filling, stream idle (`fill_idle_cycles`) | at most 12 | 14.72, missed |
+| rate, window-filling, stream offered every cycle (`fill_full_cycles`) | at most 12 | 18.90, missed |
+| latency, no contention | 12 core cycles + 1.25 ns at the ports (13.41 core cycles) | worst 12.56 for anchors of 1 to 191 bytes, replays, the top clamp, after resets and at window base 0 (anchor addresses 0 to 80, every end line) |
+| coverage, mutants | 90% lines and branches; 85% of 30 and 70% of 20 | 99.26%, 98.58%; 27 of 30 and 17 of 20 |
+| cells | about 50,000 (ENGINES 2 to 6) | 79,713 after synthesis, 92,885 at hand-off, at ENGINES = 2, the lowest setting |
+| utilization at floorplan, outline | 54% at RTL freeze, 1.5:1 | 53.99% at the freeze's area, 58.1% today, core 236.088 x 157.410 um |
+| SLVT share | at most 25% of cells | 9.55% (8,875 of 92,885) |
+| core_clk insertion delay | at most 350 ps | SS 284.3 ps, FF 202.5 ps |
+| skew among unscheduled flops (SS / FF) | at most 80 ps | core_clk 62.1 / 61.0 ps, mem_clk 58.5 / 56.9 ps, reg_clk 4.0 / 4.1 ps |
+| skew schedule, each group within 15 ps of plan at SS and FF, at most 150 ps | | loop registers (-25 ps) 7.0 / 6.9 ps, staging macros 2.8 / 7.3 ps, other macros 10.1 / 5.3 ps, return writes 7.8 / 12.8 ps |
+| port registers from the mean arrival | 44.4 ps (5% of the period) | farthest 34.8 ps (core_clk at FF) |
+| hold buffers | under 10% of cell area | 7.68% (948.4 of 12,341.4 um2) |
+| static IR drop | at most 3% per rail | VDD 2.17% (15.2 mV), VSS 1.80% (12.6 mV) |
+| signals on M1..M7, every third M7 track free | | pass, 1,241 free tracks |
+| DRC, LVS, routing | clean | pass, router 0 violations |
+| scan shift, shift-mode hold exceptions | every chain shifts; every excepted endpoint off the chains | pass, 16 chains, 164 endpoints |
+| crossings | listed schemes | pass, 13 of 13 |
+| timing models against the block | within 2 ps at every port | pass at SS and FF in both modes (largest difference 0.0 ps); `mem_rst_n` to `axi_arvalid` block 105.2 / model 119.8 ps at SS |
 
 Figures that rest on the SRAM macros' typical-only views are estimates. Flat
 timing across a hierarchy does not apply: the block is one flat level. The
@@ -143,8 +145,8 @@ applicable.
 
 Closed:
 
-- Specification (`doc/plan.rst`, with the workloads under which the 12-cycle
-  rate holds and the figures of those under which it does not), interface
+- Specification (`doc/plan.rst`, with the rate workloads as the bench runs
+  them and the cause of the misses at two engines), interface
   (`doc/interface.rst`, with the AR channel and the core's ports at a mem
   reset and the hold-off of dropped candidates), the skew schedule with
   achieved offsets (`doc/skew_schedule.rst`, generated from the clock check
@@ -164,21 +166,18 @@ Closed:
   on run 34's RTL, up to 14.39 core cycles) and passes on 7de1fc5 (P4: 12.56
   core cycles against 13.41), and run 35 lays them out. Review row P6 covers
   the mend of P4.
-- Sign-off of release 1.3 (run 35 with ECO round 5): SIGNOFF OPEN, 27
-  passed, every failure on a pending row (the window-filling goal). Hold at
-  FF, which round 3's clock moves had left 11.4 ps under 0, is repaired by
-  round 4.
+- Sign-off of release 1.3 (run 35 with ECO round 5, at 3dd1042): SIGNOFF
+  OPEN, 27 passed, every failure on a pending row (the window-filling goal).
 - Own checks of release 1.3 (`make checks THREADS=12` on run 35 with ECO
-  round 5): all pass. The return FIFO's write clocks, 15.0 ps (as printed)
-  from plan at SS after round 4, land at -7.8 to -3.0 ps at SS and -12.8 to
-  -9.4 ps at FF after round 5 moved the one root that sat 37.9 um from its
-  macro pin next to it.
+  round 5): all pass.
 - The interface gaps of the review after release 1.2 (STATUS, request queue
   depth, reset closing edges, register reopening, rated frequencies, the
   liveness rule and others) are closed in `doc/interface.rst`.
 - The rate's workloads: the bench measures the uniform and window-filling
   mixes with the stream idle, at 8 bytes a core cycle and offered every
-  cycle, and `signoff/pending` lists each that misses 12 (see the table).
+  cycle, and the uniform mix at 8 bytes a core cycle with leads spread from
+  0 to 2048 bytes, each from eight seeds, and `signoff/pending` lists each
+  worst figure that misses 12 (see the table).
 - CI: `.ci/run` on a clean checkout of f821abc with an empty HOME passed in
   26 minutes 35 seconds with 8 threads, with nothing else running
   (SIGNOFF PARTIAL, 5 passed: lock, design, bench, coverage, mutants; formal
@@ -187,11 +186,17 @@ Closed:
 
 Open (rows of `signoff/pending`):
 
-- The rate requirement is missed for the window-filling mix at every stream
-  load (16.45 at 8 bytes a core cycle, the goal `bench_fill_candidate_cycles`;
-  14.66 idle; 18.16 offered every cycle) and for the uniform mix with the
-  stream offered every cycle (13.48), from the sign-off of run 35 with ECO
-  round 5. At `ENGINES = 2` the engines and the stream banks set these rates.
+- The rate requirement of one candidate per 12 core cycles is missed for the
+  uniform mix at 8 bytes a core cycle with candidates at leads spread from 0
+  to 2048 bytes (12.15), for the uniform mix with the stream offered every
+  cycle (14.22), and for the window-filling mix at every stream load (16.55
+  at 8 bytes a core cycle, the goal `bench_fill_candidate_cycles`; 14.72
+  idle; 18.90 offered every cycle). These are the worst of eight seeds, from
+  the sign-off of run 35 with ECO round 5 at 3dd1042. At `ENGINES = 2` the
+  engines set these rates. In the spread workload landed slots queue for the
+  engines and hold the comparator's four lanes, so the engines walk most
+  windows (run 35's record, section Rate over seeds). Taking landed slots
+  that hold a lane first, which is not in the RTL, would free the lanes.
   More engines would raise the cell count further above the estimate of
   about 50,000.
 
@@ -252,9 +257,17 @@ Weaknesses:
   after the ports reopened. The long mem reset rounds still require the
   first-cycle candidate to wait, which holds only while the ports close
   within about 7.5 ns.
-- Each rate figure comes from one seed, and the candidates of the new phases
-  lie 300 to 1200 bytes behind `C` when they are offered, not when they are
-  accepted.
+- The worst of eight seeds is not a bound. With `+seed=2` and `+seed=7`
+  (seeds 2001 to 2008 and 7001 to 7008, the same bench run by hand) the
+  worst figures were 11.92, 12.16, 11.36 and 15.12 for the uniform mix and
+  16.58, 14.75 and 19.75 for the window-filling mix. A repeat can't be run
+  alone, since its draws depend on the repeats before it in its run.
+- The candidates of the stream-idle and offered-every-cycle phases lie 300
+  to 1200 bytes behind `C` when they are offered, not when they are
+  accepted, and a spread candidate's offset is drawn against `C` when it is
+  offered. The hold-off stops the stream of the spread workload for 0 to
+  186 cycles a repeat (sign-off's bench run at 3dd1042), so its stream is
+  not at 8 bytes a core cycle throughout.
 - ECO 1's mem reset latency phase takes a landing as required only from
   4.81 ns after the last beat, because the interface gives no time at which
   the core ends the lost slots. The pin always falls at one phase of
@@ -312,8 +325,8 @@ Weaknesses:
   comparator has gone idle, and it is not in CI.
 
 Figures name their runs; `runs/index.rst` lists every run. The figures of
-release 1.3 are from the sign-off of run 35 with ECO round 5 (7a06318, the
-same RTL and bench as 7de1fc5 and ed340b9) and from its own checks.
+release 1.3 are from the sign-off of run 35 with ECO round 5 (at 3dd1042,
+the RTL of 7de1fc5 and the bench of 3dd1042) and from its own checks.
 
 ## Building and testing
 

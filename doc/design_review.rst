@@ -47,7 +47,9 @@ results name their run in the run table.
        lengths uniform over the window, and window-filling matches get their
        own figure.
      - test=workload, test=fill
-     - pass; candidate_cycles 11.25, fill 16.43
+     - pass; candidate_cycles 11.25, fill 16.43. At 3dd1042 the rate misses
+       12 for the uniform mix at spread leads or with the stream offered
+       every cycle, see M7
    * - R3
      - A match that parked twice protected its anchor for about 1,200 cycles,
        so the stream stalled about 240 cycles for each such match.
@@ -172,7 +174,12 @@ results name their run in the run table.
      - minor
      - The workload run at the chosen ENGINES is the check.
      - test=workload
-     - pass at 2 engines
+     - pass at 2 engines at 54d286d. At 3dd1042, worst of eight seeds, the
+       uniform mix misses 12 at leads spread from 0 to 2048 bytes (12.15)
+       and with the stream offered every cycle (14.22), and the
+       window-filling mix misses it at every stream load, because two
+       engines set the rate (at spread leads, landed slots queue for them
+       and keep the comparator's lanes); listed as misses
    * - M8
      - The 8-cycle latency takes 9 cycles as a plain registered chain.
      - minor

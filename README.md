@@ -178,11 +178,11 @@ Closed:
   cycle, and the uniform mix at 8 bytes a core cycle with leads spread from
   0 to 2048 bytes, each from eight seeds, and `signoff/pending` lists each
   worst figure that misses 12 (see the table).
-- CI: `.ci/run` on a clean checkout of f821abc with an empty HOME passed in
-  26 minutes 35 seconds with 8 threads, with nothing else running
+- CI: `.ci/run` on a clean checkout of b480a04 with an empty HOME passed in
+  26 minutes 10 seconds with 8 threads, beside one bench-only job
   (SIGNOFF PARTIAL, 5 passed: lock, design, bench, coverage, mutants; formal
-  8 passed; early sign-off 5 passed; floorplan check 32 passed). The commit
-  after it changes this README only.
+  8 passed; early sign-off 5 passed; floorplan check 32 passed). The commits
+  after it change documents only.
 
 Open (rows of `signoff/pending`):
 

@@ -150,8 +150,11 @@ pass past 32 bytes adds a few cycles, and the hand-over takes about 2.
   the engines. The spread workload reaches this state and misses 12. The
   offset-order workload reaches it later and stays just under 12, since its
   engines wait less for stream reads (run 35's record, section Rate over
-  seeds). Taking landed slots that hold a lane ahead of the others would free
-  the lanes, at a few hundred cells, and is not in the RTL.
+  seeds). Taking landed slots that hold a lane ahead of the others frees the
+  lanes, but it starts the youngest windows first, whose stream bytes are
+  often not yet written, and it holds woken slots back until their floors
+  stop the stream port. A trial outside the RTL was slower at both leads
+  and broke the hold-off rule, so it is not in the RTL.
 * A window-filling candidate compares 64 bytes backward and up to 192 forward.
   The cycle budget gives about 21 engine cycles for it. With the stream idle
   the bench's window-filling figure comes to about 29 engine cycles a

@@ -390,6 +390,62 @@ the R channel idles. No candidate's anchor bytes were missing at its landing.
 The extra stream-read waits of the spread workload were not traced to a
 cause. Placing its candidates 512 to 2,560 bytes behind ``C`` (11.80 to
 12.01) or giving them anchors of 4 to 16 bytes (11.95 to 11.98) left the
-rate near 12. Dispatching landed slots that hold a lane first should free the
-lanes within about 20 cycles (an estimate), and it was not tried.
-``signoff/pending`` lists the spread workload as ``rate_uniform_spread``.
+rate near 12.
+
+A trial of the dispatcher in a scratch copy of 576265a (not in the
+repository) took a landed slot that a lane holds ahead of the others, by a
+64-bit mask of the four lanes' slots and a lowest-set pick ahead of the
+round-robin pick; a variant alternated the two picks. ``signoff run --only
+design,bench`` on each, worst of seeds 1001 to 1008:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 576265a
+     - Lane first
+     - Alternating
+   * - ``candidate_cycles``
+     - 11.81
+     - 14.78 (run fails)
+     - 12.45 (run fails)
+   * - ``candidate_spread_cycles``
+     - 12.15
+     - 13.85
+     - 12.75
+   * - ``candidate_idle_cycles``
+     - 11.33
+     - 11.33
+     - 11.37
+   * - ``candidate_full_cycles``
+     - 14.22
+     - 11.64
+     - 14.34
+   * - ``fill_candidate_cycles``
+     - 16.55
+     - 16.52
+     - 16.68
+   * - ``fill_idle_cycles``
+     - 14.72
+     - 12.19
+     - 13.77
+   * - ``fill_full_cycles``
+     - 18.90
+     - 12.81
+     - 18.33
+   * - bench runs failing
+     - none
+     - workload, fill
+     - workload
+
+The share of engine starts whose slot held a lane rose from 11 to 24% to 40
+to 90%, and the workloads with candidates behind ``C`` gained. With candidates ahead of ``C`` the youngest
+windows start first, their stream bytes are often not yet written, and the
+engine stops to wait, so the offset-order workload's candidate port went
+idle (the backlog check failed) and the spread workload slowed. Under strict
+priority a woken slot, which holds no lane, waited up to 1,973 cycles, and
+its floor then stopped the stream port, which the bench flags as
+``strm_ready`` low with no live slot floor (139 cycles in test=workload).
+The change cost about 830 cells in a generic synthesis of the dispatcher. No
+fix of the rate is in the RTL. ``signoff/pending`` lists the spread workload
+as ``rate_uniform_spread``.

@@ -195,8 +195,10 @@ Open (rows of `signoff/pending`):
   the sign-off of run 35 with ECO round 5 at 3dd1042. At `ENGINES = 2` the
   engines set these rates. In the spread workload landed slots queue for the
   engines and hold the comparator's four lanes, so the engines walk most
-  windows (run 35's record, section Rate over seeds). Taking landed slots
-  that hold a lane first, which is not in the RTL, would free the lanes.
+  windows (run 35's record, section Rate over seeds). A trial that takes
+  landed slots holding a lane first (outside the RTL) freed the lanes but
+  was slower at both leads and let woken slots' floors stop the stream
+  port, so no fix is in the RTL.
   More engines would raise the cell count further above the estimate of
   about 50,000.
 

@@ -283,16 +283,16 @@ follows from three figures:
 The workload run uses 250 ns, which leaves 63 ns. At 320 ns the rate would fall
 to 12.2 cycles.
 
-The bench measures the rate under seven workloads. All of them have one
-window a candidate, memory latency 250 ns with 32 reads outstanding, beats
-back to back, ``axi_arready`` and ``match_ready`` high, and anchors of 4 to 16 bytes
+The bench measures the rate under seven workloads. All of them have one window
+a candidate, memory latency 250 ns with 32 reads outstanding, beats back to
+back, ``axi_arready`` and ``match_ready`` high, and anchors of 4 to 16 bytes
 (1 to 32 in the spread workload). Each candidate is offered once the one
 before it is accepted and, in the offset-order workloads, once the stream
-count reaches its lead. The uniform mix has a backward extension from 0 to 64 bytes and
-the match ending anywhere in the window, and the window-filling mix has
-``b = 64`` and the match ending at the window's last byte. A stream at 8 bytes
-a core cycle is a source that offers a word in half the cycles and holds it
-until it is taken.
+count reaches its lead. The uniform mix has a backward extension from 0 to 64
+bytes and the match ending anywhere in the window, and the window-filling mix
+has ``b = 64`` and the match ending at the window's last byte. A stream at 8
+bytes a core cycle is a source that offers a word in half the cycles and holds
+it until it is taken.
 
 .. list-table::
    :header-rows: 1
